@@ -8,6 +8,8 @@ TOP         := mpo_top
 LPF         := constraints/mpo_top.lpf
 SEED        := 1
 SEEDS       := 1 2 3 4
+ROUTER      := router1
+ALLOW_FAIL  :=
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v rtl/*/*.v))
 RTL_HEADERS := $(sort $(wildcard rtl/*.vh))
@@ -20,7 +22,7 @@ SYNTH_KEY   := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl)
 SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON  := $(SYNTH_DIR)/$(TOP).json
 
-PNR_KEY     := $(shell (echo $(SYNTH_KEY); cat $(LPF) flow/pnr.sh 2>/dev/null) | sha256sum | cut -c1-16)
+PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL); cat $(LPF) flow/pnr.sh 2>/dev/null) | sha256sum | cut -c1-16)
 PNR_ROOT    := $(BUILD)/pnr/$(SYNTH_KEY)-$(PNR_KEY)
 
 .PHONY: all test lint sim-engine sim-top sim-units synth pack ci pnr seeds picture bitstream \
@@ -64,7 +66,7 @@ ci: test synth pack
 
 # ---------------------------------------------------------------- place and route
 $(PNR_ROOT)/seed%/exit_status: $(SYNTH_JSON) $(LPF) flow/pnr.sh
-	flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_ROOT)/seed$* $* || true
+	flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_ROOT)/seed$* $* $(ROUTER) $(if $(ALLOW_FAIL),allow-fail) || true
 
 pnr: $(PNR_ROOT)/seed$(SEED)/exit_status
 	flow/check_timing.py $(PNR_ROOT)/seed$(SEED)

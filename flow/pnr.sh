@@ -2,13 +2,20 @@
 # ============================================================================
 # pnr.sh : nextpnr-ecp5 place and route of the top level
 # ============================================================================
-# usage: flow/pnr.sh <synth.json> <lpf> <out_dir> <seed>
+# usage: flow/pnr.sh <synth.json> <lpf> <out_dir> <seed> [router1|router2] [allow-fail]
+#
+# Sign-off runs leave out --timing-allow-fail. A trial run may pass allow-fail
+# to get a routed configuration while a clock still misses, and its record must
+# say so.
 set -eu
 
 json=$1
 lpf=$2
 out=$3
 seed=$4
+router=${5:-router1}
+allow=""
+if [ "${6:-}" = "allow-fail" ]; then allow="--timing-allow-fail"; fi
 
 mkdir -p "$out"
 
@@ -16,7 +23,8 @@ mkdir -p "$out"
 set +e
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$json" --lpf "$lpf" \
-    --placer static --seed "$seed" \
+    --placer static --router "$router" --seed "$seed" \
+    $allow \
     --textcfg "$out/mpo_top.config" \
     --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" \

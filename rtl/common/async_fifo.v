@@ -1,5 +1,5 @@
 // ============================================================================
-// async_fifo.v : dual-clock FIFO, Gray pointers, distributed RAM
+// async_fifo.v : dual-clock FIFO, Gray pointers, distributed RAM, registered output
 // ============================================================================
 `default_nettype none
 
@@ -162,7 +162,15 @@ module async_fifo #(
     (* async_reg = "true" *) reg [ABITS:0] rd_wr_gray_meta = {(ABITS + 1){1'b0}};
     (* async_reg = "true" *) reg [ABITS:0] rd_wr_gray      = {(ABITS + 1){1'b0}};
 
-    wire           read    = rd_valid & rd_ready;
+    // The RAM word is taken into an output register in rd_clk, so the
+    // distributed RAM read (written in wr_clk) ends at a flip-flop and the
+    // reader sees registered data. The output register is one more place of
+    // storage: a word moves into it when it is empty or being taken.
+    wire           ram_valid = !rd_busy && (rd_gray != rd_wr_gray);
+    reg            out_valid = 1'b0;
+    reg  [WIDTH-1:0] out_data;
+    wire [WIDTH-1:0] ram_data;
+    wire           read    = ram_valid && (!out_valid || rd_ready);
     wire [ABITS:0] rd_next = rd_binary + 1'b1;
 
     always @(posedge rd_clk) begin
@@ -185,7 +193,19 @@ module async_fifo #(
         end
     end
 
-    assign rd_valid = !rd_busy && (rd_gray != rd_wr_gray);
+    always @(posedge rd_clk) begin
+        if (rd_busy)
+            out_valid <= 1'b0;
+        else if (read)
+            out_valid <= 1'b1;
+        else if (rd_ready)
+            out_valid <= 1'b0;
+        if (read)
+            out_data <= ram_data;
+    end
+
+    assign rd_valid = out_valid && !rd_busy;
+    assign rd_data  = out_data;
 
     // ---------------------------------------------------------------- storage
     ram_lut #(
@@ -198,7 +218,7 @@ module async_fifo #(
         .waddr (wr_binary[ABITS-1:0]),
         .wdata (wr_data),
         .raddr (rd_binary[ABITS-1:0]),
-        .rdata (rd_data)
+        .rdata (ram_data)
     );
 
 endmodule

@@ -495,6 +495,8 @@ module bucket_unit #(
     reg  [2:0]  fix_lane;
     reg  [1:0]  fix_count;
     reg  [8:0]  fix_slot;
+    reg  [2:0]  fix_prev_lane;
+    reg  [8:0]  fix_prev_slot;
     reg  [2:0]  rem_lane;
     reg  [8:0]  rem_pred;
     reg  [8:0]  rem_next;
@@ -1009,10 +1011,10 @@ module bucket_unit #(
                 ST_WALK: begin
                     if (walk_idle) begin
                         if ((lane_fault & walked) != 8'd0) begin
-                            fix_lane  <= fault_lane;
-                            fix_slot  <= fault_slot[9*fault_lane +: 9];
-                            if (fault_lane != fix_lane || fault_slot[9*fault_lane +: 9] != fix_slot)
-                                fix_count <= 2'd0;
+                            fix_lane      <= fault_lane;
+                            fix_slot      <= fault_slot[9*fault_lane +: 9];
+                            fix_prev_lane <= fix_lane;
+                            fix_prev_slot <= fix_slot;
                             read_lane <= fault_lane;
                             state     <= ST_WFIX0;
                         end else begin
@@ -1021,7 +1023,14 @@ module bucket_unit #(
                     end
                 end
 
-                ST_WFIX0: state <= ST_WFIX1;
+                // The repair count restarts on a new word. The comparison with
+                // the word repaired before is made here, a cycle after the walk
+                // ends, to keep it off the walk lanes' fault path.
+                ST_WFIX0: begin
+                    if (fix_lane != fix_prev_lane || fix_slot != fix_prev_slot)
+                        fix_count <= 2'd0;
+                    state <= ST_WFIX1;
+                end
                 ST_WFIX1: state <= ST_WFIX2;
                 ST_WFIX2: state <= ST_WFIX3;
 

@@ -296,9 +296,12 @@ module engine #(
     );
 
     // ---------------------------------------------------------------- result queue
+    // the fill level is counted, not subtracted, to keep a carry chain out of
+    // the retire decision
     reg  [4:0]   res_wr, res_rd;
-    wire [4:0]   res_used = res_wr - res_rd;
-    wire [4:0]   res_room = 5'd16 - res_used;
+    reg  [4:0]   res_used;
+    wire         res_room_2 = (res_used <= 5'd14);
+    wire         res_room_3 = (res_used <= 5'd13);
     reg          b_push;
     reg  [106:0] b_result;
 
@@ -307,7 +310,7 @@ module engine #(
     reg          skid_valid;
     reg  [106:0] skid_data;
     assign hit_ready = !skid_valid;
-    wire         skid_push = skid_valid && !b_push && (res_room >= 5'd3);
+    wire         skid_push = skid_valid && !b_push && res_room_3;
     wire         res_push  = b_push || skid_push;
     wire [106:0] res_word  = b_push ? b_result : skid_data;
 
@@ -321,11 +324,13 @@ module engine #(
     );
 
     assign res_valid = (res_used != 5'd0);
+    wire   res_pop   = res_valid && res_ready;
 
     always @(posedge clk) begin
         if (rst) begin
             res_wr     <= 5'd0;
             res_rd     <= 5'd0;
+            res_used   <= 5'd0;
             skid_valid <= 1'b0;
         end else begin
             if (skid_push)
@@ -336,8 +341,9 @@ module engine #(
             end
             if (res_push)
                 res_wr <= res_wr + 5'd1;
-            if (res_valid && res_ready)
+            if (res_pop)
                 res_rd <= res_rd + 5'd1;
+            res_used <= res_used + {4'd0, res_push} - {4'd0, res_pop};
         end
     end
 
@@ -361,7 +367,7 @@ module engine #(
     wire [7:0]  visit_lead = visit_ptr - retire_ptr;
     wire        visited    = (visit_lead != 8'd0) && (visit_lead <= 8'd128);
     wire        at_head  = wait_valid && (wait_index == retire_ptr);
-    wire        b_go     = (b_count != 2'd0) && (res_room >= 5'd2) && (!matching || visited) &&
+    wire        b_go     = (b_count != 2'd0) && res_room_2 && (!matching || visited) &&
                            !wait_pop;
 
     // result word from operation fields
@@ -546,7 +552,7 @@ module engine #(
                 end
             end
 
-            B_DRAIN_BUCKET: if (res_room >= 5'd2) begin
+            B_DRAIN_BUCKET: if (res_room_2) begin
                 issue    = 1'b1;
                 issue_op = CMD_DRAIN;
                 b_next   = B_DRAIN_WAIT;
@@ -593,7 +599,7 @@ module engine #(
     end
 
     assign append_valid = (b_state == B_APPEND);
-    assign drain_valid  = (b_state == B_DRAIN_POSTED) && (res_room >= 5'd2);
+    assign drain_valid  = (b_state == B_DRAIN_POSTED) && res_room_2;
 
     assign busy_drain = (b_state == B_DRAIN_POSTED) || (b_state == B_DRAIN_BUCKET) ||
                         (b_state == B_DRAIN_WAIT);
