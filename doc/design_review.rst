@@ -131,8 +131,8 @@ place and route records are kept in runs/.
      - high, open
      - The shift follows the result and the next search starts two cycles
        after the first resolves. The second header still leaves about 754 ns
-       after its first bit, above 600 ns.
-     - arithmetic in the specification (Latency), no test yet
+       after its first bit by arithmetic, above 600 ns.
+     - top-level test ``latency_pair``, a listed miss: 940.9 ns
    * - DR-12
      - A QSPI read nibble launched from the detected falling edge of SCK
        leaves 43 to 63 ns after it, later than the master samples at 40 ns.

@@ -1280,8 +1280,11 @@ Two headers hit positions 60 and 59 of a 64-entry list, one flit apart. The
 first reads 14 rows (S1 = 19) and leaves at 327 + 19 x 11.1 = 538 ns. The
 second starts its search 21 cycles after the first started, reads 14 rows
 (S2 = 19) and leaves at 327 + 21 x 11.1 - 16.7 + 19 x 11.1 = 754 ns after its
-own first bit. This exceeds the limit by about 154 ns. It is open (Known
-issues) and listed in the design review (DR-11). No test measures it yet.
+own first bit. The top-level test ``latency_pair`` measures 940.9 ns for the
+second header, so the second search starts later than this arithmetic
+assumes, and the difference of about 17 cycles has not been traced. Either
+figure exceeds the limit. It is open (Known issues), listed in the design
+review (DR-11) and kept in tests/known_misses.tsv.
 
 Header behind a full waiting list
 ---------------------------------
@@ -1458,9 +1461,11 @@ following table, each with its reason.
        checks the rate.
    * - K3
      - Two back-to-back posted hits at positions 60 and 59 leave the second
-       result about 754 ns after its header, above the 600 ns limit (DR-11).
+       result 940.9 ns after its header (test ``latency_pair``), above the
+       600 ns limit (DR-11).
      - P runs one search at a time, and the transmit FIFO holds about five
-       flits. The figure is arithmetic (Latency) and no test covers it yet.
+       flits. The arithmetic (Latency) gives 754 ns, and the measured figure
+       is higher.
    * - K4
      - More than 16 missed headers behind one walking receive stop P, and a
        later posted hit waits for the walk, up to about 5.5 us (SR-5).

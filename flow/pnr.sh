@@ -6,7 +6,7 @@
 #
 # Sign-off runs leave out --timing-allow-fail. A trial run may pass allow-fail
 # to get a routed configuration while a clock still misses, and its record must
-# say so.
+# say so. PNR_OPTIONS adds nextpnr options (for example --parallel-refine).
 set -eu
 
 json=$1
@@ -24,7 +24,7 @@ set +e
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$json" --lpf "$lpf" \
     --placer static --router "$router" --seed "$seed" \
-    $allow \
+    $allow ${PNR_OPTIONS:-} \
     --textcfg "$out/mpo_top.config" \
     --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" \

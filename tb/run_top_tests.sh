@@ -34,7 +34,7 @@ if [ ${#tests[@]} -eq 0 ]; then
         # must each land on a data flit.
         tests=("smoke +ops=300" "link_errors" "reset_rx +ops=150" "registers")
     else
-        tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg directed latency)
+        tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg directed latency latency_pair)
     fi
 fi
 
@@ -116,6 +116,11 @@ for entry in "${tests[@]}"; do
 done
 wait
 
+# A test listed in tests/known_misses.tsv (as tb_top-<test>) that fails is
+# reported but does not fail the run; a listed test that passes does.
+listed=$(grep -v '^#' tests/known_misses.tsv 2>/dev/null | cut -f1)
+misses=()
+
 total_pass=0
 total_fail=0
 for t in "${names[@]}"; do
@@ -132,13 +137,26 @@ for t in "${names[@]}"; do
     if [ "${wall%%,*}" != "exit 0" ] && [ "$f" = 0 ]; then
         f=1
     fi
+    echo "$t: $line ($wall)"
+    if grep -qx "tb_top-$t" <<< "$listed"; then
+        if [ "$f" != 0 ]; then
+            misses+=("tb_top-$t")
+            grep -E 'FAIL|ERROR' "$out" | head -4
+        else
+            echo "$t: listed miss now passes, remove it from tests/known_misses.tsv"
+            total_fail=$((total_fail + 1))
+        fi
+        continue
+    fi
     total_pass=$((total_pass + p))
     total_fail=$((total_fail + f))
-    echo "$t: $line ($wall)"
     if [ "$f" != 0 ]; then
         grep -E 'FAIL|ERROR' "$out" | head -12
     fi
 done
 
+if [ ${#misses[@]} -ne 0 ]; then
+    echo "listed misses (known issues): ${misses[*]}"
+fi
 echo "$total_pass passed, $total_fail failed"
 [ $total_fail -eq 0 ]

@@ -1045,6 +1045,28 @@ module tb_top;
         end
     endtask
 
+    // ---------------------------------------------------------------- back-to-back latency
+    // Two headers sent back to back hit positions 60 and 59 of 64 posted
+    // receives, and the second one's latency is checked against the limit.
+    task test_latency_pair;
+        integer k;
+        begin
+            for (k = 0; k < 64; k = k + 1)
+                send_op(`OP_RECEIVE, 0, 16'd9, 16'd3, 31'd3000 + k, 1'b0);
+            wait_idle(200, "latency pair set-up");
+            #(2000000.0);
+            watch_handle  = next_handle[0] + 20'd1;
+            watch_armed   = 1'b1;
+            watch_latency = -1.0;
+            send_op(`OP_HEADER, 0, 16'd9, 16'd3, 31'd3060, 1'b0);
+            send_op(`OP_HEADER, 0, 16'd9, 16'd3, 31'd3059, 1'b0);
+            wait_idle(200, "latency pair headers");
+            check(watch_latency > 0.0, "second header matched");
+            $display("       latency of the second header, hits at positions 60 then 59: %0.1f ns", watch_latency);
+            check(watch_latency > 0.0 && watch_latency <= LATENCY_LIMIT_NS, "back-to-back latency within 600 ns");
+        end
+    endtask
+
     // ---------------------------------------------------------------- four-state run
     // One reset of each domain with a little traffic around it, for Icarus.
     task test_fourstate;
@@ -1100,6 +1122,7 @@ module tb_top;
         else if (test_name == "reset_reg")    test_reset_reg();
         else if (test_name == "directed")     test_directed();
         else if (test_name == "latency")      test_latency();
+        else if (test_name == "latency_pair") test_latency_pair();
         else if (test_name == "fourstate")    test_fourstate();
         else check(1'b0, "known test name");
 

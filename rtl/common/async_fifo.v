@@ -162,16 +162,16 @@ module async_fifo #(
     (* async_reg = "true" *) reg [ABITS:0] rd_wr_gray_meta = {(ABITS + 1){1'b0}};
     (* async_reg = "true" *) reg [ABITS:0] rd_wr_gray      = {(ABITS + 1){1'b0}};
 
-    // The RAM word is taken into an output register in rd_clk, so the
-    // distributed RAM read (written in wr_clk) ends at a flip-flop and the
-    // reader sees registered data. The output register is one more place of
-    // storage: a word moves into it when it is empty or being taken.
-    wire           ram_valid = !rd_busy && (rd_gray != rd_wr_gray);
-    reg            out_valid = 1'b0;
-    reg  [WIDTH-1:0] out_data;
+    // The output register loads the RAM word at the next read address on
+    // every cycle, valid or not. A word becomes valid only at the edge where
+    // the synchronized write pointer shows it, at least one rd_clk period
+    // after its write, and the same edge reloads the register, so the data
+    // read is settled without a cycle of latency (crossing bound X1 and X3).
+    wire [ABITS:0]   rd_next = rd_binary + 1'b1;
+    wire             read    = rd_valid & rd_ready;
+    wire [ABITS-1:0] fetch   = read ? rd_next[ABITS-1:0] : rd_binary[ABITS-1:0];
     wire [WIDTH-1:0] ram_data;
-    wire           read    = ram_valid && (!out_valid || rd_ready);
-    wire [ABITS:0] rd_next = rd_binary + 1'b1;
+    reg  [WIDTH-1:0] out_data;
 
     always @(posedge rd_clk) begin
         if (rd_state == RD_HALT && rd_ack_seen) begin
@@ -193,18 +193,10 @@ module async_fifo #(
         end
     end
 
-    always @(posedge rd_clk) begin
-        if (rd_busy)
-            out_valid <= 1'b0;
-        else if (read)
-            out_valid <= 1'b1;
-        else if (rd_ready)
-            out_valid <= 1'b0;
-        if (read)
-            out_data <= ram_data;
-    end
+    always @(posedge rd_clk)
+        out_data <= ram_data;
 
-    assign rd_valid = out_valid && !rd_busy;
+    assign rd_valid = !rd_busy && (rd_gray != rd_wr_gray);
     assign rd_data  = out_data;
 
     // ---------------------------------------------------------------- storage
@@ -217,7 +209,7 @@ module async_fifo #(
         .we    (write),
         .waddr (wr_binary[ABITS-1:0]),
         .wdata (wr_data),
-        .raddr (rd_binary[ABITS-1:0]),
+        .raddr (fetch),
         .rdata (ram_data)
     );
 
