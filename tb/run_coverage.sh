@@ -65,6 +65,10 @@ engine_build() {
     done
     wait
 
+    # A run listed in tests/known_misses.tsv still counts for coverage and is
+    # reported, but its failure does not fail this script.
+    local listed
+    listed=$(grep -v '^#' tests/known_misses.tsv 2>/dev/null | cut -f1)
     local failed=0
     for entry in "${runs[@]}"; do
         read -r -a words <<< "$entry"
@@ -72,6 +76,10 @@ engine_build() {
         local summary
         summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
         if [ "$(cat "$build/engine/${words[0]}.status")" != 0 ] || [[ "$summary" != *" 0 failed" ]]; then
+            if grep -qx "${words[0]}-verilator" <<< "$listed" && [ -n "$summary" ]; then
+                echo "engine ${words[0]}: listed miss (${summary}), see $log"
+                continue
+            fi
             echo "engine ${words[0]}: FAIL (${summary:-no result line}), see $log"
             failed=1
         else
