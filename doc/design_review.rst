@@ -184,9 +184,9 @@ place and route records are kept in runs/.
      - Slot scan recovery. A bucket with an unusable link is drained by
        scanning the live slots of its bank in stamp order, and unreadable
        entries are emitted as DRAIN_HDR_BAD.
-     - engine_ecc_fence_store.txt, partly. The damaged entry sits at the tail
-       of its bucket, and a damaged link in the middle of a chain is not yet
-       tested.
+     - engine_ecc_fence_store.txt (damaged link at the tail of a 13-entry
+       chain) and engine_ecc_fence_middle.txt (damaged link with seven
+       entries behind it, all drained in stamp order).
    * - SR-5
      - A specific-source receive walks 500 entries while seven missed headers
        fill the eight-entry operation table, so a later header that hits a

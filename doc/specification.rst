@@ -1435,7 +1435,8 @@ Known issues
 ============
 
 Missed targets, failing tests and parts not yet built are listed in the
-following table, each with its reason.
+following table, each with its reason. The number of an issue that has been
+closed is not reused.
 
 .. list-table::
    :header-rows: 1
@@ -1489,11 +1490,6 @@ following table, each with its reason.
        CONTROL[12:8], 0 to 31 taps.
      - Not built. The host must set the value from the board's
        characterisation.
-   * - K9
-     - The fenced drain of review case SR-4 is covered only with the damaged
-       entry at the tail of its bucket (engine_ecc_fence_store.txt), not with
-       a damaged link in the middle of a chain.
-     - No test yet places the error in the middle of a chain.
    * - K10
      - The edge clocks are not timed by nextpnr. IDDRX2F and ODDRX2F gearing,
        edge clock skew across the bridge and the LVDS pin timing are not
