@@ -47,10 +47,20 @@ def read_run(folder):
     if "fmax" not in report:
         raise RuntimeError(f"{report_path}: no fmax section")
     status = int(open(status_path).read().strip())
-    result = {"clocks": clocks, "crossings": crossings, "holds": holds, "status": status}
+    # A sign-off run must not have relaxed nextpnr's own checks.
+    command_path = os.path.join(folder, "command")
+    if os.path.exists(command_path):
+        command = open(command_path).read()
+        relaxed = [option for option in RELAXING_OPTIONS if option in command]
+    else:
+        relaxed = ["no command record"]
+    result = {"clocks": clocks, "crossings": crossings, "holds": holds, "status": status,
+              "relaxed": relaxed}
     result["crossing_errors"] = check_crossings(result)
     return result
 
+
+RELAXING_OPTIONS = ("--timing-allow-fail", "--ignore-loops", "--no-tmdriv")
 
 CLOCK_MHZ = {"core_clk": 90.0, "reg_clk": 50.0, "rx_clk": 150.0, "tx_clk": 150.0, "osc_clk": 25.0}
 CROSSINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "crossings.tsv")
@@ -91,6 +101,7 @@ def check_crossings(result):
 
 def run_passes(result):
     return (result["status"] == 0 and result["holds"] == 0 and not result["crossing_errors"]
+            and not result["relaxed"]
             and all(verdict == "PASS" for _, _, verdict in result["clocks"].values()))
 
 
@@ -103,6 +114,8 @@ def print_run(name, result):
         print(f"  crossing {source} -> {sink}: {delay:.2f} ns")
     for error in result["crossing_errors"]:
         print(f"  {error}")
+    for option in result["relaxed"]:
+        print(f"  not a sign-off run: {option}")
 
 
 def main():

@@ -20,15 +20,18 @@ if [ "${6:-}" = "allow-fail" ]; then allow="--timing-allow-fail"; fi
 mkdir -p "$out"
 
 # ---------------------------------------------------------------- place and route
-set +e
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+set -- --85k --package CABGA756 --speed 8 \
     --json "$json" --lpf "$lpf" \
     --placer static --router "$router" --seed "$seed" \
     $allow ${PNR_OPTIONS:-} \
     --textcfg "$out/mpo_top.config" \
     --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" \
-    --log "$out/nextpnr.log" > "$out/stdout.txt" 2>&1
+    --log "$out/nextpnr.log"
+echo "nextpnr-ecp5 $*" > "$out/command"
+
+set +e
+nextpnr-ecp5 "$@" > "$out/stdout.txt" 2>&1
 status=$?
 set -e
 echo "$status" > "$out/exit_status"
