@@ -60,7 +60,8 @@ def read_run(folder):
     return result
 
 
-RELAXING_OPTIONS = ("--timing-allow-fail", "--ignore-loops", "--no-tmdriv")
+RELAXING_OPTIONS = ("--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops",
+                    "--ignore-rel-clk")
 
 CLOCK_MHZ = {"core_clk": 90.0, "reg_clk": 50.0, "rx_clk": 150.0, "tx_clk": 150.0, "osc_clk": 25.0}
 CROSSINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "crossings.tsv")
