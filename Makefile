@@ -11,7 +11,8 @@ SEEDS       := 1 2 3 4
 ROUTER      := router1
 ALLOW_FAIL  :=
 PNR_OPTIONS :=
-export PNR_OPTIONS
+PNR_PLACER  := static
+export PNR_OPTIONS PNR_PLACER
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v rtl/*/*.v))
 RTL_HEADERS := $(sort $(wildcard rtl/*.vh))
@@ -24,7 +25,7 @@ SYNTH_KEY   := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl)
 SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON  := $(SYNTH_DIR)/$(TOP).json
 
-PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_OPTIONS); cat $(LPF) flow/pnr.sh 2>/dev/null) | sha256sum | cut -c1-16)
+PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) $(PNR_OPTIONS); cat $(LPF) flow/pnr.sh 2>/dev/null) | sha256sum | cut -c1-16)
 PNR_ROOT    := $(BUILD)/pnr/$(SYNTH_KEY)-$(PNR_KEY)
 
 .PHONY: all test lint sim-engine sim-top sim-units synth pack ci pnr seeds picture bitstream \

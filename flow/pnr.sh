@@ -6,7 +6,8 @@
 #
 # Sign-off runs leave out --timing-allow-fail. A trial run may pass allow-fail
 # to get a routed configuration while a clock still misses, and its record must
-# say so. PNR_OPTIONS adds nextpnr options (for example --parallel-refine).
+# say so. PNR_PLACER picks the placer (static by default) and PNR_OPTIONS adds
+# nextpnr options (for example --no-tmdriv).
 set -eu
 
 json=$1
@@ -22,7 +23,7 @@ mkdir -p "$out"
 # ---------------------------------------------------------------- place and route
 set -- --85k --package CABGA756 --speed 8 \
     --json "$json" --lpf "$lpf" \
-    --placer static --router "$router" --seed "$seed" \
+    --placer "${PNR_PLACER:-static}" --router "$router" --seed "$seed" \
     $allow ${PNR_OPTIONS:-} \
     --textcfg "$out/mpo_top.config" \
     --report "$out/report.json" --detailed-timing-report \
