@@ -115,16 +115,18 @@ place and route records are kept in runs/.
        needs no walk within the window, and receives retired one at a time
        without resumes. Matches at entries 5 to 8 still need a walk, and
        their rate is open.
-     - engine_rate_eighth_entry.txt, rate runs in runs/ (receive-only,
-       any-source-heavy, single-bucket): |TBD-run|
+     - engine_rate_eighth_entry.txt (listed miss K19, 24.02 cycles per
+       operation); runs/rates.rst, any-source-heavy generator 7.06 cycles per
+       operation over 20,000 operations; the single-bucket generator did not
+       finish within its one-hour limit
    * - DR-10
      - A burst of headers hitting posted positions 4 to 7 costs at least 8
        cycles per header (11.25 million per second).
      - high
      - An eight-entry posted window is compared in one cycle and compacted in
        registers with one refill read.
-     - engine_rate_header_burst.txt, header-only rate run in runs/:
-       |TBD-run|
+     - engine_rate_header_burst.txt, 4.12 cycles per operation
+       (runs/rates.rst)
    * - DR-11
      - Two headers hit positions 60 and 59 back to back, and the second waits
        for the first one's search.
@@ -205,9 +207,10 @@ place and route records are kept in runs/.
      - A head window per bucket and receives retired one at a time, so no
        walk resumes. With the default depth of four, a match at the eighth
        entry still walks four entries, and its rate is open.
-     - engine_rate_eighth_entry.txt, rate runs in runs/: |TBD-run|
+     - engine_rate_eighth_entry.txt, a listed miss (K19): 24.02 cycles per
+       operation
 
-The results of these tests and runs are recorded in runs/: |TBD-run|.
+The long runs are recorded in runs/rates.rst.
 
 Cases found by the models
 =========================

@@ -248,6 +248,12 @@ pointer then reach the synchronizer with less skew between them than one
 source period, so a sample never sees two of them change, and held data
 settles at least one destination period before it is used.
 
+The FIFO's output register loads the RAM word at the next read address in
+every read-clock cycle. A word counts as present only from the edge at which
+the synchronized write pointer shows it, which comes at least one read-clock
+period after the write, and that edge loads it, so the registered read adds
+no cycle of latency.
+
 The crossings are listed in the following table.
 
 .. list-table::
@@ -1515,14 +1521,16 @@ closed is not reused.
      - A double-bit error in the replay buffer is tested only in
        tb_link_core, and ``fence_all`` only in a unit bench.
    * - K15
-     - Timing is not met on the full device. After placement at commit
-       e03a130 (seed 1, runs/full_pnr.rst) core_clk is estimated at 43.6 MHz
-       and rx_clk at 74.5 MHz; routing had not finished.
-     - The units routed alone reach 101 MHz (bucket store), 100 MHz (engine
-       sequencer and posted store with a registered stand-in for the bucket
-       store) and 126 to 130 MHz (link core) against the 120 MHz aimed at;
-       the full device takes about a third back. The receive PHY framing
-       limits ``rx_clk``.
+     - Timing is not met on the full device, and the whole design has not
+       been routed. After placement with the netlist of commit d652f9a,
+       core_clk is estimated at 42.9 to 54.1 MHz and rx_clk at 73.5 to
+       146.7 MHz (runs/full_pnr_routing.rst).
+     - The units routed alone reach 100.35 MHz (bucket store), 89.31 MHz
+       (whole engine) and 126 to 130 MHz (link core) against the 120 MHz
+       aimed at, and the full device takes about a third back. Routing does
+       not converge in the time of a run at 84% logic fill: router1 slows
+       to about 10 arcs a second with more than 120,000 arcs left, and
+       router2 stalls near 60,000 overused wires.
    * - K16
      - An any-source match found in the head windows takes 13 cycles per
        operation, and a match behind the window 18 + n cycles for n entries
@@ -1535,17 +1543,15 @@ closed is not reused.
        and 37) of a bank word, so a fault that drops the window reload after
        a corrected refill is not caught by tb_bucket_unit.
      - Injection into other bits of the bank word is not built.
-   * - K18
-     - The smoke test on the synthesized netlist has not run to completion.
-     - Neither Icarus nor Verilator finished compiling the flattened
-       netlist (about 60,000 LUT4) within 29 minutes.
    * - K19
      - The eighth-entry rate case (engine_rate_eighth_entry.txt) fails its
        bound of six cycles per operation: 24.02 cycles per operation.
      - It follows from K2 and K16 with the four-entry head window.
    * - K20
-     - The receive FIFO's distributed RAM read feeds the CRC check in
-       ``core_clk`` without a register: 23.60 ns from ``rx_clk`` to
-       ``core_clk`` after placement, over the bound of X1 and over the two
-       ``core_clk`` cycles that the pointer synchronizer gives the data.
-     - A register at the FIFO output in ``core_clk`` is the fix; not built.
+     - The routed delays of crossings X1 and X3 are not yet known. Before
+       the FIFO output was registered, the receive FIFO's distributed RAM
+       read fed the CRC check directly (23.60 ns from ``rx_clk`` to
+       ``core_clk`` after placement at commit e03a130).
+     - async_fifo now loads its output register in the read clock on every
+       cycle, so the crossing ends at a flip-flop without a cycle of
+       latency. No routed run of the whole design exists to measure it.

@@ -90,6 +90,5 @@ Not checked
 ===========
 
 No routed timing, hold figure or bitstream exists for the whole design yet,
-the four-seed check (make seeds) has not been run, and the placement
-picture runs/placement_e03a130_seed1.png shows the placement of this run
-(flow/placement_png.py from nextpnr's placed.svg).
+and the four-seed check (make seeds) has not been run. The routing attempts
+that followed are in full_pnr_routing.rst, with the placement picture.

@@ -1,0 +1,183 @@
+.. ============================================================================
+.. full_pnr_routing.rst : whole-design routing attempts
+.. ============================================================================
+
+===================================
+Whole design on the device, routing
+===================================
+
+The whole design was placed and routed again on the real pinout with the
+netlists of two commits: d4f0ed0 (synthesis key 550c2f72d06339a4) and
+d652f9a (key f75b8568c37cdd28), whose RTL is that of every later commit in
+this record. Each run is one ``flow/pnr.sh`` call, the later ones through
+``make pnr`` with ``ALLOW_FAIL=1`` and a placer, router or option as the
+table gives. ``--timing-allow-fail`` was passed to every run so that a run
+that routes writes its configuration even though core_clk fails, so none of
+these is a sign-off run and flow/check_timing.py fails each of them for that
+alone.
+
+Utilisation
+===========
+
+The device use after packing, d652f9a netlist, is given in the following
+table. The d4f0ed0 netlist differs by less than 0.5%.
+
+============  ======  ======  ====
+Resource      Used    Device  Fill
+============  ======  ======  ====
+TRELLIS_COMB  70,927  83,640  84%
+TRELLIS_FF    48,667  83,640  58%
+TRELLIS_RAMW  584     10,455  5%
+DP16KD        184     208     88%
+============  ======  ======  ====
+
+Synthesis gives 59,799 LUT4, 2,910 CCU2C, 584 TRELLIS_DPR16X4 and 48,667 FF.
+
+Clocks after placement
+======================
+
+nextpnr's estimates after placement are given in the following table (MHz,
+targets core_clk 90, rx_clk and tx_clk 150, reg_clk 50).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 12 12 12 16
+
+   * - Run
+     - Netlist
+     - core_clk
+     - rx_clk
+     - tx_clk
+     - reg_clk
+     - Placement (s)
+   * - static, seed 1
+     - d4f0ed0
+     - 53.42
+     - 83.22
+     - 124.08
+     - 135.08
+     - 1,698
+   * - static, seed 2
+     - d4f0ed0
+     - 50.93
+     - 92.70
+     - 145.33
+     - 138.83
+     - 1,551
+   * - static, seed 1
+     - d652f9a
+     - 42.91
+     - 73.52
+     - 96.70
+     - 143.62
+     - 1,689
+   * - static, seed 1, --no-tmdriv
+     - d652f9a
+     - 54.12
+     - 146.65
+     - 131.15
+     - 127.70
+     - 723
+   * - heap, seed 1, --no-tmdriv
+     - d652f9a
+     - 36.09
+     - 99.07
+     - 98.84
+     - 78.96
+     - 2,084
+
+Timing-driven placement gave no better core_clk estimate than placement for
+wire length alone, whose rx_clk estimate is close to its target. The heap
+placer left about 885,000 units of wire length against 570,000 to 650,000
+for the static placer, and its timing-driven run was stopped during
+refinement to free the machine.
+
+Routing
+=======
+
+No run finished routing. The progress of the router1 runs is given below as
+nextpnr's own lines (iterations, arcs rerouted with and without rip-up, arcs
+still queued, seconds).
+
+::
+
+   d4f0ed0, static, seed 1
+   Info:     420000 |   116063     303499 |  388   612 |    156215|      19.77    4522.16|
+   d652f9a, static, seed 1, --no-tmdriv
+   Info:     360000 |    72372     287010 |  391   609 |    133412|      11.31    4281.13|
+
+Both start near 323,000 arcs. Router1 clears arcs quickly at first and then
+slows to about 10 to 20 queued arcs a second while it rips up more and more
+of them, so the remaining arcs would take several more hours. Router2, run
+with eight threads on the wire-length placement, stalls near 60,000 overused
+wires and then rises again, as it did with the default thread count on the
+timing-driven placement of the d4f0ed0 netlist (67,214 overused wires at its
+seventh iteration):
+
+::
+
+   iter=4 wires=1540952 overused=62944 overuse=65480
+   iter=5 wires=1562992 overused=60530 overuse=62564
+   iter=6 wires=1581622 overused=61749 overuse=63818
+   iter=7 wires=1600223 overused=64226 overuse=66353
+
+The congestion is spread over the device rather than on a few nets. Apart
+from the clocks, no net has more than 2,814 sinks (core_rst), and the
+placement picture shows an even fill. Synthesis without -nowidelut gives
+59,364 LUT4 and 5,350 PFUMX, so wide multiplexers do not lower the count.
+
+Placement picture
+=================
+
+runs/placement_d652f9a_seed1.png is the placement of the d652f9a run with
+--no-tmdriv (flow/placement_png.py from nextpnr's placed.svg). Logic fills
+the device evenly, and the picture does not tell the engines apart.
+
+Where the logic is
+==================
+
+A synthesis of the same RTL without flattening gives the use of each unit
+in the following table. It totals 67,076 LUT4, more than the 59,799 of the
+flattened netlist, because no logic is merged across unit boundaries.
+
+=====================  ======  =====  ======  ===  ===
+Unit                   LUT4    CCU2C  FF      DPR  EBR
+=====================  ======  =====  ======  ===  ===
+engine (each of four)  15,379  536    11,152  126  45
+  bucket store         9,408   314    8,262   29   30
+  posted store         4,818   191    2,403   47   12
+link_core              2,230   249    1,975   0    4
+core_regs              1,259   467    1,011   0    0
+link_rx_phy            981     13     808     40   0
+link_tx_phy            763     17     634     40   0
+=====================  ======  =====  ======  ===  ===
+
+Within the bucket store, the eight head windows take 3,616 LUT4 and the
+eight bank lanes 1,864, so the four engines' windows alone take about a
+sixth of the device's 83,640 LUTs.
+
+Units alone
+===========
+
+The engine (sequencer, posted store and bucket store) routed alone at
+89.31 MHz against 120 MHz (d652f9a RTL). Its critical path runs from the
+sequencer's retire pointer through the posted store's waiting-list take to
+its window-select enable, 11.20 ns. The bucket store alone routed at
+100.35 MHz, with its path from the state register through the insert
+count and tail decision to a window load.
+
+What limits timing
+==================
+
+With no routed result of the whole design, the limits are known from the
+estimates and the units alone. core_clk is about 54 MHz after placement
+against 90 MHz, and the units alone reach 89 to 100 MHz against the 120 MHz
+that leaves a third for the device. The full device then adds the distance
+between the four engines, the dispatch and the result merge, and routing
+does not converge at 84% logic fill.
+
+Not checked
+===========
+
+No routed timing, hold figure, clock-crossing delay or bitstream exists for
+the whole design. The four-seed check has not been run.

@@ -1,0 +1,54 @@
+.. ============================================================================
+.. rates.rst : long engine runs and their operation rates
+.. ============================================================================
+
+==========================
+Engine rates in long runs
+==========================
+
+``make rates`` was run at commit 27ac128 (engine RTL of commit d652f9a). Its
+engine part builds tb_engine in Verilator and runs every directed case, then
+each traffic generator twice with 20,000 operations: once with no result
+stalls and no gaps between operations (rate\_), and once with results
+stalled 30% and operations spaced 20% of the time (long\_). Every result is
+checked against the linear-list reference model.
+
+The rate of each run is given in the following table, in core_clk cycles per
+operation over the whole run.
+
+==========  ========================================  ========  ========
+Generator   Traffic                                   rate\_    long\_
+==========  ========================================  ========  ========
+random      mixed headers and receives, small keys    18.47     18.61
+anysource   receives, mostly any-source               7.06      6.97
+middle      64 deep, removals from the middle         53.78     54.10
+bucketovf   bucket store filled past its limit        26.56     26.58
+postedovf   posted store filled past its limit        20.74     20.75
+drain       drains and re-arms under load             45.25     45.06
+wrap        arrival numbers across their wrap         46.02     48.83
+chain       one bucket kept 200 to 480 deep           time-out  time-out
+==========  ========================================  ========  ========
+
+All runs that finished passed their checks. The two chain runs were stopped
+by the one-hour limit of tb/run_engine_tests.sh before they printed a
+result. Each of their receives walks a bucket of 200 to 480 entries, and
+tb_engine with its reference model runs at roughly 500 to 1,000 core_clk
+cycles a second on such lists, so a chain run needs several hours. The
+runner counts them as failed (35 passed, 2 failed in the runner's count),
+which stopped ``make rates`` before its top-level part.
+
+The generator figures mix matches at every depth and are not the figure of
+the specification's rate target, which holds for matches within the first
+eight entries. That target is measured by two directed cases:
+
+::
+
+   PASS engine_rate_header_burst (verilator): 13 passed, 0 failed; rate segment 56 ops in 231 cycles, 4.12 cycles per operation
+   FAIL engine_rate_eighth_entry (verilator): exit 1, 11 passed, 2 failed
+
+The eighth-entry case is the listed miss K19 (24.02 cycles per operation
+against the bound of six).
+
+The top-level part of ``make rates`` (latency and smoke tests with 20,000
+operations) was started on its own afterwards; its result is in the table of
+the README when it finished.

@@ -37,6 +37,7 @@ Full-size runs are make targets outside CI:
 | Target | What it runs |
 |---|---|
 | make seeds | place and route of the whole design on seeds 1 to 4 (seed 1 is committed), clock, hold and crossing checks |
+| make pnr | one seed; `ALLOW_FAIL=1`, `ROUTER`, `PNR_PLACER` and `PNR_OPTIONS` make a trial run, which flow/check_timing.py never passes as sign-off |
 | make bitstream | ecppack of the committed seed |
 | make ooc | the bucket store, the engine and the link core placed and routed alone at 120 MHz |
 | make rates | long engine and top-level runs that report operation rates and latency |
@@ -55,22 +56,22 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met | 59,845 LUT4 (71.6%), 48,287 FF, 184 of 208 DP16KD, `make synth` in CI, commit d4f0ed0; 70,908 logic cells (84%) in nextpnr at commit e03a130 |
+| Fits the device | met | 59,799 LUT4 (71.5%), 48,667 FF, 184 of 208 DP16KD, `make synth`, commit d652f9a; 70,927 logic cells (84%) in nextpnr (runs/full_pnr_routing.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
-| Matching order against the linear-list model | met in the runs made | engine suite 36 runs pass at commit adb9c66 (DR-1 to DR-3, SR-1, SR-2 and SR-5, the Murphi traces, overflow, drain, ECC); top-level smoke, link errors, resets, directed DR cases pass |
-| 600 ns for a hit among 64 posted receives | met | worst 574.2 ns (head lanes 0 to 3: 574.2, 562.4, 550.7, 572.4 ns), top-level `latency` test, commit adb9c66 |
-| 600 ns for back-to-back deep hits | open | 754 ns by arithmetic, no test (DR-11, known issue K3) |
+| Matching order against the linear-list model | met in the runs made | engine suite 37 runs pass plus one listed miss (DR-1 to DR-3, SR-1 to SR-5, the Murphi traces, overflow, drain, ECC), top-level CI selection 72 checks pass, `bash .ci/run` in a clean clone of commit 18c437f; full top-level list (`tb/run_top_tests.sh`, eleven tests) 256 checks pass plus the listed miss `latency_pair`, RTL of commit d652f9a |
+| 600 ns for a hit among 64 posted receives | met | worst 574.2 ns (head lanes 0 to 3: 574.2, 562.4, 550.7, 572.4 ns), top-level `latency` test, commit d652f9a |
+| 600 ns for back-to-back deep hits | not met | 940.9 ns for the second of two hits at positions 60 and 59, top-level `latency_pair` test (listed miss), commit d652f9a (DR-11, K3) |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the eighth entry 24.02 (listed miss K19); any-source window hits 13 (K16); commit adb9c66 |
-| core_clk 90 MHz on the full device | not met | 43.6 MHz estimate after placement, commit e03a130, seed 1 (runs/full_pnr.rst); the later commits raise the units alone to 100 to 113 MHz |
-| rx_clk 150 MHz on the full device | not met | 74.5 MHz estimate after placement, commit e03a130; the receive PHY alone reaches 204 MHz after commit adb9c66 |
-| tx_clk 150 MHz, reg_clk 50 MHz | met after placement, not routed | 173.5 and 156.2 MHz estimates after placement, commit e03a130 (runs/full_pnr.rst) |
-| Four seeds routed, hold and crossings checked | open | seed 1 placed, routing unfinished when this landing was made (runs/full_pnr.rst); rx_clk to core_clk crossing 23.60 ns after placement, over its bound (K20) |
-| Line coverage of the RTL at least 90% | met once | 96.36% (1,166 of 1,210 lines), `make coverage` on the tree between commits 6eff5cf and 511e77d, before the last engine changes |
+| core_clk 90 MHz on the full device | not met | 42.9 to 54.1 MHz estimated after placement, d652f9a netlist, four placements (runs/full_pnr_routing.rst); the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
+| rx_clk 150 MHz on the full device | not met | 73.5 to 146.7 MHz estimated after placement, d652f9a netlist (146.7 with placement for wire length); the receive PHY alone reaches 204 MHz |
+| tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met, both after placement only | tx_clk 96.7 to 145.3 MHz, reg_clk 127.7 to 143.6 MHz estimated, d4f0ed0 and d652f9a netlists (runs/full_pnr_routing.rst) |
+| Whole design routed; four seeds, hold and crossings checked | not met | no run finished routing: router1 left 118,636 of about 323,000 arcs after 6,635 s and slowing (d652f9a, static placer, --no-tmdriv); router2 stalls near 60,000 overused wires (runs/full_pnr_routing.rst, K15); no bitstream |
+| Line coverage of the RTL at least 90% | met | 97.70% (1,145 of 1,172 lines), `make coverage`, commit 27ac128 (RTL of d652f9a) |
 | Murphi models | met | `make model`: both models pass and every failing variant reaches its error (runs/model/model_checks.rst); run again from a clean clone of commit adb9c66 in 7 min 33 s |
-| Four-state run after each reset | met | `tb/run_top_tests.sh --icarus fourstate`: 24 passed, 0 failed, commit d4f0ed0 tree |
-| Netlist smoke test | open | the flattened netlist did not compile within 29 minutes (K18) |
+| Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit d652f9a |
+| Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit d652f9a, 29 min to build (runs/netlist_smoke.rst) |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), commit adb9c66 |
-| CI time | 17.7 minutes | `bash .ci/run` in a clean clone of commit d4f0ed0, 7 passed, 0 failed |
+| CI time | 23.4 minutes | `bash .ci/run` in a clean clone of commit 18c437f, 7 passed, 0 failed, on a machine busy with place and route (17.7 minutes at commit d4f0ed0 on a quieter one) |
 
 ## Known issues
 
@@ -79,13 +80,11 @@ main open items are listed here.
 
 | Issue | Reason |
 |---|---|
-| Timing not met on the full device (K15) | the engines' walk control, retire decision and result-queue level, and the receive framer, are the long paths; no block reaches 120 MHz alone |
+| Whole design not routed, timing not met (K15) | routing does not converge at 84% logic fill with router1 or router2; no block reaches 120 MHz alone (engine 89.31 MHz, bucket store 100.35 MHz) |
 | Receive rate beyond the head window and for any-source hits (K2, K16, K19) | the eight-entry bucket window did not fit, so the default window is four entries and deeper matches walk the bank at 18 + n cycles |
-| Back-to-back deep posted hits over 600 ns (K3, DR-11) | one posted search at a time; arithmetic only |
+| Back-to-back deep posted hits over 600 ns (K3, DR-11) | one posted search at a time; 940.9 ns measured, test kept as a listed miss |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers |
 | Training rules L2 and L3 not applied by link_core (K12) | a stalled training restarts by the 11.6 ms time-out |
-| Netlist smoke test not run (K18) | the flattened netlist does not compile in reasonable time |
-| Full-length rate runs, four-seed place and route, bitstream of the final commit | not run in the time available |
+| Full-length rate runs of the chain generator, four-seed place and route, bitstream | the chain rate runs exceed their one-hour limit; place and route does not finish (K15) |
 | Error injection reaches only the link bits of a bank word (K17) | a fault that drops the window reload after a corrected refill is not caught |
-| Receive FIFO data into the CRC check without a register (K20) | 23.60 ns from rx_clk to core_clk after placement, over the two-cycle synchronizer window |
 | Nothing tried on a board (K11) | out of scope |
