@@ -1454,11 +1454,14 @@ closed is not reused.
    * - K1
      - LUT use of the engines is above the plan. The estimate is about 72,600
        LUTs against the requirements' 48,200, and the synthesized figure is
-       59,736 LUT4, 2,924 CCU2C and 47,120 FF at commit e03a130 (84% of the
-       logic cells as nextpnr counts them).
+       59,799 LUT4, 2,910 CCU2C and 48,667 FF at commit d652f9a (84% of the
+       logic cells as nextpnr counts them). At this fill the whole design has
+       not routed (K15).
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device.
+       The 32 bucket windows of the four engines still take 14,464 LUT4 in
+       a synthesis without flattening (runs/full_pnr_routing.rst).
    * - K2
      - Receives that match at entries 5 to 8 of a bucket (beyond the default
        head window) do not hold six cycles per operation: 24.02 cycles per

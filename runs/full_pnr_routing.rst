@@ -9,12 +9,12 @@ Whole design on the device, routing
 The whole design was placed and routed again on the real pinout with the
 netlists of two commits: d4f0ed0 (synthesis key 550c2f72d06339a4) and
 d652f9a (key f75b8568c37cdd28), whose RTL is that of every later commit in
-this record. Each run is one ``flow/pnr.sh`` call, the later ones through
-``make pnr`` with ``ALLOW_FAIL=1`` and a placer, router or option as the
-table gives. ``--timing-allow-fail`` was passed to every run so that a run
-that routes writes its configuration even though core_clk fails, so none of
-these is a sign-off run and flow/check_timing.py fails each of them for that
-alone.
+this record. Each run is one ``flow/pnr.sh`` call (``make seeds`` for the
+d4f0ed0 netlist, ``make pnr`` with ``ALLOW_FAIL=1`` and the placer, router
+or option that the tables give for d652f9a). Every run was given
+``--timing-allow-fail``, so that a run that routes writes its configuration
+although core_clk fails. None of them is a sign-off run, and since none
+finished routing, flow/check_timing.py reports each as unreadable.
 
 Utilisation
 ===========
