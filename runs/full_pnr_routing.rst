@@ -121,10 +121,31 @@ seventh iteration):
    iter=6 wires=1581622 overused=61749 overuse=63818
    iter=7 wires=1600223 overused=64226 overuse=66353
 
-The congestion is spread over the device rather than on a few nets. Apart
-from the clocks, no net has more than 2,814 sinks (core_rst), and the
-placement picture shows an even fill. Synthesis without -nowidelut gives
-59,364 LUT4 and 5,350 PFUMX, so wide multiplexers do not lower the count.
+No single net causes it. Apart from the clocks, no net has more than
+2,814 sinks (core_rst). A further router2 run with ``--router2-heatmap``
+(same placement settings, four threads) shows where the overuse lies at its
+third iteration (70,964 overused wires). It is on the general H and V wires
+of every length, in every part of the device, with the busiest sixth of the
+device about seven times the quietest. By net, 72% of the overuse is on the
+bucket stores' nets, 19% on the posted stores' and 5% on the rest of the
+engines. Within the bucket store it is shared as the following table gives.
+
+======================================================  =========
+Nets in the bucket store                                Share (%)
+======================================================  =========
+head windows (``u_window``, eight per engine)           20.8
+bank lanes (``u_lane``)                                 19.9
+lane words to the central logic (``lane_word``)         12.3
+key broadcast (``key_tag``, ``key_comm``, ``key_src``)  8.4
+window load entry (``win_load_entry``)                  5.6
+store write word and address                            4.5
+======================================================  =========
+
+The eight 108-bit lane words of each engine meet in its central read,
+repair and refill logic, and the search key fans out to 32 window entries,
+so the bucket store is more crowded than its 61% share of an engine's LUTs.
+Synthesis without -nowidelut gives 59,364 LUT4 and 5,350 PFUMX, so wide
+multiplexers do not lower the count.
 
 Placement picture
 =================
