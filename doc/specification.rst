@@ -1532,8 +1532,9 @@ closed is not reused.
        (whole engine) and 126 to 130 MHz (link core) against the 120 MHz
        aimed at, and the full device takes about a third back. Routing does
        not converge in the time of a run at 84% logic fill: router1 slows
-       to about 10 arcs a second with more than 120,000 arcs left, and
-       router2 stalls near 60,000 overused wires.
+       to a few arcs a second with more than 100,000 arcs left, and router2
+       stalls near 60,000 overused wires, 72% of them on the bucket stores'
+       nets (head windows, bank lanes, lane words and key broadcast).
    * - K16
      - An any-source match found in the head windows takes 13 cycles per
        operation, and a match behind the window 18 + n cycles for n entries

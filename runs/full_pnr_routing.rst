@@ -105,11 +105,14 @@ still queued, seconds).
    Info:     420000 |   116063     303499 |  388   612 |    156215|      19.77    4522.16|
    d652f9a, static, seed 1, --no-tmdriv
    Info:     360000 |    72372     287010 |  391   609 |    133412|      11.31    4281.13|
+   Info:     552000 |   152050     398999 |  356   644 |    104086|       8.52    9699.42|
 
 Both start near 323,000 arcs. Router1 clears arcs quickly at first and then
-slows to about 10 to 20 queued arcs a second while it rips up more and more
-of them, so the remaining arcs would take several more hours. Router2, run
-with eight threads on the wire-length placement, stalls near 60,000 overused
+slows while it rips up more and more of them. The --no-tmdriv run cleared
+about 8 arcs a second in its second hour, 4 in its third and under 2 at the
+end, with 104,086 arcs still queued after 9,699 s when this record was
+written. Router2, run with eight threads on the wire-length placement,
+stalls near 60,000 overused
 wires and then rises again, as it did with the default thread count on the
 timing-driven placement of the d4f0ed0 netlist (67,214 overused wires at its
 seventh iteration):
