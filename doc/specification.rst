@@ -1559,3 +1559,10 @@ closed is not reused.
      - async_fifo now loads its output register in the read clock on every
        cycle, so the crossing ends at a flip-flop without a cycle of
        latency. No routed run of the whole design exists to measure it.
+   * - K21
+     - The two 20,000-operation runs of the chain generator in ``make
+       rates`` (rate_chain and long_chain) stop at their one-hour limit
+       without a result.
+     - Each receive walks a bucket of 200 to 480 entries, and tb_engine with
+       its reference model runs at roughly 500 to 1,000 cycles a second on
+       such lists. Both runs are listed misses (tests/known_misses.tsv).

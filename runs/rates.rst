@@ -34,8 +34,9 @@ by the one-hour limit of tb/run_engine_tests.sh before they printed a
 result. Each of their receives walks a bucket of 200 to 480 entries, and
 tb_engine with its reference model runs at roughly 500 to 1,000 core_clk
 cycles a second on such lists, so a chain run needs several hours. The
-runner counts them as failed (35 passed, 2 failed in the runner's count),
-which stopped ``make rates`` before its top-level part.
+runner counted them as failed (35 passed, 2 failed), which stopped ``make
+rates`` before its top-level part. They are now listed misses (K21) in
+tests/known_misses.tsv, so a later ``make rates`` reports them and goes on.
 
 The generator figures mix matches at every depth and are not the figure of
 the specification's rate target, which holds for matches within the first

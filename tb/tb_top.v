@@ -474,6 +474,9 @@ module tb_top;
     task send_op(input [3:0] opcode, input integer engine, input [15:0] comm, input [15:0] src,
                  input [30:0] tag, input any_tag);
         begin
+            // long runs hold back while the ASIC model's host queue is full
+            while (asic.queue_count[engine] >= asic.ENGINE_QUEUE)
+                #(100000.0);
             asic.queue_op(make_op(opcode, engine, comm, src, tag, any_tag, next_handle[engine]));
             next_handle[engine] = next_handle[engine] + 20'd1;
         end
@@ -588,7 +591,7 @@ module tb_top;
         begin
             asic.result_stalls = 1;
             random_ops(op_count);
-            wait_idle(400, "smoke traffic");
+            wait_idle(400 + op_count / 10, "smoke traffic");
             check_counters();
         end
     endtask

@@ -85,6 +85,6 @@ main open items are listed here.
 | Back-to-back deep posted hits over 600 ns (K3, DR-11) | one posted search at a time; 940.9 ns measured, test kept as a listed miss |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers |
 | Training rules L2 and L3 not applied by link_core (K12) | a stalled training restarts by the 11.6 ms time-out |
-| Full-length rate runs of the chain generator, four-seed place and route, bitstream | the chain rate runs exceed their one-hour limit; place and route does not finish (K15) |
+| Chain-generator rate runs (K21), four-seed place and route, bitstream | the chain rate runs stop at their one-hour limit and are listed misses; place and route does not finish (K15) |
 | Error injection reaches only the link bits of a bank word (K17) | a fault that drops the window reload after a corrected refill is not caught |
 | Nothing tried on a board (K11) | out of scope |
