@@ -50,6 +50,16 @@ eight entries. That target is measured by two directed cases:
 The eighth-entry case is the listed miss K19 (24.02 cycles per operation
 against the bound of six).
 
-The top-level part of ``make rates`` (latency and smoke tests with 20,000
-operations) was started on its own afterwards; its result is in the table of
-the README when it finished.
+The top-level part of ``make rates`` (``tb/run_top_tests.sh latency smoke --
++ops=20000``) was then run on its own. Its smoke run first overflowed the
+ASIC model's host queue of 4,096 operations per engine, a testbench limit
+(10 checks failed with "host queue overflow"). After the testbench was made
+to wait for room in that queue (commit 20a6f0b), both tests passed:
+
+::
+
+   latency: 22 passed, 0 failed (exit 0, 85 s wall)
+   smoke: 16 passed, 0 failed (exit 0, 945 s wall)
+   ops 20000, results 20000, ASIC: 0 retrains, 0 rewinds, 8 CRC errors seen, 1 torn flits, 0 NAK flits
+
+This run used the testbench and RTL of commit 20a6f0b.
