@@ -1526,7 +1526,7 @@ closed is not reused.
    * - K15
      - Timing is not met on the full device, and the whole design has not
        been routed. After placement with the netlist of commit d652f9a,
-       core_clk is estimated at 42.9 to 54.1 MHz and rx_clk at 73.5 to
+       core_clk is estimated at 36.1 to 54.1 MHz and rx_clk at 73.5 to
        146.7 MHz (runs/full_pnr_routing.rst).
      - The units routed alone reach 100.35 MHz (bucket store), 89.31 MHz
        (whole engine) and 126 to 130 MHz (link core) against the 120 MHz

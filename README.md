@@ -62,9 +62,9 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 | 600 ns for a hit among 64 posted receives | met | worst 574.2 ns (head lanes 0 to 3: 574.2, 562.4, 550.7, 572.4 ns), top-level `latency` test, commit d652f9a |
 | 600 ns for back-to-back deep hits | not met | 940.9 ns for the second of two hits at positions 60 and 59, top-level `latency_pair` test (listed miss), commit d652f9a (DR-11, K3) |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the eighth entry 24.02 (listed miss K19); any-source window hits 13 (K16); `make rates`, commit 27ac128 (runs/rates.rst) |
-| core_clk 90 MHz on the full device | not met | 42.9 to 54.1 MHz estimated after placement, d652f9a netlist, four placements (runs/full_pnr_routing.rst); the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
+| core_clk 90 MHz on the full device | not met | 36.1 to 54.1 MHz estimated after placement, d652f9a netlist, four placements (runs/full_pnr_routing.rst); the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
 | rx_clk 150 MHz on the full device | not met | 73.5 to 146.7 MHz estimated after placement, d652f9a netlist (146.7 with placement for wire length); the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
-| tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met, both after placement only | tx_clk 96.7 to 145.3 MHz, reg_clk 127.7 to 143.6 MHz estimated, d4f0ed0 and d652f9a netlists (runs/full_pnr_routing.rst) |
+| tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met, both after placement only | tx_clk 96.7 to 145.3 MHz, reg_clk 79.0 to 143.6 MHz estimated, d4f0ed0 and d652f9a netlists (runs/full_pnr_routing.rst) |
 | Whole design routed; four seeds, hold and crossings checked | not met | no run finished routing: router1 left 104,086 of about 323,000 arcs after 9,699 s and slowing (d652f9a, static placer, --no-tmdriv); router2 stalls near 60,000 overused wires (runs/full_pnr_routing.rst, K15); no bitstream |
 | Line coverage of the RTL at least 90% | met | 97.70% (1,145 of 1,172 lines), `make coverage`, commit 27ac128 (RTL of d652f9a) |
 | Murphi models | met | `make model`: both models pass and every failing variant reaches its error (runs/model/model_checks.rst); run again from a clean clone of commit adb9c66 in 7 min 33 s |
