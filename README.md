@@ -58,7 +58,7 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 |---|---|---|
 | Fits the device | met | 59,799 LUT4 (71.5%), 48,667 FF, 184 of 208 DP16KD, `make synth`, commit d652f9a; 70,927 logic cells (84%) in nextpnr (runs/full_pnr_routing.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
-| Matching order against the linear-list model | met in the runs made | engine suite 37 runs pass plus one listed miss (DR-1 to DR-3, SR-1 to SR-5, the Murphi traces, overflow, drain, ECC), top-level CI selection 72 checks pass, `bash .ci/run` in a clean clone of commit 4a8c73d; full top-level list (`tb/run_top_tests.sh`, eleven tests) 256 checks pass plus the listed miss `latency_pair`, RTL of commit d652f9a; `make rates`: 20,000-operation runs of seven engine generators and the top-level smoke pass, the chain generator is a listed miss (runs/rates.rst) |
+| Matching order against the linear-list model | met in the runs made | engine suite 37 runs pass plus one listed miss (DR-1 to DR-3, SR-1 to SR-5, the Murphi traces, overflow, drain, ECC), top-level CI selection 72 checks pass, `bash .ci/run` in a clean clone of commit 20a6f0b; full top-level list (`tb/run_top_tests.sh`, eleven tests) 256 checks pass plus the listed miss `latency_pair`, RTL of commit d652f9a; `make rates`: 20,000-operation runs of seven engine generators and the top-level smoke pass, the chain generator is a listed miss (runs/rates.rst) |
 | 600 ns for a hit among 64 posted receives | met | worst 574.2 ns (head lanes 0 to 3: 574.2, 562.4, 550.7, 572.4 ns), top-level `latency` test, commit d652f9a |
 | 600 ns for back-to-back deep hits | not met | 940.9 ns for the second of two hits at positions 60 and 59, top-level `latency_pair` test (listed miss), commit d652f9a (DR-11, K3) |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the eighth entry 24.02 (listed miss K19); any-source window hits 13 (K16); `make rates`, commit 27ac128 (runs/rates.rst) |
@@ -70,8 +70,8 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 | Murphi models | met | `make model`: both models pass and every failing variant reaches its error (runs/model/model_checks.rst); run again from a clean clone of commit adb9c66 in 7 min 33 s |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit d652f9a |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit d652f9a, 29 min to build (runs/netlist_smoke.rst) |
-| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI of commit 4a8c73d |
-| CI time | 20.4 minutes | `bash .ci/run` in a clean clone of commit 4a8c73d, 7 passed, 0 failed, on a machine also running place and route |
+| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI of commit 20a6f0b |
+| CI time | 18.4 minutes | `bash .ci/run` in a clean clone of commit 20a6f0b, 7 passed, 0 failed, on a machine also running place and route (the commits after it change only documents and run records) |
 
 ## Known issues
 
