@@ -106,12 +106,12 @@ still queued, seconds).
    d652f9a, static, seed 1, --no-tmdriv
    Info:     360000 |    72372     287010 |  391   609 |    133412|      11.31    4281.13|
    Info:     552000 |   152050     398999 |  356   644 |    104086|       8.52    9699.42|
+   Info:     614000 |   179898     433058 |  396   604 |     95371|      22.05   11839.41|
 
 Both start near 323,000 arcs. Router1 clears arcs quickly at first and then
 slows while it rips up more and more of them. The --no-tmdriv run cleared
-about 8 arcs a second in its second hour, 4 in its third and under 2 at the
-end, with 104,086 arcs still queued after 9,699 s when this record was
-written. Router2, run with eight threads on the wire-length placement,
+about 8 arcs a second in its second hour and about 4 in its third, with
+95,371 arcs still queued after 11,839 s when it was stopped. Router2, run with eight threads on the wire-length placement,
 stalls near 60,000 overused
 wires and then rises again, as it did with the default thread count on the
 timing-driven placement of the d4f0ed0 netlist (67,214 overused wires at its

@@ -65,7 +65,7 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 | core_clk 90 MHz on the full device | not met | 36.1 to 54.1 MHz estimated after placement, d652f9a netlist, four placements (runs/full_pnr_routing.rst); the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
 | rx_clk 150 MHz on the full device | not met | 73.5 to 146.7 MHz estimated after placement, d652f9a netlist (146.7 with placement for wire length); the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met, both after placement only | tx_clk 96.7 to 145.3 MHz, reg_clk 79.0 to 143.6 MHz estimated, d4f0ed0 and d652f9a netlists (runs/full_pnr_routing.rst) |
-| Whole design routed; four seeds, hold and crossings checked | not met | no run finished routing: router1 left 104,086 of about 323,000 arcs after 9,699 s and slowing (d652f9a, static placer, --no-tmdriv); router2 stalls near 60,000 overused wires (runs/full_pnr_routing.rst, K15); no bitstream |
+| Whole design routed; four seeds, hold and crossings checked | not met | no run finished routing: router1 left 95,371 of about 323,000 arcs after 11,839 s, clearing about 4 a second (d652f9a, static placer, --no-tmdriv); router2 stalls near 60,000 overused wires (runs/full_pnr_routing.rst, K15); no bitstream |
 | Line coverage of the RTL at least 90% | met | 97.70% (1,145 of 1,172 lines), `make coverage`, commit 27ac128 (RTL of d652f9a) |
 | Murphi models | met | `make model`: both models pass and every failing variant reaches its error (runs/model/model_checks.rst); run again from a clean clone of commit adb9c66 in 7 min 33 s |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit d652f9a |
