@@ -12,7 +12,9 @@ ROUTER      := router1
 ALLOW_FAIL  :=
 PNR_OPTIONS :=
 PNR_PLACER  := static
-export PNR_OPTIONS PNR_PLACER
+PNR_THREADS :=
+PNR_ROUTE_SETTINGS :=
+export PNR_OPTIONS PNR_PLACER PNR_THREADS PNR_ROUTE_SETTINGS
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v rtl/*/*.v))
 RTL_HEADERS := $(sort $(wildcard rtl/*.vh))
@@ -25,11 +27,11 @@ SYNTH_KEY   := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl)
 SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON  := $(SYNTH_DIR)/$(TOP).json
 
-PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) $(PNR_OPTIONS); cat $(LPF) flow/pnr.sh 2>/dev/null) | sha256sum | cut -c1-16)
+PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) $(PNR_OPTIONS) $(PNR_THREADS) $(PNR_ROUTE_SETTINGS); cat $(LPF) flow/pnr.sh flow/pnr_settings.py 2>/dev/null) | sha256sum | cut -c1-16)
 PNR_ROOT    := $(BUILD)/pnr/$(SYNTH_KEY)-$(PNR_KEY)
 
 .PHONY: all test lint sim-engine sim-top sim-units synth pack ci pnr seeds picture bitstream \
-        ooc model coverage rates netlist-smoke four-state mutate release clean
+        ooc model coverage rates netlist-smoke four-state mutate release clean full full-run pnr-root
 
 all: ci
 
@@ -51,7 +53,11 @@ sim-top:
 test: lint sim-units sim-engine sim-top
 
 # ---------------------------------------------------------------- synthesis
-$(SYNTH_JSON): $(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl
+# The folder name is the hash of the inputs' content, so the rules below do not
+# compare file dates: a folder that holds its product is up to date.
+.DELETE_ON_ERROR:
+
+$(SYNTH_JSON):
 	mkdir -p $(SYNTH_DIR)
 	echo "$(SYNTH_KEY)" > $(SYNTH_DIR)/key
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" \
@@ -68,7 +74,7 @@ pack: synth
 ci: test synth pack
 
 # ---------------------------------------------------------------- place and route
-$(PNR_ROOT)/seed%/exit_status: $(SYNTH_JSON) $(LPF) flow/pnr.sh
+$(PNR_ROOT)/seed%/exit_status: | $(SYNTH_JSON)
 	flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_ROOT)/seed$* $* $(ROUTER) $(if $(ALLOW_FAIL),allow-fail) || true
 
 pnr: $(PNR_ROOT)/seed$(SEED)/exit_status
@@ -82,6 +88,26 @@ picture: $(PNR_ROOT)/seed$(SEED)/exit_status
 
 bitstream: pnr
 	ecppack --compress $(PNR_ROOT)/seed$(SEED)/mpo_top.config $(PNR_ROOT)/seed$(SEED)/mpo_top.bit
+
+# The full-size trial run: synthesis, place and route of the whole design with
+# the router settings that finish routing (FULL_* below), ecppack of whatever
+# routes, then the clock, hold and crossing checks. It fails unless routing
+# completes and the bitstream is written; the timing check then reports each
+# clock and, while a clock misses, fails the target as well.
+FULL_ROUTER   := router2
+FULL_OPTIONS  := --no-tmdriv
+FULL_THREADS  := 4
+FULL_SETTINGS :=
+full: $(SYNTH_JSON)
+	$(MAKE) full-run ROUTER=$(FULL_ROUTER) ALLOW_FAIL=1 PNR_OPTIONS="$(FULL_OPTIONS)" \
+	    PNR_THREADS="$(FULL_THREADS)" PNR_ROUTE_SETTINGS="$(FULL_SETTINGS)"
+
+full-run: $(PNR_ROOT)/seed$(SEED)/exit_status
+	grep -q "Routing complete" $(PNR_ROOT)/seed$(SEED)/nextpnr.log
+	ecppack --compress $(PNR_ROOT)/seed$(SEED)/mpo_top.config $(PNR_ROOT)/seed$(SEED)/mpo_top.bit
+	ls -l $(PNR_ROOT)/seed$(SEED)/mpo_top.bit
+	flow/placement_png.py $(PNR_ROOT)/seed$(SEED)/placed.svg $(BUILD)/placement.png
+	flow/check_timing.py $(PNR_ROOT)/seed$(SEED)
 
 # ---------------------------------------------------------------- units alone
 ooc:
@@ -112,3 +138,7 @@ release: ci seeds picture bitstream ooc rates coverage netlist-smoke four-state 
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/ooc
+
+# folder of the place-and-route run that the current variables select
+pnr-root:
+	@echo $(PNR_ROOT)

@@ -1,13 +1,23 @@
 #!/bin/sh
 # ============================================================================
-# pnr.sh : nextpnr-ecp5 place and route of the top level
+# pnr.sh : nextpnr-ecp5 place and route of the top level, in two stages
 # ============================================================================
 # usage: flow/pnr.sh <synth.json> <lpf> <out_dir> <seed> [router1|router2] [allow-fail]
 #
+# Stage 1 places the design and writes it as placed.json (--no-route --write).
+# Stage 2 routes that placement (--no-place). A later call with the same
+# placement command reuses placed.json, so a router or its settings can be
+# changed without placing again. Both commands are recorded in <out_dir>/command.
+#
 # Sign-off runs leave out --timing-allow-fail. A trial run may pass allow-fail
 # to get a routed configuration while a clock still misses, and its record must
-# say so. PNR_PLACER picks the placer (static by default) and PNR_OPTIONS adds
-# nextpnr options (for example --no-tmdriv).
+# say so. Environment:
+#   PNR_PLACER          placer (static by default)
+#   PNR_OPTIONS         further nextpnr options for both stages (e.g. --no-tmdriv)
+#   PNR_THREADS         --threads for the routing stage
+#   PNR_ROUTE_SETTINGS  key=value nextpnr settings for the routing stage that
+#                       have no command-line option (e.g. router2/bbMargin/x=8);
+#                       flow/pnr_settings.py adds them to a copy of placed.json
 set -eu
 
 json=$1
@@ -17,23 +27,56 @@ seed=$4
 router=${5:-router1}
 allow=""
 if [ "${6:-}" = "allow-fail" ]; then allow="--timing-allow-fail"; fi
+flow=$(dirname "$0")
 
 mkdir -p "$out"
+device="--85k --package CABGA756 --speed 8"
 
-# ---------------------------------------------------------------- place and route
-set -- --85k --package CABGA756 --speed 8 \
-    --json "$json" --lpf "$lpf" \
-    --placer "${PNR_PLACER:-static}" --router "$router" --seed "$seed" \
-    $allow ${PNR_OPTIONS:-} \
-    --textcfg "$out/mpo_top.config" \
-    --report "$out/report.json" --detailed-timing-report \
-    --placed-svg "$out/placed.svg" \
-    --log "$out/nextpnr.log"
-echo "nextpnr-ecp5 $*" > "$out/command"
+# ---------------------------------------------------------------- stage 1: place
+place="nextpnr-ecp5 $device --json $json --lpf $lpf --placer ${PNR_PLACER:-static} --seed $seed $allow ${PNR_OPTIONS:-} --no-route --write $out/placed.json --placed-svg $out/placed.svg --log $out/place.log"
+echo "$place" > "$out/place_command.new"
+if [ -f "$out/placed.json" ] && [ "$(cat "$out/place_status" 2>/dev/null)" = "0" ] &&
+   cmp -s "$out/place_command.new" "$out/place_command"; then
+    echo "pnr.sh: reusing the placement in $out/placed.json"
+else
+    rm -f "$out/placed.json" "$out/place_status"
+    mv "$out/place_command.new" "$out/place_command"
+    set +e
+    $place > "$out/place_stdout.txt" 2>&1
+    status=$?
+    set -e
+    echo "$status" > "$out/place_status"
+    if [ "$status" != 0 ]; then
+        echo "$status" > "$out/exit_status"
+        cp "$out/place_command" "$out/command"
+        exit "$status"
+    fi
+fi
+rm -f "$out/place_command.new"
+
+# ---------------------------------------------------------------- stage 2: route
+# The settings stored in placed.json are read after the command line and take
+# its place, so the router and the thread count are written into them as well.
+threads=""
+thread_setting=""
+if [ -n "${PNR_THREADS:-}" ]; then
+    threads="--threads $PNR_THREADS"
+    thread_setting="threads=$PNR_THREADS"
+fi
+# shellcheck disable=SC2086
+"$flow/pnr_settings.py" "$out/placed.json" "$out/route_in.json" router="$router" $thread_setting \
+    ${PNR_ROUTE_SETTINGS:-} > "$out/route_settings.txt"
+route="nextpnr-ecp5 $device --json $out/route_in.json --lpf $lpf --no-pack --no-place --router $router --seed $seed $allow ${PNR_OPTIONS:-} $threads --textcfg $out/mpo_top.config --report $out/report.json --detailed-timing-report --log $out/nextpnr.log"
+{
+    cat "$out/place_command"
+    echo "$route"
+    sed 's/^pnr_settings: [^:]*: /setting /' "$out/route_settings.txt"
+} > "$out/command"
 
 set +e
-nextpnr-ecp5 "$@" > "$out/stdout.txt" 2>&1
+$route > "$out/stdout.txt" 2>&1
 status=$?
 set -e
+rm -f "$out/route_in.json"
 echo "$status" > "$out/exit_status"
 exit "$status"
