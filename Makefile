@@ -14,7 +14,8 @@ PNR_OPTIONS :=
 PNR_PLACER  := static
 PNR_THREADS :=
 PNR_ROUTE_SETTINGS :=
-export PNR_OPTIONS PNR_PLACER PNR_THREADS PNR_ROUTE_SETTINGS
+PNR_FLOORPLAN := ebr
+export PNR_OPTIONS PNR_PLACER PNR_THREADS PNR_ROUTE_SETTINGS PNR_FLOORPLAN
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v rtl/*/*.v))
 RTL_HEADERS := $(sort $(wildcard rtl/*.vh))
@@ -23,11 +24,15 @@ PRIM_MODELS := $(sort $(wildcard tb/prim/*.v))
 # Each stage's folder is named by a hash of its inputs' content.
 content_key = $(shell cat $(1) | sha256sum | cut -c1-16)
 
-SYNTH_KEY   := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl)
+# TRIAL_WINDOW=<n> builds a routability probe with bucket head windows of n
+# entries (flow/synth_window.tcl); it is not the product and is not simulated.
+TRIAL_WINDOW :=
+SYNTH_SCRIPT := $(if $(TRIAL_WINDOW),flow/synth_window.tcl,flow/synth.tcl)
+SYNTH_KEY   := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) $(SYNTH_SCRIPT))$(if $(TRIAL_WINDOW),-window$(TRIAL_WINDOW))
 SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON  := $(SYNTH_DIR)/$(TOP).json
 
-PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) $(PNR_OPTIONS) $(PNR_THREADS) $(PNR_ROUTE_SETTINGS); cat $(LPF) flow/pnr.sh flow/pnr_settings.py 2>/dev/null) | sha256sum | cut -c1-16)
+PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) $(PNR_OPTIONS) $(PNR_THREADS) $(PNR_ROUTE_SETTINGS) $(PNR_FLOORPLAN); cat $(LPF) flow/pnr.sh flow/pnr_settings.py flow/floorplan.py flow/ebr_sites.py 2>/dev/null) | sha256sum | cut -c1-16)
 PNR_ROOT    := $(BUILD)/pnr/$(SYNTH_KEY)-$(PNR_KEY)
 
 .PHONY: all test lint sim-engine sim-top sim-units synth pack ci pnr seeds picture bitstream \
@@ -60,8 +65,8 @@ test: lint sim-units sim-engine sim-top
 $(SYNTH_JSON):
 	mkdir -p $(SYNTH_DIR)
 	echo "$(SYNTH_KEY)" > $(SYNTH_DIR)/key
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" \
-	    yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl > /dev/null
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_WINDOW_DEPTH=$(TRIAL_WINDOW) \
+	    yosys -q -l $(SYNTH_DIR)/yosys.log -c $(SYNTH_SCRIPT) > /dev/null
 
 synth: $(SYNTH_JSON)
 	flow/check_synth.py $(SYNTH_DIR)/stat.txt
@@ -99,7 +104,7 @@ FULL_OPTIONS  := --no-tmdriv
 FULL_THREADS  := 4
 FULL_SETTINGS :=
 full: $(SYNTH_JSON)
-	$(MAKE) full-run ROUTER=$(FULL_ROUTER) ALLOW_FAIL=1 PNR_OPTIONS="$(FULL_OPTIONS)" \
+	$(MAKE) full-run TRIAL_WINDOW=$(TRIAL_WINDOW) ROUTER=$(FULL_ROUTER) ALLOW_FAIL=1 PNR_OPTIONS="$(FULL_OPTIONS)" \
 	    PNR_THREADS="$(FULL_THREADS)" PNR_ROUTE_SETTINGS="$(FULL_SETTINGS)"
 
 full-run: $(PNR_ROOT)/seed$(SEED)/exit_status

@@ -12,6 +12,8 @@
 # Sign-off runs leave out --timing-allow-fail. A trial run may pass allow-fail
 # to get a routed configuration while a clock still misses, and its record must
 # say so. Environment:
+#   PNR_FLOORPLAN       ebr (default), ebr-split or ebr-center: block RAM sites from
+#                       flow/floorplan.py; none: the placer chooses them
 #   PNR_PLACER          placer (static by default)
 #   PNR_OPTIONS         further nextpnr options for both stages (e.g. --no-tmdriv)
 #   PNR_THREADS         --threads for the routing stage
@@ -32,9 +34,40 @@ flow=$(dirname "$0")
 mkdir -p "$out"
 device="--85k --package CABGA756 --speed 8"
 
+# ---------------------------------------------------------------- stage 0: floorplan
+# PNR_FLOORPLAN=ebr (the default) fixes every block RAM's site with
+# flow/floorplan.py (plan "rows"), ebr-split and ebr-center with its plans
+# "split" and "center";
+# PNR_FLOORPLAN=none leaves all sites to the placer.
+case "${PNR_FLOORPLAN:-ebr}" in
+ebr|ebr-split|ebr-center)
+    if [ ! -s "$out/ebr_sites.txt" ]; then
+        echo '{"modules":{"top":{"attributes":{"top":"00000000000000000000000000000001"},"ports":{},"cells":{},"netnames":{}}}}' \
+            > "$out/empty.json"
+        EBR_SITES_OUT="$out/ebr_sites.new" nextpnr-ecp5 $device --json "$out/empty.json" \
+            --run "$flow/ebr_sites.py" > "$out/ebr_sites.log" 2>&1
+        mv "$out/ebr_sites.new" "$out/ebr_sites.txt"
+        rm -f "$out/empty.json"
+    fi
+    plan=rows
+    if [ "${PNR_FLOORPLAN:-ebr}" = ebr-split ]; then plan=split; fi
+    if [ "${PNR_FLOORPLAN:-ebr}" = ebr-center ]; then plan=center; fi
+    "$flow/floorplan.py" "$json" "$out/floorplan.json" "$out/ebr_sites.txt" "$plan" > "$out/floorplan.txt"
+    json="$out/floorplan.json"
+    ;;
+none)
+    echo "floorplan: none" > "$out/floorplan.txt"
+    ;;
+*)
+    echo "pnr.sh: unknown PNR_FLOORPLAN ${PNR_FLOORPLAN}" >&2
+    exit 2
+    ;;
+esac
+
 # ---------------------------------------------------------------- stage 1: place
 place="nextpnr-ecp5 $device --json $json --lpf $lpf --placer ${PNR_PLACER:-static} --seed $seed $allow ${PNR_OPTIONS:-} --no-route --write $out/placed.json --placed-svg $out/placed.svg --log $out/place.log"
-echo "$place" > "$out/place_command.new"
+# the floorplan's plan is part of what a reused placement must match
+{ echo "$place"; cat "$out/floorplan.txt"; } > "$out/place_command.new"
 if [ -f "$out/placed.json" ] && [ "$(cat "$out/place_status" 2>/dev/null)" = "0" ] &&
    cmp -s "$out/place_command.new" "$out/place_command"; then
     echo "pnr.sh: reusing the placement in $out/placed.json"
