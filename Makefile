@@ -89,7 +89,7 @@ seeds: $(foreach s,$(SEEDS),$(PNR_ROOT)/seed$(s)/exit_status)
 	flow/check_timing.py --seeds $(SEED) $(foreach s,$(SEEDS),$(PNR_ROOT)/seed$(s))
 
 picture: $(PNR_ROOT)/seed$(SEED)/exit_status
-	flow/placement_png.py $(PNR_ROOT)/seed$(SEED)/placed.svg $(BUILD)/placement.png
+	flow/placement_map.py $(PNR_ROOT)/seed$(SEED)/placed.json $(BUILD)/placement.png
 
 bitstream: pnr
 	ecppack --compress $(PNR_ROOT)/seed$(SEED)/mpo_top.config $(PNR_ROOT)/seed$(SEED)/mpo_top.bit
@@ -111,7 +111,7 @@ full-run: $(PNR_ROOT)/seed$(SEED)/exit_status
 	grep -q "Routing complete" $(PNR_ROOT)/seed$(SEED)/nextpnr.log
 	ecppack --compress $(PNR_ROOT)/seed$(SEED)/mpo_top.config $(PNR_ROOT)/seed$(SEED)/mpo_top.bit
 	ls -l $(PNR_ROOT)/seed$(SEED)/mpo_top.bit
-	flow/placement_png.py $(PNR_ROOT)/seed$(SEED)/placed.svg $(BUILD)/placement.png
+	flow/placement_map.py $(PNR_ROOT)/seed$(SEED)/placed.json $(BUILD)/placement.png
 	flow/check_timing.py $(PNR_ROOT)/seed$(SEED)
 
 # ---------------------------------------------------------------- units alone

@@ -98,9 +98,17 @@ replay buffer, 4 blocks instead of 8 (-4). No store is padded to reach these
 figures.
 
 The EBR sites lie in four rows of 52 blocks (tile rows 22, 46, 70 and 82).
-Each engine is floorplanned as a band around one row, where its 45 blocks
-fit. The replay buffer and the result queue take 6 of the 28 blocks left over
-in the four rows.
+The block RAM sites are fixed by flow/floorplan.py. Each engine takes one
+quadrant, the left or right half of two rows (engines 0 and 2 in rows 22 and
+46, engines 1 and 3 in rows 70 and 82), because rows 70 and 82 lie only 12
+tiles apart and a band around each single row would leave those two engines
+little room. The three blocks of each bucket bank, each posted lane, the
+handle RAM and the operation queue sit side by side; the plan ``rows``,
+which flow/pnr.sh uses by default, puts the eight bucket banks and two handle
+blocks in the outer row and the rest in the inner row. The replay buffer
+takes 4 of the 28 blocks left over, at the transmit side of engine 1's inner
+row. Without fixed sites the placer spread the three blocks of one bank over a
+row or over two rows (runs/full_pnr_floorplan.rst).
 
 LUTs and flip-flops
 -------------------
@@ -1526,15 +1534,19 @@ closed is not reused.
    * - K15
      - Timing is not met on the full device, and the whole design has not
        been routed. After placement with the netlist of commit d652f9a,
-       core_clk is estimated at 36.1 to 54.1 MHz and rx_clk at 73.5 to
-       146.7 MHz (runs/full_pnr_routing.rst).
+       core_clk is estimated at 36.1 to 55.1 MHz and rx_clk at 73.5 to
+       146.7 MHz (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst).
      - The units routed alone reach 100.35 MHz (bucket store), 89.31 MHz
        (whole engine) and 126 to 130 MHz (link core) against the 120 MHz
        aimed at, and the full device takes about a third back. Routing does
-       not converge in the time of a run at 84% logic fill: router1 slows
-       to a few arcs a second with more than 100,000 arcs left, and router2
-       stalls near 60,000 overused wires, 72% of them on the bucket stores'
-       nets (head windows, bank lanes, lane words and key broadcast).
+       not finish within a run of a few hours at 84% logic fill. With the
+       block RAM floorplan (flow/floorplan.py) the placed wire is 10.7%
+       shorter and router1 runs about twice as fast as before, but it still
+       had 75,716 of 324,766 arcs queued after 8,641 s. Router2 falls to
+       about 50,000 overused wires by its fifth to ninth iteration and then
+       rises, with every setting tried, and does so even for a probe with
+       one-entry windows at 71% fill. The overuse lies around the EBR rows,
+       on the bucket stores' windows, lanes, lane words and key broadcast.
    * - K16
      - An any-source match found in the head windows takes 13 cycles per
        operation, and a match behind the window 18 + n cycles for n entries

@@ -111,11 +111,12 @@ still queued, seconds).
 Both start near 323,000 arcs. Router1 clears arcs quickly at first and then
 slows while it rips up more and more of them. The --no-tmdriv run cleared
 about 8 arcs a second in its second hour and about 4 in its third, with
-95,371 arcs still queued after 11,839 s when it was stopped. Router2, run with eight threads on the wire-length placement,
-stalls near 60,000 overused
-wires and then rises again, as it did with the default thread count on the
-timing-driven placement of the d4f0ed0 netlist (67,214 overused wires at its
-seventh iteration):
+95,371 arcs still queued after 11,839 s when it was stopped. Router2, run
+with eight threads on the wire-length placement for about 23 minutes (seven
+iterations), fell to about 60,000 overused wires and then rose again, as it
+did with the default thread count on the timing-driven placement of the
+d4f0ed0 netlist (67,214 overused wires at its seventh iteration). Longer
+router2 runs are in runs/full_pnr_floorplan.rst:
 
 ::
 
@@ -153,9 +154,11 @@ multiplexers do not lower the count.
 Placement picture
 =================
 
-runs/placement_d652f9a_seed1.png is the placement of the d652f9a run with
---no-tmdriv (flow/placement_png.py from nextpnr's placed.svg). Logic fills
-the device evenly, and the picture does not tell the engines apart.
+The picture of the d652f9a run with --no-tmdriv (flow/placement_png.py from
+nextpnr's placed.svg) showed logic filling the device evenly and did not tell
+the engines apart. It has been replaced by runs/placement_floorplan_rows.png,
+a placement with fixed block RAM sites coloured by unit
+(runs/full_pnr_floorplan.rst).
 
 Where the logic is
 ==================

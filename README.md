@@ -37,8 +37,9 @@ Full-size runs are make targets outside CI:
 | Target | What it runs |
 |---|---|
 | make seeds | place and route of the whole design on seeds 1 to 4 (seed 1 is committed), clock, hold and crossing checks |
-| make pnr | one seed; `ALLOW_FAIL=1`, `ROUTER`, `PNR_PLACER` and `PNR_OPTIONS` make a trial run, which flow/check_timing.py never passes as sign-off |
+| make pnr | one seed; `ALLOW_FAIL=1`, `ROUTER`, `PNR_PLACER`, `PNR_OPTIONS`, `PNR_THREADS`, `PNR_ROUTE_SETTINGS` (nextpnr settings without an option, such as `router2/bbMargin/x=8`) and `PNR_FLOORPLAN` (`ebr`, the default, `ebr-split`, `ebr-center` or `none`) make a trial run, which flow/check_timing.py never passes as sign-off |
 | make bitstream | ecppack of the committed seed |
+| make full | the full-size trial run: synthesis, block RAM floorplan, placement, routing with the `FULL_*` router settings of the Makefile, ecppack, a placement picture and the timing checks; it fails while routing does not complete or a clock misses. `TRIAL_WINDOW=<n>` builds a routability probe with n-entry bucket windows instead of the product (not simulated) |
 | make ooc | the bucket store, the engine and the link core placed and routed alone at 120 MHz |
 | make rates | long engine and top-level runs that report operation rates and latency |
 | make coverage | line coverage of the RTL under all testbenches (Verilator), failing below 90% |
@@ -47,8 +48,10 @@ Full-size runs are make targets outside CI:
 | make model | the two Murphi models and their failing variants |
 | make release | all of the above |
 
-`build/` holds every product. Each stage's folder is named by a hash of its inputs, so an
-unchanged stage is not run again.
+`build/` holds every product. Each stage's folder is named by a hash of its inputs' content
+(no file dates are compared), so an unchanged stage is not run again. Place and route runs in
+two stages (flow/pnr.sh): placement writes placed.json, and routing reads it, so a router
+setting can be changed without placing again.
 
 ## Status
 
@@ -62,16 +65,16 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 | 600 ns for a hit among 64 posted receives | met | worst 574.2 ns (head lanes 0 to 3: 574.2, 562.4, 550.7, 572.4 ns), top-level `latency` test, commit d652f9a |
 | 600 ns for back-to-back deep hits | not met | 940.9 ns for the second of two hits at positions 60 and 59, top-level `latency_pair` test (listed miss), commit d652f9a (DR-11, K3) |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the eighth entry 24.02 (listed miss K19); any-source window hits 13 (K16); `make rates`, commit 27ac128 (runs/rates.rst) |
-| core_clk 90 MHz on the full device | not met | 36.1 to 54.1 MHz estimated after placement, d652f9a netlist, four placements (runs/full_pnr_routing.rst); the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
+| core_clk 90 MHz on the full device | not met | 36.1 to 55.1 MHz estimated after placement, d652f9a netlist, eleven placements with and without the block RAM floorplan (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst); the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
 | rx_clk 150 MHz on the full device | not met | 73.5 to 146.7 MHz estimated after placement, d652f9a netlist (146.7 with placement for wire length); the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
-| tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met, both after placement only | tx_clk 96.7 to 145.3 MHz, reg_clk 79.0 to 143.6 MHz estimated, d4f0ed0 and d652f9a netlists (runs/full_pnr_routing.rst) |
-| Whole design routed; four seeds, hold and crossings checked | not met | no run finished routing: router1 left 95,371 of about 323,000 arcs after 11,839 s, clearing about 4 a second (d652f9a, static placer, --no-tmdriv); router2 stalls near 60,000 overused wires (runs/full_pnr_routing.rst, K15); no bitstream |
+| tx_clk 150 MHz, reg_clk 50 MHz | open: estimates only | tx_clk 96.7 to 155.1 MHz (155.1 with the floorplan and timing-driven placement), reg_clk 79.0 to 143.6 MHz estimated after placement, d4f0ed0 and d652f9a netlists (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst); no routed figure |
+| Whole design routed; four seeds, hold and crossings checked | not met | no run of the product finished routing (d652f9a netlist). With the block RAM floorplan, router1 still had 75,716 of 324,766 arcs queued after 8,641 s, against 114,083 after 7,200 s without it (runs/full_pnr_floorplan.rst); router2 falls to about 50,000 overused wires and rises again with every setting tried, and does so at 71% fill as well (K15); no bitstream of the product |
 | Line coverage of the RTL at least 90% | met | 97.70% (1,145 of 1,172 lines), `make coverage`, commit 27ac128 (RTL of d652f9a) |
 | Murphi models | met | `make model`: both models pass and every failing variant reaches its error (runs/model/model_checks.rst); run again from a clean clone of commit adb9c66 in 7 min 33 s |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit d652f9a |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit d652f9a, 29 min to build (runs/netlist_smoke.rst) |
-| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI of commit 20a6f0b |
-| CI time | 18.4 minutes | `bash .ci/run` in a clean clone of commit 20a6f0b, 7 passed, 0 failed, on a machine also running place and route (the commits after it change only documents and run records) |
+| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI of commit 555e88b |
+| CI time | 19.2 minutes | `bash .ci/run` in a clean clone of commit 555e88b, 7 passed, 0 failed, on a machine also running six place-and-route runs (the commits after it change only documents, run records and flow scripts that CI does not run) |
 
 ## Known issues
 
@@ -80,7 +83,7 @@ main open items are listed here.
 
 | Issue | Reason |
 |---|---|
-| Whole design not routed, timing not met (K15) | routing does not converge at 84% logic fill with router1 or router2; no block reaches 120 MHz alone (engine 89.31 MHz, bucket store 100.35 MHz) |
+| Whole design not routed, timing not met (K15) | routing does not finish at 84% logic fill: router1 is still clearing a few arcs a second after hours, router2 turns upwards after its fifth to ninth iteration; the overuse lies around the EBR rows on the bucket stores' nets; no block reaches 120 MHz alone (engine 89.31 MHz, bucket store 100.35 MHz) |
 | Receive rate beyond the head window and for any-source hits (K2, K16, K19) | the eight-entry bucket window did not fit, so the default window is four entries and deeper matches walk the bank at 18 + n cycles |
 | Back-to-back deep posted hits over 600 ns (K3, DR-11) | one posted search at a time; 940.9 ns measured, test kept as a listed miss |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers |
