@@ -94,14 +94,16 @@ picture: $(PNR_ROOT)/seed$(SEED)/exit_status
 bitstream: pnr
 	ecppack --compress $(PNR_ROOT)/seed$(SEED)/mpo_top.config $(PNR_ROOT)/seed$(SEED)/mpo_top.bit
 
-# The full-size trial run: synthesis, place and route of the whole design with
-# the router settings that finish routing (FULL_* below), ecppack of whatever
-# routes, then the clock, hold and crossing checks. It fails unless routing
-# completes and the bitstream is written; the timing check then reports each
-# clock and, while a clock misses, fails the target as well.
-FULL_ROUTER   := router2
+# The full-size trial run: synthesis, block RAM floorplan, place and route of
+# the whole design (FULL_* below), ecppack of whatever routes, then the clock,
+# hold and crossing checks. It fails unless routing completes and the
+# bitstream is written; the timing check then reports each clock and, while a
+# clock misses, fails the target as well. Router1 with placement for wire
+# length made the most progress on the whole design; router2 did not finish
+# with any setting tried (runs/full_pnr_floorplan.rst).
+FULL_ROUTER   := router1
 FULL_OPTIONS  := --no-tmdriv
-FULL_THREADS  := 4
+FULL_THREADS  :=
 FULL_SETTINGS :=
 full: $(SYNTH_JSON)
 	$(MAKE) full-run TRIAL_WINDOW=$(TRIAL_WINDOW) ROUTER=$(FULL_ROUTER) ALLOW_FAIL=1 PNR_OPTIONS="$(FULL_OPTIONS)" \
