@@ -1542,11 +1542,14 @@ closed is not reused.
        not finish within a run of a few hours at 84% logic fill. With the
        block RAM floorplan (flow/floorplan.py) the placed wire is 10.7%
        shorter and router1 runs about twice as fast as before, but it still
-       had 75,716 of 324,766 arcs queued after 8,641 s. Router2 falls to
+       had 67,280 of 324,766 arcs queued after 12,670 s, clearing about two
+       a second. Router2 falls to
        about 50,000 overused wires by its fifth to ninth iteration and then
        rises, with every setting tried, and does so even for a probe with
        one-entry windows at 71% fill. The overuse lies around the EBR rows,
        on the bucket stores' windows, lanes, lane words and key broadcast.
+       Router1 had not finished a probe with one-entry windows either
+       (29,211 of 266,503 arcs after 5,289 s).
    * - K16
      - An any-source match found in the head windows takes 13 cycles per
        operation, and a match behind the window 18 + n cycles for n entries

@@ -175,6 +175,18 @@ table gives the minimum and the last iteration seen.
      - 52,308 (9)
      - 1,546,227
 
+The best of them (floorplan ``rows``, bbMargin 8, estimateWeight 1.0,
+currCongWeightMult 1.3), as nextpnr logged it:
+
+::
+
+   iter=4 wires=1497517 overused=58671 overuse=61016
+   iter=5 wires=1515721 overused=52948 overuse=54693
+   iter=6 wires=1531311 overused=49751 overuse=51214
+   iter=7 wires=1546227 overused=49566 overuse=50895
+   iter=8 wires=1559897 overused=50241 overuse=51545
+   iter=9 wires=1572674 overused=52308 overuse=53632
+
 bbMargin is router2's search margin around a net's bounding box (3 tiles by
 default) and estimateWeight the weight of its distance estimate (1.25 by
 default; 1.0 makes the search admissible), and currCongWeightMult the factor
@@ -224,19 +236,19 @@ record was written (arcs, seconds).
      - 103,892
      - 90,540
      - 79,794
-     - 75,716 (8,641)
+     - 67,280 (12,670)
    * - split, --no-tmdriv
      - 131,110
      - 106,563
      - 96,327
      - 86,000
-     - 84,814 (7,309)
+     - 73,916 (11,333)
    * - center, --no-tmdriv
      - 132,074
      - 104,981
      - 91,792
-     - 
-     - 88,242 (6,056)
+     - 82,079
+     - 74,162 (10,062)
    * - rows, timing-driven
      - 163,233
      - 
@@ -244,12 +256,22 @@ record was written (arcs, seconds).
      - 
      - 157,819 (2,023), stopped
 
+The last lines of the ``rows`` run (iterations, arcs rerouted with and
+without rip-up, arcs queued, seconds):
+
+::
+
+   Info:     800000 |   270383     527880 |  463   537 |     67280|      25.13   12670.48|
+   Info:     801000 |   270796     528466 |  413   586 |     67065|      18.87   12689.35|
+
 With the floorplan, router1 reaches a given queue length in about half the
 time, and the three plans are within a few percent of each other. The
 timing-driven placement routes no faster than placement without a
 floorplan, and its run was stopped to free the machine. Every run clears
 arcs more and more slowly: the ``rows`` run cleared about 13 arcs a second
-in its second hour and about 6 in its third.
+in its second hour, about 6 in its third and about 2 in its fourth. The
+runs were still going when the stop came, and none was near the end of its
+queue.
 
 Window-depth probe
 ==================
@@ -300,8 +322,10 @@ does not finish this design at any of the fills tried, and the remaining
 attempts are with router1, nextpnr's default router for this device.
 
 Router1 was also run on both probes' placements. When this record was
-written, the two-entry probe had 70,849 of 293,073 arcs queued after
-3,204 s, and the one-entry probe 87,335 of 266,503 after 1,285 s.
+written, the two-entry probe had 47,735 of 293,073 arcs queued after
+7,213 s, and the one-entry probe 29,211 of 266,503 after 5,289 s (seed 2 of
+the same probe: 61,638 after 2,362 s). Both were still clearing arcs, more
+slowly every hour, and neither had finished.
 
 What limits routing
 ===================

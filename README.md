@@ -68,7 +68,7 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 | core_clk 90 MHz on the full device | not met | 36.1 to 55.1 MHz estimated after placement, d652f9a netlist, eleven placements with and without the block RAM floorplan (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst); the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
 | rx_clk 150 MHz on the full device | not met | 73.5 to 146.7 MHz estimated after placement, d652f9a netlist (146.7 with placement for wire length); the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
 | tx_clk 150 MHz, reg_clk 50 MHz | open: estimates only | tx_clk 96.7 to 155.1 MHz (155.1 with the floorplan and timing-driven placement), reg_clk 79.0 to 143.6 MHz estimated after placement, d4f0ed0 and d652f9a netlists (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst); no routed figure |
-| Whole design routed; four seeds, hold and crossings checked | not met | no run of the product finished routing (d652f9a netlist). With the block RAM floorplan, router1 still had 75,716 of 324,766 arcs queued after 8,641 s, against 114,083 after 7,200 s without it (runs/full_pnr_floorplan.rst); router2 falls to about 50,000 overused wires and rises again with every setting tried, and does so at 71% fill as well (K15); no bitstream of the product |
+| Whole design routed; four seeds, hold and crossings checked | not met | no run of the product finished routing (d652f9a netlist). With the block RAM floorplan, router1 had 79,794 of 324,766 arcs queued after 7,200 s (114,083 without it) and 67,280 after 12,670 s, clearing about two a second (runs/full_pnr_floorplan.rst); router2 falls to about 50,000 overused wires and rises again with every setting tried, and does so at 71% fill as well; router1 had not finished a 71% probe after 5,289 s (K15); no bitstream |
 | Line coverage of the RTL at least 90% | met | 97.70% (1,145 of 1,172 lines), `make coverage`, commit 27ac128 (RTL of d652f9a) |
 | Murphi models | met | `make model`: both models pass and every failing variant reaches its error (runs/model/model_checks.rst); run again from a clean clone of commit adb9c66 in 7 min 33 s |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit d652f9a |
