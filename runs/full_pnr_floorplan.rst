@@ -270,8 +270,8 @@ timing-driven placement routes no faster than placement without a
 floorplan, and its run was stopped to free the machine. Every run clears
 arcs more and more slowly: the ``rows`` run cleared about 13 arcs a second
 in its second hour, about 6 in its third and about 2 in its fourth. The
-runs were still going when the stop came, and none was near the end of its
-queue.
+runs were still going when this record was written, and none was near the
+end of its queue.
 
 Window-depth probe
 ==================
