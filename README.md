@@ -65,7 +65,7 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 | 600 ns for a hit among 64 posted receives | met | worst 574.2 ns (head lanes 0 to 3: 574.2, 562.4, 550.7, 572.4 ns), top-level `latency` test, commit d652f9a |
 | 600 ns for back-to-back deep hits | not met | 940.9 ns for the second of two hits at positions 60 and 59, top-level `latency_pair` test (listed miss), commit d652f9a (DR-11, K3) |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the eighth entry 24.02 (listed miss K19); any-source window hits 13 (K16); `make rates`, commit 27ac128 (runs/rates.rst) |
-| core_clk 90 MHz on the full device | not met | 36.1 to 55.1 MHz estimated after placement, d652f9a netlist, eleven placements with and without the block RAM floorplan (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst); the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
+| core_clk 90 MHz on the full device | not met | 36.1 to 55.1 MHz estimated after placement, d652f9a netlist, eight placements with and without the block RAM floorplan (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst); the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
 | rx_clk 150 MHz on the full device | not met | 73.5 to 146.7 MHz estimated after placement, d652f9a netlist (146.7 with placement for wire length); the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
 | tx_clk 150 MHz, reg_clk 50 MHz | open: estimates only | tx_clk 96.7 to 155.1 MHz (155.1 with the floorplan and timing-driven placement), reg_clk 79.0 to 143.6 MHz estimated after placement, d4f0ed0 and d652f9a netlists (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst); no routed figure |
 | Whole design routed; four seeds, hold and crossings checked | not met | no run of the product finished routing (d652f9a netlist). With the block RAM floorplan, router1 had 79,794 of 324,766 arcs queued after 7,200 s (114,083 without it) and 67,280 after 12,670 s, clearing about two a second (runs/full_pnr_floorplan.rst); router2 falls to about 50,000 overused wires and rises again with every setting tried, and does so at 71% fill as well; router1 had not finished a 71% probe after 5,289 s (K15); no bitstream |
