@@ -36,7 +36,7 @@ PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) 
 PNR_ROOT    := $(BUILD)/pnr/$(SYNTH_KEY)-$(PNR_KEY)
 
 .PHONY: all test lint sim-engine sim-top sim-units synth pack ci pnr seeds picture bitstream \
-        ooc model coverage rates netlist-smoke four-state mutate release clean full full-run pnr-root
+        ooc unit-costs model coverage rates netlist-smoke four-state mutate release clean full full-run pnr-root
 
 all: ci
 
@@ -77,6 +77,19 @@ pack: synth
 	grep -q "Info: Packing" $(SYNTH_DIR)/pack.log
 
 ci: test synth pack
+
+# Cost by unit: hierarchical synthesis of the same sources, summed by
+# flow/unit_costs.py
+UNITS_KEY := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) flow/synth_units.tcl)
+UNITS_DIR := $(BUILD)/units/$(UNITS_KEY)
+
+$(UNITS_DIR)/stat_units.txt:
+	mkdir -p $(UNITS_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(UNITS_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" \
+	    yosys -q -l $(UNITS_DIR)/yosys.log -c flow/synth_units.tcl > /dev/null
+
+unit-costs: $(UNITS_DIR)/stat_units.txt
+	flow/unit_costs.py $< $(TOP)
 
 # ---------------------------------------------------------------- place and route
 $(PNR_ROOT)/seed%/exit_status: | $(SYNTH_JSON)
