@@ -1199,7 +1199,7 @@ table. P runs ahead of B and its work overlaps. W is ``WINDOW_DEPTH``.
    * - RECEIVE hit within the first W entries (compare, tree, removal,
        refill read, predecessor relink)
      - 5
-     - 6 (specific source), 13 (any-source)
+     - 11.03 per receive in a run of hits (K22), 13 any-source (K16)
    * - RECEIVE hit at entries W + 1 to 8 (walk of the bank)
      - 18 + n
      - 19 at depth 5, 22 at depth 8
@@ -1581,3 +1581,11 @@ closed is not reused.
      - Each receive walks a bucket of 200 to 480 entries, and tb_engine with
        its reference model runs at roughly 500 to 1,000 cycles a second on
        such lists. Both runs are listed misses (tests/known_misses.tsv).
+   * - K22
+     - A run of receives that each match within the head window takes 11.03
+       cycles per operation, specific source and any source alike
+       (engine_rate_third_entry.txt, listed miss), against the budget of six.
+     - Each receive hit passes the settle count of the compare and the
+       oldest tree, the removal and the refill read before the next receive
+       is decided, because B serialises receives. The table of cycle budgets
+       (Rates) gave 5 cycles for this case.
