@@ -1583,8 +1583,9 @@ closed is not reused.
        such lists. Both runs are listed misses (tests/known_misses.tsv).
    * - K22
      - A run of receives that each match within the head window takes 11.03
-       cycles per operation, specific source and any source alike
-       (engine_rate_third_entry.txt, listed miss), against the budget of six.
+       cycles per operation, specific source and any source alike, against
+       the budget of six (engine_rate_first_entry.txt and
+       engine_rate_third_entry.txt, both listed misses).
      - Each receive hit passes the settle count of the compare and the
        oldest tree, the removal and the refill read before the next receive
        is decided, because B serialises receives. The table of cycle budgets
