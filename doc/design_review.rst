@@ -116,10 +116,11 @@ place and route records are kept in runs/.
        without resumes. Matches at entries 5 to 8 still need a walk, and
        their rate is open.
      - engine_rate_eighth_entry.txt (listed miss K19, 24.02 cycles per
-       operation); engine_rate_third_entry.txt (listed miss K22, 11.03 cycles
-       per operation for hits within the window); runs/rates.rst, any-source-heavy generator 7.06 cycles per
-       operation over 20,000 operations; the single-bucket generator did not
-       finish within its one-hour limit
+       operation); engine_rate_first_entry.txt and
+       engine_rate_third_entry.txt (listed misses K22, 11.03 cycles per
+       operation for hits within the window); runs/rates.rst, any-source-heavy
+       generator 7.06 cycles per operation over 20,000 operations; the
+       single-bucket generator did not finish within its one-hour limit
    * - DR-10
      - A burst of headers hitting posted positions 4 to 7 costs at least 8
        cycles per header (11.25 million per second).
