@@ -1586,7 +1586,9 @@ closed is not reused.
        cycles per operation, specific source and any source alike, against
        the budget of six (engine_rate_first_entry.txt and
        engine_rate_third_entry.txt, both listed misses).
-     - Each receive hit passes the settle count of the compare and the
-       oldest tree, the removal and the refill read before the next receive
-       is decided, because B serialises receives. The table of cycle budgets
-       (Rates) gave 5 cycles for this case.
+     - The engine issues a receive to the bucket store only after the answer
+       to the previous one (state ``B_MATCH_WAIT`` in engine.v). The bucket
+       store answers two cycles after its decision, which comes five settle
+       cycles after it takes the key, and issue and acceptance add a cycle
+       each, so the RTL gives about eleven cycles. The table of cycle budgets
+       (Rates) counted only the bucket store's five.
