@@ -4,7 +4,7 @@
 `default_nettype none
 
 module bucket_unit #(
-    parameter WINDOW_DEPTH = 4
+    parameter WINDOW_DEPTH = 1
 ) (
     input  wire         clk,
     input  wire         rst,
