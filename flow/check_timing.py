@@ -8,8 +8,9 @@ import os
 import re
 import sys
 
-FMAX_LINE = re.compile(r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
-CROSS_LINE = re.compile(r"Max delay (\S+ \S+|<async>) -> (\S+ \S+|<async>): ([\d.]+) ns")
+# nextpnr pads clock names with spaces to align its summary columns
+FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+CROSS_LINE = re.compile(r"Max delay\s+((?:posedge|negedge) \S+|<async>)\s+->\s+((?:posedge|negedge) \S+|<async>)\s*:\s+([\d.]+) ns")
 HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
 
 
@@ -34,15 +35,30 @@ def read_run(folder):
         if match:
             clocks[match.group(1)] = (float(match.group(2)), float(match.group(4)), match.group(3))
             continue
+        if "Max frequency for clock" in line:
+            raise RuntimeError(f"{log_path}: clock line not parsed: {line.strip()}")
         match = CROSS_LINE.search(line)
         if match:
             crossings.append((match.group(1), match.group(2), float(match.group(3))))
             continue
+        if "Max delay" in line:
+            raise RuntimeError(f"{log_path}: crossing line not parsed: {line.strip()}")
         match = HOLD_LINE.search(line)
         if match:
             holds += int(match.group(1))
     if not clocks:
         raise RuntimeError(f"{log_path}: no clock summary after routing")
+    # Verdicts are taken against the project's targets, because a routing
+    # stage run without packing does not carry the derived PLL constraints
+    # and nextpnr then judges those clocks against its default.
+    judged = {}
+    for name, target in CLOCK_MHZ.items():
+        found = [clock for clock in clocks if clock_of(clock) == name]
+        if len(found) != 1:
+            raise RuntimeError(f"{log_path}: clock {name} found {len(found)} times in the summary")
+        achieved, tool_target, _ = clocks[found[0]]
+        judged[name] = (achieved, target, "PASS" if achieved >= target else "FAIL", tool_target)
+    clocks = judged
     report = json.load(open(report_path))
     if "fmax" not in report:
         raise RuntimeError(f"{report_path}: no fmax section")
@@ -100,17 +116,25 @@ def check_crossings(result):
     return errors
 
 
+def unapplied(result):
+    """Clocks that nextpnr timed against another target than the project's."""
+    return [name for name, (_, target, _, tool_target) in result["clocks"].items()
+            if abs(tool_target - target) > 0.02 * target]
+
+
 def run_passes(result):
     return (result["status"] == 0 and result["holds"] == 0 and not result["crossing_errors"]
-            and not result["relaxed"]
-            and all(verdict == "PASS" for _, _, verdict in result["clocks"].values()))
+            and not result["relaxed"] and not unapplied(result)
+            and all(verdict == "PASS" for _, _, verdict, _ in result["clocks"].values()))
 
 
 def print_run(name, result):
     print(f"run {name}: exit {result['status']}, hold violations {result['holds']}")
-    print(f"  {'clock':<40}{'achieved':>10}{'target':>10}  verdict")
-    for clock, (achieved, target, verdict) in sorted(result["clocks"].items()):
-        print(f"  {clock:<40}{achieved:>10.2f}{target:>10.2f}  {verdict}")
+    print(f"  {'clock':<12}{'achieved':>10}{'target':>10}  verdict  {'nextpnr target':>14}")
+    for clock, (achieved, target, verdict, tool_target) in sorted(result["clocks"].items()):
+        print(f"  {clock:<12}{achieved:>10.2f}{target:>10.2f}  {verdict:<7}  {tool_target:>14.2f}")
+    for clock in unapplied(result):
+        print(f"  not a sign-off run: nextpnr timed {clock} against another target")
     for source, sink, delay in result["crossings"]:
         print(f"  crossing {source} -> {sink}: {delay:.2f} ns")
     for error in result["crossing_errors"]:
