@@ -29,7 +29,9 @@ def read_run(folder):
         raise RuntimeError(f"{log_path}: routing did not complete")
     clocks = {}
     crossings = []
-    holds = 0
+    # nextpnr prints a hold line only when it finds violations, so its absence
+    # is no evidence that hold was analysed; it is reported as unchecked.
+    holds = None
     for line in log[start:]:
         match = FMAX_LINE.search(line)
         if match:
@@ -45,7 +47,7 @@ def read_run(folder):
             raise RuntimeError(f"{log_path}: crossing line not parsed: {line.strip()}")
         match = HOLD_LINE.search(line)
         if match:
-            holds += int(match.group(1))
+            holds = (holds or 0) + int(match.group(1))
     if not clocks:
         raise RuntimeError(f"{log_path}: no clock summary after routing")
     # Verdicts are taken against the project's targets, because a routing
@@ -129,7 +131,8 @@ def run_passes(result):
 
 
 def print_run(name, result):
-    print(f"run {name}: exit {result['status']}, hold violations {result['holds']}")
+    hold = "not reported by nextpnr, unchecked" if result["holds"] is None else result["holds"]
+    print(f"run {name}: exit {result['status']}, hold violations {hold}")
     print(f"  {'clock':<12}{'achieved':>10}{'target':>10}  verdict  {'nextpnr target':>14}")
     for clock, (achieved, target, verdict, tool_target) in sorted(result["clocks"].items()):
         print(f"  {clock:<12}{achieved:>10.2f}{target:>10.2f}  {verdict:<7}  {tool_target:>14.2f}")
