@@ -99,7 +99,18 @@ fi
 # shellcheck disable=SC2086
 "$flow/pnr_settings.py" "$out/placed.json" "$out/route_in.json" router="$router" $thread_setting \
     ${PNR_ROUTE_SETTINGS:-} > "$out/route_settings.txt"
-route="nextpnr-ecp5 $device --json $out/route_in.json --lpf $lpf --no-pack --no-place --router $router --seed $seed $allow ${PNR_OPTIONS:-} $threads --textcfg $out/mpo_top.config --report $out/report.json --detailed-timing-report --log $out/nextpnr.log"
+
+# Packing derives the PLL and divider clock constraints, and a design read
+# with --no-pack has none, so they are applied again from the placement log.
+sed -n 's/^Info: *Derived frequency constraint of \([0-9.]*\) MHz for net \(.*\)$/\2 \1/p' \
+    "$out/place.log" > "$out/clocks.txt"
+if [ ! -s "$out/clocks.txt" ]; then
+    echo "pnr.sh: no derived clock constraints in $out/place.log" >&2
+    echo 1 > "$out/exit_status"
+    exit 1
+fi
+export ROUTE_CLOCKS="$out/clocks.txt"
+route="nextpnr-ecp5 $device --json $out/route_in.json --lpf $lpf --no-pack --no-place --router $router --seed $seed $allow ${PNR_OPTIONS:-} $threads --pre-route $flow/route_clocks.py --textcfg $out/mpo_top.config --report $out/report.json --detailed-timing-report --log $out/nextpnr.log"
 {
     cat "$out/place_command"
     echo "$route"
