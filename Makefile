@@ -32,7 +32,7 @@ SYNTH_KEY   := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) $(SYNTH_SCRIPT))
 SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON  := $(SYNTH_DIR)/$(TOP).json
 
-PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) $(PNR_OPTIONS) $(PNR_THREADS) $(PNR_ROUTE_SETTINGS) $(PNR_FLOORPLAN); cat $(LPF) flow/pnr.sh flow/pnr_settings.py flow/floorplan.py flow/ebr_sites.py 2>/dev/null) | sha256sum | cut -c1-16)
+PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) $(PNR_OPTIONS) $(PNR_THREADS) $(PNR_ROUTE_SETTINGS) $(PNR_FLOORPLAN); cat $(LPF) flow/pnr.sh flow/pnr_settings.py flow/route_clocks.py flow/floorplan.py flow/ebr_sites.py) | sha256sum | cut -c1-16)
 PNR_ROOT    := $(BUILD)/pnr/$(SYNTH_KEY)-$(PNR_KEY)
 
 .PHONY: all test lint sim-engine sim-top sim-units synth pack ci pnr seeds picture bitstream \
