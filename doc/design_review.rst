@@ -111,14 +111,14 @@ place and route records are kept in runs/.
      - A run of any-source receives, each matching within the first eight
        entries, takes 12 cycles per receive (7.5 million per second).
      - high
-     - A head window per bucket (``WINDOW_DEPTH``, four by default), which
+     - A head window per bucket (``WINDOW_DEPTH``, one by default), which
        needs no walk within the window, and receives retired one at a time
-       without resumes. Matches at entries 5 to 8 still need a walk, and
+       without resumes. Matches at entries 2 to 8 still need a walk, and
        their rate is open.
-     - engine_rate_eighth_entry.txt (listed miss K19, 24.02 cycles per
-       operation); engine_rate_first_entry.txt and
-       engine_rate_third_entry.txt (listed misses K22, 11.03 cycles per
-       operation for hits within the window); runs/rates.rst, any-source-heavy
+     - engine_rate_eighth_entry.txt (listed miss K19, 27.02 cycles per
+       operation); engine_rate_first_entry.txt (listed miss K22, 11.03 cycles
+       per operation for hits within the window); engine_rate_third_entry.txt
+       (listed miss K2, 22.02 cycles per operation); runs/rates.rst, any-source-heavy
        generator 7.06 cycles per operation over 20,000 operations; the
        single-bucket generator did not finish within its one-hour limit
    * - DR-10
@@ -207,9 +207,9 @@ place and route records are kept in runs/.
        8 cycles per receive.
      - high, partly open
      - A head window per bucket and receives retired one at a time, so no
-       walk resumes. With the default depth of four, a match at the eighth
-       entry still walks four entries, and its rate is open.
-     - engine_rate_eighth_entry.txt, a listed miss (K19): 24.02 cycles per
+       walk resumes. With the default depth of one, a match at the eighth
+       entry walks seven entries, and its rate is open.
+     - engine_rate_eighth_entry.txt, a listed miss (K19): 27.02 cycles per
        operation
 
 The long runs are recorded in runs/rates.rst.
@@ -259,5 +259,6 @@ traces. Both are listed as known issues in the specification.
 The operation queue, waiting list and two-pointer sequencing that replace the
 plan's operation table are an architecture change. They are covered by the
 engine model, and have not yet had a review of their own. The same holds for
-the bucket head window of ``WINDOW_DEPTH`` entries, which replaces the plan's
-two entries and the eight entries considered later.
+the bucket head window of ``WINDOW_DEPTH`` entries. Its default of one entry
+is below the plan's two, because the whole design did not finish routing
+with two or four entries, and eight did not fit.

@@ -54,7 +54,7 @@ the units that the requirements list are the requirements' estimates. The
 other LUT figures and the EBR counts are derived below, and flip-flop figures
 are this plan's estimates. EBR counts are DP16KD sites of 18 Kb, used as
 512 x 36 (PDPW16KD) or 2K x 9. The bucket head windows are given for the
-default window depth of four entries.
+default window depth of one entry.
 
 =============================================  =====  ==========  =========  ========  =========
 Unit                                           Count  LUTs each   FFs each   EBR each  EBR total
@@ -65,14 +65,14 @@ Operation queue (128 x 96)                     4      200         150        3  
 Posted store and search (4 lanes, 256 x 108)   4      2,500       1,200      12        48
 Posted head window and waiting list            4      2,000       2,300      0         0
 Bucket store, walk and relink (8 x 512 x 108)  4      4,000       1,500      24        96
-Bucket head windows (8 x 4 entries)            4      3,900       3,850      0         0
+Bucket head windows (8 x 1 entry)              4      970         960        0         0
 Any-source compare and oldest tree             4      2,500       1,000      0         0
 Handle RAM, free chains, scrub (4096 x 27)     4      800         300        6         24
 Result queue, merge and counters               1      2,000       2,000      2         2
 Register bus, QSPI, fallback, health           1      2,500       1,200      0         0
-Total                                                 72,600      47,700               186
+Total                                                 60,900      36,100               186
 Device (LFE5U-85F)                                    83,640      83,640               208
-Synthesized (commit e03a130)                          59,736      47,120               184
+Synthesized (commit 0d41d17)                          49,105      37,279               184
 =============================================  =====  ==========  =========  ========  =========
 
 EBR per engine
@@ -115,19 +115,20 @@ LUTs and flip-flops
 
 The LUT estimate is above the requirements' figure, and the largest new item
 is the bucket head window (Match engine, Head windows). Its depth is the
-``WINDOW_DEPTH`` parameter of ``bucket_unit``. An entry of 100 bits (comm,
+``WINDOW_DEPTH`` parameter of ``bucket_unit``, one entry by default. An entry of 100 bits (comm,
 src, tag, stamp, slot) costs 100 flip-flops and one masked 63-bit compare of
 about 59 LUTs, with valid bits, order and the registered result on top. A
 stand-alone synthesis of an eight-entry window compare and select (Yosys
-synth_ecp5) gave about 970 LUTs. At the default depth of four the estimate
-is scaled to half, about 490 LUTs and 480 flip-flops per bucket, so 3,900
-LUTs and 3,850 flip-flops per engine. At a depth of eight the engines alone
+synth_ecp5) gave about 970 LUTs. At the default depth of one the estimate
+is scaled to an eighth, about 120 LUTs and 120 flip-flops per bucket, so
+970 LUTs and 960 flip-flops per engine. Depths of four and two were built
+first and did not finish routing on the device within a run (K15). At a depth of eight the engines alone
 would add 15,600 LUTs, and the total of about 88,200 LUTs would exceed the
 device. The posted window (8 entries of 84 bits) and the waiting list (16
 headers of about 100 bits with their order tags and reserved slots) add 24
 compares and about 2,300 flip-flops per engine.
 
-The total of about 72,600 LUTs is 87% of the device and 51% above the
+The total of about 60,900 LUTs is 73% of the device and 26% above the
 requirements' 48,200. Two measures are held in reserve. A window can return
 only the slot and stamp of its first match and let the match fields be read
 from the bank afterwards, which removes most of its select. The any-source
@@ -946,7 +947,7 @@ Head windows
 
 Each bucket keeps its oldest entries in registers (the head window), ordered
 by stamp, with their slots. The depth of the window is the ``WINDOW_DEPTH``
-parameter of ``bucket_unit``, four by default and at most eight. A match
+parameter of ``bucket_unit``, one by default and at most eight. A match
 within the first ``WINDOW_DEPTH`` entries of a bucket is found without a RAM
 read, and a removal from the window is refilled by one read of the entry
 behind it. A match deeper in the bucket is found by a walk of the bank. The
@@ -1202,7 +1203,7 @@ table. P runs ahead of B and its work overlaps. W is ``WINDOW_DEPTH``.
      - 11.03 per receive in a run of hits (K22), 13 any-source (K16)
    * - RECEIVE hit at entries W + 1 to 8 (walk of the bank)
      - 18 + n
-     - 19 at depth 5, 22 at depth 8
+     - 22.02 at depth 3, 27.02 at depth 8
    * - RECEIVE missed, appended or claiming
      - 5
      - about 17 per receive that posts
@@ -1212,8 +1213,8 @@ table. P runs ahead of B and its work overlaps. W is ``WINDOW_DEPTH``.
 
 A receive whose match lies within the head window needs no walk. B serialises
 receives, so a later receive never chooses an entry that an earlier one is
-taking and never resumes a walk. With the default depth of four, a receive
-that matches at entries 5 to 8 walks the bank, one read per entry behind the
+taking and never resumes a walk. With the default depth of one, a receive
+that matches at entries 2 to 8 walks the bank, one read per entry behind the
 window, and its compare and tree stages follow the reads. Whether such
 receives hold six cycles per operation is decided by the rate runs, and until
 they show it this is a known issue. The eight-entry window, which would find
@@ -1224,9 +1225,10 @@ with one refill read, about three P cycles.
 The rates reached by full-length Verilator runs are recorded in runs/
 (receive-only, any-source-heavy, single-bucket and header-only traffic, and
 receives matching at the eighth entry). The short runs of tb/run_engine_tests.sh
-at commit adb9c66 give 4.12 cycles per operation for a header burst and 24.02
-for receives matching at the eighth entry, which misses the budget (Known
-issues). The full-length rate runs (make rates) have not been run.
+at commit 0d41d17 give 4.12 cycles per operation for a header burst, and
+11.03 for receives matching at the first entry, 22.02 at the third and 27.02
+at the eighth, which miss the budget (Known issues). The full-length rate runs of runs/rates.rst were
+made with the four-entry window.
 
 Latency
 =======
@@ -1467,13 +1469,15 @@ closed is not reused.
        not routed (K15).
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
-       bucket window was cut from eight entries to four to fit the device.
-       The 32 bucket windows of the four engines still take 14,464 LUT4 in
-       a synthesis without flattening (runs/full_pnr_routing.rst).
+       bucket window was cut from eight entries to four to fit the device,
+       and to one after neither four nor two entries finished routing (K15).
+       At a depth of four the 32 bucket windows took 14,464 LUT4 in a
+       synthesis without flattening (make unit-costs).
    * - K2
-     - Receives that match at entries 5 to 8 of a bucket (beyond the default
-       head window) do not hold six cycles per operation: 24.02 cycles per
-       operation in engine_rate_eighth_entry.txt at commit adb9c66.
+     - Receives that match at entries 2 to 8 of a bucket (beyond the default
+       head window) do not hold six cycles per operation: 22.02 cycles per
+       operation at the third entry (engine_rate_third_entry.txt) and 27.02
+       at the eighth (engine_rate_eighth_entry.txt).
      - A match behind the window needs a walk of the bank. The eight-entry
        window that avoids it does not fit (K1). engine_rate_eighth_entry.txt
        checks the rate.
@@ -1564,8 +1568,8 @@ closed is not reused.
      - Injection into other bits of the bank word is not built.
    * - K19
      - The eighth-entry rate case (engine_rate_eighth_entry.txt) fails its
-       bound of six cycles per operation: 24.02 cycles per operation.
-     - It follows from K2 and K16 with the four-entry head window.
+       bound of six cycles per operation: 27.02 cycles per operation.
+     - It follows from K2 and K16 with the one-entry head window.
    * - K20
      - The routed delays of crossings X1 and X3 are not yet known. Before
        the FIFO output was registered, the receive FIFO's distributed RAM
@@ -1574,18 +1578,11 @@ closed is not reused.
      - async_fifo now loads its output register in the read clock on every
        cycle, so the crossing ends at a flip-flop without a cycle of
        latency. No routed run of the whole design exists to measure it.
-   * - K21
-     - The two 20,000-operation runs of the chain generator in ``make
-       rates`` (rate_chain and long_chain) stop at their one-hour limit
-       without a result.
-     - Each receive walks a bucket of 200 to 480 entries, and tb_engine with
-       its reference model runs at roughly 500 to 1,000 cycles a second on
-       such lists. Both runs are listed misses (tests/known_misses.tsv).
    * - K22
      - A run of receives that each match within the head window takes 11.03
        cycles per operation, specific source and any source alike, against
-       the budget of six (engine_rate_first_entry.txt and
-       engine_rate_third_entry.txt, both listed misses).
+       the budget of six (engine_rate_first_entry.txt, listed miss). With
+       the four-entry window the third-entry case gave the same figure.
      - The engine issues a receive to the bucket store only after the answer
        to the previous one (state ``B_MATCH_WAIT`` in engine.v). The bucket
        store answers two cycles after its decision, which comes five settle
