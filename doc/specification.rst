@@ -1227,8 +1227,8 @@ The rates reached by full-length Verilator runs are recorded in runs/
 receives matching at the eighth entry). The short runs of tb/run_engine_tests.sh
 at commit 0d41d17 give 4.12 cycles per operation for a header burst, and
 11.03 for receives matching at the first entry, 22.02 at the third and 27.02
-at the eighth, which miss the budget (Known issues). The full-length rate runs of runs/rates.rst were
-made with the four-entry window.
+at the eighth, which miss the budget (Known issues). runs/rates.rst records
+the full-length runs with the four-entry window and with the one-entry window.
 
 Latency
 =======
@@ -1331,8 +1331,8 @@ One PLL against the VCO range. The arithmetic is given under Clocks (Two
 PLLs). Two PLLs are used and every external frequency is kept.
 
 EBR and LUT estimates. The requirements estimate 154 blocks and 48,200 LUTs.
-The Resources section derives 186 blocks and about 72,600 LUTs at a window
-depth of four and gives the causes.
+The Resources section derives 186 blocks and about 60,900 LUTs at the default
+window depth of one and gives the causes.
 
 Model checking
 ==============
@@ -1462,11 +1462,12 @@ closed is not reused.
      - Issue
      - Reason and status
    * - K1
-     - LUT use of the engines is above the plan. The estimate is about 72,600
+     - LUT use of the engines is above the plan. The estimate is about 60,900
        LUTs against the requirements' 48,200, and the synthesized figure is
-       59,799 LUT4, 2,910 CCU2C and 48,667 FF at commit d652f9a (84% of the
-       logic cells as nextpnr counts them). At this fill the whole design has
-       not routed (K15).
+       49,105 LUT4, 2,910 CCU2C and 37,279 FF at commit 0d41d17 (72% of the
+       logic cells as nextpnr counts them). With four-entry windows (59,799
+       LUT4, 84% of the logic cells) the whole design did not route
+       (runs/full_pnr_window_depth.rst).
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device,
@@ -1536,24 +1537,22 @@ closed is not reused.
      - A double-bit error in the replay buffer is tested only in
        tb_link_core, and ``fence_all`` only in a unit bench.
    * - K15
-     - Timing is not met on the full device, and the whole design has not
-       been routed. After placement with the netlist of commit d652f9a,
-       core_clk is estimated at 36.1 to 55.1 MHz and rx_clk at 73.5 to
-       146.7 MHz (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst).
-     - The units routed alone reach 100.35 MHz (bucket store), 89.31 MHz
-       (whole engine) and 126 to 130 MHz (link core) against the 120 MHz
-       aimed at, and the full device takes about a third back. Routing does
-       not finish within a run of a few hours at 84% logic fill. With the
-       block RAM floorplan (flow/floorplan.py) the placed wire is 10.7%
-       shorter and router1 runs about twice as fast as before, but it still
-       had 67,280 of 324,766 arcs queued after 12,670 s, clearing about two
-       a second. Router2 falls to
-       about 50,000 overused wires by its fifth to ninth iteration and then
-       rises, with every setting tried, and does so even for a probe with
-       one-entry windows at 71% fill. The overuse lies around the EBR rows,
-       on the bucket stores' windows, lanes, lane words and key broadcast.
-       Router1 had not finished a probe with one-entry windows either
-       (29,211 of 266,503 arcs after 5,289 s).
+     - Timing is not met on the full device. The whole design of commit
+       0d41d17 routed on seeds 1 and 2 (router1, 10,441 and 10,352 s) and
+       reaches core_clk 56.89 and 47.48 MHz against 90, rx_clk 135.54 and
+       142.57 MHz against 150, tx_clk 151.15 and 134.97 MHz against 150 and
+       reg_clk 113.12 and 112.73 MHz against 50 (runs/full_pnr_window_depth.rst).
+       Every run used ``--timing-allow-fail``, and the four-seed sign-off has
+       not been run.
+     - The core_clk critical path runs inside a bucket store from the walk
+       decision through command acceptance and the settle restart to the
+       stamp-room check, 16 logic levels and 81% routing. The units routed
+       alone reach 100.35 MHz (bucket store), 89.31 MHz (whole engine) and
+       126 to 130 MHz (link core) against the 120 MHz aimed at, and the full
+       device takes about a third back. Routing takes about three hours at
+       72% logic fill. With two-entry windows (78%) router1 still had about
+       25,000 arcs queued after 13,400 s, and with four (84%) about 67,000
+       after 12,670 s. Router2 did not finish at any fill tried.
    * - K16
      - An any-source match found in the head windows takes 13 cycles per
        operation, and a match behind the window 18 + n cycles for n entries
@@ -1571,13 +1570,19 @@ closed is not reused.
        bound of six cycles per operation: 27.02 cycles per operation.
      - It follows from K2 and K16 with the one-entry head window.
    * - K20
-     - The routed delays of crossings X1 and X3 are not yet known. Before
-       the FIFO output was registered, the receive FIFO's distributed RAM
-       read fed the CRC check directly (23.60 ns from ``rx_clk`` to
-       ``core_clk`` after placement at commit e03a130).
-     - async_fifo now loads its output register in the read clock on every
-       cycle, so the crossing ends at a flip-flop without a cycle of
-       latency. No routed run of the whole design exists to measure it.
+     - Two routed crossings exceed the one-period bound of
+       flow/check_timing.py at commit 0d41d17: ``rx_clk`` to ``core_clk``
+       22.29 ns (bound 6.67 ns) and ``reg_clk`` to ``core_clk`` 11.53 ns
+       (bound 11.11 ns). The worst ``core_clk`` to ``tx_clk`` path (X3) is
+       5.28 ns. The routed delay of X1 alone is not known, because nextpnr
+       reports only the worst path of each clock pair.
+     - The ``rx_clk`` path runs from the receive PHY's lane offset
+       measurement through unregistered compare logic to link_core's lane
+       summary register, which samples the offsets only while the aligned
+       flag is seen. The ``reg_clk`` path is the register handshake address,
+       held by the handshake while the core side reads it. Neither value
+       changes when it is taken, but the first needs a register in
+       ``rx_clk`` and both need a bound of their own in the check.
    * - K22
      - A run of receives that each match within the head window takes 11.03
        cycles per operation, specific source and any source alike, against
@@ -1589,3 +1594,9 @@ closed is not reused.
        cycles after it takes the key, and issue and acceptance add a cycle
        each, so the RTL gives about eleven cycles. The table of cycle budgets
        (Rates) counted only the bucket store's five.
+   * - K23
+     - Hold is not checked. nextpnr prints no hold analysis for the routed
+       runs, and flow/check_timing.py reports hold as unchecked, never as
+       zero.
+     - The routed logs hold no hold analysis, so they do not show whether
+       nextpnr analysed hold and found no violation.

@@ -43,9 +43,10 @@ bank, each posted lane, the handle RAM and the operation queue sit side by
 side. Three plans differ in which row holds the bucket banks: ``rows`` (banks
 in the outer rows 22 and 82), ``center`` (banks in the middle rows 46 and 70)
 and ``split`` (four banks in each row). The placer honours the sites. The
-placement picture runs/placement_floorplan_rows.png (flow/placement_map.py)
-shows the four engine quadrants, each bucket store in a darker shade, the
-link in orange and the block RAMs as squares.
+placement picture (flow/placement_map.py) shows the four engine quadrants,
+each bucket store in a darker shade, the link in orange and the block RAMs
+as squares. The picture kept in runs/ is now that of the routed design
+(runs/placement_routed.png, runs/full_pnr_window_depth.rst).
 
 Placement results, static placer, seed 1, d652f9a netlist:
 

@@ -156,9 +156,9 @@ Placement picture
 
 The picture of the d652f9a run with --no-tmdriv (flow/placement_png.py from
 nextpnr's placed.svg) showed logic filling the device evenly and did not tell
-the engines apart. It has been replaced by runs/placement_floorplan_rows.png,
-a placement with fixed block RAM sites coloured by unit
-(runs/full_pnr_floorplan.rst).
+the engines apart. It has been replaced by a placement with fixed block RAM
+sites coloured by unit (runs/full_pnr_floorplan.rst), now
+runs/placement_routed.png of the first routed design.
 
 Where the logic is
 ==================

@@ -63,3 +63,35 @@ to wait for room in that queue (commit 20a6f0b), both tests passed:
    ops 20000, results 20000, ASIC: 0 retrains, 0 rewinds, 8 CRC errors seen, 1 torn flits, 0 NAK flits
 
 This run used the testbench and RTL of commit 20a6f0b.
+
+One-entry window
+================
+
+``make rates`` was run again with the one-entry bucket window (RTL of commit
+0d41d17, the default from then on). Every generator run passes its checks,
+with the following rates in core_clk cycles per operation.
+
+==========  ========  ========
+Generator   rate\_    long\_
+==========  ========  ========
+random      21.19     21.17
+anysource   7.06      6.97
+middle      54.85     55.18
+bucketovf   26.76     26.79
+postedovf   20.85     20.85
+drain       47.87     47.64
+wrap        47.06     49.61
+chain       72.39     73.60
+==========  ========  ========
+
+Both chain runs now finish within the one-hour limit, so they are no longer
+listed misses and K21 is closed. The runner reported them as listed misses
+that pass (37 passed, 2 failed) until tests/known_misses.tsv was updated.
+The directed rate cases give 11.03 cycles per operation at the first entry,
+22.02 at the third and 27.02 at the eighth (runs/full_pnr_window_depth.rst).
+The top-level part passed on the same RTL:
+
+::
+
+   latency: 22 passed, 0 failed (exit 0, 107 s wall)
+   smoke: 16 passed, 0 failed (exit 0, 998 s wall)

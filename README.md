@@ -59,16 +59,16 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met | 59,799 LUT4 (71.5%), 48,667 FF, 184 of 208 DP16KD, `make synth`, commit d652f9a; 70,927 logic cells (84%) in nextpnr (runs/full_pnr_routing.rst) |
+| Fits the device | met | 49,105 LUT4 (58.7%), 37,279 FF, 184 of 208 DP16KD, `make synth`, commit 0d41d17 (one-entry bucket windows); 60,233 logic cells (72%) in nextpnr; with four-entry windows 59,799 LUT4 and 84% of the logic cells (runs/full_pnr_window_depth.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
 | Matching order against the linear-list model | met in the runs made | engine suite 37 runs pass plus one listed miss (DR-1 to DR-3, SR-1 to SR-5, the Murphi traces, overflow, drain, ECC), top-level CI selection 72 checks pass, `bash .ci/run` in a clean clone of commit 20a6f0b; full top-level list (`tb/run_top_tests.sh`, eleven tests) 256 checks pass plus the listed miss `latency_pair`, RTL of commit d652f9a; `make rates`: 20,000-operation runs of seven engine generators and the top-level smoke pass, the chain generator is a listed miss (runs/rates.rst) |
-| 600 ns for a hit among 64 posted receives | met | worst 574.2 ns (head lanes 0 to 3: 574.2, 562.4, 550.7, 572.4 ns), top-level `latency` test, commit d652f9a |
+| 600 ns for a hit among 64 posted receives | met | worst 574.2 ns (head lanes 0 to 3: 574.2, 562.4, 550.7, 572.4 ns), top-level `latency` test, commits d652f9a and 0d41d17 |
 | 600 ns for back-to-back deep hits | not met | 940.9 ns for the second of two hits at positions 60 and 59, top-level `latency_pair` test (listed miss), commit d652f9a (DR-11, K3) |
-| Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the eighth entry 24.02 (listed miss K19); any-source window hits 13 (K16); `make rates`, commit 27ac128 (runs/rates.rst) |
-| core_clk 90 MHz on the full device | not met | 36.1 to 55.1 MHz estimated after placement, d652f9a netlist, eight placements with and without the block RAM floorplan (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst); the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
-| rx_clk 150 MHz on the full device | not met | 73.5 to 146.7 MHz estimated after placement, d652f9a netlist (146.7 with placement for wire length); the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
-| tx_clk 150 MHz, reg_clk 50 MHz | open: estimates only | tx_clk 96.7 to 155.1 MHz (155.1 with the floorplan and timing-driven placement), reg_clk 79.0 to 143.6 MHz estimated after placement, d4f0ed0 and d652f9a netlists (runs/full_pnr_routing.rst, runs/full_pnr_floorplan.rst); no routed figure |
-| Whole design routed; four seeds, hold and crossings checked | not met | no run of the product finished routing (d652f9a netlist). With the block RAM floorplan, router1 had 79,794 of 324,766 arcs queued after 7,200 s (114,083 without it) and 67,280 after 12,670 s, clearing about two a second (runs/full_pnr_floorplan.rst); router2 falls to about 50,000 overused wires and rises again with every setting tried, and does so at 71% fill as well; router1 had not finished a 71% probe after 5,289 s (K15); no bitstream |
+| Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (listed miss K22), at the third 22.02 (K2) and at the eighth 27.02 (K19), commit 0d41d17; `make rates` at the one-entry window: every generator run passes, chain generator 72.39 (runs/rates.rst) |
+| core_clk 90 MHz on the full device | not met | routed 56.89 MHz (seed 1) and 47.48 MHz (seed 2), commit 0d41d17, `make full` (runs/full_pnr_window_depth.rst); critical path inside a bucket store, walk decision to command acceptance and stamp room, 16 levels, 81% routing; the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
+| rx_clk 150 MHz on the full device | not met | routed 135.54 MHz (seed 1) and 142.57 MHz (seed 2), commit 0d41d17; critical path the framing loop, six levels; the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
+| tx_clk 150 MHz, reg_clk 50 MHz | tx_clk met on seed 1 only, reg_clk met | routed tx_clk 151.15 MHz (seed 1) and 134.97 MHz (seed 2), reg_clk 113.12 and 112.73 MHz, commit 0d41d17 |
+| Whole design routed; four seeds, hold and crossings checked | routed; sign-off not met | commit 0d41d17 routed on seeds 1 and 2 with router1 in 10,441 and 10,352 s and packed by ecppack (`make full`, `--timing-allow-fail`); seed 3 had 6,910 arcs left when stopped; four-seed sign-off not run; hold unchecked, nextpnr printed no hold analysis (K23); two crossings over the check's one-period bound, rx_clk to core_clk 22.29 ns and reg_clk to core_clk 11.53 ns (K20). Four-entry windows (84% fill) and two-entry windows (78%) did not finish routing within 12,670 and 13,580 s (runs/full_pnr_window_depth.rst) |
 | Line coverage of the RTL at least 90% | met | 97.70% (1,145 of 1,172 lines), `make coverage`, commit 27ac128 (RTL of d652f9a) |
 | Murphi models | met | `make model`: both models pass and every failing variant reaches its error (runs/model/model_checks.rst); run again from a clean clone of commit adb9c66 in 7 min 33 s |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit d652f9a |
@@ -83,11 +83,12 @@ main open items are listed here.
 
 | Issue | Reason |
 |---|---|
-| Whole design not routed, timing not met (K15) | routing does not finish at 84% logic fill: router1 is still clearing a few arcs a second after hours, router2 turns upwards after its fifth to ninth iteration; the overuse lies around the EBR rows on the bucket stores' nets; no block reaches 120 MHz alone (engine 89.31 MHz, bucket store 100.35 MHz) |
-| Receive rate beyond the head window and for any-source hits (K2, K16, K19) | the eight-entry bucket window did not fit, so the default window is four entries and deeper matches walk the bank at 18 + n cycles |
+| Timing not met on the full device (K15) | routed core_clk 56.89 MHz against 90 and rx_clk 135.54 MHz against 150; the bucket store's decision, command acceptance and capacity checks form one cycle; no block reaches 120 MHz alone (engine 89.31 MHz, bucket store 100.35 MHz); routing takes about three hours and only completes with one-entry bucket windows |
+| Receive rate (K2, K16, K19, K22) | receive hits take 11.03 cycles even at the first entry, because the engine issues the next receive only after the bucket store's answer; the default bucket window is one entry so that the design routes, and deeper matches walk the bank at 18 + n cycles |
+| Crossings over their bound, hold unchecked (K20, K23) | the lane offset summary is sampled from unregistered rx_clk logic, the register handshake address path is 0.42 ns over one core period; nextpnr printed no hold analysis |
 | Back-to-back deep posted hits over 600 ns (K3, DR-11) | one posted search at a time; 940.9 ns measured, test kept as a listed miss |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers |
 | Training rules L2 and L3 not applied by link_core (K12) | a stalled training restarts by the 11.6 ms time-out |
-| Chain-generator rate runs (K21), four-seed place and route, bitstream | the chain rate runs stop at their one-hour limit and are listed misses; place and route does not finish (K15) |
+| Four-seed place and route | two seeds routed, each in about three hours; sign-off needs four seeds with timing met |
 | Error injection reaches only the link bits of a bank word (K17) | a fault that drops the window reload after a corrected refill is not caught |
 | Nothing tried on a board (K11) | out of scope |
