@@ -41,6 +41,7 @@ Full-size runs are make targets outside CI:
 | make bitstream | ecppack of the committed seed |
 | make full | the full-size trial run: synthesis, block RAM floorplan, placement, routing with the `FULL_*` router settings of the Makefile, ecppack, a placement picture and the timing checks; it fails while routing does not complete or a clock misses. `TRIAL_WINDOW=<n>` builds a routability probe with n-entry bucket windows instead of the product (not simulated) |
 | make ooc | the bucket store, the engine and the link core placed and routed alone at 120 MHz |
+| make unit-costs | LUT, FF and EBR totals by unit from a synthesis without flattening (flow/unit_costs.py) |
 | make rates | long engine and top-level runs that report operation rates and latency |
 | make coverage | line coverage of the RTL under all testbenches (Verilator), failing below 90% |
 | make netlist-smoke | the top-level smoke test on the synthesized netlist |
