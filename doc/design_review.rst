@@ -118,9 +118,11 @@ place and route records are kept in runs/.
      - engine_rate_eighth_entry.txt (listed miss K19, 27.02 cycles per
        operation); engine_rate_first_entry.txt (listed miss K22, 11.03 cycles
        per operation for hits within the window); engine_rate_third_entry.txt
-       (listed miss K2, 22.02 cycles per operation); runs/rates.rst, any-source-heavy
-       generator 7.06 cycles per operation over 20,000 operations; the
-       single-bucket generator did not finish within its one-hour limit
+       (listed miss K2, 22.02 cycles per operation);
+       engine_rate_anysource_heads.txt (listed miss K16, 22.75 cycles per
+       operation); runs/rates.rst, any-source-heavy generator 7.06 and
+       single-bucket generator 72.39 cycles per operation over 20,000
+       operations
    * - DR-10
      - A burst of headers hitting posted positions 4 to 7 costs at least 8
        cycles per header (11.25 million per second).
@@ -258,7 +260,40 @@ traces. Both are listed as known issues in the specification.
 
 The operation queue, waiting list and two-pointer sequencing that replace the
 plan's operation table are an architecture change. They are covered by the
-engine model, and have not yet had a review of their own. The same holds for
-the bucket head window of ``WINDOW_DEPTH`` entries. Its default of one entry
-is below the plan's two, because the whole design did not finish routing
-with two or four entries, and eight did not fit.
+engine model, and have not yet had a review of their own.
+
+The bucket head window of ``WINDOW_DEPTH`` entries defaults to one entry,
+below the plan's two, because the whole design did not finish routing with
+two or four entries, and eight did not fit. This change was reviewed on its
+own, with cases worked through the RTL at a depth of one and run in the
+engine and bucket unit testbenches (refill of the last chain entry, barriers
+in several buckets, removals behind the window, drain and re-arm, stamp
+wrap). No wrong order, loss, duplicate or hang was found. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - Any-source receives that each match a bucket head while older heads
+       in other buckets do not match take 22.75 cycles per operation, against
+       11.03 with four-entry windows, because each older head is a barrier
+       that forces a walk of its bucket.
+     - medium
+     - None at this depth. The rate is listed (K16), and the measures held
+       in reserve (Resources) could give room for a second entry.
+     - engine_rate_anysource_heads.txt (listed miss K16)
+   * - The depth-eight LUT figure in Resources was still derived from the
+       four-entry baseline.
+     - low
+     - Corrected to about 27,200 LUTs added.
+     - specification, Resources
+   * - The bucket unit testbench kept its own default depth of four, so
+       neither it nor the coverage run exercised the delivered depth.
+     - low
+     - The testbench default is now one entry.
+     - tb_bucket_unit

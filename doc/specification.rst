@@ -115,16 +115,16 @@ LUTs and flip-flops
 
 The LUT estimate is above the requirements' figure, and the largest new item
 is the bucket head window (Match engine, Head windows). Its depth is the
-``WINDOW_DEPTH`` parameter of ``bucket_unit``, one entry by default. An entry of 100 bits (comm,
-src, tag, stamp, slot) costs 100 flip-flops and one masked 63-bit compare of
+``WINDOW_DEPTH`` parameter of ``bucket_unit``, one entry by default. An
+entry of 100 bits (comm, src, tag, stamp, slot) costs 100 flip-flops and one masked 63-bit compare of
 about 59 LUTs, with valid bits, order and the registered result on top. A
 stand-alone synthesis of an eight-entry window compare and select (Yosys
 synth_ecp5) gave about 970 LUTs. At the default depth of one the estimate
 is scaled to an eighth, about 120 LUTs and 120 flip-flops per bucket, so
 970 LUTs and 960 flip-flops per engine. Depths of four and two were built
-first and did not finish routing on the device within a run (K15). At a depth of eight the engines alone
-would add 15,600 LUTs, and the total of about 88,200 LUTs would exceed the
-device. The posted window (8 entries of 84 bits) and the waiting list (16
+first and did not finish routing on the device within a run (K15). At a
+depth of eight the engines alone would add about 27,200 LUTs, and the total
+of about 88,100 LUTs would exceed the device. The posted window (8 entries of 84 bits) and the waiting list (16
 headers of about 100 bits with their order tags and reserved slots) add 24
 compares and about 2,300 flip-flops per engine.
 
@@ -947,9 +947,9 @@ Head windows
 
 Each bucket keeps its oldest entries in registers (the head window), ordered
 by stamp, with their slots. The depth of the window is the ``WINDOW_DEPTH``
-parameter of ``bucket_unit``, one by default and at most eight. A match
-within the first ``WINDOW_DEPTH`` entries of a bucket is found without a RAM
-read, and a removal from the window is refilled by one read of the entry
+parameter of ``bucket_unit``, one by default and at most eight. A
+specific-source match within the first ``WINDOW_DEPTH`` entries of a bucket
+is found without a RAM read, and a removal from the window is refilled by one read of the entry
 behind it. A match deeper in the bucket is found by a walk of the bank. The
 posted store keeps its first eight positions in registers, compares them in
 one cycle and compacts them on removal from the registers. Windows, tail
@@ -1211,7 +1211,9 @@ table. P runs ahead of B and its work overlaps. W is ``WINDOW_DEPTH``.
      - 6
      -
 
-A receive whose match lies within the head window needs no walk. B serialises
+A specific-source receive whose match lies within the head window needs no
+walk. An any-source receive can still walk other buckets whose window holds
+no match but whose newest window entry is older than its match (K16). B serialises
 receives, so a later receive never chooses an entry that an earlier one is
 taking and never resumes a walk. With the default depth of one, a receive
 that matches at entries 2 to 8 walks the bank, one read per entry behind the
@@ -1538,10 +1540,10 @@ closed is not reused.
        tb_link_core, and ``fence_all`` only in a unit bench.
    * - K15
      - Timing is not met on the full device. The whole design of commit
-       0d41d17 routed on seeds 1 and 2 (router1, 10,441 and 10,352 s) and
-       reaches core_clk 56.89 and 47.48 MHz against 90, rx_clk 135.54 and
-       142.57 MHz against 150, tx_clk 151.15 and 134.97 MHz against 150 and
-       reg_clk 113.12 and 112.73 MHz against 50 (runs/full_pnr_window_depth.rst).
+       0d41d17 routed on seeds 1 to 3 (router1, 10,352 to 11,538 s) and
+       reaches core_clk 47.48 to 56.89 MHz against 90, rx_clk 135.54 to
+       142.57 MHz against 150, tx_clk 134.83 to 151.15 MHz against 150 and
+       reg_clk 100.92 to 113.12 MHz against 50 (runs/full_pnr_window_depth.rst).
        Every run used ``--timing-allow-fail``, and the four-seed sign-off has
        not been run.
      - The core_clk critical path runs inside a bucket store from the walk
@@ -1554,8 +1556,10 @@ closed is not reused.
        25,000 arcs queued after 13,400 s, and with four (84%) about 67,000
        after 12,670 s. Router2 did not finish at any fill tried.
    * - K16
-     - An any-source match found in the head windows takes 13 cycles per
-       operation, and a match behind the window 18 + n cycles for n entries
+     - An any-source match found in the head windows takes 22.75 cycles per
+       operation when older heads in other buckets do not match
+       (engine_rate_anysource_heads.txt, listed miss; 11.03 with four-entry
+       windows), and a match behind the window 18 + n cycles for n entries
        walked.
      - A bucket whose window holds no match but whose chain continues offers
        its newest window stamp as a bound, and a walk is needed whenever

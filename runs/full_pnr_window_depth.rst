@@ -95,8 +95,7 @@ given in the following table. Logic cells are nextpnr's count after packing.
 The figures are seed 1 of each depth, except depth four, whose seed 1 is the
 earlier run of the same netlist and placement (runs/full_pnr_floorplan.rst,
 7,200 s figure in parentheses) and whose seed 2 is given here. At depth
-one, seed 2 routed in 10,352 s and seed 3 had 6,910 arcs queued after
-10,537 s. At depth two, seeds 2 and 3
+one, seeds 2 and 3 routed in 10,352 and 11,538 s. At depth two, seeds 2 and 3
 stood at 25,778 and 26,195 arcs after about 13,440 s, when the three runs
 were stopped, and seeds 4 and 5 had been stopped after 2,700 s to free the
 machine. The design holds 324,766 arcs at
@@ -114,19 +113,21 @@ Routed design
 =============
 
 The product with one-entry windows (commit 0d41d17, synthesis key
-6ab9f0944016bfd6) routed on seeds 1 and 2, and ecppack wrote a bitstream
+6ab9f0944016bfd6) routed on seeds 1, 2 and 3, and ecppack wrote a bitstream
 for each. ``make full`` fails both runs at its timing check, as it must
 while a clock misses. The routed frequencies are given in the following
 table (flow/check_timing.py).
 
-=========  ========  ================  ================
-Clock      Target    Seed 1 (MHz)      Seed 2 (MHz)
-=========  ========  ================  ================
-core_clk   90        56.89             47.48
-rx_clk     150       135.54            142.57
-tx_clk     150       151.15            134.97
-reg_clk    50        113.12            112.73
-=========  ========  ================  ================
+=========  ========  ============  ============  ============
+Clock      Target    Seed 1 (MHz)  Seed 2 (MHz)  Seed 3 (MHz)
+=========  ========  ============  ============  ============
+core_clk   90        56.89         47.48         49.14
+rx_clk     150       135.54        142.57        135.67
+tx_clk     150       151.15        134.97        134.83
+reg_clk    50        113.12        112.73        100.92
+=========  ========  ============  ============  ============
+
+Routing took 10,441, 10,352 and 11,538 s.
 
 From the log of seed 1:
 
@@ -153,12 +154,13 @@ The ``rx_clk`` path (7.38 ns, six levels) is the framing loop from the
 frame start through the marker check back to the start register.
 
 Two crossings exceed the one-period bound of flow/check_timing.py. The
-``rx_clk`` to ``core_clk`` path (22.29 ns) starts at the receive PHY's lane
+``rx_clk`` to ``core_clk`` path (22.29 ns on seed 1, 22.03 and 22.26 ns on
+seeds 2 and 3) starts at the receive PHY's lane
 offset measurement and ends at link_core's lane summary register through
 the offset compare logic, unregistered at its source. The offsets are
 sampled only while the aligned flag is seen, so the value is static when it
 is taken, but the path is not registered in ``rx_clk``. The ``reg_clk`` to
-``core_clk`` path (11.53 ns against 11.11 ns) is the register handshake
+``core_clk`` path (11.53, 11.49 and 11.78 ns against 11.11 ns) is the register handshake
 address, which the handshake holds while the core side reads it. Both are
 listed as K20.
 
@@ -171,16 +173,20 @@ The window depth changes only which receives need a walk of the bank. The
 short engine cases give the following rates (cycles per operation, six
 allowed), for any-source and single-source runs alike.
 
-=========================  =========  =========  =========
-Case                       Depth 4    Depth 2    Depth 1
-=========================  =========  =========  =========
-Match at the first entry   11.03      11.03      11.03
-Match at the third entry   11.03      21.02      22.02
-Match at the eighth entry  24.02      24.02      27.02
-Header burst               4.12       4.12       4.12
-=========================  =========  =========  =========
+=============================  =========  =========  =========
+Case                           Depth 4    Depth 2    Depth 1
+=============================  =========  =========  =========
+Match at the first entry       11.03      11.03      11.03
+Match at the third entry       11.03      21.02      22.02
+Match at the eighth entry      24.02      24.02      27.02
+Any-source, heads as barriers  11.03      11.03      22.75
+Header burst                   4.12       4.12       4.12
+=============================  =========  =========  =========
 
-Every receive case misses the budget at every depth (K2, K19, K22), so the
+The fourth case (engine_rate_anysource_heads.txt) has any-source receives
+that each match a bucket head while older heads in other buckets do not
+match. With one entry each such head is a barrier, and its bucket is walked.
+Every receive case misses the budget at every depth (K2, K16, K19, K22), so the
 one-entry window trades a slower match at entries two to four for a design
 that routes. The engine suite (37 runs and the listed misses) and the
 top-level CI selection (72 checks) pass at depths two and one.
@@ -195,8 +201,11 @@ Not run or not checked
   project's targets. flow/pnr.sh applies the derived constraints again from
   commit 130f702 on, after these runs had started.
 * nextpnr printed no hold analysis, and hold is unchecked.
-* Two seeds of the product routed. The four-seed sign-off was not run, and
-  every run used ``--timing-allow-fail``.
+* The bucket unit testbench ran at its own default depth of four until its
+  default was set to one with this record, and no depth-four unit run is
+  kept beside it.
+* Three seeds of the product routed. The four-seed sign-off was not run,
+  and every run used ``--timing-allow-fail``.
 * The engine part of ``make rates`` was run at depth one (all 16 generator
   runs pass; both chain runs now finish, 72.39 and 73.60 cycles per
   operation, which closes K21), and its top-level part (latency 22 checks,

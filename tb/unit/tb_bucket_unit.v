@@ -5,7 +5,7 @@
 `default_nettype none
 
 module tb_bucket_unit #(
-    parameter WINDOW_DEPTH = 4
+    parameter WINDOW_DEPTH = 1
 );
 
     localparam OP_INSERT = 2'd0;

@@ -62,17 +62,17 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 |---|---|---|
 | Fits the device | met | 49,105 LUT4 (58.7%), 37,279 FF, 184 of 208 DP16KD, `make synth`, commit 0d41d17 (one-entry bucket windows); 60,233 logic cells (72%) in nextpnr; with four-entry windows 59,799 LUT4 and 84% of the logic cells (runs/full_pnr_window_depth.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
-| Matching order against the linear-list model | met in the runs made | engine suite 37 runs pass plus one listed miss (DR-1 to DR-3, SR-1 to SR-5, the Murphi traces, overflow, drain, ECC), top-level CI selection 72 checks pass, `bash .ci/run` in a clean clone of commit 20a6f0b; full top-level list (`tb/run_top_tests.sh`, eleven tests) 256 checks pass plus the listed miss `latency_pair`, RTL of commit d652f9a; `make rates`: 20,000-operation runs of seven engine generators and the top-level smoke pass, the chain generator is a listed miss (runs/rates.rst) |
+| Matching order against the linear-list model | met in the runs made | RTL of commit 0d41d17: engine suite 37 runs pass plus the listed rate misses (DR-1 to DR-3, SR-1 to SR-5, the Murphi traces, overflow, drain, ECC), top-level CI selection 72 checks pass, full top-level list (`tb/run_top_tests.sh`, eleven tests) 256 checks pass plus the listed miss `latency_pair`; `make rates`: 20,000-operation runs of all eight engine generators and the top-level smoke pass (runs/rates.rst) |
 | 600 ns for a hit among 64 posted receives | met | worst 574.2 ns (head lanes 0 to 3: 574.2, 562.4, 550.7, 572.4 ns), top-level `latency` test, commits d652f9a and 0d41d17 |
 | 600 ns for back-to-back deep hits | not met | 940.9 ns for the second of two hits at positions 60 and 59, top-level `latency_pair` test (listed miss), commit d652f9a (DR-11, K3) |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (listed miss K22), at the third 22.02 (K2) and at the eighth 27.02 (K19), commit 0d41d17; `make rates` at the one-entry window: every generator run passes, chain generator 72.39 (runs/rates.rst) |
-| core_clk 90 MHz on the full device | not met | routed 56.89 MHz (seed 1) and 47.48 MHz (seed 2), commit 0d41d17, `make full` (runs/full_pnr_window_depth.rst); critical path inside a bucket store, walk decision to command acceptance and stamp room, 16 levels, 81% routing; the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
-| rx_clk 150 MHz on the full device | not met | routed 135.54 MHz (seed 1) and 142.57 MHz (seed 2), commit 0d41d17; critical path the framing loop, six levels; the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
-| tx_clk 150 MHz, reg_clk 50 MHz | tx_clk met on seed 1 only, reg_clk met | routed tx_clk 151.15 MHz (seed 1) and 134.97 MHz (seed 2), reg_clk 113.12 and 112.73 MHz, commit 0d41d17 |
-| Whole design routed; four seeds, hold and crossings checked | routed; sign-off not met | commit 0d41d17 routed on seeds 1 and 2 with router1 in 10,441 and 10,352 s and packed by ecppack (`make full`, `--timing-allow-fail`); seed 3 had 6,910 arcs left when stopped; four-seed sign-off not run; hold unchecked, nextpnr printed no hold analysis (K23); two crossings over the check's one-period bound, rx_clk to core_clk 22.29 ns and reg_clk to core_clk 11.53 ns (K20). Four-entry windows (84% fill) and two-entry windows (78%) did not finish routing within 12,670 and 13,580 s (runs/full_pnr_window_depth.rst) |
+| core_clk 90 MHz on the full device | not met | routed 56.89, 47.48 and 49.14 MHz (seeds 1 to 3), commit 0d41d17, `make full` (runs/full_pnr_window_depth.rst); critical path inside a bucket store, walk decision to command acceptance and stamp room, 16 levels, 81% routing; the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
+| rx_clk 150 MHz on the full device | not met | routed 135.54, 142.57 and 135.67 MHz (seeds 1 to 3), commit 0d41d17; critical path the framing loop, six levels; the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
+| tx_clk 150 MHz, reg_clk 50 MHz | tx_clk met on seed 1 only, reg_clk met | routed tx_clk 151.15, 134.97 and 134.83 MHz (seeds 1 to 3), reg_clk 113.12, 112.73 and 100.92 MHz, commit 0d41d17 |
+| Whole design routed; four seeds, hold and crossings checked | routed; sign-off not met | commit 0d41d17 routed on seeds 1, 2 and 3 with router1 in 10,441, 10,352 and 11,538 s and packed by ecppack (`make full`, `--timing-allow-fail`); four-seed sign-off not run; hold unchecked, nextpnr printed no hold analysis (K23); two crossings over the check's one-period bound, rx_clk to core_clk 22.29 ns and reg_clk to core_clk 11.53 ns (K20). Four-entry windows (84% fill) and two-entry windows (78%) did not finish routing within 12,670 and 13,580 s (runs/full_pnr_window_depth.rst) |
 | Line coverage of the RTL at least 90% | met | 97.70% (1,145 of 1,172 lines), `make coverage`, commit 27ac128 (RTL of d652f9a) |
 | Murphi models | met | `make model`: both models pass and every failing variant reaches its error (runs/model/model_checks.rst); run again from a clean clone of commit adb9c66 in 7 min 33 s |
-| Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit d652f9a |
+| Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commits d652f9a and 0d41d17 |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit d652f9a, 29 min to build (runs/netlist_smoke.rst) |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI of commit 555e88b |
 | CI time | 19.2 minutes | `bash .ci/run` in a clean clone of commit 555e88b, 7 passed, 0 failed, on a machine also running six place-and-route runs (the commits after it change only documents, run records and flow scripts that CI does not run) |
@@ -90,6 +90,6 @@ main open items are listed here.
 | Back-to-back deep posted hits over 600 ns (K3, DR-11) | one posted search at a time; 940.9 ns measured, test kept as a listed miss |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers |
 | Training rules L2 and L3 not applied by link_core (K12) | a stalled training restarts by the 11.6 ms time-out |
-| Four-seed place and route | two seeds routed, each in about three hours; sign-off needs four seeds with timing met |
+| Four-seed place and route | three seeds routed, each in about three hours; sign-off needs four seeds with timing met |
 | Error injection reaches only the link bits of a bank word (K17) | a fault that drops the window reload after a corrected refill is not caught |
 | Nothing tried on a board (K11) | out of scope |
