@@ -73,7 +73,7 @@ given in the following table. Logic cells are nextpnr's count after packing.
      - 90,011
      - (79,853)
      - no
-   * - 2 (bb96c10)
+   * - 2 (trial)
      - 54,809, 41,651
      - 78%
      - 478,305
@@ -92,7 +92,9 @@ given in the following table. Logic cells are nextpnr's count after packing.
      - 20,525
      - 10,441 s
 
-The figures are seed 1 of each depth, except depth four, whose seed 1 is the
+The depth-two netlist is the RTL of commit b9441f1 with the default depth
+set to two (synthesis key 3fedbb274122e561), a trial that is not on the main
+line. The figures are seed 1 of each depth, except depth four, whose seed 1 is the
 earlier run of the same netlist and placement (runs/full_pnr_floorplan.rst,
 7,200 s figure in parentheses) and whose seed 2 is given here. At depth
 one, seeds 2 and 3 routed in 10,352 and 11,538 s. At depth two, seeds 2 and 3

@@ -70,12 +70,12 @@ Figures name the commit and run that made them. Runs outside CI are recorded in 
 | rx_clk 150 MHz on the full device | not met | routed 135.54, 142.57 and 135.67 MHz (seeds 1 to 3), commit 0d41d17; critical path the framing loop, six levels; the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk met on seed 1 only, reg_clk met | routed tx_clk 151.15, 134.97 and 134.83 MHz (seeds 1 to 3), reg_clk 113.12, 112.73 and 100.92 MHz, commit 0d41d17 |
 | Whole design routed; four seeds, hold and crossings checked | routed; sign-off not met | commit 0d41d17 routed on seeds 1, 2 and 3 with router1 in 10,441, 10,352 and 11,538 s and packed by ecppack (`make full`, `--timing-allow-fail`); four-seed sign-off not run; hold unchecked, nextpnr printed no hold analysis (K23); two crossings over the check's one-period bound, rx_clk to core_clk 22.29 ns and reg_clk to core_clk 11.53 ns (K20). Four-entry windows (84% fill) and two-entry windows (78%) did not finish routing within 12,670 and 13,580 s (runs/full_pnr_window_depth.rst) |
-| Line coverage of the RTL at least 90% | met | 97.70% (1,145 of 1,172 lines), `make coverage`, commit 27ac128 (RTL of d652f9a) |
+| Line coverage of the RTL at least 90% | met | 97.70% (1,145 of 1,172 lines), `make coverage` on the RTL of commit 0d41d17, with the bucket unit bench still at its former depth of four; the same figure on the RTL of d652f9a (commit 27ac128) |
 | Murphi models | met | `make model`: both models pass and every failing variant reaches its error (runs/model/model_checks.rst); run again from a clean clone of commit adb9c66 in 7 min 33 s |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commits d652f9a and 0d41d17 |
-| Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit d652f9a, 29 min to build (runs/netlist_smoke.rst) |
-| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI of commit 555e88b |
-| CI time | 19.2 minutes | `bash .ci/run` in a clean clone of commit 555e88b, 7 passed, 0 failed, on a machine also running six place-and-route runs (the commits after it change only documents, run records and flow scripts that CI does not run) |
+| Netlist smoke test | met on the four-entry netlist | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit d652f9a, 29 min to build (runs/netlist_smoke.rst); not run on the one-entry netlist of 0d41d17 |
+| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI of commit 355c9d1 |
+| CI time | 16.1 minutes | `bash .ci/run` in a clean clone of commit 355c9d1 with an empty HOME, 7 passed, 0 failed (the commits after it change only documents) |
 
 ## Known issues
 
