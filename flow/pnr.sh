@@ -5,7 +5,8 @@
 # usage: flow/pnr.sh <synth.json> <lpf> <out_dir> <seed> [router1|router2] [allow-fail]
 #
 # Stage 1 places the design and writes it as placed.json (--no-route --write).
-# Stage 2 routes that placement (--no-place). A later call with the same
+# Stage 2 routes that placement (--no-place) and writes routed.json for the hold
+# and crossing checks. A later call with the same
 # placement command reuses placed.json, so a router or its settings can be
 # changed without placing again. Both commands are recorded in <out_dir>/command.
 #
@@ -110,7 +111,7 @@ if [ ! -s "$out/clocks.txt" ]; then
     exit 1
 fi
 export ROUTE_CLOCKS="$out/clocks.txt"
-route="nextpnr-ecp5 $device --json $out/route_in.json --lpf $lpf --no-pack --no-place --router $router --seed $seed $allow ${PNR_OPTIONS:-} $threads --pre-route $flow/route_clocks.py --textcfg $out/mpo_top.config --report $out/report.json --detailed-timing-report --log $out/nextpnr.log"
+route="nextpnr-ecp5 $device --json $out/route_in.json --lpf $lpf --no-pack --no-place --router $router --seed $seed $allow ${PNR_OPTIONS:-} $threads --pre-route $flow/route_clocks.py --write $out/routed.json --textcfg $out/mpo_top.config --report $out/report.json --detailed-timing-report --log $out/nextpnr.log"
 {
     cat "$out/place_command"
     echo "$route"
