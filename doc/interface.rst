@@ -342,6 +342,72 @@ table, with the bank and the pair type of the I/O site.
      - 3
      - A/B
 
+
+LVDS timing budget
+------------------
+
+Both links are source-synchronous at 600 Mb/s, so one bit time is 1,667 ps.
+Data and frame lanes are captured by IDDRX2F and launched by ODDRX2F in the
+I/O cells, and the fabric's routed delays do not enter either budget. Whole-bit
+offsets between lanes, up to one bit either way, are removed by lane alignment
+(specification, Lane alignment). The remaining fraction of a bit and the
+receiver's sampling window must fit in one bit time, because every lane is
+sampled by the one forwarded clock with one static DELAYF setting.
+
+The receive budget is given in the following table. The receive interface is
+taken as centred, with the forwarded clock 90 degrees from the data at the
+pins, as the FPGA's own transmitter sends it.
+
+===================================================================  ========  ===================================
+Item (ASIC to FPGA)                                                  ps        Source
+===================================================================  ========  ===================================
+FPGA setup and hold at the pins, GDDRX2 centred receive              640       device figure, 320 + 320 at 800 Mb/s
+ASIC output skew, forwarded clock to any data or frame lane          300       assumed, +/-150
+ASIC error in centring the forwarded clock                           100       assumed, +/-50
+Board mismatch, any pair to the clock pair (+/-5 mm at 7 ps/mm)      70        assumed, +/-35
+Jitter between clock and data, peak to peak                          200       assumed
+Total                                                                1,310
+Margin in one bit time of 1,667 ps                                   357       0.21 bit time
+===================================================================  ========  ===================================
+
+Because one DELAYF value serves all 17 lanes, the sampling point sits at the
+same place in every lane's bit. Each lane's eye must hold the 640 ps sampling
+window at that point, so every data lane must lie within about +/-510 ps
+((1,667 - 640) / 2) of the frame lane once whole bits are removed. This is an
+assumed figure for the ASIC and the board together, of which the budget above
+uses +/-185 ps (ASIC output skew and board mismatch).
+
+The transmit budget is given in the following table.
+
+===================================================================  ========  ===================================
+Item (FPGA to ASIC)                                                  ps        Source
+===================================================================  ========  ===================================
+FPGA output skew, data to forwarded clock, GDDRX2 transmit           320       device figure, +/-160 at 800 Mb/s
+PLL_TX phase error of the 90 degree output                           100       assumed, +/-50
+ASIC setup and hold                                                  600       assumed
+Board mismatch (+/-5 mm at 7 ps/mm)                                  70        assumed, +/-35
+Jitter, PLL_TX and board, peak to peak                               200       assumed
+Total                                                                1,290
+Margin in one bit time of 1,667 ps                                   377       0.23 bit time
+===================================================================  ========  ===================================
+
+The device figures come from the ECP5 and ECP5-5G High-Speed I/O Interface
+technical note (FPGA-TN-02035-1.3, sections 5.13.2 and 5.13.3, receive and
+transmit interfaces), which gives them at the 400 MHz edge clock limit. They apply at the 300 MHz edge
+clock used here with more margin than the tables show, and the -8 grade
+figures of the family data sheet, which were not available to this project,
+must still be checked against them. The assumed figures must be replaced by
+the ASIC's data sheet and the board's length report.
+
+Transmit data and frame leave on ``tx_eclk`` and the forwarded clock on
+``tx_eclk90``. The transmit pairs span banks 2 and 3, whose edge clocks are
+joined through ECLKBRIDGECS, and the skew between the two banks' edge clocks
+is not analysed by nextpnr, so it is not in the table above (specification,
+Known issues K10).
+
+The frame and credit-level timing of the links (flit slots, credits and
+replay) is given under Link protocol at the pins.
+
 Flits
 =====
 

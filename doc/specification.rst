@@ -810,54 +810,13 @@ active link.
 Skew budget
 -----------
 
-At 600 Mb/s a bit time is 1,667 ps. Whole-bit offsets between lanes, up to
-one bit either way, are removed by lane alignment. The remaining fraction of
-a bit, together with the sampling window of the receiver, must fit in one
-bit time, because every lane is sampled by the one forwarded clock with one
-static delay. The receive budget is given in the following table. The
-receive interface is taken as centred, with the forwarded clock 90° from the
-data at the pins, as the FPGA's own transmitter sends it.
-
-===================================================================  ========  ===================================
-Item (ASIC to FPGA)                                                  ps        Source
-===================================================================  ========  ===================================
-FPGA setup and hold at the pins, GDDRX2 centred receive              640       device figure, 320 + 320 at 800 Mb/s
-ASIC output skew, forwarded clock to any data or frame lane          300       assumed, ±150
-ASIC error in centring the forwarded clock                           100       assumed, ±50
-Board mismatch, any pair to the clock pair (±5 mm at 7 ps/mm)        70        assumed, ±35
-Jitter between clock and data, peak to peak                          200       assumed
-Total                                                                1,310
-Margin in one bit time of 1,667 ps                                   357       0.21 bit time
-===================================================================  ========  ===================================
-
-Because a single DELAYF value is shared by all 17 lanes, the sampling point
-sits at the same place in every lane's bit. Each lane's eye must hold the
-640 ps sampling window at that point, so every data lane must lie within
-about ±510 ps ((1,667 - 640) / 2) of the frame lane once whole bits are
-removed. This is an assumed figure for the ASIC and the board together. The
-budget above uses ±185 ps of it (ASIC output skew and board mismatch).
-
-The transmit budget is given in the following table.
-
-===================================================================  ========  ===================================
-Item (FPGA to ASIC)                                                  ps        Source
-===================================================================  ========  ===================================
-FPGA output skew, data to forwarded clock, GDDRX2 transmit           320       device figure, ±160 at 800 Mb/s
-PLL_TX phase error of the 90° output                                 100       assumed, ±50
-ASIC setup and hold                                                  600       assumed
-Board mismatch (±5 mm at 7 ps/mm)                                    70        assumed, ±35
-Jitter, PLL_TX and board, peak to peak                               200       assumed
-Total                                                                1,290
-Margin in one bit time of 1,667 ps                                   377       0.23 bit time
-===================================================================  ========  ===================================
-
-The device figures come from the ECP5 and ECP5-5G High-Speed I/O Interface
-technical note, which gives them at the 400 MHz edge clock limit, and must be
-checked against the family data sheet for the -8 grade. The assumed figures
-must be replaced by the ASIC's data sheet and the board's length report. The
-transmit data and frame leave on ``tx_eclk`` and the forwarded clock on
-``tx_eclk90``, and the skew between the two edge clocks across the bridge is
-not analysed by nextpnr (Known issues).
+Whole-bit offsets between lanes, up to one bit either way, are removed by
+lane alignment. The remaining fraction of a bit and the receiver's sampling
+window must fit in one bit time of 1,667 ps, because every lane is sampled by
+the one forwarded clock with one static delay. The receive and transmit
+budgets, with the ASIC's and the board's figures marked as assumed, are given
+in the interface specification (LVDS timing budget), which is where the ASIC
+and board figures are to be checked.
 
 Link layer parameters
 ---------------------
@@ -1519,7 +1478,7 @@ closed is not reused.
        edge clock skew across the bridge and the LVDS pin timing are not
        analysed.
      - nextpnr reports no frequency for clocks that drive only IOLOGIC. The
-       skew budget (Link) is arithmetic.
+       LVDS timing budget of the interface specification is arithmetic.
    * - K11
      - Nothing has been tried on a board.
      - No board is within the scope of the work.
