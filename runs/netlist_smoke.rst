@@ -22,9 +22,15 @@ Commit   Synthesis key     Build (s)    Run (s)    Result
 =======  ================  ===========  =========  ===================
 0b55785  972a9c1b19616503  1,471        28         16 passed, 0 failed
 d652f9a  f75b8568c37cdd28  1,715        38         16 passed, 0 failed
+8120ec0  6ab9f0944016bfd6  1,589        72         16 passed, 0 failed
 =======  ================  ===========  =========  ===================
 
-The RTL has not changed since commit d652f9a. The build time is mostly
+The 8120ec0 netlist is the one-entry bucket window design (RTL of commit
+0d41d17). It was built and run while four place-and-route runs and several
+simulations shared the machine, so its times are not comparable with the
+rows above.
+
+The build time is mostly
 Verilator's own conversion and the C++ compile at -O1, as its report shows:
 
 ::
