@@ -90,7 +90,7 @@ module mpo_top (
     wire [4:0]   delay_value;
     wire         rx_activity;
     wire         rx_aligned;
-    wire [31:0]  rx_lane_offset;
+    wire [7:0]   rx_lane_summary;
     wire         rx_flit_valid;
     wire         rx_flit_ready;
     wire [159:0] rx_flit_data;
@@ -106,7 +106,7 @@ module mpo_top (
         .delay_value        ({2'b00, delay_value}),
         .rx_activity        (rx_activity),
         .aligned            (rx_aligned),
-        .lane_offset        (rx_lane_offset),
+        .lane_summary       (rx_lane_summary),
         .core_clk           (core_clk),
         .core_rst           (core_rst),
         .fifo_reset_request (rx_reset_request),
@@ -184,7 +184,7 @@ module mpo_top (
         .tx_fifo_busy           (tx_fifo_busy),
         .rx_reset_request       (rx_reset_request),
         .rx_aligned             (rx_aligned),
-        .rx_lane_offset         (rx_lane_offset),
+        .rx_lane_summary        (rx_lane_summary),
         .rx_activity            (rx_activity),
         .asic_reset             (!asic_reset_n),
         .retrain_request        (link_retrain_request),

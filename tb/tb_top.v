@@ -3,6 +3,7 @@
 // ============================================================================
 `timescale 1ps/1ps
 `include "mpo_defs.vh"
+`include "tb/check_handshake.v"
 
 module tb_top;
 
@@ -85,6 +86,7 @@ module tb_top;
     assign dut_reg_clk = 1'b0;
 `else
     assign dut_reg_clk = dut.reg_clk;
+    check_handshake handshake_check ();
 `endif
 
     mpo_top dut (
@@ -369,8 +371,8 @@ module tb_top;
     always @(posedge dut.rx_clk) begin
         count_settle(0, dut.rx_rst);
         if (settle[0] >= 4)
-            note_known(0, {dut.rx_activity, dut.rx_aligned, dut.rx_lane_offset},
-                       "link_rx activity, aligned, lane_offset");
+            note_known(0, {dut.rx_activity, dut.rx_aligned, dut.rx_lane_summary},
+                       "link_rx activity, aligned, lane_summary");
     end
 
     // tx domain and transmit pins

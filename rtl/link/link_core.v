@@ -28,7 +28,7 @@ module link_core #(
 
     output wire          rx_reset_request,
     input  wire          rx_aligned,
-    input  wire [31:0]   rx_lane_offset,
+    input  wire [7:0]    rx_lane_summary,
     input  wire          rx_activity,
     input  wire          asic_reset,
     input  wire          retrain_request,
@@ -96,29 +96,15 @@ module link_core #(
     assign rx_alive = (quiet_cycles != ACTIVITY_TIMEOUT[7:0]);
 
     // ---------------------------------------------------------------- lane offset summary
-    // The offsets only change while the receiver is not aligned, and aligned_seen
-    // trails them by the synchronizer, so a single sample is safe.
+    // The receive PHY holds its summary register steady from before aligned
+    // rises until long after it falls, so a sample while aligned_seen is safe.
     reg [7:0] summary;
-    reg [4:0] leading;
-    reg [4:0] lagging;
-    integer   lane;
-
-    always @(*) begin
-        leading = 5'd0;
-        lagging = 5'd0;
-        for (lane = 0; lane < 16; lane = lane + 1) begin
-            if (rx_lane_offset[2 * lane +: 2] == 2'b11)
-                leading = leading + 5'd1;
-            if (rx_lane_offset[2 * lane +: 2] == 2'b01)
-                lagging = lagging + 5'd1;
-        end
-    end
 
     always @(posedge clk) begin
         if (rst)
             summary <= 8'd0;
         else if (aligned_seen)
-            summary <= {leading[4] ? 4'hF : leading[3:0], lagging[4] ? 4'hF : lagging[3:0]};
+            summary <= rx_lane_summary;
     end
 
     assign lane_summary = summary;

@@ -63,16 +63,41 @@ module core_regs (
         retrain_sync <= {retrain_sync[0], retrain_toggle};
     end
 
-    // Cleared together with the reg_clk half. No access starts while either
+    // Cleared together with the reg_clk half. No request is taken while either
     // half is in reset, because req_sync can still show a withdrawn request
     // and a write would then be repeated.
     wire hs_clear = rst || reg_rst_core;
-    wire access   = req_sync[1] && !hs_ack && !hs_clear;
 
-    wire        link_space   = (hs_addr[15:8] == 8'h00);
-    wire [1:0]  engine_index = hs_addr[7:6];
-    wire [3:0]  engine_reg   = hs_addr[5:2];
-    wire [5:0]  link_reg     = hs_addr[7:2];
+    // The held request fields are copied once, on the first cycle the request
+    // is seen, and the access is served from the copy in the next cycle. Only
+    // this copy samples reg_clk flops.
+    reg         request_taken;
+    reg         request_write;
+    reg  [15:2] request_addr;
+    reg  [5:0]  request_inject;
+
+    wire request_take = req_sync[1] && !hs_ack && !request_taken && !hs_clear;
+    wire access       = request_taken && !hs_clear;
+
+    always @(posedge clk) begin
+        if (hs_clear)
+            request_taken <= 1'b0;
+        else
+            request_taken <= request_take;
+    end
+
+    always @(posedge clk) begin
+        if (request_take) begin
+            request_write  <= hs_write;
+            request_addr   <= hs_addr[15:2];
+            request_inject <= {hs_wdata[8], hs_wdata[4:0]};
+        end
+    end
+
+    wire        link_space   = (request_addr[15:8] == 8'h00);
+    wire [1:0]  engine_index = request_addr[7:6];
+    wire [3:0]  engine_reg   = request_addr[5:2];
+    wire [5:0]  link_reg     = request_addr[7:2];
 
     localparam [3:0] ENG_MODE       = 4'd0;
     localparam [3:0] ENG_POSTED     = 4'd1;
@@ -93,8 +118,8 @@ module core_regs (
     localparam [5:0] LINK_RETRAINS    = 6'h10;
     localparam [5:0] LINK_CREDIT_VIOL = 6'h11;
 
-    wire engine_read  = access && !hs_write && !link_space;
-    wire engine_write = access &&  hs_write && !link_space;
+    wire engine_read  = access && !request_write && !link_space;
+    wire engine_write = access &&  request_write && !link_space;
 
     // ---------------------------------------------------------------- engine counters
     // event_pulses: [0] op done [1] match [2] stored [3] posted [4] handed back
@@ -217,7 +242,7 @@ module core_regs (
         if (reg_rst_core)
             hs_rdata <= 32'd0;
         else if (access)
-            hs_rdata <= hs_write ? 32'd0 : (link_space ? link_data : engine_data);
+            hs_rdata <= request_write ? 32'd0 : (link_space ? link_data : engine_data);
     end
 
     // ---------------------------------------------------------------- engine error injection
@@ -231,9 +256,9 @@ module core_regs (
         end else begin
             eng_inject_arm <= 4'd0;
             if (inject_write) begin
-                eng_inject_sel[4*engine_index +: 4] <= hs_wdata[3:0];
-                eng_inject_double[engine_index]     <= hs_wdata[4];
-                eng_inject_arm[engine_index]        <= hs_wdata[8];
+                eng_inject_sel[4*engine_index +: 4] <= request_inject[3:0];
+                eng_inject_double[engine_index]     <= request_inject[4];
+                eng_inject_arm[engine_index]        <= request_inject[5];
             end
         end
     end

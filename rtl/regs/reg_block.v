@@ -124,6 +124,7 @@ module reg_block (
 
     wire local_write = bus_accept && bus_write && !core_space;
     wire busy_now    = bus_accept && core_space && core_rst_reg;
+    wire answer_take = (state == ACK_WAIT) && ack_sync[1] && !core_rst_reg;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -177,7 +178,7 @@ module reg_block (
                     end else if (state == ACK_CLEAR) begin
                         if (!ack_sync[1])
                             state <= ACK_WAIT;
-                    end else if (ack_sync[1]) begin
+                    end else if (answer_take) begin
                         bus_done      <= 1'b1;
                         bus_rdata     <= hs_write ? 32'd0 : hs_rdata;
                         access_status <= 2'd0;

@@ -97,7 +97,7 @@ module tb_link_core;
         .tx_flit_valid (tx_flit_valid), .tx_flit_ready (tx_flit_ready),
         .tx_flit_data (tx_flit_data), .tx_fifo_level (tx_fifo_level), .tx_fifo_busy (1'b0),
         .rx_reset_request (rx_reset_request), .rx_aligned (rx_aligned),
-        .rx_lane_offset ({16{2'b01}}), .rx_activity (rx_activity),
+        .rx_lane_summary (8'h0F), .rx_activity (rx_activity),
         .asic_reset (asic_reset), .retrain_request (retrain_request),
         .op_valid (op_valid), .op_ready (op_ready), .op_data (op_data), .op_retired (op_retired),
         .res_valid (res_valid), .res_ready (res_ready), .res_data (res_data),
