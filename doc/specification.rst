@@ -308,7 +308,7 @@ The crossings are listed in the following table.
      - ``reg_clk``
      - ``core_clk``
      - register request, address, write data
-     - request level, two flops, fields held
+     - request level, two flops, fields held and copied once
      - 11.1
      - |TBD-run|
    * - X6
@@ -335,8 +335,8 @@ The crossings are listed in the following table.
    * - X9
      - ``rx_clk``
      - ``core_clk``
-     - activity toggle, aligned flag, lane offsets
-     - ``sync_bit``, offsets read only while aligned is seen
+     - activity toggle, aligned flag, lane summary
+     - ``sync_bit``, summary register read only while aligned is seen
      - 6.6
      - |TBD-run|
    * - X10
@@ -398,6 +398,32 @@ than that set the same sticky status bit once, which is all the status needs.
 The toggles carry no reset, so a reset of either domain never looks like an
 event. Counters cross only inside the register handshake (X5 and X6), as a
 snapshot taken in ``core_clk`` when the request arrives.
+
+The register handshake holds its fields on both sides. ``reg_block`` loads
+the write flag, address and write data before it raises the request, and
+changes them only after the request has been withdrawn. ``core_regs`` copies
+them into ``core_clk`` flops in the first cycle in which it sees the request
+and serves the access from the copy one cycle later, so the address decode
+and the counter multiplexer are ``core_clk`` paths. The read data is loaded
+together with the acknowledge and held until the next access or a reset of
+``reg_clk``. The testbench module tb/check_handshake.v checks both
+directions in every top-level test, under Verilator and Icarus. The request fields must not
+change from the edge that raises the request until the request falls after
+the acknowledge (or, for a request withdrawn by a reset, until ``core_clk``
+no longer sees it), and the copy must be taken exactly once inside that
+window. The read data is checked in the same way from the rise of the
+acknowledge until ``reg_clk`` has taken it. A violation fails the test.
+
+The lane summary of X9 is an 8-bit register in ``rx_clk`` (leading and
+lagging lane counts, each saturated at 15), counted from the lane offsets in
+two register stages. It is loaded only between the end of the lane
+measurement and the rise of aligned, which comes three flits (at least five
+``rx_clk`` cycles) later, so it has settled at least two cycles before
+aligned rises. It is then held until the next measurement ends, which takes
+at least 16 flits (267 ns) after aligned falls, while ``core_clk`` stops
+sampling it within three of its cycles (33 ns). ``link_core`` loads it only
+while the synchronized aligned flag is set, so every sample sees a static
+register.
 
 Resets
 ======
@@ -1519,7 +1545,11 @@ closed is not reused.
        edge clock skew across the bridge and the LVDS pin timing are not
        analysed.
      - nextpnr reports no frequency for clocks that drive only IOLOGIC. The
-       skew budget (Link) is arithmetic.
+       skew budget (Link) is arithmetic. The link PHYs placed on their own
+       pins by flow/run_ooc.sh (commit 8d045d3) show the same: nextpnr
+       derives 400 MHz constraints for ``rx_eclk``, ``tx_eclk`` and
+       ``tx_eclk90`` but gives no figure for them. The ``rx_clk`` and
+       ``tx_clk`` sides of the IOLOGIC were not checked for timing arcs.
    * - K11
      - Nothing has been tried on a board.
      - No board is within the scope of the work.
@@ -1574,19 +1604,22 @@ closed is not reused.
        bound of six cycles per operation: 27.02 cycles per operation.
      - It follows from K2 and K16 with the one-entry head window.
    * - K20
-     - Two routed crossings exceed the one-period bound of
+     - Two routed crossings exceeded the one-period bound of
        flow/check_timing.py at commit 0d41d17: ``rx_clk`` to ``core_clk``
        22.29 ns (bound 6.67 ns) and ``reg_clk`` to ``core_clk`` 11.53 ns
        (bound 11.11 ns). The worst ``core_clk`` to ``tx_clk`` path (X3) is
        5.28 ns. The routed delay of X1 alone is not known, because nextpnr
        reports only the worst path of each clock pair.
-     - The ``rx_clk`` path runs from the receive PHY's lane offset
-       measurement through unregistered compare logic to link_core's lane
-       summary register, which samples the offsets only while the aligned
-       flag is seen. The ``reg_clk`` path is the register handshake address,
-       held by the handshake while the core side reads it. Neither value
-       changes when it is taken, but the first needs a register in
-       ``rx_clk`` and both need a bound of their own in the check.
+     - The ``rx_clk`` path ran from the receive PHY's lane offsets through
+       unregistered count logic to link_core's lane summary register, and
+       the ``reg_clk`` path from the held handshake address through the
+       counter multiplexer to the read data register. The lane summary is
+       now an ``rx_clk`` register, and ``core_regs`` copies the handshake
+       fields into ``core_clk`` flops before it decodes them, so both
+       crossings run from flop to flop (Clock crossings), and
+       tb/check_handshake.v checks the held fields in every top-level test.
+       The whole design has not been routed at 8d045d3 for this entry, so
+       the routed delays are not known.
    * - K22
      - A run of receives that each match within the head window takes 11.03
        cycles per operation, specific source and any source alike, against

@@ -17,8 +17,14 @@ SYNTH_TOP=$top SYNTH_OUT=$out SYNTH_SOURCES="$*" \
     yosys -q -l "$out/yosys.log" -c flow/synth.tcl > /dev/null
 
 # ---------------------------------------------------------------- timing alone
+# A unit with I/O primitives cannot be placed out of context. OOC_LPF names
+# the pins and clocks it keeps, and it is placed as a whole design instead,
+# with its other ports on free pins.
+context=--out-of-context
+[ -n "${OOC_LPF:-}" ] && context="--lpf $OOC_LPF --lpf-allow-unconstrained"
+
 set +e
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 $context \
     --json "$out/$top.json" --freq "$freq" \
     --placer static --seed 1 \
     --report "$out/report.json" \
