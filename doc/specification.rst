@@ -1051,7 +1051,12 @@ Sequencing rules
 ----------------
 
 The following rules were fixed when the engine was modelled (Model checking),
-and each is checked by ``make model``.
+and each is checked by ``make model``. E1 to E6 hold for the engine as built.
+E8 to E16 are the rules of the overlapped bucket side, in which receives walk
+per-bank lanes while earlier operations resolve. They were fixed by the model
+of that pipeline before its RTL is written. The engine as built still makes
+every bucket-store access in operation order, one at a time (Posted side and
+bucket side).
 
 .. list-table::
    :header-rows: 1
@@ -1086,11 +1091,107 @@ and each is checked by ``make model``.
      - In fallback every operation not yet committed is handed back in order,
        and its waiting-list entry and reservations are released.
    * - E7
-     - The plan's overlapped bucket side fails even with its three repairs
-       (fresh successor at commit, walks that skip claimed entries, and
-       predecessor images in the table), because a later walk can read a slot
-       that an earlier receive has freed. Every bucket-store access is
-       therefore made in operation order.
+     - Withdrawn. It made every bucket-store access in operation order, one
+       at a time, because the first overlapped design let a later walk read a
+       slot that an earlier receive had freed and an insert had reused. That
+       order costs 11 to 27 cycles per receive against the budget of six.
+       E8 to E16 replace it.
+   * - E8
+     - A lane serves the requests of its queue one at a time and in order,
+       except that an insert or a removal is queued ahead of every walk or
+       resume that has not started. Updates keep their order among
+       themselves and never overlap a started walk, so a walk reads the bank
+       as it stood when it started. An update takes two lane cycles, the read
+       of the predecessor (or the first write) and the write that applies it.
+   * - E9
+     - Inserts and removals are numbered in resolve order. A lane that starts
+       a walk takes up to K walks from the head of its queue into one pass. A
+       resume is a pass of its own. At the start each key records its marker
+       (the number of the last update the lane has applied) and its horizon
+       (the engine's stamp counter). An update after the marker is one whose
+       number is greater.
+   * - E10
+     - A new pass compares the head window in its first cycle and reads one
+       entry per cycle behind it. A key reports its first match and every
+       match among the S entries behind it, and it stops at M matches, at the
+       end of the spare depth, at the tail, or at an entry whose stamp is at
+       or after its horizon. A match is reported with its slot, stamp,
+       predecessor slot and successor slot as read. The successor is added to
+       the lane's compact result (9 bits), because the relink of E15 starts
+       from it. The end is reported with its reason and the stamp
+       of the entry where the key stopped.
+   * - E11
+     - The bound of an any-source receive is the oldest first match that its
+       lanes have reported, and the lanes see it two cycles later. It stops
+       only the search for a first match, so an any-source key still reports
+       spares. When the receive resumes, reports taken by earlier receives
+       are dropped and the bound restarts from the receive's current choice,
+       or is cleared when there is none. With the bound kept, the model found
+       the resumed lane stopping at once and the receive resuming for ever.
+   * - E12
+     - A reported match is no candidate when the relink log holds a removal
+       of its slot in that lane after the receive's marker (the claim mask).
+   * - E13
+     - A header retired as HDR_STORED stays in the waiting list with its slot
+       and stamp (a recent insert) until its insert has been applied and no
+       unresolved receive has a marker before the insert in that lane. It is
+       a candidate of every receive of its lane whose marker precedes the
+       insert, until one receive takes it and marks it taken. An append is
+       offered only to waiting headers that have not retired. Recent inserts
+       count against the waiting list, and P stops at a full list.
+   * - E14
+     - A receive resolves at its turn, once every lane of it has reported.
+       Its choice is the oldest candidate, and it is final when every lane
+       either offers an untaken report, or ended at its tail or horizon, or
+       stopped at an entry newer than the choice. Otherwise each other lane
+       resumes from its last reported entry, or from the head when it
+       reported none, with the receive's first marker and horizon. A receive
+       with no candidate whose lanes all ended at the tail or horizon is
+       appended (E4). A receive counts as resolved once it is matched or
+       handed to P for its append.
+   * - E15
+     - Every insert and removal enters the relink log when it is queued. An
+       insert records as its predecessor the tail left by the updates queued
+       at its lane. A removal starts from the predecessor and successor of
+       the report, or of the insert's log entry when it takes a recent
+       insert, and then applies every later log entry of the lane in number
+       order: a removal of the predecessor gives that entry's predecessor, a
+       removal of the successor gives that entry's successor, and an insert
+       behind the removed entry gives the successor that it lacked. An entry
+       leaves the log once it has been applied and no unresolved receive has
+       a marker before it in that lane.
+   * - E16
+     - A removed slot keeps its word and returns to its free chain, last in
+       first out, once the removal has been applied and no unresolved receive
+       has a marker before the removal in that lane. Slots waiting for
+       release count as used when P reserves a slot, and a reservation that
+       fails waits for them (E1).
+
+The overlapped bucket side was checked with the parameters in the following
+table. M and S are smaller than in the design so that a key stops short of
+the tail of a three-entry bank, which is where a resume is needed.
+
+========================================  ======  ==========================
+Parameter                                 Model   Design
+========================================  ======  ==========================
+Head window W                             1       1
+Keys per pass K                           2       2 (3 if the rate needs it)
+Matches reported per key M                2       4
+Spare depth S                             1       3
+Banks, one bucket each                    2       8
+Entries per bank                          3       512
+Receives unresolved at once               3       limited, not yet sized
+Operations queued and not resolved        4       128
+Waiting list, recent inserts included     2       16
+Requests queued at one lane               4       limited, not yet sized
+Lane cycles per update                    2       2
+Delay of the bound to the lanes (cycles)  2       2
+Corrected reads per run                   1       any
+Operations per run                        5       unbounded
+Headers stored before the run starts      0 to 3  any
+Communicators                             1       65,536
+Tags                                      2       2^31 and any-tag
+========================================  ======  ==========================
 
 Modes, drain and re-arm
 -----------------------
@@ -1339,15 +1440,16 @@ window depth of one and gives the causes.
 Model checking
 ==============
 
-The link's replay, credit and training protocol (model/link.m) and the
-engine's sequencing (model/engine.m) are model-checked in Murphi with Rumur
-by ``make model``, outside CI. The generated C is compiled with -O2 -mcx16,
-fields that carry no value are undefined so that idle state does not multiply
-the states, and every run must finish within 300 s. A model that must pass
-must report no error, and a variant that must fail must stop with its own
-error text. The sizes checked, states, run times, the runs that failed on the
-way and the counterexamples are given in the run record (Model checks of the
-link and the engine).
+The link's replay, credit and training protocol (model/link.m), the engine's
+sequencing (model/engine.m) and the overlapped bucket side
+(model/engine_overlap.m) are model-checked in Murphi with Rumur by
+``make model``, outside CI. The generated C is compiled with -O2 -mcx16 and
+runs on three threads, fields that carry no value are undefined so that idle
+state does not multiply the states, and every run must finish within 300 s. A
+model that must pass must report no error, and a variant that must fail must
+stop with its own error text. The sizes checked, states, run times, the runs
+that failed on the way and the counterexamples are given in the run record
+(Model checks of the link and the engine).
 
 The link model holds one FPGA and one ASIC link layer joined by two wires, at
 sizes that stand for the link figures (4 sequence numbers for 1,024, 2
@@ -1376,6 +1478,31 @@ order of results with the two exceptions of the interface document, that
 every live entry is linked once in arrival order, that no store overfills,
 that no operation commits after a fallback trigger, and that no state other
 than the end is without a move.
+
+The overlapped model holds the bucket side of rules E8 to E16 cycle by cycle,
+at the parameters given with those rules and with every table that the rules
+name. Each lane has its request queue, a bank of linked entries with head
+window, tail image and free chain, and passes with markers, horizons, spare
+matches and the any-source bound. The engine holds the claim mask, the recent
+inserts with their taken marks, the relink log, the slots held for deferred
+release and the resumes. The posted side is present only as far as the bucket
+side needs it. A header that misses waits in the waiting list, and a receive
+without a candidate is appended once the waiting headers that have not retired
+have been offered it. One rule is one core cycle, in which every unit that is
+not stalled takes its step. Its parameters are the arriving operation, whether
+P stalls (a longer posted search), whether the resolve stalls (result
+back-pressure) and whether a lane repeats a read after a correction, once per
+run. The model checks every result against the linear-list model and the order
+of results as above, that no entry is taken twice, that no walk or resume
+reads a released or reused slot, that a new pass never reports an entry
+claimed before it started, that the banks stay sound, that the stores agree
+with the linear-list model when the engine is idle, that no receive resumes
+more than three times, and that no cycle leaves every unit still while work is
+pending. Each of the seven mechanisms of the overlapped bucket side, and the
+bound restart of E11, has a variant that the model must fail without it. The
+model passes with 3,311,607 states in 179 s on three threads, and every
+variant reaches its error within 105 s (run record, model files of this
+change).
 
 The runs of ``make model`` are given in the following table.
 
@@ -1422,6 +1549,33 @@ The runs of ``make model`` are given in the following table.
    * - engine_stop
      - no stop at a failed reservation
      - operation committed after a fallback trigger (E1)
+   * - overlap
+     - every mechanism in place
+     - no error
+   * - overlap_overtake
+     - updates queued behind walks that have not started
+     - a new pass reports an entry claimed before it started (DR-15, E8)
+   * - overlap_claim_mask
+     - reported matches not checked against the claims
+     - entry taken twice (DR-2, E12)
+   * - overlap_recent
+     - no recent inserts
+     - receive posted while a stored header satisfies it (E13)
+   * - overlap_claimed_mark
+     - a taken recent insert is still offered
+     - entry taken twice (DR-18, E13)
+   * - overlap_log
+     - relink log entered when the lane applies the update
+     - bank list broken (DR-16, E15)
+   * - overlap_release
+     - slot released when its removal is applied
+     - resume from a released slot (E16, the case behind E7)
+   * - overlap_resume
+     - no resume
+     - receive posted while a stored header satisfies it (E14)
+   * - overlap_bound
+     - bound kept and taken reports kept on a resume
+     - receive resumes without end (E11)
 
 The link model runs operation traffic and result traffic separately. Each run
 still carries acks, nak flags, credits and the result limit in both
@@ -1444,6 +1598,32 @@ every search depth and arbitration order. Drain, re-arm, cancel, arrival
 stamps and the stamp limit, error correction and fencing, the any-source stop
 at an entry newer than the best match, and the credit return are not
 modelled.
+
+The overlapped model leaves out fallback and hand-back, which the engine
+model checks, and drain, re-arm and cancel. The posted store has no capacity
+limit and its search is one step. There is one communicator and no any-tag.
+Stamps and update numbers are the operation numbers, so their wrap is not
+checked. Error correction is one corrected read per run, and double-bit
+errors and scrub reads are left out. The window refill is folded into the two
+cycles of a removal, and the resolve's two-stage tree is one cycle. The
+design's sizes of the relink log, the lane queues and the waiting list are
+not derived here, and the rate is not checked. The claim bound of 2K - 1 is
+checked only in the form that a new pass never reports an entry claimed
+before it started. A run of six operations did not finish within five
+minutes, so runs hold five.
+
+While the overlapped model was written, it found a livelock in the bound
+rule as first planned. An any-source receive whose bound named a match that
+an earlier receive had taken resumed a lane that stopped again at once, and
+did so for ever. E11 gives the fix, and overlap_bound keeps the case.
+
+Without deferred release, and with freed words left in place, the model
+reached no wrong result at S = 1. Only its direct check of a read from a
+released or reused slot failed, because the horizon ends a resume at the
+newer entry that reuses a slot. At S = 0 the same change gave wrong results:
+a resume that starts from a reused slot skips the entries behind the slot's
+old occupant. At the model's size 3 requests per lane queue suffice and 2
+overflow.
 
 Each engine counterexample is an engine test (tests/cases/model_*.txt), and
 the design review names them. The link counterexamples need the top-level

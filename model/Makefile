@@ -7,6 +7,7 @@
 BUILD  ?= $(CURDIR)/../build/model
 LIMIT  ?= 300
 RUMUR  ?= rumur
+THREADS ?= 3
 CC     ?= cc
 CFLAGS ?= -O2 -mcx16
 
@@ -16,7 +17,10 @@ PLANT  ?=
 # ---------------------------------------------------------------- runs
 RUNS = link_operations link_results link_limit link_early link_ts1 \
        engine engine_dr1 engine_dr2 engine_dr3 engine_walk \
-       engine_claim engine_stop
+       engine_claim engine_stop \
+       overlap overlap_overtake overlap_claim_mask overlap_recent \
+       overlap_claimed_mark overlap_log overlap_release overlap_resume \
+       overlap_bound
 
 link_%:          MODEL  = link
 link_%:          FLAGS  = --deadlock-detection=off
@@ -66,14 +70,50 @@ engine_stop:     EXPECT = operation later than a fallback trigger committed
 engine:          FLAGS  = --deadlock-detection=stuck
 engine_%:        FLAGS  = --deadlock-detection=stuck --max-errors 100
 
+# One rule of the overlapped model is one core cycle, and the model fails a
+# cycle in which nothing moves while work is pending, so Rumur's own
+# deadlock check is off.
+overlap:         MODEL  = engine_overlap
+overlap_%:       MODEL  = engine_overlap
+overlap:         FLAGS  = --deadlock-detection=off
+overlap_%:       FLAGS  = --deadlock-detection=off --max-errors 100
+
+overlap:         EXPECT = pass
+
+overlap_overtake:     SET    = OVERTAKE=false
+overlap_overtake:     EXPECT = pass reported an entry claimed before it started
+
+overlap_claim_mask:   SET    = CLAIM_MASK=false
+overlap_claim_mask:   EXPECT = entry taken twice
+
+overlap_recent:       SET    = RECENT_INSERTS=false
+overlap_recent:       EXPECT = result code differs from the linear-list model
+
+overlap_claimed_mark: SET    = CLAIMED_MARK=false
+overlap_claimed_mark: EXPECT = entry taken twice
+
+overlap_log:          SET    = QUEUE_TIME_LOG=false
+overlap_log:          EXPECT = bank lists sound
+
+overlap_release:      SET    = DEFERRED_RELEASE=false
+overlap_release:      EXPECT = resume started from a released slot
+
+overlap_resume:       SET    = RESUME=false
+overlap_resume:       EXPECT = result code differs from the linear-list model
+
+overlap_bound:        SET    = BOUND_RESTART=false
+overlap_bound:        EXPECT = receive resumed without end
+
 .PHONY: all model clean $(RUNS)
 .NOTPARALLEL:
 
 all model: $(RUNS)
 
 # A run passes when a model expected to pass finds no error, or when a
-# variant expected to fail stops with its own error text. A time-out, a
-# missing tool or a constant that is not found fails the run.
+# variant expected to fail reports its own error text. A time-out, a
+# missing tool or a constant that is not found fails the run. Rumur exits 0
+# when it found fewer errors than --max-errors, so a variant is judged by
+# its log.
 $(RUNS):
 	@rm -rf $(BUILD)/$@
 	@mkdir -p $(BUILD)/$@
@@ -85,7 +125,7 @@ $(RUNS):
 	    || { echo "$@: FAIL, no constant $$name in $(MODEL).m"; exit 1; }; \
 	  echo "$@: $$name = $$value"; \
 	done
-	$(RUMUR) --quiet $(FLAGS) --output $(BUILD)/$@/$(MODEL).c $(BUILD)/$@/$(MODEL).m
+	$(RUMUR) --quiet --threads $(THREADS) $(FLAGS) --output $(BUILD)/$@/$(MODEL).c $(BUILD)/$@/$(MODEL).m
 	$(CC) $(CFLAGS) -o $(BUILD)/$@/$(MODEL) $(BUILD)/$@/$(MODEL).c -lpthread
 	@start=$$(date +%s); status=0; \
 	timeout $(LIMIT) $(BUILD)/$@/$(MODEL) > $(BUILD)/$@/run.log 2>&1 || status=$$?; \
@@ -99,7 +139,8 @@ $(RUNS):
 	    grep -A2 'error trace for the error' $(BUILD)/$@/run.log | head -3; \
 	    echo "$@: FAIL, error found in a model that must pass"; exit 1; \
 	  fi; \
-	elif [ $$status -eq 0 ] || ! grep -qF '$(EXPECT)' $(BUILD)/$@/run.log; then \
+	elif ! grep -q 'error(s) found' $(BUILD)/$@/run.log \
+	  || ! grep -qF '$(EXPECT)' $(BUILD)/$@/run.log; then \
 	  echo "$@: FAIL, expected error '$(EXPECT)' not reached"; exit 1; \
 	fi; \
 	echo "$@: PASS"

@@ -5,22 +5,35 @@ Model checks of the link and the engine
 1 Models
 ========
 
-Two Murphi models are checked with Rumur before the RTL of the link layer and
-the match engine is written. ``model/link.m`` holds one FPGA and one ASIC link
-layer joined by two wires: data, idle and training flits, go-back-N replay with
-NAK edges and a replay timer, cumulative per-engine operation credits, the
-result sequence limit, CRC loss of any flit in either direction, loss of the
-forwarded clock, a transmit reset, a retrain request and an ASIC reset that
-keeps the host's sequence state. ``model/engine.m`` holds one engine cycle by
-cycle: the operation queue, the posted side with reservations, the waiting
-list, the claim check on append and the stop conditions, the bucket side with a
-linked list per bucket in RAM, a head entry in registers, a tail image, walks
-one entry per cycle and removal with relink, and fallback entry. A linear-list
+Three Murphi models are checked with Rumur before the RTL that they describe
+is written. ``model/link.m`` holds one FPGA and one ASIC link layer joined by
+two wires: data, idle and training flits, go-back-N replay with NAK edges and
+a replay timer, cumulative per-engine operation credits, the result sequence
+limit, CRC loss of any flit in either direction, loss of the forwarded clock,
+a transmit reset, a retrain request and an ASIC reset that keeps the host's
+sequence state. ``model/engine.m`` holds one engine cycle by cycle: the
+operation queue, the posted side with reservations, the waiting list, the
+claim check on append and the stop conditions, the bucket side with a linked
+list per bucket in RAM, a head entry in registers, a tail image, walks one
+entry per cycle and removal with relink, and fallback entry. A linear-list
 model of the matching rules runs in the same state and gives the expected
 result of every operation when it arrives.
 
+``model/engine_overlap.m`` holds the overlapped bucket side of the
+specification's rules E8 to E16 cycle by cycle. Each lane has its request
+queue with updates overtaking walks, a bank of linked entries with head
+window, tail image and free chain, and passes of several keys with markers,
+horizons, spares, match limit and the any-source bound. The engine side holds
+the claim mask, the recent inserts with their taken marks, the relink log, the
+slots held for deferred release and the resumes, and enough of the posted side
+to append a receive without a candidate and offer it to the waiting headers.
+One rule is one core cycle. Its parameters are the arriving operation, a stall
+of P, a stall of the resolve and a corrected read in one lane, and every unit
+that is not stalled takes its step. The switches at the top of the file remove
+one mechanism each.
+
 Every flit or field that carries no value is undefined, so idle state does not
-multiply the state count. Both models stop on the first flit, result or list
+multiply the state count. Every model stops on the first flit, result or list
 state that the design does not expect.
 
 The sizes checked stand for the design figures as listed in the following
@@ -47,6 +60,15 @@ Waiting list                           2            16
 Operation queue (engine)               4            128
 Operations per run                     5            unbounded
 Tags                                   2 and any    2^31 and any
+Overlapped model: banks                2            8
+Overlapped model: entries per bank     3            512
+Overlapped model: keys per pass        2            2
+Overlapped model: matches per key      2            4
+Overlapped model: spare depth          1            3
+Overlapped model: receives unresolved  3            limited
+Overlapped model: operations per run   5            unbounded
+Overlapped model: stored before run    up to 3      any
+Overlapped model: tags                 2            2^31 and any
 =====================================  ===========  ==============
 
 2 Progress and deadlock
@@ -67,41 +89,72 @@ The engine model runs with ``--deadlock-detection=stuck``. A rule that only
 fires once every operation has retired keeps the final state from counting as
 a deadlock, so any other state without a move is reported.
 
+In the overlapped model a cycle is always possible while work is pending, so
+Rumur's deadlock check is off. A cycle in which no unit moves although work
+is pending, with no stall chosen and nothing arriving, is an error, and so is
+a receive that resumes a fourth time. Rules that only stall are not offered
+when the unit has nothing to do, and an idle engine with nothing arriving has
+no rule, so the end of a run is not reported.
+
 3 Runs
 ======
 
 ``make -C model`` runs every model and every variant in turn. Each run must
 finish within 300 s. A model that must pass must report no error, and a
 variant that must fail must stop with its own error text. The runs are listed
-in the following table (Rumur 2025.02.02, 15 threads, ``cc -O2 -mcx16``).
+in the following table, from one run of the target on the model files of
+this change (Rumur 2025.02.02, three threads, ``cc -O2 -mcx16``, machine
+shared at a load average of about 28).
 
-===============  ======================================  ===============  ==========  =====
-Run              Settings                                Outcome          States      Time
-===============  ======================================  ===============  ==========  =====
-link_operations  result traffic off                      no error         2,087,304   22 s
-link_results     operation traffic off                   no error         105,748     2 s
-link_limit       host grants half the sequence space     no progress      2           0 s
-link_early       idle or data does not end TRAIN2        no progress      2,288       0 s
-link_ts1         TS1 in TRAIN2 ignored                   no progress      164         0 s
-engine           every mechanism in place                no error         20,568,586  113 s
-engine_dr1       overlap, successor taken from the walk  DR-1             119,916     1 s
-engine_dr2       overlap, walks do not skip claims       DR-2             1,465,520   11 s
-engine_dr3       overlap, table take without image       DR-3             6,197,321   49 s
-engine_walk      overlap with the plan's three repairs   freed slot read  1,344,015   9 s
-engine_claim     no claim check on append                late take        607,168     4 s
-engine_stop      no stop at a failed reservation         late commit      508,045     2 s
-===============  ======================================  ===============  ==========  =====
+====================  ======================================  =================  ==========  ===========  =====
+Run                   Settings                                Outcome            States      Rules fired  Time
+====================  ======================================  =================  ==========  ===========  =====
+link_operations       result traffic off                      no error           2,087,304   9,601,712    72 s
+link_results          operation traffic off                   no error           105,748     490,906      4 s
+link_limit            host grants half the sequence space     no progress        2           2            0 s
+link_early            idle or data does not end TRAIN2        no progress        685         1,375        0 s
+link_ts1              TS1 in TRAIN2 ignored                   no progress        278         543          0 s
+engine                every mechanism in place                no error           20,568,586  44,488,747   169 s
+engine_dr1            overlap, successor taken from the walk  DR-1               1,628,913   4,144,167    14 s
+engine_dr2            overlap, walks do not skip claims       DR-2               1,392,230   3,631,909    11 s
+engine_dr3            overlap, table take without image       DR-3               2,317,938   6,178,709    23 s
+engine_walk           overlap with the plan's three repairs   freed slot read    5,823,733   14,417,097   48 s
+engine_claim          no claim check on append                late take          262,076     474,436      2 s
+engine_stop           no stop at a failed reservation         late commit        654,385     1,398,651    7 s
+overlap               every mechanism in place                no error           3,311,607   11,932,940   179 s
+overlap_overtake      updates behind walks not started        claim met (DR-15)  424,376     942,890      14 s
+overlap_claim_mask    no claim mask                           double take        163,127     301,016      2 s
+overlap_recent        no recent inserts                       wrong result       212,568     396,157      4 s
+overlap_claimed_mark  no taken mark                           double take        433,067     1,018,055    13 s
+overlap_log           relink log entered at apply time        list broken        497,565     1,220,246    17 s
+overlap_release       slot freed when its removal applies     freed slot read    625,145     1,706,716    24 s
+overlap_resume        no resume                               wrong result       606,565     1,656,949    25 s
+overlap_bound         bound kept on a resume                  livelock           2,442,040   8,112,849    105 s
+====================  ======================================  =================  ==========  ===========  =====
 
-The whole target took 8 min 53 s with the machine shared (load average about
-20), most of it in Rumur and the C compiler, and the engine model took 68 s on
-an earlier run. A variant that fails stops after a number of states that
-changes from run to run, because the threads reach the errors in a different
-order. The counterexamples of section 4 and the directed tests come from the
-first complete run of the target, which took 8 min 22 s. The
-overlapped runs use ``--max-errors 100`` so that the expected error is found
-even when another error of the same variant is shorter. Their logs also list
-deadlocks. These are states whose only move is the failing commit, which
-Rumur reports as stuck once that move has been cut off as an error.
+The whole target took 23 min 37 s, most of it in Rumur and the C compiler,
+which needs about two minutes for the generated C of the overlapped model on
+the shared machine. An earlier run of the first two models on 15 threads took
+8 min 53 s, with the engine model at 113 s. A variant that fails stops after a
+number of states that changes from run to run, because the threads reach the
+errors in a different order. The counterexamples of section 4 for the first
+engine model and its directed tests come from the first complete run of the
+target. Those of the overlapped model are the first errors that each variant
+reported while the model was written, before the corrected read and the bound
+switch were added. Neither change removes a path, so each is still a path of
+the model as committed with its variant's switch, except the second bound
+case, which needs the intermediate rule described with it in section 4. Every
+variant runs with ``--max-errors 100`` so that the expected error is found
+even when another error of the same variant is shorter. Rumur exits 0 when it
+finds fewer errors than that, so the Makefile was changed after the run above
+to judge a variant by the error count and text in its log instead of its exit
+status. overlap_claim_mask and engine_claim were run again with the change and
+passed, and ``overlap_resume PLANT=RESUME=true`` failed as before (expected
+error not reached, 180 s). The good model was also run at S = 0
+(``make -C model overlap PLANT=S=0``) and passed with 3,267,879 states in
+174 s. The logs of the engine.m variants also list deadlocks. These are states
+whose only move is the failing commit, which Rumur reports as stuck once that
+move has been cut off as an error.
 
 The checks of the target were seen to fail on bad input, as listed in the
 following table.
@@ -114,20 +167,56 @@ Command                                                Result
 ``make -C model link_operations LIMIT=5``              FAIL, not finished within 5 s
 ``make -C model engine_claim PLANT=NO_SUCH=1``         FAIL, no constant NO_SUCH in engine.m
 ``make -C model link_results RUMUR=rumur-missing``     make stops, tool not found (exit 127)
+``make -C model overlap PLANT=RESUME=false``           FAIL, error found in a model that must pass
+``make -C model overlap_resume PLANT=RESUME=true``     FAIL, expected error not reached (155 s)
+``make -C model overlap PLANT=IN_FLIGHT=0``            FAIL, pipeline stopped with work pending
+``make -C model overlap PLANT=LANE_QUEUE=2``           FAIL, lane queue overflow
 =====================================================  ===========================================
+
+Checks of the overlapped model that no variant reaches were seen to fail
+through code faults planted in scratch copies of ``engine_overlap.m``, none
+of them committed, as listed in the following table (``--max-errors 20``).
+
+=============================================  ===================================================================
+Fault planted                                  Errors reported
+=============================================  ===================================================================
+append puts the receive at the posted head     stores disagree with the linear-list model when idle, wrong partner
+HDR_STORED never emitted                       results out of order, an operation without its result when idle
+claimed header's result ahead of its receive   claimed header result not behind its receive
+no deferred release, released-slot checks off  resume started from a reused slot
+as above, reuse check off too, S = 1           no error (3,315,750 states, 172 s)
+as above, S = 0                                8 wrong results (3,274,411 states, 159 s)
+=============================================  ===================================================================
+
+The last two rows show that at S = 1 the freed-slot hazard is caught only by
+the direct checks. A slot that has been reused holds a newer entry, which ends
+the resume at its horizon. At S = 0 a key stops at its first match, and a
+resume from the reused slot of that match skips the older entries behind it.
+The following checks were not seen to fail, because the variants and faults
+stop at an earlier check: a walk following a link into a reused slot, a result
+emitted twice, an insert with no free or allocated slot, the removal of an
+entry that is not live, a recent insert without its log entry, a header
+stored beside a satisfying posted receive, a posted hit taking a receive owed
+to a waiting header, and a header resolved before P visited it. With
+``LANE_QUEUE`` set to 3 the model passes (3,311,607 states, 165 s).
 
 Runs that failed on the way are listed in the following table.
 
-==========================================  ===========================================  ==============================================
-Run                                         Result                                       Change
-==========================================  ===========================================  ==============================================
-link, both directions, 8 sequence numbers   not finished in 600 s (185 million states)   sizes cut, replay timer bound
-link, both directions, 4 sequence numbers   not finished in 295 s (18 million states)    operation and result traffic run separately
-link, 2 host slots with 4 numbers           progress failed in the start state           kept as link_limit, rule L1
-engine, first run                           later header committed after fallback, 11 s  stop held until the operation retires (E1)
-engine, overlap before the walk restart     every variant stopped on a freed-slot read   restart switch added to isolate DR-1 to DR-3
-engine, overlap with every repair           not decided in 200 s                         left open, not used by the design
-==========================================  ===========================================  ==============================================
+=========================================  ===========================================  ================================================================
+Run                                        Result                                       Change
+=========================================  ===========================================  ================================================================
+link, both directions, 8 sequence numbers  not finished in 600 s (185 million states)   sizes cut, replay timer bound
+link, both directions, 4 sequence numbers  not finished in 295 s (18 million states)    operation and result traffic run separately
+link, 2 host slots with 4 numbers          progress failed in the start state           kept as link_limit, rule L1
+engine, first run                          later header committed after fallback, 11 s  stop held until the operation retires (E1)
+engine, overlap before the walk restart    every variant stopped on a freed-slot read   restart switch added to isolate DR-1 to DR-3
+engine, overlap with every repair          not decided in 200 s                         left open, not used by the design
+overlap, first run                         bank list broken after 32 s (model fault)    an insert reads the queued tail before its log entry is made
+overlap with the plan's bound              receive resumed without end, 7 s             bound restarts from the choice on a resume (E11)
+overlap, bound restarted                   resumed without end again, 17 s              taken reports dropped on a resume (E11)
+overlap, one corrected read per run        read of an undefined value, 20 s             a key that has ended leaves its pass
+overlap, six operations                    not finished in 300 s (25 million states)    runs hold five operations
+=========================================  ===========================================  ================================================================
 
 4 Counterexamples
 =================
@@ -183,9 +272,75 @@ TS1 never sent (link_ts1). The FPGA loses its clock and sends TS1. The ASIC
 aligns on the first two and moves to TRAIN2 before sending any TS1 itself, so
 the FPGA waits in TRAIN1 for a TS1 that never comes. No CRC error is needed.
 
-The six engine tests were run once in Icarus against the engine RTL then in
-the tree (``tb_engine``), and each passed. The link counterexamples need the
-top-level testbench's link model, and no test file is written for them here.
+The overlapped model's counterexamples are listed below. In each, H and R
+name a header and a receive by operation number, with (source, tag), and
+"any" is any-source. The headers numbered first may be stored before the run
+starts. Each test sends the same operations back to back.
+
+Overtaking (``model_ovl_overtake.txt``, overlap_overtake). H0 (0, 0), R1
+(1, 0), H2 (0, 0), R3 (0, 0), R4 (0, 0). R4's walk is queued at lane 0 while
+the insert of H2 holds the lane. R3 takes H0, and its removal queues behind
+R4's walk, so R4's pass compares H0 in the window although R3 claimed it
+before the pass started. The results stay right, because the claim mask drops
+H0, but the pass spends its reports on a taken entry, which is DR-15.
+
+Claim mask (``model_ovl_claim_mask.txt``, overlap_claim_mask). R0 (any, 0),
+H1 (0, 1), R2 (0, 1), R3 (0, 1). R2 walked bucket 0 before H1 was inserted and
+takes H1 as a recent insert. R3's walk starts after the insert and before
+R2's removal is applied, reports H1, and without the mask takes it again.
+
+Recent inserts (``model_ovl_recent_insert.txt``, overlap_recent). H0 (0, 0)
+and H1 (0, 1) are stored, then H2 (1, 0) and R3 (1, 0). R3 walks bucket 1
+while the resolve is held up and H2 has not retired. Without recent inserts R3
+has no candidate and is appended, where the linear-list model matches H2.
+
+Taken mark (``model_ovl_claimed_mark.txt``, overlap_claimed_mark). H0 (0, 0)
+is stored, then H1 (1, 0), R2 (1, 0) and R3 (1, 0). Both receives walk bucket
+1 before H1 is inserted. R2 takes H1 as a recent insert, and without the mark
+R3 takes it again.
+
+Relink log at apply time (``model_ovl_log_successor.txt`` and
+``model_ovl_log_adjacent.txt``, overlap_log). The first error reached is R0
+(any, 0), H1 (0, 1), H2 (0, 1), R3 (0, 1). R3's walk reads H1 as the tail.
+The insert of H2 behind H1 is queued but not applied when R3's removal is
+formed, so the removal finds no successor and empties the bucket, and H2 is
+lost. With ``--max-errors 40`` the same variant also gave the case of the
+design review: H0, H1 and H2 (0, 0) stored, R3 and R4 (0, 0) in one pass. R3
+takes H0 and R4 takes H1, and R4's removal is formed before R3's is applied,
+so it rewrites H0's dead word and H1 stays linked after it was delivered.
+
+Deferred release (``model_ovl_release.txt``, overlap_release). H0 (0, 0), H1
+(1, 1) and H2 (0, 1) are stored, then R3 (0, 0) and R4 (0, 0). Both passes
+report H0 and stop at the end of their spare depth at H2. R3 takes H0, whose
+slot is freed when the removal is applied, and R4 resumes from that slot.
+This is the case behind E7, now reached through a resume.
+
+Resume (``model_ovl_resume.txt``, overlap_resume). H0 (0, 0), H1 (1, 1) and
+H2 (0, 1) are stored, then R3 (any, 1) and R4 (any, 1). R4's lane 1 reports
+H1, so its lane 0 stops at H2 against the bound. R3 takes H1. Without a resume
+R4 is appended, where the linear-list model matches H2.
+
+Bound restart (``model_ovl_bound_stale.txt`` and
+``model_ovl_bound_claimed.txt``, overlap_bound). These two were found by the
+first runs of the model, before E11 was fixed. In the first, H0 (0, 0) is
+stored, then R1 (1, 0), H2 (1, 1), R3 (0, 0) and R4 (any, 0). R4 reports H0
+in lane 0, and its lane 1 stops at H2 against that bound. R3 takes H0, R4
+resumes lane 1 with the same bound, stops at H2 again, and resumes for ever.
+In the second (H0 (0, 0) stored, then H1 (1, 1), H2 (1, 0), R3 (0, 0) and
+R4 (any, 0)), an intermediate rule restarted the bound on the resume but kept
+the taken reports, and lane 0's report of H0 set the bound back two cycles
+later.
+
+The ten overlapped tests were run once in Verilator (``tb_engine``, built
+with ``-j 3``) against the engine RTL of this change, which still makes every
+bucket-store access in order, and each passed with 9 checks and 0 failures.
+``tb/run_engine_tests.sh`` picks them up with the other model cases, and the
+whole script was not run here.
+
+The six engine tests of the first model were run once in Icarus against the
+engine RTL then in the tree (``tb_engine``), and each passed. The link
+counterexamples need the top-level testbench's link model, and no test file is
+written for them here.
 
 5 Decisions for the specification
 =================================
@@ -254,8 +409,26 @@ Engine:
   waiting header satisfies.
 * E6. In fallback every operation not yet committed is handed back in order,
   and its waiting-list entry and reservations are released.
-* E7. The plan's overlapped bucket side fails even with its three repairs, so
-  the engine keeps every bucket-store access in operation order.
+* E7. Withdrawn. The first overlapped plan failed even with its three
+  repairs, so the engine as built keeps every bucket-store access in
+  operation order.
+* E8 to E16. The rules of the overlapped bucket side are stated once, in the
+  specification (Match engine, Sequencing rules).
+
+The plan left the following choices open, and the overlapped model fixes
+them as listed.
+
+* A lane serves one request at a time, so an insert does not use the idle
+  write port while a walk reads.
+* The report of a match carries its successor slot.
+* The bound stops only the search for a first match.
+* A resume keeps the receive's first marker and horizon, and starts from the
+  head when its lane reported nothing.
+* An insert's log predecessor is the tail left by the updates already queued.
+* The relink corrections are applied in update order.
+* A receive counts as resolved once it is handed to P for its append.
+* The free chain is last in, first out.
+* Slots waiting for release count as used when P reserves a slot.
 
 6 What the models leave out
 ===========================
@@ -281,8 +454,24 @@ arbitration order. Drain, re-arm, cancel, arrival stamps and the stamp limit,
 error correction and fencing, the any-source stop at an entry newer than the
 best match, and the credit return are not modelled.
 
+The overlapped model checks the bucket side only. Fallback, hand-back,
+drain, re-arm and the posted store's capacity are left out, and the posted
+search is one step whose length the P stall covers. Stamps and update
+numbers are operation numbers, so their wrap is not checked, and there is no
+any-tag and one communicator. One read per run may be corrected, and
+double-bit errors and scrub reads are not modelled. The window refill is
+folded into the two cycles of a removal, and the resolve is one cycle where
+the design has a two-stage tree. The sizes of the relink log, the lane
+queues and the unresolved-receive limit are not derived. No rate is
+checked, and the claim bound of 2K - 1 appears only as the rule that a new
+pass never reports an entry claimed before it started. Runs of six operations did
+not finish within five minutes (section 3), so runs hold five, and with
+K = 2, M = 2 and S = 1 no receive resumed twice (RESUMES = 1 also passes).
+
 Rerun from a clean clone
 ========================
+
+This rerun predates the overlapped model.
 
 ``make model`` was run again in a fresh clone of commit adb9c66. All
 twelve runs ended as expected in 7 min 33 s: the

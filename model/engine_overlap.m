@@ -1,0 +1,1394 @@
+-- ============================================================================
+-- engine_overlap.m : overlapped bucket side, cycle by cycle
+-- ============================================================================
+
+-- ---------------------------------------------------------------- sizes
+const
+  BANKS        : 2;     -- lanes, one bucket each (8)
+  SLOTS        : 3;     -- entries per bank (512)
+  TAGS         : 2;
+  OPS          : 5;     -- labels in one run, stored headers included
+  STORED       : 3;     -- headers that may be stored before the run starts
+  QUEUE        : 4;     -- operations arrived and not resolved (128)
+  IN_FLIGHT    : 3;     -- receives issued and not resolved
+  WAITING      : 2;     -- waiting list, recent inserts included (16)
+  LANE_QUEUE   : 4;     -- requests queued at one lane
+  K            : 2;     -- keys in one pass
+  M            : 2;     -- matches reported for one key (4)
+  S            : 1;     -- spare depth behind the first match (3)
+  RESUMES      : 3;     -- resumes of one receive before it counts as a livelock
+  CORRECTIONS  : 1;     -- corrected reads that repeat a walk step, per run
+
+-- ---------------------------------------------------------------- mechanisms
+-- Each switch removes one mechanism of the overlapped bucket side. Every
+-- switch set to false must make the model fail.
+  OVERTAKE         : true;  -- inserts and removals overtake walks not started
+  CLAIM_MASK       : true;  -- reported slots claimed after the marker are dropped
+  RECENT_INSERTS   : true;  -- headers retired after the marker are candidates
+  CLAIMED_MARK     : true;  -- a taken recent insert is offered no more
+  QUEUE_TIME_LOG   : true;  -- relink log entered at queue time, not at apply time
+  DEFERRED_RELEASE : true;  -- slot freed only after earlier walks have resolved
+  RESUME           : true;  -- receive with every report taken walks on
+  BOUND_RESTART    : true;  -- resume drops taken reports and restarts the bound
+
+type
+  label_t  : 0..OPS-1;
+  mark_t   : 0..OPS;                -- v: labels below v
+  lane_t   : 0..BANKS-1;
+  source_t : 0..BANKS;              -- BANKS is any-source
+  tag_t    : 0..TAGS-1;
+  slot_t   : 0..SLOTS-1;
+  link_t   : 0..SLOTS;              -- SLOTS is no entry
+  key_t    : 0..K-1;
+  match_i  : 0..M-1;
+
+  kind_t   : enum { HDR, RCV };
+  code_t   : enum { HDR_MATCHED, RCV_MATCHED, HDR_STORED, RCV_POSTED };
+  visit_t  : enum { V_HIT, V_WAIT, V_RESERVED, V_CLAIMED };
+  wait_t   : enum { W_WAITING, W_RECENT, W_TAKEN };
+  slot_state_t : enum { FREE, ALLOC, LIVE, HELD };
+  request_kind_t : enum { REQ_WALK, REQ_RESUME, REQ_INSERT, REQ_REMOVE };
+  mode_t   : enum { L_IDLE, L_PASS, L_UPDATE };
+  walk_state_t : enum { RL_OFF, RL_QUEUED, RL_ACTIVE, RL_ENDED, RL_DONE };
+  reason_t : enum { END_TAIL, END_HORIZON, END_BOUND, END_LIMIT, END_DEPTH };
+  log_state_t : enum { LOG_QUEUED, LOG_APPLIED };
+
+  op_t : record
+    kind   : kind_t;
+    source : source_t;
+    tag    : tag_t;
+  end;
+
+  outcome_t : record
+    code    : code_t;
+    partner : label_t;
+  end;
+
+  -- next_label is not stored by the design. It names the entry that the
+  -- link pointed to when written, so that a walk into a reused slot is seen.
+  word_t : record
+    label      : label_t;
+    next       : link_t;
+    next_label : label_t;
+  end;
+
+  request_t : record
+    kind  : request_kind_t;
+    label : label_t;
+  end;
+
+  match_t : record
+    slot  : slot_t;
+    label : label_t;
+    pred  : link_t;
+    succ  : link_t;
+  end;
+
+  -- one receive in one lane
+  walk_t : record
+    state   : walk_state_t;
+    marker  : mark_t;
+    horizon : mark_t;
+    count   : 0..M;
+    found   : array [match_i] of match_t;
+    depth   : 0..S;
+    reason  : reason_t;
+    last    : label_t;              -- stamp of the entry the key stopped at
+    from    : link_t;               -- resume start, SLOTS for the head
+    from_label : label_t;
+  end;
+
+  lane_rec_t : record
+    word       : array [slot_t] of word_t;
+    state      : array [slot_t] of slot_state_t;
+    held_by    : array [slot_t] of label_t;
+    free       : array [slot_t] of slot_t;
+    free_n     : 0..SLOTS;
+    head       : link_t;
+    tail       : link_t;
+    count      : 0..SLOTS;
+    window     : word_t;
+    tail_image : word_t;
+    applied    : mark_t;
+    queue      : array [0..LANE_QUEUE-1] of request_t;
+    queued     : 0..LANE_QUEUE;
+    mode       : mode_t;
+    request    : request_t;
+    keys       : array [key_t] of label_t;
+    fresh      : boolean;
+    cursor     : link_t;
+    cursor_label : label_t;
+    cursor_pred  : link_t;
+    since      : mark_t;            -- receives resolved when the pass started
+  end;
+
+  bound_t : array [label_t] of label_t;
+
+  log_t : record
+    state : log_state_t;
+    lane  : lane_t;
+    slot  : slot_t;
+    pred  : link_t;
+    succ  : link_t;
+  end;
+
+var
+  -- operations
+  arrived      : mark_t;
+  fields       : array [label_t] of op_t;
+  tags_used    : 0..TAGS;
+  sources_used : 0..BANKS;
+
+  -- linear-list model
+  ref_unexp    : array [label_t] of label_t;
+  ref_unexp_n  : mark_t;
+  ref_posted   : array [label_t] of label_t;
+  ref_posted_n : mark_t;
+  expected     : array [label_t] of outcome_t;
+
+  -- results
+  emitted      : array [label_t] of boolean;
+  last_label   : label_t;
+  last_code    : code_t;
+  taken_by     : array [label_t] of label_t;
+
+  -- posted side
+  p_next       : mark_t;
+  visit        : array [label_t] of visit_t;
+  posted       : array [label_t] of label_t;
+  posted_n     : mark_t;
+  wait         : array [label_t] of wait_t;
+  slot_of      : array [label_t] of slot_t;
+  reserved     : array [lane_t] of 0..SLOTS;
+  append_req   : label_t;
+
+  -- bucket side
+  issue_next   : mark_t;
+  resolve_next : mark_t;
+  stamp_next   : mark_t;
+  walk         : array [label_t] of array [lane_t] of walk_t;
+  bound        : bound_t;
+  resumes      : array [label_t] of 0..RESUMES;
+  lanes        : array [lane_t] of lane_rec_t;
+  log          : array [label_t] of log_t;
+
+  corrections  : 0..CORRECTIONS;
+
+  -- set by every unit that changes state in a cycle
+  moved        : boolean;
+
+-- ---------------------------------------------------------------- matching rule
+function bucket_of(l : label_t) : lane_t;
+begin
+  return fields[l].source;
+end;
+
+function satisfies(h : label_t; r : label_t) : boolean;
+begin
+  return (fields[r].source = BANKS | fields[r].source = fields[h].source)
+       & fields[r].tag = fields[h].tag;
+end;
+
+function in_lane(r : label_t; b : lane_t) : boolean;
+begin
+  return fields[r].source = BANKS | fields[r].source = b;
+end;
+
+-- ---------------------------------------------------------------- linear-list model
+function ref_overflows(kind : kind_t; source : source_t; tag : tag_t) : boolean;
+var count : mark_t;
+begin
+  if kind = RCV then return false; end;
+  for i : label_t do
+    if i < ref_posted_n then
+      if (fields[ref_posted[i]].source = BANKS | fields[ref_posted[i]].source = source)
+       & fields[ref_posted[i]].tag = tag then
+        return false;
+      end;
+    end;
+  end;
+  count := 0;
+  for i : label_t do
+    if i < ref_unexp_n then
+      if fields[ref_unexp[i]].source = source then count := count + 1; end;
+    end;
+  end;
+  return count >= SLOTS;
+end;
+
+procedure reference(l : label_t);
+var found : boolean;
+begin
+  found := false;
+  if fields[l].kind = HDR then
+    for i : label_t do
+      if !found & i < ref_posted_n then
+        if satisfies(l, ref_posted[i]) then
+          found := true;
+          expected[l].code := HDR_MATCHED;
+          expected[l].partner := ref_posted[i];
+          for j : label_t do
+            if j >= i & j + 1 < ref_posted_n then ref_posted[j] := ref_posted[j+1]; end;
+          end;
+          ref_posted_n := ref_posted_n - 1;
+          undefine ref_posted[ref_posted_n];
+        end;
+      end;
+    end;
+    if !found then
+      ref_unexp[ref_unexp_n] := l;
+      ref_unexp_n := ref_unexp_n + 1;
+      expected[l].code := HDR_STORED;
+      undefine expected[l].partner;
+    end;
+  else
+    for i : label_t do
+      if !found & i < ref_unexp_n then
+        if satisfies(ref_unexp[i], l) then
+          found := true;
+          expected[l].code := RCV_MATCHED;
+          expected[l].partner := ref_unexp[i];
+          for j : label_t do
+            if j >= i & j + 1 < ref_unexp_n then ref_unexp[j] := ref_unexp[j+1]; end;
+          end;
+          ref_unexp_n := ref_unexp_n - 1;
+          undefine ref_unexp[ref_unexp_n];
+        end;
+      end;
+    end;
+    if !found then
+      ref_posted[ref_posted_n] := l;
+      ref_posted_n := ref_posted_n + 1;
+      expected[l].code := RCV_POSTED;
+      undefine expected[l].partner;
+    end;
+  end;
+end;
+
+-- ---------------------------------------------------------------- results
+-- Results leave in operation order, except a header that hit in the posted
+-- store and a waiting header claimed by an append (right after that append).
+procedure emit(l : label_t; code : code_t; partner : label_t; overtakes : boolean);
+begin
+  assert !emitted[l] "result emitted twice";
+  assert expected[l].code = code "result code differs from the linear-list model";
+  if code = HDR_MATCHED | code = RCV_MATCHED then
+    assert expected[l].partner = partner "matched partner differs from the linear-list model";
+  end;
+  if !overtakes then
+    for j : label_t do
+      if j < l then assert emitted[j] "result out of operation order"; end;
+    end;
+  end;
+  if visit[l] = V_CLAIMED then
+    assert last_code = RCV_POSTED & last_label = partner "claimed header result not behind its receive";
+  end;
+  emitted[l] := true;
+  last_label := l;
+  last_code := code;
+end;
+
+-- ---------------------------------------------------------------- relink log
+function logged(l : label_t) : boolean;
+begin
+  return !isundefined(log[l].state);
+end;
+
+-- Without queue-time entry the engine learns of an update only when the
+-- lane has applied it.
+function log_visible(l : label_t) : boolean;
+begin
+  if !logged(l) then return false; end;
+  return QUEUE_TIME_LOG | log[l].state = LOG_APPLIED;
+end;
+
+-- Tail after every update queued at the lane.
+function queued_tail(b : lane_t) : link_t;
+var tail : link_t;
+begin
+  tail := lanes[b].tail;
+  for l : label_t do
+    if log_visible(l) then
+      if log[l].lane = b & log[l].state = LOG_QUEUED then
+        if fields[l].kind = HDR then
+          tail := log[l].slot;
+        elsif log[l].slot = tail then
+          tail := log[l].pred;
+        end;
+      end;
+    end;
+  end;
+  return tail;
+end;
+
+-- Predecessor and successor of slot x as read at `since`, brought up to
+-- date by every later update in the log, in order.
+procedure relink(b : lane_t; x : slot_t; since : mark_t; var pred : link_t; var succ : link_t);
+begin
+  for l : label_t do
+    if l >= since & log_visible(l) then
+      if log[l].lane = b then
+        if fields[l].kind = RCV then
+          if pred != SLOTS & log[l].slot = pred then
+            pred := log[l].pred;
+          elsif succ != SLOTS & log[l].slot = succ then
+            succ := log[l].succ;
+          end;
+        elsif succ = SLOTS & log[l].pred = x then
+          succ := log[l].slot;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- A receive still unresolved whose walk in lane b started before update l.
+function walk_before(b : lane_t; l : label_t) : boolean;
+begin
+  for r : label_t do
+    if r >= resolve_next & r < issue_next & fields[r].kind = RCV then
+      if walk[r][b].state != RL_OFF & !isundefined(walk[r][b].marker) then
+        if walk[r][b].marker <= l then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function claimed(b : lane_t; s : slot_t; marker : mark_t) : boolean;
+begin
+  if !CLAIM_MASK then return false; end;
+  for l : label_t do
+    if l >= marker & logged(l) & fields[l].kind = RCV then
+      if log[l].lane = b & log[l].slot = s then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- ---------------------------------------------------------------- lane requests
+procedure enqueue(b : lane_t; kind : request_kind_t; l : label_t);
+var position : 0..LANE_QUEUE;
+begin
+  assert lanes[b].queued < LANE_QUEUE "lane queue overflow";
+  position := lanes[b].queued;
+  if OVERTAKE & (kind = REQ_INSERT | kind = REQ_REMOVE) then
+    for i := LANE_QUEUE-1 to 0 by -1 do
+      if i < lanes[b].queued then
+        if lanes[b].queue[i].kind = REQ_WALK | lanes[b].queue[i].kind = REQ_RESUME then
+          position := i;
+        end;
+      end;
+    end;
+  end;
+  for i := LANE_QUEUE-1 to 1 by -1 do
+    if i > position & i <= lanes[b].queued then
+      lanes[b].queue[i] := lanes[b].queue[i-1];
+    end;
+  end;
+  lanes[b].queue[position].kind := kind;
+  lanes[b].queue[position].label := l;
+  lanes[b].queued := lanes[b].queued + 1;
+end;
+
+procedure dequeue(b : lane_t);
+begin
+  for i := 1 to LANE_QUEUE-1 do
+    if i < lanes[b].queued then lanes[b].queue[i-1] := lanes[b].queue[i]; end;
+  end;
+  lanes[b].queued := lanes[b].queued - 1;
+  undefine lanes[b].queue[lanes[b].queued];
+end;
+
+-- ---------------------------------------------------------------- bank updates
+procedure release(b : lane_t; s : slot_t);
+begin
+  lanes[b].state[s] := FREE;
+  undefine lanes[b].held_by[s];
+  undefine lanes[b].word[s];
+  lanes[b].free[lanes[b].free_n] := s;
+  lanes[b].free_n := lanes[b].free_n + 1;
+end;
+
+function allocate(b : lane_t) : slot_t;
+var s : slot_t;
+begin
+  assert lanes[b].free_n > 0 "insert found no free slot";
+  s := lanes[b].free[lanes[b].free_n - 1];
+  lanes[b].free_n := lanes[b].free_n - 1;
+  undefine lanes[b].free[lanes[b].free_n];
+  lanes[b].state[s] := ALLOC;
+  return s;
+end;
+
+-- New entry and old tail, both from the write port. The old tail's word
+-- comes from the tail image.
+procedure apply_insert(b : lane_t; h : label_t; s : slot_t);
+begin
+  assert lanes[b].state[s] = ALLOC "insert into a slot that was not allocated";
+  lanes[b].word[s].label := h;
+  lanes[b].word[s].next := SLOTS;
+  undefine lanes[b].word[s].next_label;
+  if lanes[b].tail = SLOTS then
+    lanes[b].head := s;
+    lanes[b].window := lanes[b].word[s];
+  else
+    lanes[b].word[lanes[b].tail] := lanes[b].tail_image;
+    lanes[b].word[lanes[b].tail].next := s;
+    lanes[b].word[lanes[b].tail].next_label := h;
+    if lanes[b].tail = lanes[b].head then
+      lanes[b].window := lanes[b].word[lanes[b].tail];
+    end;
+  end;
+  lanes[b].tail := s;
+  lanes[b].tail_image := lanes[b].word[s];
+  lanes[b].state[s] := LIVE;
+  lanes[b].count := lanes[b].count + 1;
+  lanes[b].applied := h + 1;
+end;
+
+-- Predecessor rewritten with the successor, or the head advanced and the
+-- window refilled. The removed word stays as it was.
+procedure apply_remove(b : lane_t; r : label_t);
+var x : slot_t;
+var pred : link_t;
+var succ : link_t;
+begin
+  x := log[r].slot;
+  pred := log[r].pred;
+  succ := log[r].succ;
+  assert lanes[b].state[x] = LIVE "removal of an entry that is not live";
+
+  if pred = SLOTS then
+    lanes[b].head := succ;
+    if succ = SLOTS then
+      undefine lanes[b].window;
+    else
+      lanes[b].window := lanes[b].word[succ];
+    end;
+  else
+    lanes[b].word[pred].next := succ;
+    if succ = SLOTS then
+      undefine lanes[b].word[pred].next_label;
+    else
+      lanes[b].word[pred].next_label := lanes[b].word[succ].label;
+    end;
+    if pred = lanes[b].head then
+      lanes[b].window := lanes[b].word[pred];
+    end;
+  end;
+
+  if succ = SLOTS then
+    lanes[b].tail := pred;
+    if pred = SLOTS then
+      undefine lanes[b].tail_image;
+    else
+      lanes[b].tail_image := lanes[b].word[pred];
+    end;
+  end;
+
+  lanes[b].state[x] := HELD;
+  lanes[b].held_by[x] := r;
+  lanes[b].count := lanes[b].count - 1;
+  lanes[b].applied := r + 1;
+  if !DEFERRED_RELEASE then release(b, x); end;
+end;
+
+-- ---------------------------------------------------------------- walk
+procedure end_key(b : lane_t; r : label_t; reason : reason_t; last : label_t);
+begin
+  walk[r][b].state := RL_ENDED;
+  walk[r][b].reason := reason;
+  if reason = END_TAIL | reason = END_HORIZON then
+    undefine walk[r][b].last;
+  else
+    walk[r][b].last := last;
+  end;
+  undefine walk[r][b].depth;
+end;
+
+-- Every active key of the pass compares one entry.
+procedure examine(b : lane_t; s : slot_t; e : word_t; pred : link_t);
+var r : label_t;
+var n : 0..M;
+begin
+  for k : key_t do
+    if !isundefined(lanes[b].keys[k]) then
+      r := lanes[b].keys[k];
+      if walk[r][b].state = RL_ACTIVE then
+        n := walk[r][b].count;
+        if e.label >= walk[r][b].horizon then
+          end_key(b, r, END_HORIZON, e.label);
+        elsif n = 0 then
+          -- The bound stops only the search for a first match, so that an
+          -- any-source key still reports spares behind its own match.
+          if fields[r].source = BANKS & !isundefined(bound[r]) & e.label > bound[r] then
+            end_key(b, r, END_BOUND, e.label);
+          elsif satisfies(e.label, r) then
+            walk[r][b].found[0].slot := s;
+            walk[r][b].found[0].label := e.label;
+            walk[r][b].found[0].pred := pred;
+            walk[r][b].found[0].succ := e.next;
+            walk[r][b].count := 1;
+            walk[r][b].depth := S;
+            if M = 1 then end_key(b, r, END_LIMIT, e.label);
+            elsif S = 0 then end_key(b, r, END_DEPTH, e.label);
+            end;
+          end;
+        else
+          if satisfies(e.label, r) then
+            walk[r][b].found[n].slot := s;
+            walk[r][b].found[n].label := e.label;
+            walk[r][b].found[n].pred := pred;
+            walk[r][b].found[n].succ := e.next;
+            walk[r][b].count := n + 1;
+          end;
+          if walk[r][b].count = M then
+            end_key(b, r, END_LIMIT, e.label);
+          elsif walk[r][b].depth = 1 then
+            end_key(b, r, END_DEPTH, e.label);
+          else
+            walk[r][b].depth := walk[r][b].depth - 1;
+          end;
+        end;
+
+        -- a new pass never meets a claim made before it started
+        if lanes[b].fresh & walk[r][b].count > n & !isundefined(taken_by[e.label]) then
+          if taken_by[e.label] < lanes[b].since then
+            error "pass reported an entry claimed before it started";
+          end;
+        end;
+        if walk[r][b].state != RL_ACTIVE then undefine lanes[b].keys[k]; end;
+      end;
+    end;
+  end;
+end;
+
+procedure finish_pass(b : lane_t; e : word_t);
+var any : boolean;
+begin
+  any := false;
+  for k : key_t do
+    if !isundefined(lanes[b].keys[k]) then
+      if e.next = SLOTS then
+        end_key(b, lanes[b].keys[k], END_TAIL, e.label);
+        undefine lanes[b].keys[k];
+      else
+        any := true;
+      end;
+    end;
+  end;
+  if any then
+    lanes[b].cursor := e.next;
+    lanes[b].cursor_label := e.next_label;
+  else
+    lanes[b].mode := L_IDLE;
+    undefine lanes[b].keys;
+    undefine lanes[b].fresh;
+    undefine lanes[b].cursor;
+    undefine lanes[b].cursor_label;
+    undefine lanes[b].cursor_pred;
+    undefine lanes[b].since;
+  end;
+end;
+
+procedure start_pass(b : lane_t);
+var r : label_t;
+var n : 0..K;
+var from : link_t;
+var e : word_t;
+begin
+  lanes[b].mode := L_PASS;
+  lanes[b].since := resolve_next;
+  undefine lanes[b].keys;
+  n := 0;
+  if lanes[b].queue[0].kind = REQ_RESUME then
+    lanes[b].fresh := false;
+    lanes[b].keys[0] := lanes[b].queue[0].label;
+    dequeue(b);
+  else
+    lanes[b].fresh := true;
+    for k : key_t do
+      if lanes[b].queued > 0 then
+        if lanes[b].queue[0].kind = REQ_WALK then
+          lanes[b].keys[k] := lanes[b].queue[0].label;
+          dequeue(b);
+        end;
+      end;
+    end;
+  end;
+
+  from := SLOTS;
+  for k : key_t do
+    if !isundefined(lanes[b].keys[k]) then
+      r := lanes[b].keys[k];
+      walk[r][b].state := RL_ACTIVE;
+      if lanes[b].fresh then
+        walk[r][b].marker := lanes[b].applied;
+        walk[r][b].horizon := stamp_next;
+      else
+        from := walk[r][b].from;
+        if from != SLOTS then
+          if lanes[b].state[from] = FREE then
+            error "resume started from a released slot";
+          end;
+          if lanes[b].word[from].label != walk[r][b].from_label then
+            error "resume started from a reused slot";
+          end;
+        end;
+      end;
+      walk[r][b].count := 0;
+      undefine walk[r][b].found;
+      undefine walk[r][b].from;
+      undefine walk[r][b].from_label;
+    end;
+  end;
+
+  if from != SLOTS then
+    -- resume: read the last reported entry for its link, compare nothing
+    lanes[b].cursor_pred := from;
+    finish_pass(b, lanes[b].word[from]);
+  elsif lanes[b].head = SLOTS then
+    for k : key_t do
+      if !isundefined(lanes[b].keys[k]) then
+        end_key(b, lanes[b].keys[k], END_TAIL, 0);
+      end;
+    end;
+    lanes[b].mode := L_IDLE;
+    undefine lanes[b].keys;
+    undefine lanes[b].fresh;
+    undefine lanes[b].since;
+  else
+    -- head window compare, no read
+    e := lanes[b].window;
+    examine(b, lanes[b].head, e, SLOTS);
+    lanes[b].cursor_pred := lanes[b].head;
+    finish_pass(b, e);
+  end;
+end;
+
+procedure read_step(b : lane_t);
+var s : slot_t;
+var e : word_t;
+begin
+  s := lanes[b].cursor;
+  if lanes[b].state[s] = FREE then
+    error "walk read a released slot";
+  end;
+  if lanes[b].word[s].label != lanes[b].cursor_label then
+    error "walk followed a link into a reused slot";
+  end;
+  e := lanes[b].word[s];
+  examine(b, s, e, lanes[b].cursor_pred);
+  lanes[b].cursor_pred := s;
+  finish_pass(b, e);
+end;
+
+-- One cycle of a lane. An update takes two cycles (a read of the
+-- predecessor or the first write, then the write that applies it).
+procedure lane_step(b : lane_t; corrected : boolean);
+var l : label_t;
+begin
+  switch lanes[b].mode
+  case L_PASS:
+    -- a corrected link restarts the walk at the same entry
+    if corrected then
+      corrections := corrections + 1;
+    else
+      read_step(b);
+    end;
+    moved := true;
+  case L_UPDATE:
+    l := lanes[b].request.label;
+    if fields[l].kind = HDR then
+      apply_insert(b, l, log[l].slot);
+    else
+      apply_remove(b, l);
+    end;
+    log[l].state := LOG_APPLIED;
+    undefine lanes[b].request;
+    lanes[b].mode := L_IDLE;
+    moved := true;
+  case L_IDLE:
+    if lanes[b].queued > 0 then
+      if lanes[b].queue[0].kind = REQ_INSERT | lanes[b].queue[0].kind = REQ_REMOVE then
+        lanes[b].request := lanes[b].queue[0];
+        dequeue(b);
+        lanes[b].mode := L_UPDATE;
+      else
+        start_pass(b);
+      end;
+      moved := true;
+    end;
+  end;
+end;
+
+-- ---------------------------------------------------------------- resolve
+procedure retire_header(h : label_t);
+var b : lane_t;
+var s : slot_t;
+var pred : link_t;
+begin
+  switch visit[h]
+  case V_HIT, V_CLAIMED:
+  case V_WAIT:
+    b := bucket_of(h);
+    for i : label_t do
+      if i < posted_n then
+        if satisfies(h, posted[i]) then
+          error "header stored while a posted receive satisfies it";
+        end;
+      end;
+    end;
+    s := allocate(b);
+    reserved[b] := reserved[b] - 1;
+    pred := queued_tail(b);
+    log[h].state := LOG_QUEUED;
+    log[h].lane := b;
+    log[h].slot := s;
+    log[h].pred := pred;
+    log[h].succ := SLOTS;
+    enqueue(b, REQ_INSERT, h);
+    wait[h] := W_RECENT;
+    slot_of[h] := s;
+    stamp_next := h + 1;
+    emit(h, HDR_STORED, h, false);
+  else
+    error "header resolved before the posted side visited it";
+  end;
+end;
+
+-- Reports that earlier receives have taken are dropped when a receive
+-- resumes, so that they no longer feed its bound.
+procedure drop_claimed(r : label_t; b : lane_t);
+var kept : 0..M;
+begin
+  kept := 0;
+  for i : match_i do
+    if i < walk[r][b].count then
+      if !claimed(b, walk[r][b].found[i].slot, walk[r][b].marker) then
+        walk[r][b].found[kept] := walk[r][b].found[i];
+        kept := kept + 1;
+      end;
+    end;
+  end;
+  for i : match_i do
+    if i >= kept then undefine walk[r][b].found[i]; end;
+  end;
+  walk[r][b].count := kept;
+end;
+
+procedure resolve_receive(r : label_t; var next_bound : bound_t);
+var best : label_t;
+var best_lane : lane_t;
+var best_slot : slot_t;
+var best_pred : link_t;
+var best_succ : link_t;
+var best_since : mark_t;
+var best_recent : boolean;
+var offers : boolean;
+var final : boolean;
+var stuck : array [lane_t] of boolean;
+var m : match_t;
+begin
+  undefine best;
+
+  -- candidates: reported matches less claims, plus recent inserts
+  for b : lane_t do
+    if walk[r][b].state != RL_OFF then
+      for i : match_i do
+        if i < walk[r][b].count then
+          m := walk[r][b].found[i];
+          if !claimed(b, m.slot, walk[r][b].marker) then
+            if isundefined(best) | m.label < best then
+              best := m.label;
+              best_lane := b;
+              best_slot := m.slot;
+              best_pred := m.pred;
+              best_succ := m.succ;
+              best_since := walk[r][b].marker;
+              best_recent := false;
+            end;
+          end;
+        end;
+      end;
+      if RECENT_INSERTS then
+        for h : label_t do
+          if h < r & !isundefined(wait[h]) then
+            if (wait[h] = W_RECENT | (!CLAIMED_MARK & wait[h] = W_TAKEN))
+             & bucket_of(h) = b & h >= walk[r][b].marker & satisfies(h, r) then
+              if isundefined(best) | h < best then
+                assert logged(h) "recent insert without its log entry";
+                best := h;
+                best_lane := b;
+                best_slot := slot_of[h];
+                best_pred := log[h].pred;
+                best_succ := SLOTS;
+                best_since := h + 1;
+                best_recent := true;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- final only when no lane can still hold an older match
+  final := true;
+  for b : lane_t do
+    stuck[b] := false;
+    if walk[r][b].state != RL_OFF then
+      offers := false;
+      for i : match_i do
+        if i < walk[r][b].count then
+          if !claimed(b, walk[r][b].found[i].slot, walk[r][b].marker) then offers := true; end;
+        end;
+      end;
+      if !offers & walk[r][b].reason != END_TAIL & walk[r][b].reason != END_HORIZON then
+        if isundefined(best) then
+          stuck[b] := true;
+        elsif walk[r][b].last < best then
+          stuck[b] := true;
+        end;
+      end;
+      if stuck[b] then final := false; end;
+    end;
+  end;
+
+  if !final & RESUME then
+    assert resumes[r] < RESUMES "receive resumed without end";
+    resumes[r] := resumes[r] + 1;
+
+    -- The bound may name a match that an earlier receive has since taken,
+    -- so it restarts from the current choice.
+    if BOUND_RESTART then
+      if isundefined(best) then
+        undefine next_bound[r];
+      else
+        next_bound[r] := best;
+      end;
+    end;
+    for b : lane_t do
+      if stuck[b] then
+        if walk[r][b].count = 0 then
+          walk[r][b].from := SLOTS;
+          undefine walk[r][b].from_label;
+        else
+          walk[r][b].from := walk[r][b].found[walk[r][b].count - 1].slot;
+          walk[r][b].from_label := walk[r][b].found[walk[r][b].count - 1].label;
+        end;
+        walk[r][b].state := RL_QUEUED;
+        walk[r][b].count := 0;
+        undefine walk[r][b].found;
+        undefine walk[r][b].reason;
+        undefine walk[r][b].last;
+        enqueue(b, REQ_RESUME, r);
+      elsif walk[r][b].state != RL_OFF & BOUND_RESTART then
+        drop_claimed(r, b);
+      end;
+    end;
+    return;
+  end;
+
+  if isundefined(best) then
+    append_req := r;
+  else
+    if !isundefined(taken_by[best]) then
+      error "entry taken twice";
+    end;
+    taken_by[best] := r;
+    relink(best_lane, best_slot, best_since, best_pred, best_succ);
+    log[r].state := LOG_QUEUED;
+    log[r].lane := best_lane;
+    log[r].slot := best_slot;
+    log[r].pred := best_pred;
+    log[r].succ := best_succ;
+    enqueue(best_lane, REQ_REMOVE, r);
+    if best_recent then wait[best] := W_TAKEN; end;
+    emit(r, RCV_MATCHED, best, false);
+  end;
+  undefine walk[r];
+  undefine bound[r];
+  undefine resumes[r];
+  resolve_next := resolve_next + 1;
+end;
+
+function resolve_ready() : boolean;
+var r : label_t;
+begin
+  if resolve_next >= arrived | !isundefined(append_req) then return false; end;
+  r := resolve_next;
+  if fields[r].kind = HDR then return r < p_next; end;
+  if r >= issue_next then return false; end;
+  for b : lane_t do
+    if walk[r][b].state != RL_OFF & walk[r][b].state != RL_DONE then return false; end;
+  end;
+  return true;
+end;
+
+procedure resolve_step(var next_bound : bound_t);
+begin
+  if resolve_ready() then
+    if fields[resolve_next].kind = HDR then
+      retire_header(resolve_next);
+      resolve_next := resolve_next + 1;
+    else
+      resolve_receive(resolve_next, next_bound);
+    end;
+    moved := true;
+  end;
+end;
+
+-- ---------------------------------------------------------------- issue
+function unresolved_receives() : mark_t;
+var n : mark_t;
+begin
+  n := 0;
+  for r : label_t do
+    if r >= resolve_next & r < issue_next & fields[r].kind = RCV then n := n + 1; end;
+  end;
+  return n;
+end;
+
+procedure issue_step();
+var r : label_t;
+begin
+  while issue_next < p_next & fields[issue_next].kind = HDR do
+    issue_next := issue_next + 1;
+  end;
+  if issue_next < p_next & unresolved_receives() < IN_FLIGHT then
+    r := issue_next;
+    for b : lane_t do
+      undefine walk[r][b];
+      if in_lane(r, b) then
+        walk[r][b].state := RL_QUEUED;
+        walk[r][b].count := 0;
+        enqueue(b, REQ_WALK, r);
+      else
+        walk[r][b].state := RL_OFF;
+      end;
+    end;
+    resumes[r] := 0;
+    issue_next := issue_next + 1;
+    moved := true;
+  end;
+end;
+
+-- ---------------------------------------------------------------- posted side
+function posted_hit(h : label_t) : mark_t;
+begin
+  for i : label_t do
+    if i < posted_n then
+      if satisfies(h, posted[i]) then return i; end;
+    end;
+  end;
+  return OPS;
+end;
+
+function waiting_count() : mark_t;
+var n : mark_t;
+begin
+  n := 0;
+  for h : label_t do
+    if !isundefined(wait[h]) then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function p_can_move() : boolean;
+var l : label_t;
+var b : lane_t;
+begin
+  if !isundefined(append_req) then return true; end;
+  if p_next >= arrived then return false; end;
+  l := p_next;
+  if fields[l].kind = RCV | posted_hit(l) != OPS then return true; end;
+  b := bucket_of(l);
+  return waiting_count() < WAITING & lanes[b].free_n > reserved[b];
+end;
+
+procedure posted_append(r : label_t);
+var h : label_t;
+var claimed_header : boolean;
+begin
+  claimed_header := false;
+  for i : label_t do
+    if !claimed_header & !isundefined(wait[i]) then
+      if wait[i] = W_WAITING & satisfies(i, r) then
+        claimed_header := true;
+        h := i;
+      end;
+    end;
+  end;
+  emit(r, RCV_POSTED, r, false);
+  if claimed_header then
+    undefine wait[h];
+    reserved[bucket_of(h)] := reserved[bucket_of(h)] - 1;
+    visit[h] := V_CLAIMED;
+    emit(h, HDR_MATCHED, r, true);
+  else
+    posted[posted_n] := r;
+    posted_n := posted_n + 1;
+  end;
+end;
+
+procedure posted_step();
+var l : label_t;
+var p : mark_t;
+var partner : label_t;
+var b : lane_t;
+begin
+  if !p_can_move() then return; end;
+  moved := true;
+  if !isundefined(append_req) then
+    posted_append(append_req);
+    undefine append_req;
+    return;
+  end;
+
+  l := p_next;
+  if fields[l].kind = RCV then
+    visit[l] := V_RESERVED;
+  else
+    p := posted_hit(l);
+    if p != OPS then
+      partner := posted[p];
+      for h : label_t do
+        if !isundefined(wait[h]) then
+          if wait[h] = W_WAITING & satisfies(h, partner) then
+            error "later header takes the receive an earlier waiting header is owed";
+          end;
+        end;
+      end;
+      for j : label_t do
+        if j >= p & j + 1 < posted_n then posted[j] := posted[j+1]; end;
+      end;
+      posted_n := posted_n - 1;
+      undefine posted[posted_n];
+      visit[l] := V_HIT;
+      emit(l, HDR_MATCHED, partner, true);
+    else
+      b := bucket_of(l);
+      reserved[b] := reserved[b] + 1;
+      wait[l] := W_WAITING;
+      visit[l] := V_WAIT;
+    end;
+  end;
+  p_next := p_next + 1;
+end;
+
+-- ---------------------------------------------------------------- housekeeping
+procedure housekeeping();
+var r : label_t;
+begin
+  -- deferred release
+  for b : lane_t do
+    for s : slot_t do
+      if lanes[b].state[s] = HELD then
+        if !walk_before(b, lanes[b].held_by[s]) then
+          release(b, s);
+        end;
+      end;
+    end;
+  end;
+
+  -- log entries and recent inserts no walk can still need
+  for l : label_t do
+    if logged(l) then
+      if log[l].state = LOG_APPLIED & !walk_before(log[l].lane, l) then
+        undefine log[l];
+      end;
+    end;
+    if !isundefined(wait[l]) then
+      if wait[l] != W_WAITING then
+        if lanes[bucket_of(l)].applied > l & !walk_before(bucket_of(l), l) then
+          undefine wait[l];
+          undefine slot_of[l];
+        end;
+      end;
+    end;
+  end;
+
+  -- lane results registered for the resolve
+  for r : label_t do
+    if r >= resolve_next & r < issue_next & fields[r].kind = RCV then
+      for b : lane_t do
+        if walk[r][b].state = RL_ENDED then walk[r][b].state := RL_DONE; end;
+      end;
+    end;
+  end;
+end;
+
+-- The bound seen by the lanes in a cycle is the oldest first match that
+-- the lanes had reported two cycles before.
+procedure update_bound(var next_bound : bound_t);
+begin
+  for r : label_t do
+    if r >= resolve_next & r < issue_next then
+      if isundefined(next_bound[r]) then
+        undefine bound[r];
+      else
+        bound[r] := next_bound[r];
+      end;
+    end;
+  end;
+end;
+
+procedure sample_bound(var next_bound : bound_t);
+begin
+  undefine next_bound;
+  for r : label_t do
+    if r >= resolve_next & r < issue_next & fields[r].kind = RCV then
+      if fields[r].source = BANKS then
+        for b : lane_t do
+          if walk[r][b].state != RL_OFF & walk[r][b].state != RL_QUEUED then
+            if walk[r][b].count > 0 then
+              if isundefined(next_bound[r]) then
+                next_bound[r] := walk[r][b].found[0].label;
+              elsif walk[r][b].found[0].label < next_bound[r] then
+                next_bound[r] := walk[r][b].found[0].label;
+              end;
+            end;
+          end;
+        end;
+        if !isundefined(bound[r]) & !isundefined(next_bound[r]) then
+          if bound[r] < next_bound[r] then next_bound[r] := bound[r]; end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- ---------------------------------------------------------------- arrivals
+procedure arrive(kind : kind_t; source : source_t; tag : tag_t);
+var l : label_t;
+begin
+  l := arrived;
+  fields[l].kind := kind;
+  fields[l].source := source;
+  fields[l].tag := tag;
+  if tag = tags_used then tags_used := tags_used + 1; end;
+  if source < BANKS & source = sources_used then sources_used := sources_used + 1; end;
+  reference(l);
+  emitted[l] := false;
+  arrived := arrived + 1;
+end;
+
+-- Tags and sources are interchangeable, so an operation uses a new tag or
+-- source only if it is the lowest one not yet used.
+function arrival_allowed(kind : kind_t; source : source_t; tag : tag_t) : boolean;
+begin
+  if arrived >= OPS | arrived - resolve_next >= QUEUE then return false; end;
+  if kind = HDR & source = BANKS then return false; end;
+  if tag > tags_used then return false; end;
+  if source < BANKS & source > sources_used then return false; end;
+  return !ref_overflows(kind, source, tag);
+end;
+
+function work_pending() : boolean;
+begin
+  if resolve_next < arrived | !isundefined(append_req) then return true; end;
+  for b : lane_t do
+    if lanes[b].queued > 0 | lanes[b].mode != L_IDLE then return true; end;
+  end;
+  return false;
+end;
+
+function idle() : boolean;
+begin
+  if work_pending() then return false; end;
+  for b : lane_t do
+    for s : slot_t do
+      if lanes[b].state[s] = HELD | lanes[b].state[s] = ALLOC then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+-- ---------------------------------------------------------------- one cycle
+-- Lanes step first and the resolve reads results they registered in an
+-- earlier cycle. Requests queued in a cycle reach a lane in the next one.
+procedure cycle(arrival : 0..2; source : source_t; tag : tag_t; p_go : boolean; r_go : boolean;
+                corrected : 0..BANKS);
+var next_bound : bound_t;
+begin
+  moved := false;
+  sample_bound(next_bound);
+
+  for b : lane_t do lane_step(b, corrected = b); end;
+  if r_go then resolve_step(next_bound); end;
+  issue_step();
+  if p_go then posted_step(); end;
+  if arrival = 1 then arrive(HDR, source, tag); moved := true; end;
+  if arrival = 2 then arrive(RCV, source, tag); moved := true; end;
+  housekeeping();
+  update_bound(next_bound);
+
+  if !moved & p_go & r_go & work_pending() then
+    error "pipeline stopped with work pending";
+  end;
+  moved := false;
+end;
+
+-- ---------------------------------------------------------------- rules
+ruleset source : source_t; tag : tag_t do
+  rule "header stored before the run"
+    arrived < STORED & posted_n = 0 & idle() & source < BANKS
+  & arrival_allowed(HDR, source, tag)
+  ==>
+  var b : lane_t;
+  var s : slot_t;
+  begin
+    b := source;
+    arrive(HDR, source, tag);
+    s := allocate(b);
+    apply_insert(b, arrived - 1, s);
+    stamp_next := arrived;
+    p_next := arrived;
+    issue_next := arrived;
+    resolve_next := arrived;
+    visit[arrived - 1] := V_WAIT;
+    emit(arrived - 1, HDR_STORED, arrived - 1, false);
+  end;
+end;
+
+ruleset arrival : 0..2; source : source_t; tag : tag_t; p_go : boolean; r_go : boolean;
+        corrected : 0..BANKS do
+  rule "core cycle"
+    (corrected < BANKS -> corrections < CORRECTIONS & lanes[corrected].mode = L_PASS)
+  &     (arrival = 0 -> (source = 0 & tag = 0))
+  & (arrival = 1 -> arrival_allowed(HDR, source, tag))
+  & (arrival = 2 -> arrival_allowed(RCV, source, tag))
+  & (!p_go -> p_can_move())
+  & (!r_go -> resolve_ready())
+  & (arrival != 0 | work_pending() | resolve_next < arrived)
+  ==>
+  begin
+    cycle(arrival, source, tag, p_go, r_go, corrected);
+  end;
+end;
+
+-- ---------------------------------------------------------------- start
+startstate
+begin
+  undefine fields;
+  undefine ref_unexp;
+  undefine ref_posted;
+  undefine expected;
+  undefine emitted;
+  undefine last_label;
+  undefine last_code;
+  undefine taken_by;
+  undefine visit;
+  undefine posted;
+  undefine wait;
+  undefine slot_of;
+  undefine append_req;
+  undefine walk;
+  undefine bound;
+  undefine resumes;
+  undefine log;
+  arrived := 0;
+  tags_used := 0;
+  sources_used := 0;
+  ref_unexp_n := 0;
+  ref_posted_n := 0;
+  p_next := 0;
+  posted_n := 0;
+  issue_next := 0;
+  resolve_next := 0;
+  stamp_next := 0;
+  corrections := 0;
+  moved := false;
+  for b : lane_t do
+    reserved[b] := 0;
+    undefine lanes[b];
+    for s : slot_t do
+      lanes[b].state[s] := FREE;
+      lanes[b].free[s] := SLOTS - 1 - s;
+    end;
+    lanes[b].free_n := SLOTS;
+    lanes[b].head := SLOTS;
+    lanes[b].tail := SLOTS;
+    lanes[b].count := 0;
+    lanes[b].applied := 0;
+    lanes[b].queued := 0;
+    lanes[b].mode := L_IDLE;
+  end;
+end;
+
+-- ---------------------------------------------------------------- properties
+function bank_sound(b : lane_t) : boolean;
+var cursor : link_t;
+var last : link_t;
+var seen : 0..SLOTS;
+var live : 0..SLOTS;
+begin
+  cursor := lanes[b].head;
+  last := SLOTS;
+  seen := 0;
+  for k := 1 to SLOTS do
+    if cursor != SLOTS then
+      if lanes[b].state[cursor] != LIVE then return false; end;
+      if last != SLOTS then
+        if lanes[b].word[cursor].label <= lanes[b].word[last].label then return false; end;
+        if lanes[b].word[last].next_label != lanes[b].word[cursor].label then return false; end;
+      end;
+      seen := seen + 1;
+      last := cursor;
+      cursor := lanes[b].word[cursor].next;
+    end;
+  end;
+  if cursor != SLOTS | last != lanes[b].tail then return false; end;
+  live := 0;
+  for s : slot_t do
+    if lanes[b].state[s] = LIVE then live := live + 1; end;
+  end;
+  if seen != live | live != lanes[b].count then return false; end;
+  if lanes[b].head != SLOTS then
+    if lanes[b].window.label != lanes[b].word[lanes[b].head].label
+     | lanes[b].window.next != lanes[b].word[lanes[b].head].next then
+      return false;
+    end;
+    if lanes[b].tail_image.label != lanes[b].word[lanes[b].tail].label
+     | lanes[b].tail_image.next != SLOTS then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+invariant "bank lists sound (every live entry linked once, in arrival order)"
+  forall b : lane_t do bank_sound(b) end;
+
+function stores_agree() : boolean;
+var cursor : array [lane_t] of link_t;
+var b : lane_t;
+begin
+  if posted_n != ref_posted_n then return false; end;
+  for i : label_t do
+    if i < posted_n then
+      if posted[i] != ref_posted[i] then return false; end;
+    end;
+  end;
+  for c : lane_t do cursor[c] := lanes[c].head; end;
+  for i : label_t do
+    if i < ref_unexp_n then
+      b := bucket_of(ref_unexp[i]);
+      if cursor[b] = SLOTS then return false; end;
+      if lanes[b].word[cursor[b]].label != ref_unexp[i] then return false; end;
+      cursor[b] := lanes[b].word[cursor[b]].next;
+    end;
+  end;
+  for c : lane_t do
+    if cursor[c] != SLOTS then return false; end;
+  end;
+  return true;
+end;
+
+invariant "stores agree with the linear-list model when idle"
+  idle() -> stores_agree();
+
+invariant "every operation has its result when idle"
+  idle() -> forall l : label_t do l < arrived -> emitted[l] end;
