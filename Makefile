@@ -32,10 +32,10 @@ SYNTH_KEY   := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) $(SYNTH_SCRIPT))
 SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON  := $(SYNTH_DIR)/$(TOP).json
 
-PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) $(PNR_OPTIONS) $(PNR_THREADS) $(PNR_ROUTE_SETTINGS) $(PNR_FLOORPLAN); cat $(LPF) flow/pnr.sh flow/pnr_settings.py flow/route_clocks.py flow/floorplan.py flow/ebr_sites.py) | sha256sum | cut -c1-16)
+PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) $(PNR_OPTIONS) $(PNR_THREADS) $(PNR_ROUTE_SETTINGS) $(PNR_FLOORPLAN); cat $(LPF) flow/pnr.sh flow/pnr_settings.py flow/route_clocks.py flow/floorplan.py flow/ebr_sites.py flow/routed_delays.py) | sha256sum | cut -c1-16)
 PNR_ROOT    := $(BUILD)/pnr/$(SYNTH_KEY)-$(PNR_KEY)
 
-.PHONY: all test lint sim-engine sim-top sim-units synth pack ci pnr seeds picture bitstream \
+.PHONY: all test lint sim-engine sim-top sim-units synth pack ci pnr seeds seeds-run pnr-selftest picture bitstream \
         ooc unit-costs model coverage rates netlist-smoke four-state mutate release clean full full-run pnr-root
 
 all: ci
@@ -98,8 +98,21 @@ $(PNR_ROOT)/seed%/exit_status: | $(SYNTH_JSON)
 pnr: $(PNR_ROOT)/seed$(SEED)/exit_status
 	flow/check_timing.py $(PNR_ROOT)/seed$(SEED)
 
-seeds: $(foreach s,$(SEEDS),$(PNR_ROOT)/seed$(s)/exit_status)
+# Sign-off: the product netlist, timing-driven placement, the default
+# floorplan and router, and no trial setting or option, whatever the command
+# line gives. The seeds run side by side (flow/seeds.sh), one nextpnr each.
+SIGNOFF_ROUTER := router1
+seeds:
+	$(MAKE) seeds-run TRIAL_WINDOW= ALLOW_FAIL= ROUTER=$(SIGNOFF_ROUTER) PNR_OPTIONS= PNR_PLACER=static \
+	    PNR_ROUTE_SETTINGS= PNR_FLOORPLAN=ebr
+
+seeds-run: $(SYNTH_JSON)
+	flow/seeds.sh $(SYNTH_JSON) $(LPF) $(PNR_ROOT) $(ROUTER) $(SEEDS)
 	flow/check_timing.py --seeds $(SEED) $(foreach s,$(SEEDS),$(PNR_ROOT)/seed$(s))
+
+# the checks of make seeds on a small four-clock design, with faulty variants
+pnr-selftest:
+	flow/pnr_selftest.sh $(abspath $(BUILD))/pnr-selftest
 
 picture: $(PNR_ROOT)/seed$(SEED)/exit_status
 	flow/placement_map.py $(PNR_ROOT)/seed$(SEED)/placed.json $(BUILD)/placement.png
@@ -109,11 +122,13 @@ bitstream: pnr
 
 # The full-size trial run: synthesis, block RAM floorplan, place and route of
 # the whole design (FULL_* below), ecppack of whatever routes, then the clock,
-# hold and crossing checks. It fails unless routing completes and the
-# bitstream is written; the timing check then reports each clock and, while a
-# clock misses, fails the target as well. Router1 with placement for wire
-# length made the most progress on the whole design; router2 did not finish
-# with any setting tried (runs/full_pnr_floorplan.rst).
+# hold and crossing checks. It keeps --timing-allow-fail and placement for
+# wire length (--no-tmdriv), so flow/check_timing.py reports it as a trial and
+# never passes it as sign-off. It fails unless routing completes and the
+# bitstream is written, and fails at the timing check while a clock misses.
+# Router1 with placement for wire length made the most progress on the whole
+# design; router2 did not finish with any setting tried
+# (runs/full_pnr_floorplan.rst).
 FULL_ROUTER   := router1
 FULL_OPTIONS  := --no-tmdriv
 FULL_THREADS  :=

@@ -249,13 +249,9 @@ Clock crossings
 ===============
 
 All crossings are between unrelated clocks. nextpnr does not time paths
-between unrelated clocks, but it reports the longest path of each
-cross-domain pair after routing. Each bound below is checked against that
-report, and a pair that is missing from the report fails the check. The bound
-is the period of the faster clock of the pair. The bits of a Gray-coded
-pointer then reach the synchronizer with less skew between them than one
-source period, so a sample never sees two of them change, and held data
-settles at least one destination period before it is used.
+between unrelated clocks, so each crossing has a bound of its own on its
+routed delay, derived below, and the routed figures are taken from the
+routed design by the method of Hold and crossing analysis.
 
 The FIFO's output register loads the RAM word at the next read address in
 every read-clock cycle. A word counts as present only from the edge at which
@@ -263,11 +259,97 @@ the synchronized write pointer shows it, which comes at least one read-clock
 period after the write, and that edge loads it, so the registered read adds
 no cycle of latency.
 
-The crossings are listed in the following table.
+Every path that starts at a register of one clock, at an input pin or at a
+PLL lock output and ends at a register of another clock is a crossing path.
+flow/crossings.tsv assigns each path to a row by the name of the capturing
+register and gives the row's kind, bound and derivation. The check fails on a
+crossing path that no row lists, on a crossing that no routed path reaches, on
+a figure above its bound, and on the first flop of a synchronizer (kinds gray
+and sync) that more than one launching register feeds through logic, because
+such a flop can sample a glitch.
+
+Crossing bounds
+---------------
+
+The bounds are derived in the following table. T\ :sub:`src` and
+T\ :sub:`dst` are the periods of the launching and capturing clocks. A figure
+is the routed data path from the launching clock pin (clock-to-out, cells and
+wires) plus the setup time of the capturing input, except for gray, whose
+figure is the skew between the bits of one pointer at their first flops,
+clock arrivals included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 12 12 24 26 10 10
+   :widths: 16 8 18 58
+
+   * - Derivation
+     - Kind
+     - Bound
+     - Reason
+   * - gray-skew
+     - gray
+     - min(T\ :sub:`src`, T\ :sub:`dst`)
+     - A Gray pointer changes one bit per source edge. While the bits of
+       successive values arrive less than one source period apart, and less
+       than one destination period apart, a destination sample sees either
+       the old or the new value and never a mix of two changes.
+   * - fifo-word
+     - held
+     - T\ :sub:`dst`
+     - The word is written at the source edge that moves the pointer. The
+       pointer reaches the first synchronizer flop no earlier than that edge,
+       and the output register loads the word at the next destination edge
+       after the second flop shows it, at least one destination period later.
+   * - handshake-fields
+     - held
+     - 2 T\ :sub:`dst`
+     - The register handshake sets its fields one source cycle before the
+       request (or the read data on the acknowledge edge). The request passes
+       two flops and the fields are used at the following destination edge,
+       at least two destination periods after the request reaches the first
+       flop.
+   * - lane-offsets
+     - held
+     - 2 T\ :sub:`dst`
+     - The lane summary register loads the offsets only while the aligned
+       flag is seen after its two flops, and the offsets are fixed before the
+       flag rises, so the same count as handshake-fields holds. The source
+       logic is not registered (K20).
+   * - sync-level
+     - sync
+     - T\ :sub:`dst`
+     - The first flop of a two-flop synchronizer. The bound keeps the wire
+       within one destination cycle, so each synchronizer delays by at most
+       three destination edges, the figure that the handshake, the FIFO
+       resets and the retrain and status paths count on.
+   * - reset-assert
+     - reset
+     - T\ :sub:`dst`
+     - The asynchronous assertion of a domain reset reaches every flop of
+       the reset chain within one destination cycle. Release is synchronous
+       through the chain. Several requests of one source domain may be
+       combined in logic here, because an OR of registered requests can only
+       glitch towards release, which the chain synchronizes again.
+   * - qspi-input
+     - sync
+     - 2 ns
+     - Input buffer and route to the first flop, as the QSPI timing budget
+       of the interface document allows.
+   * - qspi-output
+     - output
+     - 5 ns
+     - Output register to the pin, buffer included, as the QSPI timing
+       budget allows.
+
+Crossing list
+-------------
+
+The crossings are listed in the following table. The endpoints of each
+crossing are the rows of flow/crossings.tsv that carry its number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 11 11 22 22 8 12 8
 
    * - No.
      - From
@@ -275,119 +357,136 @@ The crossings are listed in the following table.
      - Signals
      - Synchronizer
      - Bound (ns)
+     - Derivation
      - Routed (ns)
    * - X1
      - ``rx_clk``
      - ``core_clk``
-     - received flit words, write pointer
+     - received flit words, write pointer, FIFO reset handshake
      - ``async_fifo``, Gray pointer, two flops, distributed RAM
-     - 6.6
+     - 6.67, 11.11
+     - gray-skew, fifo-word, sync-level
      - |TBD-run|
    * - X2
      - ``core_clk``
      - ``rx_clk``
-     - read pointer of X1
+     - read pointer of X1, FIFO halt
      - ``async_fifo``, Gray pointer, two flops
-     - 6.6
+     - 6.67
+     - gray-skew, sync-level
      - |TBD-run|
    * - X3
      - ``core_clk``
      - ``tx_clk``
-     - sent flit words, write pointer
+     - sent flit words, write pointer, FIFO reset handshake
      - ``async_fifo``, Gray pointer, two flops, distributed RAM
-     - 6.6
+     - 6.67
+     - gray-skew, fifo-word, sync-level
      - |TBD-run|
    * - X4
      - ``tx_clk``
      - ``core_clk``
-     - read pointer of X3
+     - read pointer of X3, FIFO halt
      - ``async_fifo``, Gray pointer, two flops
-     - 6.6
+     - 6.67, 11.11
+     - gray-skew, sync-level
      - |TBD-run|
    * - X5
      - ``reg_clk``
      - ``core_clk``
      - register request, address, write data
      - request level, two flops, fields held
-     - 11.1
+     - 11.11, 22.22
+     - sync-level, handshake-fields
      - |TBD-run|
    * - X6
      - ``core_clk``
      - ``reg_clk``
      - acknowledge, read data
      - acknowledge level, two flops, data held
-     - 11.1
+     - 20.00, 40.00
+     - sync-level, handshake-fields
      - |TBD-run|
    * - X7
      - ``core_clk``
      - ``reg_clk``
      - link active, link fatal, core in reset, interrupt events
      - ``sync_bit`` on levels, toggles for events
-     - 11.1
+     - 20.00
+     - sync-level
      - |TBD-run|
    * - X8
      - ``reg_clk``
      - ``rx_clk``
      - DELAYF value (CONTROL[12:8])
      - two flops per bit, used only when the lane delays are loaded
-     - 6.6
+     - 6.67
+     - sync-level
      - |TBD-run|
    * - X9
      - ``rx_clk``
      - ``core_clk``
      - activity toggle, aligned flag, lane offsets
      - ``sync_bit``, offsets read only while aligned is seen
-     - 6.6
+     - 11.11, 22.22
+     - sync-level, lane-offsets
      - |TBD-run|
    * - X10
      - ``core_clk``
      - ``rx_clk``
      - receive reset request
      - reset synchronizer of ``rx_clk``
-     - 6.6
+     - 6.67
+     - reset-assert
      - |TBD-run|
    * - X11
      - ``reg_clk``
      - ``core_clk``
-     - soft core reset, retrain request
+     - soft core reset, register reset, retrain request
      - reset synchronizer of ``core_clk`` (reset), toggle and two flops
        (retrain)
-     - 11.1
+     - 11.11
+     - reset-assert, sync-level
      - |TBD-run|
    * - X12
      - pins
      - ``reg_clk``
      - ``qspi_sck``, ``qspi_cs_n``, ``qspi_io``
      - two flops each
-     - QSPI budget
+     - 2.00, 5.00 (outputs)
+     - qspi-input, qspi-output
      - |TBD-run|
    * - X13
      - pin
      - ``core_clk``, ``reg_clk``
      - ``asic_reset_n``
      - two flops
-     - 11.1
+     - 11.11, 20.00
+     - sync-level
      - |TBD-run|
    * - X14
-     - pin, PLL lock
+     - pin, PLL lock, ``osc_clk``
      - every domain
-     - ``board_reset_n``, PLL LOCK
+     - ``board_reset_n``, PLL LOCK, domain resets
      - reset synchronizer per domain, asserted asynchronously
      - period of the domain
+     - reset-assert, sync-level
      - |TBD-run|
    * - X15
      - ``rx_clk``
      - ``reg_clk``
      - ``rx_clk`` / 16 (receive clock monitor)
      - three flops
-     - 6.6
+     - 20.00
+     - sync-level
      - |TBD-run|
    * - X16
      - ``osc_clk``
      - ``reg_clk``
      - PLL locks after the lock filter
      - two flops
-     - 20
+     - 20.00
+     - sync-level
      - |TBD-run|
 
 Status levels (link active, link fatal, core in reset, PLL locks) cross
@@ -398,6 +497,99 @@ than that set the same sticky status bit once, which is all the status needs.
 The toggles carry no reset, so a reset of either domain never looks like an
 event. Counters cross only inside the register handshake (X5 and X6), as a
 snapshot taken in ``core_clk`` when the request arrives.
+
+Hold and crossing analysis
+==========================
+
+nextpnr 0.11 prints no hold analysis for the ECP5 and reports only the worst
+path of each clock pair, so hold slack and crossing delays are taken from the
+routed design by flow/routed_delays.py. flow/pnr.sh runs it after routing in
+a further nextpnr run (``--json routed.json --no-pack --no-place --no-route
+--run``), which writes routed_delays.json beside the run. Both
+flow/check_hold.py and flow/check_timing.py judge that file.
+
+Every checked input is walked back through LUTs, carry cells and the write
+port cells of distributed RAM to the registers, RAM outputs, input pins and
+PLL lock outputs that launch it. The checked inputs are the flip-flop inputs
+(DI, M, CE, LSR), the write data, address and enable of distributed RAM, the
+block RAM inputs and the slow-clock inputs of the IOLOGIC gearboxes (TXDATA,
+LSR). The routed delay of a wire is the sum of nextpnr's delays of the pips
+bound on the route from the driver to that sink, fastest for hold and slowest
+for crossings, because nextpnr keeps the ECP5 wire delay in its pips. Cell
+delays, clock-to-out and hold times come from the Trellis timing database of
+speed grade 8, read when the check runs. A cell is taken at the fastest or
+slowest arc of its type, and the hold time at the largest of its three
+values. The figures in force are given in the following table.
+
+=======================================  ==============  ==============
+Figure (speed grade 8)                   Fastest (ns)    Slowest (ns)
+=======================================  ==============  ==============
+LUT input to output                      0.153           0.306
+Carry cell, A to D input to output       0.144           0.500
+Carry cell, carry input to output        0.050           0.349
+Distributed RAM read address to output   0.153           0.180
+Distributed RAM write clock to output    0.706           0.717
+Flip-flop clock to output                0.328           0.395
+Hold time, flip-flop DI and M                            0.232
+Hold time, flip-flop CE                                  0.116
+Hold time, distributed RAM WD and WAD                    0.224, 0.278
+=======================================  ==============  ==============
+
+The hold slack of a path is the launching clock's earliest arrival, plus the
+fastest clock-to-out, cells and wires, less the capturing clock's latest
+arrival and the hold time. A clock arrival is found by walking the routed
+clock net from the pin back through the global buffers (DCCA), edge clock
+buffers and any LUT to its root (PLL output, CLKDIVF output or pin), so the
+skew between launch and capture on one global clock is part of every slack.
+Taken this way, early launch against late capture also takes the shared
+part of both clock paths at two different delays. An endpoint that fails is
+therefore walked
+again launch by launch, and the difference between the slowest and fastest
+delay of the shared clock path is credited back, because one edge cannot be
+early and late on the same wire. A path whose launch and capture clocks share
+a root and an edge is a hold path, and one between different roots is a
+crossing path (Clock crossings).
+
+The check covers every register-to-register path within one clock, block
+and distributed RAM included. It does not cover the following, which are
+listed in routed_delays.json under ``not_covered`` with their counts:
+
+* IOLOGIC inputs on the edge clocks and the DELAYF controls (the IDDRX2F and
+  ODDRX2F gearing, K10).
+* Paths through the ODDRX2F output to the pin.
+* Paths between opposite edges of one clock, which have half a period of
+  margin. The design has none.
+* IOLOGIC slow-clock inputs without a Trellis hold figure (LSR of the
+  gearboxes), which are taken at zero.
+* The control inputs of the PLLs and clock cells (PLL reset, ECLKSYNCB
+  STOP, CLKDIVF reset), which are asynchronous.
+
+The global clock spine, from the DCCA to the branch wire of each tile, is
+bound by nextpnr without pips, and neither nextpnr nor the Trellis database
+holds a delay for it. Its delay therefore counts as equal for every sink of
+a global clock, and the skew that the check sees on one global clock is that
+of the branch and tile pips alone. The skew along the spine is not bounded
+by this check. The DCCA has no Trellis figure either and counts as zero,
+which is exact when launch and capture pass the same buffer. No derate is
+applied beyond the spread of the Trellis values. Output paths are reported from the launching
+register to the pad, output buffer included, and judged only where an
+interface budget gives a bound (X12). The check fails when routed_delays.json
+is missing, was made from an unrouted design, records an extraction error
+(a sink that its route does not reach, an unknown cell on a path, a
+combinational loop) or holds no hold path for one of the four logic clocks.
+
+``make pnr-selftest`` runs the flow on a small design
+(tests/cases/flow_two_clock.v: four clocks from two PLLs, a dual-clock FIFO
+and a two-flop synchronizer) on four seeds and expects the checks to fail on
+its faulty variants and on damaged results. The variants are a flop captured
+by a clock passed through four LUTs (hold), an ``rx_clk`` register sampled
+in ``core_clk`` without a synchronizer, a synchronizer fed by two registers
+through logic, and a ``core_clk`` path too long for 90 MHz. The damaged
+results are a report without its critical paths, delays without their hold
+section or missing, a log without the end of routing or with an unparsed
+clock line, a missing exit status, delays of an unrouted design, a command
+with ``--timing-allow-fail``, a crossing bound cut to 0.1 ns and a listed
+crossing that no path reaches.
 
 Resets
 ======

@@ -5,14 +5,16 @@
 # usage: flow/pnr.sh <synth.json> <lpf> <out_dir> <seed> [router1|router2] [allow-fail]
 #
 # Stage 1 places the design and writes it as placed.json (--no-route --write).
-# Stage 2 routes that placement (--no-place) and writes routed.json for the hold
-# and crossing checks. A later call with the same
+# Stage 2 routes that placement (--no-place) and writes routed.json. Stage 3
+# reads routed.json into nextpnr again and writes routed_delays.json, the hold
+# slack and crossing delays (flow/routed_delays.py). A later call with the same
 # placement command reuses placed.json, so a router or its settings can be
 # changed without placing again. Both commands are recorded in <out_dir>/command.
 #
-# Sign-off runs leave out --timing-allow-fail. A trial run may pass allow-fail
-# to get a routed configuration while a clock still misses, and its record must
-# say so. Environment:
+# Sign-off runs leave out --timing-allow-fail. Without it nextpnr 0.11 still
+# writes routed.json, the configuration and the report when a clock misses,
+# and exits with 1, which exit_status keeps. A trial run may pass allow-fail,
+# and its record must say so. Environment:
 #   PNR_FLOORPLAN       ebr (default), ebr-split or ebr-center: block RAM sites from
 #                       flow/floorplan.py; none: the placer chooses them
 #   PNR_PLACER          placer (static by default)
@@ -73,12 +75,14 @@ if [ -f "$out/placed.json" ] && [ "$(cat "$out/place_status" 2>/dev/null)" = "0"
    cmp -s "$out/place_command.new" "$out/place_command"; then
     echo "pnr.sh: reusing the placement in $out/placed.json"
 else
-    rm -f "$out/placed.json" "$out/place_status"
+    rm -f "$out/placed.json" "$out/place_status" "$out/place_seconds"
     mv "$out/place_command.new" "$out/place_command"
+    start=$(date +%s)
     set +e
     $place > "$out/place_stdout.txt" 2>&1
     status=$?
     set -e
+    echo $(($(date +%s) - start)) > "$out/place_seconds"
     echo "$status" > "$out/place_status"
     if [ "$status" != 0 ]; then
         echo "$status" > "$out/exit_status"
@@ -118,10 +122,23 @@ route="nextpnr-ecp5 $device --json $out/route_in.json --lpf $lpf --no-pack --no-
     sed 's/^pnr_settings: [^:]*: /setting /' "$out/route_settings.txt"
 } > "$out/command"
 
+rm -f "$out/routed.json" "$out/routed_delays.json"
+start=$(date +%s)
 set +e
 $route > "$out/stdout.txt" 2>&1
 status=$?
 set -e
+echo $(($(date +%s) - start)) > "$out/route_seconds"
 rm -f "$out/route_in.json"
+
+# ---------------------------------------------------------------- stage 3: routed delays
+# A missing routed.json leaves no routed_delays.json, and the checks fail.
+if [ -s "$out/routed.json" ]; then
+    set +e
+    ROUTED_DELAYS_OUT="$out/routed_delays.json" nextpnr-ecp5 $device --json "$out/routed.json" \
+        --no-pack --no-place --no-route --run "$flow/routed_delays.py" > "$out/routed_delays.log" 2>&1
+    echo $? > "$out/routed_delays_status"
+    set -e
+fi
 echo "$status" > "$out/exit_status"
 exit "$status"
