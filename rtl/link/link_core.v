@@ -661,9 +661,20 @@ module link_core #(
         end
     end
 
+    // link_active is sampled by a reg_clk synchronizer, so it must leave a
+    // flop rather than the state decode, which can glitch between two states.
+    reg active_reg;
+
+    always @(posedge clk) begin
+        if (rst)
+            active_reg <= 1'b0;
+        else
+            active_reg <= active;
+    end
+
     assign rx_reset_request = (state == ST_RESET);
     assign link_state       = state;
-    assign link_active      = active;
+    assign link_active      = active_reg;
     assign link_fatal       = fatal;
     assign retrained        = retrained_pulse;
 
