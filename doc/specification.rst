@@ -1182,28 +1182,44 @@ list. Deeper searches, and misses over long lists, slow the link through
 credits.
 
 The cycle budget of B for each kind of operation is given in the following
-table. P runs ahead of B and its work overlaps. W is ``WINDOW_DEPTH``.
+table. P runs ahead of B and its work overlaps. W is ``WINDOW_DEPTH``. The
+measured figures are core_clk cycles per operation in the rate segments of
+the engine rate cases (tests/cases/engine_rate_*.txt), taken from the first
+accepted operation of a segment to the last result, in the short run of
+tb/run_engine_tests.sh with the engine RTL of commit 0d41d17 at the default
+depth of one. The 20,000-operation replays made of these cases give the same
+figures (runs/rates.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 44 14 42
 
    * - Operation
      - B cycles
      - Measured
    * - HEADER that hit a posted receive (window)
      - 1
-     - 4.12 per header in a burst
+     - 4.12 in a header burst (header_burst)
    * - HEADER stored (entry write, tail relink, window)
      - 3
-     - 5 per INSERT of the bucket store
+     - 5 per INSERT of the bucket store; 9.03 in a run of stored
+       headers (header_stored, K24)
    * - RECEIVE hit within the first W entries (compare, tree, removal,
        refill read, predecessor relink)
      - 5
-     - 11.03 per receive in a run of hits (K22), 13 any-source (K16)
+     - 11.03 in a run of hits, specific or any-source (first_entry, K22);
+       11.08 for distinct keys taken in order (distinct_keys, K22); 22.75
+       for any-source hits behind older non-matching heads
+       (anysource_heads, K16)
    * - RECEIVE hit at entries W + 1 to 8 (walk of the bank)
      - 18 + n
-     - 22.02 at depth 3, 27.02 at depth 8
+     - 22.02 at entry 3 (third_entry, K2); 27.02 at entry 8, specific or
+       any-source (eighth_entry and anysource_eighth, K19); 16.08 for
+       distinct keys in swapped pairs at entries 2 and 1 (distinct_keys,
+       K22)
+   * - RECEIVE hit at entry 1 alternating with a HEADER stored
+     - 8 a pair
+     - 10.05 (alternating, K22 and K24)
    * - RECEIVE missed, appended or claiming
      - 5
      - about 17 per receive that posts

@@ -95,3 +95,75 @@ The top-level part passed on the same RTL:
 
    latency: 22 passed, 0 failed (exit 0, 107 s wall)
    smoke: 16 passed, 0 failed (exit 0, 998 s wall)
+
+Overlap cases and long rate segments
+====================================
+
+The engine cases for the overlapped bucket side, the ``anyheavy`` and
+``deepchain`` generators and four more rate cases (the SR-6 run, distinct
+keys of DR-14, receives alternating with stored headers, and a run of stored
+headers) were added to tb/run_engine_tests.sh. A rate case can be replayed with ``+rateops=N``
+until its rate segments hold N operations. Each pass starts from an idle
+engine after its own fill, and the figure is the sum of the segments'
+cycles over the sum of their operations, the same measure as a single
+segment. In ``rates`` mode the runner replays every
+tests/cases/engine_rate_*.txt this way with N = 20,000 (runs named
+``*_20k``). All runs below used the engine RTL of commit 0d41d17, unchanged
+since, and the testbench of this change.
+
+``JOBS=3 tb/run_engine_tests.sh short`` made 56 runs. Every run passed
+except eight rate cases, which are listed misses. Its rate segments give
+9.03 cycles per stored header (engine_rate_header_stored, K24) and 4.12 per
+posted hit in a header burst.
+
+::
+
+   listed misses (known issues): engine_rate_alternating-verilator engine_rate_anysource_eighth-verilator engine_rate_anysource_heads-verilator engine_rate_distinct_keys-verilator engine_rate_eighth_entry-verilator engine_rate_first_entry-verilator engine_rate_header_stored-verilator engine_rate_third_entry-verilator
+   48 passed, 0 failed
+
+``make rates`` was not run in full, because at about 450 core_clk cycles a
+second a full run with three jobs takes about four hours. The long runs in
+the following table were started by hand with the runner's own arguments on
+its Verilator build, three at a time. Figures are core_clk cycles per
+operation.
+
+===================================  ==========  ============  ==========================
+Run                                  Operations  Cycles/op     Result
+===================================  ==========  ============  ==========================
+engine_rate_first_entry_20k          20,460      11.03         bound missed (K22)
+engine_rate_third_entry_20k          20,460      22.03         bound missed (K2)
+engine_rate_eighth_entry_20k         20,460      27.03         bound missed (K19)
+engine_rate_anysource_eighth_20k     20,160      27.02         bound missed (K19)
+engine_rate_distinct_keys_20k        20,000      13.58         bound missed (K22)
+engine_rate_alternating_20k          20,352      10.05         bound missed (K22, K24)
+engine_rate_anysource_heads_20k      20,160      22.75         bound missed (K16)
+engine_rate_header_stored_20k        20,460      9.03          bound missed (K24)
+rate_anyheavy                        20,000      16.68         pass
+rate_deepchain                       20,000      39.71         pass
+long_anyheavy                        20,000      16.61         pass
+long_deepchain                       20,000      40.04         pass
+===================================  ==========  ============  ==========================
+
+In every replayed case the worst segment equals the first pass to two
+decimals, so the long runs repeat the short figures. The distinct-keys total
+of 13.58 is the mean of its two segments, 11.08 in order and 16.08 in
+swapped pairs. Every result of every run matched the reference model, and
+the only failed checks were the rate bounds. The generator figures cover the
+whole run and mix every match depth, so they are not the rate target.
+
+The first ``rate_deepchain`` run passed at 15.95 cycles per operation, which
+was too fast for walks of a deep bucket. Its generator drew a receive as
+often as a header, but a receive draw gives about 1.6 receives (runs of
+neighbours, a receive after an insert), so the bucket stayed a few entries
+deep. A replay of a 2,000-operation trace against a plain list showed the
+cause. The fill phase now draws three headers in four, and the same replay
+gives a bucket of 23 to 160 entries after the first 500 operations, with
+matches at entry 40 on average. The deepchain runs, the header-stored case
+and ``long_anyheavy`` were made with that testbench, and the other runs in
+the table with the one before, which differs only in this generator. The
+same replay of an ``anyheavy`` trace gives buckets of up to 34 entries, with
+590 of 912 receives any-source.
+
+Not run: ``engine_rate_header_burst_20k``, the other sixteen
+generator runs and the directed cases of ``rates`` mode, and the top-level
+part of ``make rates``.

@@ -28,7 +28,7 @@ engine_sources=${ENGINE_SOURCES:-"$(ls rtl/common/*.v rtl/engine/*.v | tr '\n' '
 tb_sources="tb/ref_model.v tb/scoreboard.v tb/tb_engine.v"
 
 # ---------------------------------------------------------------- build
-verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     -Irtl --top-module tb_engine -Mdir "$build/verilator" -o tb_engine \
     $engine_sources $tb_sources > "$build/build_verilator.out" 2>&1 &
 verilator_pid=$!
@@ -46,7 +46,7 @@ for file in $cases; do
     runs+=("verilator $(basename "$file" .txt) +case=$file")
 done
 
-generators="random anysource chain middle bucketovf postedovf drain wrap"
+generators="random anysource chain middle bucketovf postedovf drain wrap anyheavy deepchain"
 seed=1
 for gen in $generators; do
     if [ "$mode" = rates ]; then
@@ -57,6 +57,13 @@ for gen in $generators; do
     fi
     seed=$((seed + 1))
 done
+
+# every rate case again, replayed until its rate segments hold 20,000 operations
+if [ "$mode" = rates ]; then
+    for file in tests/cases/engine_rate_*.txt; do
+        runs+=("verilator $(basename "$file" .txt)_20k +case=$file +rateops=20000 +maxcycles=40000000")
+    done
+fi
 
 if [ "$mode" = short ]; then
     for name in engine_stale_successor engine_take_in_flight engine_same_side_claims \
@@ -129,7 +136,7 @@ for entry in "${runs[@]}"; do
     else
         failed=$((failed + 1))
         failures+=("$name-$tool")
-        echo "FAIL $name ($tool): exit $status, ${summary:-no summary line}; log $log"
+        echo "FAIL $name ($tool): exit $status, ${summary:-no summary line}; $figures; log $log"
         grep -E 'ERROR|check failed' "$log" 2>/dev/null | head -6 | sed 's/^/    /'
     fi
 done

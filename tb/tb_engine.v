@@ -318,6 +318,8 @@ localparam GEN_BUCKET_OVF = 5;
 localparam GEN_POSTED_OVF = 6;
 localparam GEN_DRAIN      = 7;
 localparam GEN_WRAP       = 8;
+localparam GEN_ANY_HEAVY  = 9;
+localparam GEN_DEEP_CHAIN = 10;
 
 integer      generator = GEN_NONE;
 integer      gen_limit = 2000;
@@ -329,6 +331,8 @@ reg  [19:0]  next_bhandle = 20'h80001;
 reg  [30:0]  next_tag     = 31'd100;
 reg  [15:0]  gen_source   = 16'd0;
 integer      pending_kind = ITEM_NONE;
+integer      gen_follow   = 0;
+integer      gen_index    = 0;
 
 function [2:0] bucket_of(input [15:0] src);
   bucket_of = src[2:0] ^ src[5:3] ^ src[8:6] ^ src[11:9] ^ src[14:12] ^ {2'b00, src[15]};
@@ -374,6 +378,14 @@ function [87:0] receive_for_stored(input integer style);
     if (style == 2) any_tag = 1'b1;
     receive_for_stored = new_receive(sb.model.hdr_comm[index], src, tag, any_tag);
   end
+endfunction
+
+// Receive for the stored header at a position of the model's list, specific
+// source or any-source
+function [87:0] receive_at(input integer index, input any_source);
+  receive_at = new_receive(sb.model.hdr_comm[index],
+                           any_source ? `ANY_SOURCE : sb.model.hdr_src[index],
+                           sb.model.hdr_tag[index], 1'b0);
 endfunction
 
 function [87:0] mixed_op(input integer sources, input integer tags, input integer any_pct);
@@ -531,6 +543,76 @@ task generate_item(output integer kind, output [87:0] op);
             op = new_receive(wrap_value(1), wrap_value(0), wrap_tag(0), pick(100) < 10);
         end
 
+        GEN_ANY_HEAVY: begin
+          // buckets filled to about 30 deep and emptied again, most receives any-source
+          if (sb.model.hdr_n >= 240) gen_phase = 1;
+          if (sb.model.hdr_n <= 24)  gen_phase = 0;
+          src = source_in_bucket(pick(8), 16'h0008 * pick(3));
+          if (sb.model.hdr_n == 0 || sb.model.rcv_n > 400 ||
+              pick(100) < ((gen_phase == 0) ? 55 : 20))
+            op = new_header(pick(10) == 0, src, 31'd8 + pick(5));
+          else begin
+            k = pick(100);
+            if (k < 45)
+              op = receive_for_stored(1);
+            else if (k < 67)
+              op = new_receive(pick(10) == 0, `ANY_SOURCE, 31'd8 + pick(5), pick(100) < 15);
+            else if (k < 89)
+              op = receive_for_stored(0);
+            else
+              op = receive_for_stored(2);
+          end
+        end
+
+        GEN_DEEP_CHAIN: begin
+          // one bucket filled to 160 and drained to about 40, with runs of
+          // neighbouring removals, an insert behind each tail removal and a
+          // receive right after some inserts
+          if (sb.model.hdr_n >= 160) gen_phase = 1;
+          if (sb.model.hdr_n <= 40)  gen_phase = 0;
+          src = source_in_bucket(3'd6, 16'h0100 * pick(3));
+          if (gen_follow == 1) begin
+            op = new_header(0, src, next_tag);
+            next_tag = next_tag + 1;
+            gen_follow = 0;
+          end else if (gen_follow == 2 && gen_index < sb.model.hdr_n) begin
+            op = receive_at(gen_index, 0);
+            gen_follow = (pick(100) < 60) ? 2 : 0;
+          end else if (gen_follow == 3 && sb.model.hdr_n > 0) begin
+            op = receive_at(sb.model.hdr_n - 1, pick(100) < 30);
+            gen_follow = 0;
+          end else begin
+            gen_follow = 0;
+            k = pick(100);
+            // a receive draw gives 1.6 receives on average, so the fill phase
+            // needs three headers in four draws to grow the bucket
+            if (sb.model.hdr_n < 4 || k < ((gen_phase == 0) ? 75 : 25)) begin
+              if (pick(100) < 25)
+                op = new_header(0, source_in_bucket(3'd6, 16'h0000), 31'd7);
+              else begin
+                op = new_header(0, src, next_tag);
+                next_tag = next_tag + 1;
+              end
+              if (pick(100) < 20) gen_follow = 3;
+            end else begin
+              k = pick(100);
+              if (k < 40) begin
+                gen_index = 1 + pick(sb.model.hdr_n - 2);
+                op = receive_at(gen_index, 0);
+                gen_follow = 2;
+              end else if (k < 55) begin
+                op = receive_at(sb.model.hdr_n - 1, 0);
+                gen_follow = 1;
+              end else if (k < 70)
+                op = receive_for_stored(1);
+              else if (k < 85 && sb.model.rcv_n < 200)
+                op = new_receive(0, source_in_bucket(3'd6, 16'h0000), 31'd7, 1'b0);
+              else
+                op = receive_for_stored(pick(2) * 2);
+            end
+          end
+        end
+
         default:
           kind = ITEM_NONE;
       endcase
@@ -632,6 +714,19 @@ integer watched = 0;
 real    rate_figure = 0.0;
 integer rate_ops = 0;
 integer rate_cycles = 0;
+reg [63:0] rate_start = 0;
+
+// Totals over every rate segment. +rateops=N replays a case until its
+// segments hold N operations, and only the first pass reports each segment.
+integer rate_target = 0;
+integer rate_pass = 0;
+integer rate_pass_ops = 0;
+integer rate_segments = 0;
+integer rate_total_ops = 0;
+integer rate_total_cycles = 0;
+integer rate_bound_seen = 0;
+integer rate_late_misses = 0;
+real    rate_worst = 0.0;
 
 function quiescent(input integer dummy);
   quiescent = !op_valid && sb.pending(0) == 0 && issued == retired;
@@ -639,6 +734,14 @@ endfunction
 
 task fetch_item;
   begin
+    // a pass that measured nothing ends the replay
+    if (rate_target > 0 && generator == GEN_NONE && item_next >= item_count &&
+        rate_total_ops < rate_target && rate_pass_ops > 0) begin
+      rate_pass = rate_pass + 1;
+      rate_pass_ops = 0;
+      item_next = 0;
+    end
+
     if (item_next < item_count) begin
       cur_kind = item_kind[item_next];
       cur_op   = item_op[item_next];
@@ -684,6 +787,7 @@ always @(posedge clk) begin
   inject_arm <= 1'b0;
   if (!rst) begin
     if (op_fire) begin
+      if (issued == rate_first) rate_start = sb.cycle;
       issued = issued + 1;
       op_valid <= 1'b0;
     end
@@ -767,11 +871,20 @@ always @(posedge clk) begin
         ITEM_RATE_END:
           if (rate_first >= 0 && sb.done_before(0) >= sb.ops_sent) begin
             rate_ops = sb.ops_sent - rate_first;
-            rate_cycles = sb.cycle - sb.accept_cycle[rate_first % 4096];
+            rate_cycles = sb.cycle - rate_start;
             rate_figure = (rate_ops > 0) ? (1.0 * rate_cycles) / rate_ops : 0.0;
-            $display("tb_engine: rate segment %0d ops in %0d cycles, %0.2f cycles per operation",
-                     rate_ops, rate_cycles, rate_figure);
-            if (cur_a > 0) record_check("rate bound", rate_cycles <= cur_a * rate_ops);
+            rate_segments = rate_segments + 1;
+            rate_total_ops = rate_total_ops + rate_ops;
+            rate_total_cycles = rate_total_cycles + rate_cycles;
+            rate_pass_ops = rate_pass_ops + rate_ops;
+            if (rate_figure > rate_worst) rate_worst = rate_figure;
+            if (cur_a > rate_bound_seen) rate_bound_seen = cur_a;
+            if (rate_pass == 0) begin
+              $display("tb_engine: rate segment %0d ops in %0d cycles, %0.2f cycles per operation",
+                       rate_ops, rate_cycles, rate_figure);
+              if (cur_a > 0) record_check("rate bound", rate_cycles <= cur_a * rate_ops);
+            end else if (cur_a > 0 && rate_cycles > cur_a * rate_ops)
+              rate_late_misses = rate_late_misses + 1;
             have_item = 0;
           end else if (rate_first < 0) begin
             record_check("rate segment holds operations", 1'b0);
@@ -809,6 +922,7 @@ initial begin
   if ($value$plusargs("gap=%d", setting)) gap_pct = setting;
   if ($value$plusargs("pace=%d", setting)) pace = setting;
   if ($value$plusargs("ops=%d", setting)) gen_limit = setting;
+  if ($value$plusargs("rateops=%d", setting)) rate_target = setting;
   if ($value$plusargs("maxcycles=%d", setting)) max_cycles = setting;
   if ($value$plusargs("timeout=%d", setting)) sb.timeout_limit = setting;
 
@@ -825,6 +939,8 @@ initial begin
     else if (gen_name == "bucketovf")  generator = GEN_BUCKET_OVF;
     else if (gen_name == "postedovf")  generator = GEN_POSTED_OVF;
     else if (gen_name == "drain")      generator = GEN_DRAIN;
+    else if (gen_name == "anyheavy")   generator = GEN_ANY_HEAVY;
+    else if (gen_name == "deepchain")  generator = GEN_DEEP_CHAIN;
     else if (gen_name == "wrap") begin
       generator = GEN_WRAP;
       next_phandle = 20'hFFF00;
@@ -862,6 +978,17 @@ task finish_run;
     $display("tb_engine: operations %0d, results %0d, cycles %0d, %0.2f cycles per operation",
              sb.ops_sent, sb.results_seen, sb.last_result - sb.first_accept,
              (sb.ops_sent > 0) ? (1.0 * (sb.last_result - sb.first_accept)) / sb.ops_sent : 0.0);
+    if (rate_segments > 1)
+      $display("tb_engine: rate total %0d segments in %0d passes, %0d ops in %0d cycles, %0.2f cycles per operation, worst segment %0.2f",
+               rate_segments, rate_pass + 1, rate_total_ops, rate_total_cycles,
+               (1.0 * rate_total_cycles) / rate_total_ops, rate_worst);
+    if (rate_target > 0) begin
+      record_check("rate operations reached", rate_total_ops >= rate_target);
+      if (rate_pass > 0) begin
+        $display("tb_engine: %0d segments of later passes over their bound", rate_late_misses);
+        if (rate_bound_seen > 0) record_check("rate bound in later passes", rate_late_misses == 0);
+      end
+    end
     if (sb.match_count > 0)
       $display("tb_engine: HDR_MATCHED latency min %0d avg %0.1f max %0d cycles, %0d ahead of earlier operations",
                sb.match_latency_min, sb.match_latency_sum / sb.match_count, sb.match_latency_max,
