@@ -212,7 +212,61 @@ place and route records are kept in runs/.
        walk resumes. With the default depth of one, a match at the eighth
        entry walks seven entries, and its rate is open.
      - engine_rate_eighth_entry.txt, a listed miss (K19): 27.02 cycles per
-       operation
+       operation, and engine_rate_anysource_eighth.txt for the run of
+       identical any-source receives (K19)
+   * - DR-14
+     - Bucket 3 holds 40 headers from one source with tags 1 to 40. Receives
+       for tags 1 and 2 share a pass and match at entries 1 and 2, but
+       neither reaches M matches, so the pass reads all 39 entries.
+     - high
+     - Spare matches are looked for only within the spare depth S behind a
+       key's first match, and a receive whose matches are all taken resumes
+       (rules E10 and E14).
+     - engine_distinct_keys_pass.txt, engine_rate_distinct_keys.txt (listed
+       miss K22 while the bucket side is serial), model run ``overlap``
+   * - DR-15
+     - In a run of tag-5 receives over seven tag-9 entries, a removal waits
+       behind two later passes, which then report the entry it removes, and
+       six receives take about 50 cycles against 36.
+     - high
+     - Inserts and removals overtake walks that have not started (rule E8).
+     - engine_identical_run.txt, model_ovl_overtake.txt, model variant
+       ``overlap_overtake``
+   * - DR-16
+     - Bucket A, B, C, D. R1 takes B and R2 takes C in one pass. R2's
+       removal is formed before R1's is applied, relinks B instead of A, and
+       D is lost once C's slot is reused.
+     - high
+     - Inserts and removals enter the relink log when queued, and log
+       entries and deferred slots stay until every removal queued before
+       them is applied (rules E15 and E16).
+     - engine_adjacent_removals.txt, model_ovl_log_adjacent.txt,
+       model_ovl_log_successor.txt, model variant ``overlap_log``
+   * - DR-17
+     - 64 posted receives, head in lane 3. Headers hitting positions 63 and
+       62 arrive back to back, and the second waits for the first one's
+       17-row search and shift, about 810 ns after its first bit.
+     - high
+     - Headers that reach P during a search join its sweep, and the shift
+       uses only read cycles that no search needs (Posted side and bucket
+       side).
+     - top-level ``latency_pair``
+   * - DR-18
+     - R0 is unresolved on lane 5, then H1, R2 and R3 of one source and tag
+       arrive with no such header stored. R2 takes H1 as a recent insert,
+       and R3 can take it again.
+     - medium
+     - A recent insert that is taken is marked claimed, and an append is
+       offered only to waiting headers that have not retired (rule E13).
+     - engine_recent_insert_once.txt, model_ovl_claimed_mark.txt, model
+       variant ``overlap_claimed``
+
+DR-14 to DR-18 were found when the plan was revised for the overlapped bucket
+side. Their engine cases pass on the engine as built, whose bucket side is
+serial, so they check order and content only. The rules that fix them hold in
+the model of the overlapped bucket side (Model checking in the
+specification), and the lane RTL that applies them is not yet part of the
+engine (Known issues).
 
 The long runs are recorded in runs/rates.rst.
 
