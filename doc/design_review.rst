@@ -297,3 +297,209 @@ listed in the following table.
      - low
      - The testbench default is now one entry.
      - tb_bucket_unit
+
+Review of the overlapped bucket side
+====================================
+
+The overlapped bucket side was read against the requirements and the
+architecture plan in the form in which it is written down: rules E8 to E16
+with their parameter table (Sequencing rules), the description of the
+overlapped model (Model checking) and the Bucket lanes section. Concrete
+cases were worked through these rules by hand, and the rate budget, the claim
+bound and the depths of the lane queues, the relink log and the waiting list
+were recomputed by arithmetic. No RTL or model file was read, and nothing was
+simulated or model-checked for this section. The cases use W = 1, K = 2, M = 4
+and S = 3 unless a row says otherwise, and e1, e2 and so on name the entries
+of a bucket in list order.
+
+The faults found are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 32 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix proposed
+     - Covered by
+   * - OR-1
+     - A run of identical specific-source receives each matches at entry 8.
+       A pass of two keys takes the window cycle and reads e2 to e11, 11
+       cycles. By E8 each of its two removals holds the lane for two more
+       cycles, so the lane spends 15 cycles per two receives, 7.5 per receive
+       against six. The plan's Rate budget counts read cycles only and lets
+       writes overlap later passes, which E8 forbids. With the cycle counts of
+       Bucket lanes (pass W + n + 3, removal behind the window 6, head removal
+       with refill 5) the same run takes 13 cycles per receive, and a run that
+       matches in the window takes (7 + 2 x 5) / 2 = 8.5. At K = 3 the third
+       key needs six reports (S = 5) to outlast 2K - 1 = 5 claims, and E8's
+       figures give (13 + 3 x 2) / 3 = 6.33.
+     - high
+     - Recompute the rate table with update cycles and fix K, M and S from
+       it. By E8's figures K = 4 (M = 8, S = 7) gives 5.75. With the lane's
+       counts no K reaches six, because a removal behind the window alone
+       takes six cycles. The lane then needs a removal without the
+       predecessor read (it can keep the word ahead of each reported match
+       while no log entry has changed it) and must start its next request
+       while the last write is still in its register stages.
+     - open
+   * - OR-2
+     - R0 walks deep in bucket 5. Header H1 misses the posted store, and R2
+       (same source and tag, bucket 3) is visited by P, so its WALK is sent
+       with ``req_stamp`` = 100, the stamp counter at that moment. R0
+       resolves, H1 retires with stamp 100, and its INSERT overtakes R2's
+       walk, which has not started. R2's pass then records a marker that
+       includes H1 and ends at H1 with HORIZON, because 100 is not older than
+       100. H1 is no recent insert for R2, whose marker does not precede it,
+       so R2 is appended while H1 satisfies it. E9 and the plan take the
+       horizon when the pass starts (101 here), but the lane has only the
+       request's horizon and no stamp counter input.
+     - high
+     - The lane takes the horizon when a pass starts, from a broadcast of
+       the engine's stamp counter delayed less than an INSERT's path from
+       retire to the lane's queue. It returns the value in its records, and
+       a RESUME carries it back.
+     - open
+   * - OR-3
+     - Bucket 3 holds A, X (tag 5), B, C, D and E. Receive R (tag 5) reports
+       X with predecessor A, compares B, C and D as spares without a match
+       and ends at D with SPARE. The lane sends records for X and D only. E10
+       adds X's successor to every match record because the relink of E15
+       starts from it, and the lane's REMOVE needs it in ``req_next``, but
+       the record of Bucket lanes has no successor field. The engine has no
+       value for B.
+     - high
+     - Add the successor slot and a tail flag to the lane's record, as E10
+       states.
+     - open
+   * - OR-4
+     - Any-source receive R1 (tag 5). Bucket 5 holds X (tag 5, stamp 40),
+       which an earlier receive R0 takes after R1's passes have started.
+       Bucket 3 holds e1 to e11 with other tags and older stamps and e12
+       (tag 5, stamp 50) as its tail. The other buckets are empty. The bound
+       40 reaches lane 3 before e12, so the key ends at e12 with BOUND and
+       e12 is not compared. At R1's
+       turn X is claimed, and lane 3 resumes "from its last reported entry"
+       (E14). The entry of the end record gives RESUME from e12, which does
+       not compare e12 and ends there as a tail. R1 is then appended while
+       e12 satisfies it. A key that ends with BOUND in the window reported
+       no entry and must resume from the head, which RESUME cannot express.
+     - high
+     - A lane resumes after the last entry that its key compared. For a
+       BOUND end that is the end entry's predecessor (``res_pred``). RESUME
+       gets a form that starts at the head.
+     - open
+   * - OR-5
+     - R1 and R2 are identical any-source receives sharing a pass on every
+       lane. R0 takes X (stamp 40) in bucket 5 and resolves after their
+       passes started. Lane 3's keys match e2 (stamp 45), and the bound 40
+       from lane 5 arrives while they compare the spares e3 to e5 (stamps 46
+       to 48, all satisfying). The lane ends both keys at e3 with BOUND,
+       because its bound step also applies after a first match. R1 takes e2,
+       and R2 finds X claimed, e2 taken and lane 3 stopped at e3, older than
+       any candidate left, so R2 resumes. Under E11 the spares are reported
+       and R2 takes e3 at its turn. The lane also applies a bound up to four
+       cycles after it is presented, where E11 and the model use two. A
+       RESUME can start two cycles after it is presented, so a bound
+       presented in the cycle before it can land on the resume's pass after
+       E11 has restarted the bound.
+     - medium
+     - The lane applies a bound only to a key without a match, as E11
+       states. One bound delay is given, and the model runs at it. A bound
+       presented before a RESUME request is ignored by that resume's pass.
+     - open
+   * - OR-6
+     - E9 numbers updates in resolve order but does not say whether per
+       engine or per lane, and the lane carries the numbers in eight bits
+       (``SEQ_BITS``). With numbers per engine, lane 3 applies update 5 and
+       then gets none while the engine numbers updates 6 to 205 in other
+       lanes. R starts a pass in lane 3 with marker 5. An earlier any-source
+       receive resolves, takes X in lane 3, and its removal is number 206.
+       In eight bits 206 - 5 reads as before the marker, so E12 does not
+       mask X and R takes X as well. The model uses operation numbers and
+       does not check the wrap.
+     - high
+     - Updates are numbered per lane, and a receive keeps one marker per
+       lane (E14's "first marker"). The live numbers of a lane then span
+       fewer than 128, and with the limit of OR-7 at most 2K - 1 removals
+       and 16 inserts.
+     - open
+   * - OR-7
+     - No rule limits the receives of one lane that are unresolved at once
+       (the parameter table says "not yet sized", and the walk queue holds
+       16), and the claim bound of 2K - 1 holds only while the removals of a
+       pass are queued before the pass after next starts. R0 walks 300
+       entries of bucket 5. Behind it R1 to R16 are identical receives on
+       bucket 3, which holds seven other entries and then a run of matching
+       ones, so each matches at entry 8 in the linear-list model. Lane 3 runs
+       eight passes while R0 is unresolved, and every key reports e8 to e11.
+       R1 to R4 take them, R5 to R8 resume once, R9 to R12 twice and R13 to
+       R16 three times. The 24 resume passes of at least nine cycles each run
+       one at a time at each receive's turn, 18 cycles or more per receive
+       against six. The model holds three unresolved receives, below
+       2K = 4, and cannot reach this.
+     - medium
+     - At most 2K receives of a lane are unresolved at once, counted when a
+       walk is sent. This keeps the claim bound, lets the walk queue shrink
+       (the two queues take about 600 of the lane's 2,637 logic cells) and
+       bounds the relink log of a lane. The rate runs must show that 2K
+       covers the pass latency.
+     - open
+   * - OR-8
+     - Bank 3 holds 512 entries. R1 takes X in it, and header H2 (bucket 3)
+       follows. P's reservation fails because X's slot waits for release
+       (E16). P waits until R1 has retired (E1), but R1 retires at its
+       resolve and its REMOVE can still wait behind a running pass and then
+       take six cycles. The second visit fails again, B retires H2 with the
+       bank full and the engine enters fallback (HDR_RETURNED), where the
+       linear-list model stores H2. The stamp room check fails the same way
+       at the stamp limit, because the oldest live stamp comes from the lane
+       heads, which still show a head taken by a resolved receive. The
+       overlapped model leaves fallback out.
+     - high
+     - A reservation that fails waits until every earlier operation has
+       retired, every lane has applied its queued updates and the slots
+       that they free are released. B checks the bank and the stamp room
+       only after that.
+     - open
+   * - OR-9
+     - A receive takes the head X of bucket 3, and a DRAIN follows it. The
+       drain starts once every earlier operation has retired (Modes, drain
+       and re-arm), and a receive counts as retired at its resolve (E14)
+       while its REMOVE can still wait behind lane 3's running pass. The
+       drain reads ``head_slot`` = X and sends DRAIN for X, which the lane
+       serves after the REMOVE from X's unchanged word. X leaves as
+       DRAIN_HDR after its RCV_MATCHED. The plan makes drain and re-arm wait
+       until every lane queue is empty, but neither E8 to E16 nor the drain
+       rule carry that condition, and the overlapped model leaves drain out.
+     - medium
+     - Drain and re-arm start only when every lane is idle and every
+       deferred slot has been released.
+     - open
+   * - OR-10
+     - Bucket 3 holds A, X and B. R takes X, and its RCV_MATCHED leaves at
+       resolve. The REMOVE reads A, finds a double-bit error and leaves A
+       unwritten, and the engine fences. The drain then scans bank 3 by live
+       handle words (Fenced drain recovery), and no rule says whether X's
+       live flag was cleared, since E16 releases a slot only after its
+       removal has been applied. If it was not, X is drained after it was
+       delivered. The rules also do not say whether the lanes finish the
+       updates already queued when the engine fences, and a header answered
+       HDR_STORED whose INSERT is dropped is missing from the drain.
+     - medium
+     - At a fence the lanes finish every queued update and drop every walk
+       and resume. A slot's live flag is cleared when its receive resolves,
+       and a relink left unwritten sends its bucket to the slot scan.
+     - open
+
+No failing case was found in the log corrections of E15, worked through
+with adjacent removals, resumes that start from removed entries and an insert
+behind a removed tail, as long as log entries are matched to a removal by
+slot. Deferred release (E16) held every slot that a resume could reach in the
+cases worked, because a slot cannot be released while a receive whose marker
+precedes its removal is unresolved. The ready signals of the lane admit at
+most 13 + 3 = 16 requests to a queue of 16. The stamp test of the lane agrees
+with Arrival stamps for every pair of live stamps and for a horizon 2^27
+after the oldest one. Resets were not worked through beyond the lane, the
+relink log and the waiting list sharing the ``core_clk`` reset.
