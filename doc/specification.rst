@@ -955,6 +955,331 @@ posted store keeps its first eight positions in registers, compares them in
 one cycle and compacts them on removal from the registers. Windows, tail
 images and the waiting list are registers and carry no check bits.
 
+Bucket lanes
+------------
+
+Every bank is served by its own lane (``match_lane``), which is placed beside
+the bank's three blocks. The lane holds the bucket's head window, tail slot,
+count and tail image, a registered copy of the keys that it compares, its own
+SEC-DED decoder and encoder, and two request queues. The engine sends it walks
+and updates, and the lane answers with compact match records. No bank word
+leaves the lane except drain data, which uses a narrow port of its own. The
+lane is a unit on its own and is not yet instantiated by ``engine``.
+
+The parameters of the lane are given in the following table.
+
+==================  =======  ====================================================
+Parameter           Default  Meaning
+==================  =======  ====================================================
+``WINDOW_DEPTH``    1        W, entries of the head window, 1 to 8
+``KEYS``            2        K, keys compared in one pass
+``SPARE_DEPTH``     3        S, entries compared behind a key's first match, 0 to 7
+``MATCH_LIMIT``     4        M, matches reported per key and pass, 1 to 7
+``OP_BITS``         7        width of an operation tag
+``SEQ_BITS``        8        width of an update sequence number
+==================  =======  ====================================================
+
+Lane state
+~~~~~~~~~~
+
+The bucket is a singly linked list in arrival order. The last entry links to
+itself, so every word shows whether it is the tail, and an entry that was
+removed as the tail still ends a walk that reaches it. The bank is always
+current. The head window holds copies of the first min(W, count) entries in
+list order, each with its match fields, stamp, slot and next link, and the
+tail image holds a copy of the tail entry. Neither copy carries check bits.
+The head is the slot of window position 0. A window entry loaded from an
+uncorrectable word is marked bad.
+
+The marker is the sequence number of the last INSERT, REMOVE or CLEAR that
+the lane has applied, and it is 0 after reset. An update counts as applied
+when head, tail, count, tail image and window show it and its last bank write
+has been issued, and every read that starts after that returns the written
+words. A pass records the marker when it starts, and every record of the pass
+carries it.
+
+Request port
+~~~~~~~~~~~~
+
+The lane registers every input before it uses it. A request is one cycle with
+``req_valid`` set. The request fields are given in the following table, where
+a field of key k occupies the k-th slice of its bus, key 0 in the least
+significant bits.
+
+========================  ==============  ==========================================================
+Port                      Width           Meaning
+========================  ==============  ==========================================================
+``clk``                   1               ``core_clk``
+``rst``                   1               synchronous reset, empties the bucket and both queues
+``req_valid``             1               request in this cycle
+``req_op``                3               0 WALK, 1 RESUME, 2 INSERT, 3 REMOVE, 4 REFILL, 5 DRAIN,
+                                          6 SCRUB, 7 CLEAR
+``req_key_valid``         K               key k takes part in the pass
+``req_key_op``            K x OP_BITS     operation tag of key k, returned in every record
+``req_key_all``           K               key k matches every entry (drain order)
+``req_key_comm``          K x 16          communicator
+``req_key_src``           K x 16          source rank
+``req_key_any_src``       K               any-source, ``req_key_src`` ignored
+``req_key_tag``           K x 31          tag
+``req_key_any_tag``       K               any-tag, ``req_key_tag`` ignored
+``req_key_bounded``       K               key k starts with a bound
+``req_key_bound``         K x 28          stamp of the bound
+``req_stamp``             28              WALK and RESUME: horizon. INSERT: stamp of the new entry
+``req_slot``              9               RESUME: entry to continue after. INSERT: slot of the new
+                                          entry. REMOVE: removed entry X. DRAIN, SCRUB: slot read
+``req_pred``              9               REMOVE: predecessor P of X
+``req_pred_head``         1               REMOVE: X is the head, ``req_pred`` ignored
+``req_next``              9               REMOVE: successor of X
+``req_next_none``         1               REMOVE: X is the tail, ``req_next`` ignored
+``req_seq``               SEQ_BITS        INSERT, REMOVE, CLEAR: sequence number
+``bound_valid``           1               lower the bound of a running key
+``bound_op``              OP_BITS         operation tag of that key
+``bound_stamp``           28              new bound
+``inject_arm``            1               corrupt the next bank word written
+``inject_double``         1               flip the next higher bit as well
+``inject_select``         3               bit flipped: 0, 8, 35, 36, 44, 45, 76 or 92 for the values
+                                          0 to 7 (check, stamp, stamp, next, next, tag, src, comm)
+========================  ==============  ==========================================================
+
+An INSERT takes the match fields of its new entry from key 0 (``req_key_comm``,
+``req_key_src`` and ``req_key_tag``). WALK and RESUME enter the walk queue,
+every other request enters the update queue, and each queue holds 16
+requests. ``walk_ready`` and ``update_ready`` are registered, and each is
+asserted while its queue and the input register together hold at most 13
+requests. A request may be presented in cycle n only if the ready of its
+queue was asserted in cycle n or in cycle n - 1, so the engine can register
+the ready signal before using it. Both are negated during reset and in the
+first cycle after it.
+
+An armed fault is applied to the next bank word that the lane writes, which
+can also be the lane's own write-back of a corrected word (Errors). A fault
+taken by a write-back makes the restarted read fail again and ends the pass
+with ERROR.
+
+Service order
+~~~~~~~~~~~~~
+
+The lane runs one pass or one update at a time. Whenever it is free, it
+starts the oldest update if there is one and otherwise the oldest walk or
+resume. Updates are therefore applied in the order received and passes start
+in the order received, and every update overtakes the walks that have not
+started. A pass that has started runs to its end, and updates received
+meanwhile wait for it.
+
+Walks and resumes
+~~~~~~~~~~~~~~~~~
+
+A WALK compares the window entries first, one per cycle, and then reads the
+bank from the entry behind the window, one entry per cycle, following next
+links until the tail. Every entry of the pass is compared against every valid
+key. A RESUME reads the entry given in ``req_slot`` and continues from its
+next link. That entry itself is not compared, but if it is a tail, every key
+ends at it with reason TAIL. A RESUME may name a removed entry as long as its
+slot has not been written since, which the engine's deferred release gives.
+
+A key satisfies an entry when ``req_key_all`` is set, or when the
+communicators are equal, the sources are equal or the key is any-source, and
+the tags are equal or the key is any-tag. Stamp a is older than stamp b when
+bit 27 of (a - b) mod 2^28 is set. This agrees with the rule of Arrival stamps
+for every pair of live stamps, and it also holds for a horizon that lies
+exactly 2^27 after the oldest live stamp. Each valid key goes through the
+entries of the pass in list order and takes the first of the following steps
+that applies.
+
+1. An entry whose stamp is not older than the horizon ends the key with
+   reason HORIZON. The entry is not compared.
+2. An entry newer than the key's bound, when the key has one, ends the key
+   with reason BOUND. The entry is not compared.
+3. Otherwise the entry is compared, and a satisfied entry is reported as a
+   match. The key then ends at this entry with reason TAIL if the entry is
+   the tail, LIMIT if it has now reported M matches, or SPARE if S entries
+   have been compared since its first match.
+
+A key with S = 0 thus ends at its first match. A key ends exactly once per
+pass. The pass ends when every valid key has ended. A WALK of an empty bucket
+ends every key with reason TAIL on a record without an entry.
+
+``bound_valid`` replaces the bound of every key of the running pass whose
+operation tag equals ``bound_op``, and the key counts as bounded from then on.
+A bound takes effect within four cycles of being presented, and until then
+entries are checked against the previous bound. The engine sends only bounds
+older than the key's previous bound. A bound that arrives before the pass of
+its key has started is ignored, and the key keeps the bound of its request. A
+late or ignored bound can only make a key compare more entries.
+
+Results
+~~~~~~~
+
+A pass sends one record for every entry at which at least one key matched or
+ended, in list order, and records of different passes never interleave. The
+record ports are given in the following table. All outputs of the lane are
+registered.
+
+========================  ==============  ==========================================================
+Port                      Width           Meaning
+========================  ==============  ==========================================================
+``walk_ready``            1               the walk queue accepts a request (Request port)
+``update_ready``          1               the update queue accepts a request
+``res_valid``             1               record in this cycle
+``res_marker``            SEQ_BITS        marker of the pass
+``res_key_op``            K x OP_BITS     operation tags of the pass
+``res_key_match``         K               the entry is a match of key k
+``res_key_end``           K               key k ended at this entry
+``res_key_reason``        K x 3           reason of the end: 0 TAIL, 1 HORIZON, 2 BOUND, 3 LIMIT,
+                                          4 SPARE, 5 ERROR
+``res_entry``             1               the record names an entry (0 only for an empty bucket)
+``res_slot``              9               slot of the entry
+``res_pred``              9               slot of its predecessor in the walk
+``res_pred_head``         1               the entry was the head when the pass started
+``res_stamp``             28              stamp of the entry
+``data_valid``            1               drain or scrub beat in this cycle
+``data_scrub``            1               the beat answers a SCRUB
+``data_beat``             2               beat number, 0 to 2
+``data_slot``             9               slot read
+``data_word``             36              DRAIN: corrected word, bits 107 to 72 in beat 0, 71 to 36
+                                          in beat 1, 35 to 0 in beat 2, check field zero.
+                                          SCRUB: zero
+``data_single``           1               the word had a corrected error
+``data_double``           1               the word is uncorrectable
+``marker``                SEQ_BITS        last update applied
+``idle``                  1               both queues empty, no pass or update in progress
+``count``                 10              entries in the bucket
+``head_valid``            1               the bucket is not empty
+``head_slot``             9               slot of the head, valid with ``head_valid``
+``head_stamp``            28              stamp of the head, valid with ``head_valid``
+``tail_slot``             9               slot of the tail, valid while ``count`` is not zero
+``ecc_corrected``         1               one pulse for every bank read that corrected an error
+``ecc_uncorrected``       1               one pulse for every uncorrectable bank read and every bad
+                                          window entry compared
+========================  ==============  ==========================================================
+
+The predecessor of window position 0 is the head flag. The predecessor of the
+first entry read after a RESUME is the entry named in the RESUME, and the
+record of that named entry itself, sent only when it is a tail, carries its
+own slot as predecessor. A key sends nothing after its end, and a record whose
+end bits are all zero carries at least one match. ``res_stamp`` is the stamp
+as read, which is not checked for an entry that ends the keys with ERROR.
+
+Updates
+~~~~~~~
+
+The updates are given in the following table. Bank writes go through two
+register stages and the encoder. A read is started only while the first
+stage is empty, so it reaches the bank after every earlier write and never
+returns a word older than the last write.
+
+==========  ==============================================================================
+Request     Effect
+==========  ==============================================================================
+INSERT      Writes the new entry, linked to itself, into ``req_slot``. If the bucket was
+            not empty, writes the old tail's word from the tail image with the new link.
+            Updates tail, count, tail image and, while the window is not full, the
+            window.
+REMOVE      When X is the head, the head advances to ``req_next`` without a write and
+            the window is refilled with one read. Otherwise P's word is written with
+            X's successor, or with a link to itself when X is the tail. P's word comes
+            from the window when P is held there, or else from a read of P. P is never
+            the tail, so the tail image is not a source. A removal from the window
+            shifts the window and refills it with one read. X's word is not written.
+REFILL      Reloads the window from the bank, starting at the head.
+DRAIN       Reads ``req_slot`` and sends the corrected word in three beats.
+SCRUB       Reads ``req_slot``. A word with a corrected error is written back corrected,
+            and one beat reports the outcome.
+CLEAR       Empties the bucket and the window and sets the marker to ``req_seq``.
+==========  ==============================================================================
+
+The engine must keep the following rules, and the lane does not check them.
+An INSERT names a slot that is not in the bucket, with a stamp newer than
+every entry of the bucket. A REMOVE names an entry X of the bucket, its
+current predecessor and its current successor as they stand after every
+earlier update, which the engine obtains from its relink log. A CLEAR is sent
+only while the lane is idle. Operation tags are distinct within a pass.
+
+Errors
+~~~~~~
+
+The decoder checks every word read from the bank one stage after the read,
+off the walk loop. A single-bit error in an entry of a pass stops the pass
+before that entry takes effect, the corrected word is written back, and the
+pass restarts at that entry, so no record is sent for the faulty read. If the
+entry shows an error again after the write-back, or the error is
+uncorrectable, every running key ends at that entry with reason ERROR. A bad
+window entry ends the keys in the same way. An uncorrectable predecessor
+word is left unwritten, and an uncorrectable refill word enters the window
+as a bad entry. A corrected refill word is not written back, so the scrubber
+finds it again. The engine fences itself on ``ecc_uncorrected``.
+
+Pass timing
+~~~~~~~~~~~
+
+The walk loop runs from the bank output through the next field and a 2:1
+multiplexer to the read address, with the second input held in a register,
+so a pass reads one entry per cycle. The key compares, the stamp checks and
+the decoder take one register stage, and the decision another, so a pass
+reads up to three entries beyond the entry at which it ends and discards
+them.
+A request presented in cycle n enters its queue in cycle n + 2 and can start
+in that cycle at the earliest.
+
+The cycles that the lane spends on each request, from its start to the start
+of the next request, are given in the following table. Here n is the number
+of bank entries read up to the one at which the pass ends. The cycle counts
+follow from the RTL, and the measured figures are steady-state intervals from
+the unit testbench at W = 1 and K = 2 (RTL of this change).
+
+=============================================  ===========================  =========================
+Request                                        Cycles                       Measured
+=============================================  ===========================  =========================
+WALK                                           W + n + 3                    4, 5, 12 for n = 0, 1, 8
+RESUME, named entry not counted in n           n + 5                        5 for n = 0
+INSERT into an empty bucket                    1
+INSERT behind a tail                           2                            2
+REMOVE of the head, with refill read           5                            5
+REMOVE behind the window, P read               5 + 1                        6
+REMOVE with P in the window, no refill         1
+DRAIN                                          7
+SCRUB                                          5, written back 5 + 1
+=============================================  ===========================  =========================
+
+A read waits one cycle after the last write ahead of it (the + 1 above),
+because the write path has two register stages and the bank never sees a read
+and a write of one address in the same cycle. With W = 1, K = 2, M = 4 and
+S = 3, two identical receives that match at entry 8 share a pass of 1 + 10 + 3
+= 14 cycles, and their two removals with predecessor reads add 12, so the
+lane spends about 13 cycles per receive against the six of Rates.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The lane was synthesized and placed and routed alone at 120 MHz, seed 1, on
+the RTL of this change, with flow/ooc.sh as flow/run_ooc.sh calls it for
+``make ooc`` (the other units of ``make ooc`` were not run). The results are
+given in the following table.
+
+===============================  ==========================  ==========================
+Figure                           K = 2 (default)             K = 3
+===============================  ==========================  ==========================
+LUT4                             1,861                       1,989
+TRELLIS_FF                       1,798                       2,025
+TRELLIS_DPR16X4 (queues)         94                          120
+CCU2C                            77                          91
+EBR (DP16KD)                     3                           3
+Logic cells, nextpnr             2,637                       2,953
+Routed Fmax, seed 1              129.00 MHz                  136.91 MHz
+===============================  ==========================  ==========================
+
+At K = 2 the worst routed path runs from the bucket count through a carry
+chain compare and five LUT4 levels to the enable of the register that holds
+the update at the head of its queue, 7.75 ns of which 72% is routing. Seeds 2
+and 3 give 126.06 and 140.67 MHz. No register-to-register path in the
+synthesized netlist has more than seven LUT levels, counting a carry chain or
+a distributed RAM read as one. Thirty-two lanes at K = 2 would take about
+84,400 logic cells, more than the 83,640 of the device, so the lane has to
+shrink before every engine can use it. Its largest items are the two request
+queues (about 600 logic cells), the bank write multiplexer, the decoder
+(about 180 LUT4) and, per key, about 130 LUT4, 230 flip-flops and 26
+distributed RAM cells (K = 3 against K = 2).
+
 Walk and oldest tree
 --------------------
 

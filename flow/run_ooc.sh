@@ -9,16 +9,18 @@ out=$1
 common="rtl/common/ram_sdp.v rtl/common/ram_lut.v rtl/common/ecc_secded.v rtl/common/sync_bit.v"
 engine="$common $(ls rtl/engine/*.v)"
 link="$common rtl/common/async_fifo.v rtl/common/crc16_144.v rtl/link/link_core.v rtl/link/result_merge.v"
+lane="$common rtl/engine/match_lane.v"
 
 # ---------------------------------------------------------------- units side by side
 flow/ooc.sh bucket_unit 120 "$out/bucket_unit" $engine > "$out.bucket_unit.txt" 2>&1 &
 flow/ooc.sh engine      120 "$out/engine"      $engine > "$out.engine.txt" 2>&1 &
 flow/ooc.sh link_core   120 "$out/link_core"   $link   > "$out.link_core.txt" 2>&1 &
 wait
+flow/ooc.sh match_lane  120 "$out/match_lane"  $lane   > "$out.match_lane.txt" 2>&1
 
 # ---------------------------------------------------------------- summary
 failed=0
-for unit in bucket_unit engine link_core; do
+for unit in bucket_unit engine link_core match_lane; do
     echo "== $unit"
     python3 flow/check_synth.py "$out/$unit/stat.txt" || failed=1
     grep "Max frequency" "$out/$unit/nextpnr.log" | tail -1 || failed=1
