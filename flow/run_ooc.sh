@@ -9,6 +9,7 @@ out=$1
 common="rtl/common/ram_sdp.v rtl/common/ram_lut.v rtl/common/ecc_secded.v rtl/common/sync_bit.v"
 engine="$common $(ls rtl/engine/*.v)"
 link="$common rtl/common/async_fifo.v rtl/common/crc16_144.v rtl/link/link_core.v rtl/link/result_merge.v"
+lane="$common rtl/engine/match_lane.v"
 phy="$common rtl/common/async_fifo.v rtl/common/crc16_144.v rtl/regs/clock_reset.v
      rtl/link/link_rx_phy.v rtl/link/link_tx_phy.v flow/ooc_link_phy.v"
 
@@ -30,10 +31,11 @@ flow/ooc.sh link_core   120 "$out/link_core"   $link   > "$out.link_core.txt" 2>
 OOC_LPF="$out/link_phy.lpf" \
     flow/ooc.sh ooc_link_phy 200 "$out/ooc_link_phy" $phy > "$out.ooc_link_phy.txt" 2>&1 &
 wait
+flow/ooc.sh match_lane  120 "$out/match_lane"  $lane   > "$out.match_lane.txt" 2>&1
 
 # ---------------------------------------------------------------- summary
 failed=0
-for unit in bucket_unit engine link_core ooc_link_phy; do
+for unit in bucket_unit engine link_core ooc_link_phy match_lane; do
     echo "== $unit"
     python3 flow/check_synth.py "$out/$unit/stat.txt" || failed=1
     # clock figures after routing
