@@ -2199,7 +2199,9 @@ closed is not reused.
      - The combined model did not finish within five minutes at any size.
    * - K6
      - The engine model leaves out drain, re-arm, arrival stamps, ECC and
-       fencing.
+       fencing. The model of the overlapped bucket side also leaves out
+       fallback, drain, stamp and sequence wrap and any-tag, and runs five
+       operations with M = 2 and S = 1 (Model checking).
      - Kept out to stay within five minutes. These paths are covered by
        engine tests only.
    * - K7
@@ -2276,7 +2278,10 @@ closed is not reused.
    * - K19
      - The eighth-entry rate case (engine_rate_eighth_entry.txt) fails its
        bound of six cycles per operation: 27.02 cycles per operation.
-     - It follows from K2 and K16 with the one-entry head window.
+     - It follows from K2 and K16 with the one-entry head window. The SR-6
+       run of identical any-source receives with seven non-matching entries
+       ahead in every bucket (engine_rate_anysource_eighth.txt) gives the
+       same 27.02.
    * - K20
      - Two routed crossings exceeded the one-period bound of
        flow/check_timing.py at commit 0d41d17: ``rx_clk`` to ``core_clk``
@@ -2304,10 +2309,45 @@ closed is not reused.
        store answers two cycles after its decision, which comes five settle
        cycles after it takes the key, and issue and acceptance add a cycle
        each, so the RTL gives about eleven cycles. The table of cycle budgets
-       (Rates) counted only the bucket store's five.
+       (Rates) counted only the bucket store's five. Distinct keys from a
+       long bucket (engine_rate_distinct_keys.txt) take 11.08 in order and
+       16.08 in swapped pairs, whose second-entry matches walk the bank (K2).
    * - K23
      - Hold is not checked. nextpnr prints no hold analysis for the routed
        runs, and flow/check_timing.py reports hold as unchecked, never as
        zero.
      - The routed logs hold no hold analysis, so they do not show whether
        nextpnr analysed hold and found no violation.
+   * - K24
+     - A run of headers that miss the posted store and are inserted takes
+       9.03 cycles per header against the budget of six
+       (engine_rate_header_stored.txt, listed miss). Receives matching at
+       the first entry alternating with stored headers take 10.05
+       (engine_rate_alternating.txt), the mean of K22's 11.03 and 9.03.
+     - B inserts one header at a time through the serial bucket store
+       (Posted side and bucket side), whose insert takes five of its own
+       cycles plus issue and answer.
+   * - K25
+     - The overlapped bucket side (rules E8 to E16) is modelled but not
+       built. ``match_lane``, the lane of one bank, is built and tested
+       alone (Bucket lanes), and ``engine`` still uses the serial
+       ``bucket_unit``, so K2, K16, K19, K22 and K24 stand. The review of the
+       rules found ten faults (design review, OR-1 to OR-10), of which the
+       rate (OR-1) is the largest.
+     - The resolve stage (claim mask, recent inserts, relink log, deferred
+       release, resumes) has no RTL yet, and the rules must first be
+       corrected for the review's findings and modelled again.
+   * - K26
+     - One ``match_lane`` takes 2,637 logic cells at K = 2 (1,861 LUT4,
+       1,798 FF, 94 DPR16X4, 3 DP16KD), so 32 lanes would need about 84,400
+       of the device's 83,640 logic cells before the rest of the design.
+     - The request queues (about 600 cells), the bank write multiplexer, the
+       ECC decoder and about 130 LUT4 and 26 distributed RAM cells per key.
+       The lane must shrink by about two thirds to fit beside the rest.
+   * - K27
+     - A lane spends W + n + 3 cycles on a pass that ends at entry n, five
+       on a head removal and six on a removal with a predecessor read, so a
+       run of identical receives matching at entry 8 costs about 13 lane
+       cycles per receive at K = 2 against six (Bucket lanes).
+     - Each pass pays three cycles of set-up and end, and each update reads
+       before it writes while no walk may run (rule E8, design review OR-1).
