@@ -9,9 +9,10 @@
 // pointer jump while it is running.
 
 module async_fifo #(
-    parameter WIDTH = 160,
-    parameter DEPTH = 16,
-    parameter ABITS = 4
+    parameter WIDTH       = 160,
+    parameter DEPTH       = 16,
+    parameter ABITS       = 4,
+    parameter EMPTY_STAGE = 0
 ) (
     input  wire             reset_request,
 
@@ -52,8 +53,9 @@ module async_fifo #(
     (* async_reg = "true" *) reg [1:0] rd_ack_sync     = 2'b00;
 
     reg [1:0] rd_state = RD_HALT;
+    reg       running  = 1'b0;
     reg       halt     = 1'b1;
-    reg       wr_ack = 1'b1;
+    reg       wr_ack   = 1'b1;
 
     always @(posedge rd_clk) begin
         rd_request_sync <= {rd_request_sync[0], reset_request};
@@ -67,12 +69,14 @@ module async_fifo #(
     always @(posedge rd_clk) begin
         if (rd_rst) begin
             rd_state <= RD_HALT;
+            running  <= 1'b0;
             halt     <= 1'b1;
         end else begin
             case (rd_state)
                 RD_RUN:
                     if (rd_reset_wanted) begin
                         rd_state <= RD_HALT;
+                        running  <= 1'b0;
                         halt     <= 1'b1;
                     end
                 RD_HALT:
@@ -84,13 +88,15 @@ module async_fifo #(
                         halt     <= 1'b0;
                     end
                 default:
-                    if (!rd_ack_seen)
+                    if (!rd_ack_seen) begin
                         rd_state <= RD_RUN;
+                        running  <= 1'b1;
+                    end
             endcase
         end
     end
 
-    assign rd_busy = (rd_state != RD_RUN);
+    assign rd_busy = !running;
 
     // ---------------------------------------------------------------- write half control
     // Own reset only blocks writes. The pointer is cleared by the handshake, so
@@ -104,7 +110,9 @@ module async_fifo #(
         wr_ack       <= wr_halt_sync[1];
     end
 
-    assign wr_busy = wr_rst | wr_halt_sync[1] | wr_ack;
+    wire wr_halted = wr_halt_sync[1] | wr_ack;
+
+    assign wr_busy = wr_rst | wr_halted;
 
     // ---------------------------------------------------------------- pointers
     // Pointers and their synchronizers power up empty (device FFs take this
@@ -134,8 +142,11 @@ module async_fifo #(
         end
     end
 
+    // The read pointer copy is held at zero only while the read half is
+    // halted, because its pointer jumps to zero then. During the write reset
+    // alone it keeps following, so full stays exact for the write stage.
     always @(posedge wr_clk) begin
-        if (wr_busy) begin
+        if (wr_halted) begin
             wr_rd_gray_meta <= {(ABITS + 1){1'b0}};
             wr_rd_gray      <= {(ABITS + 1){1'b0}};
         end else begin
@@ -158,23 +169,74 @@ module async_fifo #(
     assign wr_ready = !wr_busy && !full;
     assign wr_level = level;
 
+    // ---------------------------------------------------------------- write stage
+    // The RAM is written one cycle after the word is accepted, from registers,
+    // and the pointer seen by the read half moves at that same edge. The stage
+    // takes every offered word while its slot is free, accepted or not, which
+    // keeps the domain reset and the handshake off the write enables. A word
+    // that is not accepted leaves the pointer in place, so its slot stays
+    // unpublished and is written again by the next accepted word.
+    reg  [WIDTH-1:0] stage_data;
+    reg  [ABITS-1:0] stage_address = {ABITS{1'b0}};
+    reg              stage_store   = 1'b0;
+    reg  [ABITS:0]   wr_gray_sent  = {(ABITS + 1){1'b0}};
+
+    always @(posedge wr_clk) begin
+        stage_data    <= wr_data;
+        stage_address <= wr_binary[ABITS-1:0];
+        stage_store   <= wr_valid & !full;
+        wr_gray_sent  <= wr_gray;
+    end
+
     // ---------------------------------------------------------------- read side
     (* async_reg = "true" *) reg [ABITS:0] rd_wr_gray_meta = {(ABITS + 1){1'b0}};
     (* async_reg = "true" *) reg [ABITS:0] rd_wr_gray      = {(ABITS + 1){1'b0}};
 
-    // The output register loads the RAM word at the next read address on
-    // every cycle, valid or not. A word becomes valid only at the edge where
-    // the synchronized write pointer shows it, at least one rd_clk period
-    // after its write, and the same edge reloads the register, so the data
-    // read is settled without a cycle of latency (crossing bound X1 and X3).
-    wire [ABITS:0]   rd_next = rd_binary + 1'b1;
-    wire             read    = rd_valid & rd_ready;
-    wire [ABITS-1:0] fetch   = read ? rd_next[ABITS-1:0] : rd_binary[ABITS-1:0];
-    wire [WIDTH-1:0] ram_data;
+    always @(posedge rd_clk) begin
+        if (rd_busy) begin
+            rd_wr_gray_meta <= {(ABITS + 1){1'b0}};
+            rd_wr_gray      <= {(ABITS + 1){1'b0}};
+        end else begin
+            rd_wr_gray_meta <= wr_gray_sent;
+            rd_wr_gray      <= rd_wr_gray_meta;
+        end
+    end
+
+    // ---------------------------------------------------------------- output register
+    // The output register holds the oldest word and fetch addresses the word
+    // behind it, so the RAM read address and the consumer's valid and data all
+    // come from registers. The read pointer counts the words the consumer has
+    // taken, so the word in the output register still counts in the write
+    // level and keeps its RAM slot.
+    localparam [ABITS:0] ONE = 1;
+
+    reg  [ABITS-1:0] fetch_address   = {ABITS{1'b0}};
+    reg  [ABITS:0]   fetch_gray      = {(ABITS + 1){1'b0}};
+    reg  [ABITS:0]   fetch_next      = ONE;
+    reg  [ABITS:0]   fetch_next_gray = ONE;
+    reg              out_valid       = 1'b0;
+    reg              ahead_stored    = 1'b0;
     reg  [WIDTH-1:0] out_data;
+    wire [WIDTH-1:0] ram_data;
+
+    wire [ABITS:0]   rd_next     = rd_binary + 1'b1;
+    wire [ABITS:0]   fetch_after = fetch_next + 1'b1;
+    wire             stored      = (fetch_gray != rd_wr_gray);
+    wire             read        = out_valid & rd_ready;
+    wire             load;
+    wire             rd_clearing = (rd_state == RD_HALT) && rd_ack_seen;
+
+    // EMPTY_STAGE = 1 takes the load decision from a register that compares
+    // the next fetch address with the synchronized pointer of the cycle
+    // before. This removes the pointer compare from the 160 output enables,
+    // and a word written into an empty FIFO shows one read cycle later.
+    always @(posedge rd_clk)
+        ahead_stored <= load ? (fetch_next_gray != rd_wr_gray) : stored;
+
+    assign load = running & (EMPTY_STAGE ? ahead_stored : stored) & (!out_valid | rd_ready);
 
     always @(posedge rd_clk) begin
-        if (rd_state == RD_HALT && rd_ack_seen) begin
+        if (rd_clearing) begin
             rd_binary <= {(ABITS + 1){1'b0}};
             rd_gray   <= {(ABITS + 1){1'b0}};
         end else if (read) begin
@@ -183,20 +245,30 @@ module async_fifo #(
         end
     end
 
+    // The next fetch address has registers of its own, so no adder lies
+    // before the compare of the empty stage.
     always @(posedge rd_clk) begin
-        if (rd_busy) begin
-            rd_wr_gray_meta <= {(ABITS + 1){1'b0}};
-            rd_wr_gray      <= {(ABITS + 1){1'b0}};
-        end else begin
-            rd_wr_gray_meta <= wr_gray;
-            rd_wr_gray      <= rd_wr_gray_meta;
+        if (rd_clearing) begin
+            fetch_address   <= {ABITS{1'b0}};
+            fetch_gray      <= {(ABITS + 1){1'b0}};
+            fetch_next      <= ONE;
+            fetch_next_gray <= ONE;
+        end else if (load) begin
+            fetch_address   <= fetch_next[ABITS-1:0];
+            fetch_gray      <= fetch_next_gray;
+            fetch_next      <= fetch_after;
+            fetch_next_gray <= fetch_after ^ (fetch_after >> 1);
         end
     end
 
     always @(posedge rd_clk)
-        out_data <= ram_data;
+        out_valid <= !rd_reset_wanted && (load || (out_valid && !rd_ready));
 
-    assign rd_valid = !rd_busy && (rd_gray != rd_wr_gray);
+    always @(posedge rd_clk)
+        if (load)
+            out_data <= ram_data;
+
+    assign rd_valid = out_valid;
     assign rd_data  = out_data;
 
     // ---------------------------------------------------------------- storage
@@ -206,10 +278,10 @@ module async_fifo #(
         .ABITS (ABITS)
     ) storage (
         .clk   (wr_clk),
-        .we    (write),
-        .waddr (wr_binary[ABITS-1:0]),
-        .wdata (wr_data),
-        .raddr (fetch),
+        .we    (stage_store),
+        .waddr (stage_address),
+        .wdata (stage_data),
+        .raddr (fetch_address),
         .rdata (ram_data)
     );
 

@@ -31,9 +31,10 @@ module link_tx_phy (
     wire         pop_busy;
 
     async_fifo #(
-        .WIDTH (160),
-        .DEPTH (16),
-        .ABITS (4)
+        .WIDTH       (160),
+        .DEPTH       (16),
+        .ABITS       (4),
+        .EMPTY_STAGE (1)
     ) tx_fifo (
         .reset_request (fifo_reset_request),
         .wr_clk        (core_clk),
