@@ -253,11 +253,13 @@ between unrelated clocks, so each crossing has a bound of its own on its
 routed delay, derived below, and the routed figures are taken from the
 routed design by the method of Hold and crossing analysis.
 
-The FIFO's output register loads the RAM word at the next read address in
-every read-clock cycle. A word counts as present only from the edge at which
-the synchronized write pointer shows it, which comes at least one read-clock
-period after the write, and that edge loads it, so the registered read adds
-no cycle of latency.
+The FIFO's write stage writes the RAM and moves the Gray write pointer on
+the same edge. The output register loads a word only after the synchronized
+pointer shows it, so the word has been in the RAM for at least two
+read-clock periods when it is read. A word written into an empty FIFO
+reaches the reader one write cycle and one read cycle later than the pointer
+crossing alone would give, and the transmit FIFO (``EMPTY_STAGE``) adds one
+more read cycle.
 
 Every path that starts at a register of one clock, at an input pin or at a
 PLL lock output and ends at a register of another clock is a crossing path.
@@ -2351,3 +2353,13 @@ closed is not reused.
        cycles per receive at K = 2 against six (Bucket lanes).
      - Each pass pays three cycles of set-up and end, and each update reads
        before it writes while no walk may run (rule E8, design review OR-1).
+   * - K28
+     - The link PHYs placed alone (flow/run_ooc.sh unit ``ooc_link_phy``)
+       miss the 200 MHz aimed at for ``rx_clk``: 175.28, 187.20 and 186.05
+       MHz on seeds 1 to 3 (commit 3feabe1), while ``tx_clk`` reaches 223.11
+       to 239.98 MHz (runs/link_timing.rst).
+     - The wrapper loops the received words straight into the transmit
+       FIFO, which pulls the 160-bit receive data path to the transmit side,
+       away from the framer. With the loopback replaced, ``rx_clk`` reached
+       216 to 227 MHz. The worst remaining paths are the framer's start to
+       its marker check (three LUT levels, about 80% routing).
