@@ -92,11 +92,13 @@ place and route records are kept in runs/.
        queue. Replay cannot restore it and the engine is not fenced.
      - medium
      - A double-bit error after the sequence check fences the owning engine.
-       One in the replay buffer is a fatal link error.
+       One in the replay buffer is a fatal link error and fences every
+       engine.
      - engine_ecc_fence.txt (queue), engine_ecc_fence_store.txt (bucket
        store). engine_ecc_single.txt checks correction in each store. The
-       replay buffer case has no test, and the engines are not fenced on it
-       (specification, Known issues).
+       top-level tests ecc_bucket, ecc_posted, ecc_handle, ecc_queue and
+       ecc_replay flip one and two bits in every bit group of each store,
+       the replay buffer included.
    * - DR-8
      - A soft reset clears one side of the register handshake or of a
        dual-clock FIFO. A write then repeats, or a Gray pointer gives a false

@@ -810,7 +810,7 @@ Registers
 
 Registers are 32 bits wide at 16-bit byte addresses, and the two low address
 bits are ignored. Registers marked "reg" are held in ``reg_clk``. Registers
-marked "core" (0x0030 to 0x0044 and 0x0100 to 0x01FF) are reached through a
+marked "core" (0x0030 to 0x0048 and 0x0100 to 0x01FF) are reached through a
 request and acknowledge handshake with ``core_clk``, and counters are read as
 a snapshot taken when the request arrives. Counters are 32 bits and wrap. A
 read of an unmapped address returns 0, a write to it or to a read-only
@@ -869,7 +869,7 @@ The register map is given in the following table.
      - reg
      - [3:0] engine entered fallback, [7:4] engine fenced, [8] link retrained,
        [9] link fatal, [10] core reset done, [11] ECC error corrected (any
-       engine)
+       store)
    * - 0x0024
      - INT_ENABLE
      - RW
@@ -879,7 +879,8 @@ The register map is given in the following table.
      - LINK_STATE
      - RO
      - core
-     - [2:0] state (0 reset, 1 TS1, 2 TS2, 3 active, 4 fatal), [15:12] data
+     - [2:0] state (0 reset, 1 TS1, 2 TS2, 3 active, 4 fatal), [3] fatal
+       because a replayed word was uncorrectable, [15:12] data
        lanes that lead the frame lane, [11:8] data lanes that lag it (each
        saturating at 15, taken while aligned), [25:16] next expected
        operation sequence number
@@ -908,6 +909,11 @@ The register map is given in the following table.
      - RO
      - core
      - operations refused for a full queue
+   * - 0x0048
+     - LINK_ECC_CORR
+     - RO
+     - core
+     - corrected single-bit errors in replayed words of the replay buffer
 
 Each engine e has a block of registers at 0x0100 + 0x40 x e, given in the
 following table as offsets into the block.
@@ -977,8 +983,10 @@ following table as offsets into the block.
      - ENG_INJECT
      - WO
      - core
-     - [3:0] store (0 none, 1 bucket, 2 posted, 3 handle, 4 queue), [4] flip
-       two bits instead of one, [8] arm: corrupt the next write to that store
+     - [3:0] store (0 none, 1 bucket bank, 2 posted lane, 3 handle, 4 queue,
+       5 replay buffer), [4] flip two bits instead of one, [8] arm: corrupt
+       the next word written to that store, [14:12] bit group (specification,
+       ECC and scrub). Store 5 is shared and is armed from any engine's block
 
 A core register access while ``core_clk`` is in reset is answered busy at
 once. A read returns 0xFFFF_FFFF, a write is dropped, and ACCESS_STATUS
@@ -987,7 +995,8 @@ records it until the next core access.
 ``irq_n`` is low while (INT_STATUS & INT_ENABLE) is not 0, one ``reg_clk``
 cycle after the change. A status bit is set by its event and cleared by
 writing 1 to it. An event in the same cycle as the clearing write leaves the
-bit set. INT_STATUS[11] is set by a corrected error in any engine.
+bit set. INT_STATUS[11] is set by a corrected error in any engine's store or
+in a replayed word.
 
 The ``status`` pins are set as follows: [0] both PLL locks are held, [1] the
 link is active, [2] the ``core_clk`` domain is out of reset, [3] ``irq_n`` is

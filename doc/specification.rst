@@ -1153,23 +1153,76 @@ ECC and scrub
 -------------
 
 Every stored word carries an extended Hamming code (SEC-DED): 8 check bits
-over 100 data bits in the bucket and posted words, 8 over 88 in the queue and
-6 over 21 in the handle RAM. An all-zero word has all-zero check bits. A
-single-bit error is corrected on every read and counted (ENG_ECC_CORR). A
-double-bit error fences the engine (ENG_ECC_UNCORR). An operation whose queue
-word is uncorrectable cannot be trusted as to its opcode and is answered
-REJECTED with the fields as read. A double-bit error in a flit before its
-sequence check is a link error that replay covers. After the sequence check
-the ASIC has released the flit, and the owning engine is fenced. An
-uncorrectable word in the replay buffer is a fatal link error. The link then
-accepts no operation, and the engines are to be fenced (Known issues).
+over 100 data bits in the bucket and posted words, 8 over 88 in the queue, 8
+over 109 in the replay buffer and 6 over 21 in the handle RAM. An all-zero
+word has all-zero check bits. The top 16 data bits of a posted word are
+written as zero and decoded as constant zero, so they lie outside the code.
+A single-bit error is corrected on every read and counted (ENG_ECC_CORR,
+LINK_ECC_CORR for the replay buffer). A double-bit error fences the engine
+(ENG_ECC_UNCORR). An operation whose queue word is uncorrectable cannot be
+trusted as to its opcode and is answered REJECTED or handed back with the
+fields as read. A double-bit error in a flit before its sequence check is a
+link error that replay covers. After the sequence check the ASIC has released
+the flit, and the owning engine is fenced. An uncorrectable word in the replay
+buffer is sent with an inverted CRC and is a fatal link error
+(LINK_STATE[3]). The link then accepts no operation, and every engine is
+fenced (``fence_all``) until a core reset.
 
-A scrubber reads every live bucket word, every posted word between head and
-tail and every handle word in cycles when the port is idle. It writes a
-corrected word back only when no other write reached that word after its
-read. Free bucket slots are skipped by their live flag to avoid fencing an
-engine on a stale word. A full sweep of an idle engine takes at least 4,096 cycles
-(45 us), bound by the handle RAM.
+A corrected word is not written back, except for a bucket word that refills a
+head window or that a walk repairs, so the error is seen and counted again at
+every later read. No scrubber is built (Known issues), and a word is checked
+only when an operation or a drain reads it.
+
+Errors are injected for test through ENG_INJECT (interface document,
+Registers). A write with the arm bit set selects a store, a bit group and a
+single or double flip, and the flip is applied to the next word written to
+that store. A bit group is one field of the stored word. A single flip inverts
+the lowest bit of the group, and a double flip also inverts the bit above it,
+which for the one-bit fields (any_tag, live) is the lowest bit of the next
+field. A group number without a field flips nothing. The groups are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Store
+     - Next word written
+     - Groups (bits of the stored word)
+   * - 1 bucket bank
+     - an insert's relink of its predecessor, or else the new entry, a
+       removal's relink, a refill write-back
+     - 0 check [7:0], 1 stamp [35:8], 2 next [44:36], 3 tag [75:45], 4 src
+       [91:76], 5 comm [107:92]
+   * - 2 posted lane
+     - a receive appended behind the posted window
+     - 0 check [7:0], 1 handle [27:8], 2 any_tag [28], 3 tag [59:29], 4 src
+       [75:60], 5 comm [91:76]
+   * - 3 handle RAM
+     - an insert, or a removal's free-chain link
+     - 0 check [5:0], 1 live [6], 2 handle [26:7]
+   * - 4 operation queue
+     - the next operation taken by the engine
+     - 0 check [7:0], 1 handle [27:8], 2 any_tag [28], 3 tag [59:29], 4 src
+       [75:60], 5 comm [91:76], 6 opcode [95:92]
+   * - 5 replay buffer
+     - the next new result sent, in any engine
+     - 0 check [116:109], 1 bhandle [19:0], 2 phandle [39:20], 3 tag [70:40],
+       4 src [86:71], 5 comm [102:87], 6 engine [104:103], 7 code [108:105]
+
+A single flip must leave every result unchanged, raise the store's corrected
+count, set INT_STATUS[11] and leave the engine in its mode. A double flip must
+raise the uncorrectable count, fence the owning engine and set its
+INT_STATUS[7:4] bit, and must not count as corrected. A double flip in the
+replay buffer instead sets LINK_STATE[3], stops the link as fatal
+(INT_STATUS[9]) and fences all four engines. The top-level tests ecc_bucket,
+ecc_posted, ecc_handle, ecc_queue and ecc_replay apply both flips to every
+group of their store and check these outcomes at the QSPI port and at
+``irq_n``, with the scoreboard comparing every result. In the bucket case the
+flipped word is the entry behind the head window, so a receive refills the
+window from it and the next receives take the refilled entry and follow its
+link. The replay case has the ASIC model drop the flit of the flipped result,
+so that the result is replayed from the buffer.
 
 Rates
 =====
@@ -1533,11 +1586,6 @@ closed is not reused.
      - They need traffic patterns that the top-level ASIC model does not yet
        produce. The engine counterexamples (tests/cases/model_*.txt) are run
        by tb/run_engine_tests.sh.
-   * - K14
-     - A fatal link error fences the engines through ``fence_all``, but no
-       test drives it at the top level.
-     - A double-bit error in the replay buffer is tested only in
-       tb_link_core, and ``fence_all`` only in a unit bench.
    * - K15
      - Timing is not met on the full device. The whole design of commit
        0d41d17 routed on seeds 1 to 3 (router1, 10,352 to 11,538 s) and
@@ -1564,11 +1612,6 @@ closed is not reused.
      - A bucket whose window holds no match but whose chain continues offers
        its newest window stamp as a bound, and a walk is needed whenever
        that bound is older than the best match.
-   * - K17
-     - Error injection into the bucket store flips only the link bits (36
-       and 37) of a bank word, so a fault that drops the window reload after
-       a corrected refill is not caught by tb_bucket_unit.
-     - Injection into other bits of the bank word is not built.
    * - K19
      - The eighth-entry rate case (engine_rate_eighth_entry.txt) fails its
        bound of six cycles per operation: 27.02 cycles per operation.
@@ -1604,3 +1647,18 @@ closed is not reused.
        zero.
      - The routed logs hold no hold analysis, so they do not show whether
        nextpnr analysed hold and found no violation.
+   * - K24
+     - No scrubber is built. A stored word is checked only when an operation
+       or a drain reads it, so a single-bit error in a word that stays unread
+       can grow into a double-bit error.
+     - Not built. The requirements' estimate counts the scrub logic under the
+       free list and handle RAM.
+   * - K25
+     - A header is lost without a report when the uncorrectable word is its
+       own bank word or handle word and a receive removes it. The receive is
+       handed back (RCV_RETURNED) and the engine is fenced, but the slot has
+       already been freed, so the drain emits no DRAIN_HDR_BAD for it.
+     - Found by reading ``bucket_unit``, not run. The removal frees the slot
+       and writes the free chain in the cycle of the decision, two cycles
+       before the check of the words read for the answer. The top-level
+       handle case (ecc_handle) reads a damaged handle word in a drain.

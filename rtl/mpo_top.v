@@ -169,6 +169,11 @@ module mpo_top (
     wire [31:0]  retrain_count;
     wire [31:0]  credit_violation_count;
     wire         link_retrain_request;
+    wire         link_inject_arm;
+    wire         link_inject_double;
+    wire [2:0]   link_inject_group;
+    wire         link_ecc_corrected;
+    wire         link_ecc_uncorrected;
 
     link_core link (
         .clk                    (core_clk),
@@ -206,7 +211,12 @@ module mpo_top (
         .nak_count              (nak_count),
         .replay_count           (replay_count),
         .retrain_count          (retrain_count),
-        .credit_violation_count (credit_violation_count)
+        .credit_violation_count (credit_violation_count),
+        .inject_arm             (link_inject_arm),
+        .inject_double          (link_inject_double),
+        .inject_group           (link_inject_group),
+        .ecc_corrected          (link_ecc_corrected),
+        .ecc_uncorrected        (link_ecc_uncorrected)
     );
 
     // ---------------------------------------------------------------- match engines
@@ -218,6 +228,7 @@ module mpo_top (
     wire [31:0] eng_search_depth;
     wire [3:0]  eng_search_depth_valid;
     wire [15:0] eng_inject_sel;
+    wire [11:0] eng_inject_group;
     wire [3:0]  eng_inject_double;
     wire [3:0]  eng_inject_arm;
 
@@ -244,6 +255,7 @@ module mpo_top (
                 .search_depth       (eng_search_depth[8*e +: 8]),
                 .search_depth_valid (eng_search_depth_valid[e]),
                 .inject_sel         (eng_inject_sel[4*e +: 4]),
+                .inject_group       (eng_inject_group[3*e +: 3]),
                 .inject_double      (eng_inject_double[e]),
                 .inject_arm         (eng_inject_arm[e]),
                 .fence_all          (link_fatal)
@@ -352,6 +364,8 @@ module mpo_top (
         .link_credit_violation_count (credit_violation_count),
         .link_retrained              (link_retrained),
         .link_fatal                  (link_fatal),
+        .link_ecc_corrected          (link_ecc_corrected),
+        .link_ecc_uncorrected        (link_ecc_uncorrected),
         .retrain_toggle              (retrain_toggle),
         .link_retrain_request        (link_retrain_request),
         .eng_mode                    (eng_mode),
@@ -362,8 +376,12 @@ module mpo_top (
         .eng_search_depth            (eng_search_depth),
         .eng_search_depth_valid      (eng_search_depth_valid),
         .eng_inject_sel              (eng_inject_sel),
+        .eng_inject_group            (eng_inject_group),
         .eng_inject_double           (eng_inject_double),
         .eng_inject_arm              (eng_inject_arm),
+        .link_inject_group           (link_inject_group),
+        .link_inject_double          (link_inject_double),
+        .link_inject_arm             (link_inject_arm),
         .fallback_toggle             (fallback_toggle),
         .fenced_toggle               (fenced_toggle),
         .retrained_toggle            (retrained_toggle),

@@ -172,6 +172,7 @@ module asic_model #(
     reg          corrupt_idle;
     reg          drop_pending;
     real         drop_length;
+    reg          lose_result;
     reg          transmit_hold;
 
     // statistics and checks
@@ -207,6 +208,7 @@ module asic_model #(
         ts1_seen = 0; ts2_sent = 0; ts2_seen = 1'b0; peer_ack = 10'd0; peer_next = 10'd0;
         idle_since_ack = 0; train_start_ns = 0; expect_restart = 1'b0;
         corrupt_data = 1'b0; corrupt_idle = 1'b0; drop_pending = 1'b0; drop_length = 0.0;
+        lose_result = 1'b0;
         transmit_hold = 1'b1;
         errors = 0; crc_errors_seen = 0; sequence_gaps = 0; naks_sent = 0; rewinds = 0;
         retrains = 0; torn_flits = 0; results_received = 0; ops_sent = 0; flits_sent = 0;
@@ -271,6 +273,11 @@ module asic_model #(
 
     task inject_crc_idle;
         corrupt_idle = 1'b1;
+    endtask
+
+    // The next result flit in sequence is taken as received with a bad CRC.
+    task lose_next_result;
+        lose_result = 1'b1;
     endtask
 
     task link_drop(input integer stop_ns);
@@ -583,7 +590,10 @@ module asic_model #(
                     enter_training();
                     ts1_seen = 1;
                 end
-            end else if (crc16(flit[159:16]) != flit[15:0]) begin
+            end else if (crc16(flit[159:16]) != flit[15:0] ||
+                         (lose_result && state == ST_ACTIVE && flit[159:158] == KIND_DATA &&
+                          flit[156:147] == result_expected)) begin
+                if (crc16(flit[159:16]) == flit[15:0]) lose_result = 1'b0;
                 crc_errors_seen = crc_errors_seen + 1;
                 if (state == ST_ACTIVE) rx_error = 1'b1;
             end else if (flit[159:158] == KIND_TRAIN) begin

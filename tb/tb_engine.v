@@ -19,6 +19,7 @@ reg          op_valid = 1'b0;
 reg  [87:0]  op_data  = 88'd0;
 reg          res_ready = 1'b0;
 reg  [3:0]   inject_sel = 4'd0;
+reg  [2:0]   inject_group = 3'd0;
 reg          inject_double = 1'b0;
 reg          inject_arm = 1'b0;
 wire         op_ready;
@@ -51,6 +52,7 @@ engine #(.ENGINE_ID(0)) dut (
   .search_depth       (search_depth),
   .search_depth_valid (search_depth_valid),
   .inject_sel         (inject_sel),
+  .inject_group       (inject_group),
   .inject_double      (inject_double),
   .inject_arm         (inject_arm),
   .fence_all          (1'b0)
@@ -724,6 +726,8 @@ always @(posedge clk) begin
             quiet_compare;
             if (cur_kind == ITEM_INJECT) begin
               inject_sel    <= cur_a[3:0];
+              // the next link of a bank word, the low handle bits elsewhere
+              inject_group  <= (cur_a[3:0] == 4'd1 || cur_a[3:0] == 4'd3) ? 3'd2 : 3'd1;
               inject_double <= cur_b[0];
               inject_arm    <= 1'b1;
               injected = 1'b1;

@@ -20,6 +20,8 @@ module tb_top;
     localparam [15:0] REG_LINK_REPLAYS  = 16'h003C;
     localparam [15:0] REG_LINK_RETRAINS = 16'h0040;
     localparam [15:0] REG_LINK_CREDIT   = 16'h0044;
+    localparam [15:0] REG_INT_ENABLE    = 16'h0024;
+    localparam [15:0] REG_LINK_ECC_CORR = 16'h0048;
     localparam [15:0] REG_ENG_BASE      = 16'h0100;
 
     localparam [31:0] ID_VALUE      = 32'h4D50_4F31;
@@ -208,14 +210,19 @@ module tb_top;
         result_word = {payload[108:105], payload[102:0]};
     endfunction
 
-    task model_send(input integer engine, input [87:0] word);
+    task model_send(input integer engine, input [87:0] word, input [3:0] flags);
         case (engine)
-            0: engine_check[0].sb.send_op(word, 4'd0);
-            1: engine_check[1].sb.send_op(word, 4'd0);
-            2: engine_check[2].sb.send_op(word, 4'd0);
-            default: engine_check[3].sb.send_op(word, 4'd0);
+            0: engine_check[0].sb.send_op(word, flags);
+            1: engine_check[1].sb.send_op(word, flags);
+            2: engine_check[2].sb.send_op(word, flags);
+            default: engine_check[3].sb.send_op(word, flags);
         endcase
     endtask
+
+    // Model flags for the next operation of each engine, which a test sets
+    // when it knows that the engine fences there.
+    reg [3:0] op_flags [0:3];
+    initial for (e = 0; e < 4; e = e + 1) op_flags[e] = 4'd0;
 
     function integer model_pending(input integer engine);
         case (engine)
@@ -266,7 +273,8 @@ module tb_top;
             $display("op seq %0d engine %0d opcode %0d comm %h src %h tag %h any_tag %b handle %h", op_seq,
                      op_payload[104:103], op_payload[108:105], op_payload[102:87], op_payload[86:71],
                      op_payload[70:40], op_payload[39], op_payload[38:19]);
-        model_send(op_payload[104:103], operation_word(op_payload));
+        model_send(op_payload[104:103], operation_word(op_payload), op_flags[op_payload[104:103]]);
+        op_flags[op_payload[104:103]] = 4'd0;
         ops_to_engine[op_payload[104:103]] = ops_to_engine[op_payload[104:103]] + 1;
         accept_request[op_payload[104:103]] = 1'b1;
     end
@@ -1070,6 +1078,237 @@ module tb_top;
         end
     endtask
 
+    // ---------------------------------------------------------------- error injection
+    // Every bit group of every store, a single and a double flip each, one
+    // engine after another. The flip lands in the next write to the store,
+    // and the operations that follow read that word back in their results.
+    localparam STORE_BUCKET = 1;
+    localparam STORE_POSTED = 2;
+    localparam STORE_HANDLE = 3;
+    localparam STORE_QUEUE  = 4;
+    localparam STORE_REPLAY = 5;
+
+    localparam [3:0] FLAG_QUEUE_FENCE  = 4'd1;
+    localparam [3:0] FLAG_FENCE_BEFORE = 4'd2;
+
+    integer ecc_cases;
+    initial ecc_cases = 0;
+
+    task model_suspect(input integer engine, input is_receive, input [19:0] handle);
+        case (engine)
+            0: engine_check[0].sb.model.mark_suspect(is_receive, handle);
+            1: engine_check[1].sb.model.mark_suspect(is_receive, handle);
+            2: engine_check[2].sb.model.mark_suspect(is_receive, handle);
+            default: engine_check[3].sb.model.mark_suspect(is_receive, handle);
+        endcase
+    endtask
+
+    task read_ecc_counts(input integer store, input integer engine,
+                         output [31:0] corrected, output [31:0] uncorrected);
+        begin
+            if (store == STORE_REPLAY) begin
+                read_reg(REG_LINK_ECC_CORR, corrected);
+                read_reg(REG_LINK_STATE, uncorrected);
+                uncorrected = {31'd0, uncorrected[3]};
+            end else begin
+                read_engine(engine, 8, corrected);
+                read_engine(engine, 9, uncorrected);
+            end
+        end
+    endtask
+
+    // The read that follows returns only after the write has reached the
+    // core, so no operation sent afterwards can overtake the arm.
+    task arm_injection(input integer store, input integer engine, input integer group, input two);
+        reg [31:0] data;
+        begin
+            qspi.write32(REG_ENG_BASE + 16'h40 * engine + 16'h28,
+                         {17'd0, group[2:0], 3'd0, 1'b1, 3'd0, two, store[3:0]});
+            read_engine(engine, 0, data);
+        end
+    endtask
+
+    // Waits for the link to stop as fatal, with no results owed but the lost one.
+    task wait_fatal(input integer limit_us);
+        reg [31:0] data;
+        real       deadline;
+        begin
+            deadline = $realtime + limit_us * 1.0e6;
+            data = 32'd0;
+            while (!data[6] && $realtime < deadline) begin
+                #(2000000.0);
+                read_reg(REG_HEALTH, data);
+            end
+            check(data[6], "HEALTH shows the link fatal");
+        end
+    endtask
+
+    task ecc_case(input integer store, input integer group, input two);
+        integer    engine;
+        integer    k;
+        reg [15:0] comm;
+        reg [19:0] handle;
+        reg [31:0] corrected_before, uncorrected_before;
+        reg [31:0] corrected_after, uncorrected_after;
+        reg [31:0] status_word;
+        reg [31:0] data;
+        begin
+            engine = ecc_cases % 4;
+            comm   = 16'h0100 + ecc_cases;
+            ecc_cases = ecc_cases + 1;
+
+            wait_idle(200, "before an injection");
+            read_ecc_counts(store, engine, corrected_before, uncorrected_before);
+            qspi.write32(REG_INT_STATUS, 32'h0000_0FFF);
+            read_reg(REG_INT_STATUS, status_word);
+            check(status_word[11:0] == 12'd0, "INT_STATUS clear before an injection");
+            check(irq_n === 1'b1, "irq_n high before an injection");
+
+            // stores filled up to the word that the flip will land in
+            case (store)
+                STORE_BUCKET: begin
+                    send_op(`OP_HEADER, engine, comm, 16'd5, 31'd0, 1'b0);
+                    send_op(`OP_HEADER, engine, comm, 16'd5, 31'd1, 1'b0);
+                end
+                STORE_POSTED:
+                    for (k = 0; k < 8; k = k + 1)
+                        send_op(`OP_RECEIVE, engine, comm, 16'd7, k, 1'b0);
+                default: ;
+            endcase
+            wait_idle(200, "injection set-up");
+
+            arm_injection(store, engine, group, two);
+            case (store)
+                // The third header relinks the second, which sits in the bank
+                // behind the window. Taking the first refills the window from
+                // that word, and the next two receives read the refilled entry
+                // and its link.
+                STORE_BUCKET: begin
+                    send_op(`OP_HEADER, engine, comm, 16'd5, 31'd2, 1'b0);
+                    wait_idle(200, "header that relinks a damaged word");
+                    send_op(`OP_RECEIVE, engine, comm, 16'd5, 31'd0, 1'b0);
+                    if (!two) begin
+                        send_op(`OP_RECEIVE, engine, comm, 16'd5, 31'd1, 1'b0);
+                        send_op(`OP_RECEIVE, engine, comm, 16'd5, 31'd2, 1'b0);
+                    end else begin
+                        model_suspect(engine, 1'b0, next_handle[engine] - 20'd3);
+                    end
+                end
+
+                // the ninth receive goes to the RAM behind the window
+                STORE_POSTED: begin
+                    handle = next_handle[engine];
+                    send_op(`OP_RECEIVE, engine, comm, 16'd7, 31'd8, 1'b0);
+                    wait_idle(200, "receive behind the posted window");
+                    if (two) begin
+                        model_suspect(engine, 1'b1, handle);
+                        op_flags[engine] = FLAG_FENCE_BEFORE;
+                    end
+                    send_op(`OP_HEADER, engine, comm, 16'd7, 31'd8, 1'b0);
+                end
+
+                // a double flip is seen only when the drain reads the handle
+                STORE_HANDLE: begin
+                    handle = next_handle[engine];
+                    send_op(`OP_HEADER, engine, comm, 16'd9, 31'd3, 1'b0);
+                    wait_idle(200, "header with a damaged handle");
+                    if (!two) begin
+                        send_op(`OP_RECEIVE, engine, comm, 16'd9, 31'd3, 1'b0);
+                    end else begin
+                        model_suspect(engine, 1'b0, handle);
+                        op_flags[engine] = FLAG_FENCE_BEFORE;
+                        send_op(`OP_DRAIN, engine, 16'd0, 16'd0, 31'd0, 1'b0);
+                    end
+                end
+
+                STORE_QUEUE: begin
+                    if (two) op_flags[engine] = FLAG_QUEUE_FENCE;
+                    send_op(`OP_HEADER, engine, comm, 16'd3, 31'd4, 1'b0);
+                    wait_idle(200, "header with a damaged queue word");
+                    if (!two) send_op(`OP_RECEIVE, engine, comm, 16'd3, 31'd4, 1'b0);
+                end
+
+                // The ASIC drops the result flit, so the link replays it from
+                // the replay buffer.
+                default: begin
+                    asic.lose_next_result();
+                    send_op(`OP_HEADER, engine, comm, 16'd11, 31'd5, 1'b0);
+                    if (!two) begin
+                        wait_idle(200, "result replayed from the buffer");
+                        send_op(`OP_RECEIVE, engine, comm, 16'd11, 31'd5, 1'b0);
+                    end
+                end
+            endcase
+            if (store == STORE_REPLAY && two)
+                wait_fatal(200);
+            else
+                wait_idle(200, "after an injection");
+
+            // counters, interrupt and mode at the registers and the pin
+            read_ecc_counts(store, engine, corrected_after, uncorrected_after);
+            read_reg(REG_INT_STATUS, status_word);
+            read_engine(engine, 0, data);
+            if (!two) begin
+                check(corrected_after - corrected_before >= 1, "a single flip is counted as corrected");
+                check(uncorrected_after == uncorrected_before, "a single flip is not counted as uncorrectable");
+                check(status_word[11] && status_word[7:0] == 8'd0, "INT_STATUS shows a corrected error only");
+                check(data[1:0] == 2'd0, "a single flip leaves the engine matching");
+            end else begin
+                check(uncorrected_after - uncorrected_before >= 1, "a double flip is counted as uncorrectable");
+                check(corrected_after == corrected_before, "a double flip is not counted as corrected");
+                check(data[1:0] == 2'd2, "a double flip fences the engine");
+                if (store == STORE_REPLAY)
+                    check(status_word[9] && status_word[7:4] == 4'hF && !status_word[11],
+                          "INT_STATUS shows the link fatal and every engine fenced");
+                else
+                    check(status_word[4 + engine] && status_word[11:0] == (12'd1 << (4 + engine)),
+                          "INT_STATUS shows the engine fenced only");
+            end
+            check(irq_n === 1'b0, "irq_n low after an injection");
+            $display("       store %0d group %0d %0s, engine %0d: corrected +%0d, uncorrectable +%0d, INT_STATUS %h, mode %0d",
+                     store, group, two ? "double" : "single", engine, corrected_after - corrected_before,
+                     uncorrected_after - uncorrected_before, status_word[11:0], data[1:0]);
+
+            // back to matching mode with empty stores
+            if (store == STORE_REPLAY && two) begin
+                for (k = 0; k < 4; k = k + 1) begin
+                    read_engine(k, 0, data);
+                    check(data[1:0] == 2'd2, "a replay buffer double flip fences every engine");
+                end
+                asic.announce_restart();
+                qspi.write32(REG_CONTROL, 32'h0000_0001);
+                wait_reset_pulse(2);
+                wait_link(200, "after the fatal link's core reset");
+            end else begin
+                if (store == STORE_BUCKET && two) op_flags[engine] = FLAG_FENCE_BEFORE;
+                if (!(store == STORE_HANDLE && two))
+                    send_op(`OP_DRAIN, engine, 16'd0, 16'd0, 31'd0, 1'b0);
+                if (two) send_op(`OP_REARM, engine, 16'd0, 16'd0, 31'd0, 1'b0);
+                wait_idle(200, "drain after an injection");
+            end
+            read_engine(engine, 0, data);
+            check(data[1:0] == 2'd0 && data[28:16] == 13'd0, "the engine matches again with an empty store");
+        end
+    endtask
+
+    // +ecc_group=<n> runs one group only
+    task test_ecc(input integer store, input integer groups);
+        integer group;
+        integer only;
+        integer two;
+        begin
+            only = -1;
+            if ($value$plusargs("ecc_group=%d", only)) ;
+            qspi.write32(REG_INT_ENABLE, 32'h0000_0FFF);
+            for (group = 0; group < groups; group = group + 1)
+                if (only < 0 || group == only)
+                    for (two = 0; two < 2; two = two + 1)
+                        ecc_case(store, group, two[0]);
+            random_ops(40);
+            wait_idle(200, "traffic after the injections");
+        end
+    endtask
+
     // ---------------------------------------------------------------- four-state run
     // One reset of each domain with a little traffic around it, for Icarus.
     task test_fourstate;
@@ -1127,6 +1366,11 @@ module tb_top;
         else if (test_name == "latency")      test_latency();
         else if (test_name == "latency_pair") test_latency_pair();
         else if (test_name == "fourstate")    test_fourstate();
+        else if (test_name == "ecc_bucket")   test_ecc(STORE_BUCKET, 6);
+        else if (test_name == "ecc_posted")   test_ecc(STORE_POSTED, 6);
+        else if (test_name == "ecc_handle")   test_ecc(STORE_HANDLE, 3);
+        else if (test_name == "ecc_queue")    test_ecc(STORE_QUEUE, 7);
+        else if (test_name == "ecc_replay")   test_ecc(STORE_REPLAY, 8);
         else check(1'b0, "known test name");
 
         finish_run();

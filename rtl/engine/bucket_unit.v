@@ -35,6 +35,7 @@ module bucket_unit #(
 
     input  wire         inject_arm,
     input  wire         inject_double,
+    input  wire [2:0]   inject_group,
     input  wire [1:0]   inject_sel
 );
 
@@ -431,40 +432,60 @@ module bucket_unit #(
     );
 
     // ---------------------------------------------------------------- error injection
-    reg inject_bank;
-    reg inject_bank_double;
-    reg inject_handle;
-    reg inject_handle_double;
+    // bank flip by group: check, stamp, next, tag, src, comm
+    // handle flip by group: check, live, handle
+    reg        inject_bank;
+    reg        bank_two;
+    reg  [2:0] bank_field;
+    reg        inject_handle;
+    reg        handle_two;
+    reg  [1:0] handle_field;
 
     always @(*) begin
         bank_flip   = 108'd0;
         handle_flip = 27'd0;
-        if (inject_bank) begin
-            bank_flip[36] = 1'b1;
-            bank_flip[37] = inject_bank_double;
-        end
-        if (inject_handle) begin
-            handle_flip[7] = 1'b1;
-            handle_flip[8] = inject_handle_double;
-        end
+        if (inject_bank)
+            case (bank_field)
+                3'd0:    bank_flip = {106'd0, bank_two, 1'b1};
+                3'd1:    bank_flip = {98'd0, bank_two, 1'b1, 8'd0};
+                3'd2:    bank_flip = {70'd0, bank_two, 1'b1, 36'd0};
+                3'd3:    bank_flip = {61'd0, bank_two, 1'b1, 45'd0};
+                3'd4:    bank_flip = {30'd0, bank_two, 1'b1, 76'd0};
+                3'd5:    bank_flip = {14'd0, bank_two, 1'b1, 92'd0};
+                default: bank_flip = 108'd0;
+            endcase
+        if (inject_handle)
+            case (handle_field)
+                2'd0:    handle_flip = {25'd0, handle_two, 1'b1};
+                2'd1:    handle_flip = {19'd0, handle_two, 1'b1, 6'd0};
+                2'd2:    handle_flip = {18'd0, handle_two, 1'b1, 7'd0};
+                default: handle_flip = 27'd0;
+            endcase
     end
 
     always @(posedge clk) begin
         if (rst) begin
             inject_bank   <= 1'b0;
+            bank_two      <= 1'b0;
+            bank_field    <= 3'd0;
             inject_handle <= 1'b0;
+            handle_two    <= 1'b0;
+            handle_field  <= 2'd0;
         end else begin
             if (bank_write != 8'd0)
                 inject_bank <= 1'b0;
             if (handle_write)
                 inject_handle <= 1'b0;
             if (inject_arm && inject_sel == 2'd1) begin
-                inject_bank        <= 1'b1;
-                inject_bank_double <= inject_double;
+                inject_bank <= 1'b1;
+                bank_two    <= inject_double;
+                bank_field  <= inject_group;
             end
+            // groups above 2 of the handle word select no bit
             if (inject_arm && inject_sel == 2'd2) begin
-                inject_handle        <= 1'b1;
-                inject_handle_double <= inject_double;
+                inject_handle <= 1'b1;
+                handle_two    <= inject_double;
+                handle_field  <= inject_group[2] ? 2'd3 : inject_group[1:0];
             end
         end
     end

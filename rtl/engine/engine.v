@@ -26,6 +26,7 @@ module engine #(
     output wire [7:0]   search_depth,
     output wire         search_depth_valid,
     input  wire [3:0]   inject_sel,
+    input  wire [2:0]   inject_group,
     input  wire         inject_double,
     input  wire         inject_arm,
     input  wire         fence_all
@@ -77,8 +78,24 @@ module engine #(
     wire        matching = (mode_q == MODE_MATCHING);
 
     // ---------------------------------------------------------------- error injection
+    // flip by group: check, handle, any_tag, tag, src, comm, opcode
     reg         queue_armed;
     reg         queue_two;
+    reg  [2:0]  queue_group;
+    reg  [95:0] queue_flip;
+
+    always @(*) begin
+        case (queue_group)
+            3'd0:    queue_flip = {94'd0, queue_two, 1'b1};
+            3'd1:    queue_flip = {86'd0, queue_two, 1'b1, 8'd0};
+            3'd2:    queue_flip = {66'd0, queue_two, 1'b1, 28'd0};
+            3'd3:    queue_flip = {65'd0, queue_two, 1'b1, 29'd0};
+            3'd4:    queue_flip = {34'd0, queue_two, 1'b1, 60'd0};
+            3'd5:    queue_flip = {18'd0, queue_two, 1'b1, 76'd0};
+            3'd6:    queue_flip = {2'd0, queue_two, 1'b1, 92'd0};
+            default: queue_flip = 96'd0;
+        endcase
+    end
 
     // ---------------------------------------------------------------- operation queue
     reg  [7:0]  write_ptr;
@@ -94,8 +111,7 @@ module engine #(
         .data  (op_data),
         .check (op_check)
     );
-    wire [95:0] op_word = {op_data, op_check} ^
-                          (queue_armed ? {86'd0, queue_two, 1'b1, 8'd0} : 96'd0);
+    wire [95:0] op_word = {op_data, op_check} ^ (queue_armed ? queue_flip : 96'd0);
 
     wire        b_fetch_req;
     wire [6:0]  b_fetch_addr;
@@ -143,6 +159,7 @@ module engine #(
             read_2_valid <= 1'b0;
             queue_armed  <= 1'b0;
             queue_two    <= 1'b0;
+            queue_group  <= 3'd0;
         end else begin
             started      <= 1'b1;
             if (op_take)
@@ -152,6 +169,7 @@ module engine #(
             if (inject_arm && inject_sel == 4'd4) begin
                 queue_armed <= 1'b1;
                 queue_two   <= inject_double;
+                queue_group <= inject_group;
             end
             read_1_valid <= queue_re;
             read_2_valid <= read_1_valid;
@@ -214,6 +232,7 @@ module engine #(
         .ecc_uncorrected (bucket_uncorrected),
         .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
         .inject_double   (inject_double),
+        .inject_group    (inject_group),
         .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
     );
 
@@ -292,7 +311,8 @@ module engine #(
         .ecc_corrected   (posted_corrected),
         .ecc_uncorrected (posted_uncorrected),
         .inject_arm      (inject_arm && inject_sel == 4'd2),
-        .inject_double   (inject_double)
+        .inject_double   (inject_double),
+        .inject_group    (inject_group)
     );
 
     // ---------------------------------------------------------------- result queue

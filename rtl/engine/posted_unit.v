@@ -56,7 +56,8 @@ module posted_unit (
     output reg          ecc_corrected,
     output reg          ecc_uncorrected,
     input  wire         inject_arm,
-    input  wire         inject_double
+    input  wire         inject_double,
+    input  wire [2:0]   inject_group
 );
 
     // ---------------------------------------------------------------- helpers
@@ -299,8 +300,7 @@ module posted_unit (
     reg          c_single, c_double;
 
     // The top 16 data bits of a lane word are always written as zero, so the
-    // decoder is fed constant zeros there. A flip in them still shows as a
-    // corrected error.
+    // decoder is fed constant zeros there and a flip in them is never seen.
     wire [335:0] decoded;
     wire [3:0]   dec_single, dec_double;
     generate
@@ -416,6 +416,8 @@ module posted_unit (
     // ---------------------------------------------------------------- append control
     reg          inject_armed;
     reg          inject_two;
+    reg  [2:0]   inject_field;
+    reg  [107:0] inject_flip;
     reg          claim_found;
     reg  [3:0]   claim_pos;
     reg  [82:0]  claim_header;
@@ -437,8 +439,21 @@ module posted_unit (
         .data  ({16'd0, append_entry}),
         .check (append_check)
     );
+    // flip by group: check, handle, any_tag, tag, src, comm
+    always @(*) begin
+        case (inject_field)
+            3'd0:    inject_flip = {106'd0, inject_two, 1'b1};
+            3'd1:    inject_flip = {98'd0, inject_two, 1'b1, 8'd0};
+            3'd2:    inject_flip = {78'd0, inject_two, 1'b1, 28'd0};
+            3'd3:    inject_flip = {77'd0, inject_two, 1'b1, 29'd0};
+            3'd4:    inject_flip = {46'd0, inject_two, 1'b1, 60'd0};
+            3'd5:    inject_flip = {30'd0, inject_two, 1'b1, 76'd0};
+            default: inject_flip = 108'd0;
+        endcase
+    end
+
     wire [107:0] append_word = {16'd0, append_entry, append_check} ^
-                               (inject_armed ? {98'd0, inject_two, 1'b1, 8'd0} : 108'd0);
+                               (inject_armed ? inject_flip : 108'd0);
 
     // ---------------------------------------------------------------- window loads
     wire         commit_store = (state == ST_COMMIT) && !claim_found && !store_full;
@@ -598,6 +613,7 @@ module posted_unit (
             claim_found     <= 1'b0;
             inject_armed    <= 1'b0;
             inject_two      <= 1'b0;
+            inject_field    <= 3'd0;
             hit_hold        <= 1'b0;
             depth_valid     <= 1'b0;
             drain_done      <= 1'b0;
@@ -615,6 +631,7 @@ module posted_unit (
             if (inject_arm) begin
                 inject_armed <= 1'b1;
                 inject_two   <= inject_double;
+                inject_field <= inject_group;
             end
 
             case (state)

@@ -52,7 +52,13 @@ module link_core #(
     output wire [31:0]   nak_count,
     output wire [31:0]   replay_count,
     output wire [31:0]   retrain_count,
-    output wire [31:0]   credit_violation_count
+    output wire [31:0]   credit_violation_count,
+
+    input  wire          inject_arm,
+    input  wire          inject_double,
+    input  wire [2:0]    inject_group,
+    output reg           ecc_corrected,
+    output reg           ecc_uncorrected
 );
 
     localparam [2:0] ST_RESET  = 3'd0;
@@ -387,6 +393,42 @@ module link_core #(
 
     assign merge_take = issue_new;
 
+    // ---------------------------------------------------------------- replay error injection
+    // flip by group: check, bhandle, phandle, tag, src, comm, engine, code
+    reg          inject_armed;
+    reg          inject_two;
+    reg  [2:0]   inject_field;
+    reg  [116:0] inject_flip;
+
+    always @(*) begin
+        case (inject_field)
+            3'd0:    inject_flip = {6'd0, inject_two, 1'b1, 109'd0};
+            3'd1:    inject_flip = {115'd0, inject_two, 1'b1};
+            3'd2:    inject_flip = {95'd0, inject_two, 1'b1, 20'd0};
+            3'd3:    inject_flip = {75'd0, inject_two, 1'b1, 40'd0};
+            3'd4:    inject_flip = {44'd0, inject_two, 1'b1, 71'd0};
+            3'd5:    inject_flip = {28'd0, inject_two, 1'b1, 87'd0};
+            3'd6:    inject_flip = {12'd0, inject_two, 1'b1, 103'd0};
+            default: inject_flip = {10'd0, inject_two, 1'b1, 105'd0};
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            inject_armed <= 1'b0;
+            inject_two   <= 1'b0;
+            inject_field <= 3'd0;
+        end else begin
+            if (issue_new)
+                inject_armed <= 1'b0;
+            if (inject_arm) begin
+                inject_armed <= 1'b1;
+                inject_two   <= inject_double;
+                inject_field <= inject_group;
+            end
+        end
+    end
+
     // ---------------------------------------------------------------- replay buffer
     wire [7:0]   new_check;
     wire [116:0] replay_word;
@@ -400,7 +442,7 @@ module link_core #(
         .clk   (clk),
         .we    (issue_new),
         .waddr (next_new[8:0]),
-        .wdata ({new_check, merge_payload}),
+        .wdata ({new_check, merge_payload} ^ (inject_armed ? inject_flip : 117'd0)),
         .re    (issue_replay),
         .raddr (send_ptr[8:0]),
         .rdata (replay_word)
@@ -527,6 +569,11 @@ module link_core #(
         p4_seq      <= p3_seq;
         p4_payload  <= (p3_kind == TX_REPLAY) ? p3_payload ^ replay_flip : p3_payload;
         p4_bad      <= (p3_kind == TX_REPLAY) && !p3_parity && (p3_syndrome != 7'd0);
+    end
+
+    always @(posedge clk) begin
+        ecc_corrected   <= !rst && p3_valid && (p3_kind == TX_REPLAY) && p3_parity;
+        ecc_uncorrected <= !rst && p3_valid && (p3_kind == TX_REPLAY) && !p3_parity && (p3_syndrome != 7'd0);
     end
 
     // ---------------------------------------------------------------- flit build

@@ -30,6 +30,8 @@ module core_regs (
     input  wire [31:0]  link_credit_violation_count,
     input  wire         link_retrained,
     input  wire         link_fatal,
+    input  wire         link_ecc_corrected,
+    input  wire         link_ecc_uncorrected,
     input  wire         retrain_toggle,
     output reg          link_retrain_request,
 
@@ -42,8 +44,12 @@ module core_regs (
     input  wire [31:0]  eng_search_depth,
     input  wire [3:0]   eng_search_depth_valid,
     output reg  [15:0]  eng_inject_sel,
+    output reg  [11:0]  eng_inject_group,
     output reg  [3:0]   eng_inject_double,
     output reg  [3:0]   eng_inject_arm,
+    output reg  [2:0]   link_inject_group,
+    output reg          link_inject_double,
+    output reg          link_inject_arm,
 
     // interrupt events toward reg_clk
     output reg  [3:0]   fallback_toggle,
@@ -92,6 +98,9 @@ module core_regs (
     localparam [5:0] LINK_REPLAYS     = 6'h0F;
     localparam [5:0] LINK_RETRAINS    = 6'h10;
     localparam [5:0] LINK_CREDIT_VIOL = 6'h11;
+    localparam [5:0] LINK_ECC_CORR    = 6'h12;
+
+    localparam [3:0] STORE_REPLAY     = 4'd5;
 
     wire engine_read  = access && !hs_write && !link_space;
     wire engine_write = access &&  hs_write && !link_space;
@@ -170,6 +179,23 @@ module core_regs (
         end
     endgenerate
 
+    // ---------------------------------------------------------------- replay buffer errors
+    // An uncorrectable word stops the link until a core reset, so one flag
+    // records it.
+    reg [31:0] replay_corrected;
+    reg        replay_bad;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            replay_corrected <= 32'd0;
+            replay_bad       <= 1'b0;
+        end else begin
+            replay_corrected <= replay_corrected + {31'd0, link_ecc_corrected};
+            if (link_ecc_uncorrected)
+                replay_bad <= 1'b1;
+        end
+    end
+
     // ---------------------------------------------------------------- read snapshot
     reg [31:0] engine_data;
     reg [31:0] link_data;
@@ -191,12 +217,13 @@ module core_regs (
         endcase
 
         case (link_reg)
-            LINK_STATE:       link_data = {6'd0, link_next_op_seq, link_lane_summary, 5'd0, link_state};
+            LINK_STATE:       link_data = {6'd0, link_next_op_seq, link_lane_summary, 4'd0, replay_bad, link_state};
             LINK_CRC_ERRORS:  link_data = link_crc_error_count;
             LINK_NAKS:        link_data = link_nak_count;
             LINK_REPLAYS:     link_data = link_replay_count;
             LINK_RETRAINS:    link_data = link_retrain_count;
             LINK_CREDIT_VIOL: link_data = link_credit_violation_count;
+            LINK_ECC_CORR:    link_data = replay_corrected;
             default:          link_data = 32'd0;
         endcase
     end
@@ -220,20 +247,32 @@ module core_regs (
             hs_rdata <= hs_write ? 32'd0 : (link_space ? link_data : engine_data);
     end
 
-    // ---------------------------------------------------------------- engine error injection
+    // ---------------------------------------------------------------- error injection
+    // The replay buffer is shared, so store 5 is armed from any engine block.
     wire inject_write = engine_write && engine_reg == ENG_INJECT;
 
     always @(posedge clk) begin
         if (rst) begin
-            eng_inject_sel    <= 16'd0;
-            eng_inject_double <= 4'd0;
-            eng_inject_arm    <= 4'd0;
+            eng_inject_sel     <= 16'd0;
+            eng_inject_group   <= 12'd0;
+            eng_inject_double  <= 4'd0;
+            eng_inject_arm     <= 4'd0;
+            link_inject_group  <= 3'd0;
+            link_inject_double <= 1'b0;
+            link_inject_arm    <= 1'b0;
         end else begin
-            eng_inject_arm <= 4'd0;
+            eng_inject_arm  <= 4'd0;
+            link_inject_arm <= 1'b0;
             if (inject_write) begin
-                eng_inject_sel[4*engine_index +: 4] <= hs_wdata[3:0];
-                eng_inject_double[engine_index]     <= hs_wdata[4];
-                eng_inject_arm[engine_index]        <= hs_wdata[8];
+                eng_inject_sel[4*engine_index +: 4]   <= hs_wdata[3:0];
+                eng_inject_group[3*engine_index +: 3] <= hs_wdata[14:12];
+                eng_inject_double[engine_index]       <= hs_wdata[4];
+                eng_inject_arm[engine_index]          <= hs_wdata[8];
+                if (hs_wdata[3:0] == STORE_REPLAY) begin
+                    link_inject_group  <= hs_wdata[14:12];
+                    link_inject_double <= hs_wdata[4];
+                    link_inject_arm    <= hs_wdata[8];
+                end
             end
         end
     end
@@ -249,7 +288,7 @@ module core_regs (
     // reg_clk.
     reg  fatal_last;
     wire ecc_any = eng_event_pulses[5]  | eng_event_pulses[13] |
-                   eng_event_pulses[21] | eng_event_pulses[29];
+                   eng_event_pulses[21] | eng_event_pulses[29] | link_ecc_corrected;
 
     initial begin
         fallback_toggle      = 4'd0;

@@ -81,7 +81,7 @@ module reg_block (
 
     // ---------------------------------------------------------------- address decode
     wire core_space = (bus_addr[15:8] == 8'h01) ||
-                      (bus_addr[15:8] == 8'h00 && bus_addr[7:0] >= 8'h30 && bus_addr[7:0] <= 8'h44);
+                      (bus_addr[15:8] == 8'h00 && bus_addr[7:0] >= 8'h30 && bus_addr[7:0] <= 8'h48);
 
     // ---------------------------------------------------------------- registers
     reg [31:0] scratch;

@@ -73,6 +73,7 @@ module tb_bucket_unit #(
         .ecc_uncorrected (ecc_uncorrected),
         .inject_arm      (inject_arm),
         .inject_double   (inject_double),
+        .inject_group    (3'd2),
         .inject_sel      (inject_sel)
     );
 

@@ -105,7 +105,9 @@ module tb_link_core;
         .rx_alive (rx_alive), .link_active (link_active), .link_fatal (link_fatal),
         .retrained (retrained),
         .crc_error_count (crc_error_count), .nak_count (nak_count), .replay_count (replay_count),
-        .retrain_count (retrain_count), .credit_violation_count (credit_violation_count)
+        .retrain_count (retrain_count), .credit_violation_count (credit_violation_count),
+        .inject_arm (1'b0), .inject_double (1'b0), .inject_group (3'd0),
+        .ecc_corrected (), .ecc_uncorrected ()
     );
 
     // ---------------------------------------------------------------- test knobs

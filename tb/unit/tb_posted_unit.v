@@ -89,7 +89,8 @@ module tb_posted_unit;
         .ecc_corrected   (ecc_corrected),
         .ecc_uncorrected (ecc_uncorrected),
         .inject_arm      (1'b0),
-        .inject_double   (1'b0)
+        .inject_double   (1'b0),
+        .inject_group    (3'd0)
     );
 
     // ---------------------------------------------------------------- reference list

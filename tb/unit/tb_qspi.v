@@ -142,6 +142,7 @@ module tb_qspi;
         .link_crc_error_count (crc_count), .link_nak_count (32'd2), .link_replay_count (32'd3),
         .link_retrain_count (32'd4), .link_credit_violation_count (credit_count),
         .link_retrained (link_retrained), .link_fatal (link_fatal),
+        .link_ecc_corrected (1'b0), .link_ecc_uncorrected (1'b0),
         .retrain_toggle (retrain_toggle), .link_retrain_request (link_retrain_request),
         .eng_mode (eng_mode), .eng_busy_drain (4'b0100),
         .eng_unexpected_count ({13'd4000, 13'd300, 13'd20, 13'd1}),
@@ -149,7 +150,8 @@ module tb_qspi;
         .eng_event_pulses (eng_event_pulses), .eng_search_depth (eng_search_depth),
         .eng_search_depth_valid (eng_depth_valid),
         .eng_inject_sel (eng_inject_sel), .eng_inject_double (eng_inject_double),
-        .eng_inject_arm (eng_inject_arm),
+        .eng_inject_arm (eng_inject_arm), .eng_inject_group (), .link_inject_group (),
+        .link_inject_double (), .link_inject_arm (),
         .fallback_toggle (fallback_toggle), .fenced_toggle (fenced_toggle),
         .retrained_toggle (retrained_toggle), .fatal_toggle (fatal_toggle),
         .ecc_corrected_toggle (ecc_corrected_toggle)

@@ -91,5 +91,4 @@ main open items are listed here.
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers |
 | Training rules L2 and L3 not applied by link_core (K12) | a stalled training restarts by the 11.6 ms time-out |
 | Four-seed place and route | three seeds routed, each in about three hours; sign-off needs four seeds with timing met |
-| Error injection reaches only the link bits of a bank word (K17) | a fault that drops the window reload after a corrected refill is not caught |
 | Nothing tried on a board (K11) | out of scope |
