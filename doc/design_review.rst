@@ -242,21 +242,21 @@ reach its failure, and each engine case is also an engine test.
      - The host grants a limit half the sequence space ahead. Serial
        arithmetic reads it as behind, and no result is ever sent.
      - The ASIC keeps the limit fewer than 512 ahead (rule L1).
-     - link_limit, no test yet
+     - link_limit, top-level test ``link_limit``
    * - link_early
      - After a clock loss the FPGA goes active on one TS2 that is then lost,
        and the ASIC waits in TS2 while only idle flits arrive.
      - A good idle or data flit in TS2 ends training (rule L3).
-     - link_early, no test yet
+     - link_early, top-level test ``link_early``
    * - link_ts1
      - The ASIC aligns on the FPGA's first two TS1 and moves to TS2 before
        sending any TS1 itself, so the FPGA waits in TS1.
      - TS1 in TS2 returns a side to TS1 (rule L2).
-     - link_ts1, no test yet
+     - link_ts1, top-level test ``link_ts1``
 
-The FPGA as built does not apply L2 and L3 itself and relies on its 11.6 ms
-training time-out, and tb/run_engine_tests.sh does not yet run the model
-traces. Both are listed as known issues in the specification.
+The FPGA applies L2 and L3, with a run of 64 TS1 before a return to TS1
+and at least 32 TS1 after it, because TS1 is still in flight for about a
+round trip after a side enters TS2 (specification, Known issues K12).
 
 The operation queue, waiting list and two-pointer sequencing that replace the
 plan's operation table are an architecture change. They are covered by the

@@ -612,12 +612,14 @@ sequence at the pins is as follows.
 
 1. The FPGA sends TS1 for at least 64 ``core_clk`` cycles, and for as long as
    ``asic_reset_n`` is low, while its receive domain is reset.
-2. The FPGA sends TS1 until its receiver is aligned on the ASIC's TS1 and it
-   hears TS1 or a good TS2. Each data lane may lead or lag the frame lane by
-   up to one bit time.
-3. The FPGA sends TS2 until it has received a good TS2 and sent at least 8.
-   Its TS2 carries its next new result number in seq, its next expected
-   operation number in ack and its credit counts.
+2. The FPGA sends TS1 until it has sent at least 32 and its receiver is
+   aligned on the ASIC's TS1 and hears TS1 or a good TS2. Each data lane may
+   lead or lag the frame lane by up to one bit time.
+3. The FPGA sends TS2 until it has received a good TS2 and sent at least 8,
+   or until it receives a good idle or data flit (L3). An unbroken run of 64
+   TS1 received returns it to step 2 (L2). Its TS2 carries its next new
+   result number in seq, its next expected operation number in ack and its
+   credit counts.
 4. The FPGA resumes sending results from the ack in the ASIC's last TS2,
    under their original numbers. If that ack lies outside the FPGA's replay
    window, the link is fatal (HEALTH[6], INT_STATUS[9]), sends idle flits
@@ -648,7 +650,11 @@ or lose flits without them.
        FPGA's next new result. A limit 512 or more ahead reads as behind, and
        no result is sent again.
    * - L2
-     - In TS2, a TS1 received returns the ASIC to TS1, and it sends TS1 again.
+     - In TS2, an unbroken run of 64 TS1 received returns the ASIC to TS1, and
+       it then sends at least 32 TS1 before it leaves TS1 again. The ASIC
+       must stop sending TS1 soon enough after the FPGA's first TS2 reaches
+       it that the FPGA never receives 64 TS1 in a row from an ASIC that has
+       moved on.
    * - L3
      - In TS2, a good idle or data flit ends training at once. Its ack is the
        point from which the ASIC resends operations, and the flit is then
@@ -702,11 +708,9 @@ table.
      - go active at its ack
      - discarded
 
-The FPGA itself does not apply L2 and L3. It leaves TS1 on a good TS2 as well
-as on TS1, and it leaves TS2 only on a good TS2 after sending at least 8.
-Like the FPGA, the ASIC must therefore send TS2 until it has received a good
-TS2 and sent at least 8, so that the FPGA sees one. If every TS2 from the
-ASIC is lost, the FPGA restarts training after 11.6 ms.
+The FPGA applies L2 and L3 with the same counts. It also leaves TS1 on a good
+TS2, which keeps the two sides from waiting in TS1 in turn. The reasons for
+the counts are given in the specification (Link, Protocol rules).
 
 QSPI
 ====

@@ -662,13 +662,17 @@ state is read in LINK_STATE[2:0].
        sent.
    * - 1
      - TS1
-     - TS1 is sent until the receiver is aligned and hears TS1 or a good TS2.
+     - TS1 is sent until at least 32 TS1 have been sent since the link entered
+       state 0 or came back from state 2, and the receiver is aligned and
+       hears TS1 or a good TS2.
    * - 2
      - TS2
      - TS2 is sent until a good TS2 has been received and at least 8 have been
        sent. The send pointer is then set to the ack of the last TS2
-       received, and the link goes active. If that ack lies outside the replay
-       window, the link is fatal.
+       received, and the link goes active. A good idle or data flit ends the
+       state at once with its own ack (L3). An unbroken run of 64 TS1 returns
+       the link to state 1 (L2). If the ack lies outside the replay window,
+       the link is fatal.
    * - 3
      - active
      - Normal operation.
@@ -681,6 +685,10 @@ In states 1 and 2 a loss of the receive clock, the ASIC reset monitor or
 1,048,576 cycles (11.6 ms) without completing training return the link to
 state 0. The receive clock monitor is held at zero in state 0, so it gives the
 forwarded clock 1 us to show itself after the receive domain leaves reset.
+With rules L2 and L3 applied, the time-out is only a last resort. A training
+in which every TS2 of one side or every TS1 toward one side is lost must end
+within 100 us (``link_early``) and 150 us (``link_ts1``) in the top-level
+tests (Protocol rules).
 
 Sequence numbers, the replay buffer, the engine queues and the stores are
 kept through training, including training after an ASIC reset. The plan
@@ -693,6 +701,14 @@ twice. In the other direction, an operation that the FPGA accepted but whose
 acknowledgment was lost could not be told apart from one that never arrived,
 so it would be sent twice or not at all. With kept numbers, the ack in each
 TS2 tells the far side exactly where to resume.
+
+The top-level tests ``retrain_bits`` and ``retrain_skew`` stop the forwarded
+clock for 5 us and then reset the ASIC for 2 us, both in mid-traffic, and
+change the lane skews each time, with eight lanes one bit early and eight one
+bit late first and a mixed pattern after the reset. They read the lane
+summary and the list counts of every engine, and at the end every stored
+header and posted receive is matched, with every result checked against the
+reference model.
 
 Protocol rules
 --------------
@@ -747,17 +763,16 @@ document (Link rules for the ASIC).
      - A side in TS2 that receives TS1 returns to TS1 and sends TS1 again.
        Otherwise a side that moved on after its partner's first TS1 can leave
        the partner waiting for a TS1 that never comes.
-     - not applied. TS1 received in state 2 is ignored. The FPGA leaves state
-       1 on a good TS2 as well as on TS1, and the training time-out restarts
-       a stalled training after 11.6 ms.
+     - applied after an unbroken run of 64 TS1 (``TS1_RETURN``). The link
+       then sends at least 32 TS1 (``TS1_MINIMUM``) before it leaves state 1
+       again. It leaves state 1 on a good TS2 as well as on TS1.
    * - L3
      - A good idle or data flit received in TS2 ends training at once. Its ack
        is the rewind point, and the flit is then handled as in the active
        state. The minimum of eight TS2 is a margin, not needed for
        correctness.
-     - not applied. The FPGA leaves state 2 only on a good TS2 after sending
-       8. If every TS2 from the ASIC is lost, the training time-out restarts
-       training.
+     - as stated. A flit whose ack lies outside the replay window makes
+       the link fatal, as a TS2 ack does.
    * - L4
      - Entering training clears the receive error state and the remembered
        nak flag. The send pointer is set only from the partner's ack at the
@@ -785,6 +800,56 @@ document (Link rules for the ASIC).
        FPGA retrains on the reset monitor. With both sequence spaces kept, no
        operation or result is lost, duplicated or reordered.
      - as stated
+
+The model carries one flit on each wire, but the link holds many flits on a
+round trip (the transmit FIFO, both serializers, the receive FIFO and the
+pipelines) and the ASIC's own delay on top. A side that enters TS2 on its
+partner's first TS1 therefore still receives the partner's TS1 for about a
+round trip, and taken literally, L2 would send it back at once. The counts
+are added for this reason. The longest such run seen by ``link_core`` in
+the top-level tests is 19 TS1 (``link_early``), and a run of 64 TS1
+(1.07 us) comes only from a partner that stays in TS1. The
+minimum of 32 TS1 after a return gives the partner's receiver enough TS1 to
+align, which takes 8 frames for lock and 8 equal offset measurements. Without
+the minimum, a partner that leaves TS1 after two TS1 and applies L2 is sent
+back and forth with each TS1, and the link never aligns. Leaving state 1 on a
+good TS2 keeps two sides from waiting in TS1 in turn, since a side that
+returned to TS1 and then hears only TS2 moves on. These counts are not in
+the model (Known issues), and the ASIC must apply the same ones (interface
+document, Link rules for the ASIC).
+
+The top-level tests that replay the three link counterexamples through the
+ASIC model, with the ASIC model following the rules of the interface
+document, are given in the following table. Each one also runs traffic
+through the training and checks every result against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Test
+     - Sequence
+     - Outcome checked
+   * - ``link_limit``
+     - The host raises its result limit to exactly 512 ahead of the next
+       result and sends 300 operations, then lowers it to 511 ahead.
+     - no result in 40 us while the limit is 512 ahead, every result after
+       it is lowered, no retrain (L1)
+   * - ``link_early``
+     - The forwarded clock stops for 3 us. Every TS2 of the ASIC is lost, so
+       the FPGA waits in state 2 while the ASIC goes active, first with
+       operations queued and then with none. Then every TS2 of the FPGA is
+       lost, so the ASIC waits.
+     - the FPGA leaves state 2 on the first data flit and then on the first
+       idle flit, the ASIC on the FPGA's first idle or data flit, no
+       time-out (L3)
+   * - ``link_ts1``
+     - The forwarded clock stops, and the ASIC moves to TS2 on the FPGA's
+       first two TS1 before sending any TS1. Then the ASIC retrains on its
+       own while every TS1 toward it is lost until the first TS2, so it waits
+       in TS1 with the FPGA in state 2.
+     - the ASIC and then the FPGA return to TS1, training completes, no
+       time-out (L2)
 
 Lane alignment
 --------------
@@ -894,6 +959,14 @@ values used in ``mpo_top``.
      - 1,048,576
      - cycles in states 1 and 2 before training restarts from state 0
        (11.6 ms)
+   * - ``TS1_MINIMUM``
+     - 32
+     - TS1 flits sent after entering state 0 or returning from state 2
+       before state 1 may end
+   * - ``TS1_RETURN``
+     - 64
+     - unbroken run of TS1 flits received in state 2 that returns the link
+       to state 1
 
 The receive path takes 3 ``core_clk`` cycles in ``link_core`` from the FIFO
 pop to the operation at the engine. The transmit path takes 6 cycles from the
@@ -1432,10 +1505,9 @@ tried. The replay timer fires only once every outstanding flit has been sent,
 one flit fits on each wire, a run has at most two CRC errors and one retrain
 event, and a clock loss is a single step. The sixteen-count stuck trigger is
 one case of the retrain request. Lane alignment, double-bit errors and the
-credit-violation path are not modelled. The model applies L2 and L3 on both
-sides and retrains on a transmit reset, whereas the FPGA as built does
-neither (Link, Protocol rules) and relies on the training time-out and on
-nak and replay.
+credit-violation path are not modelled. The model applies L2 without the
+TS1 counts of the FPGA (Link, Protocol rules) and retrains on a transmit
+reset, whereas the FPGA relies on nak and replay after one.
 
 The engine model has one communicator. The posted search is one step,
 because only P reads and writes the posted store, so its window and row reads
@@ -1446,8 +1518,8 @@ at an entry newer than the best match, and the credit return are not
 modelled.
 
 Each engine counterexample is an engine test (tests/cases/model_*.txt), and
-the design review names them. The link counterexamples need the top-level
-testbench's link model and have no test yet.
+the design review names them. The link counterexamples are top-level tests
+(Link, Protocol rules).
 
 Known issues
 ============
@@ -1524,15 +1596,16 @@ closed is not reused.
      - Nothing has been tried on a board.
      - No board is within the scope of the work.
    * - K12
-     - The FPGA does not apply rules L2 and L3 in training.
-     - ``link_core`` ignores TS1 in state 2 and leaves state 2 only on a good
-       TS2. A stalled training is restarted by the 11.6 ms time-out instead.
-   * - K13
-     - The link counterexamples (link_limit, link_early, link_ts1) have no
-       directed test.
-     - They need traffic patterns that the top-level ASIC model does not yet
-       produce. The engine counterexamples (tests/cases/model_*.txt) are run
-       by tb/run_engine_tests.sh.
+     - Rule L2 is applied with a run of 64 TS1 and a minimum of 32 TS1 that
+       the link model does not contain, and the ASIC must apply the same
+       counts. Convergence with these counts is shown only by the top-level
+       tests (link_ts1, link_early, retrain_bits), for the round trip of the
+       testbench.
+     - The model carries one flit on each wire, so the TS1 still in flight
+       after a side enters TS2 does not arise in it. A far side that goes on
+       sending TS1 for 64 flit times after the FPGA enters state 2 sends the
+       FPGA back to TS1 on stale TS1, which costs a return but is not known
+       to stop the link.
    * - K14
      - A fatal link error fences the engines through ``fence_all``, but no
        test drives it at the top level.

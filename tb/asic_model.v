@@ -89,6 +89,7 @@ module asic_model #(
     integer seed;
     integer result_stalls;
     integer corrupt_result;
+    integer result_window;
     integer i;
 
     initial begin
@@ -101,6 +102,7 @@ module asic_model #(
         if ($value$plusargs("result_stalls=%d", result_stalls)) ;
         corrupt_result = -1;
         if ($value$plusargs("corrupt_result=%d", corrupt_result)) ;
+        result_window = RESULT_WINDOW;
         for (i = 0; i < 16; i = i + 1) lane_skew[i] = 0.0;
         configure_skew();
     end
@@ -131,6 +133,29 @@ module asic_model #(
             end
             if ($value$plusargs("skew_lane=%d", lane) && $value$plusargs("skew_ps=%d", skew_ps))
                 lane_skew[lane] = skew_ps;
+        end
+    endtask
+
+    // Lanes in lag_mask trail the frame lane by one bit, lanes in lead_mask
+    // run one bit ahead, and the rest keep up to 300 ps either way. Only
+    // called while the transmitter is stopped, so no edge is reordered.
+    task set_skew(input [15:0] lead_mask, input [15:0] lag_mask);
+        integer lane;
+        integer skew_ps;
+        begin
+            for (lane = 0; lane < 16; lane = lane + 1) begin
+                // through a signed integer, since the masked draw is unsigned
+                skew_ps = ($random(seed) & 32'h7fff_ffff) % 601 - 300;
+                if (lag_mask[lane])
+                    lane_skew[lane] = unit_interval;
+                else if (lead_mask[lane])
+                    lane_skew[lane] = -unit_interval;
+                else
+                    lane_skew[lane] = skew_ps;
+            end
+            $write("       lane skew (ps):");
+            for (lane = 0; lane < 16; lane = lane + 1) $write(" %0.0f", lane_skew[lane]);
+            $write("\n");
         end
     endtask
 
@@ -167,12 +192,32 @@ module asic_model #(
     integer      train_start_ns;
     reg          expect_restart;
 
+    // training by the rules of the interface document, when follow_rules is set
+    localparam integer TS1_MINIMUM = 32;
+    localparam integer TS1_RETURN  = 64;
+    reg          follow_rules;
+    integer      ts1_first;
+    integer      ts1_quota;
+    integer      ts1_sent;
+    integer      ts1_run;
+    integer      l2_returns;
+    integer      l3_entries;
+
     // fault injection
     reg          corrupt_data;
     reg          corrupt_idle;
     reg          drop_pending;
     real         drop_length;
     reg          transmit_hold;
+    integer      corrupt_ts2;
+    integer      lose_ts2;
+    reg          lose_ts1;
+    integer      skew_after_drop;
+    reg  [15:0]  drop_lead;
+    reg  [15:0]  drop_lag;
+    integer      ts2_corrupted;
+    integer      ts2_lost;
+    integer      ts1_lost;
 
     // statistics and checks
     integer      errors;
@@ -208,6 +253,10 @@ module asic_model #(
         idle_since_ack = 0; train_start_ns = 0; expect_restart = 1'b0;
         corrupt_data = 1'b0; corrupt_idle = 1'b0; drop_pending = 1'b0; drop_length = 0.0;
         transmit_hold = 1'b1;
+        follow_rules = 1'b0; ts1_first = TS1_MINIMUM; ts1_quota = TS1_MINIMUM; ts1_sent = 0; ts1_run = 0;
+        l2_returns = 0; l3_entries = 0;
+        corrupt_ts2 = 0; lose_ts2 = 0; lose_ts1 = 1'b0; skew_after_drop = 0; drop_lead = 16'd0; drop_lag = 16'd0;
+        ts2_corrupted = 0; ts2_lost = 0; ts1_lost = 0;
         errors = 0; crc_errors_seen = 0; sequence_gaps = 0; naks_sent = 0; rewinds = 0;
         retrains = 0; torn_flits = 0; results_received = 0; ops_sent = 0; flits_sent = 0;
         flits_received = 0; sample_violations = 0; trainings_done = 0;
@@ -262,6 +311,17 @@ module asic_model #(
             rx_error       = 1'b0;
             last_rx_nak    = 1'b0;
             train_start_ns = $realtime / 1000.0;
+            ts1_sent       = 0;
+            ts1_quota      = ts1_first;
+            ts1_run        = 0;
+        end
+    endtask
+
+    // The ASIC starts training for a cause of its own, such as its stuck count.
+    task retrain;
+        begin
+            retrains = retrains + 1;
+            enter_training();
         end
     endtask
 
@@ -328,11 +388,24 @@ module asic_model #(
         begin
             is_new  = 1'b0;
             new_seq = 10'd0;
-            limit   = result_consumed + RESULT_WINDOW;
+            limit   = result_consumed + result_window[9:0];
+            // The rules leave TS1 on TS1 heard, once the quota of TS1 is sent.
+            if (follow_rules && state == ST_TS1 && ts1_seen >= 2 && ts1_sent >= ts1_quota) begin
+                state    = ST_TS2;
+                ts2_sent = 0;
+                ts2_seen = 1'b0;
+                ts1_run  = 0;
+            end
             if (state == ST_TS1) begin
                 flit = {16'hFFFF, 144'd0};
+                ts1_sent = ts1_sent + 1;
             end else if (state == ST_TS2) begin
                 flit = make_flit(KIND_TRAIN, 1'b0, op_next_new, result_expected, limit, 109'd0);
+                if (corrupt_ts2 > 0) begin
+                    flit[100]     = ~flit[100];
+                    corrupt_ts2   = corrupt_ts2 - 1;
+                    ts2_corrupted = ts2_corrupted + 1;
+                end
                 ts2_sent = ts2_sent + 1;
                 if (ts2_seen && ts2_sent >= 8) go_active();
             end else if (op_send != op_next_new) begin
@@ -463,6 +536,11 @@ module asic_model #(
                 if (drop_pending && bit_time == 5) begin
                     drop_pending = 1'b0;
                     t = t + drop_length;
+                    if (skew_after_drop != 0) begin
+                        #(10000.0);
+                        set_skew(drop_lead, drop_lag);
+                        skew_after_drop = 0;
+                    end
                 end
                 if (t > $realtime) #(t - $realtime);
                 ideal_data  = flit[16 * (9 - bit_time) +: 16];
@@ -572,22 +650,54 @@ module asic_model #(
     endtask
 
     // ---------------------------------------------------------------- receiver protocol
-    task receive_flit(input [159:0] flit, input real end_time);
-        reg [9:0] ack;
-        reg [1:0] engine;
+    task receive_flit(input [159:0] flit_in, input real end_time);
+        reg [159:0] flit;
+        reg [9:0]   ack;
+        reg [1:0]   engine;
+        reg         is_ts1;
+        reg         is_other;
         begin
-            if (flit[159:144] == 16'hFFFF && flit[143:0] == 144'd0) begin
+            // flits lost on the way in
+            flit   = flit_in;
+            is_ts1 = (flit[159:144] == 16'hFFFF && flit[143:0] == 144'd0);
+            if (is_ts1 && lose_ts1) begin
+                flit[100] = ~flit[100];
+                ts1_lost  = ts1_lost + 1;
+            end else if (!is_ts1 && lose_ts2 > 0 && flit[159:158] == KIND_TRAIN
+                         && crc16(flit[159:16]) == flit[15:0]) begin
+                flit[100] = ~flit[100];
+                lose_ts2  = lose_ts2 - 1;
+                ts2_lost  = ts2_lost + 1;
+            end
+            is_ts1   = (flit[159:144] == 16'hFFFF && flit[143:0] == 144'd0);
+            is_other = !is_ts1 && crc16(flit[159:16]) == flit[15:0]
+                       && (flit[159:158] == KIND_IDLE || flit[159:158] == KIND_DATA);
+            if (!is_ts1) ts1_run = 0;
+
+            if (is_ts1) begin
                 ts1_seen = ts1_seen + 1;
                 if (state == ST_ACTIVE) begin
                     retrains = retrains + 1;
                     enter_training();
                     ts1_seen = 1;
+                end else if (follow_rules && state == ST_TS2) begin
+                    // rule L2, after an unbroken run that outlasts a round trip
+                    ts1_run = ts1_run + 1;
+                    if (ts1_run >= TS1_RETURN) begin
+                        state      = ST_TS1;
+                        ts1_sent   = 0;
+                        ts1_quota  = TS1_MINIMUM;
+                        ts1_seen   = 0;
+                        ts1_run    = 0;
+                        l2_returns = l2_returns + 1;
+                    end
                 end
             end else if (crc16(flit[159:16]) != flit[15:0]) begin
                 crc_errors_seen = crc_errors_seen + 1;
                 if (state == ST_ACTIVE) rx_error = 1'b1;
             end else if (flit[159:158] == KIND_TRAIN) begin
-                if (state == ST_TS1) state = ST_TS2;
+                lose_ts1 = 1'b0;
+                if (state == ST_TS1 && !follow_rules) state = ST_TS2;
                 if (state == ST_TS2) begin
                     ts2_seen  = 1'b1;
                     peer_ack  = flit[146:137];
@@ -596,7 +706,14 @@ module asic_model #(
                 take_credit(flit);
             end else if (flit[159:158] == KIND_CTRL) begin
                 report_error("reserved control flit received");
-            end else if (state == ST_ACTIVE) begin
+            end else if (state == ST_TS2 && follow_rules) begin
+                // rule L3, then handled below as in the active state
+                peer_ack   = flit[146:137];
+                l3_entries = l3_entries + 1;
+                go_active();
+            end
+
+            if (is_other && state == ST_ACTIVE) begin
                 ack = flit[146:137];
                 if (ahead(ack, op_acked) <= ahead(op_next_new, op_acked)) begin
                     if (ack != op_acked) idle_since_ack = 0;

@@ -34,7 +34,8 @@ if [ ${#tests[@]} -eq 0 ]; then
         # must each land on a data flit.
         tests=("smoke +ops=300" "link_errors" "reset_rx +ops=150" "registers")
     else
-        tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg directed latency latency_pair)
+        tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg directed latency latency_pair
+               link_limit link_early link_ts1 retrain_bits retrain_skew)
     fi
 fi
 

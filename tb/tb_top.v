@@ -1070,6 +1070,285 @@ module tb_top;
         end
     endtask
 
+    // ---------------------------------------------------------------- training moves
+    // Moves of link_core out of state 2, counted for the training tests. A
+    // netlist keeps no internal names, so there they stay at zero.
+    integer ts2_returns;
+    integer ts2_restarts;
+    integer early_entries;
+    integer early_on_data;
+    integer longest_run;
+    reg [2:0] state_last;
+    reg       trace_training;
+    integer   asic_state_last;
+
+    initial begin
+        trace_training = $test$plusargs("trace_training");
+        asic_state_last = 0;
+        ts2_returns = 0;
+        ts2_restarts = 0;
+        early_entries = 0;
+        early_on_data = 0;
+        longest_run = 0;
+        state_last = 3'd0;
+    end
+
+`ifndef NETLIST
+    always @(posedge dut.core_clk) begin
+        if (state_last == 3'd2 && dut.link_state == 3'd1) ts2_returns = ts2_returns + 1;
+        if (state_last == 3'd2 && dut.link_state == 3'd0) ts2_restarts = ts2_restarts + 1;
+        if (dut.link.early_go) begin
+            early_entries = early_entries + 1;
+            if (dut.link.rx_data) early_on_data = early_on_data + 1;
+        end
+        if (dut.link.ts1_run > longest_run) longest_run = dut.link.ts1_run;
+        if (trace_training && (dut.link_state != state_last || asic.state != asic_state_last))
+            $display("%0t ns: link_core state %0d, aligned %b, ASIC state %0d", $realtime / 1000.0,
+                     dut.link_state, dut.link.aligned_seen, asic.state);
+        asic_state_last = asic.state;
+        state_last = dut.link_state;
+    end
+`endif
+
+    // ---------------------------------------------------------------- result limit
+    // Counterexample link_limit: a limit exactly half the sequence space ahead
+    // of the next result reads as behind, so no result may leave until the
+    // host brings it back to 511 ahead.
+    task test_link_limit;
+        reg [31:0] retrains_before;
+        reg [31:0] data;
+        integer    results_before;
+        integer    held;
+        integer    engine;
+        begin
+            random_ops(op_count / 3);
+            wait_idle(200, "before the limit is raised");
+            read_reg(REG_LINK_RETRAINS, retrains_before);
+
+            asic.result_window = 512;
+            #(1000000.0);
+            results_before = asic.results_received;
+            random_ops(op_count);
+            #(40000000.0);
+            held = 0;
+            for (engine = 0; engine < 4; engine = engine + 1) held = held + model_pending(engine);
+            $display("       limit 512 ahead: %0d results received in 40 us, %0d owed by the engines",
+                     asic.results_received - results_before, held);
+            check(asic.results_received == results_before, "no result leaves while the limit is 512 ahead (L1)");
+            check(held > 0, "operations were accepted and their results held back");
+
+            asic.result_window = 511;
+            wait_idle(400, "after the limit returns to 511 ahead");
+            read_reg(REG_LINK_RETRAINS, data);
+            check(data == retrains_before, "the link stays active while results are held");
+        end
+    endtask
+
+    // ---------------------------------------------------------------- TS2 lost
+    // Counterexample link_early. Every TS2 of one side is lost, and that side's
+    // partner goes active on it anyway. The side left in TS2 must end training
+    // on the first good idle or data flit (L3), well before the 11.6 ms
+    // training time-out.
+    task test_link_early;
+        integer corrupted;
+        integer entries;
+        integer on_data;
+        integer restarts;
+        begin
+            asic.follow_rules = 1'b1;
+            entries  = early_entries;
+            on_data  = early_on_data;
+            restarts = ts2_restarts;
+
+            // FPGA waits, data first
+            random_ops(op_count);
+            #(2000000.0);
+            asic.corrupt_ts2 = 1000;
+            asic.link_drop(3000);
+            #(4000000.0);
+            wait_link(100, "FPGA in TS2 ends training on a data flit");
+            corrupted = asic.ts2_corrupted;
+            asic.corrupt_ts2 = 0;
+            $display("       %0d TS2 of the ASIC lost, %0d early entries (%0d on data)",
+                     corrupted, early_entries - entries, early_on_data - on_data);
+            check(corrupted >= 8, "every TS2 of the ASIC was lost");
+            check(early_entries - entries == 1 && early_on_data - on_data == 1, "FPGA left TS2 on a data flit (L3)");
+            wait_idle(400, "after training ended on a data flit");
+
+            // FPGA waits, idle first
+            asic.corrupt_ts2 = 1000;
+            asic.link_drop(3000);
+            #(4000000.0);
+            wait_link(100, "FPGA in TS2 ends training on an idle flit");
+            asic.corrupt_ts2 = 0;
+            check(early_entries - entries == 2 && early_on_data - on_data == 1, "FPGA left TS2 on an idle flit (L3)");
+
+            // ASIC waits, as in the model
+            random_ops(op_count / 2);
+            #(2000000.0);
+            asic.lose_ts2 = 1000;
+            asic.link_drop(3000);
+            #(4000000.0);
+            wait_link(100, "ASIC in TS2 ends training on the FPGA's flits");
+            $display("       %0d TS2 of the FPGA lost, ASIC early entries %0d", asic.ts2_lost, asic.l3_entries);
+            asic.lose_ts2 = 0;
+            check(asic.ts2_lost >= 8 && asic.l3_entries == 1, "ASIC left TS2 on the FPGA's first idle or data flit");
+            check(ts2_restarts == restarts, "no training restarted by its time-out");
+            $display("       longest TS1 run in state 2: %0d flits", longest_run);
+            wait_idle(400, "after the TS2 losses");
+        end
+    endtask
+
+    // ---------------------------------------------------------------- TS1 never sent
+    // Counterexample link_ts1. One side moves to TS2 before its partner has
+    // heard any TS1 from it, and the partner waits in TS1. The side in TS2
+    // must return to TS1 (L2).
+    task test_link_ts1;
+        integer returns;
+        integer restarts;
+        begin
+            asic.follow_rules = 1'b1;
+            returns  = ts2_returns;
+            restarts = ts2_restarts;
+
+            // ASIC moves on after two TS1, as in the model
+            random_ops(op_count);
+            #(2000000.0);
+            asic.ts1_first = 0;
+            asic.link_drop(3000);
+            #(4000000.0);
+            wait_link(150, "ASIC returns to TS1 for the FPGA");
+            asic.ts1_first = asic.TS1_MINIMUM;
+            $display("       ASIC returns to TS1: %0d", asic.l2_returns);
+            check(asic.l2_returns >= 1, "ASIC in TS2 returned to TS1 on the FPGA's TS1");
+            wait_idle(400, "after the ASIC's return to TS1");
+
+            // FPGA moves on while every TS1 toward the ASIC is lost
+            random_ops(op_count);
+            #(2000000.0);
+            asic.lose_ts1 = 1'b1;
+            asic.retrain();
+            #(4000000.0);
+            wait_link(150, "FPGA returns to TS1 for the ASIC");
+            $display("       %0d TS1 of the FPGA lost, FPGA returns to TS1: %0d",
+                     asic.ts1_lost, ts2_returns - returns);
+            check(asic.ts1_lost > 0, "TS1 toward the ASIC were lost");
+            check(ts2_returns > returns, "FPGA in TS2 returned to TS1 on the ASIC's TS1 (L2)");
+            check(ts2_restarts == restarts, "no training restarted by its time-out");
+            wait_idle(400, "after the FPGA's return to TS1");
+        end
+    endtask
+
+    // ---------------------------------------------------------------- retraining with skew
+    // Each engine holds headers and receives that nothing else matches. The
+    // link then retrains in mid-traffic after a stopped forwarded clock and
+    // after an ASIC reset, each time with new whole-bit lane skews. The lists
+    // must come through both, and the stored entries are matched at the end.
+    // After the reset, retrain_skew keeps five lanes within 300 ps of the
+    // frame lane, and retrain_bits moves them one bit late.
+    localparam [15:0] FIRST_LEAD  = 16'h5555;
+    localparam [15:0] FIRST_LAG   = 16'hAAAA;
+    localparam [15:0] SECOND_LEAD = 16'h07E0;
+    localparam [15:0] SECOND_LAG  = 16'h001F;
+    localparam [15:0] WHOLE_LAG   = 16'hF81F;
+    localparam integer KEPT       = 24;
+
+    task check_lane_summary(input [15:0] lead, input [15:0] lag, input [8*40:1] what);
+        reg [31:0] data;
+        integer    lane;
+        integer    leading;
+        integer    lagging;
+        begin
+            leading = 0;
+            lagging = 0;
+            for (lane = 0; lane < 16; lane = lane + 1) begin
+                leading = leading + lead[lane];
+                lagging = lagging + lag[lane];
+            end
+            read_reg(REG_LINK_STATE, data);
+            $display("       LINK_STATE %h: %0d lanes lead, %0d lag (skew set %0d and %0d)",
+                     data, data[15:12], data[11:8], leading, lagging);
+            check(data[15:12] == leading && data[11:8] == lagging, {"lane offsets measured: ", what});
+        end
+    endtask
+
+    task check_lists(input [8*40:1] what);
+        reg [31:0] unexpected;
+        reg [31:0] posted;
+        integer    engine;
+        integer    model_headers;
+        integer    model_receives;
+        begin
+            for (engine = 0; engine < 4; engine = engine + 1) begin
+                read_engine(engine, 0, unexpected);
+                read_engine(engine, 1, posted);
+                case (engine)
+                    0: begin model_headers = engine_check[0].sb.model.hdr_n; model_receives = engine_check[0].sb.model.rcv_n; end
+                    1: begin model_headers = engine_check[1].sb.model.hdr_n; model_receives = engine_check[1].sb.model.rcv_n; end
+                    2: begin model_headers = engine_check[2].sb.model.hdr_n; model_receives = engine_check[2].sb.model.rcv_n; end
+                    default: begin model_headers = engine_check[3].sb.model.hdr_n; model_receives = engine_check[3].sb.model.rcv_n; end
+                endcase
+                check(unexpected[28:16] == model_headers && posted[10:0] == model_receives,
+                      {"lists equal the model: ", what});
+                if (unexpected[28:16] != model_headers || posted[10:0] != model_receives)
+                    $display("       engine %0d: %0d headers and %0d receives, model %0d and %0d", engine,
+                             unexpected[28:16], posted[10:0], model_headers, model_receives);
+            end
+        end
+    endtask
+
+    task test_retrain_skew(input [15:0] second_lead, input [15:0] second_lag);
+        integer engine;
+        integer k;
+        begin
+            asic.follow_rules = 1'b1;
+
+            // lists that only the final matches touch
+            for (engine = 0; engine < 4; engine = engine + 1)
+                for (k = 0; k < KEPT; k = k + 1) begin
+                    send_op(`OP_HEADER,  engine, 16'd7, k % 12, 31'd500 + k, 1'b0);
+                    send_op(`OP_RECEIVE, engine, 16'd8, (k % 3 == 0) ? `ANY_SOURCE : k % 12, 31'd600 + k, 1'b0);
+                end
+            wait_idle(200, "lists filled");
+            check_lists("before retraining");
+
+            // stopped forwarded clock
+            random_ops(op_count);
+            #(2000000.0);
+            asic.drop_lead = FIRST_LEAD;
+            asic.drop_lag = FIRST_LAG;
+            asic.skew_after_drop = 1;
+            asic.link_drop(5000);
+            #(6000000.0);
+            wait_link(150, "after a stopped clock with new skew");
+            check_lane_summary(FIRST_LEAD, FIRST_LAG, "after the stopped clock");
+
+            // ASIC reset
+            random_ops(op_count);
+            #(2000000.0);
+            fork
+                asic.asic_reset(2000);
+                begin
+                    #(500000.0);
+                    asic.set_skew(second_lead, second_lag);
+                end
+            join
+            wait_link(150, "after an ASIC reset with new skew");
+            check_lane_summary(second_lead, second_lag, "after the ASIC reset");
+            wait_idle(400, "traffic through both retrains");
+            check_lists("after both retrains");
+
+            // match what was kept
+            for (engine = 0; engine < 4; engine = engine + 1)
+                for (k = 0; k < KEPT; k = k + 1) begin
+                    send_op(`OP_RECEIVE, engine, 16'd7, k % 12, 31'd500 + k, 1'b0);
+                    send_op(`OP_HEADER,  engine, 16'd8, k % 12, 31'd600 + k, 1'b0);
+                end
+            wait_idle(200, "kept entries matched");
+            check_lists("after the kept entries are matched");
+        end
+    endtask
+
     // ---------------------------------------------------------------- four-state run
     // One reset of each domain with a little traffic around it, for Icarus.
     task test_fourstate;
@@ -1127,6 +1406,11 @@ module tb_top;
         else if (test_name == "latency")      test_latency();
         else if (test_name == "latency_pair") test_latency_pair();
         else if (test_name == "fourstate")    test_fourstate();
+        else if (test_name == "link_limit")   test_link_limit();
+        else if (test_name == "link_early")   test_link_early();
+        else if (test_name == "link_ts1")     test_link_ts1();
+        else if (test_name == "retrain_skew") test_retrain_skew(SECOND_LEAD, SECOND_LAG);
+        else if (test_name == "retrain_bits") test_retrain_skew(SECOND_LEAD, WHOLE_LAG);
         else check(1'b0, "known test name");
 
         finish_run();

@@ -10,7 +10,9 @@ module link_core #(
     parameter ACTIVITY_TIMEOUT  = 90,
     parameter REPLAY_TIMEOUT    = 2048,
     parameter STUCK_LIMIT       = 16,
-    parameter TRAIN_TIMEOUT     = 1048576
+    parameter TRAIN_TIMEOUT     = 1048576,
+    parameter TS1_MINIMUM       = 32,
+    parameter TS1_RETURN        = 64
 ) (
     input  wire          clk,
     input  wire          rst,
@@ -172,7 +174,11 @@ module link_core #(
     wire       rx_bad    = r2_valid && !r2_ts1 && !r2_crc_good;
     wire       rx_ts2    = rx_good && (rx_kind == `KIND_TRAIN) && !r2_flit[`FLIT_NAK];
     wire       rx_data   = rx_good && (rx_kind == `KIND_DATA);
+    wire       rx_idle   = rx_good && (rx_kind == `KIND_IDLE);
     wire       active    = (state == ST_ACTIVE);
+    wire       early     = (state == ST_TS2) && (rx_data || rx_idle);
+    wire       early_go;
+    wire       rx_active = active || early_go;
 
     reg  [9:0] rx_expected;
     reg        rx_error;
@@ -180,9 +186,9 @@ module link_core #(
     wire [1:0] rx_engine   = r2_flit[120:119];
     wire       seq_match   = (r2_flit[`FLIT_SEQ] == rx_expected);
     wire       engine_room = op_ready[rx_engine];
-    wire       accept      = active && rx_data && seq_match && engine_room;
-    wire       violation   = active && rx_data && seq_match && !engine_room;
-    wire       error_flit  = active && (rx_bad || (rx_data && !(seq_match && engine_room)));
+    wire       accept      = rx_active && rx_data && seq_match && engine_room;
+    wire       violation   = rx_active && rx_data && seq_match && !engine_room;
+    wire       error_flit  = rx_active && (rx_bad || (rx_data && !(seq_match && engine_room)));
     wire       episode     = error_flit && !rx_error;
 
     // ---------------------------------------------------------------- dispatch
@@ -209,17 +215,19 @@ module link_core #(
             if (accept)
                 rx_expected <= rx_expected + 10'd1;
 
-            if (enter_active || accept)
+            if (accept)
                 rx_error <= 1'b0;
             else if (error_flit)
                 rx_error <= 1'b1;
+            else if (enter_active)
+                rx_error <= 1'b0;
 
             if (!rx_error || accept || error_cycles == REPLAY_TIMEOUT - 1)
                 error_cycles <= 12'd0;
             else
                 error_cycles <= error_cycles + 12'd1;
 
-            if (enter_active || accept)
+            if (accept || (enter_active && !episode))
                 stuck <= 5'd0;
             else if ((episode || (rx_error && error_cycles == REPLAY_TIMEOUT - 1)) && stuck != STUCK_LIMIT)
                 stuck <= stuck + 5'd1;
@@ -239,7 +247,7 @@ module link_core #(
         if (rst) begin
             h_valid <= 1'b0;
         end else begin
-            h_valid <= rx_good && active && !(rx_kind == `KIND_TRAIN && r2_flit[`FLIT_NAK]);
+            h_valid <= rx_good && rx_active && !(rx_kind == `KIND_TRAIN && r2_flit[`FLIT_NAK]);
         end
     end
 
@@ -253,7 +261,7 @@ module link_core #(
     always @(posedge clk) begin
         if (rst)
             result_limit <= 10'd0;
-        else if (rx_good && (active || rx_ts2))
+        else if (rx_good && (rx_active || rx_ts2))
             result_limit <= r2_flit[`FLIT_CREDIT_CNT];
     end
 
@@ -301,6 +309,10 @@ module link_core #(
     wire [9:0] ack_to_send  = h_ack - send_ptr;
     wire [9:0] ts2_offset   = ts2_ack - acked;
     wire [9:0] ts2_to_new   = next_new - ts2_ack;
+    wire [9:0] early_ack    = r2_flit[`FLIT_ACK];
+    wire [9:0] early_offset = early_ack - acked;
+    wire       early_range  = (early_offset <= new_offset);
+    wire [9:0] resume_ack   = early ? early_ack : ts2_ack;
     wire [9:0] limit_room   = result_limit - next_new;
     wire       ack_in_range = !ack_offset[9] && !ack_to_new[9];
 
@@ -418,8 +430,8 @@ module link_core #(
             replay_timer <= 12'd0;
             issued_new   <= 1'b0;
         end else if (enter_active) begin
-            acked        <= ts2_ack;
-            send_ptr     <= ts2_ack;
+            acked        <= resume_ack;
+            send_ptr     <= resume_ack;
             nak_last     <= 1'b0;
             replay_timer <= 12'd0;
             issued_new   <= 1'b0;
@@ -577,11 +589,14 @@ module link_core #(
     reg  [20:0] train_cycles;
     reg  [3:0]  ts2_sent;
     reg         ts2_seen;
+    reg  [5:0]  ts1_sent;
+    reg  [6:0]  ts1_run;
     reg         fatal;
     reg         retrained_pulse;
 
     wire train_timeout  = (train_cycles == TRAIN_TIMEOUT - 1);
     wire ts1_heard      = !rx_fifo_busy && aligned_seen && (rx_ts1 || rx_ts2);
+    wire ts1_quota      = (ts1_sent == TS1_MINIMUM[5:0]);
     reg         ts2_fresh;
     reg         ts2_in_range;
     wire ts2_done       = ts2_seen && !ts2_fresh && (ts2_sent >= 4'd8);
@@ -589,9 +604,21 @@ module link_core #(
     wire retrain_cause  = !rx_alive || !aligned_seen || asic_reset_seen || stuck_trigger ||
                           rx_ts1 || retrain_request;
     wire fatal_cause    = p4_valid && p4_bad;
+    wire train_abort    = asic_reset_seen || train_timeout || !rx_alive;
 
-    assign enter_active = (state == ST_TS2) && ts2_done && ts2_in_range && !fatal_cause &&
-                          !asic_reset_seen && !train_timeout && rx_alive;
+    // TS1 still in flight from the far side's own TS1 state arrives for about a
+    // round trip after state 2 is entered. Only an unbroken run of TS1_RETURN
+    // flits shows a far side that waits in TS1, which rule L2 answers.
+    wire ts1_return     = (state == ST_TS2) && rx_ts1 && aligned_seen &&
+                          (ts1_run == TS1_RETURN[6:0] - 7'd1);
+
+    // A good idle or data flit in state 2 ends training at its own ack (rule L3),
+    // and the flit is then received as in state 3.
+    wire early_fatal    = early && !early_range;
+
+    assign early_go     = early && early_range && !fatal_cause && !train_abort;
+    assign enter_active = early_go || ((state == ST_TS2) && !early && !ts1_return && ts2_done &&
+                                       ts2_in_range && !fatal_cause && !train_abort);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -603,6 +630,8 @@ module link_core #(
             ts2_fresh       <= 1'b0;
             ts2_in_range    <= 1'b0;
             ts2_ack         <= 10'd0;
+            ts1_sent        <= 6'd0;
+            ts1_run         <= 7'd0;
             fatal           <= 1'b0;
             retrained_pulse <= 1'b0;
         end else begin
@@ -618,6 +647,17 @@ module link_core #(
 
             if (p4_valid && p4_kind == TX_TS2 && ts2_sent != 4'd15)
                 ts2_sent <= ts2_sent + 4'd1;
+
+            if (state == ST_RESET && reset_cycles == 10'd0)
+                ts1_sent <= 6'd0;
+            else if (p4_valid && p4_kind == TX_TS1 && !ts1_quota)
+                ts1_sent <= ts1_sent + 6'd1;
+
+            // TS1 run in state 2
+            if (state != ST_TS2 || (r2_valid && !r2_ts1))
+                ts1_run <= 7'd0;
+            else if (rx_ts1 && aligned_seen && ts1_run != TS1_RETURN[6:0] - 7'd1)
+                ts1_run <= ts1_run + 7'd1;
 
             if (state == ST_TS1 || state == ST_TS2)
                 train_cycles <= train_cycles + 21'd1;
@@ -637,10 +677,10 @@ module link_core #(
                     end
 
                     ST_TS1: begin
-                        if (asic_reset_seen || train_timeout || !rx_alive) begin
+                        if (train_abort) begin
                             state        <= ST_RESET;
                             reset_cycles <= 10'd0;
-                        end else if (ts1_heard) begin
+                        end else if (ts1_heard && ts1_quota) begin
                             state    <= ST_TS2;
                             ts2_sent <= 4'd0;
                             ts2_seen <= 1'b0;
@@ -648,17 +688,21 @@ module link_core #(
                     end
 
                     ST_TS2: begin
-                        if (asic_reset_seen || train_timeout || !rx_alive) begin
+                        if (train_abort) begin
                             state        <= ST_RESET;
                             reset_cycles <= 10'd0;
-                        end else if (ts2_done) begin
-                            if (ts2_in_range) begin
-                                state           <= ST_ACTIVE;
-                                retrained_pulse <= 1'b1;
-                            end else begin
-                                state <= ST_FATAL;
-                                fatal <= 1'b1;
-                            end
+                        end else if (ts1_return) begin
+                            state    <= ST_TS1;
+                            ts1_sent <= 6'd0;
+                        end else if (early_fatal) begin
+                            state <= ST_FATAL;
+                            fatal <= 1'b1;
+                        end else if (enter_active) begin
+                            state           <= ST_ACTIVE;
+                            retrained_pulse <= 1'b1;
+                        end else if (ts2_done && !ts2_in_range) begin
+                            state <= ST_FATAL;
+                            fatal <= 1'b1;
                         end
                     end
 
