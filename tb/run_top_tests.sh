@@ -32,10 +32,11 @@ if [ ${#tests[@]} -eq 0 ]; then
     if [ $mode = ci ]; then
         # link_errors keeps its full traffic, because its injected CRC errors
         # must each land on a data flit.
-        tests=("smoke +ops=300" "link_errors" "reset_rx +ops=150" "registers")
+        tests=("smoke +ops=300" "link_errors" "reset_rx +ops=150" "registers" "link_ts1")
     else
         tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg directed latency latency_pair
-               ecc_bucket ecc_posted ecc_handle ecc_queue ecc_replay)
+               ecc_bucket ecc_posted ecc_handle ecc_queue ecc_replay
+               link_limit link_early link_ts1 retrain_bits retrain_skew)
     fi
 fi
 
