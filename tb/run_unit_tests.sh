@@ -18,6 +18,7 @@ declare -A sources=(
     [tb_link_core]="rtl/common/crc16_144.v rtl/common/async_fifo.v rtl/link/link_core.v rtl/link/result_merge.v"
     [tb_bucket_unit]="$(ls rtl/engine/bucket_*.v | tr '\n' ' ')"
     [tb_posted_unit]="rtl/engine/posted_unit.v"
+    [tb_match_lane]="rtl/engine/match_lane.v"
 )
 
 # ---------------------------------------------------------------- one test
@@ -43,7 +44,7 @@ run_one() {
     fi
 }
 
-tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit"}
+tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit tb_match_lane"}
 rm -f "$build"/*.verdict
 for test in $tests; do
     run_one "$test" &
