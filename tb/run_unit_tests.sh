@@ -19,6 +19,7 @@ declare -A sources=(
     [tb_bucket_unit]="$(ls rtl/engine/bucket_*.v | tr '\n' ' ')"
     [tb_posted_unit]="rtl/engine/posted_unit.v"
     [tb_async_fifo]="rtl/common/async_fifo.v"
+    [tb_match_lane]="rtl/engine/match_lane.v"
 )
 
 # ---------------------------------------------------------------- one test
@@ -44,7 +45,7 @@ run_one() {
     fi
 }
 
-tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit tb_async_fifo"}
+tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit tb_async_fifo tb_match_lane"}
 rm -f "$build"/*.verdict
 for test in $tests; do
     run_one "$test" &
