@@ -565,6 +565,9 @@ order, with two exceptions.
 * HDR_MATCHED for a header whose posted search hit leaves as soon as the
   search resolves. It can overtake results of earlier operations of the same
   engine that are still in progress, but never another such HDR_MATCHED.
+  Two headers that share one posted sweep finish in operation order, so the
+  earlier header's HDR_MATCHED leaves first and the later one follows at
+  least two ``core_clk`` cycles after it.
 * HDR_MATCHED for a waiting header that an earlier receive claimed when it was
   appended leaves immediately after that receive's RCV_POSTED, ahead of the
   operations between the two.
@@ -1012,9 +1015,11 @@ of the outcomes listed, and the testbench accepts each of them.
        side retires receives one at a time, and the later one never sees the
        taken header.
    * - Two headers of one engine want one receive
-     - The earlier header in operation order takes it. Posted searches run one
-       at a time in operation order, and a waiting header claims before any
-       later search, so the later header never sees the taken receive.
+     - The earlier header in operation order takes it. Two headers in one
+       posted sweep compare each row together, and the earlier one chooses
+       first. A receive taken by an earlier sweep is skipped until it is
+       removed, and a waiting header claims before any later search, so the
+       later header never takes the taken receive.
    * - A claim on append and a later header's search
      - The posted side performs a header's search with its entry into the
        waiting list as one step, and an append's compare with the waiting list

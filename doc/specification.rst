@@ -987,11 +987,63 @@ bucket side.
 * For a RECEIVE it reserves one posted slot.
 * For a HEADER it searches the committed posted store, first the head window
   and then RAM rows of four from the end of the window. A hit takes the
-  receive, removes it (window compaction, or a row shift behind the result)
-  and emits HDR_MATCHED at once.
+  receive and emits HDR_MATCHED at once. A hit in the window is compacted in
+  registers. A hit behind the window is removed later by a row shift.
 * A miss reserves a bucket slot in the header's bank (free slots of the bank
   less the slots already reserved, and stamp room) and puts the header in the
   waiting list.
+
+A search of the RAM rows is a sweep, one row per cycle from the head. A
+second header joins the sweep when the operation behind the first is a
+header that misses the window, while rows of the first pass are still to be
+read and while the waiting list and the removal queue have room for both.
+Every row is then compared with both headers in the same cycle, and the
+earlier header takes its first match in the row before the later one
+chooses, so the later header never takes the receive that the earlier one
+takes. A header that joined after the first rows had passed the compare
+reads them again once the first pass has ended. A match found there lies
+ahead of any match from the first pass, so it is taken instead. Each header
+therefore takes the first receive by position that it satisfies and that
+the earlier header did not take. A third header waits for the next sweep.
+
+The two headers finish in operation order, the later at least two cycles
+after the earlier, and each enters the waiting list or emits HDR_MATCHED when
+it finishes. No append runs while a sweep is open, so rules E3 to E5
+(Sequencing rules) hold as they do for one header. When the earlier header
+fails its reservation, or misses with no reservation once P has caught up,
+the later header is dropped without a result and is visited again
+afterwards.
+
+A receive taken behind the window enters a removal queue and is skipped by
+every later search until its shift starts. A shift starts only while P is
+idle and no other shift is running. It moves every entry from the head up
+to the taken one a place toward the tail and advances the head, so queued
+slots ahead of the taken one are rebased by one position at that moment.
+From then on the store is read in the shifted layout. The rows not yet
+rewritten are converted on every read from the raw row and the last entry
+of the row before it, held in a register, and a read of the first such row
+also writes it back. Shift reads use only cycles in which P is idle, and
+they pause as soon as a header is read from the operation queue. A search
+reads its rows in order from the head, so it passes the first unrewritten
+row with the carry at hand and rewrites the rest of the shift as it goes. A
+shift read is decided a cycle ahead, and a search or an append starts once
+the shift reads already issued have returned, at most three cycles later.
+A taken receive at the head needs no shift, and a refill that finds one at
+the head drops it and reads again.
+
+The limits of the sweep are given in the following table.
+
+===========================================  ========================================
+Item                                         Value
+===========================================  ========================================
+Headers in one sweep                         2
+Removal queue                                4 slots
+Room for a search to start                   1 removal slot, 1 waiting-list entry
+Room for a header to join                    2 removal slots, 2 waiting-list entries
+Earliest join                                1 cycle after the header reaches P's
+                                             second fetch slot
+Shift rate                                   1 row per idle read cycle
+===========================================  ========================================
 
 The bucket side (B, the sequencer in ``engine`` with ``bucket_unit``) retires
 every operation strictly in operation order, one at a time.
@@ -1009,9 +1061,9 @@ every operation strictly in operation order, one at a time.
 
 Because every access to the bucket store (insert, walk, removal) is made by B
 in operation order, one at a time, a walk never overlaps an insert or another
-removal of the same engine. P performs its searches, removals and appends one
-at a time as well. The posted search and shift, and the bucket walk, need no
-forwarding of in-flight writes.
+removal of the same engine. P runs one sweep, append or refill at a time, and
+a shift still in progress is seen by every read through the row conversion
+and the removal queue. Neither side needs forwarding of in-flight writes.
 
 Waiting list and claims
 -----------------------
@@ -1267,42 +1319,64 @@ Serialize (10 bit times) and output                       25
 Total                                                     549    574.2
 ================================================  ======  =====  ==========
 
-The measured figure is the worst of the four head lanes in the top-level
-latency test at commit adb9c66 (574.2, 562.4, 550.7 and 572.4 ns for head
-lanes 0 to 3), 25.8 ns inside the limit. The allocation leaves 51 ns. Of the
-allocated total, 327 ns is fixed path and the search takes
-S = 2 + R + 3 cycles for R RAM rows (S = 3 for a hit in the window). Lowering
-``TX_FILL`` to 9 removes one flit from the transmit FIFO (17 ns).
+The measured figure is the worst of the four engines in the top-level
+``latency`` test (574.2, 562.4, 550.7 and 572.4 ns, commit adb9c66 and RTL of
+this change), 25.8 ns inside the limit. Note that this test leaves the array
+head in lane 0 in every engine. Its receive and header pairs meet as a claim
+on append and never reach the array, so the four figures differ only in link
+phase. With the head in lanes 1 to 3 the search reads one row more, which
+this test does not measure. The allocation leaves 51 ns. Of the allocated total, 327 ns is fixed
+path and the search takes S = 2 + R + 3 cycles for R RAM rows (S = 3 for a
+hit in the window). Lowering ``TX_FILL`` to 9 removes one flit from the
+transmit FIFO (17 ns).
 
-Header queued behind a header
------------------------------
+Headers that share a sweep
+--------------------------
 
-P performs one search at a time. A header queued behind another header of
-its engine therefore also waits for that search. A removal by row shift
-moves rows forward with the displaced entry carried in a register, so the
-next search can start two cycles after the earlier search resolves and follow
-the shift row by row. With arrival spacing D (at least one flit time,
-16.7 ns), the later header's latency is
+A header that arrives while an earlier header of its engine is searching
+joins that sweep (Posted side and bucket side) and does not wait for it. It
+finishes when its own search has ended and the earlier header has finished,
+and at least two cycles after the earlier one, because both results leave
+through one register. With arrival spacing D (at least one flit time,
+16.7 ns), its latency is
 
-   327 ns + (S1 + 2) x 11.1 ns - D + S2 x 11.1 ns.
+   327 ns + max(S1 + 2, S2 + W) x 11.1 ns - D
 
-The limit holds when S1 + S2 <= 24 cycles at D = 16.7 ns. When the later
-header hits at position 63 (S2 = 20), the earlier one must therefore hit in
-the posted window (S1 = 3). A miss of the earlier header costs the same as a
-hit at the end of the list.
+where S1 and S2 are the two searches counted from the start of the sweep and
+W is the number of rows that had passed the compare before the later header
+joined. These rows are read again at the end of the first pass, which adds
+nothing while the first header's search is the longer one. Two headers one
+flit apart that hit positions 60 and 59 with the head in lane 0 give S1 =
+S2 = 19, so the later one leaves after 327 + 21 x 11.1 - 16.7 = 543 ns. For
+positions 63 and 62 with the head in lane 3, S1 = 20 and the later header
+leaves after 555 ns.
 
-Back-to-back deep hits
-----------------------
+A removal behind the window no longer delays a later search by its shift.
+The shift uses idle read cycles, and a search waits at most three cycles for
+the shift reads already issued (Posted side and bucket side).
 
-Two headers hit positions 60 and 59 of a 64-entry list, one flit apart. The
-first reads 14 rows (S1 = 19) and leaves at 327 + 19 x 11.1 = 538 ns. The
-second starts its search 21 cycles after the first started, reads 14 rows
-(S2 = 19) and leaves at 327 + 21 x 11.1 - 16.7 + 19 x 11.1 = 754 ns after its
-own first bit. The top-level test ``latency_pair`` measures 940.9 ns for the
-second header, so the second search starts later than this arithmetic
-assumes, and the difference of about 17 cycles has not been traced. Either
-figure exceeds the limit. It is open (Known issues), listed in the design
-review (DR-11) and kept in tests/known_misses.tsv.
+The measured latencies of the later header of a pair, and of the third of
+three headers one flit apart, are given in the following table. The pair at
+60 and 59 with the head in lane 0 is the top-level ``latency_pair`` test. The
+other cases were run with a copy of the top-level testbench that first moves
+the array head into the lane named, with the RTL of this change before its
+last timing edits, and that copy is not part of the repository.
+
+================================================  =========  =========  =========  =========
+Case                                              Lane 0     Lane 1     Lane 2     Lane 3
+================================================  =========  =========  =========  =========
+Single hit at 63 (``latency``, head in lane 0)    574.2
+Pair at 60 and 59, later header                   574.2      566.7      587.4      559.4
+Pair at 63 and 62, later header                   574.2      593.9      598.0      586.5
+Three at 63, 62 and 61, third header              819.9      822.9      843.6      798.9
+================================================  =========  =========  =========  =========
+
+The pair at 60 and 59 measured 940.9 ns before headers could join a sweep.
+Every pair is inside the limit, the pair at 63 and 62 with the head in lane 2
+by 2.0 ns only. A third header waits for the next sweep and misses the limit
+(Known issues, K3). It starts its own search once the second header's
+result has left the hit register, and it can first wait up to three cycles
+for shift reads that were issued in between.
 
 Header behind a full waiting list
 ---------------------------------
@@ -1311,7 +1385,16 @@ The waiting list holds 16 missed headers. When more than 16 missed headers
 follow one receive that walks a deep bucket, P stops at the full list until B
 retires that receive. A bucket of 500 headers takes about 500 cycles (5.5 us),
 so a later header that hits a posted receive leaves late by up to that time.
-This case is open (design review, SR-5).
+
+The list would never fill if it held 128 headers, as many as the operation
+queue, because P never runs more than 128 operations ahead of B. A synthesis
+of the posted unit with a 128-entry list (a copy of the RTL of this change,
+not committed) gives 480 LUT4, 56 FF and 19 CCU2C more per engine, and its
+header store moves from 24 TRELLIS_DPR16X4 into 4 DP16KD. For four engines
+that is 1,920 LUT4, 224 FF and 16 block RAMs, 200 of the 208 blocks. The claim
+check of an append reads the list one header per cycle, so an append would
+then take up to 129 cycles instead of 17. The case stays open (Known issues,
+K4).
 
 Conflicting figures
 ===================
@@ -1485,17 +1568,22 @@ closed is not reused.
        window that avoids it does not fit (K1). engine_rate_eighth_entry.txt
        checks the rate.
    * - K3
-     - Two back-to-back posted hits at positions 60 and 59 leave the second
-       result 940.9 ns after its header (test ``latency_pair``), above the
-       600 ns limit (DR-11).
-     - P runs one search at a time, and the transmit FIFO holds about five
-       flits. The arithmetic (Latency) gives 754 ns, and the measured figure
-       is higher.
+     - A third header one flit behind two deep posted hits leaves 798.9 to
+       843.6 ns after its first bit (hits at positions 63, 62 and 61, head in
+       lanes 0 to 3), above the 600 ns limit (DR-11, DR-17). Pairs are within
+       the limit (Latency), and the pair at 63 and 62 with the head in lane 2
+       leaves only 2.0 ns of margin.
+     - A sweep serves at most two headers, and the third waits for it. The
+       figures come from an uncommitted copy of the top-level testbench. The
+       committed ``latency_pair`` test covers only the pair at 60 and 59
+       with the head in lane 0, and ``latency`` only head lane 0.
    * - K4
      - More than 16 missed headers behind one walking receive stop P, and a
        later posted hit waits for the walk, up to about 5.5 us (SR-5).
-     - The waiting list holds 16 headers. engine_latency_deep_walk.txt covers
-       seven.
+     - The waiting list holds 16 headers. A 128-entry list, which never
+       fills, costs 1,920 LUT4, 224 FF and 16 block RAMs for four engines and
+       up to 129 cycles per append (Latency), and is not built.
+       engine_latency_deep_walk.txt covers seven headers.
    * - K5
      - The link model is run in two directions separately.
      - The combined model did not finish within five minutes at any size.

@@ -13,12 +13,13 @@ link="$common rtl/common/async_fifo.v rtl/common/crc16_144.v rtl/link/link_core.
 # ---------------------------------------------------------------- units side by side
 flow/ooc.sh bucket_unit 120 "$out/bucket_unit" $engine > "$out.bucket_unit.txt" 2>&1 &
 flow/ooc.sh engine      120 "$out/engine"      $engine > "$out.engine.txt" 2>&1 &
+flow/ooc.sh posted_unit 120 "$out/posted_unit" $engine > "$out.posted_unit.txt" 2>&1 &
 flow/ooc.sh link_core   120 "$out/link_core"   $link   > "$out.link_core.txt" 2>&1 &
 wait
 
 # ---------------------------------------------------------------- summary
 failed=0
-for unit in bucket_unit engine link_core; do
+for unit in bucket_unit engine posted_unit link_core; do
     echo "== $unit"
     python3 flow/check_synth.py "$out/$unit/stat.txt" || failed=1
     grep "Max frequency" "$out/$unit/nextpnr.log" | tail -1 || failed=1

@@ -68,13 +68,18 @@ module posted_unit (
     localparam [2:0] ST_IDLE   = 3'd0;
     localparam [2:0] ST_SEARCH = 3'd1;
     localparam [2:0] ST_REFILL = 3'd2;
-    localparam [2:0] ST_SHIFT  = 3'd3;
     localparam [2:0] ST_COMMIT = 3'd4;
     localparam [2:0] ST_CLAIM  = 3'd5;
 
     localparam [1:0] P_RUN    = 2'd0;
     localparam [1:0] P_SEARCH = 2'd1;
     localparam [1:0] P_RETRY  = 2'd2;
+
+    // read kinds
+    localparam [1:0] RD_FIRST  = 2'd0;
+    localparam [1:0] RD_WRAP   = 2'd1;
+    localparam [1:0] RD_REFILL = 2'd2;
+    localparam [1:0] RD_SHIFT  = 2'd3;
 
     // entry: comm [83:68] src [67:52] tag [51:21] any_tag [20] handle [19:0]
     /* verilator lint_off UNUSEDSIGNAL */
@@ -108,7 +113,16 @@ module posted_unit (
         end
     endfunction
 
-    integer b, i, j, l, m, n;
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [1:0] first_lane;
+        input [3:0] lanes;
+        begin
+            first_lane = lanes[0] ? 2'd0 : lanes[1] ? 2'd1 : lanes[2] ? 2'd2 : 2'd3;
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    integer b, d, h, i, j, l, m, n, q, r;
     genvar g;
 
     wire matching = (mode == 2'd0);
@@ -131,7 +145,20 @@ module posted_unit (
 
     wire [7:0]   head_row  = array_head[9:2];
     wire [1:0]   head_lane = array_head[1:0];
-    wire [10:0]  stored    = {7'd0, window_count} + array_count;
+
+    // ---------------------------------------------------------------- removal queue
+    // Array hits are removed later by a row shift. Until its shift starts, a
+    // taken receive stays in the array and every search skips it.
+    reg  [3:0]   removal_valid;
+    reg  [39:0]  removal_slot;
+    wire [2:0]   removal_count = {2'd0, removal_valid[0]} + {2'd0, removal_valid[1]} +
+                                 {2'd0, removal_valid[2]} + {2'd0, removal_valid[3]};
+    wire         removal_room_1 = (removal_valid != 4'b1111);
+    wire         removal_room_2 = (removal_count <= 3'd2);
+    wire [3:0]   removal_free   = ~removal_valid & (removal_valid + 4'd1);
+    wire [3:0]   removal_next   = removal_valid & (~removal_valid + 4'd1);
+
+    wire [10:0]  stored = {7'd0, window_count} + array_count - {8'd0, removal_count};
     assign posted_count = stored;
 
     // ---------------------------------------------------------------- window slots
@@ -176,9 +203,14 @@ module posted_unit (
     reg  [7:0]   unreserved_at;
     wire [87:0]  fetched_head;
     wire         fetched_head_bad;
+    wire [87:0]  fetched_second;
+    wire         fetched_second_bad;
     reg  [87:0]  fetched_0;
     reg          fetched_0_bad;
     reg          fetched_0_ok;
+    reg  [87:0]  fetched_1;
+    reg          fetched_1_bad;
+    reg          fetched_1_ok;
     reg  [1:0]   fetched_count;
     reg  [1:0]   fetch_outstanding;
 
@@ -198,15 +230,20 @@ module posted_unit (
     wire        op_ready  = fetched_0_ok && !fetched_0_bad && matching &&
                             !stop && (p_state == P_RUN) && !jump;
 
-    // ---------------------------------------------------------------- search key
-    reg  [87:0]  key;
-    wire [15:0]  key_comm = key[83:68];
-    wire [15:0]  key_src  = key[67:52];
-    wire [30:0]  key_tag  = key[51:21];
-    wire [15:0]  start_comm = fetched_0[83:68];
-    wire [15:0]  start_src  = fetched_0[67:52];
-    wire [30:0]  start_tag  = fetched_0[51:21];
-    wire [2:0]   key_bank = bucket_of(key_src);
+    // ---------------------------------------------------------------- sweep keys
+    // A sweep serves at most two headers: the one that started it and one
+    // that joined while its first pass was still being read.
+    reg  [87:0]  key_1;
+    reg  [87:0]  key_2;
+    reg          key_2_on;
+    reg          finish_second;
+    reg          window_hit;
+    reg          hit_hold;
+    reg  [106:0] hit_hold_data;
+
+    wire [87:0]  finish_key  = finish_second ? key_2 : key_1;
+    wire [15:0]  finish_src  = finish_key[67:52];
+    wire [2:0]   finish_bank = bucket_of(finish_src);
 
     reg  [9:0]   free_sel;
     reg  [4:0]   resv_sel;
@@ -214,29 +251,33 @@ module posted_unit (
         free_sel = 10'd0;
         resv_sel = 5'd0;
         for (b = 0; b < 8; b = b + 1)
-            if (key_bank == b[2:0]) begin
+            if (finish_bank == b[2:0]) begin
                 free_sel = bank_free[b*10 +: 10];
                 resv_sel = resv_bank[b*5 +: 5];
             end
     end
 
-    // The reservation check is registered, so a search may miss only from its
-    // second cycle on, when the check has seen its own key.
+    // The reservation check is registered, so a miss is taken only from the
+    // second cycle after its key became the one being finished.
     reg          reserve_ok;
-    reg          key_settled;
+    reg          reserve_settled;
     always @(posedge clk)
         reserve_ok <= ({1'b0, free_sel} > {6'd0, resv_sel}) &&
                       ((|stamp_room[27:5]) || (stamp_room[4:0] > resv_headers));
     wire         posted_room = ({1'b0, stored} + {4'd0, resv_posted}) < 12'd1024;
 
     // ---------------------------------------------------------------- window compare
-    wire [7:0] window_match;
-    wire [7:0] window_first;
-    wire [7:0] window_oldest;
+    // The compare serves the head operation when a search starts and the
+    // second operation while a sweep runs, when it may join.
+    wire [83:21] window_key = (state == ST_SEARCH) ? fetched_1[83:21] : fetched_0[83:21];
+    wire [7:0]  window_match;
+    wire [7:0]  window_first;
+    wire [7:0]  window_oldest;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_window
             assign window_match[g]  = slot_valid[g] && !slot_bad[g] &&
-                                      satisfies(slot_entry[g*84 +: 84], start_comm, start_src, start_tag);
+                                      satisfies(slot_entry[g*84 +: 84], window_key[83:68],
+                                                window_key[67:52], window_key[51:21]);
             assign window_first[g]  = window_match[g] && !(|(window_match & slot_older[g*8 +: 8]));
             assign window_oldest[g] = slot_valid[g] && !(|(slot_valid & slot_older[g*8 +: 8]));
         end
@@ -262,6 +303,8 @@ module posted_unit (
     // ---------------------------------------------------------------- lane RAMs
     reg          read_enable;
     reg  [7:0]   read_row;
+    reg  [7:0]   read_rel;
+    reg  [1:0]   read_kind;
     reg  [3:0]   write_enable;
     reg  [7:0]   write_row;
     reg  [431:0] write_data;
@@ -283,20 +326,72 @@ module posted_unit (
 
     // ---------------------------------------------------------------- read pipeline
     reg          issue_valid;
-    reg  [7:0]   issue_k;
+    reg  [7:0]   issue_row, issue_rel;
+    reg  [1:0]   issue_kind;
     reg          a_valid;
-    reg  [7:0]   a_k;
+    reg  [7:0]   a_row, a_rel;
+    reg  [1:0]   a_kind;
     reg  [431:0] a_raw;
     reg          b_valid;
-    reg  [7:0]   b_k;
+    reg  [7:0]   b_row, b_rel;
+    reg  [1:0]   b_kind;
     reg  [335:0] b_entry;
     reg  [3:0]   b_single, b_double;
     reg          c_valid;
-    reg  [7:0]   c_k;
-    reg          c_hit;
-    reg  [1:0]   c_lane;
-    reg  [19:0]  c_handle;
+    reg  [7:0]   c_row, c_rel;
+    reg  [1:0]   c_kind;
+    reg  [3:0]   c_match_1, c_match_2;
+    reg  [1:0]   c_lane_1;
+    reg  [19:0]  c_handle_1;
+    reg          c_key_2;
+    reg  [79:0]  c_handles;
     reg          c_single, c_double;
+
+    // ---------------------------------------------------------------- pending shift
+    // A removal behind the window moves every entry from the head up to the
+    // taken one a place toward the tail. The view is shifted as soon as the
+    // shift starts. Rows from shift_front to shift_end still hold the old
+    // layout and are converted on every read, and a read of the front row
+    // also writes the converted row back. A search always starts at or before
+    // the front row, so the carry from the row before it is at hand.
+    reg          shift_active;
+    reg  [7:0]   shift_front;
+    reg  [8:0]   shift_left;
+    reg  [7:0]   shift_start_row;
+    reg  [1:0]   shift_start_lane;
+    reg  [7:0]   shift_end_row;
+    reg  [1:0]   shift_end_lane;
+    reg  [107:0] carry;
+
+    // Whether a read is the front row, and which of its lanes move, is
+    // decided one stage early, so the conversion adds one level to the decode.
+    reg          a_front;
+    reg  [3:0]   a_lanes;
+    wire         front_here  = a_valid && a_front && shift_active;
+    wire [7:0]   front_after = front_here ? shift_front + 8'd1 : shift_front;
+    wire         still_active = shift_active && !(front_here && shift_left == 9'd1);
+    wire         issue_front = issue_valid && still_active && (issue_row == front_after);
+    reg  [3:0]   issue_lanes;
+    always @(*)
+        for (l = 0; l < 4; l = l + 1)
+            issue_lanes[l] = issue_front &&
+                             (issue_row != shift_start_row || l[1:0] > shift_start_lane) &&
+                             (issue_row != shift_end_row   || l[1:0] <= shift_end_lane);
+
+    always @(posedge clk) begin
+        a_front <= issue_front;
+        a_lanes <= issue_lanes;
+    end
+
+    wire [3:0]   front_lanes = a_lanes & {4{front_here}};
+    reg  [431:0] a_view;
+    always @(*) begin
+        a_view = a_raw;
+        if (a_lanes[0]) a_view[107:0]   = carry;
+        if (a_lanes[1]) a_view[215:108] = a_raw[107:0];
+        if (a_lanes[2]) a_view[323:216] = a_raw[215:108];
+        if (a_lanes[3]) a_view[431:324] = a_raw[323:216];
+    end
 
     // The top 16 data bits of a lane word are always written as zero, so the
     // decoder is fed constant zeros there. A flip in them still shows as a
@@ -307,14 +402,14 @@ module posted_unit (
         for (g = 0; g < 4; g = g + 1) begin : g_dec
             wire [99:0] fixed;
             ecc_secded_dec #(.DW(100), .CW(8)) u_dec (
-                .data      ({16'd0, a_raw[g*108+8 +: 84]}),
-                .check     (a_raw[g*108 +: 8]),
+                .data      ({16'd0, a_view[g*108+8 +: 84]}),
+                .check     (a_view[g*108 +: 8]),
                 .corrected (fixed),
                 .single    (dec_single[g]),
                 .double    (dec_double[g])
             );
             assign decoded[g*84 +: 84] = fixed[83:0];
-            wire unused_lane = &{1'b0, fixed[99:84], a_raw[g*108+92 +: 16]};
+            wire unused_lane = &{1'b0, fixed[99:84], a_view[g*108+92 +: 16]};
         end
     endgenerate
 
@@ -330,40 +425,50 @@ module posted_unit (
         last_row   <= last_pos[10:2];
         last_lane  <= last_pos[1:0];
         array_some <= (array_count != 11'd0);
-        row_first  <= (a_k == 8'd0);
-        row_last   <= ({1'b0, a_k} == last_row);
-        row_some   <= array_some && ({1'b0, a_k} <= last_row);
+        row_first  <= (a_rel == 8'd0);
+        row_last   <= ({1'b0, a_rel} == last_row);
+        row_some   <= array_some && ({1'b0, a_rel} <= last_row);
     end
     wire [3:0]  from_head = 4'b1111 << head_lane;
     wire [3:0]  to_last   = 4'b1111 >> (2'd3 - last_lane);
 
+    // ---------------------------------------------------------------- row compare
+    reg          hit_1, done_1;
+    reg  [9:0]   slot_1;
+
+    reg  [3:0]   lane_dead;
+    reg  [3:0]   lane_taken;
+    always @(*) begin
+        lane_dead  = 4'd0;
+        lane_taken = 4'd0;
+        for (d = 0; d < 4; d = d + 1)
+            if (removal_valid[d] && removal_slot[d*10+2 +: 8] == b_row)
+                lane_dead[removal_slot[d*10 +: 2]] = 1'b1;
+        if (done_1 && hit_1 && !window_hit && slot_1[9:2] == b_row)
+            lane_taken[slot_1[1:0]] = 1'b1;
+    end
+
     wire [3:0] lane_live;
-    wire [3:0] lane_match;
+    wire [3:0] lane_match_1;
+    wire [3:0] lane_match_2;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_cmp
-            assign lane_live[g]  = row_some && (!row_first || from_head[g]) &&
-                                   (!row_last || to_last[g]);
-            assign lane_match[g] = lane_live[g] && !b_double[g] &&
-                                   satisfies(b_entry[g*84 +: 84], key_comm, key_src, key_tag);
+            assign lane_live[g]    = row_some && (!row_first || from_head[g]) &&
+                                     (!row_last || to_last[g]);
+            assign lane_match_1[g] = lane_live[g] && !b_double[g] && !lane_dead[g] &&
+                                     satisfies(b_entry[g*84 +: 84], key_1[83:68],
+                                               key_1[67:52], key_1[51:21]);
+            assign lane_match_2[g] = lane_live[g] && !b_double[g] && !lane_dead[g] &&
+                                     !lane_taken[g] &&
+                                     satisfies(b_entry[g*84 +: 84], key_2[83:68],
+                                               key_2[67:52], key_2[51:21]);
         end
     endgenerate
 
-    reg [1:0]  lane_first;
-    reg [19:0] lane_handle;
-    reg [83:0] refill_entry;
-    reg        refill_bad;
-    reg        refill_single;
+    reg  [83:0] refill_entry;
+    reg         refill_bad;
+    reg         refill_single;
     always @(*) begin
-        lane_first = 2'd0;
-        for (l = 3; l >= 0; l = l - 1)
-            if (lane_match[l])
-                lane_first = l[1:0];
-        case (lane_first)
-            2'd0:    lane_handle = b_entry[19:0];
-            2'd1:    lane_handle = b_entry[84 +: 20];
-            2'd2:    lane_handle = b_entry[168 +: 20];
-            default: lane_handle = b_entry[252 +: 20];
-        endcase
         case (head_lane)
             2'd0:    refill_entry = b_entry[83:0];
             2'd1:    refill_entry = b_entry[84 +: 84];
@@ -374,44 +479,114 @@ module posted_unit (
         refill_single = b_single[head_lane];
     end
 
-    // ---------------------------------------------------------------- search control
-    reg          search_abandon;
-    reg  [8:0]   search_row;
+    // ---------------------------------------------------------------- sweep control
+    reg  [8:0]   first_row;
     reg  [8:0]   search_rows;
-    reg          window_hit;
+    reg          first_left;
+    reg  [7:0]   first_phys;
+    reg  [7:0]   wrap_row;
+    reg  [7:0]   wrap_phys;
+    reg  [19:0]  handle_1;
 
-    wire         window_ready = (state == ST_SEARCH);
-    wire         pipe_busy    = issue_valid || a_valid || b_valid;
-    wire         abandon_now  = search_abandon || (c_valid && c_double) || !matching || jump;
-    wire         found_window = window_ready && window_hit;
-    wire         found_array  = window_ready && !window_hit && c_valid && c_hit;
-    wire         found_none   = window_ready && !window_hit && !(c_valid && c_hit) &&
-                                (search_row == search_rows) && !pipe_busy && key_settled;
-    wire         resolve      = found_window || found_array || found_none;
-    wire         resolve_hit  = resolve && !abandon_now && (found_window || found_array);
-    wire         resolve_miss = resolve && !abandon_now && found_none;
+    reg          join_known;
+    reg  [7:0]   join_row;
+    reg          candidate_2, first_done_2, wrap_pick_2;
+    reg  [9:0]   candidate_slot, wrap_slot;
+    reg  [19:0]  candidate_handle, wrap_handle;
 
-    wire [9:0]   hit_offset = {c_k, c_lane} - {8'd0, head_lane};
+    wire         first_wanted = !done_1 || (key_2_on && !candidate_2);
+    wire         first_more   = (state == ST_SEARCH) && first_left && first_wanted;
+    wire         wrap_more    = (state == ST_SEARCH) && !first_more && key_2_on && join_known &&
+                                !wrap_pick_2 && (wrap_row != join_row);
+
+    wire         first_in_pipe = (issue_valid && issue_kind == RD_FIRST) ||
+                                 (a_valid && a_kind == RD_FIRST) ||
+                                 (b_valid && b_kind == RD_FIRST) ||
+                                 (c_valid && c_kind == RD_FIRST);
+    wire         wrap_in_pipe  = (issue_valid && issue_kind == RD_WRAP) ||
+                                 (a_valid && a_kind == RD_WRAP) ||
+                                 (b_valid && b_kind == RD_WRAP) ||
+                                 (c_valid && c_kind == RD_WRAP);
+    wire         first_over    = !first_more && !first_in_pipe;
+    wire         wrap_over     = (wrap_row == join_row) && !wrap_in_pipe;
+
+    // row decisions, earlier key first
+    wire         c_first   = c_valid && (c_kind == RD_FIRST);
+    wire         c_wrap    = c_valid && (c_kind == RD_WRAP);
+    wire         need_1    = c_first && !done_1;
+    wire         take_1    = need_1 && (|c_match_1);
+    wire [1:0]   lane_1    = c_lane_1;
+    wire [3:0]   match_2   = c_match_2 & ~(take_1 ? (4'b0001 << lane_1) : 4'b0000);
+    wire         need_2f   = c_first && c_key_2 && !candidate_2;
+    wire         need_2w   = c_wrap && !wrap_pick_2;
+    wire         take_2    = (need_2f || need_2w) && (|match_2);
+    wire [1:0]   lane_2    = first_lane(match_2);
+    wire [9:0]   c_slot_1  = {c_row, lane_1};
+    wire [9:0]   c_slot_2  = {c_row, lane_2};
+    reg  [19:0]  c_handle_2;
+    always @(*)
+        c_handle_2 = c_handles[lane_2*20 +: 20];
+
+    // A hit of the first header finishes in the cycle its row is compared. A
+    // miss, whose timing matters less, is finished from registered state.
+    wire         final_1 = done_1 || take_1;
+    wire         found_1 = done_1 ? hit_1 : take_1;
+    wire         final_2 = join_known &&
+                           (wrap_pick_2 || ((candidate_2 || first_done_2) &&
+                                            (join_row == 8'd0 || wrap_over)));
+
+    // A jump only follows a change of mode, which closes the sweep first, so
+    // its registered copy is enough here.
+    reg          jump_q;
+    always @(posedge clk)
+        jump_q <= jump;
+    wire         abandon_now  = (c_valid && c_double) || !matching || jump_q;
+
+    // the key being finished, in operation order
+    wire         finish_ready = (state == ST_SEARCH) && (finish_second ? final_2 : final_1) &&
+                                !abandon_now;
+    wire         finish_found = finish_second ? (wrap_pick_2 || candidate_2) : found_1;
+    wire         finish_array = finish_second || !window_hit;
+    wire [9:0]   finish_slot  = finish_second ? (wrap_pick_2 ? wrap_slot : candidate_slot) :
+                                done_1 ? slot_1 : c_slot_1;
+    wire [19:0]  finish_handle = finish_second ? (wrap_pick_2 ? wrap_handle : candidate_handle) :
+                                 window_hit ? window_handle : done_1 ? handle_1 : c_handle_1;
+
+    wire         resolve_hit  = finish_ready && finish_found && !hit_hold;
+    reg          miss_ready;
+    wire         resolve_miss = (state == ST_SEARCH) && miss_ready && reserve_settled && !abandon_now;
+    wire         miss_push    = resolve_miss && (reserve_ok || caught_up);
+    wire         miss_hold    = miss_push && !reserve_ok;
+    wire         miss_retry   = resolve_miss && !miss_push;
+    wire         finish_next  = (resolve_hit || miss_push) && !finish_second && key_2_on && !miss_hold;
+    wire         sweep_end    = (state == ST_SEARCH) &&
+                                (abandon_now || miss_retry ||
+                                 ((resolve_hit || miss_push) && !finish_next));
+
+    always @(posedge clk)
+        miss_ready <= (state == ST_SEARCH) && (finish_second ? final_2 : final_1) &&
+                      !finish_found && !finish_next && !sweep_end;
 
     // a hit leaves through a register; the next search waits until it is taken
-    reg          hit_hold;
-    reg  [106:0] hit_hold_data;
-    wire [106:0] hit_word = {4'd0, key[83:21], key[19:0],
-                             found_window ? window_handle : c_handle};
+    wire [106:0] hit_word = {4'd0, finish_key[83:21], finish_key[19:0], finish_handle};
     assign hit_valid = hit_hold;
     assign hit_data  = hit_hold_data;
-    wire [10:0]  miss_depth  = stored;
+    wire [9:0]   hit_offset  = finish_slot - array_head;
     wire [10:0]  array_depth = {7'd0, window_count} + {1'b0, hit_offset} + 11'd1;
 
-    // ---------------------------------------------------------------- shift control
-    reg  [9:0]   shift_end;
-    reg  [8:0]   shift_rows;
-    reg  [8:0]   shift_row;
-    reg  [107:0] carry;
-    reg          refill_issued;
+    // ---------------------------------------------------------------- joining header
+    // The window compare of the second operation is registered, so a header
+    // joins at the earliest one cycle after it reached the second slot.
+    reg          second_checked, second_clear;
+    always @(posedge clk) begin
+        second_checked <= (state == ST_SEARCH) && fetched_1_ok;
+        second_clear   <= !(|window_match);
+    end
 
-    wire         refill_finish = (state == ST_REFILL) && b_valid && (b_k == 8'd0);
-    wire         shift_finish  = (state == ST_SHIFT) && a_valid && ({1'b0, a_k} == shift_rows - 9'd1);
+    wire         join_now = (state == ST_SEARCH) && !key_2_on && first_more && !sweep_end &&
+                            second_checked && second_clear && fetched_1_ok && !fetched_1_bad &&
+                            (fetched_1[87:84] == OP_HEADER) && matching && !stop && !jump &&
+                            (wait_count <= 5'd14) && removal_room_2;
 
     // ---------------------------------------------------------------- append control
     reg          inject_armed;
@@ -419,11 +594,17 @@ module posted_unit (
     reg          claim_found;
     reg  [3:0]   claim_pos;
     reg  [82:0]  claim_header;
+    reg          refill_issued;
 
+    // The claim scan registers each waiting header before its compare, to
+    // keep the list read and the compare in separate cycles.
     wire [82:0]  scan_header;
-    wire         scan_hit = (scan_left != 5'd0) && !wait_claim[scan_ptr] &&
-                            satisfies(append_entry, scan_header[82:67], scan_header[66:51],
-                                      scan_header[50:20]);
+    reg  [82:0]  scan_word;
+    reg  [3:0]   scan_word_at;
+    reg          scan_word_live;
+    wire         scan_hit = scan_word_live &&
+                            satisfies(append_entry, scan_word[82:67], scan_word[66:51],
+                                      scan_word[50:20]);
 
     wire         store_full = (stored >= 11'd1024);
     assign append_done   = (state == ST_COMMIT);
@@ -440,19 +621,66 @@ module posted_unit (
     wire [107:0] append_word = {16'd0, append_entry, append_check} ^
                                (inject_armed ? {98'd0, inject_two, 1'b1, 8'd0} : 108'd0);
 
+    // ---------------------------------------------------------------- refill
+    // A refill that finds a taken receive at the head drops it and reads again.
+    // The head compare is registered, because the head and the queue are
+    // unchanged for at least two cycles before a refill read returns.
+    wire         refill_finish = (state == ST_REFILL) && b_valid && (b_kind == RD_REFILL);
+    reg  [3:0]   head_taken;
+    always @(posedge clk)
+        for (h = 0; h < 4; h = h + 1)
+            head_taken[h] <= removal_valid[h] && (removal_slot[h*10 +: 10] == array_head);
+    wire         refill_drop = refill_finish && (|head_taken);
+    wire         refill_load = refill_finish && !(|head_taken);
+
     // ---------------------------------------------------------------- window loads
     wire         commit_store = (state == ST_COMMIT) && !claim_found && !store_full;
-    wire         load_now     = refill_finish || (commit_store && to_window);
+    wire         load_now     = refill_load || (commit_store && to_window);
     wire [7:0]   slot_load    = load_now ? slot_free : 8'd0;
     wire [83:0]  load_entry   = (state == ST_REFILL) ? refill_entry : append_entry;
     wire         load_bad     = (state == ST_REFILL) && refill_bad;
 
-    // ---------------------------------------------------------------- drain port
-    wire         idle_drain  = (state == ST_IDLE) && !init && drain_valid && !drain_done;
-    wire         search_req  = op_ready && (op_code == OP_HEADER) && (wait_count != 5'd16) && !hit_hold;
-    wire         idle_search = (state == ST_IDLE) && !init && !drain_valid && !append_valid && search_req;
+    // ---------------------------------------------------------------- idle decisions
+    // Every step that writes the array or starts a search waits until no
+    // shift read is in flight, at most two cycles.
+    wire         pipe_quiet  = !issue_valid && !a_valid;
+    // A shift read is decided a cycle ahead, from registers only, and the
+    // other steps give way to it.
+    reg          shift_go;
+    reg  [7:0]   shift_issue;
+    reg  [8:0]   issue_left;
+    wire         shift_read  = (state == ST_IDLE) && shift_go && shift_active && (issue_left != 9'd0);
 
-    wire [7:0]   slot_remove = (resolve_hit && found_window) ? window_sel :
+    wire         idle_drain  = (state == ST_IDLE) && !init && drain_valid && !drain_done && pipe_quiet &&
+                               !shift_read;
+    wire         search_req  = op_ready && (op_code == OP_HEADER) && (wait_count != 5'd16) &&
+                               !hit_hold && removal_room_1;
+    wire         idle_search = (state == ST_IDLE) && !init && !drain_valid && !append_valid &&
+                               search_req && pipe_quiet && !shift_read;
+    wire         idle_append = (state == ST_IDLE) && !init && !drain_valid && append_valid && pipe_quiet &&
+                               !shift_read;
+
+    // Shift reads stop while a header is on its way from the queue, so that a
+    // search rarely waits for them.
+    wire         header_coming = fetch_valid && (fetch_data[87:84] == OP_HEADER) && removal_room_1;
+    wire         shift_allowed = (state == ST_IDLE) && !init && !drain_valid && !append_valid &&
+                                 !search_req && !header_coming;
+    wire         shift_start   = shift_allowed && !shift_active && (|removal_valid) && pipe_quiet &&
+                                 !shift_read;
+
+    always @(posedge clk)
+        shift_go <= shift_allowed;
+    reg  [9:0]   start_slot;
+    always @(*) begin
+        start_slot = 10'd0;
+        for (q = 0; q < 4; q = q + 1)
+            if (removal_next[q])
+                start_slot = removal_slot[q*10 +: 10];
+    end
+    wire         start_at_head = (start_slot == array_head);
+    wire [9:0]   start_offset  = start_slot - array_head;
+
+    wire [7:0]   slot_remove = (resolve_hit && !finish_array) ? window_sel :
                                idle_drain ? window_oldest : 8'd0;
 
     // ---------------------------------------------------------------- visit decisions
@@ -461,8 +689,6 @@ module posted_unit (
     wire         pass_barrier = op_ready && (op_code == OP_DRAIN || op_code == OP_REARM) && caught_up;
     wire         pass_other   = op_ready && (op_code != OP_HEADER) && (op_code != OP_RECEIVE) &&
                                 (op_code != OP_DRAIN) && (op_code != OP_REARM);
-    wire         miss_push    = resolve_miss && (reserve_ok || caught_up);
-    wire         miss_hold    = miss_push && !reserve_ok;
     wire         pass         = pass_receive || pass_barrier || pass_other || resolve_hit || miss_push;
 
     // ---------------------------------------------------------------- waiting list RAMs
@@ -470,7 +696,7 @@ module posted_unit (
         .clk   (clk),
         .we    (miss_push),
         .waddr (wait_tail),
-        .wdata ({key[83:21], key[19:0]}),
+        .wdata ({finish_key[83:21], finish_key[19:0]}),
         .raddr (wait_read),
         .rdata (scan_header)
     );
@@ -479,43 +705,53 @@ module posted_unit (
         .clk   (clk),
         .we    (miss_push),
         .waddr (wait_tail),
-        .wdata ({visit, key_bank, reserve_ok}),
+        .wdata ({visit, finish_bank, reserve_ok}),
         .raddr (wait_head),
         .rdata (wait_meta)
     );
 
     // ---------------------------------------------------------------- read and write ports
     always @(*) begin
-        l            = 0;
         read_enable  = 1'b0;
         read_row     = head_row;
-        write_enable = 4'd0;
-        write_row    = tail[9:2];
-        write_data   = {4{append_word}};
+        read_rel     = 8'd0;
+        read_kind    = RD_FIRST;
+        write_enable = front_lanes;
+        write_row    = a_row;
+        write_data   = a_view;
         case (state)
             ST_IDLE: begin
-                read_enable = idle_search && (array_count != 11'd0);
-                read_row    = head_row;
+                if (idle_search) begin
+                    read_enable = (array_count != 11'd0);
+                end else if (shift_start) begin
+                    read_enable = !start_at_head;
+                    read_kind   = RD_SHIFT;
+                end else if (shift_read) begin
+                    read_enable = 1'b1;
+                    read_row    = shift_issue;
+                    read_kind   = RD_SHIFT;
+                end
             end
             ST_SEARCH: begin
-                read_enable = (search_row != search_rows);
-                read_row    = head_row + search_row[7:0];
+                if (first_more) begin
+                    read_enable = 1'b1;
+                    read_rel    = first_row[7:0];
+                    read_row    = first_phys;
+                end else if (wrap_more) begin
+                    read_enable = 1'b1;
+                    read_rel    = wrap_row;
+                    read_row    = wrap_phys;
+                    read_kind   = RD_WRAP;
+                end
             end
             ST_REFILL: begin
                 read_enable = !refill_issued;
-                read_row    = head_row;
-            end
-            ST_SHIFT: begin
-                read_enable = (shift_row != shift_rows);
-                read_row    = head_row + shift_row[7:0];
-                write_row   = head_row + a_k;
-                write_data  = {a_raw[323:0], carry};
-                for (l = 0; l < 4; l = l + 1)
-                    if (a_valid && (a_k != 8'd0 || l[1:0] > head_lane) &&
-                        (a_k != shift_end[9:2] || l[1:0] <= shift_end[1:0]))
-                        write_enable[l] = 1'b1;
+                read_kind   = RD_REFILL;
             end
             ST_COMMIT: begin
+                write_row    = tail[9:2];
+                write_data   = {4{append_word}};
+                write_enable = 4'd0;
                 if (commit_store && !to_window)
                     write_enable[tail[1:0]] = 1'b1;
             end
@@ -525,9 +761,8 @@ module posted_unit (
 
     // a window hit keeps the head row read that the search already issued, and
     // the refill takes the head entry from it
-    wire keep_head  = resolve_hit && found_window && (array_count != 11'd0);
-    wire leave_pipe = (resolve && !keep_head) || refill_finish || shift_finish ||
-                      ((state == ST_IDLE) && !idle_search);
+    wire keep_head  = resolve_hit && !finish_array && (array_count != 11'd0);
+    wire leave_pipe = (sweep_end && !keep_head) || refill_finish;
 
     // ---------------------------------------------------------------- pipeline registers
     always @(posedge clk) begin
@@ -539,23 +774,34 @@ module posted_unit (
         end else begin
             issue_valid <= read_enable && !leave_pipe;
             a_valid     <= issue_valid && !leave_pipe;
-            b_valid     <= a_valid && !leave_pipe && (state != ST_SHIFT);
-            c_valid     <= b_valid && !leave_pipe && (state == ST_SEARCH);
+            b_valid     <= a_valid && !leave_pipe && (a_kind != RD_SHIFT);
+            c_valid     <= b_valid && !leave_pipe && (b_kind != RD_REFILL);
         end
-        issue_k  <= (state == ST_SHIFT)  ? shift_row[7:0]  :
-                    (state == ST_SEARCH) ? search_row[7:0] : 8'd0;
-        a_k      <= issue_k;
-        a_raw    <= read_data;
-        b_k      <= a_k;
-        b_entry  <= decoded;
-        b_single <= dec_single;
-        b_double <= dec_double;
-        c_k      <= b_k;
-        c_hit    <= |lane_match;
-        c_lane   <= lane_first;
-        c_handle <= lane_handle;
-        c_single <= |(b_single & lane_live);
-        c_double <= |(b_double & lane_live);
+        issue_row  <= read_row;
+        issue_rel  <= read_rel;
+        issue_kind <= read_kind;
+        a_row      <= issue_row;
+        a_rel      <= issue_rel;
+        a_kind     <= keep_head ? RD_REFILL : issue_kind;
+        a_raw      <= read_data;
+        b_row      <= a_row;
+        b_rel      <= a_rel;
+        b_kind     <= a_kind;
+        b_entry    <= decoded;
+        b_single   <= dec_single;
+        b_double   <= dec_double;
+        c_row      <= b_row;
+        c_rel      <= b_rel;
+        c_kind     <= b_kind;
+        c_match_1  <= lane_match_1;
+        c_lane_1   <= first_lane(lane_match_1);
+        c_handle_1 <= lane_match_1[0] ? b_entry[19:0]     : lane_match_1[1] ? b_entry[84 +: 20] :
+                      lane_match_1[2] ? b_entry[168 +: 20] : b_entry[252 +: 20];
+        c_match_2  <= key_2_on ? lane_match_2 : 4'd0;
+        c_key_2    <= key_2_on;
+        c_handles  <= {b_entry[252 +: 20], b_entry[168 +: 20], b_entry[84 +: 20], b_entry[19:0]};
+        c_single   <= |(b_single & lane_live);
+        c_double   <= |(b_double & lane_live);
     end
 
     // ---------------------------------------------------------------- window registers
@@ -582,6 +828,61 @@ module posted_unit (
         end
     end
 
+    // ---------------------------------------------------------------- shift and removal queue
+    always @(posedge clk) begin
+        if (rst || (init && state == ST_IDLE)) begin
+            shift_active  <= 1'b0;
+            removal_valid <= 4'd0;
+        end else begin
+            if (front_here) begin
+                carry       <= a_raw[431:324];
+                shift_front <= shift_front + 8'd1;
+                shift_left  <= shift_left - 9'd1;
+                if (shift_left == 9'd1)
+                    shift_active <= 1'b0;
+            end
+
+            // the issue pointer runs ahead of the front by the shift reads in
+            // flight, and follows it when another read rewrites the front row
+            if (shift_read || (front_here && a_kind != RD_SHIFT)) begin
+                shift_issue <= shift_issue + 8'd1;
+                issue_left  <= issue_left - 9'd1;
+            end
+
+            // Starting a shift moves every other queued slot ahead of the
+            // taken one a place toward the tail, as the shift will.
+            if (shift_start) begin
+                removal_valid <= removal_valid & ~removal_next;
+                if (!start_at_head) begin
+                    shift_active     <= 1'b1;
+                    shift_front      <= head_row;
+                    shift_left       <= {1'b0, start_slot[9:2] - head_row} + 9'd1;
+                    shift_issue      <= head_row + 8'd1;
+                    issue_left       <= {1'b0, start_slot[9:2] - head_row};
+                    shift_start_row  <= head_row;
+                    shift_start_lane <= head_lane;
+                    shift_end_row    <= start_slot[9:2];
+                    shift_end_lane   <= start_slot[1:0];
+                    for (r = 0; r < 4; r = r + 1)
+                        if (removal_valid[r] && !removal_next[r] &&
+                            (removal_slot[r*10 +: 10] - array_head) < start_offset)
+                            removal_slot[r*10 +: 10] <= removal_slot[r*10 +: 10] + 10'd1;
+                end
+            end
+
+            if (refill_drop)
+                removal_valid <= removal_valid & ~head_taken;
+
+            if (resolve_hit && finish_array) begin
+                for (r = 0; r < 4; r = r + 1)
+                    if (removal_free[r]) begin
+                        removal_valid[r]         <= 1'b1;
+                        removal_slot[r*10 +: 10] <= finish_slot;
+                    end
+            end
+        end
+    end
+
     // ---------------------------------------------------------------- store sequencing
     always @(posedge clk) begin
         if (rst) begin
@@ -589,12 +890,10 @@ module posted_unit (
             window_count    <= 4'd0;
             array_head      <= 10'd0;
             array_count     <= 11'd0;
-            search_abandon  <= 1'b0;
-            search_row      <= 9'd0;
+            first_row       <= 9'd0;
             search_rows     <= 9'd0;
             window_hit      <= 1'b0;
             refill_issued   <= 1'b0;
-            shift_row       <= 9'd0;
             claim_found     <= 1'b0;
             inject_armed    <= 1'b0;
             inject_two      <= 1'b0;
@@ -603,6 +902,11 @@ module posted_unit (
             drain_done      <= 1'b0;
             ecc_corrected   <= 1'b0;
             ecc_uncorrected <= 1'b0;
+            key_2_on        <= 1'b0;
+            finish_second   <= 1'b0;
+            done_1          <= 1'b0;
+            hit_1           <= 1'b0;
+            reserve_settled <= 1'b0;
         end else begin
             depth_valid     <= 1'b0;
             drain_done      <= 1'b0;
@@ -637,82 +941,131 @@ module posted_unit (
                         end
                     end else if (drain_valid) begin
                         state <= ST_IDLE;
-                    end else if (append_valid) begin
+                    end else if (idle_append) begin
                         state       <= ST_CLAIM;
-                        claim_found <= 1'b0;
-                        scan_ptr    <= wait_head;
-                        scan_left   <= wait_count;
-                    end else if (search_req) begin
-                        state          <= ST_SEARCH;
-                        key            <= fetched_0;
-                        key_settled    <= 1'b0;
-                        search_abandon <= 1'b0;
-                        search_row     <= (array_count == 11'd0) ? 9'd0 : 9'd1;
-                        search_rows    <= (array_count == 11'd0) ? 9'd0 : last_pos[10:2] + 9'd1;
-                        window_hit     <= |window_match;
-                        window_sel     <= window_first;
+                        claim_found    <= 1'b0;
+                        scan_ptr       <= wait_head;
+                        scan_left      <= wait_count;
+                        scan_word_live <= 1'b0;
+                    end else if (idle_search) begin
+                        state           <= ST_SEARCH;
+                        key_1           <= fetched_0;
+                        key_2_on        <= 1'b0;
+                        finish_second   <= 1'b0;
+                        reserve_settled <= 1'b0;
+                        first_row       <= (array_count == 11'd0) ? 9'd0 : 9'd1;
+                        search_rows     <= (array_count == 11'd0) ? 9'd0 : last_pos[10:2] + 9'd1;
+                        first_left      <= (array_count != 11'd0) && (last_pos[10:2] != 9'd0);
+                        first_phys      <= head_row + 8'd1;
+                        wrap_phys       <= head_row;
+                        window_hit      <= |window_match;
+                        window_sel      <= window_first;
+                        done_1          <= |window_match;
+                        hit_1           <= |window_match;
+                        join_known      <= 1'b0;
+                        candidate_2     <= 1'b0;
+                        first_done_2    <= 1'b0;
+                        wrap_pick_2     <= 1'b0;
+                        wrap_row        <= 8'd0;
+                    end else if (shift_start) begin
+                        array_head  <= array_head + 10'd1;
+                        array_count <= array_count - 11'd1;
                     end
                 end
 
                 ST_CLAIM: begin
-                    if (scan_left == 5'd0) begin
-                        state <= ST_COMMIT;
-                    end else if (scan_hit) begin
-                        state        <= ST_COMMIT;
-                        claim_found  <= 1'b1;
-                        claim_pos    <= scan_ptr;
-                        claim_header <= scan_header;
-                    end else begin
+                    scan_word      <= scan_header;
+                    scan_word_at   <= scan_ptr;
+                    scan_word_live <= (scan_left != 5'd0) && !wait_claim[scan_ptr];
+                    if (scan_left != 5'd0) begin
                         scan_ptr  <= scan_ptr + 4'd1;
                         scan_left <= scan_left - 5'd1;
+                    end
+                    if (scan_hit) begin
+                        state        <= ST_COMMIT;
+                        claim_found  <= 1'b1;
+                        claim_pos    <= scan_word_at;
+                        claim_header <= scan_word;
+                    end else if (scan_left == 5'd0) begin
+                        state <= ST_COMMIT;
                     end
                 end
 
                 ST_SEARCH: begin
-                    key_settled <= 1'b1;
-                    if (read_enable)
-                        search_row <= search_row + 9'd1;
-                    if (c_valid && c_double)
-                        search_abandon <= 1'b1;
-                    if (!matching || jump)
-                        search_abandon <= 1'b1;
+                    reserve_settled <= 1'b1;
+                    if (first_more) begin
+                        first_row  <= first_row + 9'd1;
+                        first_phys <= first_phys + 8'd1;
+                        first_left <= (first_row + 9'd1 != search_rows);
+                    end
+                    if (wrap_more) begin
+                        wrap_row  <= wrap_row + 8'd1;
+                        wrap_phys <= wrap_phys + 8'd1;
+                    end
                     if (c_valid && c_single)
                         ecc_corrected <= 1'b1;
                     if (c_valid && c_double)
                         ecc_uncorrected <= 1'b1;
 
-                    if (resolve) begin
-                        state <= ST_IDLE;
-                        if (!abandon_now) begin
-                            depth_valid <= 1'b1;
-                            if (found_window)
-                                depth <= {4'd0, count_ones(window_ahead)} + 8'd1;
-                            else if (found_array)
-                                depth <= (array_depth > 11'd255) ? 8'd255 : array_depth[7:0];
-                            else
-                                depth <= (miss_depth > 11'd255) ? 8'd255 : miss_depth[7:0];
-                        end
-                        if (resolve_hit) begin
-                            hit_hold      <= 1'b1;
-                            hit_hold_data <= hit_word;
-                        end
-                        if (resolve_hit && found_window) begin
+                    // joining header
+                    if (join_now) begin
+                        key_2    <= fetched_1;
+                        key_2_on <= 1'b1;
+                    end
+
+                    // row results
+                    if (take_1) begin
+                        done_1   <= 1'b1;
+                        hit_1    <= 1'b1;
+                        slot_1   <= c_slot_1;
+                        handle_1 <= c_handle_1;
+                    end else if (first_over && !done_1) begin
+                        done_1 <= 1'b1;
+                    end
+                    if (c_first && c_key_2 && !join_known) begin
+                        join_known <= 1'b1;
+                        join_row   <= c_rel;
+                    end
+                    if (take_2 && need_2f) begin
+                        candidate_2      <= 1'b1;
+                        candidate_slot   <= c_slot_2;
+                        candidate_handle <= c_handle_2;
+                    end
+                    if (take_2 && need_2w) begin
+                        wrap_pick_2 <= 1'b1;
+                        wrap_slot   <= c_slot_2;
+                        wrap_handle <= c_handle_2;
+                    end
+                    if (first_over && key_2_on)
+                        first_done_2 <= 1'b1;
+
+                    // finish in operation order
+                    if ((resolve_hit || miss_push) && !abandon_now) begin
+                        depth_valid <= 1'b1;
+                        if (!finish_found)
+                            depth <= (stored > 11'd255) ? 8'd255 : stored[7:0];
+                        else if (!finish_array)
+                            depth <= {4'd0, count_ones(window_ahead)} + 8'd1;
+                        else
+                            depth <= (array_depth > 11'd255) ? 8'd255 : array_depth[7:0];
+                    end
+                    if (resolve_hit) begin
+                        hit_hold      <= 1'b1;
+                        hit_hold_data <= hit_word;
+                    end
+                    if (finish_next) begin
+                        finish_second   <= 1'b1;
+                        reserve_settled <= 1'b0;
+                    end
+
+                    if (sweep_end) begin
+                        state    <= ST_IDLE;
+                        key_2_on <= 1'b0;
+                        if (resolve_hit && !finish_array) begin
                             window_count <= window_count - 4'd1;
                             if (array_count != 11'd0) begin
                                 state         <= ST_REFILL;
                                 refill_issued <= 1'b1;
-                            end
-                        end
-                        if (resolve_hit && found_array) begin
-                            if (hit_offset == 10'd0) begin
-                                array_head  <= array_head + 10'd1;
-                                array_count <= array_count - 11'd1;
-                            end else begin
-                                array_count  <= array_count - 11'd1;
-                                state        <= ST_SHIFT;
-                                shift_end    <= {c_k, c_lane};
-                                shift_rows   <= {1'b0, c_k} + 9'd1;
-                                shift_row    <= 9'd0;
                             end
                         end
                     end
@@ -721,23 +1074,17 @@ module posted_unit (
                 ST_REFILL: begin
                     refill_issued <= 1'b1;
                     if (refill_finish) begin
-                        window_count    <= window_count + 4'd1;
                         array_head      <= array_head + 10'd1;
                         array_count     <= array_count - 11'd1;
-                        ecc_corrected   <= refill_single;
-                        ecc_uncorrected <= refill_bad;
+                        ecc_corrected   <= refill_load && refill_single;
+                        ecc_uncorrected <= refill_load && refill_bad;
                         state           <= ST_IDLE;
-                    end
-                end
-
-                ST_SHIFT: begin
-                    if (read_enable)
-                        shift_row <= shift_row + 9'd1;
-                    if (a_valid)
-                        carry <= a_raw[431:324];
-                    if (shift_finish) begin
-                        array_head <= array_head + 10'd1;
-                        state      <= ST_IDLE;
+                        if (refill_load) begin
+                            window_count <= window_count + 4'd1;
+                        end else if (array_count != 11'd1) begin
+                            state         <= ST_REFILL;
+                            refill_issued <= 1'b0;
+                        end
                     end
                 end
 
@@ -780,7 +1127,7 @@ module posted_unit (
             release_2_bank  <= release_1_bank;
 
             for (n = 0; n < 8; n = n + 1)
-                case ({miss_push && reserve_ok && key_bank == n[2:0],
+                case ({miss_push && reserve_ok && finish_bank == n[2:0],
                        release_2_valid && release_2_bank == n[2:0]})
                     2'b10:   resv_bank[n*5 +: 5] <= resv_bank[n*5 +: 5] + 5'd1;
                     2'b01:   resv_bank[n*5 +: 5] <= resv_bank[n*5 +: 5] - 5'd1;
@@ -823,12 +1170,25 @@ module posted_unit (
         .rdata ({fetched_head_bad, fetched_head})
     );
 
-    // The head operation is copied into flip-flops for the window compare. The
-    // copy is used from the cycle after the visit pointer has settled.
+    ram_lut #(.WIDTH(89), .DEPTH(4), .ABITS(2)) u_fetched_second (
+        .clk   (clk),
+        .we    (fetch_take),
+        .waddr (fetch_slot[1:0]),
+        .wdata ({fetch_double, fetch_data}),
+        .raddr (visit[1:0] + 2'd1),
+        .rdata ({fetched_second_bad, fetched_second})
+    );
+
+    // The head operation and the one behind it are copied into flip-flops for
+    // the window compare. A copy is used from the cycle after the visit
+    // pointer has settled.
     always @(posedge clk) begin
         fetched_0     <= fetched_head;
         fetched_0_bad <= fetched_head_bad;
         fetched_0_ok  <= !rst && (fetched_count != 2'd0) && !pass && !jump;
+        fetched_1     <= fetched_second;
+        fetched_1_bad <= fetched_second_bad;
+        fetched_1_ok  <= !rst && (fetched_count == 2'd2) && !pass && !jump;
     end
 
     always @(posedge clk) begin
@@ -858,7 +1218,7 @@ module posted_unit (
 
             case (p_state)
                 P_RUN:    if (idle_search) p_state <= P_SEARCH;
-                P_SEARCH: if (resolve) p_state <= (resolve_miss && !miss_push) ? P_RETRY : P_RUN;
+                P_SEARCH: if (sweep_end) p_state <= miss_retry ? P_RETRY : P_RUN;
                 P_RETRY:  if (caught_up || !matching || jump) p_state <= P_RUN;
                 default:  p_state <= P_RUN;
             endcase
@@ -888,7 +1248,7 @@ module posted_unit (
     end
 
     // ---------------------------------------------------------------- unused bits
-    wire unused = &{1'b0, key[87:84], key[20]};
+    wire unused = &{1'b0, finish_key[87:84], finish_key[20]};
 
 endmodule
 
