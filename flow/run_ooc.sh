@@ -27,6 +27,7 @@ LPF
 # ---------------------------------------------------------------- units side by side
 flow/ooc.sh bucket_unit 120 "$out/bucket_unit" $engine > "$out.bucket_unit.txt" 2>&1 &
 flow/ooc.sh engine      120 "$out/engine"      $engine > "$out.engine.txt" 2>&1 &
+flow/ooc.sh posted_unit 120 "$out/posted_unit" $engine > "$out.posted_unit.txt" 2>&1 &
 flow/ooc.sh link_core   120 "$out/link_core"   $link   > "$out.link_core.txt" 2>&1 &
 OOC_LPF="$out/link_phy.lpf" \
     flow/ooc.sh ooc_link_phy 200 "$out/ooc_link_phy" $phy > "$out.ooc_link_phy.txt" 2>&1 &
@@ -35,7 +36,7 @@ flow/ooc.sh match_lane  120 "$out/match_lane"  $lane   > "$out.match_lane.txt" 2
 
 # ---------------------------------------------------------------- summary
 failed=0
-for unit in bucket_unit engine link_core ooc_link_phy match_lane; do
+for unit in bucket_unit engine posted_unit link_core ooc_link_phy match_lane; do
     echo "== $unit"
     python3 flow/check_synth.py "$out/$unit/stat.txt" || failed=1
     # clock figures after routing
