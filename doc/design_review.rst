@@ -375,7 +375,7 @@ The faults found are given in the following table.
    * - Id
      - Failing case
      - Severity
-     - Fix proposed
+     - Fix
      - Covered by
    * - OR-1
      - A run of identical specific-source receives each matches at entry 8.
@@ -390,14 +390,19 @@ The faults found are given in the following table.
        key needs six reports (S = 5) to outlast 2K - 1 = 5 claims, and E8's
        figures give (13 + 3 x 2) / 3 = 6.33.
      - high
-     - Recompute the rate table with update cycles and fix K, M and S from
-       it. By E8's figures K = 4 (M = 8, S = 7) gives 5.75. With the lane's
-       counts no K reaches six, because a removal behind the window alone
-       takes six cycles. The lane then needs a removal without the
-       predecessor read (it can keep the word ahead of each reported match
-       while no log entry has changed it) and must start its next request
-       while the last write is still in its register stages.
-     - open
+     - The rules now let every update that needs no bank read run beside a
+       pass on the write port (E8), take a removal's predecessor from the
+       window or from the word written last, and give each key its own match
+       limit and spare depth (E10). With W = 1, K = 3, M = 6 and S = 5 the
+       busiest lane needs 5.33 cycles per receive at entry 8, 6.00 per
+       operation for receives alternating with stored headers when five
+       overlapping receives are in flight, and at most 5.00 in the other rate
+       cases (Rates, Overlapped bucket side). The lane must
+       reach the figures assumed there, and 32 lanes at K = 3 do not fit the
+       device (specification, Known issues).
+     - Rates arithmetic only. Model run ``overlap`` checks order with updates
+       beside a pass, not the rate. engine_rate_*.txt once the engine uses
+       the lanes (specification, Known issues).
    * - OR-2
      - R0 walks deep in bucket 5. Header H1 misses the posted store, and R2
        (same source and tag, bucket 3) is visited by P, so its WALK is sent
@@ -410,11 +415,10 @@ The faults found are given in the following table.
        horizon when the pass starts (101 here), but the lane has only the
        request's horizon and no stamp counter input.
      - high
-     - The lane takes the horizon when a pass starts, from a broadcast of
-       the engine's stamp counter delayed less than an INSERT's path from
-       retire to the lane's queue. It returns the value in its records, and
-       a RESUME carries it back.
-     - open
+     - The lane takes the horizon from its own tail entry when a pass
+       starts, returns it in its records, and a RESUME carries it back (E9).
+     - model variant ``overlap_horizon``, to be written:
+       model_ovl_horizon.txt
    * - OR-3
      - Bucket 3 holds A, X (tag 5), B, C, D and E. Receive R (tag 5) reports
        X with predecessor A, compares B, C and D as spares without a match
@@ -424,9 +428,10 @@ The faults found are given in the following table.
        the record of Bucket lanes has no successor field. The engine has no
        value for B.
      - high
-     - Add the successor slot and a tail flag to the lane's record, as E10
-       states.
-     - open
+     - Match records carry the successor slot and a tail flag, and the lane
+       must add both (E10).
+     - model run ``overlap`` (relink from the reported successor), to be
+       written: successor check in tb_match_lane
    * - OR-4
      - Any-source receive R1 (tag 5). Bucket 5 holds X (tag 5, stamp 40),
        which an earlier receive R0 takes after R1's passes have started.
@@ -440,10 +445,11 @@ The faults found are given in the following table.
        e12 satisfies it. A key that ends with BOUND in the window reported
        no entry and must resume from the head, which RESUME cannot express.
      - high
-     - A lane resumes after the last entry that its key compared. For a
-       BOUND end that is the end entry's predecessor (``res_pred``). RESUME
-       gets a form that starts at the head.
-     - open
+     - A lane resumes after the last match that it reported, or from the
+       head when it reported none, and never from the entry of an end record.
+       The lane must accept a RESUME that starts at the head (E14).
+     - model run ``overlap`` and variant ``overlap_resume``, to be written:
+       engine_resume_after_bound.txt
    * - OR-5
      - R1 and R2 are identical any-source receives sharing a pass on every
        lane. R0 takes X (stamp 40) in bucket 5 and resolves after their
@@ -459,10 +465,12 @@ The faults found are given in the following table.
        presented in the cycle before it can land on the resume's pass after
        E11 has restarted the bound.
      - medium
-     - The lane applies a bound only to a key without a match, as E11
-       states. One bound delay is given, and the model runs at it. A bound
-       presented before a RESUME request is ignored by that resume's pass.
-     - open
+     - The lane applies a bound only to a key without a match, and only to a
+       pass that was running when the bound was presented, at most four
+       cycles later (E11). The model checks a delay of two cycles.
+     - model variant ``overlap_bound`` at a delay of two cycles, to be
+       written: engine_bound_spares.txt. The four-cycle delay is not
+       modelled.
    * - OR-6
      - E9 numbers updates in resolve order but does not say whether per
        engine or per lane, and the lane carries the numbers in eight bits
@@ -475,10 +483,11 @@ The faults found are given in the following table.
        does not check the wrap.
      - high
      - Updates are numbered per lane, and a receive keeps one marker per
-       lane (E14's "first marker"). The live numbers of a lane then span
-       fewer than 128, and with the limit of OR-7 at most 2K - 1 removals
-       and 16 inserts.
-     - open
+       lane (E9, E12). With the limit of E17, at most 2K - 1 removals and 16
+       inserts follow the oldest marker in use, so 8-bit numbers compared
+       modulo 256 are exact.
+     - to be written: engine_sequence_wrap.txt. Not modelled, the model
+       numbers updates by operation.
    * - OR-7
      - No rule limits the receives of one lane that are unresolved at once
        (the parameter table says "not yet sized", and the walk queue holds
@@ -494,12 +503,11 @@ The faults found are given in the following table.
        against six. The model holds three unresolved receives, below
        2K = 4, and cannot reach this.
      - medium
-     - At most 2K receives of a lane are unresolved at once, counted when a
-       walk is sent. This keeps the claim bound, lets the walk queue shrink
-       (the two queues take about 600 of the lane's 2,637 logic cells) and
-       bounds the relink log of a lane. The rate runs must show that 2K
-       covers the pass latency.
-     - open
+     - At most 2K receives are counted against a lane, and B stops issue at
+       a receive whose lane is full (E17). The walk queue needs 2K entries.
+       The limit stalls none of the rate cases (Rates).
+     - to be written: engine_lane_limit.txt. Not modelled at 2K, the model
+       allows three unresolved receives in the engine.
    * - OR-8
      - Bank 3 holds 512 entries. R1 takes X in it, and header H2 (bucket 3)
        follows. P's reservation fails because X's slot waits for release
@@ -512,11 +520,12 @@ The faults found are given in the following table.
        heads, which still show a head taken by a resolved receive. The
        overlapped model leaves fallback out.
      - high
-     - A reservation that fails waits until every earlier operation has
-       retired, every lane has applied its queued updates and the slots
-       that they free are released. B checks the bank and the stamp room
-       only after that.
-     - open
+     - After a failed reservation P visits again, and B checks the bank and
+       the stamp room, only once every earlier operation has retired, every
+       lane has applied its updates and every freed slot has been released
+       (E16).
+     - to be written: engine_full_bank_release.txt. Not modelled, the
+       overlapped model has no fallback.
    * - OR-9
      - A receive takes the head X of bucket 3, and a DRAIN follows it. The
        drain starts once every earlier operation has retired (Modes, drain
@@ -528,9 +537,9 @@ The faults found are given in the following table.
        until every lane queue is empty, but neither E8 to E16 nor the drain
        rule carry that condition, and the overlapped model leaves drain out.
      - medium
-     - Drain and re-arm start only when every lane is idle and every
-       deferred slot has been released.
-     - open
+     - DRAIN and REARM start only when every lane is idle and every slot
+       waiting for release has been released (E18).
+     - to be written: engine_drain_after_removal.txt. Not modelled.
    * - OR-10
      - Bucket 3 holds A, X and B. R takes X, and its RCV_MATCHED leaves at
        resolve. The REMOVE reads A, finds a double-bit error and leaves A
@@ -542,10 +551,11 @@ The faults found are given in the following table.
        updates already queued when the engine fences, and a header answered
        HDR_STORED whose INSERT is dropped is missing from the drain.
      - medium
-     - At a fence the lanes finish every queued update and drop every walk
-       and resume. A slot's live flag is cleared when its receive resolves,
-       and a relink left unwritten sends its bucket to the slot scan.
-     - open
+     - At a fence each lane applies its queued updates and drops its walks
+       and resumes. A removal that cannot read its predecessor sends the
+       bucket to the slot scan, and a slot's live flag is cleared when its
+       receive resolves (E19).
+     - to be written: engine_ecc_fence_removal.txt. Not modelled.
 
 No failing case was found in the log corrections of E15, worked through
 with adjacent removals, resumes that start from removed entries and an insert

@@ -1228,12 +1228,14 @@ Sequencing rules
 ----------------
 
 The following rules were fixed when the engine was modelled (Model checking),
-and each is checked by ``make model``. E1 to E6 hold for the engine as built.
-E8 to E16 are the rules of the overlapped bucket side, in which receives walk
-per-bank lanes while earlier operations resolve. They were fixed by the model
-of that pipeline before its RTL is written. The engine as built still makes
-every bucket-store access in operation order, one at a time (Posted side and
-bucket side).
+and each is checked by ``make model`` unless its statement says otherwise. E1
+to E6 hold for the engine as built. E8 to E19 are the rules of the overlapped
+bucket side, in which receives walk per-bank lanes while earlier operations
+resolve. They were fixed by the model of that pipeline before its RTL is
+written. Where a rule binds the lane (``match_lane``), it says so, and the
+lane must meet it before ``engine`` instantiates it. The engine as built
+still makes every bucket-store access in operation order, one at a time
+(Posted side and bucket side).
 
 .. list-table::
    :header-rows: 1
@@ -1272,42 +1274,74 @@ bucket side).
        at a time, because the first overlapped design let a later walk read a
        slot that an earlier receive had freed and an insert had reused. That
        order costs 11 to 27 cycles per receive against the budget of six.
-       E8 to E16 replace it.
+       E8 to E19 replace it.
    * - E8
-     - A lane serves the requests of its queue one at a time and in order,
-       except that an insert or a removal is queued ahead of every walk or
-       resume that has not started. Updates keep their order among
-       themselves and never overlap a started walk, so a walk reads the bank
-       as it stood when it started. An update takes two lane cycles, the read
-       of the predecessor (or the first write) and the write that applies it.
+     - A lane has a pass unit and an update unit. Inserts and removals are
+       queued ahead of every walk or resume that has not started, keep their
+       order among themselves, and start one after another. An update that
+       needs no bank read runs beside a running pass and uses only the write
+       port. These are an insert, whose old tail word comes from the tail
+       image, and a removal whose predecessor word is the window entry or the
+       word that the lane wrote last. An update that reads the bank (a
+       predecessor read or a window refill) waits until the running pass has
+       ended. A pass starts only when no update is queued at the lane or in
+       progress, so every removal queued before it is in the bank that it
+       reads. A running pass can read words that later updates have
+       rewritten. It then skips an entry removed after its marker, which the
+       claim mask drops anyway (E12), or reaches an entry inserted after its
+       marker, which ends the key at the horizon (E9). The model found no
+       case that needs the pass to see the older words. The lane must
+       forward a word still in its write stages to a read of the same slot,
+       and must never read and write one bank address in the same cycle. The
+       model holds no write stages, so this forwarding is not checked there.
    * - E9
-     - Inserts and removals are numbered in resolve order. A lane that starts
-       a walk takes up to K walks from the head of its queue into one pass. A
-       resume is a pass of its own. At the start each key records its marker
-       (the number of the last update the lane has applied) and its horizon
-       (the engine's stamp counter). An update after the marker is one whose
-       number is greater.
+     - Inserts and removals are numbered per lane, in the order in which the
+       engine queues them there, in ``SEQ_BITS`` = 8 bits compared modulo
+       256. A lane that starts a walk takes up to K walks from the head of
+       its walk queue into one pass. A resume is a pass of its own. When a new
+       pass starts, each key records its marker in that lane (the number of
+       the last update that the lane has applied) and its horizon, which is
+       the stamp of the lane's tail entry at that moment, or none when the
+       bucket is empty. An update after the marker is one whose number is
+       greater. An entry newer than the horizon, or any entry when there is
+       none, ends the key without a compare. The lane takes the horizon from
+       its own tail image and returns it in its records, and a RESUME carries
+       it back. A horizon taken when the walk is sent misses an insert that
+       overtakes the walk (design review OR-2), and the model then posts a
+       receive that a stored header satisfies (overlap_horizon).
    * - E10
      - A new pass compares the head window in its first cycle and reads one
-       entry per cycle behind it. A key reports its first match and every
-       match among the S entries behind it, and it stops at M matches, at the
-       end of the spare depth, at the tail, or at an entry whose stamp is at
-       or after its horizon. A match is reported with its slot, stamp,
-       predecessor slot and successor slot as read. The successor is added to
-       the lane's compact result (9 bits), because the relink of E15 starts
-       from it. The end is reported with its reason and the stamp
-       of the entry where the key stopped.
+       entry per cycle behind it. The engine gives every key its own match
+       limit and spare depth with the walk. Let c be the number of receives
+       among the 2K - 1 sent just before it that are still unresolved and
+       overlap it, which means that some header satisfies both. The key then
+       reports at most min(c + 1, M) matches and compares at most min(c, S)
+       entries behind its first match, so a key that overlaps no receive in
+       flight stops at its first match. A key reports its first match and
+       every match within its spare depth, and it stops at its match limit,
+       at the end of its spare depth, at the tail, at the horizon or at its
+       bound (E11). A match record carries the slot, stamp, predecessor slot
+       and successor slot of the entry as read and a flag that the entry was
+       the tail. The end is reported with its reason and the stamp of the
+       entry where the key stopped. The lane must add the successor slot (9
+       bits) and the tail flag to its records and take the match limit and
+       spare depth of each key from the request.
    * - E11
      - The bound of an any-source receive is the oldest first match that its
-       lanes have reported, and the lanes see it two cycles later. It stops
-       only the search for a first match, so an any-source key still reports
-       spares. When the receive resumes, reports taken by earlier receives
-       are dropped and the bound restarts from the receive's current choice,
-       or is cleared when there is none. With the bound kept, the model found
-       the resumed lane stopping at once and the receive resuming for ever.
+       lanes have reported. It stops only the search for a first match, so
+       the lane must not apply it to a key that already has a match, and
+       that key still reports its spares. A lane applies a bound only to a
+       pass that was running when the bound was presented, at most four
+       cycles later. The model checks a delay of two cycles. When the
+       receive resumes, reports taken by earlier receives are dropped, the
+       bound restarts from the receive's current choice, or is cleared when
+       there is none, and the RESUME request carries it. With the bound kept,
+       the model found the resumed lane stopping at once and the receive
+       resuming for ever.
    * - E12
      - A reported match is no candidate when the relink log holds a removal
-       of its slot in that lane after the receive's marker (the claim mask).
+       of its slot in that lane after the receive's marker in that lane (the
+       claim mask).
    * - E13
      - A header retired as HDR_STORED stays in the waiting list with its slot
        and stamp (a recent insert) until its insert has been applied and no
@@ -1321,10 +1355,13 @@ bucket side).
        Its choice is the oldest candidate, and it is final when every lane
        either offers an untaken report, or ended at its tail or horizon, or
        stopped at an entry newer than the choice. Otherwise each other lane
-       resumes from its last reported entry, or from the head when it
-       reported none, with the receive's first marker and horizon. A receive
-       with no candidate whose lanes all ended at the tail or horizon is
-       appended (E4). A receive counts as resolved once it is matched or
+       resumes after the last match that it reported, or from the head when
+       it reported none, with the receive's marker and horizon in that lane.
+       The entry of an end record is never a resume point, because a key
+       that ends at its horizon or bound has not compared it. The lane must
+       accept a RESUME that starts at the head and compares the window. A
+       receive with no candidate whose lanes all ended at the tail or horizon
+       is appended (E4). A receive counts as resolved once it is matched or
        handed to P for its append.
    * - E15
      - Every insert and removal enters the relink log when it is queued. An
@@ -1341,34 +1378,72 @@ bucket side).
      - A removed slot keeps its word and returns to its free chain, last in
        first out, once the removal has been applied and no unresolved receive
        has a marker before the removal in that lane. Slots waiting for
-       release count as used when P reserves a slot, and a reservation that
-       fails waits for them (E1).
+       release count as used when P reserves a slot. After a failed
+       reservation P visits the operation again only when every earlier
+       operation has retired, every lane has applied its queued updates and
+       every slot that they free has been released. B checks the bank and the
+       stamp room for that operation only at the same point. No later receive
+       has been sent by then, so every held slot is released, and no header
+       is handed back while a slot that it could use waits for release. The
+       release is modelled, and this wait is not, because the overlapped
+       model has no fallback.
+   * - E17
+     - At most 2K receives are counted against a lane. A receive counts in
+       every lane that it walks from the cycle its walk is sent until it
+       resolves, and in the lane of its removal until that removal is queued
+       there. B sends walks in operation order and stops at a receive whose
+       lane is full. A key therefore meets at most 2K - 1 claims, which M =
+       2K covers, and the walk queue of a lane needs 2K entries. After the
+       oldest marker still in use there are at most 2K - 1 removals and 16
+       inserts (E13), so the live update numbers of a lane span fewer than
+       the 128 that the comparison of E9 allows. Not modelled at this size,
+       because the model allows three unresolved receives in the whole
+       engine.
+   * - E18
+     - DRAIN and REARM start only when every earlier operation has retired,
+       every lane is idle (both queues empty, no pass or update running) and
+       every slot waiting for release has been released. Not modelled.
+   * - E19
+     - When the engine fences, each lane applies the updates already queued,
+       in order, and drops its walks and resumes. A removal whose predecessor
+       word is uncorrectable leaves that word unwritten and sends its bucket
+       to the slot scan (Fenced drain recovery). The live flag of a removed
+       slot is cleared in the handle RAM when its receive resolves, so the
+       slot scan never emits a header that was delivered, and every header
+       answered HDR_STORED has its insert queued before the answer, so the
+       drain finds it. Not modelled.
 
 The overlapped bucket side was checked with the parameters in the following
 table. M and S are smaller than in the design so that a key stops short of
-the tail of a three-entry bank, which is where a resume is needed.
+the tail of a three-entry bank, which is where a resume is needed. The design
+figures of W, K, M and S are derived under Rates.
 
-========================================  ======  ==========================
-Parameter                                 Model   Design
-========================================  ======  ==========================
-Head window W                             1       1
-Keys per pass K                           2       2 (3 if the rate needs it)
-Matches reported per key M                2       4
-Spare depth S                             1       3
-Banks, one bucket each                    2       8
-Entries per bank                          3       512
-Receives unresolved at once               3       limited, not yet sized
-Operations queued and not resolved        4       128
-Waiting list, recent inserts included     2       16
-Requests queued at one lane               4       limited, not yet sized
-Lane cycles per update                    2       2
-Delay of the bound to the lanes (cycles)  2       2
-Corrected reads per run                   1       any
-Operations per run                        5       unbounded
-Headers stored before the run starts      0 to 3  any
-Communicators                             1       65,536
-Tags                                      2       2^31 and any-tag
-========================================  ======  ==========================
+========================================  ================  ==========================
+Parameter                                 Model             Design
+========================================  ================  ==========================
+Head window W                             1                 1
+Keys per pass K                           2                 3
+Match limit M, largest per key            2                 6 (2K)
+Spare depth S, largest per key            1                 5 (2K - 1)
+Claimers c counted per key (E10)          unresolved        unresolved among the
+                                          receives          last 2K - 1 sent
+Banks, one bucket each                    2                 8
+Entries per bank                          3                 512
+Receives counted per lane (E17)           3 per engine      2K = 6
+Operations queued and not resolved        4                 128
+Waiting list, recent inserts included     2                 16
+Requests queued at one lane               4                 2K walks, 16 updates
+Lane cycles per update                    1, 2 with a read  Rates
+Updates beside a running pass             write-only ones   write-only ones
+Horizon                                   tail entry        tail entry
+Update numbers                            operation number  8 bits per lane
+Delay of the bound to the lanes (cycles)  2                 at most 4
+Corrected reads per run                   1                 any
+Operations per run                        5                 unbounded
+Headers stored before the run starts      0 to 3            any
+Communicators                             1                 65,536
+Tags                                      2                 2^31 and any-tag
+========================================  ================  ==========================
 
 Modes, drain and re-arm
 -----------------------
@@ -1526,6 +1601,115 @@ at commit 0d41d17 give 4.12 cycles per operation for a header burst, and
 at the eighth, which miss the budget (Known issues). runs/rates.rst records
 the full-length runs with the four-entry window and with the one-entry window.
 
+Overlapped bucket side
+----------------------
+
+The overlapped bucket side (E8 to E19) is sized by the busiest lane, whose
+read port carries the passes and the update reads. Its write port carries the
+update writes beside a running pass (E8), the resolve takes one receive per
+cycle through its two-stage tree, and P takes one cycle per receive, so
+neither limits a run. The figures use W = 1, K = 3, M = 6 and S = 5, with
+the match limit and spare depth of each key set from its claimers (E10).
+Keys of identical receives meet up to 2K - 1 = 5 claims (E17) and report six
+matches, and keys of distinct receives stop at their first match.
+
+The budget assumes the lane figures given in the following table, in lane
+cycles of the read port. The present figures are those of the lane unit
+(Bucket lanes), which serves one request at a time.
+
+==============================================  ========================  ===================
+Request                                         Figure assumed            Present lane
+==============================================  ========================  ===================
+Pass ending at bank entry n                     W + n + 3                 W + n + 3
+INSERT                                          0, beside a pass          2
+REMOVE, predecessor word held                   0, beside a pass          1 (window only)
+REMOVE, predecessor read                        2, after the pass         6
+REMOVE of the head, with refill                 3, after the pass         5
+REMOVE of the head, another one queued behind   0, the later refills      5
+==============================================  ========================  ===================
+
+A predecessor word is held when it is the window entry or the word that the
+lane wrote last. A refill reads the new head, which is in the window in the
+third cycle after the read. A removal whose predecessor is that new head
+waits for it and then takes one cycle to write. In a run of identical
+receives every removal of a pass relinks the same predecessor after the
+corrections of E15 (entry 7 for matches at entry 8), which is the word that
+the lane wrote last, so no predecessor is read after the first removal of
+the run.
+
+The arithmetic for the rate cases is given in the following table, per run
+of receives that share passes of three keys. A pass reads the bank from entry
+2 to the entry at which its last key ends, and it still holds the entries of
+the previous pass, whose receives resolve after it has started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - Case
+     - Pass (cycles per three receives)
+     - Update reads (cycles per three receives)
+     - Lane cycles per receive
+     - Resolve cycles per receive
+   * - Match at entry 1, specific or any-source (first_entry)
+     - 1 + 5 + 3 = 9, six matches at entries 1 to 6
+     - 3, three head removals
+     - 4.00
+     - 1
+   * - Match at entry 3, specific or any-source (third_entry)
+     - 1 + 7 + 3 = 11
+     - 0, predecessor entry 2 last written
+     - 3.67
+     - 1
+   * - Match at entry 8, specific or any-source (eighth_entry, anysource_eighth)
+     - 1 + 12 + 3 = 16
+     - 0, predecessor entry 7 last written
+     - 5.33
+     - 1
+   * - Any-source heads behind older non-matching heads (anysource_heads)
+     - 1 + 7 + 3 = 11 in every lane, keys end at their bound, which is
+       taken as eight cycles after the pass starts
+     - 3 per eight receives in each lane, one head removal
+     - 4.04
+     - 1
+   * - Distinct keys taken in order (distinct_keys)
+     - 1 + 5 + 3 = 9, first matches at entries 4 to 6
+     - 3, three head removals
+     - 4.00
+     - 1
+   * - Distinct keys in swapped pairs (distinct_keys)
+     - 10 and 9 in turn
+     - 4 and 7 in turn, head removals and a write behind each refill
+     - 5.00
+     - 1
+   * - RECEIVE at entry 1 alternating with a HEADER stored (alternating)
+     - 1 + 0 + 3 = 4 per receive, 1 + 5 + 3 = 9 when five claimers overlap
+     - 3 per receive, insert beside the pass
+     - 3.50 per operation, 6.00 with five claimers
+     - 1
+   * - HEADER stored (header_stored)
+     - none
+     - 0, two writes per insert on the write port
+     - 0 (write port 2)
+     - 1
+   * - HEADER that hits a posted receive (header_burst)
+     - none
+     - none
+     - 0 (P 4.12 measured on the engine as built)
+     - 1
+
+Every case holds six cycles per operation by this arithmetic. The
+alternating case reaches six exactly when five receives that overlap are
+unresolved at once, and otherwise the matches at entry 8 leave the least
+room (5.33). That figure depends on the removal taking its predecessor from
+the word written last. With a predecessor read for every removal the same
+run gives (16 + 3 x 2) / 3 = 7.33. K = 2 (M = 4, S = 3) gives
+(1 + 10 + 3) / 2 = 7.00 even without any read, and K = 4 (M = 8, S = 7)
+gives (1 + 14 + 3) / 4 = 4.50 for a fourth key in every lane. None of these
+figures has been measured, because the lanes are not yet part of the
+engine. The lane at K = 3 takes 2,953 logic cells (Bucket lanes), so 32
+lanes take about 94,500 against the 83,640 of the device (Known issues).
+
 Latency
 =======
 
@@ -1672,11 +1856,15 @@ every live entry is linked once in arrival order, that no store overfills,
 that no operation commits after a fallback trigger, and that no state other
 than the end is without a move.
 
-The overlapped model holds the bucket side of rules E8 to E16 cycle by cycle,
-at the parameters given with those rules and with every table that the rules
-name. Each lane has its request queue, a bank of linked entries with head
-window, tail image and free chain, and passes with markers, horizons, spare
-matches and the any-source bound. The engine holds the claim mask, the recent
+The overlapped model holds the bucket side of rules E8 to E15 and the
+release of E16 cycle by cycle, at the parameters given with those rules and
+with every table that the rules name. Each lane has its request queue, a
+bank of linked entries with head window, tail image and free chain, a pass
+unit and an update unit, and passes with markers, horizons taken from the
+tail, per-key match limits, spare matches and the any-source bound. An
+update that needs no bank read is applied in the cycle in which it starts,
+while a pass runs too, and one that needs a read takes two cycles and waits
+for the pass to end. The engine holds the claim mask, the recent
 inserts with their taken marks, the relink log, the slots held for deferred
 release and the resumes. The posted side is present only as far as the bucket
 side needs it. A header that misses waits in the waiting list, and a receive
@@ -1691,11 +1879,11 @@ reads a released or reused slot, that a new pass never reports an entry
 claimed before it started, that the banks stay sound, that the stores agree
 with the linear-list model when the engine is idle, that no receive resumes
 more than three times, and that no cycle leaves every unit still while work is
-pending. Each of the seven mechanisms of the overlapped bucket side, and the
-bound restart of E11, has a variant that the model must fail without it. The
-model passes with 3,311,607 states in 179 s on three threads, and every
-variant reaches its error within 105 s (run record, model files of this
-change).
+pending. Each of the seven mechanisms of the overlapped bucket side, the
+bound restart of E11 and the tail horizon of E9 has a variant that the model
+must fail without it. The model passes with 2,231,026 states in 111 s on
+three threads, and every variant reaches its error within 132 s (run
+record, model files of this change).
 
 The runs of ``make model`` are given in the following table.
 
@@ -1769,6 +1957,9 @@ The runs of ``make model`` are given in the following table.
    * - overlap_bound
      - bound kept and taken reports kept on a resume
      - receive resumes without end (E11)
+   * - overlap_horizon
+     - horizon taken when the walk is sent
+     - receive posted while a stored header satisfies it (OR-2, E9)
 
 The link model runs operation traffic and result traffic separately. Each run
 still carries acks, nak flags, credits and the result limit in both
@@ -1798,9 +1989,12 @@ limit and its search is one step. There is one communicator and no any-tag.
 Stamps and update numbers are the operation numbers, so their wrap is not
 checked. Error correction is one corrected read per run, and double-bit
 errors and scrub reads are left out. The window refill is folded into the two
-cycles of a removal, and the resolve's two-stage tree is one cycle. The
-design's sizes of the relink log, the lane queues and the waiting list are
-not derived here, and the rate is not checked. The claim bound of 2K - 1 is
+cycles of a removal, and the resolve's two-stage tree is one cycle. The bank
+read of an update and the write stages are not modelled, so the forwarding
+of a word still in the write stages (E8) is not checked, and the bound
+reaches the lanes after two cycles where the design allows four. The
+reservation wait of E16, the lane limit of E17 at 2K, and E18 and E19 are
+not modelled, and the rate is not checked. The claim bound of 2K - 1 is
 checked only in the form that a new pass never reports an entry claimed
 before it started. A run of six operations did not finish within five
 minutes, so runs hold five.

@@ -20,7 +20,7 @@ RUNS = link_operations link_results link_limit link_early link_ts1 \
        engine_claim engine_stop \
        overlap overlap_overtake overlap_claim_mask overlap_recent \
        overlap_claimed_mark overlap_log overlap_release overlap_resume \
-       overlap_bound
+       overlap_bound overlap_horizon
 
 link_%:          MODEL  = link
 link_%:          FLAGS  = --deadlock-detection=off
@@ -103,6 +103,9 @@ overlap_resume:       EXPECT = result code differs from the linear-list model
 
 overlap_bound:        SET    = BOUND_RESTART=false
 overlap_bound:        EXPECT = receive resumed without end
+
+overlap_horizon:      SET    = TAIL_HORIZON=false
+overlap_horizon:      EXPECT = result code differs from the linear-list model
 
 .PHONY: all model clean $(RUNS)
 .NOTPARALLEL:

@@ -30,6 +30,14 @@ const
   DEFERRED_RELEASE : true;  -- slot freed only after earlier walks have resolved
   RESUME           : true;  -- receive with every report taken walks on
   BOUND_RESTART    : true;  -- resume drops taken reports and restarts the bound
+  TAIL_HORIZON     : true;  -- horizon from the lane's tail when the pass starts
+
+-- ---------------------------------------------------------------- options
+-- Choices that the rules leave to the rate, not mechanisms. Each must pass
+-- either way.
+  OVERLAP_WRITES   : true;  -- updates that need no bank read run beside a pass
+  UNDO_LINKS       : false; -- a running pass follows the links that writes replaced
+  KEY_LIMITS       : true;  -- match limit per key from the overlapping receives
 
 type
   label_t  : 0..OPS-1;
@@ -48,7 +56,7 @@ type
   wait_t   : enum { W_WAITING, W_RECENT, W_TAKEN };
   slot_state_t : enum { FREE, ALLOC, LIVE, HELD };
   request_kind_t : enum { REQ_WALK, REQ_RESUME, REQ_INSERT, REQ_REMOVE };
-  mode_t   : enum { L_IDLE, L_PASS, L_UPDATE };
+  mode_t   : enum { L_IDLE, L_PASS };
   walk_state_t : enum { RL_OFF, RL_QUEUED, RL_ACTIVE, RL_ENDED, RL_DONE };
   reason_t : enum { END_TAIL, END_HORIZON, END_BOUND, END_LIMIT, END_DEPTH };
   log_state_t : enum { LOG_QUEUED, LOG_APPLIED };
@@ -75,6 +83,11 @@ type
   request_t : record
     kind  : request_kind_t;
     label : label_t;
+  end;
+
+  undo_t : record
+    next       : link_t;
+    next_label : label_t;
   end;
 
   match_t : record
@@ -112,8 +125,10 @@ type
     applied    : mark_t;
     queue      : array [0..LANE_QUEUE-1] of request_t;
     queued     : 0..LANE_QUEUE;
-    mode       : mode_t;
-    request    : request_t;
+    mode       : mode_t;            -- pass unit
+    request    : request_t;         -- update unit, undefined when free
+    last_written : link_t;          -- slot of the last word written
+    undo       : array [slot_t] of undo_t;
     keys       : array [key_t] of label_t;
     fresh      : boolean;
     cursor     : link_t;
@@ -169,6 +184,7 @@ var
   walk         : array [label_t] of array [lane_t] of walk_t;
   bound        : bound_t;
   resumes      : array [label_t] of 0..RESUMES;
+  limit        : array [label_t] of 1..M;
   lanes        : array [lane_t] of lane_rec_t;
   log          : array [label_t] of log_t;
 
@@ -421,6 +437,18 @@ begin
   return s;
 end;
 
+-- A pass that runs while a word is rewritten can keep the link it replaced.
+procedure keep_undo(b : lane_t; x : slot_t);
+begin
+  if UNDO_LINKS & lanes[b].mode = L_PASS & isundefined(lanes[b].undo[x].next) then
+    lanes[b].undo[x].next := lanes[b].word[x].next;
+    if !isundefined(lanes[b].word[x].next_label) then
+      lanes[b].undo[x].next_label := lanes[b].word[x].next_label;
+    end;
+  end;
+  lanes[b].last_written := x;
+end;
+
 -- New entry and old tail, both from the write port. The old tail's word
 -- comes from the tail image.
 procedure apply_insert(b : lane_t; h : label_t; s : slot_t);
@@ -432,7 +460,9 @@ begin
   if lanes[b].tail = SLOTS then
     lanes[b].head := s;
     lanes[b].window := lanes[b].word[s];
+    lanes[b].last_written := s;
   else
+    keep_undo(b, lanes[b].tail);
     lanes[b].word[lanes[b].tail] := lanes[b].tail_image;
     lanes[b].word[lanes[b].tail].next := s;
     lanes[b].word[lanes[b].tail].next_label := h;
@@ -467,6 +497,7 @@ begin
       lanes[b].window := lanes[b].word[succ];
     end;
   else
+    keep_undo(b, pred);
     lanes[b].word[pred].next := succ;
     if succ = SLOTS then
       undefine lanes[b].word[pred].next_label;
@@ -511,12 +542,22 @@ end;
 procedure examine(b : lane_t; s : slot_t; e : word_t; pred : link_t);
 var r : label_t;
 var n : 0..M;
+var most : 1..M;
+var spare : 0..S;
 begin
   for k : key_t do
     if !isundefined(lanes[b].keys[k]) then
       r := lanes[b].keys[k];
       if walk[r][b].state = RL_ACTIVE then
         n := walk[r][b].count;
+        if KEY_LIMITS then
+          most := limit[r];
+          spare := limit[r] - 1;
+          if spare > S then spare := S; end;
+        else
+          most := M;
+          spare := S;
+        end;
         if e.label >= walk[r][b].horizon then
           end_key(b, r, END_HORIZON, e.label);
         elsif n = 0 then
@@ -530,9 +571,9 @@ begin
             walk[r][b].found[0].pred := pred;
             walk[r][b].found[0].succ := e.next;
             walk[r][b].count := 1;
-            walk[r][b].depth := S;
-            if M = 1 then end_key(b, r, END_LIMIT, e.label);
-            elsif S = 0 then end_key(b, r, END_DEPTH, e.label);
+            walk[r][b].depth := spare;
+            if most = 1 then end_key(b, r, END_LIMIT, e.label);
+            elsif spare = 0 then end_key(b, r, END_DEPTH, e.label);
             end;
           end;
         else
@@ -543,7 +584,7 @@ begin
             walk[r][b].found[n].succ := e.next;
             walk[r][b].count := n + 1;
           end;
-          if walk[r][b].count = M then
+          if walk[r][b].count = most then
             end_key(b, r, END_LIMIT, e.label);
           elsif walk[r][b].depth = 1 then
             end_key(b, r, END_DEPTH, e.label);
@@ -583,6 +624,7 @@ begin
     lanes[b].cursor_label := e.next_label;
   else
     lanes[b].mode := L_IDLE;
+    undefine lanes[b].undo;
     undefine lanes[b].keys;
     undefine lanes[b].fresh;
     undefine lanes[b].cursor;
@@ -599,6 +641,7 @@ var from : link_t;
 var e : word_t;
 begin
   lanes[b].mode := L_PASS;
+  undefine lanes[b].undo;
   lanes[b].since := resolve_next;
   undefine lanes[b].keys;
   n := 0;
@@ -625,7 +668,13 @@ begin
       walk[r][b].state := RL_ACTIVE;
       if lanes[b].fresh then
         walk[r][b].marker := lanes[b].applied;
-        walk[r][b].horizon := stamp_next;
+        if !TAIL_HORIZON then
+          -- taken when the walk was sent
+        elsif lanes[b].tail = SLOTS then
+          walk[r][b].horizon := 0;
+        else
+          walk[r][b].horizon := lanes[b].word[lanes[b].tail].label + 1;
+        end;
       else
         from := walk[r][b].from;
         if from != SLOTS then
@@ -679,18 +728,40 @@ begin
     error "walk followed a link into a reused slot";
   end;
   e := lanes[b].word[s];
+  if !isundefined(lanes[b].undo[s].next) then
+    e.next := lanes[b].undo[s].next;
+    if isundefined(lanes[b].undo[s].next_label) then
+      undefine e.next_label;
+    else
+      e.next_label := lanes[b].undo[s].next_label;
+    end;
+  end;
   examine(b, s, e, lanes[b].cursor_pred);
   lanes[b].cursor_pred := s;
   finish_pass(b, e);
 end;
 
--- One cycle of a lane. An update takes two cycles (a read of the
--- predecessor or the first write, then the write that applies it).
+-- An update that needs the read port (a predecessor word that the lane
+-- does not hold, or a window refill) waits for the running pass to end.
+function needs_read(b : lane_t; l : label_t) : boolean;
+begin
+  if fields[l].kind = HDR then return false; end;
+  if log[l].pred = SLOTS then return log[l].succ != SLOTS; end;
+  return log[l].pred != lanes[b].head & log[l].pred != lanes[b].last_written;
+end;
+
+-- One cycle of a lane. An update that reads the bank takes two cycles (the
+-- read, then the write that applies it), one that only writes is applied in
+-- the cycle it starts, and a pass starts only when no update is queued ahead
+-- of it or in progress.
 procedure lane_step(b : lane_t; corrected : boolean);
 var l : label_t;
+var was_idle : boolean;
 begin
-  switch lanes[b].mode
-  case L_PASS:
+  was_idle := lanes[b].mode = L_IDLE;
+
+  -- pass unit
+  if lanes[b].mode = L_PASS then
     -- a corrected link restarts the walk at the same entry
     if corrected then
       corrections := corrections + 1;
@@ -698,7 +769,10 @@ begin
       read_step(b);
     end;
     moved := true;
-  case L_UPDATE:
+  end;
+
+  -- update unit
+  if !isundefined(lanes[b].request.kind) then
     l := lanes[b].request.label;
     if fields[l].kind = HDR then
       apply_insert(b, l, log[l].slot);
@@ -707,17 +781,33 @@ begin
     end;
     log[l].state := LOG_APPLIED;
     undefine lanes[b].request;
-    lanes[b].mode := L_IDLE;
     moved := true;
-  case L_IDLE:
-    if lanes[b].queued > 0 then
-      if lanes[b].queue[0].kind = REQ_INSERT | lanes[b].queue[0].kind = REQ_REMOVE then
-        lanes[b].request := lanes[b].queue[0];
+  elsif lanes[b].queued > 0 then
+    if lanes[b].queue[0].kind = REQ_INSERT | lanes[b].queue[0].kind = REQ_REMOVE then
+      l := lanes[b].queue[0].label;
+      if needs_read(b, l) then
+        if was_idle then
+          lanes[b].request := lanes[b].queue[0];
+          dequeue(b);
+          moved := true;
+        end;
+      elsif was_idle | OVERLAP_WRITES then
         dequeue(b);
-        lanes[b].mode := L_UPDATE;
-      else
-        start_pass(b);
+        if fields[l].kind = HDR then
+          apply_insert(b, l, log[l].slot);
+        else
+          apply_remove(b, l);
+        end;
+        log[l].state := LOG_APPLIED;
+        moved := true;
       end;
+    end;
+  end;
+
+  -- pass start
+  if was_idle & lanes[b].mode = L_IDLE & isundefined(lanes[b].request.kind) & lanes[b].queued > 0 then
+    if lanes[b].queue[0].kind = REQ_WALK | lanes[b].queue[0].kind = REQ_RESUME then
+      start_pass(b);
       moved := true;
     end;
   end;
@@ -751,7 +841,7 @@ begin
     enqueue(b, REQ_INSERT, h);
     wait[h] := W_RECENT;
     slot_of[h] := s;
-    stamp_next := h + 1;
+    if !TAIL_HORIZON then stamp_next := h + 1; end;
     emit(h, HDR_STORED, h, false);
   else
     error "header resolved before the posted side visited it";
@@ -911,6 +1001,7 @@ begin
   undefine walk[r];
   undefine bound[r];
   undefine resumes[r];
+  undefine limit[r];
   resolve_next := resolve_next + 1;
 end;
 
@@ -951,19 +1042,35 @@ begin
   return n;
 end;
 
+-- A header can satisfy both receives.
+function overlap(a : label_t; r : label_t) : boolean;
+begin
+  return fields[a].tag = fields[r].tag
+       & (fields[a].source = fields[r].source | fields[a].source = BANKS | fields[r].source = BANKS);
+end;
+
 procedure issue_step();
 var r : label_t;
+var claimers : 0..OPS;
 begin
   while issue_next < p_next & fields[issue_next].kind = HDR do
     issue_next := issue_next + 1;
   end;
   if issue_next < p_next & unresolved_receives() < IN_FLIGHT then
     r := issue_next;
+    claimers := 0;
+    for a : label_t do
+      if a >= resolve_next & a < r & fields[a].kind = RCV then
+        if overlap(a, r) then claimers := claimers + 1; end;
+      end;
+    end;
+    if claimers + 1 > M then limit[r] := M; else limit[r] := claimers + 1; end;
     for b : lane_t do
       undefine walk[r][b];
       if in_lane(r, b) then
         walk[r][b].state := RL_QUEUED;
         walk[r][b].count := 0;
+        if !TAIL_HORIZON then walk[r][b].horizon := stamp_next; end;
         enqueue(b, REQ_WALK, r);
       else
         walk[r][b].state := RL_OFF;
@@ -1190,7 +1297,9 @@ function work_pending() : boolean;
 begin
   if resolve_next < arrived | !isundefined(append_req) then return true; end;
   for b : lane_t do
-    if lanes[b].queued > 0 | lanes[b].mode != L_IDLE then return true; end;
+    if lanes[b].queued > 0 | lanes[b].mode != L_IDLE | !isundefined(lanes[b].request.kind) then
+      return true;
+    end;
   end;
   return false;
 end;
@@ -1244,7 +1353,7 @@ ruleset source : source_t; tag : tag_t do
     arrive(HDR, source, tag);
     s := allocate(b);
     apply_insert(b, arrived - 1, s);
-    stamp_next := arrived;
+    if !TAIL_HORIZON then stamp_next := arrived; end;
     p_next := arrived;
     issue_next := arrived;
     resolve_next := arrived;
@@ -1288,6 +1397,7 @@ begin
   undefine walk;
   undefine bound;
   undefine resumes;
+  undefine limit;
   undefine log;
   arrived := 0;
   tags_used := 0;
@@ -1315,6 +1425,7 @@ begin
     lanes[b].applied := 0;
     lanes[b].queued := 0;
     lanes[b].mode := L_IDLE;
+    lanes[b].last_written := SLOTS;
   end;
 end;
 

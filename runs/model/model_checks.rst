@@ -20,10 +20,13 @@ model of the matching rules runs in the same state and gives the expected
 result of every operation when it arrives.
 
 ``model/engine_overlap.m`` holds the overlapped bucket side of the
-specification's rules E8 to E16 cycle by cycle. Each lane has its request
-queue with updates overtaking walks, a bank of linked entries with head
-window, tail image and free chain, and passes of several keys with markers,
-horizons, spares, match limit and the any-source bound. The engine side holds
+specification's rules E8 to E15 and the slot release of E16 cycle by cycle.
+Each lane has its request queue with updates overtaking walks, a bank of
+linked entries with head window, tail image and free chain, a pass unit and
+an update unit, and passes of several keys with markers, horizons taken from
+the lane's tail, per-key match limits, spares and the any-source bound. An
+update that needs no bank read is applied in the cycle in which it starts,
+while a pass runs too. The engine side holds
 the claim mask, the recent inserts with their taken marks, the relink log, the
 slots held for deferred release and the resumes, and enough of the posted side
 to append a receive without a candidate and offer it to the waiting headers.
@@ -62,10 +65,10 @@ Operations per run                     5            unbounded
 Tags                                   2 and any    2^31 and any
 Overlapped model: banks                2            8
 Overlapped model: entries per bank     3            512
-Overlapped model: keys per pass        2            2
-Overlapped model: matches per key      2            4
-Overlapped model: spare depth          1            3
-Overlapped model: receives unresolved  3            limited
+Overlapped model: keys per pass        2            3
+Overlapped model: matches per key      2            6
+Overlapped model: spare depth          1            5
+Overlapped model: receives unresolved  3            6 per lane
 Overlapped model: operations per run   5            unbounded
 Overlapped model: stored before run    up to 3      any
 Overlapped model: tags                 2            2^31 and any
@@ -412,18 +415,23 @@ Engine:
 * E7. Withdrawn. The first overlapped plan failed even with its three
   repairs, so the engine as built keeps every bucket-store access in
   operation order.
-* E8 to E16. The rules of the overlapped bucket side are stated once, in the
+* E8 to E19. The rules of the overlapped bucket side are stated once, in the
   specification (Match engine, Sequencing rules).
 
 The plan left the following choices open, and the overlapped model fixes
 them as listed.
 
-* A lane serves one request at a time, so an insert does not use the idle
-  write port while a walk reads.
+* An update that needs no bank read runs beside a pass on the write port,
+  and a pass starts only when no update is queued or in progress (section
+  7). The first model served one request at a time.
 * The report of a match carries its successor slot.
 * The bound stops only the search for a first match.
-* A resume keeps the receive's first marker and horizon, and starts from the
-  head when its lane reported nothing.
+* A resume keeps the receive's first marker and horizon, and starts after
+  the last match that its lane reported, or from the head when it reported
+  nothing.
+* The horizon is the stamp of the lane's tail when the pass starts.
+* A key's match limit is one more than the unresolved receives before it
+  that overlap it, at most M.
 * An insert's log predecessor is the tail left by the updates already queued.
 * The relink corrections are applied in update order.
 * A receive counts as resolved once it is handed to P for its append.
@@ -461,12 +469,17 @@ numbers are operation numbers, so their wrap is not checked, and there is no
 any-tag and one communicator. One read per run may be corrected, and
 double-bit errors and scrub reads are not modelled. The window refill is
 folded into the two cycles of a removal, and the resolve is one cycle where
-the design has a two-stage tree. The sizes of the relink log, the lane
-queues and the unresolved-receive limit are not derived. No rate is
-checked, and the claim bound of 2K - 1 appears only as the rule that a new
-pass never reports an entry claimed before it started. Runs of six operations did
-not finish within five minutes (section 3), so runs hold five, and with
-K = 2, M = 2 and S = 1 no receive resumed twice (RESUMES = 1 also passes).
+the design has a two-stage tree. The bank read of an update and the lane's
+write stages are not modelled, so the forwarding of a word still in the
+write stages is not checked, and the bound reaches the lanes after two
+cycles where the design allows four. The engine allows three unresolved
+receives, below the lane limit of 2K = 6 (E17), and the reservation wait of
+E16, E18 and E19 are not modelled. No rate is checked, and the claim bound
+of 2K - 1 appears only as the rule that a new pass never reports an entry
+claimed before it started. Runs of six operations did not finish within
+five minutes (section 3), so runs hold five. With K = 2, M = 2 and S = 1 the
+first model had no receive resume twice (RESUMES = 1 also passed), which was
+not tried again on the model of section 7.
 
 Rerun from a clean clone
 ========================
@@ -478,3 +491,90 @@ twelve runs ended as expected in 7 min 33 s: the
 two models that must pass passed (link_operations 2,087,304 states in 16 s,
 link_results 105,748 states in 1 s, engine 20,568,586 states in 43 s) and
 each of the ten variants that must fail reached its error.
+
+7 Rerun after the review of the overlapped rules
+================================================
+
+The review of the overlapped bucket side (design review, OR-1 to OR-10)
+showed that the rules could not hold six cycles per operation, because a
+lane made every update wait for the running pass, and that the lane took its
+horizon when the walk was sent. The rules now let an update that needs no
+bank read run beside a pass on the write port (E8), take the horizon from
+the lane's tail when the pass starts (E9), and give each key a match limit
+of one more than the unresolved receives before it that overlap it (E10).
+``model/engine_overlap.m`` was changed to match. Each lane has a pass unit
+and an update unit. An insert, or a removal whose predecessor is the head or
+the word written last, is applied in the cycle in which it starts, while a
+pass runs too. A removal that reads takes two cycles after the pass, and the
+switch ``TAIL_HORIZON`` gives back the horizon taken when the walk is sent,
+which is the new variant overlap_horizon.
+
+The runs were made on the model file of this change with the settings of
+``model/Makefile`` (Rumur 2025.02.02, three threads, ``cc -O2 -mcx16``,
+machine shared at a load average of about 19). To save time, the generated C
+of three runs at a time was compiled on one core each, and the runs then
+went one after another on three threads, judged as the Makefile judges
+them. ``make -C model overlap overlap_horizon`` was run afterwards on the
+same file and gave the same state counts (113 s and 126 s). The other
+targets of ``make model`` were not run through the Makefile, and the link
+and engine models were not changed and not run again. The results are given
+in the following table, beside those of section 3.
+
+====================  =======================  ==========  =====  ==========  =====
+Run                   Outcome                  States      Time   Before      Time
+====================  =======================  ==========  =====  ==========  =====
+overlap               no error                 2,231,026   111 s  3,311,607   179 s
+overlap_overtake      claim met (DR-15)        234,658     8 s    424,376     14 s
+overlap_claim_mask    double take              138,804     3 s    163,127     2 s
+overlap_recent        wrong result             169,576     6 s    212,568     4 s
+overlap_claimed_mark  double take              263,003     11 s   433,067     13 s
+overlap_log           list broken              994,875     43 s   497,565     17 s
+overlap_release       freed slot read          734,839     28 s   625,145     24 s
+overlap_resume        wrong result, 38 errors  2,228,856   111 s  606,565     25 s
+overlap_bound         livelock, 16 errors      2,231,146   115 s  2,442,040   105 s
+overlap_horizon       wrong result, 32 errors  2,383,370   132 s  new
+====================  =======================  ==========  =====  ==========  =====
+
+Every variant reached its own error text. A variant stops after 100 errors,
+and overlap_resume, overlap_bound and overlap_horizon found fewer, so they
+explored the whole state space. Why overlap_resume and overlap_bound now
+find fewer errors than before was not examined. The first traces of the
+older variants were not compared with the cases of section 4.
+
+The first change applied every update in two cycles, as the first model did.
+With banks of three entries no pass then lasted long enough for an update to
+land beside it, and the run with ``UNDO_LINKS`` set gave the same 3,035,611
+states as the run without it (152 s), so the overlap of E8 was not reached.
+Updates that only write now take effect in the cycle in which they start. A
+fault that stops the model when an update is applied while a pass runs
+(``update applied beside a running pass``, planted in a scratch copy, not
+committed) is then reached after 497,202 states in 15 s.
+
+The first error of overlap_horizon is H0 (0, 0) and H1 (0, 1) stored, then
+H2 (0, 1), R3 (0, 1) and R4 (0, 1). Both walks are sent before H2 retires,
+so their horizon is H2's stamp. R3's pass reports H1. H2's insert then
+overtakes R4's walk, and R4's pass, whose marker already includes the
+insert, reports H1 and ends at H2 with HORIZON. R3 takes H1, H2 is no recent
+insert for R4, and R4 is posted where the linear-list model matches H2. This
+is the case of OR-2. Its engine test (model_ovl_horizon.txt) is not yet
+written.
+
+The options at the top of the model file are choices of the rate, and each
+was also run the other way on the model of this change, outside the
+Makefile. All three passed, as given in the following table.
+
+==========================  =====================================================  ==========  =====
+Setting                     Effect                                                 States      Time
+==========================  =====================================================  ==========  =====
+``UNDO_LINKS`` = true       a running pass follows the links that writes replaced  2,229,934   113 s
+``KEY_LIMITS`` = false      every key reports up to M matches                      2,282,526   118 s
+``OVERLAP_WRITES`` = false  every update waits for the running pass                2,228,904   118 s
+==========================  =====================================================  ==========  =====
+
+A fault planted in a scratch copy with ``UNDO_LINKS`` set, which stops the
+model when a pass reads a word that was rewritten after the pass started
+(``pass read a word rewritten after it started``), is reached after
+1,648,498 states in 69 s. Passes of the model therefore do read such words,
+and the model without the undo links finds no error, which is why E8 needs
+no older copy of a rewritten word. The plain design checked by ``overlap``
+keeps ``UNDO_LINKS`` off.
