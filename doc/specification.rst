@@ -2728,18 +2728,21 @@ closed is not reused.
        (Posted side and bucket side), whose insert takes five of its own
        cycles plus issue and answer.
    * - K25
-     - The overlapped bucket side (rules E8 to E16) is modelled but not
-       built. ``match_lane``, the lane of one bank, is built and tested
-       alone (Bucket lanes), and ``engine`` still uses the serial
-       ``bucket_unit``, so K2, K16, K19, K22 and K24 stand. The review of the
-       rules found ten faults (design review, OR-1 to OR-10), of which the
-       rate (OR-1) is the largest.
+     - The overlapped bucket side (rules E8 to E19) is modelled but not
+       built, and it holds six cycles per operation only by arithmetic
+       (Rates, Overlapped bucket side: 3.50 to 5.33 cycles per receive at
+       W = 1, K = 3, M = 6, S = 5). ``match_lane``, the lane of one bank, is
+       built and tested alone (Bucket lanes), and ``engine`` still uses the
+       serial ``bucket_unit``, so K2, K16, K19, K22 and K24 stand.
      - The resolve stage (claim mask, recent inserts, relink log, deferred
-       release, resumes) has no RTL yet, and the rules must first be
-       corrected for the review's findings and modelled again.
+       release, resumes) has no RTL yet, and the lane must first gain what
+       the corrected rules assume: writes beside a pass, the held
+       predecessor word, per-key limits, the successor and tail flag in its
+       records, the tail horizon and a resume from the head.
    * - K26
      - One ``match_lane`` takes 2,637 logic cells at K = 2 (1,861 LUT4,
-       1,798 FF, 94 DPR16X4, 3 DP16KD), so 32 lanes would need about 84,400
+       1,798 FF, 94 DPR16X4, 3 DP16KD) and 2,953 at K = 3, the value that the
+       rate arithmetic chooses, so 32 lanes would need about 84,400 or 94,500
        of the device's 83,640 logic cells before the rest of the design.
      - The request queues (about 600 cells), the bank write multiplexer, the
        ECC decoder and about 130 LUT4 and 26 distributed RAM cells per key.
@@ -2776,3 +2779,11 @@ closed is not reused.
        and writes the free chain in the cycle of the decision, two cycles
        before the check of the words read for the answer. The top-level
        handle case (ecc_handle) reads a damaged handle word in a drain.
+   * - K31
+     - Rules E16 (the reservation wait), E17 (at most 2K receives counted
+       against a lane), E18, E19, the wrap of the 8-bit update numbers, the
+       four-cycle bound delay and forwarding from the write stages are not
+       model-checked. The overlap_horizon counterexample and the cases of
+       design review OR-2 to OR-10 have no engine tests yet.
+     - Kept out of the overlapped model to stay within five minutes, and the
+       engine cases wait for the RTL of the resolve stage.
