@@ -23,12 +23,16 @@ Commit   Synthesis key     Build (s)    Run (s)    Result
 0b55785  972a9c1b19616503  1,471        28         16 passed, 0 failed
 d652f9a  f75b8568c37cdd28  1,715        38         16 passed, 0 failed
 8120ec0  6ab9f0944016bfd6  1,589        72         16 passed, 0 failed
+1e50cb3  b6476977c2779c62  1,691        25         16 passed, 0 failed
 =======  ================  ===========  =========  ===================
 
 The 8120ec0 netlist is the one-entry bucket window design (RTL of commit
-0d41d17). It was built and run while four place-and-route runs and several
-simulations shared the machine, so its times are not comparable with the
-rows above.
+0d41d17). The 1e50cb3 netlist adds the registered lane summary, the
+pipelined framer, the restructured dual-clock FIFO, training rules L2 and
+L3, error injection into every store and the shared posted sweep; its RTL
+is that of every later commit in this record. Both were built and run while
+four place-and-route runs and several simulations shared the machine, so
+their times are not comparable with the rows above.
 
 The build time is mostly
 Verilator's own conversion and the C++ compile at -O1, as its report shows:
