@@ -2063,19 +2063,24 @@ Read, check, compare and resolve pipeline         3       33
 Merge, replay write, sequence and CRC             6       67
 FIFO X3 (about five flits ahead), gearbox                 100
 Serialize (10 bit times) and output                       25
-Total                                                     549    574.2
+Total                                                     549    590.9
 ================================================  ======  =====  ==========
 
-The measured figure is the worst of the four engines in the top-level
-``latency`` test (574.2, 562.4, 550.7 and 572.4 ns, commit adb9c66 and RTL of
-this change), 25.8 ns inside the limit. Note that this test leaves the array
-head in lane 0 in every engine. Its receive and header pairs meet as a claim
-on append and never reach the array, so the four figures differ only in link
-phase. With the head in lanes 1 to 3 the search reads one row more, which
-this test does not measure. The allocation leaves 51 ns. Of the allocated total, 327 ns is fixed
-path and the search takes S = 2 + R + 3 cycles for R RAM rows (S = 3 for a
-hit in the window). Lowering ``TX_FILL`` to 9 removes one flit from the
-transmit FIFO (17 ns).
+The measured figure is the worst of the four head lanes in the top-level
+``latency`` test on the RTL of this change, 9.1 ns inside the limit and
+42 ns above the allocated total. Engine k serves head lane k. The array head
+moves one place each time the array loses an entry, by a refill of the
+window or by a shift. The test therefore posts k receives ahead of the 64
+and takes them from the window, and each of these hits refills the window
+from the array head. It then reads the head pointer of the posted store and
+fails when the lane is not the one intended. Lane 0 reads one row fewer than
+lanes 1 to 3 and still measures highest, so the spread of the four figures
+comes mostly from link phase. A run of the same test without the head moves,
+which left every head in lane 0, gave figures within 0.1 ns of these, so the
+extra row did not show in the result time. The allocation leaves 51 ns. Of
+the allocated total, 327 ns is fixed path and the search takes S = 2 + R + 3
+cycles for R RAM rows (S = 3 for a hit in the window). Lowering ``TX_FILL``
+to 9 removes one flit from the transmit FIFO (17 ns).
 
 Headers that share a sweep
 --------------------------
@@ -2102,28 +2107,31 @@ A removal behind the window no longer delays a later search by its shift.
 The shift uses idle read cycles, and a search waits at most three cycles for
 the shift reads already issued (Posted side and bucket side).
 
-The measured latencies of the later header of a pair, and of the third of
-three headers one flit apart, are given in the following table. The pair at
-60 and 59 with the head in lane 0 is the top-level ``latency_pair`` test. The
-other cases were run with a copy of the top-level testbench that first moves
-the array head into the lane named, with the RTL of this change before its
-last timing edits, and that copy is not part of the repository.
+The measured latencies by head lane are given in the following table. The
+single hit is the top-level ``latency`` test, and both pairs are the
+``latency_pair`` test, which times the later header of each pair. Both tests
+ran on the RTL of this change. The third of three headers one flit apart was
+measured with a copy of the top-level testbench on the RTL of commit 3dfadfa
+before its last timing edits, and that copy is not part of the repository.
 
 ================================================  =========  =========  =========  =========
 Case                                              Lane 0     Lane 1     Lane 2     Lane 3
 ================================================  =========  =========  =========  =========
-Single hit at 63 (``latency``, head in lane 0)    574.2
-Pair at 60 and 59, later header                   574.2      566.7      587.4      559.4
-Pair at 63 and 62, later header                   574.2      593.9      598.0      586.5
+Single hit at 63                                  590.9      579.4      584.6      589.9
+Pair at 60 and 59, later header                   597.2      593.3      589.4      602.3
+Pair at 63 and 62, later header                   607.6      620.4      599.8      596.0
 Three at 63, 62 and 61, third header              819.9      822.9      843.6      798.9
 ================================================  =========  =========  =========  =========
 
 The pair at 60 and 59 measured 940.9 ns before headers could join a sweep.
-Every pair is inside the limit, the pair at 63 and 62 with the head in lane 2
-by 2.0 ns only. A third header waits for the next sweep and misses the limit
-(Known issues, K3). It starts its own search once the second header's
-result has left the hit register, and it can first wait up to three cycles
-for shift reads that were issued in between.
+Three of the eight pairs now miss the limit, by up to 20.4 ns (the pair at
+63 and 62 with the head in lane 1), and ``latency_pair`` is a listed miss
+(Known issues, K3). The two pairs that the estimate above covers measured
+54 ns (60 and 59, lane 0) and 41 ns (63 and 62, lane 3) above it, so the
+estimate does not hold for the RTL of this change. A third header waits for
+the next sweep and misses the limit further. It starts its own search once
+the second header's result has left the hit register, and it can first wait
+up to three cycles for shift reads that were issued in between.
 
 Header behind a full waiting list
 ---------------------------------
@@ -2393,15 +2401,17 @@ closed is not reused.
        window that avoids it does not fit (K1). engine_rate_eighth_entry.txt
        checks the rate.
    * - K3
-     - A third header one flit behind two deep posted hits leaves 798.9 to
-       843.6 ns after its first bit (hits at positions 63, 62 and 61, head in
-       lanes 0 to 3), above the 600 ns limit (DR-11, DR-17). Pairs are within
-       the limit (Latency), and the pair at 63 and 62 with the head in lane 2
-       leaves only 2.0 ns of margin.
-     - A sweep serves at most two headers, and the third waits for it. The
-       figures come from an uncommitted copy of the top-level testbench. The
-       committed ``latency_pair`` test covers only the pair at 60 and 59
-       with the head in lane 0, and ``latency`` only head lane 0.
+     - The later of two headers one flit apart that hit deep in the posted
+       store leaves above the 600 ns limit in three of the eight cases of
+       ``latency_pair`` (Latency): 607.6 and 620.4 ns for the pair at 63 and
+       62 with the head in lanes 0 and 1, and 602.3 ns for the pair at 60
+       and 59 with the head in lane 3 (DR-11, DR-17). A third header one
+       flit behind two such hits leaves 798.9 to 843.6 ns after its first
+       bit (hits at 63, 62 and 61, head in lanes 0 to 3).
+     - A sweep serves at most two headers, and the third waits for it.
+       ``latency_pair`` is a listed miss. The three-header figures come from
+       an uncommitted copy of the top-level testbench on older RTL
+       (Latency), and no committed test covers three headers.
    * - K4
      - More than 16 missed headers behind one walking receive stop P, and a
        later posted hit waits for the walk, up to about 5.5 us (SR-5).

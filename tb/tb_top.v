@@ -1025,27 +1025,84 @@ module tb_top;
         end
     endtask
 
+    // ---------------------------------------------------------------- posted head lane
+    // The array head moves one place whenever the array loses an entry, by a
+    // refill into the window or by a shift. Once the store is empty again the
+    // head therefore sits at the number of entries that ever entered the
+    // array, which the set-up and clean-up below keep for each engine.
+    integer posted_head [0:3];
+    initial for (e = 0; e < 4; e = e + 1) posted_head[e] = 0;
+
+    task check_head_lane(input integer engine, input integer lane);
+        integer seen;
+        begin
+`ifdef NETLIST
+            seen = -1;
+            check(1'b0, "posted head lane readable (not in a netlist)");
+`else
+            case (engine)
+                0:       seen = dut.match[0].engine.u_posted.array_head[1:0];
+                1:       seen = dut.match[1].engine.u_posted.array_head[1:0];
+                2:       seen = dut.match[2].engine.u_posted.array_head[1:0];
+                default: seen = dut.match[3].engine.u_posted.array_head[1:0];
+            endcase
+            check(seen == lane, "posted head in the intended lane");
+`endif
+            if (seen != lane)
+                $display("       engine %0d: posted head in lane %0d, intended lane %0d", engine, seen, lane);
+        end
+    endtask
+
+    // 64 receives (tags base to base + 63) on an empty posted store, with the
+    // array head moved into the lane asked for. Fillers are posted ahead of
+    // them and taken from the window, and each one taken refills the window
+    // from the array head.
+    task post_deep(input integer engine, input integer lane, input [30:0] base);
+        integer fillers;
+        integer k;
+        begin
+            fillers = (lane - posted_head[engine]) & 3;
+            for (k = 0; k < fillers; k = k + 1)
+                send_op(`OP_RECEIVE, engine, 16'd9, 16'd3, base + 31'd100 + k, 1'b0);
+            for (k = 0; k < 64; k = k + 1)
+                send_op(`OP_RECEIVE, engine, 16'd9, 16'd3, base + k, 1'b0);
+            wait_idle(200, "deep posted list");
+
+            for (k = 0; k < fillers; k = k + 1)
+                send_op(`OP_HEADER, engine, 16'd9, 16'd3, base + 31'd100 + k, 1'b0);
+            wait_idle(200, "fillers taken");
+            posted_head[engine] = posted_head[engine] + fillers;
+            check_head_lane(engine, lane);
+        end
+    endtask
+
+    // Takes every receive of post_deep that is still posted, oldest first.
+    // The 56 entries that the array held after the set-up all leave it.
+    task take_rest(input integer engine, input [30:0] base, input [63:0] taken);
+        integer k;
+        begin
+            for (k = 0; k < 64; k = k + 1)
+                if (!taken[k])
+                    send_op(`OP_HEADER, engine, 16'd9, 16'd3, base + k, 1'b0);
+            wait_idle(200, "posted list emptied");
+            posted_head[engine] = posted_head[engine] + 56;
+        end
+    endtask
+
     // ---------------------------------------------------------------- latency
-    // Engine k has k receives posted and taken first, so the head of its
-    // posted store sits in lane k, then 64 receives, then one header that
-    // matches only the last of them (position 63).
+    // Engine k serves head lane k. One header hits position 63 of 64 posted
+    // receives.
     task test_latency;
         integer lane;
-        integer k;
         real    worst;
         begin
             worst = 0.0;
             for (lane = 0; lane < 4; lane = lane + 1) begin
-                for (k = 0; k < lane; k = k + 1) begin
-                    send_op(`OP_RECEIVE, lane, 16'd9, 16'd3, 31'd1000 + k, 1'b0);
-                    send_op(`OP_HEADER,  lane, 16'd9, 16'd3, 31'd1000 + k, 1'b0);
-                end
-                for (k = 0; k < 64; k = k + 1)
-                    send_op(`OP_RECEIVE, lane, 16'd9, 16'd3, 31'd2000 + k, 1'b0);
-                wait_idle(200, "latency set-up");
+                post_deep(lane, lane, 31'd2000);
                 #(2000000.0);
-                watch_handle = next_handle[lane];
-                watch_armed  = 1'b1;
+
+                watch_handle  = next_handle[lane];
+                watch_armed   = 1'b1;
                 watch_latency = -1.0;
                 send_op(`OP_HEADER, lane, 16'd9, 16'd3, 31'd2063, 1'b0);
                 wait_idle(200, "latency header");
@@ -1059,24 +1116,52 @@ module tb_top;
     endtask
 
     // ---------------------------------------------------------------- back-to-back latency
-    // Two headers sent back to back hit positions 60 and 59 of 64 posted
-    // receives, and the second one's latency is checked against the limit.
-    task test_latency_pair;
-        integer k;
+    // Two headers back to back hit positions first and first - 1 of 64
+    // posted receives, and the later one is timed.
+    task latency_pair(input integer engine, input integer lane, input integer first, input [30:0] base,
+                      output real latency);
+        reg [63:0] taken;
         begin
-            for (k = 0; k < 64; k = k + 1)
-                send_op(`OP_RECEIVE, 0, 16'd9, 16'd3, 31'd3000 + k, 1'b0);
-            wait_idle(200, "latency pair set-up");
+            post_deep(engine, lane, base);
             #(2000000.0);
-            watch_handle  = next_handle[0] + 20'd1;
+
+            watch_handle  = next_handle[engine] + 20'd1;
             watch_armed   = 1'b1;
             watch_latency = -1.0;
-            send_op(`OP_HEADER, 0, 16'd9, 16'd3, 31'd3060, 1'b0);
-            send_op(`OP_HEADER, 0, 16'd9, 16'd3, 31'd3059, 1'b0);
+            send_op(`OP_HEADER, engine, 16'd9, 16'd3, base + first, 1'b0);
+            send_op(`OP_HEADER, engine, 16'd9, 16'd3, base + first - 1, 1'b0);
             wait_idle(200, "latency pair headers");
             check(watch_latency > 0.0, "second header matched");
-            $display("       latency of the second header, hits at positions 60 then 59: %0.1f ns", watch_latency);
+            $display("       latency of the second header, hits at positions %0d then %0d, head in lane %0d: %0.1f ns",
+                     first, first - 1, lane, watch_latency);
             check(watch_latency > 0.0 && watch_latency <= LATENCY_LIMIT_NS, "back-to-back latency within 600 ns");
+            latency = watch_latency;
+
+            taken = 64'd0;
+            taken[first] = 1'b1;
+            taken[first - 1] = 1'b1;
+            take_rest(engine, base, taken);
+        end
+    endtask
+
+    // Engine k serves head lane k, the pair at 63 and 62 first, then the pair
+    // at 60 and 59 on the emptied store.
+    task test_latency_pair;
+        integer lane;
+        real    latency;
+        real    worst_63;
+        real    worst_60;
+        begin
+            worst_63 = 0.0;
+            worst_60 = 0.0;
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                latency_pair(lane, lane, 63, 31'd3000, latency);
+                if (latency > worst_63) worst_63 = latency;
+                latency_pair(lane, lane, 60, 31'd4000, latency);
+                if (latency > worst_60) worst_60 = latency;
+            end
+            $display("       worst second header, pair at 63 and 62: %0.1f ns, pair at 60 and 59: %0.1f ns, limit %0.0f ns",
+                     worst_63, worst_60, LATENCY_LIMIT_NS);
         end
     endtask
 
