@@ -60,25 +60,26 @@ flow/check_timing.py judge (specification, Hold and crossing analysis).
 ## Status
 
 Figures name the commit and run that made them. Runs outside CI are recorded in runs/.
+The RTL of every commit from 1e50cb3 on is the same.
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met | 49,105 LUT4 (58.7%), 37,279 FF, 184 of 208 DP16KD, `make synth`, commit 0d41d17 (one-entry bucket windows); 60,233 logic cells (72%) in nextpnr; with four-entry windows 59,799 LUT4 and 84% of the logic cells (runs/full_pnr_window_depth.rst) |
+| Fits the device | met, with little room | 54,600 LUT4 (65.3%), 40,405 FF, 184 of 208 DP16KD, `make synth`, commit 1e50cb3; 66,982 logic cells (80%) in nextpnr's packing. The netlist of commit 8d045d3 (49,098 LUT4, 71% of the logic cells) is the one place-and-route last ran on (runs/full_pnr_signoff.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
-| Matching order against the linear-list model | met in the runs made | RTL of commit 0d41d17: engine suite 37 runs pass plus the listed rate misses (DR-1 to DR-3, SR-1 to SR-5, the Murphi traces, overflow, drain, ECC), top-level CI selection 72 checks pass, full top-level list (`tb/run_top_tests.sh`, eleven tests) 256 checks pass plus the listed miss `latency_pair`; `make rates`: 20,000-operation runs of all eight engine generators and the top-level smoke pass (runs/rates.rst) |
-| 600 ns for a hit among 64 posted receives | met | worst 574.2 ns (head lanes 0 to 3: 574.2, 562.4, 550.7, 572.4 ns), top-level `latency` test, commits d652f9a and 0d41d17 |
-| 600 ns for back-to-back deep hits | not met | 940.9 ns for the second of two hits at positions 60 and 59, top-level `latency_pair` test (listed miss), commit d652f9a (DR-11, K3) |
-| Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (listed miss K22), at the third 22.02 (K2) and at the eighth 27.02 (K19), commit 0d41d17; `make rates` at the one-entry window: every generator run passes, chain generator 72.39 (runs/rates.rst) |
-| core_clk 90 MHz on the full device | not met | routed 56.89, 47.48 and 49.14 MHz (seeds 1 to 3), commit 0d41d17, `make full` (runs/full_pnr_window_depth.rst); critical path inside a bucket store, walk decision to command acceptance and stamp room, 16 levels, 81% routing; the engine routed alone reaches 89.31 MHz and the bucket store 100.35 MHz against 120 |
-| rx_clk 150 MHz on the full device | not met | routed 135.54, 142.57 and 135.67 MHz (seeds 1 to 3), commit 0d41d17; critical path the framing loop, six levels; the receive PHY alone reached 204 MHz (runs/engine_rework.rst) |
-| tx_clk 150 MHz, reg_clk 50 MHz | tx_clk met on seed 1 only, reg_clk met | routed tx_clk 151.15, 134.97 and 134.83 MHz (seeds 1 to 3), reg_clk 113.12, 112.73 and 100.92 MHz, commit 0d41d17 |
-| Whole design routed; four seeds, hold and crossings checked | routed; sign-off not met | commit 0d41d17 routed on seeds 1, 2 and 3 with router1 in 10,441, 10,352 and 11,538 s and packed by ecppack (`make full`, `--timing-allow-fail`); four-seed sign-off not run; hold unchecked, nextpnr printed no hold analysis (K23); two crossings over the check's one-period bound, rx_clk to core_clk 22.29 ns and reg_clk to core_clk 11.53 ns (K20). Four-entry windows (84% fill) and two-entry windows (78%) did not finish routing within 12,670 and 13,580 s (runs/full_pnr_window_depth.rst) |
-| Line coverage of the RTL at least 90% | met | 97.70% (1,145 of 1,172 lines), `make coverage` on the RTL of commit 0d41d17, with the bucket unit bench still at its former depth of four; the same figure on the RTL of d652f9a (commit 27ac128) |
-| Murphi models | met | `make model`: both models pass and every failing variant reaches its error (runs/model/model_checks.rst); run again from a clean clone of commit adb9c66 in 7 min 33 s |
-| Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commits d652f9a and 0d41d17 |
-| Netlist smoke test | met on the four-entry netlist | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit d652f9a, 29 min to build (runs/netlist_smoke.rst); not run on the one-entry netlist of 0d41d17 |
-| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI of commit 355c9d1 |
-| CI time | 16.1 minutes | `bash .ci/run` in a clean clone of commit 355c9d1 with an empty HOME, 7 passed, 0 failed (the commits after it change only documents) |
+| Matching order against the linear-list model | met in the runs made, two ECC tests listed | RTL of commit 1e50cb3: engine suite 58 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, the Murphi traces of both engine models, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) passes except the listed misses `latency_pair` (K3), `ecc_handle` (K32) and `ecc_replay` (K32) |
+| 600 ns for a hit among 64 posted receives | met at head lane 0 | worst 590.8 ns (579.1 to 590.8 ns over four runs whose array head stays in lane 0), top-level `latency` test, commit 1e50cb3; lanes 1 to 3 are not reached by the test (K3) |
+| 600 ns for back-to-back deep hits | not met | 607.5 ns for the second of two hits at positions 60 and 59, head lane 0, top-level `latency_pair` test (listed miss K3), commit 1e50cb3; 574.2 ns with the shared posted sweep before the dual-clock FIFO gained its output register; a third header behind the pair 798.9 to 843.6 ns |
+| Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), commit 1e50cb3, engine suite and 20,000-operation replays (runs/rates.rst). The overlapped bucket side that is to meet the budget is modelled and its lane built alone (K25) |
+| core_clk 90 MHz on the full device | not met | routed 56.89, 47.48 and 49.14 MHz (seeds 1 to 3), commit 0d41d17, `make full` (runs/full_pnr_window_depth.rst); critical path inside a bucket store, 16 levels, 81% routing. Units alone at 120 MHz: lane 129.00 MHz (met), posted store 93.31 MHz, link core 162.42 MHz |
+| rx_clk 150 MHz on the full device | not met | routed 135.54, 142.57 and 135.67 MHz (seeds 1 to 3), commit 0d41d17; the framing loop is pipelined since commit 8d045d3, and the PHYs alone at 200 MHz reach rx_clk 175.28 to 187.20 MHz (K28, runs/link_timing.rst) |
+| tx_clk 150 MHz, reg_clk 50 MHz | tx_clk met on seed 1 only, reg_clk met | routed tx_clk 151.15, 134.97 and 134.83 MHz (seeds 1 to 3), reg_clk 113.12, 112.73 and 100.92 MHz, commit 0d41d17; the PHYs alone reach tx_clk 223.11 to 239.98 MHz against 200 since commit 3feabe1 |
+| Whole design, four seeds with sign-off settings, hold and crossings checked | not met | `make seeds` flow (timing-driven placement, PLL constraints at placement and routing, no allow-fail) run on four seeds of two netlists (runs/full_pnr_signoff.rst): ROUTED_B_SUMMARY |
+| Line coverage of the RTL at least 90% | met on an earlier RTL | 97.70% (1,145 of 1,172 lines), `make coverage` on the RTL of commit 0d41d17; not run on the RTL of 1e50cb3 |
+| Murphi models | met | MODEL_SUMMARY |
+| Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit 1e50cb3 |
+| Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit 1e50cb3, 1,691 s to build (runs/netlist_smoke.rst) |
+| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), `flow/mutate.py run` on commit 75a9d7e |
+| CI time | CI_SUMMARY | |
 
 ## Known issues
 
@@ -87,11 +88,13 @@ main open items are listed here.
 
 | Issue | Reason |
 |---|---|
-| Timing not met on the full device (K15) | routed core_clk 56.89 MHz against 90 and rx_clk 135.54 MHz against 150; the bucket store's decision, command acceptance and capacity checks form one cycle; no block reaches 120 MHz alone (engine 89.31 MHz, bucket store 100.35 MHz); routing takes about three hours and only completes with one-entry bucket windows |
-| Receive rate (K2, K16, K19, K22) | receive hits take 11.03 cycles even at the first entry, because the engine issues the next receive only after the bucket store's answer; the default bucket window is one entry so that the design routes, and deeper matches walk the bank at 18 + n cycles |
-| Crossings over their bound, hold unchecked (K20, K23) | the lane offset summary is sampled from unregistered rx_clk logic, the register handshake address path is 0.42 ns over one core period; nextpnr printed no hold analysis |
-| Back-to-back deep posted hits over 600 ns (K3, DR-11) | one posted search at a time; 940.9 ns measured, test kept as a listed miss |
-| More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers |
-| Training rules L2 and L3 not applied by link_core (K12) | a stalled training restarts by the 11.6 ms time-out |
-| Four-seed place and route | three seeds routed, each in about three hours; sign-off needs four seeds with timing met |
+| Timing not met on the full device (K15) | the serial bucket store's decision path (16 levels) limits core_clk to about 50 MHz; routing takes close to three hours a seed at 71% logic fill, and the design is now at 80% |
+| Receive rate (K2, K16, K19, K22, K24) | the bucket side makes every access one at a time; the overlapped bucket side (rules E8 to E19) meets six cycles per receive only by arithmetic and is not built (K25) |
+| Lane size and cycles (K26, K27) | one lane takes 2,637 logic cells at K = 2, so 32 do not fit beside the rest, and the built lane serves one request at a time |
+| Back-to-back deep posted hits (K3) | a pair now shares one sweep, but the dual-clock FIFO's output register adds about 17 ns and the pair at 60 and 59 takes 607.5 ns; a third header waits for the next sweep |
+| ECC tests after integration (K32) | ecc_replay and one ecc_handle case fail on the merged RTL |
+| More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers; a 128-entry list is costed and not built |
+| Rules of the overlapped bucket side not all model-checked (K31) | E16 to E19, the update number wrap and the bound delay are kept out of the five-minute model |
+| No scrubber, removed header lost on a double-bit error (K29, K30) | not built; found by reading |
+| Hold and crossings on a routed top level (K20, K23) | the checks exist and pass on test designs; ROUTED_HOLD_SUMMARY |
 | Nothing tried on a board (K11) | out of scope |
