@@ -702,7 +702,9 @@ module asic_model #(
             end else if (crc16(flit[159:16]) != flit[15:0] ||
                          (lose_result && state == ST_ACTIVE && flit[159:158] == KIND_DATA &&
                           flit[156:147] == result_expected)) begin
+                // a lost result must also miss the active-state handling below
                 if (crc16(flit[159:16]) == flit[15:0]) lose_result = 1'b0;
+                is_other        = 1'b0;
                 crc_errors_seen = crc_errors_seen + 1;
                 if (state == ST_ACTIVE) rx_error = 1'b1;
             end else if (flit[159:158] == KIND_TRAIN) begin
