@@ -2799,11 +2799,13 @@ closed is not reused.
        engine cases wait for the RTL of the resolve stage.
    * - K32
      - The top-level test ecc_handle fails three checks (85 passed, 3
-       failed, commit 1e50cb3): a single flip in the check group of a
+       failed, commit eadf69d): a single flip in the check group of a
        handle word, injected in engine 0, is not counted as corrected, and
        INT_STATUS and ``irq_n`` do not show it. The double flip of the same
        group and the single flips of the other groups are seen. Run alone
        with ``+ecc_group=0`` it fails the same way.
      - Cause not yet found. The flip lands in the next handle word written
        after the arm, and the case assumes that this is the header's own
-       insert. Listed miss (tests/known_misses.tsv).
+       insert. A handle RAM initialisation still running after reset, which
+       would take that write, is suspected but not checked. Listed miss
+       (tests/known_misses.tsv).

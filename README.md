@@ -67,8 +67,8 @@ The RTL of every commit from 1e50cb3 on is the same.
 | Fits the device | met, with little room | 54,600 LUT4 (65.3%), 40,405 FF, 184 of 208 DP16KD, `make synth`, commit 1e50cb3; 66,982 logic cells (80%) in nextpnr's packing. The netlist of commit 8d045d3 (49,098 LUT4, 71% of the logic cells) is the one place-and-route last ran on (runs/full_pnr_signoff.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
 | Matching order against the linear-list model | met in the runs made, two ECC tests listed | RTL of commit 1e50cb3: engine suite 58 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, the Murphi traces of both engine models, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) passes except the listed misses `latency_pair` (K3), `ecc_handle` (K32) and `ecc_replay` (K32) |
-| 600 ns for a hit among 64 posted receives | met at head lane 0 | worst 590.8 ns (579.1 to 590.8 ns over four runs whose array head stays in lane 0), top-level `latency` test, commit 1e50cb3; lanes 1 to 3 are not reached by the test (K3) |
-| 600 ns for back-to-back deep hits | not met | 607.5 ns for the second of two hits at positions 60 and 59, head lane 0, top-level `latency_pair` test (listed miss K3), commit 1e50cb3; 574.2 ns with the shared posted sweep before the dual-clock FIFO gained its output register; a third header behind the pair 798.9 to 843.6 ns |
+| 600 ns for a hit among 64 posted receives | met | worst 590.9 ns (head in lanes 0 to 3: 590.9, 579.4, 584.6, 589.9 ns), top-level `latency` test with a check of the head lane, commit ec77a6e |
+| 600 ns for back-to-back deep hits | not met | the later of two hits at 63 and 62 leaves up to 620.4 ns after its first bit (607.6 and 620.4 ns with the head in lanes 0 and 1), and at 60 and 59 up to 602.3 ns (lane 3); five of the eight cases pass; top-level `latency_pair` (listed miss K3), commit ec77a6e; 940.9 ns before the shared posted sweep; a third header behind the pair 798.9 to 843.6 ns (uncommitted testbench copy, older RTL) |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), commit 1e50cb3, engine suite and 20,000-operation replays (runs/rates.rst). The overlapped bucket side that is to meet the budget is modelled and its lane built alone (K25) |
 | core_clk 90 MHz on the full device | not met | routed 56.89, 47.48 and 49.14 MHz (seeds 1 to 3), commit 0d41d17, `make full` (runs/full_pnr_window_depth.rst); critical path inside a bucket store, 16 levels, 81% routing. Units alone at 120 MHz: lane 129.00 MHz (met), posted store 93.31 MHz, link core 162.42 MHz |
 | rx_clk 150 MHz on the full device | not met | routed 135.54, 142.57 and 135.67 MHz (seeds 1 to 3), commit 0d41d17; the framing loop is pipelined since commit 8d045d3, and the PHYs alone at 200 MHz reach rx_clk 175.28 to 187.20 MHz (K28, runs/link_timing.rst) |
@@ -91,7 +91,7 @@ main open items are listed here.
 | Timing not met on the full device (K15) | the serial bucket store's decision path (16 levels) limits core_clk to about 50 MHz; routing takes close to three hours a seed at 71% logic fill, and the design is now at 80% |
 | Receive rate (K2, K16, K19, K22, K24) | the bucket side makes every access one at a time; the overlapped bucket side (rules E8 to E19) meets six cycles per receive only by arithmetic and is not built (K25) |
 | Lane size and cycles (K26, K27) | one lane takes 2,637 logic cells at K = 2, so 32 do not fit beside the rest, and the built lane serves one request at a time |
-| Back-to-back deep posted hits (K3) | a pair now shares one sweep, but the dual-clock FIFO's output register adds about 17 ns and the pair at 60 and 59 takes 607.5 ns; a third header waits for the next sweep |
+| Back-to-back deep posted hits (K3) | a pair now shares one sweep, but the dual-clock FIFO's output register adds about 17 ns, and three of eight pairs take 602.3 to 620.4 ns; a third header waits for the next sweep |
 | ECC tests after integration (K32) | ecc_replay and one ecc_handle case fail on the merged RTL |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers; a 128-entry list is costed and not built |
 | Rules of the overlapped bucket side not all model-checked (K31) | E16 to E19, the update number wrap and the bound delay are kept out of the five-minute model |
