@@ -875,8 +875,11 @@ controller's data sheet. The QSPI unit testbench (tb_qspi, run by
 tb/run_unit_tests.sh) checks reads at 12.5 MHz against a master with 5 ns
 setup and 1 ns hold, with 8 ns of pad and board delay on the slave's outputs.
 The worst read setup it saw at the master was 12.4 ns, which agrees with a
-latest launch 60 ns after the edge plus the 8 ns delay. The device figures
-are confirmed from the routed design: |TBD-run|.
+latest launch 60 ns after the edge plus the 8 ns delay. The routed designs
+of commit 8d045d3 give 2.02 to 2.23 ns from the pins to the first flops and
+5.71 to 6.25 ns from the output register to the pins, both above the device
+figures of the tables (specification, Known issues K33). With 6.25 ns the
+read setup margin is about 4.75 ns.
 
 Registers
 =========

@@ -347,7 +347,9 @@ Crossing list
 -------------
 
 The crossings are listed in the following table. The endpoints of each
-crossing are the rows of flow/crossings.tsv that carry its number.
+crossing are the rows of flow/crossings.tsv that carry its number. The routed figure is the largest over the crossing's rows on
+the four routed seeds of the netlist of commit 8d045d3
+(runs/full_pnr_signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +370,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - ``async_fifo``, Gray pointer, two flops, distributed RAM
      - 6.67, 11.11
      - gray-skew, fifo-word, sync-level
-     - |TBD-run|
+     - 2.05
    * - X2
      - ``core_clk``
      - ``rx_clk``
@@ -376,7 +378,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - ``async_fifo``, Gray pointer, two flops
      - 6.67
      - gray-skew, sync-level
-     - |TBD-run|
+     - 1.11
    * - X3
      - ``core_clk``
      - ``tx_clk``
@@ -384,7 +386,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - ``async_fifo``, Gray pointer, two flops, distributed RAM
      - 6.67
      - gray-skew, fifo-word, sync-level
-     - |TBD-run|
+     - 5.49
    * - X4
      - ``tx_clk``
      - ``core_clk``
@@ -392,7 +394,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - ``async_fifo``, Gray pointer, two flops
      - 6.67, 11.11
      - gray-skew, sync-level
-     - |TBD-run|
+     - 0.97
    * - X5
      - ``reg_clk``
      - ``core_clk``
@@ -400,7 +402,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - request level, two flops, fields held and copied once
      - 11.11, 22.22
      - sync-level, handshake-fields
-     - |TBD-run|
+     - 1.54
    * - X6
      - ``core_clk``
      - ``reg_clk``
@@ -408,7 +410,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - acknowledge level, two flops, data held
      - 20.00, 40.00
      - sync-level, handshake-fields
-     - |TBD-run|
+     - 2.67
    * - X7
      - ``core_clk``
      - ``reg_clk``
@@ -416,7 +418,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - ``sync_bit`` on levels, toggles for events
      - 20.00
      - sync-level
-     - |TBD-run|
+     - 1.81
    * - X8
      - ``reg_clk``
      - ``rx_clk``
@@ -424,7 +426,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - two flops per bit, used only when the lane delays are loaded
      - 6.67
      - sync-level
-     - |TBD-run|
+     - 1.20
    * - X9
      - ``rx_clk``
      - ``core_clk``
@@ -432,7 +434,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - ``sync_bit``, summary register read only while aligned is seen
      - 11.11, 22.22
      - sync-level, lane-offsets
-     - |TBD-run|
+     - 2.08
    * - X10
      - ``core_clk``
      - ``rx_clk``
@@ -440,7 +442,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - reset synchronizer of ``rx_clk``
      - 6.67
      - reset-assert
-     - |TBD-run|
+     - 3.21
    * - X11
      - ``reg_clk``
      - ``core_clk``
@@ -449,7 +451,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
        (retrain)
      - 11.11
      - reset-assert, sync-level
-     - |TBD-run|
+     - 3.06
    * - X12
      - pins
      - ``reg_clk``
@@ -457,7 +459,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - two flops each
      - 2.00, 5.00 (outputs)
      - qspi-input, qspi-output
-     - |TBD-run|
+     - 6.25
    * - X13
      - pin
      - ``core_clk``, ``reg_clk``
@@ -465,7 +467,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - two flops
      - 11.11, 20.00
      - sync-level
-     - |TBD-run|
+     - 6.58
    * - X14
      - pin, PLL lock, ``osc_clk``
      - every domain
@@ -473,7 +475,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - reset synchronizer per domain, asserted asynchronously
      - period of the domain
      - reset-assert, sync-level
-     - |TBD-run|
+     - 8.36
    * - X15
      - ``rx_clk``
      - ``reg_clk``
@@ -481,7 +483,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - three flops
      - 20.00
      - sync-level
-     - |TBD-run|
+     - 1.00
    * - X16
      - ``osc_clk``
      - ``reg_clk``
@@ -489,7 +491,7 @@ crossing are the rows of flow/crossings.tsv that carry its number.
      - two flops
      - 20.00
      - sync-level
-     - |TBD-run|
+     - 2.71
 
 Status levels (link active, link fatal, core in reset, PLL locks) cross
 through two flops. Interrupt events (fallback or fence entered, link
@@ -772,27 +774,29 @@ listed in the interface document (Ports).
      - 6
      - clock R7, frame R4, data T4 to AB5
      - LVDS, 100 ohm
-     - routed with placeholder units behind the I/O, full design |TBD-run|
+     - routed with placeholder units behind the I/O, and in the full design
+       (commits 0d41d17 and 8d045d3)
    * - transmit
      - 3, 2
      - clock T32, frame R32, data N30 to AB32
      - LVDS
-     - routed with placeholder units behind the I/O, full design |TBD-run|
+     - routed with placeholder units behind the I/O, and in the full design
+       (commits 0d41d17 and 8d045d3)
    * - oscillator
      - 1
      - A18
      - LVCMOS33
-     - routed, full design |TBD-run|
+     - routed in the full design (commits 0d41d17 and 8d045d3)
    * - QSPI, ``irq_n``
      - 1
      - A19, B19, C19 to F19, A20
      - LVCMOS33
-     - routed, full design |TBD-run|
+     - routed in the full design (commits 0d41d17 and 8d045d3)
    * - resets, status
      - 4
      - AM28, AM29, AL28, AK28, AK32, AJ32
      - LVCMOS33
-     - routed, full design |TBD-run|
+     - routed in the full design (commits 0d41d17 and 8d045d3)
 
 Link
 ====
@@ -2660,22 +2664,23 @@ closed is not reused.
        FPGA back to TS1 on stale TS1, which costs a return but is not known
        to stop the link.
    * - K15
-     - Timing is not met on the full device. The whole design of commit
-       0d41d17 routed on seeds 1 to 3 (router1, 10,352 to 11,538 s) and
-       reaches core_clk 47.48 to 56.89 MHz against 90, rx_clk 135.54 to
-       142.57 MHz against 150, tx_clk 134.83 to 151.15 MHz against 150 and
-       reg_clk 100.92 to 113.12 MHz against 50 (runs/full_pnr_window_depth.rst).
-       Every run used ``--timing-allow-fail``, and the four-seed sign-off has
-       not been run.
-     - The core_clk critical path runs inside a bucket store from the walk
-       decision through command acceptance and the settle restart to the
-       stamp-room check, 16 logic levels and 81% routing. The units routed
-       alone reach 100.35 MHz (bucket store), 89.31 MHz (whole engine) and
-       126 to 130 MHz (link core) against the 120 MHz aimed at, and the full
-       device takes about a third back. Routing takes about three hours at
-       72% logic fill. With two-entry windows (78%) router1 still had about
-       25,000 arcs queued after 13,400 s, and with four (84%) about 67,000
-       after 12,670 s. Router2 did not finish at any fill tried.
+     - Timing is not met on the full device. With the sign-off settings
+       (timing-driven placement, PLL constraints at placement and routing,
+       no allow-fail), the netlist of commit 8d045d3 routed on seeds 1 to 4
+       in 8,442 to 8,662 s and reaches core_clk 71.76 to 76.11 MHz against
+       90 and tx_clk 139.31 to 141.90 MHz against 150, while rx_clk (168.52
+       to 176.27 MHz) and reg_clk meet their targets
+       (runs/full_pnr_signoff.rst). The RTL from commit 1e50cb3 on, at 80%
+       of the logic cells, has not been placed and routed.
+     - The core_clk paths start at the core reset register (2,819 sinks) or
+       run through the serial bucket store and the engine's result logic, 12
+       cells with about 80% routing, and the tx_clk path is the transmit
+       FIFO read that commit 3feabe1 restructures. Units alone at 120 MHz:
+       the lane reaches 129.00 MHz, the posted store 93.31 MHz (112.55 before
+       the shared sweep), the link core 162.42 MHz. Routing takes about two
+       and a half hours a seed at 71% logic fill, and the lane words and the
+       write word of the serial bucket store take about 15% of the placed
+       wire (flow/wire_by_unit.py). Router2 did not converge.
    * - K16
      - An any-source match found in the head windows takes 22.75 cycles per
        operation when older heads in other buckets do not match
@@ -2693,22 +2698,13 @@ closed is not reused.
        ahead in every bucket (engine_rate_anysource_eighth.txt) gives the
        same 27.02.
    * - K20
-     - Two routed crossings exceeded the one-period bound of
-       flow/check_timing.py at commit 0d41d17: ``rx_clk`` to ``core_clk``
-       22.29 ns (bound 6.67 ns) and ``reg_clk`` to ``core_clk`` 11.53 ns
-       (bound 11.11 ns). The worst ``core_clk`` to ``tx_clk`` path (X3) is
-       5.28 ns. The routed delay of X1 alone is not known, because nextpnr
-       reports only the worst path of each clock pair.
-     - The ``rx_clk`` path ran from the receive PHY's lane offsets through
-       unregistered count logic to link_core's lane summary register, and
-       the ``reg_clk`` path from the held handshake address through the
-       counter multiplexer to the read data register. The lane summary is
-       now an ``rx_clk`` register, and ``core_regs`` copies the handshake
-       fields into ``core_clk`` flops before it decodes them, so both
-       crossings run from flop to flop (Clock crossings), and
-       tb/check_handshake.v checks the held fields in every top-level test.
-       The whole design has not been routed at 8d045d3 for this entry, so
-       the routed delays are not known.
+     - The link-active status crossing (X7) was fed by link_core's state
+       decode through logic in the routed netlist of commit 8d045d3, which
+       flow/check_timing.py reports as a synchronizer fed through logic.
+     - link_active leaves a flop from commit 2a9b869 on, which has not been
+       routed. Every other crossing of that run lies within its own bound,
+       the lane summary (X9) at 1.26 ns and the handshake fields (X5) at
+       1.43 ns (runs/full_pnr_signoff.rst), apart from the QSPI pins (K33).
    * - K22
      - A run of receives that each match within the head window takes 11.03
        cycles per operation, specific source and any source alike, against
@@ -2723,11 +2719,13 @@ closed is not reused.
        long bucket (engine_rate_distinct_keys.txt) take 11.08 in order and
        16.08 in swapped pairs, whose second-entry matches walk the bank (K2).
    * - K23
-     - Hold is not checked. nextpnr prints no hold analysis for the routed
-       runs, and flow/check_timing.py reports hold as unchecked, never as
-       zero.
-     - The routed logs hold no hold analysis, so they do not show whether
-       nextpnr analysed hold and found no violation.
+     - Hold is checked by the project's own analysis of the routed design
+       (Hold and crossing analysis), not by nextpnr. On the four routed
+       seeds of commit 8d045d3 it found no violation (worst slack 0.347 ns
+       on every clock). The skew of the global clock spine, the edge-clock
+       IOLOGIC inputs and the PLL and divider controls are not covered.
+     - nextpnr prints no hold analysis for the ECP5, and the Trellis data
+       holds no delay for the global spine.
    * - K24
      - A run of headers that miss the posted store and are inserted takes
        9.03 cycles per header against the budget of six
@@ -2809,3 +2807,11 @@ closed is not reused.
        insert. A handle RAM initialisation still running after reset, which
        would take that write, is suspected but not checked. Listed miss
        (tests/known_misses.tsv).
+   * - K33
+     - The QSPI pin paths exceed the allocation of the interface budget on
+       every routed seed of commit 8d045d3: 2.02 to 2.23 ns from the pins
+       to the first flops against 2 ns, and 5.71 to 6.25 ns from the output
+       register to the pins against 5 ns (X12).
+     - Not yet examined. The read-nibble budget keeps a setup margin of
+       about 4.75 ns at 6.25 ns, but its allocation must be revised or the
+       paths shortened.

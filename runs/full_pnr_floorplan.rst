@@ -46,7 +46,7 @@ and ``split`` (four banks in each row). The placer honours the sites. The
 placement picture (flow/placement_map.py) shows the four engine quadrants,
 each bucket store in a darker shade, the link in orange and the block RAMs
 as squares. The picture kept in runs/ is now that of the routed design
-(runs/placement_routed.png, runs/full_pnr_window_depth.rst).
+(runs/full_pnr_window_depth.rst).
 
 Placement results, static placer, seed 1, d652f9a netlist:
 

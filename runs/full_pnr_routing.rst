@@ -158,7 +158,8 @@ The picture of the d652f9a run with --no-tmdriv (flow/placement_png.py from
 nextpnr's placed.svg) showed logic filling the device evenly and did not tell
 the engines apart. It has been replaced by a placement with fixed block RAM
 sites coloured by unit (runs/full_pnr_floorplan.rst), now
-runs/placement_routed.png of the first routed design.
+a picture of the first routed design, since replaced by that of
+runs/full_pnr_signoff.rst.
 
 Where the logic is
 ==================

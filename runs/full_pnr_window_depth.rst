@@ -166,7 +166,8 @@ is taken, but the path is not registered in ``rx_clk``. The ``reg_clk`` to
 address, which the handshake holds while the core side reads it. Both are
 listed as K20.
 
-The placement picture of seed 1 is runs/placement_routed.png.
+The placement picture of seed 1 was kept as runs/placement_routed.png
+until the sign-off runs replaced it (runs/full_pnr_signoff.rst).
 
 Rates at each depth
 ===================

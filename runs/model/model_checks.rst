@@ -578,3 +578,8 @@ model when a pass reads a word that was rewritten after the pass started
 and the model without the undo links finds no error, which is why E8 needs
 no older copy of a rewritten word. The plain design checked by ``overlap``
 keeps ``UNDO_LINKS`` off.
+
+The whole ``make model`` target was then run in the working tree at commit
+e024dbf (not a fresh clone), while place-and-route runs and simulations
+shared the machine. All 22 runs pass, and every failing variant reaches its
+error, in 1,663 s.
