@@ -2796,12 +2796,13 @@ closed is not reused.
      - Kept out of the overlapped model to stay within five minutes, and the
        engine cases wait for the RTL of the resolve stage.
    * - K32
-     - The top-level test ecc_handle fails three checks (85 passed, 3
-       failed, commit eadf69d): a single flip in the check group of a
-       handle word, injected in engine 0, is not counted as corrected, and
-       INT_STATUS and ``irq_n`` do not show it. The double flip of the same
-       group and the single flips of the other groups are seen. Run alone
-       with ``+ecc_group=0`` it fails the same way.
+     - The top-level test ecc_handle fails three checks in its first case
+       (85 passed, 3 failed, commit eadf69d): the single flip injected into
+       a handle word of engine 0 is not counted as corrected, and
+       INT_STATUS and ``irq_n`` do not show it. Every later case is seen.
+       Run with ``+ecc_group=0`` or ``+ecc_group=1`` alone, the first case
+       fails the same way (commit f418ecd), so the miss follows the first
+       case and not the bit group.
      - Cause not yet found. The flip lands in the next handle word written
        after the arm, and the case assumes that this is the header's own
        insert. A handle RAM initialisation still running after reset, which

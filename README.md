@@ -66,7 +66,7 @@ The RTL of every commit from 1e50cb3 on is the same.
 |---|---|---|
 | Fits the device | met, with little room | 54,600 LUT4 (65.3%), 40,405 FF, 184 of 208 DP16KD, `make synth`, commit 1e50cb3; 66,982 logic cells (80%) in nextpnr's packing. The netlist of commit 8d045d3 (49,098 LUT4, 71% of the logic cells) is the one place-and-route last ran on (runs/full_pnr_signoff.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
-| Matching order against the linear-list model | met in the runs made, one ECC test listed | RTL of commit 1e50cb3: engine suite 58 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, the Murphi traces of both engine models, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) passes except the listed misses `latency_pair` (K3) and `ecc_handle` (K32); `ecc_replay` failed there on a testbench fault of the ASIC model, fixed in commit f418ecd (group 0 under Icarus 41 passed, 0 failed) |
+| Matching order against the linear-list model | met in the runs made, one ECC test listed | RTL of commit 1e50cb3: engine suite 58 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, the Murphi traces of both engine models, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) passes except the listed misses `latency_pair` (K3) and `ecc_handle` (K32); `ecc_replay` failed there on a testbench fault of the ASIC model, fixed in commit f418ecd (ecc_replay under Verilator 258 passed, 0 failed) |
 | 600 ns for a hit among 64 posted receives | met | worst 590.9 ns (head in lanes 0 to 3: 590.9, 579.4, 584.6, 589.9 ns), top-level `latency` test with a check of the head lane, commit ec77a6e |
 | 600 ns for back-to-back deep hits | not met | the later of two hits at 63 and 62 leaves up to 620.4 ns after its first bit (607.6 and 620.4 ns with the head in lanes 0 and 1), and at 60 and 59 up to 602.3 ns (lane 3); five of the eight cases pass; top-level `latency_pair` (listed miss K3), commit ec77a6e; 940.9 ns before the shared posted sweep; a third header behind the pair 798.9 to 843.6 ns (uncommitted testbench copy, older RTL) |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), commit 1e50cb3, engine suite and 20,000-operation replays (runs/rates.rst). The overlapped bucket side that is to meet the budget is modelled and its lane built alone (K25) |
@@ -79,7 +79,7 @@ The RTL of every commit from 1e50cb3 on is the same.
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit 1e50cb3 |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit 1e50cb3, 1,691 s to build (runs/netlist_smoke.rst) |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), `flow/mutate.py run` on commit 75a9d7e |
-| CI time | 20.6 minutes | `bash .ci/run` in a clean clone of commit ec77a6e with an empty home folder, 7 passed, 0 failed, while four place-and-route runs and simulations shared the machine |
+| CI time | 18.7 minutes | `bash .ci/run` in a clean clone of commit e024dbf with an empty home folder, 7 passed, 0 failed, while simulations shared the machine (ec77a6e: 20.6 minutes, 7 passed, 0 failed); the commits after e024dbf change only documents and records |
 
 ## Known issues
 
