@@ -1481,7 +1481,7 @@ The cycles that the lane spends on each request, from its start to the start
 of the next request, are given in the following table. Here n is the number
 of bank entries read up to the one at which the pass ends. The cycle counts
 follow from the RTL, and the measured figures are steady-state intervals from
-the unit testbench at W = 1 and K = 2 (RTL of this change).
+the unit testbench at W = 1 and K = 2 (RTL of commit 0c22295).
 
 =============================================  ===========================  =========================
 Request                                        Cycles                       Measured
@@ -1508,7 +1508,7 @@ Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The lane was synthesized and placed and routed alone at 120 MHz, seed 1, on
-the RTL of this change, with flow/ooc.sh as flow/run_ooc.sh calls it for
+the RTL of commit 0c22295, with flow/ooc.sh as flow/run_ooc.sh calls it for
 ``make ooc`` (the other units of ``make ooc`` were not run). The results are
 given in the following table.
 
@@ -2255,7 +2255,7 @@ Total                                                     549    590.9
 ================================================  ======  =====  ==========
 
 The measured figure is the worst of the four head lanes in the top-level
-``latency`` test on the RTL of this change, 9.1 ns inside the limit and
+``latency`` test on the RTL of commit ec77a6e, 9.1 ns inside the limit and
 42 ns above the allocated total. Engine k serves head lane k. The array head
 moves one place each time the array loses an entry, by a refill of the
 window or by a shift. The test therefore posts k receives ahead of the 64
@@ -2298,7 +2298,7 @@ the shift reads already issued (Posted side and bucket side).
 The measured latencies by head lane are given in the following table. The
 single hit is the top-level ``latency`` test, and both pairs are the
 ``latency_pair`` test, which times the later header of each pair. Both tests
-ran on the RTL of this change. The third of three headers one flit apart was
+ran on the RTL of commit ec77a6e. The third of three headers one flit apart was
 measured with a copy of the top-level testbench on the RTL of commit 3dfadfa
 before its last timing edits, and that copy is not part of the repository.
 
@@ -2316,7 +2316,7 @@ Three of the eight pairs now miss the limit, by up to 20.4 ns (the pair at
 63 and 62 with the head in lane 1), and ``latency_pair`` is a listed miss
 (Known issues, K3). The two pairs that the estimate above covers measured
 54 ns (60 and 59, lane 0) and 41 ns (63 and 62, lane 3) above it, so the
-estimate does not hold for the RTL of this change. A third header waits for
+estimate does not hold for the RTL of commit ec77a6e. A third header waits for
 the next sweep and misses the limit further. It starts its own search once
 the second header's result has left the hit register, and it can first wait
 up to three cycles for shift reads that were issued in between.
@@ -2331,7 +2331,7 @@ so a later header that hits a posted receive leaves late by up to that time.
 
 The list would never fill if it held 128 headers, as many as the operation
 queue, because P never runs more than 128 operations ahead of B. A synthesis
-of the posted unit with a 128-entry list (a copy of the RTL of this change,
+of the posted unit with a 128-entry list (a copy of the RTL of commit 3dfadfa,
 not committed) gives 480 LUT4, 56 FF and 19 CCU2C more per engine, and its
 header store moves from 24 TRELLIS_DPR16X4 into 4 DP16KD. For four engines
 that is 1,920 LUT4, 224 FF and 16 block RAMs, 200 of the 208 blocks. The claim

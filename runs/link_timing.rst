@@ -157,8 +157,8 @@ async_fifo.v. In ``tx_clk`` the read decision ran from the Gray pointers
 through the read address into the LUT RAM and the output register (5 LUT
 levels and the RAM, 5.80 to 6.30 ns). In ``rx_clk`` the receive reset
 reached the 40 RAM write enables through ``wr_busy`` (2 LUT levels, 6.14 and
-6.37 ns, 5.35 ns of it routing on seed 1). This section covers the FIFO in
-the RTL of this change.
+6.37 ns, 5.35 ns of it routing on seed 1). This section covers the FIFO of
+commit 60c1d1f.
 
 Structure
 ---------
@@ -243,7 +243,7 @@ pointer, gave ``rx_clk`` 176.58, 193.69 and 166.58 MHz and ``tx_clk`` 245.58,
 251.89 and 228.52 MHz, which shows how far placement alone moves these
 figures.
 
-The worst paths of attempt 3, which is the RTL of this change, are given in
+The worst paths of attempt 3, which is the RTL of commit 60c1d1f, are given in
 the following table.
 
 ====  =======================================================  =======================================================
@@ -276,7 +276,7 @@ start decode that selects the completed word, 2.87 and 2.78 ns for one net
 on seeds 1 and 2. To check this, the wrapper was copied into the build
 folder with the loopback replaced by an exclusive-OR fold of the received
 flits to the status pin and a 160-bit shift register feeding the transmit
-FIFO. With the RTL of this change that copy reached ``rx_clk`` 226.91,
+FIFO. With the RTL of commit 60c1d1f that copy reached ``rx_clk`` 226.91,
 216.40 and 221.53 MHz, ``tx_clk`` 242.95, 256.34 and 250.25 MHz and
 ``core_clk`` 133.85, 135.98 and 144.43 MHz on seeds 1 to 3, every clock
 above its target. Its ``rx_clk`` critical path is the lane summary adder on

@@ -335,7 +335,7 @@ the taken reports, and lane 0's report of H0 set the bound back two cycles
 later.
 
 The ten overlapped tests were run once in Verilator (``tb_engine``, built
-with ``-j 3``) against the engine RTL of this change, which still makes every
+with ``-j 3``) against the engine RTL of commit 8971472, which still makes every
 bucket-store access in order, and each passed with 9 checks and 0 failures.
 ``tb/run_engine_tests.sh`` picks them up with the other model cases, and the
 whole script was not run here.
