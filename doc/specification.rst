@@ -2431,7 +2431,7 @@ pending. Each of the seven mechanisms of the overlapped bucket side, the
 bound restart of E11 and the tail horizon of E9 has a variant that the model
 must fail without it. The model passes with 2,231,026 states in 111 s on
 three threads, and every variant reaches its error within 132 s (run
-record, model files of this change).
+record, model files of commit 5822899).
 
 The runs of ``make model`` are given in the following table.
 

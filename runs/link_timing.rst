@@ -336,7 +336,7 @@ low for longer than one write period and three read periods (four with the
 empty stage) after a word was accepted, and the data must hold until the
 word is taken. A run passes only if each reset kind occurred at least ten
 times, full and empty were each seen for at least 1,000 cycles and at least
-150,000 words were read. In the run of this change the two FIFOs read
+150,000 words were read. In the run of commit 60c1d1f the two FIFOs read
 189,318 and 184,737 words, and resets dropped 7,845 and 7,928.
 
 The check was seen to fail on planted faults, each a one-line change of a

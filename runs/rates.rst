@@ -109,7 +109,7 @@ cycles over the sum of their operations, the same measure as a single
 segment. In ``rates`` mode the runner replays every
 tests/cases/engine_rate_*.txt this way with N = 20,000 (runs named
 ``*_20k``). All runs below used the engine RTL of commit 0d41d17, unchanged
-since, and the testbench of this change.
+since, and the testbench of commit 678ae61.
 
 ``JOBS=3 tb/run_engine_tests.sh short`` made 56 runs. Every run passed
 except eight rate cases, which are listed misses. Its rate segments give

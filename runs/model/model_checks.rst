@@ -509,7 +509,7 @@ pass runs too. A removal that reads takes two cycles after the pass, and the
 switch ``TAIL_HORIZON`` gives back the horizon taken when the walk is sent,
 which is the new variant overlap_horizon.
 
-The runs were made on the model file of this change with the settings of
+The runs were made on the model file of commit 5822899 with the settings of
 ``model/Makefile`` (Rumur 2025.02.02, three threads, ``cc -O2 -mcx16``,
 machine shared at a load average of about 19). To save time, the generated C
 of three runs at a time was compiled on one core each, and the runs then
@@ -560,7 +560,7 @@ is the case of OR-2. Its engine test (model_ovl_horizon.txt) is not yet
 written.
 
 The options at the top of the model file are choices of the rate, and each
-was also run the other way on the model of this change, outside the
+was also run the other way on the model of commit 5822899, outside the
 Makefile. All three passed, as given in the following table.
 
 ==========================  =====================================================  ==========  =====
