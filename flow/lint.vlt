@@ -32,3 +32,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_core.v" -match "*'ts2_to_new'*
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_core.v" -match "*'replay_check'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/link_rx_phy.v" -match "*'frame_window'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/link/result_merge.v" -match "*'doubled'*"
+
+// ---------------------------------------------------------------- core reset copies
+// core_rst sets the reset copies asynchronously and is a synchronous reset
+// of the link FIFO sides, which take it directly.
+lint_off -rule SYNCASYNCNET -file "*rtl/mpo_top.v" -match "*'mpo_top.core_rst'*"

@@ -14,7 +14,12 @@ foreach source $::env(SYNTH_SOURCES) {
 }
 
 # ---------------------------------------------------------------- map
-synth_ecp5 -nowidelut -top $top
+# The reset copies of mpo_top must stay apart, and opt_merge would fold them
+# into one register again.
+synth_ecp5 -nowidelut -top $top -run :coarse
+yosys proc
+setattr -set keep 1 w:*reset_copy {%ci1:+$adff[Q]} w:*reset_copy %d
+synth_ecp5 -nowidelut -top $top -run coarse:
 tee -o $out_dir/stat.txt stat
 write_json $out_dir/$top.json
 write_verilog -noattr $out_dir/${top}_netlist.v

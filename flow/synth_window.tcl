@@ -17,7 +17,11 @@ foreach source $::env(SYNTH_SOURCES) {
 }
 chparam -set WINDOW_DEPTH $::env(SYNTH_WINDOW_DEPTH) bucket_unit
 
-synth_ecp5 -nowidelut -top $top
+# reset copies kept apart, as in flow/synth.tcl
+synth_ecp5 -nowidelut -top $top -run :coarse
+yosys proc
+setattr -set keep 1 w:*reset_copy {%ci1:+$adff[Q]} w:*reset_copy %d
+synth_ecp5 -nowidelut -top $top -run coarse:
 tee -o $out_dir/stat.txt stat
 write_json $out_dir/$top.json
 write_verilog -noattr $out_dir/${top}_netlist.v

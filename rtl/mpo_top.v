@@ -175,9 +175,30 @@ module mpo_top (
     wire         link_ecc_corrected;
     wire         link_ecc_uncorrected;
 
+    // ---------------------------------------------------------------- core reset copies
+    // core_rst reaches about 2,800 flip-flops. Each engine, the link core and
+    // the counters take a copy of their own, set at once with core_rst and
+    // released one cycle after it, and flow/synth.tcl keeps the copies from
+    // being merged back into one register.
+    reg link_reset_copy;
+    reg counters_reset_copy;
+
+    initial link_reset_copy = 1'b1;
+    initial counters_reset_copy = 1'b1;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            link_reset_copy     <= 1'b1;
+            counters_reset_copy <= 1'b1;
+        end else begin
+            link_reset_copy     <= 1'b0;
+            counters_reset_copy <= 1'b0;
+        end
+    end
+
     link_core link (
         .clk                    (core_clk),
-        .rst                    (core_rst),
+        .rst                    (link_reset_copy),
         .rx_flit_valid          (rx_flit_valid),
         .rx_flit_ready          (rx_flit_ready),
         .rx_flit_data           (rx_flit_data),
@@ -235,11 +256,22 @@ module mpo_top (
     genvar e;
     generate
         for (e = 0; e < 4; e = e + 1) begin : match
+            reg reset_copy;
+
+            initial reset_copy = 1'b1;
+
+            always @(posedge core_clk or posedge core_rst) begin
+                if (core_rst)
+                    reset_copy <= 1'b1;
+                else
+                    reset_copy <= 1'b0;
+            end
+
             engine #(
                 .ENGINE_ID (e)
             ) engine (
                 .clk                (core_clk),
-                .rst                (core_rst),
+                .rst                (reset_copy),
                 .op_valid           (op_valid[e]),
                 .op_ready           (op_ready[e]),
                 .op_data            (op_data[88*e +: 88]),
@@ -346,7 +378,7 @@ module mpo_top (
 
     core_regs counters (
         .clk                         (core_clk),
-        .rst                         (core_rst),
+        .rst                         (counters_reset_copy),
         .reg_rst_core                (reg_rst_core),
         .hs_req                      (hs_req),
         .hs_write                    (hs_write),
