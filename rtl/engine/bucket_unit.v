@@ -441,6 +441,10 @@ module bucket_unit #(
     reg        handle_two;
     reg  [1:0] handle_field;
 
+    // Initialisation writes after reset or REARM neither take nor clear a
+    // handle arm. The arm waits for the first insert or free-chain link.
+    wire       handle_init = state == ST_INIT;
+
     always @(*) begin
         bank_flip   = 108'd0;
         handle_flip = 27'd0;
@@ -454,7 +458,7 @@ module bucket_unit #(
                 3'd5:    bank_flip = {14'd0, bank_two, 1'b1, 92'd0};
                 default: bank_flip = 108'd0;
             endcase
-        if (inject_handle)
+        if (inject_handle && !handle_init)
             case (handle_field)
                 2'd0:    handle_flip = {25'd0, handle_two, 1'b1};
                 2'd1:    handle_flip = {19'd0, handle_two, 1'b1, 6'd0};
@@ -474,7 +478,7 @@ module bucket_unit #(
         end else begin
             if (bank_write != 8'd0)
                 inject_bank <= 1'b0;
-            if (handle_write)
+            if (handle_write && !handle_init)
                 inject_handle <= 1'b0;
             if (inject_arm && inject_sel == 2'd1) begin
                 inject_bank <= 1'b1;
