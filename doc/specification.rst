@@ -1985,7 +1985,9 @@ only when an operation or a drain reads it.
 Errors are injected for test through ENG_INJECT (interface document,
 Registers). A write with the arm bit set selects a store, a bit group and a
 single or double flip, and the flip is applied to the next word written to
-that store. A bit group is one field of the stored word. A single flip inverts
+that store. Writes that initialise a store after a reset or REARM do not
+count, so an arm set during initialisation is kept for the first write that
+the table names. A bit group is one field of the stored word. A single flip inverts
 the lowest bit of the group, and a double flip also inverts the bit above it,
 which for the one-bit fields (any_tag, live) is the lowest bit of the next
 field. A group number without a field flips nothing. The groups are given in
@@ -2795,19 +2797,6 @@ closed is not reused.
        design review OR-2 to OR-10 have no engine tests yet.
      - Kept out of the overlapped model to stay within five minutes, and the
        engine cases wait for the RTL of the resolve stage.
-   * - K32
-     - The top-level test ecc_handle fails three checks in its first case
-       (85 passed, 3 failed, commit eadf69d): the single flip injected into
-       a handle word of engine 0 is not counted as corrected, and
-       INT_STATUS and ``irq_n`` do not show it. Every later case is seen.
-       Run with ``+ecc_group=0`` or ``+ecc_group=1`` alone, the first case
-       fails the same way (commit f418ecd), so the miss follows the first
-       case and not the bit group.
-     - Cause not yet found. The flip lands in the next handle word written
-       after the arm, and the case assumes that this is the header's own
-       insert. A handle RAM initialisation still running after reset, which
-       would take that write, is suspected but not checked. Listed miss
-       (tests/known_misses.tsv).
    * - K33
      - The QSPI pin paths exceed the allocation of the interface budget on
        every routed seed of commit 8d045d3: 2.02 to 2.23 ns from the pins

@@ -92,7 +92,6 @@ main open items are listed here.
 | Receive rate (K2, K16, K19, K22, K24) | the bucket side makes every access one at a time; the overlapped bucket side (rules E8 to E19) meets six cycles per receive only by arithmetic and is not built (K25) |
 | Lane size and cycles (K26, K27) | one lane takes 2,637 logic cells at K = 2, so 32 do not fit beside the rest, and the built lane serves one request at a time |
 | Back-to-back deep posted hits (K3) | a pair now shares one sweep, but the dual-clock FIFO's output register adds about 17 ns, and three of eight pairs take 602.3 to 620.4 ns; a third header waits for the next sweep |
-| First case of ecc_handle (K32) | the single flip of the first case is not counted as corrected; the cause was not found |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers; a 128-entry list is costed and not built |
 | Rules of the overlapped bucket side not all model-checked (K31) | E16 to E19, the update number wrap and the bound delay are kept out of the five-minute model |
 | No scrubber, removed header lost on a double-bit error (K29, K30) | not built; found by reading |
