@@ -313,6 +313,16 @@ reach its failure, and each engine case is also an engine test.
        sending any TS1 itself, so the FPGA waits in TS1.
      - TS1 in TS2 returns a side to TS1 (rule L2).
      - link_ts1, top-level test ``link_ts1``
+   * - overlap_horizon
+     - H0 (tag 0) and H1 (tag 1) of one source are stored, then H2, R3 and
+       R4 (tag 1) arrive. Both walks are sent before H2 retires, so their
+       horizon is H2's stamp. R3's pass reports H1, H2's insert overtakes
+       R4's walk, and R4's pass, whose marker holds the insert, ends at H2.
+       R3 takes H1, H2 is no recent insert for R4, and R4 is posted while H2
+       satisfies it.
+     - The horizon is the stamp of the lane's tail when the pass starts
+       (rule E9, OR-2).
+     - model_ovl_horizon.txt, engine_horizon_overtake.txt
 
 The FPGA applies L2 and L3, with a run of 64 TS1 before a return to TS1
 and at least 32 TS1 after it, because TS1 is still in flight for about a
@@ -423,8 +433,8 @@ The faults found are given in the following table.
      - high
      - The lane takes the horizon from its own tail entry when a pass
        starts, returns it in its records, and a RESUME carries it back (E9).
-     - model variant ``overlap_horizon``, to be written:
-       model_ovl_horizon.txt
+     - engine_horizon_overtake.txt, model_ovl_horizon.txt, model variant
+       ``overlap_horizon``
    * - OR-3
      - Bucket 3 holds A, X (tag 5), B, C, D and E. Receive R (tag 5) reports
        X with predecessor A, compares B, C and D as spares without a match
@@ -436,8 +446,11 @@ The faults found are given in the following table.
      - high
      - Match records carry the successor slot and a tail flag, and the lane
        must add both (E10).
-     - model run ``overlap`` (relink from the reported successor), to be
-       written: successor check in tb_match_lane
+     - engine_spare_successor.txt (relink from the reported successor, and
+       from an insert behind a removed tail), model run ``overlap``. The
+       successor and tail flag in the lane's records are lane outputs that
+       no engine case sees on their own, and their check in tb_match_lane is
+       to be written.
    * - OR-4
      - Any-source receive R1 (tag 5). Bucket 5 holds X (tag 5, stamp 40),
        which an earlier receive R0 takes after R1's passes have started.
@@ -454,8 +467,8 @@ The faults found are given in the following table.
      - A lane resumes after the last match that it reported, or from the
        head when it reported none, and never from the entry of an end record.
        The lane must accept a RESUME that starts at the head (E14).
-     - model run ``overlap`` and variant ``overlap_resume``, to be written:
-       engine_resume_after_bound.txt
+     - engine_resume_after_bound.txt, model run ``overlap`` and variant
+       ``overlap_resume``
    * - OR-5
      - R1 and R2 are identical any-source receives sharing a pass on every
        lane. R0 takes X (stamp 40) in bucket 5 and resolves after their
@@ -474,9 +487,13 @@ The faults found are given in the following table.
      - The lane applies a bound only to a key without a match, and only to a
        pass that was running when the bound was presented, at most four
        cycles later (E11). The model checks a delay of two cycles.
-     - model variant ``overlap_bound`` at a delay of two cycles, to be
-       written: engine_bound_spares.txt. The four-cycle delay is not
-       modelled.
+     - engine_bound_spares.txt, which sweeps the entry at which the bound
+       arrives. A key ended early by the bound costs a resume but gives the
+       same results, so the case fails on it only through a resume without
+       end (a time-out). Model variant ``overlap_bound`` at a delay of two
+       cycles. The four-cycle delay and a bound landing on a resume are
+       timing inside the lane, which no engine case can place on a given
+       cycle. They are not modelled and not covered.
    * - OR-6
      - E9 numbers updates in resolve order but does not say whether per
        engine or per lane, and the lane carries the numbers in eight bits
@@ -492,8 +509,10 @@ The faults found are given in the following table.
        lane (E9, E12). With the limit of E17, at most 2K - 1 removals and 16
        inserts follow the oldest marker in use, so 8-bit numbers compared
        modulo 256 are exact.
-     - to be written: engine_sequence_wrap.txt. Not modelled, the model
-       numbers updates by operation.
+     - engine_sequence_wrap.txt (lane 3 quiet while 140, 200 and 250
+       updates go to another lane, and lane 3's own numbers through 256 and
+       512 in both parities). Not modelled, the model numbers updates by
+       operation.
    * - OR-7
      - No rule limits the receives of one lane that are unresolved at once
        (the parameter table says "not yet sized", and the walk queue holds
@@ -512,8 +531,10 @@ The faults found are given in the following table.
      - At most 2K receives are counted against a lane, and B stops issue at
        a receive whose lane is full (E17). The walk queue needs 2K entries.
        The limit stalls none of the rate cases (Rates).
-     - to be written: engine_lane_limit.txt. Not modelled at 2K, the model
-       allows three unresolved receives in the engine.
+     - engine_lane_limit.txt (16 and 32 receives waiting for lane 3)
+       checks order and completion. The resume cost itself is a rate matter
+       that no case measures. Not modelled at 2K, the model allows three
+       unresolved receives in the engine.
    * - OR-8
      - Bank 3 holds 512 entries. R1 takes X in it, and header H2 (bucket 3)
        follows. P's reservation fails because X's slot waits for release
@@ -530,8 +551,10 @@ The faults found are given in the following table.
        the stamp room, only once every earlier operation has retired, every
        lane has applied its updates and every freed slot has been released
        (E16).
-     - to be written: engine_full_bank_release.txt. Not modelled, the
-       overlapped model has no fallback.
+     - engine_full_bank_release.txt (a slot of a full bank 3 reused at once
+       in seven orders, and fallback when nothing was taken). The stamp room
+       half needs 2^27 inserts, which no engine case reaches, and is not
+       covered. Not modelled, the overlapped model has no fallback.
    * - OR-9
      - A receive takes the head X of bucket 3, and a DRAIN follows it. The
        drain starts once every earlier operation has retired (Modes, drain
@@ -545,7 +568,9 @@ The faults found are given in the following table.
      - medium
      - DRAIN and REARM start only when every lane is idle and every slot
        waiting for release has been released (E18).
-     - to be written: engine_drain_after_removal.txt. Not modelled.
+     - engine_drain_after_removal.txt (drain and re-arm right behind
+       removals and an insert, then a fill of bank 3 to 512 entries without
+       fallback). Not modelled.
    * - OR-10
      - Bucket 3 holds A, X and B. R takes X, and its RCV_MATCHED leaves at
        resolve. The REMOVE reads A, finds a double-bit error and leaves A
@@ -561,7 +586,18 @@ The faults found are given in the following table.
        and resumes. A removal that cannot read its predecessor sends the
        bucket to the slot scan, and a slot's live flag is cleared when its
        receive resolves (E19).
-     - to be written: engine_ecc_fence_removal.txt. Not modelled.
+     - engine_ecc_fence_removal.txt (fence while two removals and an insert
+       wait behind running passes). The removal that itself meets the error
+       has no engine case. Whether the receive's walk read A before the
+       damage depends on timing, and the linear-list model needs one place
+       for the fence. It is not covered and not modelled.
+
+The engine cases named in the table were run on the engine as built,
+whose bucket side is serial, and pass there, so on that engine they check
+order and content only. Each drives the interleaving of its row, which
+arises once the bucket side overlaps. Because the timing of the lanes is
+not fixed yet, a case that depends on where a walk stands runs its pattern
+at several depths.
 
 No failing case was found in the log corrections of E15, worked through
 with adjacent removals, resumes that start from removed entries and an insert

@@ -4,7 +4,7 @@
 # ============================================================================
 # Usage: tb/run_engine_tests.sh [short|rates]
 # ENGINE_SOURCES replaces the engine sources, BUILD_DIR the build folder,
-# JOBS the number of runs at a time.
+# JOBS the number of runs at a time, CASES the list of case files.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -41,7 +41,7 @@ verilator_ok=$?
 # ---------------------------------------------------------------- run list
 # Each line: tool name plusargs
 runs=()
-cases=$(ls tests/cases/engine_*.txt tests/cases/model_*.txt 2>/dev/null)
+cases=${CASES:-$(ls tests/cases/engine_*.txt tests/cases/model_*.txt 2>/dev/null)}
 for file in $cases; do
     runs+=("verilator $(basename "$file" .txt) +case=$file")
 done
