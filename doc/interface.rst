@@ -466,9 +466,10 @@ The flit fields are given in the following table.
 The training flits are TS1 and TS2. TS1 is the fixed pattern flit[159:144] =
 0xFFFF and flit[143:0] = 0, recognised by its pattern and never CRC-checked.
 TS2 is kind 3 with nak = 0, normal seq, ack and credit fields, a zero
-payload and a good CRC. The filler flit that the transmitter sends when it has
-nothing else is all zero with an inverted CRC, and the far side drops it as a
-CRC error.
+payload and a good CRC. The filler flit is all zero with an inverted CRC, and
+the far side drops it as a CRC error. The FPGA sends it only while its
+transmit domain or its core is in reset and until the first flit after the
+reset, because idle flits fill the link at all other times.
 
 Operations
 ==========
@@ -808,25 +809,33 @@ The reset request is stretched to 16 ``reg_clk`` cycles, and the register
 domain leaves reset 16 ``reg_clk`` cycles after the request ends, about
 0.66 us after CS_N rises. A frame begun while ``reg_clk`` is in reset is
 ignored until CS_N rises, and the first frame whose CS_N falls after the
-release is served. The slave drives ``qspi_io`` only during the read data phase, and
-its drivers are switched off directly by CS_N high, so a master that ends a
-frame early never meets a driven bus. The six dummy cycles (480 ns at
-12.5 MHz) cover the request and acknowledge through ``core_clk``, about
-150 ns.
+release is served. The six dummy cycles (480 ns at 12.5 MHz) cover the
+request and acknowledge through ``core_clk``, about 150 ns. An answer that
+arrives after the first read nibble has been launched is dropped, and the
+frame reads 0xFFFFFFFF.
+
+The slave drives ``qspi_io`` only during the read data phase. It releases
+the pins on the detected SCK edge after the last read nibble, at most 67 ns
+after that edge at the pin. A read that ends early with CS_N high is
+released at most 67 ns after CS_N rises, so the master must not drive
+``qspi_io`` sooner (Timing budget).
 
 Timing budget
 -------------
 
 The slave samples SCK, CS_N and IO through the same two ``reg_clk`` flops
 (50 MHz, 20 ns), so data keeps its place relative to the detected SCK edge.
-Each read nibble is launched from the detected rising edge of SCK, a whole SCK
-period ahead of the master's sampling edge. A launch from the falling edge
-would arrive 43 to 63 ns after that edge, later than the master samples at
-40 ns.
+The first flop of each pin, the output register and the release register
+(the buffer enable) are placed in the I/O cell of the pin (IREG, OREG and
+TSREG of the ECP5 IOLOGIC). Each read nibble is launched from the detected
+rising edge of SCK, a whole SCK period ahead of the master's sampling edge.
+A launch from the falling edge would arrive 43 to 63 ns after that edge,
+later than the master samples at 40 ns.
 
 The budget for a read nibble at 12.5 MHz (80 ns period) is given in the
 following table. Times are measured from the rising edge of SCK at the FPGA
-pin.
+pin. The release register of the first nibble follows the same path as the
+data.
 
 ===========================================================  ========  =======================================
 Item                                                         ns        Source
@@ -834,8 +843,8 @@ Item                                                         ns        Source
 First sampling flop takes the edge                           0 to 20   one ``reg_clk`` period
 Second flop, then edge detected                              +20
 Output register loads the next nibble                        +20       latest 60
-Input buffer and route to the first flop                     0 to 2    device figure, confirmed after routing
-Output register to pin (register in the I/O cell)            1 to 5    device figure, confirmed after routing
+Input buffer to the first flop (I/O cell)                    0 to 2    allocation, routed 1.34
+Output or release register to pin (I/O cell)                 1 to 5    allocation, routed 2.93 to 3.36
 Data valid at the FPGA pin, latest                           67
 Board flight, each way                                       1         assumed
 Master's next sampling edge, in FPGA pin time                79        80 less the SCK flight
@@ -866,20 +875,35 @@ Hold margin                                                  13
 SCK high and low time needed, each                           22        one ``reg_clk`` period plus skew
 SCK high and low time offered, each                          35        assumed
 CS_N high between frames, needed                             40        two ``reg_clk`` periods
+CS_N high after a read that ends early, needed               67        pins released, 2 + 20 + 40 + 5
 CS_N high between frames, offered                            80        assumed
 ===========================================================  ========  =======================================
+
+The release register is loaded from the synchronized CS_N and SCK, so a
+release takes the same path as a read nibble. After the last read nibble the
+pins are free at most 67 ns after the following SCK edge, and the master
+drives again only after CS_N has been high and falls. A read that the master
+ends early leaves 13 ns of margin against the assumed CS_N high time. A
+master that drives ``qspi_io`` while CS_N is high is not supported.
 
 The master's figures (output delay, setup, hold, minimum SCK high and low
 times, CS_N high time) are assumed and must be checked against the board
 controller's data sheet. The QSPI unit testbench (tb_qspi, run by
 tb/run_unit_tests.sh) checks reads at 12.5 MHz against a master with 5 ns
 setup and 1 ns hold, with 8 ns of pad and board delay on the slave's outputs.
-The worst read setup it saw at the master was 12.4 ns, which agrees with a
-latest launch 60 ns after the edge plus the 8 ns delay. The routed designs
-of commit 8d045d3 give 2.02 to 2.23 ns from the pins to the first flops and
-5.71 to 6.25 ns from the output register to the pins, both above the device
-figures of the tables (specification, Known issues K33). With 6.25 ns the
-read setup margin is about 4.75 ns.
+The worst read setup it saw at the master was 12.4 ns (RTL of this change),
+which agrees with a latest launch 60 ns after the edge plus the 8 ns delay.
+
+The routed figures of the tables come from tests/cases/qspi_pins.v, the
+slave on its own pins with the pins of ``mpo_top``, placed and routed by
+nextpnr on seeds 1 to 4 and measured by flow/routed_delays.py (RTL of this
+change). They are the same on every seed, because the flops sit in the I/O
+cells and the paths use no general routing. With the flops in the fabric (RTL
+of commit 60baa13), the same design gave 1.72 to 2.01 ns from the pins to
+the first flops and 5.06 to 6.27 ns from the output enable register to the
+pins on the same seeds, and the full design of commit 8d045d3 gave 2.02 to
+2.23 ns and 5.71 to 6.25 ns (specification, Known issues K33). The full
+design has not been routed with the flops in the I/O cells.
 
 Registers
 =========

@@ -1122,8 +1122,9 @@ values used in ``mpo_top``.
      - Meaning
    * - ``TX_FILL``
      - 10
-     - the transmit FIFO level plus the flits in the six-stage transmit
-       pipeline is kept below this value. 9 is the least with no underrun.
+     - the transmit FIFO level plus the flits in the five-stage transmit
+       pipeline is kept below this value. 10 is the least with which the
+       gearbox never runs dry (below).
    * - ``RESET_CYCLES``
      - 64
      - least length of the receive reset request, in ``core_clk`` cycles
@@ -1152,11 +1153,54 @@ values used in ``mpo_top``.
        to state 1
 
 The receive path takes 3 ``core_clk`` cycles in ``link_core`` from the FIFO
-pop to the operation at the engine. The transmit path takes 6 cycles from the
-engine's result to the transmit FIFO. Because idle flits are issued whenever
-the FIFO has room, the FIFO normally holds about five flits ahead of a new
-result, about 83 ns. The receive activity toggle changes every 8 ``rx_clk``
-cycles (53 ns).
+pop to the operation at the engine. The receive activity toggle changes every
+8 ``rx_clk`` cycles (53 ns).
+
+The transmit path takes 6 cycles from the engine's result to the transmit
+FIFO, the issue stage and five pipeline stages. An idle flit is issued
+whenever the count (FIFO level plus the flits in the pipeline) is below
+``TX_FILL``, so a new result queues behind the flits issued before it. The
+count must cover a whole loop, or the gearbox runs dry and sends a filler
+flit, which the far side counts as a CRC error and answers with NAK. A flit
+issued now reaches the gearbox after the pipeline, the FIFO's write stage,
+the two flops of the pointer crossing, the empty stage and the output
+register, about 96 to 110 ns when nothing waits ahead of it. The read
+pointer of a flit taken by the gearbox returns through two ``core_clk``
+flops before the count falls. Together this is about nine flit times
+(16.7 ns each). The phase of ``tx_clk`` against ``core_clk`` is fixed at each
+start-up, but it can take any value, and it decides whether a fill of nine
+is enough.
+
+The gearbox takes the next flit straight from the FIFO's output register,
+and the count uses the FIFO level without a further register. The unit
+testbench tb_tx_fill runs ``link_core`` and ``link_tx_phy`` with the FIFO at
+45 phases of ``core_clk`` spread over one of its periods, 4 us each, and
+fails when the gearbox finds the FIFO empty once the first flit after a
+reset has left. With ``+jitter=1500`` every ``core_clk`` edge also moves at
+random by up to 1.5 ns, which mixes the outcomes of the synchronizers. Its
+results (Verilator) are given in the following table. The time runs from the
+issue decision to the loading of the flit's first bit time. The RTL of
+commit 60baa13 held the flit in a further gearbox register first, and for it
+a copy of the testbench, which is not part of the repository, took the time
+at that later load.
+
+======================================  ==========  ==========  =====================
+Design                                  Dry phases  Dry, edges  Issue to first bit
+                                                    moved       min, mean, max (ns)
+======================================  ==========  ==========  =====================
+RTL of commit 60baa13, ``TX_FILL`` 10   3 of 45     5 of 45     116, 130, 149
+RTL of commit 60baa13, ``TX_FILL`` 11   0 of 45     0 of 45     134, 145, 155
+This design, ``TX_FILL`` 9              17 of 45    26 of 45    96, 112, 129
+This design, ``TX_FILL`` 10             0 of 45     0 of 45     112, 123, 133
+======================================  ==========  ==========  =====================
+
+The RTL of commit 60baa13 ran dry at some phases with ``TX_FILL`` 10, which
+the top-level testbench, at one phase, did not show. A flit now reaches the
+wire 5.5 ns earlier than with that RTL at every phase where it did not run
+dry, and 20 ns earlier where it did, and 22 ns earlier on average than with
+that RTL at ``TX_FILL`` 11, the least fill at which it never ran dry. Every
+top-level test also fails on an empty gearbox slot after the first flit of a
+FIFO start (tb/check_underrun.v).
 
 Match engine
 ============
@@ -2249,14 +2293,14 @@ P visit and window compare                        2       22
 RAM rows (15)                                     15      167
 Read, check, compare and resolve pipeline         3       33
 Merge, replay write, sequence and CRC             6       67
-FIFO X3 (about five flits ahead), gearbox                 100
+FIFO X3 and the flits ahead, gearbox                      80
 Serialize (10 bit times) and output                       25
-Total                                                     549    590.9
+Total                                                     529    590.9
 ================================================  ======  =====  ==========
 
 The measured figure is the worst of the four head lanes in the top-level
-``latency`` test on the RTL of commit ec77a6e, 9.1 ns inside the limit and
-42 ns above the allocated total. Engine k serves head lane k. The array head
+``latency`` test on the RTL of this change, 9.1 ns inside the limit and
+62 ns above the allocated total. Engine k serves head lane k. The array head
 moves one place each time the array loses an entry, by a refill of the
 window or by a shift. The test therefore posts k receives ahead of the 64
 and takes them from the window, and each of these hits refills the window
@@ -2265,10 +2309,19 @@ fails when the lane is not the one intended. Lane 0 reads one row fewer than
 lanes 1 to 3 and still measures highest, so the spread of the four figures
 comes mostly from link phase. A run of the same test without the head moves,
 which left every head in lane 0, gave figures within 0.1 ns of these, so the
-extra row did not show in the result time. The allocation leaves 51 ns. Of
-the allocated total, 327 ns is fixed path and the search takes S = 2 + R + 3
-cycles for R RAM rows (S = 3 for a hit in the window). Lowering ``TX_FILL``
-to 9 removes one flit from the transmit FIFO (17 ns).
+extra row did not show in the result time. The allocation leaves 71 ns. Of
+the allocated total, 307 ns is fixed path and the search takes S = 2 + R + 3
+cycles for R RAM rows (S = 3 for a hit in the window). The transmit row is
+the time from the FIFO write to the loading of the first bit time, 56 to
+78 ns in the fill loop alone (Link, Link layer parameters), where 100 ns were
+allocated before the gearbox took its flit from the FIFO's output register.
+The loop now delivers a flit 5.5 ns earlier on average, but a result can
+only leave a whole flit time earlier, and at the phase of the top-level
+testbench the single hits still leave in the same flit slot as before
+(590.9, 579.4, 584.6 and 589.9 ns on the RTL of commit 60baa13, which is
+that of commit ec77a6e).
+``TX_FILL`` cannot be lowered to 9, because the gearbox then runs dry at some
+phases of ``tx_clk``.
 
 Headers that share a sweep
 --------------------------
@@ -2280,16 +2333,16 @@ and at least two cycles after the earlier one, because both results leave
 through one register. With arrival spacing D (at least one flit time,
 16.7 ns), its latency is
 
-   327 ns + max(S1 + 2, S2 + W) x 11.1 ns - D
+   307 ns + max(S1 + 2, S2 + W) x 11.1 ns - D
 
 where S1 and S2 are the two searches counted from the start of the sweep and
 W is the number of rows that had passed the compare before the later header
 joined. These rows are read again at the end of the first pass, which adds
 nothing while the first header's search is the longer one. Two headers one
 flit apart that hit positions 60 and 59 with the head in lane 0 give S1 =
-S2 = 19, so the later one leaves after 327 + 21 x 11.1 - 16.7 = 543 ns. For
+S2 = 19, so the later one leaves after 307 + 21 x 11.1 - 16.7 = 523 ns. For
 positions 63 and 62 with the head in lane 3, S1 = 20 and the later header
-leaves after 555 ns.
+leaves after 535 ns.
 
 A removal behind the window no longer delays a later search by its shift.
 The shift uses idle read cycles, and a search waits at most three cycles for
@@ -2298,7 +2351,7 @@ the shift reads already issued (Posted side and bucket side).
 The measured latencies by head lane are given in the following table. The
 single hit is the top-level ``latency`` test, and both pairs are the
 ``latency_pair`` test, which times the later header of each pair. Both tests
-ran on the RTL of commit ec77a6e. The third of three headers one flit apart was
+ran on the RTL of this change. The third of three headers one flit apart was
 measured with a copy of the top-level testbench on the RTL of commit 3dfadfa
 before its last timing edits, and that copy is not part of the repository.
 
@@ -2306,17 +2359,20 @@ before its last timing edits, and that copy is not part of the repository.
 Case                                              Lane 0     Lane 1     Lane 2     Lane 3
 ================================================  =========  =========  =========  =========
 Single hit at 63                                  590.9      579.4      584.6      589.9
-Pair at 60 and 59, later header                   597.2      593.3      589.4      602.3
-Pair at 63 and 62, later header                   607.6      620.4      599.8      596.0
+Pair at 60 and 59, later header                   597.2      593.3      589.4      602.2
+Pair at 63 and 62, later header                   590.9      620.4      599.8      596.0
 Three at 63, 62 and 61, third header              819.9      822.9      843.6      798.9
 ================================================  =========  =========  =========  =========
 
 The pair at 60 and 59 measured 940.9 ns before headers could join a sweep.
-Three of the eight pairs now miss the limit, by up to 20.4 ns (the pair at
-63 and 62 with the head in lane 1), and ``latency_pair`` is a listed miss
-(Known issues, K3). The two pairs that the estimate above covers measured
-54 ns (60 and 59, lane 0) and 41 ns (63 and 62, lane 3) above it, so the
-estimate does not hold for the RTL of commit ec77a6e. A third header waits for
+On the RTL of commit 60baa13 the pair at 63 and 62 with the head in lane 0
+measured 607.6 ns and the pair at 60 and 59 in lane 3 602.3 ns, and the other
+pairs gave the figures of the table. The shorter transmit loop moved the
+first of these one flit slot earlier. Two of the eight pairs still miss the
+limit, by 20.4 ns (63 and 62, lane 1) and 2.2 ns (60 and 59, lane 3), and
+``latency_pair`` is a listed miss (Known issues, K3). The two pairs that the
+estimate above covers measured 74 ns (60 and 59, lane 0) and 61 ns (63 and
+62, lane 3) above it, so the estimate does not hold. A third header waits for
 the next sweep and misses the limit further. It starts its own search once
 the second header's result has left the hit register, and it can first wait
 up to three cycles for shift reads that were issued in between.

@@ -5,7 +5,7 @@
 import re
 import sys
 
-CELLS = "CLKDIVF DELAYF ECLKBRIDGECS ECLKSYNCB EHXPLLL IDDRX2F ODDRX2F".split()
+CELLS = "BB CLKDIVF DELAYF ECLKBRIDGECS ECLKSYNCB EHXPLLL IDDRX2F ODDRX2F".split()
 
 lines = [
     "// ============================================================================",

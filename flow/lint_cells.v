@@ -6,6 +6,15 @@
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
 
+module BB (
+    input  wire I,
+    input  wire T,
+    output wire O,
+    inout  wire B
+);
+    assign O = 1'b0;
+endmodule
+
 module CLKDIVF #(
     parameter      GSR          = "DISABLED",
     parameter      DIV          = "2.0",

@@ -114,12 +114,39 @@ def block_ram_key(cell):
 IOLOGIC_MODES = {("IDDRXN", "IDDRX2"): "IDDRX2F", ("ODDRXN", "ODDRX2"): "ODDRX2F"}
 
 
-def iologic_key(cell):
+# In mode IREG_OREG an I/O cell holds up to three flip-flops, each with its
+# own Trellis entry, named here by the ports that belong to it.
+IOLOGIC_REGISTERS = {"INFF": "IREG", "PADDI": "IREG", "TXDATA0": "OREG", "IOLDO": "OREG",
+                     "TSDATA0": "TSREG", "IOLTO": "TSREG"}
+
+
+def register_mode(cell):
+    if param(cell, "MODE") != "IREG_OREG":
+        return False
+    for mux in ("CLKIMUX", "CLKOMUX"):
+        if param(cell, mux, "CLK") != "CLK":
+            raise RuntimeError(f"IOLOGIC {cell.name}: {mux} {param(cell, mux)} is not modelled")
+    return True
+
+
+def iologic_key(cell, port=None):
     mode = param(cell, "MODE")
+    if mode == "IREG_OREG" and port in IOLOGIC_REGISTERS:
+        return "IOLOGIC:MODE=" + IOLOGIC_REGISTERS[port]
     detail = param(cell, "IDDRXN.MODE") if mode == "IDDRXN" else param(cell, "ODDRXN.MODE")
     if (mode, detail) not in IOLOGIC_MODES:
         raise RuntimeError(f"IOLOGIC {cell.name}: mode {mode} {detail} has no timing entry here")
     return "IOLOGIC:MODE=" + IOLOGIC_MODES[(mode, detail)]
+
+
+def register_controls(cell, port):
+    """(setup, hold) of CE or LSR over the flip-flops that an IREG_OREG cell uses."""
+    used = {IOLOGIC_REGISTERS[name] for name in ("INFF", "IOLDO", "IOLTO") if port_net(cell, name) is not None}
+    found = [checks("IOLOGIC:MODE=" + mode, lambda p: p == port) for mode in sorted(used)]
+    found = [figures for figures in found if figures is not None]
+    if not found:
+        return None
+    return max(f[0] for f in found), max(f[1] for f in found)
 
 # ---------------------------------------------------------------- routed nets
 route_map = {}
@@ -196,6 +223,12 @@ def port_net(cell, port):
     if port not in cell.ports:
         return None
     return cell.ports[port].net
+
+
+def pin_name_of(cell):
+    """Top-level port of an I/O buffer, taken from its pad net."""
+    pad = port_net(cell, "B")
+    return (pad.name if pad is not None else cell.name).split("$")[0]
 
 
 def is_constant(net):
@@ -285,7 +318,9 @@ def launch_of(cell, port):
         delay = io_paths(block_ram_key(cell), lambda p: p == "CLK" + side, lambda p: p.startswith("DO" + side))
         return "CLK" + side, delay
     if kind in ("IOLOGIC", "SIOLOGIC") and port in ("RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3", "INFF"):
-        return "CLK", io_paths(iologic_key(cell), lambda p: p == "CLK")
+        return "CLK", io_paths(iologic_key(cell, port), lambda p: p == "CLK")
+    if kind in ("IOLOGIC", "SIOLOGIC") and port in ("IOLDO", "IOLTO") and register_mode(cell):
+        return "CLK", io_paths(iologic_key(cell, port), lambda p: p == "CLK")
     return None
 
 
@@ -312,6 +347,14 @@ def check_of(cell, port):
                     note_uncovered("block RAM inputs without a Trellis hold figure", f"{cell.name}.{port}")
                     return None
                 return "CLK" + side, found
+        return None
+    if kind in ("IOLOGIC", "SIOLOGIC") and register_mode(cell):
+        if port == "PADDI" and port_net(cell, "INFF") is not None:
+            return "CLK", checks(iologic_key(cell, port), lambda p: p == "DI")
+        if port in ("TXDATA0", "TSDATA0"):
+            return "CLK", checks(iologic_key(cell, port), lambda p: p == port)
+        if port in ("CE", "LSR"):
+            return "CLK", register_controls(cell, port)
         return None
     if kind in ("IOLOGIC", "SIOLOGIC"):
         if port.startswith("TXDATA") or port.startswith("TSDATA") or port in ("CE", "LSR"):
@@ -399,7 +442,7 @@ def walk_arrival(net):
     if driver is None or driver.type in ("GND", "VCC"):
         pass
     elif driver.type == "TRELLIS_IO":
-        key = "pin " + name.split("$")[0]
+        key = "pin " + pin_name_of(driver)
         delay = io_paths("PIO:IOTYPE=" + (driver.attrs["IO_TYPE"] if "IO_TYPE" in driver.attrs else "LVCMOS33"),
                          lambda p: p == "PAD", lambda p: p == "PADDI") or (0, 0)
         merge(table, key, delay[0], delay[1], driver.name, driver.name, delay[0], delay[1], [driver.name])
@@ -503,10 +546,10 @@ def check_input(cell_name, cell, port, info):
         table = net_arrival(net)
         low, high, _ = arc(net, user_of(net, cell, port))
         io_type = cell.attrs["IO_TYPE"] if "IO_TYPE" in cell.attrs else "LVCMOS33"
-        buffer_pin = "PADDT" if port == "T" else "PADDO"
+        buffer_pin = "PADDT" if port in ("T", "IOLTO") else "PADDO"
         pad = io_paths("PIO:IOTYPE=" + io_type, lambda p: p == buffer_pin, lambda p: p == "PAD") or (0, 0)
         for key, entry in table.items():
-            io_outputs.append({"pin": cell_name.split("$")[0], "launch": key, "port": port,
+            io_outputs.append({"pin": pin_name_of(cell), "launch": key, "port": port,
                                "from": key if key.startswith(("pin ", "lock ")) else clock_name(key.split(" ", 1)[1]),
                                # from the launching pin: clock-to-out, wires and the output buffer
                                "min_ps": entry[4] + low + pad[0], "max_ps": entry[5] + high + pad[1]})
@@ -534,6 +577,8 @@ def check_input(cell_name, cell, port, info):
     table = net_arrival(net)
     checked += 1
     q_net = port_net(cell, "Q") if cell.type == "TRELLIS_FF" else None
+    if cell.type in ("IOLOGIC", "SIOLOGIC") and port == "PADDI":
+        q_net = port_net(cell, "INFF")
     label = q_net.name if q_net is not None else cell_name
     for key, entry in table.items():
         earliest, latest, early_cell, late_cell, data_low, data_high, sources = entry

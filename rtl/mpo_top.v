@@ -272,19 +272,33 @@ module mpo_top (
     wire        bus_done;
     wire [31:0] bus_rdata;
 
+    wire [3:0]  qspi_in;
     wire [3:0]  qspi_out;
-    wire        qspi_oe;
+    wire [3:0]  qspi_release;
 
-    assign qspi_io = qspi_oe ? qspi_out : 4'bzzzz;
+    // The buffers are instantiated so that each release register drives T
+    // directly. A tristate assignment puts an inverter there, and the
+    // register could then not sit in the I/O cell.
+    genvar pin;
+    generate
+        for (pin = 0; pin < 4; pin = pin + 1) begin : g_qspi_pad
+            BB pad (
+                .I (qspi_out[pin]),
+                .T (qspi_release[pin]),
+                .O (qspi_in[pin]),
+                .B (qspi_io[pin])
+            );
+        end
+    endgenerate
 
     qspi_slave qspi (
         .clk        (reg_clk),
         .rst        (reg_rst),
         .sck        (qspi_sck),
         .cs_n       (qspi_cs_n),
-        .io_in      (qspi_io),
+        .io_in      (qspi_in),
         .io_out     (qspi_out),
-        .io_oe      (qspi_oe),
+        .io_release (qspi_release),
         .bus_valid  (bus_valid),
         .bus_write  (bus_write),
         .bus_addr   (bus_addr),

@@ -4,6 +4,7 @@
 `timescale 1ps/1ps
 `include "mpo_defs.vh"
 `include "tb/check_handshake.v"
+`include "tb/check_underrun.v"
 
 module tb_top;
 
@@ -89,6 +90,7 @@ module tb_top;
 `else
     assign dut_reg_clk = dut.reg_clk;
     check_handshake handshake_check ();
+    check_underrun underrun_check ();
 `endif
 
     mpo_top dut (
@@ -432,8 +434,8 @@ module tb_top;
         count_settle(3, dut.reg_rst);
         if (settle[3] >= 4) begin
             note_known(3, {irq_n, status}, "irq_n, status");
-            note_known(3, dut.qspi_oe, "QSPI output enable");
-            if (dut.qspi_oe === 1'b1)
+            note_known(3, dut.qspi_release, "QSPI output release");
+            if (dut.qspi_release !== 4'hF)
                 note_known(3, {qspi_io, dut.qspi_out}, "QSPI data while driven");
             note_known(3, {dut.bus_valid, dut.hs_req, dut.soft_core_reset, dut.retrain_toggle,
                           dut.qspi_reset, dut.delay_value, dut.pll_core_lock, dut.pll_tx_lock,

@@ -357,20 +357,22 @@ module link_core #(
 
     // FIFO level plus the flits still in the pipeline grows by at most one per
     // cycle, so the room check is registered against one more than that sum.
-    reg  [4:0] level;
-    reg        p1_valid, p2_valid, p3_valid, p4_valid, p5_valid, p6_valid;
+    // The level is taken straight from the FIFO, whose read pointer is already
+    // two cycles old, because every cycle of this loop costs fill and latency.
+    // A flit that the FIFO refuses (only while it resets) is not counted.
+    reg        p1_valid, p2_valid, p3_valid, p4_valid, p5_valid;
     reg        fifo_room;
     localparam [5:0] FILL = TX_FILL;
 
     wire [5:0] in_flight = {5'd0, p1_valid} + {5'd0, p2_valid} + {5'd0, p3_valid} +
-                           {5'd0, p4_valid} + {5'd0, p5_valid} + {5'd0, p6_valid};
+                           {5'd0, p4_valid} + {5'd0, p5_valid && tx_flit_ready};
     wire       issue     = !tx_fifo_busy && fifo_room;
 
     always @(posedge clk) begin
         if (rst)
             fifo_room <= 1'b0;
         else
-            fifo_room <= ({1'b0, level} + in_flight + 6'd1 < FILL);
+            fifo_room <= ({1'b0, tx_fifo_level} + in_flight + 6'd1 < FILL);
     end
 
     wire       replaying = (send_ptr != next_new);
@@ -593,13 +595,9 @@ module link_core #(
     always @(posedge clk) begin
         if (rst) begin
             p5_valid   <= 1'b0;
-            p6_valid   <= 1'b0;
             credit_sel <= 2'd0;
-            level      <= 5'd0;
         end else begin
             p5_valid <= p4_valid;
-            p6_valid <= p5_valid && tx_flit_ready;
-            level    <= tx_fifo_level;
             if (p4_valid && p4_kind != TX_TS1)
                 credit_sel <= credit_sel + 2'd1;
         end

@@ -64,8 +64,6 @@ module link_tx_phy (
     // the first bit time of a cycle steps through 0, 4, 8, 2, 6. phase is one-hot
     // on these five steps, in that order.
     reg  [159:0] current;
-    reg  [159:0] upcoming;
-    reg          upcoming_idle;
     reg  [4:0]   phase;
     reg  [15:0]  underruns;
     reg  [15:0]  underrun_gray;
@@ -73,22 +71,21 @@ module link_tx_phy (
     wire         advance = phase[2] | phase[4];
     assign       pop     = advance && pop_valid;
 
-    // The filler replaces an empty slot when the flit moves on, which keeps
-    // pop_valid off the 160 data enables.
-    wire [159:0] next_flit = upcoming_idle ? filler : upcoming;
+    // The FIFO output register is the next flit. Its first two bit times
+    // leave in the cycle of the advance at step 8, so it is chosen at that
+    // edge and taken whole. The filler replaces an empty slot, and the
+    // select comes from the FIFO's valid register.
+    wire [159:0] next_flit = pop_valid ? pop_data : filler;
 
     always @(posedge tx_clk) begin
         if (tx_rst) begin
-            current       <= filler;
-            upcoming_idle <= 1'b1;
-            phase         <= 5'b00001;
-            underruns     <= 16'd0;
+            current   <= filler;
+            phase     <= 5'b00001;
+            underruns <= 16'd0;
         end else begin
             phase <= {phase[3:0], phase[4]};
             if (advance) begin
-                current       <= next_flit;
-                upcoming      <= pop_data;
-                upcoming_idle <= !pop_valid;
+                current <= next_flit;
                 if (!pop_valid && !pop_busy)
                     underruns <= underruns + 16'd1;
             end

@@ -10,8 +10,8 @@ module qspi_slave (
     input  wire        sck,
     input  wire        cs_n,
     input  wire [3:0]  io_in,
-    output reg  [3:0]  io_out,
-    output wire        io_oe,
+    output wire [3:0]  io_out,
+    output wire [3:0]  io_release,
 
     output reg         bus_valid,
     output reg         bus_write,
@@ -36,23 +36,29 @@ module qspi_slave (
 
     // ---------------------------------------------------------------- pin sampling
     // All pins pass through the same two stages, so data keeps its
-    // position relative to the detected SCK edge.
-    (* async_reg = "true" *) reg [1:0] sck_sync;
-    (* async_reg = "true" *) reg [1:0] cs_n_sync;
-    (* async_reg = "true" *) reg [3:0] io_meta;
+    // position relative to the detected SCK edge. The first stage of each
+    // pin sits in its I/O cell (syn_useioff), which keeps the pad-to-flop
+    // path within the interface budget.
+    (* syn_useioff, async_reg = "true" *) reg       sck_meta;
+    (* syn_useioff, async_reg = "true" *) reg       cs_n_meta;
+    (* syn_useioff, async_reg = "true" *) reg [3:0] io_meta;
+    (* async_reg = "true" *)              reg       sck_sync;
+    (* async_reg = "true" *)              reg       cs_n_sync;
     reg [3:0] io_sync;
     reg       sck_last;
 
     always @(posedge clk) begin
-        sck_sync  <= {sck_sync[0], sck};
-        cs_n_sync <= {cs_n_sync[0], cs_n};
+        sck_meta  <= sck;
+        cs_n_meta <= cs_n;
         io_meta   <= io_in;
+        sck_sync  <= sck_meta;
+        cs_n_sync <= cs_n_meta;
         io_sync   <= io_meta;
-        sck_last  <= sck_sync[1];
+        sck_last  <= sck_sync;
     end
 
-    wire selected = !cs_n_sync[1];
-    wire sck_rise = sck_sync[1] && !sck_last;
+    wire selected = !cs_n_sync;
+    wire sck_rise = sck_sync && !sck_last;
 
     // ---------------------------------------------------------------- frame state
     reg        armed;
@@ -66,6 +72,21 @@ module qspi_slave (
     wire [31:0] shift_next = {shift[27:0], io_sync};
     wire        is_read    = (command == CMD_READ);
     wire        is_write   = (command == CMD_WRITE);
+    wire        step       = selected && armed && sck_rise;
+
+    wire [4:0]  nibble_next = !selected                 ? 5'd0 :
+                              (step && nibble != 5'd31) ? nibble + 5'd1 : nibble;
+
+    // Read nibbles leave on the detected rising edge, a whole SCK period
+    // ahead of the master's sampling edge. The drivers are released on the
+    // detected edge after the last nibble, or when CS_N is seen high.
+    wire        read_launch  = step && is_read && nibble >= LAST_DUMMY && nibble <= LAST_READ;
+    wire        read_end     = step && nibble == LAST_READ + 5'd1;
+    wire        driving_next = !rst && selected && (read_launch || (driving && !read_end));
+
+    // The answer is taken only up to the launch of the first read nibble, so
+    // the output register never changes inside an SCK period.
+    wire        answer_open  = nibble_next <= LAST_DUMMY;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -75,8 +96,6 @@ module qspi_slave (
             shift         <= 28'd0;
             awaiting_read <= 1'b0;
             read_word     <= 32'hFFFF_FFFF;
-            driving       <= 1'b0;
-            io_out        <= 4'd0;
             bus_valid     <= 1'b0;
             bus_write     <= 1'b0;
             bus_addr      <= 16'd0;
@@ -84,13 +103,14 @@ module qspi_slave (
             qspi_reset    <= 1'b0;
         end else begin
             qspi_reset <= 1'b0;
+            nibble     <= nibble_next;
 
             if (bus_accept) begin
                 bus_valid     <= 1'b0;
                 awaiting_read <= !bus_write;
             end
 
-            if (bus_done && awaiting_read) begin
+            if (bus_done && awaiting_read && answer_open) begin
                 read_word     <= bus_rdata;
                 awaiting_read <= 1'b0;
             end
@@ -98,8 +118,6 @@ module qspi_slave (
             // end of frame
             if (!selected) begin
                 armed         <= 1'b1;
-                driving       <= 1'b0;
-                nibble        <= 5'd0;
                 awaiting_read <= 1'b0;
                 read_word     <= 32'hFFFF_FFFF;
                 if (bus_valid && !bus_write && !bus_accept)
@@ -109,9 +127,7 @@ module qspi_slave (
                 command <= 8'd0;
 
             // one nibble per SCK rising edge
-            end else if (armed && sck_rise) begin
-                if (nibble != 5'd31)
-                    nibble <= nibble + 5'd1;
+            end else if (step) begin
                 shift <= shift_next[27:0];
 
                 if (nibble == 5'd1)
@@ -130,29 +146,41 @@ module qspi_slave (
                     bus_valid <= 1'b1;
                     bus_write <= 1'b1;
                 end
-
-                // Read nibbles leave on the detected rising edge, a whole SCK
-                // period ahead of the master's sampling edge.
-                if (is_read && nibble >= LAST_DUMMY && nibble <= LAST_READ) begin
-                    driving <= 1'b1;
-                    case (nibble - LAST_DUMMY)
-                        5'd0:    io_out <= read_word[31:28];
-                        5'd1:    io_out <= read_word[27:24];
-                        5'd2:    io_out <= read_word[23:20];
-                        5'd3:    io_out <= read_word[19:16];
-                        5'd4:    io_out <= read_word[15:12];
-                        5'd5:    io_out <= read_word[11:8];
-                        5'd6:    io_out <= read_word[7:4];
-                        default: io_out <= read_word[3:0];
-                    endcase
-                end
             end
         end
     end
 
-    // The raw chip select also turns the drivers off, so a master that ends
-    // the frame early never meets a driven bus.
-    assign io_oe = driving && !cs_n;
+    always @(posedge clk)
+        driving <= driving_next;
+
+    // ---------------------------------------------------------------- pin registers
+    // The output and release registers sit in the I/O cells and load every
+    // cycle, without enable or reset, because the three registers of one
+    // I/O cell share those controls. The nibble in the output register is
+    // picked by the next nibble count, which moves only at a detected edge.
+    // The release registers take 1 at configuration, so the pins stay
+    // released until reg_clk runs.
+    wire [2:0] read_position = nibble_next[2:0] - LAST_DUMMY[2:0] - 3'd1;
+
+    (* syn_useioff *) reg [3:0] out_register;
+    (* syn_useioff *) reg [3:0] release_register;
+
+    initial release_register = 4'hF;
+
+    always @(posedge clk)
+        out_register <= read_word[4 * (7 - read_position) +: 4];
+
+    // one release flop per pin, kept apart so that each fits its own I/O cell
+    genvar pin;
+    generate
+        for (pin = 0; pin < 4; pin = pin + 1) begin : g_release
+            (* keep *) always @(posedge clk)
+                release_register[pin] <= !driving_next;
+        end
+    endgenerate
+
+    assign io_out     = out_register;
+    assign io_release = release_register;
 
 endmodule
 

@@ -66,7 +66,8 @@ module tb_qspi;
     reg  [3:0] master_out   = 4'd0;
     reg        master_drive = 1'b0;
     wire [3:0] slave_out;
-    wire       slave_oe;
+    wire [3:0] slave_release;
+    wire       slave_oe = !slave_release[0];
     reg  [3:0] slave_out_pin = 4'd0;
     reg        slave_oe_pin  = 1'b0;
     wire [3:0] io;
@@ -112,7 +113,7 @@ module tb_qspi;
 
     qspi_slave qspi (
         .clk (reg_clk), .rst (reg_rst),
-        .sck (sck), .cs_n (cs_n), .io_in (io), .io_out (slave_out), .io_oe (slave_oe),
+        .sck (sck), .cs_n (cs_n), .io_in (io), .io_out (slave_out), .io_release (slave_release),
         .bus_valid (bus_valid), .bus_write (bus_write), .bus_addr (bus_addr), .bus_wdata (bus_wdata),
         .bus_accept (bus_accept), .bus_done (bus_done), .bus_rdata (bus_rdata),
         .qspi_reset (qspi_reset)
