@@ -1597,7 +1597,8 @@ afterwards.
 
 A receive taken behind the window enters a removal queue and is skipped by
 every later search until its shift starts. A shift starts only while P is
-idle and no other shift is running. It moves every entry from the head up
+idle, no other shift is running and neither the removal queue nor the array
+head moved in the cycle before. It moves every entry from the head up
 to the taken one a place toward the tail and advances the head, so queued
 slots ahead of the taken one are rebased by one position at that moment.
 From then on the store is read in the shifted layout. The rows not yet
@@ -1645,6 +1646,108 @@ in operation order, one at a time, a walk never overlaps an insert or another
 removal of the same engine. P runs one sweep, append or refill at a time, and
 a shift still in progress is seen by every read through the row conversion
 and the removal queue. Neither side needs forwarding of in-flight writes.
+
+Posted search pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+A row read passes three register stages after its address cycle. The read
+stage holds the raw row, converts it to the shifted layout and computes the
+check bits of each raw lane, which the converted lanes then select. The check
+stage holds each word with the one-hot decode of its syndrome, corrects the
+word and compares it with both keys. The compare stage holds the lane
+matches, and a match of the first header is taken and finished there. A
+search of R rows therefore takes S = 2 + R + 3 cycles (Latency).
+
+Several decisions are taken a cycle early from registers. Each register
+equals the value that it replaces whenever it is used, for the reason given
+in the following table.
+
+=========================================  ==================================  ==========================================
+Decision                                   Taken                               Why the register is exact
+=========================================  ==================================  ==========================================
+Row bounds and removal queue of a row      at the read stage                   the array does not change during a
+                                                                               search, and the queue gains only the
+                                                                               first header's slot
+Slot of the first header, skipped by the   at the read stage, with a take in   the take reaches the stage registers a
+second                                     the compare stage at that moment    cycle later
+Window key                                 from the fetch RAM outputs          the key follows the state, and no search
+                                                                               starts in the cycle after a sweep
+Window hit and oldest window match         when the search starts              the window does not change during a
+                                                                               search
+Bank of the header being finished          when the search starts and when     the bank changes only with the key
+                                           the second header takes over
+Commit row, window choice and full flag    during the claim scan               the store does not change during the scan
+Store level                                counted                             a commit adds one, a hit or a drained
+                                                                               entry takes one, and a refill or a shift
+                                                                               only moves an entry
+Figures of the next shift                  every cycle                         a shift starts only after a cycle in
+                                                                               which the queue and the head did not move
+=========================================  ==================================  ==========================================
+
+The following steps take effect a cycle later than the decision that causes
+them. None of them changes a result.
+
+* The reads of an ended sweep are dropped a cycle late and count as gone in
+  that cycle, since only a search uses the compare stage.
+* The search depth is reported a cycle after the finish.
+* A shift can start a cycle later (Posted side and bucket side).
+* No search starts in the cycle after an abandoned sweep.
+* A miss whose reservation fails is pushed only when P had caught up a cycle
+  earlier, and otherwise takes the retry of rule E1.
+
+The lane RAMs also read the head row in every idle cycle without a write, so
+their read enable does not wait for the search decision. Only the reads that
+the sequencing asks for enter the pipeline.
+
+Posted side alone
+~~~~~~~~~~~~~~~~~
+
+``make ooc`` places and routes ``posted_unit`` alone at 120 MHz, a third above
+``core_clk``, on seeds 1 to 3 side by side (``POSTED_SEEDS`` of
+flow/run_ooc.sh). The figures below come from flow/ooc.sh as flow/run_ooc.sh
+calls it, and the other units of ``make ooc`` were not run. Synthesis is
+flow/synth.tcl, as for the whole design. The results before and after the
+pipeline above are given in the following table, both columns from the same
+synthesis script and nextpnr options. The 93.31 MHz recorded earlier for seed
+1 (Known issues, K15) came from an earlier run of the same RTL.
+
+=========================================  ========================  ========================
+Figure                                     RTL of commit 60baa13     RTL of this change
+=========================================  ========================  ========================
+LUT4                                       5,330                     5,287
+CCU2C                                      258                       266
+TRELLIS_FF                                 3,012                     3,167
+TRELLIS_DPR16X4                            70                        70
+DP16KD                                     12                        12
+Most LUT levels between registers          11                        8
+Logic cells, nextpnr                       6,520                     6,501
+Routed Fmax, seed 1                        96.82 MHz                 127.57 MHz
+Routed Fmax, seed 2                        88.45 MHz                 125.13 MHz
+Routed Fmax, seed 3                        not run                   126.71 MHz
+=========================================  ========================  ========================
+
+The worst routed path of seed 1 runs from the one-hot syndrome of the check
+stage through the correction, a tag part and the source field of the first
+key's compare to the register of its lane choice, seven LUT levels and 7.84 ns
+of which 75% is routing. Seed 3 is limited by the idle decisions (shift read,
+pipe state, drain and append choice) into the state register, six LUT levels
+and 7.89 ns. Before, the longest paths ran from the compare stage through the
+finish of a header to the valid bits of the reads in flight and to the key
+registers, eleven LUT levels.
+
+LUT levels are counted on the synthesized netlist, with a carry chain or a
+distributed RAM read as one level. The LUT mapper of Yosys trades depth for
+area on every path up to the delay of the unit's longest one, so the key
+compares and the check trees keep their intermediate nets (keep attribute),
+which holds them to their own depth. A flattened synthesis counts LUTs as the
+whole design does. The hierarchical synthesis that ``make unit-costs`` uses
+(flow/synth_units.tcl), run on ``posted_unit`` alone, gives 6,082 LUT4 per
+engine before and 5,602 after, of which the 17 key compares
+(``posted_key_match``) take 867 and the five check trees 570. Before, the four
+lane decoders took 1,552 there, because each computed its correction from a
+full 100-bit word. The added flip-flops hold mainly the window key (63) and
+the one-hot syndromes of the check stage (96), while the claimed header no
+longer has a register of its own (83).
 
 Waiting list and claims
 -----------------------
@@ -2255,8 +2358,9 @@ Total                                                     549    590.9
 ================================================  ======  =====  ==========
 
 The measured figure is the worst of the four head lanes in the top-level
-``latency`` test on the RTL of commit ec77a6e, 9.1 ns inside the limit and
-42 ns above the allocated total. Engine k serves head lane k. The array head
+``latency`` test on the RTL of commit ec77a6e and on the RTL of this change,
+which gave the same four figures, 9.1 ns inside the limit and 42 ns above the
+allocated total. Engine k serves head lane k. The array head
 moves one place each time the array loses an entry, by a refill of the
 window or by a shift. The test therefore posts k receives ahead of the 64
 and takes them from the window, and each of these hits refills the window
@@ -2298,9 +2402,11 @@ the shift reads already issued (Posted side and bucket side).
 The measured latencies by head lane are given in the following table. The
 single hit is the top-level ``latency`` test, and both pairs are the
 ``latency_pair`` test, which times the later header of each pair. Both tests
-ran on the RTL of commit ec77a6e. The third of three headers one flit apart was
-measured with a copy of the top-level testbench on the RTL of commit 3dfadfa
-before its last timing edits, and that copy is not part of the repository.
+ran on the RTL of commit ec77a6e and again on the RTL of this change, which
+keeps every cycle of the hit path (Posted search pipeline), and all twelve
+figures were the same. The third of three headers one flit apart was measured
+with a copy of the top-level testbench on the RTL of commit 3dfadfa before its
+last timing edits, and that copy is not part of the repository.
 
 ================================================  =========  =========  =========  =========
 Case                                              Lane 0     Lane 1     Lane 2     Lane 3

@@ -19,18 +19,41 @@ SYNTH_TOP=$top SYNTH_OUT=$out SYNTH_SOURCES="$*" \
 # ---------------------------------------------------------------- timing alone
 # A unit with I/O primitives cannot be placed out of context. OOC_LPF names
 # the pins and clocks it keeps, and it is placed as a whole design instead,
-# with its other ports on free pins.
+# with its other ports on free pins. OOC_SEEDS places it on several seeds side
+# by side. The first seed writes into the unit's folder and the others into
+# seed<n>/ below it.
 context=--out-of-context
 [ -n "${OOC_LPF:-}" ] && context="--lpf $OOC_LPF --lpf-allow-unconstrained"
+seeds=${OOC_SEEDS:-1}
+first=${seeds%% *}
+rm -rf "$out"/seed*
 
 set +e
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 $context \
-    --json "$out/$top.json" --freq "$freq" \
-    --placer static --seed 1 \
-    --report "$out/report.json" \
-    --log "$out/nextpnr.log" > "$out/stdout.txt" 2>&1
-status=$?
+pids=""
+for seed in $seeds; do
+    dir=$out
+    [ "$seed" = "$first" ] || dir=$out/seed$seed
+    mkdir -p "$dir"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 $context \
+        --json "$out/$top.json" --freq "$freq" \
+        --placer static --seed "$seed" \
+        --report "$dir/report.json" \
+        --log "$dir/nextpnr.log" > "$dir/stdout.txt" 2>&1 &
+    pids="$pids $!:$dir"
+done
+
+failed=0
+for entry in $pids; do
+    wait "${entry%%:*}"
+    status=$?
+    echo "$status" > "${entry#*:}/exit_status"
+    [ "$status" = 0 ] || failed=1
+done
 set -e
-echo "$status" > "$out/exit_status"
-grep -E "Max frequency|ERROR" "$out/nextpnr.log" || true
-exit "$status"
+for seed in $seeds; do
+    dir=$out
+    [ "$seed" = "$first" ] || dir=$out/seed$seed
+    echo "seed $seed"
+    grep -E "Max frequency|ERROR" "$dir/nextpnr.log" || true
+done
+exit "$failed"

@@ -27,7 +27,8 @@ LPF
 # ---------------------------------------------------------------- units side by side
 flow/ooc.sh bucket_unit 120 "$out/bucket_unit" $engine > "$out.bucket_unit.txt" 2>&1 &
 flow/ooc.sh engine      120 "$out/engine"      $engine > "$out.engine.txt" 2>&1 &
-flow/ooc.sh posted_unit 120 "$out/posted_unit" $engine > "$out.posted_unit.txt" 2>&1 &
+OOC_SEEDS=${POSTED_SEEDS:-1 2 3} \
+    flow/ooc.sh posted_unit 120 "$out/posted_unit" $engine > "$out.posted_unit.txt" 2>&1 &
 flow/ooc.sh link_core   120 "$out/link_core"   $link   > "$out.link_core.txt" 2>&1 &
 OOC_LPF="$out/link_phy.lpf" \
     flow/ooc.sh ooc_link_phy 200 "$out/ooc_link_phy" $phy > "$out.ooc_link_phy.txt" 2>&1 &
@@ -39,8 +40,12 @@ failed=0
 for unit in bucket_unit engine posted_unit link_core ooc_link_phy match_lane; do
     echo "== $unit"
     python3 flow/check_synth.py "$out/$unit/stat.txt" || failed=1
-    # clock figures after routing
-    awk '/Routing complete/ { routed = 1 } routed && /Max frequency/' "$out/$unit/nextpnr.log" | grep . || failed=1
-    [ "$(cat "$out/$unit/exit_status" 2>/dev/null)" = 0 ] || failed=1
+    # clock figures after routing, every seed
+    for dir in "$out/$unit" "$out/$unit"/seed*; do
+        [ -d "$dir" ] || continue
+        [ "$dir" = "$out/$unit" ] || echo "-- ${dir##*/}"
+        awk '/Routing complete/ { routed = 1 } routed && /Max frequency/' "$dir/nextpnr.log" | grep . || failed=1
+        [ "$(cat "$dir/exit_status" 2>/dev/null)" = 0 ] || failed=1
+    done
 done
 exit $failed

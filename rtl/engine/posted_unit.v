@@ -83,24 +83,26 @@ module posted_unit (
     localparam [1:0] RD_SHIFT  = 2'd3;
 
     // entry: comm [83:68] src [67:52] tag [51:21] any_tag [20] handle [19:0]
-    /* verilator lint_off UNUSEDSIGNAL */
-    function satisfies;
-        input [83:0] entry;
-        input [15:0] comm;
-        input [15:0] src;
-        input [30:0] tag;
-        begin
-            satisfies = (entry[83:68] == comm) &&
-                        (entry[67:52] == 16'hFFFF || entry[67:52] == src) &&
-                        (entry[20] || entry[51:21] == tag);
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
     function [2:0] bucket_of;
         input [15:0] src;
         begin
             bucket_of = src[2:0] ^ src[5:3] ^ src[8:6] ^ src[11:9] ^ src[14:12] ^ {2'b0, src[15]};
+        end
+    endfunction
+
+    // codeword position of data bit k, as ecc_secded numbers it
+    function integer check_pos;
+        input integer k;
+        integer p, c;
+        begin
+            p = 2;
+            c = -1;
+            while (c < k) begin
+                p = p + 1;
+                if ((p & (p - 1)) != 0)
+                    c = c + 1;
+            end
+            check_pos = p;
         end
     endfunction
 
@@ -123,8 +125,8 @@ module posted_unit (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    integer b, d, h, i, j, l, m, n, q, r;
-    genvar g;
+    integer b, d, h, i, j, l, m, n, q, r, u, w;
+    genvar g, e;
 
     wire matching = (mode == 2'd0);
 
@@ -140,6 +142,9 @@ module posted_unit (
 
     // ---------------------------------------------------------------- store state
     reg  [2:0]   state;
+    wire         in_idle   = (state == ST_IDLE);
+    wire         in_search = (state == ST_SEARCH);
+    wire         in_refill = (state == ST_REFILL);
     reg  [3:0]   window_count;
     reg  [9:0]   array_head;
     reg  [10:0]  array_count;
@@ -156,10 +161,16 @@ module posted_unit (
                                  {2'd0, removal_valid[2]} + {2'd0, removal_valid[3]};
     wire         removal_room_1 = (removal_valid != 4'b1111);
     wire         removal_room_2 = (removal_count <= 3'd2);
-    wire [3:0]   removal_free   = ~removal_valid & (removal_valid + 4'd1);
-    wire [3:0]   removal_next   = removal_valid & (~removal_valid + 4'd1);
+    wire [3:0]   removal_free   = {~removal_valid[3] & (&removal_valid[2:0]),
+                                   ~removal_valid[2] & (&removal_valid[1:0]),
+                                   ~removal_valid[1] & removal_valid[0], ~removal_valid[0]};
+    wire [3:0]   removal_next   = {removal_valid[3] & ~(|removal_valid[2:0]),
+                                   removal_valid[2] & ~(|removal_valid[1:0]),
+                                   removal_valid[1] & ~removal_valid[0], removal_valid[0]};
 
-    wire [10:0]  stored = {7'd0, window_count} + array_count - {8'd0, removal_count};
+    // The store level is counted. A commit adds one, and a hit or a drained
+    // entry takes one. A refill or a shift only moves an entry.
+    reg  [10:0]  stored;
     assign posted_count = stored;
 
     // ---------------------------------------------------------------- window slots
@@ -228,8 +239,10 @@ module posted_unit (
     wire       caught_up   = (retire_ptr == visit);
 
     wire [3:0]  op_code   = fetched_0[87:84];
-    wire        op_ready  = fetched_0_ok && !fetched_0_bad && matching &&
-                            !stop && (p_state == P_RUN) && !jump;
+    // The visit pointer trails the retire pointer only in the first cycle
+    // after a return to matching mode, so matching_q stands in for !jump.
+    wire        op_ready  = fetched_0_ok && !fetched_0_bad && matching && matching_q &&
+                            !stop && (p_state == P_RUN);
 
     // ---------------------------------------------------------------- sweep keys
     // A sweep serves at most two headers: the one that started it and one
@@ -242,9 +255,11 @@ module posted_unit (
     reg          hit_hold;
     reg  [106:0] hit_hold_data;
 
+    // The bank of the key being finished is a register of its own, loaded
+    // when a search starts and when the second key takes over.
+    reg  [2:0]   key_2_bank;
+    reg  [2:0]   finish_bank;
     wire [87:0]  finish_key  = finish_second ? key_2 : key_1;
-    wire [15:0]  finish_src  = finish_key[67:52];
-    wire [2:0]   finish_bank = bucket_of(finish_src);
 
     reg  [9:0]   free_sel;
     reg  [4:0]   resv_sel;
@@ -270,39 +285,52 @@ module posted_unit (
     // ---------------------------------------------------------------- window compare
     // The compare serves the head operation when a search starts and the
     // second operation while a sweep runs, when it may join.
-    wire [83:21] window_key = (state == ST_SEARCH) ? fetched_1[83:21] : fetched_0[83:21];
+    reg  [83:21] window_key;
     wire [7:0]  window_match;
     wire [7:0]  window_first;
+    reg  [7:0]  window_seen;
     wire [7:0]  window_oldest;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_window
-            assign window_match[g]  = slot_valid[g] && !slot_bad[g] &&
-                                      satisfies(slot_entry[g*84 +: 84], window_key[83:68],
-                                                window_key[67:52], window_key[51:21]);
-            assign window_first[g]  = window_match[g] && !(|(window_match & slot_older[g*8 +: 8]));
+            wire key_match;
+            posted_key_match u_match (
+                .entry  (slot_entry[g*84+20 +: 64]),
+                .key    (window_key),
+                .enable (slot_valid[g] && !slot_bad[g]),
+                .match  (key_match)
+            );
+            assign window_match[g]  = key_match;
+            assign window_first[g]  = window_seen[g] && !(|(window_seen & slot_older[g*8 +: 8]));
             assign window_oldest[g] = slot_valid[g] && !(|(slot_valid & slot_older[g*8 +: 8]));
         end
     endgenerate
 
-    // one-hot selections, one read mux for the hit handle and the drain
-    reg  [7:0]   window_sel;
+    // One-hot selections, the hit handle apart from the drain word. The
+    // window match is registered when a search starts and the oldest match
+    // is chosen from that copy, because the window does not change until the
+    // search ends.
+    wire [7:0]   window_sel = window_first;
     reg  [7:0]   window_ahead;
     reg  [83:0]  picked_entry;
-    wire [7:0]   slot_pick = (state == ST_SEARCH) ? window_sel : window_oldest;
-    wire [19:0]  window_handle = picked_entry[19:0];
+    reg  [19:0]  window_handle;
     always @(*) begin
-        window_ahead = 8'd0;
-        picked_entry = 84'd0;
+        window_ahead  = 8'd0;
+        window_handle = 20'd0;
+        picked_entry  = 84'd0;
         for (i = 0; i < 8; i = i + 1) begin
-            if (window_sel[i])
-                window_ahead = window_ahead | (slot_valid & slot_older[i*8 +: 8]);
-            if (slot_pick[i])
+            if (window_sel[i]) begin
+                window_ahead  = window_ahead | (slot_valid & slot_older[i*8 +: 8]);
+                window_handle = window_handle | slot_entry[i*84 +: 20];
+            end
+            if (window_oldest[i])
                 picked_entry = picked_entry | slot_entry[i*84 +: 84];
         end
     end
 
     // ---------------------------------------------------------------- lane RAMs
     reg          read_enable;
+    wire         ram_read;
+    wire         array_some_now = (array_count != 11'd0);
     reg  [7:0]   read_row;
     reg  [7:0]   read_rel;
     reg  [1:0]   read_kind;
@@ -318,7 +346,7 @@ module posted_unit (
                 .we    (write_enable[g]),
                 .waddr (write_row),
                 .wdata (write_data[g*108 +: 108]),
-                .re    (read_enable),
+                .re    (ram_read),
                 .raddr (read_row),
                 .rdata (read_data[g*108 +: 108])
             );
@@ -327,6 +355,7 @@ module posted_unit (
 
     // ---------------------------------------------------------------- read pipeline
     reg          issue_valid;
+    wire         issue_live, a_live;
     reg  [7:0]   issue_row, issue_rel;
     reg  [1:0]   issue_kind;
     reg          a_valid;
@@ -336,14 +365,13 @@ module posted_unit (
     reg          b_valid;
     reg  [7:0]   b_row, b_rel;
     reg  [1:0]   b_kind;
-    reg  [335:0] b_entry;
+    wire [335:0] b_entry;
     reg  [3:0]   b_single, b_double;
-    reg          c_valid;
+    reg          c_valid, c_first, c_wrap;
     reg  [7:0]   c_row, c_rel;
-    reg  [1:0]   c_kind;
-    reg  [3:0]   c_match_1, c_match_2;
+    reg          c_any_1;
     reg  [1:0]   c_lane_1;
-    reg  [19:0]  c_handle_1;
+    reg  [3:0]   c_match_2;
     reg          c_key_2;
     reg  [79:0]  c_handles;
     reg          c_single, c_double;
@@ -368,7 +396,7 @@ module posted_unit (
     // decided one stage early, so the conversion adds one level to the decode.
     reg          a_front;
     reg  [3:0]   a_lanes;
-    wire         front_here  = a_valid && a_front && shift_active;
+    wire         front_here  = a_live && a_front && shift_active;
     wire [7:0]   front_after = front_here ? shift_front + 8'd1 : shift_front;
     wire         still_active = shift_active && !(front_here && shift_left == 9'd1);
     wire         issue_front = issue_valid && still_active && (issue_row == front_after);
@@ -385,6 +413,8 @@ module posted_unit (
     end
 
     wire [3:0]   front_lanes = a_lanes & {4{front_here}};
+    // Only moved lanes are written back, so their write data skips the view.
+    wire [431:0] a_moved = {a_raw[323:0], carry};
     reg  [431:0] a_view;
     always @(*) begin
         a_view = a_raw;
@@ -395,73 +425,134 @@ module posted_unit (
     end
 
     // The top 16 data bits of a lane word are always written as zero, so the
-    // decoder is fed constant zeros there and a flip in them is never seen.
-    wire [335:0] decoded;
+    // check trees see constant zeros there and a flip in them is never seen.
+    // The trees run on the raw lanes, and the view picks their results, so
+    // the conversion adds no level to them. The carry keeps the figures of
+    // the lane 3 word that it copies. The one-hot decode of the syndrome is
+    // registered with the word, and the correction is made in the compare
+    // stage, one level ahead of the compare.
+    wire [27:0]  raw_syndrome;
+    wire [3:0]   raw_parity;
+    reg  [6:0]   carry_syndrome;
+    reg          carry_parity;
     wire [3:0]   dec_single, dec_double;
     generate
-        for (g = 0; g < 4; g = g + 1) begin : g_dec
-            wire [99:0] fixed;
-            ecc_secded_dec #(.DW(100), .CW(8)) u_dec (
-                .data      ({16'd0, a_view[g*108+8 +: 84]}),
-                .check     (a_view[g*108 +: 8]),
-                .corrected (fixed),
-                .single    (dec_single[g]),
-                .double    (dec_double[g])
+        for (g = 0; g < 4; g = g + 1) begin : g_check
+            wire [7:0] recomputed;
+            ecc_secded_enc #(.DW(100), .CW(8)) u_enc (
+                .data  ({16'd0, a_raw[g*108+8 +: 84]}),
+                .check (recomputed)
             );
-            assign decoded[g*84 +: 84] = fixed[83:0];
-            wire unused_lane = &{1'b0, fixed[99:84], a_view[g*108+92 +: 16]};
+            (* keep *) wire [6:0] syndrome = recomputed[6:0] ^ a_raw[g*108 +: 7];
+            // parity as a tree of kept four-input nodes, to keep it at four levels
+            (* keep *) wire [22:0] parity_four;
+            (* keep *) wire [5:0]  parity_sixteen;
+            for (e = 0; e < 23; e = e + 1) begin : g_four
+                assign parity_four[e] = ^a_raw[g*108 + e*4 +: 4];
+            end
+            for (e = 0; e < 6; e = e + 1) begin : g_sixteen
+                assign parity_sixteen[e] = ^parity_four[e*4 +: ((e == 5) ? 3 : 4)];
+            end
+            (* keep *) wire       parity   = ^parity_sixteen;
+            assign raw_syndrome[g*7 +: 7] = syndrome;
+            assign raw_parity[g]          = parity;
+            wire unused_lane = &{1'b0, recomputed[7], a_raw[g*108+92 +: 16]};
+        end
+
+        for (g = 0; g < 4; g = g + 1) begin : g_dec
+            wire [83:0] word = a_view[g*108+8 +: 84];
+            wire [6:0]  other_syndrome = (g == 0) ? carry_syndrome : raw_syndrome[(g-1)*7 +: 7];
+            wire        other_parity   = (g == 0) ? carry_parity : raw_parity[g-1];
+            (* keep *) wire [6:0]  syndrome = a_lanes[g] ? other_syndrome : raw_syndrome[g*7 +: 7];
+            (* keep *) wire        parity   = a_lanes[g] ? other_parity : raw_parity[g];
+            wire [15:0] low;
+            wire [7:0]  high;
+            for (e = 0; e < 16; e = e + 1) begin : g_low
+                assign low[e] = (syndrome[3:0] == e[3:0]);
+            end
+            for (e = 0; e < 8; e = e + 1) begin : g_high
+                assign high[e] = parity && (syndrome[6:4] == e[2:0]);
+            end
+
+            reg  [83:0] b_word;
+            reg  [15:0] b_low;
+            reg  [7:0]  b_high;
+            always @(posedge clk) begin
+                b_word <= word;
+                b_low  <= low;
+                b_high <= high;
+            end
+            for (e = 0; e < 84; e = e + 1) begin : g_fix
+                assign b_entry[g*84 + e] = b_word[e] ^ (b_high[check_pos(e) / 16] & b_low[check_pos(e) % 16]);
+            end
+            assign dec_single[g] = parity;
+            assign dec_double[g] = !parity && (syndrome != 7'd0);
+            wire unused_view = &{1'b0, a_view[g*108 +: 8], a_view[g*108+92 +: 16]};
         end
     endgenerate
 
     // lane l of row k holds array offset 4k + l - head_lane
-    // The row bounds are registered, and compared one stage early, because
-    // the array never changes while a search is in flight.
+    // The row bounds and the removal queue are compared one stage early,
+    // because the array never changes while a search is in flight and the
+    // queue only gains the first header's slot, which a_taken covers.
     wire [10:0] last_pos  = {9'd0, head_lane} + array_count - 11'd1;
     reg  [8:0]  last_row;
     reg  [1:0]  last_lane;
     reg         array_some;
-    reg         row_first, row_last, row_some;
+    wire [3:0]  from_head = 4'b1111 << head_lane;
+    wire [3:0]  to_last   = 4'b1111 >> (2'd3 - last_lane);
+
+    wire        a_first = (a_rel == 8'd0);
+    wire        a_last  = ({1'b0, a_rel} == last_row);
+    wire        a_some  = array_some && ({1'b0, a_rel} <= last_row);
+    reg  [3:0]  a_dead;
+    always @(*) begin
+        a_dead = 4'd0;
+        for (d = 0; d < 4; d = d + 1)
+            if (removal_valid[d] && removal_slot[d*10+2 +: 8] == a_row)
+                a_dead[removal_slot[d*10 +: 2]] = 1'b1;
+    end
+
+    reg  [3:0]  a_in_array;
+    always @(*)
+        for (w = 0; w < 4; w = w + 1)
+            a_in_array[w] = a_some && (!a_first || from_head[w]) && (!a_last || to_last[w]);
+
+    reg  [3:0]  lane_live;
+    reg  [3:0]  lane_ok_1, lane_ok_2;
     always @(posedge clk) begin
         last_row   <= last_pos[10:2];
         last_lane  <= last_pos[1:0];
         array_some <= (array_count != 11'd0);
-        row_first  <= (a_rel == 8'd0);
-        row_last   <= ({1'b0, a_rel} == last_row);
-        row_some   <= array_some && ({1'b0, a_rel} <= last_row);
+        lane_live  <= a_in_array;
+        lane_ok_1  <= a_in_array & ~a_dead;
     end
-    wire [3:0]  from_head = 4'b1111 << head_lane;
-    wire [3:0]  to_last   = 4'b1111 >> (2'd3 - last_lane);
 
     // ---------------------------------------------------------------- row compare
+    // done_1 and hit_1 record the first key's row results. A window hit is
+    // held apart in window_hit, whose register loads only when a search
+    // starts, so the window compare reaches it without a select.
     reg          hit_1, done_1;
+    wire         done_any = done_1 || window_hit;
+    wire         hit_any  = hit_1 || window_hit;
     reg  [9:0]   slot_1;
 
-    reg  [3:0]   lane_dead;
-    reg  [3:0]   lane_taken;
-    always @(*) begin
-        lane_dead  = 4'd0;
-        lane_taken = 4'd0;
-        for (d = 0; d < 4; d = d + 1)
-            if (removal_valid[d] && removal_slot[d*10+2 +: 8] == b_row)
-                lane_dead[removal_slot[d*10 +: 2]] = 1'b1;
-        if (done_1 && hit_1 && !window_hit && slot_1[9:2] == b_row)
-            lane_taken[slot_1[1:0]] = 1'b1;
-    end
-
-    wire [3:0] lane_live;
     wire [3:0] lane_match_1;
     wire [3:0] lane_match_2;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_cmp
-            assign lane_live[g]    = row_some && (!row_first || from_head[g]) &&
-                                     (!row_last || to_last[g]);
-            assign lane_match_1[g] = lane_live[g] && !b_double[g] && !lane_dead[g] &&
-                                     satisfies(b_entry[g*84 +: 84], key_1[83:68],
-                                               key_1[67:52], key_1[51:21]);
-            assign lane_match_2[g] = lane_live[g] && !b_double[g] && !lane_dead[g] &&
-                                     !lane_taken[g] &&
-                                     satisfies(b_entry[g*84 +: 84], key_2[83:68],
-                                               key_2[67:52], key_2[51:21]);
+            posted_key_match u_match_1 (
+                .entry  (b_entry[g*84+20 +: 64]),
+                .key    (key_1[83:21]),
+                .enable (lane_ok_1[g] && !b_double[g]),
+                .match  (lane_match_1[g])
+            );
+            posted_key_match u_match_2 (
+                .entry  (b_entry[g*84+20 +: 64]),
+                .key    (key_2[83:21]),
+                .enable (lane_ok_2[g] && !b_double[g]),
+                .match  (lane_match_2[g])
+            );
         end
     endgenerate
 
@@ -489,51 +580,63 @@ module posted_unit (
     reg  [19:0]  handle_1;
 
     reg          join_known;
-    reg  [7:0]   join_row;
+    reg          join_zero, wrap_at_join, wrap_seen;
+    reg  [7:0]   join_last;
+    reg  [7:0]   wrap_left;
     reg          candidate_2, first_done_2, wrap_pick_2;
     reg  [9:0]   candidate_slot, wrap_slot;
     reg  [19:0]  candidate_handle, wrap_handle;
 
-    wire         first_wanted = !done_1 || (key_2_on && !candidate_2);
+    wire         first_wanted = !done_any || (key_2_on && !candidate_2);
     wire         first_more   = (state == ST_SEARCH) && first_left && first_wanted;
     wire         wrap_more    = (state == ST_SEARCH) && !first_more && key_2_on && join_known &&
-                                !wrap_pick_2 && (wrap_row != join_row);
+                                !wrap_pick_2 && !wrap_at_join;
 
     wire         first_in_pipe = (issue_valid && issue_kind == RD_FIRST) ||
                                  (a_valid && a_kind == RD_FIRST) ||
                                  (b_valid && b_kind == RD_FIRST) ||
-                                 (c_valid && c_kind == RD_FIRST);
-    wire         wrap_in_pipe  = (issue_valid && issue_kind == RD_WRAP) ||
-                                 (a_valid && a_kind == RD_WRAP) ||
-                                 (b_valid && b_kind == RD_WRAP) ||
-                                 (c_valid && c_kind == RD_WRAP);
+                                 c_first;
     wire         first_over    = !first_more && !first_in_pipe;
-    wire         wrap_over     = (wrap_row == join_row) && !wrap_in_pipe;
+    // rows are compared in order, so the wrap pass is over once its last row
+    // has left the compare
+    wire         wrap_over     = wrap_seen;
 
     // row decisions, earlier key first
-    wire         c_first   = c_valid && (c_kind == RD_FIRST);
-    wire         c_wrap    = c_valid && (c_kind == RD_WRAP);
-    wire         need_1    = c_first && !done_1;
-    wire         take_1    = need_1 && (|c_match_1);
-    wire [1:0]   lane_1    = c_lane_1;
-    wire [3:0]   match_2   = c_match_2 & ~(take_1 ? (4'b0001 << lane_1) : 4'b0000);
+    wire         take_1    = c_first && !done_any && c_any_1;
+    wire [3:0]   match_2   = c_match_2 & ~(take_1 ? (4'b0001 << c_lane_1) : 4'b0000);
     wire         need_2f   = c_first && c_key_2 && !candidate_2;
     wire         need_2w   = c_wrap && !wrap_pick_2;
     wire         take_2    = (need_2f || need_2w) && (|match_2);
     wire [1:0]   lane_2    = first_lane(match_2);
-    wire [9:0]   c_slot_1  = {c_row, lane_1};
+    wire [9:0]   c_slot_1  = {c_row, c_lane_1};
     wire [9:0]   c_slot_2  = {c_row, lane_2};
-    reg  [19:0]  c_handle_2;
-    always @(*)
+    reg  [19:0]  c_handle_1, c_handle_2;
+    always @(*) begin
+        c_handle_1 = c_handles[c_lane_1*20 +: 20];
         c_handle_2 = c_handles[lane_2*20 +: 20];
+    end
+
+    // The second key skips the first key's slot. The check is made at the
+    // read stage and includes a take in the compare stage at that moment,
+    // whose slot the stage registers show only a cycle later.
+    reg  [3:0]   a_taken;
+    always @(*) begin
+        a_taken = 4'd0;
+        if (done_1 && hit_1 && !window_hit && slot_1[9:2] == a_row)
+            a_taken[slot_1[1:0]] = 1'b1;
+        if (take_1 && c_row == a_row)
+            a_taken[c_lane_1] = 1'b1;
+    end
+    always @(posedge clk)
+        lane_ok_2 <= a_in_array & ~a_dead & ~a_taken;
 
     // A hit of the first header finishes in the cycle its row is compared. A
     // miss, whose timing matters less, is finished from registered state.
-    wire         final_1 = done_1 || take_1;
-    wire         found_1 = done_1 ? hit_1 : take_1;
+    wire         final_1 = done_any || take_1;
+    wire         found_1 = done_any ? hit_any : take_1;
     wire         final_2 = join_known &&
                            (wrap_pick_2 || ((candidate_2 || first_done_2) &&
-                                            (join_row == 8'd0 || wrap_over)));
+                                            (join_zero || wrap_over)));
 
     // A jump only follows a change of mode, which closes the sweep first, so
     // its registered copy is enough here.
@@ -555,13 +658,21 @@ module posted_unit (
     wire         resolve_hit  = finish_ready && finish_found && !hit_hold;
     reg          miss_ready;
     wire         resolve_miss = (state == ST_SEARCH) && miss_ready && reserve_settled && !abandon_now;
-    wire         miss_push    = resolve_miss && (reserve_ok || caught_up);
+    // A miss whose reservation fails is pushed once P has caught up. The
+    // registered check can lag a retire by a cycle, which only sends the
+    // header through the retry path of rule E1.
+    reg          caught_up_q;
+    always @(posedge clk)
+        caught_up_q <= caught_up;
+    wire         miss_push    = resolve_miss && (reserve_ok || caught_up_q);
     wire         miss_hold    = miss_push && !reserve_ok;
     wire         miss_retry   = resolve_miss && !miss_push;
     wire         finish_next  = (resolve_hit || miss_push) && !finish_second && key_2_on && !miss_hold;
     wire         sweep_end    = (state == ST_SEARCH) &&
                                 (abandon_now || miss_retry ||
                                  ((resolve_hit || miss_push) && !finish_next));
+
+    reg          abandoned_q;
 
     always @(posedge clk)
         miss_ready <= (state == ST_SEARCH) && (finish_second ? final_2 : final_1) &&
@@ -571,8 +682,33 @@ module posted_unit (
     wire [106:0] hit_word = {4'd0, finish_key[83:21], finish_key[19:0], finish_handle};
     assign hit_valid = hit_hold;
     assign hit_data  = hit_hold_data;
-    wire [9:0]   hit_offset  = finish_slot - array_head;
+
+    // ---------------------------------------------------------------- search depth
+    // The depth is reported a cycle after the finish, from a copy of what
+    // decides it. An array hit leaves the window and the head unchanged.
+    reg          depth_go;
+    reg          depth_found, depth_array;
+    reg  [7:0]   depth_ahead;
+    reg  [9:0]   depth_slot;
+    reg  [10:0]  depth_stored;
+    wire [9:0]   hit_offset  = depth_slot - array_head;
     wire [10:0]  array_depth = {7'd0, window_count} + {1'b0, hit_offset} + 11'd1;
+
+    always @(posedge clk) begin
+        depth_go     <= !rst && (resolve_hit || miss_push);
+        depth_found  <= finish_found;
+        depth_array  <= finish_array;
+        depth_ahead  <= window_ahead;
+        depth_slot   <= finish_slot;
+        depth_stored <= stored;
+        depth_valid  <= !rst && depth_go;
+        if (!depth_found)
+            depth <= (depth_stored > 11'd255) ? 8'd255 : depth_stored[7:0];
+        else if (!depth_array)
+            depth <= {4'd0, count_ones(depth_ahead)} + 8'd1;
+        else
+            depth <= (array_depth > 11'd255) ? 8'd255 : array_depth[7:0];
+    end
 
     // ---------------------------------------------------------------- joining header
     // The window compare of the second operation is registered, so a header
@@ -583,9 +719,10 @@ module posted_unit (
         second_clear   <= !(|window_match);
     end
 
-    wire         join_now = (state == ST_SEARCH) && !key_2_on && first_more && !sweep_end &&
+    // A join in the cycle that ends the sweep is undone there by the sweep end.
+    wire         join_now = (state == ST_SEARCH) && !key_2_on && first_more &&
                             second_checked && second_clear && fetched_1_ok && !fetched_1_bad &&
-                            (fetched_1[87:84] == OP_HEADER) && matching && !stop && !jump &&
+                            (fetched_1[87:84] == OP_HEADER) && matching && matching_q && !stop &&
                             (wait_count <= 5'd14) && removal_room_2;
 
     // ---------------------------------------------------------------- append control
@@ -594,8 +731,6 @@ module posted_unit (
     reg  [2:0]   inject_field;
     reg  [107:0] inject_flip;
     reg          claim_found;
-    reg  [3:0]   claim_pos;
-    reg  [82:0]  claim_header;
     reg          refill_issued;
 
     // The claim scan registers each waiting header before its compare, to
@@ -604,17 +739,29 @@ module posted_unit (
     reg  [82:0]  scan_word;
     reg  [3:0]   scan_word_at;
     reg          scan_word_live;
-    wire         scan_hit = scan_word_live &&
-                            satisfies(append_entry, scan_word[82:67], scan_word[66:51],
-                                      scan_word[50:20]);
+    wire         scan_match;
+    posted_key_match u_scan_match (
+        .entry  (append_entry[83:20]),
+        .key    (scan_word[82:20]),
+        .enable (1'b1),
+        .match  (scan_match)
+    );
+    wire         scan_hit = scan_word_live && scan_match;
 
-    wire         store_full = (stored >= 11'd1024);
+    reg          store_full;
     assign append_done   = (state == ST_COMMIT);
     assign append_status = claim_found ? 2'd1 : store_full ? 2'd2 : 2'd0;
-    assign append_header = claim_header;
+    assign append_header = scan_word;
 
-    wire [9:0]   tail      = array_head + array_count[9:0];
-    wire         to_window = (array_count == 11'd0) && (window_count != 4'd8);
+    // The commit figures are registered while the claim scan runs, during
+    // which the store does not change.
+    reg  [9:0]   tail;
+    reg          to_window;
+    always @(posedge clk) begin
+        tail       <= array_head + array_count[9:0];
+        to_window  <= (array_count == 11'd0) && (window_count != 4'd8);
+        store_full <= (stored >= 11'd1024);
+    end
     wire [7:0]   append_check;
     ecc_secded_enc #(.DW(100), .CW(8)) u_enc (
         .data  ({16'd0, append_entry}),
@@ -658,20 +805,31 @@ module posted_unit (
     // ---------------------------------------------------------------- idle decisions
     // Every step that writes the array or starts a search waits until no
     // shift read is in flight, at most two cycles.
-    wire         pipe_quiet  = !issue_valid && !a_valid;
+    wire         pipe_quiet  = !issue_live && !a_live;
     // A shift read is decided a cycle ahead, from registers only, and the
     // other steps give way to it.
     reg          shift_go;
     reg  [7:0]   shift_issue;
     reg  [8:0]   issue_left;
-    wire         shift_read  = (state == ST_IDLE) && shift_go && shift_active && (issue_left != 9'd0);
+    reg          issue_more;
+    wire         shift_read  = (state == ST_IDLE) && shift_go && shift_active && issue_more;
 
     wire         idle_drain  = (state == ST_IDLE) && !init && drain_valid && !drain_done && pipe_quiet &&
                                !shift_read;
     wire         search_req  = op_ready && (op_code == OP_HEADER) && (wait_count != 5'd16) &&
                                !hit_hold && removal_room_1;
     wire         idle_search = (state == ST_IDLE) && !init && !drain_valid && !append_valid &&
-                               search_req && pipe_quiet && !shift_read;
+                               search_req && pipe_quiet && !shift_read && !abandoned_q;
+    // The window key is the head operation, or the one behind it while a
+    // sweep runs, taken from the fetch RAMs a cycle ahead of its copy. In
+    // the cycle after a sweep it still holds the second operation, which a
+    // search cannot use then, because the head has just been passed or the
+    // sweep was abandoned (abandoned_q).
+    always @(posedge clk) begin
+        window_key  <= (in_search || idle_search) ? fetched_second[83:21] : fetched_head[83:21];
+        abandoned_q <= in_search && abandon_now;
+    end
+
     wire         idle_append = (state == ST_IDLE) && !init && !drain_valid && append_valid && pipe_quiet &&
                                !shift_read;
 
@@ -680,23 +838,49 @@ module posted_unit (
     wire         header_coming = fetch_valid && (fetch_data[87:84] == OP_HEADER) && removal_room_1;
     wire         shift_allowed = (state == ST_IDLE) && !init && !drain_valid && !append_valid &&
                                  !search_req && !header_coming;
+    reg          queue_still;
     wire         shift_start   = shift_allowed && !shift_active && (|removal_valid) && pipe_quiet &&
-                                 !shift_read;
+                                 !shift_read && queue_still;
 
     always @(posedge clk)
         shift_go <= shift_allowed;
-    reg  [9:0]   start_slot;
+
+    // The figures of the next shift are registered. A shift starts only when
+    // the removal queue and the array head did not move at the last edge, so
+    // the copies equal their sources.
+    reg  [9:0]   start_now;
     always @(*) begin
-        start_slot = 10'd0;
+        start_now = 10'd0;
         for (q = 0; q < 4; q = q + 1)
             if (removal_next[q])
-                start_slot = removal_slot[q*10 +: 10];
+                start_now = removal_slot[q*10 +: 10];
     end
-    wire         start_at_head = (start_slot == array_head);
-    wire [9:0]   start_offset  = start_slot - array_head;
+    wire [9:0]   start_offset = start_now - array_head;
+
+    reg  [9:0]   start_slot;
+    reg          start_at_head;
+    reg  [3:0]   start_next, start_rebase;
+    always @(posedge clk) begin
+        start_slot    <= start_now;
+        start_at_head <= (start_now == array_head);
+        start_next    <= removal_next;
+        for (u = 0; u < 4; u = u + 1)
+            start_rebase[u] <= removal_valid[u] && !removal_next[u] &&
+                               ((removal_slot[u*10 +: 10] - array_head) < start_offset);
+        queue_still   <= !rst && !init && !shift_start && !refill_finish &&
+                         !(resolve_hit && finish_array);
+    end
 
     wire [7:0]   slot_remove = (resolve_hit && !finish_array) ? window_sel :
                                idle_drain ? window_oldest : 8'd0;
+
+    always @(posedge clk) begin
+        if (rst || (init && in_idle))
+            stored <= 11'd0;
+        else
+            stored <= stored + {10'd0, commit_store} -
+                      {10'd0, resolve_hit || (idle_drain && window_count != 4'd0)};
+    end
 
     // ---------------------------------------------------------------- visit decisions
     wire         pass_receive = op_ready && (op_code == OP_RECEIVE) && (posted_room || caught_up);
@@ -726,43 +910,32 @@ module posted_unit (
     );
 
     // ---------------------------------------------------------------- read and write ports
+    // The block RAMs read the head row in every idle cycle without a write,
+    // so their enable does not wait for the search decision. Only the reads
+    // in read_enable enter the pipeline.
+    assign ram_read = (in_idle && (shift_read || (!a_valid && array_some_now))) ||
+                      (in_search && (first_more || wrap_more)) ||
+                      (in_refill && !refill_issued);
+
     always @(*) begin
         read_enable  = 1'b0;
-        read_row     = head_row;
-        read_rel     = 8'd0;
-        read_kind    = RD_FIRST;
+        read_row     = in_search ? (first_more ? first_phys : wrap_phys) :
+                       shift_read ? shift_issue : head_row;
+        read_rel     = (in_search && first_more) ? first_row[7:0] : in_search ? wrap_row : 8'd0;
+        read_kind    = in_refill ? RD_REFILL :
+                       (in_search && !first_more) ? RD_WRAP :
+                       (in_idle && (shift_start || shift_read)) ? RD_SHIFT : RD_FIRST;
         write_enable = front_lanes;
         write_row    = a_row;
-        write_data   = a_view;
+        write_data   = a_moved;
         case (state)
-            ST_IDLE: begin
-                if (idle_search) begin
-                    read_enable = (array_count != 11'd0);
-                end else if (shift_start) begin
-                    read_enable = !start_at_head;
-                    read_kind   = RD_SHIFT;
-                end else if (shift_read) begin
-                    read_enable = 1'b1;
-                    read_row    = shift_issue;
-                    read_kind   = RD_SHIFT;
-                end
-            end
-            ST_SEARCH: begin
-                if (first_more) begin
-                    read_enable = 1'b1;
-                    read_rel    = first_row[7:0];
-                    read_row    = first_phys;
-                end else if (wrap_more) begin
-                    read_enable = 1'b1;
-                    read_rel    = wrap_row;
-                    read_row    = wrap_phys;
-                    read_kind   = RD_WRAP;
-                end
-            end
-            ST_REFILL: begin
+            ST_IDLE:
+                read_enable = (idle_search && array_some_now) || (shift_start && !start_at_head) ||
+                              shift_read;
+            ST_SEARCH:
+                read_enable = first_more || wrap_more;
+            ST_REFILL:
                 read_enable = !refill_issued;
-                read_kind   = RD_REFILL;
-            end
             ST_COMMIT: begin
                 write_row    = tail[9:2];
                 write_data   = {4{append_word}};
@@ -777,20 +950,32 @@ module posted_unit (
     // a window hit keeps the head row read that the search already issued, and
     // the refill takes the head entry from it
     wire keep_head  = resolve_hit && !finish_array && (array_count != 11'd0);
-    wire leave_pipe = (sweep_end && !keep_head) || refill_finish;
+    // The reads of an ended sweep are dropped a cycle late, from a register,
+    // and count as gone in that cycle. Only a search reads the compare stage,
+    // and the state has left the search by then.
+    reg  kill_q;
+    wire leave_pipe = kill_q || refill_finish;
+    assign issue_live = issue_valid && !kill_q;
+    assign a_live     = a_valid && !kill_q;
 
     // ---------------------------------------------------------------- pipeline registers
     always @(posedge clk) begin
         if (rst) begin
+            kill_q      <= 1'b0;
             issue_valid <= 1'b0;
             a_valid     <= 1'b0;
             b_valid     <= 1'b0;
             c_valid     <= 1'b0;
+            c_first     <= 1'b0;
+            c_wrap      <= 1'b0;
         end else begin
-            issue_valid <= read_enable && !leave_pipe;
+            kill_q      <= sweep_end && !keep_head;
+            issue_valid <= read_enable && !refill_finish;
             a_valid     <= issue_valid && !leave_pipe;
             b_valid     <= a_valid && !leave_pipe && (a_kind != RD_SHIFT);
             c_valid     <= b_valid && !leave_pipe && (b_kind != RD_REFILL);
+            c_first     <= b_valid && !leave_pipe && (b_kind == RD_FIRST);
+            c_wrap      <= b_valid && !leave_pipe && (b_kind == RD_WRAP);
         end
         issue_row  <= read_row;
         issue_rel  <= read_rel;
@@ -802,16 +987,12 @@ module posted_unit (
         b_row      <= a_row;
         b_rel      <= a_rel;
         b_kind     <= a_kind;
-        b_entry    <= decoded;
         b_single   <= dec_single;
         b_double   <= dec_double;
         c_row      <= b_row;
         c_rel      <= b_rel;
-        c_kind     <= b_kind;
-        c_match_1  <= lane_match_1;
+        c_any_1    <= |lane_match_1;
         c_lane_1   <= first_lane(lane_match_1);
-        c_handle_1 <= lane_match_1[0] ? b_entry[19:0]     : lane_match_1[1] ? b_entry[84 +: 20] :
-                      lane_match_1[2] ? b_entry[168 +: 20] : b_entry[252 +: 20];
         c_match_2  <= key_2_on ? lane_match_2 : 4'd0;
         c_key_2    <= key_2_on;
         c_handles  <= {b_entry[252 +: 20], b_entry[168 +: 20], b_entry[84 +: 20], b_entry[19:0]};
@@ -850,7 +1031,9 @@ module posted_unit (
             removal_valid <= 4'd0;
         end else begin
             if (front_here) begin
-                carry       <= a_raw[431:324];
+                carry          <= a_raw[431:324];
+                carry_syndrome <= raw_syndrome[27:21];
+                carry_parity   <= raw_parity[3];
                 shift_front <= shift_front + 8'd1;
                 shift_left  <= shift_left - 9'd1;
                 if (shift_left == 9'd1)
@@ -862,25 +1045,26 @@ module posted_unit (
             if (shift_read || (front_here && a_kind != RD_SHIFT)) begin
                 shift_issue <= shift_issue + 8'd1;
                 issue_left  <= issue_left - 9'd1;
+                issue_more  <= (issue_left != 9'd1);
             end
 
             // Starting a shift moves every other queued slot ahead of the
             // taken one a place toward the tail, as the shift will.
             if (shift_start) begin
-                removal_valid <= removal_valid & ~removal_next;
+                removal_valid <= removal_valid & ~start_next;
                 if (!start_at_head) begin
                     shift_active     <= 1'b1;
                     shift_front      <= head_row;
                     shift_left       <= {1'b0, start_slot[9:2] - head_row} + 9'd1;
                     shift_issue      <= head_row + 8'd1;
                     issue_left       <= {1'b0, start_slot[9:2] - head_row};
+                    issue_more       <= (start_slot[9:2] != head_row);
                     shift_start_row  <= head_row;
                     shift_start_lane <= head_lane;
                     shift_end_row    <= start_slot[9:2];
                     shift_end_lane   <= start_slot[1:0];
                     for (r = 0; r < 4; r = r + 1)
-                        if (removal_valid[r] && !removal_next[r] &&
-                            (removal_slot[r*10 +: 10] - array_head) < start_offset)
+                        if (start_rebase[r])
                             removal_slot[r*10 +: 10] <= removal_slot[r*10 +: 10] + 10'd1;
                 end
             end
@@ -914,7 +1098,6 @@ module posted_unit (
             inject_two      <= 1'b0;
             inject_field    <= 3'd0;
             hit_hold        <= 1'b0;
-            depth_valid     <= 1'b0;
             drain_done      <= 1'b0;
             ecc_corrected   <= 1'b0;
             ecc_uncorrected <= 1'b0;
@@ -924,7 +1107,6 @@ module posted_unit (
             hit_1           <= 1'b0;
             reserve_settled <= 1'b0;
         end else begin
-            depth_valid     <= 1'b0;
             drain_done      <= 1'b0;
             ecc_corrected   <= 1'b0;
             ecc_uncorrected <= 1'b0;
@@ -967,6 +1149,7 @@ module posted_unit (
                     end else if (idle_search) begin
                         state           <= ST_SEARCH;
                         key_1           <= fetched_0;
+                        finish_bank     <= bucket_of(fetched_0[67:52]);
                         key_2_on        <= 1'b0;
                         finish_second   <= 1'b0;
                         reserve_settled <= 1'b0;
@@ -976,10 +1159,11 @@ module posted_unit (
                         first_phys      <= head_row + 8'd1;
                         wrap_phys       <= head_row;
                         window_hit      <= |window_match;
-                        window_sel      <= window_first;
-                        done_1          <= |window_match;
-                        hit_1           <= |window_match;
+                        window_seen     <= window_match;
+                        done_1          <= 1'b0;
+                        hit_1           <= 1'b0;
                         join_known      <= 1'b0;
+                        wrap_seen       <= 1'b0;
                         candidate_2     <= 1'b0;
                         first_done_2    <= 1'b0;
                         wrap_pick_2     <= 1'b0;
@@ -991,8 +1175,11 @@ module posted_unit (
                 end
 
                 ST_CLAIM: begin
-                    scan_word      <= scan_header;
-                    scan_word_at   <= scan_ptr;
+                    // the claimed header stays in the scan register for the engine
+                    if (!scan_hit) begin
+                        scan_word    <= scan_header;
+                        scan_word_at <= scan_ptr;
+                    end
                     scan_word_live <= (scan_left != 5'd0) && !wait_claim[scan_ptr];
                     if (scan_left != 5'd0) begin
                         scan_ptr  <= scan_ptr + 4'd1;
@@ -1001,8 +1188,6 @@ module posted_unit (
                     if (scan_hit) begin
                         state        <= ST_COMMIT;
                         claim_found  <= 1'b1;
-                        claim_pos    <= scan_word_at;
-                        claim_header <= scan_word;
                     end else if (scan_left == 5'd0) begin
                         state <= ST_COMMIT;
                     end
@@ -1016,8 +1201,10 @@ module posted_unit (
                         first_left <= (first_row + 9'd1 != search_rows);
                     end
                     if (wrap_more) begin
-                        wrap_row  <= wrap_row + 8'd1;
-                        wrap_phys <= wrap_phys + 8'd1;
+                        wrap_row     <= wrap_row + 8'd1;
+                        wrap_phys    <= wrap_phys + 8'd1;
+                        wrap_left    <= wrap_left - 8'd1;
+                        wrap_at_join <= (wrap_left == 8'd1);
                     end
                     if (c_valid && c_single)
                         ecc_corrected <= 1'b1;
@@ -1026,7 +1213,8 @@ module posted_unit (
 
                     // joining header
                     if (join_now) begin
-                        key_2    <= fetched_1;
+                        key_2      <= fetched_1;
+                        key_2_bank <= bucket_of(fetched_1[67:52]);
                         key_2_on <= 1'b1;
                     end
 
@@ -1036,12 +1224,16 @@ module posted_unit (
                         hit_1    <= 1'b1;
                         slot_1   <= c_slot_1;
                         handle_1 <= c_handle_1;
-                    end else if (first_over && !done_1) begin
+                    end else if (first_over && !done_any) begin
                         done_1 <= 1'b1;
                     end
+                    // wrap_row is still zero when the join row is found
                     if (c_first && c_key_2 && !join_known) begin
-                        join_known <= 1'b1;
-                        join_row   <= c_rel;
+                        join_known   <= 1'b1;
+                        join_zero    <= (c_rel == 8'd0);
+                        join_last    <= c_rel - 8'd1;
+                        wrap_left    <= c_rel;
+                        wrap_at_join <= (c_rel == 8'd0);
                     end
                     if (take_2 && need_2f) begin
                         candidate_2      <= 1'b1;
@@ -1055,23 +1247,17 @@ module posted_unit (
                     end
                     if (first_over && key_2_on)
                         first_done_2 <= 1'b1;
+                    if (c_wrap && c_rel == join_last)
+                        wrap_seen <= 1'b1;
 
                     // finish in operation order
-                    if ((resolve_hit || miss_push) && !abandon_now) begin
-                        depth_valid <= 1'b1;
-                        if (!finish_found)
-                            depth <= (stored > 11'd255) ? 8'd255 : stored[7:0];
-                        else if (!finish_array)
-                            depth <= {4'd0, count_ones(window_ahead)} + 8'd1;
-                        else
-                            depth <= (array_depth > 11'd255) ? 8'd255 : array_depth[7:0];
-                    end
                     if (resolve_hit) begin
                         hit_hold      <= 1'b1;
                         hit_hold_data <= hit_word;
                     end
                     if (finish_next) begin
                         finish_second   <= 1'b1;
+                        finish_bank     <= key_2_bank;
                         reserve_settled <= 1'b0;
                     end
 
@@ -1154,7 +1340,7 @@ module posted_unit (
                                          - (release_2_valid ? 5'd1 : 5'd0);
 
             if (state == ST_COMMIT && claim_found)
-                wait_claim[claim_pos] <= 1'b1;
+                wait_claim[scan_word_at] <= 1'b1;
             if (miss_push)
                 wait_claim[wait_tail] <= 1'b0;
 
@@ -1266,6 +1452,59 @@ module posted_unit (
 
     // ---------------------------------------------------------------- unused bits
     wire unused = &{1'b0, finish_key[87:84], finish_key[20]};
+
+endmodule
+
+// ---------------------------------------------------------------- key compare
+// header key against a posted receive
+module posted_key_match (
+    input  wire [83:20] entry,
+    input  wire [62:0]  key,
+    input  wire         enable,
+    output wire         match
+);
+
+    // Bit pairs, parts of eight bits and the fields are kept as nets, so that
+    // every part is two levels deep and the match four. Without them the LUT
+    // mapper can stretch the compares up to the depth of the unit's longest
+    // path.
+    wire [30:0] tag_entry  = entry[51:21];
+    wire [15:0] src_entry  = entry[67:52];
+    wire [15:0] comm_entry = entry[83:68];
+    wire [30:0] tag_key    = key[30:0];
+    wire [15:0] src_key    = key[46:31];
+    wire [15:0] comm_key   = key[62:47];
+
+    (* keep *) wire [15:0] tag_pair;
+    (* keep *) wire [7:0]  src_pair, comm_pair;
+    (* keep *) wire [3:0]  src_ones;
+    genvar k;
+    generate
+        for (k = 0; k < 15; k = k + 1) begin : g_tag_pair
+            assign tag_pair[k] = (tag_entry[2*k +: 2] == tag_key[2*k +: 2]);
+        end
+        for (k = 0; k < 8; k = k + 1) begin : g_field_pair
+            assign src_pair[k]  = (src_entry[2*k +: 2] == src_key[2*k +: 2]);
+            assign comm_pair[k] = (comm_entry[2*k +: 2] == comm_key[2*k +: 2]);
+        end
+        for (k = 0; k < 4; k = k + 1) begin : g_ones
+            assign src_ones[k] = &src_entry[4*k +: 4];
+        end
+    endgenerate
+    assign tag_pair[15] = (tag_entry[30] == tag_key[30]);
+
+    (* keep *) wire [1:0] comm_part, src_part;
+    (* keep *) wire [3:0] tag_part;
+    assign comm_part = {&comm_pair[7:4], &comm_pair[3:0]};
+    assign src_part  = {&src_pair[7:4], &src_pair[3:0]};
+    assign tag_part  = {&tag_pair[15:12], &tag_pair[11:8], &tag_pair[7:4], &tag_pair[3:0]};
+
+    // fields
+    (* keep *) wire comm_ok = enable && (&comm_part);
+    (* keep *) wire src_ok  = (&src_ones) || (&src_part);
+    (* keep *) wire tag_all = &tag_part;
+
+    assign match = comm_ok && src_ok && (entry[20] || tag_all);
 
 endmodule
 
