@@ -2764,16 +2764,23 @@ closed is not reused.
        checks the rate.
    * - K3
      - The later of two headers one flit apart that hit deep in the posted
-       store leaves above the 600 ns limit in three of the eight cases of
-       ``latency_pair`` (Latency): 607.6 and 620.4 ns for the pair at 63 and
-       62 with the head in lanes 0 and 1, and 602.3 ns for the pair at 60
-       and 59 with the head in lane 3 (DR-11, DR-17). A third header one
-       flit behind two such hits leaves 798.9 to 843.6 ns after its first
-       bit (hits at 63, 62 and 61, head in lanes 0 to 3).
-     - A sweep serves at most two headers, and the third waits for it.
-       ``latency_pair`` is a listed miss. The three-header figures come from
-       an uncommitted copy of the top-level testbench on older RTL
-       (Latency), and no committed test covers three headers.
+       store leaves above the 600 ns limit in two of the eight cases of
+       ``latency_pair`` (Latency): 620.4 ns for the pair at 63 and 62 with
+       the head in lane 1, and 602.2 ns for the pair at 60 and 59 with the
+       head in lane 3 (DR-11, DR-17). The shorter transmit loop of commit
+       7501fe6 moved the pair at 63 and 62 with the head in lane 0 from
+       607.6 to 590.9 ns, and the posted search pipeline of commit 2b7b01a
+       left all eight figures as they were. A third header one flit behind
+       two such hits leaves 798.9 to 843.6 ns after its first bit (hits at
+       63, 62 and 61, head in lanes 0 to 3).
+     - A sweep serves at most two headers, and the third waits for it. A
+       result leaves only in a whole flit slot, so the transmit loop's
+       average gain of 5.5 ns shows only where it crosses a slot boundary.
+       A new result could still take the place of an idle flit that is in
+       the link core's pipeline, worth up to about three flit times, which
+       is not built. ``latency_pair`` is a listed miss. The three-header
+       figures come from an uncommitted copy of the top-level testbench on
+       older RTL (Latency), and no committed test covers three headers.
    * - K4
      - More than 16 missed headers behind one walking receive stop P, and a
        later posted hit waits for the walk, up to about 5.5 us (SR-5).
@@ -2960,10 +2967,16 @@ closed is not reused.
      - Kept out of the overlapped model to stay within five minutes, and the
        engine cases wait for the RTL of the resolve stage.
    * - K33
-     - The QSPI pin paths exceed the allocation of the interface budget on
-       every routed seed of commit 8d045d3: 2.02 to 2.23 ns from the pins
-       to the first flops against 2 ns, and 5.71 to 6.25 ns from the output
-       register to the pins against 5 ns (X12).
-     - Not yet examined. The read-nibble budget keeps a setup margin of
-       about 4.75 ns at 6.25 ns, but its allocation must be revised or the
-       paths shortened.
+     - The QSPI pin paths exceeded the allocation of the interface budget on
+       every routed seed of commit 8d045d3: 2.02 to 2.23 ns from the pins to
+       the first flops against 2 ns, and 5.71 to 6.25 ns from the output
+       register to the pins against 5 ns (X12). From commit 7501fe6 on, the
+       first flop of each pin, the output register and a release register
+       per pin are placed in the I/O cells, and the slave placed and routed
+       alone on its pins (tests/cases/qspi_pins.v, seeds 1 to 4) gives 1.34
+       ns and 2.93 to 3.36 ns, within the allocation.
+     - The whole design has not been placed and routed with the I/O-cell
+       registers, so the routed figure of the product is still that of
+       8d045d3. A read that the master ends early releases the pins up to
+       67 ns after CS_N rises (interface document, QSPI), and no test
+       covers that release.
