@@ -2404,11 +2404,11 @@ every live entry is linked once in arrival order, that no store overfills,
 that no operation commits after a fallback trigger, and that no state other
 than the end is without a move.
 
-The overlapped model holds the bucket side of rules E8 to E15 and the
-release of E16 cycle by cycle, at the parameters given with those rules and
-with every table that the rules name. Each lane has its request queue, a
-bank of linked entries with head window, tail image and free chain, a pass
-unit and an update unit, and passes with markers, horizons taken from the
+The overlapped model holds the bucket side of rules E8 to E19 cycle by
+cycle, at the parameters given with those rules and with every table that
+the rules name. Each lane has its request queue, a bank of linked entries
+with head window, tail image and free chain, a pass unit and an update
+unit, and passes with markers, horizons taken from the
 tail, per-key match limits, spare matches and the any-source bound. An
 update that needs no bank read is applied in the cycle in which it starts,
 while a pass runs too, and one that needs a read takes two cycles and waits
@@ -2429,9 +2429,57 @@ with the linear-list model when the engine is idle, that no receive resumes
 more than three times, and that no cycle leaves every unit still while work is
 pending. Each of the seven mechanisms of the overlapped bucket side, the
 bound restart of E11 and the tail horizon of E9 has a variant that the model
-must fail without it. The model passes with 2,231,026 states in 111 s on
-three threads, and every variant reaches its error within 132 s (run
-record, model files of commit 5822899).
+must fail without it. The model passes with 2,231,026 states, which the
+rule groups below leave unchanged while they are switched off (run record,
+model file of this change).
+
+The rule groups of E9, E11 and E16 to E19 are switched on by constants at the
+top of the model file, and each is checked by a run of its own at the sizes
+above unless stated otherwise.
+
+* Lane count (E17). At K = 1, so that 2K = 2 with M = 2 and S = 1, B stops
+  at a receive whose lane already counts two unresolved receives. The model
+  checks at every resolve that no key has more than 2K - 1 of its reports
+  removed by the claim mask, and that no walk queue holds more than 2K
+  requests.
+* Update numbers (E9). Each lane numbers its inserts and removals modulo 8
+  from 6, so the numbers wrap within a run. Markers, the claim mask, the
+  recent inserts, the relink log and the release use these numbers, and
+  every modular compare is checked against the true update order.
+* Bound delay (E11). The bound reaches a lane three or four cycles after
+  the report, through stages of its own in each lane. A pass takes a bound
+  only if it was running when the bound was presented, and a resume carries
+  the restarted bound. At a delay of four no key of the model meets its
+  bound, because a bank of three entries has been read before the bound
+  arrives, so the bound takes effect only in the run at a delay of three.
+* Fallback (E1, E16). A header may arrive for a full bucket, and the
+  linear-list model then hands back that header and every later operation.
+  P retries a failed reservation only once every earlier operation has
+  retired, every lane has applied its queued updates and every slot that
+  they free has been released.
+* Drain (E18). One DRAIN per run stops P, and B starts it only once the
+  lanes have settled in the same way. The drain reads every bucket through
+  its links and must return the linear-list model's headers oldest first
+  and its posted receives. The stores and free chains are then reset, as
+  a re-arm leaves them.
+* Fence (E19). A double-bit error may fence the engine once per run while
+  an update is queued, in progress or about to be queued. It can lie in the
+  predecessor word of the first queued removal, which then leaves that word
+  unwritten and sends its bucket to the slot scan. The fenced engine hands
+  back every operation not yet committed, each lane drops its walks,
+  resumes and running pass and applies its queued updates, and every
+  bucket, read through its links or by its live flags, must then hold
+  exactly the headers answered HDR_STORED and not taken. Nothing else runs
+  after a fence, so these steps are taken at once.
+
+Each group has a variant that fails without its mechanism. Two parts of the
+rules are not needed at the model's size, and each passes when removed. A
+pass that takes bounds presented before it started shows no difference at
+delays of four or six, and a live flag cleared at release instead of at
+resolve gives the same drain, because the drain waits for every release.
+Each run of a group that must pass explores 2.1 to 2.8 million states and
+took at most 259 s on two threads (run record, model file of this change),
+where every run is listed with its figures.
 
 The runs of ``make model`` are given in the following table.
 
@@ -2508,6 +2556,52 @@ The runs of ``make model`` are given in the following table.
    * - overlap_horizon
      - horizon taken when the walk is sent
      - receive posted while a stored header satisfies it (OR-2, E9)
+   * - overlap_lanes
+     - K = 1 with the lane count of E17
+     - no error
+   * - overlap_lane_limit
+     - K = 1, no lane count
+     - a key meets more than 2K - 1 claims (E17)
+   * - overlap_wrap
+     - update numbers modulo 8
+     - no error
+   * - overlap_wrap_plain
+     - update numbers modulo 8 compared as integers
+     - entry taken twice, or receive posted while a stored header satisfies
+       it (E9)
+   * - overlap_wrap_narrow
+     - update numbers modulo 4
+     - modular compare disagrees with the update order (E9, E17)
+   * - overlap_delay
+     - bound delay of four cycles
+     - no error
+   * - overlap_delay3
+     - bound delay of three cycles
+     - no error
+   * - overlap_delay3_carry
+     - bound delay of three, a RESUME without the restarted bound
+     - receive resumes without end (E11)
+   * - overlap_fallback
+     - headers may arrive for a full bucket
+     - no error
+   * - overlap_fallback_wait
+     - failed reservation retried before the lanes settle
+     - header handed back while a slot waits to be freed (E16)
+   * - overlap_drain
+     - one DRAIN per run
+     - no error
+   * - overlap_drain_wait
+     - drain started before the lanes settle
+     - drained headers differ from the linear-list model (E18)
+   * - overlap_fence
+     - one fence per run
+     - no error
+   * - overlap_fence_apply
+     - fenced lanes drop their queued updates
+     - a fenced bucket differs from the headers stored and not taken (E19)
+   * - overlap_fence_answer
+     - HDR_STORED leaves a cycle before its insert is queued
+     - a fenced bucket differs from the headers stored and not taken (E19)
 
 The link model runs operation traffic and result traffic separately. Each run
 still carries acks, nak flags, credits and the result limit in both
@@ -2530,21 +2624,27 @@ stamps and the stamp limit, error correction and fencing, the any-source stop
 at an entry newer than the best match, and the credit return are not
 modelled.
 
-The overlapped model leaves out fallback and hand-back, which the engine
-model checks, and drain, re-arm and cancel. The posted store has no capacity
-limit and its search is one step. There is one communicator and no any-tag.
-Stamps and update numbers are the operation numbers, so their wrap is not
-checked. Error correction is one corrected read per run, and double-bit
-errors and scrub reads are left out. The window refill is folded into the two
-cycles of a removal, and the resolve's two-stage tree is one cycle. The bank
-read of an update and the write stages are not modelled, so the forwarding
-of a word still in the write stages (E8) is not checked, and the bound
-reaches the lanes after two cycles where the design allows four. The
-reservation wait of E16, the lane limit of E17 at 2K, and E18 and E19 are
-not modelled, and the rate is not checked. The claim bound of 2K - 1 is
-checked only in the form that a new pass never reports an entry claimed
-before it started. A run of six operations did not finish within five
-minutes, so runs hold five.
+The overlapped model leaves out cancel and any-tag, and it has one
+communicator. The posted store has no capacity limit and its search is one
+step, so fallback starts only at a full bucket, and the stamp room is not
+modelled. Fallback, drain and fence are checked in separate runs, so a drain
+in fallback or after a fence is not modelled, and the re-arm is only the
+reset that ends the drain. Stamps are the operation numbers, so their wrap
+is not checked. The update numbers wrap only in overlap_wrap, and the lane
+count of E17 binds only in overlap_lanes, at K = 1. A removal is queued in
+the cycle in which its receive resolves, so a receive never counts against
+the lane of a removal not yet queued. P waits at a failed reservation or a
+DRAIN only after every earlier operation has retired and with no later
+receive in flight, so every held slot is released as soon as its removal is
+applied, and the wait for released slots is not separate from the wait for
+applied updates. Error correction is one corrected read per run, a
+double-bit error appears only as the fence of overlap_fence, which is
+offered only while an update is pending, and scrub reads are left out. The
+window refill is folded into the two cycles of a removal, and the resolve's
+two-stage tree is one cycle. The bank read of an update and the write
+stages are not modelled, so the forwarding of a word still in the write
+stages (E8) is not checked. The rate is not checked. A run of six
+operations did not finish within five minutes, so runs hold five.
 
 While the overlapped model was written, it found a livelock in the bound
 rule as first planned. An any-source receive whose bound named a match that

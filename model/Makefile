@@ -20,7 +20,13 @@ RUNS = link_operations link_results link_limit link_early link_ts1 \
        engine_claim engine_stop \
        overlap overlap_overtake overlap_claim_mask overlap_recent \
        overlap_claimed_mark overlap_log overlap_release overlap_resume \
-       overlap_bound overlap_horizon
+       overlap_bound overlap_horizon \
+       overlap_lanes overlap_lane_limit \
+       overlap_wrap overlap_wrap_plain overlap_wrap_narrow \
+       overlap_delay overlap_delay3 overlap_delay3_carry \
+       overlap_fallback overlap_fallback_wait \
+       overlap_drain overlap_drain_wait \
+       overlap_fence overlap_fence_apply overlap_fence_answer
 
 link_%:          MODEL  = link
 link_%:          FLAGS  = --deadlock-detection=off
@@ -107,13 +113,61 @@ overlap_bound:        EXPECT = receive resumed without end
 overlap_horizon:      SET    = TAIL_HORIZON=false
 overlap_horizon:      EXPECT = result code differs from the linear-list model
 
+# Rule groups checked on their own, each with the main model's sizes
+# unless set here.
+overlap_lanes:        SET    = K=1
+overlap_lanes:        EXPECT = pass
+
+overlap_lane_limit:   SET    = K=1 LANE_LIMIT=false
+overlap_lane_limit:   EXPECT = key met more than 2K - 1 claims
+
+overlap_wrap:         SET    = NUMBERED=true
+overlap_wrap:         EXPECT = pass
+
+overlap_wrap_plain:   SET    = NUMBERED=true SEQ_MODULAR=false
+overlap_wrap_plain:   EXPECT = entry taken twice|result code differs from the linear-list model
+
+overlap_wrap_narrow:  SET    = NUMBERED=true SEQ_MOD=4 SEQ_START=2
+overlap_wrap_narrow:  EXPECT = modular compare of update numbers disagrees with update order
+
+overlap_delay:        SET    = BOUND_DELAY=4
+overlap_delay:        EXPECT = pass
+
+overlap_delay3:       SET    = BOUND_DELAY=3
+overlap_delay3:       EXPECT = pass
+
+overlap_delay3_carry: SET    = BOUND_DELAY=3 BOUND_CARRY=false
+overlap_delay3_carry: EXPECT = receive resumed without end
+
+overlap_fallback:     SET    = FALLBACK=true
+overlap_fallback:     EXPECT = pass
+
+overlap_fallback_wait: SET   = FALLBACK=true RELEASE_WAIT=false
+overlap_fallback_wait: EXPECT = result code differs from the linear-list model
+
+overlap_drain:        SET    = DRAINS=1
+overlap_drain:        EXPECT = pass
+
+overlap_drain_wait:   SET    = DRAINS=1 IDLE_WAIT=false
+overlap_drain_wait:   EXPECT = drained headers differ from the linear-list model
+
+overlap_fence:        SET    = FENCES=1
+overlap_fence:        EXPECT = pass
+
+overlap_fence_apply:  SET    = FENCES=1 FENCE_APPLY=false
+overlap_fence_apply:  EXPECT = fenced buckets hold exactly the headers stored and not taken
+
+overlap_fence_answer: SET    = FENCES=1 QUEUE_BEFORE_ANSWER=false
+overlap_fence_answer: EXPECT = fenced buckets hold exactly the headers stored and not taken
+
 .PHONY: all model clean $(RUNS)
 .NOTPARALLEL:
 
 all model: $(RUNS)
 
 # A run passes when a model expected to pass finds no error, or when a
-# variant expected to fail reports its own error text. A time-out, a
+# variant expected to fail reports its own error text, one of several
+# separated by | where the threads can reach either first. A time-out, a
 # missing tool or a constant that is not found fails the run. Rumur exits 0
 # when it found fewer errors than --max-errors, so a variant is judged by
 # its log.
@@ -143,7 +197,7 @@ $(RUNS):
 	    echo "$@: FAIL, error found in a model that must pass"; exit 1; \
 	  fi; \
 	elif ! grep -q 'error(s) found' $(BUILD)/$@/run.log \
-	  || ! grep -qF '$(EXPECT)' $(BUILD)/$@/run.log; then \
+	  || ! grep -qE '$(EXPECT)' $(BUILD)/$@/run.log; then \
 	  echo "$@: FAIL, expected error '$(EXPECT)' not reached"; exit 1; \
 	fi; \
 	echo "$@: PASS"

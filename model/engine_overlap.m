@@ -18,10 +18,12 @@ const
   S            : 1;     -- spare depth behind the first match (3)
   RESUMES      : 3;     -- resumes of one receive before it counts as a livelock
   CORRECTIONS  : 1;     -- corrected reads that repeat a walk step, per run
+  BOUND_DELAY  : 2;     -- cycles from a report to the bound at the lanes (at most 4)
 
 -- ---------------------------------------------------------------- mechanisms
 -- Each switch removes one mechanism of the overlapped bucket side. Every
--- switch set to false must make the model fail.
+-- switch set to false must make the model fail, with the rule group below
+-- that it belongs to switched on.
   OVERTAKE         : true;  -- inserts and removals overtake walks not started
   CLAIM_MASK       : true;  -- reported slots claimed after the marker are dropped
   RECENT_INSERTS   : true;  -- headers retired after the marker are candidates
@@ -30,14 +32,39 @@ const
   DEFERRED_RELEASE : true;  -- slot freed only after earlier walks have resolved
   RESUME           : true;  -- receive with every report taken walks on
   BOUND_RESTART    : true;  -- resume drops taken reports and restarts the bound
+  BOUND_CARRY      : true;  -- a RESUME carries the restarted bound to the lane
   TAIL_HORIZON     : true;  -- horizon from the lane's tail when the pass starts
+  LANE_LIMIT       : true;  -- issue stops at a receive whose lane counts 2K receives
+  RELEASE_WAIT     : true;  -- a failed reservation is retried once the lanes settle
+  IDLE_WAIT        : true;  -- a drain starts once the lanes settle
+  FENCE_APPLY      : true;  -- a fenced lane applies the updates already queued
+  QUEUE_BEFORE_ANSWER : true; -- HDR_STORED leaves once its insert is queued
 
 -- ---------------------------------------------------------------- options
--- Choices that the rules leave to the rate, not mechanisms. Each must pass
--- either way.
+-- Choices that the rules leave to the rate, and parts of E11 and E19 that
+-- the model does not need at its size. Each must pass either way.
   OVERLAP_WRITES   : true;  -- updates that need no bank read run beside a pass
   UNDO_LINKS       : false; -- a running pass follows the links that writes replaced
   KEY_LIMITS       : true;  -- match limit per key from the overlapping receives
+  BOUND_FLUSH      : true;  -- a pass ignores bounds presented before it started
+  LIVE_AT_RESOLVE  : true;  -- live flag cleared when the receive resolves
+
+-- ---------------------------------------------------------------- mode changes
+-- FALLBACK lets a header arrive for a full bucket, which sends the engine
+-- into fallback. DRAINS is the number of DRAIN operations allowed per run.
+  FALLBACK         : false;
+  DRAINS           : 0;
+  FENCES           : 0;     -- double-bit errors that fence the engine, per run
+
+-- ---------------------------------------------------------------- update numbers
+-- With NUMBERED set, markers and the relink log use update numbers counted
+-- per lane modulo SEQ_MOD from SEQ_START (8 bits in the design), and
+-- SEQ_MODULAR is the mechanism that the wrap needs. Otherwise update order
+-- is operation order.
+  NUMBERED         : false;
+  SEQ_MOD          : 8;
+  SEQ_START        : 6;
+  SEQ_MODULAR      : true;  -- numbers compared modulo SEQ_MOD, not as integers
 
 type
   label_t  : 0..OPS-1;
@@ -49,10 +76,12 @@ type
   link_t   : 0..SLOTS;              -- SLOTS is no entry
   key_t    : 0..K-1;
   match_i  : 0..M-1;
+  seq_t    : 0..SEQ_MOD-1;
 
-  kind_t   : enum { HDR, RCV };
-  code_t   : enum { HDR_MATCHED, RCV_MATCHED, HDR_STORED, RCV_POSTED };
-  visit_t  : enum { V_HIT, V_WAIT, V_RESERVED, V_CLAIMED };
+  kind_t   : enum { HDR, RCV, DRN };
+  code_t   : enum { HDR_MATCHED, RCV_MATCHED, HDR_STORED, RCV_POSTED,
+                    HDR_RETURNED, RCV_RETURNED, DRAIN_DONE };
+  visit_t  : enum { V_HIT, V_WAIT, V_RESERVED, V_CLAIMED, V_FAILED };
   wait_t   : enum { W_WAITING, W_RECENT, W_TAKEN };
   slot_state_t : enum { FREE, ALLOC, LIVE, HELD };
   request_kind_t : enum { REQ_WALK, REQ_RESUME, REQ_INSERT, REQ_REMOVE };
@@ -101,12 +130,14 @@ type
   walk_t : record
     state   : walk_state_t;
     marker  : mark_t;
+    number  : seq_t;                -- marker as an update number
     horizon : mark_t;
     count   : 0..M;
     found   : array [match_i] of match_t;
     depth   : 0..S;
     reason  : reason_t;
     last    : label_t;              -- stamp of the entry the key stopped at
+    bound   : label_t;              -- bound of the key, BOUND_DELAY above 2
     from    : link_t;               -- resume start, SLOTS for the head
     from_label : label_t;
   end;
@@ -123,6 +154,8 @@ type
     window     : word_t;
     tail_image : word_t;
     applied    : mark_t;
+    number     : seq_t;             -- last update applied
+    issued     : seq_t;             -- last update numbered by the engine
     queue      : array [0..LANE_QUEUE-1] of request_t;
     queued     : 0..LANE_QUEUE;
     mode       : mode_t;            -- pass unit
@@ -141,6 +174,7 @@ type
 
   log_t : record
     state : log_state_t;
+    number : seq_t;
     lane  : lane_t;
     slot  : slot_t;
     pred  : link_t;
@@ -160,6 +194,12 @@ var
   ref_posted   : array [label_t] of label_t;
   ref_posted_n : mark_t;
   expected     : array [label_t] of outcome_t;
+  ref_fallback : boolean;
+  drain_unexp  : array [label_t] of label_t;     -- linear-list stores at the drain
+  drain_unexp_n : mark_t;
+  drain_posted : array [label_t] of label_t;
+  drain_posted_n : mark_t;
+  drains       : 0..DRAINS;
 
   -- results
   emitted      : array [label_t] of boolean;
@@ -183,6 +223,7 @@ var
   stamp_next   : mark_t;
   walk         : array [label_t] of array [lane_t] of walk_t;
   bound        : bound_t;
+  bound_pipe   : array [0..BOUND_DELAY-2] of array [lane_t] of bound_t;
   resumes      : array [label_t] of 0..RESUMES;
   limit        : array [label_t] of 1..M;
   lanes        : array [lane_t] of lane_rec_t;
@@ -192,6 +233,16 @@ var
 
   -- set by every unit that changes state in a cycle
   moved        : boolean;
+  fallback     : boolean;
+
+  -- fence
+  fenced       : boolean;
+  fences       : 0..FENCES;
+  live         : array [lane_t] of array [slot_t] of boolean;
+  scan         : array [lane_t] of boolean;   -- bucket drained by a slot scan
+  bad_pred     : label_t;                     -- removal whose predecessor is uncorrectable
+  answered     : array [label_t] of boolean;  -- HDR_STORED emitted
+  pending      : label_t;                     -- insert answered but not yet queued
 
 -- ---------------------------------------------------------------- matching rule
 function bucket_of(l : label_t) : lane_t;
@@ -236,7 +287,25 @@ procedure reference(l : label_t);
 var found : boolean;
 begin
   found := false;
-  if fields[l].kind = HDR then
+  if ref_fallback then
+    expected[l].code := (fields[l].kind = HDR ? HDR_RETURNED : RCV_RETURNED);
+    undefine expected[l].partner;
+  elsif fields[l].kind = DRN then
+    expected[l].code := DRAIN_DONE;
+    undefine expected[l].partner;
+    drain_unexp := ref_unexp;
+    drain_unexp_n := ref_unexp_n;
+    drain_posted := ref_posted;
+    drain_posted_n := ref_posted_n;
+    undefine ref_unexp;
+    undefine ref_posted;
+    ref_unexp_n := 0;
+    ref_posted_n := 0;
+  elsif fields[l].kind = HDR & ref_overflows(HDR, fields[l].source, fields[l].tag) then
+    expected[l].code := HDR_RETURNED;
+    undefine expected[l].partner;
+    ref_fallback := true;
+  elsif fields[l].kind = HDR then
     for i : label_t do
       if !found & i < ref_posted_n then
         if satisfies(l, ref_posted[i]) then
@@ -287,8 +356,11 @@ end;
 procedure emit(l : label_t; code : code_t; partner : label_t; overtakes : boolean);
 begin
   assert !emitted[l] "result emitted twice";
-  assert expected[l].code = code "result code differs from the linear-list model";
-  if code = HDR_MATCHED | code = RCV_MATCHED then
+  if fenced & (code = HDR_RETURNED | code = RCV_RETURNED) then
+    -- handed back after a fence, which the linear-list model does not know
+  elsif expected[l].code != code then
+    error "result code differs from the linear-list model";
+  elsif code = HDR_MATCHED | code = RCV_MATCHED then
     assert expected[l].partner = partner "matched partner differs from the linear-list model";
   end;
   if !overtakes then
@@ -296,9 +368,12 @@ begin
       if j < l then assert emitted[j] "result out of operation order"; end;
     end;
   end;
-  if visit[l] = V_CLAIMED then
-    assert last_code = RCV_POSTED & last_label = partner "claimed header result not behind its receive";
+  if !isundefined(visit[l]) then
+    if visit[l] = V_CLAIMED then
+      assert last_code = RCV_POSTED & last_label = partner "claimed header result not behind its receive";
+    end;
   end;
+  if FENCES > 0 & code = HDR_STORED then answered[l] := true; end;
   emitted[l] := true;
   last_label := l;
   last_code := code;
@@ -337,13 +412,37 @@ begin
   return tail;
 end;
 
+-- Update l is later than the point given as a label bound and as an update
+-- number. The label order is the true one and checks the modular compare.
+function later(l : label_t; since : mark_t; since_number : seq_t) : boolean;
+var distance : 0..2*SEQ_MOD;
+var modular : boolean;
+begin
+  if !NUMBERED then return l >= since; end;
+  distance := log[l].number + SEQ_MOD - since_number;
+  if distance >= SEQ_MOD then distance := distance - SEQ_MOD; end;
+  modular := distance >= 1 & distance < SEQ_MOD / 2;
+  if modular != (l >= since) then
+    error "modular compare of update numbers disagrees with update order";
+  end;
+  if SEQ_MODULAR then return modular; end;
+  return log[l].number > since_number;
+end;
+
+function next_number(b : lane_t) : seq_t;
+begin
+  if lanes[b].issued = SEQ_MOD - 1 then return 0; end;
+  return lanes[b].issued + 1;
+end;
+
 -- Predecessor and successor of slot x as read at `since`, brought up to
 -- date by every later update in the log, in order.
-procedure relink(b : lane_t; x : slot_t; since : mark_t; var pred : link_t; var succ : link_t);
+procedure relink(b : lane_t; x : slot_t; since : mark_t; since_number : seq_t;
+                 var pred : link_t; var succ : link_t);
 begin
   for l : label_t do
-    if l >= since & log_visible(l) then
-      if log[l].lane = b then
+    if log_visible(l) then
+      if log[l].lane = b & later(l, since, since_number) then
         if fields[l].kind = RCV then
           if pred != SLOTS & log[l].slot = pred then
             pred := log[l].pred;
@@ -364,19 +463,21 @@ begin
   for r : label_t do
     if r >= resolve_next & r < issue_next & fields[r].kind = RCV then
       if walk[r][b].state != RL_OFF & !isundefined(walk[r][b].marker) then
-        if walk[r][b].marker <= l then return true; end;
+        if later(l, walk[r][b].marker, walk[r][b].number) then return true; end;
       end;
     end;
   end;
   return false;
 end;
 
-function claimed(b : lane_t; s : slot_t; marker : mark_t) : boolean;
+function claimed(b : lane_t; s : slot_t; r : label_t) : boolean;
 begin
   if !CLAIM_MASK then return false; end;
   for l : label_t do
-    if l >= marker & logged(l) & fields[l].kind = RCV then
-      if log[l].lane = b & log[l].slot = s then return true; end;
+    if logged(l) & fields[l].kind = RCV then
+      if log[l].lane = b & log[l].slot = s & later(l, walk[r][b].marker, walk[r][b].number) then
+        return true;
+      end;
     end;
   end;
   return false;
@@ -385,8 +486,20 @@ end;
 -- ---------------------------------------------------------------- lane requests
 procedure enqueue(b : lane_t; kind : request_kind_t; l : label_t);
 var position : 0..LANE_QUEUE;
+var walks : 0..LANE_QUEUE;
 begin
   assert lanes[b].queued < LANE_QUEUE "lane queue overflow";
+  if kind = REQ_WALK | kind = REQ_RESUME then
+    walks := 0;
+    for i : 0..LANE_QUEUE-1 do
+      if i < lanes[b].queued then
+        if lanes[b].queue[i].kind = REQ_WALK | lanes[b].queue[i].kind = REQ_RESUME then
+          walks := walks + 1;
+        end;
+      end;
+    end;
+    assert walks < 2 * K "walk queue holds more than 2K requests";
+  end;
   position := lanes[b].queued;
   if OVERTAKE & (kind = REQ_INSERT | kind = REQ_REMOVE) then
     for i := LANE_QUEUE-1 to 0 by -1 do
@@ -419,6 +532,7 @@ end;
 -- ---------------------------------------------------------------- bank updates
 procedure release(b : lane_t; s : slot_t);
 begin
+  if FENCES > 0 then live[b][s] := false; end;
   lanes[b].state[s] := FREE;
   undefine lanes[b].held_by[s];
   undefine lanes[b].word[s];
@@ -475,6 +589,14 @@ begin
   lanes[b].state[s] := LIVE;
   lanes[b].count := lanes[b].count + 1;
   lanes[b].applied := h + 1;
+  if NUMBERED then
+    if logged(h) then
+      lanes[b].number := log[h].number;
+    else
+      lanes[b].issued := next_number(b);
+      lanes[b].number := lanes[b].issued;
+    end;
+  end;
 end;
 
 -- Predecessor rewritten with the successor, or the head advanced and the
@@ -496,6 +618,9 @@ begin
     else
       lanes[b].window := lanes[b].word[succ];
     end;
+  elsif !isundefined(bad_pred) & bad_pred = r then
+    -- uncorrectable predecessor word left unwritten, bucket to the slot scan
+    scan[b] := true;
   else
     keep_undo(b, pred);
     lanes[b].word[pred].next := succ;
@@ -522,6 +647,7 @@ begin
   lanes[b].held_by[x] := r;
   lanes[b].count := lanes[b].count - 1;
   lanes[b].applied := r + 1;
+  if NUMBERED then lanes[b].number := log[r].number; end;
   if !DEFERRED_RELEASE then release(b, x); end;
 end;
 
@@ -536,6 +662,19 @@ begin
     walk[r][b].last := last;
   end;
   undefine walk[r][b].depth;
+end;
+
+-- Up to a delay of two the lanes see the engine's bound directly.
+function key_bounded(r : label_t; b : lane_t) : boolean;
+begin
+  if BOUND_DELAY <= 2 then return !isundefined(bound[r]); end;
+  return !isundefined(walk[r][b].bound);
+end;
+
+function key_bound(r : label_t; b : lane_t) : label_t;
+begin
+  if BOUND_DELAY <= 2 then return bound[r]; end;
+  return walk[r][b].bound;
 end;
 
 -- Every active key of the pass compares one entry.
@@ -563,7 +702,7 @@ begin
         elsif n = 0 then
           -- The bound stops only the search for a first match, so that an
           -- any-source key still reports spares behind its own match.
-          if fields[r].source = BANKS & !isundefined(bound[r]) & e.label > bound[r] then
+          if fields[r].source = BANKS & key_bounded(r, b) & e.label > key_bound(r, b) then
             end_key(b, r, END_BOUND, e.label);
           elsif satisfies(e.label, r) then
             walk[r][b].found[0].slot := s;
@@ -668,6 +807,7 @@ begin
       walk[r][b].state := RL_ACTIVE;
       if lanes[b].fresh then
         walk[r][b].marker := lanes[b].applied;
+        if NUMBERED then walk[r][b].number := lanes[b].number; end;
         if !TAIL_HORIZON then
           -- taken when the walk was sent
         elsif lanes[b].tail = SLOTS then
@@ -690,6 +830,9 @@ begin
       undefine walk[r][b].found;
       undefine walk[r][b].from;
       undefine walk[r][b].from_label;
+      if BOUND_DELAY > 2 & BOUND_FLUSH then
+        for d : 0..BOUND_DELAY-2 do undefine bound_pipe[d][b][r]; end;
+      end;
     end;
   end;
 
@@ -831,6 +974,7 @@ begin
       end;
     end;
     s := allocate(b);
+    if FENCES > 0 then live[b][s] := true; end;
     reserved[b] := reserved[b] - 1;
     pred := queued_tail(b);
     log[h].state := LOG_QUEUED;
@@ -838,11 +982,22 @@ begin
     log[h].slot := s;
     log[h].pred := pred;
     log[h].succ := SLOTS;
-    enqueue(b, REQ_INSERT, h);
+    if NUMBERED then
+      lanes[b].issued := next_number(b);
+      log[h].number := lanes[b].issued;
+    end;
+    if QUEUE_BEFORE_ANSWER then
+      enqueue(b, REQ_INSERT, h);
+    else
+      pending := h;
+    end;
     wait[h] := W_RECENT;
     slot_of[h] := s;
     if !TAIL_HORIZON then stamp_next := h + 1; end;
     emit(h, HDR_STORED, h, false);
+  case V_FAILED:
+    fallback := true;
+    emit(h, HDR_RETURNED, h, false);
   else
     error "header resolved before the posted side visited it";
   end;
@@ -856,7 +1011,7 @@ begin
   kept := 0;
   for i : match_i do
     if i < walk[r][b].count then
-      if !claimed(b, walk[r][b].found[i].slot, walk[r][b].marker) then
+      if !claimed(b, walk[r][b].found[i].slot, r) then
         walk[r][b].found[kept] := walk[r][b].found[i];
         kept := kept + 1;
       end;
@@ -875,11 +1030,13 @@ var best_slot : slot_t;
 var best_pred : link_t;
 var best_succ : link_t;
 var best_since : mark_t;
+var best_number : seq_t;
 var best_recent : boolean;
 var offers : boolean;
 var final : boolean;
 var stuck : array [lane_t] of boolean;
 var m : match_t;
+var masked : 0..M;
 begin
   undefine best;
 
@@ -889,7 +1046,7 @@ begin
       for i : match_i do
         if i < walk[r][b].count then
           m := walk[r][b].found[i];
-          if !claimed(b, m.slot, walk[r][b].marker) then
+          if !claimed(b, m.slot, r) then
             if isundefined(best) | m.label < best then
               best := m.label;
               best_lane := b;
@@ -897,6 +1054,7 @@ begin
               best_pred := m.pred;
               best_succ := m.succ;
               best_since := walk[r][b].marker;
+              if NUMBERED then best_number := walk[r][b].number; end;
               best_recent := false;
             end;
           end;
@@ -906,21 +1064,35 @@ begin
         for h : label_t do
           if h < r & !isundefined(wait[h]) then
             if (wait[h] = W_RECENT | (!CLAIMED_MARK & wait[h] = W_TAKEN))
-             & bucket_of(h) = b & h >= walk[r][b].marker & satisfies(h, r) then
-              if isundefined(best) | h < best then
-                assert logged(h) "recent insert without its log entry";
+             & bucket_of(h) = b & satisfies(h, r) then
+              assert logged(h) "recent insert without its log entry";
+              if later(h, walk[r][b].marker, walk[r][b].number) & (isundefined(best) | h < best) then
                 best := h;
                 best_lane := b;
                 best_slot := slot_of[h];
                 best_pred := log[h].pred;
                 best_succ := SLOTS;
                 best_since := h + 1;
+                if NUMBERED then best_number := log[h].number; end;
                 best_recent := true;
               end;
             end;
           end;
         end;
       end;
+    end;
+  end;
+
+  -- claims met by each key
+  for b : lane_t do
+    if walk[r][b].state != RL_OFF then
+      masked := 0;
+      for i : match_i do
+        if i < walk[r][b].count then
+          if claimed(b, walk[r][b].found[i].slot, r) then masked := masked + 1; end;
+        end;
+      end;
+      if masked > 2 * K - 1 then error "key met more than 2K - 1 claims"; end;
     end;
   end;
 
@@ -932,7 +1104,7 @@ begin
       offers := false;
       for i : match_i do
         if i < walk[r][b].count then
-          if !claimed(b, walk[r][b].found[i].slot, walk[r][b].marker) then offers := true; end;
+          if !claimed(b, walk[r][b].found[i].slot, r) then offers := true; end;
         end;
       end;
       if !offers & walk[r][b].reason != END_TAIL & walk[r][b].reason != END_HORIZON then
@@ -973,6 +1145,13 @@ begin
         undefine walk[r][b].found;
         undefine walk[r][b].reason;
         undefine walk[r][b].last;
+        if BOUND_DELAY > 2 & BOUND_CARRY then
+          if isundefined(next_bound[r]) then
+            undefine walk[r][b].bound;
+          else
+            walk[r][b].bound := next_bound[r];
+          end;
+        end;
         enqueue(b, REQ_RESUME, r);
       elsif walk[r][b].state != RL_OFF & BOUND_RESTART then
         drop_claimed(r, b);
@@ -988,12 +1167,17 @@ begin
       error "entry taken twice";
     end;
     taken_by[best] := r;
-    relink(best_lane, best_slot, best_since, best_pred, best_succ);
+    if FENCES > 0 & LIVE_AT_RESOLVE then live[best_lane][best_slot] := false; end;
+    relink(best_lane, best_slot, best_since, best_number, best_pred, best_succ);
     log[r].state := LOG_QUEUED;
     log[r].lane := best_lane;
     log[r].slot := best_slot;
     log[r].pred := best_pred;
     log[r].succ := best_succ;
+    if NUMBERED then
+      lanes[best_lane].issued := next_number(best_lane);
+      log[r].number := lanes[best_lane].issued;
+    end;
     enqueue(best_lane, REQ_REMOVE, r);
     if best_recent then wait[best] := W_TAKEN; end;
     emit(r, RCV_MATCHED, best, false);
@@ -1002,7 +1186,262 @@ begin
   undefine bound[r];
   undefine resumes[r];
   undefine limit[r];
+  for d : 0..BOUND_DELAY-2 do
+    for b : lane_t do undefine bound_pipe[d][b][r]; end;
+  end;
   resolve_next := resolve_next + 1;
+end;
+
+-- ---------------------------------------------------------------- fence
+-- A fenced engine hands back every operation not yet committed, in order,
+-- and releases its waiting-list entry and reservation.
+procedure hand_back(l : label_t);
+begin
+  if !emitted[l] then
+    emit(l, (fields[l].kind = HDR ? HDR_RETURNED : RCV_RETURNED), l, false);
+  end;
+  if fields[l].kind = HDR then
+    if !isundefined(wait[l]) then
+      if wait[l] = W_WAITING then
+        undefine wait[l];
+        reserved[bucket_of(l)] := reserved[bucket_of(l)] - 1;
+      end;
+    end;
+  elsif fields[l].kind = RCV then
+    undefine walk[l];
+    undefine bound[l];
+    undefine resumes[l];
+    undefine limit[l];
+    for d : 0..BOUND_DELAY-2 do
+      for b : lane_t do undefine bound_pipe[d][b][l]; end;
+    end;
+  end;
+end;
+
+-- Each lane drops its walks, resumes and running pass and keeps its queued
+-- updates. With bad naming a lane, the first removal queued there finds its
+-- predecessor word uncorrectable.
+procedure fence(bad : 0..BANKS);
+begin
+  fenced := true;
+  fences := fences + 1;
+  for b : lane_t do
+    if bad = b then
+      if !isundefined(lanes[b].request.kind) then
+        bad_pred := lanes[b].request.label;
+      else
+        for i := LANE_QUEUE-1 to 0 by -1 do
+          if i < lanes[b].queued then
+            if lanes[b].queue[i].kind = REQ_REMOVE then bad_pred := lanes[b].queue[i].label; end;
+          end;
+        end;
+      end;
+    end;
+
+    for i := LANE_QUEUE-1 to 0 by -1 do
+      if i < lanes[b].queued then
+        if lanes[b].queue[i].kind = REQ_WALK | lanes[b].queue[i].kind = REQ_RESUME | !FENCE_APPLY then
+          for j := 0 to LANE_QUEUE-2 do
+            if j >= i & j + 1 < lanes[b].queued then lanes[b].queue[j] := lanes[b].queue[j+1]; end;
+          end;
+          lanes[b].queued := lanes[b].queued - 1;
+          undefine lanes[b].queue[lanes[b].queued];
+        end;
+      end;
+    end;
+    if !FENCE_APPLY then undefine lanes[b].request; end;
+
+    if lanes[b].mode = L_PASS then
+      lanes[b].mode := L_IDLE;
+      undefine lanes[b].undo;
+      undefine lanes[b].keys;
+      undefine lanes[b].fresh;
+      undefine lanes[b].cursor;
+      undefine lanes[b].cursor_label;
+      undefine lanes[b].cursor_pred;
+      undefine lanes[b].since;
+    end;
+  end;
+end;
+
+-- A removal whose predecessor the lane will read or write.
+function removal_with_predecessor(b : lane_t) : boolean;
+var l : label_t;
+begin
+  if !isundefined(lanes[b].request.kind) then
+    l := lanes[b].request.label;
+    return fields[l].kind = RCV & log[l].pred != SLOTS;
+  end;
+  for i : 0..LANE_QUEUE-1 do
+    if i < lanes[b].queued then
+      if lanes[b].queue[i].kind = REQ_REMOVE then
+        l := lanes[b].queue[i].label;
+        return log[l].pred != SLOTS;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- A fence is offered only while an update is queued, in progress or about
+-- to be queued, which is when the order of fence and update matters.
+function updates_pending() : boolean;
+begin
+  if !isundefined(pending) then return true; end;
+  for b : lane_t do
+    if !isundefined(lanes[b].request.kind) then return true; end;
+    for i : 0..LANE_QUEUE-1 do
+      if i < lanes[b].queued then
+        if lanes[b].queue[i].kind = REQ_INSERT | lanes[b].queue[i].kind = REQ_REMOVE then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Every operation handed back and every queued update applied.
+function fenced_quiet() : boolean;
+begin
+  if !fenced | resolve_next < arrived | !isundefined(append_req) | !isundefined(pending) then
+    return false;
+  end;
+  for b : lane_t do
+    if lanes[b].queued > 0 | lanes[b].mode != L_IDLE | !isundefined(lanes[b].request.kind) then
+      return false;
+    end;
+    for s : slot_t do
+      if lanes[b].state[s] = HELD then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+function kept(h : label_t) : boolean;
+begin
+  if isundefined(answered[h]) then return false; end;
+  return answered[h] & isundefined(taken_by[h]);
+end;
+
+-- A bucket read through its links, or by its live flags after a bad
+-- predecessor, holds exactly the headers answered HDR_STORED and not taken.
+function drain_sound(b : lane_t) : boolean;
+var cursor : link_t;
+var found : boolean;
+begin
+  if scan[b] then
+    for s : slot_t do
+      if live[b][s] then
+        if lanes[b].state[s] = FREE then return false; end;
+        if !kept(lanes[b].word[s].label) then return false; end;
+      end;
+    end;
+    for h : label_t do
+      if kept(h) & bucket_of(h) = b then
+        found := false;
+        for s : slot_t do
+          if live[b][s] then
+            if lanes[b].word[s].label = h then found := true; end;
+          end;
+        end;
+        if !found then return false; end;
+      end;
+    end;
+    return true;
+  end;
+
+  cursor := lanes[b].head;
+  for h : label_t do
+    if kept(h) & bucket_of(h) = b then
+      if cursor = SLOTS then return false; end;
+      if lanes[b].word[cursor].label != h then return false; end;
+      cursor := lanes[b].word[cursor].next;
+    end;
+  end;
+  return cursor = SLOTS;
+end;
+
+-- ---------------------------------------------------------------- drain
+-- Every lane has applied its updates and released the slots they free.
+function settled() : boolean;
+begin
+  for b : lane_t do
+    if lanes[b].queued > 0 | lanes[b].mode != L_IDLE | !isundefined(lanes[b].request.kind) then
+      return false;
+    end;
+    for s : slot_t do
+      if lanes[b].state[s] = HELD then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+-- Each bucket is read through its links and the headers leave oldest
+-- first, then the posted receives. Both stores and every lane are then
+-- empty.
+procedure drain(d : label_t);
+var cursor : array [lane_t] of link_t;
+var oldest : label_t;
+var lane : lane_t;
+var ok : boolean;
+begin
+  for b : lane_t do cursor[b] := lanes[b].head; end;
+  ok := true;
+  for i : label_t do
+    undefine oldest;
+    for b : lane_t do
+      if cursor[b] != SLOTS then
+        if isundefined(oldest) then
+          oldest := lanes[b].word[cursor[b]].label;
+          lane := b;
+        elsif lanes[b].word[cursor[b]].label < oldest then
+          oldest := lanes[b].word[cursor[b]].label;
+          lane := b;
+        end;
+      end;
+    end;
+    if i < drain_unexp_n then
+      if isundefined(oldest) then
+        ok := false;
+      elsif oldest != drain_unexp[i] then
+        ok := false;
+      else
+        cursor[lane] := lanes[lane].word[cursor[lane]].next;
+      end;
+    elsif !isundefined(oldest) then
+      ok := false;
+    end;
+  end;
+  if !ok then error "drained headers differ from the linear-list model"; end;
+  if posted_n != drain_posted_n then error "drained receives differ from the linear-list model"; end;
+  for i : label_t do
+    if i < posted_n then
+      if posted[i] != drain_posted[i] then error "drained receives differ from the linear-list model"; end;
+    end;
+  end;
+
+  undefine posted;
+  posted_n := 0;
+  undefine drain_unexp;
+  undefine drain_posted;
+  drain_unexp_n := 0;
+  drain_posted_n := 0;
+  for b : lane_t do
+    assert reserved[b] = 0 "drain with a bucket slot reserved";
+    for s : slot_t do
+      lanes[b].state[s] := FREE;
+      lanes[b].free[s] := SLOTS - 1 - s;
+      undefine lanes[b].word[s];
+      undefine lanes[b].held_by[s];
+    end;
+    lanes[b].free_n := SLOTS;
+    lanes[b].head := SLOTS;
+    lanes[b].tail := SLOTS;
+    lanes[b].count := 0;
+    lanes[b].last_written := SLOTS;
+    undefine lanes[b].window;
+    undefine lanes[b].tail_image;
+  end;
+  emit(d, DRAIN_DONE, d, false);
 end;
 
 function resolve_ready() : boolean;
@@ -1010,6 +1449,8 @@ var r : label_t;
 begin
   if resolve_next >= arrived | !isundefined(append_req) then return false; end;
   r := resolve_next;
+  if fallback | fenced then return true; end;
+  if fields[r].kind = DRN then return r < p_next & (settled() | !IDLE_WAIT); end;
   if fields[r].kind = HDR then return r < p_next; end;
   if r >= issue_next then return false; end;
   for b : lane_t do
@@ -1021,7 +1462,17 @@ end;
 procedure resolve_step(var next_bound : bound_t);
 begin
   if resolve_ready() then
-    if fields[resolve_next].kind = HDR then
+    if fenced then
+      hand_back(resolve_next);
+      resolve_next := resolve_next + 1;
+    elsif fallback then
+      emit(resolve_next, (fields[resolve_next].kind = HDR ? HDR_RETURNED : RCV_RETURNED),
+           resolve_next, false);
+      resolve_next := resolve_next + 1;
+    elsif fields[resolve_next].kind = DRN then
+      drain(resolve_next);
+      resolve_next := resolve_next + 1;
+    elsif fields[resolve_next].kind = HDR then
       retire_header(resolve_next);
       resolve_next := resolve_next + 1;
     else
@@ -1042,6 +1493,25 @@ begin
   return n;
 end;
 
+-- Receives counted against each lane that r walks, r excluded.
+function lane_room(r : label_t) : boolean;
+var n : mark_t;
+begin
+  if !LANE_LIMIT then return true; end;
+  for b : lane_t do
+    if in_lane(r, b) then
+      n := 0;
+      for a : label_t do
+        if a >= resolve_next & a < r & fields[a].kind = RCV then
+          if in_lane(a, b) then n := n + 1; end;
+        end;
+      end;
+      if n >= 2 * K then return false; end;
+    end;
+  end;
+  return true;
+end;
+
 -- A header can satisfy both receives.
 function overlap(a : label_t; r : label_t) : boolean;
 begin
@@ -1053,10 +1523,11 @@ procedure issue_step();
 var r : label_t;
 var claimers : 0..OPS;
 begin
-  while issue_next < p_next & fields[issue_next].kind = HDR do
+  if fenced then return; end;
+  while issue_next < p_next & fields[issue_next].kind != RCV do
     issue_next := issue_next + 1;
   end;
-  if issue_next < p_next & unresolved_receives() < IN_FLIGHT then
+  if issue_next < p_next & unresolved_receives() < IN_FLIGHT & lane_room(issue_next) then
     r := issue_next;
     claimers := 0;
     for a : label_t do
@@ -1110,9 +1581,16 @@ begin
   if !isundefined(append_req) then return true; end;
   if p_next >= arrived then return false; end;
   l := p_next;
+  if fallback | fenced then return false; end;
+  if resolve_next < l then
+    if fields[l-1].kind = DRN then return false; end;
+  end;
+  if fields[l].kind = DRN then return resolve_next = l; end;
   if fields[l].kind = RCV | posted_hit(l) != OPS then return true; end;
   b := bucket_of(l);
-  return waiting_count() < WAITING & lanes[b].free_n > reserved[b];
+  if waiting_count() >= WAITING then return false; end;
+  if lanes[b].free_n > reserved[b] | !FALLBACK then return lanes[b].free_n > reserved[b]; end;
+  return resolve_next = l & (settled() | !RELEASE_WAIT);
 end;
 
 procedure posted_append(r : label_t);
@@ -1155,7 +1633,9 @@ begin
   end;
 
   l := p_next;
-  if fields[l].kind = RCV then
+  if fields[l].kind = DRN then
+    visit[l] := V_RESERVED;
+  elsif fields[l].kind = RCV then
     visit[l] := V_RESERVED;
   else
     p := posted_hit(l);
@@ -1177,9 +1657,13 @@ begin
       emit(l, HDR_MATCHED, partner, true);
     else
       b := bucket_of(l);
-      reserved[b] := reserved[b] + 1;
-      wait[l] := W_WAITING;
-      visit[l] := V_WAIT;
+      if lanes[b].free_n > reserved[b] then
+        reserved[b] := reserved[b] + 1;
+        wait[l] := W_WAITING;
+        visit[l] := V_WAIT;
+      else
+        visit[l] := V_FAILED;
+      end;
     end;
   end;
   p_next := p_next + 1;
@@ -1200,19 +1684,20 @@ begin
     end;
   end;
 
-  -- log entries and recent inserts no walk can still need
+  -- recent inserts and log entries no walk can still need
   for l : label_t do
-    if logged(l) then
-      if log[l].state = LOG_APPLIED & !walk_before(log[l].lane, l) then
-        undefine log[l];
-      end;
-    end;
     if !isundefined(wait[l]) then
       if wait[l] != W_WAITING then
-        if lanes[bucket_of(l)].applied > l & !walk_before(bucket_of(l), l) then
+        if !later(l, lanes[bucket_of(l)].applied, lanes[bucket_of(l)].number)
+         & !walk_before(bucket_of(l), l) then
           undefine wait[l];
           undefine slot_of[l];
         end;
+      end;
+    end;
+    if logged(l) then
+      if log[l].state = LOG_APPLIED & !walk_before(log[l].lane, l) then
+        undefine log[l];
       end;
     end;
   end;
@@ -1228,8 +1713,11 @@ begin
 end;
 
 -- The bound seen by the lanes in a cycle is the oldest first match that
--- the lanes had reported two cycles before.
+-- the lanes had reported BOUND_DELAY cycles before. A longer delay passes
+-- the bound through one stage per cycle, and only to a pass that was
+-- running when it was presented.
 procedure update_bound(var next_bound : bound_t);
+var last : 0..BOUND_DELAY;
 begin
   for r : label_t do
     if r >= resolve_next & r < issue_next then
@@ -1237,6 +1725,29 @@ begin
         undefine bound[r];
       else
         bound[r] := next_bound[r];
+      end;
+    end;
+  end;
+  if BOUND_DELAY > 2 then
+    last := BOUND_DELAY - 3;
+    for b : lane_t do
+      for r : label_t do
+        if !isundefined(bound_pipe[last][b][r]) then
+          if walk[r][b].state = RL_ACTIVE then
+            walk[r][b].bound := bound_pipe[last][b][r];
+          end;
+        end;
+      end;
+      for d := BOUND_DELAY to 1 by -1 do
+        if d <= last then bound_pipe[d][b] := bound_pipe[d-1][b]; end;
+      end;
+      undefine bound_pipe[0][b];
+      for r : label_t do
+        if r >= resolve_next & r < issue_next & fields[r].kind = RCV then
+          if !isundefined(bound[r]) & walk[r][b].state = RL_ACTIVE then
+            bound_pipe[0][b][r] := bound[r];
+          end;
+        end;
       end;
     end;
   end;
@@ -1275,8 +1786,12 @@ begin
   fields[l].kind := kind;
   fields[l].source := source;
   fields[l].tag := tag;
-  if tag = tags_used then tags_used := tags_used + 1; end;
-  if source < BANKS & source = sources_used then sources_used := sources_used + 1; end;
+  if kind = DRN then
+    drains := drains + 1;
+  else
+    if tag = tags_used then tags_used := tags_used + 1; end;
+    if source < BANKS & source = sources_used then sources_used := sources_used + 1; end;
+  end;
   reference(l);
   emitted[l] := false;
   arrived := arrived + 1;
@@ -1286,16 +1801,17 @@ end;
 -- source only if it is the lowest one not yet used.
 function arrival_allowed(kind : kind_t; source : source_t; tag : tag_t) : boolean;
 begin
-  if arrived >= OPS | arrived - resolve_next >= QUEUE then return false; end;
+  if arrived >= OPS | arrived - resolve_next >= QUEUE | fenced then return false; end;
+  if kind = DRN then return drains < DRAINS & source = 0 & tag = 0; end;
   if kind = HDR & source = BANKS then return false; end;
   if tag > tags_used then return false; end;
   if source < BANKS & source > sources_used then return false; end;
-  return !ref_overflows(kind, source, tag);
+  return FALLBACK | !ref_overflows(kind, source, tag);
 end;
 
 function work_pending() : boolean;
 begin
-  if resolve_next < arrived | !isundefined(append_req) then return true; end;
+  if resolve_next < arrived | !isundefined(append_req) | !isundefined(pending) then return true; end;
   for b : lane_t do
     if lanes[b].queued > 0 | lanes[b].mode != L_IDLE | !isundefined(lanes[b].request.kind) then
       return true;
@@ -1315,14 +1831,54 @@ begin
   return true;
 end;
 
+-- After a fence the lanes apply their queued updates in order, P ends a
+-- pending append and the resolve hands back the rest, all in one step,
+-- because nothing else runs any more and their order does not matter.
+procedure settle_fence();
+var l : label_t;
+begin
+  for b : lane_t do
+    if !isundefined(lanes[b].request.kind) then
+      apply_remove(b, lanes[b].request.label);
+      log[lanes[b].request.label].state := LOG_APPLIED;
+      undefine lanes[b].request;
+    end;
+    while lanes[b].queued > 0 do
+      l := lanes[b].queue[0].label;
+      dequeue(b);
+      if fields[l].kind = HDR then
+        apply_insert(b, l, log[l].slot);
+      else
+        apply_remove(b, l);
+      end;
+      log[l].state := LOG_APPLIED;
+    end;
+  end;
+  undefine pending;
+  if !isundefined(append_req) then
+    posted_append(append_req);
+    undefine append_req;
+  end;
+  while resolve_next < arrived do
+    hand_back(resolve_next);
+    resolve_next := resolve_next + 1;
+  end;
+  housekeeping();
+end;
+
 -- ---------------------------------------------------------------- one cycle
 -- Lanes step first and the resolve reads results they registered in an
 -- earlier cycle. Requests queued in a cycle reach a lane in the next one.
-procedure cycle(arrival : 0..2; source : source_t; tag : tag_t; p_go : boolean; r_go : boolean;
+procedure cycle(arrival : 0..3; source : source_t; tag : tag_t; p_go : boolean; r_go : boolean;
                 corrected : 0..BANKS);
 var next_bound : bound_t;
 begin
   moved := false;
+  if !isundefined(pending) then
+    if !fenced then enqueue(bucket_of(pending), REQ_INSERT, pending); end;
+    undefine pending;
+    moved := true;
+  end;
   sample_bound(next_bound);
 
   for b : lane_t do lane_step(b, corrected = b); end;
@@ -1331,6 +1887,7 @@ begin
   if p_go then posted_step(); end;
   if arrival = 1 then arrive(HDR, source, tag); moved := true; end;
   if arrival = 2 then arrive(RCV, source, tag); moved := true; end;
+  if arrival = 3 then arrive(DRN, source, tag); moved := true; end;
   housekeeping();
   update_bound(next_bound);
 
@@ -1352,6 +1909,7 @@ ruleset source : source_t; tag : tag_t do
     b := source;
     arrive(HDR, source, tag);
     s := allocate(b);
+    if FENCES > 0 then live[b][s] := true; end;
     apply_insert(b, arrived - 1, s);
     if !TAIL_HORIZON then stamp_next := arrived; end;
     p_next := arrived;
@@ -1362,13 +1920,25 @@ ruleset source : source_t; tag : tag_t do
   end;
 end;
 
-ruleset arrival : 0..2; source : source_t; tag : tag_t; p_go : boolean; r_go : boolean;
+ruleset bad : 0..BANKS do
+  rule "double-bit error fences the engine"
+    fences < FENCES & !fenced & updates_pending()
+  & (bad < BANKS -> removal_with_predecessor(bad))
+  ==>
+  begin
+    fence(bad);
+    settle_fence();
+  end;
+end;
+
+ruleset arrival : 0..3; source : source_t; tag : tag_t; p_go : boolean; r_go : boolean;
         corrected : 0..BANKS do
   rule "core cycle"
     (corrected < BANKS -> corrections < CORRECTIONS & lanes[corrected].mode = L_PASS)
   &     (arrival = 0 -> (source = 0 & tag = 0))
   & (arrival = 1 -> arrival_allowed(HDR, source, tag))
   & (arrival = 2 -> arrival_allowed(RCV, source, tag))
+  & (arrival = 3 -> arrival_allowed(DRN, source, tag))
   & (!p_go -> p_can_move())
   & (!r_go -> resolve_ready())
   & (arrival != 0 | work_pending() | resolve_next < arrived)
@@ -1385,6 +1955,19 @@ begin
   undefine ref_unexp;
   undefine ref_posted;
   undefine expected;
+  ref_fallback := false;
+  undefine drain_unexp;
+  undefine drain_posted;
+  drain_unexp_n := 0;
+  drain_posted_n := 0;
+  drains := 0;
+  fallback := false;
+  fenced := false;
+  fences := 0;
+  undefine live;
+  undefine bad_pred;
+  undefine answered;
+  undefine pending;
   undefine emitted;
   undefine last_label;
   undefine last_code;
@@ -1396,6 +1979,7 @@ begin
   undefine append_req;
   undefine walk;
   undefine bound;
+  undefine bound_pipe;
   undefine resumes;
   undefine limit;
   undefine log;
@@ -1413,6 +1997,10 @@ begin
   moved := false;
   for b : lane_t do
     reserved[b] := 0;
+    scan[b] := false;
+    if FENCES > 0 then
+      for s : slot_t do live[b][s] := false; end;
+    end;
     undefine lanes[b];
     for s : slot_t do
       lanes[b].state[s] := FREE;
@@ -1423,6 +2011,10 @@ begin
     lanes[b].tail := SLOTS;
     lanes[b].count := 0;
     lanes[b].applied := 0;
+    if NUMBERED then
+      lanes[b].number := SEQ_START;
+      lanes[b].issued := SEQ_START;
+    end;
     lanes[b].queued := 0;
     lanes[b].mode := L_IDLE;
     lanes[b].last_written := SLOTS;
@@ -1471,7 +2063,7 @@ begin
 end;
 
 invariant "bank lists sound (every live entry linked once, in arrival order)"
-  forall b : lane_t do bank_sound(b) end;
+  forall b : lane_t do scan[b] | bank_sound(b) end;
 
 function stores_agree() : boolean;
 var cursor : array [lane_t] of link_t;
@@ -1499,7 +2091,10 @@ begin
 end;
 
 invariant "stores agree with the linear-list model when idle"
-  idle() -> stores_agree();
+  (idle() & !fenced) -> stores_agree();
+
+invariant "fenced buckets hold exactly the headers stored and not taken"
+  fenced_quiet() -> forall b : lane_t do drain_sound(b) end;
 
 invariant "every operation has its result when idle"
   idle() -> forall l : label_t do l < arrived -> emitted[l] end;
