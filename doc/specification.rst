@@ -1935,7 +1935,8 @@ still makes every bucket-store access in operation order, one at a time
        the lane must not apply it to a key that already has a match, and
        that key still reports its spares. A lane applies a bound only to a
        pass that was running when the bound was presented, at most four
-       cycles later. The model checks a delay of two cycles. When the
+       cycles later. The model checks delays of two, three and four cycles, and
+       at four no key meets its bound. When the
        receive resumes, reports taken by earlier receives are dropped, the
        bound restarts from the receive's current choice, or is cleared when
        there is none, and the RESUME request carries it. With the bound kept,
@@ -1988,8 +1989,8 @@ still makes every bucket-store access in operation order, one at a time
        stamp room for that operation only at the same point. No later receive
        has been sent by then, so every held slot is released, and no header
        is handed back while a slot that it could use waits for release. The
-       release is modelled, and this wait is not, because the overlapped
-       model has no fallback.
+       release and this wait are model-checked, the wait in the fallback run
+       at a full bucket (overlap_fallback).
    * - E17
      - At most 2K receives are counted against a lane. A receive counts in
        every lane that it walks from the cycle its walk is sent until it
@@ -1999,13 +2000,13 @@ still makes every bucket-store access in operation order, one at a time
        2K covers, and the walk queue of a lane needs 2K entries. After the
        oldest marker still in use there are at most 2K - 1 removals and 16
        inserts (E13), so the live update numbers of a lane span fewer than
-       the 128 that the comparison of E9 allows. Not modelled at this size,
-       because the model allows three unresolved receives in the whole
-       engine.
+       the 128 that the comparison of E9 allows. Model-checked at K = 1
+       (overlap_lanes).
    * - E18
      - DRAIN and REARM start only when every earlier operation has retired,
        every lane is idle (both queues empty, no pass or update running) and
-       every slot waiting for release has been released. Not modelled.
+       every slot waiting for release has been released. Model-checked for
+       DRAIN (overlap_drain).
    * - E19
      - When the engine fences, each lane applies the updates already queued,
        in order, and drops its walks and resumes. A removal whose predecessor
@@ -2014,7 +2015,9 @@ still makes every bucket-store access in operation order, one at a time
        slot is cleared in the handle RAM when its receive resolves, so the
        slot scan never emits a header that was delivered, and every header
        answered HDR_STORED has its insert queued before the answer, so the
-       drain finds it. Not modelled.
+       drain finds it. Model-checked with one fence per run (overlap_fence).
+       Clearing the live flag at release instead of at resolve also passed
+       there, because the drain waits for every release.
 
 The overlapped bucket side was checked with the parameters in the following
 table. M and S are smaller than in the design so that a key stops short of
@@ -3059,13 +3062,23 @@ closed is not reused.
        before the check of the words read for the answer. The top-level
        handle case (ecc_handle) reads a damaged handle word in a drain.
    * - K31
-     - Rules E16 (the reservation wait), E17 (at most 2K receives counted
-       against a lane), E18, E19, the wrap of the 8-bit update numbers, the
-       four-cycle bound delay and forwarding from the write stages are not
-       model-checked. The overlap_horizon counterexample and the cases of
-       design review OR-2 to OR-10 have no engine tests yet.
-     - Kept out of the overlapped model to stay within five minutes, and the
-       engine cases wait for the RTL of the resolve stage.
+     - E16 to E19, the lane count of E17 (at K = 1), the wrap of the update
+       numbers (modulo 8) and bound delays of three and four cycles are
+       model-checked, each in a run of its own, with one DRAIN or one fence
+       per run and fallback only at a full bucket; at a delay of four no key
+       meets its bound. Forwarding from the write stages, a drain in
+       fallback or after a fence, the re-arm and the stamp room are not
+       model-checked, and the groups were never run together. The
+       overlap_horizon counterexample and design review OR-2 to OR-10 have
+       engine cases, which pass on the serial engine and there check only
+       order and content. No case covers the stamp room of OR-8, a bound
+       landing on a resume (OR-5), a removal that meets a double-bit error
+       in its predecessor (OR-10), the successor and tail flag of the lane's
+       records (OR-3), or the new model counterexamples.
+     - Each group alone takes 2.1 to 2.8 million states, up to 259 s on two
+       threads, close to the five-minute limit of a model run. The engine
+       cases can show an overlap only once the resolve stage is in the
+       engine.
    * - K33
      - The QSPI pin paths exceeded the allocation of the interface budget on
        every routed seed of commit 8d045d3: 2.02 to 2.23 ns from the pins to
