@@ -2459,9 +2459,9 @@ the shift reads already issued (Posted side and bucket side).
 The measured latencies by head lane are given in the following table. The
 single hit is the top-level ``latency`` test, and both pairs are the
 ``latency_pair`` test, which times the later header of each pair. Both tests
-ran on the RTL of the transmit loop change (merged in commit 7501fe6) and,
-separately, on the posted search pipeline, which keeps every cycle of the hit
-path (Posted search pipeline), and both gave the figures below. The third of
+ran on the RTL of commit 2b7b01a, which holds the shorter transmit loop and
+the posted search pipeline (Posted search pipeline), and gave the figures
+below. The third of
 three headers one flit apart was measured with a copy of the top-level
 testbench on the RTL of commit 3dfadfa before its last timing edits, and that
 copy is not part of the repository.
