@@ -1216,51 +1216,56 @@ Bucket lanes
 
 Every bank is served by its own lane (``match_lane``), which is placed beside
 the bank's three blocks. The lane holds the bucket's head window, tail slot,
-count and tail image, a registered copy of the keys that it compares, its own
-SEC-DED decoder and encoder, and two request queues. The engine sends it walks
-and updates, and the lane answers with compact match records. No bank word
-leaves the lane except drain data, which uses a narrow port of its own. The
-lane is a unit on its own and is not yet instantiated by ``engine``.
+count and tail image, the keys of the running pass, its own SEC-DED decoder
+and encoder, and two request queues. The engine sends it walks, resumes and
+updates, one key or one update per request, and the lane answers with compact
+match records. No bank word leaves the lane except drain data, which uses a
+narrow port of its own. The lane has a pass unit, which reads the bank, and an
+update unit, which can write beside a running pass (rule E8). The lane is a
+unit on its own and is not yet instantiated by ``engine``.
 
 The parameters of the lane are given in the following table.
 
 ==================  =======  ====================================================
 Parameter           Default  Meaning
 ==================  =======  ====================================================
-``WINDOW_DEPTH``    1        W, entries of the head window, 1 to 8
-``KEYS``            2        K, keys compared in one pass
-``SPARE_DEPTH``     3        S, entries compared behind a key's first match, 0 to 7
-``MATCH_LIMIT``     4        M, matches reported per key and pass, 1 to 7
+``WINDOW_DEPTH``    1        W, entries of the head window. The lane is built for
+                             W = 1 only, and another value stops elaboration
+``KEYS``            3        K, walk and resume keys compared in one pass, 1 to 4
 ``OP_BITS``         7        width of an operation tag
-``SEQ_BITS``        8        width of an update sequence number
+``SEQ_BITS``        8        width of an update sequence number, compared modulo
+                             2^SEQ_BITS
 ==================  =======  ====================================================
+
+Each key carries its own match limit and spare depth (rule E10), so the lane
+has no parameter for either.
 
 Lane state
 ~~~~~~~~~~
 
 The bucket is a singly linked list in arrival order. The last entry links to
 itself, so every word shows whether it is the tail, and an entry that was
-removed as the tail still ends a walk that reaches it. The bank is always
-current. The head window holds copies of the first min(W, count) entries in
-list order, each with its match fields, stamp, slot and next link, and the
-tail image holds a copy of the tail entry. Neither copy carries check bits.
-The head is the slot of window position 0. A window entry loaded from an
+removed as the tail still ends a walk that reaches it. The head window holds a
+copy of the first entry with its match fields, stamp, slot, next link and check
+bits. The tail image holds the stamp and check bits of the tail entry, whose
+slot is ``tail_slot``. The lane also keeps the slot, next link, check bits and
+stamp bit 0 of the last word that it wrote to the bank (the last written word). The
+head is the slot of the window entry. A window entry loaded from an
 uncorrectable word is marked bad.
 
-The marker is the sequence number of the last INSERT, REMOVE or CLEAR that
-the lane has applied, and it is 0 after reset. An update counts as applied
-when head, tail, count, tail image and window show it and its last bank write
-has been issued, and every read that starts after that returns the written
-words. A pass records the marker when it starts, and every record of the pass
-carries it.
+The marker is the sequence number of the last INSERT, REMOVE or CLEAR that the
+lane has applied, and it is 0 after reset. An update counts as applied when
+head, tail, count, tail image and window show it and its last bank write has
+been issued, and every read that starts after that returns the written words.
+A pass records the marker when it starts, and every record of the pass carries
+it.
 
 Request port
 ~~~~~~~~~~~~
 
 The lane registers every input before it uses it. A request is one cycle with
-``req_valid`` set. The request fields are given in the following table, where
-a field of key k occupies the k-th slice of its bus, key 0 in the least
-significant bits.
+``req_valid`` set, and it carries one key or one update. The request fields
+are given in the following table.
 
 ========================  ==============  ==========================================================
 Port                      Width           Meaning
@@ -1270,24 +1275,31 @@ Port                      Width           Meaning
 ``req_valid``             1               request in this cycle
 ``req_op``                3               0 WALK, 1 RESUME, 2 INSERT, 3 REMOVE, 4 REFILL, 5 DRAIN,
                                           6 SCRUB, 7 CLEAR
-``req_key_valid``         K               key k takes part in the pass
-``req_key_op``            K x OP_BITS     operation tag of key k, returned in every record
-``req_key_all``           K               key k matches every entry (drain order)
-``req_key_comm``          K x 16          communicator
-``req_key_src``           K x 16          source rank
-``req_key_any_src``       K               any-source, ``req_key_src`` ignored
-``req_key_tag``           K x 31          tag
-``req_key_any_tag``       K               any-tag, ``req_key_tag`` ignored
-``req_key_bounded``       K               key k starts with a bound
-``req_key_bound``         K x 28          stamp of the bound
-``req_stamp``             28              WALK and RESUME: horizon. INSERT: stamp of the new entry
+``req_tag_op``            OP_BITS         WALK, RESUME: operation tag of the key, returned in
+                                          every record of its pass
+``req_all``               1               WALK, RESUME: the key matches every entry (drain order)
+``req_comm``              16              WALK, RESUME: communicator of the key. INSERT: of the
+                                          new entry
+``req_src``               16              WALK, RESUME: source rank of the key. INSERT: of the
+                                          new entry
+``req_tag``               31              WALK, RESUME: tag of the key. INSERT: of the new entry
+``req_any_src``           1               WALK, RESUME: any-source, ``req_src`` ignored
+``req_any_tag``           1               WALK, RESUME: any-tag, ``req_tag`` ignored
+``req_limit``             3               WALK, RESUME: match limit M of the key, 1 to 7
+``req_spare``             3               WALK, RESUME: spare depth S of the key, 0 to 7
+``req_bounded``           1               WALK, RESUME: the key starts with a bound
+``req_bound``             28              WALK, RESUME: stamp of the bound
+``req_head``              1               RESUME: start at the head, ``req_slot`` ignored
+``req_stamp``             28              INSERT: stamp of the new entry. RESUME: horizon of the
+                                          key in this lane
 ``req_slot``              9               RESUME: entry to continue after. INSERT: slot of the new
                                           entry. REMOVE: removed entry X. DRAIN, SCRUB: slot read
 ``req_pred``              9               REMOVE: predecessor P of X
 ``req_pred_head``         1               REMOVE: X is the head, ``req_pred`` ignored
 ``req_next``              9               REMOVE: successor of X
 ``req_next_none``         1               REMOVE: X is the tail, ``req_next`` ignored
-``req_seq``               SEQ_BITS        INSERT, REMOVE, CLEAR: sequence number
+``req_seq``               SEQ_BITS        INSERT, REMOVE, CLEAR: sequence number. RESUME: marker
+                                          of the key in this lane, returned as ``res_marker``
 ``bound_valid``           1               lower the bound of a running key
 ``bound_op``              OP_BITS         operation tag of that key
 ``bound_stamp``           28              new bound
@@ -1297,63 +1309,87 @@ Port                      Width           Meaning
                                           0 to 7 (check, stamp, stamp, next, next, tag, src, comm)
 ========================  ==============  ==========================================================
 
-An INSERT takes the match fields of its new entry from key 0 (``req_key_comm``,
-``req_key_src`` and ``req_key_tag``). WALK and RESUME enter the walk queue,
-every other request enters the update queue, and each queue holds 16
-requests. ``walk_ready`` and ``update_ready`` are registered, and each is
-asserted while its queue and the input register together hold at most 13
-requests. A request may be presented in cycle n only if the ready of its
-queue was asserted in cycle n or in cycle n - 1, so the engine can register
-the ready signal before using it. Both are negated during reset and in the
-first cycle after it.
+WALK and RESUME enter the walk queue, every other request enters the update
+queue, and each queue holds 16 requests. Up to K walks more leave the walk
+queue early and wait as the staged keys of the next pass, so the lane accepts
+16 + K walks while no pass starts. The walk queue needs 2K, because the engine
+never counts more than 2K receives against one lane (rule E17).
+``walk_ready`` and ``update_ready`` are registered, and each is asserted while
+its queue and the input register together hold at most 13 requests. A request
+may be presented in cycle n only if the ready of its queue was asserted in
+cycle n or in cycle n - 1, so the engine can register the ready signal before
+using it. Both are negated during reset and in the first cycle after it.
 
-An armed fault is applied to the next bank word that the lane writes, which
-can also be the lane's own write-back of a corrected word (Errors). A fault
-taken by a write-back makes the restarted read fail again and ends the pass
-with ERROR.
+An armed fault is applied to the next full word that the lane writes, which is
+the new entry of an INSERT, a predecessor word that was read, or the lane's own
+write-back of a corrected word (Errors). Relinks do not take it. A later relink
+of the same word rewrites bits 0 to 8 and 36 to 44 with correct values, so it
+removes a flipped bit there, and a double fault at positions 8, 35 or 44
+(values 1, 2 and 4) becomes a single one. A fault taken by a write-back makes
+the restarted read fail again and ends the pass with ERROR.
 
 Service order
 ~~~~~~~~~~~~~
 
-The lane runs one pass or one update at a time. Whenever it is free, it
-starts the oldest update if there is one and otherwise the oldest walk or
-resume. Updates are therefore applied in the order received and passes start
-in the order received, and every update overtakes the walks that have not
-started. A pass that has started runs to its end, and updates received
-meanwhile wait for it.
+Updates are applied one after another in the order received. An update
+starts when it has been at the head of the update queue for a cycle and the
+previous update's last write has left the first write stage. An update that
+needs no bank read runs beside a running pass and uses only the write port,
+where writes beside a pass are issued one at a time. These are an INSERT, a REMOVE whose predecessor word is held (Updates), a
+REMOVE of the head that needs no refill, a CLEAR
+(which the engine sends only while the lane is idle) and a REFILL of an empty
+bucket. An update that reads the bank, and every update behind it, waits until
+the running pass has ended.
 
-Walks and resumes
-~~~~~~~~~~~~~~~~~
+A pass starts only when the update queue is empty and no update is in
+progress, so every update received before the pass started is in the bank
+that it reads. Updates therefore overtake every walk and resume that has not
+started. A pass that has started runs to its end.
 
-A WALK compares the window entries first, one per cycle, and then reads the
-bank from the entry behind the window, one entry per cycle, following next
-links until the tail. Every entry of the pass is compared against every valid
-key. A RESUME reads the entry given in ``req_slot`` and continues from its
-next link. That entry itself is not compared, but if it is a tail, every key
-ends at it with reason TAIL. A RESUME may name a removed entry as long as its
-slot has not been written since, which the engine's deferred release gives.
+Passes
+~~~~~~
 
-A key satisfies an entry when ``req_key_all`` is set, or when the
-communicators are equal, the sources are equal or the key is any-source, and
-the tags are equal or the key is any-tag. Stamp a is older than stamp b when
-bit 27 of (a - b) mod 2^28 is set. This agrees with the rule of Arrival stamps
-for every pair of live stamps, and it also holds for a horizon that lies
-exactly 2^27 after the oldest live stamp. Each valid key goes through the
+A WALK pass takes up to K WALK requests from the head of the walk queue, as
+many as are there and consecutive. A RESUME is always a pass of its own, and a
+WALK behind a RESUME waits for the next pass. Key position k of a pass holds
+the k-th request taken, key 0 being the oldest. Positions without a request
+are unused, and every record carries zero match and end bits for them.
+
+At the start of a WALK pass the lane takes the marker and the horizon of the
+pass. The horizon is the stamp of the tail entry at that moment (the tail
+image), or none when the bucket is empty. A RESUME takes its horizon from
+``req_stamp`` and the marker returned in its records from ``req_seq``. A WALK
+of an empty bucket, and a RESUME from the head of an empty bucket, end every
+key with reason TAIL on one record without an entry.
+
+A WALK compares the window entry first and then reads the bank from the entry
+behind it, one entry per cycle, following next links. A RESUME with
+``req_head`` set starts in the same way. A RESUME with ``req_head`` clear
+reads the entry given in ``req_slot`` and continues from its next link. That
+entry itself is not compared, but if it is a tail, every key ends at it with
+reason TAIL. A RESUME may name a removed entry as long as its slot has not
+been written since, which the engine's deferred release gives.
+
+A key satisfies an entry when ``req_all`` is set, or when the communicators
+are equal, the sources are equal or the key is any-source, and the tags are
+equal or the key is any-tag. Stamp a is older than stamp b when bit 27 of
+(a - b) mod 2^28 is set, and b is then newer than a. Each key goes through the
 entries of the pass in list order and takes the first of the following steps
 that applies.
 
-1. An entry whose stamp is not older than the horizon ends the key with
-   reason HORIZON. The entry is not compared.
-2. An entry newer than the key's bound, when the key has one, ends the key
-   with reason BOUND. The entry is not compared.
+1. An entry newer than the horizon ends the key with reason HORIZON. The entry
+   is not compared. The tail entry at the start of a WALK pass has the horizon
+   as its stamp, so it is compared.
+2. When the key has no match yet and has a bound, an entry newer than the
+   bound ends the key with reason BOUND. The entry is not compared.
 3. Otherwise the entry is compared, and a satisfied entry is reported as a
    match. The key then ends at this entry with reason TAIL if the entry is
-   the tail, LIMIT if it has now reported M matches, or SPARE if S entries
-   have been compared since its first match.
+   the tail, LIMIT if it has now reported ``req_limit`` matches, or SPARE if
+   ``req_spare`` entries have been compared since its first match.
 
-A key with S = 0 thus ends at its first match. A key ends exactly once per
-pass. The pass ends when every valid key has ended. A WALK of an empty bucket
-ends every key with reason TAIL on a record without an entry.
+A key with ``req_spare`` = 0 thus ends at its first match, and a key that has
+a match ignores its bound and still reports its spares (rule E11). A key ends
+exactly once per pass, and the pass ends when every key has ended.
 
 ``bound_valid`` replaces the bound of every key of the running pass whose
 operation tag equals ``bound_op``, and the key counts as bounded from then on.
@@ -1368,8 +1404,8 @@ Results
 
 A pass sends one record for every entry at which at least one key matched or
 ended, in list order, and records of different passes never interleave. The
-record ports are given in the following table. All outputs of the lane are
-registered.
+record ports and status outputs are given in the following table. All outputs
+of the lane are registered.
 
 ========================  ==============  ==========================================================
 Port                      Width           Meaning
@@ -1378,7 +1414,11 @@ Port                      Width           Meaning
 ``update_ready``          1               the update queue accepts a request
 ``res_valid``             1               record in this cycle
 ``res_marker``            SEQ_BITS        marker of the pass
-``res_key_op``            K x OP_BITS     operation tags of the pass
+``res_resume``            1               the record belongs to a RESUME pass
+``res_horizon``           28              horizon of the pass
+``res_horizon_none``      1               the pass has no horizon (WALK of an empty bucket)
+``res_key_op``            K x OP_BITS     operation tag of key k, key 0 in the least significant
+                                          bits
 ``res_key_match``         K               the entry is a match of key k
 ``res_key_end``           K               key k ended at this entry
 ``res_key_reason``        K x 3           reason of the end: 0 TAIL, 1 HORIZON, 2 BOUND, 3 LIMIT,
@@ -1387,6 +1427,9 @@ Port                      Width           Meaning
 ``res_slot``              9               slot of the entry
 ``res_pred``              9               slot of its predecessor in the walk
 ``res_pred_head``         1               the entry was the head when the pass started
+``res_next``              9               successor slot of the entry as read, its own slot when it
+                                          is the tail
+``res_tail``              1               the entry was the tail as read
 ``res_stamp``             28              stamp of the entry
 ``data_valid``            1               drain or scrub beat in this cycle
 ``data_scrub``            1               the beat answers a SCRUB
@@ -1398,58 +1441,83 @@ Port                      Width           Meaning
 ``data_single``           1               the word had a corrected error
 ``data_double``           1               the word is uncorrectable
 ``marker``                SEQ_BITS        last update applied
-``idle``                  1               both queues empty, no pass or update in progress
+``idle``                  1               both queues empty, no pass or update in progress, no
+                                          write pending
 ``count``                 10              entries in the bucket
 ``head_valid``            1               the bucket is not empty
 ``head_slot``             9               slot of the head, valid with ``head_valid``
-``head_stamp``            28              stamp of the head, valid with ``head_valid``
+``head_stamp``            28              stamp of the head, valid with ``head_valid`` while the
+                                          lane is idle
 ``tail_slot``             9               slot of the tail, valid while ``count`` is not zero
+``tail_stamp``            28              stamp of the tail, valid while ``count`` is not zero
 ``ecc_corrected``         1               one pulse for every bank read that corrected an error
 ``ecc_uncorrected``       1               one pulse for every uncorrectable bank read and every bad
                                           window entry compared
 ========================  ==============  ==========================================================
 
-The predecessor of window position 0 is the head flag. The predecessor of the
-first entry read after a RESUME is the entry named in the RESUME, and the
-record of that named entry itself, sent only when it is a tail, carries its
-own slot as predecessor. A key sends nothing after its end, and a record whose
-end bits are all zero carries at least one match. ``res_stamp`` is the stamp
-as read, which is not checked for an entry that ends the keys with ERROR.
+The predecessor of the window entry is the head flag. The predecessor of the
+first entry read after a RESUME from a slot is the entry named in the RESUME,
+and the record of that named entry itself, sent only when it is a tail,
+carries its own slot as predecessor. A key sends nothing after its end, and a
+record whose end bits are all zero carries at least one match. ``res_stamp``
+is the stamp as read, which is not checked for an entry that ends the keys
+with ERROR. ``res_slot``, ``res_pred``, ``res_next``, ``res_tail`` and
+``res_stamp`` are not defined on a record without an entry.
+
+Updates that run beside a pass can change the words that it reads, and the
+records of a pass are those of a walk over the list as it stood at its marker,
+with the following two exceptions. An entry that an update after the marker
+removed can be absent, because the pass read its predecessor's new link, and a
+predecessor that became the tail that way can end the keys with TAIL. An entry
+that was the tail at the marker can show a successor linked by a later INSERT
+(``res_tail`` clear). The pass then goes on to that successor, which is newer
+than the horizon and ends the remaining keys with HORIZON. ``res_next`` and
+``res_tail`` always describe the word as the pass read it.
 
 Updates
 ~~~~~~~
 
 The updates are given in the following table. Bank writes go through two
-register stages and the encoder. A read is started only while the first
-stage is empty, so it reaches the bank after every earlier write and never
-returns a word older than the last write.
+register stages and the encoder. A full write writes the whole word. A relink
+writes only the next link and the check field, whose new value follows from
+the held check bits of the word and the change of its link, so a relink needs
+no read of the word that it changes.
 
 ==========  ==============================================================================
 Request     Effect
 ==========  ==============================================================================
 INSERT      Writes the new entry, linked to itself, into ``req_slot``. If the bucket was
-            not empty, writes the old tail's word from the tail image with the new link.
-            Updates tail, count, tail image and, while the window is not full, the
-            window.
+            not empty, relinks the old tail to the new slot from the tail image.
+            Updates tail, count and tail image, and loads the window when the bucket
+            was empty. Write-only.
 REMOVE      When X is the head, the head advances to ``req_next`` without a write and
-            the window is refilled with one read. Otherwise P's word is written with
-            X's successor, or with a link to itself when X is the tail. P's word comes
-            from the window when P is held there, or else from a read of P. P is never
-            the tail, so the tail image is not a source. A removal from the window
-            shifts the window and refills it with one read. X's word is not written.
-REFILL      Reloads the window from the bank, starting at the head.
+            the window is refilled with one read of the new head. The refill is left
+            out when the next update in the queue is also a REMOVE of the head, and
+            when X was the only entry. Otherwise P is relinked to X's successor, or to
+            itself when X is the tail. P's word is held when X is not the tail and P
+            is the window entry or the last written word. A held word is relinked,
+            and a word that is read is written whole. When X is the tail, P's word is
+            read and becomes the tail image. X's word is not written.
+REFILL      Reloads the window from the bank with one read of the head.
 DRAIN       Reads ``req_slot`` and sends the corrected word in three beats.
 SCRUB       Reads ``req_slot``. A word with a corrected error is written back corrected,
             and one beat reports the outcome.
 CLEAR       Empties the bucket and the window and sets the marker to ``req_seq``.
 ==========  ==============================================================================
 
+A read is started only when the first write stage is empty, so it returns
+every word written before it, and the bank never sees a read and a write of one
+address in the same cycle. A write beside a pass is held for a cycle whenever
+the pass may read its slot in that cycle, and the pass then reads the word as
+it was.
+
 The engine must keep the following rules, and the lane does not check them.
 An INSERT names a slot that is not in the bucket, with a stamp newer than
 every entry of the bucket. A REMOVE names an entry X of the bucket, its
 current predecessor and its current successor as they stand after every
 earlier update, which the engine obtains from its relink log. A CLEAR is sent
-only while the lane is idle. Operation tags are distinct within a pass.
+only while the lane is idle. Operation tags are distinct among the keys of the
+walk queue and the running pass. ``req_limit`` is never 0.
 
 Errors
 ~~~~~~
@@ -1457,13 +1525,17 @@ Errors
 The decoder checks every word read from the bank one stage after the read,
 off the walk loop. A single-bit error in an entry of a pass stops the pass
 before that entry takes effect, the corrected word is written back, and the
-pass restarts at that entry, so no record is sent for the faulty read. If the
+pass restarts at that entry, so no record is sent for the faulty read. A word
+that was written beside the pass after the faulty read is read again without a
+write-back, because the write-back would undo that write. If the
 entry shows an error again after the write-back, or the error is
 uncorrectable, every running key ends at that entry with reason ERROR. A bad
 window entry ends the keys in the same way. An uncorrectable predecessor
 word is left unwritten, and an uncorrectable refill word enters the window
-as a bad entry. A corrected refill word is not written back, so the scrubber
-finds it again. The engine fences itself on ``ecc_uncorrected``.
+as a bad entry. A predecessor word that was read is written whole, so a
+corrected error in it is removed, but a corrected refill word is not written
+back, and the scrubber finds it again. The engine fences itself on
+``ecc_uncorrected``.
 
 Pass timing
 ~~~~~~~~~~~
@@ -1473,68 +1545,85 @@ multiplexer to the read address, with the second input held in a register,
 so a pass reads one entry per cycle. The key compares, the stamp checks and
 the decoder take one register stage, and the decision another, so a pass
 reads up to three entries beyond the entry at which it ends and discards
-them.
-A request presented in cycle n enters its queue in cycle n + 2 and can start
-in that cycle at the earliest.
+them. A walk presented in cycle n is staged in cycle n + 2, and its pass can
+start in cycle n + 3 at the earliest. An update presented in cycle n can start
+in cycle n + 3.
 
-The cycles that the lane spends on each request, from its start to the start
-of the next request, are given in the following table. Here n is the number
-of bank entries read up to the one at which the pass ends. The cycle counts
-follow from the RTL, and the measured figures are steady-state intervals from
-the unit testbench at W = 1 and K = 2 (RTL of commit 0c22295).
+The cycles of each request are given in the following table, where n is the
+number of bank entries read up to the one at which the pass ends. The
+measured figures are steady-state averages from the smoke testbench
+(tb/unit/tb_match_lane_smoke.v) at W = 1 and K = 3 on the RTL of this change,
+with walks always waiting. For an update, the measured figure is the growth
+of the interval between two pass starts when one such update (or the pair
+named) is sent with every pass, which ends at bank entry 8 and takes 12
+cycles alone.
 
-=============================================  ===========================  =========================
-Request                                        Cycles                       Measured
-=============================================  ===========================  =========================
-WALK                                           W + n + 3                    4, 5, 12 for n = 0, 1, 8
-RESUME, named entry not counted in n           n + 5                        5 for n = 0
-INSERT into an empty bucket                    1
-INSERT behind a tail                           2                            2
-REMOVE of the head, with refill read           5                            5
-REMOVE behind the window, P read               5 + 1                        6
-REMOVE with P in the window, no refill         1
-DRAIN                                          7
-SCRUB                                          5, written back 5 + 1
-=============================================  ===========================  =========================
+=============================================  ==============================  ==========================
+Request                                        Cycles                          Measured
+=============================================  ==============================  ==========================
+WALK pass of up to K keys                      W + n + 3                       4, 5, 12 for n = 0, 1, 8
+RESUME from a slot, named entry not in n       n + 5                           13 for n = 8
+INSERT                                         0 while a pass runs, 4 alone    2.5
+REMOVE with P the window entry                 0 while a pass runs             0.5
+two REMOVEs with P the last written word       0 while a pass runs             3.8
+REMOVE with P read                             6 after the pass, 7 alone       6.4
+REMOVE of the head with refill                 5 after the pass                5.0
+two REMOVEs of the head                        5 after the pass                6.4
+=============================================  ==============================  ==========================
 
-A read waits one cycle after the last write ahead of it (the + 1 above),
-because the write path has two register stages and the bank never sees a read
-and a write of one address in the same cycle. With W = 1, K = 2, M = 4 and
-S = 3, two identical receives that match at entry 8 share a pass of 1 + 10 + 3
-= 14 cycles, and their two removals with predecessor reads add 12, so the
-lane spends about 13 cycles per receive against the six of Rates.
+An update that arrives while no pass runs, or whose writes are not all issued
+when the running pass ends, holds the next pass until its last write has left
+the first write stage, so a write-only update costs cycles on average although
+it costs none beside a pass. A read for an update passes the bank output, the
+decoder and the check stage before its write is issued, which takes six cycles
+from the end of the pass to the start of the next one for a predecessor read
+and five for a refill. Rates, Overlapped bucket side, assumes two and three
+(Known issues). Writes beside a pass are issued one at a time, so an INSERT
+takes about seven cycles from its arrival to its last write while a pass runs.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The lane was synthesized and placed and routed alone at 120 MHz, seed 1, on
-the RTL of commit 0c22295, with flow/ooc.sh as flow/run_ooc.sh calls it for
-``make ooc`` (the other units of ``make ooc`` were not run). The results are
-given in the following table.
+The lane was synthesized and placed and routed alone at 120 MHz with
+flow/ooc.sh as flow/run_ooc.sh calls it for ``make ooc`` (the other units of
+``make ooc`` were not run), on the RTL of this change. The results are given
+in the following table.
 
-===============================  ==========================  ==========================
-Figure                           K = 2 (default)             K = 3
-===============================  ==========================  ==========================
-LUT4                             1,861                       1,989
-TRELLIS_FF                       1,798                       2,025
-TRELLIS_DPR16X4 (queues)         94                          120
-CCU2C                            77                          91
-EBR (DP16KD)                     3                           3
-Logic cells, nextpnr             2,637                       2,953
-Routed Fmax, seed 1              129.00 MHz                  136.91 MHz
-===============================  ==========================  ==========================
+===============================  ==========================
+Figure                           K = 3 (default)
+===============================  ==========================
+LUT4                             1,618
+TRELLIS_FF                       2,026
+TRELLIS_DPR16X4 (queues)         68
+CCU2C                            91
+EBR (DP16KD)                     3
+Logic cells, nextpnr             2,270
+Routed Fmax, seeds 1, 2, 3       128.17, 126.12, 124.67 MHz
+===============================  ==========================
 
-At K = 2 the worst routed path runs from the bucket count through a carry
-chain compare and five LUT4 levels to the enable of the register that holds
-the update at the head of its queue, 7.75 ns of which 72% is routing. Seeds 2
-and 3 give 126.06 and 140.67 MHz. No register-to-register path in the
-synthesized netlist has more than seven LUT levels, counting a carry chain or
-a distributed RAM read as one. Thirty-two lanes at K = 2 would take about
-84,400 logic cells, more than the 83,640 of the device, so the lane has to
-shrink before every engine can use it. Its largest items are the two request
-queues (about 600 logic cells), the bank write multiplexer, the decoder
-(about 180 LUT4) and, per key, about 130 LUT4, 230 flip-flops and 26
-distributed RAM cells (K = 3 against K = 2).
+The worst routed path of seed 1 runs from the entry stage through the decoder
+to the corrected word of the check stage (eight LUT4, 7.80 ns, of which 5.97 ns
+is routing). Seeds 2 and 3 end at the update queue, from its read pointer
+through the distributed RAM and the update decode to the enables of the relink
+registers (7.93 ns) and back to the read address of the queue (8.02 ns). The
+path from the bank output (4.1 ns clock-to-out) through the next-field compare
+to the write hold flags has two LUT4. No register-to-register path in the synthesized netlist has more than
+eight LUT4 levels, counting a carry chain as one, except the update queue's
+read pointer and start flag, which have eight behind a distributed RAM read.
+
+The lane at K = 3 is 23% smaller than the first version (2,953 logic cells),
+and 32 lanes would take about 72,600 of the 83,640 logic cells of the device,
+so the lane still does not fit beside the rest (Known issues). The logic cells
+are shared out as follows: the two request queues in distributed RAM 408 (the
+walk queue is 155 bits wide and the update queue 111), the decoder about 245,
+the three key compares about 180, the bound checks and the bound multiplexers
+of the running keys about 205, the encoder and the relink check bits about
+150, the drain beats 74, the write and read-start multiplexers about 145, and
+the control, counters and stale-write checks the rest.
+The levers applied are one-key requests, queues in distributed RAM, one set of
+key compares for the window entry and the bank word, relinks that write only
+the next link and the check field from held check bits, no word copy outside
+the window, and an update queue read in place.
 
 Walk and oldest tree
 --------------------

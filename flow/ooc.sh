@@ -2,7 +2,7 @@
 # ============================================================================
 # ooc.sh : out-of-context synthesis and timing of one unit
 # ============================================================================
-# usage: flow/ooc.sh <top> <MHz> <out_dir> <source>...
+# usage: flow/ooc.sh <top> <MHz> <out_dir> <source>...   (OOC_SEED, default 1)
 set -eu
 
 top=$1
@@ -26,7 +26,7 @@ context=--out-of-context
 set +e
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 $context \
     --json "$out/$top.json" --freq "$freq" \
-    --placer static --seed 1 \
+    --placer static --seed "${OOC_SEED:-1}" \
     --report "$out/report.json" \
     --log "$out/nextpnr.log" > "$out/stdout.txt" 2>&1
 status=$?

@@ -32,15 +32,36 @@ flow/ooc.sh link_core   120 "$out/link_core"   $link   > "$out.link_core.txt" 2>
 OOC_LPF="$out/link_phy.lpf" \
     flow/ooc.sh ooc_link_phy 200 "$out/ooc_link_phy" $phy > "$out.ooc_link_phy.txt" 2>&1 &
 wait
-flow/ooc.sh match_lane  120 "$out/match_lane"  $lane   > "$out.match_lane.txt" 2>&1
+
+# ---------------------------------------------------------------- bucket lane on three seeds
+for seed in 1 2 3; do
+    OOC_SEED=$seed flow/ooc.sh match_lane 120 "$out/match_lane_seed$seed" $lane \
+        > "$out.match_lane_seed$seed.txt" 2>&1 &
+done
+wait
 
 # ---------------------------------------------------------------- summary
 failed=0
-for unit in bucket_unit engine posted_unit link_core ooc_link_phy match_lane; do
+for unit in bucket_unit engine posted_unit link_core ooc_link_phy; do
     echo "== $unit"
     python3 flow/check_synth.py "$out/$unit/stat.txt" || failed=1
     # clock figures after routing
     awk '/Routing complete/ { routed = 1 } routed && /Max frequency/' "$out/$unit/nextpnr.log" | grep . || failed=1
     [ "$(cat "$out/$unit/exit_status" 2>/dev/null)" = 0 ] || failed=1
 done
+
+# The lane passes when seed 1 and at least one other seed meet the clock.
+lane_met=0
+for seed in 1 2 3; do
+    unit=match_lane_seed$seed
+    echo "== $unit"
+    python3 flow/check_synth.py "$out/$unit/stat.txt" || failed=1
+    awk '/Routing complete/ { routed = 1 } routed && /Max frequency/' "$out/$unit/nextpnr.log" | grep . || failed=1
+    if [ "$(cat "$out/$unit/exit_status" 2>/dev/null)" = 0 ]; then
+        lane_met=$((lane_met + 1))
+    elif [ "$seed" = 1 ]; then
+        failed=1
+    fi
+done
+[ "$lane_met" -ge 2 ] || failed=1
 exit $failed
