@@ -54,16 +54,42 @@ done
 wait
 
 # ---------------------------------------------------------------- summary
+# A bench listed in tests/known_misses.tsv (as tb_unit-<bench>) that runs to
+# its result line with failing checks is reported but does not fail the run.
+# A listed bench that passes, crashes or does not build does.
+listed=$(grep -v '^#' tests/known_misses.tsv 2>/dev/null | cut -f1)
+misses=()
+
 passed=0
 failed=0
 for test in $tests; do
     verdict=$(cat "$build/$test.verdict" 2>/dev/null || echo "FAIL $test: no verdict")
     echo "$verdict"
+    if grep -qx "tb_unit-$test" <<< "$listed"; then
+        result=$(grep -E '^[0-9]+ passed, [1-9][0-9]* failed$' "$build/$test.log" 2>/dev/null | tail -1)
+        case $verdict in
+            pass*)
+                echo "$test: listed miss now passes, remove it from tests/known_misses.tsv"
+                failed=$((failed + 1)) ;;
+            *"(exit "*)
+                if [ -n "$result" ]; then
+                    misses+=("tb_unit-$test")
+                    grep -E '^FAIL' "$build/$test.log" | head -4
+                else
+                    failed=$((failed + 1))
+                fi ;;
+            *) failed=$((failed + 1)) ;;
+        esac
+        continue
+    fi
     case $verdict in
         pass*) passed=$((passed + 1)) ;;
         *) failed=$((failed + 1)) ;;
     esac
 done
 
+if [ ${#misses[@]} -ne 0 ]; then
+    echo "listed misses (known issues): ${misses[*]}"
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
