@@ -2364,18 +2364,20 @@ Keys of identical receives meet up to 2K - 1 = 5 claims (E17) and report six
 matches, and keys of distinct receives stop at their first match.
 
 The budget assumes the lane figures given in the following table, in lane
-cycles of the read port. The present figures are those of the lane unit
-(Bucket lanes), which serves one request at a time.
+cycles of the read port added to a pass. The present figures are those of the
+second lane unit (Bucket lanes, commit 2292d6d), measured by its unit
+testbench as steady-state averages over passes of three identical keys.
 
 ==============================================  ========================  ===================
 Request                                         Figure assumed            Present lane
 ==============================================  ========================  ===================
 Pass ending at bank entry n                     W + n + 3                 W + n + 3
-INSERT                                          0, beside a pass          2
-REMOVE, predecessor word held                   0, beside a pass          1 (window only)
-REMOVE, predecessor read                        2, after the pass         6
-REMOVE of the head, with refill                 3, after the pass         5
-REMOVE of the head, another one queued behind   0, the later refills      5
+INSERT                                          0, beside a pass          1.9
+REMOVE, predecessor in the window               0, beside a pass          1.0
+REMOVE, predecessor the word written last       0, beside a pass          1.4
+REMOVE, predecessor read                        2, after the pass         5.7
+REMOVE of the head, with refill                 3, after the pass         4.9
+REMOVE of the head, another one queued behind   0, the later refills      1.8
 ==============================================  ========================  ===================
 
 A predecessor word is held when it is the window entry or the word that the
@@ -3111,20 +3113,41 @@ closed is not reused.
        predecessor word, per-key limits, the successor and tail flag in its
        records, the tail horizon and a resume from the head.
    * - K26
-     - One ``match_lane`` takes 2,637 logic cells at K = 2 (1,861 LUT4,
-       1,798 FF, 94 DPR16X4, 3 DP16KD) and 2,953 at K = 3, the value that the
-       rate arithmetic chooses, so 32 lanes would need about 84,400 or 94,500
-       of the device's 83,640 logic cells before the rest of the design.
-     - The request queues (about 600 cells), the bank write multiplexer, the
-       ECC decoder and about 130 LUT4 and 26 distributed RAM cells per key.
-       The lane must shrink by about two thirds to fit beside the rest.
+     - One ``match_lane`` of the second version takes 2,270 logic cells at
+       K = 3 (1,618 LUT4, 91 CCU2C, 68 DPR16X4, 2,026 FF, 3 DP16KD; commit
+       2292d6d, flow/ooc.sh), against 2,953 for the first version. 32 lanes
+       need about 72,600 of the device's 83,640 logic cells and about 64,800
+       flip-flops before the rest of the design, which takes about 36,000
+       logic cells without the serial bucket store (commit 2b7b01a: 66,561
+       in all, of which the four bucket stores take about 30,400). The
+       overlapped bucket side as specified therefore does not fit the
+       device.
+     - Three attempts at 900 cells a lane reached 2,711 (one-key requests,
+       queues in distributed RAM, shared compares), 2,254 (explicit update
+       decode, queue read in place, drain from the check stage) and 2,227
+       (cheaper correction, tail image from the write stage), and timing
+       fixes brought it to 2,270. The rest is the queues (408 cells, a walk
+       request of 155 bits of which 74 are bound and resume fields), the
+       decoder (about 245), the bound checks and their multiplexers (about
+       205), the key compares (about 180) and the encoder with the relink
+       check bits (about 150). Fewer lanes than banks, or keys held outside
+       the lanes, would change the architecture and need the review of the
+       rules again.
    * - K27
-     - A lane spends W + n + 3 cycles on a pass that ends at entry n, five
-       on a head removal and six on a removal with a predecessor read, so a
-       run of identical receives matching at entry 8 costs about 13 lane
-       cycles per receive at K = 2 against six (Bucket lanes).
-     - Each pass pays three cycles of set-up and end, and each update reads
-       before it writes while no walk may run (rule E8, design review OR-1).
+     - A pass that ends at bank entry n takes W + n + 3 cycles of the second
+       lane, as assumed, but updates cost read-port cycles that the rate
+       arithmetic takes as zero: an INSERT beside a pass 1.9 cycles per
+       pass, a REMOVE with its predecessor in the window 1.0, a REMOVE of
+       the word written last 1.4, a predecessor read 5.7 against 2, a head
+       refill 4.9 against 3, and an INSERT followed by a REMOVE of the new
+       tail 8.55 (Rates, Overlapped bucket side; tb_match_lane, commit
+       2292d6d).
+     - An update read passes the bank output, the decoder and the check
+       stage before its write, rule E8 starts a pass only with no update
+       queued or in progress, the update decode is registered for timing,
+       and writes beside a pass go one at a time. The lane waits for the
+       first write stage to empty instead of forwarding from it, which E8
+       asks for.
    * - K28
      - The link PHYs placed alone (flow/run_ooc.sh unit ``ooc_link_phy``)
        miss the 200 MHz aimed at for ``rx_clk``: 175.28, 187.20 and 186.05
@@ -3182,3 +3205,17 @@ closed is not reused.
        8d045d3. A read that the master ends early releases the pins up to
        67 ns after CS_N rises (interface document, QSPI), and no test
        covers that release.
+   * - K34
+     - The unit testbench of the second lane (tb_match_lane, K = 3, W = 1)
+       fails three of its 20 groups (commit 2292d6d, listed miss). In ecc
+       single and ecc double a relink also rewrites stamp bit 0, and a
+       corrected predecessor word is written back clean, where Errors and
+       Updates say that a relink writes only the next link and check field
+       and that a corrected predecessor is not written back. Pass timing
+       fails on the update costs of K27.
+     - The lane builds the relink word from held copies and writes the
+       whole word. Which INSERT write counts as the word written last, the
+       ECC pulses of a restart read that fails after its write-back, and
+       the refill that is skipped when another head removal is queued are
+       not stated in the specification, and the testbench takes one reading
+       of each.
