@@ -2459,8 +2459,9 @@ run gives (16 + 3 x 2) / 3 = 7.33. K = 2 (M = 4, S = 3) gives
 (1 + 10 + 3) / 2 = 7.00 even without any read, and K = 4 (M = 8, S = 7)
 gives (1 + 14 + 3) / 4 = 4.50 for a fourth key in every lane. None of these
 figures has been measured, because the lanes are not yet part of the
-engine. The lane at K = 3 takes 2,953 logic cells (Bucket lanes), so 32
-lanes take about 94,500 against the 83,640 of the device (Known issues).
+engine. The second lane at K = 3 takes 2,270 logic cells (Bucket lanes), so
+32 lanes take about 72,600 of the 83,640 of the device before the rest of
+the design (Known issues, K26).
 
 Latency
 =======
