@@ -60,22 +60,22 @@ flow/check_timing.py judge (specification, Hold and crossing analysis).
 ## Status
 
 Figures name the commit and run that made them. Runs outside CI are recorded in runs/.
-The RTL of every commit from 1e50cb3 on is the same.
+The synthesized RTL last changed in commit 2b7b01a (core reset copies, the handle RAM injection fix, the QSPI registers in the I/O cells, the shorter transmit loop and the posted search pipeline). The second bucket lane of commit 2292d6d is not instantiated.
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met, with little room | 54,600 LUT4 (65.3%), 40,405 FF, 184 of 208 DP16KD, `make synth`, commit 1e50cb3; 66,982 logic cells (80%) in nextpnr's packing. The netlist of commit 8d045d3 (49,098 LUT4, 71% of the logic cells) is the one place-and-route last ran on (runs/full_pnr_signoff.rst) |
+| Fits the device | met, with little room | 54,105 LUT4 (64.7%), 40,874 FF, 184 of 208 DP16KD, 66,561 logic cells (79%) in nextpnr's packing, `make synth pack`, commit 2b7b01a. The 32 lanes of the overlapped bucket side would not fit (K26) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
-| Matching order against the linear-list model | met in the runs made, one ECC test listed | RTL of commit 1e50cb3: engine suite 58 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, the Murphi traces of both engine models, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) passes except the listed misses `latency_pair` (K3) and `ecc_handle` (K32); `ecc_replay` failed there on a testbench fault of the ASIC model, fixed in commit f418ecd (ecc_replay under Verilator 258 passed, 0 failed) |
-| 600 ns for a hit among 64 posted receives | met | worst 590.9 ns (head in lanes 0 to 3: 590.9, 579.4, 584.6, 589.9 ns), top-level `latency` test with a check of the head lane, commit ec77a6e |
-| 600 ns for back-to-back deep hits | not met | the later of two hits at 63 and 62 leaves up to 620.4 ns after its first bit (607.6 and 620.4 ns with the head in lanes 0 and 1), and at 60 and 59 up to 602.3 ns (lane 3); five of the eight cases pass; top-level `latency_pair` (listed miss K3), commit ec77a6e; 940.9 ns before the shared posted sweep; a third header behind the pair 798.9 to 843.6 ns (uncommitted testbench copy, older RTL) |
-| Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), commit 1e50cb3, engine suite and 20,000-operation replays (runs/rates.rst). The overlapped bucket side that is to meet the budget is modelled and its lane built alone (K25) |
-| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3, sign-off settings (runs/full_pnr_signoff.rst); worst paths from the core reset register (2,819 sinks) and through the serial bucket store and result logic, 12 cells, about 80% routing. Units alone at 120 MHz: lane 129.00 MHz (met), posted store 93.31 MHz, link core 162.42 MHz |
+| Matching order against the linear-list model | met in the runs made | RTL of commit 2b7b01a: engine suite 69 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, overlap_horizon and OR-2 to OR-10, the Murphi traces of both engine models, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) 1,240 passed, 0 failed, plus the listed miss `latency_pair` (K3) |
+| 600 ns for a hit among 64 posted receives | met | worst 590.9 ns (head in lanes 0 to 3: 590.9, 579.4, 584.6, 589.9 ns), top-level `latency` test with a check of the head lane, commit 2b7b01a |
+| 600 ns for back-to-back deep hits | not met | the later of two hits leaves up to 620.4 ns after its first bit (63 and 62, head in lane 1) and 602.2 ns (60 and 59, lane 3); six of the eight cases pass; top-level `latency_pair` (listed miss K3), commit 2b7b01a; a third header behind the pair 798.9 to 843.6 ns (uncommitted testbench copy, older RTL) |
+| Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), alternating 10.06, engine suite on commit 2b7b01a; 20,000-operation replays on commit 1e50cb3 (runs/rates.rst). The overlapped bucket side is modelled and its lane built alone, and the lane does not fit 32 times (K25, K26) |
+| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3, sign-off settings (runs/full_pnr_signoff.rst); worst paths from the core reset register (2,819 sinks) and through the serial bucket store and result logic, 12 cells, about 80% routing. Units alone at 120 MHz: second lane 128.17, 126.12 and 124.67 MHz (seeds 1 to 3, commit 2292d6d, met), posted store 127.57, 125.13 and 126.71 MHz (seeds 1 to 3, commit 2b7b01a, met; 93.31 MHz before), link core 162.42 MHz |
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52, 171.88, 172.56 and 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 175.28 to 187.20 MHz (K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 140.73, 141.90, 141.40 and 139.31 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the tx_clk path is the FIFO read that commit 3feabe1 restructures (the PHYs alone then reach 223.11 to 239.98 MHz), not yet routed in the full design |
 | Whole design, four seeds with sign-off settings, hold and crossings checked | not met | `make seeds` settings on four seeds (runs/full_pnr_signoff.rst): the netlist of commit 8d045d3 routed on seeds 1 to 4 in 8,442 to 8,662 s and packed by ecppack; no seed meets core_clk and tx_clk; hold met on every seed (worst slack 0.347 ns, project analysis, K23); every crossing within its bound except X7 (fixed in commit 2a9b869, not routed) and the QSPI pins X12 (K33). The RTL from commit 1e50cb3 on (80% of the logic cells) has not been placed and routed |
 | Line coverage of the RTL at least 90% | met on an earlier RTL | 97.70% (1,145 of 1,172 lines), `make coverage` on the RTL of commit 0d41d17; not run on the RTL of 1e50cb3 |
-| Murphi models | met | `make model` on commit e024dbf: all 22 runs pass and every failing variant of the link, engine and overlapped bucket-side models reaches its error, 1,663 s under load (runs/model/model_checks.rst) |
+| Murphi models | met | `make model` on the RTL of commit 9dd3792: 37 runs, the link, engine and overlapped bucket-side models with the new groups for E9, E11 and E16 to E19, and every failing variant reaches its error; run in two parts under load, the first 24 runs and then the last 13 after the accepted error text of one variant was widened (runs/model/model_checks.rst) |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit 1e50cb3 |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit 1e50cb3, 1,691 s to build (runs/netlist_smoke.rst) |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), `flow/mutate.py run` on commit 75a9d7e |
@@ -88,12 +88,12 @@ main open items are listed here.
 
 | Issue | Reason |
 |---|---|
-| Timing not met on the full device (K15) | the serial bucket store's decision path (16 levels) limits core_clk to about 50 MHz; routing takes close to three hours a seed at 71% logic fill, and the design is now at 80% |
-| Receive rate (K2, K16, K19, K22, K24) | the bucket side makes every access one at a time; the overlapped bucket side (rules E8 to E19) meets six cycles per receive only by arithmetic and is not built (K25) |
-| Lane size and cycles (K26, K27) | one lane takes 2,637 logic cells at K = 2, so 32 do not fit beside the rest, and the built lane serves one request at a time |
-| Back-to-back deep posted hits (K3) | a pair now shares one sweep, but the dual-clock FIFO's output register adds about 17 ns, and three of eight pairs take 602.3 to 620.4 ns; a third header waits for the next sweep |
+| Timing not met on the full device (K15) | the serial bucket store's decision path and the engine's result logic limit core_clk to 71.76 to 76.11 MHz on the netlist of 8d045d3; the RTL at 79 to 80% of the logic cells routes far more slowly (runs/full_pnr_signoff.rst) |
+| Receive rate (K2, K16, K19, K22, K24) | the bucket side makes every access one at a time; the overlapped bucket side (rules E8 to E19) meets six cycles per receive only by arithmetic and is not in the engine (K25) |
+| Lane size and cycles (K26, K27, K34) | the second lane takes 2,270 logic cells at K = 3 after three attempts at 900, so 32 lanes (about 72,600) do not fit beside the rest; updates cost 1.0 to 5.7 read-port cycles where the rate arithmetic takes 0 to 3; its unit testbench fails three of 20 groups (listed) |
+| Back-to-back deep posted hits (K3) | a pair shares one sweep, and two of eight pairs still take 602.2 and 620.4 ns; a third header waits for the next sweep |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers; a 128-entry list is costed and not built |
-| Rules of the overlapped bucket side not all model-checked (K31) | E16 to E19, the update number wrap and the bound delay are kept out of the five-minute model |
+| Rules of the overlapped bucket side not all model-checked (K31) | E16 to E19, the wrap and bound delays of three and four cycles are checked one group per run; forwarding from the write stages, drain in fallback or after a fence, re-arm and stamp room are not |
 | No scrubber, removed header lost on a double-bit error (K29, K30) | not built; found by reading |
-| Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds, but the global spine skew is not covered; the QSPI pin paths exceed the allocation of the interface budget |
+| Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds, but the global spine skew is not covered; the QSPI registers are now in the I/O cells and within budget alone, but the whole design has not been routed with them |
 | Nothing tried on a board (K11) | out of scope |
