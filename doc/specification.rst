@@ -1220,7 +1220,9 @@ count and tail image, a registered copy of the keys that it compares, its own
 SEC-DED decoder and encoder, and two request queues. The engine sends it walks
 and updates, and the lane answers with compact match records. No bank word
 leaves the lane except drain data, which uses a narrow port of its own. The
-lane is a unit on its own and is not yet instantiated by ``engine``.
+eight lanes of an engine are instantiated by ``bucket_side`` when ``engine``
+is built with ``BUCKET_SIDE`` = 1 (Resolve stage), and the default build
+keeps the serial ``bucket_unit``.
 
 The parameters of the lane are given in the following table.
 
@@ -1535,6 +1537,298 @@ shrink before every engine can use it. Its largest items are the two request
 queues (about 600 logic cells), the bank write multiplexer, the decoder
 (about 180 LUT4) and, per key, about 130 LUT4, 230 flip-flops and 26
 distributed RAM cells (K = 3 against K = 2).
+
+Resolve stage
+-------------
+
+The overlapped bucket side (``bucket_side``) replaces ``bucket_unit`` when
+``engine`` is built with ``BUCKET_SIDE`` = 1. It holds the eight lanes, the
+handle RAM with the free chains, the stamp counter, the table of receives in
+flight, the relink log and the resolve stage. B keeps its sequencer and its
+command and answer port (Posted side and bucket side), so headers, appends,
+claims, drains and re-arms retire as before. Receives are sent to the lanes
+ahead of their turn through a second port, and the MATCH command at a
+receive's turn starts its resolve. The rules are E8 to E19 (Sequencing
+rules), and the lane is the one of Bucket lanes with the changes that they
+bind to it.
+
+Every request to a lane leaves a register of ``bucket_side`` and is
+registered again inside the lane, and every record, drain beat and status
+output of a lane is registered at the lane and again on arrival. A lane
+takes one request per cycle. Updates, drain reads and resumes of the
+command in progress take the request register of their lane before walks.
+
+The parameters are given in the following table.
+
+==================  =======  ================================================================
+Parameter           Default  Meaning
+==================  =======  ================================================================
+``KEYS``            3        K, walks batched into one pass of a lane
+``MATCH_LIMIT``     6        M = 2K, largest match limit of a key
+``SPARE_DEPTH``     5        S = 2K - 1, largest spare depth of a key
+``LANE_RECEIVES``   6        receives counted against one lane (E17), 2K
+``LOG_DEPTH``       32       entries of the relink log, recent inserts included
+==================  =======  ================================================================
+
+The ports that differ from ``bucket_unit`` are given in the following table.
+
+=====================  =====  ===============================================================
+Port                   Width  Meaning
+=====================  =====  ===============================================================
+``issue_valid``        1      a receive is sent to its lanes in this cycle
+``issue_ready``        1      the receive at the issue pointer can be sent
+``issue_op``           7      operation tag of the receive, its operation queue index
+``issue_comm``         16     communicator
+``issue_src``          16     source rank, 0xFFFF for any-source
+``issue_tag``          31     tag
+``issue_any_tag``      1      any-tag
+``issue_drop``         1      the oldest receive in flight retires without a MATCH
+``issued_valid``       1      a receive is in flight
+``issued_op``          7      operation tag of the oldest receive in flight
+``cmd_op_tag``         7      MATCH: operation tag of the receive to resolve
+``caught_up``          1      P has visited no operation behind the one that B holds
+``settled``            1      every lane idle, the log empty and no receive in flight
+``recent_count``       6      recent inserts held in the relink log
+=====================  =====  ===============================================================
+
+Sending walks
+~~~~~~~~~~~~~
+
+``engine`` fetches up to 28 operations ahead of its retire pointer. An
+issue pointer runs over them in operation order and skips everything but
+receives. A receive is sent once P has visited it, while the engine is in
+matching mode, when fewer than ``IN_FLIGHT`` receives are in flight and when
+every lane that it walks counts fewer than ``LANE_RECEIVES`` receives. It
+is numbered in the order sent, modulo 128, and that number is its tag in the
+lanes. It enters the receive table at its number modulo 8 and sends one
+WALK to its bank, or one to each of the eight lanes for an any-source
+receive, all in the same cycle. A receive counts against each lane that it
+walks from then until it resolves. Its removal is queued at the resolve, so
+it never counts longer in the lane of its removal.
+
+The walk carries the limit and spare depth of E10. The claimers c are the
+receives among the five sent before it that are still in flight and overlap
+it, which means that the communicators are equal, the sources are equal or
+either is any-source, and the tags are equal or either is any-tag. The key
+gets a limit of min(c + 1, 6) and a spare depth of min(c, 5), no bound, and
+the lane takes the horizon and the marker itself when its pass starts.
+
+Records
+~~~~~~~
+
+Each record names up to three keys by their operation tags. Only a key
+position with a match or end bit is read, because the other positions can
+hold the tags of an earlier pass, and a key whose receive is not in the
+table is ignored. For every receive and lane the
+table keeps the marker and horizon of the pass, the matches in list order
+(slot, stamp, predecessor, successor and tail flag), a claimed bit for each
+match, the end reason and the stamp of the entry where the key ended. Until
+the first record of a pass arrives, the marker is taken as the lane's
+``marker`` output when the walk was sent, which is never later than the
+marker of the pass. A match is marked claimed when it arrives, if the
+relink log holds a removal of its slot in that lane after the marker, and
+later whenever a removal of its slot in that lane is queued.
+
+The bound of an any-source receive (E11) is the oldest first match among
+its lanes, restarted by each resume. When it becomes older, it is sent to
+every lane on the bound port, at most one receive per cycle. A bound that
+is sent late or not at all only makes a key compare more entries.
+
+Resolve
+~~~~~~~
+
+B sends the MATCH of a receive at its turn, after every earlier operation
+has retired. The resolve waits until every lane of the receive has ended
+its key and decides in that cycle. The candidates are the first
+unclaimed match of each lane and every recent insert of its lanes that the
+receive satisfies, whose insert comes after the receive's marker in that
+lane and that is not yet taken. The choice is the oldest candidate by stamp.
+A lane is stuck when it offers no unclaimed match, did not end at its tail
+or horizon, and either there is no choice or its key stopped at an entry
+older than the choice. The outcomes are given in the following table.
+
+=================================  ==========================================================
+Case                               Action
+=================================  ==========================================================
+Some lane ended with ERROR         answer 3, the receive is handed back and the engine fences
+No lane stuck, a choice            removal queued, answer 0 (RCV_MATCHED)
+No lane stuck, no choice           answer 1, B appends the receive (E4)
+Some lane stuck                    each stuck lane resumes, and the decision is taken again
+                                   when they have ended
+=================================  ==========================================================
+
+A stuck lane resumes after the last match that it reported, or from the head
+when it reported none (``req_head``). The RESUME carries the receive's
+marker and horizon in that lane, its limit and spare depth, and for an
+any-source receive the current choice as its bound. The reports of a stuck
+lane are cleared. The claimed bits of the other lanes stand, which drops
+their taken reports as E11 asks, and the bound restarts from the choice.
+
+A matched receive gets the header's payload handle from the handle RAM,
+whose word in ``bucket_side`` also holds the header's source rank. The
+communicator and tag of the header are the receive's own unless the receive
+is any-tag, and the source is the receive's own unless it is any-source. A
+recent insert brings its fields from the log. For an any-tag receive the
+header's word is read with a DRAIN request to its lane, which waits behind
+the removal in the lane's update queue and returns the word unchanged,
+because a removal never writes the removed word.
+
+The handle words of the current choices of the oldest receive in flight and
+of the one behind it are read ahead in handle RAM cycles that no command
+uses. The choice of the second receive is taken as if the first one's choice
+were claimed already. When the MATCH finds the handle word of its choice
+read, the removal is queued and the answer sent in the cycle after the
+decision. A handle write to a slot that has been read ahead discards the
+copy.
+
+Removal and the relink log
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every insert and removal enters the relink log when it is queued. An entry
+holds the lane, the kind, the slot, its predecessor or the head flag, its
+successor or the tail flag, and the update number. An insert entry also
+holds the header's match fields, its stamp and a taken mark, so the recent
+inserts of E13 are kept in the log. The log is a queue in the order of
+queuing, and each lane numbers its updates in 8 bits from 1 after a CLEAR.
+
+A removal of a reported match starts from the predecessor and successor of
+the record. A removal of a recent insert starts from the insert's own
+predecessor and no successor. Every later log entry of the lane is then
+applied in order (E15):
+
+* a removal of the predecessor gives that entry's predecessor, or the head
+  flag,
+* a removal of the successor gives that entry's successor, or the tail flag,
+* an insert whose predecessor is the removed entry gives it a successor.
+
+``bucket_side`` keeps for each lane the tail and count that the queued
+updates leave, and an insert takes that tail as its predecessor. A removal
+of that tail moves it to the removal's predecessor.
+
+Release and exit
+~~~~~~~~~~~~~~~~
+
+The entry at the head of the log leaves it when its lane's ``marker`` has
+reached its number and no receive in flight that walks that lane has a
+marker before it. A removal's slot is then released: its handle word is
+written with the free chain's head and a clear live flag, and the slot
+becomes the head of the bank's free chain (E16). The live flag of a removed
+slot is therefore cleared at its release, and not when its receive resolves
+as E19 states. A drain waits for every release (E18), so the slot scan still
+never emits a delivered header. A recent insert leaves with its entry. Entries leave in order, so an entry can wait behind an older one
+of another lane, which only delays its release.
+
+The free count of a bank that P reserves against counts a slot waiting for
+release as used. While P has visited nothing behind the operation that B
+holds (``caught_up``), the waiting slots are counted as free, because no
+receive is then in flight that could hold them, and an insert that finds the
+free chain empty waits for their release. This gives P's retry after a
+failed reservation the wait of E16 without a change to P.
+
+Inserts
+~~~~~~~
+
+A header that retires as HDR_STORED takes the head of its bank's free chain,
+and the next free slot, read ahead, becomes the new head. The handle word of
+the slot is written with the header's source, the payload handle and the
+live flag. The handle word of the new head is then read in a free handle RAM
+cycle for the next free slot, and a release, which pushes a slot on the
+chain, makes the old head the next one without a read. The header gets the
+next stamp, enters the log with the queued tail as its predecessor, and its
+INSERT is queued at the lane. The answer is sent when the INSERT has been queued, so
+a drain always finds the header (E19). An insert refuses with a full bank
+when the free chain and the slots waiting for release are both empty, and
+with no stamp room when the next stamp lies 2^27 after the oldest live stamp,
+which is the oldest of the lanes' head stamps and the stamps of the inserts
+in the log.
+
+Drain, re-arm and fence
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A DRAIN command is taken only when ``settled`` is set (E18). The oldest head
+among the lanes is read with a DRAIN request, its handle word is read, the
+header is answered, and a REMOVE of the head with the successor from the
+word is queued. The next DRAIN command waits for the lanes to settle again.
+A head word that is uncorrectable sends its bank to the slot scan (Fenced
+drain recovery). The scan reads the handle word of every slot of the
+scanned banks and the bank word of every live one, and keeps the oldest
+readable entry as a candidate beside the other lanes' heads. Each entry
+drained from a scanned bank costs one scan, and its handle word is written
+with a clear live flag. When no readable entry is left, the first unreadable
+one in slot order is emitted as DRAIN_HDR_BAD, and when none is left at all,
+the scanned lanes are cleared. A re-arm clears every lane, restarts the
+update numbers and rebuilds the free chains.
+
+When the engine fences, no receive is sent, and the receives in flight are
+dropped as B hands them back. Updates already queued at the lanes are
+applied. The lane has no request that drops its queued walks and resumes
+(E19), so they run to their end, and their records are ignored.
+
+Limits
+~~~~~~
+
+The handle RAM of ``bucket_side`` holds 4,096 words of 44 bits (source 16,
+payload handle 20, live 1, check 7), which takes five 2K x 9 blocks in width
+and two in depth, ten blocks against the six of the serial store. Four
+engines then need 202 of the 208 blocks. Its injection groups (ECC and scrub) are
+0 check [6:0], 1 live [7], 2 handle [27:8] and 3 source [43:28].
+
+The sizes follow from the rules as given in the following table.
+
+=================================  ========  ======================================================
+Item                               Size      Derivation
+=================================  ========  ======================================================
+Receives counted against a lane    6         2K (E17), so M = 6 covers every claim a key meets
+Walk queue of a lane in use        6         one WALK or RESUME per counted receive
+Receives in flight                 8         more than 2K, so that specific-source receives of
+                                             several banks overlap
+Relink log                         32        7 removals and 16 inserts after the oldest marker
+                                             in use, 1 own removal and 8 not yet applied
+Recent inserts held                16        each was in P's waiting list when the oldest
+                                             receive in flight was sent
+Update numbers live in a lane      < 128     the log holds at most 32, so the modulo-256
+                                             comparison of E9 holds
+=================================  ========  ======================================================
+
+The relink log holds every entry after the oldest marker in use. That marker
+belongs to a receive in flight, and while it is in flight B resolves at most
+the seven receives sent before it and retires at most the 16 headers that
+were waiting when it was sent. B waits at a full log, and because the
+entries not yet applied leave on their own, this wait always ends.
+
+The recent inserts are not in P's waiting list, so they take none of its 16
+entries. ``recent_count`` gives their number for P to count against the
+list (E13), and ``posted_unit`` does not yet take it (Known issues).
+
+Measured rates
+~~~~~~~~~~~~~~
+
+The rate cases were run with ``BUCKET_SIDE`` = 1 in the short run of
+tb/run_engine_tests.sh (Verilator, RTL of this change with the second
+version of ``match_lane``). The cycles per operation of each rate segment
+are given in the following table, against the budget of six. The
+20,000-operation replays were not run.
+
+======================================  ======================  ======================
+Case                                    Serial bucket store     Lanes
+======================================  ======================  ======================
+engine_rate_first_entry                 11.03                   7.72 and 7.28
+engine_rate_third_entry                 22.02                   5.44 and 5.10
+engine_rate_eighth_entry                27.02                   5.79 and 6.12
+engine_rate_anysource_heads             22.75                   8.59
+engine_rate_anysource_eighth            27.02                   6.68
+engine_rate_distinct_keys               11.08 and 16.08         7.63 and 7.63
+engine_rate_alternating                 10.05                   4.62 and 4.71
+engine_rate_header_stored               9.03                    5.03 and 5.03
+engine_rate_header_burst                4.12                    4.12 and 4.12
+======================================  ======================  ======================
+
+Five of the nine cases miss the budget: first_entry, eighth_entry (its
+second segment), anysource_heads, anysource_eighth and distinct_keys. The
+receives of first_entry, anysource_heads and distinct_keys remove the
+head of a bucket, which the lane follows with a window refill read before
+its next pass can start. How much of their miss this accounts for has not
+been measured. The serial figures are those of Rates.
 
 Walk and oldest tree
 --------------------

@@ -10,6 +10,7 @@ common="rtl/common/ram_sdp.v rtl/common/ram_lut.v rtl/common/ecc_secded.v rtl/co
 engine="$common $(ls rtl/engine/*.v)"
 link="$common rtl/common/async_fifo.v rtl/common/crc16_144.v rtl/link/link_core.v rtl/link/result_merge.v"
 lane="$common rtl/engine/match_lane.v"
+lanes="$engine flow/ooc_engine_lanes.v"
 phy="$common rtl/common/async_fifo.v rtl/common/crc16_144.v rtl/regs/clock_reset.v
      rtl/link/link_rx_phy.v rtl/link/link_tx_phy.v flow/ooc_link_phy.v"
 
@@ -34,9 +35,15 @@ OOC_LPF="$out/link_phy.lpf" \
 wait
 flow/ooc.sh match_lane  120 "$out/match_lane"  $lane   > "$out.match_lane.txt" 2>&1
 
+# ---------------------------------------------------------------- overlapped bucket side
+# The resolve stage with its eight lanes, and the engine built with it.
+flow/ooc.sh bucket_side      120 "$out/bucket_side"      $engine > "$out.bucket_side.txt" 2>&1 &
+flow/ooc.sh ooc_engine_lanes 120 "$out/ooc_engine_lanes" $lanes  > "$out.ooc_engine_lanes.txt" 2>&1 &
+wait
+
 # ---------------------------------------------------------------- summary
 failed=0
-for unit in bucket_unit engine posted_unit link_core ooc_link_phy match_lane; do
+for unit in bucket_unit engine posted_unit link_core ooc_link_phy match_lane bucket_side ooc_engine_lanes; do
     echo "== $unit"
     python3 flow/check_synth.py "$out/$unit/stat.txt" || failed=1
     # clock figures after routing

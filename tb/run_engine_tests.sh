@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: tb/run_engine_tests.sh [short|rates]
 # ENGINE_SOURCES replaces the engine sources, BUILD_DIR the build folder,
-# JOBS the number of runs at a time.
+# JOBS the number of runs at a time. BUCKET_SIDE=1 selects the lanes and the
+# resolve stage (bucket_side) instead of the serial bucket store.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -26,13 +27,19 @@ if [ -z "${ENGINE_SOURCES:-}" ] && [ ! -f rtl/engine/engine.v ]; then
 fi
 engine_sources=${ENGINE_SOURCES:-"$(ls rtl/common/*.v rtl/engine/*.v | tr '\n' ' ')"}
 tb_sources="tb/ref_model.v tb/scoreboard.v tb/tb_engine.v"
+bucket_side=${BUCKET_SIDE:-0}
+case $bucket_side in
+    0|1) ;;
+    *) echo "BUCKET_SIDE must be 0 or 1"; echo "0 passed, 1 failed"; exit 1 ;;
+esac
+echo "bucket side: BUCKET_SIDE=$bucket_side"
 
 # ---------------------------------------------------------------- build
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-    -Irtl --top-module tb_engine -Mdir "$build/verilator" -o tb_engine \
+    -Irtl --top-module tb_engine -GBUCKET_SIDE=$bucket_side -Mdir "$build/verilator" -o tb_engine \
     $engine_sources $tb_sources > "$build/build_verilator.out" 2>&1 &
 verilator_pid=$!
-iverilog -g2012 -Irtl -s tb_engine -o "$build/tb_engine.vvp" \
+iverilog -g2012 -Irtl -s tb_engine -Ptb_engine.BUCKET_SIDE=$bucket_side -o "$build/tb_engine.vvp" \
     $engine_sources $tb_sources > "$build/build_icarus.out" 2>&1
 icarus_ok=$?
 wait $verilator_pid

@@ -4,7 +4,9 @@
 `timescale 1ps / 1ps
 `include "mpo_defs.vh"
 
-module tb_engine;
+module tb_engine #(
+  parameter BUCKET_SIDE = 0
+);
 
 // ---------------------------------------------------------------- clock and reset
 localparam HALF_PERIOD = 5556;                 // 90 MHz core_clk
@@ -34,7 +36,7 @@ wire [7:0]   event_pulses;
 wire [7:0]   search_depth;
 wire         search_depth_valid;
 
-engine #(.ENGINE_ID(0)) dut (
+engine #(.ENGINE_ID(0), .BUCKET_SIDE(BUCKET_SIDE)) dut (
   .clk                (clk),
   .rst                (rst),
   .op_valid           (op_valid),

@@ -6,7 +6,8 @@
 // ENGINE_ID is kept for the instance list; no result field carries it
 /* verilator lint_off UNUSEDPARAM */
 module engine #(
-    parameter ENGINE_ID = 0
+    parameter ENGINE_ID   = 0,
+    parameter BUCKET_SIDE = 0
 ) (
 /* verilator lint_on UNUSEDPARAM */
     input  wire         clk,
@@ -206,43 +207,115 @@ module engine #(
     wire [12:0] live_count;
     wire        bucket_corrected, bucket_uncorrected;
 
-    bucket_unit u_bucket (
-        .clk             (clk),
-        .rst             (rst),
-        .cmd_valid       (cmd_valid),
-        .cmd_ready       (cmd_ready),
-        .cmd_op          (cmd_op),
-        .cmd_comm        (cmd_comm),
-        .cmd_src         (cmd_src),
-        .cmd_tag         (cmd_tag),
-        .cmd_any_tag     (cmd_any_tag),
-        .cmd_handle      (cmd_handle),
-        .rsp_valid       (rsp_valid),
-        .rsp_status      (rsp_status),
-        .rsp_bad         (rsp_bad),
-        .rsp_comm        (rsp_comm),
-        .rsp_src         (rsp_src),
-        .rsp_tag         (rsp_tag),
-        .rsp_handle      (rsp_handle),
-        .rsp_depth       (rsp_depth),
-        .bank_free       (bank_free),
-        .stamp_room      (stamp_room),
-        .live_count      (live_count),
-        .ecc_corrected   (bucket_corrected),
-        .ecc_uncorrected (bucket_uncorrected),
-        .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
-        .inject_double   (inject_double),
-        .inject_group    (inject_group),
-        .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
-    );
+    // issue port of the overlapped bucket side
+    wire        issue_want;
+    wire        issue_ready;
+    wire        issue_drop;
+    wire        issued_valid;
+    wire [6:0]  issued_op;
+    wire        side_settled;
+    wire [5:0]  recent_count;
+    reg  [6:0]  cmd_op_tag;
+    wire [87:0] issue_entry;
+    wire        p_caught_up;
+    reg  [7:0]  issue_ptr;
+
+    generate
+        if (BUCKET_SIDE) begin : g_side
+            bucket_side u_bucket (
+                .clk             (clk),
+                .rst             (rst),
+                .cmd_valid       (cmd_valid),
+                .cmd_ready       (cmd_ready),
+                .cmd_op          (cmd_op),
+                .cmd_comm        (cmd_comm),
+                .cmd_src         (cmd_src),
+                .cmd_tag         (cmd_tag),
+                .cmd_any_tag     (cmd_any_tag),
+                .cmd_handle      (cmd_handle),
+                .cmd_op_tag      (cmd_op_tag),
+                .rsp_valid       (rsp_valid),
+                .rsp_status      (rsp_status),
+                .rsp_bad         (rsp_bad),
+                .rsp_comm        (rsp_comm),
+                .rsp_src         (rsp_src),
+                .rsp_tag         (rsp_tag),
+                .rsp_handle      (rsp_handle),
+                .rsp_depth       (rsp_depth),
+                .issue_valid     (issue_want),
+                .issue_ready     (issue_ready),
+                .issue_op        (issue_ptr[6:0]),
+                .issue_comm      (issue_entry[83:68]),
+                .issue_src       (issue_entry[67:52]),
+                .issue_tag       (issue_entry[51:21]),
+                .issue_any_tag   (issue_entry[20]),
+                .issue_drop      (issue_drop),
+                .issued_valid    (issued_valid),
+                .issued_op       (issued_op),
+                .caught_up       (p_caught_up),
+                .settled         (side_settled),
+                .recent_count    (recent_count),
+                .bank_free       (bank_free),
+                .stamp_room      (stamp_room),
+                .live_count      (live_count),
+                .ecc_corrected   (bucket_corrected),
+                .ecc_uncorrected (bucket_uncorrected),
+                .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
+                .inject_double   (inject_double),
+                .inject_group    (inject_group),
+                .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
+            );
+        end else begin : g_serial
+            assign issue_ready  = 1'b0;
+            assign issued_valid = 1'b0;
+            assign issued_op    = 7'd0;
+            assign side_settled = 1'b1;
+            assign recent_count = 6'd0;
+
+            bucket_unit u_bucket (
+                .clk             (clk),
+                .rst             (rst),
+                .cmd_valid       (cmd_valid),
+                .cmd_ready       (cmd_ready),
+                .cmd_op          (cmd_op),
+                .cmd_comm        (cmd_comm),
+                .cmd_src         (cmd_src),
+                .cmd_tag         (cmd_tag),
+                .cmd_any_tag     (cmd_any_tag),
+                .cmd_handle      (cmd_handle),
+                .rsp_valid       (rsp_valid),
+                .rsp_status      (rsp_status),
+                .rsp_bad         (rsp_bad),
+                .rsp_comm        (rsp_comm),
+                .rsp_src         (rsp_src),
+                .rsp_tag         (rsp_tag),
+                .rsp_handle      (rsp_handle),
+                .rsp_depth       (rsp_depth),
+                .bank_free       (bank_free),
+                .stamp_room      (stamp_room),
+                .live_count      (live_count),
+                .ecc_corrected   (bucket_corrected),
+                .ecc_uncorrected (bucket_uncorrected),
+                .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
+                .inject_double   (inject_double),
+                .inject_group    (inject_group),
+                .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
+            );
+        end
+    endgenerate
 
     assign unexpected_count = live_count;
 
     // ---------------------------------------------------------------- posted unit
+    // The lanes need receives well ahead of their turn, so the bucket side
+    // fetches up to 28 operations ahead instead of two.
+    localparam FETCH_BITS  = BUCKET_SIDE ? 5 : 2;
+    localparam FETCH_LIMIT = BUCKET_SIDE ? 28 : 2;
+
     wire [87:0]  b_op_0;
     wire         b_bad_0;
-    reg  [1:0]   b_count;
-    reg  [1:0]   b_outstanding;
+    reg  [5:0]   b_count;
+    reg  [2:0]   b_outstanding;
     wire [7:0]   visit_ptr;
     wire         hit_valid;
     wire [106:0] hit_data;
@@ -373,7 +446,11 @@ module engine #(
     // never wait on the retire decision.
     reg  [7:0]  b_fill_ptr;
     reg  [7:0]  b_fetch_ptr;
-    assign b_fetch_req  = (b_count + b_outstanding < 2'd2) && (b_fetch_ptr != write_ptr);
+    // Fetches beyond the next two yield the queue port to P.
+    wire        b_fetch_want = ({1'b0, b_count} + {4'd0, b_outstanding} < FETCH_LIMIT) &&
+                               (b_fetch_ptr != write_ptr);
+    wire        b_urgent     = ({1'b0, b_count} + {4'd0, b_outstanding} < 7'd2);
+    assign b_fetch_req  = b_fetch_want && (b_urgent || !p_fetch_req);
     assign b_fetch_addr = b_fetch_ptr[6:0];
 
     // store emptiness for REARM, sampled in the cycle the operation reaches the head
@@ -387,7 +464,7 @@ module engine #(
     wire [7:0]  visit_lead = visit_ptr - retire_ptr;
     wire        visited    = (visit_lead != 8'd0) && (visit_lead <= 8'd128);
     wire        at_head  = wait_valid && (wait_index == retire_ptr);
-    wire        b_go     = (b_count != 2'd0) && res_room_2 && (!matching || visited) &&
+    wire        b_go     = (b_count != 6'd0) && res_room_2 && (!matching || visited) &&
                            !wait_pop;
 
     // result word from operation fields
@@ -640,7 +717,7 @@ module engine #(
     end
 
     // ---------------------------------------------------------------- bucket-side state
-    reg [1:0]  b_fill_count;
+    reg [5:0]  b_fill_count;
     reg        b_take;
     wire       b_returned = read_2_valid && read_2_bucket;
 
@@ -651,21 +728,59 @@ module engine #(
     always @(*) begin
         b_fill_count = b_count;
         if (retire)
-            b_fill_count = b_fill_count - 2'd1;
+            b_fill_count = b_fill_count - 6'd1;
         b_take = b_returned && (read_2_slot == b_fill_ptr[6:0]);
         if (b_take)
-            b_fill_count = b_fill_count + 2'd1;
+            b_fill_count = b_fill_count + 6'd1;
     end
 
-    // fetched operations at their queue index modulo four
-    ram_lut #(.WIDTH(89), .DEPTH(4), .ABITS(2)) u_fetched (
+    // fetched operations at their queue index modulo the fetch depth
+    ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched (
         .clk   (clk),
         .we    (b_take),
-        .waddr (read_2_slot[1:0]),
+        .waddr (read_2_slot[FETCH_BITS-1:0]),
         .wdata ({read_2_double, read_2_data}),
-        .raddr (retire_ptr[1:0]),
+        .raddr (retire_ptr[FETCH_BITS-1:0]),
         .rdata ({b_bad_0, b_op_0})
     );
+
+    // ---------------------------------------------------------------- receive issue
+    // The issue pointer runs ahead of B over the fetched operations and
+    // sends each receive to its lanes once P has visited it. It waits at a
+    // DRAIN or REARM until B has retired it.
+    wire        issue_bad;
+    wire [7:0]  issue_lead    = issue_ptr - retire_ptr;
+    wire [7:0]  issue_visit   = visit_ptr - issue_ptr;
+    wire        issue_fetched = !issue_lead[7] && (issue_lead < {2'd0, b_count});
+    wire [3:0]  issue_code    = issue_entry[87:84];
+    wire        issue_visited = (issue_visit != 8'd0) && (issue_visit <= 8'd128);
+    wire        issue_receive = issue_fetched && !issue_bad && (issue_code == OP_RECEIVE);
+    assign      issue_want    = BUCKET_SIDE && issue_receive && matching && issue_visited;
+    wire        issue_skip    = issue_fetched && (issue_bad || (issue_code == OP_HEADER) ||
+                                (issue_code == OP_RECEIVE && !matching) || issue_code > OP_REARM);
+    assign      p_caught_up   = (visit_ptr == retire_ptr);
+
+    ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched_issue (
+        .clk   (clk),
+        .we    (b_take),
+        .waddr (read_2_slot[FETCH_BITS-1:0]),
+        .wdata ({read_2_double, read_2_data}),
+        .raddr (issue_ptr[FETCH_BITS-1:0]),
+        .rdata ({issue_bad, issue_entry})
+    );
+
+    always @(posedge clk) begin
+        if (rst)
+            issue_ptr <= 8'd0;
+        else if (issue_lead[7])
+            issue_ptr <= retire_ptr;
+        else if ((issue_want && issue_ready) || issue_skip)
+            issue_ptr <= issue_ptr + 8'd1;
+    end
+
+    // a receive sent to the lanes and handed back without a resolve
+    assign issue_drop = retire && (b_state == B_RUN) && (b_code == OP_RECEIVE) &&
+                        issued_valid && (issued_op == retire_ptr[6:0]);
 
     // The append copy of the head is taken a cycle late to keep the queue
     // read out of the store write path. B_APPEND is entered only through
@@ -677,8 +792,8 @@ module engine #(
         if (rst) begin
             b_state       <= B_RUN;
             retire_ptr    <= 8'd0;
-            b_count       <= 2'd0;
-            b_outstanding <= 2'd0;
+            b_count       <= 6'd0;
+            b_outstanding <= 3'd0;
             b_fill_ptr    <= 8'd0;
             b_fetch_ptr   <= 8'd0;
             stores_empty  <= 1'b0;
@@ -701,6 +816,7 @@ module engine #(
                 cmd_tag     <= b_op_0[51:21];
                 cmd_any_tag <= !issue_waiting && b_op_0[20];
                 cmd_handle  <= b_op_0[19:0];
+                cmd_op_tag  <= retire_ptr[6:0];
             end else if (cmd_ready) begin
                 cmd_valid <= 1'b0;
             end
@@ -708,7 +824,7 @@ module engine #(
             if (retire)
                 retire_ptr <= retire_ptr + 8'd1;
             b_count <= b_fill_count;
-            b_outstanding <= b_outstanding + {1'b0, b_fetch_req} - {1'b0, b_returned};
+            b_outstanding <= b_outstanding + {2'd0, b_fetch_req} - {2'd0, b_returned};
             if (b_take)
                 b_fill_ptr <= b_fill_ptr + 8'd1;
             // a returned word that misses the fill slot is fetched again
@@ -787,7 +903,9 @@ module engine #(
     assign search_depth_valid = depth_out_valid;
 
     // ---------------------------------------------------------------- unused bits
-    wire unused = &{1'b0, drain_entry[20]};
+    // The recent inserts do not yet count against P's waiting list, and the
+    // bucket side waits for its own log instead (Known issues).
+    wire unused = &{1'b0, drain_entry[20], side_settled, recent_count};
 
 endmodule
 

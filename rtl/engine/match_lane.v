@@ -1,16 +1,15 @@
 // ============================================================================
-// match_lane.v : one bucket bank with its walks and relinks
+// match_lane.v : one bucket bank with its passes and relinks
 // ============================================================================
 `default_nettype none
 
 // Bank word: comm [107:92], src [91:76], tag [75:45], next [44:36],
-// stamp [35:8], check [7:0]. Data words drop the check field.
+// stamp [35:8], check [7:0]. The bank is written in 9-bit lanes, and a
+// relink writes lane 0 (check and stamp bit 0) and lane 4 (next) only.
 
 module match_lane #(
     parameter WINDOW_DEPTH = 1,
-    parameter KEYS         = 2,
-    parameter SPARE_DEPTH  = 3,
-    parameter MATCH_LIMIT  = 4,
+    parameter KEYS         = 3,
     parameter OP_BITS      = 7,
     parameter SEQ_BITS     = 8
 ) (
@@ -20,16 +19,18 @@ module match_lane #(
     // requests
     input  wire                    req_valid,
     input  wire [2:0]              req_op,
-    input  wire [KEYS-1:0]         req_key_valid,
-    input  wire [KEYS*OP_BITS-1:0] req_key_op,
-    input  wire [KEYS-1:0]         req_key_all,
-    input  wire [KEYS*16-1:0]      req_key_comm,
-    input  wire [KEYS*16-1:0]      req_key_src,
-    input  wire [KEYS-1:0]         req_key_any_src,
-    input  wire [KEYS*31-1:0]      req_key_tag,
-    input  wire [KEYS-1:0]         req_key_any_tag,
-    input  wire [KEYS-1:0]         req_key_bounded,
-    input  wire [KEYS*28-1:0]      req_key_bound,
+    input  wire [OP_BITS-1:0]      req_tag_op,
+    input  wire                    req_all,
+    input  wire [15:0]             req_comm,
+    input  wire [15:0]             req_src,
+    input  wire [30:0]             req_tag,
+    input  wire                    req_any_src,
+    input  wire                    req_any_tag,
+    input  wire [2:0]              req_limit,
+    input  wire [2:0]              req_spare,
+    input  wire                    req_bounded,
+    input  wire [27:0]             req_bound,
+    input  wire                    req_head,
     input  wire [27:0]             req_stamp,
     input  wire [8:0]              req_slot,
     input  wire [8:0]              req_pred,
@@ -55,6 +56,9 @@ module match_lane #(
     // match records
     output reg                     res_valid,
     output reg  [SEQ_BITS-1:0]     res_marker,
+    output reg                     res_resume,
+    output reg  [27:0]             res_horizon,
+    output reg                     res_horizon_none,
     output reg  [KEYS*OP_BITS-1:0] res_key_op,
     output reg  [KEYS-1:0]         res_key_match,
     output reg  [KEYS-1:0]         res_key_end,
@@ -63,6 +67,8 @@ module match_lane #(
     output reg  [8:0]              res_slot,
     output reg  [8:0]              res_pred,
     output reg                     res_pred_head,
+    output reg  [8:0]              res_next,
+    output reg                     res_tail,
     output reg  [27:0]             res_stamp,
 
     // drain and scrub beats
@@ -82,20 +88,19 @@ module match_lane #(
     output wire [8:0]              head_slot,
     output wire [27:0]             head_stamp,
     output reg  [8:0]              tail_slot,
+    output reg  [27:0]             tail_stamp,
     output reg                     ecc_corrected,
     output reg                     ecc_uncorrected
 );
 
-    localparam W = WINDOW_DEPTH;
     localparam K = KEYS;
+    localparam [2:0] STAGE_SLOTS = KEYS;
 
-    localparam [2:0] OP_WALK   = 3'd0;
-    localparam [2:0] OP_RESUME = 3'd1;
     localparam [2:0] OP_INSERT = 3'd2;
     localparam [2:0] OP_REMOVE = 3'd3;
     localparam [2:0] OP_REFILL = 3'd4;
     localparam [2:0] OP_DRAIN  = 3'd5;
-    localparam [2:0] OP_SCRUB  = 3'd6;
+    localparam [2:0] OP_CLEAR  = 3'd7;
 
     localparam [2:0] END_TAIL    = 3'd0;
     localparam [2:0] END_HORIZON = 3'd1;
@@ -104,43 +109,54 @@ module match_lane #(
     localparam [2:0] END_SPARE   = 3'd4;
     localparam [2:0] END_ERROR   = 3'd5;
 
-    localparam [2:0] ST_IDLE   = 3'd0;
-    localparam [2:0] ST_PASS   = 3'd1;
-    localparam [2:0] ST_FIX    = 3'd2;
-    localparam [2:0] ST_INSERT = 3'd3;
-    localparam [2:0] ST_READ   = 3'd4;
-    localparam [2:0] ST_DRAIN  = 3'd5;
+    localparam [1:0] P_IDLE  = 2'd0;
+    localparam [1:0] P_PASS  = 2'd1;
+    localparam [1:0] P_FIX   = 2'd2;
+    localparam [1:0] P_RETRY = 2'd3;
 
-    localparam [2:0] RD_PRED   = 3'd0;
-    localparam [2:0] RD_REFILL = 3'd1;
-    localparam [2:0] RD_RELOAD = 3'd2;
-    localparam [2:0] RD_DRAIN  = 3'd3;
-    localparam [2:0] RD_SCRUB  = 3'd4;
+    localparam [1:0] U_IDLE  = 2'd0;
+    localparam [1:0] U_LINK  = 2'd1;
+    localparam [1:0] U_READ  = 2'd2;
+    localparam [1:0] U_DRAIN = 2'd3;
 
-    localparam KEY_BITS    = 96 + OP_BITS;
-    localparam WALK_BITS   = K * KEY_BITS + 38;
-    localparam UPDATE_BITS = 123 + SEQ_BITS;
+    localparam [1:0] RD_PRED   = 2'd0;
+    localparam [1:0] RD_REFILL = 2'd1;
+    localparam [1:0] RD_DRAIN  = 2'd2;
+    localparam [1:0] RD_SCRUB  = 2'd3;
 
-    localparam       LAST_VALUE = MATCH_LIMIT - 1;
-    localparam [2:0] LAST_MATCH = LAST_VALUE[2:0];
-    localparam [2:0] SPARE      = SPARE_DEPTH[2:0];
-    localparam [3:0] WINDOW     = WINDOW_DEPTH[3:0];
+    // key fields, from bit 0: bound, bounded, spare, limit, tag, src, comm,
+    // any_tag, any_src, all, operation tag
+    localparam KEY_BITS    = OP_BITS + 101;
+    localparam WALK_BITS   = KEY_BITS + 39 + SEQ_BITS;
+    localparam UPDATE_BITS = 3 + 9 + SEQ_BITS + 91;
 
-    integer i, j, k, m, n;
+    integer k, n, key, place;
+    genvar g;
 
-    // ---------------------------------------------------------------- input registers
+    generate
+        if (WINDOW_DEPTH != 1 || KEYS < 1 || KEYS > 4) begin : g_unsupported
+            initial begin
+                $display("ERROR: match_lane is built for WINDOW_DEPTH 1 and KEYS 1 to 4");
+                $finish;
+            end
+        end
+    endgenerate
+
+    // ---------------------------------------------------------------- input register
     reg                    q_valid;
     reg  [2:0]             q_op;
-    reg  [K-1:0]           q_key_valid;
-    reg  [K*OP_BITS-1:0]   q_key_op;
-    reg  [K-1:0]           q_key_all;
-    reg  [K*16-1:0]        q_key_comm;
-    reg  [K*16-1:0]        q_key_src;
-    reg  [K-1:0]           q_key_any_src;
-    reg  [K*31-1:0]        q_key_tag;
-    reg  [K-1:0]           q_key_any_tag;
-    reg  [K-1:0]           q_key_bounded;
-    reg  [K*28-1:0]        q_key_bound;
+    reg  [OP_BITS-1:0]     q_tag_op;
+    reg                    q_all;
+    reg  [15:0]            q_comm;
+    reg  [15:0]            q_src;
+    reg  [30:0]            q_tag;
+    reg                    q_any_src;
+    reg                    q_any_tag;
+    reg  [2:0]             q_limit;
+    reg  [2:0]             q_spare;
+    reg                    q_bounded;
+    reg  [27:0]            q_bound;
+    reg                    q_head;
     reg  [27:0]            q_stamp;
     reg  [8:0]             q_slot;
     reg  [8:0]             q_pred;
@@ -158,16 +174,18 @@ module match_lane #(
     always @(posedge clk) begin
         q_valid         <= !rst && req_valid;
         q_op            <= req_op;
-        q_key_valid     <= req_key_valid;
-        q_key_op        <= req_key_op;
-        q_key_all       <= req_key_all;
-        q_key_comm      <= req_key_comm;
-        q_key_src       <= req_key_src;
-        q_key_any_src   <= req_key_any_src;
-        q_key_tag       <= req_key_tag;
-        q_key_any_tag   <= req_key_any_tag;
-        q_key_bounded   <= req_key_bounded;
-        q_key_bound     <= req_key_bound;
+        q_tag_op        <= req_tag_op;
+        q_all           <= req_all;
+        q_comm          <= req_comm;
+        q_src           <= req_src;
+        q_tag           <= req_tag;
+        q_any_src       <= req_any_src;
+        q_any_tag       <= req_any_tag;
+        q_limit         <= req_limit;
+        q_spare         <= req_spare;
+        q_bounded       <= req_bounded;
+        q_bound         <= req_bound;
+        q_head          <= req_head;
         q_stamp         <= req_stamp;
         q_slot          <= req_slot;
         q_pred          <= req_pred;
@@ -183,43 +201,33 @@ module match_lane #(
         q_inject_select <= inject_select;
     end
 
-    wire q_walk   = q_valid && (q_op == OP_WALK || q_op == OP_RESUME);
-    wire q_update = q_valid && !q_walk;
+    wire q_walk   = q_valid && q_op[2:1] == 2'b00;
+    wire q_update = q_valid && q_op[2:1] != 2'b00;
 
     // ---------------------------------------------------------------- queues
-    // Read pointers belong to the sequencer, which pops an entry in the same
-    // cycle in which it takes it. The update at the head is held in a
-    // register, because the sequencer decodes it and the distributed RAM
-    // read would lengthen every path from it.
     reg  [4:0]  walk_write_ptr;
     reg  [4:0]  walk_read_ptr;
     reg  [4:0]  update_write_ptr;
     reg  [4:0]  update_read_ptr;
     reg  [4:0]  update_read_next;
 
-    wire [4:0]  walk_count    = walk_write_ptr - walk_read_ptr;
-    wire [4:0]  update_count  = update_write_ptr - update_read_ptr;
+    wire [4:0]  walk_count     = walk_write_ptr - walk_read_ptr;
+    wire [4:0]  update_count   = update_write_ptr - update_read_ptr;
     wire        walk_waiting   = walk_write_ptr != walk_read_ptr;
     wire        update_waiting = update_write_ptr != update_read_ptr;
 
-    wire [WALK_BITS-1:0]   walk_in;
-    wire [WALK_BITS-1:0]   walk_head;
-    wire [UPDATE_BITS-1:0] update_in = {q_op, q_slot, q_pred, q_pred_head, q_next, q_next_none, q_seq,
-                                        q_key_comm[15:0], q_key_src[15:0], q_key_tag[30:0], q_stamp};
-    wire [UPDATE_BITS-1:0] update_after;
-    reg  [UPDATE_BITS-1:0] update_head;
+    wire [KEY_BITS-1:0] q_key = {q_tag_op, q_all, q_any_src, q_any_tag, q_comm, q_src, q_tag,
+                                 q_limit, q_spare, q_bounded, q_bound};
+    wire [WALK_BITS-1:0] walk_in = {q_key, q_op[0], q_head, q_slot, q_stamp, q_seq};
+    wire [WALK_BITS-1:0] walk_head;
 
-    genvar g;
-    generate
-        for (g = 0; g < K; g = g + 1) begin : g_walk_pack
-            assign walk_in[KEY_BITS*g +: KEY_BITS] = {
-                q_key_valid[g], q_key_all[g], q_key_any_src[g], q_key_any_tag[g], q_key_bounded[g],
-                q_key_op[OP_BITS*g +: OP_BITS], q_key_comm[16*g +: 16], q_key_src[16*g +: 16],
-                q_key_tag[31*g +: 31], q_key_bound[28*g +: 28]};
-        end
-    endgenerate
-
-    assign walk_in[WALK_BITS-1 -: 38] = {q_op == OP_RESUME, q_slot, q_stamp};
+    // A REMOVE carries its links where an INSERT carries comm and src.
+    wire                   q_remove  = q_op == OP_REMOVE;
+    wire [19:0]            q_links   = q_remove ? {q_pred, q_pred_head, q_next, q_next_none}
+                                                : {q_comm, q_src[15:12]};
+    wire [UPDATE_BITS-1:0] update_in = {q_op, q_slot, q_seq, q_links, q_src[11:0], q_tag, q_stamp};
+    wire [UPDATE_BITS-1:0] update_head;
+    wire [3:0]             update_after;
 
     ram_lut #(.WIDTH(WALK_BITS), .DEPTH(16), .ABITS(4)) u_walk_queue (
         .clk   (clk),
@@ -235,13 +243,22 @@ module match_lane #(
         .we    (q_update),
         .waddr (update_write_ptr[3:0]),
         .wdata (update_in),
+        .raddr (update_read_ptr[3:0]),
+        .rdata (update_head)
+    );
+
+    // second read port for the operation behind the head
+    ram_lut #(.WIDTH(4), .DEPTH(16), .ABITS(4)) u_update_peek (
+        .clk   (clk),
+        .we    (q_update),
+        .waddr (update_write_ptr[3:0]),
+        .wdata ({q_op, q_pred_head}),
         .raddr (update_read_next[3:0]),
         .rdata (update_after)
     );
 
-    // The ready flags are computed from registers alone and leave room for
-    // the request in the input register and two more, because the engine may
-    // act on a ready flag one cycle late.
+    // The ready flags leave room for the request in the input register and
+    // two more, because the engine may act on a ready flag one cycle late.
     always @(posedge clk) begin
         if (rst) begin
             walk_write_ptr   <= 5'd0;
@@ -266,71 +283,50 @@ module match_lane #(
         end
 `endif
 
-    // current update
+    // update at the head of its queue
     wire [2:0]          u_op        = update_head[UPDATE_BITS-1 -: 3];
     wire [8:0]          u_slot      = update_head[UPDATE_BITS-4 -: 9];
-    wire [8:0]          u_pred      = update_head[UPDATE_BITS-13 -: 9];
-    wire                u_pred_head = update_head[UPDATE_BITS-22];
-    wire [8:0]          u_next      = update_head[UPDATE_BITS-23 -: 9];
-    wire                u_next_none = update_head[UPDATE_BITS-32];
-    wire [SEQ_BITS-1:0] u_seq       = update_head[UPDATE_BITS-33 -: SEQ_BITS];
+    wire [SEQ_BITS-1:0] u_seq       = update_head[UPDATE_BITS-13 -: SEQ_BITS];
+    wire [8:0]          u_pred      = update_head[90:82];
+    wire                u_pred_head = update_head[81];
+    wire [8:0]          u_next      = update_head[80:72];
+    wire                u_next_none = update_head[71];
     wire [62:0]         u_fields    = update_head[90:28];
     wire [27:0]         u_stamp     = update_head[27:0];
-
-    // the entry's own link marks it as the tail
-    wire [99:0]         u_entry     = {u_fields, u_slot, u_stamp};
     wire [8:0]          u_link      = u_next_none ? u_pred : u_next;
 
-    // ---------------------------------------------------------------- bucket state
-    reg  [100*W-1:0] win_data;
-    reg  [9*W-1:0]   win_slot;
-    reg  [W-1:0]     win_bad;
-    reg  [3:0]       win_count;
-    reg  [90:0]      tail_data;
+    wire head_chain = update_count >= 5'd2 && update_after == {OP_REMOVE, 1'b1};
 
-    assign head_slot  = win_slot[8:0];
+    // ---------------------------------------------------------------- bucket state
+    reg          win_valid;
+    reg  [99:0]  win_data;
+    reg  [7:0]   win_check;
+    reg  [8:0]   win_slot;
+    reg          win_bad;
+    reg  [7:0]   tail_check;
+    reg          last_valid;
+    reg  [8:0]   last_slot;
+    reg  [8:0]   last_next;
+    reg  [7:0]   last_check;
+    reg          last_stamp0;
+
+    assign head_slot  = win_slot;
     assign head_stamp = win_data[27:0];
 
-    wire [8:0] window_last_next = win_data[100*(W-1)+28 +: 9];
-    wire [8:0] window_last_slot = win_slot[9*(W-1) +: 9];
-    wire       bank_more        = count > {6'd0, WINDOW};
+    wire [8:0] win_next = win_data[36:28];
 
-    // positions of the removed entry and its predecessor in the window
-    reg        x_in_window;
-    reg  [3:0] x_index;
-    reg        p_in_window;
-    reg  [3:0] p_index;
+    // ---------------------------------------------------------------- staged keys
+    // Keys wait here for the next pass, so that a pass takes all of them in
+    // one cycle while the walk queue is read one entry per cycle.
+    reg  [K*KEY_BITS-1:0] stage_key;
+    reg  [2:0]            stage_count;
+    reg                   stage_resume;
+    reg                   stage_head;
+    reg  [8:0]            stage_slot;
+    reg  [27:0]           stage_stamp;
+    reg  [SEQ_BITS-1:0]   stage_seq;
 
-    always @(*) begin
-        x_in_window = u_pred_head;
-        x_index     = 4'd0;
-        p_in_window = 1'b0;
-        p_index     = 4'd0;
-        for (i = 1; i < W; i = i + 1)
-            if (i < win_count && win_slot[9*i +: 9] == u_slot) begin
-                x_in_window = 1'b1;
-                x_index     = i[3:0];
-            end
-        for (i = 0; i < W; i = i + 1)
-            if (i < win_count && win_slot[9*i +: 9] == u_pred && !u_pred_head) begin
-                p_in_window = 1'b1;
-                p_index     = i[3:0];
-            end
-    end
-
-    reg  [90:0] p_window_fields;
-    reg  [8:0]  refill_slot;
-
-    always @(*) begin
-        p_window_fields = 91'd0;
-        for (i = 0; i < W; i = i + 1)
-            if (p_index == i[3:0])
-                p_window_fields = {win_data[100*i+37 +: 63], win_data[100*i +: 28]};
-        refill_slot = x_index == WINDOW - 4'd1 ? u_next : window_last_next;
-    end
-
-    wire need_pred_read = !u_pred_head && !p_in_window;
-    wire need_refill    = x_in_window && bank_more;
+    wire                  head_is_resume = walk_head[WALK_BITS-KEY_BITS-1];
 
     // ---------------------------------------------------------------- pass keys
     reg  [K*OP_BITS-1:0] key_op;
@@ -340,23 +336,38 @@ module match_lane #(
     reg  [K*16-1:0]      key_comm;
     reg  [K*16-1:0]      key_src;
     reg  [K*31-1:0]      key_tag;
+    reg  [K*3-1:0]       key_spare;
     reg  [K-1:0]         key_bounded;
     reg  [K*28-1:0]      key_bound;
-    reg  [27:0]          pass_horizon;
-    reg  [SEQ_BITS-1:0]  pass_marker;
-
     reg  [K-1:0]         key_active;
     reg  [K-1:0]         key_found;
-    reg  [K*3-1:0]       key_matches;
-    reg  [K*3-1:0]       key_spare;
+    reg  [K*3-1:0]       key_matches_left;
+    reg  [K*3-1:0]       key_spare_left;
 
-    wire                 walk_resume  = walk_head[WALK_BITS-1];
-    wire [8:0]           walk_slot    = walk_head[WALK_BITS-2 -: 9];
-    wire [27:0]          walk_horizon = walk_head[WALK_BITS-11 -: 28];
+    reg                  pass_resume;
+    reg  [27:0]          pass_horizon;
+    reg                  pass_horizon_none;
+    reg  [SEQ_BITS-1:0]  pass_marker;
+
+    // ---------------------------------------------------------------- first write stage
+    reg          w1_valid;
+    reg          w1_write;
+    reg          w1_full;
+    reg  [8:0]   w1_addr;
+    reg  [99:0]  w1_data;
+    reg  [8:0]   w1_link_next;
+    reg  [8:0]   w1_link_old;
+    reg  [7:0]   w1_link_check;
+    reg          w1_link_stamp0;
+    reg          w1_to_window;
+    reg          w1_to_head;
+    reg          w1_to_tail;
+    reg          w1_bad;
 
     // ---------------------------------------------------------------- bank
     reg          follow;
     reg          start_go;
+    wire         start_go_next;
     reg          start_pass;
     reg  [8:0]   start_addr;
     reg  [8:0]   start_pred;
@@ -364,77 +375,180 @@ module match_lane #(
     reg          start_skip;
     reg          start_retry;
 
-    reg          w1_valid;
-    reg  [8:0]   w1_addr;
-    reg  [99:0]  w1_data;
     reg          w2_valid;
     reg  [8:0]   w2_addr;
     reg  [107:0] w2_word;
-    wire [7:0]   w1_check;
+    reg          w2_full;
+
     wire [107:0] bank_word;
+    reg  [107:0] bank_read;
 
     // The walk loop: bank output, next field, this multiplexer, bank address.
     wire [8:0]   read_addr   = follow ? bank_word[44:36] : start_addr;
     wire         read_enable = follow || start_go;
 
-    // Reads start only while read_allowed holds, so the bank never sees a
-    // read and a write of one address together.
-    ram_sdp #(.WIDTH(108), .DEPTH(512), .ABITS(9), .NO_COLLISION(1)) u_bank (
-        .clk   (clk),
-        .we    (w2_valid),
-        .waddr (w2_addr),
-        .wdata (w2_word),
-        .re    (read_enable),
-        .raddr (read_addr),
-        .rdata (bank_word)
-    );
+    // A pass that reads the slot of the write in the second stage keeps the
+    // word as it was, and the write waits one cycle. Writes beside a pass are
+    // issued one at a time, so the first stage is then empty. To keep the
+    // path from the bank output at two LUTs, a loop read holds the write when
+    // the low four bits of the two slots agree, and a read that is not on the
+    // loop holds it whatever its slot. A needless hold only delays the write.
+    (* keep *) wire [1:0] same_pair;
 
-    // A read reaches the bank one cycle after it is started, by which time a
-    // write in the second stage has landed, so only the first stage blocks it.
-    wire read_allowed = !w1_valid;
-    wire writes_idle  = !w1_valid && !w2_valid;
+    assign same_pair[0] = bank_word[37:36] == w2_addr[1:0];
+    assign same_pair[1] = bank_word[39:38] == w2_addr[3:2];
 
-    // ---------------------------------------------------------------- write path
-    reg          inject_pending;
-    reg  [107:0] inject_mask;
-    reg  [107:0] inject_flip;
+    reg          w2_link_free;
+    reg          w2_full_free;
 
-    // eight fixed positions spread over the fields
-    always @(*) begin
-        inject_flip = 108'd0;
-        case (q_inject_select)
-            3'd0:    inject_flip[1:0]   = {q_inject_double, 1'b1};
-            3'd1:    inject_flip[9:8]   = {q_inject_double, 1'b1};
-            3'd2:    inject_flip[36:35] = {q_inject_double, 1'b1};
-            3'd3:    inject_flip[37:36] = {q_inject_double, 1'b1};
-            3'd4:    inject_flip[45:44] = {q_inject_double, 1'b1};
-            3'd5:    inject_flip[46:45] = {q_inject_double, 1'b1};
-            3'd6:    inject_flip[77:76] = {q_inject_double, 1'b1};
-            default: inject_flip[93:92] = {q_inject_double, 1'b1};
-        endcase
+    wire         loop_hit   = follow && same_pair[0] && same_pair[1];
+    wire         bank_write = w2_link_free && !loop_hit;
+    wire         full_write = w2_full_free && !loop_hit;
+    wire         collide    = w2_valid && !bank_write;
+    wire [11:0]  bank_lanes = {{7{full_write}}, bank_write, {3{full_write}}, bank_write};
+
+    (* no_rw_check *) reg [107:0] bank [0:511];
+
+`ifndef SYNTHESIS
+    integer b;
+    initial begin
+        for (b = 0; b < 512; b = b + 1)
+            bank[b] = 108'd0;
+        bank_read = 108'd0;
     end
+
+    always @(posedge clk)
+        if (bank_write && read_enable && w2_addr == read_addr) begin
+            $display("ERROR: match_lane %m read and write of bank address %0d in one cycle", read_addr);
+            $stop;
+        end
+
+    always @(posedge clk)
+        if (collide && w1_write) begin
+            $display("ERROR: match_lane %m held write with a second write behind it");
+            $stop;
+        end
+`endif
+
+    integer lane;
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < 12; lane = lane + 1)
+            if (bank_lanes[lane])
+                bank[w2_addr][9*lane +: 9] <= w2_word[9*lane +: 9];
+        if (read_enable)
+            bank_read <= bank[read_addr];
+    end
+
+    assign bank_word = bank_read;
+
+    // ---------------------------------------------------------------- write stages
+    wire [7:0]   w1_encoded;
+    wire [7:0]   w1_link_delta;
 
     ecc_secded_enc #(.DW(100), .CW(8)) u_encode (
         .data  (w1_data),
-        .check (w1_check)
+        .check (w1_encoded)
     );
 
-    always @(posedge clk) begin
-        w2_valid <= !rst && w1_valid;
-        w2_addr  <= w1_addr;
-        w2_word  <= {w1_data, w1_check} ^ (inject_pending ? inject_mask : 108'd0);
+    // The check bits are linear, so a changed link changes them by the code
+    // of the difference alone.
+    ecc_secded_enc #(.DW(100), .CW(8)) u_encode_link (
+        .data  ({63'd0, w1_link_old ^ w1_link_next, 28'd0}),
+        .check (w1_link_delta)
+    );
 
+    wire [8:0]   form_next   = w1_full ? w1_data[36:28] : w1_link_next;
+    wire [7:0]   form_check  = w1_full ? w1_encoded : w1_link_check ^ w1_link_delta;
+    wire         form_stamp0 = w1_full ? w1_data[0] : w1_link_stamp0;
+
+    // eight fixed fault positions spread over the fields
+    reg          inject_pending;
+    reg  [2:0]   inject_position;
+    reg          inject_pair;
+    reg  [107:0] inject_flip;
+
+    always @(*) begin
+        inject_flip = 108'd0;
+        if (inject_pending && w1_full)
+            case (inject_position)
+                3'd0:    inject_flip[1:0]   = {inject_pair, 1'b1};
+                3'd1:    inject_flip[9:8]   = {inject_pair, 1'b1};
+                3'd2:    inject_flip[36:35] = {inject_pair, 1'b1};
+                3'd3:    inject_flip[37:36] = {inject_pair, 1'b1};
+                3'd4:    inject_flip[45:44] = {inject_pair, 1'b1};
+                3'd5:    inject_flip[46:45] = {inject_pair, 1'b1};
+                3'd6:    inject_flip[77:76] = {inject_pair, 1'b1};
+                default: inject_flip[93:92] = {inject_pair, 1'b1};
+            endcase
+    end
+
+    // The write stage as it will stand in the next cycle. Each flag is split
+    // into the part known before the bank output and the loop hit, so that
+    // it is one LUT behind the compare.
+    (* keep *) wire stay_valid = w1_write || (w2_valid && !w2_link_free);
+    (* keep *) wire stay_full  = (w1_write && w1_full) || (w2_full && !w2_link_free);
+    (* keep *) wire hit_valid  = w2_valid && follow;
+    (* keep *) wire hit_full   = w2_full && follow;
+    (* keep *) wire stay_link_free = stay_valid && !start_go_next;
+    (* keep *) wire stay_full_free = stay_full && !start_go_next;
+    (* keep *) wire hit_link_free  = hit_valid && !start_go_next;
+    (* keep *) wire hit_full_free  = hit_full && !start_go_next;
+
+    wire pair_hit = same_pair[0] && same_pair[1];
+
+    always @(posedge clk) begin
         if (rst) begin
+            w2_valid       <= 1'b0;
+            w2_full        <= 1'b0;
+            w2_link_free   <= 1'b0;
+            w2_full_free   <= 1'b0;
             inject_pending <= 1'b0;
-        end else if (q_inject_arm) begin
-            inject_pending <= 1'b1;
-            inject_mask    <= inject_flip;
-        end else if (w1_valid) begin
-            inject_pending <= 1'b0;
+            last_valid     <= 1'b0;
+        end else begin
+            w2_valid     <= stay_valid || (hit_valid && pair_hit);
+            w2_full      <= stay_full || (hit_full && pair_hit);
+            w2_link_free <= stay_link_free || (hit_link_free && pair_hit);
+            w2_full_free <= stay_full_free || (hit_full_free && pair_hit);
+            if (q_inject_arm) begin
+                inject_pending  <= 1'b1;
+                inject_position <= q_inject_select;
+                inject_pair     <= q_inject_double;
+            end else if (w1_write && w1_full) begin
+                inject_pending <= 1'b0;
+            end
+            if (w1_write)
+                last_valid <= 1'b1;
+        end
+
+        // bank write
+        if (w1_write) begin
+            w2_addr     <= w1_addr;
+            w2_word     <= {w1_data[99:37], form_next, w1_data[27:1], form_stamp0, form_check} ^ inject_flip;
+            last_slot   <= w1_addr;
+            last_next   <= form_next;
+            last_check  <= form_check;
+            last_stamp0 <= form_stamp0;
+        end
+
+        // copies follow the words as written
+        if (w1_valid && (w1_to_window || w1_to_head)) begin
+            win_data[36:28] <= form_next;
+            win_check       <= form_check;
+        end
+        if (w1_valid && w1_to_window) begin
+            win_data[99:37] <= w1_data[99:37];
+            win_data[27:0]  <= w1_data[27:0];
+            win_bad         <= w1_bad;
+        end
+        if (w1_valid && w1_to_tail) begin
+            tail_slot  <= w1_addr;
+            tail_check <= form_check;
+            tail_stamp <= w1_data[27:0];
         end
     end
 
-    // ---------------------------------------------------------------- read stage
+    // ---------------------------------------------------------------- read and entry stages
     reg          r_valid;
     reg          r_pass;
     reg  [8:0]   r_slot;
@@ -442,8 +556,8 @@ module match_lane #(
     reg          r_pred_head;
     reg          r_skip;
     reg          r_retry;
+    reg          e_stale;
 
-    // ---------------------------------------------------------------- entry stage
     reg          e_valid;
     reg          e_pass;
     reg  [107:0] e_word;
@@ -457,26 +571,6 @@ module match_lane #(
     reg          e_empty;
 
     reg          presenting;
-    reg  [3:0]   present_index;
-    reg  [107:0] present_word;
-    reg  [8:0]   present_slot;
-    reg  [8:0]   present_pred;
-    reg          present_bad;
-
-    always @(*) begin
-        present_word = 108'd0;
-        present_slot = 9'd0;
-        present_pred = 9'd0;
-        present_bad  = 1'b0;
-        for (i = 0; i < W; i = i + 1)
-            if (present_index == i[3:0]) begin
-                present_word = {win_data[100*i +: 100], 8'd0};
-                present_slot = win_slot[9*i +: 9];
-                present_bad  = win_bad[i];
-                if (i > 0)
-                    present_pred = win_slot[9*(i-1) +: 9];
-            end
-    end
 
     // ---------------------------------------------------------------- check stage
     reg          c_valid;
@@ -491,18 +585,44 @@ module match_lane #(
     reg          c_empty;
     reg          c_skip;
     reg          c_retry;
+    reg          c_stale;
     reg  [8:0]   c_slot;
     reg  [8:0]   c_pred;
     reg          c_pred_head;
-    reg  [27:0]  c_stamp;
     reg  [99:0]  c_fixed;
+
+    // ---------------------------------------------------------------- control state
+    reg  [1:0] pass_state;
+    reg  [1:0] update_state;
+    reg  [1:0] read_purpose;
+    reg  [8:0] fix_slot;
+    reg  [8:0] fix_pred;
+    reg        fix_pred_head;
+    reg        fix_skip;
+    reg        fix_stale;
+
+    wire pass_busy = pass_state != P_IDLE;
+    wire in_pass   = pass_state == P_PASS;
+    wire c_entry   = c_valid && c_pass && in_pass;
+    wire c_error   = c_double || c_bad || (c_single && c_retry);
+    wire c_fix     = c_entry && c_single && !c_retry;
+    wire c_decide  = c_entry && !c_fix;
+    wire read_done = c_valid && !c_pass && update_state == U_READ;
+
+    // a write to this slot is in the first write stage
+    function write_at;
+        input [8:0] slot;
+        begin
+            write_at = w1_write && w1_addr == slot;
+        end
+    endfunction
 
     wire [99:0]  e_fixed;
     wire         e_single;
     wire         e_double;
     wire [27:0]  e_stamp = e_word[35:8];
     // verilator lint_off UNUSEDSIGNAL
-    wire [27:0]  horizon_diff = e_stamp - pass_horizon;
+    wire [27:0]  horizon_diff = pass_horizon - e_stamp;
     wire [K*28-1:0] bound_diff;
     // verilator lint_on UNUSEDSIGNAL
 
@@ -512,24 +632,65 @@ module match_lane #(
         end
     endgenerate
 
-    ecc_secded_dec #(.DW(100), .CW(8)) u_decode (
-        .data      (e_word[107:8]),
-        .check     (e_word[7:0]),
-        .corrected (e_fixed),
-        .single    (e_single),
-        .double    (e_double)
+    // ---------------------------------------------------------------- decoder
+    // The code of ecc_secded_dec, with the overall parity taken from the
+    // syndrome and the error position decoded in two halves, so that every
+    // data bit is corrected by one LUT.
+    function integer data_pos;
+        input integer index;
+        integer p, m;
+        begin
+            p = 2;
+            m = -1;
+            while (m < index) begin
+                p = p + 1;
+                if ((p & (p - 1)) != 0)
+                    m = m + 1;
+            end
+            data_pos = p;
+        end
+    endfunction
+
+    wire [7:0]  e_recomputed;
+    wire [6:0]  e_syndrome = e_recomputed[6:0] ^ e_word[6:0];
+    wire        e_parity   = e_recomputed[7] ^ e_word[7] ^ (^e_syndrome);
+    reg  [15:0] e_high;
+    reg  [7:0]  e_low;
+
+    ecc_secded_enc #(.DW(100), .CW(8)) u_syndrome (
+        .data  (e_word[107:8]),
+        .check (e_recomputed)
     );
 
+    integer v;
+
+    always @(*) begin
+        for (v = 0; v < 16; v = v + 1)
+            e_high[v] = e_syndrome[6:3] == v[3:0];
+        for (v = 0; v < 8; v = v + 1)
+            e_low[v] = e_parity && e_syndrome[2:0] == v[2:0];
+    end
+
+    generate
+        for (g = 0; g < 100; g = g + 1) begin : g_correct
+            assign e_fixed[g] = e_word[8 + g] ^ (e_high[data_pos(g) / 8] & e_low[data_pos(g) % 8]);
+        end
+    endgenerate
+
+    assign e_single = e_parity;
+    assign e_double = !e_parity && e_syndrome != 7'd0;
+
+    // The stage holds a corrected entry for its write-back.
     always @(posedge clk) begin
-        if (e_valid) begin
-            for (m = 0; m < K; m = m + 1) begin
-                c_hit[m] <= key_all[m] ||
-                            (e_word[107:92] == key_comm[16*m +: 16] &&
-                             (key_any_src[m] || e_word[91:76] == key_src[16*m +: 16]) &&
-                             (key_any_tag[m] || e_word[75:45] == key_tag[31*m +: 31]));
-                c_past[m] <= key_bounded[m] && bound_diff[28*m + 27];
+        if (e_valid && !c_fix) begin
+            for (key = 0; key < K; key = key + 1) begin
+                c_hit[key]  <= key_all[key] ||
+                               (e_word[107:92] == key_comm[16*key +: 16] &&
+                                (key_any_src[key] || e_word[91:76] == key_src[16*key +: 16]) &&
+                                (key_any_tag[key] || e_word[75:45] == key_tag[31*key +: 31]));
+                c_past[key] <= key_bounded[key] && bound_diff[28*key + 27];
             end
-            c_horizon   <= !horizon_diff[27];
+            c_horizon   <= pass_horizon_none || horizon_diff[27];
             c_tail      <= e_word[44:36] == e_slot;
             c_single    <= !e_trusted && e_single;
             c_double    <= !e_trusted && e_double;
@@ -537,45 +698,24 @@ module match_lane #(
             c_empty     <= e_empty;
             c_skip      <= e_skip;
             c_retry     <= e_retry;
+            c_stale     <= e_stale || write_at(e_slot);
             c_slot      <= e_slot;
             c_pred      <= e_pred;
             c_pred_head <= e_pred_head;
-            c_stamp     <= e_stamp;
             c_fixed     <= e_fixed;
         end
     end
 
     // ---------------------------------------------------------------- decision
-    reg  [2:0] state;
-    reg  [2:0] read_purpose;
-    reg  [3:0] reload_index;
-    reg  [3:0] reload_left;
-    reg  [8:0] fix_slot;
-    reg  [8:0] fix_pred;
-    reg        fix_pred_head;
-    reg        fix_skip;
-    reg  [71:0] drain_rest;
-
-    wire in_pass    = state == ST_PASS;
-    wire c_entry   = c_valid && c_pass && in_pass;
-    wire c_error   = c_double || c_bad || (c_single && c_retry);
-    wire c_fix     = c_entry && c_single && !c_retry;
-    wire c_decide  = c_entry && !c_fix;
-    wire read_done = c_valid && !c_pass && state == ST_READ;
-
     reg  [K-1:0]   end_now;
     reg  [K-1:0]   match_now;
     reg  [K*3-1:0] reason_now;
-    reg  [2:0]     matches_k;
-    reg  [2:0]     spare_k;
 
     always @(*) begin
         end_now    = {K{1'b0}};
         match_now  = {K{1'b0}};
         reason_now = {K{END_TAIL}};
         for (k = 0; k < K; k = k + 1) begin
-            matches_k = key_matches[3*k +: 3];
-            spare_k   = key_spare[3*k +: 3];
             if (c_decide && key_active[k]) begin
                 if (c_empty) begin
                     end_now[k] = 1'b1;
@@ -587,17 +727,18 @@ module match_lane #(
                 end else if (c_horizon) begin
                     end_now[k] = 1'b1;
                     reason_now[3*k +: 3] = END_HORIZON;
-                end else if (c_past[k]) begin
+                end else if (!key_found[k] && c_past[k]) begin
                     end_now[k] = 1'b1;
                     reason_now[3*k +: 3] = END_BOUND;
                 end else begin
                     match_now[k] = c_hit[k];
                     if (c_tail) begin
                         end_now[k] = 1'b1;
-                    end else if (c_hit[k] && matches_k == LAST_MATCH) begin
+                    end else if (c_hit[k] && key_matches_left[3*k +: 3] == 3'd1) begin
                         end_now[k] = 1'b1;
                         reason_now[3*k +: 3] = END_LIMIT;
-                    end else if (key_found[k] ? spare_k == 3'd1 : (c_hit[k] && SPARE == 3'd0)) begin
+                    end else if (key_found[k] ? key_spare_left[3*k +: 3] == 3'd1
+                                              : c_hit[k] && key_spare[3*k +: 3] == 3'd0) begin
                         end_now[k] = 1'b1;
                         reason_now[3*k +: 3] = END_SPARE;
                     end
@@ -611,55 +752,98 @@ module match_lane #(
 
     // ---------------------------------------------------------------- records
     always @(posedge clk) begin
-        res_valid      <= !rst && c_decide && (end_now | match_now) != {K{1'b0}};
-        res_marker     <= pass_marker;
-        res_key_op     <= key_op;
-        res_key_match  <= match_now;
-        res_key_end    <= end_now;
-        res_key_reason <= reason_now;
-        res_entry      <= !c_empty;
-        res_slot       <= c_slot;
-        res_pred       <= c_pred;
-        res_pred_head  <= c_pred_head;
-        res_stamp      <= c_stamp;
+        res_valid        <= !rst && c_decide && (end_now | match_now) != {K{1'b0}};
+        res_marker       <= pass_marker;
+        res_resume       <= pass_resume;
+        res_horizon      <= pass_horizon;
+        res_horizon_none <= pass_horizon_none;
+        res_key_op       <= key_op;
+        res_key_match    <= match_now;
+        res_key_end      <= end_now;
+        res_key_reason   <= reason_now;
+        res_entry        <= !c_empty;
+        res_slot         <= c_slot;
+        res_pred         <= c_pred;
+        res_pred_head    <= c_pred_head;
+        res_next         <= c_fixed[36:28];
+        res_tail         <= c_tail;
+        res_stamp        <= c_fixed[27:0];
+    end
+
+    // ---------------------------------------------------------------- pass start
+    wire read_allowed = !w1_valid;
+    // A pass may start while a refill word is in the first write stage, because
+    // the window takes it at the end of that cycle and the pass presents the
+    // window one cycle later. Its first read then follows the refill word.
+    wire window_loading = w1_valid && w1_to_window && !w1_write;
+    wire pass_go      = pass_state == P_IDLE && stage_count != 3'd0 && !update_waiting &&
+                        update_state == U_IDLE && (read_allowed || window_loading);
+    wire stage_take   = walk_waiting && !pass_go && stage_count != STAGE_SLOTS && !stage_resume &&
+                        (stage_count == 3'd0 || !head_is_resume);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            walk_read_ptr <= 5'd0;
+            stage_count   <= 3'd0;
+            stage_resume  <= 1'b0;
+        end else if (pass_go) begin
+            stage_count   <= 3'd0;
+            stage_resume  <= 1'b0;
+        end else if (stage_take) begin
+            walk_read_ptr <= walk_read_ptr + 5'd1;
+            stage_count   <= stage_count + 3'd1;
+            stage_resume  <= head_is_resume;
+        end
+
+        for (place = 0; place < K; place = place + 1)
+            if (stage_take && stage_count == place[2:0])
+                stage_key[KEY_BITS*place +: KEY_BITS] <= walk_head[WALK_BITS-1 -: KEY_BITS];
+        if (stage_take && stage_count == 3'd0) begin
+            stage_head  <= walk_head[WALK_BITS-KEY_BITS-2];
+            stage_slot  <= walk_head[SEQ_BITS+28 +: 9];
+            stage_stamp <= walk_head[SEQ_BITS +: 28];
+            stage_seq   <= walk_head[SEQ_BITS-1:0];
+        end
     end
 
     // ---------------------------------------------------------------- key state
-    // The key copy follows the head of the walk queue in every idle cycle,
-    // so its enable is the idle state alone and not the start decision.
     always @(posedge clk) begin
         if (rst) begin
             key_active <= {K{1'b0}};
-        end else if (state == ST_IDLE) begin
+        end else if (pass_go) begin
             for (n = 0; n < K; n = n + 1) begin
-                key_all[n]                 <= walk_head[KEY_BITS*n + KEY_BITS - 2];
-                key_any_src[n]             <= walk_head[KEY_BITS*n + KEY_BITS - 3];
-                key_any_tag[n]             <= walk_head[KEY_BITS*n + KEY_BITS - 4];
-                key_bounded[n]             <= walk_head[KEY_BITS*n + KEY_BITS - 5];
-                key_op[OP_BITS*n +: OP_BITS] <= walk_head[KEY_BITS*n + 91 +: OP_BITS];
-                key_comm[16*n +: 16]       <= walk_head[KEY_BITS*n + 75 +: 16];
-                key_src[16*n +: 16]        <= walk_head[KEY_BITS*n + 59 +: 16];
-                key_tag[31*n +: 31]        <= walk_head[KEY_BITS*n + 28 +: 31];
-                key_bound[28*n +: 28]      <= walk_head[KEY_BITS*n +: 28];
-                key_active[n]              <= walk_head[KEY_BITS*n + KEY_BITS - 1];
-                key_found[n]               <= 1'b0;
-                key_matches[3*n +: 3]      <= 3'd0;
+                key_op[OP_BITS*n +: OP_BITS]  <= stage_key[KEY_BITS*n + 101 +: OP_BITS];
+                key_all[n]                    <= stage_key[KEY_BITS*n + 100];
+                key_any_src[n]                <= stage_key[KEY_BITS*n + 99];
+                key_any_tag[n]                <= stage_key[KEY_BITS*n + 98];
+                key_comm[16*n +: 16]          <= stage_key[KEY_BITS*n + 82 +: 16];
+                key_src[16*n +: 16]           <= stage_key[KEY_BITS*n + 66 +: 16];
+                key_tag[31*n +: 31]           <= stage_key[KEY_BITS*n + 35 +: 31];
+                key_matches_left[3*n +: 3]    <= stage_key[KEY_BITS*n + 32 +: 3];
+                key_spare[3*n +: 3]           <= stage_key[KEY_BITS*n + 29 +: 3];
+                key_bounded[n]                <= stage_key[KEY_BITS*n + 28];
+                key_bound[28*n +: 28]         <= stage_key[KEY_BITS*n +: 28];
+                key_active[n]                 <= n[2:0] < stage_count;
+                key_found[n]                  <= 1'b0;
             end
-            pass_horizon <= walk_horizon;
-            pass_marker  <= marker;
+            pass_resume       <= stage_resume;
+            pass_horizon      <= stage_resume ? stage_stamp : tail_stamp;
+            pass_horizon_none <= !stage_resume && count == 10'd0;
+            pass_marker       <= stage_resume ? stage_seq : marker;
         end else begin
             for (n = 0; n < K; n = n + 1) begin
                 if (c_decide && key_active[n]) begin
-                    key_active[n]         <= !end_now[n];
-                    key_matches[3*n +: 3] <= key_matches[3*n +: 3] + {2'd0, match_now[n]};
+                    key_active[n] <= !end_now[n];
+                    if (match_now[n])
+                        key_matches_left[3*n +: 3] <= key_matches_left[3*n +: 3] - 3'd1;
                     if (!key_found[n] && match_now[n]) begin
-                        key_found[n]        <= 1'b1;
-                        key_spare[3*n +: 3] <= SPARE;
+                        key_found[n]             <= 1'b1;
+                        key_spare_left[3*n +: 3] <= key_spare[3*n +: 3];
                     end else if (key_found[n] && !c_skip) begin
-                        key_spare[3*n +: 3] <= key_spare[3*n +: 3] - 3'd1;
+                        key_spare_left[3*n +: 3] <= key_spare_left[3*n +: 3] - 3'd1;
                     end
                 end
-                if ((in_pass || state == ST_FIX) && q_bound_valid && key_op[OP_BITS*n +: OP_BITS] == q_bound_op) begin
+                if (pass_busy && q_bound_valid && key_op[OP_BITS*n +: OP_BITS] == q_bound_op) begin
                     key_bounded[n]        <= 1'b1;
                     key_bound[28*n +: 28] <= q_bound_stamp;
                 end
@@ -667,7 +851,7 @@ module match_lane #(
         end
     end
 
-    // ---------------------------------------------------------------- read and entry stages
+    // ---------------------------------------------------------------- read pipeline
     always @(posedge clk) begin
         if (rst) begin
             r_valid <= 1'b0;
@@ -682,18 +866,20 @@ module match_lane #(
             r_skip      <= !follow && start_skip;
             r_retry     <= !follow && start_retry;
 
+            // the window entry takes the bank word's place in the first cycle
             if (presenting) begin
                 e_valid     <= !kill;
                 e_pass      <= 1'b1;
-                e_word      <= present_word;
-                e_slot      <= present_slot;
-                e_pred      <= present_pred;
-                e_pred_head <= present_index == 4'd0;
+                e_word      <= {win_data, win_check};
+                e_slot      <= win_slot;
+                e_pred      <= 9'd0;
+                e_pred_head <= 1'b1;
                 e_skip      <= 1'b0;
                 e_retry     <= 1'b0;
+                e_stale     <= 1'b0;
                 e_trusted   <= 1'b1;
-                e_bad       <= present_bad && win_count != 4'd0;
-                e_empty     <= win_count == 4'd0;
+                e_bad       <= win_bad && win_valid;
+                e_empty     <= !win_valid;
             end else begin
                 e_valid     <= r_valid && !kill;
                 e_pass      <= r_pass;
@@ -703,6 +889,7 @@ module match_lane #(
                 e_pred_head <= r_pred_head;
                 e_skip      <= r_skip;
                 e_retry     <= r_retry;
+                e_stale     <= write_at(r_slot) || (w2_valid && w2_addr == r_slot);
                 e_trusted   <= 1'b0;
                 e_bad       <= 1'b0;
                 e_empty     <= 1'b0;
@@ -713,86 +900,52 @@ module match_lane #(
         end
     end
 
-    // ---------------------------------------------------------------- write source
-    // Every bank write takes its word from one of four places, chosen by the
-    // state alone, and the write register loads in every cycle.
-    wire        from_check  = state == ST_PASS || state == ST_READ;
-    wire        from_tail   = state == ST_IDLE && u_op == OP_INSERT && count != 10'd0;
-    wire        from_window = state == ST_IDLE && u_op == OP_REMOVE;
-    wire        link_write  = u_op == OP_REMOVE;
-    wire        keep_link   = state == ST_PASS || (state == ST_READ && !link_write);
+    // ---------------------------------------------------------------- update decode
+    // Writes beside a pass are issued one at a time (see collide).
+    wire write_free = pass_busy ? !w1_valid && !w2_valid && pass_state != P_FIX : 1'b1;
+    wire read_free  = pass_state == P_IDLE && read_allowed;
 
-    reg  [90:0] write_fields;
-    reg  [8:0]  write_next;
-    reg  [8:0]  write_addr;
+    // A predecessor word is held in the window or as the last written word.
+    // P becomes the tail when X is the tail, and then it is read for its stamp.
+    // The slot compares are registered, so an update starts only when its
+    // queue entry and the bucket state have stood for a cycle (u_settled).
+    reg  p_window;
+    reg  p_last;
+    reg  chain_behind;
+    reg  u_settled;
 
-    always @(*) begin
-        if (from_check)
-            write_fields = {c_fixed[99:37], c_fixed[27:0]};
-        else if (from_tail)
-            write_fields = tail_data;
-        else if (from_window)
-            write_fields = p_window_fields;
-        else
-            write_fields = {u_fields, u_stamp};
+    wire p_held     = !u_next_none && (p_window || p_last);
+    wire u_start    = update_state == U_IDLE && u_settled && !w1_valid;
+    wire u_insert   = u_op == OP_INSERT;
+    wire u_remove   = u_op == OP_REMOVE;
+    wire u_quiet    = u_remove ? u_pred_head && (count == 10'd1 || chain_behind)
+                               : u_op == OP_CLEAR || (u_op == OP_REFILL && count == 10'd0);
+    wire u_writes   = u_insert || (u_remove && !u_pred_head && p_held);
+    wire u_reads    = !u_quiet && !u_writes;
 
-        if (keep_link)
-            write_next = c_fixed[36:28];
-        else if (link_write)
-            write_next = u_link;
-        else
-            write_next = u_slot;
+    wire issue_write  = u_start && u_writes && write_free;
+    wire issue_insert = issue_write && u_insert;
+    wire issue_relink = issue_write && u_remove;
+    wire issue_read   = u_start && u_reads && read_free;
+    wire issue_quiet  = u_start && u_quiet;
+    wire link_issue   = update_state == U_LINK && write_free;
+    wire read_back    = update_state == U_READ && read_done;
+    wire fix_issue    = pass_state == P_FIX && !fix_stale && !w1_valid && !w2_valid;
+    wire retry_go     = pass_state == P_RETRY && read_allowed;
 
-        if (keep_link)
-            write_addr = c_slot;
-        else if (link_write)
-            write_addr = u_pred;
-        else if (from_tail)
-            write_addr = tail_slot;
-        else
-            write_addr = u_slot;
-    end
+    wire [8:0] u_read_addr = u_remove ? (u_pred_head ? u_next : u_pred) :
+                             u_op == OP_REFILL ? win_slot : u_slot;
+    wire [1:0] u_purpose   = u_remove ? (u_pred_head ? RD_REFILL : RD_PRED) :
+                             u_op == OP_REFILL ? RD_REFILL : u_op == OP_DRAIN ? RD_DRAIN : RD_SCRUB;
 
-    always @(posedge clk) begin
-        w1_addr <= write_addr;
-        w1_data <= {write_fields[90:28], write_next, write_fields[27:0]};
-    end
+    wire from_read  = read_back || fix_issue;
+    wire w1_issue   = issue_write || link_issue || fix_issue || (read_back && read_purpose != RD_DRAIN);
+    wire w1_relink  = issue_relink || link_issue;
+    wire w1_data_go = issue_insert || from_read;
 
-    // ---------------------------------------------------------------- update head
-    // An update leaves the queue in the cycle in which the sequencer finishes
-    // it. This decode follows the sequencer's finishing points.
-    reg update_pop;
+    wire update_pop = (issue_write && !(u_insert && count != 10'd0)) || issue_quiet || link_issue ||
+                      (read_back && read_purpose != RD_DRAIN) || (update_state == U_DRAIN && data_beat == 2'd1);
 
-    always @(*) begin
-        update_pop = 1'b0;
-        case (state)
-            ST_IDLE:
-                if (update_waiting)
-                    case (u_op)
-                        OP_INSERT:          update_pop = count == 10'd0;
-                        OP_REMOVE:          update_pop = read_allowed && !need_pred_read && !need_refill;
-                        OP_REFILL:          update_pop = read_allowed && count == 10'd0;
-                        OP_DRAIN, OP_SCRUB: update_pop = 1'b0;
-                        default:            update_pop = 1'b1;
-                    endcase
-            ST_INSERT:
-                update_pop = 1'b1;
-            ST_READ:
-                if (read_done)
-                    case (read_purpose)
-                        RD_RELOAD: update_pop = c_double || reload_left == 4'd0;
-                        RD_DRAIN:  update_pop = 1'b0;
-                        default:   update_pop = 1'b1;
-                    endcase
-            ST_DRAIN:
-                update_pop = data_beat == 2'd1;
-            default:
-                update_pop = 1'b0;
-        endcase
-    end
-
-    // The next head comes from the RAM, or from the input register when the
-    // popped update was the only one and its successor is being written now.
     always @(posedge clk) begin
         if (rst) begin
             update_read_ptr  <= 5'd0;
@@ -802,307 +955,210 @@ module match_lane #(
             update_read_next <= update_read_next + 5'd1;
         end
 
-        if (update_pop)
-            update_head <= update_count == 5'd1 ? update_in : update_after;
-        else if (update_count == 5'd0 && q_update)
-            update_head <= update_in;
+        p_window     <= win_valid && win_slot == u_pred;
+        p_last       <= last_valid && last_slot == u_pred;
+        chain_behind <= head_chain;
+        u_settled    <= !rst && update_waiting && !update_pop && !w1_issue && !w1_valid;
     end
 
-    // ---------------------------------------------------------------- sequencer
+    // ---------------------------------------------------------------- first write stage
+    reg  [8:0] link_slot;
+    reg  [7:0] link_check;
+    reg        link_stamp0;
+    reg        link_head;
+
 
     always @(posedge clk) begin
-        w1_valid        <= 1'b0;
-        data_valid      <= 1'b0;
+        w1_valid <= !rst && w1_issue;
+        w1_write <= !rst && (issue_write || link_issue || fix_issue ||
+                             (read_back && (read_purpose == RD_PRED ? !c_double :
+                                            read_purpose == RD_SCRUB && c_single)));
+
+        if (w1_issue) begin
+            w1_full      <= !w1_relink;
+            w1_addr      <= from_read ? c_slot : link_issue ? link_slot : u_insert ? u_slot : u_pred;
+            w1_bad       <= c_double;
+            w1_to_window <= (issue_insert && count == 10'd0) || (read_back && read_purpose == RD_REFILL);
+            w1_to_head   <= (issue_relink && p_window) || (link_issue && link_head) ||
+                            (read_back && read_purpose == RD_PRED && p_window);
+            w1_to_tail   <= issue_insert || (read_back && read_purpose == RD_PRED && u_next_none);
+        end
+
+        if (w1_data_go)
+            w1_data <= issue_insert ? {u_fields, u_slot, u_stamp} :
+                       {c_fixed[99:37], read_back && read_purpose == RD_PRED ? u_link : c_fixed[36:28],
+                        c_fixed[27:0]};
+
+        if (w1_relink) begin
+            w1_link_next   <= link_issue ? u_slot : u_link;
+            w1_link_old    <= link_issue ? link_slot : p_window ? win_next : last_next;
+            w1_link_check  <= link_issue ? link_check : p_window ? win_check : last_check;
+            w1_link_stamp0 <= link_issue ? link_stamp0 : p_window ? win_data[0] : last_stamp0;
+        end
+
+        // the old tail, linked by the second write of an INSERT
+        if (issue_insert) begin
+            link_slot   <= tail_slot;
+            link_check  <= tail_check;
+            link_stamp0 <= tail_stamp[0];
+            link_head   <= count == 10'd1;
+        end
+    end
+
+    // ---------------------------------------------------------------- bucket bookkeeping
+    wire head_removal = (issue_quiet || issue_read) && u_remove && u_pred_head;
+    wire count_up     = (issue_insert && count == 10'd0) || link_issue;
+    wire count_down   = head_removal || issue_relink || (read_back && read_purpose == RD_PRED);
+    wire applied      = (issue_insert && count == 10'd0) || link_issue || issue_relink ||
+                        (issue_quiet && u_op != OP_REFILL) ||
+                        (read_back && u_remove);
+
+    always @(posedge clk) begin
+        if (w1_valid && w1_to_window)
+            win_slot <= w1_addr;
+        else if (head_removal)
+            win_slot <= u_next;
 
         if (rst) begin
-            state            <= ST_IDLE;
-            walk_read_ptr    <= 5'd0;
-            follow          <= 1'b0;
-            start_go        <= 1'b0;
-            presenting      <= 1'b0;
-            count           <= 10'd0;
-            win_count       <= 4'd0;
-            marker          <= {SEQ_BITS{1'b0}};
-            tail_slot       <= 9'd0;
+            count     <= 10'd0;
+            win_valid <= 1'b0;
+            marker    <= {SEQ_BITS{1'b0}};
         end else begin
-            // one-shot start of a read
-            start_go <= 1'b0;
+            if (issue_quiet && u_op == OP_CLEAR)
+                count <= 10'd0;
+            else if (count_up != count_down)
+                count <= count_up ? count + 10'd1 : count - 10'd1;
 
-            // ECC outcome of every read that completes
+            if ((issue_insert && count == 10'd0) || (read_back && read_purpose == RD_REFILL))
+                win_valid <= 1'b1;
+            else if (head_removal || (issue_quiet && u_op == OP_CLEAR))
+                win_valid <= 1'b0;
+
+            if (applied)
+                marker <= u_seq;
+        end
+    end
+
+    // ---------------------------------------------------------------- read starts
+    wire pass_from_slot = stage_resume && !stage_head;
+    assign start_go_next = (pass_go && (pass_from_slot || count > 10'd1)) || retry_go || issue_read;
+
+    always @(posedge clk) begin
+        if (rst)
+            start_go <= 1'b0;
+        else
+            start_go <= start_go_next;
+
+        if (pass_go || retry_go || issue_read) begin
+            start_pass      <= !issue_read;
+            start_addr      <= pass_go ? (pass_from_slot ? stage_slot : window_loading ? w1_data[36:28] : win_next) :
+                               retry_go ? fix_slot : u_read_addr;
+            start_pred      <= pass_go ? (pass_from_slot ? stage_slot : window_loading ? w1_addr : win_slot) :
+                               fix_pred;
+            start_pred_head <= retry_go && fix_pred_head;
+            start_skip      <= pass_go ? pass_from_slot : retry_go && fix_skip;
+            start_retry     <= retry_go && !fix_stale;
+        end
+
+        if (issue_read)
+            read_purpose <= u_purpose;
+    end
+
+    // ---------------------------------------------------------------- pass and update states
+    always @(posedge clk) begin
+        if (rst) begin
+            pass_state   <= P_IDLE;
+            update_state <= U_IDLE;
+            follow       <= 1'b0;
+            presenting   <= 1'b0;
+        end else begin
+            presenting <= pass_go && !pass_from_slot;
+
+            case (pass_state)
+            P_IDLE:
+                if (pass_go)
+                    pass_state <= P_PASS;
+
+            P_PASS: begin
+                follow <= !kill && (follow || (start_go && start_pass));
+                if (c_fix)
+                    pass_state <= P_FIX;
+                else if (pass_over)
+                    pass_state <= P_IDLE;
+            end
+
+            // Write back the corrected word, then read it again. A word that
+            // was written beside the pass since it was read is read again
+            // without a write-back, because the write-back would undo that write.
+            P_FIX:
+                if (fix_stale || fix_issue)
+                    pass_state <= P_RETRY;
+
+            default:
+                if (retry_go)
+                    pass_state <= P_PASS;
+            endcase
+
+            case (update_state)
+            U_IDLE:
+                if (issue_insert && count != 10'd0)
+                    update_state <= U_LINK;
+                else if (issue_read)
+                    update_state <= U_READ;
+
+            U_LINK:
+                if (link_issue)
+                    update_state <= U_IDLE;
+
+            U_READ:
+                if (read_back)
+                    update_state <= read_purpose == RD_DRAIN ? U_DRAIN : U_IDLE;
+
+            default:
+                if (data_beat == 2'd1)
+                    update_state <= U_IDLE;
+            endcase
+        end
+
+        if (c_fix) begin
+            fix_slot      <= c_slot;
+            fix_pred      <= c_pred;
+            fix_pred_head <= c_pred_head;
+            fix_skip      <= c_skip;
+            fix_stale     <= c_stale || write_at(c_slot);
+        end
+    end
+
+    // ---------------------------------------------------------------- drain, scrub and ECC outputs
+    always @(posedge clk) begin
+        if (rst) begin
+            data_valid      <= 1'b0;
+            ecc_corrected   <= 1'b0;
+            ecc_uncorrected <= 1'b0;
+        end else begin
+            data_valid      <= (read_back && read_purpose[1]) || update_state == U_DRAIN;
             ecc_corrected   <= c_valid && c_single && !c_retry;
             ecc_uncorrected <= c_valid && (c_double || (c_single && c_retry) || (c_pass && c_bad));
+        end
 
-            case (state)
-            // ------------------------------------------------ choose
-            ST_IDLE: begin
-                if (update_waiting) begin
-                    case (u_op)
-                    OP_INSERT: begin
-                        if (count == 10'd0) begin
-                            w1_valid             <= 1'b1;
-                            win_data[99:0]       <= u_entry;
-                            win_slot[8:0]        <= u_slot;
-                            win_bad[0]           <= 1'b0;
-                            win_count            <= 4'd1;
-                            tail_slot            <= u_slot;
-                            tail_data            <= {u_fields, u_stamp};
-                            count                <= 10'd1;
-                            marker               <= u_seq;
-                        end else begin
-                            w1_valid             <= 1'b1;
-                            state                <= ST_INSERT;
-                        end
-                    end
-
-                    OP_REMOVE: if (read_allowed) begin
-                        if (need_pred_read) begin
-                            start_go        <= 1'b1;
-                            start_pass      <= 1'b0;
-                            start_addr      <= u_pred;
-                            start_pred_head <= 1'b0;
-                            start_skip      <= 1'b0;
-                            start_retry     <= 1'b0;
-                            read_purpose    <= RD_PRED;
-                            state           <= ST_READ;
-                        end else begin
-                            if (p_in_window) begin
-                                w1_valid <= 1'b1;
-                                win_data[100*p_index + 28 +: 9] <= u_link;
-                                if (u_next_none) begin
-                                    tail_slot <= u_pred;
-                                    tail_data <= p_window_fields;
-                                end
-                            end
-                            if (x_in_window) begin
-                                for (j = 0; j < W - 1; j = j + 1)
-                                    if (j >= x_index) begin
-                                        win_data[100*j +: 100] <= win_data[100*(j+1) +: 100];
-                                        win_slot[9*j +: 9]     <= win_slot[9*(j+1) +: 9];
-                                        win_bad[j]             <= win_bad[j+1];
-                                    end
-                                win_count <= win_count - 4'd1;
-                            end
-                            count <= count - 10'd1;
-                            if (need_refill) begin
-                                start_go        <= 1'b1;
-                                start_pass      <= 1'b0;
-                                start_addr      <= refill_slot;
-                                start_pred_head <= 1'b0;
-                                start_skip      <= 1'b0;
-                                start_retry     <= 1'b0;
-                                read_purpose    <= RD_REFILL;
-                                state           <= ST_READ;
-                            end else begin
-                                marker          <= u_seq;
-                            end
-                        end
-                    end
-
-                    OP_REFILL: if (read_allowed && count != 10'd0) begin
-                        start_go        <= 1'b1;
-                        start_pass      <= 1'b0;
-                        start_addr      <= head_slot;
-                        start_pred_head <= 1'b0;
-                        start_skip      <= 1'b0;
-                        start_retry     <= 1'b0;
-                        read_purpose    <= RD_RELOAD;
-                        reload_index    <= 4'd0;
-                        reload_left     <= bank_more ? WINDOW - 4'd1 : count[3:0] - 4'd1;
-                        state           <= ST_READ;
-                    end
-
-                    OP_DRAIN, OP_SCRUB: if (read_allowed) begin
-                        start_go        <= 1'b1;
-                        start_pass      <= 1'b0;
-                        start_addr      <= u_slot;
-                        start_pred_head <= 1'b0;
-                        start_skip      <= 1'b0;
-                        start_retry     <= 1'b0;
-                        read_purpose    <= u_op == OP_DRAIN ? RD_DRAIN : RD_SCRUB;
-                        state           <= ST_READ;
-                    end
-
-                    // clear
-                    default: begin
-                        count           <= 10'd0;
-                        win_count       <= 4'd0;
-                        marker          <= u_seq;
-                    end
-                    endcase
-                end else if (walk_waiting && read_allowed) begin
-                    walk_read_ptr <= walk_read_ptr + 5'd1;
-                    state         <= ST_PASS;
-                    present_index <= 4'd0;
-                    presenting    <= !walk_resume;
-                    start_pass    <= 1'b1;
-                    start_retry   <= 1'b0;
-                    if (walk_resume) begin
-                        start_go        <= 1'b1;
-                        start_addr      <= walk_slot;
-                        start_pred      <= walk_slot;
-                        start_pred_head <= 1'b0;
-                        start_skip      <= 1'b1;
-                    end else begin
-                        start_go        <= bank_more && win_count == 4'd1;
-                        start_addr      <= window_last_next;
-                        start_pred      <= window_last_slot;
-                        start_pred_head <= 1'b0;
-                        start_skip      <= 1'b0;
-                    end
-                end
-            end
-
-            // ------------------------------------------------ pass
-            ST_PASS: begin
-                if (presenting) begin
-                    present_index <= present_index + 4'd1;
-                    presenting    <= !kill && present_index + 4'd1 < win_count;
-                    start_go      <= !kill && bank_more && present_index + 4'd2 == win_count;
-                end
-                follow <= !kill && (follow || (start_go && start_pass));
-                if (c_fix) begin
-                    presenting    <= 1'b0;
-                    w1_valid      <= 1'b1;
-                    fix_slot      <= c_slot;
-                    fix_pred      <= c_pred;
-                    fix_pred_head <= c_pred_head;
-                    fix_skip      <= c_skip;
-                    state         <= ST_FIX;
-                end else if (pass_over) begin
-                    presenting <= 1'b0;
-                    state      <= ST_IDLE;
-                end
-            end
-
-            // ------------------------------------------------ restart after a corrected entry
-            ST_FIX: begin
-                if (read_allowed) begin
-                    start_go        <= 1'b1;
-                    start_pass      <= 1'b1;
-                    start_addr      <= fix_slot;
-                    start_pred      <= fix_pred;
-                    start_pred_head <= fix_pred_head;
-                    start_skip      <= fix_skip;
-                    start_retry     <= 1'b1;
-                    state           <= ST_PASS;
-                end
-            end
-
-            // ------------------------------------------------ new entry behind the old tail
-            ST_INSERT: begin
-                w1_valid <= 1'b1;
-                if (count <= {6'd0, WINDOW}) begin
-                    for (j = 0; j < W; j = j + 1)
-                        if ({6'd0, j[3:0]} + 10'd1 == count)
-                            win_data[100*j + 28 +: 9] <= u_slot;
-                end
-                if (count < {6'd0, WINDOW}) begin
-                    for (j = 0; j < W; j = j + 1)
-                        if ({6'd0, j[3:0]} == count) begin
-                            win_data[100*j +: 100] <= u_entry;
-                            win_slot[9*j +: 9]     <= u_slot;
-                            win_bad[j]             <= 1'b0;
-                        end
-                    win_count <= win_count + 4'd1;
-                end
-                tail_slot       <= u_slot;
-                tail_data       <= {u_fields, u_stamp};
-                count           <= count + 10'd1;
-                marker          <= u_seq;
-                state           <= ST_IDLE;
-            end
-
-            // ------------------------------------------------ single reads
-            ST_READ: if (read_done) begin
-                case (read_purpose)
-                RD_PRED: begin
-                    if (!c_double)
-                        w1_valid <= 1'b1;
-                    if (u_next_none) begin
-                        tail_slot <= u_pred;
-                        tail_data <= {c_fixed[99:37], c_fixed[27:0]};
-                    end
-                    count           <= count - 10'd1;
-                    marker          <= u_seq;
-                    state           <= ST_IDLE;
-                end
-
-                RD_REFILL: begin
-                    win_data[100*(W-1) +: 100] <= c_fixed;
-                    win_slot[9*(W-1) +: 9]     <= c_slot;
-                    win_bad[W-1]               <= c_double;
-                    win_count                  <= WINDOW;
-                    marker                     <= u_seq;
-                    state                      <= ST_IDLE;
-                end
-
-                RD_RELOAD: begin
-                    for (j = 0; j < W; j = j + 1)
-                        if (j[3:0] == reload_index) begin
-                            win_data[100*j +: 100] <= c_fixed;
-                            win_slot[9*j +: 9]     <= c_slot;
-                            win_bad[j]             <= c_double;
-                        end
-                    win_count <= reload_index + 4'd1;
-                    if (!c_double && reload_left != 4'd0) begin
-                        start_go     <= 1'b1;
-                        start_addr   <= c_fixed[36:28];
-                        reload_index <= reload_index + 4'd1;
-                        reload_left  <= reload_left - 4'd1;
-                    end else begin
-                        state           <= ST_IDLE;
-                    end
-                end
-
-                RD_DRAIN: begin
-                    data_valid  <= 1'b1;
-                    data_scrub  <= 1'b0;
-                    data_beat   <= 2'd0;
-                    data_slot   <= c_slot;
-                    data_word   <= c_fixed[99:64];
-                    data_single <= c_single;
-                    data_double <= c_double;
-                    drain_rest  <= {c_fixed[63:0], 8'd0};
-                    state       <= ST_DRAIN;
-                end
-
-                // scrub
-                default: begin
-                    if (c_single)
-                        w1_valid <= 1'b1;
-                    data_valid      <= 1'b1;
-                    data_scrub      <= 1'b1;
-                    data_beat       <= 2'd0;
-                    data_slot       <= c_slot;
-                    data_word       <= 36'd0;
-                    data_single     <= c_single;
-                    data_double     <= c_double;
-                    state           <= ST_IDLE;
-                end
-                endcase
-            end
-
-            // ------------------------------------------------ drain beats
-            ST_DRAIN: begin
-                data_valid <= 1'b1;
-                data_beat  <= data_beat + 2'd1;
-                data_word  <= drain_rest[71:36];
-                drain_rest <= {drain_rest[35:0], 36'd0};
-                if (data_beat == 2'd1) begin
-                    state           <= ST_IDLE;
-                end
-            end
-
-            default: state <= ST_IDLE;
-            endcase
+        if (read_back) begin
+            data_scrub  <= read_purpose == RD_SCRUB;
+            data_beat   <= 2'd0;
+            data_slot   <= c_slot;
+            data_word   <= read_purpose == RD_SCRUB ? 36'd0 : c_fixed[99:64];
+            data_single <= c_single;
+            data_double <= c_double;
+        end else if (update_state == U_DRAIN) begin
+            data_beat   <= data_beat + 2'd1;
+            data_word   <= data_beat == 2'd0 ? c_fixed[63:28] : {c_fixed[27:0], 8'd0};
         end
     end
 
     // ---------------------------------------------------------------- status
     always @(posedge clk) begin
         head_valid <= !rst && count != 10'd0;
-        idle       <= !rst && state == ST_IDLE && !walk_waiting && !update_waiting &&
-                      !q_valid && writes_idle;
+        idle       <= !rst && pass_state == P_IDLE && update_state == U_IDLE && stage_count == 3'd0 &&
+                      !walk_waiting && !update_waiting && !q_valid && !w1_valid && !w2_valid;
     end
 
 endmodule
