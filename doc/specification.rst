@@ -1937,7 +1937,7 @@ Measured rates
 ~~~~~~~~~~~~~~
 
 The rate cases were run with ``BUCKET_SIDE`` = 1 in the short run of
-tb/run_engine_tests.sh (Verilator, RTL of this change with the second
+tb/run_engine_tests.sh (Verilator, RTL of commit f5b57e6 with the second
 version of ``match_lane``). The cycles per operation of each rate segment
 are given in the following table, against the budget of six. The
 20,000-operation replays were not run.
@@ -2751,9 +2751,10 @@ room (5.33). That figure depends on the removal taking its predecessor from
 the word written last. With a predecessor read for every removal the same
 run gives (16 + 3 x 2) / 3 = 7.33. K = 2 (M = 4, S = 3) gives
 (1 + 10 + 3) / 2 = 7.00 even without any read, and K = 4 (M = 8, S = 7)
-gives (1 + 14 + 3) / 4 = 4.50 for a fourth key in every lane. None of these
-figures has been measured, because the lanes are not yet part of the
-engine. The second lane at K = 3 takes 2,270 logic cells (Bucket lanes), so
+gives (1 + 14 + 3) / 4 = 4.50 for a fourth key in every lane. The engine
+built with the lanes (``BUCKET_SIDE`` = 1) gives 4.12 to 8.59 cycles per
+operation in the rate cases (Resolve stage, Measured rates), where the lane
+costs of K27 stand against the figures assumed here. The second lane at K = 3 takes 2,270 logic cells (Bucket lanes), so
 32 lanes take about 72,600 of the 83,640 of the device before the rest of
 the design (Known issues, K26).
 
@@ -3396,17 +3397,26 @@ closed is not reused.
        (Posted side and bucket side), whose insert takes five of its own
        cycles plus issue and answer.
    * - K25
-     - The overlapped bucket side (rules E8 to E19) is modelled but not
-       built, and it holds six cycles per operation only by arithmetic
-       (Rates, Overlapped bucket side: 3.50 to 5.33 cycles per receive at
-       W = 1, K = 3, M = 6, S = 5). ``match_lane``, the lane of one bank, is
-       built and tested alone (Bucket lanes), and ``engine`` still uses the
-       serial ``bucket_unit``, so K2, K16, K19, K22 and K24 stand.
-     - The resolve stage (claim mask, recent inserts, relink log, deferred
-       release, resumes) has no RTL yet, and the lane must first gain what
-       the corrected rules assume: writes beside a pass, the held
-       predecessor word, per-key limits, the successor and tail flag in its
-       records, the tail horizon and a resume from the head.
+     - The overlapped bucket side (rules E8 to E19) is built as
+       ``bucket_side`` with eight second-version lanes and is selected by
+       ``BUCKET_SIDE`` = 1, but it is not the default, has not been
+       synthesized or placed, and does not fit the device (K26). With it the
+       engine suite passes every case except the ECC cases of K35 (commit
+       f5b57e6), and the rate cases give 4.12 to 8.59 cycles per operation,
+       of which first_entry (7.72), eighth_entry (6.12 in one segment),
+       anysource_heads (8.59), anysource_eighth (6.68) and distinct_keys
+       (7.63) miss six (Resolve stage, Measured rates). The default build
+       keeps the serial ``bucket_unit``, so K2, K16, K19, K22 and K24 stand.
+     - The lanes cost read-port cycles for updates that the rate
+       arithmetic takes as free (K27), and a head removal is followed by a
+       refill read before the next pass. The receive table, the relink log
+       and the decision of ``bucket_side`` are flip-flop arrays searched by
+       loops in combinational logic, with two copies of the decision, and
+       are not expected to fit or to meet timing as written. Lint with
+       ``BUCKET_SIDE`` = 1 reports 23 width and unused-bit warnings in
+       ``bucket_side`` (``make lint`` covers the default build only). Its
+       handle RAM holds the header's source as well (44 bits), which needs 10
+       EBR per engine instead of 6, 202 of the 208 blocks for the device.
    * - K26
      - One ``match_lane`` of the second version takes 2,270 logic cells at
        K = 3 (1,618 LUT4, 91 CCU2C, 68 DPR16X4, 2,026 FF, 3 DP16KD; commit
@@ -3514,3 +3524,27 @@ closed is not reused.
        the refill that is skipped when another head removal is queued are
        not stated in the specification, and the testbench takes one reading
        of each.
+   * - K35
+     - With ``BUCKET_SIDE`` = 1 three engine ECC cases fail (commit
+       f5b57e6): engine_ecc_single counts one corrected error where two are
+       expected, engine_ecc_fence_middle posts a receive that must be handed
+       back, and engine_ecc_fence_store hands back a receive after REARM that
+       must match.
+     - The lane applies an armed fault only to a whole-word write, so the
+       fault lands on an insert's new entry instead of the predecessor
+       relink, and the next insert rewrites that word clean from the tail
+       image. The lane's bad flag of its window survives a CLEAR, so the
+       first walk after a re-arm ends with ERROR.
+   * - K36
+     - Rules E13, E16 and E19 are built in part in ``bucket_side``. Recent
+       inserts are kept in the relink log and marked when taken, but they do
+       not count against P's waiting list, because ``posted_unit`` does not
+       take ``recent_count``. Instead of P's wait of E16, the free count shown
+       to P includes slots waiting for release while P has caught up with B.
+       The live flag is cleared at release rather than at resolve, and on a
+       fence the lanes still run their queued walks, whose records are
+       ignored.
+     - ``posted_unit`` has no port for the count yet, and the lane has no
+       request that drops its queued walks. The model passed with the live
+       flag cleared at release (K31), and the other two departures are not
+       model-checked.
