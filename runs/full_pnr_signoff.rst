@@ -200,8 +200,9 @@ D1       108,169 75,349  51,214  40,708  18,934 (12,011)
 D2       103,543 73,742  51,243  39,156  14,680 (12,100)
 =======  ======  ======  ======  ======  ================
 
-At 80% of the logic cells router1 clears the last 20,000 arcs at about 200
-an hour, where run B at 71% routed in full within 8,700 s. Run D, whose only
+At 80% of the logic cells router1 cleared about 12,000 arcs an hour in the
+last hour of run C, so the 14,000 to 18,000 arcs left needed more than
+another hour, where run B at 71% routed in full within 8,700 s. Run D, whose only
 change is the reset copies, had about a third fewer arcs queued than run C at
 every mark, and its placement estimates of core_clk (61.10 and 61.74 MHz)
 lie at the top of run C's range. Two seeds are too few to tell this from
