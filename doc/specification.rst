@@ -3401,9 +3401,12 @@ closed is not reused.
        ``bucket_side`` with eight second-version lanes and is selected by
        ``BUCKET_SIDE`` = 1, but it is not the default, has not been
        synthesized or placed, and does not fit the device (K26). With it the
-       engine suite passes every case except the ECC cases of K35 (commit
-       f5b57e6), and the rate cases give 4.12 to 8.59 cycles per operation,
-       of which first_entry (7.72), eighth_entry (6.12 in one segment),
+       engine suite (``BUCKET_SIDE=1 tb/run_engine_tests.sh short``, commit
+       04b842d) passes 66 runs, the OR-2 to OR-10 cases included, and fails
+       the ECC cases of K35, one Icarus run (K37) and the rate misses below,
+       while third_entry, alternating and header_stored, listed misses of
+       the serial store, pass. The rate cases give 4.12 to 8.59 cycles per operation, of
+       which first_entry (7.72), eighth_entry (6.12 in one segment),
        anysource_heads (8.59), anysource_eighth (6.68) and distinct_keys
        (7.63) miss six (Resolve stage, Measured rates). The default build
        keeps the serial ``bucket_unit``, so K2, K16, K19, K22 and K24 stand.
@@ -3525,11 +3528,12 @@ closed is not reused.
        not stated in the specification, and the testbench takes one reading
        of each.
    * - K35
-     - With ``BUCKET_SIDE`` = 1 three engine ECC cases fail (commit
-       f5b57e6): engine_ecc_single counts one corrected error where two are
-       expected, engine_ecc_fence_middle posts a receive that must be handed
-       back, and engine_ecc_fence_store hands back a receive after REARM that
-       must match.
+     - With ``BUCKET_SIDE`` = 1 four engine ECC cases fail (commit 04b842d):
+       engine_ecc_single counts one corrected error where two are expected,
+       engine_ecc_fence_middle posts a receive that must be handed back, and
+       engine_ecc_fence_store and engine_ecc_fence_removal (OR-10) hand back
+       a receive after REARM that must match, the latter after counts at
+       rest that differ from its record.
      - The lane applies an armed fault only to a whole-word write, so the
        fault lands on an insert's new entry instead of the predecessor
        relink, and the next insert rewrites that word clean from the tail
@@ -3548,3 +3552,11 @@ closed is not reused.
        request that drops its queued walks. The model passed with the live
        flag cleared at release (K31), and the other two departures are not
        model-checked.
+   * - K37
+     - With ``BUCKET_SIDE`` = 1 the case engine_same_side_claims stops under
+       Icarus: the HDR_STORED result of operation 5 never leaves and the run
+       times out (commit 04b842d). The same case passes under Verilator, and
+       under Icarus with the serial store.
+     - Not examined. A register of ``bucket_side`` or of the lane that
+       starts unknown and is read before it is written would behave this
+       way in a four-state simulation only.
