@@ -70,6 +70,7 @@ The synthesized RTL last changed in commit 2b7b01a (core reset copies, the handl
 | 600 ns for a hit among 64 posted receives | met | worst 590.9 ns (head in lanes 0 to 3: 590.9, 579.4, 584.6, 589.9 ns), top-level `latency` test with a check of the head lane, commit 2b7b01a |
 | 600 ns for back-to-back deep hits | not met | the later of two hits leaves up to 620.4 ns after its first bit (63 and 62, head in lane 1) and 602.2 ns (60 and 59, lane 3); six of the eight cases pass; top-level `latency_pair` (listed miss K3), commit 2b7b01a; a third header behind the pair 798.9 to 843.6 ns (uncommitted testbench copy, older RTL) |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), alternating 10.06, engine suite on commit 2b7b01a; 20,000-operation replays on commit 1e50cb3 (runs/rates.rst). The overlapped bucket side is modelled and its lane built alone, and the lane does not fit 32 times (K25, K26) |
+| Overlapped bucket side in the engine | built behind `BUCKET_SIDE=1`, not the default | `bucket_side` with eight second-version lanes, commit 04b842d: engine suite with the lanes 66 runs pass (OR-2 to OR-10 included), four ECC cases fail (K35) and one Icarus run stops (K37); rate cases 4.12 to 8.59 cycles per operation, five of nine still above six (K25); not synthesized or placed, and 32 lanes do not fit the device (K26) |
 | core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3, sign-off settings (runs/full_pnr_signoff.rst); worst paths from the core reset register (2,819 sinks, split into copies from commit 9a2a087, not routed to the end) and through the serial bucket store and result logic, 12 cells, about 80% routing. Units alone at 120 MHz: second lane 128.17, 126.12 and 124.67 MHz (seeds 1 to 3, commit 2292d6d, met), posted store 127.57, 125.13 and 126.71 MHz (seeds 1 to 3, commit 2b7b01a, met; 93.31 MHz before), link core 162.42 MHz |
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52, 171.88, 172.56 and 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 175.28 to 187.20 MHz (K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 140.73, 141.90, 141.40 and 139.31 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the tx_clk path is the FIFO read that commit 3feabe1 restructures (the PHYs alone then reach 223.11 to 239.98 MHz), not yet routed in the full design |
@@ -79,7 +80,7 @@ The synthesized RTL last changed in commit 2b7b01a (core reset copies, the handl
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit 1e50cb3 |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit 1e50cb3, 1,691 s to build (runs/netlist_smoke.rst) |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), `flow/mutate.py run` on commit 75a9d7e |
-| CI time | 18.7 minutes | `bash .ci/run` in a clean clone of commit e024dbf with an empty home folder, 7 passed, 0 failed, while simulations shared the machine (ec77a6e: 20.6 minutes, 7 passed, 0 failed); the commits after e024dbf change only documents and records |
+| CI time | 16.6 minutes | `bash .ci/run` in a clean clone of commit ae1585b with an empty home folder, 7 passed, 0 failed, in 997 s while simulations and two place-and-route runs shared the machine; the commits after ae1585b change only documents and records |
 
 ## Known issues
 
@@ -91,6 +92,7 @@ main open items are listed here.
 | Timing not met on the full device (K15) | the serial bucket store's decision path and the engine's result logic limit core_clk to 71.76 to 76.11 MHz on the netlist of 8d045d3; the RTL at 79 to 80% of the logic cells routes far more slowly (runs/full_pnr_signoff.rst) |
 | Receive rate (K2, K16, K19, K22, K24) | the bucket side makes every access one at a time; the overlapped bucket side (rules E8 to E19) meets six cycles per receive only by arithmetic and is not in the engine (K25) |
 | Lane size and cycles (K26, K27, K34) | the second lane takes 2,270 logic cells at K = 3 after three attempts at 900, so 32 lanes (about 72,600) do not fit beside the rest; updates cost 1.0 to 5.7 read-port cycles where the rate arithmetic takes 0 to 3; its unit testbench fails three of 20 groups (listed) |
+| Overlapped bucket side in part (K25, K35, K36, K37) | behind `BUCKET_SIDE=1` only; four ECC cases fail through the lane's fault placement and its bad window flag after CLEAR; E13, E16 and E19 are built in part; one case stops under Icarus; not synthesized |
 | Back-to-back deep posted hits (K3) | a pair shares one sweep, and two of eight pairs still take 602.2 and 620.4 ns; a third header waits for the next sweep |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers; a 128-entry list is costed and not built |
 | Rules of the overlapped bucket side not all model-checked (K31) | E16 to E19, the wrap and bound delays of three and four cycles are checked one group per run; forwarding from the write stages, drain in fallback or after a fence, re-arm and stamp room are not |
