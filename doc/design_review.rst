@@ -597,7 +597,10 @@ whose bucket side is serial, and pass there, so on that engine they check
 order and content only. Each drives the interleaving of its row, which
 arises once the bucket side overlaps. Because the timing of the lanes is
 not fixed yet, a case that depends on where a walk stands runs its pattern
-at several depths.
+at several depths. With the overlapped bucket side selected
+(``BUCKET_SIDE=1 tb/run_engine_tests.sh short``, commit 04b842d) every case
+of the table passes except engine_ecc_fence_removal (OR-10), which fails
+with the other ECC cases of Known issue K35.
 
 No failing case was found in the log corrections of E15, worked through
 with adjacent removals, resumes that start from removed entries and an insert
