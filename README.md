@@ -41,7 +41,7 @@ Full-size runs are make targets outside CI:
 | make bitstream | ecppack of the committed seed |
 | make full | the full-size trial run: synthesis, block RAM floorplan, placement for wire length (`--no-tmdriv`), routing with `--timing-allow-fail` and the `FULL_*` router settings of the Makefile, ecppack, a placement picture and the timing checks, which report it as a trial run; it fails while routing does not complete or a clock misses. `TRIAL_WINDOW=<n>` builds a routability probe with n-entry bucket windows instead of the product (not simulated) |
 | make pnr-selftest | the checks of make seeds on a small four-clock design (tests/cases/flow_two_clock.v) on four seeds, with faulty variants and damaged results that each must fail (flow/pnr_selftest.sh), a few minutes |
-| make ooc | the bucket store, the engine, the posted store (seeds 1 to 3), the link core, the bucket lane (`match_lane`, seeds 1 to 3), the overlapped bucket side (`bucket_side`) and the engine built with it (flow/ooc_engine_lanes.v) placed and routed alone at 120 MHz, and the two link PHYs on their own pins at 200 MHz; the last two entries were added without being run |
+| make ooc | the bucket store, the engine, the posted store (seeds 1 to 3), the link core, the bucket lane (`match_lane`, seeds 1 to 3), the overlapped bucket side (`bucket_side`) and the engine built with it (flow/ooc_engine_lanes.v) placed and routed alone at 120 MHz, and the two link PHYs on their own pins at 200 MHz; the `bucket_side` and lane-engine entries have not been run |
 | make unit-costs | LUT, FF and EBR totals by unit from a synthesis without flattening (flow/unit_costs.py) |
 | make rates | long engine and top-level runs that report operation rates and latency |
 | make coverage | line coverage of the RTL under all testbenches (Verilator), failing below 90% |
