@@ -3331,14 +3331,18 @@ closed is not reused.
        in 8,442 to 8,662 s and reaches core_clk 71.76 to 76.11 MHz against
        90 and tx_clk 139.31 to 141.90 MHz against 150, while rx_clk (168.52
        to 176.27 MHz) and reg_clk meet their targets
-       (runs/full_pnr_signoff.rst). The RTL from commit 1e50cb3 on, at 80%
-       of the logic cells, has not been placed and routed.
+       (runs/full_pnr_signoff.rst). The RTL of commit 60baa13 (four seeds)
+       and of commit 9a2a087 (two seeds, core reset copies), at 80% of the
+       logic cells, did not finish routing: 11,346 to 18,082 arcs were
+       still queued after 14,654 to 15,137 s, and they were stopped. No
+       later RTL has been placed.
      - The core_clk paths start at the core reset register (2,819 sinks) or
        run through the serial bucket store and the engine's result logic, 12
        cells with about 80% routing, and the tx_clk path is the transmit
        FIFO read that commit 3feabe1 restructures. Units alone at 120 MHz:
-       the lane reaches 129.00 MHz, the posted store 93.31 MHz (112.55 before
-       the shared sweep), the link core 162.42 MHz. Routing takes about two
+       the second lane reaches 124.67 to 128.17 MHz and the posted store
+       125.13 to 127.57 MHz (seeds 1 to 3, 93.31 MHz before its search
+       pipeline), the link core 162.42 MHz. Routing takes about two
        and a half hours a seed at 71% logic fill, and the lane words and the
        write word of the serial bucket store take about 15% of the placed
        wire (flow/wire_by_unit.py). Router2 did not converge.

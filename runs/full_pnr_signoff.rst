@@ -187,7 +187,9 @@ reg_clk     159.06  147.51  153.02  152.86  137.02  142.23
 Neither run finished routing. The arcs still queued are given in the
 following table (flow/route_progress.py). Run C was stopped after about
 15,100 s of routing to free the machine for the tests, and run D was still
-routing when this record was written (its last figures are added below).
+routing when this record was written. Run D's last figures were
+13,757 and 11,346 arcs queued after 14,654 and 14,739 s, and it was
+stopped there.
 
 =======  ======  ======  ======  ======  ================
 Run      1,800   3,600   5,400   7,200   last (s)
