@@ -3419,7 +3419,10 @@ closed is not reused.
        refill read before the next pass. The receive table, the relink log
        and the decision of ``bucket_side`` are flip-flop arrays searched by
        loops in combinational logic, with two copies of the decision, and
-       are not expected to fit or to meet timing as written. Lint with
+       are not expected to fit or to meet timing as written. A stand-alone
+       synthesis of ``bucket_side`` (Yosys synth_ecp5, commit 04b842d) spent
+       about ten minutes in resource sharing and was still mapping those
+       arrays to flip-flops after 24 minutes, when it was stopped. Lint with
        ``BUCKET_SIDE`` = 1 reports 23 width and unused-bit warnings in
        ``bucket_side`` (``make lint`` covers the default build only). Its
        handle RAM holds the header's source as well (44 bits), which needs 10
