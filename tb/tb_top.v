@@ -474,6 +474,44 @@ module tb_top;
         end
     endtask
 
+`ifndef NETLIST
+    // ---------------------------------------------------------------- latency stage trace
+    // +trace_latency prints, while a latency probe is armed, the time at which
+    // each stage of the path holds a header or its matched result. It only
+    // prints.
+    reg trace_latency;
+    initial trace_latency = $test$plusargs("trace_latency");
+
+    function real since_start;
+        input dummy;
+        since_start = $realtime / 1000.0 - watch_start / 1000.0;
+    endfunction
+
+    always @(posedge dut.core_clk) if (trace_latency && watch_armed) begin : core_stages
+        integer k;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (dut.link.op_valid[k] && dut.link.op_data[88 * k + 84 +: 4] == `OP_HEADER)
+                $display("trace op      engine %0d handle %h at %0.1f ns", k, dut.link.op_data[88 * k +: 20],
+                         since_start(0));
+            if (dut.link.res_valid[k] && dut.link.res_ready[k] && dut.link.res_data[107 * k + 103 +: 4] == `RES_HDR_MATCHED)
+                $display("trace result  engine %0d handle %h at %0.1f ns", k, dut.link.res_data[107 * k + 20 +: 20],
+                         since_start(0));
+        end
+        if (dut.link.merge_take)
+            $display("trace issue   handle %h seq %0d at %0.1f ns, fifo level %0d", dut.link.merge_payload[39:20],
+                     dut.link.next_new, since_start(0), dut.link.tx_fifo_level);
+        if (dut.link.tx_flit_valid && dut.link.tx_flit_data[159:158] == 2'd1)
+            $display("trace build   handle %h seq %0d at %0.1f ns", dut.link.tx_flit_data[55:36],
+                     dut.link.tx_flit_data[156:147], since_start(0));
+    end
+
+    always @(posedge dut.tx_clk) if (trace_latency && watch_armed) begin
+        if (dut.link_tx.advance && dut.link_tx.pop_valid && dut.link_tx.pop_data[159:158] == 2'd1)
+            $display("trace gearbox handle %h seq %0d at %0.1f ns", dut.link_tx.pop_data[55:36],
+                     dut.link_tx.pop_data[156:147], since_start(0));
+    end
+`endif
+
     // ---------------------------------------------------------------- operations
     reg [19:0] next_handle [0:3];
     initial for (e = 0; e < 4; e = e + 1) next_handle[e] = e * 20'h40000 + 20'h1;

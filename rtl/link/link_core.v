@@ -361,6 +361,7 @@ module link_core #(
     // two cycles old, because every cycle of this loop costs fill and latency.
     // A flit that the FIFO refuses (only while it resets) is not counted.
     reg        p1_valid, p2_valid, p3_valid, p4_valid, p5_valid;
+    reg  [2:0] p1_kind, p2_kind, p3_kind, p4_kind;
     reg        fifo_room;
     localparam [5:0] FILL = TX_FILL;
 
@@ -377,21 +378,37 @@ module link_core #(
 
     wire       replaying = (send_ptr != next_new);
 
+    // ---------------------------------------------------------------- last-stage takeover
+    // A new result is built straight into the flit register in place of the
+    // idle flit in the last stage, or of an empty last stage in a cycle that
+    // may issue, and that cycle then issues nothing. The result skips the
+    // four stages that only the replay word needs. No data flit may lie
+    // behind the slot, so sequence order holds. Empty stages carry the idle
+    // kind.
+    wire       data_behind = (p1_kind == TX_NEW || p1_kind == TX_REPLAY) ||
+                             (p2_kind == TX_NEW || p2_kind == TX_REPLAY) ||
+                             (p3_kind == TX_NEW || p3_kind == TX_REPLAY);
+    wire       slot_free   = (p4_kind == TX_IDLE) && (p4_valid || issue);
+    wire       takeover    = active && !replaying && merge_valid && may_send_new && !tx_fifo_busy &&
+                             slot_free && !data_behind;
+    wire       takes_issue = takeover && !p4_valid;
+
     reg  [2:0] issue_kind;
     always @(*) begin
         case (state)
             ST_RESET, ST_TS1: issue_kind = TX_TS1;
             ST_TS2:           issue_kind = TX_TS2;
             ST_ACTIVE:        issue_kind = replaying ? TX_REPLAY :
-                                           (merge_valid && may_send_new) ? TX_NEW : TX_IDLE;
+                                           (merge_valid && may_send_new && !takeover) ? TX_NEW : TX_IDLE;
             default:          issue_kind = TX_IDLE;
         endcase
     end
 
     wire issue_replay = issue && (issue_kind == TX_REPLAY);
     wire issue_new    = issue && (issue_kind == TX_NEW);
+    wire new_sent     = issue_new || takeover;
 
-    assign merge_take = issue_new;
+    assign merge_take = new_sent;
 
     // ---------------------------------------------------------------- replay error injection
     // flip by group: check, bhandle, phandle, tag, src, comm, engine, code
@@ -419,7 +436,7 @@ module link_core #(
             inject_two   <= 1'b0;
             inject_field <= 3'd0;
         end else begin
-            if (issue_new)
+            if (new_sent)
                 inject_armed <= 1'b0;
             if (inject_arm) begin
                 inject_armed <= 1'b1;
@@ -440,7 +457,7 @@ module link_core #(
 
     ram_sdp #(.WIDTH(117), .DEPTH(512), .ABITS(9)) replay_buffer (
         .clk   (clk),
-        .we    (issue_new),
+        .we    (new_sent),
         .waddr (next_new[8:0]),
         .wdata ({new_check, merge_payload} ^ (inject_armed ? inject_flip : 117'd0)),
         .re    (issue_replay),
@@ -449,7 +466,7 @@ module link_core #(
     );
 
     // ---------------------------------------------------------------- pointer update
-    wire [9:0] send_next = (issue_replay || issue_new) ? send_ptr + 10'd1 : send_ptr;
+    wire [9:0] send_next = (issue_replay || new_sent) ? send_ptr + 10'd1 : send_ptr;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -466,8 +483,8 @@ module link_core #(
             replay_timer <= 12'd0;
             issued_new   <= 1'b0;
         end else begin
-            issued_new <= issue_new;
-            if (issue_new)
+            issued_new <= new_sent;
+            if (new_sent)
                 next_new <= next_new + 10'd1;
 
             if (h_valid)
@@ -510,7 +527,6 @@ module link_core #(
         end
     endfunction
 
-    reg  [2:0]   p1_kind, p2_kind, p3_kind, p4_kind;
     reg  [9:0]   p1_seq, p2_seq, p3_seq, p4_seq;
     reg  [108:0] p1_payload, p2_payload, p3_payload, p4_payload;
     reg  [116:0] p2_word;
@@ -541,7 +557,7 @@ module link_core #(
             p3_valid <= 1'b0;
             p4_valid <= 1'b0;
         end else begin
-            p1_valid <= issue;
+            p1_valid <= issue && !takes_issue;
             p2_valid <= p1_valid;
             p3_valid <= p2_valid;
             p4_valid <= p3_valid;
@@ -549,7 +565,7 @@ module link_core #(
     end
 
     always @(posedge clk) begin
-        p1_kind     <= issue_kind;
+        p1_kind     <= issue ? issue_kind : TX_IDLE;
         p1_seq      <= (issue_kind == TX_REPLAY) ? send_ptr : next_new;
         p1_payload  <= merge_payload;
 
@@ -590,6 +606,19 @@ module link_core #(
 
     crc16_144 tx_crc_calc (.data(out_body), .crc(out_crc));
 
+    // A takeover differs from the idle flit only in its kind and payload.
+    // The CRC is affine, so the idle CRC is corrected by the CRC of that
+    // change and the CRC of zero, which keeps the takeover decision off the
+    // CRC tree.
+    wire [143:0] take_change = {`KIND_DATA ^ `KIND_IDLE, 33'd0, merge_payload};
+    wire [15:0]  change_crc;
+    wire [15:0]  zero_crc;
+
+    crc16_144 take_crc_calc (.data(take_change), .crc(change_crc));
+    crc16_144 zero_crc_calc (.data(144'd0),      .crc(zero_crc));
+
+    wire [159:0] take_flip = takeover ? {take_change, change_crc ^ zero_crc} : 160'd0;
+
     reg [159:0] out_flit;
 
     always @(posedge clk) begin
@@ -597,8 +626,8 @@ module link_core #(
             p5_valid   <= 1'b0;
             credit_sel <= 2'd0;
         end else begin
-            p5_valid <= p4_valid;
-            if (p4_valid && p4_kind != TX_TS1)
+            p5_valid <= p4_valid || takeover;
+            if ((p4_valid && p4_kind != TX_TS1) || takeover)
                 credit_sel <= credit_sel + 2'd1;
         end
     end
@@ -609,11 +638,44 @@ module link_core #(
         if (p4_kind == TX_TS1)
             out_flit <= TS1_FLIT;
         else
-            out_flit <= {out_body, p4_bad ? ~out_crc : out_crc};
+            out_flit <= {out_body, p4_bad ? ~out_crc : out_crc} ^ take_flip;
     end
 
     assign tx_flit_valid = p5_valid;
     assign tx_flit_data  = out_flit;
+
+`ifndef SYNTHESIS
+    // Two paths reach the flit register, so every flit is checked for its
+    // CRC and the first sending of each result for sequence order. The far
+    // side would recover from either fault by replay, unseen.
+    reg         out_first;
+    reg         out_plain;
+    reg  [9:0]  first_next;
+    wire [15:0] sent_crc;
+
+    crc16_144 sent_crc_calc (.data(out_flit[159:16]), .crc(sent_crc));
+
+    always @(posedge clk) begin
+        out_first <= takeover || (p4_valid && p4_kind == TX_NEW);
+        out_plain <= (p4_kind != TX_TS1) && !p4_bad;
+        if (rst) begin
+            first_next <= 10'd0;
+        end else if (p5_valid) begin
+            if (out_plain && sent_crc != out_flit[15:0]) begin
+                $display("ERROR: link_core %m sends a flit with a bad CRC");
+                $stop;
+            end
+            if (out_first) begin
+                if (out_flit[`FLIT_SEQ] != first_next) begin
+                    $display("ERROR: link_core %m sends result %0d first, expected %0d",
+                             out_flit[`FLIT_SEQ], first_next);
+                    $stop;
+                end
+                first_next <= out_flit[`FLIT_SEQ] + 10'd1;
+            end
+        end
+    end
+`endif
 
     // ---------------------------------------------------------------- training
     reg  [9:0]  reset_cycles;
