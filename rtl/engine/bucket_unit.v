@@ -353,6 +353,7 @@ module bucket_unit #(
     wire         handle_single;
     wire         handle_double;
     reg  [26:0]  handle_flip;
+    wire         slot_restore;
 
     ecc_secded_enc #(.DW(21), .CW(6)) u_handle_enc (
         .data  (handle_write_data),
@@ -465,6 +466,10 @@ module bucket_unit #(
                 2'd2:    handle_flip = {18'd0, handle_two, 1'b1, 7'd0};
                 default: handle_flip = 27'd0;
             endcase
+
+        // two check bits of a restored slot
+        if (slot_restore)
+            handle_flip = 27'h3;
     end
 
     always @(posedge clk) begin
@@ -505,6 +510,8 @@ module bucket_unit #(
     reg  [1:0]  fin1_op;
     reg  [8:0]  fin1_pos;
     reg         fin1_deep;
+    reg  [8:0]  fin1_slot;
+    reg  [8:0]  fin1_free;
     reg         fin2_valid;
     reg         fin2_refill;
     reg  [2:0]  fin2_lane;
@@ -512,9 +519,26 @@ module bucket_unit #(
     reg  [1:0]  fin2_op;
     reg  [8:0]  fin2_pos;
     reg         fin2_deep;
+    reg  [8:0]  fin2_slot;
+    reg  [8:0]  fin2_free;
+    reg         fin3_valid;
+    reg  [2:0]  fin3_lane;
+    reg  [8:0]  fin3_slot;
+    reg  [8:0]  fin3_free;
+    reg  [19:0] fin3_handle;
+    reg         fin3_keep;
 
     wire        answer_free = !fin1_valid && !fin2_valid;
     wire        refill_fix  = fin2_valid && fin2_refill && (fixed_single || fixed_double);
+
+    // A removal frees its slot in the cycle of the decision, two cycles
+    // before the check of the words read for the answer. When a receive's
+    // entry fails that check, the slot is taken back one cycle after the
+    // check. Its handle word is written live with a double-bit error, so the
+    // drain's slot scan loads the entry as bad, and the counts, the free
+    // chain head and the lane's scan flag are restored. An insert that has
+    // taken a slot by then is handed back instead.
+    assign slot_restore = fin3_valid && fin3_keep && state != ST_INIT;
 
     // ---------------------------------------------------------------- walk, scan, removal registers
     reg  [2:0]  fix_lane;
@@ -544,8 +568,12 @@ module bucket_unit #(
     reg  [8:0]  scan2_slot;
     reg         scan3_valid;
     reg         scan3_live;
+    reg         scan3_damaged;
     reg  [8:0]  scan3_slot;
     reg         scan_found;
+    reg         scan_spare;
+    reg  [8:0]  scan_spare_slot;
+    reg         scan_pick_bad;
     reg  [8:0]  scan_slot;
     reg  [27:0] scan_stamp;
     // verilator lint_off UNUSEDSIGNAL
@@ -616,17 +644,19 @@ module bucket_unit #(
     wire        count_settle = state == ST_SETTLE && (d_window || d_deep);
     wire        count_insert = state == ST_INS2 && !ins_double;
     wire        count_empty  = state == ST_SCAN && scan_count[9] && !scan1_valid && !scan2_valid &&
-                               !scan3_valid && !scan_found;
+                               !scan3_valid && !scan_found && !scan_spare;
     wire        count_load   = state == ST_SLOAD3;
-    wire [2:0]  count_lane   = state == ST_SETTLE ? best_lane :
+    wire [2:0]  count_lane   = slot_restore ? fin3_lane :
+                               state == ST_SETTLE ? best_lane :
                                (state == ST_SCAN || state == ST_SLOAD3) ? scan_lane : ins_lane;
     wire [9:0]  free_now     = free_count[count_lane];
     wire [9:0]  chain_now    = chain_count[count_lane];
-    wire        free_change  = count_settle || count_insert || count_empty;
+    wire        free_change  = count_settle || count_insert || count_empty || slot_restore;
     wire        chain_change = (count_settle && (d_deep || refill)) || (count_insert && !ins_window) ||
-                               count_empty || count_load;
+                               count_empty || count_load || slot_restore;
     wire [9:0]  free_value   = count_empty ? 10'd512 : free_now + (count_settle ? 10'd1 : 10'h3FF);
-    wire [9:0]  chain_value  = count_empty ? 10'd0 : chain_now + (count_insert ? 10'd1 : 10'h3FF);
+    wire [9:0]  chain_value  = count_empty ? 10'd0 :
+                               chain_now + ((count_insert || slot_restore) ? 10'd1 : 10'h3FF);
 
     wire        head_refill  = fin1_valid && fin1_refill;
     wire        head_relink  = state == ST_SETTLE && d_deep && walk_pred_window[best_lane];
@@ -709,9 +739,10 @@ module bucket_unit #(
 
     ram_lut #(.WIDTH(9), .DEPTH(8), .ABITS(3)) u_free_head (
         .clk   (clk),
-        .we    (pointer_clear || free_remove || free_insert),
-        .waddr (pointer_clear ? init_count[2:0] : free_remove ? best_lane : ins_lane),
-        .wdata (pointer_clear ? 9'd0 : free_remove ? best_slot : ins_free),
+        .we    (pointer_clear || free_remove || free_insert || slot_restore),
+        .waddr (pointer_clear ? init_count[2:0] : free_remove ? best_lane :
+                slot_restore ? fin3_lane : ins_lane),
+        .wdata (pointer_clear ? 9'd0 : free_remove ? best_slot : slot_restore ? fin3_free : ins_free),
         .raddr (state == ST_INS1 ? ins_lane : best_lane),
         .rdata (free_head)
     );
@@ -883,6 +914,13 @@ module bucket_unit #(
         if (fin1_valid || fin2_valid)
             read_select = read_lane;
 
+        // live again, and uncorrectable on purpose
+        if (slot_restore) begin
+            handle_write      = 1'b1;
+            handle_write_addr = {fin3_lane, fin3_slot};
+            handle_write_data = {fin3_handle, 1'b1};
+        end
+
         if (accept && (cmd_op != OP_INSERT || !key_all))
             disturb = 1'b1;
         if (!accept && state == ST_IDLE && !key_all)
@@ -900,7 +938,8 @@ module bucket_unit #(
     localparam [1:0] LOAD_FIX    = 2'd3;
 
     wire        plan_refill = state == ST_SETTLE && d_window && refill;
-    wire        plan_insert = state == ST_INSW && !handle_double && chain_now == 10'd0 && !full_q[ins_lane];
+    wire        plan_insert = state == ST_INSW && !slot_restore && !handle_double && chain_now == 10'd0 &&
+                              !full_q[ins_lane];
     wire        plan_scan   = state == ST_SLOAD2;
     wire        plan_fix    = fin1_valid && fin1_refill && (read_single || read_double);
 
@@ -940,7 +979,7 @@ module bucket_unit #(
             LOAD_INSERT: win_load_entry = {key_comm, key_src, key_tag, next_stamp, ins_slot};
             LOAD_SCAN: begin
                 win_load_entry = {fixed_fields, fixed_stamp, scan_slot};
-                win_load_bad   = fixed_double;
+                win_load_bad   = fixed_double || scan_pick_bad;
             end
             default: begin
                 win_load_entry = {fixed_fields, fixed_stamp, fin2_refill_slot};
@@ -962,6 +1001,7 @@ module bucket_unit #(
         settle <= disturb ? 3'd0 : (settle == 3'd7 ? 3'd7 : settle + 3'd1);
         fin1_valid <= 1'b0;
         fin2_valid <= 1'b0;
+        fin3_valid <= 1'b0;
 
         if (rst) begin
             state       <= ST_INIT;
@@ -1002,6 +1042,8 @@ module bucket_unit #(
                         fin1_op              <= op_q;
                         fin1_pos             <= best_pos;
                         fin1_deep            <= d_deep;
+                        fin1_slot            <= best_slot;
+                        fin1_free            <= free_head;
                     end
                     if (d_deep) begin
                         rem_lane        <= best_lane;
@@ -1020,6 +1062,7 @@ module bucket_unit #(
                         read_lane  <= broken_lane;
                         scan_count <= 10'd0;
                         scan_found <= 1'b0;
+                        scan_spare <= 1'b0;
                         state      <= ST_SCAN;
                     end
                     if (d_final)
@@ -1087,18 +1130,21 @@ module bucket_unit #(
                 end
 
                 // ---------------------------------------------------- insertion
+                // A restore borrows the bank counters, so the checks wait.
                 ST_INS1: begin
-                    if (!ins_refuse) begin
-                        if (ins_room) begin
-                            ins_slot <= free_head;
-                            state    <= ST_INSH;
+                    if (!slot_restore) begin
+                        if (!ins_refuse) begin
+                            if (ins_room) begin
+                                ins_slot <= free_head;
+                                state    <= ST_INSH;
+                            end
+                        end else if (answer_free) begin
+                            state <= ST_IDLE;
                         end
-                    end else if (answer_free) begin
-                        state <= ST_IDLE;
                     end
                 end
 
-                ST_INSH: state <= ST_INSW;
+                ST_INSH: state <= slot_restore ? ST_IDLE : ST_INSW;
 
                 ST_INSW: begin
                     ins_free   <= handle_value[8:0];
@@ -1106,7 +1152,7 @@ module bucket_unit #(
                     ins_chain  <= chain_now != 10'd0;
                     ins_last   <= full_q[ins_lane];
                     ins_window <= chain_now == 10'd0 && !full_q[ins_lane];
-                    state      <= ST_INS2;
+                    state      <= slot_restore ? ST_IDLE : ST_INS2;
                 end
 
                 ST_INS2: begin
@@ -1134,8 +1180,11 @@ module bucket_unit #(
                     if (!scan_count[9])
                         scan_count <= scan_count + 10'd1;
                     if (scan_count[9] && !scan1_valid && !scan2_valid && !scan3_valid) begin
-                        if (scan_found) begin
-                            state <= ST_SLOAD0;
+                        if (scan_found || scan_spare) begin
+                            if (!scan_found)
+                                scan_slot <= scan_spare_slot;
+                            scan_pick_bad <= !scan_found;
+                            state         <= ST_SLOAD0;
                         end else begin
                             live                 <= live - {3'd0, chain_now};
                             chain_bad[scan_lane] <= 1'b0;
@@ -1146,6 +1195,14 @@ module bucket_unit #(
                         scan_found <= 1'b1;
                         scan_slot  <= scan3_slot;
                         scan_stamp <= fixed_stamp;
+                    end
+
+                    // A slot whose handle word is uncorrectable may hold a
+                    // live entry. It is loaded only after every readable
+                    // slot of the bank, lowest slot first.
+                    if (scan3_valid && scan3_damaged && !scan_spare) begin
+                        scan_spare      <= 1'b1;
+                        scan_spare_slot <= scan3_slot;
                     end
                 end
 
@@ -1166,9 +1223,23 @@ module bucket_unit #(
                 fin2_op          <= fin1_op;
                 fin2_pos         <= fin1_pos;
                 fin2_deep        <= fin1_deep;
+                fin2_slot        <= fin1_slot;
+                fin2_free        <= fin1_free;
+            end
+            if (fin2_valid) begin
+                fin3_valid  <= 1'b1;
+                fin3_lane   <= fin2_lane;
+                fin3_slot   <= fin2_slot;
+                fin3_free   <= fin2_free;
+                fin3_handle <= handle_value;
+                fin3_keep   <= fin2_op == OP_MATCH && (read_double || handle_double);
             end
             if (refill_fix && fixed_double)
                 chain_bad[fin2_lane] <= 1'b1;
+            if (slot_restore) begin
+                live                 <= live + 13'd1;
+                chain_bad[fin3_lane] <= 1'b1;
+            end
 
             // ---------------------------------------------------- command acceptance
             if (accept) begin
@@ -1229,13 +1300,14 @@ module bucket_unit #(
 
     // scan pipeline
     always @(posedge clk) begin
-        scan1_valid <= !rst && state == ST_SCAN && !scan_count[9];
-        scan1_slot  <= scan_count[8:0];
-        scan2_valid <= scan1_valid;
-        scan2_slot  <= scan1_slot;
-        scan3_valid <= scan2_valid;
-        scan3_slot  <= scan2_slot;
-        scan3_live  <= scan2_live;
+        scan1_valid   <= !rst && state == ST_SCAN && !scan_count[9];
+        scan1_slot    <= scan_count[8:0];
+        scan2_valid   <= scan1_valid;
+        scan2_slot    <= scan1_slot;
+        scan3_valid   <= scan2_valid;
+        scan3_slot    <= scan2_slot;
+        scan3_live    <= scan2_live;
+        scan3_damaged <= handle_double;
     end
 
     // ---------------------------------------------------------------- answers
@@ -1277,8 +1349,13 @@ module bucket_unit #(
                     answer_status <= (d_bad || d_nowalk) ? 2'd3 : 2'd1;
                 end
                 ST_INS1: begin
-                    answer_valid  <= answer_free && ins_refuse;
+                    answer_valid  <= answer_free && !slot_restore && ins_refuse;
                     answer_status <= ins_full ? 2'd1 : free_bad[ins_lane] ? 2'd3 : 2'd2;
+                    answer_depth  <= 8'd0;
+                end
+                ST_INSH, ST_INSW: begin
+                    answer_valid  <= slot_restore;
+                    answer_status <= 2'd3;
                     answer_depth  <= 8'd0;
                 end
                 ST_INS2: begin

@@ -725,9 +725,23 @@ module tb_bucket_unit #(
                 $display("ERROR: match over a bad handle answered %0d bad %0d", last_status, last_bad);
                 errors = errors + 1;
             end
+
+            // the model drops the entry, which must drain flagged after the others
             model_remove(1);
+            issue(OP_DRAIN, 0, 0, 0, 0, 0, EXACT);
+            issue(OP_DRAIN, 0, 0, 0, 0, 0, EXACT);
+            issue(OP_DRAIN, 0, 0, 0, 0, 0, CAPTURE);
+            wait_answers;
+            if (last_status != 2'd0 || !last_bad || last_tag != 31'd2) begin
+                $display("ERROR: drain after a bad handle answered %0d bad %0d tag %0d", last_status,
+                         last_bad, last_tag);
+                errors = errors + 1;
+            end
+            check_counts;
 
             // a damaged free link refuses the insert that meets it
+            insert(16'd6, 16'd4, 3);
+            wait_answers;
             inject(2'd2, 1'b1);
             match(16'd6, 16'd4, 3, 1'b0);
             wait_answers;
