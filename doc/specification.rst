@@ -1157,7 +1157,12 @@ pop to the operation at the engine. The receive activity toggle changes every
 8 ``rx_clk`` cycles (53 ns).
 
 The transmit path takes 6 cycles from the engine's result to the transmit
-FIFO, the issue stage and five pipeline stages. An idle flit is issued
+FIFO, the issue stage and five pipeline stages, of which four serve only the
+replay word's read and check. A new result takes the place of the idle flit
+in the last stage, or of an empty last stage in a cycle that may issue, when
+no data or replay flit lies behind it, and then reaches the FIFO in 2 cycles.
+That flit keeps its place in the count below, and its CRC is the idle flit's
+CRC corrected by the CRC of the change in kind and payload. An idle flit is issued
 whenever the count (FIFO level plus the flits in the pipeline) is below
 ``TX_FILL``, so a new result queues behind the flits issued before it. The
 count must cover a whole loop, or the gearbox runs dry and sends a filler
@@ -2477,6 +2482,18 @@ and no entry is emitted twice. The posted store has no links. A drain reads
 its positions in order and emits an unreadable receive as DRAIN_RCV_BAD in
 its place.
 
+A receive that takes an entry whose bank word or handle word is
+uncorrectable is handed back (RCV_RETURNED) and fences the engine, and the
+entry stays stored. The removal frees the slot at the decision, two cycles
+before the check, and the slot is taken back one cycle after the check. Its
+handle word is written live with two check bits inverted, so that it reads
+as uncorrectable, and the bank's free-chain head, free count and chain
+count, the live count and the bucket's scan flag are restored. An insert
+that has taken a slot by then is handed back with a fault answer. The slot
+scan loads a slot whose handle word is uncorrectable only after every
+readable slot of its bank, lowest slot first, so the entry is emitted as
+DRAIN_HDR_BAD.
+
 Arrival stamps
 --------------
 
@@ -2787,14 +2804,14 @@ CRC, sequence check, dispatch, operation queue    4       45
 P visit and window compare                        2       22
 RAM rows (15)                                     15      167
 Read, check, compare and resolve pipeline         3       33
-Merge, replay write, sequence and CRC             6       67
+Merge and flit build (last-stage takeover)        2       22
 FIFO X3 and the flits ahead, gearbox                      80
 Serialize (10 bit times) and output                       25
-Total                                                     529    590.9
+Total                                                     484    546.0
 ================================================  ======  =====  ==========
 
 The measured figure is the worst of the four head lanes in the top-level
-``latency`` test, 9.1 ns inside the limit and 62 ns above the allocated
+``latency`` test, 54.0 ns inside the limit and 62 ns above the allocated
 total (runs named below the table of measured latencies). Engine k serves head lane k. The array head
 moves one place each time the array loses an entry, by a refill of the
 window or by a shift. The test therefore posts k receives ahead of the 64
@@ -2804,17 +2821,18 @@ fails when the lane is not the one intended. Lane 0 reads one row fewer than
 lanes 1 to 3 and still measures highest, so the spread of the four figures
 comes mostly from link phase. A run of the same test without the head moves,
 which left every head in lane 0, gave figures within 0.1 ns of these, so the
-extra row did not show in the result time. The allocation leaves 71 ns. Of
-the allocated total, 307 ns is fixed path and the search takes S = 2 + R + 3
-cycles for R RAM rows (S = 3 for a hit in the window). The transmit row is
-the time from the FIFO write to the loading of the first bit time, 56 to
-78 ns in the fill loop alone (Link, Link layer parameters), where 100 ns were
-allocated before the gearbox took its flit from the FIFO's output register.
-The loop now delivers a flit 5.5 ns earlier on average, but a result can
-only leave a whole flit time earlier, and at the phase of the top-level
-testbench the single hits still leave in the same flit slot as before
-(590.9, 579.4, 584.6 and 589.9 ns on the RTL of commit 60baa13, which is
-that of commit ec77a6e).
+extra row did not show in the result time. The allocation leaves 116 ns. Of
+the allocated total, 262 ns is fixed path and the search takes S = 2 + R + 3
+cycles for R RAM rows (S = 3 for a hit in the window).
+
+A new result does not queue behind the idle flits in the transmit pipeline.
+It takes the place of the idle flit in the last stage (Link, Link layer
+parameters), reaches the transmit FIFO two cycles after the engine hands it
+over instead of six, and no longer waits for a free issue cycle. It then
+waits only for the flits already in the FIFO and for the crossing, 60 to
+75 ns in the traced runs. A result that finds a data flit in the pipeline
+takes the six-cycle path behind it. Before this, the single hits measured
+590.9, 579.4, 584.6 and 589.9 ns (commit 2b7b01a).
 ``TX_FILL`` cannot be lowered to 9, because the gearbox then runs dry at some
 phases of ``tx_clk``.
 
@@ -2828,16 +2846,16 @@ and at least two cycles after the earlier one, because both results leave
 through one register. With arrival spacing D (at least one flit time,
 16.7 ns), its latency is
 
-   307 ns + max(S1 + 2, S2 + W) x 11.1 ns - D
+   262 ns + max(S1 + 2, S2 + W) x 11.1 ns - D
 
 where S1 and S2 are the two searches counted from the start of the sweep and
 W is the number of rows that had passed the compare before the later header
 joined. These rows are read again at the end of the first pass, which adds
 nothing while the first header's search is the longer one. Two headers one
 flit apart that hit positions 60 and 59 with the head in lane 0 give S1 =
-S2 = 19, so the later one leaves after 307 + 21 x 11.1 - 16.7 = 523 ns. For
+S2 = 19, so the later one leaves after 262 + 21 x 11.1 - 16.7 = 478 ns. For
 positions 63 and 62 with the head in lane 3, S1 = 20 and the later header
-leaves after 535 ns.
+leaves after 490 ns.
 
 A removal behind the window no longer delays a later search by its shift.
 The shift uses idle read cycles, and a search waits at most three cycles for
@@ -2846,34 +2864,47 @@ the shift reads already issued (Posted side and bucket side).
 The measured latencies by head lane are given in the following table. The
 single hit is the top-level ``latency`` test, and both pairs are the
 ``latency_pair`` test, which times the later header of each pair. Both tests
-ran on the RTL of commit 2b7b01a, which holds the shorter transmit loop and
-the posted search pipeline (Posted search pipeline), and gave the figures
-below. The third of
-three headers one flit apart was measured with a copy of the top-level
-testbench on the RTL of commit 3dfadfa before its last timing edits, and that
-copy is not part of the repository.
+ran on the RTL of commit 5d3d4e7 (the full top-level list, 1,305 passed and 0
+failed). The third of three headers one flit apart was measured with a copy
+of the top-level testbench on the RTL of commit 3dfadfa before its last
+timing edits. That copy is not part of the repository, and the case was not
+run again.
 
 ================================================  =========  =========  =========  =========
 Case                                              Lane 0     Lane 1     Lane 2     Lane 3
 ================================================  =========  =========  =========  =========
-Single hit at 63                                  590.9      579.4      584.6      589.9
-Pair at 60 and 59, later header                   597.2      593.3      589.4      602.2
-Pair at 63 and 62, later header                   590.9      620.4      599.8      596.0
+Single hit at 63                                  524.2      546.0      534.5      539.7
+Pair at 60 and 59, later header                   547.1      559.7      555.7      551.8
+Pair at 63 and 62, later header                   557.6      570.2      549.6      545.6
 Three at 63, 62 and 61, third header              819.9      822.9      843.6      798.9
 ================================================  =========  =========  =========  =========
 
-The pair at 60 and 59 measured 940.9 ns before headers could join a sweep.
-On the RTL of commit 60baa13 the pair at 63 and 62 with the head in lane 0
-measured 607.6 ns and the pair at 60 and 59 in lane 3 602.3 ns, and the other
-pairs gave the figures of the table. The shorter transmit loop moved the
-first of these one flit slot earlier. Two of the eight pairs still miss the
-limit, by 20.4 ns (63 and 62, lane 1) and 2.2 ns (60 and 59, lane 3), and
-``latency_pair`` is a listed miss (Known issues, K3). The two pairs that the
-estimate above covers measured 74 ns (60 and 59, lane 0) and 61 ns (63 and
-62, lane 3) above it, so the estimate does not hold. A third header waits for
-the next sweep and misses the limit further. It starts its own search once
-the second header's result has left the hit register, and it can first wait
-up to three cycles for shift reads that were issued in between.
+Every pair meets the limit, the worst by 29.8 ns. Before the result took the
+place of an idle flit, the pairs measured 597.2, 593.3, 589.4 and 602.2 ns
+(60 and 59) and 590.9, 620.4, 599.8 and 596.0 ns (63 and 62) on the RTL of
+commit 2b7b01a, and 940.9 ns (60 and 59, lane 0) before headers could join a
+sweep. The stages of the two pairs that missed are given in the following
+table, in ns from the first bit of the later header at the receive pins
+(``+trace_latency`` of the top-level testbench).
+
+==========================  ===============  ===============  ===============  ===============
+Stage                       63/62 L1 before  63/62 L1 after   60/59 L3 before  60/59 L3 after
+==========================  ===============  ===============  ===============  ===============
+Operation at the engine     117.5            117.5            116.1            115.9
+Result leaves the engine    439.8            439.6            438.3            426.7
+Result issued               473.1            450.7            449.4            437.9
+Flit written to the FIFO    528.7            461.8            505.0            449.0
+Flit loaded by the gearbox  590.5            537.0            569.0            521.8
+Last bit at the pins        620.4            570.2            602.2            551.8
+==========================  ===============  ===============  ===============  ===============
+
+The second result no longer waits behind the first one in the merge
+register, which held it until a free issue cycle. The two pairs that the
+estimate above covers measured 69 ns (60 and 59, lane 0) and 56 ns (63 and
+62, lane 3) above it. A third header waits for the next sweep and misses the
+limit. It starts its own search once the second header's result has left the
+hit register, and it can first wait up to three cycles for shift reads that
+were issued in between.
 
 Header behind a full waiting list
 ---------------------------------
@@ -3253,24 +3284,15 @@ closed is not reused.
        window that avoids it does not fit (K1). engine_rate_eighth_entry.txt
        checks the rate.
    * - K3
-     - The later of two headers one flit apart that hit deep in the posted
-       store leaves above the 600 ns limit in two of the eight cases of
-       ``latency_pair`` (Latency): 620.4 ns for the pair at 63 and 62 with
-       the head in lane 1, and 602.2 ns for the pair at 60 and 59 with the
-       head in lane 3 (DR-11, DR-17). The shorter transmit loop of commit
-       7501fe6 moved the pair at 63 and 62 with the head in lane 0 from
-       607.6 to 590.9 ns, and the posted search pipeline of commit 2b7b01a
-       left all eight figures as they were. A third header one flit behind
-       two such hits leaves 798.9 to 843.6 ns after its first bit (hits at
-       63, 62 and 61, head in lanes 0 to 3).
-     - A sweep serves at most two headers, and the third waits for it. A
-       result leaves only in a whole flit slot, so the transmit loop's
-       average gain of 5.5 ns shows only where it crosses a slot boundary.
-       A new result could still take the place of an idle flit that is in
-       the link core's pipeline, worth up to about three flit times, which
-       is not built. ``latency_pair`` is a listed miss. The three-header
-       figures come from an uncommitted copy of the top-level testbench on
-       older RTL (Latency), and no committed test covers three headers.
+     - A third header one flit behind two headers that hit deep in the
+       posted store leaves 798.9 to 843.6 ns after its first bit (hits at
+       63, 62 and 61, head in lanes 0 to 3), against the limit of 600 ns.
+       The back-to-back pairs of DR-11 and DR-17 meet the limit from commit
+       5d3d4e7 on (545.6 to 570.2 ns, ``latency_pair``).
+     - A sweep serves at most two headers, and the third waits for it. The
+       three-header figures come from an uncommitted copy of the top-level
+       testbench on older RTL (Latency), and no committed test covers three
+       headers.
    * - K4
      - More than 16 missed headers behind one walking receive stop P, and a
        later posted hit waits for the walk, up to about 5.5 us (SR-5).
@@ -3480,14 +3502,19 @@ closed is not reused.
      - Not built. The requirements' estimate counts the scrub logic under the
        free list and handle RAM.
    * - K30
-     - A header is lost without a report when the uncorrectable word is its
-       own bank word or handle word and a receive removes it. The receive is
-       handed back (RCV_RETURNED) and the engine is fenced, but the slot has
-       already been freed, so the drain emits no DRAIN_HDR_BAD for it.
-     - Found by reading ``bucket_unit``, not run. The removal frees the slot
-       and writes the free chain in the cycle of the decision, two cycles
-       before the check of the words read for the answer. The top-level
-       handle case (ecc_handle) reads a damaged handle word in a drain.
+     - With two uncorrectable handle words in one bank, an entry kept after
+       a failed receive (Fenced drain recovery) can be lost: a free slot with
+       a damaged handle word and a lower slot number is loaded first by the
+       slot scan as a bad header, the bank's count then runs out, and the
+       kept entry is not emitted. A bad entry found by the scan leaves by its
+       bank and stamp, not after every readable header of the engine in slot
+       order as Fenced drain recovery states.
+     - Found by reading, not run. The single-fault cases
+       (engine_ecc_own_word_bank, engine_ecc_own_word_handle and
+       engine_ecc_own_word_handle_head, commit 1047150) fail on the RTL
+       before that commit, where the removal freed the slot before the check
+       and the header was lost, and pass after it. The testbench does not
+       check where bad results fall in the drain.
    * - K31
      - E16 to E19, the lane count of E17 (at K = 1), the wrap of the update
        numbers (modulo 8) and bound delays of three and four cycles are
