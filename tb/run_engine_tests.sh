@@ -30,8 +30,8 @@ engine_sources=${ENGINE_SOURCES:-"$(ls rtl/common/*.v rtl/engine/*.v | tr '\n' '
 tb_sources="tb/ref_model.v tb/scoreboard.v tb/tb_engine.v"
 bucket_side=${BUCKET_SIDE:-0}
 case $bucket_side in
-    0|1) ;;
-    *) echo "BUCKET_SIDE must be 0 or 1"; echo "0 passed, 1 failed"; exit 1 ;;
+    0|1|3) ;;
+    *) echo "BUCKET_SIDE must be 0, 1 or 3"; echo "0 passed, 1 failed"; exit 1 ;;
 esac
 echo "bucket side: BUCKET_SIDE=$bucket_side"
 

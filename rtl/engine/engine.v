@@ -221,7 +221,43 @@ module engine #(
     reg  [7:0]  issue_ptr;
 
     generate
-        if (BUCKET_SIDE) begin : g_side
+        if (BUCKET_SIDE == 3) begin : g_list
+            assign issue_ready  = 1'b0;
+            assign issued_valid = 1'b0;
+            assign issued_op    = 7'd0;
+            assign side_settled = 1'b1;
+            assign recent_count = 6'd0;
+
+            list_store u_bucket (
+                .clk             (clk),
+                .rst             (rst),
+                .cmd_valid       (cmd_valid),
+                .cmd_ready       (cmd_ready),
+                .cmd_op          (cmd_op),
+                .cmd_comm        (cmd_comm),
+                .cmd_src         (cmd_src),
+                .cmd_tag         (cmd_tag),
+                .cmd_any_tag     (cmd_any_tag),
+                .cmd_handle      (cmd_handle),
+                .rsp_valid       (rsp_valid),
+                .rsp_status      (rsp_status),
+                .rsp_bad         (rsp_bad),
+                .rsp_comm        (rsp_comm),
+                .rsp_src         (rsp_src),
+                .rsp_tag         (rsp_tag),
+                .rsp_handle      (rsp_handle),
+                .rsp_depth       (rsp_depth),
+                .bank_free       (bank_free),
+                .stamp_room      (stamp_room),
+                .live_count      (live_count),
+                .ecc_corrected   (bucket_corrected),
+                .ecc_uncorrected (bucket_uncorrected),
+                .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
+                .inject_double   (inject_double),
+                .inject_group    (inject_group),
+                .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
+            );
+        end else if (BUCKET_SIDE) begin : g_side
             bucket_side u_bucket (
                 .clk             (clk),
                 .rst             (rst),
@@ -495,6 +531,10 @@ module engine #(
     reg        fallback_b;
     reg        to_matching;
     reg [3:0]  b_next;
+    reg        issue_next;
+    wire       fast_receive;
+    wire       fast_header;
+    wire [83:0] fast_op;
 
     always @(*) begin
         b_push         = 1'b0;
@@ -506,6 +546,7 @@ module engine #(
         issue          = 1'b0;
         issue_op       = CMD_MATCH;
         issue_waiting  = 1'b0;
+        issue_next     = 1'b0;
         fence_b        = 1'b0;
         fallback_b     = 1'b0;
         to_matching    = 1'b0;
@@ -581,6 +622,12 @@ module engine #(
                 b_next   = B_RUN;
                 if (rsp_status == 2'd0) begin
                     b_result = result_op(R_HDR_STORED, b_op_0, b_op_0[19:0], 20'd0);
+                    if (fast_receive) begin
+                        issue      = 1'b1;
+                        issue_op   = CMD_MATCH;
+                        issue_next = 1'b1;
+                        b_next     = B_MATCH_WAIT;
+                    end
                 end else begin
                     b_result   = result_op(R_HDR_RETURNED, b_op_0, b_op_0[19:0], 20'd0);
                     fence_b    = (rsp_status == 2'd3);
@@ -595,6 +642,18 @@ module engine #(
                     release_now = 1'b1;
                     retire      = 1'b1;
                     b_next      = B_RUN;
+                    if (fast_receive) begin
+                        issue      = 1'b1;
+                        issue_op   = CMD_MATCH;
+                        issue_next = 1'b1;
+                        b_next     = B_MATCH_WAIT;
+                    end else if (fast_header) begin
+                        issue         = 1'b1;
+                        issue_op      = CMD_INSERT;
+                        issue_waiting = 1'b1;
+                        issue_next    = 1'b1;
+                        b_next        = B_INSERT_WAIT;
+                    end
                 end else if (rsp_status == 2'd1 && matching) begin
                     b_next = B_APPEND;
                 end else begin
@@ -744,6 +803,42 @@ module engine #(
         .rdata ({b_bad_0, b_op_0})
     );
 
+    // ---------------------------------------------------------------- next command in the answer cycle
+    // With the head-list store, an answer that retires its operation also
+    // sends the next one, which a second read port of the fetched copy
+    // gives. Only the cases that B_RUN would send at once are taken.
+    wire [83:0] issue_source = issue_next ? fast_op : b_op_0[83:0];
+
+    generate
+        if (BUCKET_SIDE == 3) begin : g_fast
+            wire [7:0] next_ptr     = retire_ptr + 8'd1;
+            wire [7:0] next_lead    = visit_ptr - next_ptr;
+            wire       next_visited = (next_lead != 8'd0) && (next_lead <= 8'd128);
+            wire       next_bad;
+            wire [87:0] next_op;
+
+            ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched_next (
+                .clk   (clk),
+                .we    (b_take),
+                .waddr (read_2_slot[FETCH_BITS-1:0]),
+                .wdata ({read_2_double, read_2_data}),
+                .raddr (next_ptr[FETCH_BITS-1:0]),
+                .rdata ({next_bad, next_op})
+            );
+
+            wire next_ready = (b_count >= 6'd2) && res_room_3 && matching && !fence_any && !wait_pop &&
+                              !next_bad && next_visited;
+            assign fast_op      = next_op[83:0];
+            assign fast_receive = next_ready && (next_op[87:84] == OP_RECEIVE);
+            assign fast_header  = next_ready && (next_op[87:84] == OP_HEADER) && wait_valid &&
+                                  (wait_index == next_ptr) && !wait_claimed;
+        end else begin : g_no_fast
+            assign fast_receive = 1'b0;
+            assign fast_header  = 1'b0;
+            assign fast_op      = 84'd0;
+        end
+    endgenerate
+
     // ---------------------------------------------------------------- receive issue
     // The issue pointer runs ahead of B over the fetched operations and
     // sends each receive to its lanes once P has visited it. It waits at a
@@ -811,11 +906,11 @@ module engine #(
             if (issue) begin
                 cmd_valid   <= 1'b1;
                 cmd_op      <= issue_op;
-                cmd_comm    <= b_op_0[83:68];
-                cmd_src     <= b_op_0[67:52];
-                cmd_tag     <= b_op_0[51:21];
-                cmd_any_tag <= !issue_waiting && b_op_0[20];
-                cmd_handle  <= b_op_0[19:0];
+                cmd_comm    <= issue_source[83:68];
+                cmd_src     <= issue_source[67:52];
+                cmd_tag     <= issue_source[51:21];
+                cmd_any_tag <= !issue_waiting && issue_source[20];
+                cmd_handle  <= issue_source[19:0];
                 cmd_op_tag  <= retire_ptr[6:0];
             end else if (cmd_ready) begin
                 cmd_valid <= 1'b0;
