@@ -10,6 +10,7 @@ common="rtl/common/ram_sdp.v rtl/common/ram_lut.v rtl/common/ecc_secded.v rtl/co
 engine="$common $(ls rtl/engine/*.v)"
 link="$common rtl/common/async_fifo.v rtl/common/crc16_144.v rtl/link/link_core.v rtl/link/result_merge.v"
 lane="$common rtl/engine/match_lane.v"
+pass_lane="$common rtl/engine/pass_lane.v"
 lanes="$engine flow/ooc_engine_lanes.v"
 phy="$common rtl/common/async_fifo.v rtl/common/crc16_144.v rtl/regs/clock_reset.v
      rtl/link/link_rx_phy.v rtl/link/link_tx_phy.v flow/ooc_link_phy.v"
@@ -35,11 +36,12 @@ OOC_LPF="$out/link_phy.lpf" \
     flow/ooc.sh ooc_link_phy 200 "$out/ooc_link_phy" $phy > "$out.ooc_link_phy.txt" 2>&1 &
 wait
 
-# ---------------------------------------------------------------- bucket lane on three seeds
+# ---------------------------------------------------------------- bucket lanes on three seeds
 for seed in 1 2 3; do
     OOC_SEEDS=$seed flow/ooc.sh match_lane 120 "$out/match_lane_seed$seed" $lane \
         > "$out.match_lane_seed$seed.txt" 2>&1 &
 done
+OOC_SEEDS="1 2 3" flow/ooc.sh pass_lane 120 "$out/pass_lane" $pass_lane > "$out.pass_lane.txt" 2>&1 &
 wait
 
 # ---------------------------------------------------------------- overlapped bucket side
@@ -50,7 +52,7 @@ wait
 
 # ---------------------------------------------------------------- summary
 failed=0
-for unit in bucket_unit engine posted_unit link_core ooc_link_phy bucket_side ooc_engine_lanes; do
+for unit in bucket_unit engine posted_unit link_core ooc_link_phy pass_lane bucket_side ooc_engine_lanes; do
     echo "== $unit"
     python3 flow/check_synth.py "$out/$unit/stat.txt" || failed=1
     # clock figures after routing, every seed
