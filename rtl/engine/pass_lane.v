@@ -878,17 +878,27 @@ module pass_lane #(
             head_slot <= rm_next;
 
         // the head's stamp from any word of the head read since it changed
-        if (d_valid && !d_double && d_slot == head_slot)
+        if (go_insert && count == 10'd0)
+            head_stamp <= q_stamp;
+        else if (d_valid && !d_double && d_slot == head_slot)
             head_stamp <= d_stamp;
 
         head_valid <= !rst && count != 10'd0;
     end
 
+    // release queue pointers
+    reg  [3:0] fifo_write;
+    reg  [3:0] fifo_read;
+    wire [8:0] release_head;
+
+    wire       fifo_any   = fifo_write != fifo_read;
+    wire       release_go = fifo_any && !(walking && fifo_walk);
+
     // ---------------------------------------------------------------- TAKEN marks
-    // Pass p keeps its marks in places 4p to 4p + 3, in the order taken, and
-    // they stay until the next pass with that number starts. That pass
-    // starts with no pass reading and every relink written, so no pass can
-    // then reach a removed entry, whose slot is free for reuse.
+    // Pass p keeps its marks in places 4p to 4p + 3, in the order taken.
+    // A mark ends when its slot is released or the next pass with that
+    // number starts, because a header can reuse a released slot before
+    // that pass and must not be skipped.
     reg  [3:0] take_count;
     reg  [7:0] t_owner;
 
@@ -908,6 +918,8 @@ module pass_lane #(
                 t_record[4*mark +: 4]  <= q_record;
                 t_slot[9*mark +: 9]    <= go_remove ? rm_slot : record_slot;
             end else if (go_untake && t_owner[mark]) begin
+                t_valid[mark] <= 1'b0;
+            end else if (release_go && t_slot[9*mark +: 9] == release_head) begin
                 t_valid[mark] <= 1'b0;
             end
         end
@@ -931,12 +943,6 @@ module pass_lane #(
     // ---------------------------------------------------------------- slot release
     // A removed slot waits in this queue until no pass that started before
     // its removal is still reading.
-    reg  [3:0] fifo_write;
-    reg  [3:0] fifo_read;
-    wire [8:0] release_head;
-
-    wire       fifo_any   = fifo_write != fifo_read;
-    wire       release_go = fifo_any && !(walking && fifo_walk);
 
     ram_lut #(.WIDTH(9), .DEPTH(16), .ABITS(4)) u_release (
         .clk   (clk),
