@@ -26,7 +26,10 @@ RUNS = link_operations link_results link_limit link_early link_ts1 \
        overlap_delay overlap_delay3 overlap_delay3_carry \
        overlap_fallback overlap_fallback_wait \
        overlap_drain overlap_drain_wait \
-       overlap_fence overlap_fence_apply overlap_fence_answer
+       overlap_fence overlap_fence_apply overlap_fence_answer \
+       pass pass_insert_first pass_fence \
+       pass_taken pass_free pass_limit pass_window pass_remove pass_release \
+       pass_take pass_insert_wait pass_close_wait pass_mark pass_stamp
 
 link_%:          MODEL  = link
 link_%:          FLAGS  = --deadlock-detection=off
@@ -159,6 +162,59 @@ overlap_fence_apply:  EXPECT = fenced buckets hold exactly the headers stored an
 
 overlap_fence_answer: SET    = FENCES=1 QUEUE_BEFORE_ANSWER=false
 overlap_fence_answer: EXPECT = fenced buckets hold exactly the headers stored and not taken
+
+# Batched passes. As in the overlapped model one rule is one core cycle,
+# and the model itself fails a cycle in which nothing moves.
+pass:                 MODEL  = engine_pass
+pass_%:               MODEL  = engine_pass
+pass:                 FLAGS  = --deadlock-detection=off
+pass_%:               FLAGS  = --deadlock-detection=off --max-errors 100
+
+pass:                 EXPECT = pass
+
+pass_insert_first:    SET    = INSERT_FIRST=true
+pass_insert_first:    EXPECT = pass
+
+pass_fence:           SET    = FENCES=1 QUEUE=4
+pass_fence:           EXPECT = pass
+
+pass_taken:           SET    = TAKEN_SKIP=false
+pass_taken:           EXPECT = removal of the predecessor that the reading pass holds|entry taken twice
+
+pass_free:            SET    = FREE_RULE=false
+pass_free:            EXPECT = result code differs from the linear-list model
+
+pass_limit:           SET    = MATCH_LIMIT=false
+pass_limit:           EXPECT = result code differs from the linear-list model
+
+pass_window:          SET    = WINDOW_HEADERS=false
+pass_window:          EXPECT = result code differs from the linear-list model
+
+pass_remove:          SET    = FENCES=1 QUEUE=4 REMOVE_AT_TURN=false
+pass_remove:          EXPECT = fenced buckets hold exactly the headers stored and not taken
+
+pass_release:         SET    = RELEASE_WAIT=false
+pass_release:         EXPECT = walk read a released slot
+
+# A window choice changes at its turn only when an append claims a header
+# that has not retired, and every bank entry that the pass read is older
+# than such a header, so a key behind it keeps its bank choice. TAKE at the
+# resolve for every key therefore passes.
+pass_take:            SET    = TAKE_AT_TURN=false
+pass_take:            EXPECT = pass
+
+pass_insert_wait:     SET    = INSERT_WAIT=false
+pass_insert_wait:     EXPECT = window header taken after its INSERT
+
+pass_close_wait:      SET    = CLOSE_WAIT=false
+pass_close_wait:      EXPECT = entry taken twice
+
+# Not reached at this size, so both pass.
+pass_mark:            SET    = MARK_TO_RELEASE=false
+pass_mark:            EXPECT = pass
+
+pass_stamp:           SET    = STAMP_ORDER=false
+pass_stamp:           EXPECT = pass
 
 .PHONY: all model clean $(RUNS)
 .NOTPARALLEL:
