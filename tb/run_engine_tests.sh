@@ -6,7 +6,7 @@
 # ENGINE_SOURCES replaces the engine sources, BUILD_DIR the build folder,
 # JOBS the number of runs at a time, CASES the list of case files.
 # BUCKET_SIDE=1 selects the lanes and the resolve stage (bucket_side) instead
-# of the serial bucket store.
+# of the serial bucket store, and BUCKET_SIDE=2 the batched passes (pass_side).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,8 +30,8 @@ engine_sources=${ENGINE_SOURCES:-"$(ls rtl/common/*.v rtl/engine/*.v | tr '\n' '
 tb_sources="tb/ref_model.v tb/scoreboard.v tb/tb_engine.v"
 bucket_side=${BUCKET_SIDE:-0}
 case $bucket_side in
-    0|1) ;;
-    *) echo "BUCKET_SIDE must be 0 or 1"; echo "0 passed, 1 failed"; exit 1 ;;
+    0|1|2) ;;
+    *) echo "BUCKET_SIDE must be 0, 1 or 2"; echo "0 passed, 1 failed"; exit 1 ;;
 esac
 echo "bucket side: BUCKET_SIDE=$bucket_side"
 

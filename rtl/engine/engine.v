@@ -221,7 +221,51 @@ module engine #(
     reg  [7:0]  issue_ptr;
 
     generate
-        if (BUCKET_SIDE) begin : g_side
+        if (BUCKET_SIDE == 2) begin : g_pass
+            pass_side u_bucket (
+                .clk             (clk),
+                .rst             (rst),
+                .cmd_valid       (cmd_valid),
+                .cmd_ready       (cmd_ready),
+                .cmd_op          (cmd_op),
+                .cmd_comm        (cmd_comm),
+                .cmd_src         (cmd_src),
+                .cmd_tag         (cmd_tag),
+                .cmd_any_tag     (cmd_any_tag),
+                .cmd_handle      (cmd_handle),
+                .cmd_op_tag      (cmd_op_tag),
+                .rsp_valid       (rsp_valid),
+                .rsp_status      (rsp_status),
+                .rsp_bad         (rsp_bad),
+                .rsp_comm        (rsp_comm),
+                .rsp_src         (rsp_src),
+                .rsp_tag         (rsp_tag),
+                .rsp_handle      (rsp_handle),
+                .rsp_depth       (rsp_depth),
+                .issue_valid     (issue_want),
+                .issue_ready     (issue_ready),
+                .issue_op        (issue_ptr[6:0]),
+                .issue_comm      (issue_entry[83:68]),
+                .issue_src       (issue_entry[67:52]),
+                .issue_tag       (issue_entry[51:21]),
+                .issue_any_tag   (issue_entry[20]),
+                .issue_drop      (issue_drop),
+                .issued_valid    (issued_valid),
+                .issued_op       (issued_op),
+                .caught_up       (p_caught_up),
+                .settled         (side_settled),
+                .recent_count    (recent_count),
+                .bank_free       (bank_free),
+                .stamp_room      (stamp_room),
+                .live_count      (live_count),
+                .ecc_corrected   (bucket_corrected),
+                .ecc_uncorrected (bucket_uncorrected),
+                .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
+                .inject_double   (inject_double),
+                .inject_group    (inject_group),
+                .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
+            );
+        end else if (BUCKET_SIDE) begin : g_side
             bucket_side u_bucket (
                 .clk             (clk),
                 .rst             (rst),
