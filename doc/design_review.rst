@@ -612,3 +612,264 @@ most 13 + 3 = 16 requests to a queue of 16. The stamp test of the lane agrees
 with Arrival stamps for every pair of live stamps and for a horizon 2^27
 after the oldest one. Resets were not worked through beyond the lane, the
 relink log and the waiting list sharing the ``core_clk`` reset.
+
+Review of the batched-pass bucket side
+======================================
+
+The batched-pass bucket side was proposed after the lanes of the overlapped
+side did not fit the device (specification, Known issues K26). A pass
+carries up to four consecutive receives through the lanes that they use, and
+every key is compared with every entry read. A key ends at a match that no
+earlier key of the pass can take (a free match), at its (k + 1)-th match, at
+the tail or at its bound. Each lane runs one pass at a time. The pass is
+resolved as a whole when its lanes have ended every key, the entries that it
+takes are marked in their lanes so that the next pass skips them, and each
+removal is written at its receive's turn. Headers that retire while a pass is
+open are offered to its later receives by B (window headers). Claims
+therefore reach back one pass, and no relink log, marker or resume is needed.
+
+The proposal (rules P1 to P9 and the lane interface) was read against the
+requirements, the plan and the specification's Sequencing rules, and
+concrete cases were worked through it by hand. Two scratch scripts, which are
+not part of the repository, compared its pass and resolve rules with a
+linear-list model on random cases: single passes of up to four receives over
+two banks with bound delays of zero to four cycles (200,000 and 300,000
+cases), and schedules of several passes with taken marks, inserts and turns
+(150,000 cases). The scripts leave out relink words, fences, bounds across
+passes, P's stop rule and capacity limits. The faults found are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 32 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OR-11
+     - Bucket 3 is empty. R0, H1, H2, R3 and R4 (comm 1, source 3, tag 1)
+       run, and R0, R3 and R4 share a pass. At the resolve R0 has no
+       candidate, R3 takes window header H1 and R4 takes H2. At the turns R0
+       is appended and claims H1 (E4), R3 resolves again and takes H2, and
+       R4 keeps H2, which is delivered twice. The single-pass script found
+       60 such cases in 200,000.
+     - high
+     - The resolve runs in operation order and gives each receive without a
+       candidate the waiting header that its append will claim, so no
+       choice changes at a turn except by a fence.
+     - Model run ``pass`` (window choices made at the turn). ``pass_side``
+       takes window headers at the turn only.
+   * - OR-12
+     - Three cases of window headers. R0 (lane 7, deep), H1 and R2 (source
+       3, tag 5) with no such header stored: R2's pass resolves before H1
+       retires, so H1 is no window header and R2 is posted while H1 is
+       stored. With a deep bucket 3, H1's insert lands after R2's pass
+       reads and before its resolve, and H1 is given to R2 and also stays
+       linked. An any-source pass that starts while H1's insert waits and
+       after H2's insert has landed ranks the stored H2 ahead of the older
+       H1.
+     - high
+     - Every header before the receive that P missed, retired or not, whose
+       insert the pass did not see, is a window header. An insert waits
+       until every pass that holds the header has resolved, and a lane
+       starts no pass while an insert of an unchosen retired header waits.
+     - Model runs ``pass`` and ``pass_insert_wait`` (fails without the
+       insert wait).
+   * - OR-13
+     - The proposal sends taken marks at the resolve but holds those after a
+       key that chose a window header until the turns. R2 takes window
+       header H1 and R3 takes X, whose mark waits. The next pass starts and
+       R4 takes X as well.
+     - medium
+     - After OR-11 a key that chose a window header had no bank candidate,
+       so no bank choice changes, and every mark goes at the resolve.
+     - Model run ``pass_take`` (marks at the resolve for every key pass).
+   * - OR-14
+     - R2 takes window header H1, which retires HDR_STORED without an
+       insert. A fence before R2's turn hands R2 back, and H1 is in neither
+       the bank nor the drain. DRAIN also does not wait for pending inserts.
+     - high
+     - At a fence every retired header not yet delivered is inserted, and
+       DRAIN and REARM wait for every insert (as E18 and E19).
+     - Model run ``pass_fence`` (one fence, drain not modelled).
+   * - OR-15
+     - Bank 3 is full. R1 takes X, and header H2 of bank 3 fails its
+       reservation, so P waits for R1 to retire (E1). R1 retires at its
+       turn when its removal has only been sent, and P's second visit finds
+       the bank still full. H2 is handed back where the linear-list model
+       stores it.
+     - high
+     - P's second visit and B's check wait until every removal sent has been
+       written and its slot released (E16).
+     - Not modelled (no capacity limits in the model). Not covered.
+   * - OR-16
+     - R1's turn sends the removal of X, the close of its pass and the next
+       pass on consecutive cycles. The relink of X's predecessor is still in
+       the lane's write stages, so the new pass reads the old word, follows
+       it to X, which is no longer marked, and takes X again.
+     - medium
+     - A new pass, a close or a release takes effect only after earlier
+       writes have reached the bank, or reads forward from every write stage.
+     - Model run ``pass_close_wait``. ``pass_lane`` starts a pass only
+       when its relinks are written.
+   * - OR-17
+     - The rate table left out the read-to-decision pipeline (three
+       cycles), one command per taken mark, and the reads of taken entries.
+       Recomputed for the busiest lane: 5.25 cycles per receive at the first
+       entry, 5.75 at the third, 6.00 to 7.00 at the eighth, 7.5 for SR-6
+       and 6.75 for any-source receives matching at the first entry.
+     - high
+     - One mark command per record mask, a pass that starts behind taken
+       head entries and a resolve of one cycle per key bring SR-6 to about
+       6.0, which is still at the limit.
+     - Engine rate cases with ``BUCKET_SIDE`` = 2 (specification, Bucket
+       side alternatives).
+   * - OR-18
+     - The lane target of 800 logic cells is not reachable. An estimate by
+       item gives 1,500 to 2,100 cells: four key compares 240, four bound
+       compares 150, the free and limit logic 80, decoder 245, encoder 150,
+       records of two passes with predecessor words 420, their links and
+       compares 450, write path and tail image 150, control 250.
+     - high
+     - None within the proposal. Fewer lanes than banks or keys outside the
+       lanes change the architecture again.
+     - ``pass_lane`` placed alone: 1,566 logic cells (Known issues, K38).
+   * - OR-19
+     - Comparing four keys with up to 16 window headers at the resolve takes
+       about 3,800 cells, more than the 2,600 allowed for the central part.
+     - medium
+     - Compare each window header with every open key once, when it is
+       recorded.
+     - ``pass_side`` compares the window headers at the turn, one per
+       cycle.
+   * - OR-20
+     - At the targets the design takes 66,561 - 30,400 + 4 x (8 x 800 +
+       2,600) = 72,161 logic cells, 86% of the device, where 80% and 84%
+       did not finish routing (K1, K15). Staying at 79% leaves about 610
+       cells a lane.
+     - medium
+     - Targets derived from a fill that has been shown to route.
+     - Arithmetic only.
+
+No fault was found in the free-match rule, the (k + 1)-match limit, the
+skipping of taken entries and the bound within one pass once OR-11 is fixed,
+nor in relinks worked by hand for adjacent removals from one pass in both
+orders, removals across two passes, a removal one cycle before or after a
+later pass reads the predecessor, removal of the tail followed by an insert,
+and release against both held passes. Sixteen records per pass suffice (at
+most 14 at K = 4).
+
+Review of the head-list bucket store
+====================================
+
+The head-list store was proposed as a serial bucket store, with every
+decision in operation order (E1 to E7 unchanged), whose decisions are short.
+Each bucket keeps the slots of its first ten entries in list order with a
+12-bit fingerprint of each entry's match fields and the full fields of its
+head. A receive compares its fingerprint with the list in one cycle and reads
+the oldest candidate by its slot to confirm it (the confirm read), so a
+collision costs a read and never a wrong result. The predecessor relink and
+the refill of the list follow the decision in the background.
+
+The proposal was read against the requirements, the plan, the specification
+and the RTL of ``bucket_unit`` and ``engine``, and cases were worked through
+it cycle by cycle by hand. A scratch script, not part of the repository,
+checked its decision rules against a linear-list model on 6,000 random runs
+with colliding fields (D = 3 and D = 10) and failed on two planted faults, and
+a second one estimated the rate cases at operation level. A scratch head list
+of D = 10 and F = 12 was synthesized with Yosys (synth_ecp5) beside
+``bucket_unit`` at commit 7860dea. The faults found are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 32 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HL-1
+     - A (tag 5) is the head and B (tag 9) follows. R1 (tag 5) takes A and
+       the head advances without a write, which leaves A's fields in the
+       head registers. R2 (tag 5) hits them and is answered with slot B.
+     - high
+     - Every head removal reads the new head's word, and the head compare of
+       that bucket waits for it.
+     - ``list_store`` keeps no head fields. Every match is confirmed by a
+       read. engine_hl_removal_positions.txt.
+   * - HL-2
+     - The list holds A, B and C of A, B, C and E (D = 3). R1 takes B, and
+       E's refill is pending at position 2. R2 takes A at the head before
+       it lands, the list closes to C and E, and the refill then lands at
+       position 2 while position 1 holds E's slot with C's fingerprint. E
+       is found by no receive.
+     - high
+     - A pending flag per position moves with the list, and a refill lands
+       by slot.
+     - ``list_store`` keeps entries in place with an order matrix and
+       refills by slot. engine_hl_bucket_resize.txt,
+       engine_hl_removal_bursts.txt.
+   * - HL-3
+     - As HL-2, but H is inserted while E's refill is pending and sets the
+       slot behind the list to H. The refill then writes back E's old link,
+       and a receive for H walks from the wrong slot.
+     - high
+     - An insert at a full list marks the slot behind it final.
+     - engine_hl_bucket_resize.txt, engine_hl_insert_receive.txt.
+   * - HL-4
+     - The list holds A, B and C, the whole bucket. R takes the tail C and B
+       becomes the tail, but B's word is not in registers, so the next
+       insert relinks B from the tail image, which still holds C's fields.
+     - high
+     - No relink inside the list, whose links are never read. The tail
+       image is needed only behind the list.
+     - ``list_store`` writes no relink inside the list.
+       engine_hl_removal_positions.txt.
+   * - HL-5
+     - An any-source receive confirms X (stamp 3) and Y (stamp 4) in two
+       buckets in one round. A single-bit flip turns X's stamp into 7 and
+       the tree picks Y, whose own word checks clean.
+     - high
+     - Every word of the round is checked in its lane, and a flagged word
+       restarts the decision through the decoder.
+     - ``list_store`` keeps the stamps of the list, taken from checked
+       words, and confirms only the winner.
+       engine_hl_anysource_confirm.txt.
+   * - HL-6
+     - The XOR fold maps tag 0x55 and tag 0x202 to the same four bits, and
+       engine_rate_eighth_entry.txt holds both, so every receive reads a
+       false candidate first: 9.0 cycles per receive, and 16.0 in its
+       any-source segment.
+     - high
+     - A CRC of degree F per field, and at least 8 bits for the any-source
+       fingerprint.
+     - ``list_store`` rotates each chunk before the fold. The rate cases
+       show no false candidate (6.03 cycles). engine_hl_collision_*.txt.
+   * - HL-7
+     - With the handle read and the engine's command loop, the estimate
+       gives 5.0 to 6.0 cycles per operation for specific-source matches
+       within the list without collisions, but 8.0 to 16.0 for any-source
+       receives and 11.0 for SR-6.
+     - high
+     - Issuing in the answer cycle and a handle RAM per bank help the
+       specific-source cases only.
+     - Engine rate cases with ``BUCKET_SIDE`` = 3: 6.03 for one source,
+       10.03 for any-source (Known issues, K39).
+   * - HL-8
+     - Eight head lists of D = 10 and F = 12 synthesize to about 5,900
+       LUT4 per engine, so the store takes about 12,000 logic cells per
+       engine against today's 7,600, about 84,000 for the device.
+     - high
+     - None found within the proposal.
+     - ``list_store`` placed alone: 10,917 logic cells (Known issues,
+       K39).
+
+
+No fault was found in the decision rules for MPI order at operation level
+(fingerprint candidates, confirm reads, the re-read after a failed confirm,
+the stamp bound behind the list and the wildcard masks), and a fingerprint
+mismatch always means a field mismatch.

@@ -1968,6 +1968,102 @@ head of a bucket, which the lane follows with a window refill read before
 its next pass can start. How much of their miss this accounts for has not
 been measured. The serial figures are those of Rates.
 
+Batched passes
+--------------
+
+``pass_side`` replaces ``bucket_unit`` when ``engine`` is built with
+``BUCKET_SIDE`` = 2. It has the engine ports of ``bucket_side`` and holds
+eight ``pass_lane`` banks, the receive and pass tables, the record queues
+and resolve, the window headers, the handle RAM of 27-bit words with the
+free chains, the stamp counter, drain, fence handling and slot release. It
+was built to find out whether a side whose claims reach back only one pass
+fits the device. It does not (Choice of bucket store).
+
+A pass carries up to ``KEYS`` = 4 receives, consecutive in operation order,
+through the lanes that they use. Key k is the k-th receive of the pass. A
+lane reads one pass at a time from its head, one entry per cycle, and every
+key active in the lane is compared with every entry that the older held pass
+has not taken. A key ends at a match that no earlier key of the pass still
+searching in that lane also matches (a free match), at its (k + 1)-th match,
+at the tail, or, for an any-source key without a match yet, at an entry
+newer than the bound that B broadcasts. A lane keeps the records of two
+passes in distributed RAM, each with the predecessor's check bits, stamp bit
+0 and slot, so that a removal relinks without a read.
+
+For the oldest pass B merges the record queues of its lanes oldest entry
+first and gives each entry to the first key that matched it and has no
+entry yet, which is the oldest match that no earlier key took. Every bank
+choice is marked taken in its lane at once, so the lane's next pass can
+start. A receive is answered at its turn once its mark is out, and its
+removal is sent then. A receive without a bank entry takes the oldest
+window header that it satisfies, one compared per cycle, or is appended
+(E4). A header answered HDR_STORED waits in a list of 32 window headers
+until its insert goes to its lane, which is held while a started receive of
+that lane is unresolved or has no bank entry, and a lane starts no pass
+while it holds a window header. A mark ends when its slot is released, and a
+slot is released once no pass that started before its removal is still
+reading. A receive handed back before its turn gets its mark undone when its
+pass closes. A drain takes the oldest lane head by a one-key pass and
+removes it.
+
+The rules were reviewed before the RTL (design review, Review of the
+batched-pass bucket side) and model-checked (Model checking). The lane's
+interface is the record of a pass, the commands PASS, TAKE, REMOVE, INSERT,
+CLOSE, READ, CLEAR and UNTAKE, and the key and bound buses. Its unit
+testbenches are tb_pass_lane_smoke and tb_pass_lane.
+
+Head lists
+----------
+
+``list_store`` is a serial bucket store with the ports of ``bucket_unit``,
+selected by ``BUCKET_SIDE`` = 3. It keeps rules E1 to E7 and makes every
+bucket-store access in operation order, one decision at a time. Each bucket
+keeps a head list of its first ten entries: slot and stamp in distributed
+RAM, and a 12-bit fingerprint (comm 3, src 3 and tag 6 bits, each the XOR of
+the field's chunks rotated by their index) with an order matrix in
+registers. Entries stay where they were put, because every put is the newest
+entry of its list and a removal only clears it.
+
+A receive compares its fingerprint with every entry of its lists in the
+cycle that takes it, and an any-source key ignores the src part, an any-tag
+key the tag part. A specific-source receive reads the bank word and the
+handle word of its oldest candidate (the confirm read) and decides on the
+full fields three cycles later. An any-source receive takes the oldest
+candidate of each bucket into the oldest tree and confirms the winner. A
+candidate whose word does not match is dropped for that receive, and the
+decision is taken again. A bucket without a candidate whose chain continues
+is walked as in ``bucket_unit``. A removal clears the entry and frees the
+slot, and when the chain continues the list is refilled by one checked read
+of the entry behind it. Links of list entries are never read, so a removal
+inside the list writes no relink. A receive is removed only after its
+confirm read and handle word pass the check. With ``BUCKET_SIDE`` = 3 the
+engine sends the next bucket command in the cycle of the answer.
+
+The proposal was reviewed (design review, Review of the head-list bucket
+store). The engine cases engine_hl_*.txt cover collisions, removals at
+every position and resizes of the list.
+
+Choice of bucket store
+----------------------
+
+Each store was placed and routed alone at 120 MHz (runs/bucket_side_fit.rst).
+The cells that the device would need with each are given in the following
+table, from the whole design with the serial store (66,540 logic cells,
+commit cafb75d), so 37,900 for the rest of the design.
+
+====================  ==============================  =======================  =========
+Store                 Cells alone                     Design                   Fill
+====================  ==============================  =======================  =========
+``bucket_unit``       7,162 a store                   66,540                   79%
+``list_store``        10,917 a store                  81,570                   98%
+``pass_side``         26,994 with its eight lanes     145,900                  174%
+``bucket_side``       2,270 a lane, 32 lanes          more than 110,500        over 132%
+====================  ==============================  =======================  =========
+
+Only the serial store fits, and the whole design did not finish routing at
+80% of the logic cells (K15). It is the default. The rates of each store are
+given under Rates, Bucket stores compared.
+
 Walk and oldest tree
 --------------------
 
@@ -2951,8 +3047,9 @@ Model checking
 ==============
 
 The link's replay, credit and training protocol (model/link.m), the engine's
-sequencing (model/engine.m) and the overlapped bucket side
-(model/engine_overlap.m) are model-checked in Murphi with Rumur by
+sequencing (model/engine.m), the overlapped bucket side
+(model/engine_overlap.m) and the batched-pass bucket side
+(model/engine_pass.m) are model-checked in Murphi with Rumur by
 ``make model``, outside CI. The generated C is compiled with -O2 -mcx16 and
 runs on three threads, fields that carry no value are undefined so that idle
 state does not multiply the states, and every run must finish within 300 s. A
@@ -3187,6 +3284,49 @@ The runs of ``make model`` are given in the following table.
    * - overlap_fence_answer
      - HDR_STORED leaves a cycle before its insert is queued
      - a fenced bucket differs from the headers stored and not taken (E19)
+   * - pass
+     - batched passes, K = 2
+     - no error
+   * - pass_insert_first
+     - a waiting insert goes ahead of a pass start in its lane
+     - no error
+   * - pass_fence
+     - one fence per run, queue of 4
+     - no error
+   * - pass_taken
+     - a pass compares the entries taken by the older pass
+     - a removal meets a predecessor that the reading pass holds, or an
+       entry is taken twice
+   * - pass_free
+     - a key ends at its first match
+     - a result differs from the linear-list model
+   * - pass_limit
+     - key k ends at its k-th match
+     - a result differs from the linear-list model
+   * - pass_window
+     - headers whose insert the pass did not see are no candidates
+     - a result differs from the linear-list model
+   * - pass_remove
+     - removal sent at the resolve, one fence, queue of 4
+     - a fenced bucket differs from the headers stored and not taken
+   * - pass_release
+     - a removed slot is released at once
+     - a walk reads a released slot
+   * - pass_take
+     - every key takes its mark at the resolve
+     - no error (the turn is not needed)
+   * - pass_insert_wait
+     - an insert does not wait for open choices
+     - a window header is taken after its insert
+   * - pass_close_wait
+     - a pass closes before its slots are released
+     - an entry is taken twice
+   * - pass_mark
+     - a taken mark lasts until the pass closes
+     - no error (not reached in five operations)
+   * - pass_stamp
+     - bank entries ranked before window headers
+     - no error (not reached in five operations)
 
 The link model runs operation traffic and result traffic separately. Each run
 still carries acks, nak flags, credits and the result limit in both
@@ -3244,9 +3384,40 @@ a resume that starts from a reused slot skips the entries behind the slot's
 old occupant. At the model's size 3 requests per lane queue suffice and 2
 overflow.
 
+The batched-pass model (model/engine_pass.m) holds the bucket side of
+Batched passes cycle by cycle at two banks of three slots, K = 2, a queue of
+five operations with up to three headers stored before the run, and a
+waiting list of two. Each lane has its bank with tail image and free chain,
+the records of two passes with their predecessors and successors, the taken
+marks, one reading pass that skips taken entries, removals written beside a
+reading pass and release once that pass has ended. B forms passes, ends
+keys by the free rule and the (k + 1) limit, applies the any-source bound a
+cycle late, resolves with window headers and answers at the turns, and P
+keeps the waiting list and the claim of an append. It checks every result
+and partner against the linear-list model, the order of results, that no
+entry is taken twice, that no walk reads a released or reused slot, that
+every removal relinks a live neighbour, that the banks stay sound and agree
+with the model when idle, and that no cycle leaves every unit still while
+work is pending. The full model passes with 3,494,555 states in 183 s on two
+threads. It leaves out any-tag, a second communicator, ECC, drain and
+re-arm, fallback and the stamp room, the limit of 16 records, the timing of
+the lane's command port, the two-cycle resolve and the rate.
+
+The batched-pass model settled five points that the pass rules left open.
+An insert waits while a pass that did not see its header can still choose
+it (pass_insert_wait fails without this), and a pass closes only when the
+slots that it removed have been released (pass_close_wait). Taking the marks
+of keys behind a window choice only at their turns is not needed, because a
+window choice changes only when an append claims a header that has not
+retired, and every bank entry that the pass read is older than such a
+header (pass_take passes). A taken mark must end when its slot is released,
+and candidates are ranked by stamp across lanes. These two were argued and
+are guarded by variants, but five operations do not reach them.
+
 Each engine counterexample is an engine test (tests/cases/model_*.txt), and
 the design review names them. The link counterexamples are top-level tests
-(Link, Protocol rules).
+(Link, Protocol rules). The counterexamples of the batched-pass model are not
+engine tests yet (Known issues, K38).
 
 Known issues
 ============
@@ -3469,7 +3640,8 @@ closed is not reused.
        205), the key compares (about 180) and the encoder with the relink
        check bits (about 150). Fewer lanes than banks, or keys held outside
        the lanes, would change the architecture and need the review of the
-       rules again.
+       rules again. The batched passes (K38) and the head lists (K39) were
+       built as two such changes, and neither fits (Choice of bucket store).
    * - K27
      - A pass that ends at bank entry n takes W + n + 3 cycles of the second
        lane, as assumed, but updates cost read-port cycles that the rate
@@ -3594,3 +3766,45 @@ closed is not reused.
      - Not examined. A register of ``bucket_side`` or of the lane that
        starts unknown and is read before it is written would behave this
        way in a four-state simulation only.
+   * - K38
+     - The batched-pass bucket side (``BUCKET_SIDE`` = 2, Batched passes)
+       does not fit the device, and it is not the default. One
+       ``pass_lane`` takes 1,566 logic cells (1,270 LUT4, 61 CCU2C, 1,382 FF,
+       29 DPR16X4, 3 DP16KD; 136.07, 127.19 and 130.98 MHz alone, commit
+       c8c684c) against the 800 aimed at, and ``pass_side`` with its eight
+       lanes 26,994, of which the central part alone is 10,838 LUT4 against
+       2,600 cells aimed at. It has not been placed as a whole. With it the
+       engine rate cases third_entry, eighth_entry and anysource_eighth stay
+       above six cycles per operation (Rates, Bucket stores compared), and
+       the engine cases engine_ecc_single and engine_ecc_fence_middle fail.
+       The unit testbench tb_pass_lane fails four of its 24 groups (listed
+       miss): a relink keeps an armed fault only at bits 0, 8, 36 and 44,
+       a head read after an insert into an empty bucket raises an extra ECC
+       pulse, and a READ right after a head removal and an insert returns
+       the old tail word. The counterexamples of its model are not engine
+       cases, and OR-15 (a reservation retried before a removal is written)
+       is neither modelled nor tested.
+     - The lane's cells go to the decoder with inline correction (281),
+       four key compares (214), the taken marks (181), the record store
+       (255 with its write ports), the write data (174) and four bound
+       compares (112). Two attempts took it from 1,756 cells. The central
+       part keeps its tables in registers indexed in one sequencing block.
+       A pass waits for the pass before the one in hand to close, the lane
+       takes 11 cycles from PASS to its first record, and removals at the
+       turns hold the lane's command port, which delays the marks. The ECC
+       misses come from the lane's fault placement, as in K35.
+   * - K39
+     - The head-list store (``BUCKET_SIDE`` = 3, Head lists) does not fit
+       the device and misses its clock alone: 10,917 logic cells (9,483
+       LUT4, 325 CCU2C, 6,871 FF, 109 DPR16X4, 30 DP16KD) against 7,162
+       for ``bucket_unit``, and 75.55 and 76.98 MHz on seeds 1 and 2
+       against 120 (``bucket_unit``: 96.45 and 92.22 MHz by the same
+       script, commit 9931a0e). With it any-source receives take 10.03
+       cycles per operation, and receives from one source 6.03 at entries 1,
+       3 and 8. It has no unit testbench.
+     - The fingerprint compares of the 80 list entries take about 1,100
+       LUT4, the order matrix and the first candidate of each list about
+       900, the tree inputs about 500. The worst paths run from the
+       candidate registers through the first-candidate logic and the entry
+       RAM to a bank read address, 11 and 12 LUT levels. An any-source
+       receive adds the oldest tree (3 cycles) and a command round trip.
