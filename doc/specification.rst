@@ -2061,8 +2061,8 @@ Store                 Cells alone                     Design                   F
 ====================  ==============================  =======================  =========
 
 Only the serial store fits, and the whole design did not finish routing at
-80% of the logic cells (K15). It is the default. The rates of each store are
-given under Rates, Bucket stores compared.
+80% of the logic cells (K15). It is the default. The engine rate cases of
+each store are recorded in runs/bucket_side_fit.rst.
 
 Walk and oldest tree
 --------------------
@@ -3775,8 +3775,10 @@ closed is not reused.
        lanes 26,994, of which the central part alone is 10,838 LUT4 against
        2,600 cells aimed at. It has not been placed as a whole. With it the
        engine rate cases third_entry, eighth_entry and anysource_eighth stay
-       above six cycles per operation (Rates, Bucket stores compared), and
-       the engine cases engine_ecc_single and engine_ecc_fence_middle fail.
+       above six cycles per operation (runs/bucket_side_fit.rst), and
+       the engine cases engine_ecc_single, engine_ecc_fence_middle and the
+       three engine_ecc_own_word cases fail (engine suite with
+       ``BUCKET_SIDE`` = 2, commit dc38985: 75 runs pass).
        The unit testbench tb_pass_lane fails four of its 24 groups (listed
        miss): a relink keeps an armed fault only at bits 0, 8, 36 and 44,
        a head read after an insert into an empty bucket raises an extra ECC
@@ -3792,7 +3794,9 @@ closed is not reused.
        A pass waits for the pass before the one in hand to close, the lane
        takes 11 cycles from PASS to its first record, and removals at the
        turns hold the lane's command port, which delays the marks. The ECC
-       misses come from the lane's fault placement, as in K35.
+       misses come from the lane's fault placement, as in K35, and
+       ``pass_side`` does not keep a header whose own words fail the check
+       (Fenced drain recovery).
    * - K39
      - The head-list store (``BUCKET_SIDE`` = 3, Head lists) does not fit
        the device and misses its clock alone: 10,917 logic cells (9,483
