@@ -136,15 +136,15 @@ place and route records are kept in runs/.
    * - DR-11
      - Two headers hit positions 60 and 59 back to back, and the second waits
        for the first one's search.
-     - high, open
-     - Two headers now share one sweep of the posted store, and removals
-       behind the window are shifted in read cycles that no search needs
-       (DR-17). The dual-clock FIFO's output register then added about 17 ns
-       to every result, and three of the eight measured pairs stay above
-       600 ns.
-     - top-level test ``latency_pair`` (both pairs, head in each lane), a
-       listed miss (K3): worst 620.4 ns at 63 and 62, 602.3 ns at 60 and 59,
-       commit ec77a6e; 940.9 ns before the shared sweep
+     - high
+     - Two headers share one sweep of the posted store, and removals behind
+       the window are shifted in read cycles that no search needs (DR-17).
+       A new result takes the place of the idle flit in the link core's last
+       transmit stage, which saves four cycles. A third header one flit
+       behind still waits for the next sweep (Known issues, K3).
+     - top-level test ``latency_pair`` (both pairs, head in each lane):
+       worst 570.2 ns at 63 and 62, 559.7 ns at 60 and 59, commit 5d3d4e7;
+       620.4 ns before the takeover, 940.9 ns before the shared sweep
    * - DR-12
      - A QSPI read nibble launched from the detected falling edge of SCK
        leaves 43 to 63 ns after it, later than the master samples at 40 ns.
