@@ -75,7 +75,7 @@ The synthesized RTL last changed in commit cafb75d (a new result takes the place
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52, 171.88, 172.56 and 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 175.28 to 187.20 MHz (K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 140.73, 141.90, 141.40 and 139.31 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the tx_clk path is the FIFO read that commit 3feabe1 restructures (the PHYs alone then reach 223.11 to 239.98 MHz), not yet routed in the full design |
 | Whole design, four seeds with sign-off settings, hold and crossings checked | not met | `make seeds` settings on four seeds (runs/full_pnr_signoff.rst): the netlist of commit 8d045d3 routed on seeds 1 to 4 in 8,442 to 8,662 s and packed by ecppack; no seed meets core_clk and tx_clk; hold met on every seed (worst slack 0.347 ns, project analysis, K23); every crossing within its bound except X7 (fixed in commit 2a9b869, not routed) and the QSPI pins X12 (K33). The RTL of commit 60baa13 (run C, four seeds) and of commit 9a2a087 (run D, two seeds, core reset copies) at 80% of the logic cells did not finish routing: 11,346 to 18,082 arcs still queued after 14,654 to 15,137 s (runs/full_pnr_signoff.rst); no later RTL has been placed |
-| Line coverage of the RTL at least 90% | met for the default build | 95.94% (1,323 of 1,379 lines), `make coverage` on commit 6a95178 (97.70% on 0d41d17); `match_lane`, `bucket_side`, `pass_lane`, `pass_side` and `list_store`, which the default build does not instantiate, are not in the figure; not run again after commit 6a95178 |
+| Line coverage of the RTL at least 90% | met for the default build | 95.80% (1,345 of 1,404 lines), `make coverage` on the RTL of commit dc38985 (95.94% on 6a95178); `match_lane`, `bucket_side`, `pass_lane`, `pass_side` and `list_store`, which the default build does not instantiate, are not in the figure |
 | Murphi models | met | `make model` on the RTL of commit 9dd3792: 37 runs, the link, engine and overlapped bucket-side models with the new groups for E9, E11 and E16 to E19, and every failing variant reaches its error; run in two parts under load, the second from the variant whose accepted error text was widened, 3,507 s and 2,302 s (runs/model/model_checks.rst, section 8). The 14 runs of the batched-pass model (commit f1e0e7f) were run on their own: the model passes with 3,494,555 states in 183 s, six mechanisms and two added rules fail when removed, and three variants are not reached at its size |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit dc38985 |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit 1e50cb3, 1,691 s to build (runs/netlist_smoke.rst) |
