@@ -1247,6 +1247,200 @@ The posted store is a dense circular array of 256 rows of four lanes, 1,024
 receives in post order. Free bucket slots of each bank are chained through
 their handle words, and allocation and release do not use a bank's ports.
 
+Bucket store
+------------
+
+The unexpected headers of an engine are held by ``bucket_store``, which
+takes the place of the serial store. It consists of eight lanes
+(``bucket_lane``), one per bank, a wrap-aware oldest tree, the stamp counter
+and the control that takes commands from the bucket side in operation order.
+A lane is placed beside its bank's three blocks and its handle block, and
+holds everything that touches a bank or handle word, the free chain of its
+bank included. Only the key, the insert fields and the
+lane commands enter a lane, and only compact results leave it, all through
+registers at both ends. No 108-bit bank word is read into central logic.
+
+The store runs one walk at a time. Inserts and removals do not wait for
+their bank writes. Each is placed in its lane's write queue when its command
+is taken, and the next command starts at once. A walk that reads a slot with
+a queued write takes the queued word instead of the RAM word.
+
+Engine port
+~~~~~~~~~~~
+
+The store keeps the command and answer port of the serial store, so the
+bucket side of ``engine`` sends the same four commands. Answers leave in
+command order, one per command, and one per drained entry. The command codes
+and answer status values are given in the following table.
+
+==========  =============================================  ==========================================
+Command     Status 0                                       Status 1, 2, 3
+==========  =============================================  ==========================================
+INSERT      stored (HDR_STORED)                            1 bank full, 2 stamp limit, 3 fault (fence)
+MATCH       matched, with the header's fields and handle   1 no match, 3 fault (fence)
+DRAIN       one header, oldest first, ``rsp_bad`` set      1 store empty, 3 fault entry (DRAIN_HDR_BAD)
+            when it is damaged
+INIT        store emptied, chains and stamp counter reset  none
+==========  =============================================  ==========================================
+
+The store also gives the free slots of each bank (``bank_free``), the stamp
+room (``stamp_room``), the live count, corrected and uncorrectable error
+pulses, and ``settled``. ``settled`` is high when no command is in progress,
+every lane's write queue is empty and every released slot is back on its
+free chain. The posted side retries a failed reservation only while
+``settled`` is high (Reservations and the stop rule).
+
+The stamp width is the ``STAMP_BITS`` parameter of ``engine`` and
+``bucket_store``, 28 by default. The bank word keeps its 28-bit field, and a
+smaller width is used only by the engine tests of the stamp limit.
+
+Lane
+~~~~
+
+The state of a lane is given in the following table. Count, head, head
+stamp, tail and tail image change when a command is taken, in command order,
+and never when its writes reach the bank.
+
+================  =====  ==========================================================
+Register          Bits   Content
+================  =====  ==========================================================
+count             10     entries in the bucket, 0 to 512
+head              9      slot of the oldest entry
+head stamp        28     stamp of the oldest entry
+tail              9      slot of the newest entry
+tail image        91     comm, src, tag and stamp of the newest entry
+key               66     comm, src, tag, any-source, any-tag and match-all flags
+broken            1      an uncorrectable word cuts the bucket's links
+free head        9      first slot of the free chain, and the slot behind it
+free count        10     slots on the free chain, given as ``bank_free``
+live              512    one bit per slot, in distributed RAM, for the scrub
+write queue       4      per entry: a bank write (slot, 100 data bits), a handle
+                         write (slot, 21 data bits) or both, oldest written first
+================  =====  ==========================================================
+
+The lane commands are given in the following table.
+
+=========  ===================================  ====================================================
+Command    Fields                               Action
+=========  ===================================  ====================================================
+WALK       key                                  read from the head, one entry per cycle, and stop at
+                                                the first match, after ``count`` entries or at a
+                                                check error
+REMOVE     none                                 remove the entry found by the lane's last walk
+INSERT     slot, comm, src, tag, stamp          write the new entry and the old tail's link
+READ       slot                                 read one slot through the corrector (drain scan)
+CLEAR      none                                 empty the bucket (INIT)
+=========  ===================================  ====================================================
+
+A walk is a loop of one RAM read per cycle, in which the next field of the
+word read gives the next address through a 2:1 multiplexer. The compare
+works on the word as read. The syndrome of every word is checked one stage
+later, off the loop, and a walk ends only when its last entry has passed the
+check. The walk reads one more entry after a match, because the loop does
+not stop at the compare, and that word gives the successor's stamp for a
+head removal.
+
+The handle word of every walked slot is read from the lane's handle block
+in the same cycle as its bank word and checked with it. The walk result
+holds the found flag, the slot, the predecessor slot or a head flag, the
+successor slot, the stamp, the src and tag fields (for a wildcard receive),
+the payload handle, the position and how the walk ended (match, tail, check
+error of the bank word or of the handle word). The predecessor's word, as read or forwarded, stays in the lane for
+the removal.
+
+A removal of the head loads head and head stamp from the successor. A
+removal behind the head queues one write, the predecessor's word with the
+removed entry's successor as its next field. A removal of the tail loads
+tail and tail image from the predecessor. An insert queues the new entry and,
+when the bucket was not empty, the old tail's word from the tail image with
+the new slot as its next field. An insert into an empty bucket loads head and
+head stamp from the new entry.
+
+Write queue and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes enter the lane's write queue in command order, are encoded in the lane
+and leave the queue one per cycle, oldest first, on the bank's write port,
+which no read uses. A read of a slot is compared with every write still in the
+queue in the cycle of its address, including the write that leaves in that
+cycle, and the newest such write supplies the word in the next cycle. This
+covers a read and a write of one slot in the same cycle, which the block RAM
+does not order. The forwarding decision is registered with the address, so
+the loop itself adds only the choice between the registered word and the RAM
+word. A lane takes a command only when its queue has room for the command's
+writes. A walk starts only after the choice of the walk before it has been
+queued in every lane that the earlier walk used, and an insert or removal is
+queued only after every earlier walk in its lane has ended. Since one walk
+runs at a time and commands are taken in order, both hold by construction.
+
+Handle block and free chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a handle block of 512 words of 27 bits (payload handle 20,
+live 1, check 6), one 512 x 36 block. A free slot's word holds the next free
+slot in its low nine handle bits. An insert takes the free head, and the
+lane keeps the slot behind it in a register, refilled by a handle read, so
+that inserts into one lane can follow each other. The insert's handle word
+(payload handle, live) is queued with its bank writes.
+
+A removed slot goes back to the free chain when the write that unlinks it
+leaves the write queue, or, for a head removal, whose head register unlinks
+it, when the removal's queue entry leaves. The slot's handle word is then
+written with the old free head, and the slot counts in ``bank_free`` from
+that moment.
+
+Check errors
+~~~~~~~~~~~~
+
+A walked word with a nonzero syndrome ends the walk. The lane corrects a
+single-bit error, queues the corrected word as a write, counts it and starts
+the walk again from the head with the same key. A double-bit error in a bank
+word ends the walk with a check error. The store then answers the MATCH with
+status 3, which fences the engine, and the lane is marked broken, so a drain
+recovers that bucket by a slot scan (Fenced drain recovery). A double-bit
+error in the handle word of the matched entry also answers status 3 and
+fences, but the bucket's links are intact. No removal is queued, and the
+entry stays in its bucket, where a drain emits it as DRAIN_HDR_BAD.
+
+Scrub
+~~~~~
+
+Each lane sweeps its own bank in cycles in which it has no command, no walk
+and an empty write queue. A scrub read takes a slot whose live bit is set,
+one slot per idle cycle in slot order. A word with a single-bit error is
+written back corrected through the write queue, unless a write to that slot
+was queued or was leaving the queue when the scrub read was made, or a
+command arrived before the write-back, in which cases the scrub read is
+dropped without a count and the slot is read again on the next sweep. A
+double-bit error in a live slot fences the engine as any other would. A
+scrub read also reads the slot's handle word and treats it the same way. The
+posted lanes are swept in their idle read cycles by the posted side.
+
+Timing of a receive
+~~~~~~~~~~~~~~~~~~~
+
+The lanes register the command directly from the bucket side's command
+registers. The cycles of a specific-source receive that matches at entry n
+are given in the following table, counted from the cycle in which the store
+takes the MATCH.
+
+=====  ==============================================================
+Cycle  Step
+=====  ==============================================================
+0      command taken, key registered in every lane of the walk
+1      head slot read from the bank and the handle block
+1 + n  nth entry compared, next entry read
+2 + n  syndromes of the nth bank and handle words checked, lane result
+       registered
+3 + n  answer registered, removal sent to the lane
+4 + n  answer seen by the bucket side, which sends the next command
+=====  ==============================================================
+
+A receive that matches at entry 1 therefore takes five cycles and the next
+command is taken in the sixth. An any-source receive adds two cycles for the
+oldest tree. A header's INSERT is answered two cycles after it is taken.
+These are the figures that the engine rate cases check (Rates).
+
 Head windows
 ------------
 
