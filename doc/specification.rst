@@ -1356,6 +1356,63 @@ when the bucket was not empty, the old tail's word from the tail image with
 the new slot as its next field. An insert into an empty bucket loads head and
 head stamp from the new entry.
 
+Lane port
+~~~~~~~~~
+
+The ports of ``bucket_lane`` are given in the following table. Every input
+except ``clk`` and ``rst`` is registered inside the lane before use, and
+every output comes from a register. A command is sent only while ``ready``
+is high, and a lane that is not ready drops nothing because the store never
+sends one.
+
+=====================  ===  =====  ===================================================================
+Port                   Dir  Bits   Meaning
+=====================  ===  =====  ===================================================================
+``clk``, ``rst``       in   1      ``core_clk`` and its reset copy
+``cmd_valid``          in   1      command strobe
+``cmd_op``             in   3      0 WALK, 1 REMOVE, 2 INSERT, 3 READ, 4 CLEAR
+``cmd_slot``           in   9      READ: slot to read
+``key_comm``           in   16     WALK: key; INSERT: the new entry's comm
+``key_src``            in   16     WALK: key; INSERT: src
+``key_tag``            in   31     WALK: key; INSERT: tag
+``key_any_src``        in   1      WALK: any-source
+``key_any_tag``        in   1      WALK: any-tag
+``key_all``            in   1      WALK: every entry matches (drain)
+``ins_stamp``          in   28     INSERT: arrival stamp
+``ins_handle``         in   20     INSERT: payload handle
+``inject_bank``        in   1      INSERT or REMOVE: flip the bank word named under ECC and scrub
+``inject_handle``      in   1      INSERT or REMOVE: flip the handle word named there
+``inject_double``      in   1      flip two bits instead of one
+``inject_group``       in   3      bit group of the flip
+``scrub_on``           in   1      sweep the bank in idle cycles
+``ready``              out  1      a command can be sent in this cycle
+``res_valid``          out  1      one cycle per WALK, READ and INSERT, none for REMOVE and CLEAR
+``res_end``            out  2      0 match, 1 no match (tail reached or bucket empty), 2 uncorrectable
+                                   bank word, 3 uncorrectable handle word
+``res_slot``           out  9      slot of the match, of the READ, of the INSERT or of the bad word
+``res_stamp``          out  28     stamp of the match or of the READ
+``res_comm``           out  16     comm of the match or of the READ
+``res_src``            out  16     src of the match or of the READ
+``res_tag``            out  31     tag of the match or of the READ
+``res_handle``         out  20     payload handle of the match or of the READ
+``res_live``           out  1      READ: the handle word's live flag
+``res_position``       out  9      entries read by the walk, the match included
+``count``              out  10     entries in the bucket
+``free_count``         out  10     slots on the free chain
+``head_stamp``         out  28     stamp of the head entry, valid while ``count`` is not zero
+``broken``             out  1      a double-bit error was found in this bank since CLEAR
+``settled``            out  1      no command in progress, write queue empty
+``corrected``          out  1      pulse per corrected bank or handle word
+``uncorrected``        out  1      pulse per uncorrectable bank or handle word of a live slot
+=====================  ===  =====  ===================================================================
+
+An INSERT is sent only when ``free_count`` is not zero. A REMOVE is sent only
+after a WALK of the same lane ended with a match, and before any other
+command to that lane. A READ of a slot whose handle word is uncorrectable
+answers ``res_end`` 3, and of a slot whose bank word is uncorrectable answers
+2. CLEAR takes 512 cycles to rebuild the free chain and leaves ``ready`` low
+meanwhile.
+
 Write queue and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
