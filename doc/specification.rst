@@ -186,25 +186,32 @@ The clocks are listed in the following table.
 PLL settings
 ------------
 
-The PLL settings are given in the following table. Each output is the VCO
-divided by an integer, with feedback from CLKOP. CLKOP is 25 MHz x CLKFB_DIV /
-CLKI_DIV, and the VCO runs at CLKOP x CLKOP_DIV.
+The PLL settings are given in the following table, as ``clock_reset``
+instantiates them (EHXPLLL, feedback from CLKOP, reset from the power-on and
+board reset).
 
-==========  ========  =========  ==========  =============  =========  ======================================
-PLL         CLKI_DIV  PFD (MHz)  CLKFB_DIV   VCO (MHz)      Output     Divider and phase
-==========  ========  =========  ==========  =============  =========  ======================================
-PLL_TX      1         25         12          600            CLKOP      CLKOP_DIV 2, 300 MHz
-PLL_TX      1         25         12          600            CLKOS      CLKOS_DIV 2, FPHASE 4, 300 MHz at 90°
-PLL_CORE    5         5          18          450            CLKOP      CLKOP_DIV 5, 90 MHz
-PLL_CORE    5         5          18          450            CLKOS      CLKOS_DIV 9, 50 MHz
-==========  ========  =========  ==========  =============  =========  ======================================
+==========  ========  =========  =========  =========  ======  ===  ======  ======  ==============
+PLL         CLKI_DIV  PFD (MHz)  CLKFB_DIV  VCO (MHz)  Output  DIV  CPHASE  FPHASE  Clock
+==========  ========  =========  =========  =========  ======  ===  ======  ======  ==============
+PLL_TX      1         25         12         600        CLKOP   2    1       0       300 MHz, 0°
+PLL_TX      1         25         12         600        CLKOS   2    1       4       300 MHz, 90°
+PLL_CORE    5         5          18         450        CLKOP   5    4       0       90 MHz, 0°
+PLL_CORE    5         5          18         450        CLKOS   9    8       0       50 MHz, 0°
+==========  ========  =========  =========  =========  ======  ===  ======  ======  ==============
 
-The ECP5 PLL allows a VCO of 400 to 800 MHz and a PFD of 3.125 to 400 MHz.
-Both PLLs lie inside these ranges. The 90° phase of ``tx_eclk90`` is half a
-VCO period (833 ps), which is four FPHASE steps of one eighth of the 1.667 ns
-VCO period. A PLL lock is trusted after 64 clean ``osc_clk`` cycles and
-dropped on the first low sample, because LOCK can chatter while the loop
-settles.
+The PFD runs at 25 MHz / CLKI_DIV. With feedback from CLKOP, CLKOP is the PFD
+frequency times CLKFB_DIV (25 x 12 = 300 MHz, 5 x 18 = 90 MHz), and the VCO
+runs at CLKOP times its divider (300 x 2 = 600 MHz, 90 x 5 = 450 MHz). Every
+output is the VCO divided by its own DIV, so CLKOS of PLL_CORE is 450 / 9 =
+50 MHz. A CPHASE of DIV - 1 gives no coarse shift. One FPHASE step is an
+eighth of a VCO period (1.667 ns / 8 = 208 ps in PLL_TX), so FPHASE 4 delays
+CLKOS by 833 ps, which is 90° of the 3.333 ns period of 300 MHz. The ECP5 PLL
+allows a VCO of 400 to 800 MHz and a PFD of 3.125 to 400 MHz, and both PLLs
+lie inside these ranges.
+
+A PLL lock is trusted after two synchronizer flops and 64 clean ``osc_clk``
+cycles (2.6 us) and dropped on the first low sample, because LOCK can
+chatter while the loop settles.
 
 Two PLLs
 --------
@@ -234,7 +241,16 @@ nextpnr gave ECLK0 of bank 3 to ``tx_eclk90`` and stopped.
 
 At start-up ``tx_clk`` leaves its CLKDIVF reset while both transmit edge
 clocks are stopped (ECLKSYNCB STOP), so ``tx_clk`` and the ODDRX2F phase
-start on the same edge clock cycle.
+start on the same edge clock cycle. The sequence is counted in ``osc_clk``
+from the cycle in which the PLL_TX lock is trusted. The edge clocks are
+stopped from cycle 8 to cycle 23, CLKDIVF leaves reset at cycle 16, and the
+``tx_clk`` domain reset source ends at cycle 32. A lost lock puts CLKDIVF
+back into reset at once, which stops ``tx_clk``, and the sequence runs again
+after the next trusted lock.
+
+On the receive side the ECLKSYNCB and the CLKDIVF are never stopped or reset,
+so ``rx_clk`` takes either phase against the forwarded clock, and framing
+finds the flit boundary in the phase it has (Link, Lane alignment).
 
 Divided clocks
 --------------
@@ -415,7 +431,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - ``core_clk``
      - ``reg_clk``
      - link active, link fatal, core in reset, interrupt events
-     - ``sync_bit`` on levels, toggles for events
+     - two flops on levels, toggles for events
      - 20.00
      - sync-level
      - 1.81
@@ -495,9 +511,15 @@ the four routed seeds of the netlist of commit 8d045d3
 
 Status levels (link active, link fatal, core in reset, PLL locks) cross
 through two flops. Interrupt events (fallback or fence entered, link
-retrained, link fatal, ECC error corrected) cross as toggles, which carry one
-event per two ``reg_clk`` periods. Several events of one kind closer together
-than that set the same sticky status bit once, which is all the status needs.
+retrained, link fatal, ECC error corrected) cross as toggles, one per event
+source, and ``reg_block`` sets a status bit on every change that it samples.
+Two changes of one toggle between two ``reg_clk`` samples cancel, so events
+of one kind less than one ``reg_clk`` period (20 ns) apart can leave the bit
+clear when their number is even. Fallback and fence entry, retraining and
+link fatal cannot repeat that fast, because each needs a REARM, a training or
+a core reset before the next. Corrected errors can, since the stores of all
+four engines and the replay buffer share one toggle, so INT_STATUS[11] can
+miss a burst of corrected errors, while the error counters count every one.
 The toggles carry no reset, so a reset of either domain never looks like an
 event. Counters cross only inside the register handshake (X5 and X6), as a
 snapshot taken in ``core_clk`` when the request arrives.
@@ -635,7 +657,36 @@ neighbour sees the reset that follows. The longer soft reset (1.28 us)
 outlasts the address phase of a QSPI frame, so a register access can be
 placed across its end.
 
-The effect of a reset of each domain alone is given in the following table.
+Start-up
+--------
+
+The ``osc_clk`` logic has no reset of its own. It holds the power-on reset
+for 256 ``osc_clk`` cycles (10.2 us) after configuration and for 3 cycles
+after ``board_reset_n`` rises, and ``board_reset_n`` low asserts it within
+one ``osc_clk`` cycle. The power-on reset holds both PLLs in reset and is a
+source of every domain reset. The order of events after it ends is given in
+the following table. The PLL lock time is the device's and is not counted.
+
+=====================================================  =========================================
+Event                                                  Time after the previous event
+=====================================================  =========================================
+power-on reset ends                                    (configuration or ``board_reset_n`` high)
+PLL_CORE and PLL_TX lock                               device lock time
+each lock is trusted                                   2 + 64 ``osc_clk`` cycles (2.6 us)
+``core_clk`` and ``reg_clk`` domains leave reset       16 cycles of their own clock (178, 320 ns)
+transmit start sequence ends (Edge clocks)             32 ``osc_clk`` cycles after the PLL_TX lock
+``tx_clk`` domain leaves reset                         16 ``tx_clk`` cycles (107 ns)
+link leaves state 0, receive reset request ends        65 ``core_clk`` cycles after the core reset,
+                                                       later while ``asic_reset_n`` is low
+``rx_clk`` domain leaves reset                         16 ``rx_clk`` cycles, once ``rx_clk`` runs
+=====================================================  =========================================
+
+Resets of one domain
+--------------------
+
+The sources of each domain's reset and the effect of that reset alone are
+given in the following table. Power-on stands for the power-on reset above,
+which ``board_reset_n`` also asserts.
 
 .. list-table::
    :header-rows: 1
@@ -648,32 +699,45 @@ The effect of a reset of each domain alone is given in the following table.
    * - ``rx_clk``
      - power-on, the link's receive reset request (link state 0, held at
        least 64 ``core_clk`` cycles and while the ASIC reset monitor is
-       asserted), a core reset
+       asserted), and so every core reset
      - gearing, lane delays, lane alignment, framing, flit FIFO X1
      - sequence state, replay buffer, queues and stores. Flits in the FIFO
-       were never accepted, so the ASIC replays them.
+       were never accepted, so the ASIC replays them. The reset ends only
+       while the forwarded clock runs. A new DELAYF value (CONTROL[12:8])
+       takes effect here.
    * - ``tx_clk``
-     - power-on, PLL_TX unlock
+     - power-on, PLL_TX lock lost
      - gearbox, flit FIFO X3
-     - replay buffer and sequence state. The link stays active. The outputs
-       send filler flits with a bad CRC until the FIFO refills, the ASIC
-       answers with NAK, and the lost results are replayed because they were
-       never acknowledged.
+     - replay buffer and sequence state. The link stays active, and results
+       wait in the engines while the FIFO is held. While the domain is in
+       reset the serializers are held in reset, so the data, frame and
+       forwarded clock pairs stop, and ``tx_clk`` itself stops while PLL_TX
+       is unlocked. After the reset the gearbox sends filler flits with a
+       bad CRC until the FIFO delivers again. Results that were in the FIFO
+       are sent again from the replay buffer after the ASIC's NAK or the
+       replay timer, because they were never acknowledged.
    * - ``core_clk``
-     - power-on, PLL_CORE unlock, soft reset (CONTROL[0])
+     - power-on, PLL_CORE lock lost, soft reset (CONTROL[0])
      - link layer (sequence numbers to 0, replay buffer empty), queues,
-       stores, counters, FIFOs X1 and X3, register handshake, and the
-       ``rx_clk`` domain through the receive reset request
-     - nothing. Engines hold ``op_ready`` low until their stores are
-       initialised. Core register accesses are answered busy. The link
-       trains again, and INT_STATUS[10] is set when the reset ends.
+       stores, counters, error injection, FIFOs X1 and X3, register
+       handshake, and the ``rx_clk`` domain through the receive reset request
+     - nothing. The transmit pairs carry filler flits while the FIFO is
+       held, then TS1. Core register accesses are answered busy. Each engine
+       takes operations into its queue from the first cycle after its reset
+       and starts on them once its stores are initialised, but none arrive
+       before the link has trained again.
+       INT_STATUS[10] is set when the reset ends while the register domain
+       is out of reset.
    * - ``reg_clk``
-     - power-on, PLL_CORE unlock, QSPI reset frame (command byte 0x99 alone)
-     - QSPI slave, register bank, interrupt status and enables, register
-       handshake
-     - engines and link run on. ``qspi_io`` is released, ``irq_n`` is high
-       and ``status`` is 0. CONTROL returns to 0, and a DELAYF value of 0
-       takes effect at the next receive reset.
+     - power-on, PLL_CORE lock lost, QSPI reset frame (command byte 0x99
+       alone)
+     - QSPI slave, register bank (SCRATCH, CONTROL, INT_STATUS, INT_ENABLE,
+       ACCESS_STATUS), register handshake
+     - engines and link run on, and their counters are kept. ``qspi_io`` is
+       released, ``irq_n`` is high and ``status`` is 0. Interrupt events
+       during the reset are not recorded. A DELAYF value of 0 takes effect at
+       the next receive reset. A core write already in the handshake is
+       performed once or not at all.
 
 A core reset loses all matching state, and the host must treat it as a
 restart of the offload. Both sides restart their sequence numbers at 0, and the
