@@ -883,6 +883,83 @@ Every pin of the table was placed and routed in the full design (commits
 transmit groups were routed before that with placeholder units behind the
 I/O.
 
+Floorplan
+=========
+
+The floorplan fixes the site of every block RAM and leaves every other cell
+to the placer. flow/floorplan.py writes a BEL attribute for each DP16KD into
+a copy of the synthesized design, with the plan ``rows`` that flow/pnr.sh
+uses by default, and the placer honours the sites. The logic is not bounded,
+but it gathers around the block RAMs that it reads and writes, so the block
+RAM sites set the region of each engine.
+
+The device has 208 EBR sites in four rows of 52, at tile rows Y22, Y46, Y70
+and Y82, in groups of four between columns X4 and X120. Each row is split at
+its middle into a left half (X4 to X60) and a right half (X62 to X120) of 26
+sites, and each half row is filled from the centre of the device outwards.
+Rows Y70 and Y82 lie only 12 tiles apart, so a band around each single row
+would leave the two lower engines little room, and each engine takes a
+quadrant of two half rows instead. The row nearer the top or bottom edge of
+the device is the engine's outer row.
+
+The regions are given in the following table.
+
+===========================  =====================  ============  ================================================
+Unit                         EBR rows (outer,       Columns       Placement
+                             inner)
+===========================  =====================  ============  ================================================
+engine 0                     Y22, Y46               X62 to X120   top right
+engine 2                     Y22, Y46               X4 to X60     top left
+engine 1                     Y82, Y70               X62 to X120   bottom right, beside the transmit pads
+engine 3                     Y82, Y70               X4 to X60     bottom left, beside the receive pads
+link, receive PHY            none                   X0            I/O cells of bank 6, Y47 to Y77
+link, transmit PHY           none                   X126          I/O cells of banks 2 and 3, Y41 to Y92
+link, replay buffer          Y70                    X114 to X120  outer end of engine 1's inner row
+link core and merge          none                   free          placed by the placer
+register bus                 none                   free          QSPI pads at Y0, X71 to X83, resets and status
+                                                                  at Y95, X96 to X101
+===========================  =====================  ============  ================================================
+
+The placement picture runs/placement_routed.png shows the routed design of
+run B, seed 1 (commit 8d045d3, runs/full_pnr_signoff.rst). Engine 0 is blue,
+engine 1 red, engine 2 green and engine 3 purple, each dark for its bucket
+store and light for the rest, the link is orange and the block RAMs are the
+bordered squares. The link core lies in the band between rows Y46 and Y70
+and along the right edge. The picture will be replaced by that of the release
+run.
+
+Blocks of an engine
+-------------------
+
+The bucket store is being replaced, and the block list of an engine is that
+of the new store, given in the following table. Each of the eight bucket
+banks has its three blocks and one handle block beside them. The synthesized
+counts and the sites of the new plan depend on the synthesis of the new
+store.
+
+=========================================  =======  ===========  ===============
+Group                                      Count    Blocks each  Blocks
+=========================================  =======  ===========  ===============
+bucket bank, 512 x 108                     8        3            24
+handle block of a bank                     8        1            8
+posted lane, 256 x 108                     4        3            12
+operation queue, 128 x 96                  1        3            3
+Engine                                                           47
+Synthesized, one engine                                          |TBD-run|
+=========================================  =======  ===========  ===============
+
+Four engines and the replay buffer need 4 x 47 + 4 = 192 of the 208 sites
+(92%), which leaves 5 of the 52 sites of each quadrant. A bank with its
+handle block takes four sites side by side, so at most six banks fit in a
+half row of 26, and the banks of an engine must span both of its rows. The
+replay buffer needs four free sites in one half row. One split that fits
+places four banks, the operation queue and one posted lane in the outer row
+(22 sites) and four banks and three posted lanes in the inner row (25),
+which leaves the four outer sites of engine 1's outer row (Y82, X114 to
+X120) for the replay buffer. The plan for the new store is not yet in
+flow/floorplan.py, so its sites, its wire length and its placement picture
+are |TBD-run|.
+
 Link
 ====
 
