@@ -21,327 +21,123 @@ Ports
 =====
 
 The top-level ports of ``mpo_top`` are listed in the following table. Only the
-true pin of each LVDS pair is a port, and the complement pin is given in
-parentheses for the board. The pins of the buses are given in the pin tables
-below. Pins come from constraints/mpo_top.lpf, which flow/pinout.py writes.
+true pin of each LVDS pair is a port. The pin, complement pin, bank, VCCIO and
+termination of every port bit are given in the specification (Pins and
+banks), where the table is generated from the LPF. The clock column gives the
+clock that launches or samples the port inside the FPGA.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 6 6 16 8 12 36
+   :widths: 16 6 6 11 21 40
 
    * - Port
      - Dir
      - Width
      - Standard
-     - Bank
-     - Pin
+     - Clock
      - Function
    * - ``rx_clk_p``
      - in
      - 1
-     - LVDS, 100 ohm on-chip
-     - 6
-     - R7 (T7)
+     - LVDS
+     - is ``rx_eclk``
      - forwarded link clock, 300 MHz, on PCLKT6_0
    * - ``rx_frame_p``
      - in
      - 1
-     - LVDS, 100 ohm on-chip
-     - 6
-     - R4 (T5)
+     - LVDS
+     - ``rx_eclk``, both edges
      - receive frame lane, 1 in bit time 0 of each flit
    * - ``rx_data_p``
      - in
      - 16
-     - LVDS, 100 ohm on-chip
-     - 6
-     - LVDS pin table
+     - LVDS
+     - ``rx_eclk``, both edges
      - receive data lanes 0 to 15, 600 Mb/s each
    * - ``tx_clk_p``
      - out
      - 1
      - LVDS
-     - 3
-     - T32 (U32)
-     - forwarded transmit clock, 300 MHz, 90° from the data
+     - ``tx_eclk90``
+     - forwarded transmit clock, 300 MHz, edges in the middle of the data
+       bits
    * - ``tx_frame_p``
      - out
      - 1
      - LVDS
-     - 3
-     - R32 (T31)
+     - ``tx_eclk``, both edges
      - transmit frame lane
    * - ``tx_data_p``
      - out
      - 16
      - LVDS
-     - 2 (lanes 0 and 1), 3
-     - LVDS pin table
+     - ``tx_eclk``, both edges
      - transmit data lanes 0 to 15, 600 Mb/s each
    * - ``osc_clk``
      - in
      - 1
      - LVCMOS33
-     - 1
-     - A18
+     - is ``osc_clk``
      - 25 MHz board oscillator, on PCLKT1_0
    * - ``qspi_sck``
      - in
      - 1
      - LVCMOS33
-     - 1
-     - A19
+     - sampled by ``reg_clk``
      - QSPI clock, at most 12.5 MHz, mode 0
    * - ``qspi_cs_n``
      - in
      - 1
      - LVCMOS33
-     - 1
-     - B19
-     - QSPI chip select, low for one access
+     - sampled by ``reg_clk``
+     - QSPI chip select, low for one frame
    * - ``qspi_io``
      - inout
      - 4
      - LVCMOS33
-     - 1
-     - C19, D19, E19, F19 (IO0 to IO3)
+     - sampled and driven by ``reg_clk``
      - QSPI data, ``qspi_io[3]`` carries the MSB of each nibble
    * - ``irq_n``
      - out
      - 1
      - LVCMOS33
-     - 1
-     - A20
+     - ``reg_clk``
      - interrupt, low while (INT_STATUS & INT_ENABLE) is not 0
    * - ``board_reset_n``
      - in
      - 1
      - LVCMOS33
-     - 4
-     - AM28
+     - asynchronous, released in ``osc_clk``
      - board reset, low resets every domain
    * - ``asic_reset_n``
      - in
      - 1
      - LVCMOS33
-     - 4
-     - AM29
+     - sampled by ``core_clk`` and ``reg_clk``
      - ASIC reset monitor, low while the ASIC is in reset
    * - ``status``
      - out
      - 4
      - LVCMOS33
-     - 4
-     - AL28, AK28, AK32, AJ32 ([0] to [3])
-     - [0] both PLLs locked, [1] link active, [2] core running (``core_clk``
-       domain out of reset), [3] interrupt pending
+     - ``reg_clk``
+     - [0] both PLL locks trusted, [1] link active, [2] ``core_clk`` domain
+       out of reset, [3] interrupt pending
 
-The banks with LVDS pairs run at 2.5 V and the others at 3.3 V. The status
-outputs are driven from ``reg_clk`` and are 0 while the register domain is in
-reset.
+No port accepts a transfer while the logic behind it is in reset. The ports
+behave as follows from configuration and during the resets of the
+specification (Resets).
 
-No port accepts a transfer while the logic behind it is in reset. While the
-receive domain is in reset, the receive pins are ignored. While the transmit
-domain or the core is in reset, the transmit pins carry filler flits with a
-bad CRC. While the register domain is in reset, ``qspi_io`` is released,
-``irq_n`` is high and ``status`` is 0.
-
-LVDS pins
----------
-
-The pin of every LVDS port and its complement are given in the following
-table, with the bank and the pair type of the I/O site.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 16 12 12
-
-   * - Port
-     - Pin
-     - Complement
-     - Bank
-     - Pair
-   * - ``rx_clk_p``
-     - R7
-     - T7
-     - 6
-     - C/D
-   * - ``rx_frame_p``
-     - R4
-     - T5
-     - 6
-     - A/B
-   * - ``rx_data_p[0]``
-     - T4
-     - U5
-     - 6
-     - C/D
-   * - ``rx_data_p[1]``
-     - U4
-     - V4
-     - 6
-     - A/B
-   * - ``rx_data_p[2]``
-     - V6
-     - V7
-     - 6
-     - C/D
-   * - ``rx_data_p[3]``
-     - P2
-     - P3
-     - 6
-     - A/B
-   * - ``rx_data_p[4]``
-     - R3
-     - T3
-     - 6
-     - C/D
-   * - ``rx_data_p[5]``
-     - N1
-     - P1
-     - 6
-     - A/B
-   * - ``rx_data_p[6]``
-     - U2
-     - U3
-     - 6
-     - C/D
-   * - ``rx_data_p[7]``
-     - R1
-     - T2
-     - 6
-     - A/B
-   * - ``rx_data_p[8]``
-     - W3
-     - Y3
-     - 6
-     - C/D
-   * - ``rx_data_p[9]``
-     - T1
-     - U1
-     - 6
-     - A/B
-   * - ``rx_data_p[10]``
-     - V1
-     - W1
-     - 6
-     - C/D
-   * - ``rx_data_p[11]``
-     - Y7
-     - Y6
-     - 6
-     - A/B
-   * - ``rx_data_p[12]``
-     - Y5
-     - W5
-     - 6
-     - C/D
-   * - ``rx_data_p[13]``
-     - Y4
-     - W4
-     - 6
-     - A/B
-   * - ``rx_data_p[14]``
-     - AB7
-     - AC6
-     - 6
-     - C/D
-   * - ``rx_data_p[15]``
-     - AB5
-     - AB6
-     - 6
-     - A/B
-   * - ``tx_clk_p``
-     - T32
-     - U32
-     - 3
-     - A/B
-   * - ``tx_frame_p``
-     - R32
-     - T31
-     - 3
-     - A/B
-   * - ``tx_data_p[0]``
-     - N30
-     - N29
-     - 2
-     - A/B
-   * - ``tx_data_p[1]``
-     - N27
-     - N26
-     - 2
-     - A/B
-   * - ``tx_data_p[2]``
-     - P28
-     - P29
-     - 3
-     - A/B
-   * - ``tx_data_p[3]``
-     - R27
-     - T27
-     - 3
-     - A/B
-   * - ``tx_data_p[4]``
-     - R29
-     - T28
-     - 3
-     - A/B
-   * - ``tx_data_p[5]``
-     - U29
-     - V29
-     - 3
-     - A/B
-   * - ``tx_data_p[6]``
-     - P31
-     - P30
-     - 3
-     - A/B
-   * - ``tx_data_p[7]``
-     - N32
-     - P32
-     - 3
-     - A/B
-   * - ``tx_data_p[8]``
-     - Y26
-     - Y27
-     - 3
-     - A/B
-   * - ``tx_data_p[9]``
-     - Y29
-     - W29
-     - 3
-     - A/B
-   * - ``tx_data_p[10]``
-     - AB28
-     - AB27
-     - 3
-     - A/B
-   * - ``tx_data_p[11]``
-     - AD27
-     - AE27
-     - 3
-     - A/B
-   * - ``tx_data_p[12]``
-     - AB30
-     - AB29
-     - 3
-     - A/B
-   * - ``tx_data_p[13]``
-     - W31
-     - Y32
-     - 3
-     - A/B
-   * - ``tx_data_p[14]``
-     - AC30
-     - AB31
-     - 3
-     - A/B
-   * - ``tx_data_p[15]``
-     - AB32
-     - AC32
-     - 3
-     - A/B
-
+* ``qspi_io`` is released from configuration, while the register domain is
+  in reset and whenever no read nibble is due. ``irq_n`` is high and
+  ``status`` is 0 from configuration until the register domain first leaves
+  reset, and again during every reset of that domain, because the flops that
+  drive them take their reset value at configuration.
+* The receive pins are ignored while the receive domain is in reset, and
+  received flits reach the link only once lanes are aligned.
+* While the transmit domain is in reset the serializers are held in reset,
+  so the data, frame and forwarded clock pairs stop. After it, and while the
+  core is in reset, the transmit pairs carry filler flits (Flits). The link
+  then sends TS1 and trains (Link protocol at the pins).
 
 LVDS timing budget
 ------------------
@@ -377,6 +173,14 @@ window at that point, so every data lane must lie within about +/-510 ps
 assumed figure for the ASIC and the board together, of which the budget above
 uses +/-185 ps (ASIC output skew and board mismatch).
 
+The device figure holds for the data delay that the device applies in its
+centred edge-clock receive mode. Here every DELAYF starts at zero after a
+receive reset and is raised by the tap count in CONTROL[12:8], so the count
+that centres the sampling point on the board must be found there and
+written before the link trains. The delay from the forwarded clock pin
+through the edge clock to the IDDRX2F is not analysed by nextpnr
+(specification, Known issues K10), so the tap count is not derived here.
+
 The transmit budget is given in the following table.
 
 ===================================================================  ========  ===================================
@@ -408,6 +212,61 @@ Known issues K10).
 The frame and credit-level timing of the links (flit slots, credits and
 replay) is given under Link protocol at the pins.
 
+Clock inputs
+------------
+
+The budget of the two clock inputs is given in the following table. Timing
+is closed at the nominal frequencies. A clock that runs fast by its
+tolerance shortens every period by the same fraction, 1.1 ps for 100 ppm at
+``core_clk``, which the routed slack must cover.
+
+==========================================  ==========================  ===========================================
+Item                                        Figure                      Source
+==========================================  ==========================  ===========================================
+``osc_clk`` frequency                       25 MHz +/-100 ppm           assumed (board oscillator)
+``osc_clk`` duty cycle                      40 to 60%                   assumed
+``osc_clk`` jitter                          within the PLL input limit  device figure, not available to this project
+Clocks derived from ``osc_clk``             nominal +/-100 ppm          follows the oscillator
+``rx_clk_p`` frequency                      300 MHz +/-100 ppm          assumed (ASIC), timed at 300 MHz (LPF)
+Flit rate into the core, largest            60.006 million a second     300 MHz x 2 / 10 bit times, +100 ppm
+Flit rate that the core takes               90 million a second         one flit per ``core_clk`` cycle
+==========================================  ==========================  ===========================================
+
+The receive FIFO is emptied at one flit per ``core_clk`` cycle, so any
+difference between the ASIC's clock and the oscillator is absorbed with a
+third of the core's rate to spare. The transmit clock and ``core_clk`` both
+come from the oscillator, so they keep their ratio.
+
+Resets and status
+-----------------
+
+The budget of the reset inputs and of the status and interrupt outputs is
+given in the following table. These pins have no timing relation to any
+clock, so each figure is a least pulse width or a delay from the pin.
+
+==============================================  ============================  ==========================================
+Item                                            Figure                        Source
+==============================================  ============================  ==========================================
+``board_reset_n`` low to every domain reset     one ``osc_clk`` cycle, 40 ns  design: asserted asynchronously, one flop
+``board_reset_n`` least low time                none                          design: any low level that passes the
+                                                                              input buffer resets, so the board must
+                                                                              keep the pin free of glitches
+``board_reset_n`` high to PLL reset released    3 ``osc_clk`` cycles, 120 ns  design
+PLL reset released to domains out of reset      PLL lock time + 2.6 us +      design (specification, Start-up); lock
+                                                16 cycles of each clock       time is a device figure
+``asic_reset_n`` least low time, link           2 ``core_clk`` cycles, 22 ns  design: two flops, sure to be sampled
+``asic_reset_n`` least low time, HEALTH[4]      2 ``reg_clk`` cycles, 40 ns   design
+``asic_reset_n`` low to link state 0            4 ``core_clk`` cycles, 44 ns  design: two flops and the state
+``asic_reset_n`` held low                       whole ASIC reset              assumed (rule L8)
+Core event to ``irq_n`` low                     6 ``reg_clk`` cycles, 120 ns  design: toggle, two flops, INT_STATUS,
+                                                                              ``irq_n`` register
+``irq_n`` to ``status[3]``                      one ``reg_clk`` cycle, 20 ns  design
+Output register to pin, ``irq_n`` and           not reported                  the flops are in the fabric, and the
+``status``                                                                    routed delay to the pad is not checked
+Board controller sampling of ``irq_n`` and      asynchronous level            assumed
+``status``
+==============================================  ============================  ==========================================
+
 Flits
 =====
 
@@ -429,7 +288,9 @@ The flit fields are given in the following table.
    * - kind
      - 159:158
      - 2
-     - 0 idle, 1 data, 2 reserved (control), 3 training
+     - 0 idle, 1 data, 2 reserved (control), 3 training. The FPGA never
+       sends kind 2, and of a good kind-2 flit it uses only nak, ack and
+       credit_count
    * - nak
      - 157
      - 1
@@ -446,7 +307,8 @@ The flit fields are given in the following table.
    * - credit_sel
      - 136:135
      - 2
-     - FPGA to ASIC: engine whose count is in credit_count. ASIC to FPGA: 0
+     - FPGA to ASIC: engine whose count is in credit_count. ASIC to FPGA:
+       sent as 0 and ignored
    * - credit_count
      - 134:125
      - 10
@@ -466,10 +328,13 @@ The flit fields are given in the following table.
 The training flits are TS1 and TS2. TS1 is the fixed pattern flit[159:144] =
 0xFFFF and flit[143:0] = 0, recognised by its pattern and never CRC-checked.
 TS2 is kind 3 with nak = 0, normal seq, ack and credit fields, a zero
-payload and a good CRC. The filler flit is all zero with an inverted CRC, and
-the far side drops it as a CRC error. The FPGA sends it only while its
-transmit domain or its core is in reset and until the first flit after the
-reset, because idle flits fill the link at all other times.
+payload and a good CRC. The FPGA sends the control fields of TS2 as in
+any other flit. The filler flit is an idle flit of all zeros with an
+inverted CRC, and the far side drops it as a CRC error. The FPGA's gearbox
+sends it whenever its FIFO has no flit ready, which happens after a reset of
+the transmit domain or of the core until the FIFO delivers again, because
+idle flits fill the link at all other times (specification, Link layer
+parameters).
 
 Operations
 ==========
@@ -508,7 +373,7 @@ following table.
    * - any_tag
      - 39
      - 55
-     - receive only, 1 matches any tag. 0 in headers
+     - receive only, 1 matches any tag. Ignored in headers
    * - handle
      - 38:19
      - 54:35
@@ -516,7 +381,7 @@ following table.
    * - reserved
      - 18:0
      - 34:16
-     - zero
+     - sent as zero, ignored
 
 The operation codes are given in the following table.
 
@@ -536,7 +401,10 @@ Code    Name        Operation
 A header (c, s, t) satisfies a receive (c', s', t', any_tag) when c = c',
 s' is 0xFFFF or s, and any_tag is 1 or t' = t. A header takes the
 earliest-posted receive of its engine that it satisfies. A receive takes the
-earliest-arrived unexpected header of its engine that satisfies it.
+earliest-arrived unexpected header of its engine that satisfies it. Because
+0xFFFF is any-source, a receive cannot name source rank 0xFFFF alone. DRAIN,
+REARM and the reserved codes use no field, and their answers echo the fields
+of the operation.
 
 Results
 =======
@@ -548,7 +416,7 @@ table.
 Field                   Payload bits  Content
 ======================  ============  ==========================================
 code                    108:105       result code, below
-engine                  104:103       engine 0 to 3
+engine                  104:103       engine that produced the result
 comm                    102:87        communicator
 src                     86:71         source rank
 tag                     70:40         tag
@@ -556,72 +424,133 @@ payload_handle          39:20         payload handle of the header
 buffer_handle           19:0          buffer handle of the receive
 ======================  ============  ==========================================
 
-The result codes are given in the following table. Every operation gets
-exactly one result, and a drain also emits one result for each entry that it
-removes.
+The result codes and the content of their fields are given in the following
+table. Every operation gets exactly one result, and a drain also emits one
+result for each entry that it removes. "Header" fields are those of the
+unexpected or arriving header, and "receive" fields those of the posted or
+arriving receive. "Operation" fields echo the operation as the engine read
+it, with its handle in payload_handle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 18 76
+   :widths: 5 15 16 14 14 36
 
    * - Code
      - Name
-     - Meaning and fields
+     - comm, src, tag
+     - payload_handle
+     - buffer_handle
+     - Meaning
    * - 0
      - HDR_MATCHED
-     - header matched a posted receive: the header's comm, src and tag, its
-       payload handle and the receive's buffer handle
+     - header
+     - header
+     - receive
+     - header matched a posted receive
    * - 1
      - RCV_MATCHED
-     - receive matched an unexpected header: the header's comm, src and tag
-       (actual source and tag), both handles
+     - header (actual source and tag)
+     - header
+     - receive
+     - receive matched an unexpected header
    * - 2
      - HDR_STORED
-     - header stored as unexpected: header fields, payload handle, buffer
-       handle 0
+     - header
+     - header
+     - 0
+     - header stored as unexpected
    * - 3
      - RCV_POSTED
-     - receive posted: receive fields (src may be 0xFFFF), payload handle 0,
-       buffer handle
+     - receive (src may be 0xFFFF)
+     - 0
+     - receive
+     - receive posted
    * - 4
      - HDR_RETURNED
-     - header handed back unmatched (fallback or fenced): header fields and
-       payload handle
+     - header
+     - header
+     - 0
+     - header handed back unmatched: in fallback or fenced mode, as the
+       header that found its bucket full or the stamp limit reached and
+       started fallback, or as the header whose insert met an uncorrectable
+       error and fenced the engine
    * - 5
      - RCV_RETURNED
-     - receive handed back (fallback or fenced): receive fields and buffer
-       handle
+     - receive
+     - 0
+     - receive
+     - receive handed back: in fallback or fenced mode, as the receive that
+       found the posted store full and started fallback, or as the receive
+       whose matching entry was uncorrectable and fenced the engine
    * - 6
      - DRAIN_HDR
+     - header
+     - header
+     - 0
      - drained unexpected header, in arrival order
    * - 7
      - DRAIN_RCV
-     - drained posted receive, in post order. The tag field is as stored, and
-       any_tag is not carried
+     - receive, tag as stored
+     - 0
+     - receive
+     - drained posted receive, in post order. any_tag is not carried
    * - 8
      - DRAIN_DONE
+     - operation
+     - operation
+     - 0
      - answer to DRAIN, after every drained entry
    * - 9
      - REARMED
+     - operation
+     - operation
+     - 0
      - answer to REARM
    * - 10
      - DRAIN_HDR_BAD
-     - drained header whose entry had an uncorrectable error, fields unreliable
+     - as read, unreliable
+     - as read
+     - 0
+     - drained header whose entry had an uncorrectable error
    * - 11
      - DRAIN_RCV_BAD
-     - drained receive whose entry had an uncorrectable error, fields
-       unreliable
+     - as read, unreliable
+     - 0
+     - as read
+     - drained receive whose entry had an uncorrectable error
    * - 12
      - CANCELLED
-     - reserved
+     - 
+     - 
+     - 
+     - reserved, never sent
    * - 13
      - CANCEL_MISS
-     - reserved
+     - 
+     - 
+     - 
+     - reserved, never sent
    * - 14
      - REJECTED
-     - unknown or reserved opcode, REARM with a store not empty, or an
-       operation whose queue word was uncorrectable. Fields echo the operation
-       as read
+     - operation
+     - operation
+     - 0
+     - opcode 4 to 15 (CANCEL included), or REARM with a store not empty
+   * - 15
+     - 
+     - 
+     - 
+     - 
+     - never sent
+
+An operation whose word in the operation queue has an uncorrectable error is
+answered from the word as read: HDR_RETURNED (fields as for a header) if its
+opcode reads HEADER, RCV_RETURNED (as for a receive) if it reads RECEIVE,
+and REJECTED otherwise. Its fields are unreliable. The engine is fenced as
+soon as the word is read from the queue, which can be before the operations
+ahead of it have their results, and those are then answered as in fenced
+mode. The modes are specified in the specification (Modes, drain and
+re-arm).
 
 Order of results
 ----------------
@@ -697,7 +626,11 @@ sequence at the pins is as follows.
 5. The ASIC resumes sending operations from the ack in the FPGA's TS2.
 
 If steps 2 and 3 take more than 11.6 ms, or the receive clock or the ASIC
-reset monitor is lost during them, the FPGA returns to step 1. Sequence
+reset monitor is lost during them, the FPGA returns to step 1. The link also
+becomes fatal when a replayed result fails its check (LINK_STATE[3]), and
+that result is sent with an inverted CRC. A fatal link fences every engine
+(ENG_MODE[1:0] = 2, INT_STATUS[7:4]), and no result leaves until a core
+reset. Sequence
 numbers are never restarted by training or by an ASIC reset. Only a core
 reset of the FPGA restarts both sequence spaces at 0, and it also empties
 every store (specification, Resets).
@@ -802,17 +735,29 @@ write   0x02, 2  16 bit, 4  8      0      0     14     32-bit write after the la
 reset   0x99, 2  0          0      0      0     2      register domain reset when CS_N rises
 ======  =======  =========  =====  =====  ====  =====  ========================================
 
-A frame with another command, or one that ends before its last nibble, has
-no effect. A reset frame carries the command byte 0x99 alone, and CS_N must
-rise right after it. A frame with 0x99 followed by more nibbles has no effect.
-The reset request is stretched to 16 ``reg_clk`` cycles, and the register
-domain leaves reset 16 ``reg_clk`` cycles after the request ends, about
-0.66 us after CS_N rises. A frame begun while ``reg_clk`` is in reset is
-ignored until CS_N rises, and the first frame whose CS_N falls after the
-release is served. The six dummy cycles (480 ns at 12.5 MHz) cover the
-request and acknowledge through ``core_clk``, about 150 ns. An answer that
-arrives after the first read nibble has been launched is dropped, and the
-frame reads 0xFFFFFFFF.
+A frame with another command, or one that ends before its address is
+complete, has no effect. The read of a read frame is requested when the last
+address nibble has been sampled, and the write of a write frame when the last
+write nibble has been sampled. Either is performed even if CS_N rises
+before the frame's end, except a read whose request the register bus has not
+yet taken, which is cancelled. Reads have no side effect except on
+ENG_DEPTH_MAX, which a read clears. Nibbles after the last one of a frame
+are ignored.
+
+A reset frame carries the command byte 0x99 alone, and CS_N must rise right
+after it. A frame with 0x99 followed by more nibbles has no effect. The
+register domain reset is asserted 60 to 82 ns after CS_N rises and lasts 16
+``reg_clk`` cycles plus the 16 of its release, so the domain leaves reset
+0.70 to 0.72 us after CS_N rises. A frame begun while ``reg_clk`` is in reset
+is ignored until CS_N rises, and the first frame whose CS_N falls after the
+release is served.
+
+The six dummy cycles (480 ns at 12.5 MHz) cover the request and acknowledge
+through ``core_clk``, at most eight ``reg_clk`` cycles (160 ns) from the
+request to the loaded answer. An answer that arrives after the first read
+nibble has been launched is dropped, and the frame reads 0xFFFFFFFF. A core
+register access while the ``core_clk`` domain is in reset is answered at
+once (Registers).
 
 The slave drives ``qspi_io`` only during the read data phase. It releases
 the pins on the detected SCK edge after the last read nibble, at most 67 ns
@@ -908,199 +853,289 @@ design has not been routed with the flops in the I/O cells.
 Registers
 =========
 
-Registers are 32 bits wide at 16-bit byte addresses, and the two low address
-bits are ignored. Registers marked "reg" are held in ``reg_clk``. Registers
-marked "core" (0x0030 to 0x0048 and 0x0100 to 0x01FF) are reached through a
-request and acknowledge handshake with ``core_clk``, and counters are read as
-a snapshot taken when the request arrives. Counters are 32 bits and wrap. A
-read of an unmapped address returns 0, a write to it or to a read-only
-register has no effect, and a write-only register reads 0.
+Registers are 32 bits wide at 16-bit byte addresses. The registers of the
+register domain ("reg", held in ``reg_clk``) decode the whole address, so an
+address there that is not a multiple of four reads 0. The registers of the
+core domain ("core", byte addresses 0x0030 to 0x0048 and 0x0100 to 0x01FF)
+ignore the two low address bits. They are reached through a request and
+acknowledge handshake with ``core_clk`` and read as a snapshot taken in the
+``core_clk`` cycle that serves the access. A read of an unmapped address
+returns 0, a write to it or to a read-only register has no effect, and a
+write-only register reads 0. Register bits not listed read 0 and ignore
+writes. Reset values are those after a reset of the register's own domain.
 
 The register map is given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 7 7 58
+   :widths: 9 17 7 7 12 48
 
    * - Address
      - Name
      - Access
      - Domain
+     - Reset
      - Content
    * - 0x0000
      - ID
      - RO
      - reg
      - 0x4D50_4F31
+     - constant
    * - 0x0004
      - VERSION
      - RO
      - reg
      - 0x0001_0000
+     - constant
    * - 0x0008
      - SCRATCH
      - RW
      - reg
-     - any value, reset 0
+     - 0
+     - any value
    * - 0x000C
      - ACCESS_STATUS
      - RO
      - reg
-     - [0] last core access answered busy (core in reset), [1] last write
-       dropped. Changed only by core-register accesses, and cleared by one
-       that is served
+     - 0
+     - [0] the last core access was answered busy, [1] it was a write, which
+       was dropped. Set by a busy answer and cleared by a served core
+       access, and changed by nothing else
    * - 0x0010
      - CONTROL
      - RW
      - reg
-     - [0] soft core reset, [1] link retrain request, both self-clearing and
-       read as 0. [12:8] DELAYF taps for every receive lane, zero-extended to
-       the 7-bit tap input and applied at the next receive reset. Reset 0
+     - 0
+     - [0] soft core reset, [1] link retrain request, both acting on a write
+       of 1 and read as 0. [12:8] DELAYF taps for every receive lane,
+       loaded by every write of CONTROL, zero-extended to the 7-bit tap input
+       and applied at the next receive reset
    * - 0x0014
      - HEALTH
      - RO
      - reg
-     - [0] PLL_CORE locked, [1] PLL_TX locked, [2] receive clock alive (low
-       after 1.28 us without ``rx_clk``), [3] core in reset, [4] ASIC reset
-       monitor asserted, [5] link active, [6] link fatal
+     - live
+     - [0] PLL_CORE lock trusted, [1] PLL_TX lock trusted, [2] receive clock
+       alive, [3] ``core_clk`` domain in reset, [4] ASIC reset monitor
+       asserted (``asic_reset_n`` low), [5] link active, [6] link fatal
    * - 0x0020
      - INT_STATUS
-     - W1C
+     - RW1C
      - reg
-     - [3:0] engine entered fallback, [7:4] engine fenced, [8] link retrained,
-       [9] link fatal, [10] core reset done, [11] ECC error corrected (any
-       store)
+     - 0
+     - [e] engine e entered fallback, [4 + e] engine e fenced, [8] link
+       retrained, [9] link fatal, [10] core reset done, [11] ECC error
+       corrected (any store). Writing 1 clears a bit
    * - 0x0024
      - INT_ENABLE
      - RW
      - reg
-     - same bits as INT_STATUS, reset 0
+     - 0
+     - [11:0] enable of the INT_STATUS bit of the same number
    * - 0x0030
      - LINK_STATE
      - RO
      - core
-     - [2:0] state (0 reset, 1 TS1, 2 TS2, 3 active, 4 fatal), [3] fatal
-       because a replayed word was uncorrectable, [15:12] data
-       lanes that lead the frame lane, [11:8] data lanes that lag it (each
-       saturating at 15, taken while aligned), [25:16] next expected
-       operation sequence number
+     - 0
+     - [2:0] link state (0 reset, 1 TS1, 2 TS2, 3 active, 4 fatal), [3]
+       fatal because a replayed word was uncorrectable, [11:8] data lanes
+       that lag the frame lane, [15:12] data lanes that lead it (each
+       saturating at 15, loaded while aligned and kept until the next
+       alignment), [25:16] next expected operation sequence number
    * - 0x0034
      - LINK_CRC_ERRORS
      - RO
      - core
-     - flits received with a bad CRC
+     - 0
+     - flits other than TS1 received with a bad CRC while the receiver is
+       aligned, in every link state
    * - 0x0038
      - LINK_NAKS
      - RO
      - core
-     - NAK episodes (entries into the receive error state)
+     - 0
+     - NAK episodes, entries into the receive error state (bad CRC,
+       operation out of sequence or for a full queue) while active
    * - 0x003C
      - LINK_REPLAYS
      - RO
      - core
-     - rewinds of the result send pointer (nak and replay timer)
+     - 0
+     - rewinds of the result send pointer by a nak edge or the replay timer
    * - 0x0040
      - LINK_RETRAINS
      - RO
      - core
-     - training sequences started from the active state
+     - 0
+     - trainings started from the active state
    * - 0x0044
      - LINK_CREDIT_VIOL
      - RO
      - core
-     - operations refused for a full queue
+     - 0
+     - operations refused for a full queue, each arrival counted
    * - 0x0048
      - LINK_ECC_CORR
      - RO
      - core
+     - 0
      - corrected single-bit errors in replayed words of the replay buffer
 
 Each engine e has a block of registers at 0x0100 + 0x40 x e, given in the
-following table as offsets into the block.
+following table as offsets into the block. Offsets 0x2C to 0x3C read 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 7 7 58
+   :widths: 9 17 7 7 12 48
 
    * - Offset
      - Name
      - Access
      - Domain
+     - Reset
      - Content
    * - 0x00
      - ENG_MODE
      - RO
      - core
-     - [1:0] mode (0 matching, 1 fallback, 2 fenced), [2] drain busy, [28:16]
-       unexpected count
+     - 0
+     - [1:0] mode (0 matching, 1 fallback, 2 fenced), [2] drain in progress,
+       [28:16] unexpected headers stored (0 to 4,096)
    * - 0x04
      - ENG_POSTED
      - RO
      - core
-     - [10:0] posted count
+     - 0
+     - [10:0] posted receives stored (0 to 1,024)
    * - 0x08
      - ENG_OPS
      - RO
      - core
-     - operations retired
+     - 0
+     - operations retired, each once (a DRAIN at DRAIN_DONE), which is the
+       count of operation-queue slots freed
    * - 0x0C
      - ENG_MATCHES
      - RO
      - core
+     - 0
      - HDR_MATCHED and RCV_MATCHED results
    * - 0x10
      - ENG_HDR_STORED
      - RO
      - core
+     - 0
      - HDR_STORED results
    * - 0x14
      - ENG_RCV_POSTED
      - RO
      - core
+     - 0
      - RCV_POSTED results
    * - 0x18
      - ENG_RETURNED
      - RO
      - core
+     - 0
      - HDR_RETURNED and RCV_RETURNED results
    * - 0x1C
      - ENG_DEPTH_MAX
-     - RO
+     - RC
      - core
-     - largest search depth (entries examined) since the last read, cleared
-       by the read
+     - 0
+     - [7:0] largest search depth (entries examined, saturating at 255)
+       since the last read. A read clears it
    * - 0x20
      - ENG_ECC_CORR
      - RO
      - core
-     - corrected single-bit errors
+     - 0
+     - corrected single-bit errors in the engine's operation queue, posted
+       store and bucket store
    * - 0x24
      - ENG_ECC_UNCORR
      - RO
      - core
-     - uncorrectable errors
+     - 0
+     - uncorrectable errors in the same stores
    * - 0x28
      - ENG_INJECT
      - WO
      - core
-     - [3:0] store (0 none, 1 bucket bank, 2 posted lane, 3 handle, 4 queue,
-       5 replay buffer), [4] flip two bits instead of one, [8] arm: corrupt
-       the next word written to that store, [14:12] bit group (specification,
-       ECC and scrub). Store 5 is shared and is armed from any engine's block
+     - 0
+     - [3:0] store (0 none, 1 bucket bank, 2 posted lane, 3 handle, 4
+       operation queue, 5 replay buffer), [4] flip two bits instead of one,
+       [8] arm, [14:12] bit group (specification, ECC and scrub)
 
-A core register access while ``core_clk`` is in reset is answered busy at
-once. A read returns 0xFFFF_FFFF, a write is dropped, and ACCESS_STATUS
-records it until the next core access.
+Access types are RO (read only), RW (read and write), RW1C (read, and write
+1 to clear), RC (read, cleared by the read) and WO (write only, reads 0).
 
-``irq_n`` is low while (INT_STATUS & INT_ENABLE) is not 0, one ``reg_clk``
-cycle after the change. A status bit is set by its event and cleared by
-writing 1 to it. An event in the same cycle as the clearing write leaves the
-bit set. INT_STATUS[11] is set by a corrected error in any engine's store or
-in a replayed word.
+Counters
+--------
 
-The ``status`` pins are set as follows: [0] both PLL locks are held, [1] the
-link is active, [2] the ``core_clk`` domain is out of reset, [3] ``irq_n`` is
-low. They follow their sources through the ``reg_clk`` synchronizers.
+Every counter (LINK_CRC_ERRORS to LINK_ECC_CORR, ENG_OPS to ENG_RETURNED,
+ENG_ECC_CORR and ENG_ECC_UNCORR) is 32 bits wide, counts one per event, wraps
+from 0xFFFF_FFFF to 0, and is cleared only by a reset of the ``core_clk``
+domain. Events of one counter come at most one per ``core_clk`` cycle, and
+a read returns the count before the event of the serving cycle. The
+register domain reset does not touch them. ENG_DEPTH_MAX is the only
+register with a read side effect. It holds the largest depth that the
+engine reported since the last read, a read returns it and restarts from the
+depth reported in the same cycle, or 0. LINK_STATE[25:16] counts modulo
+1,024 with the link's sequence numbers.
+
+Error injection
+---------------
+
+A write to ENG_INJECT of engine e loads its store, double and group fields,
+which are kept until the next write of that block or a core reset. A write
+with [8] = 1 also arms the selected store once. The next word written to
+that store after the arm is written with one bit of the group flipped, or
+two with [4] = 1, and the arm is then spent. A word written in the same
+cycle as the arm is not corrupted. A second arm before that write replaces
+the first. Store 5 is the link's replay buffer, shared by all engines, and
+is armed from any engine's block. Its corrupted word is the next result
+written into the replay buffer, and the error is seen only when that result
+is replayed. Store 0, or a store number above 5, arms nothing.
+
+Interrupts
+----------
+
+A status bit of INT_STATUS is set by its event and cleared by writing 1 to
+it. An event in the same cycle as the clearing write leaves the bit set. The
+events are the following.
+
+* [3:0] and [7:4]: engine e entered fallback or fenced mode. A fatal link
+  fences every engine, so it sets each of [7:4] that was not already fenced.
+* [8]: the link completed training and became active, which it does after
+  every core reset as well.
+* [9]: the link became fatal.
+* [10]: the ``core_clk`` domain left reset while the register domain was out
+  of reset. The start-up release does not set it, because the register
+  domain leaves reset later.
+* [11]: a corrected single-bit error in any engine's store or in a replayed
+  word. Events of one kind that come less than one ``reg_clk`` period apart
+  can cancel in the clock crossing when their number is even
+  (specification, Clock crossings), so a burst of corrected errors can leave
+  [11] clear. The counters count every one.
+
+Events that occur while the register domain is in reset are not recorded.
+``irq_n`` is low while (INT_STATUS & INT_ENABLE) is not 0, from one
+``reg_clk`` cycle after either register changes. A core event reaches
+``irq_n`` within six ``reg_clk`` cycles (Resets and status).
+
+The ``status`` pins are set as follows: [0] both PLL locks are trusted
+(HEALTH[1:0] both 1), [1] the link is active, [2] the ``core_clk`` domain is
+out of reset, [3] ``irq_n`` is low, one ``reg_clk`` cycle after ``irq_n``.
+Each follows its source through the ``reg_clk`` synchronizers. The receive
+clock counts as alive (HEALTH[2]) once ``rx_clk`` / 16 has changed within the
+last 64 ``reg_clk`` cycles (1.28 us). It reads 0 from configuration until
+``rx_clk`` first runs.
+
+A core register access while the ``core_clk`` domain is in reset is answered
+busy at once. A read returns 0xFFFF_FFFF, a write is dropped, and
+ACCESS_STATUS records it until the next served core access.
 
 Requests that meet
 ==================
@@ -1111,72 +1146,108 @@ of the outcomes listed, and the testbench accepts each of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 26 74
 
    * - Case
      - Outcome
-   * - Two receives of one engine want one header
-     - The earlier receive in operation order takes it. The later receive
-       takes the next oldest header that it satisfies, or is posted. The bucket
-       side retires receives one at a time, and the later one never sees the
-       taken header.
-   * - Two headers of one engine want one receive
-     - The earlier header in operation order takes it. Two headers in one
-       posted sweep compare each row together, and the earlier one chooses
-       first. A receive taken by an earlier sweep is skipped until it is
-       removed, and a waiting header claims before any later search, so the
-       later header never takes the taken receive.
-   * - A claim on append and a later header's search
-     - The posted side performs a header's search with its entry into the
-       waiting list as one step, and an append's compare with the waiting list
-       with its write as one step, and never interleaves them. If the search
-       comes first, the header waits and the append claims the oldest waiting
-       header that the receive satisfies. If the append comes first, the
-       header finds the receive in the store unless an older waiting header
-       claimed it. In both orders the receive goes to the earliest header
-       after it that satisfies it.
-   * - A walk and a relink on one entry
-     - Cannot occur. Every insert, walk and removal in one engine's bucket
-       store is made by the bucket side in operation order, one at a time.
-       Engines have separate stores.
-   * - A scrub write and a commit on one word
-     - The commit wins. The scrubber writes a corrected word back only in a
-       cycle with no other write to that port, and only if no write reached
-       that word after its scrub read. Otherwise the corrected value is
-       dropped and the word is scrubbed again on the next sweep.
-   * - An insert into a full bank with reservations outstanding
-     - A header's slot is reserved when the posted side visits it, against
-       the bank's free slots less the slots already reserved. When that fails,
-       the posted side waits until every earlier operation has retired, then
-       searches the header again. A hit is matched. A miss with a free slot
-       now is stored. Otherwise the header is handed back (HDR_RETURNED) and
-       the engine enters fallback. No later operation has been visited.
-   * - A register access and a reset
-     - A ``core_clk`` reset aborts a core access in flight, which is answered
-       busy. An access in the first cycle after the core reset ends is either
-       answered busy (if the release has not yet crossed into ``reg_clk``,
-       up to three ``reg_clk`` cycles) or served normally. ACCESS_STATUS tells
-       which. A ``reg_clk`` reset abandons the frame under way. A register write
-       not yet complete in its frame is not performed, and a core write already
-       in the handshake is performed once or not at all (the order is free).
-       The first frame whose CS_N falls after the release is served.
-   * - A drain while operations are queued
+   * - Two operations of one engine that want one entry: two receives and
+       one unexpected header, two headers and one posted receive, or a
+       header and a receive that satisfy each other while both are in
+       flight
+     - Operation order decides, never timing. The content of every result
+       is that of the engine performing its operations one at a time in
+       operation order (the order of their sequence numbers), so the earlier
+       operation takes the entry, and the later one takes the next entry
+       that it satisfies or is stored. A receive posted while an earlier
+       header that it satisfies is still in flight matches that header if
+       no earlier receive took it. Only the order in which the results
+       leave can differ from operation order (Order of results).
+   * - Operations of different engines
+     - Independent. No entry, count or mode of one engine depends on
+       another's operations.
+   * - Results of several engines ready for one flit slot
+     - One result leaves per slot. The merge takes, among the engines with a
+       result waiting, the first after the engine it took last, in the order
+       0, 1, 2, 3 (engine 0 first after a core reset). Each engine's own
+       order is kept. The ASIC must not depend on the interleaving, which the
+       testbench treats as free.
+   * - A header whose bucket is full, or whose stamp would pass the stamp
+       limit
+     - Every earlier operation of the engine is answered first. The header
+       is then looked up again among the posted receives. If a receive
+       satisfies it, HDR_MATCHED. If an earlier receive freed an entry of
+       its bucket, HDR_STORED. Otherwise HDR_RETURNED, and the engine enters
+       fallback, so every later HEADER and RECEIVE is handed back until
+       DRAIN and REARM.
+   * - A receive that matches no unexpected header and finds the posted
+       store full (1,024 receives)
+     - RCV_RETURNED, and the engine enters fallback.
+   * - A DRAIN while operations are queued or arriving
      - DRAIN takes its place in operation order. Every earlier operation is
        matched, stored or handed back first. The drain results follow, then
        DRAIN_DONE. Later operations are then handled in the engine's mode
-       against the empty stores, matched normally in matching mode and handed
-       back in fallback or fenced mode.
+       against the empty stores, matched or stored normally in matching mode
+       and handed back in fallback or fenced mode.
    * - A REARM with a store not empty
      - REJECTED, and the mode is unchanged.
    * - An operation for a full queue
      - Not accepted. It is treated as lost. The FPGA sends NAK, the ASIC
        replays it, and LINK_CREDIT_VIOL counts it.
-   * - Results of several engines for one flit slot
-     - The order between engines is free. Each engine's own order is kept.
+   * - An uncorrectable error in an engine's store or queue
+     - The engine is fenced from the cycle in which the word is read.
+       Operations without a result by then are handled as in fenced mode
+       (Results).
+   * - A counter read in the cycle of its event
+     - The read returns the count before the event, and the next read
+       includes it.
+   * - An ENG_DEPTH_MAX read in the cycle of a new depth
+     - The read returns the old maximum, and the new depth starts the next
+       one.
    * - An interrupt event and a clearing write on one bit
      - The bit stays set.
-   * - A retrain request (CONTROL[1]) while the link is not active
+   * - Two events of one INT_STATUS bit less than one ``reg_clk`` period
+       apart
+     - The bit is set once, or, for an even number of events, can stay
+       clear. Only [11] can see events that close (Interrupts).
+   * - An ENG_INJECT arm and a write of the armed store in the same cycle
+     - That write is not corrupted. The next write of the store is.
+   * - A core reset (soft reset, PLL_CORE lock lost) and a core register
+       access in flight
+     - The access is aborted and answered busy (a read returns 0xFFFF_FFFF),
+       and ACCESS_STATUS records it. A write that reached ``core_clk`` before
+       the reset has no lasting effect, because the reset clears every core
+       register. A QSPI frame takes at least 480 ns from CS_N to its request,
+       by which time a soft reset written in the frame before has started,
+       so the next access is answered busy, or served once the reset has
+       ended.
+   * - A core register access during a core reset, or in the first cycle
+       after it ends
+     - Answered busy while the reset, seen through two ``reg_clk`` flops,
+       lasts, and served normally after that. An access within three
+       ``reg_clk`` cycles of the release gets either answer, and
+       ACCESS_STATUS tells which. A register of the register domain is
+       served normally throughout.
+   * - A register domain reset (QSPI reset frame, PLL_CORE lock lost) and a
+       core access in flight
+     - The frame under way is abandoned, and a write not yet complete in
+       its frame is not performed. A core write already in the handshake is
+       performed once or not at all (the order is free). A read under way
+       gets no answer, and the slave releases ``qspi_io``. The first frame
+       whose CS_N falls after the release is served.
+   * - A QSPI frame during a register domain reset
+     - Ignored until CS_N rises.
+   * - A retrain request (CONTROL[1]) while the link is not active, or
+       while the core is in reset
      - No effect. Training continues from its state.
    * - A write of CONTROL[12:8] while the link is active
      - The value is held and used at the next receive reset. The lane delays
        do not change until then.
+   * - A write of CONTROL[12:8] within a few cycles of the end of a receive
+       reset
+     - The delays take the value written before or after the write (the
+       order is free). The receive domain samples the value through two
+       flops eight ``rx_clk`` cycles after its reset ends.
+   * - A read answer that arrives after the first read nibble has been
+       launched
+     - The frame reads 0xFFFF_FFFF, and the read has been performed. With
+       SCK at 12.5 MHz or slower this cannot occur (QSPI).
