@@ -261,10 +261,9 @@ PLL reset released to domains out of reset      PLL lock time + 2.6 us +      de
 Core event to ``irq_n`` low                     6 ``reg_clk`` cycles, 120 ns  design: toggle, two flops, INT_STATUS,
                                                                               ``irq_n`` register
 ``irq_n`` to ``status[3]``                      one ``reg_clk`` cycle, 20 ns  design
-Output register to pin, ``irq_n`` and           not reported                  the flops are in the fabric, and the
-``status``                                                                    routed delay to the pad is not checked
-Board controller sampling of ``irq_n`` and      asynchronous level            assumed
-``status``
+``irq_n`` and ``status`` register to pin        not reported                  the flops are in the fabric, and the
+                                                                              routed delay to the pad is not checked
+Board controller sampling of the outputs        asynchronous level            assumed
 ==============================================  ============================  ==========================================
 
 Flits

@@ -674,7 +674,7 @@ power-on reset ends                                    (configuration or ``board
 PLL_CORE and PLL_TX lock                               device lock time
 each lock is trusted                                   2 + 64 ``osc_clk`` cycles (2.6 us)
 ``core_clk`` and ``reg_clk`` domains leave reset       16 cycles of their own clock (178, 320 ns)
-transmit start sequence ends (Edge clocks)             32 ``osc_clk`` cycles after the PLL_TX lock
+transmit start sequence ends (Edge clocks)             32 ``osc_clk`` cycles after PLL_TX is trusted
 ``tx_clk`` domain leaves reset                         16 ``tx_clk`` cycles (107 ns)
 link leaves state 0, receive reset request ends        65 ``core_clk`` cycles after the core reset,
                                                        later while ``asic_reset_n`` is low
