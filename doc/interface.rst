@@ -14,8 +14,9 @@ The offload has two external interfaces. The NIC ASIC sends operations over
 an 18-pair LVDS link and receives one result for each operation over an
 identical link in the other direction. The board controller reads and writes
 32-bit registers through a QSPI slave and receives an interrupt. What is seen
-at those ports is given here fully enough to verify the design from them.
-Sizes, budgets and internal rules are in the specification.
+at those ports is given here fully enough to verify the design from them,
+together with the timing budget of every external interface. Sizes, pins and
+internal rules are in the specification.
 
 Ports
 =====
