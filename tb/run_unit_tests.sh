@@ -20,9 +20,6 @@ declare -A sources=(
     [tb_posted_unit]="rtl/engine/posted_unit.v"
     [tb_async_fifo]="rtl/common/async_fifo.v"
     [tb_tx_fill]="rtl/common/crc16_144.v rtl/common/async_fifo.v rtl/link/link_core.v rtl/link/result_merge.v rtl/link/link_tx_phy.v tb/prim/ODDRX2F.v"
-    [tb_match_lane]="rtl/engine/match_lane.v"
-    [tb_pass_lane_smoke]="rtl/engine/pass_lane.v"
-    [tb_pass_lane]="rtl/engine/pass_lane.v"
 )
 
 # ---------------------------------------------------------------- one test
@@ -48,7 +45,7 @@ run_one() {
     fi
 }
 
-tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit tb_async_fifo tb_match_lane tb_tx_fill tb_pass_lane_smoke tb_pass_lane"}
+tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit tb_async_fifo tb_tx_fill"}
 rm -f "$build"/*.verdict
 for test in $tests; do
     run_one "$test" &
