@@ -3,6 +3,7 @@
 # run_unit_tests.sh : unit testbenches in Verilator
 # ============================================================================
 # usage: tb/run_unit_tests.sh [test ...]
+# JOBS sets the number of testbenches built and run at a time.
 # A test passes only if the simulator exits 0 and prints a PASS line and no
 # FAIL line; a build error or a time-out is a failure.
 set -uo pipefail
@@ -30,7 +31,7 @@ run_one() {
         echo "FAIL $test: tb/unit/$test.v missing" > "$build/$test.verdict"
         return
     fi
-    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Irtl \
+    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Irtl \
             --Mdir "$build/$test" --top-module "$test" \
             "tb/unit/$test.v" $common ${sources[$test]} > "$log.build" 2>&1; then
         echo "FAIL $test: does not build (see $log.build)" > "$build/$test.verdict"
@@ -47,8 +48,15 @@ run_one() {
 
 tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit tb_async_fifo tb_tx_fill"}
 rm -f "$build"/*.verdict
+jobs=${JOBS:-4}
+running=0
 for test in $tests; do
     run_one "$test" &
+    running=$((running + 1))
+    if [ $running -ge "$jobs" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
 done
 wait
 
