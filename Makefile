@@ -24,11 +24,7 @@ PRIM_MODELS := $(sort $(wildcard tb/prim/*.v))
 # Each stage's folder is named by a hash of its inputs' content.
 content_key = $(shell cat $(1) | sha256sum | cut -c1-16)
 
-# TRIAL_WINDOW=<n> builds a routability probe with bucket head windows of n
-# entries (flow/synth_window.tcl); it is not the product and is not simulated.
-TRIAL_WINDOW :=
-SYNTH_SCRIPT := $(if $(TRIAL_WINDOW),flow/synth_window.tcl,flow/synth.tcl)
-SYNTH_KEY   := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) $(SYNTH_SCRIPT))$(if $(TRIAL_WINDOW),-window$(TRIAL_WINDOW))
+SYNTH_KEY   := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl)
 SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON  := $(SYNTH_DIR)/$(TOP).json
 
@@ -65,8 +61,8 @@ test: lint sim-units sim-engine sim-top
 $(SYNTH_JSON):
 	mkdir -p $(SYNTH_DIR)
 	echo "$(SYNTH_KEY)" > $(SYNTH_DIR)/key
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_WINDOW_DEPTH=$(TRIAL_WINDOW) \
-	    yosys -q -l $(SYNTH_DIR)/yosys.log -c $(SYNTH_SCRIPT) > /dev/null
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" \
+	    yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl > /dev/null
 
 synth: $(SYNTH_JSON)
 	flow/check_synth.py $(SYNTH_DIR)/stat.txt
@@ -104,7 +100,7 @@ pnr: $(PNR_ROOT)/seed$(SEED)/exit_status
 # line gives. The seeds run side by side (flow/seeds.sh), one nextpnr each.
 SIGNOFF_ROUTER := router1
 seeds:
-	$(MAKE) seeds-run TRIAL_WINDOW= ALLOW_FAIL= ROUTER=$(SIGNOFF_ROUTER) PNR_OPTIONS= PNR_PLACER=static \
+	$(MAKE) seeds-run ALLOW_FAIL= ROUTER=$(SIGNOFF_ROUTER) PNR_OPTIONS= PNR_PLACER=static \
 	    PNR_ROUTE_SETTINGS= PNR_FLOORPLAN=ebr
 
 seeds-run: $(SYNTH_JSON)
@@ -135,7 +131,7 @@ FULL_OPTIONS  := --no-tmdriv
 FULL_THREADS  :=
 FULL_SETTINGS :=
 full: $(SYNTH_JSON)
-	$(MAKE) full-run TRIAL_WINDOW=$(TRIAL_WINDOW) ROUTER=$(FULL_ROUTER) ALLOW_FAIL=1 PNR_OPTIONS="$(FULL_OPTIONS)" \
+	$(MAKE) full-run ROUTER=$(FULL_ROUTER) ALLOW_FAIL=1 PNR_OPTIONS="$(FULL_OPTIONS)" \
 	    PNR_THREADS="$(FULL_THREADS)" PNR_ROUTE_SETTINGS="$(FULL_SETTINGS)"
 
 full-run: $(PNR_ROOT)/seed$(SEED)/exit_status
