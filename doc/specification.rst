@@ -1511,809 +1511,39 @@ posted store keeps its first eight positions in registers, compares them in
 one cycle and compacts them on removal from the registers. Windows, tail
 images and the waiting list are registers and carry no check bits.
 
-Bucket lanes
-------------
-
-Every bank is served by its own lane (``match_lane``), which is placed beside
-the bank's three blocks. The lane holds the bucket's head window, tail slot,
-count and tail image, the keys of the running pass, its own SEC-DED decoder
-and encoder, and two request queues. The engine sends it walks, resumes and
-updates, one key or one update per request, and the lane answers with compact
-match records. No bank word leaves the lane except drain data, which uses a
-narrow port of its own. The lane has a pass unit, which reads the bank, and an
-update unit, which can write beside a running pass (rule E8). The eight lanes
-of an engine are instantiated by ``bucket_side`` when ``engine`` is built
-with ``BUCKET_SIDE`` = 1 (Resolve stage), and the default build keeps the
-serial ``bucket_unit``.
-
-The parameters of the lane are given in the following table.
-
-==================  =======  ====================================================
-Parameter           Default  Meaning
-==================  =======  ====================================================
-``WINDOW_DEPTH``    1        W, entries of the head window. The lane is built for
-                             W = 1 only, and another value stops elaboration
-``KEYS``            3        K, walk and resume keys compared in one pass, 1 to 4
-``OP_BITS``         7        width of an operation tag
-``SEQ_BITS``        8        width of an update sequence number, compared modulo
-                             2^SEQ_BITS
-==================  =======  ====================================================
-
-Each key carries its own match limit and spare depth (rule E10), so the lane
-has no parameter for either.
-
-Lane state
-~~~~~~~~~~
-
-The bucket is a singly linked list in arrival order. The last entry links to
-itself, so every word shows whether it is the tail, and an entry that was
-removed as the tail still ends a walk that reaches it. The head window holds a
-copy of the first entry with its match fields, stamp, slot, next link and check
-bits. The tail image holds the stamp and check bits of the tail entry, whose
-slot is ``tail_slot``. The lane also keeps the slot, next link, check bits and
-stamp bit 0 of the last word that it wrote to the bank (the last written word). The
-head is the slot of the window entry. A window entry loaded from an
-uncorrectable word is marked bad.
-
-The marker is the sequence number of the last INSERT, REMOVE or CLEAR that the
-lane has applied, and it is 0 after reset. An update counts as applied when
-head, tail, count, tail image and window show it and its last bank write has
-been issued, and every read that starts after that returns the written words.
-A pass records the marker when it starts, and every record of the pass carries
-it.
-
-Request port
-~~~~~~~~~~~~
-
-The lane registers every input before it uses it. A request is one cycle with
-``req_valid`` set, and it carries one key or one update. The request fields
-are given in the following table.
-
-========================  ==============  ==========================================================
-Port                      Width           Meaning
-========================  ==============  ==========================================================
-``clk``                   1               ``core_clk``
-``rst``                   1               synchronous reset, empties the bucket and both queues
-``req_valid``             1               request in this cycle
-``req_op``                3               0 WALK, 1 RESUME, 2 INSERT, 3 REMOVE, 4 REFILL, 5 DRAIN,
-                                          6 SCRUB, 7 CLEAR
-``req_tag_op``            OP_BITS         WALK, RESUME: operation tag of the key, returned in
-                                          every record of its pass
-``req_all``               1               WALK, RESUME: the key matches every entry (drain order)
-``req_comm``              16              WALK, RESUME: communicator of the key. INSERT: of the
-                                          new entry
-``req_src``               16              WALK, RESUME: source rank of the key. INSERT: of the
-                                          new entry
-``req_tag``               31              WALK, RESUME: tag of the key. INSERT: of the new entry
-``req_any_src``           1               WALK, RESUME: any-source, ``req_src`` ignored
-``req_any_tag``           1               WALK, RESUME: any-tag, ``req_tag`` ignored
-``req_limit``             3               WALK, RESUME: match limit M of the key, 1 to 7
-``req_spare``             3               WALK, RESUME: spare depth S of the key, 0 to 7
-``req_bounded``           1               WALK, RESUME: the key starts with a bound
-``req_bound``             28              WALK, RESUME: stamp of the bound
-``req_head``              1               RESUME: start at the head, ``req_slot`` ignored
-``req_stamp``             28              INSERT: stamp of the new entry. RESUME: horizon of the
-                                          key in this lane
-``req_slot``              9               RESUME: entry to continue after. INSERT: slot of the new
-                                          entry. REMOVE: removed entry X. DRAIN, SCRUB: slot read
-``req_pred``              9               REMOVE: predecessor P of X
-``req_pred_head``         1               REMOVE: X is the head, ``req_pred`` ignored
-``req_next``              9               REMOVE: successor of X
-``req_next_none``         1               REMOVE: X is the tail, ``req_next`` ignored
-``req_seq``               SEQ_BITS        INSERT, REMOVE, CLEAR: sequence number. RESUME: marker
-                                          of the key in this lane, returned as ``res_marker``
-``bound_valid``           1               lower the bound of a running key
-``bound_op``              OP_BITS         operation tag of that key
-``bound_stamp``           28              new bound
-``inject_arm``            1               corrupt the next bank word written
-``inject_double``         1               flip the next higher bit as well
-``inject_select``         3               bit flipped: 0, 8, 35, 36, 44, 45, 76 or 92 for the values
-                                          0 to 7 (check, stamp, stamp, next, next, tag, src, comm)
-========================  ==============  ==========================================================
-
-WALK and RESUME enter the walk queue, every other request enters the update
-queue, and each queue holds 16 requests. Up to K walks more leave the walk
-queue early and wait as the staged keys of the next pass, so the lane accepts
-16 + K walks while no pass starts. The walk queue needs 2K, because the engine
-never counts more than 2K receives against one lane (rule E17).
-``walk_ready`` and ``update_ready`` are registered, and each is asserted while
-its queue and the input register together hold at most 13 requests. A request
-may be presented in cycle n only if the ready of its queue was asserted in
-cycle n or in cycle n - 1, so the engine can register the ready signal before
-using it. Both are negated during reset and in the first cycle after it.
-
-An armed fault is applied to the next full word that the lane writes, which is
-the new entry of an INSERT, a predecessor word that was read, or the lane's own
-write-back of a corrected word (Errors). Relinks do not take it. A later relink
-of the same word rewrites bits 0 to 8 and 36 to 44 with correct values, so it
-removes a flipped bit there, and a double fault at positions 8, 35 or 44
-(values 1, 2 and 4) becomes a single one. A fault taken by a write-back makes
-the restarted read fail again and ends the pass with ERROR.
-
-Service order
-~~~~~~~~~~~~~
-
-Updates are applied one after another in the order received. An update
-starts when it has been at the head of the update queue for a cycle and the
-previous update's last write has left the first write stage. An update that
-needs no bank read runs beside a running pass and uses only the write port,
-where writes beside a pass are issued one at a time. These are an INSERT, a REMOVE whose predecessor word is held (Updates), a
-REMOVE of the head that needs no refill, a CLEAR
-(which the engine sends only while the lane is idle) and a REFILL of an empty
-bucket. An update that reads the bank, and every update behind it, waits until
-the running pass has ended.
-
-A pass starts only when the update queue is empty and no update is in
-progress, so every update received before the pass started is in the bank
-that it reads. Updates therefore overtake every walk and resume that has not
-started. A pass that has started runs to its end.
-
-Passes
-~~~~~~
-
-A WALK pass takes up to K WALK requests from the head of the walk queue, as
-many as are there and consecutive. A RESUME is always a pass of its own, and a
-WALK behind a RESUME waits for the next pass. Key position k of a pass holds
-the k-th request taken, key 0 being the oldest. Positions without a request
-are unused, and every record carries zero match and end bits for them.
-
-At the start of a WALK pass the lane takes the marker and the horizon of the
-pass. The horizon is the stamp of the tail entry at that moment (the tail
-image), or none when the bucket is empty. A RESUME takes its horizon from
-``req_stamp`` and the marker returned in its records from ``req_seq``. A WALK
-of an empty bucket, and a RESUME from the head of an empty bucket, end every
-key with reason TAIL on one record without an entry.
-
-A WALK compares the window entry first and then reads the bank from the entry
-behind it, one entry per cycle, following next links. A RESUME with
-``req_head`` set starts in the same way. A RESUME with ``req_head`` clear
-reads the entry given in ``req_slot`` and continues from its next link. That
-entry itself is not compared, but if it is a tail, every key ends at it with
-reason TAIL. A RESUME may name a removed entry as long as its slot has not
-been written since, which the engine's deferred release gives.
-
-A key satisfies an entry when ``req_all`` is set, or when the communicators
-are equal, the sources are equal or the key is any-source, and the tags are
-equal or the key is any-tag. Stamp a is older than stamp b when bit 27 of
-(a - b) mod 2^28 is set, and b is then newer than a. Each key goes through the
-entries of the pass in list order and takes the first of the following steps
-that applies.
-
-1. An entry newer than the horizon ends the key with reason HORIZON. The entry
-   is not compared. The tail entry at the start of a WALK pass has the horizon
-   as its stamp, so it is compared.
-2. When the key has no match yet and has a bound, an entry newer than the
-   bound ends the key with reason BOUND. The entry is not compared.
-3. Otherwise the entry is compared, and a satisfied entry is reported as a
-   match. The key then ends at this entry with reason TAIL if the entry is
-   the tail, LIMIT if it has now reported ``req_limit`` matches, or SPARE if
-   ``req_spare`` entries have been compared since its first match.
-
-A key with ``req_spare`` = 0 thus ends at its first match, and a key that has
-a match ignores its bound and still reports its spares (rule E11). A key ends
-exactly once per pass, and the pass ends when every key has ended.
-
-``bound_valid`` replaces the bound of every key of the running pass whose
-operation tag equals ``bound_op``, and the key counts as bounded from then on.
-A bound takes effect within four cycles of being presented, and until then
-entries are checked against the previous bound. The engine sends only bounds
-older than the key's previous bound. A bound that arrives before the pass of
-its key has started is ignored, and the key keeps the bound of its request. A
-late or ignored bound can only make a key compare more entries.
-
-Results
-~~~~~~~
-
-A pass sends one record for every entry at which at least one key matched or
-ended, in list order, and records of different passes never interleave. The
-record ports and status outputs are given in the following table. All outputs
-of the lane are registered.
-
-========================  ==============  ==========================================================
-Port                      Width           Meaning
-========================  ==============  ==========================================================
-``walk_ready``            1               the walk queue accepts a request (Request port)
-``update_ready``          1               the update queue accepts a request
-``res_valid``             1               record in this cycle
-``res_marker``            SEQ_BITS        marker of the pass
-``res_resume``            1               the record belongs to a RESUME pass
-``res_horizon``           28              horizon of the pass
-``res_horizon_none``      1               the pass has no horizon (WALK of an empty bucket)
-``res_key_op``            K x OP_BITS     operation tag of key k, key 0 in the least significant
-                                          bits
-``res_key_match``         K               the entry is a match of key k
-``res_key_end``           K               key k ended at this entry
-``res_key_reason``        K x 3           reason of the end: 0 TAIL, 1 HORIZON, 2 BOUND, 3 LIMIT,
-                                          4 SPARE, 5 ERROR
-``res_entry``             1               the record names an entry (0 only for an empty bucket)
-``res_slot``              9               slot of the entry
-``res_pred``              9               slot of its predecessor in the walk
-``res_pred_head``         1               the entry was the head when the pass started
-``res_next``              9               successor slot of the entry as read, its own slot when it
-                                          is the tail
-``res_tail``              1               the entry was the tail as read
-``res_stamp``             28              stamp of the entry
-``data_valid``            1               drain or scrub beat in this cycle
-``data_scrub``            1               the beat answers a SCRUB
-``data_beat``             2               beat number, 0 to 2
-``data_slot``             9               slot read
-``data_word``             36              DRAIN: corrected word, bits 107 to 72 in beat 0, 71 to 36
-                                          in beat 1, 35 to 0 in beat 2, check field zero.
-                                          SCRUB: zero
-``data_single``           1               the word had a corrected error
-``data_double``           1               the word is uncorrectable
-``marker``                SEQ_BITS        last update applied
-``idle``                  1               both queues empty, no pass or update in progress, no
-                                          write pending
-``count``                 10              entries in the bucket
-``head_valid``            1               the bucket is not empty
-``head_slot``             9               slot of the head, valid with ``head_valid``
-``head_stamp``            28              stamp of the head, valid with ``head_valid`` while the
-                                          lane is idle
-``tail_slot``             9               slot of the tail, valid while ``count`` is not zero
-``tail_stamp``            28              stamp of the tail, valid while ``count`` is not zero
-``ecc_corrected``         1               one pulse for every bank read that corrected an error
-``ecc_uncorrected``       1               one pulse for every uncorrectable bank read and every bad
-                                          window entry compared
-========================  ==============  ==========================================================
-
-The predecessor of the window entry is the head flag. The predecessor of the
-first entry read after a RESUME from a slot is the entry named in the RESUME,
-and the record of that named entry itself, sent only when it is a tail,
-carries its own slot as predecessor. A key sends nothing after its end, and a
-record whose end bits are all zero carries at least one match. ``res_stamp``
-is the stamp as read, which is not checked for an entry that ends the keys
-with ERROR. ``res_slot``, ``res_pred``, ``res_next``, ``res_tail`` and
-``res_stamp`` are not defined on a record without an entry.
-
-Updates that run beside a pass can change the words that it reads, and the
-records of a pass are those of a walk over the list as it stood at its marker,
-with the following two exceptions. An entry that an update after the marker
-removed can be absent, because the pass read its predecessor's new link, and a
-predecessor that became the tail that way can end the keys with TAIL. An entry
-that was the tail at the marker can show a successor linked by a later INSERT
-(``res_tail`` clear). The pass then goes on to that successor, which is newer
-than the horizon and ends the remaining keys with HORIZON. ``res_next`` and
-``res_tail`` always describe the word as the pass read it.
-
-Updates
-~~~~~~~
-
-The updates are given in the following table. Bank writes go through two
-register stages and the encoder. A full write writes the whole word. A relink
-writes only the next link and the check field, whose new value follows from
-the held check bits of the word and the change of its link, so a relink needs
-no read of the word that it changes.
-
-==========  ==============================================================================
-Request     Effect
-==========  ==============================================================================
-INSERT      Writes the new entry, linked to itself, into ``req_slot``. If the bucket was
-            not empty, relinks the old tail to the new slot from the tail image.
-            Updates tail, count and tail image, and loads the window when the bucket
-            was empty. Write-only.
-REMOVE      When X is the head, the head advances to ``req_next`` without a write and
-            the window is refilled with one read of the new head. The refill is left
-            out when the next update in the queue is also a REMOVE of the head, and
-            when X was the only entry. Otherwise P is relinked to X's successor, or to
-            itself when X is the tail. P's word is held when X is not the tail and P
-            is the window entry or the last written word. A held word is relinked,
-            and a word that is read is written whole. When X is the tail, P's word is
-            read and becomes the tail image. X's word is not written.
-REFILL      Reloads the window from the bank with one read of the head.
-DRAIN       Reads ``req_slot`` and sends the corrected word in three beats.
-SCRUB       Reads ``req_slot``. A word with a corrected error is written back corrected,
-            and one beat reports the outcome.
-CLEAR       Empties the bucket and the window and sets the marker to ``req_seq``.
-==========  ==============================================================================
-
-A read is started only when the first write stage is empty, so it returns
-every word written before it, and the bank never sees a read and a write of one
-address in the same cycle. A write beside a pass is held for a cycle whenever
-the pass may read its slot in that cycle, and the pass then reads the word as
-it was.
-
-The engine must keep the following rules, and the lane does not check them.
-An INSERT names a slot that is not in the bucket, with a stamp newer than
-every entry of the bucket. A REMOVE names an entry X of the bucket, its
-current predecessor and its current successor as they stand after every
-earlier update, which the engine obtains from its relink log. A CLEAR is sent
-only while the lane is idle. Operation tags are distinct among the keys of the
-walk queue and the running pass. ``req_limit`` is never 0.
-
-Errors
-~~~~~~
-
-The decoder checks every word read from the bank one stage after the read,
-off the walk loop. A single-bit error in an entry of a pass stops the pass
-before that entry takes effect, the corrected word is written back, and the
-pass restarts at that entry, so no record is sent for the faulty read. A word
-that was written beside the pass after the faulty read is read again without a
-write-back, because the write-back would undo that write. If the
-entry shows an error again after the write-back, or the error is
-uncorrectable, every running key ends at that entry with reason ERROR. A bad
-window entry ends the keys in the same way. An uncorrectable predecessor
-word is left unwritten, and an uncorrectable refill word enters the window
-as a bad entry. A predecessor word that was read is written whole, so a
-corrected error in it is removed, but a corrected refill word is not written
-back, and the scrubber finds it again. The engine fences itself on
-``ecc_uncorrected``.
-
-Pass timing
-~~~~~~~~~~~
-
-The walk loop runs from the bank output through the next field and a 2:1
-multiplexer to the read address, with the second input held in a register,
-so a pass reads one entry per cycle. The key compares, the stamp checks and
-the decoder take one register stage, and the decision another, so a pass
-reads up to three entries beyond the entry at which it ends and discards
-them. A walk presented in cycle n is staged in cycle n + 2, and its pass can
-start in cycle n + 3 at the earliest. An update presented in cycle n can start
-in cycle n + 3.
-
-The cycles of each request are given in the following table, where n is the
-number of bank entries read up to the one at which the pass ends. The
-measured figures are steady-state averages from the smoke testbench
-(tb/unit/tb_match_lane_smoke.v) at W = 1 and K = 3 on the RTL of this change,
-with walks always waiting. For an update, the measured figure is the growth
-of the interval between two pass starts when one such update (or the pair
-named) is sent with every pass, which ends at bank entry 8 and takes 12
-cycles alone.
-
-=============================================  ==============================  ==========================
-Request                                        Cycles                          Measured
-=============================================  ==============================  ==========================
-WALK pass of up to K keys                      W + n + 3                       4, 5, 12 for n = 0, 1, 8
-RESUME from a slot, named entry not in n       n + 5                           13 for n = 8
-INSERT                                         0 while a pass runs, 4 alone    2.5
-REMOVE with P the window entry                 0 while a pass runs             0.5
-two REMOVEs with P the last written word       0 while a pass runs             3.8
-REMOVE with P read                             6 after the pass, 7 alone       6.4
-REMOVE of the head with refill                 5 after the pass                5.0
-two REMOVEs of the head                        5 after the pass                6.4
-=============================================  ==============================  ==========================
-
-An update that arrives while no pass runs, or whose writes are not all issued
-when the running pass ends, holds the next pass until its last write has left
-the first write stage, so a write-only update costs cycles on average although
-it costs none beside a pass. A read for an update passes the bank output, the
-decoder and the check stage before its write is issued, which takes six cycles
-from the end of the pass to the start of the next one for a predecessor read
-and five for a refill. Rates, Overlapped bucket side, assumes two and three
-(Known issues). Writes beside a pass are issued one at a time, so an INSERT
-takes about seven cycles from its arrival to its last write while a pass runs.
-
-Resources and timing
-~~~~~~~~~~~~~~~~~~~~
-
-The lane was synthesized and placed and routed alone at 120 MHz with
-flow/ooc.sh as flow/run_ooc.sh calls it for ``make ooc`` (the other units of
-``make ooc`` were not run), on the RTL of this change. The results are given
-in the following table.
-
-===============================  ==========================
-Figure                           K = 3 (default)
-===============================  ==========================
-LUT4                             1,618
-TRELLIS_FF                       2,026
-TRELLIS_DPR16X4 (queues)         68
-CCU2C                            91
-EBR (DP16KD)                     3
-Logic cells, nextpnr             2,270
-Routed Fmax, seeds 1, 2, 3       128.17, 126.12, 124.67 MHz
-===============================  ==========================
-
-The worst routed path of seed 1 runs from the entry stage through the decoder
-to the corrected word of the check stage (eight LUT4, 7.80 ns, of which 5.97 ns
-is routing). Seeds 2 and 3 end at the update queue, from its read pointer
-through the distributed RAM and the update decode to the enables of the relink
-registers (7.93 ns) and back to the read address of the queue (8.02 ns). The
-path from the bank output (4.1 ns clock-to-out) through the next-field compare
-to the write hold flags has two LUT4. No register-to-register path in the synthesized netlist has more than
-eight LUT4 levels, counting a carry chain as one, except the update queue's
-read pointer and start flag, which have eight behind a distributed RAM read.
-
-The lane at K = 3 is 23% smaller than the first version (2,953 logic cells),
-and 32 lanes would take about 72,600 of the 83,640 logic cells of the device,
-so the lane still does not fit beside the rest (Known issues). The logic cells
-are shared out as follows: the two request queues in distributed RAM 408 (the
-walk queue is 155 bits wide and the update queue 111), the decoder about 245,
-the three key compares about 180, the bound checks and the bound multiplexers
-of the running keys about 205, the encoder and the relink check bits about
-150, the drain beats 74, the write and read-start multiplexers about 145, and
-the control, counters and stale-write checks the rest.
-The levers applied are one-key requests, queues in distributed RAM, one set of
-key compares for the window entry and the bank word, relinks that write only
-the next link and the check field from held check bits, no word copy outside
-the window, and an update queue read in place.
-
-Resolve stage
--------------
-
-The overlapped bucket side (``bucket_side``) replaces ``bucket_unit`` when
-``engine`` is built with ``BUCKET_SIDE`` = 1. It holds the eight lanes, the
-handle RAM with the free chains, the stamp counter, the table of receives in
-flight, the relink log and the resolve stage. B keeps its sequencer and its
-command and answer port (Posted side and bucket side), so headers, appends,
-claims, drains and re-arms retire as before. Receives are sent to the lanes
-ahead of their turn through a second port, and the MATCH command at a
-receive's turn starts its resolve. The rules are E8 to E19 (Sequencing
-rules), and the lane is the one of Bucket lanes with the changes that they
-bind to it.
-
-Every request to a lane leaves a register of ``bucket_side`` and is
-registered again inside the lane, and every record, drain beat and status
-output of a lane is registered at the lane and again on arrival. A lane
-takes one request per cycle. Updates, drain reads and resumes of the
-command in progress take the request register of their lane before walks.
-
-The parameters are given in the following table.
-
-==================  =======  ================================================================
-Parameter           Default  Meaning
-==================  =======  ================================================================
-``KEYS``            3        K, walks batched into one pass of a lane
-``MATCH_LIMIT``     6        M = 2K, largest match limit of a key
-``SPARE_DEPTH``     5        S = 2K - 1, largest spare depth of a key
-``LANE_RECEIVES``   6        receives counted against one lane (E17), 2K
-``LOG_DEPTH``       32       entries of the relink log, recent inserts included
-==================  =======  ================================================================
-
-The ports that differ from ``bucket_unit`` are given in the following table.
-
-=====================  =====  ===============================================================
-Port                   Width  Meaning
-=====================  =====  ===============================================================
-``issue_valid``        1      a receive is sent to its lanes in this cycle
-``issue_ready``        1      the receive at the issue pointer can be sent
-``issue_op``           7      operation tag of the receive, its operation queue index
-``issue_comm``         16     communicator
-``issue_src``          16     source rank, 0xFFFF for any-source
-``issue_tag``          31     tag
-``issue_any_tag``      1      any-tag
-``issue_drop``         1      the oldest receive in flight retires without a MATCH
-``issued_valid``       1      a receive is in flight
-``issued_op``          7      operation tag of the oldest receive in flight
-``cmd_op_tag``         7      MATCH: operation tag of the receive to resolve
-``caught_up``          1      P has visited no operation behind the one that B holds
-``settled``            1      every lane idle, the log empty and no receive in flight
-``recent_count``       6      recent inserts held in the relink log
-=====================  =====  ===============================================================
-
-Sending walks
-~~~~~~~~~~~~~
-
-``engine`` fetches up to 28 operations ahead of its retire pointer. An
-issue pointer runs over them in operation order and skips everything but
-receives. A receive is sent once P has visited it, while the engine is in
-matching mode, when fewer than ``IN_FLIGHT`` receives are in flight and when
-every lane that it walks counts fewer than ``LANE_RECEIVES`` receives. It
-is numbered in the order sent, modulo 128, and that number is its tag in the
-lanes. It enters the receive table at its number modulo 8 and sends one
-WALK to its bank, or one to each of the eight lanes for an any-source
-receive, all in the same cycle. A receive counts against each lane that it
-walks from then until it resolves. Its removal is queued at the resolve, so
-it never counts longer in the lane of its removal.
-
-The walk carries the limit and spare depth of E10. The claimers c are the
-receives among the five sent before it that are still in flight and overlap
-it, which means that the communicators are equal, the sources are equal or
-either is any-source, and the tags are equal or either is any-tag. The key
-gets a limit of min(c + 1, 6) and a spare depth of min(c, 5), no bound, and
-the lane takes the horizon and the marker itself when its pass starts.
-
-Records
-~~~~~~~
-
-Each record names up to three keys by their operation tags. Only a key
-position with a match or end bit is read, because the other positions can
-hold the tags of an earlier pass, and a key whose receive is not in the
-table is ignored. For every receive and lane the
-table keeps the marker and horizon of the pass, the matches in list order
-(slot, stamp, predecessor, successor and tail flag), a claimed bit for each
-match, the end reason and the stamp of the entry where the key ended. Until
-the first record of a pass arrives, the marker is taken as the lane's
-``marker`` output when the walk was sent, which is never later than the
-marker of the pass. A match is marked claimed when it arrives, if the
-relink log holds a removal of its slot in that lane after the marker, and
-later whenever a removal of its slot in that lane is queued.
-
-The bound of an any-source receive (E11) is the oldest first match among
-its lanes, restarted by each resume. When it becomes older, it is sent to
-every lane on the bound port, at most one receive per cycle. A bound that
-is sent late or not at all only makes a key compare more entries.
-
-Resolve
-~~~~~~~
-
-B sends the MATCH of a receive at its turn, after every earlier operation
-has retired. The resolve waits until every lane of the receive has ended
-its key and decides in that cycle. The candidates are the first
-unclaimed match of each lane and every recent insert of its lanes that the
-receive satisfies, whose insert comes after the receive's marker in that
-lane and that is not yet taken. The choice is the oldest candidate by stamp.
-A lane is stuck when it offers no unclaimed match, did not end at its tail
-or horizon, and either there is no choice or its key stopped at an entry
-older than the choice. The outcomes are given in the following table.
-
-=================================  ==========================================================
-Case                               Action
-=================================  ==========================================================
-Some lane ended with ERROR         answer 3, the receive is handed back and the engine fences
-No lane stuck, a choice            removal queued, answer 0 (RCV_MATCHED)
-No lane stuck, no choice           answer 1, B appends the receive (E4)
-Some lane stuck                    each stuck lane resumes, and the decision is taken again
-                                   when they have ended
-=================================  ==========================================================
-
-A stuck lane resumes after the last match that it reported, or from the head
-when it reported none (``req_head``). The RESUME carries the receive's
-marker and horizon in that lane, its limit and spare depth, and for an
-any-source receive the current choice as its bound. The reports of a stuck
-lane are cleared. The claimed bits of the other lanes stand, which drops
-their taken reports as E11 asks, and the bound restarts from the choice.
-
-A matched receive gets the header's payload handle from the handle RAM,
-whose word in ``bucket_side`` also holds the header's source rank. The
-communicator and tag of the header are the receive's own unless the receive
-is any-tag, and the source is the receive's own unless it is any-source. A
-recent insert brings its fields from the log. For an any-tag receive the
-header's word is read with a DRAIN request to its lane, which waits behind
-the removal in the lane's update queue and returns the word unchanged,
-because a removal never writes the removed word.
-
-The handle words of the current choices of the oldest receive in flight and
-of the one behind it are read ahead in handle RAM cycles that no command
-uses. The choice of the second receive is taken as if the first one's choice
-were claimed already. When the MATCH finds the handle word of its choice
-read, the removal is queued and the answer sent in the cycle after the
-decision. A handle write to a slot that has been read ahead discards the
-copy.
-
-Removal and the relink log
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every insert and removal enters the relink log when it is queued. An entry
-holds the lane, the kind, the slot, its predecessor or the head flag, its
-successor or the tail flag, and the update number. An insert entry also
-holds the header's match fields, its stamp and a taken mark, so the recent
-inserts of E13 are kept in the log. The log is a queue in the order of
-queuing, and each lane numbers its updates in 8 bits from 1 after a CLEAR.
-
-A removal of a reported match starts from the predecessor and successor of
-the record. A removal of a recent insert starts from the insert's own
-predecessor and no successor. Every later log entry of the lane is then
-applied in order (E15):
-
-* a removal of the predecessor gives that entry's predecessor, or the head
-  flag,
-* a removal of the successor gives that entry's successor, or the tail flag,
-* an insert whose predecessor is the removed entry gives it a successor.
-
-``bucket_side`` keeps for each lane the tail and count that the queued
-updates leave, and an insert takes that tail as its predecessor. A removal
-of that tail moves it to the removal's predecessor.
-
-Release and exit
-~~~~~~~~~~~~~~~~
-
-The entry at the head of the log leaves it when its lane's ``marker`` has
-reached its number and no receive in flight that walks that lane has a
-marker before it. A removal's slot is then released: its handle word is
-written with the free chain's head and a clear live flag, and the slot
-becomes the head of the bank's free chain (E16). The live flag of a removed
-slot is therefore cleared at its release, and not when its receive resolves
-as E19 states. A drain waits for every release (E18), so the slot scan still
-never emits a delivered header. A recent insert leaves with its entry. Entries leave in order, so an entry can wait behind an older one
-of another lane, which only delays its release.
-
-The free count of a bank that P reserves against counts a slot waiting for
-release as used. While P has visited nothing behind the operation that B
-holds (``caught_up``), the waiting slots are counted as free, because no
-receive is then in flight that could hold them, and an insert that finds the
-free chain empty waits for their release. This gives P's retry after a
-failed reservation the wait of E16 without a change to P.
-
-Inserts
-~~~~~~~
-
-A header that retires as HDR_STORED takes the head of its bank's free chain,
-and the next free slot, read ahead, becomes the new head. The handle word of
-the slot is written with the header's source, the payload handle and the
-live flag. The handle word of the new head is then read in a free handle RAM
-cycle for the next free slot, and a release, which pushes a slot on the
-chain, makes the old head the next one without a read. The header gets the
-next stamp, enters the log with the queued tail as its predecessor, and its
-INSERT is queued at the lane. The answer is sent when the INSERT has been queued, so
-a drain always finds the header (E19). An insert refuses with a full bank
-when the free chain and the slots waiting for release are both empty, and
-with no stamp room when the next stamp lies 2^27 after the oldest live stamp,
-which is the oldest of the lanes' head stamps and the stamps of the inserts
-in the log.
-
-Drain, re-arm and fence
-~~~~~~~~~~~~~~~~~~~~~~~
-
-A DRAIN command is taken only when ``settled`` is set (E18). The oldest head
-among the lanes is read with a DRAIN request, its handle word is read, the
-header is answered, and a REMOVE of the head with the successor from the
-word is queued. The next DRAIN command waits for the lanes to settle again.
-A head word that is uncorrectable sends its bank to the slot scan (Fenced
-drain recovery). The scan reads the handle word of every slot of the
-scanned banks and the bank word of every live one, and keeps the oldest
-readable entry as a candidate beside the other lanes' heads. Each entry
-drained from a scanned bank costs one scan, and its handle word is written
-with a clear live flag. When no readable entry is left, the first unreadable
-one in slot order is emitted as DRAIN_HDR_BAD, and when none is left at all,
-the scanned lanes are cleared. A re-arm clears every lane, restarts the
-update numbers and rebuilds the free chains.
-
-When the engine fences, no receive is sent, and the receives in flight are
-dropped as B hands them back. Updates already queued at the lanes are
-applied. The lane has no request that drops its queued walks and resumes
-(E19), so they run to their end, and their records are ignored.
-
-Limits
-~~~~~~
-
-The handle RAM of ``bucket_side`` holds 4,096 words of 44 bits (source 16,
-payload handle 20, live 1, check 7), which takes five 2K x 9 blocks in width
-and two in depth, ten blocks against the six of the serial store. Four
-engines then need 202 of the 208 blocks. Its injection groups (ECC and scrub) are
-0 check [6:0], 1 live [7], 2 handle [27:8] and 3 source [43:28].
-
-The sizes follow from the rules as given in the following table.
-
-=================================  ========  ======================================================
-Item                               Size      Derivation
-=================================  ========  ======================================================
-Receives counted against a lane    6         2K (E17), so M = 6 covers every claim a key meets
-Walk queue of a lane in use        6         one WALK or RESUME per counted receive
-Receives in flight                 8         more than 2K, so that specific-source receives of
-                                             several banks overlap
-Relink log                         32        7 removals and 16 inserts after the oldest marker
-                                             in use, 1 own removal and 8 not yet applied
-Recent inserts held                16        each was in P's waiting list when the oldest
-                                             receive in flight was sent
-Update numbers live in a lane      < 128     the log holds at most 32, so the modulo-256
-                                             comparison of E9 holds
-=================================  ========  ======================================================
-
-The relink log holds every entry after the oldest marker in use. That marker
-belongs to a receive in flight, and while it is in flight B resolves at most
-the seven receives sent before it and retires at most the 16 headers that
-were waiting when it was sent. B waits at a full log, and because the
-entries not yet applied leave on their own, this wait always ends.
-
-The recent inserts are not in P's waiting list, so they take none of its 16
-entries. ``recent_count`` gives their number for P to count against the
-list (E13), and ``posted_unit`` does not yet take it (Known issues).
-
-Measured rates
-~~~~~~~~~~~~~~
-
-The rate cases were run with ``BUCKET_SIDE`` = 1 in the short run of
-tb/run_engine_tests.sh (Verilator, RTL of commit f5b57e6 with the second
-version of ``match_lane``). The cycles per operation of each rate segment
-are given in the following table, against the budget of six. The
-20,000-operation replays were not run.
-
-======================================  ======================  ======================
-Case                                    Serial bucket store     Lanes
-======================================  ======================  ======================
-engine_rate_first_entry                 11.03                   7.72 and 7.28
-engine_rate_third_entry                 22.02                   5.44 and 5.10
-engine_rate_eighth_entry                27.02                   5.79 and 6.12
-engine_rate_anysource_heads             22.75                   8.59
-engine_rate_anysource_eighth            27.02                   6.68
-engine_rate_distinct_keys               11.08 and 16.08         7.63 and 7.63
-engine_rate_alternating                 10.05                   4.62 and 4.71
-engine_rate_header_stored               9.03                    5.03 and 5.03
-engine_rate_header_burst                4.12                    4.12 and 4.12
-======================================  ======================  ======================
-
-Five of the nine cases miss the budget: first_entry, eighth_entry (its
-second segment), anysource_heads, anysource_eighth and distinct_keys. The
-receives of first_entry, anysource_heads and distinct_keys remove the
-head of a bucket, which the lane follows with a window refill read before
-its next pass can start. How much of their miss this accounts for has not
-been measured. The serial figures are those of Rates.
-
-Batched passes
---------------
-
-``pass_side`` replaces ``bucket_unit`` when ``engine`` is built with
-``BUCKET_SIDE`` = 2. It has the engine ports of ``bucket_side`` and holds
-eight ``pass_lane`` banks, the receive and pass tables, the record queues
-and resolve, the window headers, the handle RAM of 27-bit words with the
-free chains, the stamp counter, drain, fence handling and slot release. It
-was built to find out whether a side whose claims reach back only one pass
-fits the device. It does not (Choice of bucket store).
-
-A pass carries up to ``KEYS`` = 4 receives, consecutive in operation order,
-through the lanes that they use. Key k is the k-th receive of the pass. A
-lane reads one pass at a time from its head, one entry per cycle, and every
-key active in the lane is compared with every entry that the older held pass
-has not taken. A key ends at a match that no earlier key of the pass still
-searching in that lane also matches (a free match), at its (k + 1)-th match,
-at the tail, or, for an any-source key without a match yet, at an entry
-newer than the bound that B broadcasts. A lane keeps the records of two
-passes in distributed RAM, each with the predecessor's check bits, stamp bit
-0 and slot, so that a removal relinks without a read.
-
-For the oldest pass B merges the record queues of its lanes oldest entry
-first and gives each entry to the first key that matched it and has no
-entry yet, which is the oldest match that no earlier key took. Every bank
-choice is marked taken in its lane at once, so the lane's next pass can
-start. A receive is answered at its turn once its mark is out, and its
-removal is sent then. A receive without a bank entry takes the oldest
-window header that it satisfies, one compared per cycle, or is appended
-(E4). A header answered HDR_STORED waits in a list of 32 window headers
-until its insert goes to its lane, which is held while a started receive of
-that lane is unresolved or has no bank entry, and a lane starts no pass
-while it holds a window header. A mark ends when its slot is released, and a
-slot is released once no pass that started before its removal is still
-reading. A receive handed back before its turn gets its mark undone when its
-pass closes. A drain takes the oldest lane head by a one-key pass and
-removes it.
-
-The rules were reviewed before the RTL (design review, Review of the
-batched-pass bucket side) and model-checked (Model checking). The lane's
-interface is the record of a pass, the commands PASS, TAKE, REMOVE, INSERT,
-CLOSE, READ, CLEAR and UNTAKE, and the key and bound buses. Its unit
-testbenches are tb_pass_lane_smoke and tb_pass_lane.
-
-Head lists
-----------
-
-``list_store`` is a serial bucket store with the ports of ``bucket_unit``,
-selected by ``BUCKET_SIDE`` = 3. It keeps rules E1 to E7 and makes every
-bucket-store access in operation order, one decision at a time. Each bucket
-keeps a head list of its first ten entries: slot and stamp in distributed
-RAM, and a 12-bit fingerprint (comm 3, src 3 and tag 6 bits, each the XOR of
-the field's chunks rotated by their index) with an order matrix in
-registers. Entries stay where they were put, because every put is the newest
-entry of its list and a removal only clears it.
-
-A receive compares its fingerprint with every entry of its lists in the
-cycle that takes it, and an any-source key ignores the src part, an any-tag
-key the tag part. A specific-source receive reads the bank word and the
-handle word of its oldest candidate (the confirm read) and decides on the
-full fields three cycles later. An any-source receive takes the oldest
-candidate of each bucket into the oldest tree and confirms the winner. A
-candidate whose word does not match is dropped for that receive, and the
-decision is taken again. A bucket without a candidate whose chain continues
-is walked as in ``bucket_unit``. A removal clears the entry and frees the
-slot, and when the chain continues the list is refilled by one checked read
-of the entry behind it. Links of list entries are never read, so a removal
-inside the list writes no relink. A receive is removed only after its
-confirm read and handle word pass the check. With ``BUCKET_SIDE`` = 3 the
-engine sends the next bucket command in the cycle of the answer.
-
-The proposal was reviewed (design review, Review of the head-list bucket
-store). The engine cases engine_hl_*.txt cover collisions, removals at
-every position and resizes of the list.
-
 Choice of bucket store
 ----------------------
 
-Each store was placed and routed alone at 120 MHz (runs/bucket_side_fit.rst).
-The cells that the device would need with each are given in the following
-table, from the whole design with the serial store (66,540 logic cells,
-commit cafb75d), so 37,900 for the rest of the design.
+Three faster stores were built behind a parameter of ``engine``, measured and
+removed, because none of them fits the device. The overlapped lanes
+(``bucket_side`` with eight ``match_lane``, last at commit 04b842d) take 2,270
+logic cells a lane and need 32 lanes, which brings the design above 110,500
+cells (over 132%). A lane placed and routed alone at 120 MHz reaches 124.67 to
+128.17 MHz, and the engine rate cases take 4.12 to 8.59 cycles per operation.
+The batched passes (``pass_side`` with eight ``pass_lane``, last at commit
+dc38985) take 26,994 cells (174%) and were not placed as a whole. A lane alone
+reaches 127.19 to 136.07 MHz, and the rate cases take 4.12 to 7.03 cycles per
+operation. The head lists (``list_store``, last at commit dc38985) take 10,917
+cells (98%), reach 75.55 and 76.98 MHz alone against 120, and take 4.12 to
+10.03 cycles per operation, 6.03 for receives of one source and 10.03 for
+any-source receives. The runs are recorded in runs/bucket_side_fit.rst.
 
-====================  ==============================  =======================  =========
-Store                 Cells alone                     Design                   Fill
-====================  ==============================  =======================  =========
-``bucket_unit``       7,162 a store                   66,540                   79%
-``list_store``        10,917 a store                  81,570                   98%
-``pass_side``         26,994 with its eight lanes     145,900                  174%
-``bucket_side``       2,270 a lane, 32 lanes          more than 110,500        over 132%
-====================  ==============================  =======================  =========
+The cells that the device would need with each store are given in the
+following table, from the whole design with the serial store (66,540 logic
+cells, commit cafb75d), so 37,900 for the rest of the design.
 
-Only the serial store fits, and the whole design did not finish routing at
-80% of the logic cells (K15). It is the default. The engine rate cases of
-each store are recorded in runs/bucket_side_fit.rst.
+==================================  ==============================  =======================  =========
+Store                               Cells alone                     Design                   Fill
+==================================  ==============================  =======================  =========
+``bucket_unit``                     7,162 a store                   66,540                   79%
+``list_store``                      10,917 a store                  81,570                   98%
+``pass_side``                       26,994 with its eight lanes     145,900                  174%
+``bucket_side``                     2,270 a lane, 32 lanes          more than 110,500        over 132%
+``bucket_store``, see Bucket store  |TBD-run|                       |TBD-run|                |TBD-run|
+==================================  ==============================  =======================  =========
+
+Only the serial store fitted, and the whole design did not finish routing
+with it at 80% of the logic cells (K15). ``bucket_store`` takes its place.
 
 Walk and oldest tree
 --------------------
@@ -2567,13 +1797,9 @@ Sequencing rules
 
 The following rules were fixed when the engine was modelled (Model checking),
 and each is checked by ``make model`` unless its statement says otherwise. E1
-to E6 hold for the engine as built. E8 to E19 are the rules of the overlapped
-bucket side, in which receives walk per-bank lanes while earlier operations
-resolve. They were fixed by the model of that pipeline before its RTL is
-written. Where a rule binds the lane (``match_lane``), it says so, and the
-lane must meet it before ``engine`` instantiates it. The engine as built
-still makes every bucket-store access in operation order, one at a time
-(Posted side and bucket side).
+to E6 hold for the engine as built. The engine as built still makes every
+bucket-store access in operation order, one at a time (Posted side and
+bucket side).
 
 .. list-table::
    :header-rows: 1
@@ -2612,179 +1838,8 @@ still makes every bucket-store access in operation order, one at a time
        at a time, because the first overlapped design let a later walk read a
        slot that an earlier receive had freed and an insert had reused. That
        order costs 11 to 27 cycles per receive against the budget of six.
-       E8 to E19 replace it.
-   * - E8
-     - A lane has a pass unit and an update unit. Inserts and removals are
-       queued ahead of every walk or resume that has not started, keep their
-       order among themselves, and start one after another. An update that
-       needs no bank read runs beside a running pass and uses only the write
-       port. These are an insert, whose old tail word comes from the tail
-       image, and a removal whose predecessor word is the window entry or the
-       word that the lane wrote last. An update that reads the bank (a
-       predecessor read or a window refill) waits until the running pass has
-       ended. A pass starts only when no update is queued at the lane or in
-       progress, so every removal queued before it is in the bank that it
-       reads. A running pass can read words that later updates have
-       rewritten. It then skips an entry removed after its marker, which the
-       claim mask drops anyway (E12), or reaches an entry inserted after its
-       marker, which ends the key at the horizon (E9). The model found no
-       case that needs the pass to see the older words. The lane must
-       forward a word still in its write stages to a read of the same slot,
-       and must never read and write one bank address in the same cycle. The
-       model holds no write stages, so this forwarding is not checked there.
-   * - E9
-     - Inserts and removals are numbered per lane, in the order in which the
-       engine queues them there, in ``SEQ_BITS`` = 8 bits compared modulo
-       256. A lane that starts a walk takes up to K walks from the head of
-       its walk queue into one pass. A resume is a pass of its own. When a new
-       pass starts, each key records its marker in that lane (the number of
-       the last update that the lane has applied) and its horizon, which is
-       the stamp of the lane's tail entry at that moment, or none when the
-       bucket is empty. An update after the marker is one whose number is
-       greater. An entry newer than the horizon, or any entry when there is
-       none, ends the key without a compare. The lane takes the horizon from
-       its own tail image and returns it in its records, and a RESUME carries
-       it back. A horizon taken when the walk is sent misses an insert that
-       overtakes the walk (design review OR-2), and the model then posts a
-       receive that a stored header satisfies (overlap_horizon).
-   * - E10
-     - A new pass compares the head window in its first cycle and reads one
-       entry per cycle behind it. The engine gives every key its own match
-       limit and spare depth with the walk. Let c be the number of receives
-       among the 2K - 1 sent just before it that are still unresolved and
-       overlap it, which means that some header satisfies both. The key then
-       reports at most min(c + 1, M) matches and compares at most min(c, S)
-       entries behind its first match, so a key that overlaps no receive in
-       flight stops at its first match. A key reports its first match and
-       every match within its spare depth, and it stops at its match limit,
-       at the end of its spare depth, at the tail, at the horizon or at its
-       bound (E11). A match record carries the slot, stamp, predecessor slot
-       and successor slot of the entry as read and a flag that the entry was
-       the tail. The end is reported with its reason and the stamp of the
-       entry where the key stopped. The lane must add the successor slot (9
-       bits) and the tail flag to its records and take the match limit and
-       spare depth of each key from the request.
-   * - E11
-     - The bound of an any-source receive is the oldest first match that its
-       lanes have reported. It stops only the search for a first match, so
-       the lane must not apply it to a key that already has a match, and
-       that key still reports its spares. A lane applies a bound only to a
-       pass that was running when the bound was presented, at most four
-       cycles later. The model checks delays of two, three and four cycles, and
-       at four no key meets its bound. When the
-       receive resumes, reports taken by earlier receives are dropped, the
-       bound restarts from the receive's current choice, or is cleared when
-       there is none, and the RESUME request carries it. With the bound kept,
-       the model found the resumed lane stopping at once and the receive
-       resuming for ever.
-   * - E12
-     - A reported match is no candidate when the relink log holds a removal
-       of its slot in that lane after the receive's marker in that lane (the
-       claim mask).
-   * - E13
-     - A header retired as HDR_STORED stays in the waiting list with its slot
-       and stamp (a recent insert) until its insert has been applied and no
-       unresolved receive has a marker before the insert in that lane. It is
-       a candidate of every receive of its lane whose marker precedes the
-       insert, until one receive takes it and marks it taken. An append is
-       offered only to waiting headers that have not retired. Recent inserts
-       count against the waiting list, and P stops at a full list.
-   * - E14
-     - A receive resolves at its turn, once every lane of it has reported.
-       Its choice is the oldest candidate, and it is final when every lane
-       either offers an untaken report, or ended at its tail or horizon, or
-       stopped at an entry newer than the choice. Otherwise each other lane
-       resumes after the last match that it reported, or from the head when
-       it reported none, with the receive's marker and horizon in that lane.
-       The entry of an end record is never a resume point, because a key
-       that ends at its horizon or bound has not compared it. The lane must
-       accept a RESUME that starts at the head and compares the window. A
-       receive with no candidate whose lanes all ended at the tail or horizon
-       is appended (E4). A receive counts as resolved once it is matched or
-       handed to P for its append.
-   * - E15
-     - Every insert and removal enters the relink log when it is queued. An
-       insert records as its predecessor the tail left by the updates queued
-       at its lane. A removal starts from the predecessor and successor of
-       the report, or of the insert's log entry when it takes a recent
-       insert, and then applies every later log entry of the lane in number
-       order: a removal of the predecessor gives that entry's predecessor, a
-       removal of the successor gives that entry's successor, and an insert
-       behind the removed entry gives the successor that it lacked. An entry
-       leaves the log once it has been applied and no unresolved receive has
-       a marker before it in that lane.
-   * - E16
-     - A removed slot keeps its word and returns to its free chain, last in
-       first out, once the removal has been applied and no unresolved receive
-       has a marker before the removal in that lane. Slots waiting for
-       release count as used when P reserves a slot. After a failed
-       reservation P visits the operation again only when every earlier
-       operation has retired, every lane has applied its queued updates and
-       every slot that they free has been released. B checks the bank and the
-       stamp room for that operation only at the same point. No later receive
-       has been sent by then, so every held slot is released, and no header
-       is handed back while a slot that it could use waits for release. The
-       release and this wait are model-checked, the wait in the fallback run
-       at a full bucket (overlap_fallback).
-   * - E17
-     - At most 2K receives are counted against a lane. A receive counts in
-       every lane that it walks from the cycle its walk is sent until it
-       resolves, and in the lane of its removal until that removal is queued
-       there. B sends walks in operation order and stops at a receive whose
-       lane is full. A key therefore meets at most 2K - 1 claims, which M =
-       2K covers, and the walk queue of a lane needs 2K entries. After the
-       oldest marker still in use there are at most 2K - 1 removals and 16
-       inserts (E13), so the live update numbers of a lane span fewer than
-       the 128 that the comparison of E9 allows. Model-checked at K = 1
-       (overlap_lanes).
-   * - E18
-     - DRAIN and REARM start only when every earlier operation has retired,
-       every lane is idle (both queues empty, no pass or update running) and
-       every slot waiting for release has been released. Model-checked for
-       DRAIN (overlap_drain).
-   * - E19
-     - When the engine fences, each lane applies the updates already queued,
-       in order, and drops its walks and resumes. A removal whose predecessor
-       word is uncorrectable leaves that word unwritten and sends its bucket
-       to the slot scan (Fenced drain recovery). The live flag of a removed
-       slot is cleared in the handle RAM when its receive resolves, so the
-       slot scan never emits a header that was delivered, and every header
-       answered HDR_STORED has its insert queued before the answer, so the
-       drain finds it. Model-checked with one fence per run (overlap_fence).
-       Clearing the live flag at release instead of at resolve also passed
-       there, because the drain waits for every release.
-
-The overlapped bucket side was checked with the parameters in the following
-table. M and S are smaller than in the design so that a key stops short of
-the tail of a three-entry bank, which is where a resume is needed. The design
-figures of W, K, M and S are derived under Rates.
-
-========================================  ================  ==========================
-Parameter                                 Model             Design
-========================================  ================  ==========================
-Head window W                             1                 1
-Keys per pass K                           2                 3
-Match limit M, largest per key            2                 6 (2K)
-Spare depth S, largest per key            1                 5 (2K - 1)
-Claimers c counted per key (E10)          unresolved        unresolved among the
-                                          receives          last 2K - 1 sent
-Banks, one bucket each                    2                 8
-Entries per bank                          3                 512
-Receives counted per lane (E17)           3 per engine      2K = 6
-Operations queued and not resolved        4                 128
-Waiting list, recent inserts included     2                 16
-Requests queued at one lane               4                 2K walks, 16 updates
-Lane cycles per update                    1, 2 with a read  Rates
-Updates beside a running pass             write-only ones   write-only ones
-Horizon                                   tail entry        tail entry
-Update numbers                            operation number  8 bits per lane
-Delay of the bound to the lanes (cycles)  2                 at most 4
-Corrected reads per run                   1                 any
-Operations per run                        5                 unbounded
-Headers stored before the run starts      0 to 3            any
-Communicators                             1                 65,536
-Tags                                      2                 2^31 and any-tag
-========================================  ================  ==========================
+       The overlapped stores built without it did not fit the device and
+       were removed (Choice of bucket store).
 
 Modes, drain and re-arm
 -----------------------
@@ -3008,119 +2063,6 @@ at commit 0d41d17 give 4.12 cycles per operation for a header burst, and
 11.03 for receives matching at the first entry, 22.02 at the third and 27.02
 at the eighth, which miss the budget (Known issues). runs/rates.rst records
 the full-length runs with the four-entry window and with the one-entry window.
-
-Overlapped bucket side
-----------------------
-
-The overlapped bucket side (E8 to E19) is sized by the busiest lane, whose
-read port carries the passes and the update reads. Its write port carries the
-update writes beside a running pass (E8), the resolve takes one receive per
-cycle through its two-stage tree, and P takes one cycle per receive, so
-neither limits a run. The figures use W = 1, K = 3, M = 6 and S = 5, with
-the match limit and spare depth of each key set from its claimers (E10).
-Keys of identical receives meet up to 2K - 1 = 5 claims (E17) and report six
-matches, and keys of distinct receives stop at their first match.
-
-The budget assumes the lane figures given in the following table, in lane
-cycles of the read port added to a pass. The present figures are those of the
-second lane unit (Bucket lanes, commit 2292d6d), measured by its unit
-testbench as steady-state averages over passes of three identical keys.
-
-==============================================  ========================  ===================
-Request                                         Figure assumed            Present lane
-==============================================  ========================  ===================
-Pass ending at bank entry n                     W + n + 3                 W + n + 3
-INSERT                                          0, beside a pass          1.9
-REMOVE, predecessor in the window               0, beside a pass          1.0
-REMOVE, predecessor the word written last       0, beside a pass          1.4
-REMOVE, predecessor read                        2, after the pass         5.7
-REMOVE of the head, with refill                 3, after the pass         4.9
-REMOVE of the head, another one queued behind   0, the later refills      1.8
-==============================================  ========================  ===================
-
-A predecessor word is held when it is the window entry or the word that the
-lane wrote last. A refill reads the new head, which is in the window in the
-third cycle after the read. A removal whose predecessor is that new head
-waits for it and then takes one cycle to write. In a run of identical
-receives every removal of a pass relinks the same predecessor after the
-corrections of E15 (entry 7 for matches at entry 8), which is the word that
-the lane wrote last, so no predecessor is read after the first removal of
-the run.
-
-The arithmetic for the rate cases is given in the following table, per run
-of receives that share passes of three keys. A pass reads the bank from entry
-2 to the entry at which its last key ends, and it still holds the entries of
-the previous pass, whose receives resolve after it has started.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 22 16 16 16
-
-   * - Case
-     - Pass (cycles per three receives)
-     - Update reads (cycles per three receives)
-     - Lane cycles per receive
-     - Resolve cycles per receive
-   * - Match at entry 1, specific or any-source (first_entry)
-     - 1 + 5 + 3 = 9, six matches at entries 1 to 6
-     - 3, three head removals
-     - 4.00
-     - 1
-   * - Match at entry 3, specific or any-source (third_entry)
-     - 1 + 7 + 3 = 11
-     - 0, predecessor entry 2 last written
-     - 3.67
-     - 1
-   * - Match at entry 8, specific or any-source (eighth_entry, anysource_eighth)
-     - 1 + 12 + 3 = 16
-     - 0, predecessor entry 7 last written
-     - 5.33
-     - 1
-   * - Any-source heads behind older non-matching heads (anysource_heads)
-     - 1 + 7 + 3 = 11 in every lane, keys end at their bound, which is
-       taken as eight cycles after the pass starts
-     - 3 per eight receives in each lane, one head removal
-     - 4.04
-     - 1
-   * - Distinct keys taken in order (distinct_keys)
-     - 1 + 5 + 3 = 9, first matches at entries 4 to 6
-     - 3, three head removals
-     - 4.00
-     - 1
-   * - Distinct keys in swapped pairs (distinct_keys)
-     - 10 and 9 in turn
-     - 4 and 7 in turn, head removals and a write behind each refill
-     - 5.00
-     - 1
-   * - RECEIVE at entry 1 alternating with a HEADER stored (alternating)
-     - 1 + 0 + 3 = 4 per receive, 1 + 5 + 3 = 9 when five claimers overlap
-     - 3 per receive, insert beside the pass
-     - 3.50 per operation, 6.00 with five claimers
-     - 1
-   * - HEADER stored (header_stored)
-     - none
-     - 0, two writes per insert on the write port
-     - 0 (write port 2)
-     - 1
-   * - HEADER that hits a posted receive (header_burst)
-     - none
-     - none
-     - 0 (P 4.12 measured on the engine as built)
-     - 1
-
-Every case holds six cycles per operation by this arithmetic. The
-alternating case reaches six exactly when five receives that overlap are
-unresolved at once, and otherwise the matches at entry 8 leave the least
-room (5.33). That figure depends on the removal taking its predecessor from
-the word written last. With a predecessor read for every removal the same
-run gives (16 + 3 x 2) / 3 = 7.33. K = 2 (M = 4, S = 3) gives
-(1 + 10 + 3) / 2 = 7.00 even without any read, and K = 4 (M = 8, S = 7)
-gives (1 + 14 + 3) / 4 = 4.50 for a fourth key in every lane. The engine
-built with the lanes (``BUCKET_SIDE`` = 1) gives 4.12 to 8.59 cycles per
-operation in the rate cases (Resolve stage, Measured rates), where the lane
-costs of K27 stand against the figures assumed here. The second lane at K = 3 takes 2,270 logic cells (Bucket lanes), so
-32 lanes take about 72,600 of the 83,640 of the device before the rest of
-the design (Known issues, K26).
 
 Latency
 =======
@@ -3674,8 +2616,9 @@ Known issues
 ============
 
 Missed targets, failing tests and parts not yet built are listed in the
-following table, each with its reason. The number of an issue that has been
-closed is not reused.
+following table, each with its reason. An issue closed because its part left
+the product keeps a row marked closed, and the number of a closed issue is not
+reused.
 
 .. list-table::
    :header-rows: 1
@@ -3727,9 +2670,7 @@ closed is not reused.
      - The combined model did not finish within five minutes at any size.
    * - K6
      - The engine model leaves out drain, re-arm, arrival stamps, ECC and
-       fencing. The model of the overlapped bucket side also leaves out
-       fallback, drain, stamp and sequence wrap and any-tag, and runs five
-       operations with M = 2 and S = 1 (Model checking).
+       fencing (Model checking).
      - Kept out to stay within five minutes. These paths are covered by
        engine tests only.
    * - K7
@@ -3784,12 +2725,12 @@ closed is not reused.
        run through the serial bucket store and the engine's result logic, 12
        cells with about 80% routing, and the tx_clk path is the transmit
        FIFO read that commit 3feabe1 restructures. Units alone at 120 MHz:
-       the second lane reaches 124.67 to 128.17 MHz and the posted store
-       125.13 to 127.57 MHz (seeds 1 to 3, 93.31 MHz before its search
-       pipeline), the link core 162.42 MHz. Routing takes about two
-       and a half hours a seed at 71% logic fill, and the lane words and the
-       write word of the serial bucket store take about 15% of the placed
-       wire (flow/wire_by_unit.py). Router2 did not converge.
+       the posted store reaches 125.13 to 127.57 MHz (seeds 1 to 3, 93.31
+       MHz before its search pipeline), the link core 162.42 MHz. Routing
+       takes about two and a half hours a seed at 71% logic fill, and the
+       lane words and the write word of the serial bucket store take about
+       15% of the placed wire (flow/wire_by_unit.py). Router2 did not
+       converge.
    * - K16
      - An any-source match found in the head windows takes 22.75 cycles per
        operation when older heads in other buckets do not match
@@ -3845,69 +2786,17 @@ closed is not reused.
        (Posted side and bucket side), whose insert takes five of its own
        cycles plus issue and answer.
    * - K25
-     - The overlapped bucket side (rules E8 to E19) is built as
-       ``bucket_side`` with eight second-version lanes and is selected by
-       ``BUCKET_SIDE`` = 1, but it is not the default, has not been
-       synthesized or placed, and does not fit the device (K26). With it the
-       engine suite (``BUCKET_SIDE=1 tb/run_engine_tests.sh short``, commit
-       04b842d) passes 66 runs, the OR-2 to OR-10 cases included, and fails
-       the ECC cases of K35, one Icarus run (K37) and the rate misses below,
-       while third_entry, alternating and header_stored, listed misses of
-       the serial store, pass. The rate cases give 4.12 to 8.59 cycles per operation, of
-       which first_entry (7.72), eighth_entry (6.12 in one segment),
-       anysource_heads (8.59), anysource_eighth (6.68) and distinct_keys
-       (7.63) miss six (Resolve stage, Measured rates). The default build
-       keeps the serial ``bucket_unit``, so K2, K16, K19, K22 and K24 stand.
-     - The lanes cost read-port cycles for updates that the rate
-       arithmetic takes as free (K27), and a head removal is followed by a
-       refill read before the next pass. The receive table, the relink log
-       and the decision of ``bucket_side`` are flip-flop arrays searched by
-       loops in combinational logic, with two copies of the decision, and
-       are not expected to fit or to meet timing as written. A stand-alone
-       synthesis of ``bucket_side`` (Yosys synth_ecp5, commit 04b842d) spent
-       about ten minutes in resource sharing and was still mapping those
-       arrays to flip-flops after 24 minutes, when it was stopped. Lint with
-       ``BUCKET_SIDE`` = 1 reports 23 width and unused-bit warnings in
-       ``bucket_side`` (``make lint`` covers the default build only). Its
-       handle RAM holds the header's source as well (44 bits), which needs 10
-       EBR per engine instead of 6, 202 of the 208 blocks for the device.
+     - The overlapped bucket side (``bucket_side``, rules E8 to E19) left the
+       product, and its figures are in Choice of bucket store.
+     - Closed.
    * - K26
-     - One ``match_lane`` of the second version takes 2,270 logic cells at
-       K = 3 (1,618 LUT4, 91 CCU2C, 68 DPR16X4, 2,026 FF, 3 DP16KD; commit
-       2292d6d, flow/ooc.sh), against 2,953 for the first version. 32 lanes
-       need about 72,600 of the device's 83,640 logic cells and about 64,800
-       flip-flops before the rest of the design, which takes about 36,000
-       logic cells without the serial bucket store (commit 2b7b01a: 66,561
-       in all, of which the four bucket stores take about 30,400). The
-       overlapped bucket side as specified therefore does not fit the
-       device.
-     - Three attempts at 900 cells a lane reached 2,711 (one-key requests,
-       queues in distributed RAM, shared compares), 2,254 (explicit update
-       decode, queue read in place, drain from the check stage) and 2,227
-       (cheaper correction, tail image from the write stage), and timing
-       fixes brought it to 2,270. The rest is the queues (408 cells, a walk
-       request of 155 bits of which 74 are bound and resume fields), the
-       decoder (about 245), the bound checks and their multiplexers (about
-       205), the key compares (about 180) and the encoder with the relink
-       check bits (about 150). Fewer lanes than banks, or keys held outside
-       the lanes, would change the architecture and need the review of the
-       rules again. The batched passes (K38) and the head lists (K39) were
-       built as two such changes, and neither fits (Choice of bucket store).
+     - The lane of the overlapped bucket side (``match_lane``) left the product
+       with it, and its figures are in Choice of bucket store.
+     - Closed.
    * - K27
-     - A pass that ends at bank entry n takes W + n + 3 cycles of the second
-       lane, as assumed, but updates cost read-port cycles that the rate
-       arithmetic takes as zero: an INSERT beside a pass 1.9 cycles per
-       pass, a REMOVE with its predecessor in the window 1.0, a REMOVE of
-       the word written last 1.4, a predecessor read 5.7 against 2, a head
-       refill 4.9 against 3, and an INSERT followed by a REMOVE of the new
-       tail 8.55 (Rates, Overlapped bucket side; tb_match_lane, commit
-       2292d6d).
-     - An update read passes the bank output, the decoder and the check
-       stage before its write, rule E8 starts a pass only with no update
-       queued or in progress, the update decode is registered for timing,
-       and writes beside a pass go one at a time. The lane waits for the
-       first write stage to empty instead of forwarding from it, which E8
-       asks for.
+     - The update costs of ``match_lane`` went with the lane, which left the
+       product (Choice of bucket store).
+     - Closed.
    * - K28
      - The link PHYs placed alone (flow/run_ooc.sh unit ``ooc_link_phy``)
        miss the 200 MHz aimed at for ``rx_clk``: 175.28, 187.20 and 186.05
@@ -3939,23 +2828,10 @@ closed is not reused.
        and the header was lost, and pass after it. The testbench does not
        check where bad results fall in the drain.
    * - K31
-     - E16 to E19, the lane count of E17 (at K = 1), the wrap of the update
-       numbers (modulo 8) and bound delays of three and four cycles are
-       model-checked, each in a run of its own, with one DRAIN or one fence
-       per run and fallback only at a full bucket; at a delay of four no key
-       meets its bound. Forwarding from the write stages, a drain in
-       fallback or after a fence, the re-arm and the stamp room are not
-       model-checked, and the groups were never run together. The
-       overlap_horizon counterexample and design review OR-2 to OR-10 have
-       engine cases, which pass on the serial engine and there check only
-       order and content. No case covers the stamp room of OR-8, a bound
-       landing on a resume (OR-5), a removal that meets a double-bit error
-       in its predecessor (OR-10), the successor and tail flag of the lane's
-       records (OR-3), or the new model counterexamples.
-     - Each group alone takes 2.1 to 2.8 million states, up to 259 s on two
-       threads, close to the five-minute limit of a model run. The engine
-       cases can show an overlap only once the resolve stage is in the
-       engine.
+     - Rules E8 to E19 and their model left the product with the overlapped
+       bucket side (Choice of bucket store), and the engine cases of OR-2 to
+       OR-10 stay as cases of the matching rules.
+     - Closed.
    * - K33
      - The QSPI pin paths exceeded the allocation of the interface budget on
        every routed seed of commit 8d045d3: 2.02 to 2.23 ns from the pins to
@@ -3971,95 +2847,27 @@ closed is not reused.
        67 ns after CS_N rises (interface document, QSPI), and no test
        covers that release.
    * - K34
-     - The unit testbench of the second lane (tb_match_lane, K = 3, W = 1)
-       fails three of its 20 groups (commit 2292d6d, listed miss). In ecc
-       single and ecc double a relink also rewrites stamp bit 0, and a
-       corrected predecessor word is written back clean, where Errors and
-       Updates say that a relink writes only the next link and check field
-       and that a corrected predecessor is not written back. Pass timing
-       fails on the update costs of K27.
-     - The lane builds the relink word from held copies and writes the
-       whole word. Which INSERT write counts as the word written last, the
-       ECC pulses of a restart read that fails after its write-back, and
-       the refill that is skipped when another head removal is queued are
-       not stated in the specification, and the testbench takes one reading
-       of each.
+     - The unit testbench of ``match_lane`` was removed with the lane, which
+       left the product (Choice of bucket store).
+     - Closed.
    * - K35
-     - With ``BUCKET_SIDE`` = 1 four engine ECC cases fail (commit 04b842d):
-       engine_ecc_single counts one corrected error where two are expected,
-       engine_ecc_fence_middle posts a receive that must be handed back, and
-       engine_ecc_fence_store and engine_ecc_fence_removal (OR-10) hand back
-       a receive after REARM that must match, the latter after counts at
-       rest that differ from its record.
-     - The lane applies an armed fault only to a whole-word write, so the
-       fault lands on an insert's new entry instead of the predecessor
-       relink, and the next insert rewrites that word clean from the tail
-       image. The lane's bad flag of its window survives a CLEAR, so the
-       first walk after a re-arm ends with ERROR.
+     - The ECC misses of the overlapped bucket side went with the store, which
+       left the product (Choice of bucket store).
+     - Closed.
    * - K36
-     - Rules E13, E16 and E19 are built in part in ``bucket_side``. Recent
-       inserts are kept in the relink log and marked when taken, but they do
-       not count against P's waiting list, because ``posted_unit`` does not
-       take ``recent_count``. Instead of P's wait of E16, the free count shown
-       to P includes slots waiting for release while P has caught up with B.
-       The live flag is cleared at release rather than at resolve, and on a
-       fence the lanes still run their queued walks, whose records are
-       ignored.
-     - ``posted_unit`` has no port for the count yet, and the lane has no
-       request that drops its queued walks. The model passed with the live
-       flag cleared at release (K31), and the other two departures are not
-       model-checked.
+     - The rules that ``bucket_side`` built in part went with it, and the store
+       left the product (Choice of bucket store).
+     - Closed.
    * - K37
-     - With ``BUCKET_SIDE`` = 1 the case engine_same_side_claims stops under
-       Icarus: the HDR_STORED result of operation 5 never leaves and the run
-       times out (commit 04b842d). The same case passes under Verilator, and
-       under Icarus with the serial store.
-     - Not examined. A register of ``bucket_side`` or of the lane that
-       starts unknown and is read before it is written would behave this
-       way in a four-state simulation only.
+     - The Icarus stop of engine_same_side_claims with the overlapped bucket
+       side went with the store, which left the product (Choice of bucket
+       store).
+     - Closed.
    * - K38
-     - The batched-pass bucket side (``BUCKET_SIDE`` = 2, Batched passes)
-       does not fit the device, and it is not the default. One
-       ``pass_lane`` takes 1,566 logic cells (1,270 LUT4, 61 CCU2C, 1,382 FF,
-       29 DPR16X4, 3 DP16KD; 136.07, 127.19 and 130.98 MHz alone, commit
-       c8c684c) against the 800 aimed at, and ``pass_side`` with its eight
-       lanes 26,994, of which the central part alone is 10,838 LUT4 against
-       2,600 cells aimed at. It has not been placed as a whole. With it the
-       engine rate cases third_entry, eighth_entry and anysource_eighth stay
-       above six cycles per operation (runs/bucket_side_fit.rst), and
-       the engine cases engine_ecc_single, engine_ecc_fence_middle and the
-       three engine_ecc_own_word cases fail (engine suite with
-       ``BUCKET_SIDE`` = 2, commit dc38985: 75 runs pass).
-       The unit testbench tb_pass_lane fails four of its 24 groups (listed
-       miss): a relink keeps an armed fault only at bits 0, 8, 36 and 44,
-       a head read after an insert into an empty bucket raises an extra ECC
-       pulse, and a READ right after a head removal and an insert returns
-       the old tail word. The counterexamples of its model are not engine
-       cases, and OR-15 (a reservation retried before a removal is written)
-       is neither modelled nor tested.
-     - The lane's cells go to the decoder with inline correction (281),
-       four key compares (214), the taken marks (181), the record store
-       (255 with its write ports), the write data (174) and four bound
-       compares (112). Two attempts took it from 1,756 cells. The central
-       part keeps its tables in registers indexed in one sequencing block.
-       A pass waits for the pass before the one in hand to close, the lane
-       takes 11 cycles from PASS to its first record, and removals at the
-       turns hold the lane's command port, which delays the marks. The ECC
-       misses come from the lane's fault placement, as in K35, and
-       ``pass_side`` does not keep a header whose own words fail the check
-       (Fenced drain recovery).
+     - The batched-pass bucket side (``pass_side`` with ``pass_lane``) left the
+       product, and its figures are in Choice of bucket store.
+     - Closed.
    * - K39
-     - The head-list store (``BUCKET_SIDE`` = 3, Head lists) does not fit
-       the device and misses its clock alone: 10,917 logic cells (9,483
-       LUT4, 325 CCU2C, 6,871 FF, 109 DPR16X4, 30 DP16KD) against 7,162
-       for ``bucket_unit``, and 75.55 and 76.98 MHz on seeds 1 and 2
-       against 120 (``bucket_unit``: 96.45 and 92.22 MHz by the same
-       script, commit 9931a0e). With it any-source receives take 10.03
-       cycles per operation, and receives from one source 6.03 at entries 1,
-       3 and 8. It has no unit testbench.
-     - The fingerprint compares of the 80 list entries take about 1,100
-       LUT4, the order matrix and the first candidate of each list about
-       900, the tree inputs about 500. The worst paths run from the
-       candidate registers through the first-candidate logic and the entry
-       RAM to a bank read address, 11 and 12 LUT levels. An any-source
-       receive adds the oldest tree (3 cycles) and a command round trip.
+     - The head-list store (``list_store``) left the product, and its figures
+       are in Choice of bucket store.
+     - Closed.
