@@ -226,18 +226,17 @@ place and route records are kept in runs/.
        neither reaches M matches, so the pass reads all 39 entries.
      - high
      - Spare matches are looked for only within the spare depth S behind a
-       key's first match, and a receive whose matches are all taken resumes
-       (rules E10 and E14).
+       key's first match, and a receive whose matches are all taken
+       resumes.
      - engine_distinct_keys_pass.txt, engine_rate_distinct_keys.txt (listed
-       miss K22 while the bucket side is serial), model run ``overlap``
+       miss K22)
    * - DR-15
      - In a run of tag-5 receives over seven tag-9 entries, a removal waits
        behind two later passes, which then report the entry it removes, and
        six receives take about 50 cycles against 36.
      - high
-     - Inserts and removals overtake walks that have not started (rule E8).
-     - engine_identical_run.txt, model_ovl_overtake.txt, model variant
-       ``overlap_overtake``
+     - Inserts and removals overtake walks that have not started.
+     - engine_identical_run.txt, model_ovl_overtake.txt
    * - DR-16
      - Bucket A, B, C, D. R1 takes B and R2 takes C in one pass. R2's
        removal is formed before R1's is applied, relinks B instead of A, and
@@ -245,9 +244,9 @@ place and route records are kept in runs/.
      - high
      - Inserts and removals enter the relink log when queued, and log
        entries and deferred slots stay until every removal queued before
-       them is applied (rules E15 and E16).
+       them is applied.
      - engine_adjacent_removals.txt, model_ovl_log_adjacent.txt,
-       model_ovl_log_successor.txt, model variant ``overlap_log``
+       model_ovl_log_successor.txt
    * - DR-17
      - 64 posted receives, head in lane 3. Headers hitting positions 63 and
        62 arrive back to back, and the second waits for the first one's
@@ -263,16 +262,15 @@ place and route records are kept in runs/.
        and R3 can take it again.
      - medium
      - A recent insert that is taken is marked claimed, and an append is
-       offered only to waiting headers that have not retired (rule E13).
-     - engine_recent_insert_once.txt, model_ovl_claimed_mark.txt, model
-       variant ``overlap_claimed``
+       offered only to waiting headers that have not retired.
+     - engine_recent_insert_once.txt, model_ovl_claimed_mark.txt
 
 DR-14 to DR-18 were found when the plan was revised for the overlapped bucket
-side. Their engine cases pass on the engine as built, whose bucket side is
-serial, so they check order and content only. The rules that fix them hold in
-the model of the overlapped bucket side (Model checking in the
-specification), and the lane RTL that applies them is not yet part of the
-engine (Known issues).
+side, and their fixes were rules of that side. It was built, measured and
+removed because it does not fit the device (specification, Choice of bucket
+store). The engine as built makes every bucket-store access in operation
+order, one at a time, as for DR-1 to DR-3, so these cases cannot arise there.
+Their engine cases stay and check order and content.
 
 The long runs are recorded in runs/rates.rst.
 
@@ -281,7 +279,9 @@ Cases found by the models
 
 The Murphi models found the cases given in the following table while the
 rules were being fixed. Each is kept as a variant of ``make model`` that must
-reach its failure, and each engine case is also an engine test.
+reach its failure, except overlap_horizon, whose model was removed with the
+overlapped bucket side (specification, Choice of bucket store). Each engine
+case is also an engine test.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,7 @@ reach its failure, and each engine case is also an engine test.
        R3 takes H1, H2 is no recent insert for R4, and R4 is posted while H2
        satisfies it.
      - The horizon is the stamp of the lane's tail when the pass starts
-       (rule E9, OR-2).
+       (OR-2).
      - model_ovl_horizon.txt, engine_horizon_overtake.txt
 
 The FPGA applies L2 and L3, with a run of 64 TS1 before a return to TS1
@@ -372,9 +372,11 @@ Review of the overlapped bucket side
 ====================================
 
 The overlapped bucket side was read against the requirements and the
-architecture plan in the form in which it is written down: rules E8 to E16
-with their parameter table (Sequencing rules), the description of the
-overlapped model (Model checking) and the Bucket lanes section. Concrete
+architecture plan in the form in which it was written down: rules E8 to E16
+with their parameter table, the description of its model and the section on
+its lanes. The store, its rules and its model were later removed, because 32
+lanes do not fit the device (specification, Choice of bucket store). The
+rule numbers below are those of the specification of commit dc38985. Concrete
 cases were worked through these rules by hand, and the rate budget, the claim
 bound and the depths of the lane queues, the relink log and the waiting list
 were recomputed by arithmetic. No RTL or model file was read, and nothing was
@@ -400,7 +402,7 @@ The faults found are given in the following table.
        cycles, so the lane spends 15 cycles per two receives, 7.5 per receive
        against six. The plan's Rate budget counts read cycles only and lets
        writes overlap later passes, which E8 forbids. With the cycle counts of
-       Bucket lanes (pass W + n + 3, removal behind the window 6, head removal
+       the lane (pass W + n + 3, removal behind the window 6, head removal
        with refill 5) the same run takes 13 cycles per receive, and a run that
        matches in the window takes (7 + 2 x 5) / 2 = 8.5. At K = 3 the third
        key needs six reports (S = 5) to outlast 2K - 1 = 5 claims, and E8's
@@ -413,12 +415,11 @@ The faults found are given in the following table.
        busiest lane needs 5.33 cycles per receive at entry 8, 6.00 per
        operation for receives alternating with stored headers when five
        overlapping receives are in flight, and at most 5.00 in the other rate
-       cases (Rates, Overlapped bucket side). The lane must
-       reach the figures assumed there, and 32 lanes at K = 3 do not fit the
-       device (specification, Known issues).
-     - Rates arithmetic only. Model run ``overlap`` checks order with updates
-       beside a pass, not the rate. engine_rate_*.txt once the engine uses
-       the lanes (specification, Known issues).
+       cases. 32 lanes at K = 3 do not fit the device (specification, Choice
+       of bucket store).
+     - Rate arithmetic only. With the lanes the engine rate cases gave 4.12
+       to 8.59 cycles per operation (specification, Choice of bucket
+       store).
    * - OR-2
      - R0 walks deep in bucket 5. Header H1 misses the posted store, and R2
        (same source and tag, bucket 3) is visited by P, so its WALK is sent
@@ -433,24 +434,22 @@ The faults found are given in the following table.
      - high
      - The lane takes the horizon from its own tail entry when a pass
        starts, returns it in its records, and a RESUME carries it back (E9).
-     - engine_horizon_overtake.txt, model_ovl_horizon.txt, model variant
-       ``overlap_horizon``
+     - engine_horizon_overtake.txt, model_ovl_horizon.txt
    * - OR-3
      - Bucket 3 holds A, X (tag 5), B, C, D and E. Receive R (tag 5) reports
        X with predecessor A, compares B, C and D as spares without a match
        and ends at D with SPARE. The lane sends records for X and D only. E10
        adds X's successor to every match record because the relink of E15
        starts from it, and the lane's REMOVE needs it in ``req_next``, but
-       the record of Bucket lanes has no successor field. The engine has no
-       value for B.
+       the lane's record has no successor field. The engine has no value for
+       B.
      - high
      - Match records carry the successor slot and a tail flag, and the lane
        must add both (E10).
      - engine_spare_successor.txt (relink from the reported successor, and
-       from an insert behind a removed tail), model run ``overlap``. The
-       successor and tail flag in the lane's records are lane outputs that
-       no engine case sees on their own, and their check in tb_match_lane is
-       to be written.
+       from an insert behind a removed tail). The successor and tail flag in
+       the lane's records are lane outputs that no engine case sees on their
+       own.
    * - OR-4
      - Any-source receive R1 (tag 5). Bucket 5 holds X (tag 5, stamp 40),
        which an earlier receive R0 takes after R1's passes have started.
@@ -467,8 +466,7 @@ The faults found are given in the following table.
      - A lane resumes after the last match that it reported, or from the
        head when it reported none, and never from the entry of an end record.
        The lane must accept a RESUME that starts at the head (E14).
-     - engine_resume_after_bound.txt, model run ``overlap`` and variant
-       ``overlap_resume``
+     - engine_resume_after_bound.txt
    * - OR-5
      - R1 and R2 are identical any-source receives sharing a pass on every
        lane. R0 takes X (stamp 40) in bucket 5 and resolves after their
@@ -490,8 +488,7 @@ The faults found are given in the following table.
      - engine_bound_spares.txt, which sweeps the entry at which the bound
        arrives. A key ended early by the bound costs a resume but gives the
        same results, so the case fails on it only through a resume without
-       end (a time-out). Model variant ``overlap_bound`` at a delay of two
-       cycles. The four-cycle delay and a bound landing on a resume are
+       end (a time-out). The four-cycle delay and a bound landing on a resume are
        timing inside the lane, which no engine case can place on a given
        cycle. They are not modelled and not covered.
    * - OR-6
@@ -592,15 +589,14 @@ The faults found are given in the following table.
        damage depends on timing, and the linear-list model needs one place
        for the fence. It is not covered and not modelled.
 
-The engine cases named in the table were run on the engine as built,
-whose bucket side is serial, and pass there, so on that engine they check
-order and content only. Each drives the interleaving of its row, which
-arises once the bucket side overlaps. Because the timing of the lanes is
-not fixed yet, a case that depends on where a walk stands runs its pattern
-at several depths. With the overlapped bucket side selected
-(``BUCKET_SIDE=1 tb/run_engine_tests.sh short``, commit 04b842d) every case
-of the table passes except engine_ecc_fence_removal (OR-10), which fails
-with the other ECC cases of Known issue K35.
+The engine cases named in the table pass on the engine as built, whose
+bucket side makes one access at a time, so there they check order and
+content only. Each drives the interleaving of its row, which arises only
+when the bucket side overlaps, and a case that depends on where a walk
+stands runs its pattern at several depths. With the overlapped bucket side
+(commit 04b842d) every case of the table passed except
+engine_ecc_fence_removal (OR-10), which failed with three other ECC cases
+because the lane applied an armed fault to the wrong write.
 
 No failing case was found in the log corrections of E15, worked through
 with adjacent removals, resumes that start from removed entries and an insert
@@ -617,7 +613,9 @@ Review of the batched-pass bucket side
 ======================================
 
 The batched-pass bucket side was proposed after the lanes of the overlapped
-side did not fit the device (specification, Known issues K26). A pass
+side did not fit the device. It was built, measured and removed, because it
+does not fit either (specification, Choice of bucket store). The modules and
+model runs named below are those of commit dc38985. A pass
 carries up to four consecutive receives through the lanes that they use, and
 every key is compared with every entry read. A key ends at a match that no
 earlier key of the pass can take (a free match), at its (k + 1)-th match, at
@@ -660,7 +658,7 @@ following table.
        candidate the waiting header that its append will claim, so no
        choice changes at a turn except by a fence.
      - Model run ``pass`` (window choices made at the turn). ``pass_side``
-       takes window headers at the turn only.
+       took window headers at the turn only.
    * - OR-12
      - Three cases of window headers. R0 (lane 7, deep), H1 and R2 (source
        3, tag 5) with no such header stored: R2's pass resolves before H1
@@ -692,7 +690,7 @@ following table.
        the bank nor the drain. DRAIN also does not wait for pending inserts.
      - high
      - At a fence every retired header not yet delivered is inserted, and
-       DRAIN and REARM wait for every insert (as E18 and E19).
+       DRAIN and REARM wait for every insert.
      - Model run ``pass_fence`` (one fence, drain not modelled).
    * - OR-15
      - Bank 3 is full. R1 takes X, and header H2 of bank 3 fails its
@@ -702,7 +700,7 @@ following table.
        stores it.
      - high
      - P's second visit and B's check wait until every removal sent has been
-       written and its slot released (E16).
+       written and its slot released.
      - Not modelled (no capacity limits in the model). Not covered.
    * - OR-16
      - R1's turn sends the removal of X, the close of its pass and the next
@@ -712,8 +710,8 @@ following table.
      - medium
      - A new pass, a close or a release takes effect only after earlier
        writes have reached the bank, or reads forward from every write stage.
-     - Model run ``pass_close_wait``. ``pass_lane`` starts a pass only
-       when its relinks are written.
+     - Model run ``pass_close_wait``. ``pass_lane`` started a pass only
+       when its relinks were written.
    * - OR-17
      - The rate table left out the read-to-decision pipeline (three
        cycles), one command per taken mark, and the reads of taken entries.
@@ -724,8 +722,8 @@ following table.
      - One mark command per record mask, a pass that starts behind taken
        head entries and a resolve of one cycle per key bring SR-6 to about
        6.0, which is still at the limit.
-     - Engine rate cases with ``BUCKET_SIDE`` = 2 (specification, Bucket
-       side alternatives).
+     - Engine rate cases with the batched passes: 4.12 to 7.03 cycles per
+       operation (specification, Choice of bucket store).
    * - OR-18
      - The lane target of 800 logic cells is not reachable. An estimate by
        item gives 1,500 to 2,100 cells: four key compares 240, four bound
@@ -735,14 +733,15 @@ following table.
      - high
      - None within the proposal. Fewer lanes than banks or keys outside the
        lanes change the architecture again.
-     - ``pass_lane`` placed alone: 1,566 logic cells (Known issues, K38).
+     - ``pass_lane`` placed alone: 1,566 logic cells (specification, Choice
+       of bucket store).
    * - OR-19
      - Comparing four keys with up to 16 window headers at the resolve takes
        about 3,800 cells, more than the 2,600 allowed for the central part.
      - medium
      - Compare each window header with every open key once, when it is
        recorded.
-     - ``pass_side`` compares the window headers at the turn, one per
+     - ``pass_side`` compared the window headers at the turn, one per
        cycle.
    * - OR-20
      - At the targets the design takes 66,561 - 30,400 + 4 x (8 x 800 +
@@ -766,6 +765,9 @@ Review of the head-list bucket store
 
 The head-list store was proposed as a serial bucket store, with every
 decision in operation order (E1 to E7 unchanged), whose decisions are short.
+It was built, measured and removed, because it does not fit the device and
+misses its clock (specification, Choice of bucket store). ``list_store`` below
+is the store of commit dc38985.
 Each bucket keeps the slots of its first ten entries in list order with a
 12-bit fingerprint of each entry's match fields and the full fields of its
 head. A receive compares its fingerprint with the list in one cycle and reads
@@ -799,7 +801,7 @@ table.
      - high
      - Every head removal reads the new head's word, and the head compare of
        that bucket waits for it.
-     - ``list_store`` keeps no head fields. Every match is confirmed by a
+     - ``list_store`` kept no head fields. Every match was confirmed by a
        read. engine_hl_removal_positions.txt.
    * - HL-2
      - The list holds A, B and C of A, B, C and E (D = 3). R1 takes B, and
@@ -810,8 +812,8 @@ table.
      - high
      - A pending flag per position moves with the list, and a refill lands
        by slot.
-     - ``list_store`` keeps entries in place with an order matrix and
-       refills by slot. engine_hl_bucket_resize.txt,
+     - ``list_store`` kept entries in place with an order matrix and
+       refilled by slot. engine_hl_bucket_resize.txt,
        engine_hl_removal_bursts.txt.
    * - HL-3
      - As HL-2, but H is inserted while E's refill is pending and sets the
@@ -827,7 +829,7 @@ table.
      - high
      - No relink inside the list, whose links are never read. The tail
        image is needed only behind the list.
-     - ``list_store`` writes no relink inside the list.
+     - ``list_store`` wrote no relink inside the list.
        engine_hl_removal_positions.txt.
    * - HL-5
      - An any-source receive confirms X (stamp 3) and Y (stamp 4) in two
@@ -836,8 +838,8 @@ table.
      - high
      - Every word of the round is checked in its lane, and a flagged word
        restarts the decision through the decoder.
-     - ``list_store`` keeps the stamps of the list, taken from checked
-       words, and confirms only the winner.
+     - ``list_store`` kept the stamps of the list, taken from checked
+       words, and confirmed only the winner.
        engine_hl_anysource_confirm.txt.
    * - HL-6
      - The XOR fold maps tag 0x55 and tag 0x202 to the same four bits, and
@@ -847,8 +849,8 @@ table.
      - high
      - A CRC of degree F per field, and at least 8 bits for the any-source
        fingerprint.
-     - ``list_store`` rotates each chunk before the fold. The rate cases
-       show no false candidate (6.03 cycles). engine_hl_collision_*.txt.
+     - ``list_store`` rotated each chunk before the fold. The rate cases
+       showed no false candidate (6.03 cycles). engine_hl_collision_*.txt.
    * - HL-7
      - With the handle read and the engine's command loop, the estimate
        gives 5.0 to 6.0 cycles per operation for specific-source matches
@@ -857,16 +859,16 @@ table.
      - high
      - Issuing in the answer cycle and a handle RAM per bank help the
        specific-source cases only.
-     - Engine rate cases with ``BUCKET_SIDE`` = 3: 6.03 for one source,
-       10.03 for any-source (Known issues, K39).
+     - Engine rate cases with the head lists: 6.03 for one source, 10.03
+       for any-source (specification, Choice of bucket store).
    * - HL-8
      - Eight head lists of D = 10 and F = 12 synthesize to about 5,900
        LUT4 per engine, so the store takes about 12,000 logic cells per
        engine against today's 7,600, about 84,000 for the device.
      - high
      - None found within the proposal.
-     - ``list_store`` placed alone: 10,917 logic cells (Known issues,
-       K39).
+     - ``list_store`` placed alone: 10,917 logic cells (specification,
+       Choice of bucket store).
 
 
 No fault was found in the decision rules for MPI order at operation level
