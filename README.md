@@ -39,15 +39,15 @@ Full-size runs are make targets outside CI:
 | make seeds | sign-off place and route of the whole design on seeds 1 to 4 side by side (flow/seeds.sh, one nextpnr each; seed 1 is committed), with timing-driven placement, the PLL clock constraints at placement and routing, router1 and no allow-fail, allow-unconstrained or trial setting, whatever the command line gives; flow/check_timing.py reports every clock against its target, hold, every crossing against its bound and the placement and routing time of each seed, and passes when seed 1 and at least one other meet all of them |
 | make pnr | one seed, judged by the same checks; `ALLOW_FAIL=1`, `ROUTER`, `PNR_PLACER`, `PNR_OPTIONS`, `PNR_THREADS`, `PNR_ROUTE_SETTINGS` (nextpnr settings without an option, such as `router2/bbMargin/x=8`) and `PNR_FLOORPLAN` (`ebr`, the default, `ebr-split`, `ebr-center` or `none`) make a trial run, which flow/check_timing.py never passes as sign-off when it relaxes a check |
 | make bitstream | ecppack of the committed seed |
-| make full | the full-size trial run: synthesis, block RAM floorplan, placement for wire length (`--no-tmdriv`), routing with `--timing-allow-fail` and the `FULL_*` router settings of the Makefile, ecppack, a placement picture and the timing checks, which report it as a trial run; it fails while routing does not complete or a clock misses. `TRIAL_WINDOW=<n>` builds a routability probe with n-entry bucket windows instead of the product (not simulated) |
+| make full | the full-size trial run: synthesis, block RAM floorplan, placement for wire length (`--no-tmdriv`), routing with `--timing-allow-fail` and the `FULL_*` router settings of the Makefile, ecppack, a placement picture and the timing checks, which report it as a trial run; it fails while routing does not complete or a clock misses |
 | make pnr-selftest | the checks of make seeds on a small four-clock design (tests/cases/flow_two_clock.v) on four seeds, with faulty variants and damaged results that each must fail (flow/pnr_selftest.sh), a few minutes |
-| make ooc | the bucket store, the engine, the posted store (seeds 1 to 3), the link core, the bucket lane (`match_lane`, seeds 1 to 3), the overlapped bucket side (`bucket_side`) and the engine built with it (flow/ooc_engine_lanes.v) placed and routed alone at 120 MHz, and the two link PHYs on their own pins at 200 MHz; the `bucket_side` and lane-engine entries have not been run |
+| make ooc | the bucket store (`bucket_store`), its lane (`bucket_lane`), the engine and the posted store, each on seeds 1 to 3, and the link core placed and routed alone at 120 MHz, and the two link PHYs on their own pins at 200 MHz; the `bucket_store` and `bucket_lane` entries have not been run |
 | make unit-costs | LUT, FF and EBR totals by unit from a synthesis without flattening (flow/unit_costs.py) |
 | make rates | long engine and top-level runs that report operation rates and latency |
 | make coverage | line coverage of the RTL under all testbenches (Verilator), failing below 90% |
 | make netlist-smoke | the top-level smoke test on the synthesized netlist |
 | make four-state | a short Icarus run that checks control outputs for unknowns after each reset |
-| make model | the three Murphi models (link, engine, overlapped bucket side) and their failing variants |
+| make model | the Murphi models of the link and the engine and their failing variants |
 | make release | all of the above |
 
 `build/` holds every product. Each stage's folder is named by a hash of its inputs' content
@@ -60,23 +60,22 @@ flow/check_timing.py judge (specification, Hold and crossing analysis).
 ## Status
 
 Figures name the commit and run that made them. Runs outside CI are recorded in runs/.
-The synthesized RTL last changed in commit cafb75d (a new result takes the place of an idle flit in the link core's last transmit stage; a receive that meets an uncorrectable word of its own header keeps that header for the drain). Three other bucket stores are built behind the `BUCKET_SIDE` parameter of `engine` and are not the default, because none of them fits the device (specification, Choice of bucket store): the overlapped lanes (1), batched passes (2) and head lists (3).
+The synthesized RTL last changed in commit cafb75d (a new result takes the place of an idle flit in the link core's last transmit stage; a receive that meets an uncorrectable word of its own header keeps that header for the drain). Three faster bucket stores (overlapped lanes, batched passes and head lists) were built, measured and removed, because none of them fits the device (specification, Choice of bucket store).
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met with the serial bucket store, with little room | 53,950 LUT4 (64.5%), 41,106 FF, 184 of 208 DP16KD, 66,540 logic cells (79%) in nextpnr's packing, `make synth pack`, commit cafb75d. With the head lists the design would need about 81,570 logic cells (98%), with batched passes about 145,900 and with the overlapped lanes more than 110,500 (K26, K38, K39; runs/bucket_side_fit.rst) |
+| Fits the device | met with the serial bucket store, with little room | 53,950 LUT4 (64.5%), 41,106 FF, 184 of 208 DP16KD, 66,540 logic cells (79%) in nextpnr's packing, `make synth pack`, commit cafb75d |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
 | Matching order against the linear-list model | met in the runs made | engine suite on commit dc38985: 82 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, overlap_horizon and OR-2 to OR-10, the Murphi traces of both engine models, the head-list cases, the uncorrectable own-word cases, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) 1,305 passed, 0 failed on commit 5d3d4e7; top-level CI selection 89 passed, 0 failed on commit 9931a0e |
 | 600 ns for a hit among 64 posted receives | met | worst 546.0 ns (head in lanes 0 to 3: 524.2, 546.0, 534.5, 539.7 ns), top-level `latency` test with a check of the head lane, commit 5d3d4e7 |
 | 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 545.6 to 570.2 ns after its first bit in all eight cases (63 and 62, 60 and 59, head in lanes 0 to 3), top-level `latency_pair`, commit 5d3d4e7; a third header behind the pair 798.9 to 843.6 ns (uncommitted testbench copy, older RTL, K3) |
-| Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), alternating 10.06, engine suite on commit 2b7b01a, unchanged on dc38985; 20,000-operation replays on commit 1e50cb3 (runs/rates.rst). The stores that come closer do not fit the device: head lists 6.03 for receives of one source and 10.03 for any-source, batched passes 4.12 to 7.03, overlapped lanes 4.12 to 8.59 (runs/bucket_side_fit.rst) |
-| Faster bucket stores in the engine | built, not the default | batched passes (`BUCKET_SIDE=2`, K38): engine suite 75 runs pass, five ECC cases and three rate cases fail, commit dc38985, 26,994 logic cells per engine with its lanes; head lists (`BUCKET_SIDE=3`, K39): engine suite 83 runs pass, commit dc38985, 10,917 logic cells and 75.55 to 76.98 MHz alone. Overlapped lanes (`BUCKET_SIDE=1`): `bucket_side` with eight second-version lanes, commit 04b842d: engine suite with the lanes 66 runs pass (OR-2 to OR-10 included), four ECC cases fail (K35) and one Icarus run stops (K37); rate cases 4.12 to 8.59 cycles per operation, five of nine still above six (K25); not synthesized or placed, and 32 lanes do not fit the device (K26) |
-| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3, sign-off settings (runs/full_pnr_signoff.rst); worst paths from the core reset register (2,819 sinks, split into copies from commit 9a2a087, not routed to the end) and through the serial bucket store and result logic, 12 cells, about 80% routing. Units alone at 120 MHz: second lane 128.17, 126.12 and 124.67 MHz (seeds 1 to 3, commit 2292d6d, met), posted store 127.57, 125.13 and 126.71 MHz (seeds 1 to 3, commit 2b7b01a, met; 93.31 MHz before), link core 162.42 MHz |
+| Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), alternating 10.06, engine suite on commit 2b7b01a, unchanged on dc38985; 20,000-operation replays on commit 1e50cb3 (runs/rates.rst) |
+| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3, sign-off settings (runs/full_pnr_signoff.rst); worst paths from the core reset register (2,819 sinks, split into copies from commit 9a2a087, not routed to the end) and through the serial bucket store and result logic, 12 cells, about 80% routing. Units alone at 120 MHz: posted store 127.57, 125.13 and 126.71 MHz (seeds 1 to 3, commit 2b7b01a, met; 93.31 MHz before), link core 162.42 MHz |
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52, 171.88, 172.56 and 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 175.28 to 187.20 MHz (K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 140.73, 141.90, 141.40 and 139.31 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the tx_clk path is the FIFO read that commit 3feabe1 restructures (the PHYs alone then reach 223.11 to 239.98 MHz), not yet routed in the full design |
 | Whole design, four seeds with sign-off settings, hold and crossings checked | not met | `make seeds` settings on four seeds (runs/full_pnr_signoff.rst): the netlist of commit 8d045d3 routed on seeds 1 to 4 in 8,442 to 8,662 s and packed by ecppack; no seed meets core_clk and tx_clk; hold met on every seed (worst slack 0.347 ns, project analysis, K23); every crossing within its bound except X7 (fixed in commit 2a9b869, not routed) and the QSPI pins X12 (K33). The RTL of commit 60baa13 (run C, four seeds) and of commit 9a2a087 (run D, two seeds, core reset copies) at 80% of the logic cells did not finish routing: 11,346 to 18,082 arcs still queued after 14,654 to 15,137 s (runs/full_pnr_signoff.rst); no later RTL has been placed |
-| Line coverage of the RTL at least 90% | met for the default build | 95.80% (1,345 of 1,404 lines), `make coverage` on the RTL of commit dc38985 (95.94% on 6a95178); `match_lane`, `bucket_side`, `pass_lane`, `pass_side` and `list_store`, which the default build does not instantiate, are not in the figure |
-| Murphi models | met | `make model` on the RTL of commit 9dd3792: 37 runs, the link, engine and overlapped bucket-side models with the new groups for E9, E11 and E16 to E19, and every failing variant reaches its error; run in two parts under load, the second from the variant whose accepted error text was widened, 3,507 s and 2,302 s (runs/model/model_checks.rst, section 8). The 14 runs of the batched-pass model (commit f1e0e7f) were run on their own: the model passes with 3,494,555 states in 183 s, six mechanisms and two added rules fail when removed, and three variants are not reached at its size |
+| Line coverage of the RTL at least 90% | met for the default build | 95.80% (1,345 of 1,404 lines), `make coverage` on the RTL of commit dc38985 (95.94% on 6a95178) |
+| Murphi models | met | `make model` on the RTL of commit 9dd3792: 37 runs of the link and engine models and of the overlapped bucket-side model, since removed with its store, and every failing variant reaches its error; run in two parts under load, the second from the variant whose accepted error text was widened, 3,507 s and 2,302 s (runs/model/model_checks.rst, section 8). `make model` has not been run since the removal |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, RTL of commit dc38985 |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator): 16 passed, 0 failed on the netlist of commit 1e50cb3, 1,691 s to build (runs/netlist_smoke.rst) |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), `flow/mutate.py run` on commit 75a9d7e |
@@ -90,14 +89,9 @@ main open items are listed here.
 | Issue | Reason |
 |---|---|
 | Timing not met on the full device (K15) | the serial bucket store's decision path and the engine's result logic limit core_clk to 71.76 to 76.11 MHz on the netlist of 8d045d3; the RTL at 79 to 80% of the logic cells routes far more slowly (runs/full_pnr_signoff.rst) |
-| Receive rate (K2, K16, K19, K22, K24) | the serial bucket store makes every access one at a time; the three faster stores built do not fit the device (K26, K38, K39), so the rate is not met |
-| Lane size and cycles (K26, K27, K34) | the second lane takes 2,270 logic cells at K = 3 after three attempts at 900, so 32 lanes (about 72,600) do not fit beside the rest; updates cost 1.0 to 5.7 read-port cycles where the rate arithmetic takes 0 to 3; its unit testbench fails three of 20 groups (listed) |
-| Batched passes (K38) | the pass lane takes 1,566 logic cells against 800 and the side with its lanes 26,994 per engine; three rate cases stay above six; two ECC cases fail; its unit testbench fails four of 24 groups (listed) |
-| Head lists (K39) | 10,917 logic cells against 7,162 for the serial store, 75.55 to 76.98 MHz alone; any-source receives 10.03 cycles per operation |
-| Overlapped bucket side in part (K25, K35, K36, K37) | behind `BUCKET_SIDE=1` only; four ECC cases fail through the lane's fault placement and its bad window flag after CLEAR; E13, E16 and E19 are built in part; one case stops under Icarus; not synthesized |
+| Receive rate (K2, K16, K19, K22, K24) | the serial bucket store makes every access one at a time, so the rate is not met |
 | Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the next sweep, 798.9 to 843.6 ns |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the waiting list holds 16 headers; a 128-entry list is costed and not built |
-| Rules of the overlapped bucket side not all model-checked (K31) | E16 to E19, the wrap and bound delays of three and four cycles are checked one group per run; forwarding from the write stages, drain in fallback or after a fence, re-arm and stamp room are not |
 | No scrubber (K29); a kept header lost only with a second bad handle word in its bank (K30) | not built; found by reading |
 | Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds, but the global spine skew is not covered; the QSPI registers are now in the I/O cells and within budget alone, but the whole design has not been routed with them |
 | Nothing tried on a board (K11) | out of scope |
