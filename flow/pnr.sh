@@ -15,7 +15,7 @@
 # writes routed.json, the configuration and the report when a clock misses,
 # and exits with 1, which exit_status keeps. A trial run may pass allow-fail,
 # and its record must say so. Environment:
-#   PNR_FLOORPLAN       ebr (default), ebr-split or ebr-center: block RAM sites from
+#   PNR_FLOORPLAN       ebr (default) or ebr-center: block RAM sites from
 #                       flow/floorplan.py; none: the placer chooses them
 #   PNR_PLACER          placer (static by default)
 #   PNR_OPTIONS         further nextpnr options for both stages (e.g. --no-tmdriv)
@@ -39,11 +39,10 @@ device="--85k --package CABGA756 --speed 8"
 
 # ---------------------------------------------------------------- stage 0: floorplan
 # PNR_FLOORPLAN=ebr (the default) fixes every block RAM's site with
-# flow/floorplan.py (plan "rows"), ebr-split and ebr-center with its plans
-# "split" and "center";
+# flow/floorplan.py (plan "rows"), ebr-center with its plan "center";
 # PNR_FLOORPLAN=none leaves all sites to the placer.
 case "${PNR_FLOORPLAN:-ebr}" in
-ebr|ebr-split|ebr-center)
+ebr|ebr-center)
     if [ ! -s "$out/ebr_sites.txt" ]; then
         echo '{"modules":{"top":{"attributes":{"top":"00000000000000000000000000000001"},"ports":{},"cells":{},"netnames":{}}}}' \
             > "$out/empty.json"
@@ -53,7 +52,6 @@ ebr|ebr-split|ebr-center)
         rm -f "$out/empty.json"
     fi
     plan=rows
-    if [ "${PNR_FLOORPLAN:-ebr}" = ebr-split ]; then plan=split; fi
     if [ "${PNR_FLOORPLAN:-ebr}" = ebr-center ]; then plan=center; fi
     "$flow/floorplan.py" "$json" "$out/floorplan.json" "$out/ebr_sites.txt" "$plan" > "$out/floorplan.txt"
     json="$out/floorplan.json"
