@@ -37,7 +37,7 @@ Full-size runs are make targets outside CI:
 | Target | What it runs |
 |---|---|
 | make seeds | sign-off place and route of the whole design on seeds 1 to 4 side by side (flow/seeds.sh, one nextpnr each; seed 1 is committed), with timing-driven placement, the PLL clock constraints at placement and routing, router1 and no allow-fail, allow-unconstrained or trial setting, whatever the command line gives; flow/check_timing.py reports every clock against its target, hold, every crossing against its bound and the placement and routing time of each seed, and passes when seed 1 and at least one other meet all of them |
-| make pnr | one seed, judged by the same checks; `ALLOW_FAIL=1`, `ROUTER`, `PNR_PLACER`, `PNR_OPTIONS`, `PNR_THREADS`, `PNR_ROUTE_SETTINGS` (nextpnr settings without an option, such as `router2/bbMargin/x=8`) and `PNR_FLOORPLAN` (`ebr`, the default, `ebr-split`, `ebr-center` or `none`) make a trial run, which flow/check_timing.py never passes as sign-off when it relaxes a check |
+| make pnr | one seed, judged by the same checks; `ALLOW_FAIL=1`, `ROUTER`, `PNR_PLACER`, `PNR_OPTIONS`, `PNR_THREADS`, `PNR_ROUTE_SETTINGS` (nextpnr settings without an option, such as `router2/bbMargin/x=8`) and `PNR_FLOORPLAN` (`ebr`, the default, `ebr-center` or `none`) make a trial run, which flow/check_timing.py never passes as sign-off when it relaxes a check |
 | make bitstream | ecppack of the committed seed |
 | make full | the full-size trial run: synthesis, block RAM floorplan, placement for wire length (`--no-tmdriv`), routing with `--timing-allow-fail` and the `FULL_*` router settings of the Makefile, ecppack, a placement picture and the timing checks, which report it as a trial run; it fails while routing does not complete or a clock misses. `TRIAL_WINDOW=<n>` builds a routability probe with n-entry bucket windows instead of the product (not simulated) |
 | make pnr-selftest | the checks of make seeds on a small four-clock design (tests/cases/flow_two_clock.v) on four seeds, with faulty variants and damaged results that each must fail (flow/pnr_selftest.sh), a few minutes |
