@@ -1473,7 +1473,7 @@ tail              9      slot of the newest entry
 tail image        91     comm, src, tag and stamp of the newest entry
 key               66     comm, src, tag, any-source, any-tag and match-all flags
 broken            1      an uncorrectable word cuts the bucket's links
-free head        9      first slot of the free chain, and the slot behind it
+free head         9      first slot of the free chain, and the slot behind it
 free count        10     slots on the free chain, given as ``bank_free``
 live              512    one bit per slot, in distributed RAM, for the scrub
 write queue       4      per entry: a bank write (slot, 100 data bits), a handle
