@@ -1115,10 +1115,8 @@ events are the following.
   of reset. The start-up release does not set it, because the register
   domain leaves reset later.
 * [11]: a corrected single-bit error in any engine's store or in a replayed
-  word. Events of one kind that come less than one ``reg_clk`` period apart
-  can cancel in the clock crossing when their number is even
-  (specification, Clock crossings), so a burst of corrected errors can leave
-  [11] clear. The counters count every one.
+  word. A burst of corrected errors sets it once. The counters count every
+  one.
 
 Events that occur while the register domain is in reset are not recorded.
 ``irq_n`` is low while (INT_STATUS & INT_ENABLE) is not 0, from one

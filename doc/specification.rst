@@ -513,13 +513,15 @@ Status levels (link active, link fatal, core in reset, PLL locks) cross
 through two flops. Interrupt events (fallback or fence entered, link
 retrained, link fatal, ECC error corrected) cross as toggles, one per event
 source, and ``reg_block`` sets a status bit on every change that it samples.
-Two changes of one toggle between two ``reg_clk`` samples cancel, so events
-of one kind less than one ``reg_clk`` period (20 ns) apart can leave the bit
-clear when their number is even. Fallback and fence entry, retraining and
-link fatal cannot repeat that fast, because each needs a REARM, a training or
-a core reset before the next. Corrected errors can, since the stores of all
-four engines and the replay buffer share one toggle, so INT_STATUS[11] can
-miss a burst of corrected errors, while the error counters count every one.
+Two changes of one toggle between two ``reg_clk`` samples would cancel, so
+``core_regs`` changes each toggle at most once in seven ``core_clk`` cycles
+(78 ns, almost four ``reg_clk`` periods). An event that arrives during that
+hold is kept pending and changes the toggle when the hold ends, and several
+pending events of one kind give one change. Every event therefore sets its
+status bit, and a burst of corrected errors from several stores sets
+INT_STATUS[11] once, while the error counters count every one. The unit
+testbench ``tb_qspi`` sends pairs of corrected errors in adjacent cycles at
+nine phases of ``reg_clk`` and checks the bit after each.
 The toggles carry no reset, so a reset of either domain never looks like an
 event. Counters cross only inside the register handshake (X5 and X6), as a
 snapshot taken in ``core_clk`` when the request arrives.

@@ -323,17 +323,46 @@ module core_regs (
         ecc_corrected_toggle = 1'b0;
     end
 
+    // Each toggle changes at most once per HOLD_CYCLES, so two events closer
+    // than a reg_clk period set the sticky bit instead of cancelling. Events
+    // that arrive during the hold are merged into one change.
+    localparam [2:0] HOLD_CYCLES = 3'd7;
+
+    wire [10:0] event_now = {ecc_any, link_fatal && !fatal_last, link_retrained,
+                             fenced_entered, fallback_entered};
+    reg  [10:0] event_pending;
+    reg  [32:0] event_hold;
+    wire [10:0] event_flip;
+
+    genvar g;
+    generate
+        for (g = 0; g < 11; g = g + 1) begin : g_event
+            assign event_flip[g] = (event_pending[g] || event_now[g]) && event_hold[3*g +: 3] == 3'd0;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    event_pending[g]      <= 1'b0;
+                    event_hold[3*g +: 3] <= 3'd0;
+                end else if (event_flip[g]) begin
+                    event_pending[g]      <= 1'b0;
+                    event_hold[3*g +: 3] <= HOLD_CYCLES;
+                end else begin
+                    event_pending[g] <= event_pending[g] || event_now[g];
+                    if (event_hold[3*g +: 3] != 3'd0)
+                        event_hold[3*g +: 3] <= event_hold[3*g +: 3] - 3'd1;
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
         fatal_last <= !rst && link_fatal;
         if (!rst) begin
-            fallback_toggle <= fallback_toggle ^ fallback_entered;
-            fenced_toggle   <= fenced_toggle ^ fenced_entered;
-            if (link_retrained)
-                retrained_toggle <= !retrained_toggle;
-            if (link_fatal && !fatal_last)
-                fatal_toggle <= !fatal_toggle;
-            if (ecc_any)
-                ecc_corrected_toggle <= !ecc_corrected_toggle;
+            fallback_toggle      <= fallback_toggle ^ event_flip[3:0];
+            fenced_toggle        <= fenced_toggle ^ event_flip[7:4];
+            retrained_toggle     <= retrained_toggle ^ event_flip[8];
+            fatal_toggle         <= fatal_toggle ^ event_flip[9];
+            ecc_corrected_toggle <= ecc_corrected_toggle ^ event_flip[10];
         end
     end
 

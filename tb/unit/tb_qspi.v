@@ -306,6 +306,8 @@ module tb_qspi;
     endtask
 
     // ---------------------------------------------------------------- stimulus helpers
+    integer pair;
+
     task pulse_event(input integer bit_index, input integer count);
         integer n;
         begin
@@ -425,12 +427,26 @@ module tb_qspi;
         qspi_write(ADDR_INT_STATUS, 32'h0000_0008);
         #100.0;
         check(irq_n, "irq_n high after W1C");
-        @(posedge core_clk) eng_mode[5:4] <= 2'd2;
+        @(negedge core_clk) eng_mode[5:4] <= 2'd2;
         pulse_event(8*2 + 5, 1);
         #200.0;
         read_expect(ADDR_INT_STATUS, 32'h0000_0840, "INT_STATUS fenced 2 and ECC");
-        @(posedge core_clk) eng_mode[5:4] <= 2'd0;
+        @(negedge core_clk) eng_mode[5:4] <= 2'd0;
         qspi_write(ADDR_INT_STATUS, 32'h0000_0FFF);
+
+        // two corrected errors in adjacent cycles, at every phase of reg_clk
+        for (pair = 0; pair < 9; pair = pair + 1) begin
+            repeat (pair + 1) @(posedge core_clk);
+            @(posedge core_clk) eng_event_pulses[5] <= 1'b1;
+            @(posedge core_clk) begin
+                eng_event_pulses[5]  <= 1'b0;
+                eng_event_pulses[13] <= 1'b1;
+            end
+            @(posedge core_clk) eng_event_pulses[13] <= 1'b0;
+            #300.0;
+            read_expect(ADDR_INT_STATUS, 32'h0000_0800, "INT_STATUS ECC pair");
+            qspi_write(ADDR_INT_STATUS, 32'h0000_0FFF);
+        end
 
         // ---------------------------------------------------------------- core reset
         core_rst_source = 1'b1;
