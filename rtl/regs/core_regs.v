@@ -144,6 +144,21 @@ module core_regs (
     wire [3:0]  fallback_entered;
     wire [3:0]  fenced_entered;
 
+    // ---------------------------------------------------------------- engine inputs
+    // The engines lie far from the counters, so their pulses, depths and modes
+    // are registered here first and counted one cycle later.
+    reg  [31:0] pulse_in;
+    reg  [31:0] depth_in;
+    reg  [3:0]  depth_valid_in;
+    reg  [7:0]  mode_in;
+
+    always @(posedge clk) begin
+        pulse_in       <= rst ? 32'd0 : eng_event_pulses;
+        depth_in       <= eng_search_depth;
+        depth_valid_in <= rst ? 4'd0 : eng_search_depth_valid;
+        mode_in        <= eng_mode;
+    end
+
     genvar e;
     generate
         for (e = 0; e < 4; e = e + 1) begin : counters
@@ -157,9 +172,9 @@ module core_regs (
             reg [7:0]  depth;
             reg [1:0]  mode_last;
 
-            wire [7:0] pulse     = eng_event_pulses[8*e +: 8];
-            wire [7:0] new_depth = eng_search_depth[8*e +: 8];
-            wire [1:0] mode      = eng_mode[2*e +: 2];
+            wire [7:0] pulse     = pulse_in[8*e +: 8];
+            wire [7:0] new_depth = depth_in[8*e +: 8];
+            wire [1:0] mode      = mode_in[2*e +: 2];
             wire       depth_read = engine_read && engine_index == e && engine_reg == ENG_DEPTH_MAX;
 
             always @(posedge clk) begin
@@ -185,8 +200,8 @@ module core_regs (
 
                     // largest depth since the last read, a read clears it
                     if (depth_read)
-                        depth <= eng_search_depth_valid[e] ? new_depth : 8'd0;
-                    else if (eng_search_depth_valid[e] && new_depth > depth)
+                        depth <= depth_valid_in[e] ? new_depth : 8'd0;
+                    else if (depth_valid_in[e] && new_depth > depth)
                         depth <= new_depth;
                 end
             end
@@ -228,7 +243,7 @@ module core_regs (
     always @(*) begin
         case (engine_reg)
             ENG_MODE:       engine_data = {3'd0, eng_unexpected_count[13*engine_index +: 13], 13'd0,
-                                           eng_busy_drain[engine_index], eng_mode[2*engine_index +: 2]};
+                                           eng_busy_drain[engine_index], mode_in[2*engine_index +: 2]};
             ENG_POSTED:     engine_data = {21'd0, eng_posted_count[11*engine_index +: 11]};
             ENG_OPS:        engine_data = ops_count[engine_index];
             ENG_MATCHES:    engine_data = match_count[engine_index];
@@ -312,8 +327,7 @@ module core_regs (
     // Toggles carry no reset, so a core reset never looks like an event in
     // reg_clk.
     reg  fatal_last;
-    wire ecc_any = eng_event_pulses[5]  | eng_event_pulses[13] |
-                   eng_event_pulses[21] | eng_event_pulses[29] | link_ecc_corrected;
+    wire ecc_any = pulse_in[5] | pulse_in[13] | pulse_in[21] | pulse_in[29] | link_ecc_corrected;
 
     initial begin
         fallback_toggle      = 4'd0;
