@@ -37,11 +37,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/link/result_merge.v" -match "*'doubled'*
 // core_rst sets the reset copies asynchronously and is a synchronous reset
 // of the link FIFO sides, which take it directly.
 lint_off -rule SYNCASYNCNET -file "*rtl/mpo_top.v" -match "*'mpo_top.core_rst'*"
-
-// ---------------------------------------------------------------- bucket side selection
-// These carry the overlapped bucket side's issue and answer port, which the
-// default build (BUCKET_SIDE = 0) leaves unused.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/engine.v" -match "*'issue_drop'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/engine.v" -match "*'cmd_op_tag'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/engine.v" -match "*'issue_entry'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/engine.v" -match "*'p_caught_up'*"

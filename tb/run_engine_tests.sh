@@ -5,9 +5,6 @@
 # Usage: tb/run_engine_tests.sh [short|rates]
 # ENGINE_SOURCES replaces the engine sources, BUILD_DIR the build folder,
 # JOBS the number of runs at a time, CASES the list of case files.
-# BUCKET_SIDE=1 selects the lanes and the resolve stage (bucket_side) instead
-# of the serial bucket store, BUCKET_SIDE=2 the batched passes (pass_side)
-# and BUCKET_SIDE=3 the head lists (list_store).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -29,19 +26,13 @@ if [ -z "${ENGINE_SOURCES:-}" ] && [ ! -f rtl/engine/engine.v ]; then
 fi
 engine_sources=${ENGINE_SOURCES:-"$(ls rtl/common/*.v rtl/engine/*.v | tr '\n' ' ')"}
 tb_sources="tb/ref_model.v tb/scoreboard.v tb/tb_engine.v"
-bucket_side=${BUCKET_SIDE:-0}
-case $bucket_side in
-    0|1|2|3) ;;
-    *) echo "BUCKET_SIDE must be 0, 1, 2 or 3"; echo "0 passed, 1 failed"; exit 1 ;;
-esac
-echo "bucket side: BUCKET_SIDE=$bucket_side"
 
 # ---------------------------------------------------------------- build
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-    -Irtl --top-module tb_engine -GBUCKET_SIDE=$bucket_side -Mdir "$build/verilator" -o tb_engine \
+    -Irtl --top-module tb_engine -Mdir "$build/verilator" -o tb_engine \
     $engine_sources $tb_sources > "$build/build_verilator.out" 2>&1 &
 verilator_pid=$!
-iverilog -g2012 -Irtl -s tb_engine -Ptb_engine.BUCKET_SIDE=$bucket_side -o "$build/tb_engine.vvp" \
+iverilog -g2012 -Irtl -s tb_engine -o "$build/tb_engine.vvp" \
     $engine_sources $tb_sources > "$build/build_icarus.out" 2>&1
 icarus_ok=$?
 wait $verilator_pid

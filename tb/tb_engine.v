@@ -4,9 +4,7 @@
 `timescale 1ps / 1ps
 `include "mpo_defs.vh"
 
-module tb_engine #(
-  parameter BUCKET_SIDE = 0
-);
+module tb_engine;
 
 // ---------------------------------------------------------------- clock and reset
 localparam HALF_PERIOD = 5556;                 // 90 MHz core_clk
@@ -36,7 +34,7 @@ wire [7:0]   event_pulses;
 wire [7:0]   search_depth;
 wire         search_depth_valid;
 
-engine #(.ENGINE_ID(0), .BUCKET_SIDE(BUCKET_SIDE)) dut (
+engine #(.ENGINE_ID(0)) dut (
   .clk                (clk),
   .rst                (rst),
   .op_valid           (op_valid),

@@ -4,7 +4,8 @@
 `default_nettype none
 
 module bucket_tree #(
-    parameter PW = 23
+    parameter PW         = 23,
+    parameter STAMP_BITS = 28
 ) (
     input  wire            clk,
     input  wire [7:0]      found,
@@ -17,7 +18,8 @@ module bucket_tree #(
 );
 
     // A wins unless B is present and A is strictly newer. Live stamps lie
-    // within 2^27 of each other, so bit 27 of B - A gives the order.
+    // within half the stamp space of each other, so the top bit of B - A
+    // gives the order.
     function a_wins;
         input        a_found;
         input [27:0] a_stamp;
@@ -28,7 +30,7 @@ module bucket_tree #(
         // verilator lint_on UNUSEDSIGNAL
         begin
             diff   = b_stamp - a_stamp;
-            a_wins = a_found && (!b_found || !diff[27]);
+            a_wins = a_found && (!b_found || !diff[STAMP_BITS-1]);
         end
     endfunction
 

@@ -6,8 +6,8 @@
 // ENGINE_ID is kept for the instance list; no result field carries it
 /* verilator lint_off UNUSEDPARAM */
 module engine #(
-    parameter ENGINE_ID   = 0,
-    parameter BUCKET_SIDE = 0
+    parameter ENGINE_ID  = 0,
+    parameter STAMP_BITS = 28
 ) (
 /* verilator lint_on UNUSEDPARAM */
     input  wire         clk,
@@ -207,190 +207,44 @@ module engine #(
     wire [12:0] live_count;
     wire        bucket_corrected, bucket_uncorrected;
 
-    // issue port of the overlapped bucket side
-    wire        issue_want;
-    wire        issue_ready;
-    wire        issue_drop;
-    wire        issued_valid;
-    wire [6:0]  issued_op;
-    wire        side_settled;
-    wire [5:0]  recent_count;
-    reg  [6:0]  cmd_op_tag;
-    wire [87:0] issue_entry;
-    wire        p_caught_up;
-    reg  [7:0]  issue_ptr;
+    wire        bucket_settled;
 
-    generate
-        if (BUCKET_SIDE == 3) begin : g_list
-            assign issue_ready  = 1'b0;
-            assign issued_valid = 1'b0;
-            assign issued_op    = 7'd0;
-            assign side_settled = 1'b1;
-            assign recent_count = 6'd0;
-
-            list_store u_bucket (
-                .clk             (clk),
-                .rst             (rst),
-                .cmd_valid       (cmd_valid),
-                .cmd_ready       (cmd_ready),
-                .cmd_op          (cmd_op),
-                .cmd_comm        (cmd_comm),
-                .cmd_src         (cmd_src),
-                .cmd_tag         (cmd_tag),
-                .cmd_any_tag     (cmd_any_tag),
-                .cmd_handle      (cmd_handle),
-                .rsp_valid       (rsp_valid),
-                .rsp_status      (rsp_status),
-                .rsp_bad         (rsp_bad),
-                .rsp_comm        (rsp_comm),
-                .rsp_src         (rsp_src),
-                .rsp_tag         (rsp_tag),
-                .rsp_handle      (rsp_handle),
-                .rsp_depth       (rsp_depth),
-                .bank_free       (bank_free),
-                .stamp_room      (stamp_room),
-                .live_count      (live_count),
-                .ecc_corrected   (bucket_corrected),
-                .ecc_uncorrected (bucket_uncorrected),
-                .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
-                .inject_double   (inject_double),
-                .inject_group    (inject_group),
-                .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
-            );
-        end else if (BUCKET_SIDE == 2) begin : g_pass
-            pass_side u_bucket (
-                .clk             (clk),
-                .rst             (rst),
-                .cmd_valid       (cmd_valid),
-                .cmd_ready       (cmd_ready),
-                .cmd_op          (cmd_op),
-                .cmd_comm        (cmd_comm),
-                .cmd_src         (cmd_src),
-                .cmd_tag         (cmd_tag),
-                .cmd_any_tag     (cmd_any_tag),
-                .cmd_handle      (cmd_handle),
-                .cmd_op_tag      (cmd_op_tag),
-                .rsp_valid       (rsp_valid),
-                .rsp_status      (rsp_status),
-                .rsp_bad         (rsp_bad),
-                .rsp_comm        (rsp_comm),
-                .rsp_src         (rsp_src),
-                .rsp_tag         (rsp_tag),
-                .rsp_handle      (rsp_handle),
-                .rsp_depth       (rsp_depth),
-                .issue_valid     (issue_want),
-                .issue_ready     (issue_ready),
-                .issue_op        (issue_ptr[6:0]),
-                .issue_comm      (issue_entry[83:68]),
-                .issue_src       (issue_entry[67:52]),
-                .issue_tag       (issue_entry[51:21]),
-                .issue_any_tag   (issue_entry[20]),
-                .issue_drop      (issue_drop),
-                .issued_valid    (issued_valid),
-                .issued_op       (issued_op),
-                .caught_up       (p_caught_up),
-                .settled         (side_settled),
-                .recent_count    (recent_count),
-                .bank_free       (bank_free),
-                .stamp_room      (stamp_room),
-                .live_count      (live_count),
-                .ecc_corrected   (bucket_corrected),
-                .ecc_uncorrected (bucket_uncorrected),
-                .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
-                .inject_double   (inject_double),
-                .inject_group    (inject_group),
-                .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
-            );
-        end else if (BUCKET_SIDE) begin : g_side
-            bucket_side u_bucket (
-                .clk             (clk),
-                .rst             (rst),
-                .cmd_valid       (cmd_valid),
-                .cmd_ready       (cmd_ready),
-                .cmd_op          (cmd_op),
-                .cmd_comm        (cmd_comm),
-                .cmd_src         (cmd_src),
-                .cmd_tag         (cmd_tag),
-                .cmd_any_tag     (cmd_any_tag),
-                .cmd_handle      (cmd_handle),
-                .cmd_op_tag      (cmd_op_tag),
-                .rsp_valid       (rsp_valid),
-                .rsp_status      (rsp_status),
-                .rsp_bad         (rsp_bad),
-                .rsp_comm        (rsp_comm),
-                .rsp_src         (rsp_src),
-                .rsp_tag         (rsp_tag),
-                .rsp_handle      (rsp_handle),
-                .rsp_depth       (rsp_depth),
-                .issue_valid     (issue_want),
-                .issue_ready     (issue_ready),
-                .issue_op        (issue_ptr[6:0]),
-                .issue_comm      (issue_entry[83:68]),
-                .issue_src       (issue_entry[67:52]),
-                .issue_tag       (issue_entry[51:21]),
-                .issue_any_tag   (issue_entry[20]),
-                .issue_drop      (issue_drop),
-                .issued_valid    (issued_valid),
-                .issued_op       (issued_op),
-                .caught_up       (p_caught_up),
-                .settled         (side_settled),
-                .recent_count    (recent_count),
-                .bank_free       (bank_free),
-                .stamp_room      (stamp_room),
-                .live_count      (live_count),
-                .ecc_corrected   (bucket_corrected),
-                .ecc_uncorrected (bucket_uncorrected),
-                .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
-                .inject_double   (inject_double),
-                .inject_group    (inject_group),
-                .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
-            );
-        end else begin : g_serial
-            assign issue_ready  = 1'b0;
-            assign issued_valid = 1'b0;
-            assign issued_op    = 7'd0;
-            assign side_settled = 1'b1;
-            assign recent_count = 6'd0;
-
-            bucket_unit u_bucket (
-                .clk             (clk),
-                .rst             (rst),
-                .cmd_valid       (cmd_valid),
-                .cmd_ready       (cmd_ready),
-                .cmd_op          (cmd_op),
-                .cmd_comm        (cmd_comm),
-                .cmd_src         (cmd_src),
-                .cmd_tag         (cmd_tag),
-                .cmd_any_tag     (cmd_any_tag),
-                .cmd_handle      (cmd_handle),
-                .rsp_valid       (rsp_valid),
-                .rsp_status      (rsp_status),
-                .rsp_bad         (rsp_bad),
-                .rsp_comm        (rsp_comm),
-                .rsp_src         (rsp_src),
-                .rsp_tag         (rsp_tag),
-                .rsp_handle      (rsp_handle),
-                .rsp_depth       (rsp_depth),
-                .bank_free       (bank_free),
-                .stamp_room      (stamp_room),
-                .live_count      (live_count),
-                .ecc_corrected   (bucket_corrected),
-                .ecc_uncorrected (bucket_uncorrected),
-                .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
-                .inject_double   (inject_double),
-                .inject_group    (inject_group),
-                .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
-            );
-        end
-    endgenerate
+    bucket_store #(.STAMP_BITS(STAMP_BITS)) u_bucket (
+        .clk             (clk),
+        .rst             (rst),
+        .cmd_valid       (cmd_valid),
+        .cmd_ready       (cmd_ready),
+        .cmd_op          (cmd_op),
+        .cmd_comm        (cmd_comm),
+        .cmd_src         (cmd_src),
+        .cmd_tag         (cmd_tag),
+        .cmd_any_tag     (cmd_any_tag),
+        .cmd_handle      (cmd_handle),
+        .rsp_valid       (rsp_valid),
+        .rsp_status      (rsp_status),
+        .rsp_bad         (rsp_bad),
+        .rsp_comm        (rsp_comm),
+        .rsp_src         (rsp_src),
+        .rsp_tag         (rsp_tag),
+        .rsp_handle      (rsp_handle),
+        .rsp_depth       (rsp_depth),
+        .bank_free       (bank_free),
+        .stamp_room      (stamp_room),
+        .live_count      (live_count),
+        .ecc_corrected   (bucket_corrected),
+        .ecc_uncorrected (bucket_uncorrected),
+        .settled         (bucket_settled),
+        .inject_arm      (inject_arm && (inject_sel == 4'd1 || inject_sel == 4'd3)),
+        .inject_double   (inject_double),
+        .inject_group    (inject_group),
+        .inject_sel      ((inject_sel == 4'd3) ? 2'd2 : 2'd1)
+    );
 
     assign unexpected_count = live_count;
 
     // ---------------------------------------------------------------- posted unit
-    // The lanes need receives well ahead of their turn, so the bucket side
-    // fetches up to 28 operations ahead instead of two.
-    localparam FETCH_BITS  = BUCKET_SIDE ? 5 : 2;
-    localparam FETCH_LIMIT = BUCKET_SIDE ? 28 : 2;
+    localparam FETCH_BITS  = 2;
+    localparam FETCH_LIMIT = 2;
 
     wire [87:0]  b_op_0;
     wire         b_bad_0;
@@ -439,6 +293,7 @@ module engine #(
         .mode            (mode_q),
         .bank_free       (bank_free),
         .stamp_room      (stamp_room),
+        .bucket_settled  (bucket_settled),
         .hit_valid       (hit_valid),
         .hit_data        (hit_data),
         .hit_ready       (hit_ready),
@@ -848,78 +703,31 @@ module engine #(
     );
 
     // ---------------------------------------------------------------- next command in the answer cycle
-    // With the head-list store, an answer that retires its operation also
-    // sends the next one, which a second read port of the fetched copy
-    // gives. Only the cases that B_RUN would send at once are taken.
+    // An answer that retires its operation also sends the next one, which a
+    // second read port of the fetched copy gives. Only the cases that B_RUN
+    // would send at once are taken.
     wire [83:0] issue_source = issue_next ? fast_op : b_op_0[83:0];
+    wire [7:0]  next_ptr     = retire_ptr + 8'd1;
+    wire [7:0]  next_lead    = visit_ptr - next_ptr;
+    wire        next_visited = (next_lead != 8'd0) && (next_lead <= 8'd128);
+    wire        next_bad;
+    wire [87:0] next_op;
 
-    generate
-        if (BUCKET_SIDE == 3) begin : g_fast
-            wire [7:0] next_ptr     = retire_ptr + 8'd1;
-            wire [7:0] next_lead    = visit_ptr - next_ptr;
-            wire       next_visited = (next_lead != 8'd0) && (next_lead <= 8'd128);
-            wire       next_bad;
-            wire [87:0] next_op;
-
-            ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched_next (
-                .clk   (clk),
-                .we    (b_take),
-                .waddr (read_2_slot[FETCH_BITS-1:0]),
-                .wdata ({read_2_double, read_2_data}),
-                .raddr (next_ptr[FETCH_BITS-1:0]),
-                .rdata ({next_bad, next_op})
-            );
-
-            wire next_ready = (b_count >= 6'd2) && res_room_3 && matching && !fence_any && !wait_pop &&
-                              !next_bad && next_visited;
-            assign fast_op      = next_op[83:0];
-            assign fast_receive = next_ready && (next_op[87:84] == OP_RECEIVE);
-            assign fast_header  = next_ready && (next_op[87:84] == OP_HEADER) && wait_valid &&
-                                  (wait_index == next_ptr) && !wait_claimed;
-        end else begin : g_no_fast
-            assign fast_receive = 1'b0;
-            assign fast_header  = 1'b0;
-            assign fast_op      = 84'd0;
-        end
-    endgenerate
-
-    // ---------------------------------------------------------------- receive issue
-    // The issue pointer runs ahead of B over the fetched operations and
-    // sends each receive to its lanes once P has visited it. It waits at a
-    // DRAIN or REARM until B has retired it.
-    wire        issue_bad;
-    wire [7:0]  issue_lead    = issue_ptr - retire_ptr;
-    wire [7:0]  issue_visit   = visit_ptr - issue_ptr;
-    wire        issue_fetched = !issue_lead[7] && (issue_lead < {2'd0, b_count});
-    wire [3:0]  issue_code    = issue_entry[87:84];
-    wire        issue_visited = (issue_visit != 8'd0) && (issue_visit <= 8'd128);
-    wire        issue_receive = issue_fetched && !issue_bad && (issue_code == OP_RECEIVE);
-    assign      issue_want    = BUCKET_SIDE && issue_receive && matching && issue_visited;
-    wire        issue_skip    = issue_fetched && (issue_bad || (issue_code == OP_HEADER) ||
-                                (issue_code == OP_RECEIVE && !matching) || issue_code > OP_REARM);
-    assign      p_caught_up   = (visit_ptr == retire_ptr);
-
-    ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched_issue (
+    ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched_next (
         .clk   (clk),
         .we    (b_take),
         .waddr (read_2_slot[FETCH_BITS-1:0]),
         .wdata ({read_2_double, read_2_data}),
-        .raddr (issue_ptr[FETCH_BITS-1:0]),
-        .rdata ({issue_bad, issue_entry})
+        .raddr (next_ptr[FETCH_BITS-1:0]),
+        .rdata ({next_bad, next_op})
     );
 
-    always @(posedge clk) begin
-        if (rst)
-            issue_ptr <= 8'd0;
-        else if (issue_lead[7])
-            issue_ptr <= retire_ptr;
-        else if ((issue_want && issue_ready) || issue_skip)
-            issue_ptr <= issue_ptr + 8'd1;
-    end
-
-    // a receive sent to the lanes and handed back without a resolve
-    assign issue_drop = retire && (b_state == B_RUN) && (b_code == OP_RECEIVE) &&
-                        issued_valid && (issued_op == retire_ptr[6:0]);
+    wire next_ready = (b_count >= 6'd2) && res_room_3 && matching && !fence_any && !wait_pop &&
+                      !next_bad && next_visited;
+    assign fast_op      = next_op[83:0];
+    assign fast_receive = next_ready && (next_op[87:84] == OP_RECEIVE);
+    assign fast_header  = next_ready && (next_op[87:84] == OP_HEADER) && wait_valid &&
+                          (wait_index == next_ptr) && !wait_claimed;
 
     // The append copy of the head is taken a cycle late to keep the queue
     // read out of the store write path. B_APPEND is entered only through
@@ -955,7 +763,6 @@ module engine #(
                 cmd_tag     <= issue_source[51:21];
                 cmd_any_tag <= !issue_waiting && issue_source[20];
                 cmd_handle  <= issue_source[19:0];
-                cmd_op_tag  <= retire_ptr[6:0];
             end else if (cmd_ready) begin
                 cmd_valid <= 1'b0;
             end
@@ -1042,9 +849,7 @@ module engine #(
     assign search_depth_valid = depth_out_valid;
 
     // ---------------------------------------------------------------- unused bits
-    // The recent inserts do not yet count against P's waiting list, and the
-    // bucket side waits for its own log instead (Known issues).
-    wire unused = &{1'b0, drain_entry[20], side_settled, recent_count};
+    wire unused = &{1'b0, drain_entry[20]};
 
 endmodule
 

@@ -22,6 +22,7 @@ module posted_unit (
     input  wire [1:0]   mode,
     input  wire [79:0]  bank_free,
     input  wire [27:0]  stamp_room,
+    input  wire         bucket_settled,
 
     // header hit result
     output wire         hit_valid,
@@ -664,7 +665,7 @@ module posted_unit (
     reg          caught_up_q;
     always @(posedge clk)
         caught_up_q <= caught_up;
-    wire         miss_push    = resolve_miss && (reserve_ok || caught_up_q);
+    wire         miss_push    = resolve_miss && (reserve_ok || (caught_up_q && bucket_settled));
     wire         miss_hold    = miss_push && !reserve_ok;
     wire         miss_retry   = resolve_miss && !miss_push;
     wire         finish_next  = (resolve_hit || miss_push) && !finish_second && key_2_on && !miss_hold;
@@ -1422,7 +1423,7 @@ module posted_unit (
             case (p_state)
                 P_RUN:    if (idle_search) p_state <= P_SEARCH;
                 P_SEARCH: if (sweep_end) p_state <= miss_retry ? P_RETRY : P_RUN;
-                P_RETRY:  if (caught_up || !matching || jump) p_state <= P_RUN;
+                P_RETRY:  if ((caught_up && bucket_settled) || !matching || jump) p_state <= P_RUN;
                 default:  p_state <= P_RUN;
             endcase
 
