@@ -15,8 +15,10 @@
 #     rows 3 and 4, rows counted from the top);
 #   * plan "rows" (the default): the engine's outer row holds bucket lanes 0
 #     to 5, the three bank blocks and the handle block of each lane side by
-#     side; its inner row holds lanes 6 and 7, the operation queue, the four
-#     posted lanes (three blocks each) and any other block of the engine;
+#     side; its inner row holds lanes 6 and 7, the operation queue and the
+#     four posted lanes (three blocks each); any other block of the engine
+#     (the serial store's shared handle RAM) fills the outer row, then the
+#     inner one;
 #   * plan "center": as "rows" with the two rows exchanged, so that the bucket
 #     lanes lie in the two middle rows with room on both sides;
 #   * the link's replay buffer takes the free outer ends of engine 1's rows,
@@ -35,6 +37,7 @@ import sys
 ENGINES = 4
 LANES = 8
 OUTER_LANES = 6
+HALF_ROW = 26
 
 # quadrant of each engine: (rows as indices into the sorted row list, side)
 QUADRANT = {0: ((0, 1), "right"), 2: ((0, 1), "left"),
@@ -49,7 +52,7 @@ def engine_rows(e, rams):
     """Block RAM names of engine e for its outer and its inner row, in fill order."""
     base = f"match[{e}].engine."
     own = sorted((name for name in rams if name.startswith(base)), key=natural)
-    lanes = [[n for n in own if n.startswith(f"{base}u_bucket.g_lane[{b}].")] for b in range(LANES)]
+    lanes = [[n for n in own if f"u_bucket.g_lane[{b}]." in n] for b in range(LANES)]
     queue = [n for n in own if n.startswith(f"{base}u_queue.")]
     posted = [n for n in own if n.startswith(f"{base}u_posted.")]
     for b, names in enumerate(lanes):
@@ -60,8 +63,9 @@ def engine_rows(e, rams):
     grouped = set(sum(lanes, [])) | set(queue) | set(posted)
     other = [n for n in own if n not in grouped]
     outer = sum(lanes[:OUTER_LANES], [])
-    inner = sum(lanes[OUTER_LANES:], []) + queue + posted + other
-    return outer, inner
+    inner = sum(lanes[OUTER_LANES:], []) + queue + posted
+    room = HALF_ROW - len(outer)
+    return outer + other[:room], inner + other[room:]
 
 
 def read_sites(path):

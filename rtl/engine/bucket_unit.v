@@ -200,7 +200,7 @@ module bucket_unit #(
             assign window_full[g]   = occupancy[4*g +: 4] == WINDOW_FULL;
             assign broken_empty[g]  = chain_count[g] != 10'd0 && occupancy[4*g +: 4] == 4'd0;
 
-            bucket_lane u_lane (
+            serial_lane u_lane (
                 .clk               (clk),
                 .rst               (rst),
                 .write             (write_lane[g]),
