@@ -18,18 +18,9 @@ PLANT  ?=
 RUNS = link_operations link_results link_limit link_early link_ts1 \
        engine engine_dr1 engine_dr2 engine_dr3 engine_walk \
        engine_claim engine_stop \
-       overlap overlap_overtake overlap_claim_mask overlap_recent \
-       overlap_claimed_mark overlap_log overlap_release overlap_resume \
-       overlap_bound overlap_horizon \
-       overlap_lanes overlap_lane_limit \
-       overlap_wrap overlap_wrap_plain overlap_wrap_narrow \
-       overlap_delay overlap_delay3 overlap_delay3_carry \
-       overlap_fallback overlap_fallback_wait \
-       overlap_drain overlap_drain_wait \
-       overlap_fence overlap_fence_apply overlap_fence_answer \
-       pass pass_insert_first pass_fence \
-       pass_taken pass_free pass_limit pass_window pass_remove pass_release \
-       pass_take pass_insert_wait pass_close_wait pass_mark pass_stamp
+       lanes lanes_relink lanes_link lanes_leaving lanes_insert lanes_choice \
+       lanes_release lanes_scrub lanes_scrub_empty lanes_scrub_both \
+       lanes_scrub_command lanes_depth
 
 link_%:          MODEL  = link
 link_%:          FLAGS  = --deadlock-detection=off
@@ -79,142 +70,52 @@ engine_stop:     EXPECT = operation later than a fallback trigger committed
 engine:          FLAGS  = --deadlock-detection=stuck
 engine_%:        FLAGS  = --deadlock-detection=stuck --max-errors 100
 
-# One rule of the overlapped model is one core cycle, and the model fails a
+# Bucket store lanes. One rule is one core cycle, and the model fails a
 # cycle in which nothing moves while work is pending, so Rumur's own
 # deadlock check is off.
-overlap:         MODEL  = engine_overlap
-overlap_%:       MODEL  = engine_overlap
-overlap:         FLAGS  = --deadlock-detection=off
-overlap_%:       FLAGS  = --deadlock-detection=off --max-errors 100
+lanes:               MODEL  = engine_lanes
+lanes_%:             MODEL  = engine_lanes
+lanes:               FLAGS  = --deadlock-detection=off
+lanes_%:             FLAGS  = --deadlock-detection=off --max-errors 100
 
-overlap:         EXPECT = pass
+lanes:               EXPECT = pass
 
-overlap_overtake:     SET    = OVERTAKE=false
-overlap_overtake:     EXPECT = pass reported an entry claimed before it started
+lanes_relink:        SET    = FORWARD_RELINK=false
+lanes_relink:        EXPECT = walk read a predecessor without its relink
 
-overlap_claim_mask:   SET    = CLAIM_MASK=false
-overlap_claim_mask:   EXPECT = entry taken twice
+lanes_link:          SET    = FORWARD_LINK=false
+lanes_link:          EXPECT = walk read an old tail without its new link
 
-overlap_recent:       SET    = RECENT_INSERTS=false
-overlap_recent:       EXPECT = result code differs from the linear-list model
+lanes_leaving:       SET    = FORWARD_LEAVING=false
+lanes_leaving:       EXPECT = walk read the slot of a new entry before its word was written
 
-overlap_claimed_mark: SET    = CLAIMED_MARK=false
-overlap_claimed_mark: EXPECT = entry taken twice
+lanes_insert:        SET    = INSERT_WAIT=false
+lanes_insert:        EXPECT = bank list broken
 
-overlap_log:          SET    = QUEUE_TIME_LOG=false
-overlap_log:          EXPECT = bank lists sound
+lanes_choice:        SET    = INSERT_CHOICE=false
+lanes_choice:        EXPECT = bank list broken
 
-overlap_release:      SET    = DEFERRED_RELEASE=false
-overlap_release:      EXPECT = resume started from a released slot
+lanes_release:       SET    = RELEASE_AT_WRITE=false
+lanes_release:       EXPECT = free slot still linked in the bank RAM
 
-overlap_resume:       SET    = RESUME=false
-overlap_resume:       EXPECT = result code differs from the linear-list model
+# The scrub reads only with an empty write queue, so its compare never
+# meets a queued write, and either rule alone keeps a stale word out.
+# Both therefore pass alone.
+lanes_scrub:         SET    = SCRUB_COMPARE=false
+lanes_scrub:         EXPECT = pass
 
-overlap_bound:        SET    = BOUND_RESTART=false
-overlap_bound:        EXPECT = receive resumed without end
+lanes_scrub_empty:   SET    = SCRUB_EMPTY=false
+lanes_scrub_empty:   EXPECT = pass
 
-overlap_horizon:      SET    = TAIL_HORIZON=false
-overlap_horizon:      EXPECT = result code differs from the linear-list model
+lanes_scrub_both:    SET    = SCRUB_COMPARE=false SCRUB_EMPTY=false
+lanes_scrub_both:    EXPECT = scrub wrote back a word that a queued write replaces
 
-# Rule groups checked on their own, each with the main model's sizes
-# unless set here.
-overlap_lanes:        SET    = K=1
-overlap_lanes:        EXPECT = pass
+lanes_scrub_command: SET    = SCRUB_COMMAND=false
+lanes_scrub_command: EXPECT = scrub wrote back over a write queued after its read
 
-overlap_lane_limit:   SET    = K=1 LANE_LIMIT=false
-overlap_lane_limit:   EXPECT = key met more than 2K - 1 claims
-
-overlap_wrap:         SET    = NUMBERED=true
-overlap_wrap:         EXPECT = pass
-
-overlap_wrap_plain:   SET    = NUMBERED=true SEQ_MODULAR=false
-overlap_wrap_plain:   EXPECT = entry taken twice|result code differs from the linear-list model
-
-overlap_wrap_narrow:  SET    = NUMBERED=true SEQ_MOD=4 SEQ_START=2
-overlap_wrap_narrow:  EXPECT = modular compare of update numbers disagrees with update order
-
-overlap_delay:        SET    = BOUND_DELAY=4
-overlap_delay:        EXPECT = pass
-
-overlap_delay3:       SET    = BOUND_DELAY=3
-overlap_delay3:       EXPECT = pass
-
-overlap_delay3_carry: SET    = BOUND_DELAY=3 BOUND_CARRY=false
-overlap_delay3_carry: EXPECT = receive resumed without end
-
-overlap_fallback:     SET    = FALLBACK=true
-overlap_fallback:     EXPECT = pass
-
-overlap_fallback_wait: SET   = FALLBACK=true RELEASE_WAIT=false
-overlap_fallback_wait: EXPECT = result code differs from the linear-list model
-
-overlap_drain:        SET    = DRAINS=1
-overlap_drain:        EXPECT = pass
-
-overlap_drain_wait:   SET    = DRAINS=1 IDLE_WAIT=false
-overlap_drain_wait:   EXPECT = drained headers differ from the linear-list model
-
-overlap_fence:        SET    = FENCES=1
-overlap_fence:        EXPECT = pass
-
-overlap_fence_apply:  SET    = FENCES=1 FENCE_APPLY=false
-overlap_fence_apply:  EXPECT = fenced buckets hold exactly the headers stored and not taken
-
-overlap_fence_answer: SET    = FENCES=1 QUEUE_BEFORE_ANSWER=false
-overlap_fence_answer: EXPECT = fenced buckets hold exactly the headers stored and not taken
-
-# Batched passes. As in the overlapped model one rule is one core cycle,
-# and the model itself fails a cycle in which nothing moves.
-pass:                 MODEL  = engine_pass
-pass_%:               MODEL  = engine_pass
-pass:                 FLAGS  = --deadlock-detection=off
-pass_%:               FLAGS  = --deadlock-detection=off --max-errors 100
-
-pass:                 EXPECT = pass
-
-pass_insert_first:    SET    = INSERT_FIRST=true
-pass_insert_first:    EXPECT = pass
-
-pass_fence:           SET    = FENCES=1 QUEUE=4
-pass_fence:           EXPECT = pass
-
-pass_taken:           SET    = TAKEN_SKIP=false
-pass_taken:           EXPECT = removal of the predecessor that the reading pass holds|entry taken twice
-
-pass_free:            SET    = FREE_RULE=false
-pass_free:            EXPECT = result code differs from the linear-list model
-
-pass_limit:           SET    = MATCH_LIMIT=false
-pass_limit:           EXPECT = result code differs from the linear-list model
-
-pass_window:          SET    = WINDOW_HEADERS=false
-pass_window:          EXPECT = result code differs from the linear-list model
-
-pass_remove:          SET    = FENCES=1 QUEUE=4 REMOVE_AT_TURN=false
-pass_remove:          EXPECT = fenced buckets hold exactly the headers stored and not taken
-
-pass_release:         SET    = RELEASE_WAIT=false
-pass_release:         EXPECT = walk read a released slot
-
-# A window choice changes at its turn only when an append claims a header
-# that has not retired, and every bank entry that the pass read is older
-# than such a header, so a key behind it keeps its bank choice. TAKE at the
-# resolve for every key therefore passes.
-pass_take:            SET    = TAKE_AT_TURN=false
-pass_take:            EXPECT = pass
-
-pass_insert_wait:     SET    = INSERT_WAIT=false
-pass_insert_wait:     EXPECT = window header taken after its INSERT
-
-pass_close_wait:      SET    = CLOSE_WAIT=false
-pass_close_wait:      EXPECT = entry taken twice
-
-# Not reached at this size, so both pass.
-pass_mark:            SET    = MARK_TO_RELEASE=false
-pass_mark:            EXPECT = pass
-
-pass_stamp:           SET    = STAMP_ORDER=false
-pass_stamp:           EXPECT = pass
+# An insert into a bucket that is not empty queues two writes at once.
+lanes_depth:         SET    = DEPTH=1
+lanes_depth:         EXPECT = store stopped with work pending
 
 .PHONY: all model clean $(RUNS)
 .NOTPARALLEL:
