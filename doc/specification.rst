@@ -3298,9 +3298,8 @@ Model checking
 ==============
 
 The link's replay, credit and training protocol (model/link.m), the engine's
-sequencing (model/engine.m), the overlapped bucket side
-(model/engine_overlap.m) and the batched-pass bucket side
-(model/engine_pass.m) are model-checked in Murphi with Rumur by
+sequencing (model/engine.m) and the lanes of the bucket store
+(model/engine_lanes.m) are model-checked in Murphi with Rumur by
 ``make model``, outside CI. The generated C is compiled with -O2 -mcx16 and
 runs on three threads, fields that carry no value are undefined so that idle
 state does not multiply the states, and every run must finish within 300 s. A
@@ -3337,82 +3336,121 @@ every live entry is linked once in arrival order, that no store overfills,
 that no operation commits after a fallback trigger, and that no state other
 than the end is without a move.
 
-The overlapped model holds the bucket side of rules E8 to E19 cycle by
-cycle, at the parameters given with those rules and with every table that
-the rules name. Each lane has its request queue, a bank of linked entries
-with head window, tail image and free chain, a pass unit and an update
-unit, and passes with markers, horizons taken from the
-tail, per-key match limits, spare matches and the any-source bound. An
-update that needs no bank read is applied in the cycle in which it starts,
-while a pass runs too, and one that needs a read takes two cycles and waits
-for the pass to end. The engine holds the claim mask, the recent
-inserts with their taken marks, the relink log, the slots held for deferred
-release and the resumes. The posted side is present only as far as the bucket
-side needs it. A header that misses waits in the waiting list, and a receive
-without a candidate is appended once the waiting headers that have not retired
-have been offered it. One rule is one core cycle, in which every unit that is
-not stalled takes its step. Its parameters are the arriving operation, whether
-P stalls (a longer posted search), whether the resolve stalls (result
-back-pressure) and whether a lane repeats a read after a correction, once per
-run. The model checks every result against the linear-list model and the order
-of results as above, that no entry is taken twice, that no walk or resume
-reads a released or reused slot, that a new pass never reports an entry
-claimed before it started, that the banks stay sound, that the stores agree
-with the linear-list model when the engine is idle, that no receive resumes
-more than three times, and that no cycle leaves every unit still while work is
-pending. Each of the seven mechanisms of the overlapped bucket side, the
-bound restart of E11 and the tail horizon of E9 has a variant that the model
-must fail without it. The model passes with 2,231,026 states, which the
-rule groups below leave unchanged while they are switched off (run record,
-model file of this change).
+The models of the overlapped bucket side and of the batched passes were
+removed with their stores, and their runs stand in the run record.
 
-The rule groups of E9, E11 and E16 to E19 are switched on by constants at the
-top of the model file, and each is checked by a run of its own at the sizes
-above unless stated otherwise.
+The lane model holds the bucket side of one engine (Bucket store) cycle by
+cycle at the smallest size at which requests collide: 2 banks of 3 slots,
+write queues of 2 entries, and runs of 5 operations over 2 sources, 2 tags,
+any-source and any-tag. Each lane has its bank RAM, count, head, head stamp,
+tail, tail image and free chain, a write queue that writes its oldest entry
+every cycle, the walk loop with one read per cycle, the compare on the word
+as read, the syndrome check one stage later, the read after a match, the
+restart after a correction, and the scrub read with its write-back. The
+control takes commands in operation order, registers a walk's key in every
+lane that the receive uses, chooses the oldest match one cycle after the last
+lane result (three for any-source) and sends the REMOVE. A command is taken in
+the first cycle that the rules of Write queue and forwarding allow, and the
+bucket side may present the next operation in any later cycle, so every
+slower store is covered. A read in the cycle of a write to the same slot gets
+the old RAM word. One bank write per run may land with a single-bit error,
+and the sweep may reach that word in any idle cycle. A linear-list model in
+the same state gives the expected partner of each receive, and a receive
+without a partner is dropped. The model checks each result against it, that
+every word a walk reads is the slot's current word, that every live entry is
+linked once in arrival order with head stamp and tail image in step, that
+the free chain holds exactly the free slots, that no live word in the RAM
+links a free slot, that no scrub write-back replaces a newer word, that no
+write queue overflows, that the banks agree with the linear-list model when
+idle, and that no cycle leaves every unit still while work is pending. Its
+cover statements must all be hit, among them a full write queue, an insert
+held for queue room and for a released slot, a walk served by the leaving
+entry and by a queued entry, a corrected walk, a scrub write-back and a head
+removal that takes its successor's stamp. The model passes with 3,364,191
+states (run record, commit c85f6de).
 
-* Lane count (E17). At K = 1, so that 2K = 2 with M = 2 and S = 1, B stops
-  at a receive whose lane already counts two unresolved receives. The model
-  checks at every resolve that no key has more than 2K - 1 of its reports
-  removed by the claim mask, and that no walk queue holds more than 2K
-  requests.
-* Update numbers (E9). Each lane numbers its inserts and removals modulo 8
-  from 6, so the numbers wrap within a run. Markers, the claim mask, the
-  recent inserts, the relink log and the release use these numbers, and
-  every modular compare is checked against the true update order.
-* Bound delay (E11). The bound reaches a lane three or four cycles after
-  the report, through stages of its own in each lane. A pass takes a bound
-  only if it was running when the bound was presented, and a resume carries
-  the restarted bound. At a delay of four no key of the model meets its
-  bound, because a bank of three entries has been read before the bound
-  arrives, so the bound takes effect only in the run at a delay of three.
-* Fallback (E1, E16). A header may arrive for a full bucket, and the
-  linear-list model then hands back that header and every later operation.
-  P retries a failed reservation only once every earlier operation has
-  retired, every lane has applied its queued updates and every slot that
-  they free has been released.
-* Drain (E18). One DRAIN per run stops P, and B starts it only once the
-  lanes have settled in the same way. The drain reads every bucket through
-  its links and must return the linear-list model's headers oldest first
-  and its posted receives. The stores and free chains are then reset, as
-  a re-arm leaves them.
-* Fence (E19). A double-bit error may fence the engine once per run while
-  an update is queued, in progress or about to be queued. It can lie in the
-  predecessor word of the first queued removal, which then leaves that word
-  unwritten and sends its bucket to the slot scan. The fenced engine hands
-  back every operation not yet committed, each lane drops its walks,
-  resumes and running pass and applies its queued updates, and every
-  bucket, read through its links or by its live flags, must then hold
-  exactly the headers answered HDR_STORED and not taken. Nothing else runs
-  after a fence, so these steps are taken at once.
+Each mechanism has a switch at the top of the model file. The variants and
+what each shows are given in the following table.
 
-Each group has a variant that fails without its mechanism. Two parts of the
-rules are not needed at the model's size, and each passes when removed. A
-pass that takes bounds presented before it started shows no difference at
-delays of four or six, and a live flag cleared at release instead of at
-resolve gives the same drain, because the drain waits for every release.
-Each run of a group that must pass explores 2.1 to 2.8 million states and
-took at most 259 s on two threads (run record, model file of this change),
-where every run is listed with its figures.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Switch set to false
+     - Error reached
+     - What it shows
+   * - ``FORWARD_RELINK``
+     - walk read a predecessor without its relink
+     - A receive right behind a removal behind the head reads the
+       predecessor in the cycle in which its relink leaves the queue. A
+       relink is never met behind another write, because the queue drains
+       during the walk, so this case is also a read in the cycle of a write.
+   * - ``FORWARD_LINK``
+     - walk read an old tail without its new link
+     - Two headers and a receive of one bucket back to back. The tail link
+       is the only write that a walk meets behind another one.
+   * - ``FORWARD_LEAVING``
+     - walk read the slot of a new entry before its word was written
+     - A receive right behind a header reads the new slot in the cycle of
+       its write.
+   * - ``INSERT_WAIT``
+     - bank list broken
+     - An insert queued while a walk of its lane runs links the old tail,
+       and the head removal then takes the successor that the walk read, so
+       the new header is lost.
+   * - ``INSERT_CHOICE``
+     - bank list broken
+     - The same loss when the insert waits for the walk to end but not for
+       its choice to be queued.
+   * - ``RELEASE_AT_WRITE``
+     - free slot still linked in the bank RAM
+     - A slot freed when its removal is taken is still linked by its
+       predecessor's RAM word. No walk reads that word, because the relink
+       is forwarded, so with this check removed the variant passes.
+   * - ``SCRUB_COMPARE``
+     - none, passes
+     - The scrub reads only with an empty write queue, so the compare never
+       meets a write (same states as the model).
+   * - ``SCRUB_EMPTY``
+     - none, passes
+     - The compare alone keeps a stale word out (4,198,741 states).
+   * - ``SCRUB_COMPARE`` and ``SCRUB_EMPTY``
+     - scrub wrote back a word that a queued write replaces
+     - The sweep reads a predecessor while its new link is queued, and the
+       corrected old word unlinks the new header.
+   * - ``SCRUB_COMMAND``
+     - scrub wrote back over a write queued after its read
+     - An insert taken between the scrub read and its write-back links the
+       word, and the write-back restores the old tail.
+
+With ``DEPTH`` set to 1 the model stops with work pending, because an insert
+into a bucket that is not empty queues two writes in one cycle.
+
+The model settled the following rules, which the RTL must meet.
+
+* An insert or removal is queued only after the choice of every earlier walk
+  in its lane has been queued, and the end of that walk is not enough.
+* The next walk can read its first word in the cycle in which the previous
+  walk's relink leaves the queue, so the forwarding compare must include the
+  leaving entry.
+* An INSERT is taken only when the queue has room for its writes after the
+  entry that leaves in that cycle, two writes into a bucket that is not
+  empty and one otherwise, and the queue holds at least two entries.
+* A REMOVE and a walk's corrected word always find room, because the queue
+  drains while the walk runs, and need no room check of their own.
+* A head removal queues an entry that holds only the release of its slot, so
+  every release leaves the queue in order with the writes, one per cycle.
+* A walk that corrects a word queues the corrected word in its check cycle
+  and reads the head again in the next cycle, which the leaving entry serves.
+* The live bit of a slot is set when its INSERT is taken and cleared when its
+  REMOVE is taken, so the sweep never reads a slot that waits for release.
+* A scrub read is dropped when the lane takes any command after the read, a
+  walk's first read included, up to and including the cycle of the
+  write-back.
+* An INSERT for a lane that the running walk does not use may be taken while
+  that walk runs.
+* The handle write of an insert is forwarded together with its bank word,
+  from the same queue entry.
 
 The runs of ``make model`` are given in the following table.
 
@@ -3459,125 +3497,42 @@ The runs of ``make model`` are given in the following table.
    * - engine_stop
      - no stop at a failed reservation
      - operation committed after a fallback trigger (E1)
-   * - overlap
+   * - lanes
      - every mechanism in place
      - no error
-   * - overlap_overtake
-     - updates queued behind walks that have not started
-     - a new pass reports an entry claimed before it started (DR-15, E8)
-   * - overlap_claim_mask
-     - reported matches not checked against the claims
-     - entry taken twice (DR-2, E12)
-   * - overlap_recent
-     - no recent inserts
-     - receive posted while a stored header satisfies it (E13)
-   * - overlap_claimed_mark
-     - a taken recent insert is still offered
-     - entry taken twice (DR-18, E13)
-   * - overlap_log
-     - relink log entered when the lane applies the update
-     - bank list broken (DR-16, E15)
-   * - overlap_release
-     - slot released when its removal is applied
-     - resume from a released slot (E16, the case behind E7)
-   * - overlap_resume
-     - no resume
-     - receive posted while a stored header satisfies it (E14)
-   * - overlap_bound
-     - bound kept and taken reports kept on a resume
-     - receive resumes without end (E11)
-   * - overlap_horizon
-     - horizon taken when the walk is sent
-     - receive posted while a stored header satisfies it (OR-2, E9)
-   * - overlap_lanes
-     - K = 1 with the lane count of E17
+   * - lanes_relink
+     - queued relink not forwarded
+     - walk reads a predecessor without its relink
+   * - lanes_link
+     - tail link not forwarded
+     - walk reads an old tail without its new link
+   * - lanes_leaving
+     - leaving entry not forwarded, RAM word taken
+     - walk reads a new entry's slot before its word
+   * - lanes_insert
+     - insert queued while a walk of its lane runs
+     - bank list broken
+   * - lanes_choice
+     - insert waits for the walk's end, not its choice
+     - bank list broken
+   * - lanes_release
+     - slot freed when its removal is taken
+     - free slot linked in the bank RAM
+   * - lanes_scrub
+     - scrub read not compared with the queue
+     - no error (the queue is empty)
+   * - lanes_scrub_empty
+     - scrub reads with writes queued
      - no error
-   * - overlap_lane_limit
-     - K = 1, no lane count
-     - a key meets more than 2K - 1 claims (E17)
-   * - overlap_wrap
-     - update numbers modulo 8
-     - no error
-   * - overlap_wrap_plain
-     - update numbers modulo 8 compared as integers
-     - entry taken twice, or receive posted while a stored header satisfies
-       it (E9)
-   * - overlap_wrap_narrow
-     - update numbers modulo 4
-     - modular compare disagrees with the update order (E9, E17)
-   * - overlap_delay
-     - bound delay of four cycles
-     - no error
-   * - overlap_delay3
-     - bound delay of three cycles
-     - no error
-   * - overlap_delay3_carry
-     - bound delay of three, a RESUME without the restarted bound
-     - receive resumes without end (E11)
-   * - overlap_fallback
-     - headers may arrive for a full bucket
-     - no error
-   * - overlap_fallback_wait
-     - failed reservation retried before the lanes settle
-     - header handed back while a slot waits to be freed (E16)
-   * - overlap_drain
-     - one DRAIN per run
-     - no error
-   * - overlap_drain_wait
-     - drain started before the lanes settle
-     - drained headers differ from the linear-list model (E18)
-   * - overlap_fence
-     - one fence per run
-     - no error
-   * - overlap_fence_apply
-     - fenced lanes drop their queued updates
-     - a fenced bucket differs from the headers stored and not taken (E19)
-   * - overlap_fence_answer
-     - HDR_STORED leaves a cycle before its insert is queued
-     - a fenced bucket differs from the headers stored and not taken (E19)
-   * - pass
-     - batched passes, K = 2
-     - no error
-   * - pass_insert_first
-     - a waiting insert goes ahead of a pass start in its lane
-     - no error
-   * - pass_fence
-     - one fence per run, queue of 4
-     - no error
-   * - pass_taken
-     - a pass compares the entries taken by the older pass
-     - a removal meets a predecessor that the reading pass holds, or an
-       entry is taken twice
-   * - pass_free
-     - a key ends at its first match
-     - a result differs from the linear-list model
-   * - pass_limit
-     - key k ends at its k-th match
-     - a result differs from the linear-list model
-   * - pass_window
-     - headers whose insert the pass did not see are no candidates
-     - a result differs from the linear-list model
-   * - pass_remove
-     - removal sent at the resolve, one fence, queue of 4
-     - a fenced bucket differs from the headers stored and not taken
-   * - pass_release
-     - a removed slot is released at once
-     - a walk reads a released slot
-   * - pass_take
-     - every key takes its mark at the resolve
-     - no error (the turn is not needed)
-   * - pass_insert_wait
-     - an insert does not wait for open choices
-     - a window header is taken after its insert
-   * - pass_close_wait
-     - a pass closes before its slots are released
-     - an entry is taken twice
-   * - pass_mark
-     - a taken mark lasts until the pass closes
-     - no error (not reached in five operations)
-   * - pass_stamp
-     - bank entries ranked before window headers
-     - no error (not reached in five operations)
+   * - lanes_scrub_both
+     - both of the above
+     - scrub write-back replaces a queued write
+   * - lanes_scrub_command
+     - command does not drop the scrub read
+     - scrub write-back replaces a later write
+   * - lanes_depth
+     - write queue of one entry
+     - stops with work pending
 
 The link model runs operation traffic and result traffic separately. Each run
 still carries acks, nak flags, credits and the result limit in both
@@ -3600,75 +3555,23 @@ stamps and the stamp limit, error correction and fencing, the any-source stop
 at an entry newer than the best match, and the credit return are not
 modelled.
 
-The overlapped model leaves out cancel and any-tag, and it has one
-communicator. The posted store has no capacity limit and its search is one
-step, so fallback starts only at a full bucket, and the stamp room is not
-modelled. Fallback, drain and fence are checked in separate runs, so a drain
-in fallback or after a fence is not modelled, and the re-arm is only the
-reset that ends the drain. Stamps are the operation numbers, so their wrap
-is not checked. The update numbers wrap only in overlap_wrap, and the lane
-count of E17 binds only in overlap_lanes, at K = 1. A removal is queued in
-the cycle in which its receive resolves, so a receive never counts against
-the lane of a removal not yet queued. P waits at a failed reservation or a
-DRAIN only after every earlier operation has retired and with no later
-receive in flight, so every held slot is released as soon as its removal is
-applied, and the wait for released slots is not separate from the wait for
-applied updates. Error correction is one corrected read per run, a
-double-bit error appears only as the fence of overlap_fence, which is
-offered only while an update is pending, and scrub reads are left out. The
-window refill is folded into the two cycles of a removal, and the resolve's
-two-stage tree is one cycle. The bank read of an update and the write
-stages are not modelled, so the forwarding of a word still in the write
-stages (E8) is not checked. The rate is not checked. A run of six
-operations did not finish within five minutes, so runs hold five.
-
-While the overlapped model was written, it found a livelock in the bound
-rule as first planned. An any-source receive whose bound named a match that
-an earlier receive had taken resumed a lane that stopped again at once, and
-did so for ever. E11 gives the fix, and overlap_bound keeps the case.
-
-Without deferred release, and with freed words left in place, the model
-reached no wrong result at S = 1. Only its direct check of a read from a
-released or reused slot failed, because the horizon ends a resume at the
-newer entry that reuses a slot. At S = 0 the same change gave wrong results:
-a resume that starts from a reused slot skips the entries behind the slot's
-old occupant. At the model's size 3 requests per lane queue suffice and 2
-overflow.
-
-The batched-pass model (model/engine_pass.m) holds the bucket side of
-Batched passes cycle by cycle at two banks of three slots, K = 2, a queue of
-five operations with up to three headers stored before the run, and a
-waiting list of two. Each lane has its bank with tail image and free chain,
-the records of two passes with their predecessors and successors, the taken
-marks, one reading pass that skips taken entries, removals written beside a
-reading pass and release once that pass has ended. B forms passes, ends
-keys by the free rule and the (k + 1) limit, applies the any-source bound a
-cycle late, resolves with window headers and answers at the turns, and P
-keeps the waiting list and the claim of an append. It checks every result
-and partner against the linear-list model, the order of results, that no
-entry is taken twice, that no walk reads a released or reused slot, that
-every removal relinks a live neighbour, that the banks stay sound and agree
-with the model when idle, and that no cycle leaves every unit still while
-work is pending. The full model passes with 3,494,555 states in 183 s on two
-threads. It leaves out any-tag, a second communicator, ECC, drain and
-re-arm, fallback and the stamp room, the limit of 16 records, the timing of
-the lane's command port, the two-cycle resolve and the rate.
-
-The batched-pass model settled five points that the pass rules left open.
-An insert waits while a pass that did not see its header can still choose
-it (pass_insert_wait fails without this), and a pass closes only when the
-slots that it removed have been released (pass_close_wait). Taking the marks
-of keys behind a window choice only at their turns is not needed, because a
-window choice changes only when an append claims a header that has not
-retired, and every bank entry that the pass read is older than such a
-header (pass_take passes). A taken mark must end when its slot is released,
-and candidates are ranked by stamp across lanes. These two were argued and
-are guarded by variants, but five operations do not reach them.
+The lane model has one communicator and one engine. It leaves out the
+handle block as a store of its own (the payload handle travels in the bank
+word), the refill read of the free chain, double-bit errors and the fence,
+CLEAR, READ and the drain, the stamp room and fallback (a header arrives only
+for a bucket with room), the answer port and the order of answers, the posted
+side and the rate. Stamps are the operation numbers, so the wrap compare of
+the oldest tree is not checked. A run has at most one single-bit error, which
+lands on a bank write, the sweep reads only that word, and an error in the
+word read after a match is not modelled. Runs of six operations were not
+tried, because five take about three minutes on two threads.
 
 Each engine counterexample is an engine test (tests/cases/model_*.txt), and
-the design review names them. The link counterexamples are top-level tests
-(Link, Protocol rules). The counterexamples of the batched-pass model are not
-engine tests yet (Known issues, K38).
+the design review names those of the first engine model. Each counterexample
+of the lane model is a case tests/cases/model_lane_*.txt, which sends its
+operations back to back and, for the scrub, repeats them at several
+operation spacings after a single-bit error is injected. The link
+counterexamples are top-level tests (Link, Protocol rules).
 
 Known issues
 ============
