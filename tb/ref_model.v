@@ -13,7 +13,11 @@ localparam HEADER_CAPACITY  = 4096;
 localparam BUCKET_CAPACITY  = 512;
 localparam POSTED_CAPACITY  = 1024;
 localparam OUT_CAPACITY     = 8192;
-localparam [27:0] STAMP_HALF = 28'h800_0000;
+
+// Stamp width of the engine (STAMP_BITS). tb_engine sets a smaller one
+// before reset ends, so this default stays for tb_top.
+integer    stamp_bits;
+initial    stamp_bits = 28;
 
 // Flags given with an operation by the testbench
 localparam FLAG_QUEUE_FENCE  = 0;   // its queue word is uncorrectable
@@ -153,8 +157,8 @@ endtask
 function stamp_limit_reached(input integer dummy);
   reg [27:0] distance;
   begin
-    distance = stamp_next - hdr_stamp[0];
-    stamp_limit_reached = (hdr_n > 0) && (distance >= STAMP_HALF);
+    distance = (stamp_next - hdr_stamp[0]) & (28'hFFF_FFFF >> (28 - stamp_bits));
+    stamp_limit_reached = (hdr_n > 0) && (distance >= (28'd1 << (stamp_bits - 1)));
   end
 endfunction
 

@@ -83,6 +83,17 @@ if [ "$mode" = short ]; then
     runs+=("verilator gen_random_fast +gen=random +ops=600 +stall=0 +gap=0 +seed=12")
 fi
 
+# ---------------------------------------------------------------- reduced stamp width
+# A case with a line "# stamp_bits: N" runs on its own build with STAMP_BITS N.
+stamp_bits_of() { sed -n 's/^# stamp_bits: *\([0-9][0-9]*\) *$/\1/p' "$1" | head -n 1; }
+
+for width in $(for file in $cases; do stamp_bits_of "$file"; done | sort -u); do
+    rm -f "$build/verilator_stamp$width/tb_engine"
+    verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+        -Irtl --top-module tb_engine -GSTAMP_BITS=$width -Mdir "$build/verilator_stamp$width" -o tb_engine \
+        $engine_sources $tb_sources > "$build/build_stamp$width.out" 2>&1
+done
+
 # ---------------------------------------------------------------- one run
 run_one() {
     local tool=$1 name=$2
@@ -91,8 +102,11 @@ run_one() {
     local status
     case $tool in
         verilator)
-            if [ $verilator_ok -ne 0 ]; then echo "build failed" > "$log"; status=2
-            else timeout 3600 "$build/verilator/tb_engine" "$@" > "$log" 2>&1; status=$?
+            local binary="$build/verilator/tb_engine" width=""
+            case $1 in +case=*) width=$(stamp_bits_of "${1#+case=}") ;; esac
+            [ -n "$width" ] && binary="$build/verilator_stamp$width/tb_engine"
+            if [ $verilator_ok -ne 0 ] || [ ! -x "$binary" ]; then echo "build failed" > "$log"; status=2
+            else timeout 3600 "$binary" "$@" > "$log" 2>&1; status=$?
             fi ;;
         icarus)
             if [ $icarus_ok -ne 0 ]; then echo "build failed" > "$log"; status=2

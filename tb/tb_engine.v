@@ -5,7 +5,8 @@
 `include "mpo_defs.vh"
 
 module tb_engine #(
-  parameter BUCKET_SIDE = 0
+  parameter BUCKET_SIDE = 0,
+  parameter STAMP_BITS  = 28
 );
 
 // ---------------------------------------------------------------- clock and reset
@@ -36,7 +37,7 @@ wire [7:0]   event_pulses;
 wire [7:0]   search_depth;
 wire         search_depth_valid;
 
-engine #(.ENGINE_ID(0), .BUCKET_SIDE(BUCKET_SIDE)) dut (
+engine #(.ENGINE_ID(0), .BUCKET_SIDE(BUCKET_SIDE), .STAMP_BITS(STAMP_BITS)) dut (
   .clk                (clk),
   .rst                (rst),
   .op_valid           (op_valid),
@@ -963,6 +964,9 @@ initial begin
 
   // released away from the rising edge, so no process races it
   repeat (16) @(posedge clk);
+  if (STAMP_BITS != 28)
+    $display("tb_engine: stamp width %0d", STAMP_BITS);
+  sb.model.stamp_bits = STAMP_BITS;
   @(negedge clk);
   rst = 1'b0;
 
