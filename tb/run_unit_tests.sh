@@ -23,6 +23,7 @@ declare -A sources=(
     [tb_match_lane]="rtl/engine/match_lane.v"
     [tb_pass_lane_smoke]="rtl/engine/pass_lane.v"
     [tb_pass_lane]="rtl/engine/pass_lane.v"
+    [tb_bucket_lane]="rtl/engine/bucket_lane.v"
 )
 
 # ---------------------------------------------------------------- one test
@@ -48,7 +49,7 @@ run_one() {
     fi
 }
 
-tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit tb_async_fifo tb_match_lane tb_tx_fill tb_pass_lane_smoke tb_pass_lane"}
+tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit tb_async_fifo tb_match_lane tb_tx_fill tb_pass_lane_smoke tb_pass_lane tb_bucket_lane"}
 rm -f "$build"/*.verdict
 for test in $tests; do
     run_one "$test" &
