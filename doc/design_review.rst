@@ -266,6 +266,66 @@ place and route records are kept in runs/.
        offered only to waiting headers that have not retired (rule E13).
      - engine_recent_insert_once.txt, model_ovl_claimed_mark.txt, model
        variant ``overlap_claimed``
+   * - DR-19
+     - Bucket 3 holds only X in slot 40. Receive R1 reads X, and the insert
+       of header H2 for bucket 3 links slot 40 to slot 41 before R1's
+       removal moves the head to X's old successor, which is none. H2 is
+       lost. A wildcard R1 over a head it does not match can take H2, which
+       arrived after it.
+     - high
+     - Inserts and removals enter a lane's write queue in operation order,
+       each only after every earlier walk in its lane has ended and its
+       choice is queued. A walk takes a queued word in place of the RAM
+       word.
+     - engine_receive_then_header.txt; tb_bucket_lane groups ``forwarding
+       of queued writes`` and ``removal behind a removal or an insert``
+   * - DR-20
+     - R1 walks 500 non-matching headers of bucket 0 for about 5.6 us.
+       Sixteen missed headers fill the waiting list, the posted side stops
+       at the seventeenth, and a later header that hits posted position 0
+       leaves about 4.8 us after its first bit.
+     - high
+     - The waiting list holds 128 headers, the first 16 in registers, and
+       an appended receive is offered to several waiting headers a cycle.
+     - top-level test ``latency_walk_waiting`` (tb/run_top_tests.sh) and an
+       engine case with more than 16 missed headers behind a walk, neither
+       yet built
+   * - DR-21
+     - Bucket 5 holds A, X and Y in slots 7, 8 and 9. R1 takes X, and a
+       scrub read of slot 7 in the cycle in which its relink is written
+       returns the old word. Written back corrected, it links slot 7 to the
+       freed slot 8 again.
+     - medium
+     - Scrub reads pass the lane's forwarding compare. A scrub read that
+       meets a queued or leaving write to its slot, or a command before its
+       write-back, is dropped without a count and made again on the next
+       sweep.
+     - tb_bucket_lane group ``scrub read beside a relink`` (the relink of
+       an old tail with a damaged next field, at every offset of the sweep);
+       the engine case is not yet built
+   * - DR-22
+     - Bank 0 is full. R1 takes an entry of bucket 0 and H2 for bucket 0
+       follows. The freed slot reaches its free chain a few cycles after R1
+       retires, so H2's retry still finds the bank full and the engine falls
+       back. A head removal, which writes no relink, never released its slot.
+     - medium
+     - The posted side retries only while the store is settled, which
+       includes every freed slot being back on its chain. A head removal
+       releases its slot when its queue entry leaves.
+     - engine_full_bank_retry.txt; tb_bucket_lane groups ``removals at
+       head, middle and tail`` and ``settled``
+   * - DR-23
+     - Bucket 2 holds A (stamp 0) and B (stamp 100,000,000). A receive takes
+       A, and no register holds B's stamp, so the engine falls back early at
+       2^27 inserts after A or lets B fall more than 2^27 behind and ranks it
+       wrongly.
+     - medium
+     - Each lane keeps a head stamp, loaded from the successor's word on a
+       head removal and from the new entry on an insert into an empty
+       bucket. The oldest live stamp is the oldest of the eight.
+     - engine_stamp_head_removal.txt (``STAMP_BITS`` 6); tb_bucket_lane
+       groups ``removals at head, middle and tail`` and ``stamp error behind
+       a removed head``
 
 DR-14 to DR-18 were found when the plan was revised for the overlapped bucket
 side. Their engine cases pass on the engine as built, whose bucket side is
