@@ -5,6 +5,8 @@
 # Usage: tb/run_engine_tests.sh [short|rates]
 # ENGINE_SOURCES replaces the engine sources, BUILD_DIR the build folder,
 # JOBS the number of runs at a time, CASES the list of case files.
+# BUCKET_STORE=1 selects the store of eight lanes instead of the serial store,
+# and its listed misses are read from tests/known_misses_lanes.tsv.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -26,13 +28,20 @@ if [ -z "${ENGINE_SOURCES:-}" ] && [ ! -f rtl/engine/engine.v ]; then
 fi
 engine_sources=${ENGINE_SOURCES:-"$(ls rtl/common/*.v rtl/engine/*.v | tr '\n' ' ')"}
 tb_sources="tb/ref_model.v tb/scoreboard.v tb/tb_engine.v"
+store=${BUCKET_STORE:-0}
+case $store in
+    0) misses=tests/known_misses.tsv ;;
+    1) misses=tests/known_misses_lanes.tsv ;;
+    *) echo "BUCKET_STORE must be 0 or 1"; echo "0 passed, 1 failed"; exit 1 ;;
+esac
+echo "bucket store: BUCKET_STORE=$store"
 
 # ---------------------------------------------------------------- build
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-    -Irtl --top-module tb_engine -Mdir "$build/verilator" -o tb_engine \
+    -Irtl --top-module tb_engine -GBUCKET_STORE=$store -Mdir "$build/verilator" -o tb_engine \
     $engine_sources $tb_sources > "$build/build_verilator.out" 2>&1 &
 verilator_pid=$!
-iverilog -g2012 -Irtl -s tb_engine -o "$build/tb_engine.vvp" \
+iverilog -g2012 -Irtl -s tb_engine -Ptb_engine.BUCKET_STORE=$store -o "$build/tb_engine.vvp" \
     $engine_sources $tb_sources > "$build/build_icarus.out" 2>&1
 icarus_ok=$?
 wait $verilator_pid
@@ -74,6 +83,17 @@ if [ "$mode" = short ]; then
     runs+=("verilator gen_random_fast +gen=random +ops=600 +stall=0 +gap=0 +seed=12")
 fi
 
+# ---------------------------------------------------------------- reduced stamp width
+# A case with a line "# stamp_bits: N" runs on its own build with STAMP_BITS N.
+stamp_bits_of() { sed -n 's/^# stamp_bits: *\([0-9][0-9]*\) *$/\1/p' "$1" | head -n 1; }
+
+for width in $(for file in $cases; do stamp_bits_of "$file"; done | sort -u); do
+    rm -f "$build/verilator_stamp$width/tb_engine"
+    verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+        -Irtl --top-module tb_engine -GBUCKET_STORE=$store -GSTAMP_BITS=$width -Mdir "$build/verilator_stamp$width" -o tb_engine \
+        $engine_sources $tb_sources > "$build/build_stamp$width.out" 2>&1
+done
+
 # ---------------------------------------------------------------- one run
 run_one() {
     local tool=$1 name=$2
@@ -82,8 +102,11 @@ run_one() {
     local status
     case $tool in
         verilator)
-            if [ $verilator_ok -ne 0 ]; then echo "build failed" > "$log"; status=2
-            else timeout 3600 "$build/verilator/tb_engine" "$@" > "$log" 2>&1; status=$?
+            local binary="$build/verilator/tb_engine" width=""
+            case $1 in +case=*) width=$(stamp_bits_of "${1#+case=}") ;; esac
+            [ -n "$width" ] && binary="$build/verilator_stamp$width/tb_engine"
+            if [ $verilator_ok -ne 0 ] || [ ! -x "$binary" ]; then echo "build failed" > "$log"; status=2
+            else timeout 3600 "$binary" "$@" > "$log" 2>&1; status=$?
             fi ;;
         icarus)
             if [ $icarus_ok -ne 0 ]; then echo "build failed" > "$log"; status=2
@@ -144,7 +167,7 @@ done
 # ---------------------------------------------------------------- listed misses
 # A failure listed in tests/known_misses.tsv is reported but does not fail the
 # suite; a listed run that passes does.
-listed=$(grep -v '^#' tests/known_misses.tsv 2>/dev/null | cut -f1)
+listed=$(grep -v '^#' "$misses" 2>/dev/null | cut -f1)
 unexpected=()
 expected=()
 for name in "${failures[@]}"; do

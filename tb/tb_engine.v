@@ -4,7 +4,10 @@
 `timescale 1ps / 1ps
 `include "mpo_defs.vh"
 
-module tb_engine;
+module tb_engine #(
+  parameter BUCKET_STORE = 0,
+  parameter STAMP_BITS   = 28
+);
 
 // ---------------------------------------------------------------- clock and reset
 localparam HALF_PERIOD = 5556;                 // 90 MHz core_clk
@@ -34,7 +37,7 @@ wire [7:0]   event_pulses;
 wire [7:0]   search_depth;
 wire         search_depth_valid;
 
-engine #(.ENGINE_ID(0)) dut (
+engine #(.ENGINE_ID(0), .BUCKET_STORE(BUCKET_STORE), .STAMP_BITS(STAMP_BITS)) dut (
   .clk                (clk),
   .rst                (rst),
   .op_valid           (op_valid),
@@ -961,6 +964,9 @@ initial begin
 
   // released away from the rising edge, so no process races it
   repeat (16) @(posedge clk);
+  if (STAMP_BITS != 28)
+    $display("tb_engine: stamp width %0d", STAMP_BITS);
+  sb.model.stamp_bits = STAMP_BITS;
   @(negedge clk);
   rst = 1'b0;
 
