@@ -125,7 +125,7 @@ module posted_unit (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    integer b, d, h, i, j, l, m, n, q, r, u, w;
+    integer b, d, h, i, j, l, m, n, q, r, s, u, w;
     genvar g, e;
 
     wire matching = (mode == 2'd0);
@@ -184,26 +184,26 @@ module posted_unit (
     wire [7:0]   slot_free = ~slot_valid & (slot_valid + 8'd1);
 
     // ---------------------------------------------------------------- waiting list
-    reg  [3:0]   wait_head;
-    reg  [4:0]   wait_count;
-    reg  [15:0]  wait_claim;
-    reg  [3:0]   scan_ptr;
-    reg  [4:0]   scan_left;
+    // Entry i lies in bank i[2:0] at row i[6:3]. The list holds only
+    // headers that P has visited and B has not retired, so it never holds
+    // more than the 128 operations of the queue.
+    reg  [6:0]   wait_head;
+    reg  [7:0]   wait_count;
+    reg  [11:0]  head_meta;
+    reg          head_claimed;
 
-    wire [3:0]   wait_tail = wait_head + wait_count[3:0];
-    wire [3:0]   wait_read = (state == ST_CLAIM) ? scan_ptr : wait_head;
-    wire [11:0]  wait_meta;
-    wire         head_resv = wait_meta[0];
-    wire [2:0]   head_bank = wait_meta[3:1];
+    wire [6:0]   wait_tail = wait_head + wait_count[6:0];
+    wire         head_resv = head_meta[0];
+    wire [2:0]   head_bank = head_meta[3:1];
 
-    assign wait_valid   = (wait_count != 5'd0);
-    assign wait_index   = wait_meta[11:4];
-    assign wait_claimed = wait_claim[wait_head];
+    assign wait_valid   = (wait_count != 8'd0);
+    assign wait_index   = head_meta[11:4];
+    assign wait_claimed = head_claimed;
 
     // ---------------------------------------------------------------- reservations
     reg  [7:0]   resv_posted;
-    reg  [39:0]  resv_bank;
-    reg  [4:0]   resv_headers;
+    reg  [63:0]  resv_bank;
+    reg  [7:0]   resv_headers;
     reg          release_1_valid, release_2_valid;
     reg  [2:0]   release_1_bank, release_2_bank;
 
@@ -262,14 +262,14 @@ module posted_unit (
     wire [87:0]  finish_key  = finish_second ? key_2 : key_1;
 
     reg  [9:0]   free_sel;
-    reg  [4:0]   resv_sel;
+    reg  [7:0]   resv_sel;
     always @(*) begin
         free_sel = 10'd0;
-        resv_sel = 5'd0;
+        resv_sel = 8'd0;
         for (b = 0; b < 8; b = b + 1)
             if (finish_bank == b[2:0]) begin
                 free_sel = bank_free[b*10 +: 10];
-                resv_sel = resv_bank[b*5 +: 5];
+                resv_sel = resv_bank[b*8 +: 8];
             end
     end
 
@@ -278,8 +278,8 @@ module posted_unit (
     reg          reserve_ok;
     reg          reserve_settled;
     always @(posedge clk)
-        reserve_ok <= ({1'b0, free_sel} > {6'd0, resv_sel}) &&
-                      ((|stamp_room[27:5]) || (stamp_room[4:0] > resv_headers));
+        reserve_ok <= ({1'b0, free_sel} > {3'd0, resv_sel}) &&
+                      ((|stamp_room[27:8]) || (stamp_room[7:0] > resv_headers));
     wire         posted_room = ({1'b0, stored} + {4'd0, resv_posted}) < 12'd1024;
 
     // ---------------------------------------------------------------- window compare
@@ -723,7 +723,7 @@ module posted_unit (
     wire         join_now = (state == ST_SEARCH) && !key_2_on && first_more &&
                             second_checked && second_clear && fetched_1_ok && !fetched_1_bad &&
                             (fetched_1[87:84] == OP_HEADER) && matching && matching_q && !stop &&
-                            (wait_count <= 5'd14) && removal_room_2;
+                            removal_room_2;
 
     // ---------------------------------------------------------------- append control
     reg          inject_armed;
@@ -733,20 +733,60 @@ module posted_unit (
     reg          claim_found;
     reg          refill_issued;
 
-    // The claim scan registers each waiting header before its compare, to
-    // keep the list read and the compare in separate cycles.
-    wire [82:0]  scan_header;
+    // ---------------------------------------------------------------- claim scan
+    // The scan reads one row of the header banks a cycle, oldest row first,
+    // and compares its eight headers with the receive. The matches are
+    // registered, and the first row with a match gives the claim, its oldest
+    // header by lane. That row is read once more in the commit cycle for the
+    // claimed header's fields, which the engine takes a cycle later.
+    reg  [3:0]   scan_row;
+    reg  [4:0]   scan_left;
+    reg          scan_first;
+    reg  [7:0]   scan_first_mask;
+    reg  [7:0]   scan_last_mask;
+    reg  [7:0]   scan_hits;
+    reg          scan_hits_valid;
+    reg  [3:0]   scan_hits_row;
+    reg  [7:0]   scan_pick;
+    reg  [6:0]   scan_at;
     reg  [82:0]  scan_word;
-    reg  [3:0]   scan_word_at;
-    reg          scan_word_live;
-    wire         scan_match;
-    posted_key_match u_scan_match (
-        .entry  (append_entry[83:20]),
-        .key    (scan_word[82:20]),
-        .enable (1'b1),
-        .match  (scan_match)
-    );
-    wire         scan_hit = scan_word_live && scan_match;
+    wire [663:0] bank_header;
+    wire [7:0]   bank_live;
+
+    wire [7:0]   list_last  = {5'd0, wait_head[2:0]} + wait_count - 8'd1;
+    wire [7:0]   row_live   = (scan_first ? scan_first_mask : 8'hFF) &
+                              ((scan_left == 5'd1) ? scan_last_mask : 8'hFF) &
+                              bank_live & {8{scan_left != 5'd0}};
+    wire [7:0]   row_match;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_scan
+            posted_key_match u_match (
+                .entry  (append_entry[83:20]),
+                .key    (bank_header[g*83+20 +: 63]),
+                .enable (row_live[g]),
+                .match  (row_match[g])
+            );
+        end
+    endgenerate
+
+    wire         scan_hit  = scan_hits_valid && (|scan_hits);
+    wire [7:0]   hit_first = scan_hits & ~(scan_hits - 8'd1);
+    reg  [2:0]   hit_lane;
+    always @(*) begin
+        hit_lane = 3'd0;
+        for (s = 0; s < 8; s = s + 1)
+            if (hit_first[s])
+                hit_lane = hit_lane | s[2:0];
+    end
+
+    // The claimed header is chosen by a one-hot lane. Its comm equals the
+    // receive's, so only src, tag and payload handle are selected.
+    reg  [66:0]  picked_header;
+    always @(*) begin
+        picked_header = 67'd0;
+        for (s = 0; s < 8; s = s + 1)
+            picked_header = picked_header | (bank_header[s*83 +: 67] & {67{scan_pick[s]}});
+    end
 
     reg          store_full;
     assign append_done   = (state == ST_COMMIT);
@@ -816,8 +856,7 @@ module posted_unit (
 
     wire         idle_drain  = (state == ST_IDLE) && !init && drain_valid && !drain_done && pipe_quiet &&
                                !shift_read;
-    wire         search_req  = op_ready && (op_code == OP_HEADER) && (wait_count != 5'd16) &&
-                               !hit_hold && removal_room_1;
+    wire         search_req  = op_ready && (op_code == OP_HEADER) && !hit_hold && removal_room_1;
     wire         idle_search = (state == ST_IDLE) && !init && !drain_valid && !append_valid &&
                                search_req && pipe_quiet && !shift_read && !abandoned_q;
     // The window key is the head operation, or the one behind it while a
@@ -891,23 +930,79 @@ module posted_unit (
     wire         pass         = pass_receive || pass_barrier || pass_other || resolve_hit || miss_push;
 
     // ---------------------------------------------------------------- waiting list RAMs
-    ram_lut #(.WIDTH(83), .DEPTH(16), .ABITS(4)) u_wait_header (
-        .clk   (clk),
-        .we    (miss_push),
-        .waddr (wait_tail),
-        .wdata ({finish_key[83:21], finish_key[19:0]}),
-        .raddr (wait_read),
-        .rdata (scan_header)
-    );
+    // A bank word is the header (comm, src, tag, payload handle) and a live
+    // flag. The flag and the three handle bits beside it sit in a RAM of their
+    // own, which a claim rewrites from the row that the commit cycle reads.
+    wire         commit_claim = (state == ST_COMMIT) && claim_found;
+    wire [82:0]  push_header  = {finish_key[83:21], finish_key[19:0]};
 
-    ram_lut #(.WIDTH(12), .DEPTH(16), .ABITS(4)) u_wait_meta (
-        .clk   (clk),
-        .we    (miss_push),
-        .waddr (wait_tail),
-        .wdata ({visit, finish_bank, reserve_ok}),
-        .raddr (wait_head),
-        .rdata (wait_meta)
-    );
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_wait_bank
+            wire [3:0] low_read;
+            wire       claim_here = commit_claim && scan_pick[g];
+
+            ram_lut #(.WIDTH(80), .DEPTH(16), .ABITS(4)) u_header (
+                .clk   (clk),
+                .we    (miss_push && wait_tail[2:0] == g),
+                .waddr (wait_tail[6:3]),
+                .wdata (push_header[82:3]),
+                .raddr (scan_row),
+                .rdata (bank_header[g*83+3 +: 80])
+            );
+
+            ram_lut #(.WIDTH(4), .DEPTH(16), .ABITS(4)) u_low (
+                .clk   (clk),
+                .we    ((miss_push && wait_tail[2:0] == g) || claim_here),
+                .waddr (claim_here ? scan_row : wait_tail[6:3]),
+                .wdata (claim_here ? {low_read[3:1], 1'b0} : {push_header[2:0], 1'b1}),
+                .raddr (scan_row),
+                .rdata (low_read)
+            );
+
+            assign bank_header[g*83 +: 3] = low_read[3:1];
+            assign bank_live[g]           = low_read[0];
+        end
+    endgenerate
+
+    // The head's figures and claimed flag are read a cycle ahead into
+    // registers, so the bucket side sees no RAM read or wide select in its
+    // decisions. They lie in eight banks like the headers.
+    wire [11:0]  push_meta = {visit, finish_bank, reserve_ok};
+    wire         wait_take = wait_pop && wait_valid;
+    wire [6:0]   next_head = wait_head + {6'd0, wait_take};
+    wire [103:0] bank_meta;
+    reg  [12:0]  next_meta;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_meta_bank
+            wire claim_here = commit_claim && scan_at[2:0] == g;
+
+            ram_lut #(.WIDTH(12), .DEPTH(16), .ABITS(4)) u_meta (
+                .clk   (clk),
+                .we    (miss_push && wait_tail[2:0] == g),
+                .waddr (wait_tail[6:3]),
+                .wdata (push_meta),
+                .raddr (next_head[6:3]),
+                .rdata (bank_meta[g*13 +: 12])
+            );
+
+            ram_lut #(.WIDTH(1), .DEPTH(16), .ABITS(4)) u_claimed (
+                .clk   (clk),
+                .we    ((miss_push && wait_tail[2:0] == g) || claim_here),
+                .waddr (claim_here ? scan_at[6:3] : wait_tail[6:3]),
+                .wdata (claim_here),
+                .raddr (next_head[6:3]),
+                .rdata (bank_meta[g*13+12])
+            );
+        end
+    endgenerate
+
+    always @(*) begin
+        next_meta = 13'd0;
+        for (s = 0; s < 8; s = s + 1)
+            if (next_head[2:0] == s[2:0])
+                next_meta = bank_meta[s*13 +: 13];
+    end
 
     // ---------------------------------------------------------------- read and write ports
     // The block RAMs read the head row in every idle cycle without a write,
@@ -1141,11 +1236,14 @@ module posted_unit (
                     end else if (drain_valid) begin
                         state <= ST_IDLE;
                     end else if (idle_append) begin
-                        state       <= ST_CLAIM;
-                        claim_found    <= 1'b0;
-                        scan_ptr       <= wait_head;
-                        scan_left      <= wait_count;
-                        scan_word_live <= 1'b0;
+                        state           <= ST_CLAIM;
+                        claim_found     <= 1'b0;
+                        scan_row        <= wait_head[6:3];
+                        scan_left       <= (wait_count == 8'd0) ? 5'd0 : list_last[7:3] + 5'd1;
+                        scan_first      <= 1'b1;
+                        scan_first_mask <= 8'hFF << wait_head[2:0];
+                        scan_last_mask  <= 8'hFF >> (3'd7 - list_last[2:0]);
+                        scan_hits_valid <= 1'b0;
                     end else if (idle_search) begin
                         state           <= ST_SEARCH;
                         key_1           <= fetched_0;
@@ -1175,19 +1273,20 @@ module posted_unit (
                 end
 
                 ST_CLAIM: begin
-                    // the claimed header stays in the scan register for the engine
-                    if (!scan_hit) begin
-                        scan_word    <= scan_header;
-                        scan_word_at <= scan_ptr;
-                    end
-                    scan_word_live <= (scan_left != 5'd0) && !wait_claim[scan_ptr];
+                    scan_hits       <= row_match;
+                    scan_hits_valid <= (scan_left != 5'd0);
+                    scan_hits_row   <= scan_row;
                     if (scan_left != 5'd0) begin
-                        scan_ptr  <= scan_ptr + 4'd1;
-                        scan_left <= scan_left - 5'd1;
+                        scan_row   <= scan_row + 4'd1;
+                        scan_left  <= scan_left - 5'd1;
+                        scan_first <= 1'b0;
                     end
                     if (scan_hit) begin
-                        state        <= ST_COMMIT;
-                        claim_found  <= 1'b1;
+                        state       <= ST_COMMIT;
+                        claim_found <= 1'b1;
+                        scan_row    <= scan_hits_row;
+                        scan_pick   <= hit_first;
+                        scan_at     <= {scan_hits_row, hit_lane};
                     end else if (scan_left == 5'd0) begin
                         state <= ST_COMMIT;
                     end
@@ -1293,6 +1392,9 @@ module posted_unit (
 
                 ST_COMMIT: begin
                     state <= ST_IDLE;
+                    // the claimed header stays in the scan register for the engine
+                    if (claim_found)
+                        scan_word <= {append_entry[83:68], picked_header};
                     if (commit_store) begin
                         if (to_window) begin
                             window_count <= window_count + 4'd1;
@@ -1310,15 +1412,14 @@ module posted_unit (
     end
 
     // ---------------------------------------------------------------- waiting list update
-    wire wait_take = wait_pop && wait_valid;
-
     always @(posedge clk) begin
         if (rst || init) begin
-            wait_head       <= 4'd0;
-            wait_count      <= 5'd0;
-            wait_claim      <= 16'd0;
-            resv_bank       <= 40'd0;
-            resv_headers    <= 5'd0;
+            wait_head       <= 7'd0;
+            wait_count      <= 8'd0;
+            head_meta       <= 12'd0;
+            head_claimed    <= 1'b0;
+            resv_bank       <= 64'd0;
+            resv_headers    <= 8'd0;
             release_1_valid <= 1'b0;
             release_2_valid <= 1'b0;
         end else begin
@@ -1332,21 +1433,20 @@ module posted_unit (
             for (n = 0; n < 8; n = n + 1)
                 case ({miss_push && reserve_ok && finish_bank == n[2:0],
                        release_2_valid && release_2_bank == n[2:0]})
-                    2'b10:   resv_bank[n*5 +: 5] <= resv_bank[n*5 +: 5] + 5'd1;
-                    2'b01:   resv_bank[n*5 +: 5] <= resv_bank[n*5 +: 5] - 5'd1;
+                    2'b10:   resv_bank[n*8 +: 8] <= resv_bank[n*8 +: 8] + 8'd1;
+                    2'b01:   resv_bank[n*8 +: 8] <= resv_bank[n*8 +: 8] - 8'd1;
                     default: ;
                 endcase
-            resv_headers <= resv_headers + ((miss_push && reserve_ok) ? 5'd1 : 5'd0)
-                                         - (release_2_valid ? 5'd1 : 5'd0);
+            resv_headers <= resv_headers + ((miss_push && reserve_ok) ? 8'd1 : 8'd0)
+                                         - (release_2_valid ? 8'd1 : 8'd0);
 
-            if (state == ST_COMMIT && claim_found)
-                wait_claim[scan_word_at] <= 1'b1;
-            if (miss_push)
-                wait_claim[wait_tail] <= 1'b0;
+            // head copy, with the push and the claim of this cycle
+            head_meta    <= (miss_push && wait_tail == next_head) ? push_meta : next_meta[11:0];
+            head_claimed <= (miss_push && wait_tail == next_head) ? 1'b0 :
+                            (commit_claim && scan_at == next_head) ? 1'b1 : next_meta[12];
 
-            if (wait_take)
-                wait_head <= wait_head + 4'd1;
-            wait_count <= wait_count + {4'd0, miss_push} - {4'd0, wait_take};
+            wait_head  <= next_head;
+            wait_count <= wait_count + {7'd0, miss_push} - {7'd0, wait_take};
         end
     end
 
