@@ -125,7 +125,7 @@ module posted_unit (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    integer b, d, h, i, j, l, m, n, q, r, s, u, w;
+    integer b, d, f, h, i, j, l, m, n, q, r, s, u, w;
     genvar g, e;
 
     wire matching = (mode == 2'd0);
@@ -376,6 +376,15 @@ module posted_unit (
     reg  [79:0]  c_handles;
     reg          c_single, c_double;
 
+    // scrub reads pass the same stages beside the valid flags above
+    reg          scrub_go;
+    reg  [7:0]   scrub_row;
+    wire         scrub_read;
+    reg          issue_scrub, a_scrub, b_scrub;
+    wire         scrub_write;
+    wire [3:0]   scrub_lanes;
+    wire [431:0] scrub_data;
+
     // ---------------------------------------------------------------- pending shift
     // A removal behind the window moves every entry from the head up to the
     // taken one a place toward the tail. The view is shifted as soon as the
@@ -414,7 +423,9 @@ module posted_unit (
 
     wire [3:0]   front_lanes = a_lanes & {4{front_here}};
     // Only moved lanes are written back, so their write data skips the view.
-    wire [431:0] a_moved = {a_raw[323:0], carry};
+    // The top 16 bits of every lane word are zero and are written as such.
+    wire [107:0] lane_bits = {16'd0, {92{1'b1}}};
+    wire [431:0] a_moved   = {a_raw[323:0], carry} & {4{lane_bits}};
     reg  [431:0] a_view;
     always @(*) begin
         a_view = a_raw;
@@ -487,7 +498,16 @@ module posted_unit (
             end
             assign dec_single[g] = parity;
             assign dec_double[g] = !parity && (syndrome != 7'd0);
-            wire unused_view = &{1'b0, a_view[g*108 +: 8], a_view[g*108+92 +: 16]};
+
+            // check bit i sits at codeword position 2^i, the overall parity at 0
+            reg  [7:0]  b_check;
+            always @(posedge clk)
+                b_check <= a_view[g*108 +: 8];
+            wire [7:0]  check_fix = {b_high[0] & b_low[0], b_high[4] & b_low[0], b_high[2] & b_low[0],
+                                     b_high[1] & b_low[0], b_high[0] & b_low[8], b_high[0] & b_low[4],
+                                     b_high[0] & b_low[2], b_high[0] & b_low[1]};
+            assign scrub_data[g*108 +: 108] = {16'd0, b_entry[g*84 +: 84], b_check ^ check_fix};
+            wire unused_view = &{1'b0, a_view[g*108+92 +: 16]};
         end
     endgenerate
 
@@ -823,6 +843,14 @@ module posted_unit (
     wire [107:0] append_word = {16'd0, append_entry, append_check} ^
                                (inject_armed ? inject_flip : 108'd0);
 
+    // A word moved by a shift takes the flip one bit higher, so that a flip
+    // added to a word that already holds one does not cancel it.
+    wire [3:0]   moved_lane = front_lanes & ~(front_lanes - 4'd1);
+    reg  [431:0] moved_flip;
+    always @(*)
+        for (f = 0; f < 4; f = f + 1)
+            moved_flip[f*108 +: 108] = (inject_armed && moved_lane[f]) ? {inject_flip[106:0], 1'b0} : 108'd0;
+
     // ---------------------------------------------------------------- refill
     // A refill that finds a taken receive at the head drops it and reads again.
     // The head compare is registered, because the head and the queue are
@@ -858,7 +886,7 @@ module posted_unit (
                                !shift_read;
     wire         search_req  = op_ready && (op_code == OP_HEADER) && !hit_hold && removal_room_1;
     wire         idle_search = (state == ST_IDLE) && !init && !drain_valid && !append_valid &&
-                               search_req && pipe_quiet && !shift_read && !abandoned_q;
+                               search_req && pipe_quiet && !shift_read && !abandoned_q && !scrub_write;
     // The window key is the head operation, or the one behind it while a
     // sweep runs, taken from the fetch RAMs a cycle ahead of its copy. In
     // the cycle after a sweep it still holds the second operation, which a
@@ -1004,29 +1032,72 @@ module posted_unit (
                 next_meta = bank_meta[s*13 +: 13];
     end
 
+    // ---------------------------------------------------------------- scrub
+    // A scrub read is issued only when P was idle in the cycle before with
+    // nothing fetched and no removal queued, so no search, shift or refill
+    // reads in the same cycle and the array does not move under the read.
+    // Scrub reads do not count in pipe_quiet: a step that starts behind one
+    // does not wait, and the read is then dropped. The row result is taken
+    // in the check stage. A single-bit error is written back there if P is
+    // still idle, and the reads behind it are dropped and made again. A
+    // fenced engine is only drained, so its store is not swept.
+    wire [7:0]   scrub_rel  = scrub_row - head_row;
+    wire         scrub_last = ({1'b0, scrub_rel} >= last_row);
+    wire         scrub_valid  = b_scrub && !init;
+    wire         scrub_double = scrub_valid && (|(b_double & lane_live));
+    assign       scrub_lanes  = b_single & lane_live;
+    assign       scrub_write  = scrub_valid && (|scrub_lanes) && in_idle;
+    assign       scrub_read   = scrub_go && in_idle && !scrub_write;
+
+    always @(posedge clk) begin
+        scrub_go <= !rst && !init && in_idle && (mode != 2'd2) && array_some_now &&
+                    (fetched_count == 2'd0) && !shift_active && (removal_valid == 4'd0);
+        if (rst || init) begin
+            scrub_row   <= 8'd0;
+            issue_scrub <= 1'b0;
+            a_scrub     <= 1'b0;
+            b_scrub     <= 1'b0;
+        end else begin
+            issue_scrub <= scrub_read;
+            a_scrub     <= issue_scrub && !scrub_write;
+            b_scrub     <= a_scrub && !scrub_write;
+            if (scrub_write)
+                scrub_row <= b_row + 8'd1;
+            else if (scrub_read)
+                scrub_row <= scrub_last ? head_row : scrub_row + 8'd1;
+        end
+    end
+
     // ---------------------------------------------------------------- read and write ports
-    // The block RAMs read the head row in every idle cycle without a write,
-    // so their enable does not wait for the search decision. Only the reads
-    // in read_enable enter the pipeline.
-    assign ram_read = (in_idle && (shift_read || (!a_valid && array_some_now))) ||
+    // The block RAMs read the head row in every idle cycle without a shift
+    // read, scrub read or scrub write-back, so their enable does not wait for
+    // the search decision. Only the reads in read_enable enter the pipeline.
+    assign ram_read = (in_idle && !scrub_write && (shift_read || scrub_read || (!a_valid && array_some_now))) ||
                       (in_search && (first_more || wrap_more)) ||
                       (in_refill && !refill_issued);
 
     always @(*) begin
         read_enable  = 1'b0;
         read_row     = in_search ? (first_more ? first_phys : wrap_phys) :
-                       shift_read ? shift_issue : head_row;
-        read_rel     = (in_search && first_more) ? first_row[7:0] : in_search ? wrap_row : 8'd0;
+                       shift_read ? shift_issue : scrub_read ? scrub_row : head_row;
+        read_rel     = (in_search && first_more) ? first_row[7:0] : in_search ? wrap_row :
+                       scrub_read ? scrub_rel : 8'd0;
         read_kind    = in_refill ? RD_REFILL :
                        (in_search && !first_more) ? RD_WRAP :
                        (in_idle && (shift_start || shift_read)) ? RD_SHIFT : RD_FIRST;
         write_enable = front_lanes;
         write_row    = a_row;
-        write_data   = a_moved;
+        write_data   = a_moved ^ moved_flip;
         case (state)
-            ST_IDLE:
+            ST_IDLE: begin
                 read_enable = (idle_search && array_some_now) || (shift_start && !start_at_head) ||
                               shift_read;
+                if (scrub_write) begin
+                    write_enable = scrub_lanes;
+                    write_row    = b_row;
+                    write_data   = scrub_data;
+                end
+            end
             ST_SEARCH:
                 read_enable = first_more || wrap_more;
             ST_REFILL:
@@ -1408,6 +1479,13 @@ module posted_unit (
 
                 default: state <= ST_IDLE;
             endcase
+
+            if (scrub_write)
+                ecc_corrected <= 1'b1;
+            if (scrub_double)
+                ecc_uncorrected <= 1'b1;
+            if (inject_armed && (|front_lanes) && !inject_arm)
+                inject_armed <= 1'b0;
         end
     end
 
