@@ -2333,8 +2333,8 @@ Posted side and bucket side
 ---------------------------
 
 The plan's operation table of eight entries is replaced by a 128-entry
-operation queue read by two pointers and a 16-entry waiting list for missed
-headers. With the table, one deep specific-source walk and seven missed
+operation queue read by two pointers and a waiting list for missed headers
+that is as deep as the queue (Waiting list and claims). With the table, one deep specific-source walk and seven missed
 headers behind it filled every entry, and a later header that hit a posted
 receive waited about 5 us for the walk. The table also let a later header
 take a receive owed to an earlier header that was waiting, and let several
@@ -2356,7 +2356,7 @@ bucket side.
 A search of the RAM rows is a sweep, one row per cycle from the head. A
 second header joins the sweep when the operation behind the first is a
 header that misses the window, while rows of the first pass are still to be
-read and while the waiting list and the removal queue have room for both.
+read and while the removal queue has room for both.
 Every row is then compared with both headers in the same cycle, and the
 earlier header takes its first match in the row before the later one
 chooses, so the later header never takes the receive that the earlier one
@@ -2399,8 +2399,8 @@ Item                                         Value
 ===========================================  ========================================
 Headers in one sweep                         2
 Removal queue                                4 slots
-Room for a search to start                   1 removal slot, 1 waiting-list entry
-Room for a header to join                    2 removal slots, 2 waiting-list entries
+Room for a search to start                   1 removal slot
+Room for a header to join                    2 removal slots
 Earliest join                                1 cycle after the header reaches P's
                                              second fetch slot
 Shift rate                                   1 row per idle read cycle
@@ -2531,13 +2531,46 @@ longer has a register of its own (83).
 Waiting list and claims
 -----------------------
 
-The waiting list holds up to 16 headers that P has searched and missed and B
-has not yet retired, in operation order. When B appends a receive, P first
-compares the receive with the waiting list, oldest first. The first waiting
-header that the receive satisfies claims it. B then emits RCV_POSTED for the
-receive and HDR_MATCHED for the header, and the header stays out of the
-bucket store. Otherwise the receive is written at the tail of the posted
-store (RCV_POSTED).
+The waiting list holds the headers that P has searched and missed and B has
+not yet retired, in operation order. Every header in it is an operation
+between B's retire pointer and P's visit pointer, so the list never holds
+more than the 128 operations of the queue. It holds 128 headers, and P never
+stops on it.
+
+Entry i of the list lies in bank i mod 8 at row i / 8. Each of eight header
+banks is distributed RAM of 16 rows (TRELLIS_DPR16X4) holding comm, src, tag,
+payload handle and a live flag. Eight further banks of 16 rows hold each
+entry's operation number, bucket, reservation flag and claimed flag. B reads
+only the head entry, whose figures are read into registers in the cycle
+before it becomes the head, so the bucket side's decisions see no RAM read.
+
+When B appends a receive, P first offers it to the waiting list. The claim
+scan reads one row of the header banks a cycle, starting at the row of the
+oldest header, and compares the eight live headers of the row with the
+receive. The matches of a row are registered, and the first row with a match
+gives the claim, its lowest lane holding the oldest of them. The first
+waiting header that the receive satisfies therefore claims it. B then emits
+RCV_POSTED for the receive and HDR_MATCHED for the header, and the header
+stays out of the bucket store. Otherwise the receive is written at the tail
+of the posted store (RCV_POSTED). The commit cycle rewrites the claimed
+header's live flag to zero from the row that it reads for the header's
+fields, so no later append is offered that header. It stays in the list,
+marked claimed, until B reaches it and retires it without a result, and its
+bucket reservation is given back then.
+
+The cycles of the claim scan before the commit cycle are given in the
+following table, for a list of n headers whose oldest header lies in lane h
+of its row. The 16-entry list that it replaces read one header a cycle, which
+took n + 1 cycles for a receive that was posted (17 for a full list) and
+j + 1 for a claim by its j-th header.
+
+=======================================  ===============================  ===============
+Outcome                                  Scan cycles                      n = 128, h = 7
+=======================================  ===============================  ===============
+List empty                               1                                -
+Receive posted                           ceil((h + n) / 8) + 1            18
+Claimed by a header of the k-th row read k + 1                            2 to 18
+=======================================  ===============================  ===============
 
 This keeps MPI order. Every header before the receive in operation order has
 been retired by B and is in the bucket store, where the receive's own match
@@ -2552,7 +2585,9 @@ Reservations and the stop rule
 
 Capacity is reserved when P visits an operation. No operation is then handed
 back after a later one has committed. P stops and waits for B whenever it
-reaches a DRAIN, a REARM, a reservation that fails, or a full waiting list.
+reaches a DRAIN, a REARM or a reservation that fails. The waiting list cannot
+fill (Waiting list and claims). A bank's reserved count and the reserved
+header count are eight bits, enough for every header of the queue.
 After a failed reservation P waits until B has retired every earlier
 operation and then visits the operation again. A header is searched again,
 because receives appended meanwhile may now match it, and a hit needs no
@@ -2599,7 +2634,11 @@ still makes every bucket-store access in operation order, one at a time
      - An append compares the receive with the waiting list oldest first. The
        claimed header leaves the list and gives back its bucket reservation.
        Its HDR_MATCHED leaves directly behind the receive's RCV_POSTED, and
-       it later retires with no result of its own.
+       it later retires with no result of its own. The design compares eight
+       waiting headers a cycle and keeps the claimed header in the list,
+       offered to no later append, until it retires, and its reservation is
+       given back then. The later release can only fail a reservation that
+       the model grants, which takes the path of E1.
    * - E5
      - A header is never stored while a posted receive satisfies it, and a
        header that hits in the posted store never takes a receive that an
@@ -2874,10 +2913,12 @@ buffer is sent with an inverted CRC and is a fatal link error
 (LINK_STATE[3]). The link then accepts no operation, and every engine is
 fenced (``fence_all``) until a core reset.
 
-A corrected word is not written back, except for a bucket word that refills a
-head window or that a walk repairs, so the error is seen and counted again at
-every later read. No scrubber is built (Known issues), and a word is checked
-only when an operation or a drain reads it.
+A read does not write back the word that it corrects, except for a bucket
+word that refills a head window or that a walk repairs, so the error is seen
+and counted again at every later read. The posted lanes are swept by the
+scrub described below. No scrubber is built for the bucket banks and the
+handle RAM (Known issues), and their words are checked only when an
+operation or a drain reads them.
 
 Errors are injected for test through ENG_INJECT (interface document,
 Registers). A write with the arm bit set selects a store, a bit group and a
@@ -2903,7 +2944,8 @@ the following table.
      - 0 check [7:0], 1 stamp [35:8], 2 next [44:36], 3 tag [75:45], 4 src
        [91:76], 5 comm [107:92]
    * - 2 posted lane
-     - a receive appended behind the posted window
+     - a receive appended behind the posted window, or else the lowest word
+       that a shift moves, flipped one bit higher than the group gives
      - 0 check [7:0], 1 handle [27:8], 2 any_tag [28], 3 tag [59:29], 4 src
        [75:60], 5 comm [91:76]
    * - 3 handle RAM
@@ -2931,6 +2973,68 @@ flipped word is the entry behind the head window, so a receive refills the
 window from it and the next receives take the refilled entry and follow its
 link. The replay case has the ASIC model drop the flit of the flipped result,
 so that the result is replayed from the buffer.
+
+Posted scrub
+~~~~~~~~~~~~
+
+P sweeps the rows of the posted array that hold receives, from the head row
+to the last row and round again, one row per read cycle that no step needs.
+A scrub read is issued only when P was idle in the cycle before with no
+operation fetched from the queue, no removal queued and no shift running, so
+no search, shift, refill or drain read wants the port in that cycle. It
+passes the read, check and compare stages of a search read without counting
+as one, so a search, append or drain that starts behind it does not wait.
+Its live words are decided in the check stage from the array bounds, which
+cannot move in the cycle of the read.
+
+* A word with a single-bit error is written back corrected in its check
+  stage, three cycles after the read, if P is still idle then. The row
+  counts once (ENG_ECC_CORR). A search that would start in that cycle starts
+  a cycle later, and the scrub reads already issued behind the write-back
+  are dropped and made again.
+* If P has left the idle state by the check stage, the write-back is dropped
+  without a count, and the row is read again on a later sweep. An operation
+  writes a live word only through a shift, which needs an array hit of a
+  search that starts after the read, so no operation writes the word between
+  a scrub read and its write-back.
+* A double-bit error in a live word fences the engine as any other would
+  (ENG_ECC_UNCORR).
+* The scrub runs in matching mode and in fallback, including the cycles
+  between the reads of a drain. A fenced engine is only drained, so its
+  store is not swept, and a damaged word is flagged when the drain reads it.
+
+A full store holds 1,016 receives behind the window in R = 255 rows when
+its head is not in lane 0. The
+sweep period is the time in which the scrub reads all R rows, given in the
+following table. At idle every cycle can be a scrub read. At full load the
+scrub reads in the cycles in which P has nothing fetched, whose share the
+engine rate cases measure (S_FULL).
+
+SCRUB_TABLE
+
+A word moved by a shift carries its error with it, because the shift copies
+rows as read. For test, a posted flip armed before a shift is made in the
+lowest word that the shift writes, one bit above the bit that the group
+table gives, so that it adds a second error to a word that already holds one
+instead of cancelling it. The engine cases of the scrub are given in the
+following table.
+
+=================================  ==========================================================
+Case                               Check
+=================================  ==========================================================
+engine_scrub_second_bit.txt        a flipped word that nothing reads is counted as corrected
+                                   after an idle spell, and a second flip made by a shift
+                                   then leaves it correctable
+engine_scrub_double.txt            a word with two flipped bits that nothing reads fences the
+                                   engine and drains as DRAIN_RCV_BAD
+engine_scrub_race.txt              60 rounds in which a header that shifts a flipped word
+                                   follows it after 20 to 79 cycles, so that searches start
+                                   behind scrub reads of its row
+engine_scrub_fallback.txt          a flipped word is corrected in fallback, where nothing
+                                   reads the store, and the drain runs beside the scrub
+engine_scrub_drain.txt             the scrub corrects the last of 300 receives while a slow
+                                   drain empties the store
+=================================  ==========================================================
 
 Rates
 =====
@@ -3253,23 +3357,31 @@ limit. It starts its own search once the second header's result has left the
 hit register, and it can first wait up to three cycles for shift reads that
 were issued in between.
 
-Header behind a full waiting list
----------------------------------
+Header behind a long walk
+-------------------------
 
-The waiting list holds 16 missed headers. When more than 16 missed headers
-follow one receive that walks a deep bucket, P stops at the full list until B
-retires that receive. A bucket of 500 headers takes about 500 cycles (5.5 us),
-so a later header that hits a posted receive leaves late by up to that time.
+A receive that walks a deep bucket holds B for about one cycle per entry,
+and the headers behind it that miss the posted store wait in the waiting
+list meanwhile. The list holds 128 headers, so P goes on searching, and a
+later header that hits a posted receive is answered by P at once. The
+16-entry list of earlier commits stopped P at the seventeenth missed header
+until the walk had ended (design review DR-20).
 
-The list would never fill if it held 128 headers, as many as the operation
-queue, because P never runs more than 128 operations ahead of B. A synthesis
-of the posted unit with a 128-entry list (a copy of the RTL of commit 3dfadfa,
-not committed) gives 480 LUT4, 56 FF and 19 CCU2C more per engine, and its
-header store moves from 24 TRELLIS_DPR16X4 into 4 DP16KD. For four engines
-that is 1,920 LUT4, 224 FF and 16 block RAMs, 200 of the 208 blocks. The claim
-check of an append reads the list one header per cycle, so an append would
-then take up to 129 cycles instead of 17. The case stays open (Known issues,
-K4).
+The figures are given in the following table, from the header's acceptance
+by the engine to its result, with one operation every six cycles. They are
+the engine cases of the short run of tb/run_engine_tests.sh on the RTL of
+commit fe3faab, and the same cases run on the RTL of commit 8a4768f for the
+16-entry list. Both cases check the engine's share of the small-message
+budget, 27 cycles. The top-level latency tests do not include this sequence.
+
+==============================================================  ===================  ==================
+Case                                                            16-entry list        128-entry list
+==============================================================  ===================  ==================
+500-entry walk, 17 missed headers, posted hit                   457 (5,078 ns)       10 (111 ns)
+(engine_wait_long_walk.txt)
+Two 500-entry walks, 125 missed headers, posted hit, 128        1,311 (14,568 ns)    10 (111 ns)
+operations queued (engine_wait_full_queue.txt)
+==============================================================  ===================  ==================
 
 Conflicting figures
 ===================
@@ -3716,12 +3828,16 @@ closed is not reused.
        testbench on older RTL (Latency), and no committed test covers three
        headers.
    * - K4
-     - More than 16 missed headers behind one walking receive stop P, and a
-       later posted hit waits for the walk, up to about 5.5 us (SR-5).
-     - The waiting list holds 16 headers. A 128-entry list, which never
-       fills, costs 1,920 LUT4, 224 FF and 16 block RAMs for four engines and
-       up to 129 cycles per append (Latency), and is not built.
-       engine_latency_deep_walk.txt covers seven headers.
+     - An append over a long waiting list takes up to 18 scan cycles against
+       six cycles per operation, and the DR-20 sequence of missed headers
+       behind a walk is checked only at the engine. Up to commit 8a4768f more
+       than 16 missed headers stopped P, and a posted hit behind them waited
+       for the walk (SR-5), 457 cycles in engine_wait_long_walk.txt.
+     - The waiting list holds 128 headers from commit fe3faab on, and that
+       hit takes 10 cycles with 17 and with 125 missed headers (Latency,
+       Header behind a long walk). The scan compares eight headers a cycle
+       (Waiting list and claims), and the list costs LIST_COST. The top-level
+       latency tests do not include the sequence.
    * - K5
      - The link model is run in two directions separately.
      - The combined model did not finish within five minutes at any size.
