@@ -372,7 +372,11 @@ module asic_model #(
     // ---------------------------------------------------------------- result credit
     // The host drains its result buffer at a random pace, with long pauses
     // when result stalls are enabled, so the limit it returns holds back the
-    // FPGA.
+    // FPGA. With drain_every_flit set it takes one result every flit time,
+    // which keeps up with the link, for runs at the rated flit rate.
+    reg drain_every_flit;
+    initial drain_every_flit = 1'b0;
+
     initial begin : drain_results
         integer pause;
         forever begin
@@ -381,8 +385,12 @@ module asic_model #(
                 pause = ($random(seed) & 32'h7fff_ffff) % 3000;
                 #(pause * 1000.0);
             end
-            if (result_consumed != result_expected && ($random(seed) & 3) != 0)
+            if (drain_every_flit) begin
+                if (result_consumed != result_expected)
+                    result_consumed = result_consumed + 10'd1;
+            end else if (result_consumed != result_expected && ($random(seed) & 3) != 0) begin
                 result_consumed = result_consumed + 10'd1;
+            end
         end
     end
 

@@ -7,7 +7,8 @@
 #   --icarus    four-state simulation (Icarus) instead of Verilator
 #   --coverage  Verilator line coverage, one coverage.dat per test
 #   test        a test name, or a name with its own plusargs ("smoke +ops=200")
-# BUILD_DIR sets the build folder, RTL_DIR the RTL tree, JOBS the runs at a time.
+# BUILD_DIR sets the build folder, RTL_DIR the RTL tree, JOBS the runs at a time,
+# BUILD_JOBS the Verilator build threads (0: all cores).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -35,6 +36,7 @@ if [ ${#tests[@]} -eq 0 ]; then
         tests=("smoke +ops=300" "link_errors" "reset_rx +ops=150" "registers" "link_ts1")
     else
         tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg directed latency latency_pair
+               latency_triple latency_walk_waiting "latency_load +limit_us=20000"
                ecc_bucket ecc_posted ecc_handle ecc_queue ecc_replay
                link_limit link_early link_ts1 retrain_bits retrain_skew)
     fi
@@ -69,7 +71,7 @@ done
 log=$build/build.log
 start=$(date +%s)
 if [ "$simulator" = verilator ]; then
-    options=(--binary --timing -j 0 --top-module tb_top --timescale 1ps/1ps
+    options=(--binary --timing -j "${BUILD_JOBS:-0}" --top-module tb_top --timescale 1ps/1ps
              -I"$rtl_dir" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
              +define+PRIM_ERROR_COUNTER=tb_top.prim_errors)
     if [ $mode = ci ]; then

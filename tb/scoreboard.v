@@ -29,6 +29,11 @@ reg          queue_taken  [0:QUEUE_SIZE-1];
 reg          queue_bad_ok [0:QUEUE_SIZE-1];
 integer      queue_op     [0:QUEUE_SIZE-1];
 integer      queue_head, queue_tail, taken_count;
+
+// bad results and unpaid suspects of the drain in progress
+localparam BAD_SIZE = 64;
+reg  [106:0] bad_seen [0:BAD_SIZE-1];
+reg  [106:0] bad_owed [0:BAD_SIZE-1];
 integer      bad_credit, bad_debt;
 
 reg          table_valid [0:TABLE_SIZE-1];
@@ -299,22 +304,57 @@ task late_matches(input integer op);
 endtask
 
 // A suspect entry that did not drain as itself must be paid by one DRAIN_*_BAD
+// that carries its key or its handle. One injected flip spoils at most one
+// of the two, so a bad result that names neither belongs to no entry.
 task skip_suspects(input [106:0] word);
   while (queue_head < queue_tail && queue_bad_ok[queue_head % QUEUE_SIZE] &&
          !expectation_met(queue_head % QUEUE_SIZE, word)) begin
-    if (bad_credit > 0) bad_credit = bad_credit - 1;
-    else bad_debt = bad_debt + 1;
+    if (bad_debt < BAD_SIZE) bad_owed[bad_debt] = queue_word[queue_head % QUEUE_SIZE];
+    bad_debt = bad_debt + 1;
     queue_head = queue_head + 1;
     skip_taken;
   end
 endtask
 
+function bad_pays(input [106:0] bad, input [106:0] owed);
+  bad_pays = result_class(bad[`RESW_CODE]) == result_class(owed[`RESW_CODE]) &&
+             (bad[102:40] == owed[102:40] || result_key(bad) == result_key(owed));
+endfunction
+
 task bad_check;
+  integer k, j, paid, unpaid_bad, unpaid_owed;
+  reg [BAD_SIZE-1:0] used;
   begin
-    if (bad_credit != 0 || bad_debt != 0) begin
+    if (bad_credit > BAD_SIZE || bad_debt > BAD_SIZE) begin
+      fail("more bad results or suspects in one drain than the scoreboard holds");
+      bad_credit = (bad_credit > BAD_SIZE) ? BAD_SIZE : bad_credit;
+      bad_debt   = (bad_debt > BAD_SIZE) ? BAD_SIZE : bad_debt;
+    end
+
+    // pair each bad result with the first suspect that it names
+    used = {BAD_SIZE{1'b0}};
+    unpaid_bad = 0;
+    for (k = 0; k < bad_credit; k = k + 1) begin
+      paid = -1;
+      for (j = 0; j < bad_debt && paid < 0; j = j + 1)
+        if (!used[j] && bad_pays(bad_seen[k], bad_owed[j])) paid = j;
+      if (paid >= 0) used[paid] = 1'b1;
+      else begin
+        unpaid_bad = unpaid_bad + 1;
+        if (printed < MAX_PRINT) show_result("bad only", bad_seen[k]);
+      end
+    end
+    unpaid_owed = 0;
+    for (j = 0; j < bad_debt; j = j + 1)
+      if (!used[j]) begin
+        unpaid_owed = unpaid_owed + 1;
+        if (printed < MAX_PRINT) show_result("suspect", bad_owed[j]);
+      end
+
+    if (unpaid_bad != 0 || unpaid_owed != 0) begin
       fail("entries drained as bad differ from the suspect ones");
       if (printed <= MAX_PRINT)
-        $display("    %0d unpaired bad results, %0d suspects neither drained nor bad", bad_credit, bad_debt);
+        $display("    %0d unpaired bad results, %0d suspects neither drained nor bad", unpaid_bad, unpaid_owed);
     end
     bad_credit = 0;
     bad_debt = 0;
@@ -380,8 +420,8 @@ task check_result(input [106:0] word);
 
     end else if (word[`RESW_CODE] == `RES_DRAIN_HDR_BAD || word[`RESW_CODE] == `RES_DRAIN_RCV_BAD) begin
       // paired with a suspect entry at the drain's end
-      if (bad_debt > 0) bad_debt = bad_debt - 1;
-      else bad_credit = bad_credit + 1;
+      if (bad_credit < BAD_SIZE) bad_seen[bad_credit] = word;
+      bad_credit = bad_credit + 1;
 
     end else if (queue_tail > queue_head && expectation_met(queue_head % QUEUE_SIZE, word)) begin
       if (word[`RESW_CODE] == `RES_DRAIN_DONE) bad_check;

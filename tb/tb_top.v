@@ -290,6 +290,7 @@ module tb_top;
         pending_word[engine * 1024 + (pending_head[engine] + pending_count[engine]) % 1024] = result_word(result_payload);
         pending_count[engine] = pending_count[engine] + 1;
         note_latency(result_payload, result_time_ps);
+        note_timed(result_payload, result_time_ps);
     end
 
     always @(restart_toggle) if ($realtime > 0.0) model_restart;
@@ -473,6 +474,80 @@ module tb_top;
             end
         end
     endtask
+
+    // ---------------------------------------------------------------- timing table
+    // Operations marked here are timed from the first bit of their flit at
+    // the receive pins to the last bit of their result at the transmit pins.
+    // An entry is {engine, handle[13:0]}, so a run can time 16,384
+    // operations of an engine before an entry is used again.
+    localparam integer TIMED_SIZE = 4 * 16384;
+
+    reg     timed_mark  [0:TIMED_SIZE-1];
+    real    timed_start [0:TIMED_SIZE-1];
+    real    timed_ns    [0:TIMED_SIZE-1];
+    integer timed_ahead [0:TIMED_SIZE-1];
+    real    last_result_time;
+
+    initial begin : timed_clear
+        integer k;
+        for (k = 0; k < TIMED_SIZE; k = k + 1) begin
+            timed_mark[k]  = 1'b0;
+            timed_start[k] = -1.0;
+            timed_ns[k]    = -1.0;
+            timed_ahead[k] = 0;
+        end
+        last_result_time = 0.0;
+    end
+
+    function integer timed_index(input [19:0] handle);
+        timed_index = handle[19:18] * 16384 + handle[13:0];
+    endfunction
+
+    task mark_timed(input [19:0] handle);
+        begin
+            timed_mark[timed_index(handle)]  = 1'b1;
+            timed_start[timed_index(handle)] = -1.0;
+            timed_ns[timed_index(handle)]    = -1.0;
+        end
+    endtask
+
+    // operations of the engine in the FPGA, this one included
+    always @(op_toggle) if ($realtime > 0.0) begin : timed_op
+        integer index;
+        index = timed_index(op_payload[38:19]);
+        if (timed_mark[index] && (op_payload[108:105] == `OP_HEADER || op_payload[108:105] == `OP_RECEIVE)) begin
+            timed_start[index] = op_time_ps;
+            timed_ahead[index] = asic.outstanding(op_payload[104:103]);
+        end
+    end
+
+    task note_timed(input [108:0] payload, input [63:0] end_time);
+        integer index;
+        begin
+            last_result_time = end_time;
+            case (payload[108:105])
+                `RES_HDR_MATCHED, `RES_HDR_STORED: index = timed_index(payload[39:20]);
+                `RES_RCV_MATCHED, `RES_RCV_POSTED: index = timed_index(payload[19:0]);
+                default:                           index = -1;
+            endcase
+            if (index >= 0) begin
+                if (timed_mark[index] && timed_start[index] >= 0.0) begin
+                    timed_ns[index]   = (end_time - timed_start[index]) / 1000.0;
+                    timed_mark[index] = 1'b0;
+                end
+            end
+        end
+    endtask
+
+    // A run can tighten the limit of the new latency tests (+latency_limit_ns)
+    // to see their checks fail, but never ease it.
+    real latency_limit;
+    initial begin : limit_setting
+        integer tighter;
+        latency_limit = LATENCY_LIMIT_NS;
+        if ($value$plusargs("latency_limit_ns=%d", tighter))
+            if (tighter < LATENCY_LIMIT_NS) latency_limit = tighter;
+    end
 
 `ifndef NETLIST
     // ---------------------------------------------------------------- latency stage trace
@@ -1205,6 +1280,360 @@ module tb_top;
         end
     endtask
 
+    // ---------------------------------------------------------------- three headers in a row
+    // Three headers one flit apart hit positions 63, 62 and 61 of 64 posted
+    // receives, and each one is timed.
+    task latency_triple(input integer engine, input integer lane, input [30:0] base,
+                        output real first_ns, output real second_ns, output real third_ns);
+        reg [63:0] taken;
+        reg [19:0] first;
+        integer    k;
+        real       figure;
+        begin
+            post_deep(engine, lane, base);
+            #(2000000.0);
+
+            first = next_handle[engine];
+            for (k = 0; k < 3; k = k + 1) mark_timed(first + k);
+            for (k = 0; k < 3; k = k + 1)
+                send_op(`OP_HEADER, engine, 16'd9, 16'd3, base + 63 - k, 1'b0);
+            wait_idle(200, "three headers");
+
+            for (k = 0; k < 3; k = k + 1) begin
+                figure = timed_ns[timed_index(first + k)];
+                $display("       header %0d of three, hit at position %0d, head in lane %0d: %0.1f ns (arrived %0.1f ns after the first)",
+                         k + 1, 63 - k, lane, figure,
+                         (timed_start[timed_index(first + k)] - timed_start[timed_index(first)]) / 1000.0);
+                check(figure > 0.0 && figure <= latency_limit, "each of three back-to-back headers within 600 ns");
+            end
+            first_ns  = timed_ns[timed_index(first)];
+            second_ns = timed_ns[timed_index(first + 1)];
+            third_ns  = timed_ns[timed_index(first + 2)];
+
+            taken = 64'd0;
+            taken[63] = 1'b1;
+            taken[62] = 1'b1;
+            taken[61] = 1'b1;
+            take_rest(engine, base, taken);
+        end
+    endtask
+
+    // Engine k serves head lane k.
+    task test_latency_triple;
+        integer lane;
+        real    first_ns, second_ns, third_ns;
+        real    worst_first, worst_second, worst_third;
+        begin
+            worst_first  = 0.0;
+            worst_second = 0.0;
+            worst_third  = 0.0;
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                latency_triple(lane, lane, 31'd5000, first_ns, second_ns, third_ns);
+                if (first_ns > worst_first)   worst_first  = first_ns;
+                if (second_ns > worst_second) worst_second = second_ns;
+                if (third_ns > worst_third)   worst_third  = third_ns;
+            end
+            $display("       worst of three at 63, 62 and 61: first %0.1f ns, second %0.1f ns, third %0.1f ns, limit %0.0f ns",
+                     worst_first, worst_second, worst_third, latency_limit);
+        end
+    endtask
+
+    // ---------------------------------------------------------------- posted hit behind a walk
+    // Case DR-20 on engine 0. Source 2's bucket holds 500 headers, and a
+    // receive from source 2 walks them all without a match. 17 headers that
+    // miss the posted store follow it (+walk_missed), then a header that hits
+    // posted position 0. The sequence runs twice, first with the operations
+    // four flit times apart (15 million a second, the rate of one engine) and
+    // then one flit apart.
+    task walk_case(input integer gap, input integer missed, input [30:0] tag, output real hit_ns);
+        integer    k;
+        reg [19:0] walker;
+        reg [19:0] hitter;
+        reg [31:0] posted;
+        real       flit_ps;
+        begin
+            send_op(`OP_RECEIVE, 0, 16'd12, 16'd1, tag, 1'b0);
+            wait_idle(200, "receive for the hit");
+            read_engine(0, 1, posted);
+            check(posted[10:0] == 1, "the receive for the hit is the only one posted");
+            #(2000000.0);
+
+            // walk, missed headers and the hit
+            flit_ps = 10.0 * asic.unit_interval;
+            walker = next_handle[0];
+            mark_timed(walker);
+            send_op(`OP_RECEIVE, 0, 16'd12, 16'd2, 31'd7000 + tag, 1'b0);
+            for (k = 0; k < missed; k = k + 1) begin
+                if (gap > 1) #(gap * flit_ps);
+                send_op(`OP_HEADER, 0, 16'd12, 16'd3, tag * 100 + k, 1'b0);
+            end
+            if (gap > 1) #(gap * flit_ps);
+            hitter = next_handle[0];
+            mark_timed(hitter);
+            watch_handle  = hitter;
+            watch_armed   = 1'b1;
+            watch_start   = 0.0;
+            send_op(`OP_HEADER, 0, 16'd12, 16'd1, tag, 1'b0);
+            wait_idle(200, "walk and the headers behind it");
+            watch_armed   = 1'b0;
+
+            hit_ns = timed_ns[timed_index(hitter)];
+            $display("       %0d flit times apart: walking receive answered %0.1f ns after its first bit, hit arrived %0.1f ns after it",
+                     gap, timed_ns[timed_index(walker)],
+                     (timed_start[timed_index(hitter)] - timed_start[timed_index(walker)]) / 1000.0);
+            $display("       %0d flit times apart: posted hit at position 0 behind the walk and %0d missed headers: %0.1f ns, limit %0.0f ns",
+                     gap, missed, hit_ns, latency_limit);
+            check(timed_ns[timed_index(walker)] > 0.0, "walking receive answered");
+            check(hit_ns > 0.0 && hit_ns <= latency_limit, "posted hit behind a deep walk within 600 ns (DR-20)");
+
+            // a header takes the walking receive, which has been posted
+            send_op(`OP_HEADER, 0, 16'd12, 16'd2, 31'd7000 + tag, 1'b0);
+            wait_idle(200, "walking receive taken");
+        end
+    endtask
+
+    task test_latency_walk_waiting;
+        integer    missed;
+        integer    k;
+        reg [31:0] unexpected;
+        real       rated_ns;
+        real       link_ns;
+        begin
+            missed = 17;
+            if ($value$plusargs("walk_missed=%d", missed)) ;
+
+            // 500 headers in bucket 2
+            for (k = 0; k < 500; k = k + 1)
+                send_op(`OP_HEADER, 0, 16'd12, 16'd2, 31'd1000 + k, 1'b0);
+            wait_idle(200, "bucket of 500 headers");
+            read_engine(0, 0, unexpected);
+            check(unexpected[28:16] == 500, "500 headers stored");
+
+            walk_case(4, missed, 31'd1, rated_ns);
+            walk_case(1, missed, 31'd2, link_ns);
+            $display("       posted hit behind the walk: %0.1f ns four flit times apart, %0.1f ns one flit apart", rated_ns, link_ns);
+
+            send_op(`OP_DRAIN, 0, 16'd0, 16'd0, 31'd0, 1'b0);
+            wait_idle(200, "drain after the walks");
+        end
+    endtask
+
+    // ---------------------------------------------------------------- latency at the rated load
+    // Operations are queued one each flit time (+load_gap flit times) in
+    // engine order, so every engine takes one every fourth flit time, 15
+    // million a second each and 60 million in all, receives and headers in
+    // turn. Engines 0 and 2 start from 63
+    // posted receives with a receive, 1 and 3 from 64 with a header, so every
+    // header meets 64 posted receives. It hits one of positions 0 to
+    // +load_depth (63), drawn at random, and is timed. No header is stored,
+    // so every receive is posted, and none is any-source.
+    localparam integer LOAD_LIST    = 128;
+    localparam integer LOAD_HEADERS = 65536;
+    localparam integer LOAD_BINS    = 5000;
+
+    integer    load_tag      [0:4*LOAD_LIST-1];
+    integer    load_count    [0:3];
+    integer    load_next_tag [0:3];
+    reg [19:0] load_handle   [0:LOAD_HEADERS-1];
+    integer    load_position [0:LOAD_HEADERS-1];
+    integer    load_bin      [0:LOAD_BINS];
+    reg        load_turn     [0:3];
+
+    task load_receive(input integer engine);
+        begin
+            load_tag[engine * LOAD_LIST + load_count[engine]] = load_next_tag[engine];
+            load_count[engine] = load_count[engine] + 1;
+            send_op(`OP_RECEIVE, engine, 16'd20, 16'd4, load_next_tag[engine], 1'b0);
+            load_next_tag[engine] = load_next_tag[engine] + 1;
+        end
+    endtask
+
+    // header for the receive at a position, which leaves the list
+    task load_header(input integer engine, input integer position);
+        integer k;
+        begin
+            send_op(`OP_HEADER, engine, 16'd20, 16'd4, load_tag[engine * LOAD_LIST + position], 1'b0);
+            for (k = position; k < load_count[engine] - 1; k = k + 1)
+                load_tag[engine * LOAD_LIST + k] = load_tag[engine * LOAD_LIST + k + 1];
+            load_count[engine] = load_count[engine] - 1;
+        end
+    endtask
+
+    // latency at which a share of the timed headers is reached
+    function real load_share(input integer total, input real share);
+        integer k;
+        integer sum;
+        begin
+            load_share = -1.0;
+            sum = 0;
+            for (k = 0; k <= LOAD_BINS && load_share < 0.0; k = k + 1) begin
+                sum = sum + load_bin[k];
+                if (sum >= share * total) load_share = (k + 1) * 10.0;
+            end
+        end
+    endfunction
+
+    task test_latency_load;
+        integer ops;
+        integer depth;
+        integer gap;
+        integer engine;
+        integer k;
+        integer headers;
+        integer position;
+        integer timed;
+        integer index;
+        integer misses;
+        integer ahead_most;
+        integer backlog;
+        real    flit_ps;
+        real    start;
+        real    paced_end;
+        real    figure;
+        real    worst;
+        real    worst_late;
+        real    worst_window;
+        real    worst_deep;
+        real    sum;
+        real    ahead_sum;
+        integer worst_position;
+        integer worst_ahead;
+        begin
+            ops = 4000;
+            if ($value$plusargs("load_ops=%d", ops)) ;
+            depth = 63;
+            if ($value$plusargs("load_depth=%d", depth)) ;
+            gap = 1;
+            if ($value$plusargs("load_gap=%d", gap)) ;
+            check(ops > 0 && ops <= 16000 && depth >= 0 && depth <= 63 && gap >= 1, "load settings in range");
+            asic.drain_every_flit = 1'b1;
+
+            // posted lists of 63 and 64
+            for (engine = 0; engine < 4; engine = engine + 1) begin
+                load_count[engine] = 0;
+                load_next_tag[engine] = 31'd100000;
+                load_turn[engine] = engine % 2;
+                for (k = 0; k < 63 + engine % 2; k = k + 1) load_receive(engine);
+            end
+            for (k = 0; k <= LOAD_BINS; k = k + 1) load_bin[k] = 0;
+            wait_idle(200, "posted lists for the load");
+            #(2000000.0);
+
+            // paced operations, one each flit time in engine order
+            flit_ps = 10.0 * asic.unit_interval;
+            headers = 0;
+            start = $realtime;
+            for (k = 0; k < 4 * ops; k = k + 1) begin
+                engine = k % 4;
+                if (load_turn[engine]) begin
+                    position = ($random(seed) & 32'h7fff_ffff) % ((depth < load_count[engine] - 1 ? depth : load_count[engine] - 1) + 1);
+                    load_handle[headers] = next_handle[engine];
+                    load_position[headers] = position;
+                    headers = headers + 1;
+                    mark_timed(next_handle[engine]);
+                    load_header(engine, position);
+                end else begin
+                    load_receive(engine);
+                end
+                load_turn[engine] = !load_turn[engine];
+                if (start + (k + 1) * gap * flit_ps > $realtime) #(start + (k + 1) * gap * flit_ps - $realtime);
+            end
+            paced_end = $realtime;
+            backlog = asic.queue_count[0] + asic.queue_count[1] + asic.queue_count[2] + asic.queue_count[3];
+            wait_idle(4000, "operations at the rated load");
+
+            // distribution of the hit latencies
+            timed = 0;
+            misses = 0;
+            worst = 0.0;
+            worst_late = 0.0;
+            worst_window = 0.0;
+            worst_deep = 0.0;
+            worst_position = -1;
+            worst_ahead = 0;
+            ahead_sum = 0.0;
+            ahead_most = 0;
+            sum = 0.0;
+            for (k = 0; k < headers; k = k + 1) begin
+                index = timed_index(load_handle[k]);
+                figure = timed_ns[index];
+                if (figure > 0.0) begin
+                    timed = timed + 1;
+                    sum = sum + figure;
+                    ahead_sum = ahead_sum + timed_ahead[index];
+                    if (timed_ahead[index] > ahead_most) ahead_most = timed_ahead[index];
+                    if (figure > latency_limit) misses = misses + 1;
+                    if (figure > worst) begin
+                        worst = figure;
+                        worst_position = load_position[k];
+                        worst_ahead = timed_ahead[index];
+                    end
+                    if (k >= headers / 2 && figure > worst_late) worst_late = figure;
+                    if (load_position[k] < 8 && figure > worst_window) worst_window = figure;
+                    if (load_position[k] >= 8 && figure > worst_deep) worst_deep = figure;
+                    if (figure / 10.0 >= LOAD_BINS)
+                        load_bin[LOAD_BINS] = load_bin[LOAD_BINS] + 1;
+                    else
+                        load_bin[$rtoi(figure / 10.0)] = load_bin[$rtoi(figure / 10.0)] + 1;
+                end
+            end
+
+            $display("       %0d operations per engine, one every %0d flit times on the link, hits at positions 0 to %0d",
+                     ops, gap, depth);
+            $display("       offered %0.2f million operations per second per engine, carried %0.2f (last result %0.1f us after the first operation)",
+                     ops / ((paced_end - start) / 1.0e6), ops / ((last_result_time - start) / 1.0e6),
+                     (last_result_time - start) / 1.0e6);
+            $display("       host queue held %0d operations when the pacing ended", backlog);
+            $display("       %0d of %0d headers timed, %0d above %0.0f ns", timed, headers, misses, latency_limit);
+            $display("       hit latency mean %0.1f ns, median %0.0f, 90%% %0.0f, 99%% %0.0f, worst %0.1f ns (position %0d, %0d operations of its engine in the FPGA)",
+                     sum / (timed > 0 ? timed : 1), load_share(timed, 0.5), load_share(timed, 0.9),
+                     load_share(timed, 0.99), worst, worst_position, worst_ahead);
+            $display("       worst in the second half %0.1f ns, at positions 0 to 7 %0.1f ns, at 8 to 63 %0.1f ns",
+                     worst_late, worst_window, worst_deep);
+            $display("       operations of the engine in the FPGA at a header's arrival: mean %0.1f, most %0d",
+                     ahead_sum / (timed > 0 ? timed : 1), ahead_most);
+            show_load_bins();
+            check(timed == headers, "every header at the rated load timed");
+            check(worst > 0.0 && worst <= latency_limit, "every posted hit at the rated load within 600 ns");
+        end
+    endtask
+
+    // bin edges of the printed distribution, in 10 ns bins
+    function integer load_edge(input integer step);
+        case (step)
+            0:       load_edge = 0;
+            1:       load_edge = 40;
+            2:       load_edge = 50;
+            3:       load_edge = 60;
+            4:       load_edge = 70;
+            5:       load_edge = 80;
+            6:       load_edge = 100;
+            7:       load_edge = 150;
+            8:       load_edge = 200;
+            9:       load_edge = 300;
+            10:      load_edge = 500;
+            11:      load_edge = 1000;
+            12:      load_edge = 2000;
+            default: load_edge = LOAD_BINS + 1;
+        endcase
+    endfunction
+
+    task show_load_bins;
+        integer k;
+        integer step;
+        integer count;
+        begin
+            for (step = 0; step < 13; step = step + 1) begin
+                count = 0;
+                for (k = load_edge(step); k < load_edge(step + 1); k = k + 1) count = count + load_bin[k];
+                if (step == 12)
+                    $display("       from %0d ns: %0d", load_edge(step) * 10, count);
+                else
+                    $display("       %0d to %0d ns: %0d", load_edge(step) * 10, load_edge(step + 1) * 10, count);
+            end
+        end
+    endtask
+
     // ---------------------------------------------------------------- error injection
     // Every bit group of every store, a single and a double flip each, one
     // engine after another. The flip lands in the next write to the store,
@@ -1760,28 +2189,31 @@ module tb_top;
         $display("test %0s, FPGA oscillator %0d ppm, ASIC %0d ppm, seed %0d", test_name, fpga_ppm, asic.ppm, seed);
         bring_up();
 
-        if (test_name == "smoke")             test_smoke();
-        else if (test_name == "registers")    test_registers();
-        else if (test_name == "link_errors")  test_link_errors();
-        else if (test_name == "asic_reset")   test_asic_reset();
-        else if (test_name == "reset_rx")     test_reset_rx();
-        else if (test_name == "reset_tx")     test_reset_tx();
-        else if (test_name == "reset_core")   test_reset_core();
-        else if (test_name == "reset_reg")    test_reset_reg();
-        else if (test_name == "directed")     test_directed();
-        else if (test_name == "latency")      test_latency();
-        else if (test_name == "latency_pair") test_latency_pair();
-        else if (test_name == "fourstate")    test_fourstate();
-        else if (test_name == "ecc_bucket")   test_ecc(STORE_BUCKET, 6);
-        else if (test_name == "ecc_posted")   test_ecc(STORE_POSTED, 6);
-        else if (test_name == "ecc_handle")   test_ecc(STORE_HANDLE, 3);
-        else if (test_name == "ecc_queue")    test_ecc(STORE_QUEUE, 7);
-        else if (test_name == "ecc_replay")   test_ecc(STORE_REPLAY, 8);
-        else if (test_name == "link_limit")   test_link_limit();
-        else if (test_name == "link_early")   test_link_early();
-        else if (test_name == "link_ts1")     test_link_ts1();
-        else if (test_name == "retrain_skew") test_retrain_skew(SECOND_LEAD, SECOND_LAG);
-        else if (test_name == "retrain_bits") test_retrain_skew(SECOND_LEAD, WHOLE_LAG);
+        if (test_name == "smoke")                     test_smoke();
+        else if (test_name == "registers")            test_registers();
+        else if (test_name == "link_errors")          test_link_errors();
+        else if (test_name == "asic_reset")           test_asic_reset();
+        else if (test_name == "reset_rx")             test_reset_rx();
+        else if (test_name == "reset_tx")             test_reset_tx();
+        else if (test_name == "reset_core")           test_reset_core();
+        else if (test_name == "reset_reg")            test_reset_reg();
+        else if (test_name == "directed")             test_directed();
+        else if (test_name == "latency")              test_latency();
+        else if (test_name == "latency_pair")         test_latency_pair();
+        else if (test_name == "latency_triple")       test_latency_triple();
+        else if (test_name == "latency_load")         test_latency_load();
+        else if (test_name == "latency_walk_waiting") test_latency_walk_waiting();
+        else if (test_name == "fourstate")            test_fourstate();
+        else if (test_name == "ecc_bucket")           test_ecc(STORE_BUCKET, 6);
+        else if (test_name == "ecc_posted")           test_ecc(STORE_POSTED, 6);
+        else if (test_name == "ecc_handle")           test_ecc(STORE_HANDLE, 3);
+        else if (test_name == "ecc_queue")            test_ecc(STORE_QUEUE, 7);
+        else if (test_name == "ecc_replay")           test_ecc(STORE_REPLAY, 8);
+        else if (test_name == "link_limit")           test_link_limit();
+        else if (test_name == "link_early")           test_link_early();
+        else if (test_name == "link_ts1")             test_link_ts1();
+        else if (test_name == "retrain_skew")         test_retrain_skew(SECOND_LEAD, SECOND_LAG);
+        else if (test_name == "retrain_bits")         test_retrain_skew(SECOND_LEAD, WHOLE_LAG);
         else check(1'b0, "known test name");
 
         finish_run();
