@@ -1491,7 +1491,7 @@ WALK       key                                  read from the head, one entry pe
                                                 the first match, after ``count`` entries or at a
                                                 check error
 REMOVE     none                                 remove the entry found by the lane's last walk
-INSERT     slot, comm, src, tag, stamp          write the new entry and the old tail's link
+INSERT     comm, src, tag, stamp, handle        write the new entry at the free head and the old tail's link
 READ       slot                                 read one slot through the corrector (drain scan)
 CLEAR      none                                 empty the bucket (INIT)
 =========  ===================================  ====================================================
@@ -1502,7 +1502,9 @@ works on the word as read. The syndrome of every word is checked one stage
 later, off the loop, and a walk ends only when its last entry has passed the
 check. The walk reads one more entry after a match, because the loop does
 not stop at the compare, and that word gives the successor's stamp for a
-head removal.
+head removal. The successor's word passes the same check. Its stamp is taken
+after correction, and a double-bit error in it marks the lane broken and
+raises ``uncorrected``, which fences the engine.
 
 The handle word of every walked slot is read from the lane's handle block
 in the same cycle as its bank word and checked with it. The walk result
@@ -1591,8 +1593,13 @@ the loop itself adds only the choice between the registered word and the RAM
 word. A lane takes a command only when its queue has room for the command's
 writes. A walk starts only after the choice of the walk before it has been
 queued in every lane that the earlier walk used, and an insert or removal is
-queued only after every earlier walk in its lane has ended. Since one walk
-runs at a time and commands are taken in order, both hold by construction.
+queued only after every earlier walk in its lane has ended and that walk's
+REMOVE, if it matched, has been taken. Waiting for the end of the walk alone
+is not enough: an insert taken between a head match and its REMOVE links the
+old head to the new entry, and the removal then loads the successor that the
+walk read, none, so the new entry is lost (Model checking, lane variants).
+Since one walk runs at a time and the store sends a REMOVE as the next
+command to the lane after a match, both rules hold by construction.
 
 Handle block and free chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
