@@ -1710,11 +1710,13 @@ Store                               Cells alone                     Design      
 ``list_store``                      10,917 a store                  81,570                   98%
 ``pass_side``                       26,994 with its eight lanes     145,900                  174%
 ``bucket_side``                     2,270 a lane, 32 lanes          more than 110,500        over 132%
-``bucket_store``, see Bucket store  |TBD-run|                       |TBD-run|                |TBD-run|
+``bucket_store``, see Bucket store  1,781 LUT4 a lane, 32 lanes     96,383 LUT4              115% (LUT4)
 ==================================  ==============================  =======================  =========
 
 Only the serial store fitted, and the whole design did not finish routing
-with it at 80% of the logic cells (K15). ``bucket_store`` takes its place.
+with it at 80% of the logic cells (K15). The ``bucket_store`` figures are
+LUT4 counts from the synthesis of commit fa57f69, not packed logic cells. It
+does not fit either (K41), so ``bucket_unit`` stays the default.
 
 Walk and oldest tree
 --------------------
