@@ -2238,7 +2238,15 @@ following table. At idle every cycle can be a scrub read. At full load the
 scrub reads in the cycles in which P has nothing fetched, whose share the
 engine rate cases measure (S_FULL).
 
-SCRUB_TABLE
+=========  ==========================  ===============================
+Load       Scrub reads                 Sweep period at 90 MHz
+=========  ==========================  ===============================
+Idle       one row every cycle         255 cycles, 2.83 us
+Full load  S_FULL of the cycles        255 / S_FULL cycles
+=========  ==========================  ===============================
+
+S_FULL has not been measured, so the sweep period at full load is not yet
+given as a figure.
 
 A word moved by a shift carries its error with it, because the shift copies
 rows as read. For test, a posted flip armed before a shift is made in the
@@ -2855,8 +2863,11 @@ reused.
      - The waiting list holds 128 headers from commit fe3faab on, and that
        hit takes 10 cycles with 17 and with 125 missed headers (Latency,
        Header behind a long walk). The scan compares eight headers a cycle
-       (Waiting list and claims), and the list costs LIST_COST. The top-level
-       latency tests do not include the sequence.
+       (Waiting list and claims). The list costs 957 LUT4 and 176
+       TRELLIS_DPR16X4 per engine (``posted_unit`` synthesized alone without
+       flattening, commit 0f44e40 against fe3faab). The top-level test
+       latency_walk_waiting runs the sequence and is listed, with a figure
+       measured before the list was built.
    * - K5
      - The link model is run in two directions separately.
      - The combined model did not finish within five minutes at any size.
