@@ -2236,7 +2236,7 @@ its head is not in lane 0. The
 sweep period is the time in which the scrub reads all R rows, given in the
 following table. At idle every cycle can be a scrub read. At full load the
 scrub reads in the cycles in which P has nothing fetched, whose share the
-engine rate cases measure (S_FULL).
+engine rate cases can measure (S_FULL).
 
 =========  ==========================  ===============================
 Load       Scrub reads                 Sweep period at 90 MHz
