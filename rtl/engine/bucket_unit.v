@@ -353,6 +353,7 @@ module bucket_unit #(
     wire         handle_single;
     wire         handle_double;
     reg  [26:0]  handle_flip;
+    reg          scrub_write;
     wire         slot_restore;
 
     ecc_secded_enc #(.DW(21), .CW(6)) u_handle_enc (
@@ -470,6 +471,12 @@ module bucket_unit #(
         // two check bits of a restored slot
         if (slot_restore)
             handle_flip = 27'h3;
+
+        // an armed flip waits for an operation's write
+        if (scrub_write) begin
+            bank_flip   = 108'd0;
+            handle_flip = 27'd0;
+        end
     end
 
     always @(posedge clk) begin
@@ -481,9 +488,9 @@ module bucket_unit #(
             handle_two    <= 1'b0;
             handle_field  <= 2'd0;
         end else begin
-            if (bank_write != 8'd0)
+            if (bank_write != 8'd0 && !scrub_write)
                 inject_bank <= 1'b0;
-            if (handle_write && !handle_init)
+            if (handle_write && !handle_init && !scrub_write)
                 inject_handle <= 1'b0;
             if (inject_arm && inject_sel == 2'd1) begin
                 inject_bank <= 1'b1;
@@ -756,6 +763,91 @@ module bucket_unit #(
         .rdata (tail_slot)
     );
 
+    // ---------------------------------------------------------------- scrub
+    // The sweep reads a bank word and its handle word together, bank by bank
+    // and slot by slot, in cycles in which neither read port, the shared read
+    // register nor the decoders are wanted. Every operation reaches these
+    // again only after five settle cycles, so a sweep read and its
+    // write-back are over before the next decision.
+    reg  [11:0]  scrub_index;
+    reg          scrub_halt;
+    reg          scrub1_valid;
+    reg          scrub2_valid;
+    reg          scrub3_valid;
+    reg  [11:0]  scrub1_index;
+    reg  [11:0]  scrub2_index;
+    reg  [11:0]  scrub3_index;
+    reg          scrub1_hit;
+    reg          scrub2_hit;
+    reg          scrub3_hit;
+    reg          scrub3_bank_fix;
+    reg          scrub3_bank_bad;
+    reg          scrub3_handle_fix;
+    reg          scrub3_handle_bad;
+    reg  [20:0]  scrub3_handle;
+    reg          pulse_corrected;
+    reg          pulse_uncorrected;
+    wire [2:0]   scrub_lane = scrub_index[11:9];
+
+    // An operation can be taken only in ST_IDLE and ST_INS3, so a waiting
+    // command keeps the ports for itself there.
+    wire         scrub_free  = (state == ST_IDLE || state == ST_INS3) ? !cmd_valid :
+                               (state == ST_INSH || state == ST_INSW || state == ST_INS2);
+    wire         scrub_issue = !rst && !scrub_halt && scrub_free && !fin1_valid && !fin2_valid &&
+                               !fin3_valid && !write_lane[scrub_lane];
+
+    // writes that make a sweep read stale
+    function scrub_meets;
+        input [11:0] index;
+        input [7:0]  lanes;
+        input [8:0]  addr;
+        input        handle;
+        input [11:0] handle_addr;
+        scrub_meets = (lanes[index[11:9]] && addr == index[8:0]) || (handle && handle_addr == index);
+    endfunction
+
+    // The read of the issue cycle sees neither the bank write in the stage
+    // register nor any write issued from then on.
+    wire         scrub0_hit = scrub_meets(scrub_index, stage_lane, stage_addr, 1'b0, 12'd0) ||
+                              scrub_meets(scrub_index, bank_write, bank_write_addr, handle_write, handle_write_addr);
+    wire         scrub1_new = scrub_meets(scrub1_index, bank_write, bank_write_addr, handle_write, handle_write_addr);
+    wire         scrub2_new = scrub_meets(scrub2_index, bank_write, bank_write_addr, handle_write, handle_write_addr);
+
+    // A free slot's bank word is stale and is written whole by the next
+    // insert, so only a live slot's bank word is checked.
+    wire         scrub_live  = handle_live && !handle_double;
+    wire         scrub_fault = scrub3_valid && !scrub3_hit && (scrub3_bank_bad || scrub3_handle_bad) &&
+                               state != ST_INIT;
+
+    always @(posedge clk) begin
+        scrub1_valid      <= scrub_issue;
+        scrub1_index      <= scrub_index;
+        scrub1_hit        <= scrub0_hit;
+        scrub2_valid      <= !rst && scrub1_valid;
+        scrub2_index      <= scrub1_index;
+        scrub2_hit        <= scrub1_hit || scrub1_new;
+        scrub3_valid      <= !rst && scrub2_valid;
+        scrub3_index      <= scrub2_index;
+        scrub3_hit        <= scrub2_hit || scrub2_new;
+        scrub3_bank_fix   <= scrub_live && read_single;
+        scrub3_bank_bad   <= scrub_live && read_double;
+        scrub3_handle_fix <= handle_single;
+        scrub3_handle_bad <= handle_double;
+        scrub3_handle     <= handle_fixed;
+
+        if (rst)
+            scrub_index <= 12'd0;
+        else if (scrub_issue)
+            scrub_index <= scrub_index + 12'd1;
+
+        // The sweep stops at the first uncorrectable word, so a fenced
+        // engine counts it once, and starts again after INIT.
+        if (rst || state == ST_INIT)
+            scrub_halt <= 1'b0;
+        else if (pulse_uncorrected)
+            scrub_halt <= 1'b1;
+    end
+
     // ---------------------------------------------------------------- datapath control
     reg disturb;
 
@@ -914,11 +1006,38 @@ module bucket_unit #(
         if (fin1_valid || fin2_valid)
             read_select = read_lane;
 
+        // sweep read
+        if (scrub_issue) begin
+            lane_force[scrub_lane] = 1'b1;
+            force_addr             = scrub_index[8:0];
+            handle_read            = 1'b1;
+            handle_read_addr       = scrub_index;
+        end
+        if (scrub1_valid)
+            read_select = scrub1_index[11:9];
+
         // live again, and uncorrectable on purpose
         if (slot_restore) begin
             handle_write      = 1'b1;
             handle_write_addr = {fin3_lane, fin3_slot};
             handle_write_data = {fin3_handle, 1'b1};
+        end
+
+        // Sweep write-back, only into write ports that no operation takes.
+        // A slot with a word that meets an operation's write is left for
+        // the next sweep.
+        scrub_write = scrub3_valid && !scrub3_hit && (scrub3_bank_fix || scrub3_handle_fix) &&
+                      !scrub3_bank_bad && !scrub3_handle_bad && bank_write == 8'd0 && !handle_write &&
+                      state != ST_INIT;
+        if (scrub_write && scrub3_bank_fix) begin
+            bank_write[scrub3_index[11:9]] = 1'b1;
+            bank_write_addr                = scrub3_index[8:0];
+            bank_write_data                = fixed_q;
+        end
+        if (scrub_write && scrub3_handle_fix) begin
+            handle_write      = 1'b1;
+            handle_write_addr = scrub3_index;
+            handle_write_data = scrub3_handle;
         end
 
         if (accept && (cmd_op != OP_INSERT || !key_all))
@@ -1240,6 +1359,8 @@ module bucket_unit #(
                 live                 <= live + 13'd1;
                 chain_bad[fin3_lane] <= 1'b1;
             end
+            if (scrub_fault && scrub3_bank_bad)
+                chain_bad[scrub3_index[11:9]] <= 1'b1;
 
             // ---------------------------------------------------- command acceptance
             if (accept) begin
@@ -1317,8 +1438,6 @@ module bucket_unit #(
     reg  [62:0] answer_fields;
     reg  [19:0] answer_handle;
     reg  [7:0]  answer_depth;
-    reg         pulse_corrected;
-    reg         pulse_uncorrected;
 
     function [7:0] saturate;
         input [8:0] value;
@@ -1383,10 +1502,19 @@ module bucket_unit #(
 
     always @(posedge clk) begin
         pulse_corrected   <= !rst && ((bank_checked && read_single) || (handle_checked && handle_single) ||
-                                      (fin2_valid && fin2_refill && fixed_single));
+                                      (fin2_valid && fin2_refill && fixed_single) || scrub_write);
         pulse_uncorrected <= !rst && ((bank_checked && read_double) || (handle_checked && handle_double) ||
-                                      (fin2_valid && fin2_refill && fixed_double));
+                                      (fin2_valid && fin2_refill && fixed_double) || scrub_fault);
     end
+
+`ifndef SYNTHESIS
+    // Each pulse carries one event, so a sweep count must find no other.
+    always @(posedge clk)
+        if (!rst && scrub3_valid && (bank_checked || handle_checked || (fin2_valid && fin2_refill))) begin
+            $display("ERROR: bucket_unit sweep check meets another check");
+            $stop;
+        end
+`endif
 
     assign rsp_valid       = answer_valid;
     assign rsp_status      = answer_status;
