@@ -118,6 +118,8 @@ localparam ITEM_SET        = 8;
 localparam ITEM_FENCE_AT   = 9;
 localparam ITEM_SUSPECT    = 10;
 localparam ITEM_NONE       = 11;
+localparam ITEM_UPSET      = 12;
+localparam ITEM_RACE       = 13;
 
 localparam CHECK_MODE        = 0;
 localparam CHECK_UNEXPECTED  = 1;
@@ -186,6 +188,14 @@ endtask
 //   C  corrected|uncorrected minimum        ECC event count since reset, at least
 //   S  stall|gap|pace value                 result stall and operation gap in percent,
 //                                           pace in cycles between operations
+//   U  bank|handle handle bit               after a W-style wait, flip one bit of the bank
+//                                           or handle word of the live entry with that
+//                                           payload handle in place, as an upset would
+//   U  slot index bit                       the same for the handle word at {bank, slot}
+//   V  handle bit                           after a W-style wait, arm the relink race: at
+//                                           the serial store's next bank write to that
+//                                           entry's slot, flip the bit in the old word and
+//                                           aim the sweep at it (serial store only)
 integer parse_errors = 0;
 
 function is_comment(input [8*16-1:0] word);
@@ -254,6 +264,19 @@ task read_case(input [8*256-1:0] path);
         end else if (word == "I") begin
           status = $fscanf(fd, "%h %h", opcode, value); fields(status, 2, line);
           add_item(ITEM_INJECT, 0, opcode, value);
+        end else if (word == "U") begin
+          name = 0;
+          status = $fscanf(fd, "%s %h %d", name, handle, value); fields(status, 3, line);
+          if (name == "bank")        add_item(ITEM_UPSET, make_op(0, 0, 0, 0, 1'b0, handle), 0, value);
+          else if (name == "handle") add_item(ITEM_UPSET, make_op(0, 0, 0, 0, 1'b0, handle), 1, value);
+          else if (name == "slot")   add_item(ITEM_UPSET, make_op(0, 0, 0, 0, 1'b0, handle), 2, value);
+          else begin
+            $display("tb_engine: %0s record %0d: bad U record", path, line);
+            parse_errors = parse_errors + 1;
+          end
+        end else if (word == "V") begin
+          status = $fscanf(fd, "%h %d", handle, value); fields(status, 2, line);
+          add_item(ITEM_RACE, make_op(0, 0, 0, 0, 1'b0, handle), 0, value);
         end else if (word == "F") begin
           add_item(ITEM_FENCE, 0, 0, 0);
         end else if (word == "G") begin
@@ -696,6 +719,20 @@ task trace_op(input [87:0] op);
   endcase
 endtask
 
+// ---------------------------------------------------------------- upset and race requests
+reg        upset_request = 1'b0;
+integer    upset_kind    = 0;
+reg [19:0] upset_key     = 20'd0;
+integer    upset_bit     = 0;
+integer    upset_misses  = 0;
+reg        race_request  = 1'b0;
+reg [19:0] race_key      = 20'd0;
+integer    race_bit      = 0;
+integer    races_armed   = 0;
+integer    races_met     = 0;
+integer    sweep_reads   = 0;
+integer    rate_sweep_start = 0;
+
 // ---------------------------------------------------------------- operation driver
 integer issued  = 0;
 integer retired = 0;
@@ -792,7 +829,10 @@ always @(posedge clk) begin
   inject_arm <= 1'b0;
   if (!rst) begin
     if (op_fire) begin
-      if (issued == rate_first) rate_start = sb.cycle;
+      if (issued == rate_first) begin
+        rate_start = sb.cycle;
+        rate_sweep_start = sweep_reads;
+      end
       issued = issued + 1;
       op_valid <= 1'b0;
     end
@@ -828,9 +868,23 @@ always @(posedge clk) begin
             since_send = 0;
             have_item = 0;
           end
-        ITEM_WAIT, ITEM_CHECK, ITEM_INJECT:
+        ITEM_WAIT, ITEM_CHECK, ITEM_INJECT, ITEM_UPSET, ITEM_RACE:
           if (quiescent(0)) begin
             quiet_compare;
+            if (cur_kind == ITEM_UPSET) begin
+              upset_kind    = cur_a;
+              upset_key     = cur_op[19:0];
+              upset_bit     = cur_b;
+              upset_request = 1'b1;
+              injected = 1'b1;
+            end
+            if (cur_kind == ITEM_RACE) begin
+              race_key     = cur_op[19:0];
+              race_bit     = cur_b;
+              race_request = 1'b1;
+              races_armed  = races_armed + 1;
+              injected = 1'b1;
+            end
             if (cur_kind == ITEM_INJECT) begin
               inject_sel    <= cur_a[3:0];
               // the next link of a bank word, the low handle bits elsewhere
@@ -887,8 +941,12 @@ always @(posedge clk) begin
             if (rate_figure > rate_worst) rate_worst = rate_figure;
             if (cur_a > rate_bound_seen) rate_bound_seen = cur_a;
             if (rate_pass == 0) begin
-              $display("tb_engine: rate segment %0d ops in %0d cycles, %0.2f cycles per operation",
-                       rate_ops, rate_cycles, rate_figure);
+              if (BUCKET_STORE == 0)
+                $display("tb_engine: rate segment %0d ops in %0d cycles, %0.2f cycles per operation, %0d sweep reads",
+                         rate_ops, rate_cycles, rate_figure, sweep_reads - rate_sweep_start);
+              else
+                $display("tb_engine: rate segment %0d ops in %0d cycles, %0.2f cycles per operation",
+                         rate_ops, rate_cycles, rate_figure);
               if (cur_a > 0) record_check("rate bound", rate_cycles <= cur_a * rate_ops);
             end else if (cur_a > 0 && rate_cycles > cur_a * rate_ops)
               rate_late_misses = rate_late_misses + 1;
@@ -909,6 +967,158 @@ always @(posedge clk) begin
     end
   end
 end
+
+// ---------------------------------------------------------------- upsets and the relink race
+// An upset flips a bit of a stored word in place, without a write. The race
+// waits for the serial store's next bank write to a slot, flips a bit of the
+// old word in that cycle and aims the sweep at it, so the sweep reads the old
+// word while the write is still on its way to the bank.
+
+genvar lane_number;
+generate
+  if (BUCKET_STORE == 0) begin : g_serial_probe
+    reg        race_armed = 1'b0;
+    reg [11:0] race_index = 12'd0;
+    reg [11:0] found_index;
+    reg        found;
+    reg [26:0] handle_word;
+    integer    i;
+
+    task flip_bank(input [11:0] index, input integer bit_number);
+      case (index[11:9])
+        3'd0: dut.g_serial.u_bucket.g_lane[0].u_lane.u_bank.g_free.mem[index[8:0]] =
+              dut.g_serial.u_bucket.g_lane[0].u_lane.u_bank.g_free.mem[index[8:0]] ^ (108'd1 << bit_number);
+        3'd1: dut.g_serial.u_bucket.g_lane[1].u_lane.u_bank.g_free.mem[index[8:0]] =
+              dut.g_serial.u_bucket.g_lane[1].u_lane.u_bank.g_free.mem[index[8:0]] ^ (108'd1 << bit_number);
+        3'd2: dut.g_serial.u_bucket.g_lane[2].u_lane.u_bank.g_free.mem[index[8:0]] =
+              dut.g_serial.u_bucket.g_lane[2].u_lane.u_bank.g_free.mem[index[8:0]] ^ (108'd1 << bit_number);
+        3'd3: dut.g_serial.u_bucket.g_lane[3].u_lane.u_bank.g_free.mem[index[8:0]] =
+              dut.g_serial.u_bucket.g_lane[3].u_lane.u_bank.g_free.mem[index[8:0]] ^ (108'd1 << bit_number);
+        3'd4: dut.g_serial.u_bucket.g_lane[4].u_lane.u_bank.g_free.mem[index[8:0]] =
+              dut.g_serial.u_bucket.g_lane[4].u_lane.u_bank.g_free.mem[index[8:0]] ^ (108'd1 << bit_number);
+        3'd5: dut.g_serial.u_bucket.g_lane[5].u_lane.u_bank.g_free.mem[index[8:0]] =
+              dut.g_serial.u_bucket.g_lane[5].u_lane.u_bank.g_free.mem[index[8:0]] ^ (108'd1 << bit_number);
+        3'd6: dut.g_serial.u_bucket.g_lane[6].u_lane.u_bank.g_free.mem[index[8:0]] =
+              dut.g_serial.u_bucket.g_lane[6].u_lane.u_bank.g_free.mem[index[8:0]] ^ (108'd1 << bit_number);
+        default: dut.g_serial.u_bucket.g_lane[7].u_lane.u_bank.g_free.mem[index[8:0]] =
+              dut.g_serial.u_bucket.g_lane[7].u_lane.u_bank.g_free.mem[index[8:0]] ^ (108'd1 << bit_number);
+      endcase
+    endtask
+
+    // live entry by payload handle, or any slot by index
+    task find_word(input integer kind, input [19:0] key);
+      begin
+        found = 1'b0;
+        for (i = 0; i < 4096; i = i + 1) begin
+          handle_word = dut.g_serial.u_bucket.u_handle.g_old.mem[i];
+          if (!found && ((kind == 2) ? (i == key) : (handle_word[6] && handle_word[26:7] == key))) begin
+            found = 1'b1;
+            found_index = i;
+          end
+        end
+        if (!found) begin
+          upset_misses = upset_misses + 1;
+          $display("tb_engine: no stored word for upset key %h", key);
+        end
+      end
+    endtask
+
+    always @(negedge clk) begin
+      if (upset_request) begin
+        find_word(upset_kind, upset_key);
+        if (found && upset_kind == 0)
+          flip_bank(found_index, upset_bit);
+        if (found && upset_kind != 0)
+          dut.g_serial.u_bucket.u_handle.g_old.mem[found_index] =
+            dut.g_serial.u_bucket.u_handle.g_old.mem[found_index] ^ (27'd1 << upset_bit);
+        upset_request = 1'b0;
+      end
+
+      if (race_request) begin
+        find_word(0, race_key);
+        race_armed   = found;
+        race_index   = found_index;
+        race_request = 1'b0;
+      end
+
+      if (!rst && race_armed && dut.g_serial.u_bucket.bank_write[race_index[11:9]] === 1'b1 &&
+          dut.g_serial.u_bucket.bank_write_addr == race_index[8:0] && dut.g_serial.u_bucket.scrub_write !== 1'b1) begin
+        flip_bank(race_index, race_bit);
+        dut.g_serial.u_bucket.scrub_index = race_index;
+        race_armed = 1'b0;
+        races_met  = races_met + 1;
+        $display("tb_engine: relink race at cycle %0d, bank %0d slot %0d", sb.cycle, race_index[11:9], race_index[8:0]);
+      end
+    end
+
+    always @(posedge clk)
+      if (!rst && dut.g_serial.u_bucket.scrub_issue === 1'b1)
+        sweep_reads = sweep_reads + 1;
+  end else begin : g_lane_probe
+    reg [11:0] found_index;
+    reg        found;
+    reg [26:0] handle_word;
+    integer    i;
+
+    function [26:0] lane_handle(input [11:0] index);
+      case (index[11:9])
+        3'd0: lane_handle = dut.g_lanes.u_bucket.g_lane[0].u_lane.u_handle.g_free.mem[index[8:0]];
+        3'd1: lane_handle = dut.g_lanes.u_bucket.g_lane[1].u_lane.u_handle.g_free.mem[index[8:0]];
+        3'd2: lane_handle = dut.g_lanes.u_bucket.g_lane[2].u_lane.u_handle.g_free.mem[index[8:0]];
+        3'd3: lane_handle = dut.g_lanes.u_bucket.g_lane[3].u_lane.u_handle.g_free.mem[index[8:0]];
+        3'd4: lane_handle = dut.g_lanes.u_bucket.g_lane[4].u_lane.u_handle.g_free.mem[index[8:0]];
+        3'd5: lane_handle = dut.g_lanes.u_bucket.g_lane[5].u_lane.u_handle.g_free.mem[index[8:0]];
+        3'd6: lane_handle = dut.g_lanes.u_bucket.g_lane[6].u_lane.u_handle.g_free.mem[index[8:0]];
+        default: lane_handle = dut.g_lanes.u_bucket.g_lane[7].u_lane.u_handle.g_free.mem[index[8:0]];
+      endcase
+    endfunction
+
+    for (lane_number = 0; lane_number < 8; lane_number = lane_number + 1) begin : g_flip
+      always @(negedge clk)
+        if (upset_request && found && found_index[11:9] == lane_number) begin
+          if (upset_kind == 0)
+            dut.g_lanes.u_bucket.g_lane[lane_number].u_lane.u_bank.g_free.mem[found_index[8:0]] =
+              dut.g_lanes.u_bucket.g_lane[lane_number].u_lane.u_bank.g_free.mem[found_index[8:0]] ^
+              (108'd1 << upset_bit);
+          else
+            dut.g_lanes.u_bucket.g_lane[lane_number].u_lane.u_handle.g_free.mem[found_index[8:0]] =
+              dut.g_lanes.u_bucket.g_lane[lane_number].u_lane.u_handle.g_free.mem[found_index[8:0]] ^
+              (27'd1 << upset_bit);
+        end
+    end
+
+    // The lookup runs on the rising edge, and the flip on the falling edge
+    // after it.
+    always @(posedge clk) begin
+      if (upset_request && !found) begin
+        for (i = 0; i < 4096; i = i + 1) begin
+          handle_word = lane_handle(i);
+          if (!found && ((upset_kind == 2) ? (i == upset_key) : (handle_word[6] && handle_word[26:7] == upset_key))) begin
+            found = 1'b1;
+            found_index = i;
+          end
+        end
+        if (!found) begin
+          upset_misses = upset_misses + 1;
+          $display("tb_engine: no stored word for upset key %h", upset_key);
+          upset_request = 1'b0;
+        end
+      end
+    end
+
+    always @(negedge clk)
+      if (upset_request && found) begin
+        #1;
+        upset_request = 1'b0;
+        found = 1'b0;
+      end
+
+    // The relink race needs the serial store's write stage, so it is never
+    // met here.
+    always @(negedge clk)
+      race_request = 1'b0;
+  end
+endgenerate
 
 // ---------------------------------------------------------------- run control
 reg [8*256-1:0] trace_path;
@@ -1041,6 +1251,11 @@ task finish_run;
     record_check("no unknown control outputs", unknown_errors == 0);
     record_check("counts at rest", quiet_mismatches == 0);
     record_check("event pulses", event_ok);
+    if (BUCKET_STORE == 0)
+      $display("tb_engine: bucket sweep reads %0d", sweep_reads);
+    record_check("every upset finds its word", upset_misses == 0);
+    if (races_armed > 0)
+      record_check("every relink race met", races_met == races_armed);
     if (!injected)
       record_check("no ECC events without injection", event_total[5] == 0 && event_total[6] == 0);
     $display("%0d passed, %0d failed", checks_passed, checks_failed);
