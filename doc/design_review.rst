@@ -297,10 +297,15 @@ place and route records are kept in runs/.
      - Scrub reads pass the lane's forwarding compare. A scrub read that
        meets a queued or leaving write to its slot, or a command before its
        write-back, is dropped without a count and made again on the next
-       sweep.
-     - tb_bucket_lane group ``scrub read beside a relink`` (the relink of
-       an old tail with a damaged next field, at every offset of the sweep);
-       the engine case is not yet built
+       sweep. The serial store's sweep compares its slot with the write
+       stage at the read and with every write issued until its write-back,
+       and drops in the same way on a match or a busy write port.
+     - Serial store: engine_bucket_scrub_relink.txt (a sweep read of the
+       predecessor, with one bit flipped, while its relink is in the write
+       stage) and engine_bucket_scrub_tail_link.txt (the same beside an
+       insert's tail link), both failing with the drop removed. Lane store:
+       tb_bucket_lane group ``scrub read beside a relink`` (listed miss K42),
+       and the lane's sweep is switched off in the engine (K29)
    * - DR-22
      - Bank 0 is full. R1 takes an entry of bucket 0 and H2 for bucket 0
        follows. The freed slot reaches its free chain a few cycles after R1

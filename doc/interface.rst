@@ -1052,13 +1052,14 @@ following table as offsets into the block. Offsets 0x2C to 0x3C read 0.
      - core
      - 0
      - corrected single-bit errors in the engine's operation queue, posted
-       store and bucket store
+       store and bucket store, found by operations and by the scrubs
    * - 0x24
      - ENG_ECC_UNCORR
      - RO
      - core
      - 0
-     - uncorrectable errors in the same stores
+     - uncorrectable errors in the same stores, found by operations and by
+       the scrubs
    * - 0x28
      - ENG_INJECT
      - WO
@@ -1077,7 +1078,14 @@ Counters
 Every counter (LINK_CRC_ERRORS to LINK_ECC_CORR, ENG_OPS to ENG_RETURNED,
 ENG_ECC_CORR and ENG_ECC_UNCORR) is 32 bits wide, counts one per event, wraps
 from 0xFFFF_FFFF to 0, and is cleared only by a reset of the ``core_clk``
-domain. Events of one counter come at most one per ``core_clk`` cycle, and
+domain. ENG_ECC_CORR counts a corrected word at every operation read
+that finds it until the word is written again. The posted scrub counts a
+row once and the bucket scrub a slot once, when they write it back, and a
+write-back that they drop is not counted. A slot whose bank word and handle
+word both held an error counts once, and the bank word of a free slot is not
+checked. The bucket scrub stops at the first uncorrectable word that the
+bucket store reports and starts again at the next REARM, so a fenced
+engine's ENG_ECC_UNCORR does not grow while it waits for its drain. Events of one counter come at most one per ``core_clk`` cycle, and
 a read returns the count before the event of the serving cycle. The
 register domain reset does not touch them. ENG_DEPTH_MAX is the only
 register with a read side effect. It holds the largest depth that the
@@ -1209,6 +1217,12 @@ of the outcomes listed, and the testbench accepts each of them.
        clear. Only [11] can see events that close (Interrupts).
    * - An ENG_INJECT arm and a write of the armed store in the same cycle
      - That write is not corrupted. The next write of the store is.
+   * - A bucket scrub write-back and an operation's write to the same bank
+       or handle word, or an operation's write in the write-back cycle
+     - The operation's word is kept. The write-back is dropped, not
+       counted, and the slot is checked again on the next sweep
+       (specification, Bucket scrub). A scrub write-back never takes an
+       armed ENG_INJECT flip.
    * - A core reset (soft reset, PLL_CORE lock lost) and a core register
        access in flight
      - The access is aborted and answered busy (a read returns 0xFFFF_FFFF),

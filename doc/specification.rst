@@ -1642,7 +1642,9 @@ command arrived before the write-back, in which cases the scrub read is
 dropped without a count and the slot is read again on the next sweep. A
 double-bit error in a live slot fences the engine as any other would. A
 scrub read also reads the slot's handle word and treats it the same way. The
-posted lanes are swept in their idle read cycles by the posted side.
+lane sweeps only while ``scrub_on`` is high, and ``bucket_store`` ties it
+low, so the lane store does not sweep in the engine (K29). The posted lanes
+are swept in their idle read cycles by the posted side.
 
 Timing of a receive
 ~~~~~~~~~~~~~~~~~~~
@@ -2144,9 +2146,8 @@ fenced (``fence_all``) until a core reset.
 A read does not write back the word that it corrects, except for a bucket
 word that refills a head window or that a walk repairs, so the error is seen
 and counted again at every later read. The posted lanes are swept by the
-scrub described below. No scrubber is built for the bucket banks and the
-handle RAM (Known issues), and their words are checked only when an
-operation or a drain reads them.
+scrub described below, and the bucket banks and handle RAM of the serial
+store by the bucket scrub after it.
 
 Errors are injected for test through ENG_INJECT (interface document,
 Registers). A write with the arm bit set selects a store, a bit group and a
@@ -2271,6 +2272,152 @@ engine_scrub_fallback.txt          a flipped word is corrected in fallback, wher
 engine_scrub_drain.txt             the scrub corrects the last of 300 receives while a slow
                                    drain empties the store
 =================================  ==========================================================
+
+Bucket scrub
+~~~~~~~~~~~~
+
+The serial store (``bucket_unit``) sweeps its 4,096 slots in order, from
+slot 0 of bank 0 to slot 511 of bank 7, and round again. A sweep read takes
+the bank word and the handle word of one slot in the same cycle, through a
+forced read of the slot's lane and the read port of the handle RAM, and
+passes both through the shared read register and the two decoders. A sweep
+read is issued in the following cycles, and only while no window removal is
+answering (finishing stages 1 to 3) and the bank to be read is not being
+written in that cycle.
+
+* ST_IDLE, when no command is waiting.
+* ST_INSH, ST_INSW and ST_INS2 of an insert, which uses neither read port
+  after ST_INS1.
+* ST_INS3, when no command is waiting.
+
+An operation therefore never waits for the sweep. A MATCH or DRAIN taken
+after a sweep read reaches a bank read port, the shared read register or a
+decoder only after its five settle cycles, when the sweep read and its
+write-back are over. An INSERT taken after it reads only its free slot's
+handle word, in ST_INS1, and decodes it in ST_INSW, after the sweep's check.
+The lane's check that stops the simulation on a read in a write cycle
+covers the sweep reads as well, and a second check stops it when a sweep
+check meets another check in one cycle, which would lose a count.
+
+The words are checked two cycles after the read. The handle word's live
+flag tells what the bank word holds. The bank word of a free slot is a stale
+entry, never read before an insert writes it whole, so it is neither
+corrected nor counted, and a double-bit error in it is ignored. The handle
+word of every slot is checked, because a free slot's handle word holds its
+free-chain link.
+
+* A slot with a single-bit error in either word is written back corrected
+  three cycles after the read, the bank word through the two write stages
+  and the handle word directly. The slot counts once (ENG_ECC_CORR), also
+  when both words held an error.
+* The write-back is dropped without a count, and the slot is read again on
+  the next sweep, when an operation writes a word of the slot from the cycle
+  of the read to the cycle before the write-back, when the slot's bank write
+  was in the write stage at the read, or when an operation's write takes
+  the bank or handle write port in the write-back cycle. The operation's
+  word is newer than the word read, so the drop keeps it (design review
+  DR-21). The bank cannot be read in the cycle in which it is written, so a
+  relink meets the sweep in the write stage, one cycle after it is issued.
+* A double-bit error in a live slot's bank word or in any handle word, with
+  no operation writing the slot in those cycles, counts as uncorrectable
+  (ENG_ECC_UNCORR) and fences the engine as any other does. A bad bank word
+  also marks its bucket, so that a drain recovers it by the slot scan
+  (Fenced drain recovery).
+* The sweep stops at the first uncorrectable word that the store reports,
+  from a sweep read or an operation's read, so that a fenced engine counts
+  the word once, and starts again after INIT (REARM). It runs in matching
+  mode, in fallback, between the commands of a drain, and while the engine
+  is fenced by another store.
+
+A sweep write-back neither takes nor clears an armed ENG_INJECT flip, which
+still lands in the operation's write that the group table names.
+
+A sweep takes 4,096 reads. At idle every cycle is a sweep read, so the
+sweep period is 4,096 cycles, 45.5 us at 90 MHz. Under load the sweep reads
+only in the cycles listed above. The testbench counts the sweep reads of
+each rate segment, and the period under a load is 4,096 cycles divided by
+the share of sweep reads. The shares at the rates that the engine reaches
+with each traffic mix are given in the following table, from the engine
+rate cases of the short run of tb/run_engine_tests.sh on the RTL of commit
+88bc83c (first segment of each case).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 10 28
+
+   * - Traffic (rate case)
+     - Sweep reads / cycles
+     - Share
+     - Sweep period at 90 MHz
+   * - Idle
+     - every cycle
+     - 100%
+     - 4,096 cycles, 45.5 us
+   * - Headers that hit posted receives (engine_rate_header_burst)
+     - 231 / 231
+     - 100%
+     - 4,096 cycles, 45.5 us
+   * - Headers stored back to back (engine_rate_header_stored)
+     - 2,172 / 2,890
+     - 75%
+     - 5,450 cycles, 60.6 us
+   * - Receives that post (engine_rate_posted_receive)
+     - 3,008 / 7,208
+     - 42%
+     - 9,815 cycles, 109 us
+   * - Receives alternating with the headers that they take
+       (engine_rate_alternating)
+     - 480 / 1,644
+     - 29%
+     - 14,029 cycles, 156 us
+   * - Receive streams (first, third and eighth entry, any-source heads
+       and eighth entry, distinct keys)
+     - 8 or 9 / 3,009 to 8,329
+     - 0.3% or less
+     - none while the stream lasts (K43)
+
+A stream of receives keeps the store in its settle cycles, walks and
+removals, and the next command is already waiting in nearly every idle
+cycle, so the sweep reads only in the few cycles in which no command waits.
+The rate figures of every rate case are the same as on the RTL before the
+sweep (commit aa72fe5).
+
+The sweep costs 911 LUT4, 25 CCU2C and 316 flip-flops for the four engines,
+from 59,942 to 60,853 LUT4 and 41,354 to 41,670 flip-flops in the whole
+design (``make synth pack``, commit 88bc83c against aa72fe5), and nextpnr's
+packing grows from 77,878 to 78,855 logic cells (93% to 94%). No block RAM
+is added.
+
+The engine cases of the bucket scrub are given in the following table. The
+testbench flips bits of stored words in place (records U and V of
+tb/tb_engine.v), as an upset would, because ENG_INJECT corrupts only a word
+being written. Record U finds the word in either store. Record V watches the
+serial store's write stage and sets its sweep address, so it is never met
+in the lane store. The cases are listed misses of the lane store, whose
+sweep is not switched on (K29). With the sweep switched off (no sweep read
+issued), the second-bit, drain and fallback cases fail, and with the drop
+removed (a write-back despite a meeting write), the relink and tail-link
+cases fail, in runs under Icarus of the RTL and testbench of commit c3de136
+with that one line changed.
+
+======================================  =====================================================
+Case                                    Check
+======================================  =====================================================
+engine_bucket_scrub_second_bit.txt      a bank word and a handle word with one flipped bit,
+                                        which nothing reads, are counted as corrected after
+                                        an idle spell longer than a sweep, and a second flip
+                                        in each then leaves both correctable
+engine_bucket_scrub_relink.txt          a sweep read of a predecessor with one flipped bit
+                                        while its relink is in the write stage is dropped,
+                                        and the relink is kept (DR-21)
+engine_bucket_scrub_tail_link.txt       the same beside an insert's link of the old tail
+engine_bucket_scrub_drain.txt           the handle words of eight free slots, which no
+                                        drain reads, are corrected while a slow drain
+                                        empties 320 headers
+engine_bucket_scrub_fallback.txt        a bank word and a handle word are corrected in
+                                        fallback, and a second flip in each then leaves
+                                        the drain intact
+======================================  =====================================================
 
 Rates
 =====
@@ -3011,11 +3158,14 @@ reused.
        216 to 227 MHz. The worst remaining paths are the framer's start to
        its marker check (three LUT levels, about 80% routing).
    * - K29
-     - No scrubber is built. A stored word is checked only when an operation
-       or a drain reads it, so a single-bit error in a word that stays unread
-       can grow into a double-bit error.
-     - Not built. The requirements' estimate counts the scrub logic under the
-       free list and handle RAM.
+     - The lane store (``BUCKET_STORE`` 1) does not sweep its banks and
+       handle blocks, so there a single-bit error in a word that stays
+       unread can grow into a double-bit error. The bucket scrub cases
+       (engine_bucket_scrub_*.txt) are listed misses of tests/known_misses_lanes.tsv.
+     - ``bucket_store`` ties each lane's ``scrub_on`` low, and the lane's
+       sweep has not been run in the engine. The serial store, the default,
+       sweeps every bank and handle word (Bucket scrub), and the posted
+       lanes are swept in both stores (Posted scrub).
    * - K30
      - With two uncorrectable handle words in one bank, an entry kept after
        a failed receive (Fenced drain recovery) can be lost: a free slot with
@@ -3100,3 +3250,12 @@ reused.
        and the two have not yet been brought together. The engine suite,
        which checks results and order, passes with the lane store. Listed in
        tests/known_misses.tsv.
+   * - K43
+     - The bucket scrub of the serial store reads almost nothing while
+       receives follow each other at the bucket side: 8 or 9 sweep reads in
+       rate segments of 3,009 to 8,329 cycles (Bucket scrub). A word is then swept only when the stream pauses or
+       headers are stored.
+     - The sweep uses only idle cycles and the insert's last four cycles.
+       A sweep read during a receive's settle cycles would write back in or
+       after its decision cycle, in which the store reads the bank, and a
+       walk uses the read ports and the shared read register throughout.

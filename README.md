@@ -94,6 +94,6 @@ main open items are listed here.
 | Device fill (K1, K15, K41) | the 128-header waiting list and the posted scrub brought the design to 93% of the logic cells; four seeds placed at about 53 MHz estimated core_clk and did not finish routing (runs/full_pnr_fill93.rst); the lane store does not fit (115%) |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the 128-header waiting list is built (commit fe3faab); the top-level test latency_walk_waiting is listed with a figure from older RTL and has not been run on it |
 | Top-level latency tests latency_triple, latency_load (K3) | committed and listed; at the rated load the engines carried 6.70 million operations a second, because receives that post take 12.01 cycles (8.01 with the lane store) |
-| Scrubber only in the posted store (K29); a kept header lost only with a second bad handle word in its bank (K30) | not built; found by reading |
+| Scrubber in the posted store and the serial bucket store, not switched on in the lane store (K29); a kept header lost only with a second bad handle word in its bank (K30) | the lane store's sweep is tied off in `bucket_store`; K30 found by reading |
 | Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds, but the global spine skew is not covered; the QSPI registers are now in the I/O cells and within budget alone, but the whole design has not been routed with them |
 | Nothing tried on a board (K11) | out of scope |
