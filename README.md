@@ -60,11 +60,11 @@ flow/check_timing.py judge (specification, Hold and crossing analysis).
 ## Status
 
 Figures name the commit and run that made them. Runs outside CI are recorded in runs/.
-The synthesized RTL last changed in commit 7c118e3 (128-header waiting list, posted scrub); before that in commit cafb75d (a new result takes the place of an idle flit in the link core's last transmit stage; a receive that meets an uncorrectable word of its own header keeps that header for the drain). Three faster bucket stores (overlapped lanes, batched passes and head lists) were built, measured and removed, because none of them fits the device (specification, Choice of bucket store).
+The synthesized RTL last changed in commit 88bc83c (bucket scrub of the serial store); before that in commit 7c118e3 (128-header waiting list, posted scrub) and in commit cafb75d (a new result takes the place of an idle flit in the link core's last transmit stage; a receive that meets an uncorrectable word of its own header keeps that header for the drain). Three faster bucket stores (overlapped lanes, batched passes and head lists) were built, measured and removed, because none of them fits the device (specification, Choice of bucket store).
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met with the serial bucket store, but too full to route | 59,942 LUT4, 41,354 FF, 184 of 208 DP16KD, 77,878 logic cells (93%) in nextpnr's packing with the 128-header waiting list and the posted scrub, `make synth pack`, commit 7c118e3 (67,612, 80%, before them on commit 0f44e40); with the lane store (`BUCKET_STORE` 1) 96,383 LUT4 (115%), commit fa57f69 (K41) |
+| Fits the device | met with the serial bucket store, but too full to route | 60,853 LUT4, 41,670 FF, 184 of 208 DP16KD, 78,855 logic cells (94%) in nextpnr's packing with the 128-header waiting list, the posted scrub and the bucket scrub, `make synth pack`, commit 88bc83c (77,878, 93%, before the bucket scrub on commit aa72fe5; 67,612, 80%, before the waiting list and the posted scrub on commit 0f44e40); with the lane store (`BUCKET_STORE` 1) 96,383 LUT4 (115%), commit fa57f69 (K41) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
 | Matching order against the linear-list model | met in the runs made | engine suite on commit dc38985: 82 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, overlap_horizon and OR-2 to OR-10, the Murphi traces of both engine models, the head-list cases, the uncorrectable own-word cases, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) 1,305 passed, 0 failed on commit 5d3d4e7; top-level CI selection 89 passed, 0 failed on commit 9931a0e |
 | 600 ns for a hit among 64 posted receives | met | worst 546.0 ns (head in lanes 0 to 3: 524.2, 546.0, 534.5, 539.7 ns), top-level `latency` test with a check of the head lane, commit 5d3d4e7 |
@@ -91,7 +91,7 @@ main open items are listed here.
 | Timing not met on the full device (K15) | the serial bucket store's decision path and the engine's result logic limit core_clk to 71.76 to 76.11 MHz on the netlist of 8d045d3; the RTL at 79 to 80% of the logic cells routes far more slowly (runs/full_pnr_signoff.rst) |
 | Receive rate (K2, K16, K19, K22, K24) | the serial bucket store makes every access one at a time, so the rate is not met |
 | Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the next sweep, 798.9 to 843.6 ns |
-| Device fill (K1, K15, K41) | the 128-header waiting list and the posted scrub brought the design to 93% of the logic cells; four seeds placed at about 53 MHz estimated core_clk and did not finish routing (runs/full_pnr_fill93.rst); the lane store does not fit (115%) |
+| Device fill (K1, K15, K41) | the 128-header waiting list and the posted scrub brought the design to 93% of the logic cells, and the bucket scrub to 94%; four seeds placed at about 53 MHz estimated core_clk and did not finish routing (runs/full_pnr_fill93.rst); the lane store does not fit (115%) |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the 128-header waiting list is built (commit fe3faab); the top-level test latency_walk_waiting is listed with a figure from older RTL and has not been run on it |
 | Top-level latency tests latency_triple, latency_load (K3) | committed and listed; at the rated load the engines carried 6.70 million operations a second, because receives that post take 12.01 cycles (8.01 with the lane store) |
 | Scrubber in the posted store and the serial bucket store, not switched on in the lane store (K29); a kept header lost only with a second bad handle word in its bank (K30) | the lane store's sweep is tied off in `bucket_store`; K30 found by reading |
