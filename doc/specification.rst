@@ -2330,7 +2330,12 @@ free-chain link.
   is fenced by another store.
 
 A sweep write-back neither takes nor clears an armed ENG_INJECT flip, which
-still lands in the operation's write that the group table names.
+still lands in the operation's write that the group table names. The engine
+cases that store a double-bit error and mark the operation at which the
+engine fences (engine_ecc_fence_*.txt, engine_ecc_own_word_*.txt) read the
+word before the sweep reaches its bank, which starts at bank 0 after INIT,
+so they pass with the sweep as before. A case that waits longer before that
+operation must expect the fence from the sweep.
 
 A sweep takes 4,096 reads. At idle every cycle is a sweep read, so the
 sweep period is 4,096 cycles, 45.5 us at 90 MHz. Under load the sweep reads
