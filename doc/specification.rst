@@ -2333,7 +2333,7 @@ A sweep write-back neither takes nor clears an armed ENG_INJECT flip, which
 still lands in the operation's write that the group table names. The engine
 cases that store a double-bit error and mark the operation at which the
 engine fences (engine_ecc_fence_*.txt, engine_ecc_own_word_*.txt) read the
-word before the sweep reaches its bank, which starts at bank 0 after INIT,
+word before the sweep reaches its bank, which starts at bank 0 after reset,
 so they pass with the sweep as before. A case that waits longer before that
 operation must expect the fence from the sweep.
 
