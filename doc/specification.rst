@@ -2393,6 +2393,14 @@ design (``make synth pack``, commit 88bc83c against aa72fe5), and nextpnr's
 packing grows from 77,878 to 78,855 logic cells (93% to 94%). No block RAM
 is added.
 
+The short run of tb/run_engine_tests.sh on the RTL and testbench of commit
+c3de136 gives 108 passed, 0 failed with the serial store and 109 passed, 0
+failed with the lane store (``BUCKET_STORE=1``), where the five cases below
+are listed misses (commit 7a982b7). The top-level tests ecc_bucket (166
+passed), ecc_handle (88 passed) and smoke (16 passed) pass with the sweep
+under Verilator on the RTL of commit 88bc83c, and the unit testbench
+tb_bucket_unit passes. The other top-level tests were not run with it.
+
 The engine cases of the bucket scrub are given in the following table. The
 testbench flips bits of stored words in place (records U and V of
 tb/tb_engine.v), as an upset would, because ENG_INJECT corrupts only a word

@@ -766,9 +766,10 @@ module bucket_unit #(
     // ---------------------------------------------------------------- scrub
     // The sweep reads a bank word and its handle word together, bank by bank
     // and slot by slot, in cycles in which neither read port, the shared read
-    // register nor the decoders are wanted. Every operation reaches these
-    // again only after five settle cycles, so a sweep read and its
-    // write-back are over before the next decision.
+    // register nor the decoders are wanted. A MATCH or DRAIN needs them again
+    // only after its five settle cycles, and an INSERT reads only its free
+    // slot's handle word, so a sweep read and its write-back are over before
+    // an operation uses them.
     reg  [11:0]  scrub_index;
     reg          scrub_halt;
     reg          scrub1_valid;
