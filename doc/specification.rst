@@ -2399,7 +2399,9 @@ failed with the lane store (``BUCKET_STORE=1``), where the five cases below
 are listed misses (commit 7a982b7). The top-level tests ecc_bucket (166
 passed), ecc_handle (88 passed) and smoke (16 passed) pass with the sweep
 under Verilator on the RTL of commit 88bc83c, and the unit testbench
-tb_bucket_unit passes. The other top-level tests were not run with it.
+tb_bucket_unit passes. The top-level CI selection (``tb/run_top_tests.sh
+ci``) gives 89 passed, 0 failed on the same RTL. The other top-level tests
+were not run with the sweep.
 
 The engine cases of the bucket scrub are given in the following table. The
 testbench flips bits of stored words in place (records U and V of
