@@ -1969,13 +1969,13 @@ of its row. The 16-entry list that it replaces read one header a cycle, which
 took n + 1 cycles for a receive that was posted (17 for a full list) and
 j + 1 for a claim by its j-th header.
 
-=======================================  ===============================  ===============
-Outcome                                  Scan cycles                      n = 128, h = 7
-=======================================  ===============================  ===============
-List empty                               1                                -
-Receive posted                           ceil((h + n) / 8) + 1            18
-Claimed by a header of the k-th row read k + 1                            2 to 18
-=======================================  ===============================  ===============
+==========================================  ===============================  ===============
+Outcome                                     Scan cycles                      n = 128, h = 7
+==========================================  ===============================  ===============
+List empty                                  1                                -
+Receive posted                              ceil((h + n) / 8) + 1            18
+Claimed by a header of the k-th row read    k + 1                            2 to 18
+==========================================  ===============================  ===============
 
 This keeps MPI order. Every header before the receive in operation order has
 been retired by B and is in the bucket store, where the receive's own match
