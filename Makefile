@@ -15,6 +15,7 @@ PNR_PLACER  := static
 PNR_THREADS :=
 PNR_ROUTE_SETTINGS :=
 PNR_FLOORPLAN := ebr
+BUCKET_STORE := 0
 export PNR_OPTIONS PNR_PLACER PNR_THREADS PNR_ROUTE_SETTINGS PNR_FLOORPLAN
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v rtl/*/*.v))
@@ -24,7 +25,13 @@ PRIM_MODELS := $(sort $(wildcard tb/prim/*.v))
 # Each stage's folder is named by a hash of its inputs' content.
 content_key = $(shell cat $(1) | sha256sum | cut -c1-16)
 
-SYNTH_KEY   := $(call content_key,$(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl)
+# BUCKET_STORE selects the engines' bucket store (0 serial, 1 lanes) for lint
+# and synthesis, and names its own synthesis folder.
+ifeq ($(filter 0 1,$(BUCKET_STORE)),)
+$(error BUCKET_STORE must be 0 or 1)
+endif
+
+SYNTH_KEY   := $(shell (echo BUCKET_STORE=$(BUCKET_STORE); cat $(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl) | sha256sum | cut -c1-16)
 SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON  := $(SYNTH_DIR)/$(TOP).json
 
@@ -39,7 +46,7 @@ all: ci
 # ---------------------------------------------------------------- lint
 lint:
 	verilator --lint-only -Wall -Irtl -Wno-DECLFILENAME -Wno-MULTITOP \
-	    flow/lint.vlt flow/lint_cells.v $(RTL_SOURCES) --top-module $(TOP)
+	    flow/lint.vlt flow/lint_cells.v $(RTL_SOURCES) --top-module $(TOP) -GBUCKET_STORE=$(BUCKET_STORE)
 
 # ---------------------------------------------------------------- simulation
 sim-units:
@@ -61,7 +68,7 @@ test: lint sim-units sim-engine sim-top
 $(SYNTH_JSON):
 	mkdir -p $(SYNTH_DIR)
 	echo "$(SYNTH_KEY)" > $(SYNTH_DIR)/key
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" \
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_BUCKET_STORE=$(BUCKET_STORE) \
 	    yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl > /dev/null
 
 synth: $(SYNTH_JSON)

@@ -38,7 +38,7 @@ def load_iodb():
 
 def top_ports(verilog_path):
     text = open(verilog_path).read()
-    header = re.search(r"module\s+mpo_top\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+mpo_top\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S)
     if not header:
         sys.exit(f"check_lpf: no module mpo_top in {verilog_path}")
     ports = []

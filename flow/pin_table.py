@@ -76,7 +76,7 @@ def parse_lpf(path):
 
 def top_ports(path):
     text = open(path).read()
-    header = re.search(r"module\s+mpo_top\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+mpo_top\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S)
     if not header:
         fail(f"no module mpo_top in {path}")
     ports = []

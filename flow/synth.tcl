@@ -1,7 +1,8 @@
 # ============================================================================
 # synth.tcl : Yosys synthesis of one top module for the LFE5U-85F
 # ============================================================================
-# Environment: SYNTH_TOP, SYNTH_OUT (folder), SYNTH_SOURCES (space separated)
+# Environment: SYNTH_TOP, SYNTH_OUT (folder), SYNTH_SOURCES (space separated),
+# SYNTH_BUCKET_STORE (optional, 0 or 1, mpo_top only)
 
 yosys -import
 
@@ -11,6 +12,11 @@ set out_dir $::env(SYNTH_OUT)
 # ---------------------------------------------------------------- read
 foreach source $::env(SYNTH_SOURCES) {
     read_verilog -I rtl $source
+}
+
+# ---------------------------------------------------------------- parameters
+if {[info exists ::env(SYNTH_BUCKET_STORE)] && $top eq "mpo_top"} {
+    chparam -set BUCKET_STORE $::env(SYNTH_BUCKET_STORE) mpo_top
 }
 
 # ---------------------------------------------------------------- map

@@ -3,7 +3,9 @@
 // ============================================================================
 `default_nettype none
 
-module mpo_top (
+module mpo_top #(
+    parameter BUCKET_STORE = 0
+) (
     // link receive, bank 6, LVDS
     input  wire        rx_clk_p,
     input  wire        rx_frame_p,
@@ -268,7 +270,8 @@ module mpo_top (
             end
 
             engine #(
-                .ENGINE_ID (e)
+                .ENGINE_ID    (e),
+                .BUCKET_STORE (BUCKET_STORE)
             ) engine (
                 .clk                (core_clk),
                 .rst                (reset_copy),
