@@ -6,6 +6,9 @@
 // Bank word: comm [107:92], src [91:76], tag [75:45], next [44:36],
 // stamp [35:8], check [7:0]. Handle word: handle [26:7], live [6],
 // check [5:0]; a free slot holds the next free slot in handle [8:0].
+// The bank is written in 9-bit groups. A relink writes only group 4 (next)
+// and group 0 (stamp [0] and check), so the queue and the images of the
+// predecessor and the tail hold those two groups alone.
 
 module bucket_lane (
     input  wire         clk,
@@ -22,6 +25,8 @@ module bucket_lane (
     input  wire         key_all,
     input  wire [27:0]  ins_stamp,
     input  wire [19:0]  ins_handle,
+    input  wire [8:0]   ins_next,
+    input  wire [7:0]   ins_check,
     input  wire         inject_bank,
     input  wire         inject_handle,
     input  wire         inject_double,
@@ -31,11 +36,14 @@ module bucket_lane (
     output wire         ready,
     output reg          res_valid,
     output reg  [1:0]   res_end,
+    output reg          res_fix,
     output reg  [8:0]   res_slot,
     output reg  [27:0]  res_stamp,
     output reg  [15:0]  res_comm,
     output reg  [15:0]  res_src,
     output reg  [30:0]  res_tag,
+    output reg  [8:0]   res_next,
+    output reg  [7:0]   res_check,
     output reg  [19:0]  res_handle,
     output reg          res_live,
     output reg  [8:0]   res_position,
@@ -53,6 +61,7 @@ module bucket_lane (
     localparam [2:0] OP_INSERT = 3'd2;
     localparam [2:0] OP_READ   = 3'd3;
     localparam [2:0] OP_CLEAR  = 3'd4;
+    localparam [2:0] OP_WRITE  = 3'd5;
 
     localparam [1:0] END_MATCH  = 2'd0;
     localparam [1:0] END_NONE   = 2'd1;
@@ -64,6 +73,9 @@ module bucket_lane (
     localparam [1:0] KIND_SUCC   = 2'd1;
     localparam [1:0] KIND_READ   = 2'd2;
     localparam [1:0] KIND_REFILL = 2'd3;
+
+    // groups written by a relink
+    localparam [11:0] RELINK_GROUPS = 12'b0000_0001_0001;
 
     integer i;
 
@@ -79,6 +91,8 @@ module bucket_lane (
     reg         k_all;
     reg  [27:0] c_stamp;
     reg  [19:0] c_handle;
+    reg  [8:0]  c_next;
+    reg  [7:0]  c_check;
     reg         c_inject_bank;
     reg         c_inject_handle;
     reg         c_inject_double;
@@ -98,6 +112,8 @@ module bucket_lane (
             k_all           <= key_all;
             c_stamp         <= ins_stamp;
             c_handle        <= ins_handle;
+            c_next          <= ins_next;
+            c_check         <= ins_check;
             c_inject_bank   <= inject_bank;
             c_inject_handle <= inject_handle;
             c_inject_double <= inject_double;
@@ -111,18 +127,19 @@ module bucket_lane (
     wire do_insert = c_valid && c_op == OP_INSERT;
     wire do_read   = c_valid && c_op == OP_READ;
     wire do_clear  = c_valid && c_op == OP_CLEAR;
+    wire do_write  = c_valid && c_op == OP_WRITE;
 
     // ---------------------------------------------------------------- bucket state
     reg  [9:0]   count_q;
     reg  [8:0]   head;
     reg  [27:0]  head_stamp_q;
     reg  [8:0]   tail;
-    reg  [107:0] tail_word;
+    reg  [8:0]   tail_next;
+    reg  [8:0]   tail_low;
     reg          broken_q;
     reg          clearing;
     reg  [8:0]   clear_slot;
     reg          walking;
-    reg          ins_second;
 
     // ---------------------------------------------------------------- free chain
     // The first three slots of the chain are held, so that an insert never
@@ -166,19 +183,13 @@ module bucket_lane (
     reg          k_found_prev;
 
     // walk memory for the removal
-    reg  [107:0] pred_word;
+    reg  [8:0]   pred_low;
     reg  [8:0]   pred_slot;
     reg  [8:0]   found_slot;
     reg  [9:0]   found_pos;
     reg  [8:0]   found_next;
     reg          found_last;
     reg  [27:0]  succ_stamp;
-
-    // repair of a corrected walk word
-    reg          fix_write;
-    reg          fix_restart;
-    reg  [8:0]   fix_slot;
-    reg  [1:0]   fix_count;
 
     // ---------------------------------------------------------------- error injection
     // bank flip by group: check, stamp, next, tag, src, comm
@@ -208,27 +219,28 @@ module bucket_lane (
             handle_flip = 27'd0;
     end
 
+    // A flip outside the two relink groups goes with the new entry.
+    wire        flip_relinkable = bank_flip[107:45] == 63'd0 && bank_flip[35:9] == 27'd0;
+
     // ---------------------------------------------------------------- removal and insert decisions
     wire        remove_head  = found_pos == 10'd1;
     wire        insert_link  = count_q != 10'd0;
     wire        take_slot    = do_insert;
     wire [8:0]  new_slot     = free_0;
 
-    // ---------------------------------------------------------------- bank writes into the queue
-    // A relink changes only the next field, so its check bits are updated by
-    // the code of the change. Every other bit keeps what was written before,
-    // an injected flip included.
+    // ---------------------------------------------------------------- relinks into the queue
+    // A relink changes only the next field, so the next field and the check
+    // bits are both updated by the change. An error already in either stays.
     wire        enq_insert_link = do_insert && insert_link;
-    wire        enq_insert_new  = ins_second;
     wire        enq_remove      = do_remove && !remove_head;
-    wire        enq_fix         = fix_write && q_used != 3'd4;
-    wire        enq             = enq_insert_link || enq_insert_new || enq_remove || enq_fix;
+    wire        enq             = enq_insert_link || enq_remove;
+    wire        flip_relink     = (do_insert && insert_link && flip_relinkable) || do_remove;
 
-    wire        enq_from_pred   = do_remove || fix_write;
-    wire [8:0]  enq_delta       = do_insert ? new_slot : do_remove ? (found_slot ^ found_next) : 9'd0;
-    wire [8:0]  enq_slot        = do_insert ? tail : ins_second ? tail : do_remove ? pred_slot : fix_slot;
-    wire [107:0] enq_flip       = (enq_insert_link || enq_remove) ? bank_flip : 108'd0;
-
+    wire [8:0]  enq_delta = do_insert ? new_slot : (found_slot ^ found_next);
+    wire [8:0]  enq_next  = (do_insert ? tail_next : found_slot) ^ enq_delta ^
+                            (flip_relink ? bank_flip[44:36] : 9'd0);
+    wire [8:0]  enq_base  = do_insert ? tail_low : pred_low;
+    wire [8:0]  enq_slot  = do_insert ? tail : pred_slot;
     wire [7:0]  delta_check;
 
     ecc_secded_enc #(.DW(100), .CW(8)) u_delta_enc (
@@ -236,31 +248,40 @@ module bucket_lane (
         .check (delta_check)
     );
 
-    wire [107:0] enq_base = enq_from_pred ? pred_word : tail_word;
-    wire [107:0] enq_word = enq_base ^ {63'd0, enq_delta, 28'd0, delta_check} ^ enq_flip;
+    wire [8:0]  enq_low = enq_base ^ {1'b0, delta_check} ^ (flip_relink ? bank_flip[8:0] : 9'd0);
 
-    // the new entry, encoded when the insert is taken
-    wire [99:0] new_data = {k_comm, k_src, k_tag, 9'd0, c_stamp};
-    wire [7:0]  new_check;
+    wire [17:0] q_data;
+    wire [1:0]  q_read_index;
 
-    ecc_secded_enc #(.DW(100), .CW(8)) u_new_enc (
-        .data  (new_data),
-        .check (new_check)
-    );
-
-    wire [107:0] new_word = {new_data, new_check} ^ (insert_link ? 108'd0 : bank_flip);
-
-    wire [107:0] q_word;
-    wire [1:0]   q_read_index;
-
-    ram_lut #(.WIDTH(108), .DEPTH(4), .ABITS(2)) u_queue (
+    ram_lut #(.WIDTH(18), .DEPTH(4), .ABITS(2)) u_queue (
         .clk   (clk),
         .we    (enq),
         .waddr (q_wr),
-        .wdata (enq_word),
+        .wdata ({enq_next, enq_low}),
         .raddr (q_read_index),
-        .rdata (q_word)
+        .rdata (q_data)
     );
+
+    // ---------------------------------------------------------------- whole-word writes
+    // An INSERT writes its new entry and a WRITE its repaired word straight to
+    // the bank, ahead of the queue. Either waits while a queued relink still
+    // names its slot, because that relink must not land on the newer word.
+    reg          direct_wait;
+    reg  [8:0]   direct_slot_q;
+
+    wire         direct_new    = do_insert || do_write;
+    wire         direct_want   = direct_new || direct_wait;
+    wire [8:0]   direct_slot   = direct_wait ? direct_slot_q : do_insert ? new_slot : c_slot;
+    reg  [3:0]   direct_match;
+
+    always @(*)
+        for (i = 0; i < 4; i = i + 1)
+            direct_match[i] = q_valid[i] && q_slot[i] == direct_slot;
+
+    wire         direct_go     = direct_want && direct_match == 4'd0;
+    wire         flip_new      = c_op == OP_INSERT && !(insert_link && flip_relinkable);
+    wire [107:0] direct_word   = {k_comm, k_src, k_tag, c_next, c_stamp, c_check} ^
+                                 (flip_new ? bank_flip : 108'd0);
 
     // ---------------------------------------------------------------- read port use
     wire        hot_start   = do_walk && count_q != 10'd0 && head_ready;
@@ -271,12 +292,12 @@ module bucket_lane (
     wire        w_last_now  = hot_start ? (count_q == 10'd1) : w_last;
     wire        k_walk      = k_valid && k_kind == KIND_WALK;
     wire        loop_read   = w_walk && !w_last_now && !(k_walk && k_match);
-    wire        head_read   = cold_start || fix_restart;
+    wire        head_read   = cold_start;
 
-    // A head slot that is still queued is read through the forwarding only
-    // when its write is the one leaving the queue in this cycle. The bank
-    // read is then skipped, and a later queued write to the head holds the
-    // idle read back until it leaves.
+    // A forwarded relink brings only its two groups, so the rest of the
+    // head word must come from a bank read that does not meet the relink's
+    // write. While a relink of the head is queued, an idle cycle either reads
+    // the head ahead, holding that relink back, or lets it leave, in turn.
     reg  [3:0]  head_match;
 
     always @(*)
@@ -285,18 +306,18 @@ module bucket_lane (
 
     wire        refill_want = !refill_busy && free_known != 2'd3 && free_known != 2'd0 &&
                               {8'd0, free_known} < free_count_q && !broken_q;
-    wire        quiet       = !c_valid && !walking && !clearing && !w_valid && !k_valid &&
-                              !(ins_second && tail == head);
+    wire        quiet       = !c_valid && !walking && !clearing && !w_valid && !k_valid && !direct_wait;
     wire        refill_read = quiet && refill_want;
     wire        fwd_now     = |fwd_match;
+    wire        fwd_use     = fwd_now && (w_valid || hot_start);
 
-    // A write leaves the queue only in a cycle without a walk or drain read
-    // and without a forwarded word, so the bank never sees a read and a
-    // write of one slot together.
-    wire        deq         = q_used != 3'd0 && !loop_read && !head_read && !do_read && !fwd_now;
-    wire        head_leaving = head_match == (4'd1 << q_rd) && deq;
-    wire        idle_read   = quiet && !refill_want && count_q != 10'd0 &&
-                              (head_match == 4'd0 || head_leaving);
+    // A queued relink leaves only in a cycle without a walk or drain read,
+    // without a forwarded word in use and without a whole-word write, so the
+    // bank never sees a read and a write of one slot together.
+    wire        head_queued = head_match != 4'd0;
+    wire        idle_read   = quiet && !refill_want && count_q != 10'd0 && !(head_queued && head_ready);
+    wire        deq         = q_used != 3'd0 && !loop_read && !head_read && !do_read && !fwd_use &&
+                              !direct_go && !(idle_read && head_match[q_rd]);
     wire        bank_read   = loop_read || head_read || do_read || idle_read;
 
     // newest queued write to the slot read a cycle ago
@@ -312,22 +333,27 @@ module bucket_lane (
         end
     end
 
-    assign q_read_index = fwd_now ? fwd_index : q_rd;
+    assign q_read_index = fwd_use ? fwd_index : q_rd;
 
     // ---------------------------------------------------------------- bank and handle blocks
     wire [107:0] bank_data;
     wire [26:0]  hand_data;
-    wire [107:0] word_now = fwd_now ? q_word : bank_data;
+    wire [107:0] word_now  = {bank_data[107:45], fwd_use ? q_data[17:9] : bank_data[44:36],
+                              bank_data[35:9], fwd_use ? q_data[8:0] : bank_data[8:0]};
     wire [8:0]   loop_next = word_now[44:36];
     wire [8:0]   alt_addr  = do_read ? c_slot : head;
     wire [8:0]   read_addr = loop_read ? loop_next : alt_addr;
 
-    ram_sdp #(.WIDTH(108), .DEPTH(512), .ABITS(9), .NO_COLLISION(1)) u_bank (
+    wire [107:0] bank_wdata = {direct_word[107:45], direct_go ? direct_word[44:36] : q_data[17:9],
+                               direct_word[35:9], direct_go ? direct_word[8:0] : q_data[8:0]};
+
+    ram_sdp_bytes #(.BYTES(12), .DEPTH(512), .ABITS(9)) u_bank (
         .clk   (clk),
-        .we    (deq),
-        .waddr (q_slot[q_rd]),
-        .wdata (q_word),
-        .re    (bank_read && !(idle_read && head_leaving)),
+        .we    (deq || direct_go),
+        .wbyte (direct_go ? 12'hFFF : RELINK_GROUPS),
+        .waddr (direct_go ? direct_slot : q_slot[q_rd]),
+        .wdata (bank_wdata),
+        .re    (bank_read),
         .raddr (read_addr),
         .rdata (bank_data)
     );
@@ -383,10 +409,12 @@ module bucket_lane (
                                (k_any_tag || word_now[75:45] == k_tag));
 
     // ---------------------------------------------------------------- K stage check
+    // Only the stamp is corrected here, for a head removal's successor and
+    // the drain scan. A walk word with a single-bit error ends the walk, and
+    // the store repairs it through its own corrector.
     wire [99:0] k_data_fixed;
     wire        k_single;
     wire        k_double;
-    wire [7:0]  k_recomputed;
 
     ecc_secded_dec #(.DW(100), .CW(8)) u_bank_dec (
         .data      (k_word[107:8]),
@@ -396,16 +424,7 @@ module bucket_lane (
         .double    (k_double)
     );
 
-    ecc_secded_enc #(.DW(100), .CW(8)) u_bank_syn (
-        .data  (k_word[107:8]),
-        .check (k_recomputed)
-    );
-
-    // A single error in the check bits leaves the data intact, and the
-    // recomputed check bits are then the right ones.
-    wire [6:0]   k_syndrome    = k_recomputed[6:0] ^ k_word[6:0];
-    wire         k_check_error = k_single && (k_syndrome & (k_syndrome - 7'd1)) == 7'd0;
-    wire [107:0] k_fixed       = {k_data_fixed, k_check_error ? k_recomputed : k_word[7:0]};
+    wire [27:0] k_stamp = k_data_fixed[27:0];
 
     wire [20:0] k_hdata_fixed;
     wire        k_hsingle;
@@ -420,13 +439,12 @@ module bucket_lane (
     );
 
     wire        k_clean      = !k_single && !k_double;
-    wire        k_repeat     = k_slot == fix_slot && fix_count == 2'd3;
-    wire        walk_fix     = k_walk && k_single && !k_repeat;
-    wire        walk_bad     = k_walk && (k_double || (k_single && k_repeat));
+    wire        walk_fix     = k_walk && k_single;
+    wire        walk_bad     = k_walk && k_double;
     wire        walk_found   = k_walk && k_clean && k_match;
     wire        walk_none    = k_walk && k_clean && !k_match && k_last;
     wire        walk_on      = k_walk && k_clean && !k_match && !k_last;
-    wire        walk_end     = walk_bad || walk_found || walk_none;
+    wire        walk_end     = walk_fix || walk_bad || walk_found || walk_none;
     wire        succ_check   = k_valid && k_kind == KIND_SUCC && k_found_prev;
     wire        read_done    = k_valid && k_kind == KIND_READ;
     wire        refill_done  = k_valid && k_kind == KIND_REFILL;
@@ -471,9 +489,7 @@ module bucket_lane (
             clearing      <= 1'b1;
             clear_slot    <= 9'd0;
             walking       <= 1'b0;
-            ins_second    <= 1'b0;
-            fix_write     <= 1'b0;
-            fix_restart   <= 1'b0;
+            direct_wait   <= 1'b0;
             q_valid       <= 4'd0;
             q_wr          <= 2'd0;
             q_rd          <= 2'd0;
@@ -497,12 +513,21 @@ module bucket_lane (
             end
             q_used <= q_used + {2'd0, enq} - {2'd0, deq};
 
+            // ------------------------------------------------ whole-word write
+            direct_wait <= direct_want && !direct_go;
+            if (direct_new)
+                direct_slot_q <= direct_slot;
+            if (do_write && c_slot == tail) begin
+                tail_next <= c_next;
+                tail_low  <= {c_stamp[0], c_check};
+            end
+
             // ------------------------------------------------ walk
             if (do_walk) begin
-                fix_count <= 2'd0;
                 if (count_q == 10'd0) begin
                     res_valid    <= 1'b1;
                     res_end      <= END_NONE;
+                    res_fix      <= 1'b0;
                     res_position <= 9'd0;
                 end else begin
                     walking <= 1'b1;
@@ -510,32 +535,14 @@ module bucket_lane (
             end
 
             if (walk_on) begin
-                pred_word <= k_word;
+                pred_low  <= k_word[8:0];
                 pred_slot <= k_slot;
             end
-
-            // A corrected word is queued as a write and the walk starts
-            // again from the head once the write is in the queue. A word that
-            // fails again right after three repairs is taken as a hard fault.
-            if (walk_fix) begin
-                pred_word   <= k_fixed;
-                fix_slot    <= k_slot;
-                fix_write   <= 1'b1;
-                fix_count   <= (k_slot == fix_slot) ? fix_count + 2'd1 : 2'd1;
-                corrected   <= 1'b1;
-            end
-            if (enq_fix) begin
-                fix_write   <= 1'b0;
-                fix_restart <= 1'b1;
-                if (fix_slot == tail)
-                    tail_word <= enq_word;
-            end
-            if (fix_restart)
-                fix_restart <= 1'b0;
 
             if (walk_end) begin
                 walking      <= 1'b0;
                 res_valid    <= 1'b1;
+                res_fix      <= walk_fix;
                 res_slot     <= k_slot;
                 res_position <= k_pos[9] ? 9'h1FF : k_pos[8:0];
                 found_slot   <= k_slot;
@@ -546,6 +553,9 @@ module bucket_lane (
                     res_end     <= END_BANK;
                     broken_q    <= 1'b1;
                     uncorrected <= 1'b1;
+                end else if (walk_fix) begin
+                    res_end   <= END_NONE;
+                    corrected <= 1'b1;
                 end else if (walk_none) begin
                     res_end <= END_NONE;
                 end else if (k_hdouble) begin
@@ -559,7 +569,7 @@ module bucket_lane (
 
             // the successor's stamp for a head removal
             if (succ_check) begin
-                succ_stamp <= k_fixed[35:8];
+                succ_stamp <= k_stamp;
                 if (k_double) begin
                     broken_q    <= 1'b1;
                     uncorrected <= 1'b1;
@@ -569,6 +579,7 @@ module bucket_lane (
             // ------------------------------------------------ drain read
             if (read_done) begin
                 res_valid    <= 1'b1;
+                res_fix      <= k_single;
                 res_slot     <= k_slot;
                 res_position <= 9'd0;
                 res_live     <= k_hdata_fixed[0];
@@ -585,7 +596,8 @@ module bucket_lane (
                     head_stamp_q <= succ_stamp;
                 end else if (found_last) begin
                     tail      <= pred_slot;
-                    tail_word <= enq_word;
+                    tail_next <= enq_next;
+                    tail_low  <= enq_low;
                 end
             end
 
@@ -593,10 +605,11 @@ module bucket_lane (
             if (do_insert) begin
                 count_q      <= count_q + 10'd1;
                 tail         <= new_slot;
-                tail_word    <= new_word;
-                ins_second   <= 1'b1;
+                tail_next    <= direct_word[44:36];
+                tail_low     <= direct_word[8:0];
                 res_valid    <= 1'b1;
                 res_end      <= END_MATCH;
+                res_fix      <= 1'b0;
                 res_slot     <= new_slot;
                 res_position <= 9'd0;
                 if (!insert_link) begin
@@ -604,8 +617,6 @@ module bucket_lane (
                     head_stamp_q <= c_stamp;
                 end
             end
-            if (ins_second)
-                ins_second <= 1'b0;
 
             // ------------------------------------------------ free chain
             refill_cancel <= refill_cancel && refill_busy;
@@ -646,13 +657,13 @@ module bucket_lane (
 
             // ------------------------------------------------ clear
             if (do_clear) begin
-                clearing   <= 1'b1;
-                clear_slot <= 9'd0;
-                walking    <= 1'b0;
-                fix_write  <= 1'b0;
-                q_valid    <= 4'd0;
-                q_rd       <= q_wr;
-                q_used     <= 3'd0;
+                clearing    <= 1'b1;
+                clear_slot  <= 9'd0;
+                walking     <= 1'b0;
+                direct_wait <= 1'b0;
+                q_valid     <= 4'd0;
+                q_rd        <= q_wr;
+                q_used      <= 3'd0;
             end
             if (clearing) begin
                 clear_slot <= clear_slot + 9'd1;
@@ -671,15 +682,17 @@ module bucket_lane (
         end
     end
 
-    // ---------------------------------------------------------------- results of a drain read
-    // Fields come from the corrected word, which for a clean walk word is the
-    // word as read.
+    // ---------------------------------------------------------------- result fields
+    // The fields leave as read, with the stamp and handle corrected, so a
+    // word that ends with res_fix is repaired by the store.
     always @(posedge clk) begin
-        if ((k_walk && (k_match || k_last)) || read_done) begin
-            res_comm   <= k_fixed[107:92];
-            res_src    <= k_fixed[91:76];
-            res_tag    <= k_fixed[75:45];
-            res_stamp  <= k_fixed[35:8];
+        if ((k_walk && (k_match || k_last || k_single)) || read_done) begin
+            res_comm   <= k_word[107:92];
+            res_src    <= k_word[91:76];
+            res_tag    <= k_word[75:45];
+            res_next   <= k_word[44:36];
+            res_check  <= k_word[7:0];
+            res_stamp  <= k_stamp;
             res_handle <= k_hdata_fixed[20:1];
         end
     end
@@ -687,15 +700,15 @@ module bucket_lane (
     // ---------------------------------------------------------------- outputs
     // A READ may follow a READ at once, for the drain's slot scan.
     assign ready      = !rst && !(c_valid && c_op != OP_READ) && !walking && !clearing && free_ok &&
-                        ({1'b0, q_used} + {3'd0, ins_second} <= 4'd2);
+                        !direct_wait && q_used != 3'd4;
     assign count      = count_q;
     assign free_count = free_count_q;
     assign head_stamp = head_stamp_q;
     assign broken     = broken_q;
-    assign settled    = !c_valid && !walking && !clearing && !ins_second && q_used == 3'd0 &&
+    assign settled    = !c_valid && !walking && !clearing && !direct_wait && q_used == 3'd0 &&
                         !w_valid && !k_valid;
 
-    wire unused = &{1'b0, scrub_q, k_hdata_fixed[20:10]};
+    wire unused = &{1'b0, scrub_q, k_hdata_fixed[20:10], k_data_fixed[99:28]};
 
 endmodule
 

@@ -51,6 +51,7 @@ module bucket_store #(
     localparam [2:0] LANE_INSERT = 3'd2;
     localparam [2:0] LANE_READ   = 3'd3;
     localparam [2:0] LANE_CLEAR  = 3'd4;
+    localparam [2:0] LANE_WRITE  = 3'd5;
 
     localparam [1:0] END_MATCH  = 2'd0;
     localparam [1:0] END_NONE   = 2'd1;
@@ -67,6 +68,10 @@ module bucket_store #(
     localparam [3:0] ST_FETCH    = 4'd8;
     localparam [3:0] ST_CLEAR    = 4'd9;
     localparam [3:0] ST_CLEARING = 4'd10;
+    localparam [3:0] ST_FIX      = 4'd11;
+    localparam [3:0] ST_FIX_SEND = 4'd12;
+    localparam [3:0] ST_AGAIN    = 4'd13;
+    localparam [3:0] ST_FETCH_FIX = 4'd14;
 
     // The oldest head is exact this many cycles after the last command that
     // could move a head: lane register, three tree levels. The stamp room
@@ -142,6 +147,13 @@ module bucket_store #(
     reg  [8:0]   fetch_slot;
     reg          fetch_sent;
 
+    // repair of walked words
+    reg  [7:0]   fix_mask;
+    reg  [1:0]   fix_tries;
+    reg  [2:0]   fix_lane;
+    reg  [8:0]   fix_slot;
+    reg  [107:0] fix_raw;
+
     // ---------------------------------------------------------------- lanes
     reg  [7:0]   lane_valid;
     reg  [2:0]   lane_op;
@@ -153,6 +165,9 @@ module bucket_store #(
     wire [7:0]   lane_ready;
     wire [7:0]   res_valid;
     wire [15:0]  res_end;
+    wire [7:0]   res_fix;
+    wire [71:0]  res_next;
+    wire [63:0]  res_check;
     wire [71:0]  res_slot;
     wire [223:0] res_stamp;
     wire [127:0] res_comm;
@@ -170,8 +185,54 @@ module bucket_store #(
     wire [7:0]   lane_uncorrected;
 
     wire         key_any_src = cmd_src == 16'hFFFF;
-    wire [27:0]  lane_stamp  = {{(28 - SB){1'b0}}, next_stamp};
+    wire [27:0]  new_stamp   = {{(28 - SB){1'b0}}, next_stamp};
+
+    // ---------------------------------------------------------------- new entry and repair words
+    // The new entry is encoded here once for the eight lanes. A repaired word
+    // reaches its lane over the same key and insert fields.
+    wire [7:0]   new_check;
+
+    ecc_secded_enc #(.DW(100), .CW(8)) u_new_enc (
+        .data  ({cmd_comm, cmd_src, cmd_tag, 9'd0, new_stamp}),
+        .check (new_check)
+    );
+
+    wire [99:0]  fix_data;
+    wire         fix_single;
+    wire         fix_double;
+    wire [7:0]   fix_recomputed;
+
+    ecc_secded_dec #(.DW(100), .CW(8)) u_fix_dec (
+        .data      (fix_raw[107:8]),
+        .check     (fix_raw[7:0]),
+        .corrected (fix_data),
+        .single    (fix_single),
+        .double    (fix_double)
+    );
+
+    ecc_secded_enc #(.DW(100), .CW(8)) u_fix_enc (
+        .data  (fix_raw[107:8]),
+        .check (fix_recomputed)
+    );
+
+    // A single error in the check bits leaves the data intact, and the
+    // recomputed check bits are then the right ones.
+    wire [6:0]   fix_syndrome    = fix_recomputed[6:0] ^ fix_raw[6:0];
+    wire         fix_check_error = fix_single && (fix_syndrome & (fix_syndrome - 7'd1)) == 7'd0;
+    wire [7:0]   fix_check       = fix_check_error ? fix_recomputed : fix_raw[7:0];
+    wire         fix_send        = state == ST_FIX_SEND;
+
+    wire [15:0]  lane_comm   = fix_send ? fix_data[99:84] : cmd_comm;
+    wire [15:0]  lane_src    = fix_send ? fix_data[83:68] : cmd_src;
+    wire [30:0]  lane_tag    = fix_send ? fix_data[67:37] : cmd_tag;
+    wire [27:0]  lane_stamp  = fix_send ? fix_data[27:0] : new_stamp;
+    wire [8:0]   lane_next   = fix_send ? fix_data[36:28] : 9'd0;
+    wire [7:0]   lane_check  = fix_send ? fix_check : new_check;
     wire         lane_two    = lane_bank ? bank_two : handle_two;
+
+    // groups that a relink writes: check, the lowest stamp bit and next
+    wire         bank_relinkable = bank_group == 3'd0 || bank_group == 3'd2 ||
+                                   (bank_group == 3'd1 && !bank_two);
     wire [2:0]   lane_group  = lane_bank ? bank_group : handle_group;
 
     generate
@@ -182,14 +243,16 @@ module bucket_store #(
                 .cmd_valid     (lane_valid[g]),
                 .cmd_op        (lane_op),
                 .cmd_slot      (lane_slot),
-                .key_comm      (cmd_comm),
-                .key_src       (cmd_src),
-                .key_tag       (cmd_tag),
+                .key_comm      (lane_comm),
+                .key_src       (lane_src),
+                .key_tag       (lane_tag),
                 .key_any_src   (key_any_src),
                 .key_any_tag   (cmd_any_tag),
                 .key_all       (lane_all),
                 .ins_stamp     (lane_stamp),
                 .ins_handle    (cmd_handle),
+                .ins_next      (lane_next),
+                .ins_check     (lane_check),
                 .inject_bank   (lane_bank),
                 .inject_handle (lane_handle),
                 .inject_double (lane_two),
@@ -198,11 +261,14 @@ module bucket_store #(
                 .ready         (lane_ready[g]),
                 .res_valid     (res_valid[g]),
                 .res_end       (res_end[2*g +: 2]),
+                .res_fix       (res_fix[g]),
                 .res_slot      (res_slot[9*g +: 9]),
                 .res_stamp     (res_stamp[28*g +: 28]),
                 .res_comm      (res_comm[16*g +: 16]),
                 .res_src       (res_src[16*g +: 16]),
                 .res_tag       (res_tag[31*g +: 31]),
+                .res_next      (res_next[9*g +: 9]),
+                .res_check     (res_check[8*g +: 8]),
                 .res_handle    (res_handle[20*g +: 20]),
                 .res_live      (res_live[g]),
                 .res_position  (res_position[9*g +: 9]),
@@ -320,6 +386,17 @@ module bucket_store #(
     wire        early       = (any_q || op_q == OP_DRAIN) && head_exact && oldest_found && !any_broken &&
                               early_hit != 8'd0;
     wire        target_hit  = (res_valid & target) != 8'd0;
+    wire        target_fix  = (res_valid & res_fix & target) != 8'd0;
+    wire [7:0]  fix_now     = fix_mask | (res_valid & res_fix & walk_mask);
+    wire        fix_limit   = fix_tries == 2'd3;
+    reg  [2:0]  fix_first;
+
+    always @(*) begin
+        fix_first = 3'd0;
+        for (l = 7; l >= 0; l = l - 1)
+            if (fix_mask[l])
+                fix_first = l[2:0];
+    end
     wire        walk_faults = (walk_error & got_now) != 8'd0;
 
     // ---------------------------------------------------------------- answer
@@ -339,6 +416,10 @@ module bucket_store #(
     reg  [19:0]  pick_handle;
     reg  [8:0]   pick_position;
     reg  [1:0]   pick_end;
+    reg  [8:0]   pick_slot;
+    reg  [8:0]   pick_next;
+    reg  [27:0]  pick_stamp;
+    reg  [7:0]   pick_check;
 
     always @(*) begin
         pick_comm     = 16'd0;
@@ -347,8 +428,16 @@ module bucket_store #(
         pick_handle   = 20'd0;
         pick_position = 9'd0;
         pick_end      = 2'd0;
+        pick_slot     = 9'd0;
+        pick_next     = 9'd0;
+        pick_stamp    = 28'd0;
+        pick_check    = 8'd0;
         for (l = 0; l < 8; l = l + 1)
             if (pick[l]) begin
+                pick_slot     = pick_slot     | res_slot[9*l +: 9];
+                pick_next     = pick_next     | res_next[9*l +: 9];
+                pick_stamp    = pick_stamp    | res_stamp[28*l +: 28];
+                pick_check    = pick_check    | res_check[8*l +: 8];
                 pick_comm     = pick_comm     | res_comm[16*l +: 16];
                 pick_src      = pick_src      | res_src[16*l +: 16];
                 pick_tag      = pick_tag      | res_tag[31*l +: 31];
@@ -432,20 +521,20 @@ module bucket_store #(
             ST_WALK: begin
                 lane_op = LANE_REMOVE;
                 if (!any_q && op_q == OP_MATCH) begin
-                    if (target_hit && pick_end == END_MATCH && !target_broken)
+                    if (target_hit && !target_fix && pick_end == END_MATCH && !target_broken)
                         lane_valid = target;
                 end else if (early) begin
                     lane_valid = early_hit;
                 end
-                lane_bank   = bank_arm && pick_position != 9'd1;
+                lane_bank   = bank_arm && bank_relinkable && pick_position != 9'd1;
                 lane_handle = handle_arm && !lane_bank;
             end
 
             ST_TREE: begin
                 lane_op = LANE_REMOVE;
-                if (tree_wait == 2'd0 && best_found && !walk_faults && !any_broken)
+                if (tree_wait == 2'd0 && fix_mask == 8'd0 && best_found && !walk_faults && !any_broken)
                     lane_valid = 8'd1 << best_lane;
-                lane_bank   = bank_arm && pick_position != 9'd1;
+                lane_bank   = bank_arm && bank_relinkable && pick_position != 9'd1;
                 lane_handle = handle_arm && !lane_bank;
             end
 
@@ -465,7 +554,7 @@ module bucket_store #(
                 lane_op = LANE_REMOVE;
                 if (walk_found && (!scan_found || older(walk_stamp, scan_stamp)))
                     lane_valid = 8'd1 << walk_lane;
-                lane_bank   = bank_arm && pick_position != 9'd1;
+                lane_bank   = bank_arm && bank_relinkable && pick_position != 9'd1;
                 lane_handle = handle_arm && !lane_bank;
             end
 
@@ -474,6 +563,18 @@ module bucket_store #(
                 lane_slot = fetch_slot;
                 if (!fetch_sent && lane_ready[fetch_lane])
                     lane_valid = 8'd1 << fetch_lane;
+            end
+
+            ST_FIX_SEND: begin
+                lane_op   = LANE_WRITE;
+                lane_slot = fix_slot;
+                if (lane_ready[fix_lane])
+                    lane_valid = 8'd1 << fix_lane;
+            end
+
+            ST_AGAIN: begin
+                if (all_ready)
+                    lane_valid = walk_mask;
             end
 
             ST_CLEAR: begin
@@ -495,6 +596,8 @@ module bucket_store #(
             ST_TREE:  pick = 8'd1 << best_lane;
             ST_PICK:  pick = 8'd1 << walk_lane;
             ST_FETCH: pick = 8'd1 << fetch_lane;
+            ST_FIX:   pick = 8'd1 << fix_first;
+            ST_FETCH_FIX: pick = 8'd1 << fetch_lane;
             default:  pick = target;
         endcase
     end
@@ -549,6 +652,8 @@ module bucket_store #(
                         state <= ST_IDLE;
 
                 ST_IDLE: if (take) begin
+                    fix_mask    <= 8'd0;
+                    fix_tries   <= 2'd0;
                     op_q        <= cmd_op;
                     any_q       <= key_any_src && cmd_op == OP_MATCH;
                     target      <= 8'd1 << fold(cmd_src);
@@ -612,8 +717,18 @@ module bucket_store #(
 
                 // ------------------------------------------------ walk results
                 ST_WALK: begin
+                    fix_mask <= fix_now;
                     if (!any_q && op_q == OP_MATCH) begin
-                        if (target_hit) begin
+                        if (target_fix) begin
+                            if (fix_limit) begin
+                                ans_valid  <= 1'b1;
+                                ans_status <= 2'd3;
+                                ans_depth  <= saturate(pick_position);
+                                state      <= ST_IDLE;
+                            end else begin
+                                state <= ST_FIX;
+                            end
+                        end else if (target_hit) begin
                             ans_valid  <= 1'b1;
                             ans_status <= target_broken ? 2'd3 : pick_end == END_MATCH ? 2'd0 :
                                           pick_end == END_NONE ? 2'd1 : 2'd3;
@@ -661,6 +776,15 @@ module bucket_store #(
                 ST_TREE: begin
                     if (tree_wait != 2'd0) begin
                         tree_wait <= tree_wait - 2'd1;
+                    end else if (fix_mask != 8'd0 && fix_limit) begin
+                        // a word that needs a fourth repair in one command
+                        ans_valid  <= 1'b1;
+                        ans_status <= 2'd3;
+                        ans_bad    <= op_q == OP_DRAIN;
+                        ans_depth  <= 8'd0;
+                        state      <= ST_IDLE;
+                    end else if (fix_mask != 8'd0) begin
+                        state <= ST_FIX;
                     end else if (op_q == OP_MATCH) begin
                         ans_valid  <= 1'b1;
                         ans_comm   <= pick_comm;
@@ -718,6 +842,36 @@ module bucket_store #(
                             scan_back  <= 10'd0;
                             state      <= ST_SCAN;
                         end
+                    end
+                end
+
+                // ------------------------------------------------ repair of single-bit errors
+                // Each walked word with a single-bit error is corrected here,
+                // written back whole by its lane, and the walk is made again.
+                ST_FIX: begin
+                    fix_lane <= fix_first;
+                    fix_slot <= pick_slot;
+                    fix_raw  <= {pick_comm, pick_src, pick_tag, pick_next, pick_stamp, pick_check};
+                    state    <= ST_FIX_SEND;
+                end
+
+                ST_FIX_SEND: begin
+                    if (lane_valid != 8'd0) begin
+                        fix_mask[fix_lane] <= 1'b0;
+                        if ((fix_mask & ~(8'd1 << fix_lane)) == 8'd0) begin
+                            fix_tries <= fix_tries + 2'd1;
+                            state     <= ST_AGAIN;
+                        end else begin
+                            state <= ST_FIX;
+                        end
+                    end
+                end
+
+                ST_AGAIN: begin
+                    if (all_ready) begin
+                        got         <= 8'd0;
+                        walk_cycles <= 9'd0;
+                        state       <= ST_WALK;
                     end
                 end
 
@@ -807,7 +961,10 @@ module bucket_store #(
                 ST_FETCH: begin
                     if (lane_valid != 8'd0)
                         fetch_sent <= 1'b1;
-                    if (fetch_sent && res_valid[fetch_lane]) begin
+                    if (fetch_sent && res_valid[fetch_lane] && res_fix[fetch_lane]) begin
+                        fix_raw <= {pick_comm, pick_src, pick_tag, pick_next, pick_stamp, pick_check};
+                        state   <= ST_FETCH_FIX;
+                    end else if (fetch_sent && res_valid[fetch_lane]) begin
                         ans_valid  <= 1'b1;
                         ans_status <= fetch_bad ? 2'd3 : 2'd0;
                         ans_bad    <= fetch_bad;
@@ -820,6 +977,21 @@ module bucket_store #(
                             live <= live - 13'd1;
                         state      <= ST_IDLE;
                     end
+                end
+
+                // the fetched word had a single-bit error
+                ST_FETCH_FIX: begin
+                    ans_valid  <= 1'b1;
+                    ans_status <= fetch_bad ? 2'd3 : 2'd0;
+                    ans_bad    <= fetch_bad;
+                    ans_comm   <= fix_data[99:84];
+                    ans_src    <= fix_data[83:68];
+                    ans_tag    <= fix_data[67:37];
+                    ans_handle <= pick_handle;
+                    ans_depth  <= 8'd0;
+                    if (live != 13'd0)
+                        live <= live - 13'd1;
+                    state      <= ST_IDLE;
                 end
 
                 // ------------------------------------------------ INIT, and broken buckets after a drain
@@ -870,7 +1042,7 @@ module bucket_store #(
     assign ecc_uncorrected = pulse_uncorrected;
     assign settled         = settled_q;
 
-    wire unused = &{1'b0, oldest_key, best_key, res_stamp, head_stamp, res_slot};
+    wire unused = &{1'b0, oldest_key, best_key, head_stamp, fix_double};
 
 endmodule
 

@@ -109,6 +109,15 @@ module tb_bucket_lane #(
     wire        lane_inject_double = (plant == 7) ? 1'b1 : inject_double;
     wire        lane_scrub_on = (plant == 9) ? 1'b0 : scrub_on;
 
+    // The store encodes the new entry and sends its check bits with the
+    // INSERT, so the testbench does the same.
+    wire [7:0]  lane_ins_check;
+
+    ecc_secded_enc #(.DW(100), .CW(8)) u_ins_check (
+        .data  ({key_comm, key_src, key_tag, 9'd0, lane_ins_stamp}),
+        .check (lane_ins_check)
+    );
+
     bucket_lane dut (
         .clk           (clk),
         .rst           (rst),
@@ -123,6 +132,8 @@ module tb_bucket_lane #(
         .key_all       (key_all),
         .ins_stamp     (lane_ins_stamp),
         .ins_handle    (ins_handle),
+        .ins_next      (9'd0),
+        .ins_check     (lane_ins_check),
         .inject_bank   (lane_inject_bank),
         .inject_handle (lane_inject_handle),
         .inject_double (lane_inject_double),
@@ -131,11 +142,14 @@ module tb_bucket_lane #(
         .ready         (ready),
         .res_valid     (res_valid),
         .res_end       (res_end),
+        .res_fix       (),
         .res_slot      (res_slot),
         .res_stamp     (res_stamp),
         .res_comm      (res_comm),
         .res_src       (res_src),
         .res_tag       (res_tag),
+        .res_next      (),
+        .res_check     (),
         .res_handle    (res_handle),
         .res_live      (res_live),
         .res_position  (res_position),
@@ -377,6 +391,14 @@ module tb_bucket_lane #(
     integer     q_count  [0:QUEUE-1];
     reg  [27:0] q_hstamp [0:QUEUE-1];
     reg         q_timing [0:QUEUE-1];
+    reg         q_ahead [0:QUEUE-1];
+
+    // The head is read ahead when the lane was settled in the command's
+    // cycle and the two cycles before it.
+    reg  [1:0]  settled_history = 2'b00;
+
+    always @(posedge clk)
+        settled_history <= {settled_history[0], settled};
     integer     q_head = 0;
     integer     q_n = 0;
 
@@ -393,6 +415,7 @@ module tb_bucket_lane #(
     // Position 512 does not fit the 9 bits of res_position, so it is only
     // reported
     integer     position_full = -1;
+    integer     lat_ahead = 0;
 
     task push_expect;
         input integer kind;
@@ -416,6 +439,7 @@ module tb_bucket_lane #(
                 q_count[k]  = n_list;
                 q_hstamp[k] = (n_list > 0) ? e_stamp[list[0]] : 28'd0;
                 q_timing[k] = timing;
+                q_ahead[k]  = settled_history == 2'b11 && settled === 1'b1;
                 q_n = q_n + 1;
             end
         end
@@ -452,9 +476,11 @@ module tb_bucket_lane #(
                             if (q_pos[k] == SLOTS)
                                 position_full = seen_position;
                             if (q_timing[k]) begin
-                                $sformat(line, "WALK matching at entry %0d: result %0d cycles after the command, wanted %0d",
-                                         q_pos[k], latency, 3 + q_pos[k]);
-                                check(latency == 3 + q_pos[k], line);
+                                $sformat(line, "WALK matching at entry %0d: result %0d cycles after the command, wanted %0d%s",
+                                         q_pos[k], latency, 2 + q_pos[k], q_ahead[k] ? "" : " or one more");
+                                check(latency == 2 + q_pos[k] || (!q_ahead[k] && latency == 3 + q_pos[k]), line);
+                                if (q_ahead[k])
+                                    lat_ahead = lat_ahead + 1;
                                 lat_checked = lat_checked + 1;
                             end
                             if (latency < lat_match_min) lat_match_min = latency;
@@ -1173,6 +1199,12 @@ module tb_bucket_lane #(
         settle;
         for (i = 0; i < 12; i = i + 1)
             walk_at(i);
+        // walks from a settled lane, whose head is read ahead
+        for (i = 0; i < 4; i = i + 1) begin
+            settle;
+            repeat (2) @(negedge clk);
+            walk_at(i);
+        end
         walk_at(15);
         walk_at(63);
         walk_at(255);
@@ -1184,10 +1216,11 @@ module tb_bucket_lane #(
         $display("timing: match-all at entry 1 in %0d cycles", last_latency);
         $display("timing: res_position %0d for a walk of all 512 entries (not checked)", position_full);
         check(lat_checked > 0, "timing: no walk timed");
+        check(lat_ahead > 0, "timing: no walk timed with the head read ahead");
         settle;
         counts_check;
-        $display("timing: %0d walks timed, match latency %0d to %0d cycles, INSERT result %0d to %0d cycles (not checked)",
-                 lat_checked, lat_match_min, lat_match_max, lat_insert_min, lat_insert_max);
+        $display("timing: %0d walks timed (%0d with the head read ahead), match latency %0d to %0d cycles, INSERT result %0d to %0d cycles (not checked)",
+                 lat_checked, lat_ahead, lat_match_min, lat_match_max, lat_insert_min, lat_insert_max);
         group_end;
 
         // ---------------------------------------------------------------- removals
