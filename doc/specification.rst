@@ -1416,18 +1416,19 @@ Bucket store
 
 The unexpected headers of an engine are held by ``bucket_store``, which
 takes the place of the serial store. It consists of eight lanes
-(``bucket_lane``), one per bank, a wrap-aware oldest tree, the stamp counter
-and the control that takes commands from the bucket side in operation order.
-A lane is placed beside its bank's three blocks and its handle block, and
-holds everything that touches a bank or handle word, the free chain of its
-bank included. Only the key, the insert fields and the
-lane commands enter a lane, and only compact results leave it, all through
-registers at both ends. No 108-bit bank word is read into central logic.
+(``bucket_lane``), one per bank, a wrap-aware oldest tree, the stamp counter,
+one encoder and one corrector for the bank words, and the control that takes
+commands from the bucket side in operation order. A lane is placed beside its
+bank's three blocks and its handle block, and holds everything that touches a
+bank or handle word, the free chain of its bank included. Only the key, the
+insert or repair fields and the lane commands enter a lane, and only its
+results leave it, all through registers at both ends.
 
 The store runs one walk at a time. Inserts and removals do not wait for
-their bank writes. Each is placed in its lane's write queue when its command
-is taken, and the next command starts at once. A walk that reads a slot with
-a queued write takes the queued word instead of the RAM word.
+their bank writes. A removal's relink is placed in its lane's write queue
+when the command is taken, and the next command starts at once. A walk that
+reads a slot with a queued relink takes the relink's groups instead of those
+of the RAM word.
 
 Engine port
 ~~~~~~~~~~~
@@ -1458,6 +1459,19 @@ The stamp width is the ``STAMP_BITS`` parameter of ``engine`` and
 ``bucket_store``, 28 by default. The bank word keeps its 28-bit field, and a
 smaller width is used only by the engine tests of the stamp limit.
 
+Bank word groups
+~~~~~~~~~~~~~~~~
+
+Each bank is three 512 x 36 blocks, written in twelve groups of 9 bits with
+the blocks' byte enables. A relink changes only the next field, which is
+group 4 (bits [44:36]), and the check bits, which lie in group 0 (bits [8:0],
+check [7:0] and stamp [0]). The code is linear, so a relink writes groups 4
+and 0 alone: the new next field is the old one XOR the change, and the new
+check bits are the old ones XOR the check bits of the change. A relink
+therefore needs only those 18 bits of the word that it changes, and an error
+already in either group stays in the word. An insert's new entry and a
+repaired word are written whole.
+
 Lane
 ~~~~
 
@@ -1472,29 +1486,32 @@ count             10     entries in the bucket, 0 to 512
 head              9      slot of the oldest entry
 head stamp        28     stamp of the oldest entry
 tail              9      slot of the newest entry
-tail image        91     comm, src, tag and stamp of the newest entry
+tail image        18     groups 4 and 0 of the newest entry
+predecessor       27     slot and groups 4 and 0 of the entry before the last match
 key               66     comm, src, tag, any-source, any-tag and match-all flags
+insert fields     65     stamp, next, check and handle of an INSERT or WRITE
 broken            1      an uncorrectable word cuts the bucket's links
-free head         9      first slot of the free chain, and the slot behind it
+free head         27     first three slots of the free chain
 free count        10     slots on the free chain, given as ``bank_free``
-live              512    one bit per slot, in distributed RAM, for the scrub
-write queue       4      per entry: a bank write (slot, 100 data bits), a handle
-                         write (slot, 21 data bits) or both, oldest written first
+write queue       4      per entry: slot and groups 4 and 0 of a relink, oldest
+                         written first
 ================  =====  ==========================================================
 
 The lane commands are given in the following table.
 
-=========  ===================================  ====================================================
-Command    Fields                               Action
-=========  ===================================  ====================================================
-WALK       key                                  read from the head, one entry per cycle, and stop at
-                                                the first match, after ``count`` entries or at a
-                                                check error
-REMOVE     none                                 remove the entry found by the lane's last walk
-INSERT     comm, src, tag, stamp, handle        write the new entry at the free head and the old tail's link
-READ       slot                                 read one slot through the corrector (drain scan)
-CLEAR      none                                 empty the bucket (INIT)
-=========  ===================================  ====================================================
+=========  =========================================  ====================================================
+Command    Fields                                     Action
+=========  =========================================  ====================================================
+WALK       key                                        read from the head, one entry per cycle, and stop at
+                                                      the first match, after ``count`` entries or at a
+                                                      check error
+REMOVE     none                                       remove the entry found by the lane's last walk
+INSERT     comm, src, tag, stamp, check, handle       write the new entry at the free head and queue the
+                                                      old tail's relink
+READ       slot                                       read one slot (drain scan)
+CLEAR      none                                       empty the bucket (INIT)
+WRITE      slot, comm, src, tag, next, stamp, check   write a repaired word whole
+=========  =========================================  ====================================================
 
 A walk is a loop of one RAM read per cycle, in which the next field of the
 word read gives the next address through a 2:1 multiplexer. The compare
@@ -1502,25 +1519,32 @@ works on the word as read. The syndrome of every word is checked one stage
 later, off the loop, and a walk ends only when its last entry has passed the
 check. The walk reads one more entry after a match, because the loop does
 not stop at the compare, and that word gives the successor's stamp for a
-head removal. The successor's word passes the same check. Its stamp is taken
-after correction, and a double-bit error in it marks the lane broken and
-raises ``uncorrected``, which fences the engine.
+head removal. The lane corrects only the stamp field. The successor's stamp
+is taken after correction, and a double-bit error in its word marks the lane
+broken and raises ``uncorrected``, which fences the engine.
+
+While the lane is idle it reads its head slot in every cycle, so that a WALK
+finds the head word already read and compares it in the cycle after the
+command (Timing of a receive). A refill read of the free chain goes first.
+While a relink of the head slot is queued, idle cycles take turns between a
+read of the head, which holds the relink back, and the relink's write, so
+that neither waits for long.
 
 The handle word of every walked slot is read from the lane's handle block
 in the same cycle as its bank word and checked with it. The walk result
-holds the found flag, the slot, the predecessor slot or a head flag, the
-successor slot, the stamp, the src and tag fields (for a wildcard receive),
-the payload handle, the position and how the walk ended (match, tail, check
-error of the bank word or of the handle word). The predecessor's word, as read or forwarded, stays in the lane for
-the removal.
+holds the end, the repair flag, the slot, the stamp, the bank word's comm,
+src, tag, next and check fields as read, the corrected payload handle and the
+position. The predecessor's groups 4 and 0, as read or forwarded, stay in the
+lane for the removal.
 
 A removal of the head loads head and head stamp from the successor. A
-removal behind the head queues one write, the predecessor's word with the
-removed entry's successor as its next field. A removal of the tail loads
-tail and tail image from the predecessor. An insert queues the new entry and,
-when the bucket was not empty, the old tail's word from the tail image with
-the new slot as its next field. An insert into an empty bucket loads head and
-head stamp from the new entry.
+removal behind the head queues the predecessor's relink, with the removed
+entry's successor as its next field. A removal of the tail loads tail and
+tail image from the predecessor's relink. An insert writes the new entry
+(next field 0, check bits from the store) and, when the bucket was not empty,
+queues the old tail's relink from the tail image with the new slot as its
+next field. An insert into an empty bucket loads head and head stamp from the
+new entry.
 
 Lane port
 ~~~~~~~~~
@@ -1536,31 +1560,36 @@ Port                   Dir  Bits   Meaning
 =====================  ===  =====  ===================================================================
 ``clk``, ``rst``       in   1      ``core_clk`` and its reset copy
 ``cmd_valid``          in   1      command strobe
-``cmd_op``             in   3      0 WALK, 1 REMOVE, 2 INSERT, 3 READ, 4 CLEAR
-``cmd_slot``           in   9      READ: slot to read
-``key_comm``           in   16     WALK: key; INSERT: the new entry's comm
-``key_src``            in   16     WALK: key; INSERT: src
-``key_tag``            in   31     WALK: key; INSERT: tag
+``cmd_op``             in   3      0 WALK, 1 REMOVE, 2 INSERT, 3 READ, 4 CLEAR, 5 WRITE
+``cmd_slot``           in   9      READ and WRITE: slot
+``key_comm``           in   16     WALK: key; INSERT and WRITE: comm of the word
+``key_src``            in   16     WALK: key; INSERT and WRITE: src
+``key_tag``            in   31     WALK: key; INSERT and WRITE: tag
 ``key_any_src``        in   1      WALK: any-source
 ``key_any_tag``        in   1      WALK: any-tag
 ``key_all``            in   1      WALK: every entry matches (drain)
-``ins_stamp``          in   28     INSERT: arrival stamp
+``ins_stamp``          in   28     INSERT and WRITE: stamp
 ``ins_handle``         in   20     INSERT: payload handle
+``ins_next``           in   9      INSERT: 0; WRITE: next field
+``ins_check``          in   8      INSERT and WRITE: check bits of the word
 ``inject_bank``        in   1      INSERT or REMOVE: flip the bank word named under ECC and scrub
 ``inject_handle``      in   1      INSERT or REMOVE: flip the handle word named there
 ``inject_double``      in   1      flip two bits instead of one
 ``inject_group``       in   3      bit group of the flip
-``scrub_on``           in   1      sweep the bank in idle cycles
+``scrub_on``           in   1      not used (Known issues)
 ``ready``              out  1      a command can be sent in this cycle
-``res_valid``          out  1      one cycle per WALK, READ and INSERT, none for REMOVE and CLEAR
-``res_end``            out  2      0 match, 1 no match (tail reached or bucket empty), 2 uncorrectable
-                                   bank word, 3 uncorrectable handle word
+``res_valid``          out  1      one cycle per WALK, READ and INSERT, none for REMOVE, CLEAR and WRITE
+``res_end``            out  2      0 match, 1 no match (tail reached, bucket empty or repair), 2
+                                   uncorrectable bank word, 3 uncorrectable handle word
+``res_fix``            out  1      the word of ``res_slot`` has a single-bit error and needs a repair
 ``res_slot``           out  9      slot of the match, of the READ, of the INSERT or of the bad word
-``res_stamp``          out  28     stamp of the match or of the READ
-``res_comm``           out  16     comm of the match or of the READ
-``res_src``            out  16     src of the match or of the READ
-``res_tag``            out  31     tag of the match or of the READ
-``res_handle``         out  20     payload handle of the match or of the READ
+``res_stamp``          out  28     stamp, corrected, of the match, of the READ or of the bad word
+``res_comm``           out  16     comm as read
+``res_src``            out  16     src as read
+``res_tag``            out  31     tag as read
+``res_next``           out  9      next field as read
+``res_check``          out  8      check bits as read
+``res_handle``         out  20     payload handle, corrected
 ``res_live``           out  1      READ: the handle word's live flag
 ``res_position``       out  9      entries read by the walk, the match included
 ``count``              out  10     entries in the bucket
@@ -1568,7 +1597,7 @@ Port                   Dir  Bits   Meaning
 ``head_stamp``         out  28     stamp of the head entry, valid while ``count`` is not zero
 ``broken``             out  1      a double-bit error was found in this bank since CLEAR
 ``settled``            out  1      no command in progress, write queue empty
-``corrected``          out  1      pulse per corrected bank or handle word
+``corrected``          out  1      pulse per single-bit error found in a walked, read or refill word
 ``uncorrected``        out  1      pulse per uncorrectable bank or handle word of a live slot
 =====================  ===  =====  ===================================================================
 
@@ -1582,24 +1611,35 @@ meanwhile.
 Write queue and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writes enter the lane's write queue in command order, are encoded in the lane
-and leave the queue one per cycle, oldest first, on the bank's write port,
-which no read uses. A read of a slot is compared with every write still in the
-queue in the cycle of its address, including the write that leaves in that
-cycle, and the newest such write supplies the word in the next cycle. This
-covers a read and a write of one slot in the same cycle, which the block RAM
-does not order. The forwarding decision is registered with the address, so
-the loop itself adds only the choice between the registered word and the RAM
-word. A lane takes a command only when its queue has room for the command's
-writes. A walk starts only after the choice of the walk before it has been
-queued in every lane that the earlier walk used, and an insert or removal is
-queued only after every earlier walk in its lane has ended and that walk's
-REMOVE, if it matched, has been taken. Waiting for the end of the walk alone
-is not enough: an insert taken between a head match and its REMOVE links the
-old head to the new entry, and the removal then loads the successor that the
-walk read, none, so the new entry is lost (Model checking, lane variants).
-Since one walk runs at a time and the store sends a REMOVE as the next
-command to the lane after a match, both rules hold by construction.
+Relinks enter the lane's write queue in command order and leave it one per
+cycle, oldest first, on the bank's write port, which no read uses. A queue
+entry holds the slot and groups 4 and 0 of the relink. A read of a slot is
+compared with every relink still in the queue in the cycle of its address,
+and the newest such relink supplies groups 4 and 0 in the next cycle, while
+the RAM word supplies the other ten groups. A relink leaves only in a cycle
+without a walk or drain read and without a forwarded word in use, so the RAM
+part of a forwarded word is never read in the cycle of a write to its slot,
+which the block RAM does not order. The forwarding decision is registered
+with the address, so the loop itself adds only the choice between the queued
+and the RAM groups.
+
+An INSERT's new entry and a WRITE's repaired word are written whole, straight
+from the command registers, in the cycle after the command, ahead of the
+queue. Such a word waits, with ``ready`` low, while a queued relink still
+names its slot, because a relink that landed after it would bring back the
+older groups 4 and 0. This happens when a slot is freed with a relink of it
+still queued and taken again at once.
+
+A lane takes a command only when its queue has room for one entry. A walk
+starts only after the choice of the walk before it has been queued in every
+lane that the earlier walk used, and an insert or removal is queued only after
+every earlier walk in its lane has ended and that walk's REMOVE, if it
+matched, has been taken. Waiting for the end of the walk alone is not enough:
+an insert taken between a head match and its REMOVE links the old head to the
+new entry, and the removal then loads the successor that the walk read, none,
+so the new entry is lost (Model checking, lane variants). Since one walk runs
+at a time and the store sends a REMOVE as the next command to the lane after
+a match, both rules hold by construction.
 
 Handle block and free chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1607,67 +1647,82 @@ Handle block and free chain
 Each lane has a handle block of 512 words of 27 bits (payload handle 20,
 live 1, check 6), one 512 x 36 block. A free slot's word holds the next free
 slot in its low nine handle bits. An insert takes the free head, and the
-lane keeps the slot behind it in a register, refilled by a handle read, so
-that inserts into one lane can follow each other. The insert's handle word
-(payload handle, live) is queued with its bank writes.
+lane keeps the two slots behind it in registers, refilled by handle reads in
+idle cycles, so that inserts into one lane can follow each other. The
+insert's handle word (payload handle, live) is written when the INSERT is
+taken.
 
-A removed slot goes back to the free chain when the write that unlinks it
-leaves the write queue, or, for a head removal, whose head register unlinks
-it, when the removal's queue entry leaves. The slot's handle word is then
-written with the old free head, and the slot counts in ``bank_free`` from
-that moment.
+A removed slot goes back to the free chain when its REMOVE is taken. The
+slot's handle word is then written with the old free head, and the slot
+counts in ``bank_free`` from that moment. No walk can reach the slot after
+its REMOVE, because every later walk reads the predecessor through the
+forwarding or after the relink has been written, and a new word for the slot
+waits for that relink to leave the queue (Write queue and forwarding).
 
 Check errors
 ~~~~~~~~~~~~
 
-A walked word with a nonzero syndrome ends the walk. The lane corrects a
-single-bit error, queues the corrected word as a write, counts it and starts
-the walk again from the head with the same key. A double-bit error in a bank
-word ends the walk with a check error. The store then answers the MATCH with
-status 3, which fences the engine, and the lane is marked broken, so a drain
-recovers that bucket by a slot scan (Fenced drain recovery). A double-bit
-error in the handle word of the matched entry also answers status 3 and
-fences, but the bucket's links are intact. No removal is queued, and the
-entry stays in its bucket, where a drain emits it as DRAIN_HDR_BAD.
+A walked word with a nonzero syndrome ends the walk. A single-bit error in a
+bank word ends it with ``res_fix`` at that slot, and the lane counts the error
+at once. When every lane of the walk has ended, the store takes the word of
+each such lane as read, corrects it with its own decoder and sends it back as
+a WRITE, and then sends the same WALK again to the lanes of the walk. A
+repair costs about three cycles per repaired word and the walk again, and is
+counted once. A word that
+still needs a repair after three rounds in one command is taken as
+uncorrectable, and the command is answered with status 3. An any-source walk
+whose oldest head matches at once is answered without waiting for the other
+lanes, and a single-bit error that one of them found is then counted but not
+written back.
+
+A double-bit error in a bank word ends the walk with a check error. The store
+then answers the MATCH with status 3, which fences the engine, and the lane is
+marked broken, so a drain recovers that bucket by a slot scan (Fenced drain
+recovery). A double-bit error in the handle word of the matched entry also
+answers status 3 and fences, but the bucket's links are intact. No removal is
+queued, and the entry stays in its bucket, where a drain emits it as
+DRAIN_HDR_BAD. A READ of the slot scan returns the fields as read with
+``res_fix``, and the store corrects a fetched entry before it answers.
 
 Scrub
 ~~~~~
 
-Each lane sweeps its own bank in cycles in which it has no command, no walk
-and an empty write queue. A scrub read takes a slot whose live bit is set,
-one slot per idle cycle in slot order. A word with a single-bit error is
-written back corrected through the write queue, unless a write to that slot
-was queued or was leaving the queue when the scrub read was made, or a
-command arrived before the write-back, in which cases the scrub read is
-dropped without a count and the slot is read again on the next sweep. A
-double-bit error in a live slot fences the engine as any other would. A
-scrub read also reads the slot's handle word and treats it the same way. The
-posted lanes are swept in their idle read cycles by the posted side.
+The lanes have no scrub, and ``scrub_on`` is not used (Known issues). A
+stored bank or handle word is checked only when a walk, a READ or a refill
+reads it. The posted lanes are swept in their idle read cycles by the posted
+side.
 
 Timing of a receive
 ~~~~~~~~~~~~~~~~~~~
 
 The lanes register the command directly from the bucket side's command
-registers. The cycles of a specific-source receive that matches at entry n
-are given in the following table, counted from the cycle in which the store
-takes the MATCH.
+registers, and an idle lane has its head word read ahead (Lane). The cycles
+of a specific-source receive that matches at entry n are given in the
+following table, counted from the cycle in which the store takes the MATCH.
 
 =====  ==============================================================
 Cycle  Step
 =====  ==============================================================
-0      command taken, key registered in every lane of the walk
-1      head slot read from the bank and the handle block
-1 + n  nth entry compared, next entry read
-2 + n  syndromes of the nth bank and handle words checked, lane result
+0      command taken, key registered in every lane of the walk, head
+       word read ahead
+1      head entry compared, second entry read
+n      nth entry compared, next entry read
+1 + n  syndromes of the nth bank and handle words checked, lane result
        registered
-3 + n  answer registered, removal sent to the lane
-4 + n  answer seen by the bucket side, which sends the next command
+2 + n  answer registered, removal sent to the lane
+3 + n  answer seen by the bucket side, which sends the next command
 =====  ==============================================================
 
-A receive that matches at entry 1 therefore takes five cycles and the next
-command is taken in the sixth. An any-source receive adds two cycles for the
-oldest tree. A header's INSERT is answered two cycles after it is taken.
-These are the figures that the engine rate cases check (Rates).
+A lane result is therefore seen 2 + n cycles after the lane's command when
+the lane was settled in the cycle of the command and in the two cycles
+before it, because no refill read or queued relink of the head can then have
+taken the idle read. Otherwise the head may be read in cycle 1, and every
+later step comes one cycle later. An any-source receive adds two cycles for
+the oldest tree. A header's INSERT is answered two cycles after it is taken.
+The table was first written without the read-ahead, one cycle later from
+cycle 1 on. The read-ahead was kept, because without it every receive takes
+one cycle more and the engine rate case of matches at entry 1, which takes
+5.03 cycles per operation with it, would exceed six.
 
 Head windows
 ------------
@@ -1710,13 +1765,17 @@ Store                               Cells alone                     Design      
 ``list_store``                      10,917 a store                  81,570                   98%
 ``pass_side``                       26,994 with its eight lanes     145,900                  174%
 ``bucket_side``                     2,270 a lane, 32 lanes          more than 110,500        over 132%
-``bucket_store``, see Bucket store  1,781 LUT4 a lane, 32 lanes     96,383 LUT4              115% (LUT4)
+``bucket_store``, first build       2,052 a lane, 19,285 a store    126,788                  151%
+``bucket_store``, see Bucket store  1,294 a lane, 14,104 a store    106,348                  127%
 ==================================  ==============================  =======================  =========
 
 Only the serial store fitted, and the whole design did not finish routing
-with it at 80% of the logic cells (K15). The ``bucket_store`` figures are
-LUT4 counts from the synthesis of commit fa57f69, not packed logic cells. It
-does not fit either (K41), so ``bucket_unit`` stays the default.
+with it at 80% of the logic cells (K15). The two ``bucket_store`` rows are
+packed logic cells of ``make synth pack BUCKET_STORE=1`` at commits 4c4560b
+(first build) and 3908cb4. The second build writes relinks as two 9-bit
+groups, encodes new entries and repairs single-bit errors once per engine,
+and its eight lanes take 10,352 of the store's 14,104 cells. It does not fit
+either (K41), so ``bucket_unit`` stays the default.
 
 Walk and oldest tree
 --------------------
@@ -2188,6 +2247,12 @@ the following table.
      - 0 check [116:109], 1 bhandle [19:0], 2 phandle [39:20], 3 tag [70:40],
        4 src [86:71], 5 comm [102:87], 6 engine [104:103], 7 code [108:105]
 
+With the lane store (``BUCKET_STORE`` 1), a relink writes only the next field
+and the check bits (Bank word groups), so a flip armed for a relink must lie in
+groups 0 and 2 or be a single flip of group 1. A flip of any other group is
+applied to the new entry of the next insert instead, and a removal's relink
+never carries it.
+
 A single flip must leave every result unchanged, raise the store's corrected
 count, set INT_STATUS[11] and leave the engine in its mode. A double flip must
 raise the uncorrectable count, fence the owning engine and set its
@@ -2603,6 +2668,14 @@ held for queue room and for a released slot, a walk served by the leaving
 entry and by a queued entry, a corrected walk, a scrub write-back and a head
 removal that takes its successor's stamp. The model passes with 3,364,191
 states (run record, commit c85f6de).
+
+The lane RTL departs from the model in three points, which the engine suite
+covers and the model does not. A corrected walk ends, and the store writes
+the repaired word back whole and walks again, where the model restarts the
+walk inside the lane. Relinks carry only the next field and the check bits,
+and a forwarded relink is merged with the RAM word (Write queue and
+forwarding). The lanes have no scrub, so the scrub variants hold for the
+model alone.
 
 Each mechanism has a switch at the top of the model file. The variants and
 what each shows are given in the following table.
@@ -3083,20 +3156,45 @@ reused.
        tests/known_misses.tsv.
    * - K41
      - The lane store does not fit the device. The whole design with
-       ``BUCKET_STORE`` 1 synthesized to 96,383 LUT4 (115% of 83,640),
-       52,390 FF and 192 DP16KD at commit fa57f69. One lane alone took 1,781
-       LUT4, 910 FF and 4 DP16KD, of which the check-bit decoder took about
-       274 LUT4 and the two encoders about 114 each.
-     - The 32 lanes take about 57,000 LUT4 against the plan's 7,000 logic
-       cells per engine for the whole store. The serial store stays the
-       default. The lane store passes the engine suite (109 runs plus the
-       listed rate misses of tests/known_misses_lanes.tsv, commit c7d38a9).
+       ``BUCKET_STORE`` 1 packs into 106,348 logic cells (127% of 83,640),
+       with 85,074 LUT4, 48,150 FF and 192 DP16KD, at commit 3908cb4 (first
+       build: 126,788 cells, 101,006 LUT4, 52,638 FF, commit 4c4560b). One
+       lane alone takes 1,164 LUT4, 752 FF, 4 DP16KD and 1,294 cells (first
+       build 1,782 LUT4, 910 FF, 2,052 cells), and the store with its eight
+       lanes 14,104 cells (first build 19,285).
+     - The plan leaves about 7,000 cells per engine for the whole store,
+       which needs lanes of about 650 to 800 cells. Of the lane's 1,164 LUT4,
+       the syndrome check of the bank word and the stamp correction take
+       about 180, the forwarding about 60, the handle block's encoder,
+       decoder and free chain about 170, and the rest is the walk, queue and
+       command control. Moving the handle blocks and free chains to one
+       handle RAM per engine, as the plan's handle RAM section has it, is
+       the largest step left. The serial store stays the default. The lane
+       store passes the engine suite (109 runs plus the listed rate misses of
+       tests/known_misses_lanes.tsv, commit 3908cb4).
    * - K42
-     - The lane unit testbench (tb_bucket_lane.v) fails 19 of its 22 groups
-       on commit 7c118e3. Most differences are one cycle in the walk result's
-       timing against the Timing of a receive table, and the rest follow
-       from them or from scrub reads beside relinks.
-     - The testbench was written from the specification, not from the RTL,
-       and the two have not yet been brought together. The engine suite,
-       which checks results and order, passes with the lane store. Listed in
-       tests/known_misses.tsv.
+     - The lane unit testbench (tb_bucket_lane.v) fails 8 of its 22 groups
+       on commit 3908cb4 (19 on commit 7c118e3): the single-bit error groups
+       of bank words and of the stamp behind a removed head, because a walk
+       now ends at the damaged word for the store to repair it (Check
+       errors); the double-bit error group, because a flip of a group that a
+       relink does not write now goes with the new entry (ECC and scrub);
+       the two scrub groups (K43); one count each in the handle word and free
+       chain groups, where the testbench expects a handle word to be
+       repaired when it is read; and one READ of slot 511 in the random
+       traffic, which the testbench records as slot -1.
+     - The testbench was written from the specification before the repair
+       moved to the store and has not been brought up to that change. Its
+       walk timing follows the head read-ahead rule of Timing of a receive
+       and passes. The engine suite, which checks results and order, passes
+       with the lane store. Listed in tests/known_misses.tsv.
+   * - K43
+     - The lanes of the lane store have no scrub, and ``scrub_on`` is not
+       used, against Scrub and the plan's handle RAM section (DR-21). A
+       word of a bank or handle block is checked only when a walk, a READ or
+       a refill reads it.
+     - Not built, because the lane store does not fit the device yet (K41).
+       A sweep needs a live bit per slot (512 bits of distributed RAM a
+       lane), a slot counter, the forwarding compare of the scrub read and a
+       write-back through the store's corrector. The engine scrub cases flip
+       posted words only, so they pass with either store.
