@@ -93,6 +93,7 @@ module bucket_lane (
     reg  [19:0] c_handle;
     reg  [8:0]  c_next;
     reg  [7:0]  c_check;
+    reg  [8:0]  direct_slot;
     reg         c_inject_bank;
     reg         c_inject_handle;
     reg         c_inject_double;
@@ -153,6 +154,11 @@ module bucket_lane (
     wire [8:0]   free_last = (free_known == 2'd3) ? free_2 : (free_known == 2'd2) ? free_1 : free_0;
     wire         free_ok   = broken_q || free_known[1] || (free_known != 2'd0 && free_count_q == 10'd1) ||
                              free_count_q == 10'd0;
+
+    // slot of an INSERT's or a WRITE's whole-word write
+    always @(posedge clk)
+        if (cmd_valid)
+            direct_slot <= (cmd_op == OP_INSERT) ? free_0 : cmd_slot;
 
     // ---------------------------------------------------------------- write queue
     reg  [3:0]   q_valid;
@@ -266,12 +272,11 @@ module bucket_lane (
     // An INSERT writes its new entry and a WRITE its repaired word straight to
     // the bank, ahead of the queue. Either waits while a queued relink still
     // names its slot, because that relink must not land on the newer word.
+    // The slot is taken with the command: the free head cannot move while
+    // ready is low.
     reg          direct_wait;
-    reg  [8:0]   direct_slot_q;
 
-    wire         direct_new    = do_insert || do_write;
-    wire         direct_want   = direct_new || direct_wait;
-    wire [8:0]   direct_slot   = direct_wait ? direct_slot_q : do_insert ? new_slot : c_slot;
+    wire         direct_want   = do_insert || do_write || direct_wait;
     reg  [3:0]   direct_match;
 
     always @(*)
@@ -308,18 +313,6 @@ module bucket_lane (
                               {8'd0, free_known} < free_count_q && !broken_q;
     wire        quiet       = !c_valid && !walking && !clearing && !w_valid && !k_valid && !direct_wait;
     wire        refill_read = quiet && refill_want;
-    wire        fwd_now     = |fwd_match;
-    wire        fwd_use     = fwd_now && (w_valid || hot_start);
-
-    // A queued relink leaves only in a cycle without a walk or drain read,
-    // without a forwarded word in use and without a whole-word write, so the
-    // bank never sees a read and a write of one slot together.
-    wire        head_queued = head_match != 4'd0;
-    wire        idle_read   = quiet && !refill_want && count_q != 10'd0 && !(head_queued && head_ready);
-    wire        deq         = q_used != 3'd0 && !loop_read && !head_read && !do_read && !fwd_use &&
-                              !direct_go && !(idle_read && head_match[q_rd]);
-    wire        bank_read   = loop_read || head_read || do_read || idle_read;
-
     // newest queued write to the slot read a cycle ago
     reg  [1:0]  fwd_index;
     reg  [1:0]  step;
@@ -333,13 +326,28 @@ module bucket_lane (
         end
     end
 
-    assign q_read_index = fwd_use ? fwd_index : q_rd;
+    wire        fwd_now     = |fwd_match;
+    wire        word_used     = w_valid || hot_start;
+
+    // A queued relink leaves only in a cycle without a walk or drain read,
+    // without a forwarded word in use and without a whole-word write, so the
+    // bank never sees a read and a write of one slot together. The queue's
+    // read port follows the forwarding, so an unused forward lets only the
+    // oldest entry leave.
+    wire        head_queued = head_match != 4'd0;
+    wire        idle_read   = quiet && !refill_want && count_q != 10'd0 && !(head_queued && head_ready);
+    wire        deq         = q_used != 3'd0 && !loop_read && !head_read && !do_read && !direct_go &&
+                              !(idle_read && head_match[q_rd]) &&
+                              (!fwd_now || (!word_used && fwd_index == q_rd));
+    wire        bank_read   = loop_read || head_read || do_read || idle_read;
+
+    assign q_read_index = fwd_now ? fwd_index : q_rd;
 
     // ---------------------------------------------------------------- bank and handle blocks
     wire [107:0] bank_data;
     wire [26:0]  hand_data;
-    wire [107:0] word_now  = {bank_data[107:45], fwd_use ? q_data[17:9] : bank_data[44:36],
-                              bank_data[35:9], fwd_use ? q_data[8:0] : bank_data[8:0]};
+    wire [107:0] word_now  = {bank_data[107:45], fwd_now ? q_data[17:9] : bank_data[44:36],
+                              bank_data[35:9], fwd_now ? q_data[8:0] : bank_data[8:0]};
     wire [8:0]   loop_next = word_now[44:36];
     wire [8:0]   alt_addr  = do_read ? c_slot : head;
     wire [8:0]   read_addr = loop_read ? loop_next : alt_addr;
@@ -515,8 +523,6 @@ module bucket_lane (
 
             // ------------------------------------------------ whole-word write
             direct_wait <= direct_want && !direct_go;
-            if (direct_new)
-                direct_slot_q <= direct_slot;
             if (do_write && c_slot == tail) begin
                 tail_next <= c_next;
                 tail_low  <= {c_stamp[0], c_check};
