@@ -1766,15 +1766,16 @@ Store                               Cells alone                     Design      
 ``pass_side``                       26,994 with its eight lanes     145,900                  174%
 ``bucket_side``                     2,270 a lane, 32 lanes          more than 110,500        over 132%
 ``bucket_store``, first build       2,052 a lane, 19,285 a store    126,788                  151%
-``bucket_store``, see Bucket store  1,294 a lane, 14,104 a store    106,348                  127%
+``bucket_store``, see Bucket store  1,291 a lane, 14,099 a store    106,174                  127%
 ==================================  ==============================  =======================  =========
 
 Only the serial store fitted, and the whole design did not finish routing
 with it at 80% of the logic cells (K15). The two ``bucket_store`` rows are
 packed logic cells of ``make synth pack BUCKET_STORE=1`` at commits 4c4560b
-(first build) and 3908cb4. The second build writes relinks as two 9-bit
+(first build) and ac56586, and the cells alone are packed out of context
+(runs/lane_store_lean.rst). The second build writes relinks as two 9-bit
 groups, encodes new entries and repairs single-bit errors once per engine,
-and its eight lanes take 10,352 of the store's 14,104 cells. It does not fit
+and its eight lanes take 10,328 of the store's 14,099 cells. It does not fit
 either (K41), so ``bucket_unit`` stays the default.
 
 Walk and oldest tree
@@ -3156,14 +3157,17 @@ reused.
        tests/known_misses.tsv.
    * - K41
      - The lane store does not fit the device. The whole design with
-       ``BUCKET_STORE`` 1 packs into 106,348 logic cells (127% of 83,640),
-       with 85,074 LUT4, 48,150 FF and 192 DP16KD, at commit 3908cb4 (first
+       ``BUCKET_STORE`` 1 packs into 106,174 logic cells (127% of 83,640),
+       with 84,900 LUT4, 48,150 FF and 192 DP16KD, at commit ac56586 (first
        build: 126,788 cells, 101,006 LUT4, 52,638 FF, commit 4c4560b). One
-       lane alone takes 1,164 LUT4, 752 FF, 4 DP16KD and 1,294 cells (first
+       lane alone takes 1,161 LUT4, 752 FF, 4 DP16KD and 1,291 cells (first
        build 1,782 LUT4, 910 FF, 2,052 cells), and the store with its eight
-       lanes 14,104 cells (first build 19,285).
+       lanes 14,099 cells (first build 19,285). The lane alone routes at
+       111.84, 101.70 and 106.27 MHz on seeds 1 to 3 against the 120 MHz
+       aimed at, limited by the block RAM output and the key compare (7 LUT
+       levels). The runs are recorded in runs/lane_store_lean.rst.
      - The plan leaves about 7,000 cells per engine for the whole store,
-       which needs lanes of about 650 to 800 cells. Of the lane's 1,164 LUT4,
+       which needs lanes of about 650 to 800 cells. Of the lane's 1,161 LUT4,
        the syndrome check of the bank word and the stamp correction take
        about 180, the forwarding about 60, the handle block's encoder,
        decoder and free chain about 170, and the rest is the walk, queue and
@@ -3171,10 +3175,10 @@ reused.
        handle RAM per engine, as the plan's handle RAM section has it, is
        the largest step left. The serial store stays the default. The lane
        store passes the engine suite (109 runs plus the listed rate misses of
-       tests/known_misses_lanes.tsv, commit 3908cb4).
+       tests/known_misses_lanes.tsv, commit ac56586).
    * - K42
      - The lane unit testbench (tb_bucket_lane.v) fails 8 of its 22 groups
-       on commit 3908cb4 (19 on commit 7c118e3): the single-bit error groups
+       on commit ac56586 (19 on commit 7c118e3): the single-bit error groups
        of bank words and of the stamp behind a removed head, because a walk
        now ends at the damaged word for the store to repair it (Check
        errors); the double-bit error group, because a flip of a group that a

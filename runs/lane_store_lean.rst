@@ -1,0 +1,113 @@
+.. ============================================================================
+.. lane_store_lean.rst : lane bucket store cut down, size and speed
+.. ============================================================================
+
+==========================================
+Lane store cut down: size, speed and tests
+==========================================
+
+The lane store (``bucket_store`` with eight ``bucket_lane``, engine parameter
+``BUCKET_STORE`` 1) passed the engine suite but took 2,052 logic cells a lane
+and 126,788 cells in the whole design (151%, K41). Its lanes held two 108-bit
+word images (predecessor and tail), a write queue of 108-bit words with a
+108-bit forwarding multiplexer, a full SEC-DED corrector and the new-entry
+encoder, and sent every match field to the store.
+
+Cause and fix
+=============
+
+A relink changes only the next field and the check bits. The next field is
+the 9-bit group [44:36] of the bank word, and the check bits lie in the group
+[8:0] with stamp bit 0, so a relink now writes those two groups alone with
+the byte enables of the 512 x 36 blocks (``ram_sdp_bytes``, three DP16KD, 12
+LUT4 for the enables in a test synthesis). The code is linear, so the new
+check bits are the old ones XOR the code of the change. The predecessor and
+tail images, the queue entries and the forwarding shrink to 18 bits. The new
+entry is encoded once in the store and written whole from the lane's command
+registers, waiting only while a queued relink names its slot. A walk that
+meets a single-bit error ends there, and the store corrects the word with its
+one decoder, writes it back whole through the lane (WRITE) and walks again,
+so the lane corrects only the stamp field.
+
+Two faults were found by the engine suite on the way. A head read ahead in
+the cycle in which the head's relink left the queue skipped the RAM read,
+which was right when a forward brought the whole word and wrong when it
+brings two groups (engine_adjacent_removals and 19 more runs failed). A
+relink built from the tail image's next field as 0, instead of the image's
+field XOR the change, cleared an injected double-bit error in a tail's next
+field (engine_ecc_own_word_bank). The read-ahead and the head's relink now
+take turns, and the image keeps its next field.
+
+Figures
+=======
+
+The figures are given in the following table. The lane and the store alone
+are ``yosys`` with flow/synth.tcl and ``nextpnr-ecp5 --out-of-context
+--pack-only``, and the whole design is ``make synth pack BUCKET_STORE=1``
+(logic cells are TRELLIS_COMB of pack.log). The whole design with the
+serial store, ``make synth pack`` at commit 3908cb4, is 59,726 LUT4, 41,354
+FF, 184 DP16KD and 77,676 cells (92%), which this work does not change.
+
+=========================  =======  ======  ======  ======  ============
+Unit, commit               LUT4     FF      DP16KD  DPR     Logic cells
+=========================  =======  ======  ======  ======  ============
+lane, 4c4560b              1,782    910     4       27      2,052
+lane, 3908cb4              1,164    752     4       5       1,294
+lane, ac56586              1,161    752     4       5       1,291
+store, 4c4560b             16,403   8,164   32      216     19,285
+store, 3908cb4             12,348   7,042   32      40      14,104
+store, ac56586             12,343   7,042   32      40      14,099
+whole design, 4c4560b      101,006  52,638  192     2,220   126,788 (151%)
+whole design, 3908cb4      85,074   48,150  192     1,516   106,348 (127%)
+whole design, ac56586      84,900   48,150  192     1,516   106,174 (127%)
+=========================  =======  ======  ======  ======  ============
+
+Of the lane's cut, the relink groups with the smaller images and queue gave
+about 600 LUT4 and the corrector's move to the store most of the rest. The
+store's central part grew from about 2,900 to about 3,750 cells with its
+decoder, encoder and the wider result multiplexer. Removing one group at a
+time from the lane of commit 3908cb4 and synthesizing again gives about 180
+LUT4 for the bank word's syndrome and stamp correction, about 60 for the
+forwarding, about 170 for the handle block's code and free chain, and under
+60 each for the key compare and the error injection. ABC moves such figures
+by about 20 between runs.
+
+The lane alone was placed and routed at 120 MHz (flow/ooc.sh, seeds 1 to 3
+side by side). The results are given in the following table.
+
+================  ===========================  ===============================================
+Commit            Routed Fmax, seeds 1, 2, 3   Worst path
+================  ===========================  ===============================================
+3908cb4           114.81, 108.51, 105.94 MHz   write queue slot or forwarding select through
+                                               the read address or bank write enable, 10 LUT
+                                               levels, about 73% routing
+ac56586           111.84, 101.70, 106.27 MHz   block RAM output through the key compare to
+                                               k_match, 7 LUT levels, 5.70 ns logic
+================  ===========================  ===============================================
+
+None reaches the 120 MHz aimed at, and every seed is above the 90 MHz of
+``core_clk``. ABC builds the 63-bit key compare as a chain of seven LUTs.
+
+Tests
+=====
+
+* ``JOBS=3 BUCKET_STORE=1 tb/run_engine_tests.sh short`` at 3908cb4 and
+  again at ac56586: 109 passed, 0 failed, with the listed rate misses of
+  tests/known_misses_lanes.tsv (third entry 10.03, eighth entry 15.03,
+  any-source heads 26.80, any-source eighth 15.03, receives that post 8.01
+  cycles per operation). First entry 5.03, distinct keys 5.34 (worst segment
+  5.59), alternating 5.55, header stored 5.03, header burst 4.12.
+* ``JOBS=3 tb/run_engine_tests.sh short`` (serial store) at 3908cb4: 103
+  passed, 0 failed, with its listed misses.
+* tb_bucket_lane at 3908cb4: 14 of 22 groups pass (3 of 22 before), K42.
+  Planted fault 11 (results one cycle late) still fails the timing group.
+* ``make lint`` and ``make lint BUCKET_STORE=1``: no warnings.
+
+Not run or not checked
+======================
+
+* The whole design with the lane store was not placed.
+* The store alone was not placed and routed.
+* The lane model (``make model``) was not changed for the store's repair or
+  the relink groups and was not run again.
+* The lanes have no scrub (K43).

@@ -41,7 +41,7 @@ Full-size runs are make targets outside CI:
 | make bitstream | ecppack of the committed seed |
 | make full | the full-size trial run: synthesis, block RAM floorplan, placement for wire length (`--no-tmdriv`), routing with `--timing-allow-fail` and the `FULL_*` router settings of the Makefile, ecppack, a placement picture and the timing checks, which report it as a trial run; it fails while routing does not complete or a clock misses |
 | make pnr-selftest | the checks of make seeds on a small four-clock design (tests/cases/flow_two_clock.v) on four seeds, with faulty variants and damaged results that each must fail (flow/pnr_selftest.sh), a few minutes |
-| make ooc | the bucket store (`bucket_store`), its lane (`bucket_lane`), the engine and the posted store, each on seeds 1 to 3, and the link core placed and routed alone at 120 MHz, and the two link PHYs on their own pins at 200 MHz; the `bucket_store` and `bucket_lane` entries have not been run |
+| make ooc | the bucket store (`bucket_store`), its lane (`bucket_lane`), the engine and the posted store, each on seeds 1 to 3, and the link core placed and routed alone at 120 MHz, and the two link PHYs on their own pins at 200 MHz; the `bucket_lane` entry was run alone (runs/lane_store_lean.rst), the `bucket_store` entry has not been run |
 | make unit-costs | LUT, FF and EBR totals by unit from a synthesis without flattening (flow/unit_costs.py) |
 | make rates | long engine and top-level runs that report operation rates and latency |
 | make coverage | line coverage of the RTL under all testbenches (Verilator), failing below 90% |
@@ -49,6 +49,10 @@ Full-size runs are make targets outside CI:
 | make four-state | a short Icarus run that checks control outputs for unknowns after each reset |
 | make model | the Murphi models of the link and the engine and their failing variants |
 | make release | all of the above |
+
+`make synth pack BUCKET_STORE=1` and `make lint BUCKET_STORE=1` select the lane bucket store
+(`BUCKET_STORE` parameter of `mpo_top`) instead of the serial store, in a synthesis folder of
+its own, and `BUCKET_STORE=1 tb/run_engine_tests.sh short` runs the engine suite with it.
 
 `build/` holds every product. Each stage's folder is named by a hash of its inputs' content
 (no file dates are compared), so an unchanged stage is not run again. Place and route runs in
@@ -64,7 +68,7 @@ The synthesized RTL last changed in commit 7c118e3 (128-header waiting list, pos
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met with the serial bucket store, but too full to route | 59,942 LUT4, 41,354 FF, 184 of 208 DP16KD, 77,878 logic cells (93%) in nextpnr's packing with the 128-header waiting list and the posted scrub, `make synth pack`, commit 7c118e3 (67,612, 80%, before them on commit 0f44e40); with the lane store (`BUCKET_STORE` 1) 96,383 LUT4 (115%), commit fa57f69 (K41) |
+| Fits the device | met with the serial bucket store, but too full to route | 59,942 LUT4, 41,354 FF, 184 of 208 DP16KD, 77,878 logic cells (93%) in nextpnr's packing with the 128-header waiting list and the posted scrub, `make synth pack`, commit 7c118e3 (67,612, 80%, before them on commit 0f44e40); with the lane store (`make synth pack BUCKET_STORE=1`) 84,900 LUT4, 106,174 logic cells (127%), commit ac56586, down from 126,788 (151%) on commit 4c4560b (K41, runs/lane_store_lean.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
 | Matching order against the linear-list model | met in the runs made | engine suite on commit dc38985: 82 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, overlap_horizon and OR-2 to OR-10, the Murphi traces of both engine models, the head-list cases, the uncorrectable own-word cases, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) 1,305 passed, 0 failed on commit 5d3d4e7; top-level CI selection 89 passed, 0 failed on commit 9931a0e |
 | 600 ns for a hit among 64 posted receives | met | worst 546.0 ns (head in lanes 0 to 3: 524.2, 546.0, 534.5, 539.7 ns), top-level `latency` test with a check of the head lane, commit 5d3d4e7 |
@@ -91,7 +95,7 @@ main open items are listed here.
 | Timing not met on the full device (K15) | the serial bucket store's decision path and the engine's result logic limit core_clk to 71.76 to 76.11 MHz on the netlist of 8d045d3; the RTL at 79 to 80% of the logic cells routes far more slowly (runs/full_pnr_signoff.rst) |
 | Receive rate (K2, K16, K19, K22, K24) | the serial bucket store makes every access one at a time, so the rate is not met |
 | Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the next sweep, 798.9 to 843.6 ns |
-| Device fill (K1, K15, K41) | the 128-header waiting list and the posted scrub brought the design to 93% of the logic cells; four seeds placed at about 53 MHz estimated core_clk and did not finish routing (runs/full_pnr_fill93.rst); the lane store does not fit (115%) |
+| Device fill (K1, K15, K41) | the 128-header waiting list and the posted scrub brought the design to 93% of the logic cells; four seeds placed at about 53 MHz estimated core_clk and did not finish routing (runs/full_pnr_fill93.rst); the lane store does not fit (127% of the logic cells) |
 | More than 16 missed headers behind one walking receive (K4, SR-5) | the 128-header waiting list is built (commit fe3faab); the top-level test latency_walk_waiting is listed with a figure from older RTL and has not been run on it |
 | Top-level latency tests latency_triple, latency_load (K3) | committed and listed; at the rated load the engines carried 6.70 million operations a second, because receives that post take 12.01 cycles (8.01 with the lane store) |
 | Scrubber only in the posted store (K29); a kept header lost only with a second bad handle word in its bank (K30) | not built; found by reading |
