@@ -1487,7 +1487,7 @@ head              9      slot of the oldest entry
 head stamp        28     stamp of the oldest entry
 tail              9      slot of the newest entry
 tail image        18     groups 4 and 0 of the newest entry
-predecessor       27     slot and groups 4 and 0 of the entry before the last match
+predecessor       18     slot and group 0 of the entry before the last match
 key               66     comm, src, tag, any-source, any-tag and match-all flags
 insert fields     65     stamp, next, check and handle of an INSERT or WRITE
 broken            1      an uncorrectable word cuts the bucket's links
@@ -1534,8 +1534,8 @@ The handle word of every walked slot is read from the lane's handle block
 in the same cycle as its bank word and checked with it. The walk result
 holds the end, the repair flag, the slot, the stamp, the bank word's comm,
 src, tag, next and check fields as read, the corrected payload handle and the
-position. The predecessor's groups 4 and 0, as read or forwarded, stay in the
-lane for the removal.
+position. The predecessor's slot and group 0, as read or forwarded, stay in
+the lane for the removal, and its next field is the matched slot.
 
 A removal of the head loads head and head stamp from the successor. A
 removal behind the head queues the predecessor's relink, with the removed
