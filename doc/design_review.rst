@@ -305,7 +305,7 @@ place and route records are kept in runs/.
        stage) and engine_bucket_scrub_tail_link.txt (the same beside an
        insert's tail link), both failing with the drop removed. Lane store:
        tb_bucket_lane group ``scrub read beside a relink`` (listed miss K42),
-       and the lane's sweep is switched off in the engine (K29)
+       and the lanes have no sweep (K29)
    * - DR-22
      - Bank 0 is full. R1 takes an entry of bucket 0 and H2 for bucket 0
        follows. The freed slot reaches its free chain a few cycles after R1
