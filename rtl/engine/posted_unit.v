@@ -306,27 +306,26 @@ module posted_unit (
         end
     endgenerate
 
-    // One-hot selections, the hit handle apart from the drain word. The
-    // window match is registered when a search starts and the oldest match
-    // is chosen from that copy, because the window does not change until the
+    // One slot selection serves the hit and the drain, which never meet: a
+    // hit is taken only in a search and a drain only in idle. The window
+    // match is registered when a search starts and the oldest match is
+    // chosen from that copy, because the window does not change until the
     // search ends.
-    wire [7:0]   window_sel = window_first;
+    wire [7:0]   window_sel  = window_first;
+    wire [7:0]   window_pick = in_search ? window_first : window_oldest;
     reg  [7:0]   window_ahead;
     reg  [83:0]  picked_entry;
-    reg  [19:0]  window_handle;
     always @(*) begin
-        window_ahead  = 8'd0;
-        window_handle = 20'd0;
-        picked_entry  = 84'd0;
+        window_ahead = 8'd0;
+        picked_entry = 84'd0;
         for (i = 0; i < 8; i = i + 1) begin
-            if (window_sel[i]) begin
-                window_ahead  = window_ahead | (slot_valid & slot_older[i*8 +: 8]);
-                window_handle = window_handle | slot_entry[i*84 +: 20];
-            end
-            if (window_oldest[i])
+            if (window_sel[i])
+                window_ahead = window_ahead | (slot_valid & slot_older[i*8 +: 8]);
+            if (window_pick[i])
                 picked_entry = picked_entry | slot_entry[i*84 +: 84];
         end
     end
+    wire [19:0]  window_handle = picked_entry[19:0];
 
     // ---------------------------------------------------------------- lane RAMs
     reg          read_enable;
@@ -939,8 +938,7 @@ module posted_unit (
                          !(resolve_hit && finish_array);
     end
 
-    wire [7:0]   slot_remove = (resolve_hit && !finish_array) ? window_sel :
-                               idle_drain ? window_oldest : 8'd0;
+    wire [7:0]   slot_remove = window_pick & {8{(resolve_hit && !finish_array) || idle_drain}};
 
     always @(posedge clk) begin
         if (rst || (init && in_idle))
