@@ -177,7 +177,9 @@ module posted_unit (
     // ---------------------------------------------------------------- window slots
     // The window is an unordered set of eight slots. Row s of the age matrix
     // marks the slots older than slot s; every load is the youngest entry.
-    reg  [671:0] slot_entry;
+    // Only the compared fields sit in flip-flops. Whole entries are kept in
+    // distributed RAM by slot, where the hit and the drain read them.
+    reg  [511:0] slot_entry;
     reg  [7:0]   slot_valid;
     reg  [7:0]   slot_bad;
     reg  [63:0]  slot_older;
@@ -295,7 +297,7 @@ module posted_unit (
         for (g = 0; g < 8; g = g + 1) begin : g_window
             wire key_match;
             posted_key_match u_match (
-                .entry  (slot_entry[g*84+20 +: 64]),
+                .entry  (slot_entry[g*64 +: 64]),
                 .key    (window_key),
                 .enable (slot_valid[g] && !slot_bad[g]),
                 .match  (key_match)
@@ -314,15 +316,16 @@ module posted_unit (
     wire [7:0]   window_sel  = window_first;
     wire [7:0]   window_pick = in_search ? window_first : window_oldest;
     reg  [7:0]   window_ahead;
-    reg  [83:0]  picked_entry;
+    reg  [2:0]   pick_index;
+    wire [83:0]  picked_entry;
     always @(*) begin
         window_ahead = 8'd0;
-        picked_entry = 84'd0;
+        pick_index   = 3'd0;
         for (i = 0; i < 8; i = i + 1) begin
             if (window_sel[i])
                 window_ahead = window_ahead | (slot_valid & slot_older[i*8 +: 8]);
             if (window_pick[i])
-                picked_entry = picked_entry | slot_entry[i*84 +: 84];
+                pick_index = pick_index | i[2:0];
         end
     end
     wire [19:0]  window_handle = picked_entry[19:0];
@@ -870,6 +873,24 @@ module posted_unit (
     wire [83:0]  load_entry   = (state == ST_REFILL) ? refill_entry : append_entry;
     wire         load_bad     = (state == ST_REFILL) && refill_bad;
 
+    // A load takes the lowest free slot, which is never the one read.
+    reg  [2:0]   load_index;
+    always @(*) begin
+        load_index = 3'd0;
+        for (i = 0; i < 8; i = i + 1)
+            if (slot_free[i])
+                load_index = load_index | i[2:0];
+    end
+
+    ram_lut #(.WIDTH(84), .DEPTH(8), .ABITS(3)) u_window (
+        .clk   (clk),
+        .we    (load_now),
+        .waddr (load_index),
+        .wdata (load_entry),
+        .raddr (pick_index),
+        .rdata (picked_entry)
+    );
+
     // ---------------------------------------------------------------- idle decisions
     // Every step that writes the array or starts a search waits until no
     // shift read is in flight, at most two cycles.
@@ -1170,7 +1191,7 @@ module posted_unit (
         for (g = 0; g < 8; g = g + 1) begin : g_slot
             always @(posedge clk)
                 if (slot_load[g])
-                    slot_entry[g*84 +: 84] <= load_entry;
+                    slot_entry[g*64 +: 64] <= load_entry[83:20];
         end
     endgenerate
 
