@@ -1556,29 +1556,32 @@ module posted_unit (
     wire       append_reserved  = append_done && !(unreserved && unreserved_at == retire_ptr);
 
     // ---------------------------------------------------------------- visit sequencing
-    // Fetched operations sit in a small RAM at their queue index modulo four.
-    // An arrival is taken only for the slot after the last one held, and never
-    // in the cycle of a jump, so the take does not wait for this cycle's pass.
+    // Fetched operations sit in two registers by the parity of their queue
+    // index. At most two are held, the visited one and the one behind it, so
+    // a take never overwrites a held operation. An arrival is taken only for
+    // the slot after the last one held, and never in the cycle of a jump, so
+    // the take does not wait for this cycle's pass.
     wire       fetch_take = fetch_valid && (fetch_slot == fill_ptr[6:0]) &&
                             (fetched_count != 2'd2) && !jump;
 
-    ram_lut #(.WIDTH(89), .DEPTH(4), .ABITS(2)) u_fetched (
-        .clk   (clk),
-        .we    (fetch_take),
-        .waddr (fetch_slot[1:0]),
-        .wdata ({fetch_double, fetch_data}),
-        .raddr (visit[1:0]),
-        .rdata ({fetched_head_bad, fetched_head})
-    );
+    reg  [88:0]  fetched_even, fetched_odd;
+    always @(posedge clk)
+        if (fetch_take) begin
+            if (fetch_slot[0])
+                fetched_odd  <= {fetch_double, fetch_data};
+            else
+                fetched_even <= {fetch_double, fetch_data};
+        end
+    assign {fetched_head_bad, fetched_head}     = visit[0] ? fetched_odd : fetched_even;
+    assign {fetched_second_bad, fetched_second} = visit[0] ? fetched_even : fetched_odd;
 
-    ram_lut #(.WIDTH(89), .DEPTH(4), .ABITS(2)) u_fetched_second (
-        .clk   (clk),
-        .we    (fetch_take),
-        .waddr (fetch_slot[1:0]),
-        .wdata ({fetch_double, fetch_data}),
-        .raddr (visit[1:0] + 2'd1),
-        .rdata ({fetched_second_bad, fetched_second})
-    );
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && fetch_take && (fill_ptr - visit) > 8'd1) begin
+            $display("ERROR: posted_unit %m fetch taken over a held operation");
+            $stop;
+        end
+`endif
 
     // The head operation and the one behind it are copied into flip-flops for
     // the window compare. A copy is used from the cycle after the visit
