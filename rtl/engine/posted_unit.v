@@ -107,6 +107,26 @@ module posted_unit (
         end
     endfunction
 
+    // data bits of a lane word that Hamming bit i covers, eight bits each in
+    // ascending order, all ones past the last
+    function [511:0] covered_list;
+        input integer i;
+        integer p, j, n;
+        begin
+            covered_list = {512{1'b1}};
+            j = 0;
+            n = 0;
+            for (p = 3; j < 84; p = p + 1)
+                if ((p & (p - 1)) != 0) begin
+                    if (((p >> i) & 1) != 0) begin
+                        covered_list[n*8 +: 8] = j[7:0];
+                        n = n + 1;
+                    end
+                    j = j + 1;
+                end
+        end
+    endfunction
+
     function [3:0] count_ones;
         input [7:0] bits;
         integer n;
@@ -126,8 +146,8 @@ module posted_unit (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    integer b, d, f, h, i, j, l, m, n, q, r, s, u, w;
-    genvar g, e;
+    integer b, d, f, h, i, j, l, m, n, q, r, s, u, w, x;
+    genvar g, e, v;
 
     wire matching = (mode == 2'd0);
 
@@ -192,6 +212,7 @@ module posted_unit (
     // more than the 128 operations of the queue.
     reg  [6:0]   wait_head;
     reg  [7:0]   wait_count;
+    reg          wait_some, wait_one;
     reg  [11:0]  head_meta;
     reg          head_claimed;
 
@@ -199,7 +220,7 @@ module posted_unit (
     wire         head_resv = head_meta[0];
     wire [2:0]   head_bank = head_meta[3:1];
 
-    assign wait_valid   = (wait_count != 8'd0);
+    assign wait_valid   = wait_some;
     assign wait_index   = head_meta[11:4];
     assign wait_claimed = head_claimed;
 
@@ -264,16 +285,16 @@ module posted_unit (
     reg  [2:0]   finish_bank;
     wire [87:0]  finish_key  = finish_second ? key_2 : key_1;
 
-    reg  [9:0]   free_sel;
-    reg  [7:0]   resv_sel;
+    // every bank compared, then one result picked
+    reg  [7:0]   bank_room;
+    reg          room_sel;
     always @(*) begin
-        free_sel = 10'd0;
-        resv_sel = 8'd0;
-        for (b = 0; b < 8; b = b + 1)
-            if (finish_bank == b[2:0]) begin
-                free_sel = bank_free[b*10 +: 10];
-                resv_sel = resv_bank[b*8 +: 8];
-            end
+        room_sel = 1'b0;
+        for (b = 0; b < 8; b = b + 1) begin
+            bank_room[b] = ({1'b0, bank_free[b*10 +: 10]} > {3'd0, resv_bank[b*8 +: 8]});
+            if (finish_bank == b[2:0])
+                room_sel = bank_room[b];
+        end
     end
 
     // The reservation check is registered, so a miss is taken only from the
@@ -281,7 +302,7 @@ module posted_unit (
     reg          reserve_ok;
     reg          reserve_settled;
     always @(posedge clk)
-        reserve_ok <= ({1'b0, free_sel} > {3'd0, resv_sel}) &&
+        reserve_ok <= room_sel &&
                       ((|stamp_room[27:8]) || (stamp_room[7:0] > resv_headers));
     wire         posted_room = ({1'b0, stored} + {4'd0, resv_posted}) < 12'd1024;
 
@@ -369,7 +390,8 @@ module posted_unit (
     reg  [7:0]   b_row, b_rel;
     reg  [1:0]   b_kind;
     wire [335:0] b_entry;
-    reg  [3:0]   b_single, b_double;
+    reg  [3:0]   b_single;
+    wire [3:0]   b_double;
     reg          c_valid, c_first, c_wrap;
     reg  [7:0]   c_row, c_rel;
     reg          c_any_1;
@@ -387,6 +409,10 @@ module posted_unit (
     wire         scrub_write;
     wire [3:0]   scrub_lanes;
     wire [431:0] scrub_data;
+    reg          scrub_put;
+    reg  [3:0]   scrub_put_lanes;
+    reg  [7:0]   scrub_put_row;
+    reg  [431:0] scrub_put_data;
 
     // ---------------------------------------------------------------- pending shift
     // A removal behind the window moves every entry from the head up to the
@@ -449,15 +475,35 @@ module posted_unit (
     wire [3:0]   raw_parity;
     reg  [6:0]   carry_syndrome;
     reg          carry_parity;
-    wire [3:0]   dec_single, dec_double;
+    wire [3:0]   dec_single;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_check
-            wire [7:0] recomputed;
-            ecc_secded_enc #(.DW(100), .CW(8)) u_enc (
-                .data  ({16'd0, a_raw[g*108+8 +: 84]}),
-                .check (recomputed)
-            );
-            (* keep *) wire [6:0] syndrome = recomputed[6:0] ^ a_raw[g*108 +: 7];
+            // Each syndrome bit is a tree of kept four-input nodes over the
+            // covered data bits and its check bit, three levels for the 64
+            // inputs at most. Left to the mapper, it became a chain of six.
+            (* keep *) wire [6:0] syndrome;
+            for (v = 0; v < 7; v = v + 1) begin : g_syndrome
+                localparam [511:0] COVERED = covered_list(v);
+                wire [63:0] terms;
+                for (e = 0; e < 64; e = e + 1) begin : g_term
+                    if (COVERED[e*8 +: 8] != 8'hFF) begin : g_data
+                        assign terms[e] = a_raw[g*108 + 8 + COVERED[e*8 +: 8]];
+                    end else if (COVERED[((e == 0) ? 0 : e*8 - 8) +: 8] != 8'hFF) begin : g_check_bit
+                        assign terms[e] = a_raw[g*108 + v];
+                    end else begin : g_zero
+                        assign terms[e] = 1'b0;
+                    end
+                end
+                (* keep *) wire [15:0] four;
+                (* keep *) wire [3:0]  sixteen;
+                for (e = 0; e < 16; e = e + 1) begin : g_four
+                    assign four[e] = ^terms[e*4 +: 4];
+                end
+                for (e = 0; e < 4; e = e + 1) begin : g_sixteen
+                    assign sixteen[e] = ^four[e*4 +: 4];
+                end
+                assign syndrome[v] = ^sixteen;
+            end
             // parity as a tree of kept four-input nodes, to keep it at four levels
             (* keep *) wire [22:0] parity_four;
             (* keep *) wire [5:0]  parity_sixteen;
@@ -470,7 +516,7 @@ module posted_unit (
             (* keep *) wire       parity   = ^parity_sixteen;
             assign raw_syndrome[g*7 +: 7] = syndrome;
             assign raw_parity[g]          = parity;
-            wire unused_lane = &{1'b0, recomputed[7], a_raw[g*108+92 +: 16]};
+            wire unused_lane = &{1'b0, a_raw[g*108+92 +: 16]};
         end
 
         for (g = 0; g < 4; g = g + 1) begin : g_dec
@@ -485,7 +531,7 @@ module posted_unit (
                 assign low[e] = (syndrome[3:0] == e[3:0]);
             end
             for (e = 0; e < 8; e = e + 1) begin : g_high
-                assign high[e] = parity && (syndrome[6:4] == e[2:0]);
+                assign high[e] = (syndrome[6:4] == e[2:0]);
             end
 
             reg  [83:0] b_word;
@@ -496,19 +542,22 @@ module posted_unit (
                 b_low  <= low;
                 b_high <= high;
             end
+            // The decode is not gated by the parity, which is applied here
+            // with the correction, a level later and in the same LUT.
+            wire [7:0]  fix_high = b_high & {8{b_single[g]}};
             for (e = 0; e < 84; e = e + 1) begin : g_fix
-                assign b_entry[g*84 + e] = b_word[e] ^ (b_high[check_pos(e) / 16] & b_low[check_pos(e) % 16]);
+                assign b_entry[g*84 + e] = b_word[e] ^ (fix_high[check_pos(e) / 16] & b_low[check_pos(e) % 16]);
             end
             assign dec_single[g] = parity;
-            assign dec_double[g] = !parity && (syndrome != 7'd0);
+            assign b_double[g]   = !b_single[g] && !(b_high[0] && b_low[0]);
 
             // check bit i sits at codeword position 2^i, the overall parity at 0
             reg  [7:0]  b_check;
             always @(posedge clk)
                 b_check <= a_view[g*108 +: 8];
-            wire [7:0]  check_fix = {b_high[0] & b_low[0], b_high[4] & b_low[0], b_high[2] & b_low[0],
-                                     b_high[1] & b_low[0], b_high[0] & b_low[8], b_high[0] & b_low[4],
-                                     b_high[0] & b_low[2], b_high[0] & b_low[1]};
+            wire [7:0]  check_fix = {fix_high[0] & b_low[0], fix_high[4] & b_low[0], fix_high[2] & b_low[0],
+                                     fix_high[1] & b_low[0], fix_high[0] & b_low[8], fix_high[0] & b_low[4],
+                                     fix_high[0] & b_low[2], fix_high[0] & b_low[1]};
             assign scrub_data[g*108 +: 108] = {16'd0, b_entry[g*84 +: 84], b_check ^ check_fix};
             wire unused_view = &{1'b0, a_view[g*108+92 +: 16]};
         end
@@ -907,11 +956,11 @@ module posted_unit (
                                !shift_read;
     wire         search_req  = op_ready && (op_code == OP_HEADER) && !hit_hold && removal_room_1;
     wire         idle_search = (state == ST_IDLE) && !init && !drain_valid && !append_valid &&
-                               search_req && pipe_quiet && !shift_read && !abandoned_q && !scrub_write;
+                               search_req && pipe_quiet && !shift_read && !abandoned_q && !scrub_put;
     // The window key is the head operation, or the one behind it while a
-    // sweep runs, taken from the fetch RAMs a cycle ahead of its copy. In
-    // the cycle after a sweep it still holds the second operation, which a
-    // search cannot use then, because the head has just been passed or the
+    // sweep runs, taken from the fetch registers a cycle ahead of its copy.
+    // In the cycle after a sweep it still holds the second operation, which
+    // a search cannot use then, because the head has just been passed or the
     // sweep was abandoned (abandoned_q).
     always @(posedge clk) begin
         window_key  <= (in_search || idle_search) ? fetched_second[83:21] : fetched_head[83:21];
@@ -1014,11 +1063,16 @@ module posted_unit (
 
     // The head's figures and claimed flag are read a cycle ahead into
     // registers, so the bucket side sees no RAM read or wide select in its
-    // decisions. They lie in eight banks like the headers.
+    // decisions. They lie in eight banks like the headers. Every bank reads
+    // its first entry at or after the head, at a row registered from the
+    // head, so a pop only picks the head or the entry behind it.
     wire [11:0]  push_meta = {visit, finish_bank, reserve_ok};
-    wire         wait_take = wait_pop && wait_valid;
+    wire         wait_take = wait_pop && wait_some;
     wire [6:0]   next_head = wait_head + {6'd0, wait_take};
+    wire [7:0]   next_count = wait_count + {7'd0, miss_push} - {7'd0, wait_take};
+    wire [6:0]   head_after = wait_head + 7'd1;
     wire [103:0] bank_meta;
+    reg  [31:0]  meta_row;
     reg  [12:0]  next_meta;
 
     generate
@@ -1030,7 +1084,7 @@ module posted_unit (
                 .we    (miss_push && wait_tail[2:0] == g),
                 .waddr (wait_tail[6:3]),
                 .wdata (push_meta),
-                .raddr (next_head[6:3]),
+                .raddr (meta_row[g*4 +: 4]),
                 .rdata (bank_meta[g*13 +: 12])
             );
 
@@ -1039,7 +1093,7 @@ module posted_unit (
                 .we    ((miss_push && wait_tail[2:0] == g) || claim_here),
                 .waddr (claim_here ? scan_at[6:3] : wait_tail[6:3]),
                 .wdata (claim_here),
-                .raddr (next_head[6:3]),
+                .raddr (meta_row[g*4 +: 4]),
                 .rdata (bank_meta[g*13+12])
             );
         end
@@ -1052,22 +1106,39 @@ module posted_unit (
                 next_meta = bank_meta[s*13 +: 13];
     end
 
+    // a push or a claim of this cycle at the new head
+    wire         push_at_next  = miss_push && (wait_take ? wait_one : !wait_some);
+    wire         claim_at_next = commit_claim && (scan_at == (wait_take ? head_after : wait_head));
+
     // ---------------------------------------------------------------- scrub
     // A scrub read is issued only when P was idle in the cycle before with
     // nothing fetched and no removal queued, so no search, shift or refill
     // reads in the same cycle and the array does not move under the read.
     // Scrub reads do not count in pipe_quiet: a step that starts behind one
     // does not wait, and the read is then dropped. The row result is taken
-    // in the check stage. A single-bit error is written back there if P is
-    // still idle, and the reads behind it are dropped and made again. A
-    // fenced engine is only drained, so its store is not swept.
+    // in the check stage. A single-bit error is written back a cycle later
+    // from registers, so that the port decisions see only flip-flops. The
+    // write-back is decided only if P stays idle into the write cycle: idle,
+    // no operation fetched, no append or drain asked. The reads behind it
+    // are dropped and made again, and the write cycle reads nothing and
+    // starts no search. A fenced engine is only drained, so its store is not
+    // swept.
     wire [7:0]   scrub_rel  = scrub_row - head_row;
     wire         scrub_last = ({1'b0, scrub_rel} >= last_row);
     wire         scrub_valid  = b_scrub && !init;
     wire         scrub_double = scrub_valid && (|(b_double & lane_live));
     assign       scrub_lanes  = b_single & lane_live;
-    assign       scrub_write  = scrub_valid && (|scrub_lanes) && in_idle;
-    assign       scrub_read   = scrub_go && in_idle && !scrub_write;
+    assign       scrub_write  = scrub_valid && (|scrub_lanes) && in_idle && !fetched_0_ok &&
+                                !append_valid && !drain_valid;
+
+    always @(posedge clk) begin
+        scrub_put       <= !rst && scrub_write;
+        scrub_put_lanes <= scrub_lanes;
+        scrub_put_row   <= b_row;
+        scrub_put_data  <= scrub_data;
+    end
+
+    assign       scrub_read   = scrub_go && in_idle && !scrub_put;
 
     always @(posedge clk) begin
         scrub_go <= !rst && !init && in_idle && (mode != 2'd2) && array_some_now &&
@@ -1078,7 +1149,7 @@ module posted_unit (
             a_scrub     <= 1'b0;
             b_scrub     <= 1'b0;
         end else begin
-            issue_scrub <= scrub_read;
+            issue_scrub <= scrub_read && !scrub_write;
             a_scrub     <= issue_scrub && !scrub_write;
             b_scrub     <= a_scrub && !scrub_write;
             if (scrub_write)
@@ -1092,14 +1163,16 @@ module posted_unit (
     // The block RAMs read the head row in every idle cycle without a shift
     // read, scrub read or scrub write-back, so their enable does not wait for
     // the search decision. Only the reads in read_enable enter the pipeline.
-    assign ram_read = (in_idle && !scrub_write && (shift_read || scrub_read || (!a_valid && array_some_now))) ||
+    // The address takes the scrub row on scrub_go alone: no other idle read
+    // is made beside scrub_go, and a write-back cycle reads nothing.
+    assign ram_read = (in_idle && !scrub_put && (shift_read || scrub_read || (!a_valid && array_some_now))) ||
                       (in_search && (first_more || wrap_more)) ||
                       (in_refill && !refill_issued);
 
     always @(*) begin
         read_enable  = 1'b0;
         read_row     = in_search ? (first_more ? first_phys : wrap_phys) :
-                       shift_read ? shift_issue : scrub_read ? scrub_row : head_row;
+                       shift_read ? shift_issue : (scrub_go && in_idle) ? scrub_row : head_row;
         read_rel     = (in_search && first_more) ? first_row[7:0] : in_search ? wrap_row :
                        scrub_read ? scrub_rel : 8'd0;
         read_kind    = in_refill ? RD_REFILL :
@@ -1112,10 +1185,10 @@ module posted_unit (
             ST_IDLE: begin
                 read_enable = (idle_search && array_some_now) || (shift_start && !start_at_head) ||
                               shift_read;
-                if (scrub_write) begin
-                    write_enable = scrub_lanes;
-                    write_row    = b_row;
-                    write_data   = scrub_data;
+                if (scrub_put) begin
+                    write_enable = scrub_put_lanes;
+                    write_row    = scrub_put_row;
+                    write_data   = scrub_put_data;
                 end
             end
             ST_SEARCH:
@@ -1132,6 +1205,14 @@ module posted_unit (
             default: ;
         endcase
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && ((scrub_go && in_idle && read_enable) || (scrub_put && (!in_idle || ram_read)))) begin
+            $display("ERROR: posted_unit %m idle read beside a scrub read or write-back");
+            $stop;
+        end
+`endif
 
     // a window hit keeps the head row read that the search already issued, and
     // the refill takes the head entry from it
@@ -1174,7 +1255,6 @@ module posted_unit (
         b_rel      <= a_rel;
         b_kind     <= a_kind;
         b_single   <= dec_single;
-        b_double   <= dec_double;
         c_row      <= b_row;
         c_rel      <= b_rel;
         c_any_1    <= |lane_match_1;
@@ -1514,6 +1594,9 @@ module posted_unit (
         if (rst || init) begin
             wait_head       <= 7'd0;
             wait_count      <= 8'd0;
+            wait_some       <= 1'b0;
+            wait_one        <= 1'b0;
+            meta_row        <= 32'd0;
             head_meta       <= 12'd0;
             head_claimed    <= 1'b0;
             resv_bank       <= 64'd0;
@@ -1539,12 +1622,15 @@ module posted_unit (
                                          - (release_2_valid ? 8'd1 : 8'd0);
 
             // head copy, with the push and the claim of this cycle
-            head_meta    <= (miss_push && wait_tail == next_head) ? push_meta : next_meta[11:0];
-            head_claimed <= (miss_push && wait_tail == next_head) ? 1'b0 :
-                            (commit_claim && scan_at == next_head) ? 1'b1 : next_meta[12];
+            head_meta    <= push_at_next ? push_meta : next_meta[11:0];
+            head_claimed <= push_at_next ? 1'b0 : claim_at_next ? 1'b1 : next_meta[12];
 
             wait_head  <= next_head;
-            wait_count <= wait_count + {7'd0, miss_push} - {7'd0, wait_take};
+            wait_count <= next_count;
+            wait_some  <= (next_count != 8'd0);
+            wait_one   <= (next_count == 8'd1);
+            for (x = 0; x < 8; x = x + 1)
+                meta_row[x*4 +: 4] <= next_head[6:3] + {3'd0, x[2:0] < next_head[2:0]};
         end
     end
 
