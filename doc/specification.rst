@@ -72,7 +72,7 @@ Result queue, merge and counters               1      2,000       2,000      2  
 Register bus, QSPI, fallback, health           1      2,500       1,200      0         0
 Total                                                 60,900      36,100               186
 Device (LFE5U-85F)                                    83,640      83,640               208
-Synthesized (commit 0d41d17)                          49,105      37,279               184
+Synthesized (commit cf51e11)                          58,695      42,686               184
 =============================================  =====  ==========  =========  ========  =========
 
 EBR per engine
@@ -127,6 +127,14 @@ depth of eight the engines alone would add about 27,200 LUTs, and the total
 of about 88,100 LUTs would exceed the device. The posted window (8 entries of 84 bits) and the waiting list (16
 headers of about 100 bits with their order tags and reserved slots) add 24
 compares and about 2,300 flip-flops per engine.
+
+The posted store is the largest unit above its estimate. ``make
+unit-costs`` gives ``posted_unit`` 6,467 LUT4, 350 CCU2C, 3,528 FF and 221
+TRELLIS_DPR16X4 an engine at commit cf51e11 (7,060 LUT4 and 246
+TRELLIS_DPR16X4 at commit aa72fe5), against 4,500 LUTs for the posted store,
+head window and waiting list in the table, of which the 24 key compares take
+1,224 LUT4. The whole design packs into 76,437 logic cells (91%) at commit
+cf51e11 (runs/posted_area.rst).
 
 The total of about 60,900 LUTs is 73% of the device and 26% above the
 requirements' 48,200. Two measures are held in reserve. A window can return
@@ -1834,10 +1842,12 @@ Posted search pipeline
 
 A row read passes three register stages after its address cycle. The read
 stage holds the raw row, converts it to the shifted layout and computes the
-check bits of each raw lane, which the converted lanes then select. The check
-stage holds each word with the one-hot decode of its syndrome, corrects the
-word and compares it with both keys. The compare stage holds the lane
-matches, and a match of the first header is taken and finished there. A
+check bits of each raw lane, which the converted lanes then select. Each
+syndrome bit and the parity are trees of four-input nodes, three and four
+levels deep. The check stage holds each word with the one-hot decode of its
+syndrome and the parity, corrects the word (the parity gates the correction
+in the same LUT) and compares it with both keys. The compare stage holds
+the lane matches, and a match of the first header is taken and finished there. A
 search of R rows therefore takes S = 2 + R + 3 cycles (Latency).
 
 Several decisions are taken a cycle early from registers. Each register
@@ -1852,7 +1862,7 @@ Row bounds and removal queue of a row      at the read stage                   t
                                                                                first header's slot
 Slot of the first header, skipped by the   at the read stage, with a take in   the take reaches the stage registers a
 second                                     the compare stage at that moment    cycle later
-Window key                                 from the fetch RAM outputs          the key follows the state, and no search
+Window key                                 from the fetch registers            the key follows the state, and no search
                                                                                starts in the cycle after a sweep
 Window hit and oldest window match         when the search starts              the window does not change during a
                                                                                search
@@ -1864,6 +1874,12 @@ Store level                                counted                             a
                                                                                only moves an entry
 Figures of the next shift                  every cycle                         a shift starts only after a cycle in
                                                                                which the queue and the head did not move
+Scrub write-back                           in the check stage, written a       it is decided only while P stays idle
+                                           cycle later from registers          into the write cycle (Posted scrub)
+Rows read in the waiting list's meta       from the new head                   every bank reads its first entry at or
+banks                                                                          after the head, and a pop moves the head
+                                                                               by one
+Waiting list empty and single              from the new count                  the count changes only at the edge
 =========================================  ==================================  ==========================================
 
 The following steps take effect a cycle later than the decision that causes
@@ -1879,7 +1895,11 @@ them. None of them changes a result.
 
 The lane RAMs also read the head row in every idle cycle without a write, so
 their read enable does not wait for the search decision. Only the reads that
-the sequencing asks for enter the pipeline.
+the sequencing asks for enter the pipeline. In idle the read address takes
+the scrub row whenever a scrub read may be issued, before the check stage
+has decided on a write-back, because no other idle read is made then and a
+write-back cycle reads nothing. A simulation check in ``posted_unit`` stops
+on any idle read beside a scrub read or a write-back.
 
 Posted side alone
 ~~~~~~~~~~~~~~~~~
@@ -1889,47 +1909,45 @@ Posted side alone
 flow/run_ooc.sh). The figures below come from flow/ooc.sh as flow/run_ooc.sh
 calls it, and the other units of ``make ooc`` were not run. Synthesis is
 flow/synth.tcl, as for the whole design. The results before and after the
-pipeline above are given in the following table, both columns from the same
-synthesis script and nextpnr options. The 93.31 MHz recorded earlier for seed
-1 (Known issues, K15) came from an earlier run of the same RTL.
+area and timing changes of runs/posted_area.rst are given in the following
+table, both columns from the same synthesis script and nextpnr options.
 
 =========================================  ========================  ========================
-Figure                                     RTL of commit 60baa13     RTL of this change
+Figure                                     RTL of commit aa72fe5     RTL of commit cf51e11
 =========================================  ========================  ========================
-LUT4                                       5,330                     5,287
-CCU2C                                      258                       266
-TRELLIS_FF                                 3,012                     3,167
-TRELLIS_DPR16X4                            70                        70
+LUT4                                       6,579                     6,299
+CCU2C                                      315                       350
+TRELLIS_FF                                 3,199                     3,532
+TRELLIS_DPR16X4                            246                       221
 DP16KD                                     12                        12
-Most LUT levels between registers          11                        8
-Logic cells, nextpnr                       6,520                     6,501
-Routed Fmax, seed 1                        96.82 MHz                 127.57 MHz
-Routed Fmax, seed 2                        88.45 MHz                 125.13 MHz
-Routed Fmax, seed 3                        not run                   126.71 MHz
+Logic cells, nextpnr                       8,975                     8,643
+LUT levels on the worst routed path        8                         7
+Routed Fmax, seed 1                        114.34 MHz                127.39 MHz
+Routed Fmax, seed 2                        108.65 MHz                120.69 MHz
+Routed Fmax, seed 3                        109.10 MHz                125.14 MHz
 =========================================  ========================  ========================
 
-The worst routed path of seed 1 runs from the one-hot syndrome of the check
-stage through the correction, a tag part and the source field of the first
-key's compare to the register of its lane choice, seven LUT levels and 7.84 ns
-of which 75% is routing. Seed 3 is limited by the idle decisions (shift read,
-pipe state, drain and append choice) into the state register, six LUT levels
-and 7.89 ns. Before, the longest paths ran from the compare stage through the
-finish of a header to the valid bits of the reads in flight and to the key
-registers, eleven LUT levels.
+The worst routed paths of seeds 1 and 2 run from the single-error flag of the
+check stage through the correction and the first key's compare to the
+register of its lane choice, seven LUT levels and 8.29 ns on seed 2, of which
+76% is routing. Seed 3 is limited by the idle decisions (operation ready,
+shift allowed) into the enable of the array head, seven LUT levels and
+7.99 ns. Before, seeds 2 and 3 ran from the same flag through the scrub
+write-back decision and the scrub read into the lane read address, and
+seed 1 from the raw word through the check tree and the syndrome decode into
+the double-error flag, eight LUT levels each.
 
-LUT levels are counted on the synthesized netlist, with a carry chain or a
+LUT levels are counted on the routed path, with a carry chain or a
 distributed RAM read as one level. The LUT mapper of Yosys trades depth for
 area on every path up to the delay of the unit's longest one, so the key
-compares and the check trees keep their intermediate nets (keep attribute),
-which holds them to their own depth. A flattened synthesis counts LUTs as the
-whole design does. The hierarchical synthesis that ``make unit-costs`` uses
-(flow/synth_units.tcl), run on ``posted_unit`` alone, gives 6,082 LUT4 per
-engine before and 5,602 after, of which the 17 key compares
-(``posted_key_match``) take 867 and the five check trees 570. Before, the four
-lane decoders took 1,552 there, because each computed its correction from a
-full 100-bit word. The added flip-flops hold mainly the window key (63) and
-the one-hot syndromes of the check stage (96), while the claimed header no
-longer has a register of its own (83).
+compares, the syndrome and parity trees keep their intermediate nets (keep
+attribute), which holds them to their own depth. Without it each syndrome
+bit became a chain of six LUTs. The head window keeps only the 64 compared
+bits of each of its eight slots in flip-flops. Whole entries are written
+into an 8 x 84 distributed RAM at the slot that a load takes, and one slot
+selection reads the hit's handle in a search and the drain word in idle.
+The added flip-flops hold mainly the scrub write-back (368 data bits), while
+the window slots gave up 160.
 
 Waiting list and claims
 -----------------------
@@ -1946,6 +1964,8 @@ payload handle and a live flag. Eight further banks of 16 rows hold each
 entry's operation number, bucket, reservation flag and claimed flag. B reads
 only the head entry, whose figures are read into registers in the cycle
 before it becomes the head, so the bucket side's decisions see no RAM read.
+Each of these banks reads its first entry at or after the head, at a row
+registered from the head, so a pop only chooses the bank of the next entry.
 
 When B appends a receive, P first offers it to the waiting list. The claim
 scan reads one row of the header banks a cycle, starting at the row of the
@@ -2215,12 +2235,15 @@ as one, so a search, append or drain that starts behind it does not wait.
 Its live words are decided in the check stage from the array bounds, which
 cannot move in the cycle of the read.
 
-* A word with a single-bit error is written back corrected in its check
-  stage, three cycles after the read, if P is still idle then. The row
-  counts once (ENG_ECC_CORR). A search that would start in that cycle starts
-  a cycle later, and the scrub reads already issued behind the write-back
-  are dropped and made again.
-* If P has left the idle state by the check stage, the write-back is dropped
+* A word with a single-bit error is decided for write-back in its check
+  stage, three cycles after the read, if P is still idle then with no
+  operation fetched and no append or drain asked, so that P stays idle in
+  the next cycle. The corrected row is written in that next cycle from
+  registers. The row counts once (ENG_ECC_CORR). The write cycle reads
+  nothing and starts no search, and the scrub reads already issued behind
+  the write-back are dropped and made again.
+* If P has left the idle state by the check stage, or an operation is
+  fetched or an append or a drain asked then, the write-back is dropped
   without a count, and the row is read again on a later sweep. An operation
   writes a live word only through a shift, which needs an array hit of a
   search that starts after the read, so no operation writes the word between
@@ -2829,7 +2852,10 @@ reused.
        49,105 LUT4, 2,910 CCU2C and 37,279 FF at commit 0d41d17 (72% of the
        logic cells as nextpnr counts them). With four-entry windows (59,799
        LUT4, 84% of the logic cells) the whole design did not route
-       (runs/full_pnr_window_depth.rst).
+       (runs/full_pnr_window_depth.rst). The waiting list and the posted
+       scrub raised the fill to 77,878 logic cells (93%, commit aa72fe5),
+       and the smaller posted store of commit cf51e11 brings it to 76,437
+       (91%), which has not been placed.
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device,
@@ -2928,12 +2954,13 @@ reused.
        run through the serial bucket store and the engine's result logic, 12
        cells with about 80% routing, and the tx_clk path is the transmit
        FIFO read that commit 3feabe1 restructures. Units alone at 120 MHz:
-       the posted store reaches 125.13 to 127.57 MHz (seeds 1 to 3, 93.31
-       MHz before its search pipeline), the link core 162.42 MHz. Routing
-       takes about two and a half hours a seed at 71% logic fill, and the
-       lane words and the write word of the serial bucket store take about
-       15% of the placed wire (flow/wire_by_unit.py). Router2 did not
-       converge.
+       the posted store reaches 120.69 to 127.39 MHz (seeds 1 to 3, commit
+       cf51e11, against 108.65 to 114.34 MHz with the waiting list and the
+       scrub at commit aa72fe5, runs/posted_area.rst), the link core
+       162.42 MHz. Routing takes about two and a half hours a seed at 71%
+       logic fill, and the lane words and the write word of the serial
+       bucket store take about 15% of the placed wire
+       (flow/wire_by_unit.py). Router2 did not converge.
    * - K16
      - An any-source match found in the head windows takes 22.75 cycles per
        operation when older heads in other buckets do not match
