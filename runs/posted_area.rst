@@ -54,7 +54,8 @@ Seed 1 ran from the raw lane word through the check tree and the syndrome
 decode into the double-error flag, also eight levels. Each fix was placed
 again on the three seeds, and each run showed the next path, as the
 following table gives. The rows between the first and the last are
-uncommitted states of the RTL, each holding the changes above it.
+uncommitted states of the RTL, each holding the changes above it, and from
+the fourth row on also the fetch registers of commit 9e218a4.
 
 ==================================================  =================  ===============================
 Change, cumulative                                  Seeds 1, 2, 3      Worst path left
@@ -142,27 +143,31 @@ cf51e11, timing changes                    6,285    350    3,532  221       8,62
 
 The timing changes cost 198 logic cells an engine: the kept syndrome trees
 about 90, the per-bank room compares about 70 (35 CCU2C) and the waiting
-list rows the rest. The whole design and the unit costs, before and after:
+list rows the rest. The whole design and the unit costs are given in the
+following table, before the changes, after the area changes alone and after
+both.
 
-=========================================  ==============  ==============
-Figure                                     aa72fe5         cf51e11
-=========================================  ==============  ==============
-LUT4, ``make synth pack``                  59,942          58,695
-CCU2C                                      3,459           3,604
-TRELLIS_FF                                 41,354          42,686
-TRELLIS_DPR16X4                            1,472           1,372
-Logic cells, nextpnr packing               77,878 (93%)    76,437 (91%)
-``posted_unit`` LUT4, ``make unit-costs``  28,240          25,868
-``posted_key_match`` LUT4 (24 per engine)  4,896           4,896
-Routed Fmax alone, seed 1                  114.34 MHz      127.39 MHz
-Routed Fmax alone, seed 2                  108.65 MHz      120.69 MHz
-Routed Fmax alone, seed 3                  109.10 MHz      125.14 MHz
-Most LUT levels on the worst paths         8               7
-=========================================  ==============  ==============
+=========================================  ============  ============  ============
+Figure                                     aa72fe5       9e218a4       cf51e11
+=========================================  ============  ============  ============
+LUT4, ``make synth pack``                  59,942        58,241        58,695
+CCU2C                                      3,459         3,459         3,604
+TRELLIS_FF                                 41,354        41,410        42,686
+TRELLIS_DPR16X4                            1,472         1,372         1,372
+Logic cells, nextpnr packing               77,878 (93%)  75,577 (90%)  76,437 (91%)
+``posted_unit`` LUT4, ``make unit-costs``  28,240        not run       25,868
+``posted_key_match`` LUT4 (24 per engine)  4,896         not run       4,896
+Routed Fmax alone, seed 1                  114.34 MHz    not run       127.39 MHz
+Routed Fmax alone, seed 2                  108.65 MHz    not run       120.69 MHz
+Routed Fmax alone, seed 3                  109.10 MHz    not run       125.14 MHz
+Most LUT levels on the worst paths         8             not run       7
+=========================================  ============  ============  ============
 
 The whole design was synthesized and packed with ``make synth pack``
-(synthesis key 0ccdb3447d7512e7 for commit cf51e11), and the unit costs
-come from ``make unit-costs``.
+(synthesis keys 87d1a910332163e3 for commit aa72fe5, 075eb05e2dc37e74 for
+commit 9e218a4 from a clean export of the commit, and 0ccdb3447d7512e7 for
+commit cf51e11), and the unit costs come from ``make unit-costs``. The area changes alone took 2,301 logic cells
+from the whole design, and the timing changes gave 860 of them back.
 
 Commit cf51e11 passed ``make lint``, ``JOBS=3 tb/run_engine_tests.sh
 short`` (103 passed, 0 failed, only the listed misses, and every rate and
