@@ -190,7 +190,10 @@ blocks and a new floorplan. Sharing the window compares with the claim scan
 would need a two-way choice on both inputs of every compare, which costs
 more than the compares.
 
+Commit cf51e11 also passed ``JOBS=3 BUCKET_STORE=1 tb/run_engine_tests.sh
+short`` (109 passed, 0 failed, only the listed misses of the lane store) and
+``tb/run_unit_tests.sh`` (6 passed, 0 failed, tb_bucket_lane listed).
+
 Not run: the whole design placed and routed, so the fill's effect on
-routing is not known; the engine suite with ``BUCKET_STORE=1``; the unit
-testbenches; the full top-level list with the latency tests; the rate runs;
-the other units of ``make ooc``.
+routing is not known; the full top-level list with the latency tests; the
+rate runs; the other units of ``make ooc``.
