@@ -438,6 +438,12 @@ module engine #(
     wire [7:0]  visit_lead = visit_ptr - retire_ptr;
     wire        visited    = (visit_lead != 8'd0) && (visit_lead <= 8'd128);
     wire        at_head  = wait_valid && (wait_index == retire_ptr);
+
+    // A receive at the head of B finds every earlier header retired, and both
+    // stores count an insert no later than the cycle of its answer, which is
+    // at least a cycle before the next operation reaches B_RUN. With no live
+    // entry the walk can only miss, so the receive is appended without it.
+    reg         store_empty;
     wire        b_go     = (b_count != 6'd0) && res_room_2 && (!matching || visited) &&
                            !wait_pop;
 
@@ -530,7 +536,9 @@ module engine #(
                         end
                     end
                     OP_RECEIVE: begin
-                        if (matching) begin
+                        if (matching && store_empty) begin
+                            b_next = B_APPEND;
+                        end else if (matching) begin
                             issue    = 1'b1;
                             issue_op = CMD_MATCH;
                             b_next   = B_MATCH_WAIT;
@@ -769,8 +777,8 @@ module engine #(
                           (wait_index == next_ptr) && !wait_claimed;
 
     // The append copy of the head is taken a cycle late to keep the queue
-    // read out of the store write path. B_APPEND is entered only through
-    // B_MATCH_WAIT, so the copy has settled by then.
+    // read out of the store write path. B_APPEND is entered from B_RUN or
+    // B_MATCH_WAIT of the same operation, so the copy has settled by then.
     always @(posedge clk)
         append_entry <= b_op_0[83:0];
 
@@ -783,6 +791,7 @@ module engine #(
             b_fill_ptr    <= 8'd0;
             b_fetch_ptr   <= 8'd0;
             stores_empty  <= 1'b0;
+            store_empty   <= 1'b0;
             mode_q        <= MODE_MATCHING;
             cmd_valid      <= 1'b0;
             wait_pop       <= 1'b0;
@@ -815,6 +824,7 @@ module engine #(
             // a returned word that misses the fill slot is fetched again
             b_fetch_ptr  <= b_fetch_ptr + {7'd0, b_fetch_req} - {7'd0, b_returned && !b_take};
             stores_empty <= (posted_count == 11'd0) && (live_count == 13'd0) && !wait_valid;
+            store_empty  <= (live_count == 13'd0);
 
             if (to_matching)
                 mode_q <= MODE_MATCHING;
