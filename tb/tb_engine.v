@@ -61,6 +61,28 @@ engine #(.ENGINE_ID(0), .BUCKET_STORE(BUCKET_STORE), .STAMP_BITS(STAMP_BITS)) du
   .fence_all          (1'b0)
 );
 
+// ---------------------------------------------------------------- lane write queues
+// Largest number of writes held in any lane's queue since reset. The serial
+// store has no write queue, so a check of the peak fails there.
+integer queue_peak = -1;
+integer lane_index;
+
+generate
+  if (BUCKET_STORE) begin : g_queue_peak
+    wire [2:0] used [0:7];
+    genvar lane;
+    for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+      assign used[lane] = dut.g_lanes.u_bucket.g_lane[lane].u_lane.q_used;
+    end
+
+    always @(posedge clk)
+      if (!rst)
+        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1)
+          if ($signed({29'd0, used[lane_index]}) > queue_peak)
+            queue_peak = used[lane_index];
+  end
+endgenerate
+
 wire op_fire  = op_valid && op_ready && !rst;
 wire res_fire = res_valid && res_ready && !rst;
 
@@ -124,6 +146,7 @@ localparam CHECK_UNEXPECTED  = 1;
 localparam CHECK_POSTED      = 2;
 localparam CHECK_CORRECTED   = 3;
 localparam CHECK_UNCORRECTED = 4;
+localparam CHECK_QUEUE_PEAK  = 5;
 
 localparam SET_STALL = 0;
 localparam SET_GAP   = 1;
@@ -184,6 +207,8 @@ endtask
 //   T  begin | T end bound                  rate segment, at most bound cycles per op
 //   C  mode|unexpected|posted value         state check after a W-style wait
 //   C  corrected|uncorrected minimum        ECC event count since reset, at least
+//   C  queue_peak minimum                   writes held at once in one lane's write
+//                                           queue since reset, at least (lane store)
 //   S  stall|gap|pace value                 result stall and operation gap in percent,
 //                                           pace in cycles between operations
 integer parse_errors = 0;
@@ -290,6 +315,7 @@ task read_case(input [8*256-1:0] path);
           else if (word == "C" && name == "posted")      add_item(ITEM_CHECK, 0, CHECK_POSTED, value);
           else if (word == "C" && name == "corrected")   add_item(ITEM_CHECK, 0, CHECK_CORRECTED, value);
           else if (word == "C" && name == "uncorrected") add_item(ITEM_CHECK, 0, CHECK_UNCORRECTED, value);
+          else if (word == "C" && name == "queue_peak")  add_item(ITEM_CHECK, 0, CHECK_QUEUE_PEAK, value);
           else if (word == "S" && name == "stall")       add_item(ITEM_SET, 0, SET_STALL, value);
           else if (word == "S" && name == "gap")         add_item(ITEM_SET, 0, SET_GAP, value);
           else if (word == "S" && name == "pace")        add_item(ITEM_SET, 0, SET_PACE, value);
@@ -848,6 +874,13 @@ always @(posedge clk) begin
                 CHECK_POSTED:      record_check("posted count", posted_count === cur_b[10:0]);
                 CHECK_CORRECTED:   record_check("ECC corrected count", event_total[5] >= cur_b);
                 CHECK_UNCORRECTED: record_check("ECC uncorrected count", event_total[6] >= cur_b);
+                CHECK_QUEUE_PEAK: begin
+                  if (queue_peak < 0)
+                    $display("tb_engine: no lane write queue in this store");
+                  else
+                    $display("tb_engine: lane write queue peak %0d", queue_peak);
+                  record_check("lane write queue peak", queue_peak >= 0 && queue_peak >= cur_b);
+                end
                 default:           record_check("unknown check", 1'b0);
               endcase
             end
