@@ -37,6 +37,7 @@ if [ ${#tests[@]} -eq 0 ]; then
     else
         tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg directed latency latency_pair
                latency_triple latency_walk_waiting "latency_load +limit_us=20000"
+               "latency_load_window +limit_us=20000"
                ecc_bucket ecc_posted ecc_handle ecc_queue ecc_replay
                link_limit link_early link_ts1 retrain_bits retrain_skew)
     fi

@@ -1425,8 +1425,10 @@ module tb_top;
     // turn. Engines 0 and 2 start from 63
     // posted receives with a receive, 1 and 3 from 64 with a header, so every
     // header meets 64 posted receives. It hits one of positions 0 to
-    // +load_depth (63), drawn at random, and is timed. No header is stored,
-    // so every receive is posted, and none is any-source.
+    // +load_depth, drawn at random, and is timed. The depth is 63 in
+    // latency_load and 7 in latency_load_window, which keeps every hit in
+    // the head window. No header is stored, so every receive is posted, and
+    // none is any-source.
     localparam integer LOAD_LIST    = 128;
     localparam integer LOAD_HEADERS = 65536;
     localparam integer LOAD_BINS    = 5000;
@@ -1473,7 +1475,7 @@ module tb_top;
         end
     endfunction
 
-    task test_latency_load;
+    task test_latency_load(input integer depth_default);
         integer ops;
         integer depth;
         integer gap;
@@ -1501,7 +1503,7 @@ module tb_top;
         begin
             ops = 4000;
             if ($value$plusargs("load_ops=%d", ops)) ;
-            depth = 63;
+            depth = depth_default;
             if ($value$plusargs("load_depth=%d", depth)) ;
             gap = 1;
             if ($value$plusargs("load_gap=%d", gap)) ;
@@ -2201,7 +2203,8 @@ module tb_top;
         else if (test_name == "latency")              test_latency();
         else if (test_name == "latency_pair")         test_latency_pair();
         else if (test_name == "latency_triple")       test_latency_triple();
-        else if (test_name == "latency_load")         test_latency_load();
+        else if (test_name == "latency_load")         test_latency_load(63);
+        else if (test_name == "latency_load_window")  test_latency_load(7);
         else if (test_name == "latency_walk_waiting") test_latency_walk_waiting();
         else if (test_name == "fourstate")            test_fourstate();
         else if (test_name == "ecc_bucket")           test_ecc(STORE_BUCKET, 6);
