@@ -1819,7 +1819,8 @@ every operation strictly in operation order, one at a time.
 * RECEIVE: B matches it in the bucket store. A hit gives RCV_MATCHED and
   releases its posted reservation. A miss appends it to the posted store as
   described under claims below, or enters fallback when the posted store is
-  full (RCV_RETURNED).
+  full (RCV_RETURNED). While the bucket store holds no live entry, B appends
+  the receive at once without sending the MATCH (rule E20).
 * DRAIN and REARM: Modes, drain and re-arm.
 * Every retired operation frees its queue slot, which returns its credit.
 
@@ -2005,7 +2006,7 @@ Sequencing rules
 
 The following rules were fixed when the engine was modelled (Model checking),
 and each is checked by ``make model`` unless its statement says otherwise. E1
-to E6 hold for the engine as built. The engine as built still makes every
+to E6 and E20 hold for the engine as built. The engine as built still makes every
 bucket-store access in operation order, one at a time (Posted side and
 bucket side).
 
@@ -2052,6 +2053,17 @@ bucket side).
        order costs 11 to 27 cycles per receive against the budget of six.
        The overlapped stores built without it did not fit the device and
        were removed (Choice of bucket store).
+   * - E20
+     - A receive that reaches B while the bucket store's live count is zero
+       is appended without a walk. Every header before it in operation order
+       has then retired, so it is stored, matched or claimed, and a header
+       still waiting or being inserted ahead of it would hold the receive
+       behind it in B. Both stores count an insert no later than the cycle
+       of its answer, and ``engine`` registers the zero count, which it reads
+       at least one cycle after that answer. A removal that the count shows
+       late only sends a receive through the walk. Headers after the receive
+       are offered it by the claim scan, as for any append. The rule is not
+       in the engine model and is covered by the engine cases.
 
 Modes, drain and re-arm
 -----------------------
@@ -2289,7 +2301,11 @@ the engine rate cases (tests/cases/engine_rate_*.txt), taken from the first
 accepted operation of a segment to the last result, in the short run of
 tb/run_engine_tests.sh with the engine RTL of commit 0d41d17 at the default
 depth of one. The 20,000-operation replays made of these cases give the same
-figures (runs/rates.rst).
+figures (runs/rates.rst). The figures of posted_receive and spread_sources
+come from the short run on the RTL of commit a913421, where the lane store
+(``BUCKET_STORE`` 1) gives 4.01 and 12.03, and those of posted_window_hits
+and posted_deep_hits from single runs of the same RTL, equal with both
+stores.
 
 .. list-table::
    :header-rows: 1
@@ -2300,7 +2316,12 @@ figures (runs/rates.rst).
      - Measured
    * - HEADER that hit a posted receive (window)
      - 1
-     - 4.12 in a header burst (header_burst)
+     - 4.12 in a header burst (header_burst); 4.52 alternating with
+       receives that post (posted_window_hits)
+   * - HEADER that hit a posted receive behind the window
+     - 1
+     - 10.51 at position 32 alternating with receives that post
+       (posted_deep_hits, K43), where P's search of the rows sets the rate
    * - HEADER stored (entry write, tail relink, window)
      - 3
      - 5 per INSERT of the bucket store; 9.03 in a run of stored
@@ -2315,15 +2336,17 @@ figures (runs/rates.rst).
    * - RECEIVE hit at entries W + 1 to 8 (walk of the bank)
      - 18 + n
      - 22.02 at entry 3 (third_entry, K2); 27.02 at entry 8, specific or
-       any-source (eighth_entry and anysource_eighth, K19); 16.08 for
-       distinct keys in swapped pairs at entries 2 and 1 (distinct_keys,
-       K22)
+       any-source (eighth_entry and anysource_eighth, K19); 26.03 at entry 8
+       for eight sources in turn, one per bucket (spread_sources, K19);
+       16.08 for distinct keys in swapped pairs at entries 2 and 1
+       (distinct_keys, K22)
    * - RECEIVE hit at entry 1 alternating with a HEADER stored
      - 8 a pair
      - 10.05 (alternating, K22 and K24)
    * - RECEIVE missed, appended or claiming
-     - 5
-     - about 17 per receive that posts
+     - 5, or 1 with no live header stored (E20)
+     - 4.01 in a run of receives that post with no header stored
+       (posted_receive), 12.01 before E20
    * - Budget per operation
      - 6
      -
@@ -2381,11 +2404,11 @@ Read, check, compare and resolve pipeline         3       33
 Merge and flit build (last-stage takeover)        2       22
 FIFO X3 and the flits ahead, gearbox                      80
 Serialize (10 bit times) and output                       25
-Total                                                     484    546.0
+Total                                                     484    546.5
 ================================================  ======  =====  ==========
 
 The measured figure is the worst of the four head lanes in the top-level
-``latency`` test, 54.0 ns inside the limit and 62 ns above the allocated
+``latency`` test, 53.5 ns inside the limit and 62.5 ns above the allocated
 total (runs named below the table of measured latencies). Engine k serves head lane k. The array head
 moves one place each time the array loses an entry, by a refill of the
 window or by a shift. The test therefore posts k receives ahead of the 64
@@ -2436,24 +2459,23 @@ The shift uses idle read cycles, and a search waits at most three cycles for
 the shift reads already issued (Posted side and bucket side).
 
 The measured latencies by head lane are given in the following table. The
-single hit is the top-level ``latency`` test, and both pairs are the
-``latency_pair`` test, which times the later header of each pair. Both tests
-ran on the RTL of commit 5d3d4e7 (the full top-level list, 1,305 passed and 0
-failed). The third of three headers one flit apart was measured with a copy
-of the top-level testbench on the RTL of commit 3dfadfa before its last
-timing edits. That copy is not part of the repository, and the case was not
-run again.
+single hit is the top-level ``latency`` test, both pairs are the
+``latency_pair`` test, which times the later header of each pair, and the
+three headers one flit apart are the ``latency_triple`` test. All three ran
+on the RTL of commit a913421 (runs/latency_release.rst). On the RTL of commit
+5d3d4e7 the single hits measured 524.2 to 546.0 ns and the pairs 545.6 to
+570.2 ns.
 
 ================================================  =========  =========  =========  =========
 Case                                              Lane 0     Lane 1     Lane 2     Lane 3
 ================================================  =========  =========  =========  =========
-Single hit at 63                                  524.2      546.0      534.5      539.7
-Pair at 60 and 59, later header                   547.1      559.7      555.7      551.8
-Pair at 63 and 62, later header                   557.6      570.2      549.6      545.6
-Three at 63, 62 and 61, third header              819.9      822.9      843.6      798.9
+Single hit at 63                                  538.1      540.9      527.0      546.5
+Pair at 60 and 59, later header                   542.0      550.0      558.1      549.6
+Pair at 63 and 62, later header                   538.1      546.1      570.8      545.7
+Three at 63, 62 and 61, third header              788.1      792.3      796.5      800.8
 ================================================  =========  =========  =========  =========
 
-Every pair meets the limit, the worst by 29.8 ns. Before the result took the
+Every pair meets the limit, the worst by 29.2 ns. Before the result took the
 place of an idle flit, the pairs measured 597.2, 593.3, 589.4 and 602.2 ns
 (60 and 59) and 590.9, 620.4, 599.8 and 596.0 ns (63 and 62) on the RTL of
 commit 2b7b01a, and 940.9 ns (60 and 59, lane 0) before headers could join a
@@ -2476,9 +2498,12 @@ The second result no longer waits behind the first one in the merge
 register, which held it until a free issue cycle. The two pairs that the
 estimate above covers measured 69 ns (60 and 59, lane 0) and 56 ns (63 and
 62, lane 3) above it. A third header waits for the next sweep and misses the
-limit. It starts its own search once the second header's result has left the
+limit (K3). It starts its own search once the second header's result has left the
 hit register, and it can first wait up to three cycles for shift reads that
-were issued in between.
+were issued in between. At the engine, with the operations two cycles apart
+and the head in lane 0, the three headers take 26, about 26 and 47 cycles
+from acceptance to result, so the third waits about 21 cycles for the first
+sweep.
 
 Header behind a long walk
 -------------------------
@@ -2495,7 +2520,7 @@ by the engine to its result, with one operation every six cycles. They are
 the engine cases of the short run of tb/run_engine_tests.sh on the RTL of
 commit fe3faab, and the same cases run on the RTL of commit 8a4768f for the
 16-entry list. Both cases check the engine's share of the small-message
-budget, 27 cycles. The top-level latency tests do not include this sequence.
+budget, 27 cycles.
 
 ==============================================================  ===================  ==================
 Case                                                            16-entry list        128-entry list
@@ -2505,6 +2530,46 @@ Case                                                            16-entry list   
 Two 500-entry walks, 125 missed headers, posted hit, 128        1,311 (14,568 ns)    10 (111 ns)
 operations queued (engine_wait_full_queue.txt)
 ==============================================================  ===================  ==================
+
+The top-level test ``latency_walk_waiting`` runs the first sequence from the
+pins, once with the operations four flit times apart and once one flit
+apart. On the RTL of commit a913421 the hit leaves 359.5 ns after its first
+bit in the first run and 1,047.9 ns in the second (K4). The walk is not the
+cause. P takes five cycles for each header that misses, from one search
+start to the next, because a miss is decided from registered state (Posted
+search pipeline) and pushed into the waiting list in the third cycle of the
+search state. Missed headers that arrive 1.5 cycles apart therefore build up
+about 3.5 cycles of work each. Copies of engine_wait_long_walk.txt with the operations 1, 2, 3,
+4 and 6 cycles apart gave the hit 79, 61, 44, 27 and 10 cycles, which is 10
+cycles plus 17 for every cycle of spacing below five.
+
+Latency at the rated load
+-------------------------
+
+The top-level tests ``latency_load`` and ``latency_load_window`` queue one
+operation each flit time over the four engines, 15 million a second for each
+engine, receives and headers in turn, with 64 posted receives in front of
+every header. No header is stored. The results on the RTL of commit a913421
+are given in the following table, in ns from the header's first bit.
+
+=========================  ==============  ==========  =========  ===========  ==========
+Test                       Hit positions   Carried     Mean       Worst        Above 600
+=========================  ==============  ==========  =========  ===========  ==========
+``latency_load_window``    0 to 7          14.98 M/s   458.5      511.9        0 of 8,000
+``latency_load``           0 to 63         7.98 M/s    15,326.3   17,789.3     7,990 of 8,000
+=========================  ==============  ==========  =========  ===========  ==========
+
+Within the head window the rate and the latency both hold, which is the case
+to which the requirements tie the rate. With hits spread over 64 positions P
+cannot keep up (K43). A hit behind the window searches one RAM row a cycle
+(Posted search pipeline), and the engine cases of posted hits between
+appends take 4.52 cycles per operation within the window, 6.02 at position
+8, 10.51 at 32 and 14.38 at 63. The operation queue of each engine then
+fills, and every header waits behind about 124 earlier operations. At half
+the load (``+load_gap=2``, 7.5 million a second for each engine) the engines
+carry the whole load, and 951 of 8,000 hits still leave after more than
+600 ns, the worst after 1,280.6 ns, because a header that arrives while two
+others are searching waits for their sweep (K3).
 
 Conflicting figures
 ===================
@@ -2846,14 +2911,16 @@ reused.
        checks the rate.
    * - K3
      - A third header one flit behind two headers that hit deep in the
-       posted store leaves 798.9 to 843.6 ns after its first bit (hits at
-       63, 62 and 61, head in lanes 0 to 3), against the limit of 600 ns.
-       The back-to-back pairs of DR-11 and DR-17 meet the limit from commit
-       5d3d4e7 on (545.6 to 570.2 ns, ``latency_pair``).
-     - A sweep serves at most two headers, and the third waits for it. The
-       three-header figures come from an uncommitted copy of the top-level
-       testbench on older RTL (Latency), and no committed test covers three
-       headers.
+       posted store leaves 788.1 to 800.8 ns after its first bit (hits at
+       63, 62 and 61, head in lanes 0 to 3), against the limit of 600 ns
+       (top-level test ``latency_triple``, listed, RTL of commit a913421).
+       The back-to-back pairs of DR-11 and DR-17 meet the limit (538.1 to
+       570.8 ns, ``latency_pair``, same commit).
+     - A sweep serves at most two headers. The third starts its own search
+       when the second has finished, so it waits for the whole first sweep,
+       about 21 core_clk cycles (233 ns) for 15 rows. At the engine the
+       three take 26, about 26 and 47 cycles from acceptance to result with
+       the operations two cycles apart (Headers that share a sweep).
    * - K4
      - An append over a long waiting list takes up to 18 scan cycles against
        six cycles per operation, and the DR-20 sequence of missed headers
@@ -2866,8 +2933,12 @@ reused.
        (Waiting list and claims). The list costs 957 LUT4 and 176
        TRELLIS_DPR16X4 per engine (``posted_unit`` synthesized alone without
        flattening, commit 0f44e40 against fe3faab). The top-level test
-       latency_walk_waiting runs the sequence and is listed, with a figure
-       measured before the list was built.
+       latency_walk_waiting runs the sequence (RTL of commit a913421). The
+       hit leaves after 359.5 ns with the operations four flit times apart
+       and after 1,047.9 ns with them one flit apart, and the test is
+       listed for the second figure. The walk does not delay it. P takes
+       five cycles for each header that misses, so 17 misses that arrive
+       1.5 cycles apart leave about 60 cycles of work ahead of the hit.
    * - K5
      - The link model is run in two directions separately.
      - The combined model did not finish within five minutes at any size.
@@ -2949,7 +3020,11 @@ reused.
      - It follows from K2 and K16 with the one-entry head window. The SR-6
        run of identical any-source receives with seven non-matching entries
        ahead in every bucket (engine_rate_anysource_eighth.txt) gives the
-       same 27.02.
+       same 27.02. Receives from eight sources in turn, each matching at
+       the eighth entry of its own bucket (engine_rate_spread_sources.txt),
+       take 26.03 with the serial store and 12.03 with the lane store
+       (commit a913421), because one walk runs at a time and the overlap of
+       walks in different buckets is not built.
    * - K20
      - The link-active status crossing (X7) was fed by link_core's state
        decode through logic in the routed netlist of commit 8d045d3, which
@@ -3035,6 +3110,13 @@ reused.
        bucket side (Choice of bucket store), and the engine cases of OR-2 to
        OR-10 stay as cases of the matching rules.
      - Closed.
+   * - K32
+     - The top-level test ecc_handle failed three checks in its first case
+       (commit eadf69d), because the handle RAM initialisation took the
+       armed flip.
+     - Closed. Initialisation writes neither take nor clear an armed flip
+       from commit cceef2b on. The test passes in the full top-level list
+       (88 passed, 0 failed, RTL of commit a913421).
    * - K33
      - The QSPI pin paths exceeded the allocation of the interface budget on
        every routed seed of commit 8d045d3: 2.02 to 2.23 ns from the pins to
@@ -3089,8 +3171,8 @@ reused.
        274 LUT4 and the two encoders about 114 each.
      - The 32 lanes take about 57,000 LUT4 against the plan's 7,000 logic
        cells per engine for the whole store. The serial store stays the
-       default. The lane store passes the engine suite (109 runs plus the
-       listed rate misses of tests/known_misses_lanes.tsv, commit c7d38a9).
+       default. The lane store passes the engine suite (110 runs plus the
+       listed misses of tests/known_misses_lanes.tsv, commit cd5c412).
    * - K42
      - The lane unit testbench (tb_bucket_lane.v) fails 19 of its 22 groups
        on commit 7c118e3. Most differences are one cycle in the walk result's
@@ -3100,3 +3182,31 @@ reused.
        and the two have not yet been brought together. The engine suite,
        which checks results and order, passes with the lane store. Listed in
        tests/known_misses.tsv.
+   * - K43
+     - At the rated load (top-level test ``latency_load``, one operation
+       each flit time over the four engines, receives and headers in turn,
+       hits at positions 0 to 63 of 64 posted receives) the engines carry
+       7.98 million operations a second against 15 offered, the operation
+       queues fill, and the hits leave 15.3 us after their first bit on
+       average and 17.8 us at worst, against 600 ns (RTL of commit a913421).
+     - P cannot keep up with deep hits. Each header that hits behind the
+       window takes its search of up to 16 rows and later a shift of the
+       rows ahead of the hit, both on the read port of the posted lanes, so
+       a receive and a header take about 22.6 cycles together against 12.
+       The requirements hold the rate only for matches within the first
+       eight entries, and deeper matches slow the link through credits, but
+       once the 128-entry operation queue is full every hit waits behind it.
+       With hits at positions 0 to 7 the engines carry 14.98 million
+       operations a second and the worst hit leaves after 511.9 ns
+       (``latency_load_window``, Latency at the rated load).
+   * - K44
+     - The write queue of a bucket lane never holds more than one write in
+       the engine runs, so the path in which a full queue holds back a
+       command is not exercised. engine_write_queue_fill.txt drives
+       inserts and removals into one bucket back to back and checks that the
+       queue reaches three writes. It reaches one (lane store, commit
+       a913421) and is listed, and with the serial store, which has no such
+       queue, its check cannot run.
+     - The bucket side sends a command only after the answer to the one
+       before, and the queue writes one word in each cycle without a walk
+       read, so it empties before the next walk starts.

@@ -1,0 +1,112 @@
+.. ============================================================================
+.. latency_release.rst : top-level latency tests on the current RTL
+.. ============================================================================
+
+=====================================
+Top-level latency on the current RTL
+=====================================
+
+1. Receives that post
+=====================
+
+A run of receives that miss the bucket store and are appended to the posted
+store took 12.01 core_clk cycles per operation with the serial store and
+8.01 with the lane store, against six. Each receive sent a MATCH to the
+bucket store and waited for its miss before the append, although the store
+held no header. From commit a913421 on, a receive that reaches the bucket
+side while the store's live count is zero is appended at once (rule E20 of
+the specification). Every earlier header has retired when the receive
+reaches the bucket side, and both stores count an insert no later than the
+cycle of its answer, so the registered zero count cannot hide a stored
+header. The case engine_rate_posted_receive.txt now takes 4.01 cycles per
+operation with both stores and left the lists of misses.
+
+::
+
+   PASS engine_rate_posted_receive (verilator): 11 passed, 0 failed; rate segment 600 ops in 2408 cycles, 4.01 cycles per operation
+   104 passed, 0 failed                    (serial store, commit a913421)
+   110 passed, 0 failed                    (lane store, commit cd5c412)
+
+2. Latency tests
+================
+
+The top-level tests were built with ``tb/run_top_tests.sh`` (Verilator) on
+the RTL of commit a913421 and run one at a time by name. The figures are
+given in the following table, in ns from the first bit of the header flit at
+the receive pins to the last bit of its result flit, against 600 ns. The
+earlier figures are those that the specification and the list of misses
+held, from older RTL.
+
+==========================================  ===============  ===================  ===========
+Test and figure                             Earlier          Commit a913421       Result
+==========================================  ===============  ===================  ===========
+``latency``, worst of four head lanes       546.0            546.5                pass
+``latency_pair``, worst later header        570.2            570.8                pass
+``latency_triple``, third header            777.4 to 843.6   788.1 to 800.8       listed, K3
+``latency_walk_waiting``, 4 flits apart     not run          359.5                pass
+``latency_walk_waiting``, 1 flit apart      about 6,200      1,047.9              listed, K4
+``latency_load``, carried per engine        6.70 M/s         7.98 M/s             listed, K43
+``latency_load``, worst hit                 21,500           17,789.3             listed, K43
+``latency_load_window``, worst hit          not built        511.9 (14.98 M/s)    pass
+``ecc_handle``                              -                88 passed, 0 failed  pass
+==========================================  ===============  ===================  ===========
+
+::
+
+   latency_triple: 37 passed, 4 failed (exit 0, 26 s wall)
+          header 3 of three, hit at position 61, head in lane 3: 800.8 ns (arrived 33.3 ns after the first)
+   latency_walk_waiting: 23 passed, 1 failed (exit 0, 100 s wall)
+          posted hit behind the walk: 359.5 ns four flit times apart, 1047.9 ns one flit apart
+   latency_load: 13 passed, 1 failed (exit 0, 259 s wall)
+          offered 15.00 million operations per second per engine, carried 7.98 (last result 501.3 us after the first operation)
+          hit latency mean 15326.3 ns, median 15830, 90% 16690, 99% 17320, worst 17789.3 ns (position 50, 128 operations of its engine in the FPGA)
+
+The third of three headers one flit apart waits for the whole sweep of the
+first two, because a sweep serves at most two headers. An engine run with
+the three headers two cycles apart gave 26, about 26 and 47 cycles from
+acceptance to result, so the third waits about 21 cycles.
+
+The posted hit behind the walk does not wait for the walk. It waits for the
+17 missed headers ahead of it, each of which takes P five cycles. Copies of
+engine_wait_long_walk.txt with the operations 1, 2, 3, 4 and 6 cycles apart
+gave the hit 79, 61, 44, 27 and 10 cycles. One flit time is 1.5 cycles, so
+the hit starts about 60 cycles late.
+
+At the rated load the posted side cannot keep up when the hits lie deep in
+the list. Engine cases of a receive that posts alternating with a header
+that hits at a fixed position took 4.52 cycles per operation at positions 0,
+4 and 7, 6.02 at 8, 8.51 at 16, 10.51 at 32, 12.51 at 48 and 14.38 at 63,
+one cycle more per header for each RAM row searched. The cases at 7 and 32
+are committed as engine_rate_posted_window_hits.txt and
+engine_rate_posted_deep_hits.txt (the second listed, K43). With hits over 64
+positions the operation queue of each engine fills (123.5 operations ahead of
+a header on average), so every hit waits for about 124 operations. With the
+hits held in the head window (``+load_depth=7``, committed as the test
+``latency_load_window``) the engines carry 14.98 million operations a second
+and no hit exceeds 600 ns:
+
+::
+
+   offered 15.00 million operations per second per engine, carried 14.98 (last result 267.1 us after the first operation)
+   8000 of 8000 headers timed, 0 above 600 ns
+   hit latency mean 458.5 ns, median 460, 90% 510, 99% 520, worst 511.9 ns (position 0, 7 operations of its engine in the FPGA)
+
+At half the load with hits over 64 positions (``+load_gap=2``) every
+operation was carried (7.49 million a second for each engine), and 951 of
+8,000 hits still took more than 600 ns, the worst 1,280.6 ns with nine
+operations of its engine ahead of it.
+
+3. Not fixed, not run
+=====================
+
+The three remaining misses need a faster posted side: a sweep of more than
+two headers (K3), a miss decided in fewer than five cycles (K4), and fewer
+read cycles for hits behind the window (K43). Each is a change to
+``posted_unit``, which was left as it is, so the tests stay listed with the
+figures above.
+
+The top-level tests of section 2 ran with Verilator only, not in Icarus, and
+the load tests with one seed. The engine cases at fixed positions other
+than 7 and 32 and the half-load run were made with uncommitted copies and
+are not part of any list. The full top-level list was started on commit
+01ff098, and its result is given in section 4 if it finished.

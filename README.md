@@ -60,16 +60,16 @@ flow/check_timing.py judge (specification, Hold and crossing analysis).
 ## Status
 
 Figures name the commit and run that made them. Runs outside CI are recorded in runs/.
-The synthesized RTL last changed in commit 7c118e3 (128-header waiting list, posted scrub); before that in commit cafb75d (a new result takes the place of an idle flit in the link core's last transmit stage; a receive that meets an uncorrectable word of its own header keeps that header for the drain). Three faster bucket stores (overlapped lanes, batched passes and head lists) were built, measured and removed, because none of them fits the device (specification, Choice of bucket store).
+The synthesized RTL last changed in commit a913421 (a receive is posted without a walk while the bucket store holds no header, one flip-flop more, not synthesized since); before that in commit 7c118e3 (128-header waiting list, posted scrub); before that in commit cafb75d (a new result takes the place of an idle flit in the link core's last transmit stage; a receive that meets an uncorrectable word of its own header keeps that header for the drain). Three faster bucket stores (overlapped lanes, batched passes and head lists) were built, measured and removed, because none of them fits the device (specification, Choice of bucket store).
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
 | Fits the device | met with the serial bucket store, but too full to route | 59,942 LUT4, 41,354 FF, 184 of 208 DP16KD, 77,878 logic cells (93%) in nextpnr's packing with the 128-header waiting list and the posted scrub, `make synth pack`, commit 7c118e3 (67,612, 80%, before them on commit 0f44e40); with the lane store (`BUCKET_STORE` 1) 96,383 LUT4 (115%), commit fa57f69 (K41) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
 | Matching order against the linear-list model | met in the runs made | engine suite on commit dc38985: 82 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, overlap_horizon and OR-2 to OR-10, the Murphi traces of both engine models, the head-list cases, the uncorrectable own-word cases, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) 1,305 passed, 0 failed on commit 5d3d4e7; top-level CI selection 89 passed, 0 failed on commit 9931a0e |
-| 600 ns for a hit among 64 posted receives | met | worst 546.0 ns (head in lanes 0 to 3: 524.2, 546.0, 534.5, 539.7 ns), top-level `latency` test with a check of the head lane, commit 5d3d4e7 |
-| 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 545.6 to 570.2 ns after its first bit in all eight cases (63 and 62, 60 and 59, head in lanes 0 to 3), top-level `latency_pair`, commit 5d3d4e7; a third header behind the pair 798.9 to 843.6 ns (uncommitted testbench copy, older RTL, K3) |
-| Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), alternating 10.06, engine suite on commit 2b7b01a, unchanged on dc38985; 20,000-operation replays on commit 1e50cb3 (runs/rates.rst) |
+| 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met behind bursts or at the rated load with deep hits | worst 546.5 ns (head in lanes 0 to 3: 538.1, 540.9, 527.0, 546.5 ns), top-level `latency` test with a check of the head lane; at 15 million operations a second per engine with hits at positions 0 to 7, worst 511.9 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 7.98 million and hits wait up to 17.8 us (`latency_load`, K43); behind 17 missed headers one flit apart 1,047.9 ns (`latency_walk_waiting`, K4); all commit a913421 (runs/latency_release.rst) |
+| 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 538.1 to 570.8 ns after its first bit in all eight cases (63 and 62, 60 and 59, head in lanes 0 to 3), top-level `latency_pair`; a third header behind the pair 788.1 to 800.8 ns (`latency_triple`, K3); commit a913421 |
+| Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), alternating 10.06, engine suite on commit 2b7b01a, unchanged on dc38985; receives that post 4.01, posted hits alternating with them 4.52 within the window and 10.51 at position 32 (K43), eight sources at the eighth entry 26.03 (K19), commit a913421; 20,000-operation replays on commit 1e50cb3 (runs/rates.rst) |
 | core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3, sign-off settings (runs/full_pnr_signoff.rst); worst paths from the core reset register (2,819 sinks, split into copies from commit 9a2a087, not routed to the end) and through the serial bucket store and result logic, 12 cells, about 80% routing. Units alone at 120 MHz: posted store 127.57, 125.13 and 126.71 MHz (seeds 1 to 3, commit 2b7b01a, met; 93.31 MHz before), link core 162.42 MHz |
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52, 171.88, 172.56 and 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 175.28 to 187.20 MHz (K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 140.73, 141.90, 141.40 and 139.31 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the tx_clk path is the FIFO read that commit 3feabe1 restructures (the PHYs alone then reach 223.11 to 239.98 MHz), not yet routed in the full design |
@@ -90,10 +90,11 @@ main open items are listed here.
 |---|---|
 | Timing not met on the full device (K15) | the serial bucket store's decision path and the engine's result logic limit core_clk to 71.76 to 76.11 MHz on the netlist of 8d045d3; the RTL at 79 to 80% of the logic cells routes far more slowly (runs/full_pnr_signoff.rst) |
 | Receive rate (K2, K16, K19, K22, K24) | the serial bucket store makes every access one at a time, so the rate is not met |
-| Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the next sweep, 798.9 to 843.6 ns |
+| Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the next sweep, 788.1 to 800.8 ns |
 | Device fill (K1, K15, K41) | the 128-header waiting list and the posted scrub brought the design to 93% of the logic cells; four seeds placed at about 53 MHz estimated core_clk and did not finish routing (runs/full_pnr_fill93.rst); the lane store does not fit (115%) |
-| More than 16 missed headers behind one walking receive (K4, SR-5) | the 128-header waiting list is built (commit fe3faab); the top-level test latency_walk_waiting is listed with a figure from older RTL and has not been run on it |
-| Top-level latency tests latency_triple, latency_load (K3) | committed and listed; at the rated load the engines carried 6.70 million operations a second, because receives that post take 12.01 cycles (8.01 with the lane store) |
+| Posted hit behind missed headers (K4, SR-5) | the 128-header waiting list is built; the hit no longer waits for the walk, but P takes five cycles for each missed header, so 17 of them one flit apart delay it to 1,047.9 ns (359.5 ns four flit times apart) |
+| Posted-side throughput at the rated load (K43) | hits behind the posted window are searched one RAM row a cycle; with hits at positions 0 to 63 the engines carry 7.98 million operations a second against 15 and the hits wait behind full operation queues; within the window the load is carried and met |
+| Lane write queue never fills (K44) | the bucket side sends one command at a time, so a lane queues at most one write and the full-queue path is not exercised |
 | Scrubber only in the posted store (K29); a kept header lost only with a second bad handle word in its bank (K30) | not built; found by reading |
 | Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds, but the global spine skew is not covered; the QSPI registers are now in the I/O cells and within budget alone, but the whole design has not been routed with them |
 | Nothing tried on a board (K11) | out of scope |
