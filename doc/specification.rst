@@ -2063,7 +2063,10 @@ bucket side).
        at least one cycle after that answer. A removal that the count shows
        late only sends a receive through the walk. Headers after the receive
        are offered it by the claim scan, as for any append. The rule is not
-       in the engine model and is covered by the engine cases.
+       in the engine model. The engine cases catch a copy that appends every
+       receive without the walk, but a copy that registers the count twice
+       passed five of them (lane store), so no case reaches the cycle that
+       this margin protects.
 
 Modes, drain and re-arm
 -----------------------

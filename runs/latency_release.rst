@@ -27,6 +27,14 @@ operation with both stores and left the lists of misses.
    104 passed, 0 failed                    (serial store, commit a913421)
    110 passed, 0 failed                    (lane store, commit cd5c412)
 
+Two altered copies of engine.v were built with the lane store and run on
+engine_receive_then_header, engine_stale_successor, engine_rate_alternating,
+engine_hl_insert_receive and a random run of 600 operations. The copy that
+appends every receive without the walk failed all five (6 passed, 16 failed
+in the first). The copy that registers the live count twice, one cycle later
+than the rule allows, passed all five, so the one-cycle margin rests on the
+argument of rule E20 and not on a test.
+
 2. Latency tests
 ================
 
