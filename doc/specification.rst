@@ -2059,14 +2059,14 @@ bucket side).
        has then retired, so it is stored, matched or claimed, and a header
        still waiting or being inserted ahead of it would hold the receive
        behind it in B. Both stores count an insert no later than the cycle
-       of its answer, and ``engine`` registers the zero count, which it reads
-       at least one cycle after that answer. A removal that the count shows
-       late only sends a receive through the walk. Headers after the receive
-       are offered it by the claim scan, as for any append. The rule is not
-       in the engine model. The engine cases catch a copy that appends every
-       receive without the walk, but a copy that registers the count twice
-       passed five of them (lane store), so no case reaches the cycle that
-       this margin protects.
+       of its answer, and ``engine`` registers the zero count. B pops the
+       waiting list in the answer cycle and takes no operation in the cycle
+       after it, so the count is read two cycles or more after the answer. A
+       removal that the count shows late only sends a receive through the
+       walk. Headers after the receive are offered it by the claim scan, as
+       for any append. The rule is not in the engine model. The engine cases
+       catch a copy that appends every receive without the walk. A copy that
+       registers the count twice passes them, as the margin above predicts.
 
 Modes, drain and re-arm
 -----------------------

@@ -31,9 +31,11 @@ Two altered copies of engine.v were built with the lane store and run on
 engine_receive_then_header, engine_stale_successor, engine_rate_alternating,
 engine_hl_insert_receive and a random run of 600 operations. The copy that
 appends every receive without the walk failed all five (6 passed, 16 failed
-in the first). The copy that registers the live count twice, one cycle later
-than the rule allows, passed all five, so the one-cycle margin rests on the
-argument of rule E20 and not on a test.
+in the first). The copy that registers the live count twice passed all
+five. It is equivalent: after an insert's answer the bucket side pops the
+waiting list and takes no operation in the next cycle (``wait_pop``), so the
+count is read at least two cycles after the answer, and a second register
+still shows the insert.
 
 2. Latency tests
 ================
