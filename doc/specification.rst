@@ -2542,9 +2542,9 @@ cause. P takes five cycles for each header that misses, from one search
 start to the next, because a miss is decided from registered state (Posted
 search pipeline) and pushed into the waiting list in the third cycle of the
 search state. Missed headers that arrive 1.5 cycles apart therefore build up
-about 3.5 cycles of work each. Copies of engine_wait_long_walk.txt with the operations 1, 2, 3,
-4 and 6 cycles apart gave the hit 79, 61, 44, 27 and 10 cycles, which is 10
-cycles plus 17 for every cycle of spacing below five.
+about 3.5 cycles of work each. Copies of engine_wait_long_walk.txt with the
+operations 1, 2, 3, 4 and 6 cycles apart gave the hit 79, 61, 44, 27 and 10
+cycles, which is 10 cycles plus 17 for every cycle of spacing below five.
 
 Latency at the rated load
 -------------------------
@@ -3119,7 +3119,7 @@ reused.
        armed flip.
      - Closed. Initialisation writes neither take nor clear an armed flip
        from commit cceef2b on. The test passes in the full top-level list
-       (88 passed, 0 failed, RTL of commit a913421).
+       (88 passed, 0 failed, RTL of commit a913421, run of commit 01ff098).
    * - K33
      - The QSPI pin paths exceeded the allocation of the interface budget on
        every routed seed of commit 8d045d3: 2.02 to 2.23 ns from the pins to
@@ -3192,10 +3192,12 @@ reused.
        7.98 million operations a second against 15 offered, the operation
        queues fill, and the hits leave 15.3 us after their first bit on
        average and 17.8 us at worst, against 600 ns (RTL of commit a913421).
-     - P cannot keep up with deep hits. Each header that hits behind the
-       window takes its search of up to 16 rows and later a shift of the
-       rows ahead of the hit, both on the read port of the posted lanes, so
-       a receive and a header take about 22.6 cycles together against 12.
+     - P cannot keep up with deep hits. A header that hits behind the window
+       searches the RAM rows one a cycle, and the engine cases of posted
+       hits between appends take one cycle more per header for each row
+       (4.52 cycles per operation within the window, 10.51 at position 32,
+       14.38 at 63). With hits spread over 64 positions a receive and a
+       header take about 22.6 cycles together against 12.
        The requirements hold the rate only for matches within the first
        eight entries, and deeper matches slow the link through credits, but
        once the 128-entry operation queue is full every hit waits behind it.
