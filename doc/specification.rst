@@ -1325,7 +1325,12 @@ FIFO, the issue stage and five pipeline stages, of which four serve only the
 replay word's read and check. A new result takes the place of the idle flit
 in the last stage, or of an empty last stage in a cycle that may issue, when
 no data or replay flit lies behind it, and then reaches the FIFO in 2 cycles.
-That flit keeps its place in the count below, and its CRC is the idle flit's
+The takeover waits until the FIFO holds two flits (a registered check of its
+level). In the first cycles after the FIFO leaves reset a takeover would
+reach the gearbox four stages ahead of the idle flits issued behind it, and
+the gearbox would send two fillers before they arrived, which the top-level
+test reset_tx showed once results came faster (commit a913421). That flit
+keeps its place in the count below, and its CRC is the idle flit's
 CRC corrected by the CRC of the change in kind and payload. An idle flit is issued
 whenever the count (FIFO level plus the flits in the pipeline) is below
 ``TX_FILL``, so a new result queues behind the flits issued before it. The

@@ -363,17 +363,24 @@ module link_core #(
     reg        p1_valid, p2_valid, p3_valid, p4_valid, p5_valid;
     reg  [2:0] p1_kind, p2_kind, p3_kind, p4_kind;
     reg        fifo_room;
+    reg        fifo_primed;
     localparam [5:0] FILL = TX_FILL;
 
     wire [5:0] in_flight = {5'd0, p1_valid} + {5'd0, p2_valid} + {5'd0, p3_valid} +
                            {5'd0, p4_valid} + {5'd0, p5_valid && tx_flit_ready};
     wire       issue     = !tx_fifo_busy && fifo_room;
 
+    // A takeover right after the FIFO leaves reset would reach the gearbox
+    // four stages ahead of the flits issued behind it, and the gearbox would
+    // then run dry for two slots. It waits until the FIFO holds two flits.
     always @(posedge clk) begin
-        if (rst)
-            fifo_room <= 1'b0;
-        else
-            fifo_room <= ({1'b0, tx_fifo_level} + in_flight + 6'd1 < FILL);
+        if (rst) begin
+            fifo_room   <= 1'b0;
+            fifo_primed <= 1'b0;
+        end else begin
+            fifo_room   <= ({1'b0, tx_fifo_level} + in_flight + 6'd1 < FILL);
+            fifo_primed <= !tx_fifo_busy && (tx_fifo_level >= 5'd2);
+        end
     end
 
     wire       replaying = (send_ptr != next_new);
@@ -390,7 +397,7 @@ module link_core #(
                              (p3_kind == TX_NEW || p3_kind == TX_REPLAY);
     wire       slot_free   = (p4_kind == TX_IDLE) && (p4_valid || issue);
     wire       takeover    = active && !replaying && merge_valid && may_send_new && !tx_fifo_busy &&
-                             slot_free && !data_behind;
+                             fifo_primed && slot_free && !data_behind;
     wire       takes_issue = takeover && !p4_valid;
 
     reg  [2:0] issue_kind;
