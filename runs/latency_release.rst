@@ -118,5 +118,37 @@ figures above.
 The top-level tests of section 2 ran with Verilator only, not in Icarus, and
 the load tests with one seed. The engine cases at fixed positions other
 than 7 and 32 and the half-load run were made with uncommitted copies and
-are not part of any list. The full top-level list was started on commit
-01ff098, and its result is given in section 4 if it finished.
+are not part of any list.
+
+4. Full top-level list and the transmit underrun
+================================================
+
+The full list of ``tb/run_top_tests.sh`` on commit 01ff098 (RTL of a913421)
+gave 1,319 passed and 2 failed besides the three listed misses. Both failures
+were in ``reset_tx``, which passed on the RTL before rule E20 (commit
+aa72fe5, seeds 1 to 5) and failed on every seed after it:
+
+::
+
+   FAIL at 26804 ns: transmit underrun, no flit ready for the gearbox
+   FAIL at 26818 ns: transmit underrun, no flit ready for the gearbox
+   underrun check: 3083 flits, 2 underruns
+
+A trace of the link core and the transmit PHY around the tx reset showed the
+cause. A result was waiting when the transmit FIFO left reset at 26,732 ns,
+and it took over the empty last stage in the first cycle. It reached the
+FIFO four stages ahead of the idle flits issued with it, the gearbox started
+on it at 26,784 ns, and the next flits were still in the pipeline at the two
+following slots, so two fillers were sent. Before E20 no result happened to
+wait at that moment. From commit b0e8c78 on, a takeover waits until the FIFO
+holds two flits, a registered check of its level, which the level meets in
+steady operation (five or six flits in the trace).
+
+With that change the full list gave 1,319 passed and 0 failed besides the
+three listed misses (``latency_triple``, ``latency_walk_waiting``,
+``latency_load``), ``reset_tx`` 14 passed with 0 underruns, and every
+latency figure of section 2 unchanged to 0.1 ns. The unit testbenches
+tb_link_core and tb_tx_fill pass, and the whole unit list gives 6 passed
+plus the listed tb_bucket_lane. The top-level CI selection, the Icarus
+four-state run and the engine suites were not run again after this change,
+which touches only the link core.

@@ -66,7 +66,7 @@ The synthesized RTL last changed in commit a913421 (a receive is posted without 
 |---|---|---|
 | Fits the device | met with the serial bucket store, but too full to route | 59,942 LUT4, 41,354 FF, 184 of 208 DP16KD, 77,878 logic cells (93%) in nextpnr's packing with the 128-header waiting list and the posted scrub, `make synth pack`, commit 7c118e3 (67,612, 80%, before them on commit 0f44e40); with the lane store (`BUCKET_STORE` 1) 96,383 LUT4 (115%), commit fa57f69 (K41) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
-| Matching order against the linear-list model | met in the runs made | engine suite on commit dc38985: 82 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, overlap_horizon and OR-2 to OR-10, the Murphi traces of both engine models, the head-list cases, the uncorrectable own-word cases, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) 1,305 passed, 0 failed on commit 5d3d4e7; top-level CI selection 89 passed, 0 failed on commit 9931a0e |
+| Matching order against the linear-list model | met in the runs made | engine suite on commit dc38985: 82 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, overlap_horizon and OR-2 to OR-10, the Murphi traces of both engine models, the head-list cases, the uncorrectable own-word cases, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 25 tests) 1,319 passed, 0 failed plus the three listed latency misses on commit b0e8c78 (runs/latency_release.rst); engine suite 105 passed (serial store) and 111 passed (lane store) plus the listed misses on the RTL of commit a913421; top-level CI selection 89 passed, 0 failed on commit 9931a0e |
 | 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met behind bursts or at the rated load with deep hits | worst 546.5 ns (head in lanes 0 to 3: 538.1, 540.9, 527.0, 546.5 ns), top-level `latency` test with a check of the head lane; at 15 million operations a second per engine with hits at positions 0 to 7, worst 511.9 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 7.98 million and hits wait up to 17.8 us (`latency_load`, K43); behind 17 missed headers one flit apart 1,047.9 ns (`latency_walk_waiting`, K4); all commit a913421 (runs/latency_release.rst) |
 | 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 538.1 to 570.8 ns after its first bit in all eight cases (63 and 62, 60 and 59, head in lanes 0 to 3), top-level `latency_pair`; a third header behind the pair 788.1 to 800.8 ns (`latency_triple`, K3); commit a913421 |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), alternating 10.06, engine suite on commit 2b7b01a, unchanged on dc38985; receives that post 4.01, posted hits alternating with them 4.52 within the window and 10.51 at position 32 (K43), eight sources at the eighth entry 26.03 (K19), commit a913421; 20,000-operation replays on commit 1e50cb3 (runs/rates.rst) |
