@@ -60,7 +60,7 @@ flow/check_timing.py judge (specification, Hold and crossing analysis).
 ## Status
 
 Figures name the commit and run that made them. Runs outside CI are recorded in runs/.
-The synthesized RTL last changed in commit a913421 (a receive is posted without a walk while the bucket store holds no header, one flip-flop more, not synthesized since); before that in commit 7c118e3 (128-header waiting list, posted scrub); before that in commit cafb75d (a new result takes the place of an idle flit in the link core's last transmit stage; a receive that meets an uncorrectable word of its own header keeps that header for the drain). Three faster bucket stores (overlapped lanes, batched passes and head lists) were built, measured and removed, because none of them fits the device (specification, Choice of bucket store).
+The synthesized RTL last changed in commit b0e8c78 (a result takes over the last transmit stage only once the transmit FIFO holds two flits) and a913421 (a receive is posted without a walk while the bucket store holds no header), two flip-flops more, not synthesized since; before that in commit 7c118e3 (128-header waiting list, posted scrub); before that in commit cafb75d (a new result takes the place of an idle flit in the link core's last transmit stage; a receive that meets an uncorrectable word of its own header keeps that header for the drain). Three faster bucket stores (overlapped lanes, batched passes and head lists) were built, measured and removed, because none of them fits the device (specification, Choice of bucket store).
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
