@@ -149,6 +149,8 @@ three listed misses (``latency_triple``, ``latency_walk_waiting``,
 ``latency_load``), ``reset_tx`` 14 passed with 0 underruns, and every
 latency figure of section 2 unchanged to 0.1 ns. The unit testbenches
 tb_link_core and tb_tx_fill pass, and the whole unit list gives 6 passed
-plus the listed tb_bucket_lane. The top-level CI selection, the Icarus
-four-state run and the engine suites were not run again after this change,
-which touches only the link core.
+plus the listed tb_bucket_lane. On the same RTL the top-level CI selection
+(``tb/run_top_tests.sh ci``) gave 89 passed and 0 failed, and the Icarus
+four-state run 24 passed and 0 failed. The engine suites were not run again
+after this change, which touches only the link core, and the design was not
+synthesized or placed with it.
