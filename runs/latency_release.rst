@@ -26,6 +26,8 @@ operation with both stores and left the lists of misses.
    PASS engine_rate_posted_receive (verilator): 11 passed, 0 failed; rate segment 600 ops in 2408 cycles, 4.01 cycles per operation
    104 passed, 0 failed                    (serial store, commit a913421)
    110 passed, 0 failed                    (lane store, commit cd5c412)
+   105 passed, 0 failed                    (serial store, commit 01ff098, RTL of a913421)
+   111 passed, 0 failed                    (lane store, commit 01ff098, RTL of a913421)
 
 Two altered copies of engine.v were built with the lane store and run on
 engine_receive_then_header, engine_stale_successor, engine_rate_alternating,
@@ -52,8 +54,8 @@ Test and figure                             Earlier          Commit a913421     
 ==========================================  ===============  ===================  ===========
 ``latency``, worst of four head lanes       546.0            546.5                pass
 ``latency_pair``, worst later header        570.2            570.8                pass
-``latency_triple``, third header            777.4 to 843.6   788.1 to 800.8       listed, K3
-``latency_walk_waiting``, 4 flits apart     not run          359.5                pass
+``latency_triple``, third header            777.4 to 820.7   788.1 to 800.8       listed, K3
+``latency_walk_waiting``, 4 flits apart     not run          359.5                within 600
 ``latency_walk_waiting``, 1 flit apart      about 6,200      1,047.9              listed, K4
 ``latency_load``, carried per engine        6.70 M/s         7.98 M/s             listed, K43
 ``latency_load``, worst hit                 21,500           17,789.3             listed, K43
