@@ -141,8 +141,10 @@ module engine #(
     reg  [95:0] read_2_word;
 
     // The word is checked after its register, not before, because the block
-    // RAM output delay and the decoder do not fit one cycle together. Both
-    // readers write the corrected word into a small RAM, so no cycle is added.
+    // RAM output delay and the decoder do not fit one cycle together. The
+    // corrected word is registered again before either side takes it, because
+    // the decoder and the fetch decisions behind it do not fit one cycle at
+    // 120 MHz.
     wire [87:0] read_2_data;
     wire        read_2_single, read_2_double;
     ecc_secded_dec #(.DW(88), .CW(8)) u_queue_dec (
@@ -153,12 +155,19 @@ module engine #(
         .double    (read_2_double)
     );
 
+    // corrected stage
+    reg         read_3_valid, read_3_bucket;
+    reg  [6:0]  read_3_slot;
+    reg  [87:0] read_3_data;
+    reg         read_3_single, read_3_double;
+
     always @(posedge clk) begin
         if (rst) begin
             write_ptr    <= 8'd0;
             started      <= 1'b0;
             read_1_valid <= 1'b0;
             read_2_valid <= 1'b0;
+            read_3_valid <= 1'b0;
             queue_armed  <= 1'b0;
             queue_two    <= 1'b0;
             queue_group  <= 3'd0;
@@ -175,12 +184,18 @@ module engine #(
             end
             read_1_valid <= queue_re;
             read_2_valid <= read_1_valid;
+            read_3_valid <= read_2_valid;
         end
         read_1_bucket <= b_fetch_req;
         read_1_slot   <= queue_raddr;
         read_2_bucket <= read_1_bucket;
         read_2_slot   <= read_1_slot;
         read_2_word   <= queue_rdata;
+        read_3_bucket <= read_2_bucket;
+        read_3_slot   <= read_2_slot;
+        read_3_data   <= read_2_data;
+        read_3_single <= read_2_single;
+        read_3_double <= read_2_double;
     end
 
     // ---------------------------------------------------------------- bucket unit
@@ -325,10 +340,10 @@ module engine #(
         .fetch_req       (p_fetch_req),
         .fetch_addr      (p_fetch_addr),
         .fetch_grant     (!b_fetch_req),
-        .fetch_valid     (read_2_valid && !read_2_bucket),
-        .fetch_slot      (read_2_slot),
-        .fetch_data      (read_2_data),
-        .fetch_double    (read_2_double),
+        .fetch_valid     (read_3_valid && !read_3_bucket),
+        .fetch_slot      (read_3_slot),
+        .fetch_data      (read_3_data),
+        .fetch_double    (read_3_double),
         .mode            (mode_q),
         .bank_free       (bank_free),
         .stamp_room      (stamp_room),
@@ -393,6 +408,9 @@ module engine #(
     assign res_valid = (res_used != 5'd0);
     wire   res_pop   = res_valid && res_ready;
 
+    wire [4:0] res_used_more = res_used + 5'd1;
+    wire [4:0] res_used_less = res_used - 5'd1;
+
     always @(posedge clk) begin
         if (rst) begin
             res_wr     <= 5'd0;
@@ -410,7 +428,11 @@ module engine #(
                 res_wr <= res_wr + 5'd1;
             if (res_pop)
                 res_rd <= res_rd + 5'd1;
-            res_used <= res_used + {4'd0, res_push} - {4'd0, res_pop};
+            case ({res_push, res_pop})
+                2'b10:   res_used <= res_used_more;
+                2'b01:   res_used <= res_used_less;
+                default: ;
+            endcase
         end
     end
 
@@ -716,27 +738,32 @@ module engine #(
     // ---------------------------------------------------------------- bucket-side state
     reg [5:0]  b_fill_count;
     reg        b_take;
-    wire       b_returned = read_2_valid && read_2_bucket;
+    wire       b_returned = read_3_valid && read_3_bucket;
 
-    wire       fence_queue = read_2_valid && read_2_double;
-    wire       fence_any   = fence_b || fence_queue || posted_uncorrected || bucket_uncorrected ||
-                             fence_link;
+    wire       fence_queue = read_3_valid && read_3_double;
+    wire       fence_other = fence_queue || posted_uncorrected || bucket_uncorrected || fence_link;
+    wire       fence_any   = fence_b || fence_other;
+
+    // Both neighbours of the count are formed from the register, so that the
+    // retire decision only selects among them.
+    wire [5:0] b_count_less = b_count - 6'd1;
+    wire [5:0] b_count_more = b_count + 6'd1;
 
     always @(*) begin
-        b_fill_count = b_count;
-        if (retire)
-            b_fill_count = b_fill_count - 6'd1;
-        b_take = b_returned && (read_2_slot == b_fill_ptr[6:0]);
-        if (b_take)
-            b_fill_count = b_fill_count + 6'd1;
+        b_take = b_returned && (read_3_slot == b_fill_ptr[6:0]);
+        case ({retire, b_take})
+            2'b10:   b_fill_count = b_count_less;
+            2'b01:   b_fill_count = b_count_more;
+            default: b_fill_count = b_count;
+        endcase
     end
 
     // fetched operations at their queue index modulo the fetch depth
     ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched (
         .clk   (clk),
         .we    (b_take),
-        .waddr (read_2_slot[FETCH_BITS-1:0]),
-        .wdata ({read_2_double, read_2_data}),
+        .waddr (read_3_slot[FETCH_BITS-1:0]),
+        .wdata ({read_3_double, read_3_data}),
         .raddr (retire_ptr[FETCH_BITS-1:0]),
         .rdata ({b_bad_0, b_op_0})
     );
@@ -755,13 +782,15 @@ module engine #(
     ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched_next (
         .clk   (clk),
         .we    (b_take),
-        .waddr (read_2_slot[FETCH_BITS-1:0]),
-        .wdata ({read_2_double, read_2_data}),
+        .waddr (read_3_slot[FETCH_BITS-1:0]),
+        .wdata ({read_3_double, read_3_data}),
         .raddr (next_ptr[FETCH_BITS-1:0]),
         .rdata ({next_bad, next_op})
     );
 
-    wire next_ready = (b_count >= 6'd2) && res_room_3 && matching && !fence_any && !wait_pop &&
+    // fence_b is never set in an answer that takes the fast path, so only the
+    // other fence sources are checked here.
+    wire next_ready = (b_count >= 6'd2) && res_room_3 && matching && !fence_other && !wait_pop &&
                       !next_bad && next_visited;
     assign fast_op      = next_op[83:0];
     assign fast_receive = next_ready && (next_op[87:84] == OP_RECEIVE);
@@ -834,8 +863,8 @@ module engine #(
     reg        depth_out_valid;
     reg  [7:0] depth_out;
 
-    wire       queue_corrected   = b_take && read_2_single;
-    wire       queue_uncorrected = b_take && read_2_double;
+    wire       queue_corrected   = b_take && read_3_single;
+    wire       queue_uncorrected = b_take && read_3_double;
     wire [2:0] corrected_new     = {2'd0, queue_corrected} + {2'd0, posted_corrected} +
                                    {2'd0, bucket_corrected};
     wire [2:0] uncorrected_new   = {2'd0, queue_uncorrected} + {2'd0, posted_uncorrected} +
