@@ -382,8 +382,7 @@ module engine #(
     // the retire decision
     reg  [4:0]   res_wr, res_rd;
     reg  [4:0]   res_used;
-    wire         res_room_2 = (res_used <= 5'd14);
-    wire         res_room_3 = (res_used <= 5'd13);
+    reg          res_room_2, res_room_3;
     reg          b_push;
     reg  [106:0] b_result;
 
@@ -416,6 +415,8 @@ module engine #(
             res_wr     <= 5'd0;
             res_rd     <= 5'd0;
             res_used   <= 5'd0;
+            res_room_2 <= 1'b1;
+            res_room_3 <= 1'b1;
             skid_valid <= 1'b0;
         end else begin
             if (skid_push)
@@ -429,8 +430,16 @@ module engine #(
             if (res_pop)
                 res_rd <= res_rd + 5'd1;
             case ({res_push, res_pop})
-                2'b10:   res_used <= res_used_more;
-                2'b01:   res_used <= res_used_less;
+                2'b10: begin
+                    res_used   <= res_used_more;
+                    res_room_2 <= res_used <= 5'd13;
+                    res_room_3 <= res_used <= 5'd12;
+                end
+                2'b01: begin
+                    res_used   <= res_used_less;
+                    res_room_2 <= res_used <= 5'd15;
+                    res_room_3 <= res_used <= 5'd14;
+                end
                 default: ;
             endcase
         end
@@ -460,7 +469,7 @@ module engine #(
     wire [7:0]  visit_lead = visit_ptr - retire_ptr;
     wire        visited    = (visit_lead != 8'd0) && (visit_lead <= 8'd128);
     wire        at_head  = wait_valid && (wait_index == retire_ptr);
-    wire        b_go     = (b_count != 6'd0) && res_room_2 && (!matching || visited) &&
+    wire        b_go     = b_filled_1 && res_room_2 && (!matching || visited) &&
                            !wait_pop;
 
     // result word from operation fields
@@ -748,6 +757,7 @@ module engine #(
     // retire decision only selects among them.
     wire [5:0] b_count_less = b_count - 6'd1;
     wire [5:0] b_count_more = b_count + 6'd1;
+    reg        b_filled_1, b_filled_2;
 
     always @(*) begin
         b_take = b_returned && (read_3_slot == b_fill_ptr[6:0]);
@@ -758,39 +768,57 @@ module engine #(
         endcase
     end
 
-    // fetched operations at their queue index modulo the fetch depth
+    // ---------------------------------------------------------------- fetched operations
+    // Fetched operations sit at their queue index modulo the fetch depth. The
+    // head and the operation behind it are kept in registers that follow the
+    // slots at retire_ptr and next_ptr, so the decisions never wait on a RAM
+    // read. A retirement moves the second word to the head and reads the one
+    // after it, and a fill of a followed slot is taken as it is written.
+    wire [88:0] fill_word = {read_3_double, read_3_data};
+    wire [1:0]  fill_slot = read_3_slot[FETCH_BITS-1:0];
+    reg  [7:0]  next_ptr;
+    wire [1:0]  third_slot = retire_ptr[FETCH_BITS-1:0] + 2'd2;
+    wire [88:0] third_word;
+    reg  [88:0] head_word;
+    reg  [88:0] second_word;
+
     ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched (
         .clk   (clk),
         .we    (b_take),
-        .waddr (read_3_slot[FETCH_BITS-1:0]),
-        .wdata ({read_3_double, read_3_data}),
-        .raddr (retire_ptr[FETCH_BITS-1:0]),
-        .rdata ({b_bad_0, b_op_0})
+        .waddr (fill_slot),
+        .wdata (fill_word),
+        .raddr (third_slot),
+        .rdata (third_word)
     );
+
+    always @(posedge clk) begin
+        if (retire) begin
+            head_word   <= (b_take && fill_slot == next_ptr[1:0]) ? fill_word : second_word;
+            second_word <= (b_take && fill_slot == third_slot) ? fill_word : third_word;
+        end else begin
+            if (b_take && fill_slot == retire_ptr[1:0])
+                head_word <= fill_word;
+            if (b_take && fill_slot == next_ptr[1:0])
+                second_word <= fill_word;
+        end
+    end
+
+    assign b_bad_0 = head_word[88];
+    assign b_op_0  = head_word[87:0];
 
     // ---------------------------------------------------------------- next command in the answer cycle
-    // An answer that retires its operation also sends the next one, which a
-    // second read port of the fetched copy gives. Only the cases that B_RUN
-    // would send at once are taken.
+    // An answer that retires its operation also sends the next one, which the
+    // second word gives. Only the cases that B_RUN would send at once are
+    // taken.
     wire [83:0] issue_source = issue_next ? fast_op : b_op_0[83:0];
-    wire [7:0]  next_ptr     = retire_ptr + 8'd1;
     wire [7:0]  next_lead    = visit_ptr - next_ptr;
     wire        next_visited = (next_lead != 8'd0) && (next_lead <= 8'd128);
-    wire        next_bad;
-    wire [87:0] next_op;
-
-    ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched_next (
-        .clk   (clk),
-        .we    (b_take),
-        .waddr (read_3_slot[FETCH_BITS-1:0]),
-        .wdata ({read_3_double, read_3_data}),
-        .raddr (next_ptr[FETCH_BITS-1:0]),
-        .rdata ({next_bad, next_op})
-    );
+    wire        next_bad     = second_word[88];
+    wire [87:0] next_op      = second_word[87:0];
 
     // fence_b is never set in an answer that takes the fast path, so only the
     // other fence sources are checked here.
-    wire next_ready = (b_count >= 6'd2) && res_room_3 && matching && !fence_other && !wait_pop &&
+    wire next_ready = b_filled_2 && res_room_3 && matching && !fence_other && !wait_pop &&
                       !next_bad && next_visited;
     assign fast_op      = next_op[83:0];
     assign fast_receive = next_ready && (next_op[87:84] == OP_RECEIVE);
@@ -807,7 +835,10 @@ module engine #(
         if (rst) begin
             b_state       <= B_RUN;
             retire_ptr    <= 8'd0;
+            next_ptr      <= 8'd1;
             b_count       <= 6'd0;
+            b_filled_1    <= 1'b0;
+            b_filled_2    <= 1'b0;
             b_outstanding <= 3'd0;
             b_fill_ptr    <= 8'd0;
             b_fetch_ptr   <= 8'd0;
@@ -835,9 +866,22 @@ module engine #(
                 cmd_valid <= 1'b0;
             end
 
-            if (retire)
+            if (retire) begin
                 retire_ptr <= retire_ptr + 8'd1;
+                next_ptr   <= next_ptr + 8'd1;
+            end
             b_count <= b_fill_count;
+            case ({retire, b_take})
+                2'b10: begin
+                    b_filled_1 <= b_count >= 6'd2;
+                    b_filled_2 <= b_count >= 6'd3;
+                end
+                2'b01: begin
+                    b_filled_1 <= 1'b1;
+                    b_filled_2 <= b_count >= 6'd1;
+                end
+                default: ;
+            endcase
             b_outstanding <= b_outstanding + {2'd0, b_fetch_req} - {2'd0, b_returned};
             if (b_take)
                 b_fill_ptr <= b_fill_ptr + 8'd1;
@@ -915,6 +959,26 @@ module engine #(
 
     assign search_depth       = depth_out;
     assign search_depth_valid = depth_out_valid;
+
+`ifndef SYNTHESIS
+    // ---------------------------------------------------------------- register copies
+    // The count flags and the held head words stand in for the counts and the
+    // fetched copy, so any disagreement stops the simulation.
+    always @(posedge clk)
+        if (!rst) begin
+            if (b_filled_1 != (b_count != 6'd0) || b_filled_2 != (b_count >= 6'd2) ||
+                res_room_2 != (res_used <= 5'd14) || res_room_3 != (res_used <= 5'd13)) begin
+                $display("ERROR: engine count flags disagree with the counts");
+                $stop;
+            end
+            if ((b_filled_1 && head_word !== u_fetched.mem[retire_ptr[1:0]]) ||
+                (b_filled_2 && second_word !== u_fetched.mem[next_ptr[1:0]]) ||
+                next_ptr != retire_ptr + 8'd1) begin
+                $display("ERROR: engine held words disagree with the fetched copy");
+                $stop;
+            end
+        end
+`endif
 
     // ---------------------------------------------------------------- unused bits
     wire unused = &{1'b0, drain_entry[20]};
