@@ -303,6 +303,7 @@ module engine #(
     wire [87:0]  b_op_0;
     wire         b_bad_0;
     reg  [5:0]   b_count;
+    reg          b_filled_1, b_filled_2;
     reg  [2:0]   b_outstanding;
     wire [7:0]   visit_ptr;
     wire         hit_valid;
@@ -378,22 +379,30 @@ module engine #(
     );
 
     // ---------------------------------------------------------------- result queue
-    // the fill level is counted, not subtracted, to keep a carry chain out of
-    // the retire decision
+    // A bucket-side result is written in the cycle after its decision, from
+    // registers, so that the decision stays out of the queue's write data.
+    // res_used counts written and pending entries for the room checks, and
+    // res_filled only the written ones. The room flags are formed with the
+    // count, to keep a carry chain out of the retire decision.
     reg  [4:0]   res_wr, res_rd;
     reg  [4:0]   res_used;
+    reg  [4:0]   res_filled;
     reg          res_room_2, res_room_3;
     reg          b_push;
     reg  [106:0] b_result;
+    reg          b_push_q;
+    reg  [106:0] b_result_q;
 
-    // a posted hit is taken into a holding register first, so that hit_ready
-    // depends on flip-flops only
+    // A posted hit is taken into a holding register first, so that hit_ready
+    // depends on flip-flops only. It is written in any cycle without a pending
+    // bucket-side write, so in a tie it goes ahead of a result decided in the
+    // same cycle, which a posted hit may do.
     reg          skid_valid;
     reg  [106:0] skid_data;
     assign hit_ready = !skid_valid;
-    wire         skid_push = skid_valid && !b_push && res_room_3;
-    wire         res_push  = b_push || skid_push;
-    wire [106:0] res_word  = b_push ? b_result : skid_data;
+    wire         skid_push = skid_valid && !b_push_q && res_room_3;
+    wire         res_push  = b_push_q || skid_push;
+    wire [106:0] res_word  = b_push_q ? b_result_q : skid_data;
 
     ram_lut #(.WIDTH(107), .DEPTH(16), .ABITS(4)) u_results (
         .clk   (clk),
@@ -404,21 +413,27 @@ module engine #(
         .rdata (res_data)
     );
 
-    assign res_valid = (res_used != 5'd0);
+    assign res_valid = (res_filled != 5'd0);
     wire   res_pop   = res_valid && res_ready;
 
-    wire [4:0] res_used_more = res_used + 5'd1;
+    // reservation count neighbours
     wire [4:0] res_used_less = res_used - 5'd1;
+    wire [4:0] res_used_more = res_used + 5'd1;
+    wire [4:0] res_used_two  = res_used + 5'd2;
 
     always @(posedge clk) begin
+        b_result_q <= b_result;
         if (rst) begin
             res_wr     <= 5'd0;
             res_rd     <= 5'd0;
             res_used   <= 5'd0;
+            res_filled <= 5'd0;
             res_room_2 <= 1'b1;
             res_room_3 <= 1'b1;
             skid_valid <= 1'b0;
+            b_push_q   <= 1'b0;
         end else begin
+            b_push_q <= b_push;
             if (skid_push)
                 skid_valid <= 1'b0;
             if (hit_valid && hit_ready) begin
@@ -429,16 +444,23 @@ module engine #(
                 res_wr <= res_wr + 5'd1;
             if (res_pop)
                 res_rd <= res_rd + 5'd1;
-            case ({res_push, res_pop})
-                2'b10: begin
+            res_filled <= res_filled + {4'd0, res_push} - {4'd0, res_pop};
+
+            case ({b_push, skid_push, res_pop})
+                3'b001: begin
+                    res_used   <= res_used_less;
+                    res_room_2 <= res_used <= 5'd15;
+                    res_room_3 <= res_used <= 5'd14;
+                end
+                3'b010, 3'b100, 3'b111: begin
                     res_used   <= res_used_more;
                     res_room_2 <= res_used <= 5'd13;
                     res_room_3 <= res_used <= 5'd12;
                 end
-                2'b01: begin
-                    res_used   <= res_used_less;
-                    res_room_2 <= res_used <= 5'd15;
-                    res_room_3 <= res_used <= 5'd14;
+                3'b110: begin
+                    res_used   <= res_used_two;
+                    res_room_2 <= res_used <= 5'd12;
+                    res_room_3 <= res_used <= 5'd11;
                 end
                 default: ;
             endcase
@@ -757,7 +779,6 @@ module engine #(
     // retire decision only selects among them.
     wire [5:0] b_count_less = b_count - 6'd1;
     wire [5:0] b_count_more = b_count + 6'd1;
-    reg        b_filled_1, b_filled_2;
 
     always @(*) begin
         b_take = b_returned && (read_3_slot == b_fill_ptr[6:0]);
@@ -969,6 +990,11 @@ module engine #(
             if (b_filled_1 != (b_count != 6'd0) || b_filled_2 != (b_count >= 6'd2) ||
                 res_room_2 != (res_used <= 5'd14) || res_room_3 != (res_used <= 5'd13)) begin
                 $display("ERROR: engine count flags disagree with the counts");
+                $stop;
+            end
+            if (res_used != res_filled + {4'd0, b_push_q} || res_used > 5'd16 ||
+                (res_push && res_filled == 5'd16)) begin
+                $display("ERROR: engine result queue overfilled");
                 $stop;
             end
             if ((b_filled_1 && head_word !== u_fetched.mem[retire_ptr[1:0]]) ||
