@@ -380,16 +380,16 @@ module engine #(
 
     // ---------------------------------------------------------------- result queue
     // A bucket-side result is written in the cycle after its decision, from
-    // registers, so that the decision stays out of the queue's write data.
-    // res_used counts written and pending entries for the room checks, and
-    // res_filled only the written ones. The room flags are formed with the
-    // count, to keep a carry chain out of the retire decision.
+    // registers, so that the decision stays out of the queue's write data and
+    // fill count. The room checks therefore ask for one entry more than the
+    // results that they admit, for the write still pending. The room flags are
+    // formed with the count, to keep a carry chain out of the retire decision.
     reg  [4:0]   res_wr, res_rd;
     reg  [4:0]   res_used;
-    reg  [4:0]   res_filled;
-    reg          res_room_2, res_room_3;
+    reg          res_room_3, res_room_4;
     reg          b_push;
     reg  [106:0] b_result;
+    reg  [102:0] b_body;
     reg          b_push_q;
     reg  [106:0] b_result_q;
 
@@ -400,7 +400,7 @@ module engine #(
     reg          skid_valid;
     reg  [106:0] skid_data;
     assign hit_ready = !skid_valid;
-    wire         skid_push = skid_valid && !b_push_q && res_room_3;
+    wire         skid_push = skid_valid && !b_push_q && res_room_4;
     wire         res_push  = b_push_q || skid_push;
     wire [106:0] res_word  = b_push_q ? b_result_q : skid_data;
 
@@ -413,23 +413,20 @@ module engine #(
         .rdata (res_data)
     );
 
-    assign res_valid = (res_filled != 5'd0);
+    assign res_valid = (res_used != 5'd0);
     wire   res_pop   = res_valid && res_ready;
 
-    // reservation count neighbours
-    wire [4:0] res_used_less = res_used - 5'd1;
     wire [4:0] res_used_more = res_used + 5'd1;
-    wire [4:0] res_used_two  = res_used + 5'd2;
+    wire [4:0] res_used_less = res_used - 5'd1;
 
     always @(posedge clk) begin
-        b_result_q <= b_result;
+        b_result_q <= {b_result[106:103], b_body};
         if (rst) begin
             res_wr     <= 5'd0;
             res_rd     <= 5'd0;
             res_used   <= 5'd0;
-            res_filled <= 5'd0;
-            res_room_2 <= 1'b1;
             res_room_3 <= 1'b1;
+            res_room_4 <= 1'b1;
             skid_valid <= 1'b0;
             b_push_q   <= 1'b0;
         end else begin
@@ -444,23 +441,16 @@ module engine #(
                 res_wr <= res_wr + 5'd1;
             if (res_pop)
                 res_rd <= res_rd + 5'd1;
-            res_filled <= res_filled + {4'd0, res_push} - {4'd0, res_pop};
-
-            case ({b_push, skid_push, res_pop})
-                3'b001: begin
-                    res_used   <= res_used_less;
-                    res_room_2 <= res_used <= 5'd15;
-                    res_room_3 <= res_used <= 5'd14;
-                end
-                3'b010, 3'b100, 3'b111: begin
+            case ({res_push, res_pop})
+                2'b10: begin
                     res_used   <= res_used_more;
-                    res_room_2 <= res_used <= 5'd13;
                     res_room_3 <= res_used <= 5'd12;
+                    res_room_4 <= res_used <= 5'd11;
                 end
-                3'b110: begin
-                    res_used   <= res_used_two;
-                    res_room_2 <= res_used <= 5'd12;
-                    res_room_3 <= res_used <= 5'd11;
+                2'b01: begin
+                    res_used   <= res_used_less;
+                    res_room_3 <= res_used <= 5'd14;
+                    res_room_4 <= res_used <= 5'd13;
                 end
                 default: ;
             endcase
@@ -491,7 +481,7 @@ module engine #(
     wire [7:0]  visit_lead = visit_ptr - retire_ptr;
     wire        visited    = (visit_lead != 8'd0) && (visit_lead <= 8'd128);
     wire        at_head  = wait_valid && (wait_index == retire_ptr);
-    wire        b_go     = b_filled_1 && res_room_2 && (!matching || visited) &&
+    wire        b_go     = b_filled_1 && res_room_3 && (!matching || visited) &&
                            !wait_pop;
 
     // result word from operation fields
@@ -699,7 +689,7 @@ module engine #(
                 end
             end
 
-            B_DRAIN_BUCKET: if (res_room_2) begin
+            B_DRAIN_BUCKET: if (res_room_3) begin
                 issue    = 1'b1;
                 issue_op = CMD_DRAIN;
                 b_next   = B_DRAIN_WAIT;
@@ -745,8 +735,35 @@ module engine #(
         endcase
     end
 
+    // ---------------------------------------------------------------- result body
+    // The fields of a bucket-side result follow from the state and the
+    // operation alone. Only the code waits for the decision, so the decision
+    // drives four of the result register's bits.
+    always @(*) begin
+        case (b_state)
+            B_MATCH_WAIT:
+                b_body = (rsp_status == 2'd0) ?
+                         {rsp_comm, rsp_src, rsp_tag, rsp_handle, b_op_0[19:0]} :
+                         {b_op_0[83:21], 20'd0, b_op_0[19:0]};
+            B_APPEND:
+                b_body = {b_op_0[83:21], 20'd0, b_op_0[19:0]};
+            B_CLAIM:
+                b_body = {append_header, b_op_0[19:0]};
+            B_DRAIN_POSTED:
+                b_body = {drain_entry[83:21], 20'd0, drain_entry[19:0]};
+            B_DRAIN_WAIT:
+                b_body = (rsp_status == 2'd1) ? {b_op_0[83:21], b_op_0[19:0], 20'd0} :
+                         {rsp_comm, rsp_src, rsp_tag, rsp_handle, 20'd0};
+            B_RUN:
+                b_body = (b_code == OP_RECEIVE) ? {b_op_0[83:21], 20'd0, b_op_0[19:0]} :
+                         {b_op_0[83:21], b_op_0[19:0], 20'd0};
+            default:
+                b_body = {b_op_0[83:21], b_op_0[19:0], 20'd0};
+        endcase
+    end
+
     assign append_valid = (b_state == B_APPEND);
-    assign drain_valid  = (b_state == B_DRAIN_POSTED) && res_room_2;
+    assign drain_valid  = (b_state == B_DRAIN_POSTED) && res_room_3;
 
     assign busy_drain = (b_state == B_DRAIN_POSTED) || (b_state == B_DRAIN_BUCKET) ||
                         (b_state == B_DRAIN_WAIT);
@@ -837,9 +854,19 @@ module engine #(
     wire        next_bad     = second_word[88];
     wire [87:0] next_op      = second_word[87:0];
 
+    // Command fields follow the state and the operation that it would send,
+    // and only cmd_valid waits for the decision. An issue never finds
+    // cmd_valid set (checked in simulation), so the fields load whenever it
+    // is clear.
+    wire        issue_answer    = (b_state == B_INSERT_WAIT) || (b_state == B_MATCH_WAIT);
+    wire [87:0] issue_operation = issue_answer ? next_op : b_op_0;
+    wire [1:0]  issue_kind      = (b_state == B_DRAIN_BUCKET) ? CMD_DRAIN :
+                                  (b_state == B_REARM_CHECK)  ? CMD_INIT :
+                                  (issue_operation[87:84] == OP_HEADER) ? CMD_INSERT : CMD_MATCH;
+
     // fence_b is never set in an answer that takes the fast path, so only the
     // other fence sources are checked here.
-    wire next_ready = b_filled_2 && res_room_3 && matching && !fence_other && !wait_pop &&
+    wire next_ready = b_filled_2 && res_room_4 && matching && !fence_other && !wait_pop &&
                       !next_bad && next_visited;
     assign fast_op      = next_op[83:0];
     assign fast_receive = next_ready && (next_op[87:84] == OP_RECEIVE);
@@ -875,17 +902,18 @@ module engine #(
             wait_pop       <= pop_now;
             release_posted <= release_now;
             posted_init    <= init_now;
-            if (issue) begin
-                cmd_valid   <= 1'b1;
-                cmd_op      <= issue_op;
-                cmd_comm    <= issue_source[83:68];
-                cmd_src     <= issue_source[67:52];
-                cmd_tag     <= issue_source[51:21];
-                cmd_any_tag <= !issue_waiting && issue_source[20];
-                cmd_handle  <= issue_source[19:0];
-            end else if (cmd_ready) begin
-                cmd_valid <= 1'b0;
+            if (!cmd_valid) begin
+                cmd_op      <= issue_kind;
+                cmd_comm    <= issue_operation[83:68];
+                cmd_src     <= issue_operation[67:52];
+                cmd_tag     <= issue_operation[51:21];
+                cmd_any_tag <= (issue_kind != CMD_INSERT) && issue_operation[20];
+                cmd_handle  <= issue_operation[19:0];
             end
+            if (issue)
+                cmd_valid <= 1'b1;
+            else if (cmd_ready)
+                cmd_valid <= 1'b0;
 
             if (retire) begin
                 retire_ptr <= retire_ptr + 8'd1;
@@ -988,12 +1016,20 @@ module engine #(
     always @(posedge clk)
         if (!rst) begin
             if (b_filled_1 != (b_count != 6'd0) || b_filled_2 != (b_count >= 6'd2) ||
-                res_room_2 != (res_used <= 5'd14) || res_room_3 != (res_used <= 5'd13)) begin
+                res_room_3 != (res_used <= 5'd13) || res_room_4 != (res_used <= 5'd12)) begin
                 $display("ERROR: engine count flags disagree with the counts");
                 $stop;
             end
-            if (res_used != res_filled + {4'd0, b_push_q} || res_used > 5'd16 ||
-                (res_push && res_filled == 5'd16)) begin
+            if (issue && (cmd_valid || issue_kind != issue_op || issue_operation[83:0] != issue_source ||
+                          issue_waiting != (issue_kind == CMD_INSERT))) begin
+                $display("ERROR: engine command fields disagree with the decision");
+                $stop;
+            end
+            if (b_push && b_result[102:0] != b_body) begin
+                $display("ERROR: engine result body disagrees with the decision");
+                $stop;
+            end
+            if (res_used > 5'd16 || (res_push && !res_pop && res_used == 5'd16)) begin
                 $display("ERROR: engine result queue overfilled");
                 $stop;
             end
