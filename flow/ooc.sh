@@ -21,7 +21,8 @@ SYNTH_TOP=$top SYNTH_OUT=$out SYNTH_SOURCES="$*" \
 # the pins and clocks it keeps, and it is placed as a whole design instead,
 # with its other ports on free pins. OOC_SEEDS places it on several seeds side
 # by side. The first seed writes into the unit's folder and the others into
-# seed<n>/ below it.
+# seed<n>/ below it. OOC_SDF=1 also writes the routed delays (routed.sdf) for
+# flow/path_groups.py.
 context=--out-of-context
 [ -n "${OOC_LPF:-}" ] && context="--lpf $OOC_LPF --lpf-allow-unconstrained"
 seeds=${OOC_SEEDS:-1}
@@ -34,10 +35,12 @@ for seed in $seeds; do
     dir=$out
     [ "$seed" = "$first" ] || dir=$out/seed$seed
     mkdir -p "$dir"
+    sdf=""
+    [ "${OOC_SDF:-0}" = 1 ] && sdf="--sdf $dir/routed.sdf"
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 $context \
         --json "$out/$top.json" --freq "$freq" \
         --placer static --seed "$seed" \
-        --report "$dir/report.json" \
+        --report "$dir/report.json" $sdf \
         --log "$dir/nextpnr.log" > "$dir/stdout.txt" 2>&1 &
     pids="$pids $!:$dir"
 done
