@@ -1744,6 +1744,16 @@ take a receive owed to an earlier header that was waiting, and let several
 walks and relinks of one bucket overlap, which needed forwarding of links,
 predecessor images and tail snapshots at commit.
 
+Both sides read the operation queue through its one read port. A read word
+is registered at the block RAM output and again after the SEC-DED corrector,
+so an operation reaches either side three cycles after its read is issued.
+The second register keeps the corrector out of the fetch decisions of both
+sides, with which it made a path of 12 LUT4 cells (runs/engine_ooc.rst). The bucket
+side keeps its head operation and the one behind it in registers, and writes
+each of its results into the 16-entry result queue in the cycle after the
+decision that made it. A posted hit waiting in the hit register is written in
+any cycle without such a pending write.
+
 The posted side (P, ``posted_unit``) visits operations in order, ahead of the
 bucket side.
 
@@ -2374,18 +2384,18 @@ Stage                                             Cycles  ns     Measured
 ================================================  ======  =====  ==========
 Flit arrival (10 bit times) and deserialize               30
 Align, frame, FIFO X1 to ``core_clk``                     60
-CRC, sequence check, dispatch, operation queue    4       45
+CRC, sequence check, dispatch, operation queue    5       56
 P visit and window compare                        2       22
 RAM rows (15)                                     15      167
 Read, check, compare and resolve pipeline         3       33
 Merge and flit build (last-stage takeover)        2       22
 FIFO X3 and the flits ahead, gearbox                      80
 Serialize (10 bit times) and output                       25
-Total                                                     484    546.0
+Total                                                     495    562.7
 ================================================  ======  =====  ==========
 
 The measured figure is the worst of the four head lanes in the top-level
-``latency`` test, 54.0 ns inside the limit and 62 ns above the allocated
+``latency`` test, 37.3 ns inside the limit and 68 ns above the allocated
 total (runs named below the table of measured latencies). Engine k serves head lane k. The array head
 moves one place each time the array loses an entry, by a refill of the
 window or by a shift. The test therefore posts k receives ahead of the 64
@@ -2395,8 +2405,8 @@ fails when the lane is not the one intended. Lane 0 reads one row fewer than
 lanes 1 to 3 and still measures highest, so the spread of the four figures
 comes mostly from link phase. A run of the same test without the head moves,
 which left every head in lane 0, gave figures within 0.1 ns of these, so the
-extra row did not show in the result time. The allocation leaves 116 ns. Of
-the allocated total, 262 ns is fixed path and the search takes S = 2 + R + 3
+extra row did not show in the result time. The allocation leaves 105 ns. Of
+the allocated total, 273 ns is fixed path and the search takes S = 2 + R + 3
 cycles for R RAM rows (S = 3 for a hit in the window).
 
 A new result does not queue behind the idle flits in the transmit pipeline.
@@ -2420,16 +2430,16 @@ and at least two cycles after the earlier one, because both results leave
 through one register. With arrival spacing D (at least one flit time,
 16.7 ns), its latency is
 
-   262 ns + max(S1 + 2, S2 + W) x 11.1 ns - D
+   273 ns + max(S1 + 2, S2 + W) x 11.1 ns - D
 
 where S1 and S2 are the two searches counted from the start of the sweep and
 W is the number of rows that had passed the compare before the later header
 joined. These rows are read again at the end of the first pass, which adds
 nothing while the first header's search is the longer one. Two headers one
 flit apart that hit positions 60 and 59 with the head in lane 0 give S1 =
-S2 = 19, so the later one leaves after 262 + 21 x 11.1 - 16.7 = 478 ns. For
+S2 = 19, so the later one leaves after 273 + 21 x 11.1 - 16.7 = 489 ns. For
 positions 63 and 62 with the head in lane 3, S1 = 20 and the later header
-leaves after 490 ns.
+leaves after 501 ns.
 
 A removal behind the window no longer delays a later search by its shift.
 The shift uses idle read cycles, and a search waits at most three cycles for
@@ -2438,8 +2448,14 @@ the shift reads already issued (Posted side and bucket side).
 The measured latencies by head lane are given in the following table. The
 single hit is the top-level ``latency`` test, and both pairs are the
 ``latency_pair`` test, which times the later header of each pair. Both tests
-ran on the RTL of commit 5d3d4e7 (the full top-level list, 1,305 passed and 0
-failed). The third of three headers one flit apart was measured with a copy
+ran on the RTL of commits 6ebc983 and a4fb305 with the same figures (95
+passed and 0 failed). The corrected-word register of the operation queue
+(Posted side and bucket side) costs one flit slot of 16.7 ns in most cases.
+On the RTL of commit aa72fe5, before it, the same tests gave 524.2, 546.0,
+534.5 and 539.7 ns for the single hit, 547.1, 559.7, 555.7 and 551.8 ns for
+the pair at 60 and 59 and 557.6, 570.2, 549.6 and 545.6 ns for the pair at
+63 and 62, the figures of commit 5d3d4e7. The third of three headers one
+flit apart was measured with a copy
 of the top-level testbench on the RTL of commit 3dfadfa before its last
 timing edits. That copy is not part of the repository, and the case was not
 run again.
@@ -2447,13 +2463,13 @@ run again.
 ================================================  =========  =========  =========  =========
 Case                                              Lane 0     Lane 1     Lane 2     Lane 3
 ================================================  =========  =========  =========  =========
-Single hit at 63                                  524.2      546.0      534.5      539.7
-Pair at 60 and 59, later header                   547.1      559.7      555.7      551.8
-Pair at 63 and 62, later header                   557.6      570.2      549.6      545.6
+Single hit at 63                                  540.9      562.7      551.2      556.4
+Pair at 60 and 59, later header                   563.9      559.9      556.0      568.7
+Pair at 63 and 62, later header                   574.3      587.0      566.4      562.5
 Three at 63, 62 and 61, third header              819.9      822.9      843.6      798.9
 ================================================  =========  =========  =========  =========
 
-Every pair meets the limit, the worst by 29.8 ns. Before the result took the
+Every pair meets the limit, the worst by 13.0 ns. Before the result took the
 place of an idle flit, the pairs measured 597.2, 593.3, 589.4 and 602.2 ns
 (60 and 59) and 590.9, 620.4, 599.8 and 596.0 ns (63 and 62) on the RTL of
 commit 2b7b01a, and 940.9 ns (60 and 59, lane 0) before headers could join a
@@ -2849,7 +2865,8 @@ reused.
        posted store leaves 798.9 to 843.6 ns after its first bit (hits at
        63, 62 and 61, head in lanes 0 to 3), against the limit of 600 ns.
        The back-to-back pairs of DR-11 and DR-17 meet the limit from commit
-       5d3d4e7 on (545.6 to 570.2 ns, ``latency_pair``).
+       5d3d4e7 on (545.6 to 570.2 ns, ``latency_pair``), and at commit
+       a4fb305, with one more queue register, 556.0 to 587.0 ns.
      - A sweep serves at most two headers, and the third waits for it. The
        three-header figures come from an uncommitted copy of the top-level
        testbench on older RTL (Latency), and no committed test covers three
@@ -3100,3 +3117,14 @@ reused.
        and the two have not yet been brought together. The engine suite,
        which checks results and order, passes with the lane store. Listed in
        tests/known_misses.tsv.
+   * - K43
+     - The match engine placed and routed alone at 120 MHz, a third above
+       ``core_clk``, reaches 95.92, 88.18 and 87.89 MHz on seeds 1 to 3 at
+       commit a4fb305 (85.08, 88.41 and 84.75 MHz at aa72fe5), with the
+       serial bucket store (runs/engine_ooc.rst).
+     - The worst paths run inside ``bucket_unit``, from its state register
+       through the settle decision, ``cmd_ready`` and ``accept`` to its own
+       enables and counters, 10 to 12 LUT4 and up to 11.4 ns. The paths
+       that start or end in ``engine.v`` reach 10.3 ns at most: the retire
+       decision into the fill flags, and the mode and bucket-side counts
+       into the posted side's own logic.

@@ -81,6 +81,8 @@ if [ "$mode" = short ]; then
     done
     runs+=("icarus gen_random +gen=random +ops=300 +stall=25 +gap=15 +seed=11")
     runs+=("verilator gen_random_fast +gen=random +ops=600 +stall=0 +gap=0 +seed=12")
+    # results held back 90% of the time, so the result queue runs full
+    runs+=("verilator gen_drain_stall +gen=drain +ops=400 +stall=90 +gap=0 +seed=5")
 fi
 
 # ---------------------------------------------------------------- reduced stamp width

@@ -67,10 +67,10 @@ The synthesized RTL last changed in commit 7c118e3 (128-header waiting list, pos
 | Fits the device | met with the serial bucket store, but too full to route | 59,942 LUT4, 41,354 FF, 184 of 208 DP16KD, 77,878 logic cells (93%) in nextpnr's packing with the 128-header waiting list and the posted scrub, `make synth pack`, commit 7c118e3 (67,612, 80%, before them on commit 0f44e40); with the lane store (`BUCKET_STORE` 1) 96,383 LUT4 (115%), commit fa57f69 (K41) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
 | Matching order against the linear-list model | met in the runs made | engine suite on commit dc38985: 82 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, overlap_horizon and OR-2 to OR-10, the Murphi traces of both engine models, the head-list cases, the uncorrectable own-word cases, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 21 tests) 1,305 passed, 0 failed on commit 5d3d4e7; top-level CI selection 89 passed, 0 failed on commit 9931a0e |
-| 600 ns for a hit among 64 posted receives | met | worst 546.0 ns (head in lanes 0 to 3: 524.2, 546.0, 534.5, 539.7 ns), top-level `latency` test with a check of the head lane, commit 5d3d4e7 |
-| 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 545.6 to 570.2 ns after its first bit in all eight cases (63 and 62, 60 and 59, head in lanes 0 to 3), top-level `latency_pair`, commit 5d3d4e7; a third header behind the pair 798.9 to 843.6 ns (uncommitted testbench copy, older RTL, K3) |
+| 600 ns for a hit among 64 posted receives | met | worst 562.7 ns (head in lanes 0 to 3: 540.9, 562.7, 551.2, 556.4 ns), top-level `latency` test with a check of the head lane, commit a4fb305 |
+| 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 556.0 to 587.0 ns after its first bit in all eight cases (63 and 62, 60 and 59, head in lanes 0 to 3), top-level `latency_pair`, commit a4fb305; a third header behind the pair 798.9 to 843.6 ns (uncommitted testbench copy, older RTL, K3) |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), alternating 10.06, engine suite on commit 2b7b01a, unchanged on dc38985; 20,000-operation replays on commit 1e50cb3 (runs/rates.rst) |
-| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3, sign-off settings (runs/full_pnr_signoff.rst); worst paths from the core reset register (2,819 sinks, split into copies from commit 9a2a087, not routed to the end) and through the serial bucket store and result logic, 12 cells, about 80% routing. Units alone at 120 MHz: posted store 127.57, 125.13 and 126.71 MHz (seeds 1 to 3, commit 2b7b01a, met; 93.31 MHz before), link core 162.42 MHz |
+| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3, sign-off settings (runs/full_pnr_signoff.rst); worst paths from the core reset register (2,819 sinks, split into copies from commit 9a2a087, not routed to the end) and through the serial bucket store and result logic, 12 cells, about 80% routing. Units alone at 120 MHz: posted store 127.57, 125.13 and 126.71 MHz (seeds 1 to 3, commit 2b7b01a, met; 93.31 MHz before), link core 162.42 MHz, match engine 95.92, 88.18 and 87.89 MHz (seeds 1 to 3, commit a4fb305, not met, K43, runs/engine_ooc.rst) |
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52, 171.88, 172.56 and 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 175.28 to 187.20 MHz (K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 140.73, 141.90, 141.40 and 139.31 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the tx_clk path is the FIFO read that commit 3feabe1 restructures (the PHYs alone then reach 223.11 to 239.98 MHz), not yet routed in the full design |
 | Whole design, four seeds with sign-off settings, hold and crossings checked | not met | `make seeds` settings on four seeds (runs/full_pnr_signoff.rst): the netlist of commit 8d045d3 routed on seeds 1 to 4 in 8,442 to 8,662 s and packed by ecppack; no seed meets core_clk and tx_clk; hold met on every seed (worst slack 0.347 ns, project analysis, K23); every crossing within its bound except X7 (fixed in commit 2a9b869, not routed) and the QSPI pins X12 (K33). The RTL of commit 60baa13 (run C, four seeds) and of commit 9a2a087 (run D, two seeds, core reset copies) at 80% of the logic cells did not finish routing: 11,346 to 18,082 arcs still queued after 14,654 to 15,137 s (runs/full_pnr_signoff.rst); no later RTL has been placed |
