@@ -156,7 +156,7 @@ a worst single hit of 562.7 ns (546.0 on aa72fe5) and a worst pair of
 ==========
 
 The whole design was not placed and routed with this engine. The short
-suite was run as a whole before ``gen_drain_stall`` was added (103 runs), and
-that run alone afterwards. The lane store (``BUCKET_STORE`` 1) was neither
+suite passes as a whole with ``gen_drain_stall`` on b1a1803 (104 runs, only
+the listed misses). The lane store (``BUCKET_STORE`` 1) was neither
 tested nor timed. The full top-level list was not run, only its CI selection
 and the two latency tests. The netlist smoke test and coverage were not run.
