@@ -141,8 +141,10 @@ module engine #(
     reg  [95:0] read_2_word;
 
     // The word is checked after its register, not before, because the block
-    // RAM output delay and the decoder do not fit one cycle together. Both
-    // readers write the corrected word into a small RAM, so no cycle is added.
+    // RAM output delay and the decoder do not fit one cycle together. The
+    // corrected word is registered again before either side takes it, because
+    // the decoder and the fetch decisions behind it do not fit one cycle at
+    // 120 MHz.
     wire [87:0] read_2_data;
     wire        read_2_single, read_2_double;
     ecc_secded_dec #(.DW(88), .CW(8)) u_queue_dec (
@@ -153,12 +155,19 @@ module engine #(
         .double    (read_2_double)
     );
 
+    // corrected stage
+    reg         read_3_valid, read_3_bucket;
+    reg  [6:0]  read_3_slot;
+    reg  [87:0] read_3_data;
+    reg         read_3_single, read_3_double;
+
     always @(posedge clk) begin
         if (rst) begin
             write_ptr    <= 8'd0;
             started      <= 1'b0;
             read_1_valid <= 1'b0;
             read_2_valid <= 1'b0;
+            read_3_valid <= 1'b0;
             queue_armed  <= 1'b0;
             queue_two    <= 1'b0;
             queue_group  <= 3'd0;
@@ -175,12 +184,18 @@ module engine #(
             end
             read_1_valid <= queue_re;
             read_2_valid <= read_1_valid;
+            read_3_valid <= read_2_valid;
         end
         read_1_bucket <= b_fetch_req;
         read_1_slot   <= queue_raddr;
         read_2_bucket <= read_1_bucket;
         read_2_slot   <= read_1_slot;
         read_2_word   <= queue_rdata;
+        read_3_bucket <= read_2_bucket;
+        read_3_slot   <= read_2_slot;
+        read_3_data   <= read_2_data;
+        read_3_single <= read_2_single;
+        read_3_double <= read_2_double;
     end
 
     // ---------------------------------------------------------------- bucket unit
@@ -288,6 +303,7 @@ module engine #(
     wire [87:0]  b_op_0;
     wire         b_bad_0;
     reg  [5:0]   b_count;
+    reg          b_filled_1, b_filled_2;
     reg  [2:0]   b_outstanding;
     wire [7:0]   visit_ptr;
     wire         hit_valid;
@@ -325,10 +341,10 @@ module engine #(
         .fetch_req       (p_fetch_req),
         .fetch_addr      (p_fetch_addr),
         .fetch_grant     (!b_fetch_req),
-        .fetch_valid     (read_2_valid && !read_2_bucket),
-        .fetch_slot      (read_2_slot),
-        .fetch_data      (read_2_data),
-        .fetch_double    (read_2_double),
+        .fetch_valid     (read_3_valid && !read_3_bucket),
+        .fetch_slot      (read_3_slot),
+        .fetch_data      (read_3_data),
+        .fetch_double    (read_3_double),
         .mode            (mode_q),
         .bank_free       (bank_free),
         .stamp_room      (stamp_room),
@@ -363,23 +379,30 @@ module engine #(
     );
 
     // ---------------------------------------------------------------- result queue
-    // the fill level is counted, not subtracted, to keep a carry chain out of
-    // the retire decision
+    // A bucket-side result is written in the cycle after its decision, from
+    // registers, so that the decision stays out of the queue's write data and
+    // fill count. The room checks therefore ask for one entry more than the
+    // results that they admit, for the write still pending. The room flags are
+    // formed with the count, to keep a carry chain out of the retire decision.
     reg  [4:0]   res_wr, res_rd;
     reg  [4:0]   res_used;
-    wire         res_room_2 = (res_used <= 5'd14);
-    wire         res_room_3 = (res_used <= 5'd13);
+    reg          res_room_3, res_room_4;
     reg          b_push;
     reg  [106:0] b_result;
+    reg  [102:0] b_body;
+    reg          b_push_q;
+    reg  [106:0] b_result_q;
 
-    // a posted hit is taken into a holding register first, so that hit_ready
-    // depends on flip-flops only
+    // A posted hit is taken into a holding register first, so that hit_ready
+    // depends on flip-flops only. It is written in any cycle without a pending
+    // bucket-side write, so in a tie it goes ahead of a result decided in the
+    // same cycle, which a posted hit may do.
     reg          skid_valid;
     reg  [106:0] skid_data;
     assign hit_ready = !skid_valid;
-    wire         skid_push = skid_valid && !b_push && res_room_3;
-    wire         res_push  = b_push || skid_push;
-    wire [106:0] res_word  = b_push ? b_result : skid_data;
+    wire         skid_push = skid_valid && !b_push_q && res_room_4;
+    wire         res_push  = b_push_q || skid_push;
+    wire [106:0] res_word  = b_push_q ? b_result_q : skid_data;
 
     ram_lut #(.WIDTH(107), .DEPTH(16), .ABITS(4)) u_results (
         .clk   (clk),
@@ -393,13 +416,21 @@ module engine #(
     assign res_valid = (res_used != 5'd0);
     wire   res_pop   = res_valid && res_ready;
 
+    wire [4:0] res_used_more = res_used + 5'd1;
+    wire [4:0] res_used_less = res_used - 5'd1;
+
     always @(posedge clk) begin
+        b_result_q <= {b_result[106:103], b_body};
         if (rst) begin
             res_wr     <= 5'd0;
             res_rd     <= 5'd0;
             res_used   <= 5'd0;
+            res_room_3 <= 1'b1;
+            res_room_4 <= 1'b1;
             skid_valid <= 1'b0;
+            b_push_q   <= 1'b0;
         end else begin
+            b_push_q <= b_push;
             if (skid_push)
                 skid_valid <= 1'b0;
             if (hit_valid && hit_ready) begin
@@ -410,7 +441,19 @@ module engine #(
                 res_wr <= res_wr + 5'd1;
             if (res_pop)
                 res_rd <= res_rd + 5'd1;
-            res_used <= res_used + {4'd0, res_push} - {4'd0, res_pop};
+            case ({res_push, res_pop})
+                2'b10: begin
+                    res_used   <= res_used_more;
+                    res_room_3 <= res_used <= 5'd12;
+                    res_room_4 <= res_used <= 5'd11;
+                end
+                2'b01: begin
+                    res_used   <= res_used_less;
+                    res_room_3 <= res_used <= 5'd14;
+                    res_room_4 <= res_used <= 5'd13;
+                end
+                default: ;
+            endcase
         end
     end
 
@@ -444,7 +487,7 @@ module engine #(
     // at least a cycle before the next operation reaches B_RUN. With no live
     // entry the walk can only miss, so the receive is appended without it.
     reg         store_empty;
-    wire        b_go     = (b_count != 6'd0) && res_room_2 && (!matching || visited) &&
+    wire        b_go     = b_filled_1 && res_room_3 && (!matching || visited) &&
                            !wait_pop;
 
     // result word from operation fields
@@ -654,7 +697,7 @@ module engine #(
                 end
             end
 
-            B_DRAIN_BUCKET: if (res_room_2) begin
+            B_DRAIN_BUCKET: if (res_room_3) begin
                 issue    = 1'b1;
                 issue_op = CMD_DRAIN;
                 b_next   = B_DRAIN_WAIT;
@@ -700,8 +743,35 @@ module engine #(
         endcase
     end
 
+    // ---------------------------------------------------------------- result body
+    // The fields of a bucket-side result follow from the state and the
+    // operation alone. Only the code waits for the decision, so the decision
+    // drives four of the result register's bits.
+    always @(*) begin
+        case (b_state)
+            B_MATCH_WAIT:
+                b_body = (rsp_status == 2'd0) ?
+                         {rsp_comm, rsp_src, rsp_tag, rsp_handle, b_op_0[19:0]} :
+                         {b_op_0[83:21], 20'd0, b_op_0[19:0]};
+            B_APPEND:
+                b_body = {b_op_0[83:21], 20'd0, b_op_0[19:0]};
+            B_CLAIM:
+                b_body = {append_header, b_op_0[19:0]};
+            B_DRAIN_POSTED:
+                b_body = {drain_entry[83:21], 20'd0, drain_entry[19:0]};
+            B_DRAIN_WAIT:
+                b_body = (rsp_status == 2'd1) ? {b_op_0[83:21], b_op_0[19:0], 20'd0} :
+                         {rsp_comm, rsp_src, rsp_tag, rsp_handle, 20'd0};
+            B_RUN:
+                b_body = (b_code == OP_RECEIVE) ? {b_op_0[83:21], 20'd0, b_op_0[19:0]} :
+                         {b_op_0[83:21], b_op_0[19:0], 20'd0};
+            default:
+                b_body = {b_op_0[83:21], b_op_0[19:0], 20'd0};
+        endcase
+    end
+
     assign append_valid = (b_state == B_APPEND);
-    assign drain_valid  = (b_state == B_DRAIN_POSTED) && res_room_2;
+    assign drain_valid  = (b_state == B_DRAIN_POSTED) && res_room_3;
 
     assign busy_drain = (b_state == B_DRAIN_POSTED) || (b_state == B_DRAIN_BUCKET) ||
                         (b_state == B_DRAIN_WAIT);
@@ -724,52 +794,87 @@ module engine #(
     // ---------------------------------------------------------------- bucket-side state
     reg [5:0]  b_fill_count;
     reg        b_take;
-    wire       b_returned = read_2_valid && read_2_bucket;
+    wire       b_returned = read_3_valid && read_3_bucket;
 
-    wire       fence_queue = read_2_valid && read_2_double;
-    wire       fence_any   = fence_b || fence_queue || posted_uncorrected || bucket_uncorrected ||
-                             fence_link;
+    wire       fence_queue = read_3_valid && read_3_double;
+    wire       fence_other = fence_queue || posted_uncorrected || bucket_uncorrected || fence_link;
+    wire       fence_any   = fence_b || fence_other;
+
+    // Both neighbours of the count are formed from the register, so that the
+    // retire decision only selects among them.
+    wire [5:0] b_count_less = b_count - 6'd1;
+    wire [5:0] b_count_more = b_count + 6'd1;
 
     always @(*) begin
-        b_fill_count = b_count;
-        if (retire)
-            b_fill_count = b_fill_count - 6'd1;
-        b_take = b_returned && (read_2_slot == b_fill_ptr[6:0]);
-        if (b_take)
-            b_fill_count = b_fill_count + 6'd1;
+        b_take = b_returned && (read_3_slot == b_fill_ptr[6:0]);
+        case ({retire, b_take})
+            2'b10:   b_fill_count = b_count_less;
+            2'b01:   b_fill_count = b_count_more;
+            default: b_fill_count = b_count;
+        endcase
     end
 
-    // fetched operations at their queue index modulo the fetch depth
+    // ---------------------------------------------------------------- fetched operations
+    // Fetched operations sit at their queue index modulo the fetch depth. The
+    // head and the operation behind it are kept in registers that follow the
+    // slots at retire_ptr and next_ptr, so the decisions never wait on a RAM
+    // read. A retirement moves the second word to the head and reads the one
+    // after it, and a fill of a followed slot is taken as it is written.
+    wire [88:0] fill_word = {read_3_double, read_3_data};
+    wire [1:0]  fill_slot = read_3_slot[FETCH_BITS-1:0];
+    reg  [7:0]  next_ptr;
+    wire [1:0]  third_slot = retire_ptr[FETCH_BITS-1:0] + 2'd2;
+    wire [88:0] third_word;
+    reg  [88:0] head_word;
+    reg  [88:0] second_word;
+
     ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched (
         .clk   (clk),
         .we    (b_take),
-        .waddr (read_2_slot[FETCH_BITS-1:0]),
-        .wdata ({read_2_double, read_2_data}),
-        .raddr (retire_ptr[FETCH_BITS-1:0]),
-        .rdata ({b_bad_0, b_op_0})
+        .waddr (fill_slot),
+        .wdata (fill_word),
+        .raddr (third_slot),
+        .rdata (third_word)
     );
+
+    always @(posedge clk) begin
+        if (retire) begin
+            head_word   <= (b_take && fill_slot == next_ptr[1:0]) ? fill_word : second_word;
+            second_word <= (b_take && fill_slot == third_slot) ? fill_word : third_word;
+        end else begin
+            if (b_take && fill_slot == retire_ptr[1:0])
+                head_word <= fill_word;
+            if (b_take && fill_slot == next_ptr[1:0])
+                second_word <= fill_word;
+        end
+    end
+
+    assign b_bad_0 = head_word[88];
+    assign b_op_0  = head_word[87:0];
 
     // ---------------------------------------------------------------- next command in the answer cycle
-    // An answer that retires its operation also sends the next one, which a
-    // second read port of the fetched copy gives. Only the cases that B_RUN
-    // would send at once are taken.
+    // An answer that retires its operation also sends the next one, which the
+    // second word gives. Only the cases that B_RUN would send at once are
+    // taken.
     wire [83:0] issue_source = issue_next ? fast_op : b_op_0[83:0];
-    wire [7:0]  next_ptr     = retire_ptr + 8'd1;
     wire [7:0]  next_lead    = visit_ptr - next_ptr;
     wire        next_visited = (next_lead != 8'd0) && (next_lead <= 8'd128);
-    wire        next_bad;
-    wire [87:0] next_op;
+    wire        next_bad     = second_word[88];
+    wire [87:0] next_op      = second_word[87:0];
 
-    ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched_next (
-        .clk   (clk),
-        .we    (b_take),
-        .waddr (read_2_slot[FETCH_BITS-1:0]),
-        .wdata ({read_2_double, read_2_data}),
-        .raddr (next_ptr[FETCH_BITS-1:0]),
-        .rdata ({next_bad, next_op})
-    );
+    // Command fields follow the state and the operation that it would send,
+    // and only cmd_valid waits for the decision. An issue never finds
+    // cmd_valid set (checked in simulation), so the fields load whenever it
+    // is clear.
+    wire        issue_answer    = (b_state == B_INSERT_WAIT) || (b_state == B_MATCH_WAIT);
+    wire [87:0] issue_operation = issue_answer ? next_op : b_op_0;
+    wire [1:0]  issue_kind      = (b_state == B_DRAIN_BUCKET) ? CMD_DRAIN :
+                                  (b_state == B_REARM_CHECK)  ? CMD_INIT :
+                                  (issue_operation[87:84] == OP_HEADER) ? CMD_INSERT : CMD_MATCH;
 
-    wire next_ready = (b_count >= 6'd2) && res_room_3 && matching && !fence_any && !wait_pop &&
+    // fence_b is never set in an answer that takes the fast path, so only the
+    // other fence sources are checked here.
+    wire next_ready = b_filled_2 && res_room_4 && matching && !fence_other && !wait_pop &&
                       !next_bad && next_visited;
     assign fast_op      = next_op[83:0];
     assign fast_receive = next_ready && (next_op[87:84] == OP_RECEIVE);
@@ -786,7 +891,10 @@ module engine #(
         if (rst) begin
             b_state       <= B_RUN;
             retire_ptr    <= 8'd0;
+            next_ptr      <= 8'd1;
             b_count       <= 6'd0;
+            b_filled_1    <= 1'b0;
+            b_filled_2    <= 1'b0;
             b_outstanding <= 3'd0;
             b_fill_ptr    <= 8'd0;
             b_fetch_ptr   <= 8'd0;
@@ -803,21 +911,35 @@ module engine #(
             wait_pop       <= pop_now;
             release_posted <= release_now;
             posted_init    <= init_now;
-            if (issue) begin
-                cmd_valid   <= 1'b1;
-                cmd_op      <= issue_op;
-                cmd_comm    <= issue_source[83:68];
-                cmd_src     <= issue_source[67:52];
-                cmd_tag     <= issue_source[51:21];
-                cmd_any_tag <= !issue_waiting && issue_source[20];
-                cmd_handle  <= issue_source[19:0];
-            end else if (cmd_ready) begin
-                cmd_valid <= 1'b0;
+            if (!cmd_valid) begin
+                cmd_op      <= issue_kind;
+                cmd_comm    <= issue_operation[83:68];
+                cmd_src     <= issue_operation[67:52];
+                cmd_tag     <= issue_operation[51:21];
+                cmd_any_tag <= (issue_kind != CMD_INSERT) && issue_operation[20];
+                cmd_handle  <= issue_operation[19:0];
             end
+            if (issue)
+                cmd_valid <= 1'b1;
+            else if (cmd_ready)
+                cmd_valid <= 1'b0;
 
-            if (retire)
+            if (retire) begin
                 retire_ptr <= retire_ptr + 8'd1;
+                next_ptr   <= next_ptr + 8'd1;
+            end
             b_count <= b_fill_count;
+            case ({retire, b_take})
+                2'b10: begin
+                    b_filled_1 <= b_count >= 6'd2;
+                    b_filled_2 <= b_count >= 6'd3;
+                end
+                2'b01: begin
+                    b_filled_1 <= 1'b1;
+                    b_filled_2 <= b_count >= 6'd1;
+                end
+                default: ;
+            endcase
             b_outstanding <= b_outstanding + {2'd0, b_fetch_req} - {2'd0, b_returned};
             if (b_take)
                 b_fill_ptr <= b_fill_ptr + 8'd1;
@@ -844,8 +966,8 @@ module engine #(
     reg        depth_out_valid;
     reg  [7:0] depth_out;
 
-    wire       queue_corrected   = b_take && read_2_single;
-    wire       queue_uncorrected = b_take && read_2_double;
+    wire       queue_corrected   = b_take && read_3_single;
+    wire       queue_uncorrected = b_take && read_3_double;
     wire [2:0] corrected_new     = {2'd0, queue_corrected} + {2'd0, posted_corrected} +
                                    {2'd0, bucket_corrected};
     wire [2:0] uncorrected_new   = {2'd0, queue_uncorrected} + {2'd0, posted_uncorrected} +
@@ -896,6 +1018,39 @@ module engine #(
 
     assign search_depth       = depth_out;
     assign search_depth_valid = depth_out_valid;
+
+`ifndef SYNTHESIS
+    // ---------------------------------------------------------------- register copies
+    // The count flags and the held head words stand in for the counts and the
+    // fetched copy, so any disagreement stops the simulation.
+    always @(posedge clk)
+        if (!rst) begin
+            if (b_filled_1 != (b_count != 6'd0) || b_filled_2 != (b_count >= 6'd2) ||
+                res_room_3 != (res_used <= 5'd13) || res_room_4 != (res_used <= 5'd12)) begin
+                $display("ERROR: engine count flags disagree with the counts");
+                $stop;
+            end
+            if (issue && (cmd_valid || issue_kind != issue_op || issue_operation[83:0] != issue_source ||
+                          issue_waiting != (issue_kind == CMD_INSERT))) begin
+                $display("ERROR: engine command fields disagree with the decision");
+                $stop;
+            end
+            if (b_push && b_result[102:0] != b_body) begin
+                $display("ERROR: engine result body disagrees with the decision");
+                $stop;
+            end
+            if (res_used > 5'd16 || (res_push && !res_pop && res_used == 5'd16)) begin
+                $display("ERROR: engine result queue overfilled");
+                $stop;
+            end
+            if ((b_filled_1 && head_word !== u_fetched.mem[retire_ptr[1:0]]) ||
+                (b_filled_2 && second_word !== u_fetched.mem[next_ptr[1:0]]) ||
+                next_ptr != retire_ptr + 8'd1) begin
+                $display("ERROR: engine held words disagree with the fetched copy");
+                $stop;
+            end
+        end
+`endif
 
     // ---------------------------------------------------------------- unused bits
     wire unused = &{1'b0, drain_entry[20]};

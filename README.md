@@ -74,7 +74,7 @@ The synthesized RTL last changed in the merges of this work: commit a913421 (a r
 | 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met behind bursts or at the rated load with deep hits | worst 546.5 ns (head in lanes 0 to 3: 538.1, 540.9, 527.0, 546.5 ns), top-level `latency` test with a check of the head lane; at 15 million operations a second per engine with hits at positions 0 to 7, worst 511.9 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 7.98 million and hits wait up to 17.8 us (`latency_load`, K45); behind 17 missed headers one flit apart 1,047.9 ns (`latency_walk_waiting`, K4); all commit a913421 (runs/latency_release.rst) |
 | 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 538.1 to 570.8 ns after its first bit in all eight cases (63 and 62, 60 and 59, head in lanes 0 to 3), top-level `latency_pair`; a third header behind the pair 788.1 to 800.8 ns (`latency_triple`, K3); commit a913421 |
 | Six core cycles per operation, matches within eight entries | not met | header bursts 4.12 cycles per operation; receives matching at the first entry 11.03 (K22), at the third 22.02 (K2), at the eighth 27.02 (K19), any-source heads 22.75 (K16), SR-6 run 27.02, distinct keys 11.08 and 16.08, stored headers 9.03 (K24), alternating 10.06, engine suite on commit 2b7b01a, unchanged on dc38985; receives that post 4.01, posted hits alternating with them 4.52 within the window and 10.51 at position 32 (K45), eight sources at the eighth entry 26.03 (K19), commit a913421; 20,000-operation replays on commit 1e50cb3 (runs/rates.rst) |
-| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3, sign-off settings (runs/full_pnr_signoff.rst); worst paths from the core reset register (2,819 sinks, split into copies from commit 9a2a087, not routed to the end) and through the serial bucket store and result logic, 12 cells, about 80% routing. Units alone at 120 MHz: posted store 127.39, 120.69 and 125.14 MHz (seeds 1 to 3, commit cf51e11, met; 114.34, 108.65 and 109.10 MHz at commit aa72fe5), link core 162.42 MHz |
+| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3, sign-off settings (runs/full_pnr_signoff.rst); worst paths from the core reset register (2,819 sinks, split into copies from commit 9a2a087, not routed to the end) and through the serial bucket store and result logic, 12 cells, about 80% routing. Units alone at 120 MHz: posted store 127.39, 120.69 and 125.14 MHz (seeds 1 to 3, commit cf51e11, met; 114.34, 108.65 and 109.10 MHz at commit aa72fe5), link core 162.42 MHz, match engine 95.92, 88.18 and 87.89 MHz (seeds 1 to 3, commit a4fb305, not met, K46, runs/engine_ooc.rst; 85.08, 88.41 and 84.75 MHz at commit aa72fe5) |
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52, 171.88, 172.56 and 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 175.28 to 187.20 MHz (K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 140.73, 141.90, 141.40 and 139.31 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the tx_clk path is the FIFO read that commit 3feabe1 restructures (the PHYs alone then reach 223.11 to 239.98 MHz), not yet routed in the full design |
 | Whole design, four seeds with sign-off settings, hold and crossings checked | not met | `make seeds` settings on four seeds (runs/full_pnr_signoff.rst): the netlist of commit 8d045d3 routed on seeds 1 to 4 in 8,442 to 8,662 s and packed by ecppack; no seed meets core_clk and tx_clk; hold met on every seed (worst slack 0.347 ns, project analysis, K23); every crossing within its bound except X7 (fixed in commit 2a9b869, not routed) and the QSPI pins X12 (K33). The RTL of commit 60baa13 (run C, four seeds) and of commit 9a2a087 (run D, two seeds, core reset copies) at 80% of the logic cells did not finish routing: 11,346 to 18,082 arcs still queued after 14,654 to 15,137 s (runs/full_pnr_signoff.rst); no later RTL has been placed |
