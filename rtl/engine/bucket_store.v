@@ -184,7 +184,32 @@ module bucket_store #(
     wire [7:0]   lane_corrected;
     wire [7:0]   lane_uncorrected;
 
-    wire         key_any_src = cmd_src == 16'hFFFF;
+    // ---------------------------------------------------------------- command fields
+    // The engine may move its command ports on after the take, so inserts
+    // and walks made again after a repair use the copy taken here.
+    reg  [15:0]  held_comm;
+    reg  [15:0]  held_src;
+    reg  [30:0]  held_tag;
+    reg          held_any_tag;
+    reg  [19:0]  held_handle;
+
+    wire         taking      = state == ST_IDLE;
+    wire [15:0]  key_comm    = taking ? cmd_comm    : held_comm;
+    wire [15:0]  key_src     = taking ? cmd_src     : held_src;
+    wire [30:0]  key_tag     = taking ? cmd_tag     : held_tag;
+    wire         key_any_tag = taking ? cmd_any_tag : held_any_tag;
+    wire [19:0]  key_handle  = taking ? cmd_handle  : held_handle;
+
+    always @(posedge clk)
+        if (cmd_valid && cmd_ready) begin
+            held_comm    <= cmd_comm;
+            held_src     <= cmd_src;
+            held_tag     <= cmd_tag;
+            held_any_tag <= cmd_any_tag;
+            held_handle  <= cmd_handle;
+        end
+
+    wire         key_any_src = key_src == 16'hFFFF;
     wire [27:0]  new_stamp   = {{(28 - SB){1'b0}}, next_stamp};
 
     // ---------------------------------------------------------------- new entry and repair words
@@ -193,7 +218,7 @@ module bucket_store #(
     wire [7:0]   new_check;
 
     ecc_secded_enc #(.DW(100), .CW(8)) u_new_enc (
-        .data  ({cmd_comm, cmd_src, cmd_tag, 9'd0, new_stamp}),
+        .data  ({key_comm, key_src, key_tag, 9'd0, new_stamp}),
         .check (new_check)
     );
 
@@ -222,9 +247,9 @@ module bucket_store #(
     wire [7:0]   fix_check       = fix_check_error ? fix_recomputed : fix_raw[7:0];
     wire         fix_send        = state == ST_FIX_SEND;
 
-    wire [15:0]  lane_comm   = fix_send ? fix_data[99:84] : cmd_comm;
-    wire [15:0]  lane_src    = fix_send ? fix_data[83:68] : cmd_src;
-    wire [30:0]  lane_tag    = fix_send ? fix_data[67:37] : cmd_tag;
+    wire [15:0]  lane_comm   = fix_send ? fix_data[99:84] : key_comm;
+    wire [15:0]  lane_src    = fix_send ? fix_data[83:68] : key_src;
+    wire [30:0]  lane_tag    = fix_send ? fix_data[67:37] : key_tag;
     wire [27:0]  lane_stamp  = fix_send ? fix_data[27:0] : new_stamp;
     wire [8:0]   lane_next   = fix_send ? fix_data[36:28] : 9'd0;
     wire [7:0]   lane_check  = fix_send ? fix_check : new_check;
@@ -247,10 +272,10 @@ module bucket_store #(
                 .key_src       (lane_src),
                 .key_tag       (lane_tag),
                 .key_any_src   (key_any_src),
-                .key_any_tag   (cmd_any_tag),
+                .key_any_tag   (key_any_tag),
                 .key_all       (lane_all),
                 .ins_stamp     (lane_stamp),
-                .ins_handle    (cmd_handle),
+                .ins_handle    (key_handle),
                 .ins_next      (lane_next),
                 .ins_check     (lane_check),
                 .inject_bank   (lane_bank),

@@ -1049,6 +1049,15 @@ module engine #(
                 $display("ERROR: engine held words disagree with the fetched copy");
                 $stop;
             end
+
+            // store_empty is a cycle old; a receive may skip its walk only
+            // while the store is still empty in the cycle of the decision
+            if (b_state == B_RUN && b_go && !b_bad_0 && b_code == OP_RECEIVE && matching &&
+                store_empty && live_count != 13'd0) begin
+                $display("ERROR: engine receive posted without a walk while the store holds %0d entries",
+                         live_count);
+                $stop;
+            end
         end
 `endif
 
