@@ -1447,8 +1447,11 @@ Engine port
 ~~~~~~~~~~~
 
 The store keeps the command and answer port of the serial store, so the
-bucket side of ``engine`` sends the same four commands. Answers leave in
-command order, one per command, and one per drained entry. The command codes
+bucket side of ``engine`` sends the same four commands. The command fields
+are valid only in the cycle in which the store takes the command, and the
+store keeps its own copy for the rest of the command, because the engine
+forms its next command fields at once. Answers leave in command order, one
+per command, and one per drained entry. The command codes
 and answer status values are given in the following table.
 
 ==========  =============================================  ==========================================
