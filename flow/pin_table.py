@@ -197,14 +197,15 @@ def bank_rows(rows, pads, bank_side):
         levels = {r["vccio"] for r in used}
         if len(levels) > 1:
             fail(f"bank {bank} would need VCCIO {' and '.join(sorted(levels))}")
-        if bank == CONFIG_BANK:
-            vccio = "-"
-        else:
-            vccio = levels.pop() if levels else SIDE_VCCIO[bank_side[bank]]
+        if bank == CONFIG_BANK and used:
+            fail(f"bank {bank} holds the configuration pins, and the LPF places "
+                 f"{signal_list([r['port'] for r in used])} there")
+        vccio = levels.pop() if levels else SIDE_VCCIO[bank_side[bank]]
         if used and vccio != SIDE_VCCIO[bank_side[bank]]:
             fail(f"bank {bank} on the {bank_side[bank]} side at {vccio}")
-        pairs_ab = sum(1 for p in bank_pads if p["pio"] == "A")
-        pairs_cd = sum(1 for p in bank_pads if p["pio"] == "C")
+        bonded = {(p["row"], p["col"], p["pio"]) for p in bank_pads}
+        pairs_ab = sum(1 for (row, col, pio) in bonded if pio == "A" and (row, col, "B") in bonded)
+        pairs_cd = sum(1 for (row, col, pio) in bonded if pio == "C" and (row, col, "D") in bonded)
         result.append({
             "bank": bank, "side": bank_side[bank], "vccio": vccio, "pads": len(bank_pads),
             "ab": pairs_ab, "cd": pairs_cd, "used": sum(len(r["pads"]) for r in used),
