@@ -254,7 +254,10 @@ Item                                            Figure                        So
                                                                               keep the pin free of glitches
 ``board_reset_n`` high to PLL reset released    3 ``osc_clk`` cycles, 120 ns  design
 PLL reset released to domains out of reset      PLL lock time + 2.6 us +      design (specification, Start-up); lock
-                                                16 cycles of each clock       time is a device figure
+                                                16 cycles of each clock,      time is a device figure
+                                                ``tx_clk`` 1.28 us later,
+                                                ``rx_clk`` 67 ``core_clk``
+                                                cycles after ``core_clk``
 ``asic_reset_n`` least low time, link           2 ``core_clk`` cycles, 22 ns  design: two flops, sure to be sampled
 ``asic_reset_n`` least low time, HEALTH[4]      2 ``reg_clk`` cycles, 40 ns   design
 ``asic_reset_n`` low to link state 0            4 ``core_clk`` cycles, 44 ns  design: two flops and the state
@@ -1171,6 +1174,13 @@ of the outcomes listed, and the testbench accepts each of them.
    * - Operations of different engines
      - Independent. No entry, count or mode of one engine depends on
        another's operations.
+   * - A posted hit and a bucket-side result of one engine ready in the
+       same cycle
+     - The bucket-side result, which belongs to an earlier operation,
+       enters the engine's result queue first, and the HDR_MATCHED follows
+       in the first later cycle in which the bucket side queues nothing. No
+       result of a later operation passes the hit, because the bucket side
+       retires the hit header only once its result is queued.
    * - Results of several engines ready for one flit slot
      - One result leaves per slot. The merge takes, among the engines with a
        result waiting, the first after the engine it took last, in the order
@@ -1211,10 +1221,23 @@ of the outcomes listed, and the testbench accepts each of them.
        one.
    * - An interrupt event and a clearing write on one bit
      - The bit stays set.
-   * - Two events of one INT_STATUS bit less than one ``reg_clk`` period
-       apart
-     - The bit is set once, or, for an even number of events, can stay
-       clear. Only [11] can see events that close (Interrupts).
+   * - Two events of one INT_STATUS bit close together
+     - The bit is set. Events of one bit that come within eight
+       ``core_clk`` cycles (89 ns) of the last change of its toggle are
+       merged into one change when that hold ends, so no event is lost and
+       none cancels another. A bit cleared between the two is set again by
+       the second.
+   * - An INT_ENABLE write in the cycle of an INT_STATUS event
+     - Both take effect, and ``irq_n`` follows the new AND of the two
+       registers one ``reg_clk`` cycle later.
+   * - A write to a counter or another read-only core register in the cycle
+       of its event
+     - The write has no effect, and the event is counted. A write to
+       ENG_DEPTH_MAX neither clears nor sets it.
+   * - CONTROL written with [0] and [1] both 1
+     - The core is reset. The retrain request reaches the link before or
+       during the reset (the order is free) and has no effect of its own,
+       because the link trains after the reset in either case.
    * - An ENG_INJECT arm and a write of the armed store in the same cycle
      - That write is not corrupted. The next write of the store is.
    * - A bucket scrub write-back and an operation's write to the same bank
@@ -1223,6 +1246,31 @@ of the outcomes listed, and the testbench accepts each of them.
        counted, and the slot is checked again on the next sweep
        (specification, Bucket scrub). A scrub write-back never takes an
        armed ENG_INJECT flip.
+   * - A posted scrub write-back and an operation of the engine's posted
+       side
+     - The write-back is made only in a cycle in which the posted side
+       stays idle with no operation fetched, and no operation writes a
+       posted word between a scrub read and its write-back. If an
+       operation is fetched, or an append or drain asks for the port, by the
+       check stage of the scrub read, the write-back is dropped, not
+       counted, and the row is read again on a later sweep (specification,
+       Posted scrub).
+   * - A core reset (soft reset, PLL_CORE lock lost) while operations and
+       results are in flight
+     - Every operation without a result, every result not yet
+       acknowledged, every stored header and posted receive, and every
+       counter is lost, and no result is sent for the lost operations.
+       Flits in the receive FIFO are dropped. The transmit pairs carry
+       filler flits and then TS1, and the FPGA's TS2 carries seq 0 and ack 0.
+       The ASIC must restart its own sequence numbers and credits with it,
+       because the FPGA accepts only an ack of 0 in the ASIC's TS2 (or in a
+       flit that ends training) and otherwise makes the link fatal (state
+       4) until the next core reset. INT_STATUS[10] is set when a soft
+       reset ends (a lost PLL_CORE lock also resets the register domain, so
+       it sets nothing), and [8] when the link is active again.
+   * - A new result and a replay for one flit slot
+     - The replay goes first. New results wait until every result from the
+       rewound send pointer up to the next new number has been sent again.
    * - A core reset (soft reset, PLL_CORE lock lost) and a core register
        access in flight
      - The access is aborted and answered busy (a read returns 0xFFFF_FFFF),

@@ -219,7 +219,11 @@ lie inside these ranges.
 
 A PLL lock is trusted after two synchronizer flops and 64 clean ``osc_clk``
 cycles (2.6 us) and dropped on the first low sample, because LOCK can
-chatter while the loop settles.
+chatter while the loop settles. A LOCK that falls is seen as lost three
+``osc_clk`` cycles later (two synchronizer flops and the lock counter),
+which asserts the domain resets of that PLL at once (``core_clk`` and
+``reg_clk`` for PLL_CORE, ``tx_clk`` one cycle later for PLL_TX, through
+the start sequence of Edge clocks).
 
 Two PLLs
 --------
@@ -253,8 +257,9 @@ start on the same edge clock cycle. The sequence is counted in ``osc_clk``
 from the cycle in which the PLL_TX lock is trusted. The edge clocks are
 stopped from cycle 8 to cycle 23, CLKDIVF leaves reset at cycle 16, and the
 ``tx_clk`` domain reset source ends at cycle 32. A lost lock puts CLKDIVF
-back into reset at once, which stops ``tx_clk``, and the sequence runs again
-after the next trusted lock.
+back into reset one ``osc_clk`` cycle after it is seen (four after LOCK
+falls), which stops ``tx_clk``, and the sequence runs again after the next
+trusted lock.
 
 On the receive side the ECLKSYNCB and the CLKDIVF are never stopped or reset,
 so ``rx_clk`` takes either phase against the forwarded clock, and framing
@@ -522,8 +527,8 @@ through two flops. Interrupt events (fallback or fence entered, link
 retrained, link fatal, ECC error corrected) cross as toggles, one per event
 source, and ``reg_block`` sets a status bit on every change that it samples.
 Two changes of one toggle between two ``reg_clk`` samples would cancel, so
-``core_regs`` changes each toggle at most once in seven ``core_clk`` cycles
-(78 ns, almost four ``reg_clk`` periods). An event that arrives during that
+``core_regs`` changes each toggle at most once in eight ``core_clk`` cycles
+(89 ns, more than four ``reg_clk`` periods). An event that arrives during that
 hold is kept pending and changes the toggle when the hold ends, and several
 pending events of one kind give one change. Every event therefore sets its
 status bit, and a burst of corrected errors from several stores sets
@@ -686,8 +691,9 @@ each lock is trusted                                   2 + 64 ``osc_clk`` cycles
 ``core_clk`` and ``reg_clk`` domains leave reset       16 cycles of their own clock (178, 320 ns)
 transmit start sequence ends (Edge clocks)             32 ``osc_clk`` cycles after PLL_TX is trusted
 ``tx_clk`` domain leaves reset                         16 ``tx_clk`` cycles (107 ns)
-link leaves state 0, receive reset request ends        65 ``core_clk`` cycles after the core reset,
+link leaves state 0                                    66 ``core_clk`` cycles after the core reset,
                                                        later while ``asic_reset_n`` is low
+receive reset request ends                             one ``core_clk`` cycle (request register)
 ``rx_clk`` domain leaves reset                         16 ``rx_clk`` cycles, once ``rx_clk`` runs
 =====================================================  =========================================
 
@@ -707,9 +713,11 @@ which ``board_reset_n`` also asserts.
      - Cleared
      - Kept, and behaviour at the ports
    * - ``rx_clk``
-     - power-on, the link's receive reset request (link state 0, held at
-       least 64 ``core_clk`` cycles and while the ASIC reset monitor is
-       asserted), and so every core reset
+     - power-on, and the link's receive reset request, which is raised in
+       link state 0 for at least 65 ``core_clk`` cycles and while the ASIC
+       reset monitor is asserted. State 0 is entered at every core reset,
+       at every retrain from the active state and at every training abort
+       (Link, Training)
      - gearing, lane delays, lane alignment, framing, flit FIFO X1
      - sequence state, replay buffer, queues and stores. Flits in the FIFO
        were never accepted, so the ASIC replays them. The reset ends only
