@@ -1,5 +1,3 @@
-.. |TBD-run| replace:: *not yet run*
-
 ==============================
 MPI Matching Offload Interface
 ==============================

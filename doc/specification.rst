@@ -1,5 +1,3 @@
-.. |TBD-run| replace:: *not yet run*
-
 ==================================
 MPI Matching Offload Specification
 ==================================
@@ -72,7 +70,7 @@ Result queue, merge and counters               1      2,000       2,000      2  
 Register bus, QSPI, fallback, health           1      2,500       1,200      0         0
 Total                                                 60,900      36,100               186
 Device (LFE5U-85F)                                    83,640      83,640               208
-Synthesized (commit cf51e11)                          58,695      42,686               184
+Synthesized (commit 6aef925)                          59,793      43,007               184
 =============================================  =====  ==========  =========  ========  =========
 
 EBR per engine
@@ -86,7 +84,8 @@ takes three 2K x 9 blocks in width and two in depth (6). The operation queue
 of 128 x 96 bits takes three 512 x 36 blocks (3). The replay buffer holds 512
 result payloads of 109 bits with 8 check bits, which is four blocks, and the
 result queue takes two. The total is 4 x 45 + 4 + 2 = 186 of 208 blocks, a
-fill of 89%.
+fill of 89%. The result queues were built as 16-entry distributed RAMs in
+each engine instead, so the synthesized design uses 184 blocks (88%).
 
 The requirements estimate 154 blocks (74%). The difference of 32 blocks has
 four causes. Because the posted row carries its buffer handle and check bits,
@@ -98,16 +97,8 @@ replay buffer, 4 blocks instead of 8 (-4). No store is padded to reach these
 figures.
 
 The EBR sites lie in four rows of 52 blocks (tile rows 22, 46, 70 and 82).
-The block RAM sites are fixed by flow/floorplan.py. Each engine takes one
-quadrant, the left or right half of two rows (engines 0 and 2 in rows 22 and
-46, engines 1 and 3 in rows 70 and 82), because rows 70 and 82 lie only 12
-tiles apart and a band around each single row would leave those two engines
-little room. The three blocks of each bucket bank, each posted lane, the
-handle RAM and the operation queue sit side by side; the plan ``rows``,
-which flow/pnr.sh uses by default, puts the eight bucket banks and two handle
-blocks in the outer row and the rest in the inner row. The replay buffer
-takes 4 of the 28 blocks left over, at the transmit side of engine 1's inner
-row. Without fixed sites the placer spread the three blocks of one bank over a
+flow/floorplan.py fixes the site of every block, as given under Floorplan.
+Without fixed sites the placer spread the three blocks of one bank over a
 row or over two rows (runs/full_pnr_floorplan.rst).
 
 LUTs and flip-flops
@@ -134,7 +125,9 @@ TRELLIS_DPR16X4 an engine at commit cf51e11 (7,060 LUT4 and 246
 TRELLIS_DPR16X4 at commit aa72fe5), against 4,500 LUTs for the posted store,
 head window and waiting list in the table, of which the 24 key compares take
 1,224 LUT4. The whole design packs into 76,437 logic cells (91%) at commit
-cf51e11 (runs/posted_area.rst).
+cf51e11 (runs/posted_area.rst) and into 77,597 (93%) at commit 6aef925
+(``make synth pack``, synthesis key 8dcb1c59e1bc0ed9, which also gives the
+synthesized row of the table).
 
 The total of about 60,900 LUTs is 73% of the device and 26% above the
 requirements' 48,200. Two measures are held in reserve. A window can return
@@ -945,51 +938,86 @@ engine 1                     Y82, Y70               X62 to X120   bottom right, 
 engine 3                     Y82, Y70               X4 to X60     bottom left, beside the receive pads
 link, receive PHY            none                   X0            I/O cells of bank 6, Y47 to Y77
 link, transmit PHY           none                   X126          I/O cells of banks 2 and 3, Y41 to Y92
-link, replay buffer          Y70                    X114 to X120  outer end of engine 1's inner row
+link, replay buffer          Y70                    X114 to X120  outer end of engine 1's inner row (serial store)
 link core and merge          none                   free          placed by the placer
 register bus                 none                   free          QSPI pads at Y0, X71 to X83, resets and status
                                                                   at Y95, X96 to X101
 ===========================  =====================  ============  ================================================
 
-The placement picture runs/placement_routed.png shows the routed design of
-run B, seed 1 (commit 8d045d3, runs/full_pnr_signoff.rst). Engine 0 is blue,
-engine 1 red, engine 2 green and engine 3 purple, each dark for its bucket
-store and light for the rest, the link is orange and the block RAMs are the
-bordered squares. The link core lies in the band between rows Y46 and Y70
-and along the right edge. The picture will be replaced by that of the release
-run.
-
 Blocks of an engine
 -------------------
 
-The bucket store is being replaced, and the block list of an engine is that
-of the new store, given in the following table. Each of the eight bucket
-banks has its three blocks and one handle block beside them. The synthesized
-counts and the sites of the new plan depend on the synthesis of the new
-store.
+The blocks of an engine depend on the bucket store and are given in the
+following table. The serial store (``bucket_unit``), the default, keeps the
+handles of all eight banks in one handle RAM of 4,096 x 27 bits (2K x 9
+blocks, three wide and two deep). The lane store (``bucket_store``,
+``BUCKET_STORE`` 1) gives each bank a handle block of 512 x 27 bits of its
+own. The synthesized row is the EBR total of the four engines divided by
+four, from ``make unit-costs`` on the RTL of commit 6aef925 for the serial
+store and from the same hierarchical synthesis with ``BUCKET_STORE`` set to
+1 for the lane store. Both give 180 and 188 blocks for the engines and 184
+and 192 for the design, with the 4 blocks of the replay buffer.
 
-=========================================  =======  ===========  ===============
-Group                                      Count    Blocks each  Blocks
-=========================================  =======  ===========  ===============
-bucket bank, 512 x 108                     8        3            24
-handle block of a bank                     8        1            8
-posted lane, 256 x 108                     4        3            12
-operation queue, 128 x 96                  1        3            3
-Engine                                                           47
-Synthesized, one engine                                          |TBD-run|
-=========================================  =======  ===========  ===============
+=========================================  ===========  =============  ==============  ===========  ============
+Group                                      Blocks each  Serial, count  Serial, blocks  Lane, count  Lane, blocks
+=========================================  ===========  =============  ==============  ===========  ============
+bucket bank, 512 x 108                     3            8              24              8            24
+handle RAM, 4,096 x 27                     6            1              6               0            0
+handle block of a bank, 512 x 27           1            0              0               8            8
+posted lane, 256 x 108                     3            4              12              4            12
+operation queue, 128 x 96                  3            1              3               1            3
+Engine                                                                 45                           47
+Synthesized, one engine                                                45                           47
+=========================================  ===========  =============  ==============  ===========  ============
 
-Four engines and the replay buffer need 4 x 47 + 4 = 192 of the 208 sites
-(92%), which leaves 5 of the 52 sites of each quadrant. A bank with its
-handle block takes four sites side by side, so at most six banks fit in a
-half row of 26, and the banks of an engine must span both of its rows. The
-replay buffer needs four free sites in one half row. One split that fits
-places four banks, the operation queue and one posted lane in the outer row
-(22 sites) and four banks and three posted lanes in the inner row (25),
-which leaves the four outer sites of engine 1's outer row (Y82, X114 to
-X120) for the replay buffer. The plan for the new store is not yet in
-flow/floorplan.py, so its sites, its wire length and its placement picture
-are |TBD-run|.
+Block sites
+-----------
+
+flow/floorplan.py groups an engine's blocks by bank. The outer row takes
+banks 0 to 5, the blocks of each bank side by side with the bank's handle
+block where it has one, and then the engine's other blocks, which with the
+serial store are the six handle RAM blocks. The inner row takes banks 6 and
+7, the operation queue and the four posted lanes. A bank of the lane store
+takes four sites, so at most six banks fit in a half row of 26 and the banks
+of an engine must span both of its rows. The replay buffer takes the free
+sites at the outer end of engine 1's inner row and then of its outer row.
+
+The sites that the script gives engine 0 are listed in the following table,
+from the synthesized netlists of the RTL of commit 6aef925 (``make synth``,
+synthesis keys 8dcb1c59e1bc0ed9 for the serial store and 9e76ca7745656e46
+for the lane store) and the device's site list. Engine 1 has the same
+columns in rows Y82 (outer) and Y70 (inner). Engines 2 and 3 take the same
+order in the left half rows, mirrored from X60 outwards.
+
+=========================  ==================  ==================  ==================  ==================
+Group                      Serial, row         Serial, columns     Lane, row           Lane, columns
+=========================  ==================  ==================  ==================  ==================
+banks 0 to 5               Y22                 X62 to X102         Y22                 X62 to X116
+handle RAM                 Y22                 X105 to X116        none                none
+banks 6 and 7              Y46                 X62 to X75          Y46                 X62 to X80
+operation queue            Y46                 X78 to X82          Y46                 X82 to X87
+posted lanes 0 to 3        Y46                 X84 to X109         Y46                 X89 to X114
+replay buffer (link)       Y70                 X114 to X120        Y70, Y82            X116 to X120, X120
+=========================  ==================  ==================  ==================  ==================
+
+An engine uses 24 and 21 of the 26 sites of its outer and inner half rows
+with the serial store, and 24 and 23 with the lane store. The serial store
+uses 184 of the 208 sites (88%) and the lane store 192 (92%). With the lane
+store the replay buffer has only three free sites in
+engine 1's inner row, so its fourth block lies 12 rows away at the outer end
+of Y82.
+
+No place and route has been run on either netlist of commit 6aef925, so the
+wire length and the placement of this plan are not known. The placement
+picture runs/placement_routed.png shows the routed design of run B, seed 1
+(commit 8d045d3, runs/full_pnr_signoff.rst), which used the earlier plan
+``rows`` of that commit (all eight banks and two handle RAM blocks in the
+outer row). Engine 0 is blue, engine 1 red, engine 2 green and engine 3
+purple, each dark for its bucket store and light for the rest, the link is
+orange and the block RAMs are the bordered squares. The link core lies in
+the band between rows Y46 and Y70 and along the right edge. No release run
+has been made, so no picture of the present plan or of the lane store
+exists.
 
 Link
 ====
@@ -3183,7 +3211,8 @@ reused.
        (runs/full_pnr_window_depth.rst). The waiting list and the posted
        scrub raised the fill to 77,878 logic cells (93%, commit aa72fe5),
        and the smaller posted store of commit cf51e11 brings it to 76,437
-       (91%), which has not been placed.
+       (91%). The RTL of commit 6aef925 packs into 77,597 (93%, 59,793
+       LUT4 and 43,007 FF). Neither has been placed.
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device,
@@ -3471,7 +3500,10 @@ reused.
        lanes 14,099 cells (first build 19,285). The lane alone routes at
        111.84, 101.70 and 106.27 MHz on seeds 1 to 3 against the 120 MHz
        aimed at, limited by the block RAM output and the key compare (7 LUT
-       levels). The runs are recorded in runs/lane_store_lean.rst.
+       levels). The runs are recorded in runs/lane_store_lean.rst. The
+       flattened synthesis of the RTL of commit 6aef925 with ``BUCKET_STORE``
+       1 gives 83,865 LUT4 (100.3% of the device, so ``make synth`` stops
+       there), 49,487 FF and 192 DP16KD, and was not packed.
      - The plan leaves about 7,000 cells per engine for the whole store,
        which needs lanes of about 650 to 800 cells. Of the lane's 1,161 LUT4,
        the syndrome check of the bank word and the stamp correction take
