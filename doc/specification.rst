@@ -212,11 +212,10 @@ lie inside these ranges.
 
 A PLL lock is trusted after two synchronizer flops and 64 clean ``osc_clk``
 cycles (2.6 us) and dropped on the first low sample, because LOCK can
-chatter while the loop settles. A LOCK that falls is seen as lost three
-``osc_clk`` cycles later (two synchronizer flops and the lock counter),
-which asserts the domain resets of that PLL at once (``core_clk`` and
-``reg_clk`` for PLL_CORE, ``tx_clk`` one cycle later for PLL_TX, through
-the start sequence of Edge clocks).
+chatter while the loop settles. A LOCK that falls is taken as lost three
+``osc_clk`` cycles later (two synchronizer flops and the lock counter). For
+PLL_CORE that asserts the ``core_clk`` and ``reg_clk`` resets at once, and
+for PLL_TX the ``tx_clk`` reset one cycle later (Edge clocks).
 
 Two PLLs
 --------
@@ -825,8 +824,8 @@ a clock-capable true pad (GR_PCLK2_1, PCLKT2_1, PCLKT3_1 and GR_PCLK3_0),
 used as a plain output. The complements of ``rx_data_p[1]`` (V4) and
 ``tx_data_p[5]`` (V29) are the VREF1 pads of banks 6 and 3, so neither bank
 can take a referenced standard. The forwarded transmit clock and the frame
-sit in the middle of the transmit group. The oscillator is on PCLKT1_0, whose pad
-enters the primary clock network through its own path, and both PLLs take
+sit in the middle of the transmit group. The oscillator is on PCLKT1_0, whose
+pad enters the primary clock network through its own path, and both PLLs take
 CLKI from that network. On the GPLL input of the upper right PLL it reached
 PLL_CORE only through about 90 rows of general routing, because the
 oscillator also clocks the power-on and lock logic.
@@ -955,8 +954,9 @@ blocks, three wide and two deep). The lane store (``bucket_store``,
 own. The synthesized row is the EBR total of the four engines divided by
 four, from ``make unit-costs`` on the RTL of commit 6aef925 for the serial
 store and from the same hierarchical synthesis with ``BUCKET_STORE`` set to
-1 for the lane store. Both give 180 and 188 blocks for the engines and 184
-and 192 for the design, with the 4 blocks of the replay buffer.
+1 for the lane store. The four engines take 180 blocks with the serial store
+and 188 with the lane store, and the design 184 and 192 with the 4 blocks of
+the replay buffer.
 
 =========================================  ===========  =============  ==============  ===========  ============
 Group                                      Blocks each  Serial, count  Serial, blocks  Lane, count  Lane, blocks
@@ -1001,11 +1001,11 @@ replay buffer (link)       Y70                 X114 to X120        Y70, Y82     
 =========================  ==================  ==================  ==================  ==================
 
 An engine uses 24 and 21 of the 26 sites of its outer and inner half rows
-with the serial store, and 24 and 23 with the lane store. The serial store
-uses 184 of the 208 sites (88%) and the lane store 192 (92%). With the lane
-store the replay buffer has only three free sites in
-engine 1's inner row, so its fourth block lies 12 rows away at the outer end
-of Y82.
+with the serial store, and 24 and 23 with the lane store. The design uses
+184 of the 208 sites (88%) with the serial store and 192 (92%) with the lane
+store. With the lane store only three sites are free in engine 1's inner
+row, so the fourth block of the replay buffer lies 12 rows away at the outer
+end of Y82.
 
 No place and route has been run on either netlist of commit 6aef925, so the
 wire length and the placement of this plan are not known. The placement
