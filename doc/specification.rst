@@ -208,7 +208,10 @@ output is the VCO divided by its own DIV, so CLKOS of PLL_CORE is 450 / 9 =
 eighth of a VCO period (1.667 ns / 8 = 208 ps in PLL_TX), so FPHASE 4 delays
 CLKOS by 833 ps, which is 90° of the 3.333 ns period of 300 MHz. The ECP5 PLL
 allows a VCO of 400 to 800 MHz and a PFD of 3.125 to 400 MHz, and both PLLs
-lie inside these ranges.
+lie inside these ranges. The LPF fixes no PLL site. Packing puts PLL_TX in
+the upper right PLL (EHXPLL_UR, X125/Y4), on the transmit side, and PLL_CORE
+in the upper left (EHXPLL_UL, X1/Y4) (``make pack``, RTL of commit
+6aef925).
 
 A PLL lock is trusted after two synchronizer flops and 64 clean ``osc_clk``
 cycles (2.6 us) and dropped on the first low sample, because LOCK can
