@@ -413,17 +413,17 @@ Results
 A result is a data flit from the FPGA. Its payload is given in the following
 table.
 
-======================  ============  ==========================================
-Field                   Payload bits  Content
-======================  ============  ==========================================
-code                    108:105       result code, below
-engine                  104:103       engine that produced the result
-comm                    102:87        communicator
-src                     86:71         source rank
-tag                     70:40         tag
-payload_handle          39:20         payload handle of the header
-buffer_handle           19:0          buffer handle of the receive
-======================  ============  ==========================================
+======================  ============  =========  ==========================================
+Field                   Payload bits  Flit bits  Content
+======================  ============  =========  ==========================================
+code                    108:105       124:121    result code, below
+engine                  104:103       120:119    engine that produced the result
+comm                    102:87        118:103    communicator
+src                     86:71         102:87     source rank
+tag                     70:40         86:56      tag
+payload_handle          39:20         55:36      payload handle of the header
+buffer_handle           19:0          35:16      buffer handle of the receive
+======================  ============  =========  ==========================================
 
 The result codes and the content of their fields are given in the following
 table. Every operation gets exactly one result, and a drain also emits one
