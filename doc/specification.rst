@@ -1,5 +1,3 @@
-.. |TBD-run| replace:: *not yet run*
-
 ==================================
 MPI Matching Offload Specification
 ==================================
@@ -72,7 +70,7 @@ Result queue, merge and counters               1      2,000       2,000      2  
 Register bus, QSPI, fallback, health           1      2,500       1,200      0         0
 Total                                                 60,900      36,100               186
 Device (LFE5U-85F)                                    83,640      83,640               208
-Synthesized (commit cf51e11)                          58,695      42,686               184
+Synthesized (commit 6aef925)                          59,793      43,007               184
 =============================================  =====  ==========  =========  ========  =========
 
 EBR per engine
@@ -86,7 +84,8 @@ takes three 2K x 9 blocks in width and two in depth (6). The operation queue
 of 128 x 96 bits takes three 512 x 36 blocks (3). The replay buffer holds 512
 result payloads of 109 bits with 8 check bits, which is four blocks, and the
 result queue takes two. The total is 4 x 45 + 4 + 2 = 186 of 208 blocks, a
-fill of 89%.
+fill of 89%. The result queues were built as 16-entry distributed RAMs in
+each engine instead, so the synthesized design uses 184 blocks (88%).
 
 The requirements estimate 154 blocks (74%). The difference of 32 blocks has
 four causes. Because the posted row carries its buffer handle and check bits,
@@ -98,16 +97,8 @@ replay buffer, 4 blocks instead of 8 (-4). No store is padded to reach these
 figures.
 
 The EBR sites lie in four rows of 52 blocks (tile rows 22, 46, 70 and 82).
-The block RAM sites are fixed by flow/floorplan.py. Each engine takes one
-quadrant, the left or right half of two rows (engines 0 and 2 in rows 22 and
-46, engines 1 and 3 in rows 70 and 82), because rows 70 and 82 lie only 12
-tiles apart and a band around each single row would leave those two engines
-little room. The three blocks of each bucket bank, each posted lane, the
-handle RAM and the operation queue sit side by side; the plan ``rows``,
-which flow/pnr.sh uses by default, puts the eight bucket banks and two handle
-blocks in the outer row and the rest in the inner row. The replay buffer
-takes 4 of the 28 blocks left over, at the transmit side of engine 1's inner
-row. Without fixed sites the placer spread the three blocks of one bank over a
+flow/floorplan.py fixes the site of every block, as given under Floorplan.
+Without fixed sites the placer spread the three blocks of one bank over a
 row or over two rows (runs/full_pnr_floorplan.rst).
 
 LUTs and flip-flops
@@ -134,7 +125,9 @@ TRELLIS_DPR16X4 an engine at commit cf51e11 (7,060 LUT4 and 246
 TRELLIS_DPR16X4 at commit aa72fe5), against 4,500 LUTs for the posted store,
 head window and waiting list in the table, of which the 24 key compares take
 1,224 LUT4. The whole design packs into 76,437 logic cells (91%) at commit
-cf51e11 (runs/posted_area.rst).
+cf51e11 (runs/posted_area.rst) and into 77,597 (93%) at commit 6aef925
+(``make synth pack``, synthesis key 8dcb1c59e1bc0ed9, which also gives the
+synthesized row of the table).
 
 The total of about 60,900 LUTs is 73% of the device and 26% above the
 requirements' 48,200. Two measures are held in reserve. A window can return
@@ -215,11 +208,17 @@ output is the VCO divided by its own DIV, so CLKOS of PLL_CORE is 450 / 9 =
 eighth of a VCO period (1.667 ns / 8 = 208 ps in PLL_TX), so FPHASE 4 delays
 CLKOS by 833 ps, which is 90° of the 3.333 ns period of 300 MHz. The ECP5 PLL
 allows a VCO of 400 to 800 MHz and a PFD of 3.125 to 400 MHz, and both PLLs
-lie inside these ranges.
+lie inside these ranges. The LPF fixes no PLL site. Packing puts PLL_TX in
+the upper right PLL (EHXPLL_UR, X125/Y4), on the transmit side, and PLL_CORE
+in the upper left (EHXPLL_UL, X1/Y4) (``make pack``, RTL of commit
+6aef925).
 
 A PLL lock is trusted after two synchronizer flops and 64 clean ``osc_clk``
 cycles (2.6 us) and dropped on the first low sample, because LOCK can
-chatter while the loop settles.
+chatter while the loop settles. A LOCK that falls is taken as lost three
+``osc_clk`` cycles later (two synchronizer flops and the lock counter). For
+PLL_CORE that asserts the ``core_clk`` and ``reg_clk`` resets at once, and
+for PLL_TX the ``tx_clk`` reset one cycle later (Edge clocks).
 
 Two PLLs
 --------
@@ -253,8 +252,9 @@ start on the same edge clock cycle. The sequence is counted in ``osc_clk``
 from the cycle in which the PLL_TX lock is trusted. The edge clocks are
 stopped from cycle 8 to cycle 23, CLKDIVF leaves reset at cycle 16, and the
 ``tx_clk`` domain reset source ends at cycle 32. A lost lock puts CLKDIVF
-back into reset at once, which stops ``tx_clk``, and the sequence runs again
-after the next trusted lock.
+back into reset one ``osc_clk`` cycle after it is seen (four after LOCK
+falls), which stops ``tx_clk``, and the sequence runs again after the next
+trusted lock.
 
 On the receive side the ECLKSYNCB and the CLKDIVF are never stopped or reset,
 so ``rx_clk`` takes either phase against the forwarded clock, and framing
@@ -522,8 +522,8 @@ through two flops. Interrupt events (fallback or fence entered, link
 retrained, link fatal, ECC error corrected) cross as toggles, one per event
 source, and ``reg_block`` sets a status bit on every change that it samples.
 Two changes of one toggle between two ``reg_clk`` samples would cancel, so
-``core_regs`` changes each toggle at most once in seven ``core_clk`` cycles
-(78 ns, almost four ``reg_clk`` periods). An event that arrives during that
+``core_regs`` changes each toggle at most once in eight ``core_clk`` cycles
+(89 ns, more than four ``reg_clk`` periods). An event that arrives during that
 hold is kept pending and changes the toggle when the hold ends, and several
 pending events of one kind give one change. Every event therefore sets its
 status bit, and a burst of corrected errors from several stores sets
@@ -686,8 +686,9 @@ each lock is trusted                                   2 + 64 ``osc_clk`` cycles
 ``core_clk`` and ``reg_clk`` domains leave reset       16 cycles of their own clock (178, 320 ns)
 transmit start sequence ends (Edge clocks)             32 ``osc_clk`` cycles after PLL_TX is trusted
 ``tx_clk`` domain leaves reset                         16 ``tx_clk`` cycles (107 ns)
-link leaves state 0, receive reset request ends        65 ``core_clk`` cycles after the core reset,
+link leaves state 0                                    66 ``core_clk`` cycles after the core reset,
                                                        later while ``asic_reset_n`` is low
+receive reset request ends                             one ``core_clk`` cycle (request register)
 ``rx_clk`` domain leaves reset                         16 ``rx_clk`` cycles, once ``rx_clk`` runs
 =====================================================  =========================================
 
@@ -707,9 +708,11 @@ which ``board_reset_n`` also asserts.
      - Cleared
      - Kept, and behaviour at the ports
    * - ``rx_clk``
-     - power-on, the link's receive reset request (link state 0, held at
-       least 64 ``core_clk`` cycles and while the ASIC reset monitor is
-       asserted), and so every core reset
+     - power-on, and the link's receive reset request, which is raised in
+       link state 0 for at least 65 ``core_clk`` cycles and while the ASIC
+       reset monitor is asserted. State 0 is entered at every core reset,
+       at every retrain from the active state and at every training abort
+       (Link, Training)
      - gearing, lane delays, lane alignment, framing, flit FIFO X1
      - sequence state, replay buffer, queues and stores. Flits in the FIFO
        were never accepted, so the ASIC replays them. The reset ends only
@@ -773,12 +776,17 @@ is changed only by changing the script's rules. The two tables of this
 section are generated by flow/pin_table.py from the LPF, the port list of
 ``mpo_top`` and the same database, and are not edited by hand. CI runs
 ``flow/pin_table.py check``, which fails when a table differs from what the
-LPF gives or when the LPF differs from what flow/pinout.py writes.
+LPF gives, when the LPF differs from what flow/pinout.py writes, or when a
+port lies in the configuration bank. The pad rules (standard and bank of
+each port, true pads of LVDS pairs, A pads for the transmit drivers, free
+complement pins, clock-capable pads for the two clock inputs, no mixed VCCIO
+in a bank) are checked by flow/check_lpf.py in the same CI run.
 
 The bank plan is given in the following table. Pads are the bonded user I/O
 of a bank in this package, and the pads used count both pins of a
-differential pair. Bank 5 has no pads in CABGA756, and bank 8 holds the
-configuration pins, which the design does not use.
+differential pair. A pair is counted only when both of its pads are bonded,
+so bank 8, whose WRITEN pad (AL3) has no bonded partner, has six A/B pairs
+for seven A pads. Bank 5 has no pads in CABGA756.
 
 .. pin_table.py banks begin
 
@@ -792,7 +800,7 @@ Bank  Side    VCCIO  Pads  A/B pairs  C/D pairs  Pads used  Signals
 4     bottom  3.3 V  24    12         0          6          board_reset_n, asic_reset_n, status[3:0]
 6     left    2.5 V  64    16         16         36         rx_clk_p, rx_frame_p, rx_data_p[15:0]
 7     left    2.5 V  48    12         12         0          none
-8     bottom  -      13    7          0          0          configuration pins
+8     bottom  3.3 V  13    6          0          0          configuration pins
 ====  ======  =====  ====  =========  =========  =========  =================================================
 
 .. pin_table.py banks end
@@ -803,16 +811,24 @@ that of an unused bank from its side, as the requirements place the link at
 bottom. The routed bitstream sets VCCIO 3.3 V for banks 1 and 4 and 2.5 V for
 banks 2 and 3 (run B, seed 1, commit 8d045d3). Bank 6 holds only LVDS inputs,
 for which the bitstream sets no VCCIO, and the board supplies it at 2.5 V.
+Bank 8 holds the dual-purpose configuration pins (SPI flash data, chip
+selects, DOUT and WRITEN), which the design leaves to the configuration
+logic. Its VCCIO is given as 3.3 V by the rule for the bottom side, and the
+board's configuration flash must work at that level (assumed, because the
+configuration interface is not part of this design).
 
 The receive pairs take PCLKT6_0 for the forwarded clock and then the true pads
 of bank 6 nearest to it, so A/B and C/D pairs are mixed. Every receive lane
 is then on the one edge clock of bank 6. IDDRX2F with X2 gearing was placed
 and routed on the C/D pairs. True LVDS drivers exist only on A/B pairs, and
 bank 3 has 16 of them, so the 18 transmit pairs fill bank 3 and take the two
-pads of bank 2 nearest to it. Four of the transmit pads are clock-capable
-pads used as plain outputs. The forwarded transmit clock and the frame sit
-in the middle of the transmit group. The oscillator is on PCLKT1_0, whose pad
-enters the primary clock network through its own path, and both PLLs take
+A/B pairs of bank 2 nearest to it (rows 41 and 44). Four transmit pairs have
+a clock-capable true pad (GR_PCLK2_1, PCLKT2_1, PCLKT3_1 and GR_PCLK3_0),
+used as a plain output. The complements of ``rx_data_p[1]`` (V4) and
+``tx_data_p[5]`` (V29) are the VREF1 pads of banks 6 and 3, so neither bank
+can take a referenced standard. The forwarded transmit clock and the frame
+sit in the middle of the transmit group. The oscillator is on PCLKT1_0, whose
+pad enters the primary clock network through its own path, and both PLLs take
 CLKI from that network. On the GPLL input of the upper right PLL it reached
 PLL_CORE only through about 90 rows of general routing, because the
 oscillator also clocks the power-on and lock logic.
@@ -924,51 +940,87 @@ engine 1                     Y82, Y70               X62 to X120   bottom right, 
 engine 3                     Y82, Y70               X4 to X60     bottom left, beside the receive pads
 link, receive PHY            none                   X0            I/O cells of bank 6, Y47 to Y77
 link, transmit PHY           none                   X126          I/O cells of banks 2 and 3, Y41 to Y92
-link, replay buffer          Y70                    X114 to X120  outer end of engine 1's inner row
+link, replay buffer          Y70                    X114 to X120  outer end of engine 1's inner row (serial store)
 link core and merge          none                   free          placed by the placer
 register bus                 none                   free          QSPI pads at Y0, X71 to X83, resets and status
                                                                   at Y95, X96 to X101
 ===========================  =====================  ============  ================================================
 
-The placement picture runs/placement_routed.png shows the routed design of
-run B, seed 1 (commit 8d045d3, runs/full_pnr_signoff.rst). Engine 0 is blue,
-engine 1 red, engine 2 green and engine 3 purple, each dark for its bucket
-store and light for the rest, the link is orange and the block RAMs are the
-bordered squares. The link core lies in the band between rows Y46 and Y70
-and along the right edge. The picture will be replaced by that of the release
-run.
-
 Blocks of an engine
 -------------------
 
-The bucket store is being replaced, and the block list of an engine is that
-of the new store, given in the following table. Each of the eight bucket
-banks has its three blocks and one handle block beside them. The synthesized
-counts and the sites of the new plan depend on the synthesis of the new
-store.
+The blocks of an engine depend on the bucket store and are given in the
+following table. The serial store (``bucket_unit``), the default, keeps the
+handles of all eight banks in one handle RAM of 4,096 x 27 bits (2K x 9
+blocks, three wide and two deep). The lane store (``bucket_store``,
+``BUCKET_STORE`` 1) gives each bank a handle block of 512 x 27 bits of its
+own. The synthesized row is the EBR total of the four engines divided by
+four, from ``make unit-costs`` on the RTL of commit 6aef925 for the serial
+store and from the same hierarchical synthesis with ``BUCKET_STORE`` set to
+1 for the lane store. The four engines take 180 blocks with the serial store
+and 188 with the lane store, and the design 184 and 192 with the 4 blocks of
+the replay buffer.
 
-=========================================  =======  ===========  ===============
-Group                                      Count    Blocks each  Blocks
-=========================================  =======  ===========  ===============
-bucket bank, 512 x 108                     8        3            24
-handle block of a bank                     8        1            8
-posted lane, 256 x 108                     4        3            12
-operation queue, 128 x 96                  1        3            3
-Engine                                                           47
-Synthesized, one engine                                          |TBD-run|
-=========================================  =======  ===========  ===============
+=========================================  ===========  =============  ==============  ===========  ============
+Group                                      Blocks each  Serial, count  Serial, blocks  Lane, count  Lane, blocks
+=========================================  ===========  =============  ==============  ===========  ============
+bucket bank, 512 x 108                     3            8              24              8            24
+handle RAM, 4,096 x 27                     6            1              6               0            0
+handle block of a bank, 512 x 27           1            0              0               8            8
+posted lane, 256 x 108                     3            4              12              4            12
+operation queue, 128 x 96                  3            1              3               1            3
+Engine                                                                 45                           47
+Synthesized, one engine                                                45                           47
+=========================================  ===========  =============  ==============  ===========  ============
 
-Four engines and the replay buffer need 4 x 47 + 4 = 192 of the 208 sites
-(92%), which leaves 5 of the 52 sites of each quadrant. A bank with its
-handle block takes four sites side by side, so at most six banks fit in a
-half row of 26, and the banks of an engine must span both of its rows. The
-replay buffer needs four free sites in one half row. One split that fits
-places four banks, the operation queue and one posted lane in the outer row
-(22 sites) and four banks and three posted lanes in the inner row (25),
-which leaves the four outer sites of engine 1's outer row (Y82, X114 to
-X120) for the replay buffer. The plan for the new store is not yet in
-flow/floorplan.py, so its sites, its wire length and its placement picture
-are |TBD-run|.
+Block sites
+-----------
+
+flow/floorplan.py groups an engine's blocks by bank. The outer row takes
+banks 0 to 5, the blocks of each bank side by side with the bank's handle
+block where it has one, and then the engine's other blocks, which with the
+serial store are the six handle RAM blocks. The inner row takes banks 6 and
+7, the operation queue and the four posted lanes. A bank of the lane store
+takes four sites, so at most six banks fit in a half row of 26 and the banks
+of an engine must span both of its rows. The replay buffer takes the free
+sites at the outer end of engine 1's inner row and then of its outer row.
+
+The sites that the script gives engine 0 are listed in the following table,
+from the synthesized netlists of the RTL of commit 6aef925 (``make synth``,
+synthesis keys 8dcb1c59e1bc0ed9 for the serial store and 9e76ca7745656e46
+for the lane store) and the device's site list. Engine 1 has the same
+columns in rows Y82 (outer) and Y70 (inner). Engines 2 and 3 take the same
+order in the left half rows, mirrored from X60 outwards.
+
+=========================  ==================  ==================  ==================  ==================
+Group                      Serial, row         Serial, columns     Lane, row           Lane, columns
+=========================  ==================  ==================  ==================  ==================
+banks 0 to 5               Y22                 X62 to X102         Y22                 X62 to X116
+handle RAM                 Y22                 X105 to X116        none                none
+banks 6 and 7              Y46                 X62 to X75          Y46                 X62 to X80
+operation queue            Y46                 X78 to X82          Y46                 X82 to X87
+posted lanes 0 to 3        Y46                 X84 to X109         Y46                 X89 to X114
+replay buffer (link)       Y70                 X114 to X120        Y70, Y82            X116 to X120, X120
+=========================  ==================  ==================  ==================  ==================
+
+An engine uses 24 and 21 of the 26 sites of its outer and inner half rows
+with the serial store, and 24 and 23 with the lane store. The design uses
+184 of the 208 sites (88%) with the serial store and 192 (92%) with the lane
+store. With the lane store only three sites are free in engine 1's inner
+row, so the fourth block of the replay buffer lies 12 rows away at the outer
+end of Y82.
+
+No place and route has been run on either netlist of commit 6aef925, so the
+wire length and the placement of this plan are not known. The placement
+picture runs/placement_routed.png shows the routed design of run B, seed 1
+(commit 8d045d3, runs/full_pnr_signoff.rst), which used the earlier plan
+``rows`` of that commit (all eight banks and two handle RAM blocks in the
+outer row). Engine 0 is blue, engine 1 red, engine 2 green and engine 3
+purple, each dark for its bucket store and light for the rest, the link is
+orange and the block RAMs are the bordered squares. The link core lies in
+the band between rows Y46 and Y70 and along the right edge. No release run
+has been made, so no picture of the present plan or of the lane store
+exists.
 
 Link
 ====
@@ -3182,7 +3234,8 @@ reused.
        (runs/full_pnr_window_depth.rst). The waiting list and the posted
        scrub raised the fill to 77,878 logic cells (93%, commit aa72fe5),
        and the smaller posted store of commit cf51e11 brings it to 76,437
-       (91%), which has not been placed.
+       (91%). The RTL of commit 6aef925 packs into 77,597 (93%, 59,793
+       LUT4 and 43,007 FF). Neither has been placed.
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device,
@@ -3470,7 +3523,10 @@ reused.
        lanes 14,099 cells (first build 19,285). The lane alone routes at
        111.84, 101.70 and 106.27 MHz on seeds 1 to 3 against the 120 MHz
        aimed at, limited by the block RAM output and the key compare (7 LUT
-       levels). The runs are recorded in runs/lane_store_lean.rst.
+       levels). The runs are recorded in runs/lane_store_lean.rst. The
+       flattened synthesis of the RTL of commit 6aef925 with ``BUCKET_STORE``
+       1 gives 83,865 LUT4 (100.3% of the device, so ``make synth`` stops
+       there), 49,487 FF and 192 DP16KD, and was not packed.
      - The plan leaves about 7,000 cells per engine for the whole store,
        which needs lanes of about 650 to 800 cells. Of the lane's 1,161 LUT4,
        the syndrome check of the bank word and the stamp correction take
