@@ -2726,11 +2726,11 @@ Read, check, compare and resolve pipeline         3       33
 Merge and flit build (last-stage takeover)        2       22
 FIFO X3 and the flits ahead, gearbox                      80
 Serialize (10 bit times) and output                       25
-Total                                                     495    562.7
+Total                                                     495    560.4
 ================================================  ======  =====  ==========
 
 The measured figure is the worst of the four head lanes in the top-level
-``latency`` test, 37.3 ns inside the limit and 68 ns above the allocated
+``latency`` test, 39.6 ns inside the limit and 65 ns above the allocated
 total (runs named below the table of measured latencies). Engine k serves head lane k. The array head
 moves one place each time the array loses an entry, by a refill of the
 window or by a shift. The test therefore posts k receives ahead of the 64
@@ -2781,30 +2781,28 @@ The shift uses idle read cycles, and a search waits at most three cycles for
 the shift reads already issued (Posted side and bucket side).
 
 The measured latencies by head lane are given in the following table. The
-single hit is the top-level ``latency`` test, and both pairs are the
-``latency_pair`` test, which times the later header of each pair. Both tests
-ran on the RTL of commits 6ebc983 and a4fb305 with the same figures (95
-passed and 0 failed). The corrected-word register of the operation queue
-(Posted side and bucket side) costs one flit slot of 16.7 ns in most cases.
-On the RTL of commit aa72fe5, before it, the same tests gave 524.2, 546.0,
-534.5 and 539.7 ns for the single hit, 547.1, 559.7, 555.7 and 551.8 ns for
-the pair at 60 and 59 and 557.6, 570.2, 549.6 and 545.6 ns for the pair at
-63 and 62, the figures of commit 5d3d4e7. The third of three headers one
-flit apart was measured with a copy
-of the top-level testbench on the RTL of commit 3dfadfa before its last
-timing edits. That copy is not part of the repository, and the case was not
-run again.
+single hit is the top-level ``latency`` test, both pairs are the
+``latency_pair`` test, which times the later header of each pair, and the
+three headers one flit apart are the ``latency_triple`` test. All three ran
+in the full top-level list on commit e219c46, which holds the corrected-word
+register of the operation queue (Posted side and bucket side) and the
+receives posted without a walk. The register costs one flit slot of 16.7 ns
+in most cases. On the RTL of commit aa72fe5, before it, the same tests gave
+524.2, 546.0, 534.5 and 539.7 ns for the single hit, 547.1, 559.7, 555.7 and
+551.8 ns for the pair at 60 and 59 and 557.6, 570.2, 549.6 and 545.6 ns for
+the pair at 63 and 62, the figures of commit 5d3d4e7. On commit a4fb305 the
+worst single hit was 562.7 ns and the worst pair 587.0 ns.
 
 ================================================  =========  =========  =========  =========
 Case                                              Lane 0     Lane 1     Lane 2     Lane 3
 ================================================  =========  =========  =========  =========
-Single hit at 63                                  540.9      562.7      551.2      556.4
-Pair at 60 and 59, later header                   563.9      559.9      556.0      568.7
-Pair at 63 and 62, later header                   574.3      587.0      566.4      562.5
-Three at 63, 62 and 61, third header              788.1      792.3      796.5      800.8
+Single hit at 63                                  554.8      557.5      560.4      546.5
+Pair at 60 and 59, later header                   542.0      566.7      574.9      566.5
+Pair at 63 and 62, later header                   554.8      562.8      570.9      562.6
+Three at 63, 62 and 61, third header              788.1      809.0      829.9      817.5
 ================================================  =========  =========  =========  =========
 
-Every pair meets the limit, the worst by 13.0 ns. Before the result took the
+Every pair meets the limit, the worst by 25.1 ns. Before the result took the
 place of an idle flit, the pairs measured 597.2, 593.3, 589.4 and 602.2 ns
 (60 and 59) and 590.9, 620.4, 599.8 and 596.0 ns (63 and 62) on the RTL of
 commit 2b7b01a, and 940.9 ns (60 and 59, lane 0) before headers could join a
@@ -2862,8 +2860,9 @@ operations queued (engine_wait_full_queue.txt)
 
 The top-level test ``latency_walk_waiting`` runs the first sequence from the
 pins, once with the operations four flit times apart and once one flit
-apart. On the RTL of commit a913421 the hit leaves 359.5 ns after its first
-bit in the first run and 1,047.9 ns in the second (K4). The walk is not the
+apart. In the full top-level list on commit e219c46 the hit leaves 359.6 ns
+after its first bit in the first run and 1,048.0 ns in the second (K4), as
+on the RTL of commit a913421 (359.5 and 1,047.9 ns). The walk is not the
 cause. P takes five cycles for each header that misses, from one search
 start to the next, because a miss is decided from registered state (Posted
 search pipeline) and pushed into the waiting list in the third cycle of the
@@ -2878,14 +2877,17 @@ Latency at the rated load
 The top-level tests ``latency_load`` and ``latency_load_window`` queue one
 operation each flit time over the four engines, 15 million a second for each
 engine, receives and headers in turn, with 64 posted receives in front of
-every header. No header is stored. The results on the RTL of commit a913421
-are given in the following table, in ns from the header's first bit.
+every header. No header is stored. The results in the full top-level list
+on commit e219c46 are given in the following table, in ns from the header's
+first bit. On the RTL of commit a913421 the figures were 14.98 M/s, 458.5
+and 511.9 ns within the window and 7.98 M/s, 15,326.3 and 17,789.3 ns with
+hits at 0 to 63.
 
 =========================  ==============  ==========  =========  ===========  ==========
 Test                       Hit positions   Carried     Mean       Worst        Above 600
 =========================  ==============  ==========  =========  ===========  ==========
-``latency_load_window``    0 to 7          14.98 M/s   458.5      511.9        0 of 8,000
-``latency_load``           0 to 63         7.98 M/s    15,326.3   17,789.3     7,990 of 8,000
+``latency_load_window``    0 to 7          14.98 M/s   474.9      528.5        0 of 8,000
+``latency_load``           0 to 63         8.20 M/s    14,882.8   17,405.0     7,989 of 8,000
 =========================  ==============  ==========  =========  ===========  ==========
 
 Within the head window the rate and the latency both hold, which is the case
@@ -3252,11 +3254,12 @@ reused.
        checks the rate.
    * - K3
      - A third header one flit behind two headers that hit deep in the
-       posted store leaves 788.1 to 800.8 ns after its first bit (hits at
+       posted store leaves 788.1 to 829.9 ns after its first bit (hits at
        63, 62 and 61, head in lanes 0 to 3), against the limit of 600 ns
-       (top-level test ``latency_triple``, listed, RTL of commit a913421).
-       The back-to-back pairs of DR-11 and DR-17 meet the limit (538.1 to
-       570.8 ns, ``latency_pair``, same commit).
+       (top-level test ``latency_triple``, listed, full top-level list on
+       commit e219c46; 788.1 to 800.8 ns on commit a913421). The
+       back-to-back pairs of DR-11 and DR-17 meet the limit (542.0 to
+       574.9 ns, ``latency_pair``, commit e219c46).
      - A sweep serves at most two headers. The third starts its own search
        when the second has finished, so it waits for the whole first sweep,
        about 21 core_clk cycles (233 ns) for 15 rows. At the engine the
@@ -3274,9 +3277,9 @@ reused.
        (Waiting list and claims). The list costs 957 LUT4 and 176
        TRELLIS_DPR16X4 per engine (``posted_unit`` synthesized alone without
        flattening, commit 0f44e40 against fe3faab). The top-level test
-       latency_walk_waiting runs the sequence (RTL of commit a913421). The
-       hit leaves after 359.5 ns with the operations four flit times apart
-       and after 1,047.9 ns with them one flit apart, and the test is
+       latency_walk_waiting runs the sequence (commit e219c46). The
+       hit leaves after 359.6 ns with the operations four flit times apart
+       and after 1,048.0 ns with them one flit apart, and the test is
        listed for the second figure. The walk does not delay it. P takes
        five cycles for each header that misses, so 17 misses that arrive
        1.5 cycles apart leave about 60 cycles of work ahead of the hit.
@@ -3577,9 +3580,10 @@ reused.
      - At the rated load (top-level test ``latency_load``, one operation
        each flit time over the four engines, receives and headers in turn,
        hits at positions 0 to 63 of 64 posted receives) the engines carry
-       7.98 million operations a second against 15 offered, the operation
-       queues fill, and the hits leave 15.3 us after their first bit on
-       average and 17.8 us at worst, against 600 ns (RTL of commit a913421).
+       8.20 million operations a second against 15 offered, the operation
+       queues fill, and the hits leave 14.9 us after their first bit on
+       average and 17.4 us at worst, against 600 ns (full top-level list on
+       commit e219c46; 7.98 million and 17.8 us on commit a913421).
      - P cannot keep up with deep hits. A header that hits behind the window
        searches the RAM rows one a cycle, and the engine cases of posted
        hits between appends take one cycle more per header for each row
@@ -3590,8 +3594,9 @@ reused.
        eight entries, and deeper matches slow the link through credits, but
        once the 128-entry operation queue is full every hit waits behind it.
        With hits at positions 0 to 7 the engines carry 14.98 million
-       operations a second and the worst hit leaves after 511.9 ns
-       (``latency_load_window``, Latency at the rated load).
+       operations a second and the worst hit leaves after 528.5 ns
+       (``latency_load_window``, Latency at the rated load, commit
+       e219c46).
    * - K46
      - The match engine placed and routed alone at 120 MHz, a third above
        ``core_clk``, reaches 95.92, 88.18 and 87.89 MHz on seeds 1 to 3 at

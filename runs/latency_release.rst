@@ -156,3 +156,35 @@ plus the listed tb_bucket_lane. On the same RTL the top-level CI selection
 four-state run 24 passed and 0 failed. The engine suites were not run again
 after this change, which touches only the link core, and the design was not
 synthesized or placed with it.
+
+5. Rerun on the merged RTL
+--------------------------
+
+The full top-level list (``tb/run_top_tests.sh``, Verilator, four runs at a
+time) was run again in the work tree of commit e219c46, which adds to the
+RTL above the bucket scrub, the smaller posted store and the engine's
+registered operation word, head operations, counts and bucket-side results.
+It gave 1,319 passed and 0 failed besides the same three listed misses. The
+figures are given in the following table.
+
+=======================================  ==================  ==================
+Figure (ns, worst of the head lanes)     Commit a913421      Commit e219c46
+=======================================  ==================  ==================
+``latency``, single hit                  546.5               560.4
+``latency_pair``, later header           570.8               574.9
+``latency_triple``, third header         788.1 to 800.8      788.1 to 829.9
+``latency_walk_waiting``, 1 flit apart   1,047.9             1,048.0
+``latency_load``, carried per engine     7.98 M/s            8.20 M/s
+``latency_load``, worst hit              17,789.3            17,405.0
+``latency_load_window``, worst hit       511.9 (14.98 M/s)   528.5 (14.98 M/s)
+=======================================  ==================  ==================
+
+The registered operation word costs about one flit slot (16.7 ns) on the
+hits, and the pairs keep 25.1 ns of margin.
+
+::
+
+   latency, hit at position 63, head in lane 2: 560.4 ns
+   worst second header, pair at 63 and 62: 570.9 ns, pair at 60 and 59: 574.9 ns, limit 600 ns
+   worst of three at 63, 62 and 61: first 567.5 ns, second 584.2 ns, third 829.9 ns, limit 600 ns
+   offered 15.00 million operations per second per engine, carried 8.20 (last result 487.8 us after the first operation)
