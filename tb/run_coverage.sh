@@ -99,7 +99,7 @@ unit_build() {
     declare -A sources=(
         [tb_qspi]="rtl/regs/qspi_slave.v rtl/regs/reg_block.v rtl/regs/core_regs.v"
         [tb_link_core]="rtl/common/crc16_144.v rtl/common/async_fifo.v rtl/link/link_core.v rtl/link/result_merge.v"
-        [tb_bucket_unit]="$(ls rtl/engine/bucket_*.v | tr '\n' ' ')"
+        [tb_bucket_unit]="rtl/engine/bucket_unit.v rtl/engine/bucket_window.v rtl/engine/bucket_tree.v rtl/engine/serial_lane.v"
         [tb_posted_unit]="rtl/engine/posted_unit.v"
     )
     local failed=0
