@@ -420,6 +420,7 @@ module bucket_store #(
     reg  [8:0]   pick_next;
     reg  [27:0]  pick_stamp;
     reg  [7:0]   pick_check;
+    reg          pick_live;
 
     always @(*) begin
         pick_comm     = 16'd0;
@@ -432,6 +433,7 @@ module bucket_store #(
         pick_next     = 9'd0;
         pick_stamp    = 28'd0;
         pick_check    = 8'd0;
+        pick_live     = 1'b0;
         for (l = 0; l < 8; l = l + 1)
             if (pick[l]) begin
                 pick_slot     = pick_slot     | res_slot[9*l +: 9];
@@ -444,6 +446,7 @@ module bucket_store #(
                 pick_handle   = pick_handle   | res_handle[20*l +: 20];
                 pick_position = pick_position | res_position[9*l +: 9];
                 pick_end      = pick_end      | res_end[2*l +: 2];
+                pick_live     = pick_live     | res_live[l];
             end
     end
 
@@ -453,11 +456,12 @@ module bucket_store #(
     endfunction
 
     // ---------------------------------------------------------------- scan results
-    wire [SB-1:0] scan_res_stamp = res_stamp[28*scan_lane +: SB];
-    wire [1:0]    scan_res_end   = res_end[2*scan_lane +: 2];
-    wire [8:0]    scan_res_slot  = res_slot[9*scan_lane +: 9];
-    wire          scan_res_live  = res_live[scan_lane];
-    wire          scan_res_valid = res_valid[scan_lane];
+    // The scanned lane's result comes through the pick multiplexer.
+    wire [SB-1:0] scan_res_stamp = pick_stamp[SB-1:0];
+    wire [1:0]    scan_res_end   = pick_end;
+    wire [8:0]    scan_res_slot  = pick_slot;
+    wire          scan_res_live  = pick_live;
+    wire          scan_res_valid = (res_valid & pick) != 8'd0;
     wire          scan_cand      = scan_res_end == END_MATCH && scan_res_live &&
                                    (!floor_valid || older(floor, scan_res_stamp)) &&
                                    (!scan_found || older(scan_res_stamp, scan_stamp));
@@ -594,6 +598,7 @@ module bucket_store #(
         case (state)
             ST_WALK:  pick = any_q || op_q == OP_DRAIN ? early_hit : target;
             ST_TREE:  pick = 8'd1 << best_lane;
+            ST_SCAN:  pick = 8'd1 << scan_lane;
             ST_PICK:  pick = 8'd1 << walk_lane;
             ST_FETCH: pick = 8'd1 << fetch_lane;
             ST_FIX:   pick = 8'd1 << fix_first;
