@@ -1110,8 +1110,8 @@ generate
       always @(negedge clk)
         if (upset_request && found && found_index[11:9] == lane_number) begin
           if (upset_kind == 0)
-            dut.g_lanes.u_bucket.g_lane[lane_number].u_lane.u_bank.g_free.mem[found_index[8:0]] =
-              dut.g_lanes.u_bucket.g_lane[lane_number].u_lane.u_bank.g_free.mem[found_index[8:0]] ^
+            dut.g_lanes.u_bucket.g_lane[lane_number].u_lane.u_bank.mem[found_index[8:0]] =
+              dut.g_lanes.u_bucket.g_lane[lane_number].u_lane.u_bank.mem[found_index[8:0]] ^
               (108'd1 << upset_bit);
           else
             dut.g_lanes.u_bucket.g_lane[lane_number].u_lane.u_handle.g_free.mem[found_index[8:0]] =
