@@ -303,14 +303,23 @@ module bucket_store #(
     wire         oldest_found;
     wire [27:0]  oldest_key;
     wire [2:0]   oldest_lane;
-    wire         best_found;
-    wire [27:0]  best_key;
-    wire [2:0]   best_lane;
 
-    bucket_tree #(.PW(1), .STAMP_BITS(SB)) u_heads (
+    // One tree serves the heads and the walk's matches. The matches go in
+    // in the cycle in which an any-source or drain walk ends, and come out
+    // three cycles later, when ST_TREE decides. In that cycle the output is
+    // not the oldest head, so the stamp room holds and the head view counts
+    // as moved.
+    wire         borrow;
+    reg  [2:0]   borrow_pipe;
+    wire         borrowed = borrow_pipe[2];
+
+    always @(posedge clk)
+        borrow_pipe <= rst ? 3'd0 : {borrow_pipe[1:0], borrow};
+
+    bucket_tree #(.PW(1), .STAMP_BITS(SB)) u_oldest (
         .clk          (clk),
-        .found        (head_live),
-        .stamp        (head_key),
+        .found        (borrow ? walk_hit : head_live),
+        .stamp        (borrow ? found_key : head_key),
         .payload      (8'd0),
         .best_found   (oldest_found),
         .best_stamp   (oldest_key),
@@ -318,16 +327,9 @@ module bucket_store #(
         .best_lane    (oldest_lane)
     );
 
-    bucket_tree #(.PW(1), .STAMP_BITS(SB)) u_found (
-        .clk          (clk),
-        .found        (walk_hit),
-        .stamp        (found_key),
-        .payload      (8'd0),
-        .best_found   (best_found),
-        .best_stamp   (best_key),
-        .best_payload (),
-        .best_lane    (best_lane)
-    );
+    wire         best_found = oldest_found;
+    wire [27:0]  best_key   = oldest_key;
+    wire [2:0]   best_lane  = oldest_lane;
 
     // ---------------------------------------------------------------- stamp room
     // The room is the oldest live stamp plus half the stamp space less the
@@ -338,7 +340,8 @@ module bucket_store #(
     reg  [SB-1:0] first_stamp;
 
     always @(posedge clk)
-        room <= (oldest_found ? oldest_key[SB-1:0] : first_stamp) + HALF - next_stamp;
+        if (!borrowed)
+            room <= (oldest_found ? oldest_key[SB-1:0] : first_stamp) + HALF - next_stamp;
 
     wire room_exact = quiet >= ROOM_EXACT;
     wire head_exact = quiet >= HEAD_EXACT;
@@ -398,6 +401,8 @@ module bucket_store #(
                 fix_first = l[2:0];
     end
     wire        walk_faults = (walk_error & got_now) != 8'd0;
+
+    assign borrow = state == ST_WALK && (any_q || op_q == OP_DRAIN) && walk_done;
 
     // ---------------------------------------------------------------- answer
     reg          ans_valid;
@@ -628,7 +633,7 @@ module bucket_store #(
             op_q            <= OP_INSERT;
             first_stamp     <= {SB{1'b0}};
         end else begin
-            quiet <= moves_head ? 3'd0 : (quiet == 3'd7 ? 3'd7 : quiet + 3'd1);
+            quiet <= (moves_head || borrow) ? 3'd0 : (quiet == 3'd7 ? 3'd7 : quiet + 3'd1);
 
             if (remove_sent || (lane_valid != 8'd0 && lane_op == LANE_INSERT)) begin
                 if (lane_bank)
