@@ -1472,6 +1472,21 @@ The stamp width is the ``STAMP_BITS`` parameter of ``engine`` and
 ``bucket_store``, 28 by default. The bank word keeps its 28-bit field, and a
 smaller width is used only by the engine tests of the stamp limit.
 
+Oldest tree
+~~~~~~~~~~~
+
+The store has one wrap-aware oldest tree (``bucket_tree``) of three register
+levels. It normally takes the head stamps of the lanes whose buckets are not
+empty and not broken, and gives the oldest live stamp, from which the stamp
+room is computed, and the lane of the oldest head, which an any-source or
+drain walk needs for its early answer (Check errors). In the cycle in which
+every lane of an any-source or drain walk has given its result, the tree
+takes the stamps of the lanes that matched instead, and its output three
+cycles later is the oldest match, from which the store answers the walk. The
+stamp room is not updated from that output, and the cycle in which the
+matches go in counts as a move of a head, so the early answer and an exact
+stamp room wait until the tree gives the heads again.
+
 Bank word groups
 ~~~~~~~~~~~~~~~~
 
@@ -1672,6 +1687,41 @@ its REMOVE, because every later walk reads the predecessor through the
 forwarding or after the relink has been written, and a new word for the slot
 waits for that relink to leave the queue (Write queue and forwarding).
 
+The plan's single handle RAM per engine (4,096 x 27 in DP16KD, indexed by
+bank and slot) is not built (K41). Its one read port and one write port
+would have to serve every case in which the lanes now use their handle
+blocks at the same time. These cases and the port use that they need are
+given in the following table.
+
+=========================  ==========================================  ==============================================
+Case                       Lanes now                                   One handle RAM
+=========================  ==========================================  ==============================================
+specific-source walk       the walking lane reads a word a cycle       read follows the walking lane's read slot
+any-source or drain walk   every lane reads a word a cycle             read follows the lane of the oldest head, for
+                                                                       the early answer; the match that the tree
+                                                                       picks is read after the tree, two cycles more
+                                                                       per answer
+idle lane                  head word read ahead with its handle        no handle read
+INSERT, REMOVE             one write in the target lane when the       one write a command, because the store sends
+                           command is taken                            one lane command at a time
+refill of a free chain     one read per INSERT, in the lane's own      one read in a cycle without a walk or READ,
+                           idle cycles, several lanes at once          one bank at a time
+READ (slot scan, fetch)    one lane at a time                          one read a cycle
+CLEAR                      512 writes in every lane at once            4,096 writes (45.5 us), or a fresh-slot
+                                                                       counter per bank
+armed handle flip          goes with the next INSERT or REMOVE write   unchanged
+=========================  ==========================================  ==============================================
+
+The read port would be given, in this order, to the read of the walking
+lane, to a READ, to the read of a picked match, and to refills, the lowest
+bank first. A refill must not read a word in the cycle in which a REMOVE
+writes it, and an INSERT to a bank waits until that bank's next free slot
+is known. The write port is held by CLEAR alone, because the store sends no
+other command while it runs, and otherwise takes the write of the command
+taken in the cycle before. With a fresh-slot counter, a bank's slots at or
+above the counter are free without a chain word, an INSERT takes the chain
+first and then the counter, and the slot scan takes such a slot as free.
+
 Check errors
 ~~~~~~~~~~~~
 
@@ -1779,17 +1829,22 @@ Store                               Cells alone                     Design      
 ``pass_side``                       26,994 with its eight lanes     145,900                  174%
 ``bucket_side``                     2,270 a lane, 32 lanes          more than 110,500        over 132%
 ``bucket_store``, first build       2,052 a lane, 19,285 a store    126,788                  151%
-``bucket_store``, see Bucket store  1,291 a lane, 14,099 a store    106,174                  127%
+``bucket_store``, lean lanes         1,291 a lane, 14,099 a store    106,174                  127%
+``bucket_store``, see Bucket store  1,291 a lane, 13,569 a store    102,923                  123%
 ==================================  ==============================  =======================  =========
 
 Only the serial store fitted, and the whole design did not finish routing
-with it at 80% of the logic cells (K15). The two ``bucket_store`` rows are
-packed logic cells of ``make synth pack BUCKET_STORE=1`` at commits 4c4560b
-(first build) and ac56586, and the cells alone are packed out of context
-(runs/lane_store_lean.rst). The second build writes relinks as two 9-bit
-groups, encodes new entries and repairs single-bit errors once per engine,
-and its eight lanes take 10,328 of the store's 14,099 cells. It does not fit
-either (K41), so ``bucket_unit`` stays the default.
+with it at 80% of the logic cells (K15). The three ``bucket_store`` rows are
+packed logic cells of the whole design with ``BUCKET_STORE=1`` at commits
+4c4560b (first build), ac56586 and c2ed988, and the cells alone are packed
+out of context (runs/lane_store_lean.rst). The lean lanes write relinks as
+two 9-bit groups, and the store encodes new entries and repairs single-bit
+errors once per engine. The last build also takes the slot scan through the
+pick multiplexer and has one oldest tree instead of two, and its eight lanes
+take 10,328 of the store's 13,569 cells. The posted store changed between
+ac56586 and c2ed988, and at c2ed988's base (6aef925) the design with the
+lane store took 104,935 cells. The lane store does not fit either (K41), so
+``bucket_unit`` stays the default.
 
 Walk and oldest tree
 --------------------
@@ -3442,28 +3497,37 @@ reused.
        tests/known_misses.tsv.
    * - K41
      - The lane store does not fit the device. The whole design with
-       ``BUCKET_STORE`` 1 packs into 106,174 logic cells (127% of 83,640),
-       with 84,900 LUT4, 48,150 FF and 192 DP16KD, at commit ac56586 (first
-       build: 126,788 cells, 101,006 LUT4, 52,638 FF, commit 4c4560b). One
-       lane alone takes 1,161 LUT4, 752 FF, 4 DP16KD and 1,291 cells (first
-       build 1,782 LUT4, 910 FF, 2,052 cells), and the store with its eight
-       lanes 14,099 cells (first build 19,285). The lane alone routes at
-       111.84, 101.70 and 106.27 MHz on seeds 1 to 3 against the 120 MHz
-       aimed at, limited by the block RAM output and the key compare (7 LUT
-       levels). The runs are recorded in runs/lane_store_lean.rst.
+       ``BUCKET_STORE`` 1 packs into 102,923 logic cells (123% of 83,640),
+       with 82,749 LUT4, 48,643 FF and 192 DP16KD, at commit c2ed988
+       (104,935 cells at its base 6aef925, 106,174 at commit ac56586 and
+       126,788 in the first build, commit 4c4560b). One lane alone takes
+       1,161 LUT4, 752 FF, 4 DP16KD and 1,291 cells (first build 1,782
+       LUT4, 910 FF, 2,052 cells), and the store with its eight lanes
+       13,569 cells (first build 19,285). The lane alone routes at 111.84,
+       101.70 and 106.27 MHz on seeds 1 to 3 against the 120 MHz aimed at,
+       limited by the block RAM output and the key compare (7 LUT levels).
+       The runs are recorded in runs/lane_store_lean.rst.
      - The plan leaves about 7,000 cells per engine for the whole store,
-       which needs lanes of about 650 to 800 cells. Of the lane's 1,161 LUT4,
-       the syndrome check of the bank word and the stamp correction take
-       about 180, the forwarding about 60, the handle block's encoder,
-       decoder and free chain about 170, and the rest is the walk, queue and
-       command control. Moving the handle blocks and free chains to one
-       handle RAM per engine, as the plan's handle RAM section has it, is
-       the largest step left. The serial store stays the default. The lane
-       store passes the engine suite (109 runs plus the listed rate misses of
-       tests/known_misses_lanes.tsv, commit ac56586).
+       which needs lanes of about 650 to 800 cells. Of the lane's 1,161
+       LUT4, the syndrome check of the bank word and the stamp correction
+       take about 180, the forwarding about 60, and the rest is the walk,
+       queue and command control. A lane without its handle block takes
+       1,114 cells and 3 DP16KD instead of 1,291 and 4, and removing the
+       error injection or the handle correction alone saves under 15 LUT4.
+       One handle RAM per engine, as the plan's handle RAM section has it,
+       is the largest step left (about 180 cells a lane less the store's
+       share) and is not built. Its port use and order are given in Handle
+       block and free chain. The any-source walk reads a handle word in
+       every lane and every cycle, so with one port an answer that the tree
+       picks needs one more read. With an estimated 400 LUT4 a store for
+       the shared RAM's logic, the step takes off about 4,000 cells, and the
+       design would stay near 118%. The serial store stays the default. The lane store
+       passes the engine suite (111 runs plus the listed misses of
+       tests/known_misses_lanes.tsv, commit c2ed988).
    * - K42
      - The lane unit testbench (tb_bucket_lane.v) fails 8 of its 22 groups
-       on commit ac56586 (19 on commit 7c118e3): the single-bit error groups
+       on commit ac56586 and again on c2ed988, where the lane is unchanged
+       (19 on commit 7c118e3): the single-bit error groups
        of bank words and of the stamp behind a removed head, because a walk
        now ends at the damaged word for the store to repair it (Check
        errors); the double-bit error group, because a flip of a group that a

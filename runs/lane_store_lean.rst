@@ -111,3 +111,105 @@ Not run or not checked
 * The lane model (``make model``) was not changed for the store's repair or
   the relink groups and was not run again.
 * The lanes have no scrub (K29).
+
+Store centre cut down and handle RAM sizing
+===========================================
+
+The lane store's centre was cut down in two steps, and the plan's single
+handle RAM per engine was sized but not built. The lane is unchanged. The
+base is commit 6aef925, on which the posted store had changed since ac56586,
+so its whole-design figure is taken again.
+
+The lane-store engine suite did not build on 6aef925 (0 passed, 113
+failed). The testbench's in-place upsets of bank words, added with the
+bucket scrub cases, wrote ``u_bank.g_free.mem``, which the lane's bank no
+longer has since it became ``ram_sdp_bytes``:
+
+.. code-block:: text
+
+   %Error: tb/tb_engine.v:1113:68: Can't find definition of 'g_free' in dotted
+   scope/variable: 'dut.g_lanes.u_bucket.g_lane__BRA__??__KET__.u_lane.u_bank.g_free'
+
+The upset now writes ``u_bank.mem`` (commit 5d7379c), and the suite builds
+and runs again.
+
+Cause and fix
+-------------
+
+The drain's slot scan took the scanned lane's stamp, slot, end, live flag
+and valid through five multiplexers selected by the lane number, beside the
+one-hot pick multiplexer that already carries the same fields. The scan now
+sets the pick to its lane and reads the pick's outputs (commit 281449a).
+
+The store had two oldest trees, one over the head stamps and one over the
+stamps of a walk's matches, and the second was used only in the three
+cycles after an any-source or drain walk ended. One tree now takes the
+matches in the cycle in which the walk ends and the heads otherwise. The
+stamp room is not updated from the tree's output in the cycle in which it
+gives the match, and that cycle counts as a move of a head, so the early
+answer and the exact stamp room wait for the heads again (commit c2ed988).
+The answer comes in the same cycle as before, and no rate figure changed.
+
+Figures
+-------
+
+The figures are given in the following table, measured as before: the lane
+and the store alone with flow/synth.tcl and ``nextpnr-ecp5 --out-of-context
+--pack-only``, the whole design with ``make synth BUCKET_STORE=1`` and the
+pack target's ``nextpnr-ecp5 --pack-only`` command. ``make synth`` stopped
+at the fit check on 6aef925 (83,865 LUT4), so nextpnr was run by hand there.
+
+=========================  =======  ======  ======  ======  ============
+Unit, commit               LUT4     FF      DP16KD  CCU2C   Logic cells
+=========================  =======  ======  ======  ======  ============
+lane, 6aef925              1,161    752     4       35      1,291
+store, 6aef925             12,319   7,042   32      589     14,073
+store, 281449a             12,023   7,042   32      589     13,777
+store, c2ed988             12,039   6,831   32      491     13,569
+whole design, 6aef925      83,865   49,487  192     4,702   104,935 (125%)
+whole design, c2ed988      82,749   48,643  192     4,310   102,923 (123%)
+=========================  =======  ======  ======  ======  ============
+
+The scan's multiplexers took 296 cells a store. The second tree took 455
+(a store without it, 13,618), and the choice of the tree's inputs takes back
+about 250 of them, so the merge gave 208. Four stores give 2,016, and the
+whole design fell by 2,012.
+
+The lane was measured with parts removed, on 6aef925, to size the next step.
+
+=================================================  =======  ======  ======  ============
+Lane variant                                       LUT4     FF      DP16KD  Logic cells
+=================================================  =======  ======  ======  ============
+as built                                           1,161    752     4       1,291
+payload handle not corrected                       1,148    752     4       1,278
+no error injection                                 1,147    746     4       1,277
+no handle block (RAM, encoder, decoder; free       984      683     3       1,114
+chain registers kept)
+=================================================  =======  ======  ======  ============
+
+A single handle RAM would therefore save about 180 cells and one DP16KD a
+lane, and would cost one decoder, one encoder, eight free heads and counts,
+the choice of the walking lane's slot and the port arbitration in the store.
+Its port use is worked out in the specification (Handle block and free
+chain). The case that costs most is the any-source walk, in which every lane
+reads a handle word in every cycle: one port can follow only the lane of the
+oldest head, so an answer picked by the tree needs one more handle read. It
+was not built in this step, because it changes the lane's port, the store's
+walk, tree, scan, fetch and clear, and the unit testbench's handle groups
+at once.
+
+Tests
+-----
+
+* ``JOBS=3 BUCKET_STORE=1 tb/run_engine_tests.sh short`` at c2ed988: 111
+  passed, 0 failed, with the listed misses of tests/known_misses_lanes.tsv.
+  Rate figures are those of ac56586: third entry 10.03, eighth entry 15.03,
+  any-source heads 26.80, any-source eighth 15.03, spread sources 12.03,
+  first entry 5.03, header stored 5.03, header burst 4.12, posted receive
+  4.01.
+* ``JOBS=3 tb/run_engine_tests.sh short`` (serial store) at c2ed988: 110
+  passed, 0 failed, with the listed misses of tests/known_misses.tsv.
+* ``tb/run_unit_tests.sh`` at c2ed988: 6 passed, 0 failed, and
+  tb_bucket_lane, the listed miss K42, passes 14 of its 22 groups as on
+  ac56586. The lane and its testbench are unchanged.
+* ``make lint`` and ``make lint BUCKET_STORE=1`` at c2ed988: no warnings.

@@ -68,7 +68,7 @@ The synthesized RTL last changed in the merges of this work: commit a913421 (a r
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met with the serial bucket store, but too full to route | 60,853 LUT4, 41,670 FF, 184 of 208 DP16KD, 78,855 logic cells (94%) in nextpnr's packing with the bucket scrub, `make synth pack`, commit 88bc83c; 58,695 LUT4 and 76,437 logic cells (91%) with the smaller posted store and without the bucket scrub, commit cf51e11 (77,878, 93%, on commit aa72fe5; 67,612, 80%, before the waiting list and the posted scrub on commit 0f44e40); with the lane store (`make synth pack BUCKET_STORE=1`) 84,900 LUT4, 106,174 logic cells (127%), commit ac56586, down from 126,788 (151%) on commit 4c4560b (K41, runs/lane_store_lean.rst) |
+| Fits the device | met with the serial bucket store, but too full to route | 60,853 LUT4, 41,670 FF, 184 of 208 DP16KD, 78,855 logic cells (94%) in nextpnr's packing with the bucket scrub, `make synth pack`, commit 88bc83c; 58,695 LUT4 and 76,437 logic cells (91%) with the smaller posted store and without the bucket scrub, commit cf51e11 (77,878, 93%, on commit aa72fe5; 67,612, 80%, before the waiting list and the posted scrub on commit 0f44e40); with the lane store (`make synth pack BUCKET_STORE=1`) 82,749 LUT4, 102,923 logic cells (123%), commit c2ed988 (104,935 on its base 6aef925, 106,174 on commit ac56586, 126,788 on commit 4c4560b) (K41, runs/lane_store_lean.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py: 50 port bits, 0 errors (CI stage `constraints`) |
 | Matching order against the linear-list model | met in the runs made | engine suite on commit dc38985: 82 runs pass plus 8 listed rate misses (DR-1 to DR-3, DR-14 to DR-18, SR-1 to SR-6, overlap_horizon and OR-2 to OR-10, the Murphi traces of both engine models, the head-list cases, the uncorrectable own-word cases, overflow, drain, ECC, the any-source-heavy and deep-chain generators); full top-level list (`tb/run_top_tests.sh`, 25 tests) 1,319 passed, 0 failed plus the three listed latency misses on commit b0e8c78 (runs/latency_release.rst); engine suite 105 passed (serial store) and 111 passed (lane store) plus the listed misses on the RTL of commit a913421; top-level CI selection 89 passed, 0 failed on commit 9931a0e |
 | 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met behind bursts or at the rated load with deep hits | worst 546.5 ns (head in lanes 0 to 3: 538.1, 540.9, 527.0, 546.5 ns), top-level `latency` test with a check of the head lane; at 15 million operations a second per engine with hits at positions 0 to 7, worst 511.9 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 7.98 million and hits wait up to 17.8 us (`latency_load`, K45); behind 17 missed headers one flit apart 1,047.9 ns (`latency_walk_waiting`, K4); all commit a913421 (runs/latency_release.rst) |
@@ -95,7 +95,7 @@ main open items are listed here.
 | Timing not met on the full device (K15) | the serial bucket store's decision path and the engine's result logic limit core_clk to 71.76 to 76.11 MHz on the netlist of 8d045d3; the RTL at 79 to 80% of the logic cells routes far more slowly (runs/full_pnr_signoff.rst) |
 | Receive rate (K2, K16, K19, K22, K24) | the serial bucket store makes every access one at a time, so the rate is not met |
 | Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the next sweep, 788.1 to 800.8 ns |
-| Device fill (K1, K15, K41) | the 128-header waiting list and the posted scrub brought the design to 93% of the logic cells, the bucket scrub adds about 1%, and the smaller posted store takes about 2% back (not placed); at 93% four seeds placed at about 53 MHz estimated core_clk and did not finish routing (runs/full_pnr_fill93.rst); the lane store does not fit (127% of the logic cells) |
+| Device fill (K1, K15, K41) | the 128-header waiting list and the posted scrub brought the design to 93% of the logic cells, the bucket scrub adds about 1%, and the smaller posted store takes about 2% back (not placed); at 93% four seeds placed at about 53 MHz estimated core_clk and did not finish routing (runs/full_pnr_fill93.rst); the lane store does not fit (123% of the logic cells, commit c2ed988) |
 | Posted hit behind missed headers (K4, SR-5) | the 128-header waiting list is built; the hit no longer waits for the walk, but P takes five cycles for each missed header, so 17 of them one flit apart delay it to 1,047.9 ns (359.5 ns four flit times apart) |
 | Posted-side throughput at the rated load (K45) | hits behind the posted window are searched one RAM row a cycle; with hits at positions 0 to 63 the engines carry 7.98 million operations a second against 15 and the hits wait behind full operation queues; within the window the load is carried and met |
 | Bucket scrub during receive streams (K43) | the serial store's sweep takes only idle and insert cycles, so a steady stream of receives leaves it almost none |
