@@ -346,6 +346,34 @@ module bucket_store #(
     wire room_exact = quiet >= ROOM_EXACT;
     wire head_exact = quiet >= HEAD_EXACT;
 
+`ifndef SYNTHESIS
+    // The room must stay a lower bound of the room from the live heads,
+    // also in the cycle in which the tree gives a walk's match.
+    integer      check_lane;
+    reg          check_found;
+    reg [SB-1:0] check_oldest;
+    reg [SB-1:0] check_next;
+
+    always @(*) begin
+        check_found  = 1'b0;
+        check_oldest = {SB{1'b0}};
+        for (check_lane = 0; check_lane < 8; check_lane = check_lane + 1)
+            if (head_live[check_lane] &&
+                (!check_found || older(head_stamp[28*check_lane +: SB], check_oldest))) begin
+                check_found  = 1'b1;
+                check_oldest = head_stamp[28*check_lane +: SB];
+            end
+    end
+
+    always @(posedge clk) begin
+        check_next <= next_stamp;
+        if (!rst && live != 13'd0 && check_found && room > check_oldest + HALF - check_next) begin
+            $display("ERROR: bucket_store %m stamp room %0d above %0d", room, check_oldest + HALF - check_next);
+            $stop;
+        end
+    end
+`endif
+
     // ---------------------------------------------------------------- per-lane views
     reg  [9:0]   target_free;
     reg          target_broken;
