@@ -1485,7 +1485,9 @@ takes the stamps of the lanes that matched instead, and its output three
 cycles later is the oldest match, from which the store answers the walk. The
 stamp room is not updated from that output, and the cycle in which the
 matches go in counts as a move of a head, so the early answer and an exact
-stamp room wait until the tree gives the heads again.
+stamp room wait until the tree gives the heads again. In simulation the
+store stops with an error when its stamp room exceeds the room computed from
+the live heads.
 
 Bank word groups
 ~~~~~~~~~~~~~~~~

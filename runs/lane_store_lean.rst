@@ -158,6 +158,9 @@ and the store alone with flow/synth.tcl and ``nextpnr-ecp5 --out-of-context
 --pack-only``, the whole design with ``make synth BUCKET_STORE=1`` and the
 pack target's ``nextpnr-ecp5 --pack-only`` command. ``make synth`` stopped
 at the fit check on 6aef925 (83,865 LUT4), so nextpnr was run by hand there.
+Commit 281449a was synthesized from an exported tree with the command of
+the synth target. The store of 6aef925 took 14,073 cells here against
+14,099 on ac56586 with the same store source.
 
 =========================  =======  ======  ======  ======  ============
 Unit, commit               LUT4     FF      DP16KD  CCU2C   Logic cells
@@ -167,13 +170,16 @@ store, 6aef925             12,319   7,042   32      589     14,073
 store, 281449a             12,023   7,042   32      589     13,777
 store, c2ed988             12,039   6,831   32      491     13,569
 whole design, 6aef925      83,865   49,487  192     4,702   104,935 (125%)
+whole design, 281449a      82,560   49,487  192     4,701   103,628 (123%)
 whole design, c2ed988      82,749   48,643  192     4,310   102,923 (123%)
 =========================  =======  ======  ======  ======  ============
 
-The scan's multiplexers took 296 cells a store. The second tree took 455
-(a store without it, 13,618), and the choice of the tree's inputs takes back
-about 250 of them, so the merge gave 208. Four stores give 2,016, and the
-whole design fell by 2,012.
+The scan's multiplexers took 296 cells a store, and the whole design fell
+by 1,307 without them. The second tree took 455 (a store without it,
+13,618), and the choice of the tree's inputs takes back about 250 of them,
+so the merge gave 208 a store and 705 in the whole design, where ABC spent
+189 more LUT4 and 391 fewer carry cells. Four stores give 2,016, and the
+whole design fell by 2,012 in all.
 
 The lane was measured with parts removed, on 6aef925, to size the next step.
 
@@ -212,4 +218,30 @@ Tests
 * ``tb/run_unit_tests.sh`` at c2ed988: 6 passed, 0 failed, and
   tb_bucket_lane, the listed miss K42, passes 14 of its 22 groups as on
   ac56586. The lane and its testbench are unchanged.
-* ``make lint`` and ``make lint BUCKET_STORE=1`` at c2ed988: no warnings.
+* ``make lint`` and ``make lint BUCKET_STORE=1`` at c2ed988 and 3b1da6b:
+  no warnings.
+* ``make synth`` (serial store, the default) at c2ed988: the cell counts of
+  stat.txt are identical to those of 6aef925 (59,793 LUT4, 43,007 FF, 184
+  DP16KD, 3,627 CCU2C).
+* The tree merge was checked against two faulty copies of the store with
+  the lane-store suite. With the tree never taking the matches, 11 of 21
+  runs of an any-source and drain selection failed against the model. With
+  the stamp room updated from the match output, the whole suite still passed
+  (111 passed), so no case saw the one cycle of a too large room. A
+  simulation check in the store now stops a run when the room exceeds the
+  room of the live heads (commit 3b1da6b). With it the same faulty copy
+  fails 42 runs (engine_adjacent_removals first, ``stamp room 134217720
+  above 134217712``), and the store as built passes the suite with it (111
+  passed, listed misses only, figures unchanged).
+
+Not run or not checked
+----------------------
+
+* The whole design was not placed, and the store alone was not placed and
+  routed. The tree's input choice adds a path from the lanes' result
+  registers through the walk's end and about 230 multiplexers to the tree's
+  first level, whose timing is not known.
+* The whole-design synthesis was not run again at 3b1da6b, whose change is
+  read only in simulation.
+* The lane model (``make model``) and the top-level tests were not run.
+* The single handle RAM is not built (K41).
