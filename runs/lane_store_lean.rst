@@ -213,8 +213,9 @@ Tests
   any-source heads 26.80, any-source eighth 15.03, spread sources 12.03,
   first entry 5.03, header stored 5.03, header burst 4.12, posted receive
   4.01.
-* ``JOBS=3 tb/run_engine_tests.sh short`` (serial store) at c2ed988: 110
-  passed, 0 failed, with the listed misses of tests/known_misses.tsv.
+* ``JOBS=3 tb/run_engine_tests.sh short`` (serial store) at c2ed988 and
+  again at 3b1da6b: 110 passed, 0 failed, with the listed misses of
+  tests/known_misses.tsv.
 * ``tb/run_unit_tests.sh`` at c2ed988: 6 passed, 0 failed, and
   tb_bucket_lane, the listed miss K42, passes 14 of its 22 groups as on
   ac56586. The lane and its testbench are unchanged.
