@@ -328,14 +328,23 @@ module bucket_store #(
     wire         oldest_found;
     wire [27:0]  oldest_key;
     wire [2:0]   oldest_lane;
-    wire         best_found;
-    wire [27:0]  best_key;
-    wire [2:0]   best_lane;
 
-    bucket_tree #(.PW(1), .STAMP_BITS(SB)) u_heads (
+    // One tree serves the heads and the walk's matches. The matches go in
+    // in the cycle in which an any-source or drain walk ends, and come out
+    // three cycles later, when ST_TREE decides. In that cycle the output is
+    // not the oldest head, so the stamp room holds and the head view counts
+    // as moved.
+    wire         borrow;
+    reg  [2:0]   borrow_pipe;
+    wire         borrowed = borrow_pipe[2];
+
+    always @(posedge clk)
+        borrow_pipe <= rst ? 3'd0 : {borrow_pipe[1:0], borrow};
+
+    bucket_tree #(.PW(1), .STAMP_BITS(SB)) u_oldest (
         .clk          (clk),
-        .found        (head_live),
-        .stamp        (head_key),
+        .found        (borrow ? walk_hit : head_live),
+        .stamp        (borrow ? found_key : head_key),
         .payload      (8'd0),
         .best_found   (oldest_found),
         .best_stamp   (oldest_key),
@@ -343,16 +352,9 @@ module bucket_store #(
         .best_lane    (oldest_lane)
     );
 
-    bucket_tree #(.PW(1), .STAMP_BITS(SB)) u_found (
-        .clk          (clk),
-        .found        (walk_hit),
-        .stamp        (found_key),
-        .payload      (8'd0),
-        .best_found   (best_found),
-        .best_stamp   (best_key),
-        .best_payload (),
-        .best_lane    (best_lane)
-    );
+    wire         best_found = oldest_found;
+    wire [27:0]  best_key   = oldest_key;
+    wire [2:0]   best_lane  = oldest_lane;
 
     // ---------------------------------------------------------------- stamp room
     // The room is the oldest live stamp plus half the stamp space less the
@@ -363,10 +365,39 @@ module bucket_store #(
     reg  [SB-1:0] first_stamp;
 
     always @(posedge clk)
-        room <= (oldest_found ? oldest_key[SB-1:0] : first_stamp) + HALF - next_stamp;
+        if (!borrowed)
+            room <= (oldest_found ? oldest_key[SB-1:0] : first_stamp) + HALF - next_stamp;
 
     wire room_exact = quiet >= ROOM_EXACT;
     wire head_exact = quiet >= HEAD_EXACT;
+
+`ifndef SYNTHESIS
+    // The room must stay a lower bound of the room from the live heads,
+    // also in the cycle in which the tree gives a walk's match.
+    integer      check_lane;
+    reg          check_found;
+    reg [SB-1:0] check_oldest;
+    reg [SB-1:0] check_next;
+
+    always @(*) begin
+        check_found  = 1'b0;
+        check_oldest = {SB{1'b0}};
+        for (check_lane = 0; check_lane < 8; check_lane = check_lane + 1)
+            if (head_live[check_lane] &&
+                (!check_found || older(head_stamp[28*check_lane +: SB], check_oldest))) begin
+                check_found  = 1'b1;
+                check_oldest = head_stamp[28*check_lane +: SB];
+            end
+    end
+
+    always @(posedge clk) begin
+        check_next <= next_stamp;
+        if (!rst && live != 13'd0 && check_found && room > check_oldest + HALF - check_next) begin
+            $display("ERROR: bucket_store %m stamp room %0d above %0d", room, check_oldest + HALF - check_next);
+            $stop;
+        end
+    end
+`endif
 
     // ---------------------------------------------------------------- per-lane views
     reg  [9:0]   target_free;
@@ -424,6 +455,8 @@ module bucket_store #(
     end
     wire        walk_faults = (walk_error & got_now) != 8'd0;
 
+    assign borrow = state == ST_WALK && (any_q || op_q == OP_DRAIN) && walk_done;
+
     // ---------------------------------------------------------------- answer
     reg          ans_valid;
     reg  [1:0]   ans_status;
@@ -445,6 +478,7 @@ module bucket_store #(
     reg  [8:0]   pick_next;
     reg  [27:0]  pick_stamp;
     reg  [7:0]   pick_check;
+    reg          pick_live;
 
     always @(*) begin
         pick_comm     = 16'd0;
@@ -457,6 +491,7 @@ module bucket_store #(
         pick_next     = 9'd0;
         pick_stamp    = 28'd0;
         pick_check    = 8'd0;
+        pick_live     = 1'b0;
         for (l = 0; l < 8; l = l + 1)
             if (pick[l]) begin
                 pick_slot     = pick_slot     | res_slot[9*l +: 9];
@@ -469,6 +504,7 @@ module bucket_store #(
                 pick_handle   = pick_handle   | res_handle[20*l +: 20];
                 pick_position = pick_position | res_position[9*l +: 9];
                 pick_end      = pick_end      | res_end[2*l +: 2];
+                pick_live     = pick_live     | res_live[l];
             end
     end
 
@@ -478,11 +514,12 @@ module bucket_store #(
     endfunction
 
     // ---------------------------------------------------------------- scan results
-    wire [SB-1:0] scan_res_stamp = res_stamp[28*scan_lane +: SB];
-    wire [1:0]    scan_res_end   = res_end[2*scan_lane +: 2];
-    wire [8:0]    scan_res_slot  = res_slot[9*scan_lane +: 9];
-    wire          scan_res_live  = res_live[scan_lane];
-    wire          scan_res_valid = res_valid[scan_lane];
+    // The scanned lane's result comes through the pick multiplexer.
+    wire [SB-1:0] scan_res_stamp = pick_stamp[SB-1:0];
+    wire [1:0]    scan_res_end   = pick_end;
+    wire [8:0]    scan_res_slot  = pick_slot;
+    wire          scan_res_live  = pick_live;
+    wire          scan_res_valid = (res_valid & pick) != 8'd0;
     wire          scan_cand      = scan_res_end == END_MATCH && scan_res_live &&
                                    (!floor_valid || older(floor, scan_res_stamp)) &&
                                    (!scan_found || older(scan_res_stamp, scan_stamp));
@@ -619,6 +656,7 @@ module bucket_store #(
         case (state)
             ST_WALK:  pick = any_q || op_q == OP_DRAIN ? early_hit : target;
             ST_TREE:  pick = 8'd1 << best_lane;
+            ST_SCAN:  pick = 8'd1 << scan_lane;
             ST_PICK:  pick = 8'd1 << walk_lane;
             ST_FETCH: pick = 8'd1 << fetch_lane;
             ST_FIX:   pick = 8'd1 << fix_first;
@@ -648,7 +686,7 @@ module bucket_store #(
             op_q            <= OP_INSERT;
             first_stamp     <= {SB{1'b0}};
         end else begin
-            quiet <= moves_head ? 3'd0 : (quiet == 3'd7 ? 3'd7 : quiet + 3'd1);
+            quiet <= (moves_head || borrow) ? 3'd0 : (quiet == 3'd7 ? 3'd7 : quiet + 3'd1);
 
             if (remove_sent || (lane_valid != 8'd0 && lane_op == LANE_INSERT)) begin
                 if (lane_bank)
