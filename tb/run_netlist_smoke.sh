@@ -187,7 +187,25 @@ EOF
     echo 'module \$_TBUF_ (input A, input E, output Y);'
     echo "    assign Y = E ? A : 1'bz;"
     echo 'endmodule'
+    echo
+    echo 'module SMOKE_IO (inout B, input I, input T, output O);'
+    echo '    parameter DIR = "INPUT";'
+    echo '    generate'
+    echo "        if (DIR == \"INPUT\") begin assign B = 1'bz; assign O = B; end"
+    echo "        else if (DIR == \"OUTPUT\") begin assign B = T ? 1'bz : I; assign O = 1'bx; end"
+    echo "        else begin assign B = T ? 1'bz : I; assign O = B; end"
+    echo '    endgenerate'
+    echo 'endmodule'
 } >> "$model"
+
+# The installed TRELLIS_IO tests T against z, which Verilator takes for a
+# tristate on the top-level pin, so the netlist's I/O cells are renamed to
+# the plain model above.
+netlist_copy=$build/netlist.v
+sed -E 's/^( *)TRELLIS_IO #\(/\1SMOKE_IO #(/' "$netlist" > "$netlist_copy"
+if grep -qE '^ *TRELLIS_IO ' "$netlist_copy"; then
+    fail "a TRELLIS_IO of the netlist was not renamed"
+fi
 
 # Parameters that the model ignores (INITVAL, input and output muxes) are
 # declared from the names the netlist sets.
@@ -199,8 +217,8 @@ sed -i "s|^    // netlist parameters\$|$declarations|" "$model"
 
 # ---------------------------------------------------------------- build
 tb_files=(tb/asic_model.v tb/qspi_master.v tb/ref_model.v tb/scoreboard.v tb/tb_top.v)
-sources=("$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$model" "${prim_files[@]}" "${tb_files[@]}" "$netlist")
-echo "cell models: $cells/common_sim.vh $cells/ccu2c_sim.vh (installed), ${prim_files[*]}, DP16KD MULT18X18D \$_TBUF_ in $model"
+sources=("$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$model" "${prim_files[@]}" "${tb_files[@]}" "$netlist_copy")
+echo "cell models: $cells/common_sim.vh $cells/ccu2c_sim.vh (installed), ${prim_files[*]}, DP16KD MULT18X18D \$_TBUF_ SMOKE_IO in $model"
 log=$build/build.log
 start=$(date +%s)
 if [ $simulator = verilator ]; then
