@@ -70,7 +70,7 @@ Result queue, merge and counters               1      2,000       2,000      2  
 Register bus, QSPI, fallback, health           1      2,500       1,200      0         0
 Total                                                 60,900      36,100               186
 Device (LFE5U-85F)                                    83,640      83,640               208
-Synthesized (commit 6aef925)                          59,793      43,007               184
+Synthesized (commit e219c46)                          61,329      44,587               184
 =============================================  =====  ==========  =========  ========  =========
 
 EBR per engine
@@ -125,9 +125,10 @@ TRELLIS_DPR16X4 an engine at commit cf51e11 (7,060 LUT4 and 246
 TRELLIS_DPR16X4 at commit aa72fe5), against 4,500 LUTs for the posted store,
 head window and waiting list in the table, of which the 24 key compares take
 1,224 LUT4. The whole design packs into 76,437 logic cells (91%) at commit
-cf51e11 (runs/posted_area.rst) and into 77,597 (93%) at commit 6aef925
-(``make synth pack``, synthesis key 8dcb1c59e1bc0ed9, which also gives the
-synthesized row of the table).
+cf51e11 (runs/posted_area.rst), into 77,597 (93%) at commit 6aef925 and
+into 78,789 (94%) at commit e219c46, whose registered engine paths add about
+1,600 flip-flops (``make synth pack`` in CI, clean clone, which also gives
+the synthesized row of the table).
 
 The total of about 60,900 LUTs is 73% of the device and 26% above the
 requirements' 48,200. Two measures are held in reserve. A window can return
@@ -3294,7 +3295,8 @@ reused.
        scrub raised the fill to 77,878 logic cells (93%, commit aa72fe5),
        and the smaller posted store of commit cf51e11 brings it to 76,437
        (91%). The RTL of commit 6aef925 packs into 77,597 (93%, 59,793
-       LUT4 and 43,007 FF). Neither has been placed.
+       LUT4 and 43,007 FF), and that of commit e219c46 into 78,789 (94%,
+       61,329 LUT4 and 44,587 FF). None of them has been placed.
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device,
