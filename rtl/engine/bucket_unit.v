@@ -661,9 +661,13 @@ module bucket_unit #(
     wire        free_change  = count_settle || count_insert || count_empty || slot_restore;
     wire        chain_change = (count_settle && (d_deep || refill)) || (count_insert && !ins_window) ||
                                count_empty || count_load || slot_restore;
-    wire [9:0]  free_value   = count_empty ? 10'd512 : free_now + (count_settle ? 10'd1 : 10'h3FF);
-    wire [9:0]  chain_value  = count_empty ? 10'd0 :
-                               chain_now + ((count_insert || slot_restore) ? 10'd1 : 10'h3FF);
+    // Both steps are formed ahead of the decision, which only selects one.
+    wire [9:0]  free_up      = free_now + 10'd1;
+    wire [9:0]  free_down    = free_now - 10'd1;
+    wire [9:0]  chain_up     = chain_now + 10'd1;
+    wire [9:0]  chain_down   = chain_now - 10'd1;
+    wire [9:0]  free_value   = count_empty ? 10'd512 : count_settle ? free_up : free_down;
+    wire [9:0]  chain_value  = count_empty ? 10'd0 : (count_insert || slot_restore) ? chain_up : chain_down;
 
     wire        head_refill  = fin1_valid && fin1_refill;
     wire        head_relink  = state == ST_SETTLE && d_deep && walk_pred_window[best_lane];
@@ -808,16 +812,28 @@ module bucket_unit #(
     endfunction
 
     // The read of the issue cycle sees neither the bank write in the stage
-    // register nor any write issued from then on.
-    wire         scrub0_hit = scrub_meets(scrub_index, stage_lane, stage_addr, 1'b0, 12'd0) ||
-                              scrub_meets(scrub_index, bank_write, bank_write_addr, handle_write, handle_write_addr);
-    wire         scrub1_new = scrub_meets(scrub1_index, bank_write, bank_write_addr, handle_write, handle_write_addr);
-    wire         scrub2_new = scrub_meets(scrub2_index, bank_write, bank_write_addr, handle_write, handle_write_addr);
+    // register nor any write issued from then on. Each write is compared one
+    // cycle after its issue, from the stage register and its handle copy,
+    // because the write ports are formed late from the operation's decision.
+    // The write of the write-back cycle's predecessor is compared there.
+    reg          handle_last;
+    reg  [11:0]  handle_last_addr;
+
+    always @(posedge clk) begin
+        handle_last      <= !rst && handle_write;
+        handle_last_addr <= handle_write_addr;
+    end
+
+    wire         scrub0_hit = scrub_meets(scrub_index, stage_lane, stage_addr, 1'b0, 12'd0);
+    wire         scrub1_new = scrub_meets(scrub1_index, stage_lane, stage_addr, handle_last, handle_last_addr);
+    wire         scrub2_new = scrub_meets(scrub2_index, stage_lane, stage_addr, handle_last, handle_last_addr);
+    wire         scrub3_new = scrub_meets(scrub3_index, stage_lane, stage_addr, handle_last, handle_last_addr);
+    wire         scrub3_met = scrub3_hit || scrub3_new;
 
     // A free slot's bank word is stale and is written whole by the next
     // insert, so only a live slot's bank word is checked.
     wire         scrub_live  = handle_live && !handle_double;
-    wire         scrub_fault = scrub3_valid && !scrub3_hit && (scrub3_bank_bad || scrub3_handle_bad) &&
+    wire         scrub_fault = scrub3_valid && !scrub3_met && (scrub3_bank_bad || scrub3_handle_bad) &&
                                state != ST_INIT;
 
     always @(posedge clk) begin
@@ -1027,7 +1043,7 @@ module bucket_unit #(
         // Sweep write-back, only into write ports that no operation takes.
         // A slot with a word that meets an operation's write is left for
         // the next sweep.
-        scrub_write = scrub3_valid && !scrub3_hit && (scrub3_bank_fix || scrub3_handle_fix) &&
+        scrub_write = scrub3_valid && !scrub3_met && (scrub3_bank_fix || scrub3_handle_fix) &&
                       !scrub3_bank_bad && !scrub3_handle_bad && bank_write == 8'd0 && !handle_write &&
                       state != ST_INIT;
         if (scrub_write && scrub3_bank_fix) begin
@@ -1509,6 +1525,24 @@ module bucket_unit #(
     end
 
 `ifndef SYNTHESIS
+    // The registered write compare must agree with one made in the issue cycle.
+    reg shadow1_hit;
+    reg shadow2_hit;
+    reg shadow3_hit;
+
+    always @(posedge clk) begin
+        shadow1_hit <= scrub_meets(scrub_index, stage_lane, stage_addr, 1'b0, 12'd0) ||
+                       scrub_meets(scrub_index, bank_write, bank_write_addr, handle_write, handle_write_addr);
+        shadow2_hit <= shadow1_hit ||
+                       scrub_meets(scrub1_index, bank_write, bank_write_addr, handle_write, handle_write_addr);
+        shadow3_hit <= shadow2_hit ||
+                       scrub_meets(scrub2_index, bank_write, bank_write_addr, handle_write, handle_write_addr);
+        if (!rst && scrub3_valid && shadow3_hit != scrub3_met) begin
+            $display("ERROR: bucket_unit sweep write compare differs from the issue-cycle compare");
+            $stop;
+        end
+    end
+
     // Each pulse carries one event, so a sweep count must find no other.
     always @(posedge clk)
         if (!rst && scrub3_valid && (bank_checked || handle_checked || (fin2_valid && fin2_refill))) begin
