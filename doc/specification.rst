@@ -3599,12 +3599,15 @@ reused.
        e219c46).
    * - K46
      - The match engine placed and routed alone at 120 MHz, a third above
-       ``core_clk``, reaches 95.92, 88.18 and 87.89 MHz on seeds 1 to 3 at
-       commit a4fb305 (85.08, 88.41 and 84.75 MHz at aa72fe5), with the
-       serial bucket store (runs/engine_ooc.rst).
-     - The worst paths run inside ``bucket_unit``, from its state register
-       through the settle decision, ``cmd_ready`` and ``accept`` to its own
-       enables and counters, 10 to 12 LUT4 and up to 11.4 ns. The paths
-       that start or end in ``engine.v`` reach 10.3 ns at most: the retire
-       decision into the fill flags, and the mode and bucket-side counts
-       into the posted side's own logic.
+       ``core_clk``, reaches 90.83 MHz on seed 1 and 95.08 MHz on seed 3 at
+       commit f0ab945 (82.04 and 88.76 MHz at e219c46, after the bucket
+       sweep was added), with the serial bucket store (runs/engine_ooc.rst).
+     - The worst paths run inside ``bucket_unit``: from the bank's read
+       register through the SEC-DED decoder into the answer status
+       (11.01 ns, 12 LUT4), and from its state register through the settle
+       decision, ``cmd_ready`` and ``accept`` to ``ins_slot``, the bank
+       counters and the state enables (10.0 to 11.0 ns, 10 to 12 LUT4).
+       The bucket unit's stamp room reaches the posted side's
+       ``reserve_ok`` in 12 LUT4 (10.23 ns on seed 1). The paths that start or end
+       in ``engine.v`` reach 9.6 ns at most on seed 1 of f0ab945 (``mode_q``
+       into the posted side, then the retire decision).

@@ -160,3 +160,73 @@ suite passes as a whole with ``gen_drain_stall`` on b1a1803 (104 runs, only
 the listed misses). The lane store (``BUCKET_STORE`` 1) was neither
 tested nor timed. The full top-level list was not run, only its CI selection
 and the two latency tests. The netlist smoke test and coverage were not run.
+
+7. Bucket unit, sweep compare and counter steps
+===============================================
+
+The bucket sweep was added to ``bucket_unit`` after a4fb305. On e219c46
+the worst path of seed 1 ran from the state register through the settle
+decision into the write ports of the bank and handle RAMs, and from them
+through the sweep's stale-read compare (``scrub2_new``) into
+``scrub3_hit``, 12.19 ns with 12 LUT4 cells (2.56 ns logic, 9.63 ns
+routing). The write-back decision ``scrub_write`` also waits for the
+operation's own writes, so the decision crossed the write address
+multiplexer twice. The worst path of seed 3 ran from the state register
+through the settle decision into the step operand of the free and chain
+count adders, and on through the free count to the state enable of
+``ST_INS1``, 11.27 ns with 11 LUT4 cells.
+
+Commit f0ab945 changes ``bucket_unit.v`` only.
+
+* Each write is compared with the pending sweep reads one cycle after its
+  issue, from the bank's stage register (``stage_lane``, ``stage_addr``)
+  and a registered copy of the handle write (``handle_last``,
+  ``handle_last_addr``). The write of the cycle before the write-back is
+  compared in the write-back cycle, from registers only. The sweep covers
+  the same writes as before and its latency is unchanged.
+* The free and chain counts form both their steps (plus and minus one)
+  ahead of the decision, which then selects one.
+
+In simulation the registered compare is checked against a shadow of the
+issue-cycle compare on every sweep read, so any disagreement stops the
+testbench. The check was seen to fail once in ``tb_bucket_unit`` on a copy
+of the RTL whose second stage compared the first stage's index. No cycle
+is added, and the 20 rate segments of the short suite are identical to those
+of aa3dece (the serial store of main) in operations and cycles.
+
+The routed figures of seeds 1 and 3 are given in the following table.
+
+=========  =======  =======  ========================================================================================
+Commit     Seed 1   Seed 3   Worst path (seed 1 / seed 3)
+=========  =======  =======  ========================================================================================
+e219c46    82.04    88.76    state to ``scrub3_hit``, 12 LUT4 / state to state enable, 11 LUT4
+f0ab945    90.83    95.08    ``read_q`` to ``answer_status``, 12 LUT4 / state to ``ins_slot`` enable, 11 LUT4
+=========  =======  =======  ========================================================================================
+
+The new worst path of seed 1 runs from the bank's read register through
+the SEC-DED decoder (``read_double``) into the answer status, 11.01 ns.
+The state paths through the decision into ``ins_slot``, ``free_count`` and
+the state enables follow at 10.3 to 11.0 ns. The first groups of seed 1
+from flow/path_groups.py (ps, endpoints, LUT4):
+
+.. code-block:: text
+
+   f0ab945: 29662 endpoints, 1036 over 8333 ps in 72 groups, worst 11010 ps
+    11010     2      12  g_serial.u_bucket.read_q -> g_serial.u_bucket.answer_status.DI
+    10972     9      11  g_serial.u_bucket.state -> g_serial.u_bucket.ins_slot.CE
+    10865    11      11  g_serial.u_bucket.bucket_q -> g_serial.u_bucket.u_handle.g_old.mem.DI
+    10778    72      10  g_serial.u_bucket.state -> g_serial.u_bucket.free_count[].M
+    10234     1      12  g_serial.u_bucket.live -> u_posted.reserve_ok.DI
+
+On seed 3 the worst path runs from the state register through the
+decision and the free count of the insert's bank into the enable of
+``ins_slot``, 10.52 ns with 11 LUT4, and 752 endpoints fail in 56 groups.
+No sweep group remains above 9.1 ns on seed 1. The stamp room into ``reserve_ok`` is
+unchanged (10.23 ns, 12 LUT4) and was not worked on, because the posted
+side's reservation check is outside this unit.
+
+Lint, ``tb_bucket_unit``, the short engine suite (111 runs, only the listed
+misses) and the top-level CI selection (89 passed) pass on f0ab945. Seed 2,
+the lane store, the whole design, the full top-level list, the netlist
+smoke test and coverage were not run. The routed delays of e219c46 were
+not written as SDF, so its groups were not listed.
