@@ -3608,6 +3608,6 @@ reused.
        decision, ``cmd_ready`` and ``accept`` to ``ins_slot``, the bank
        counters and the state enables (10.0 to 11.0 ns, 10 to 12 LUT4).
        The bucket unit's stamp room reaches the posted side's
-       ``reserve_ok`` in 12 LUT4 (10.23 ns on seed 1). The paths that start or end
-       in ``engine.v`` reach 9.6 ns at most on seed 1 of f0ab945 (``mode_q``
-       into the posted side, then the retire decision).
+       ``reserve_ok`` in 12 LUT4 (10.23 ns on seed 1). The paths that start
+       or end in ``engine.v`` reach 9.6 ns at most on seed 1 of f0ab945
+       (``mode_q`` into the posted side, then the retire decision).
