@@ -67,8 +67,11 @@ Release 1.0 has not been made. The release runs that could be made were run on c
 e219c46 from a clean clone (runs/release_1_0.rst), and `make seeds` and `make bitstream`
 were not run, because the design fills 94% of the logic cells and no routed result of its
 RTL exists. Figures name the commit and run that made them, and runs outside CI are
-recorded in runs/. The RTL of the default build is that of commit 2259e2d; later commits
-change only the lane store (`BUCKET_STORE` 1), scripts, tests and documents.
+recorded in runs/. After e219c46 the RTL changed in the lane store (`BUCKET_STORE` 1,
+commit c2ed988) and in the serial store's sweep compare and counters (commit f0ab945, checked
+by lint, the engine suite, the bucket unit testbench, the top-level CI selection, the engine
+placed alone and `bash .ci/run` in a clean clone of 49c051a); the other release runs were not
+repeated on it.
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
@@ -78,7 +81,7 @@ change only the lane store (`BUCKET_STORE` 1), scripts, tests and documents.
 | 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met at the rated load with deep hits or behind missed headers one flit apart | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7, worst 528.5 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 8.20 million and hits wait up to 17.4 us (`latency_load`, K45); behind 17 missed headers one flit apart 1,048.0 ns (`latency_walk_waiting`, K4); full top-level list, commit e219c46 (runs/latency_release.rst) |
 | 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 542.0 to 574.9 ns after its first bit in all eight cases (`latency_pair`); a third header 788.1 to 829.9 ns (`latency_triple`, K3); commit e219c46 |
 | Six core cycles per operation, matches within eight entries | not met with the serial store; met for first-entry matches, stored headers and alternation with the lane store, which does not fit | serial store (engine suite, CI, e219c46): header bursts 4.14 cycles per operation, stored headers 9.04 (K24), receives at the first entry 10.03 (K22), third 21.03 (K2), eighth 26.03 (K19), any-source heads 21.76 (K16), SR-6 run 26.03, distinct keys 10.11 and 15.11, alternating 8.57, receives that post 4.02, posted hits within the window 4.52 and at position 32 10.02 (K45), eight sources at the eighth entry 26.03 (K19); lane store (RTL of 2259e2d): 4.14, 5.04, 5.03, 10.03, 15.03, 26.80, 15.03, 5.11 and 5.61, 5.56, 4.02, 4.52, 10.02 and 12.03 in the same order; 20,000-operation replays in runs/release_1_0.rst |
-| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); no later RTL has been routed whole. Units alone at 120 MHz (`make ooc`, clean clone of e219c46): match engine 82.04 and 88.76 MHz on seeds 1 and 3 (K46, runs/engine_ooc.rst), posted store 123.30, 120.95 and 120.15 MHz (met), link core 130.31 MHz (met) |
+| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); no later RTL has been routed whole. Units alone at 120 MHz (`make ooc`, clean clone of e219c46): match engine 82.04 and 88.76 MHz on seeds 1 and 3, 90.83 and 95.08 MHz at commit f0ab945 (K46, runs/engine_ooc.rst), posted store 123.30, 120.95 and 120.15 MHz (met), link core 130.31 MHz (met) |
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52 to 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 185.63 MHz and tx_clk 252.08 MHz (`make ooc`, e219c46, K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 139.31 to 141.90 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the restructured FIFO read (commit 3feabe1) has been routed only in the PHYs alone |
 | Whole design, four seeds with sign-off settings, hold and crossings checked | not met | last routed on the netlist of commit 8d045d3 (8,442 to 8,662 s a seed, no seed meets core_clk and tx_clk, hold met, every crossing within its bound except X7, since fixed, and the QSPI pins X12, K33); the RTL at 80% did not finish routing, and at 93% four seeds placed at about 53 MHz estimated core_clk without finishing routing (runs/full_pnr_signoff.rst, runs/full_pnr_fill93.rst); not run on e219c46 |
@@ -96,7 +99,7 @@ main open items are listed here.
 
 | Issue | Reason |
 |---|---|
-| Timing not met on the full device (K15, K46) | the match engine alone reaches 82.04 to 88.76 MHz at 120 MHz aimed, its worst paths inside the serial store's state and settle logic; the whole design was last routed on commit 8d045d3 (71.76 to 76.11 MHz) |
+| Timing not met on the full device (K15, K46) | the match engine alone reaches 90.83 and 95.08 MHz at 120 MHz aimed (commit f0ab945), its worst paths inside the serial store's read decode and its state and settle logic; the whole design was last routed on commit 8d045d3 (71.76 to 76.11 MHz) |
 | Device fill (K1, K15, K41) | 94% of the logic cells with the serial store; at 93% placement took about 25 minutes a seed and routing did not finish; the lane store does not fit (123%) |
 | Receive rate (K2, K16, K19, K22, K24) | the serial store makes every access one at a time; the lane store meets six cycles for first-entry matches but does not fit |
 | Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the next sweep, 788.1 to 829.9 ns |
