@@ -3676,3 +3676,14 @@ reused.
        ``reserve_ok`` in 12 LUT4 (10.23 ns on seed 1). The paths that start
        or end in ``engine.v`` reach 9.6 ns at most on seed 1 of f0ab945
        (``mode_q`` into the posted side, then the retire decision).
+   * - K47
+     - The lane store placed and routed alone (``bucket_store`` with its
+       eight lanes, ``make ooc`` entry run by hand on the RTL of commit
+       e219c46, seeds 1 to 3) reaches 62.85, 56.06 and 58.09 MHz against
+       the 120 MHz aimed at.
+     - The worst path runs from a lane's free count through its ready
+       output into the store's choice of the lanes' command valid, back
+       into the lanes and on to the store's repair and scan state (15 LUT4,
+       12.71 ns of routing in 15.91 ns on seed 1). The command handshake
+       between the store and its lanes is combinational in both directions.
+       The lane alone reaches 101.70 to 111.84 MHz (K41).
