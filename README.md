@@ -90,7 +90,7 @@ repeated on it.
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of e219c46 |
 | Netlist smoke test | met | `tb/run_netlist_smoke.sh` (Verilator) on the netlist of e219c46 with the script of 9f60278: 16 passed, 0 failed, 1,014 s; with the script of e219c46 the netlist did not build (the QSPI I/O cells) |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI stage `mutants`, clean clone of e219c46 |
-| CI time | 10.6 minutes | `bash .ci/run` in a clean clone of commit e219c46 with an empty home folder: 8 passed, 0 failed, 634 s while other runs shared the machine (470 s for commit aa72fe5) |
+| CI time | 7.9 minutes | `bash .ci/run` in a clean clone of commit 49c051a with an empty home folder: 8 passed, 0 failed, 472 s while other runs shared the machine (634 s for commit e219c46, 470 s for aa72fe5) |
 
 ## Known issues
 
@@ -106,6 +106,7 @@ main open items are listed here.
 | Posted hit behind missed headers one flit apart (K4, SR-5) | P takes five cycles for each missed header, 1,048.0 ns (359.6 ns four flit times apart) |
 | Posted-side throughput at the rated load (K45) | hits behind the posted window are searched one RAM row a cycle; with hits at 0 to 63 the engines carry 8.20 million operations a second against 15 |
 | Scrub (K29, K43) | the lane store has no sweep; the serial store's sweep gets almost no cycles during a steady stream of receives |
+| Lane store timing (K47) | the lane store alone routes at 56.06 to 62.85 MHz, because the command handshake between the store and its lanes is combinational both ways |
 | Lane store tests (K42, K44) | the lane unit testbench fails 8 of 22 groups after the repair moved into the store; a lane's write queue never fills in the engine runs |
 | A kept header lost with a second bad handle word in its bank (K30) | engine case listed |
 | Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds of 8d045d3, the global spine skew not covered; the QSPI registers are in the I/O cells, but the whole design has not been routed with them |
