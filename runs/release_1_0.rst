@@ -1,0 +1,179 @@
+================
+Release 1.0 runs
+================
+
+Release 1.0 has not been made. The runs of the release list that could be
+made were run on commit e219c46 in a clean clone of the repository, with an
+empty ``build/``, while other runs shared the machine. ``make seeds`` and
+``make bitstream`` were not run, because the design fills 94% of the logic
+cells, the last four-seed run at 93% placed but did not finish routing
+(runs/full_pnr_fill93.rst), and no routed result of the current RTL exists.
+Two runs failed on their first attempt because of faults in the project's
+own scripts. Both scripts were fixed in later commits and the runs were made
+again on the same RTL, as described in section 2.
+
+1 Runs
+======
+
+The runs and their results are given in the following table. The time is
+the wall time of the whole target.
+
+======================  ==========================  ===========================================  ========
+Run                     Commit                      Result                                       Time
+======================  ==========================  ===========================================  ========
+``bash .ci/run``        e219c46                     8 passed, 0 failed                           634 s
+``bash .ci/run``        49c051a                     8 passed, 0 failed                           472 s
+``make coverage``       e219c46, script of aa3dece  96.04% of 1,540 lines, limit 90%             496 s
+``make netlist-smoke``  e219c46, script of 9f60278  16 passed, 0 failed                          1,014 s
+``make four-state``     e219c46                     24 passed, 0 failed                          111 s
+``make ooc``            e219c46                     misses at 120 MHz, see section 3             see 3
+``make rates``          e219c46                     passed besides listed misses, section 4      5,711 s
+``make model``          aa72fe5                     24 runs pass as judged                       757 s
+``make seeds``          not run                     -                                            -
+``make bitstream``      not run                     -                                            -
+======================  ==========================  ===========================================  ========
+
+CI ran with an empty home folder. Its engine stage gave 111 passed and its
+top-level stage 89 passed, synthesis and packing gave 78,789 of 83,640 logic
+cells (94%) and 184 of 208 DP16KD, and the planted faults M1, M2 and M4 were
+caught with M3 listed as equivalent. ``make model`` was run on commit
+aa72fe5, and the model files have not changed since commit c85f6de
+(runs/model/model_checks.rst, section 10).
+
+::
+
+   Info: 	              DP16KD:     184/    208    88%
+   Info: 	        TRELLIS_COMB:   78789/  83640    94%
+   coverage total                              1479   1540   96.04
+   PASS line coverage 96.04% against a limit of 90%
+   fourstate: 24 passed, 0 failed (exit 0, 100 s wall)
+
+Coverage counts the lines of the default build. The lane store
+(``bucket_store.v``, ``bucket_lane.v``) is not part of it and shows no lines
+in the figure. The lowest files are ``link_core.v`` (91.10%),
+``core_regs.v`` (92.54%) and ``link_rx_phy.v`` (92.98%).
+
+2 Script faults found by the runs
+=================================
+
+``make coverage`` first failed in its unit stage, although the line figure
+was already 96.04%. The bucket unit testbench was built with every file
+named ``bucket_*.v``, which since the serial store was restored no longer
+includes ``serial_lane.v``, so the build stopped on a missing module. The
+script now names the serial store's own files, as the unit test script does
+(commit aa3dece), and the run passed.
+
+``make netlist-smoke`` first failed to build. The QSPI buffers became I/O
+cells with their registers inside, and the installed ``TRELLIS_IO`` model
+tests ``T`` against z, which Verilator rejects as a tristate on a top-level
+pin. The script now renames the netlist's I/O cells to a plain bidirectional
+model and fails when one is left unrenamed, which was seen on a netlist with
+an I/O cell written without parameters (commit 9f60278). The run then gave
+16 passed and 0 failed.
+
+::
+
+   %Error-UNSUPPORTED: .../mpo_top_netlist.v:82832:6: Unsupported: tristate in top-level IO: 'T'
+   FAIL: a TRELLIS_IO of the netlist was not renamed
+
+3 Units alone
+=============
+
+``make ooc`` places and routes each unit alone at a third above its clock.
+The results on the RTL of commit e219c46 are given in the following table,
+in MHz after routing.
+
+=================  =======  ========  ========  ========
+Unit               Target   Seed 1    Seed 2    Seed 3
+=================  =======  ========  ========  ========
+``engine``         120      82.04     90.99     88.76
+``posted_unit``    120      123.30    120.95    120.15
+``link_core``      120      130.31    -         -
+PHYs, ``rx_clk``   200      185.63    -         -
+PHYs, ``tx_clk``   200      252.08    -         -
+``bucket_store``   120      62.85     56.06     58.09
+=================  =======  ========  ========  ========
+
+The engine misses because of paths inside the serial store (K46). Commit
+f0ab945 moved the sweep's write compare a cycle later and formed the counter
+steps ahead of the decision, and the engine alone then reached 90.83 and
+95.08 MHz on seeds 1 and 3 (runs/engine_ooc.rst, section 7). The receive
+PHY reaches 185.63 MHz against 200 (K28). The lane store
+(``bucket_store``, built only with ``BUCKET_STORE`` 1) was placed by the
+same command as the ``make ooc`` entry but run by hand beside it, because
+the target runs it only after the engine's seeds, and seed 2 of the engine
+took about 100 minutes to route. Its worst path runs from a lane's free
+count through the lane's ready output, the store's choice of the lanes'
+command valid and back into the lanes, 15 LUT4 and 12.71 ns of routing in
+15.91 ns (K47). The lane alone was not run again, because it has not
+changed since its run at commit ac56586 (101.70 to 111.84 MHz,
+runs/lane_store_lean.rst).
+
+::
+
+   ERROR: Max frequency for clock 'clk': 82.04 MHz (FAIL at 120.00 MHz)
+   Info: Max frequency for clock 'clk': 123.30 MHz (PASS at 120.00 MHz)
+   ERROR: Max frequency for clock 'clk': 62.85 MHz (FAIL at 120.00 MHz)
+   Info:      setup  0.29  15.91 Source fix_tries_TRELLIS_FF_Q.LSR
+
+4 Rates
+=======
+
+``make rates`` first runs the engine suite in its rates mode (serial store,
+RTL of commit e219c46): every directed case, every generator for 20,000
+operations without and with stalls, and every rate case replayed until its
+rate segments hold at least 20,000 operations. This part gave 115 passed and
+0 failed besides the listed misses, and every listed miss failed as listed.
+The replayed rate cases are given in the following table, in core_clk
+cycles per operation against the bound of six.
+
+================================  =========  ==========  ===========  ==========
+Rate case, 20,000 operations      Overall    Worst       Against 6    Issue
+================================  =========  ==========  ===========  ==========
+header burst                      4.14       4.14        met
+receives that post                4.02       4.02        met
+posted hits within the window     4.52       4.52        met
+posted hits at position 32        10.02      10.02       not met      K45
+stored headers                    9.04       9.04        not met      K24
+alternating                       8.57       8.57        not met      K22
+first entry                       10.04      10.04       not met      K22
+distinct keys                     12.61      15.11       not met      K22
+third entry                       21.04      21.04       not met      K2
+eighth entry                      26.04      26.04       not met      K19
+any-source heads                  21.76      21.76       not met      K16
+any-source, seven ahead (SR-6)    26.03      26.03       not met      K19
+eight sources, eighth entry       26.03      26.03       not met      K19
+================================  =========  ==========  ===========  ==========
+
+The generators, which mix operations and check order rather than a rate,
+gave between 5.57 (any-source receives) and 67.51 (deep single-bucket
+chains) cycles per operation over 20,000 operations. The lane store was not
+run in rates mode. Its short-suite figures are in the README.
+
+::
+
+   engine_rate_first_entry_20k: rate total 66 segments in 33 passes, 20460 ops in 205326 cycles, 10.04 cycles per operation
+   engine_rate_posted_receive_20k: rate total 34 segments in 34 passes, 20400 ops in 81940 cycles, 4.02 cycles per operation
+   115 passed, 0 failed
+
+The target then runs the top-level tests ``latency`` and ``smoke`` with
+``+ops=20000``. Both passed: ``latency`` 30 passed and 0 failed, worst hit
+560.4 ns against 600 ns, and ``smoke`` 16 passed and 0 failed with 20,000
+operations and 20,000 results through the link. The whole target took
+5,711 s.
+
+::
+
+   worst latency 560.4 ns against the specification's limit of 600 ns
+   ops 20000, results 20000, ASIC: 0 retrains, 0 rewinds, 9 CRC errors seen, 1 torn flits, 0 NAK flits
+   46 passed, 0 failed
+
+5 Not run or not checked
+========================
+
+``make seeds``, ``make bitstream`` and the placement picture of a release
+run were not made, so no clock, hold or crossing figure of the current RTL
+exists. The release runs other than CI were not repeated on commit f0ab945,
+which changed the serial store's sweep compare and counters after e219c46.
+The lane store was not run in ``make rates``, ``make coverage`` or the
+top-level list.
