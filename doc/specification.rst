@@ -3583,10 +3583,13 @@ reused.
        126,788 in the first build, commit 4c4560b). One lane alone takes
        1,161 LUT4, 752 FF, 4 DP16KD and 1,291 cells (first build 1,782
        LUT4, 910 FF, 2,052 cells), and the store with its eight lanes
-       13,569 cells (first build 19,285). The lane alone routes at 111.84,
-       101.70 and 106.27 MHz on seeds 1 to 3 against the 120 MHz aimed at,
-       limited by the block RAM output and the key compare (7 LUT levels).
-       The runs are recorded in runs/lane_store_lean.rst.
+       13,569 cells (first build 19,285). The lane alone routes at 116.36,
+       110.90 and 115.73 MHz on seeds 1 to 3 against the 120 MHz aimed at
+       (``make ooc`` entry, RTL of commit b4c975a, lane unchanged since
+       ac56586, where it gave 111.84, 101.70 and 106.27 MHz), limited by the
+       block RAM output and the key compare (6 LUT levels on seed 2) and by
+       the forwarding match into the bank read (8 levels on seed 3). The
+       runs are recorded in runs/lane_store_lean.rst.
      - The plan leaves about 7,000 cells per engine for the whole store,
        which needs lanes of about 650 to 800 cells. Of the lane's 1,161
        LUT4, the syndrome check of the bank word and the stamp correction
@@ -3686,4 +3689,4 @@ reused.
        into the lanes and on to the store's repair and scan state (15 LUT4,
        12.71 ns of routing in 15.91 ns on seed 1). The command handshake
        between the store and its lanes is combinational in both directions.
-       The lane alone reaches 101.70 to 111.84 MHz (K41).
+       The lane alone reaches 110.90 to 116.36 MHz (K41).

@@ -83,10 +83,15 @@ Commit            Routed Fmax, seeds 1, 2, 3   Worst path
                                                levels, about 73% routing
 ac56586           111.84, 101.70, 106.27 MHz   block RAM output through the key compare to
                                                k_match, 7 LUT levels, 5.70 ns logic
+b4c975a           116.36, 110.90, 115.73 MHz   seed 2: block RAM output through the key
+(lane as ac56586)                              compare to k_match, 6 LUT levels, 5.34 ns
+                                               logic; seed 3: forwarding match through
+                                               the bank read address, 8 levels
 ================  ===========================  ===============================================
 
 None reaches the 120 MHz aimed at, and every seed is above the 90 MHz of
-``core_clk``. ABC builds the 63-bit key compare as a chain of seven LUTs.
+``core_clk``. bucket_lane.v is the same at both commits, and the cause of
+the higher figures of b4c975a was not looked into. ABC builds the 63-bit key compare as a chain of seven LUTs.
 
 Tests
 =====

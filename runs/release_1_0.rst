@@ -105,9 +105,10 @@ the target runs it only after the engine's seeds, and seed 2 of the engine
 took about 100 minutes to route. Its worst path runs from a lane's free
 count through the lane's ready output, the store's choice of the lanes'
 command valid and back into the lanes, 15 LUT4 and 12.71 ns of routing in
-15.91 ns (K47). The lane alone was not run again, because it has not
-changed since its run at commit ac56586 (101.70 to 111.84 MHz,
-runs/lane_store_lean.rst).
+15.91 ns (K47). The ``make ooc`` lane entry (``bucket_lane``) finished
+after this record was first written, at 116.36, 110.90 and 115.73 MHz. It
+was placed again from the RTL of commit b4c975a by the same command and gave
+the same figures (runs/lane_store_lean.rst).
 
 ::
 
