@@ -35,10 +35,27 @@ top_tests=(smoke "registers" "link_errors" "reset_core +ops=100" "reset_tx +ops=
 top_pid=$!
 
 # ---------------------------------------------------------------- engine
+# The suite runs once per bucket store, so the lane store's files (built only
+# with BUCKET_STORE 1) are in the figure too. Each store has its own list of
+# known misses.
 engine_build() {
-    verilator "${coverage_options[@]}" -j 0 --top-module tb_engine -Mdir "$build/engine/obj" -o tb_engine \
+    local store=$1
+    local part=$2
+    local misses=$3
+    verilator "${coverage_options[@]}" -j 0 --top-module tb_engine -GBUCKET_STORE=$store \
+        -Mdir "$build/$part/obj" -o tb_engine \
         rtl/common/*.v rtl/engine/*.v tb/ref_model.v tb/scoreboard.v tb/tb_engine.v \
-        > "$build/engine/build.log" 2>&1 || return 1
+        > "$build/$part/build.log" 2>&1 || return 1
+
+    # A case with a line "# stamp_bits: N" runs on a build with STAMP_BITS N,
+    # as in the engine suite.
+    local width
+    for width in $(sed -n 's/^# stamp_bits: *\([0-9][0-9]*\) *$/\1/p' tests/cases/engine_*.txt | sort -u); do
+        verilator "${coverage_options[@]}" -j 0 --top-module tb_engine -GBUCKET_STORE=$store \
+            -GSTAMP_BITS=$width -Mdir "$build/$part/obj_stamp$width" -o tb_engine \
+            rtl/common/*.v rtl/engine/*.v tb/ref_model.v tb/scoreboard.v tb/tb_engine.v \
+            > "$build/$part/build_stamp$width.log" 2>&1 || return 1
+    done
 
     local runs=()
     local gen
@@ -56,41 +73,52 @@ engine_build() {
     local words
     for entry in "${runs[@]}"; do
         read -r -a words <<< "$entry"
+        local binary=$build/$part/obj/tb_engine
+        case ${words[1]} in
+            +case=*)
+                width=$(sed -n 's/^# stamp_bits: *\([0-9][0-9]*\) *$/\1/p' "${words[1]#+case=}" | head -n 1)
+                [ -n "$width" ] && binary=$build/$part/obj_stamp$width/tb_engine
+                ;;
+        esac
         while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
         (
-            timeout 1800 "$build/engine/obj/tb_engine" "${words[@]:1}" \
-                +verilator+coverage+file+"$build/dat/engine_${words[0]}.dat" > "$build/engine/${words[0]}.log" 2>&1
-            echo $? > "$build/engine/${words[0]}.status"
+            timeout 1800 "$binary" "${words[@]:1}" \
+                +verilator+coverage+file+"$build/dat/${part}_${words[0]}.dat" > "$build/$part/${words[0]}.log" 2>&1
+            echo $? > "$build/$part/${words[0]}.status"
         ) &
     done
     wait
 
-    # A run listed in tests/known_misses.tsv still counts for coverage and is
-    # reported, but its failure does not fail this script.
+    # A run listed in the store's known misses still counts for coverage and
+    # is reported, but its failure does not fail this script.
     local listed
-    listed=$(grep -v '^#' tests/known_misses.tsv 2>/dev/null | cut -f1)
+    listed=$(grep -v '^#' "$misses" 2>/dev/null | cut -f1)
     local failed=0
     for entry in "${runs[@]}"; do
         read -r -a words <<< "$entry"
-        local log=$build/engine/${words[0]}.log
+        local log=$build/$part/${words[0]}.log
         local summary
         summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
-        if [ "$(cat "$build/engine/${words[0]}.status")" != 0 ] || [[ "$summary" != *" 0 failed" ]]; then
+        if [ "$(cat "$build/$part/${words[0]}.status")" != 0 ] || [[ "$summary" != *" 0 failed" ]]; then
             if grep -qx "${words[0]}-verilator" <<< "$listed" && [ -n "$summary" ]; then
-                echo "engine ${words[0]}: listed miss (${summary}), see $log"
+                echo "$part ${words[0]}: listed miss (${summary}), see $log"
                 continue
             fi
-            echo "engine ${words[0]}: FAIL (${summary:-no result line}), see $log"
+            echo "$part ${words[0]}: FAIL (${summary:-no result line}), see $log"
             failed=1
         else
-            echo "engine ${words[0]}: $summary"
+            echo "$part ${words[0]}: $summary"
         fi
     done
     return $failed
 }
-mkdir -p "$build/engine"
-( engine_build > "$build/engine.log" 2>&1; echo $? > "$build/engine.status" ) &
+mkdir -p "$build/engine" "$build/engine_lanes"
+( engine_build 0 engine tests/known_misses.tsv > "$build/engine.log" 2>&1
+  echo $? > "$build/engine.status" ) &
 engine_pid=$!
+( engine_build 1 engine_lanes tests/known_misses_lanes.tsv > "$build/engine_lanes.log" 2>&1
+  echo $? > "$build/engine_lanes.status" ) &
+lanes_pid=$!
 
 # ---------------------------------------------------------------- units
 # Source lists as in the unit test script.
@@ -132,10 +160,10 @@ rm -f "$build/units/status"
 ( unit_build > "$build/units.log" 2>&1; echo $? > "$build/units.status" ) &
 units_pid=$!
 
-wait $top_pid $engine_pid $units_pid
+wait $top_pid $engine_pid $lanes_pid $units_pid
 
 # ---------------------------------------------------------------- results
-for part in top engine units; do
+for part in top engine engine_lanes units; do
     status=$(cat "$build/$part.status" 2>/dev/null || echo missing)
     if [ "$status" != 0 ]; then
         failures+=("$part")
