@@ -207,9 +207,11 @@ module posted_unit (
     wire [7:0]   slot_free = ~slot_valid & (slot_valid + 8'd1);
 
     // ---------------------------------------------------------------- waiting list
-    // Entry i lies in bank i[2:0] at row i[6:3]. The list holds only
-    // headers that P has visited and B has not retired, so it never holds
-    // more than the 128 operations of the queue.
+    // Entry i lies in lane 0 of the posted array at row 256 + i, behind the
+    // 256 rows of receives, and its figures for the bucket side in bank
+    // i[2:0] of the meta banks at row i[6:3]. The list holds only headers
+    // that P has visited and B has not retired, so it never holds more than
+    // the 128 operations of the queue.
     reg  [6:0]   wait_head;
     reg  [7:0]   wait_count;
     reg          wait_some, wait_one;
@@ -363,8 +365,30 @@ module posted_unit (
     reg  [431:0] write_data;
     wire [431:0] read_data;
 
+    // Lane 0 also holds the waiting list in its upper half. A list word is
+    // a lane word of the header with its live code in byte 11, which a
+    // claim clears alone.
+    reg          write_list;
+    reg  [6:0]   write_entry;
+    reg          write_live_only;
+    wire         read_list;
+    wire [6:0]   read_entry;
+    wire [8:0]   list_write_row = write_list ? {2'b10, write_entry} : {1'b0, write_row};
+    wire [8:0]   list_read_row  = read_list ? {2'b10, read_entry} : {1'b0, read_row};
+
+    ram_sdp_bytes #(.BYTES(12), .DEPTH(512), .ABITS(9)) u_lane_0 (
+        .clk   (clk),
+        .we    (write_enable[0]),
+        .wbyte (write_live_only ? 12'h800 : 12'hFFF),
+        .waddr (list_write_row),
+        .wdata (write_data[107:0]),
+        .re    (ram_read),
+        .raddr (list_read_row),
+        .rdata (read_data[107:0])
+    );
+
     generate
-        for (g = 0; g < 4; g = g + 1) begin : g_lane
+        for (g = 1; g < 4; g = g + 1) begin : g_lane
             ram_sdp #(.WIDTH(108), .DEPTH(256), .ABITS(8), .NO_COLLISION(1)) u_lane (
                 .clk   (clk),
                 .we    (write_enable[g]),
@@ -806,59 +830,40 @@ module posted_unit (
     reg          refill_issued;
 
     // ---------------------------------------------------------------- claim scan
-    // The scan reads one row of the header banks a cycle, oldest row first,
-    // and compares its eight headers with the receive. The matches are
-    // registered, and the first row with a match gives the claim, its oldest
-    // header by lane. That row is read once more in the commit cycle for the
-    // claimed header's fields, which the engine takes a cycle later.
-    reg  [3:0]   scan_row;
-    reg  [4:0]   scan_left;
-    reg          scan_first;
-    reg  [7:0]   scan_first_mask;
-    reg  [7:0]   scan_last_mask;
-    reg  [7:0]   scan_hits;
-    reg          scan_hits_valid;
-    reg  [3:0]   scan_hits_row;
-    reg  [7:0]   scan_pick;
+    // The scan reads one list entry a cycle, oldest first, through the read
+    // and check stages of lane 0, and compares the corrected header with the
+    // receive. The first entry that matches and is live gives the claim. Its
+    // fields are kept in scan_word, which the engine takes after the commit.
+    reg          scan_open;
+    reg  [7:0]   scan_issued, scan_compared;
+    reg          list_issue, list_a, list_b;
+    reg  [6:0]   list_issue_at, list_a_at, list_b_at;
+    reg  [3:0]   b_live;
+    reg          scan_hit;
     reg  [6:0]   scan_at;
     reg  [82:0]  scan_word;
-    wire [663:0] bank_header;
-    wire [7:0]   bank_live;
 
-    wire [7:0]   list_last  = {5'd0, wait_head[2:0]} + wait_count - 8'd1;
-    wire [7:0]   row_live   = (scan_first ? scan_first_mask : 8'hFF) &
-                              ((scan_left == 5'd1) ? scan_last_mask : 8'hFF) &
-                              bank_live & {8{scan_left != 5'd0}};
-    wire [7:0]   row_match;
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : g_scan
-            posted_key_match u_match (
-                .entry  (append_entry[83:20]),
-                .key    (bank_header[g*83+20 +: 63]),
-                .enable (row_live[g]),
-                .match  (row_match[g])
-            );
-        end
-    endgenerate
+    wire         in_claim   = (state == ST_CLAIM);
+    assign       read_list  = in_claim && (scan_issued != wait_count) && !scan_hit;
+    assign       read_entry = wait_head + scan_issued[6:0];
 
-    wire         scan_hit  = scan_hits_valid && (|scan_hits);
-    wire [7:0]   hit_first = scan_hits & ~(scan_hits - 8'd1);
-    reg  [2:0]   hit_lane;
-    always @(*) begin
-        hit_lane = 3'd0;
-        for (s = 0; s < 8; s = s + 1)
-            if (hit_first[s])
-                hit_lane = hit_lane | s[2:0];
-    end
+    // The live code is four copies of the flag, outside the check bits: one
+    // flipped copy is corrected, two are uncorrectable.
+    wire [2:0]   live_ones   = {2'd0, b_live[0]} + {2'd0, b_live[1]} + {2'd0, b_live[2]} + {2'd0, b_live[3]};
+    wire         live_entry  = live_ones[2] || (live_ones == 3'd3);
+    wire         live_single = (live_ones == 3'd1) || (live_ones == 3'd3);
+    wire         live_double = (live_ones == 3'd2);
+    wire         scan_counts = list_b && in_claim && !scan_hit;
 
-    // The claimed header is chosen by a one-hot lane. Its comm equals the
-    // receive's, so only src, tag and payload handle are selected.
-    reg  [66:0]  picked_header;
-    always @(*) begin
-        picked_header = 67'd0;
-        for (s = 0; s < 8; s = s + 1)
-            picked_header = picked_header | (bank_header[s*83 +: 67] & {67{scan_pick[s]}});
-    end
+    wire         entry_match;
+    posted_key_match u_scan_match (
+        .entry  (append_entry[83:20]),
+        .key    (b_entry[83:21]),
+        .enable (live_entry && !b_double[0]),
+        .match  (entry_match)
+    );
+    wire         scan_match = scan_counts && entry_match;
+    wire         scan_over  = !read_list && !list_issue && !list_a && !list_b;
 
     reg          store_full;
     assign append_done   = (state == ST_COMMIT);
@@ -874,10 +879,19 @@ module posted_unit (
         to_window  <= (array_count == 11'd0) && (window_count != 4'd8);
         store_full <= (stored >= 11'd1024);
     end
-    wire [7:0]   append_check;
+    // One encoder serves the append and the list push, which P never makes
+    // in the same state. Its input is registered from the key being finished
+    // during a search and from the receive otherwise. Each is settled a cycle
+    // before its write: a key is loaded at least a cycle before its finish,
+    // and the receive before the scan. A pushed header has any_tag zero and
+    // the live code set, and carries no injected flip.
+    reg  [83:0]  encode_entry;
+    always @(posedge clk)
+        encode_entry <= in_search ? {finish_key[83:21], 1'b0, finish_key[19:0]} : append_entry;
+    wire [7:0]   encode_check;
     ecc_secded_enc #(.DW(100), .CW(8)) u_enc (
-        .data  ({16'd0, append_entry}),
-        .check (append_check)
+        .data  ({16'd0, encode_entry}),
+        .check (encode_check)
     );
     // flip by group: check, handle, any_tag, tag, src, comm
     always @(*) begin
@@ -892,8 +906,8 @@ module posted_unit (
         endcase
     end
 
-    wire [107:0] append_word = {16'd0, append_entry, append_check} ^
-                               (inject_armed ? inject_flip : 108'd0);
+    wire [107:0] append_word = {5'd0, {4{in_search}}, 7'd0, encode_entry, encode_check} ^
+                               ((inject_armed && !in_search) ? inject_flip : 108'd0);
 
     // A word moved by a shift takes the flip one bit higher, so that a flip
     // added to a word that already holds one does not cancel it.
@@ -955,7 +969,9 @@ module posted_unit (
     wire         idle_drain  = (state == ST_IDLE) && !init && drain_valid && !drain_done && pipe_quiet &&
                                !shift_read;
     wire         search_req  = op_ready && (op_code == OP_HEADER) && !hit_hold && removal_room_1;
-    wire         idle_search = (state == ST_IDLE) && !init && !drain_valid && !append_valid &&
+    // A header search goes ahead of an append and stops a claim scan, which
+    // resumes after it (Waiting list and claims).
+    wire         idle_search = (state == ST_IDLE) && !init && !drain_valid &&
                                search_req && pipe_quiet && !shift_read && !abandoned_q && !scrub_put;
     // The window key is the head operation, or the one behind it while a
     // sweep runs, taken from the fetch registers a cycle ahead of its copy.
@@ -967,7 +983,12 @@ module posted_unit (
         abandoned_q <= in_search && abandon_now;
     end
 
-    wire         idle_append = (state == ST_IDLE) && !init && !drain_valid && append_valid && pipe_quiet &&
+    // a search stops the scan unless a claim is already found, and the scan
+    // then resumes at its first entry not yet compared
+    wire         scan_stop  = in_claim && search_req && !scan_hit && !scan_match;
+
+    wire         idle_append = (state == ST_IDLE) && !init && !drain_valid && append_valid && !search_req &&
+                               pipe_quiet &&
                                !shift_read;
 
     // Shift reads stop while a header is on its way from the queue, so that a
@@ -1026,40 +1047,8 @@ module posted_unit (
                                 (op_code != OP_DRAIN) && (op_code != OP_REARM);
     wire         pass         = pass_receive || pass_barrier || pass_other || resolve_hit || miss_push;
 
-    // ---------------------------------------------------------------- waiting list RAMs
-    // A bank word is the header (comm, src, tag, payload handle) and a live
-    // flag. The flag and the three handle bits beside it sit in a RAM of their
-    // own, which a claim rewrites from the row that the commit cycle reads.
+    // ---------------------------------------------------------------- waiting list banks
     wire         commit_claim = (state == ST_COMMIT) && claim_found;
-    wire [82:0]  push_header  = {finish_key[83:21], finish_key[19:0]};
-
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : g_wait_bank
-            wire [3:0] low_read;
-            wire       claim_here = commit_claim && scan_pick[g];
-
-            ram_lut #(.WIDTH(80), .DEPTH(16), .ABITS(4)) u_header (
-                .clk   (clk),
-                .we    (miss_push && wait_tail[2:0] == g),
-                .waddr (wait_tail[6:3]),
-                .wdata (push_header[82:3]),
-                .raddr (scan_row),
-                .rdata (bank_header[g*83+3 +: 80])
-            );
-
-            ram_lut #(.WIDTH(4), .DEPTH(16), .ABITS(4)) u_low (
-                .clk   (clk),
-                .we    ((miss_push && wait_tail[2:0] == g) || claim_here),
-                .waddr (claim_here ? scan_row : wait_tail[6:3]),
-                .wdata (claim_here ? {low_read[3:1], 1'b0} : {push_header[2:0], 1'b1}),
-                .raddr (scan_row),
-                .rdata (low_read)
-            );
-
-            assign bank_header[g*83 +: 3] = low_read[3:1];
-            assign bank_live[g]           = low_read[0];
-        end
-    endgenerate
 
     // The head's figures and claimed flag are read a cycle ahead into
     // registers, so the bucket side sees no RAM read or wide select in its
@@ -1167,7 +1156,7 @@ module posted_unit (
     // is made beside scrub_go, and a write-back cycle reads nothing.
     assign ram_read = (in_idle && !scrub_put && (shift_read || scrub_read || (!a_valid && array_some_now))) ||
                       (in_search && (first_more || wrap_more)) ||
-                      (in_refill && !refill_issued);
+                      (in_refill && !refill_issued) || read_list;
 
     always @(*) begin
         read_enable  = 1'b0;
@@ -1178,9 +1167,12 @@ module posted_unit (
         read_kind    = in_refill ? RD_REFILL :
                        (in_search && !first_more) ? RD_WRAP :
                        (in_idle && (shift_start || shift_read)) ? RD_SHIFT : RD_FIRST;
-        write_enable = front_lanes;
-        write_row    = a_row;
-        write_data   = a_moved ^ moved_flip;
+        write_enable    = front_lanes;
+        write_row       = a_row;
+        write_data      = a_moved ^ moved_flip;
+        write_list      = 1'b0;
+        write_entry     = wait_tail;
+        write_live_only = 1'b0;
         case (state)
             ST_IDLE: begin
                 read_enable = (idle_search && array_some_now) || (shift_start && !start_at_head) ||
@@ -1191,8 +1183,16 @@ module posted_unit (
                     write_data   = scrub_put_data;
                 end
             end
-            ST_SEARCH:
+            ST_SEARCH: begin
                 read_enable = first_more || wrap_more;
+                // a missed header is pushed into the list in its finish cycle
+                if (!front_lanes[0])
+                    write_data[107:0] = append_word;
+                if (miss_push) begin
+                    write_enable[0] = 1'b1;
+                    write_list      = 1'b1;
+                end
+            end
             ST_REFILL:
                 read_enable = !refill_issued;
             ST_COMMIT: begin
@@ -1201,6 +1201,13 @@ module posted_unit (
                 write_enable = 4'd0;
                 if (commit_store && !to_window)
                     write_enable[tail[1:0]] = 1'b1;
+                // a claim clears the live code of its entry
+                if (commit_claim) begin
+                    write_enable[0] = 1'b1;
+                    write_list      = 1'b1;
+                    write_entry     = scan_at;
+                    write_live_only = 1'b1;
+                end
             end
             default: ;
         endcase
@@ -1210,6 +1217,30 @@ module posted_unit (
     always @(posedge clk)
         if (!rst && ((scrub_go && in_idle && read_enable) || (scrub_put && (!in_idle || ram_read)))) begin
             $display("ERROR: posted_unit %m idle read beside a scrub read or write-back");
+            $stop;
+        end
+
+    // A push shares the write port with the rewrite of a shifted row, which a
+    // search makes only during its first pass, before any miss is decided.
+    always @(posedge clk)
+        if (!rst && miss_push && (|front_lanes)) begin
+            $display("ERROR: posted_unit %m list push beside a shifted row write");
+            $stop;
+        end
+
+    // A scan that resumes relies on a list that only grows at its tail, and B
+    // waits for the append, so it pops nothing meanwhile.
+    always @(posedge clk)
+        if (!rst && scan_open && wait_take) begin
+            $display("ERROR: posted_unit %m waiting list popped during a claim scan");
+            $stop;
+        end
+
+    // the registered encoder input equals its source in every cycle that writes it
+    always @(posedge clk)
+        if (!rst && ((miss_push && encode_entry != {finish_key[83:21], 1'b0, finish_key[19:0]}) ||
+                     (state == ST_COMMIT && encode_entry != append_entry))) begin
+            $display("ERROR: posted_unit %m encoder input not settled at its write");
             $stop;
         end
 `endif
@@ -1264,6 +1295,30 @@ module posted_unit (
         c_handles  <= {b_entry[252 +: 20], b_entry[168 +: 20], b_entry[84 +: 20], b_entry[19:0]};
         c_single   <= |(b_single & lane_live);
         c_double   <= |(b_double & lane_live);
+    end
+
+    // list reads pass the same stages beside the valid flags above
+    always @(posedge clk) begin
+        if (rst) begin
+            list_issue <= 1'b0;
+            list_a     <= 1'b0;
+            list_b     <= 1'b0;
+            scan_hit   <= 1'b0;
+        end else begin
+            list_issue <= read_list;
+            list_a     <= list_issue && in_claim && !scan_hit;
+            list_b     <= list_a && in_claim && !scan_hit;
+            scan_hit   <= scan_match;
+        end
+        list_issue_at <= read_entry;
+        list_a_at     <= list_issue_at;
+        list_b_at     <= list_a_at;
+        b_live        <= a_raw[102:99];
+        // the claimed header stays in the scan register for the engine
+        if (scan_match) begin
+            scan_at   <= list_b_at;
+            scan_word <= {b_entry[83:21], b_entry[19:0]};
+        end
     end
 
     // ---------------------------------------------------------------- window registers
@@ -1360,6 +1415,7 @@ module posted_unit (
             window_hit      <= 1'b0;
             refill_issued   <= 1'b0;
             claim_found     <= 1'b0;
+            scan_open       <= 1'b0;
             inject_armed    <= 1'b0;
             inject_two      <= 1'b0;
             inject_field    <= 3'd0;
@@ -1407,14 +1463,15 @@ module posted_unit (
                     end else if (drain_valid) begin
                         state <= ST_IDLE;
                     end else if (idle_append) begin
-                        state           <= ST_CLAIM;
-                        claim_found     <= 1'b0;
-                        scan_row        <= wait_head[6:3];
-                        scan_left       <= (wait_count == 8'd0) ? 5'd0 : list_last[7:3] + 5'd1;
-                        scan_first      <= 1'b1;
-                        scan_first_mask <= 8'hFF << wait_head[2:0];
-                        scan_last_mask  <= 8'hFF >> (3'd7 - list_last[2:0]);
-                        scan_hits_valid <= 1'b0;
+                        state       <= ST_CLAIM;
+                        claim_found <= 1'b0;
+                        scan_open   <= 1'b1;
+                        if (scan_open) begin
+                            scan_issued <= scan_compared;
+                        end else begin
+                            scan_issued   <= 8'd0;
+                            scan_compared <= 8'd0;
+                        end
                     end else if (idle_search) begin
                         state           <= ST_SEARCH;
                         key_1           <= fetched_0;
@@ -1444,22 +1501,23 @@ module posted_unit (
                 end
 
                 ST_CLAIM: begin
-                    scan_hits       <= row_match;
-                    scan_hits_valid <= (scan_left != 5'd0);
-                    scan_hits_row   <= scan_row;
-                    if (scan_left != 5'd0) begin
-                        scan_row   <= scan_row + 4'd1;
-                        scan_left  <= scan_left - 5'd1;
-                        scan_first <= 1'b0;
-                    end
+                    if (read_list)
+                        scan_issued <= scan_issued + 8'd1;
+                    if (scan_counts && !entry_match)
+                        scan_compared <= scan_compared + 8'd1;
+                    if (scan_counts && (b_single[0] || live_single))
+                        ecc_corrected <= 1'b1;
+                    if (scan_counts && (b_double[0] || live_double))
+                        ecc_uncorrected <= 1'b1;
                     if (scan_hit) begin
                         state       <= ST_COMMIT;
                         claim_found <= 1'b1;
-                        scan_row    <= scan_hits_row;
-                        scan_pick   <= hit_first;
-                        scan_at     <= {scan_hits_row, hit_lane};
-                    end else if (scan_left == 5'd0) begin
-                        state <= ST_COMMIT;
+                        scan_open   <= 1'b0;
+                    end else if (scan_over) begin
+                        state     <= ST_COMMIT;
+                        scan_open <= 1'b0;
+                    end else if (scan_stop) begin
+                        state <= ST_IDLE;
                     end
                 end
 
@@ -1563,9 +1621,6 @@ module posted_unit (
 
                 ST_COMMIT: begin
                     state <= ST_IDLE;
-                    // the claimed header stays in the scan register for the engine
-                    if (claim_found)
-                        scan_word <= {append_entry[83:68], picked_header};
                     if (commit_store) begin
                         if (to_window) begin
                             window_count <= window_count + 4'd1;
