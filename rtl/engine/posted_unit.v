@@ -146,7 +146,7 @@ module posted_unit (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    integer b, d, f, h, i, j, l, m, n, q, r, s, u, w, x;
+    integer b, d, f, h, i, j, l, m, n, q, r, u, w;
     genvar g, e, v;
 
     wire matching = (mode == 2'd0);
@@ -1050,50 +1050,61 @@ module posted_unit (
     // ---------------------------------------------------------------- waiting list banks
     wire         commit_claim = (state == ST_COMMIT) && claim_found;
 
-    // The head's figures and claimed flag are read a cycle ahead into
-    // registers, so the bucket side sees no RAM read or wide select in its
-    // decisions. They lie in eight banks like the headers. Every bank reads
-    // its first entry at or after the head, at a row registered from the
-    // head, so a pop only picks the head or the entry behind it.
+    // The head's figures and claimed flag are kept in registers, so the
+    // bucket side sees no RAM read in its decisions. The entry behind the
+    // head is read from block RAM in every cycle, and a pop loads it. A push
+    // or a claim of that entry in the cycle of the read is not seen by the
+    // read, so its figures are held for the next cycle instead. The figures
+    // are stored twice, each copy with a parity bit, and the claimed flag as
+    // four copies in a byte of its own, which a claim writes alone.
     wire [11:0]  push_meta = {visit, finish_bank, reserve_ok};
     wire         wait_take = wait_pop && wait_some;
     wire [6:0]   next_head = wait_head + {6'd0, wait_take};
     wire [7:0]   next_count = wait_count + {7'd0, miss_push} - {7'd0, wait_take};
     wire [6:0]   head_after = wait_head + 7'd1;
-    wire [103:0] bank_meta;
-    reg  [31:0]  meta_row;
-    reg  [12:0]  next_meta;
 
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : g_meta_bank
-            wire claim_here = commit_claim && scan_at[2:0] == g;
+    wire [6:0]   meta_read_at  = next_head + 7'd1;
+    wire         meta_write    = miss_push || commit_claim;
+    wire [6:0]   meta_write_at = commit_claim ? scan_at : wait_tail;
+    wire         meta_same     = meta_write && (meta_write_at == meta_read_at);
+    wire [35:0]  meta_word;
+    wire         unused_meta = &{1'b0, meta_word[35:31], meta_word[26]};
 
-            ram_lut #(.WIDTH(12), .DEPTH(16), .ABITS(4)) u_meta (
-                .clk   (clk),
-                .we    (miss_push && wait_tail[2:0] == g),
-                .waddr (wait_tail[6:3]),
-                .wdata (push_meta),
-                .raddr (meta_row[g*4 +: 4]),
-                .rdata (bank_meta[g*13 +: 12])
-            );
+    ram_sdp_bytes #(.BYTES(4), .DEPTH(128), .ABITS(7)) u_meta (
+        .clk   (clk),
+        .we    (meta_write),
+        .wbyte (commit_claim ? 4'b1000 : 4'b1111),
+        .waddr (meta_write_at),
+        .wdata ({5'd0, {4{commit_claim}}, 1'b0, ^push_meta, push_meta, ^push_meta, push_meta}),
+        .re    (!meta_same),
+        .raddr (meta_read_at),
+        .rdata (meta_word)
+    );
 
-            ram_lut #(.WIDTH(1), .DEPTH(16), .ABITS(4)) u_claimed (
-                .clk   (clk),
-                .we    ((miss_push && wait_tail[2:0] == g) || claim_here),
-                .waddr (claim_here ? scan_at[6:3] : wait_tail[6:3]),
-                .wdata (claim_here),
-                .raddr (meta_row[g*4 +: 4]),
-                .rdata (bank_meta[g*13+12])
-            );
-        end
-    endgenerate
-
-    always @(*) begin
-        next_meta = 13'd0;
-        for (s = 0; s < 8; s = s + 1)
-            if (next_head[2:0] == s[2:0])
-                next_meta = bank_meta[s*13 +: 13];
+    reg          fresh_push, fresh_claim;
+    reg  [11:0]  fresh_meta;
+    always @(posedge clk) begin
+        fresh_push  <= miss_push && meta_same;
+        fresh_claim <= commit_claim && meta_same;
+        fresh_meta  <= push_meta;
     end
+
+    // one copy with bad parity is replaced by the other, and two copies that
+    // disagree with good parity, or two bad copies, are uncorrectable
+    wire [11:0]  meta_first  = meta_word[11:0];
+    wire [11:0]  meta_second = meta_word[24:13];
+    wire         first_ok    = !(^meta_word[12:0]);
+    wire         second_ok   = !(^meta_word[25:13]);
+    wire [11:0]  read_meta   = first_ok ? meta_first : meta_second;
+    wire [2:0]   claim_ones  = {2'd0, meta_word[27]} + {2'd0, meta_word[28]} +
+                               {2'd0, meta_word[29]} + {2'd0, meta_word[30]};
+    wire         read_claimed = claim_ones[2] || (claim_ones == 3'd3);
+    wire         meta_used   = wait_take && !wait_one && !fresh_push;
+    wire         meta_single = meta_used && ((first_ok != second_ok) ||
+                               (!fresh_claim && ((claim_ones == 3'd1) || (claim_ones == 3'd3))));
+    wire         meta_double = meta_used && ((!first_ok && !second_ok) ||
+                               (first_ok && second_ok && meta_first != meta_second) ||
+                               (!fresh_claim && (claim_ones == 3'd2)));
 
     // a push or a claim of this cycle at the new head
     wire         push_at_next  = miss_push && (wait_take ? wait_one : !wait_some);
@@ -1235,6 +1246,17 @@ module posted_unit (
             $display("ERROR: posted_unit %m waiting list popped during a claim scan");
             $stop;
         end
+
+    // A write beside the head read is held for one cycle only, so the same
+    // entry is never written in two cycles in a row.
+    reg meta_same_q;
+    always @(posedge clk) begin
+        meta_same_q <= meta_same;
+        if (!rst && meta_same && meta_same_q) begin
+            $display("ERROR: posted_unit %m waiting list figures written twice beside their read");
+            $stop;
+        end
+    end
 
     // the registered encoder input equals its source in every cycle that writes it
     always @(posedge clk)
@@ -1635,8 +1657,10 @@ module posted_unit (
                 default: state <= ST_IDLE;
             endcase
 
-            if (scrub_write)
+            if (scrub_write || meta_single)
                 ecc_corrected <= 1'b1;
+            if (meta_double)
+                ecc_uncorrected <= 1'b1;
             if (scrub_double)
                 ecc_uncorrected <= 1'b1;
             if (inject_armed && (|front_lanes) && !inject_arm)
@@ -1651,7 +1675,6 @@ module posted_unit (
             wait_count      <= 8'd0;
             wait_some       <= 1'b0;
             wait_one        <= 1'b0;
-            meta_row        <= 32'd0;
             head_meta       <= 12'd0;
             head_claimed    <= 1'b0;
             resv_bank       <= 64'd0;
@@ -1677,15 +1700,20 @@ module posted_unit (
                                          - (release_2_valid ? 8'd1 : 8'd0);
 
             // head copy, with the push and the claim of this cycle
-            head_meta    <= push_at_next ? push_meta : next_meta[11:0];
-            head_claimed <= push_at_next ? 1'b0 : claim_at_next ? 1'b1 : next_meta[12];
+            if (push_at_next) begin
+                head_meta    <= push_meta;
+                head_claimed <= 1'b0;
+            end else if (wait_take) begin
+                head_meta    <= fresh_push ? fresh_meta : read_meta;
+                head_claimed <= claim_at_next || fresh_claim || (!fresh_push && read_claimed);
+            end else if (claim_at_next) begin
+                head_claimed <= 1'b1;
+            end
 
             wait_head  <= next_head;
             wait_count <= next_count;
             wait_some  <= (next_count != 8'd0);
             wait_one   <= (next_count == 8'd1);
-            for (x = 0; x < 8; x = x + 1)
-                meta_row[x*4 +: 4] <= next_head[6:3] + {3'd0, x[2:0] < next_head[2:0]};
         end
     end
 

@@ -102,6 +102,7 @@ module tb_posted_unit;
     reg          seen [0:4095];
     integer      errors = 0;
     integer      i, k, hits, misses;
+    integer      corrected = 0, uncorrected = 0, corrected_before, uncorrected_before;
     reg  [19:0]  next_handle = 20'd1;
 
     function satisfied;
@@ -160,6 +161,47 @@ module tb_posted_unit;
             seen[next_handle[11:0]] = 1'b0;
             issue({4'd0, 16'd7, src, tag, 1'b0, next_handle});
             next_handle = next_handle + 20'd1;
+        end
+    endtask
+
+    // ---------------------------------------------------------------- check counts
+    always @(posedge clk) begin
+        if (ecc_corrected)   corrected   <= corrected + 1;
+        if (ecc_uncorrected) uncorrected <= uncorrected + 1;
+    end
+
+    // ---------------------------------------------------------------- waiting list upsets
+    // entry e of the list: its header in lane 0 at row 256 + e, its figures
+    // for the bucket side in the meta block at row e
+    task flip_header;
+        input [6:0] entry;
+        input integer bit_index;
+        begin
+            dut.u_lane_0.mem[{2'b10, entry}][bit_index] = ~dut.u_lane_0.mem[{2'b10, entry}][bit_index];
+        end
+    endtask
+
+    task flip_meta;
+        input [6:0] entry;
+        input integer bit_index;
+        begin
+            dut.u_meta.mem[entry][bit_index] = ~dut.u_meta.mem[entry][bit_index];
+        end
+    endtask
+
+    task wait_visited;
+        begin
+            while (visit_ptr != write_ptr)
+                @(posedge clk);
+            repeat (4) @(posedge clk);
+        end
+    endtask
+
+    task wait_retired;
+        begin
+            while (retire_ptr != write_ptr)
+                @(posedge clk);
+            repeat (4) @(posedge clk);
         end
     endtask
 
@@ -244,6 +286,26 @@ module tb_posted_unit;
         repeat (4) @(posedge clk);
         hold_retire = 1'b0;
 
+        // A single flip in the tag of the second waiting header, which the
+        // receive must claim, and one in the figures of the entry behind the
+        // head, which the first pop loads, are both corrected.
+        wait_retired;
+        hold_retire = 1'b1;
+        receive_op(510, 1, 0);
+        header_op(511, 1);
+        header_op(510, 1);
+        wait_visited;
+        flip_header(dut.wait_head + 7'd1, 29);
+        flip_meta(dut.wait_head + 7'd1, 4);
+        corrected_before = corrected;
+        hold_retire = 1'b0;
+        wait_retired;
+        if (corrected - corrected_before != 2 || uncorrected != 0) begin
+            errors = errors + 1;
+            $display("ERROR waiting list flips: %0d corrected, %0d uncorrected, expected 2 and 0",
+                     corrected - corrected_before, uncorrected);
+        end
+
         // equal receives in the window, the oldest must be taken
         receive_op(40, 5, 1);
         receive_op(40, 5, 0);
@@ -308,6 +370,27 @@ module tb_posted_unit;
             end
             @(negedge clk);
             drain_valid = 1'b0;
+        end
+
+        // Two flips in a waiting header and two in one copy of the figures
+        // behind the head are each reported as uncorrectable. The results
+        // after them are not checked.
+        hold_retire = 1'b1;
+        receive_op(520, 1, 0);
+        header_op(521, 1);
+        header_op(520, 1);
+        wait_visited;
+        flip_header(dut.wait_head + 7'd1, 29);
+        flip_header(dut.wait_head + 7'd1, 40);
+        flip_meta(dut.wait_head + 7'd1, 1);
+        flip_meta(dut.wait_head + 7'd1, 2);
+        uncorrected_before = uncorrected;
+        hold_retire = 1'b0;
+        wait_retired;
+        if (uncorrected - uncorrected_before != 2) begin
+            errors = errors + 1;
+            $display("ERROR waiting list double flips: %0d uncorrectable, expected 2",
+                     uncorrected - uncorrected_before);
         end
 
         $display("posted unit smoke: %0d hits, %0d misses, %0d drained, %0d errors",
