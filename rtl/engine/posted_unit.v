@@ -281,23 +281,26 @@ module posted_unit (
     reg          hit_hold;
     reg  [106:0] hit_hold_data;
 
-    // The bank of the key being finished is a register of its own, loaded
-    // when a search starts and when the second key takes over.
-    reg  [2:0]   key_2_bank;
-    reg  [2:0]   finish_bank;
+    // Each key's bank is a register of its own, loaded with the key.
+    reg  [2:0]   key_1_bank, key_2_bank;
+    wire [2:0]   finish_bank = finish_second ? key_2_bank : key_1_bank;
     wire [87:0]  finish_key  = finish_second ? key_2 : key_1;
 
-    // every bank compared, then one result picked
+    // every bank compared, then one result picked for each key
     reg  [7:0]   bank_room;
-    reg          room_sel;
+    reg          room_1, room_2;
     always @(*) begin
-        room_sel = 1'b0;
+        room_1 = 1'b0;
+        room_2 = 1'b0;
         for (b = 0; b < 8; b = b + 1) begin
             bank_room[b] = ({1'b0, bank_free[b*10 +: 10]} > {3'd0, resv_bank[b*8 +: 8]});
-            if (finish_bank == b[2:0])
-                room_sel = bank_room[b];
+            if (key_1_bank == b[2:0])
+                room_1 = bank_room[b];
+            if (key_2_bank == b[2:0])
+                room_2 = bank_room[b];
         end
     end
+    wire         room_sel = finish_second ? room_2 : room_1;
 
     // The reservation check is registered, so a miss is taken only from the
     // second cycle after its key became the one being finished.
@@ -834,7 +837,7 @@ module posted_unit (
     // and check stages of lane 0, and compares the corrected header with the
     // receive. The first entry that matches and is live gives the claim. Its
     // fields are kept in scan_word, which the engine takes after the commit.
-    reg          scan_open;
+    reg          scan_open, scan_more;
     reg  [7:0]   scan_issued, scan_compared;
     reg          list_issue, list_a, list_b;
     reg  [6:0]   list_issue_at, list_a_at, list_b_at;
@@ -844,7 +847,9 @@ module posted_unit (
     reg  [82:0]  scan_word;
 
     wire         in_claim   = (state == ST_CLAIM);
-    assign       read_list  = in_claim && (scan_issued != wait_count) && !scan_hit;
+    // The list neither grows nor shrinks in a scan cycle, so whether entries
+    // are left to read is registered.
+    assign       read_list  = in_claim && scan_more && !scan_hit;
     assign       read_entry = wait_head + scan_issued[6:0];
 
     // The live code is four copies of the flag, outside the check bits: one
@@ -880,19 +885,24 @@ module posted_unit (
         store_full <= (stored >= 11'd1024);
     end
     // One encoder serves the append and the list push, which P never makes
-    // in the same state. Its input is registered from the key being finished
-    // during a search and from the receive otherwise. Each is settled a cycle
-    // before its write: a key is loaded at least a cycle before its finish,
-    // and the receive before the scan. A pushed header has any_tag zero and
-    // the live code set, and carries no injected flip.
+    // in the same state. The word and its check bits are registered from the
+    // key being finished during a search and from the receive otherwise.
+    // Each is settled a cycle before its write: a key is loaded at least a
+    // cycle before its finish, and the receive before the scan. A pushed
+    // header has any_tag zero and the live code set, and carries no injected
+    // flip.
+    wire [83:0]  encode_next = in_search ? {finish_key[83:21], 1'b0, finish_key[19:0]} : append_entry;
+    wire [7:0]   encode_next_check;
     reg  [83:0]  encode_entry;
-    always @(posedge clk)
-        encode_entry <= in_search ? {finish_key[83:21], 1'b0, finish_key[19:0]} : append_entry;
-    wire [7:0]   encode_check;
+    reg  [7:0]   encode_check;
     ecc_secded_enc #(.DW(100), .CW(8)) u_enc (
-        .data  ({16'd0, encode_entry}),
-        .check (encode_check)
+        .data  ({16'd0, encode_next}),
+        .check (encode_next_check)
     );
+    always @(posedge clk) begin
+        encode_entry <= encode_next;
+        encode_check <= encode_next_check;
+    end
     // flip by group: check, handle, any_tag, tag, src, comm
     always @(*) begin
         case (inject_field)
@@ -983,9 +993,10 @@ module posted_unit (
         abandoned_q <= in_search && abandon_now;
     end
 
-    // a search stops the scan unless a claim is already found, and the scan
-    // then resumes at its first entry not yet compared
-    wire         scan_stop  = in_claim && search_req && !scan_hit && !scan_match;
+    // A search stops the scan unless a claim is already found. The entries
+    // in the read stages are dropped, the one in the check stage too, and
+    // the scan resumes at the first of them.
+    wire         scan_stop  = in_claim && search_req && !scan_hit;
 
     wire         idle_append = (state == ST_IDLE) && !init && !drain_valid && append_valid && !search_req &&
                                pipe_quiet &&
@@ -1052,11 +1063,15 @@ module posted_unit (
 
     // The head's figures and claimed flag are kept in registers, so the
     // bucket side sees no RAM read in its decisions. The entry behind the
-    // head is read from block RAM in every cycle, and a pop loads it. A push
-    // or a claim of that entry in the cycle of the read is not seen by the
-    // read, so its figures are held for the next cycle instead. The figures
-    // are stored twice, each copy with a parity bit, and the claimed flag as
-    // four copies in a byte of its own, which a claim writes alone.
+    // head is read from block RAM in every cycle into a register, from which
+    // a pop loads it. Pops are at least two cycles apart, so the read of two
+    // cycles before a pop is of the entry behind the head. A push of that
+    // entry in either cycle is missing from the register, so its figures are
+    // held for the pop instead. A claim of that entry is not written into
+    // the block but held until the pop, so a read never meets a claim write.
+    // The figures are stored twice, each copy with a parity bit, and the
+    // claimed flag as four copies in a byte of its own, which a claim writes
+    // alone.
     wire [11:0]  push_meta = {visit, finish_bank, reserve_ok};
     wire         wait_take = wait_pop && wait_some;
     wire [6:0]   next_head = wait_head + {6'd0, wait_take};
@@ -1064,11 +1079,11 @@ module posted_unit (
     wire [6:0]   head_after = wait_head + 7'd1;
 
     wire [6:0]   meta_read_at  = next_head + 7'd1;
-    wire         meta_write    = miss_push || commit_claim;
+    wire         push_behind   = miss_push && (wait_tail == meta_read_at);
+    wire         claim_behind  = commit_claim && (scan_at == meta_read_at);
+    wire         meta_write    = miss_push || (commit_claim && !claim_behind);
     wire [6:0]   meta_write_at = commit_claim ? scan_at : wait_tail;
-    wire         meta_same     = meta_write && (meta_write_at == meta_read_at);
     wire [35:0]  meta_word;
-    wire         unused_meta = &{1'b0, meta_word[35:31], meta_word[26]};
 
     ram_sdp_bytes #(.BYTES(4), .DEPTH(128), .ABITS(7)) u_meta (
         .clk   (clk),
@@ -1076,35 +1091,42 @@ module posted_unit (
         .wbyte (commit_claim ? 4'b1000 : 4'b1111),
         .waddr (meta_write_at),
         .wdata ({5'd0, {4{commit_claim}}, 1'b0, ^push_meta, push_meta, ^push_meta, push_meta}),
-        .re    (!meta_same),
+        .re    (!push_behind),
         .raddr (meta_read_at),
         .rdata (meta_word)
     );
 
-    reg          fresh_push, fresh_claim;
-    reg  [11:0]  fresh_meta;
+    reg  [35:0]  meta_read;
+    reg          fresh_1, fresh_2;
+    reg  [11:0]  fresh_1_meta, fresh_2_meta;
+    reg          held_claim;
     always @(posedge clk) begin
-        fresh_push  <= miss_push && meta_same;
-        fresh_claim <= commit_claim && meta_same;
-        fresh_meta  <= push_meta;
+        meta_read    <= meta_word;
+        fresh_1      <= push_behind;
+        fresh_1_meta <= push_meta;
+        fresh_2      <= fresh_1;
+        fresh_2_meta <= fresh_1_meta;
     end
+    wire         unused_meta = &{1'b0, meta_read[35:31], meta_read[26]};
 
     // one copy with bad parity is replaced by the other, and two copies that
     // disagree with good parity, or two bad copies, are uncorrectable
-    wire [11:0]  meta_first  = meta_word[11:0];
-    wire [11:0]  meta_second = meta_word[24:13];
-    wire         first_ok    = !(^meta_word[12:0]);
-    wire         second_ok   = !(^meta_word[25:13]);
-    wire [11:0]  read_meta   = first_ok ? meta_first : meta_second;
-    wire [2:0]   claim_ones  = {2'd0, meta_word[27]} + {2'd0, meta_word[28]} +
-                               {2'd0, meta_word[29]} + {2'd0, meta_word[30]};
-    wire         read_claimed = claim_ones[2] || (claim_ones == 3'd3);
-    wire         meta_used   = wait_take && !wait_one && !fresh_push;
+    wire         fresh       = fresh_1 || fresh_2;
+    wire [11:0]  meta_first  = meta_read[11:0];
+    wire [11:0]  meta_second = meta_read[24:13];
+    wire         first_ok    = !(^meta_read[12:0]);
+    wire         second_ok   = !(^meta_read[25:13]);
+    wire [11:0]  read_meta   = fresh_1 ? fresh_1_meta : fresh_2 ? fresh_2_meta :
+                               first_ok ? meta_first : meta_second;
+    wire [2:0]   claim_ones  = {2'd0, meta_read[27]} + {2'd0, meta_read[28]} +
+                               {2'd0, meta_read[29]} + {2'd0, meta_read[30]};
+    wire         read_claimed = !fresh && (claim_ones[2] || (claim_ones == 3'd3));
+    wire         meta_used   = wait_take && !wait_one && !fresh;
     wire         meta_single = meta_used && ((first_ok != second_ok) ||
-                               (!fresh_claim && ((claim_ones == 3'd1) || (claim_ones == 3'd3))));
+                                             (claim_ones == 3'd1) || (claim_ones == 3'd3));
     wire         meta_double = meta_used && ((!first_ok && !second_ok) ||
-                               (first_ok && second_ok && meta_first != meta_second) ||
-                               (!fresh_claim && (claim_ones == 3'd2)));
+                                             (first_ok && second_ok && meta_first != meta_second) ||
+                                             (claim_ones == 3'd2));
 
     // a push or a claim of this cycle at the new head
     wire         push_at_next  = miss_push && (wait_take ? wait_one : !wait_some);
@@ -1247,13 +1269,14 @@ module posted_unit (
             $stop;
         end
 
-    // A write beside the head read is held for one cycle only, so the same
-    // entry is never written in two cycles in a row.
-    reg meta_same_q;
+    // The figures a pop loads were read two cycles before it, which holds
+    // only while pops are at least two cycles apart, and a held claim waits
+    // for the next pop.
+    reg wait_take_q;
     always @(posedge clk) begin
-        meta_same_q <= meta_same;
-        if (!rst && meta_same && meta_same_q) begin
-            $display("ERROR: posted_unit %m waiting list figures written twice beside their read");
+        wait_take_q <= wait_take && !rst;
+        if (!rst && ((wait_take && wait_take_q) || (claim_behind && held_claim && !wait_take))) begin
+            $display("ERROR: posted_unit %m waiting list pops in two cycles in a row, or two claims held");
             $stop;
         end
     end
@@ -1330,14 +1353,16 @@ module posted_unit (
             list_issue <= read_list;
             list_a     <= list_issue && in_claim && !scan_hit;
             list_b     <= list_a && in_claim && !scan_hit;
-            scan_hit   <= scan_match;
+            scan_hit   <= scan_match && !scan_stop;
         end
         list_issue_at <= read_entry;
         list_a_at     <= list_issue_at;
         list_b_at     <= list_a_at;
         b_live        <= a_raw[102:99];
-        // the claimed header stays in the scan register for the engine
-        if (scan_match) begin
+        // The claimed header stays in the scan register for the engine. The
+        // register follows every scan cycle until the claim is found, so its
+        // enable needs no compare.
+        if (in_claim && !scan_hit) begin
             scan_at   <= list_b_at;
             scan_word <= {b_entry[83:21], b_entry[19:0]};
         end
@@ -1490,14 +1515,16 @@ module posted_unit (
                         scan_open   <= 1'b1;
                         if (scan_open) begin
                             scan_issued <= scan_compared;
+                            scan_more   <= (scan_compared != wait_count);
                         end else begin
                             scan_issued   <= 8'd0;
                             scan_compared <= 8'd0;
+                            scan_more     <= (wait_count != 8'd0);
                         end
                     end else if (idle_search) begin
                         state           <= ST_SEARCH;
                         key_1           <= fetched_0;
-                        finish_bank     <= bucket_of(fetched_0[67:52]);
+                        key_1_bank      <= bucket_of(fetched_0[67:52]);
                         key_2_on        <= 1'b0;
                         finish_second   <= 1'b0;
                         reserve_settled <= 1'b0;
@@ -1523,9 +1550,11 @@ module posted_unit (
                 end
 
                 ST_CLAIM: begin
-                    if (read_list)
+                    if (read_list) begin
                         scan_issued <= scan_issued + 8'd1;
-                    if (scan_counts && !entry_match)
+                        scan_more   <= (scan_issued + 8'd1 != wait_count);
+                    end
+                    if (scan_counts && !scan_stop)
                         scan_compared <= scan_compared + 8'd1;
                     if (scan_counts && (b_single[0] || live_single))
                         ecc_corrected <= 1'b1;
@@ -1607,7 +1636,6 @@ module posted_unit (
                     end
                     if (finish_next) begin
                         finish_second   <= 1'b1;
-                        finish_bank     <= key_2_bank;
                         reserve_settled <= 1'b0;
                     end
 
@@ -1677,6 +1705,7 @@ module posted_unit (
             wait_one        <= 1'b0;
             head_meta       <= 12'd0;
             head_claimed    <= 1'b0;
+            held_claim      <= 1'b0;
             resv_bank       <= 64'd0;
             resv_headers    <= 8'd0;
             release_1_valid <= 1'b0;
@@ -1704,11 +1733,16 @@ module posted_unit (
                 head_meta    <= push_meta;
                 head_claimed <= 1'b0;
             end else if (wait_take) begin
-                head_meta    <= fresh_push ? fresh_meta : read_meta;
-                head_claimed <= claim_at_next || fresh_claim || (!fresh_push && read_claimed);
+                head_meta    <= read_meta;
+                head_claimed <= claim_at_next || held_claim || read_claimed;
             end else if (claim_at_next) begin
                 head_claimed <= 1'b1;
             end
+
+            if (claim_behind)
+                held_claim <= 1'b1;
+            else if (wait_take)
+                held_claim <= 1'b0;
 
             wait_head  <= next_head;
             wait_count <= next_count;
