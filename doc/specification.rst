@@ -61,38 +61,41 @@ Link PHY, deskew, CRC, go-back-N, replay       1      3,000       2,500      4  
 Dispatch and credits                           1      1,500       800        0         0
 Operation queue (128 x 96)                     4      200         150        3         12
 Posted store and search (4 lanes, 256 x 108)   4      2,500       1,200      12        48
-Posted head window and waiting list            4      2,000       2,300      0         0
+Posted head window and waiting list            4      2,000       2,300      1         4
 Bucket store, walk and relink (8 x 512 x 108)  4      4,000       1,500      24        96
 Bucket head windows (8 x 1 entry)              4      970         960        0         0
 Any-source compare and oldest tree             4      2,500       1,000      0         0
 Handle RAM, free chains, scrub (4096 x 27)     4      800         300        6         24
 Result queue, merge and counters               1      2,000       2,000      2         2
 Register bus, QSPI, fallback, health           1      2,500       1,200      0         0
-Total                                                 60,900      36,100               186
+Total                                                 60,900      36,100               190
 Device (LFE5U-85F)                                    83,640      83,640               208
-Synthesized (commit e219c46)                          61,329      44,587               184
+Synthesized (commit 889b378)                          58,423      45,083               188
 =============================================  =====  ==========  =========  ========  =========
 
 EBR per engine
 --------------
 
-An engine uses 45 blocks. The eight bucket banks hold 512 entries of 108
+An engine uses 46 blocks. The eight bucket banks hold 512 entries of 108
 bits each, which is three 512 x 36 blocks per bank (24). The four posted lanes
 hold 256 entries of 108 bits, and a lane still needs three blocks for its
-width, which leaves half of each lane unused (12). The handle RAM of 4,096 x 27 bits
+width (12). Lane 0 holds the 128 headers of the waiting list in its other
+half, and the other lanes leave that half unused. The figures of the waiting
+list for the bucket side take one block of 128 x 36 bits (1). The handle RAM of 4,096 x 27 bits
 takes three 2K x 9 blocks in width and two in depth (6). The operation queue
 of 128 x 96 bits takes three 512 x 36 blocks (3). The replay buffer holds 512
 result payloads of 109 bits with 8 check bits, which is four blocks, and the
-result queue takes two. The total is 4 x 45 + 4 + 2 = 186 of 208 blocks, a
-fill of 89%. The result queues were built as 16-entry distributed RAMs in
-each engine instead, so the synthesized design uses 184 blocks (88%).
+result queue takes two. The total is 4 x 46 + 4 + 2 = 190 of 208 blocks, a
+fill of 91%. The result queues were built as 16-entry distributed RAMs in
+each engine instead, so the synthesized design uses 188 blocks (90%).
 
-The requirements estimate 154 blocks (74%). The difference of 32 blocks has
-four causes. Because the posted row carries its buffer handle and check bits,
+The requirements estimate 154 blocks (74%). The difference of 36 blocks has
+five causes. Because the posted row carries its buffer handle and check bits,
 the lanes take 12 blocks per engine instead of 8 (+16). The handle RAM holds
 20-bit handles with a live flag and six check bits, which needs 6 blocks per
 engine instead of 4 (+8). The 128-entry operation queue of each engine is
-held in EBR, which the estimate does not count (+12). The link needs only the
+held in EBR, which the estimate does not count (+12), and so is the waiting
+list's block of figures (+4). The link needs only the
 replay buffer, 4 blocks instead of 8 (-4). No store is padded to reach these
 figures.
 
@@ -115,20 +118,22 @@ is scaled to an eighth, about 120 LUTs and 120 flip-flops per bucket, so
 970 LUTs and 960 flip-flops per engine. Depths of four and two were built
 first and did not finish routing on the device within a run (K15). At a
 depth of eight the engines alone would add about 27,200 LUTs, and the total
-of about 88,100 LUTs would exceed the device. The posted window (8 entries of 84 bits) and the waiting list (16
-headers of about 100 bits with their order tags and reserved slots) add 24
-compares and about 2,300 flip-flops per engine.
+of about 88,100 LUTs would exceed the device. The posted window (8 entries of 84 bits) and the claim
+scan of the waiting list add 9 of the 17 key compares of an engine's posted
+store, and the window about 600 flip-flops.
 
 The posted store is the largest unit above its estimate. ``make
-unit-costs`` gives ``posted_unit`` 6,467 LUT4, 350 CCU2C, 3,528 FF and 221
-TRELLIS_DPR16X4 an engine at commit cf51e11 (7,060 LUT4 and 246
-TRELLIS_DPR16X4 at commit aa72fe5), against 4,500 LUTs for the posted store,
-head window and waiting list in the table, of which the 24 key compares take
-1,224 LUT4. The whole design packs into 76,437 logic cells (91%) at commit
-cf51e11 (runs/posted_area.rst), into 77,597 (93%) at commit 6aef925 and
-into 78,789 (94%) at commit e219c46, whose registered engine paths add about
-1,600 flip-flops (``make synth pack`` in CI, clean clone, which also gives
-the synthesized row of the table).
+unit-costs`` gives ``posted_unit`` 5,738 LUT4, 352 CCU2C, 3,655 FF, 21
+TRELLIS_DPR16X4 and 13 blocks an engine at commit 889b378 (6,488 LUT4, 350
+CCU2C, 3,528 FF and 221 TRELLIS_DPR16X4 at commit b4c975a), against 4,500
+LUTs for the posted store, head window and waiting list in the table, of
+which the 17 key compares take 867 LUT4. The waiting list gave up its 200
+TRELLIS_DPR16X4 and seven of its eight compares when it moved into block
+RAM (runs/posted_area_ebr.rst). The whole design packs into 76,437 logic cells
+(91%) at commit cf51e11 (runs/posted_area.rst), into 78,789 (94%) at commit
+e219c46, into 78,836 (94%) at commit b4c975a and into 71,207 (85%) at
+commit 889b378 (``make synth pack``, which also gives the synthesized row of
+the table).
 
 The total of about 60,900 LUTs is 73% of the device and 26% above the
 requirements' 48,200. Two measures are held in reserve. A window can return
@@ -1855,8 +1860,9 @@ specific-source match within the first ``WINDOW_DEPTH`` entries of a bucket
 is found without a RAM read, and a removal from the window is refilled by one read of the entry
 behind it. A match deeper in the bucket is found by a walk of the bank. The
 posted store keeps its first eight positions in registers, compares them in
-one cycle and compacts them on removal from the registers. Windows, tail
-images and the waiting list are registers and carry no check bits.
+one cycle and compacts them on removal from the registers. Windows and tail
+images are registers and carry no check bits. The waiting list is held in
+block RAM with check bits (Waiting list and claims).
 
 Choice of bucket store
 ----------------------
@@ -2057,7 +2063,8 @@ Window hit and oldest window match         when the search starts              t
                                                                                search
 Bank of the header being finished          when the search starts and when     the bank changes only with the key
                                            the second header takes over
-Commit row, window choice and full flag    during the claim scan               the store does not change during the scan
+Commit row, window choice and full flag    during the claim scan               the store does not change in a scan cycle,
+                                                                               and the commit follows one
 Store level                                counted                             a commit adds one, a hit or a drained
                                                                                entry takes one, and a refill or a shift
                                                                                only moves an entry
@@ -2065,10 +2072,13 @@ Figures of the next shift                  every cycle                         a
                                                                                which the queue and the head did not move
 Scrub write-back                           in the check stage, written a       it is decided only while P stays idle
                                            cycle later from registers          into the write cycle (Posted scrub)
-Rows read in the waiting list's meta       from the new head                   every bank reads its first entry at or
-banks                                                                          after the head, and a pop moves the head
-                                                                               by one
+Figures of the entry behind the list       read two cycles ahead from the      pops are at least two cycles apart, and a
+head                                       meta block into a register          push or claim of the entry meanwhile is
+                                                                               held (simulation check)
 Waiting list empty and single              from the new count                  the count changes only at the edge
+Encoder input of an append or a push       registered from the key being       a key is loaded a cycle or more before
+                                           finished, or from the receive       its finish, and the receive before the
+                                                                               scan (simulation check)
 =========================================  ==================================  ==========================================
 
 The following steps take effect a cycle later than the decision that causes
@@ -2098,23 +2108,30 @@ Posted side alone
 flow/run_ooc.sh). The figures below come from flow/ooc.sh as flow/run_ooc.sh
 calls it, and the other units of ``make ooc`` were not run. Synthesis is
 flow/synth.tcl, as for the whole design. The results before and after the
-area and timing changes of runs/posted_area.rst are given in the following
-table, both columns from the same synthesis script and nextpnr options.
+area and timing changes of runs/posted_area.rst, and after the waiting list
+moved into block RAM (runs/posted_area_ebr.rst), are given in the following
+table, all columns from the same synthesis script and nextpnr options.
 
-=========================================  ========================  ========================
-Figure                                     RTL of commit aa72fe5     RTL of commit cf51e11
-=========================================  ========================  ========================
-LUT4                                       6,579                     6,299
-CCU2C                                      315                       350
-TRELLIS_FF                                 3,199                     3,532
-TRELLIS_DPR16X4                            246                       221
-DP16KD                                     12                        12
-Logic cells, nextpnr                       8,975                     8,643
-LUT levels on the worst routed path        8                         7
-Routed Fmax, seed 1                        114.34 MHz                127.39 MHz
-Routed Fmax, seed 2                        108.65 MHz                120.69 MHz
-Routed Fmax, seed 3                        109.10 MHz                125.14 MHz
-=========================================  ========================  ========================
+=========================================  ====================  ====================  ====================
+Figure                                     RTL of aa72fe5        RTL of cf51e11        RTL of 889b378
+=========================================  ====================  ====================  ====================
+LUT4                                       6,579                 6,299                 5,601
+CCU2C                                      315                   350                   352
+TRELLIS_FF                                 3,199                 3,532                 3,655
+TRELLIS_DPR16X4                            246                   221                   21
+DP16KD                                     12                    12                    13
+Logic cells, nextpnr                       8,975                 8,643                 6,749
+LUT levels on the worst routed path        8                     7                     7
+Routed Fmax, seed 1                        114.34 MHz            127.39 MHz            120.02 MHz
+Routed Fmax, seed 2                        108.65 MHz            120.69 MHz            124.81 MHz
+Routed Fmax, seed 3                        109.10 MHz            125.14 MHz            116.28 MHz
+=========================================  ====================  ====================  ====================
+
+At 889b378 seed 3 misses 120 MHz by 0.28 ns (K15). Its worst path runs from
+the window match copy through the choice of the first window match and the
+window RAM's read address to the hit register, seven LUT levels with 81%
+routing. Seeds 1 and 2 end at the read address and read enable of lane 0,
+six levels each.
 
 The worst routed paths of seeds 1 and 2 run from the single-error flag of the
 check stage through the correction and the first key's compare to the
@@ -2147,42 +2164,67 @@ between B's retire pointer and P's visit pointer, so the list never holds
 more than the 128 operations of the queue. It holds 128 headers, and P never
 stops on it.
 
-Entry i of the list lies in bank i mod 8 at row i / 8. Each of eight header
-banks is distributed RAM of 16 rows (TRELLIS_DPR16X4) holding comm, src, tag,
-payload handle and a live flag. Eight further banks of 16 rows hold each
-entry's operation number, bucket, reservation flag and claimed flag. B reads
-only the head entry, whose figures are read into registers in the cycle
-before it becomes the head, so the bucket side's decisions see no RAM read.
-Each of these banks reads its first entry at or after the head, at a row
-registered from the head, so a pop only chooses the bank of the next entry.
+Entry i of the list is held in two block RAMs. Its header (comm, src, tag,
+payload handle) is the word of posted lane 0 at row 256 + i, in the half of
+the lane that the 256 rows of receives leave unused. The word has the layout
+and the check bits of a posted entry with any_tag zero, and its live flag is
+held as four copies in byte 11, which the check bits do not cover. The
+figures that the bucket side needs (operation number, bucket, reservation
+flag) and the claimed flag are the word at row i of a 128 x 36 block of
+their own (the meta block). A header that misses is pushed in the finish
+cycle of its search, into both blocks. The lane's write port is free in that
+cycle, because a search rewrites shifted rows only in its first pass, before
+any miss is decided, and a simulation check stops on a push beside such a
+write.
+
+B reads only the head entry, whose figures and claimed flag are held in
+registers, so the bucket side's decisions see no RAM read. The meta block is
+read in every cycle at the entry behind the head into a register, from which
+a pop loads the figures. The block's output is registered because its
+clock-to-output delay is 4.1 ns. B pops at most every second cycle, so the
+read of two cycles before a pop is of the entry behind the head. A push of
+that entry in either of those cycles is missing from the register, so its
+figures are held in registers for the pop instead. A claim of that entry is
+not written into the block but held until the next pop, so a read never
+meets a claim write. A simulation check stops on pops in two cycles in a
+row.
 
 When B appends a receive, P first offers it to the waiting list. The claim
-scan reads one row of the header banks a cycle, starting at the row of the
-oldest header, and compares the eight live headers of the row with the
-receive. The matches of a row are registered, and the first row with a match
-gives the claim, its lowest lane holding the oldest of them. The first
-waiting header that the receive satisfies therefore claims it. B then emits
-RCV_POSTED for the receive and HDR_MATCHED for the header, and the header
-stays out of the bucket store. Otherwise the receive is written at the tail
-of the posted store (RCV_POSTED). The commit cycle rewrites the claimed
-header's live flag to zero from the row that it reads for the header's
-fields, so no later append is offered that header. It stays in the list,
+scan reads one entry a cycle, oldest first, through the read and check
+stages of lane 0 (Posted search pipeline), and compares the corrected header
+with the receive. The first live entry that the receive satisfies claims it.
+B then emits RCV_POSTED for the receive and HDR_MATCHED for the header, and
+the header stays out of the bucket store. Otherwise the receive is written at
+the tail of the posted store (RCV_POSTED). The commit cycle clears the live
+code of the claimed entry and sets its claimed flag, each a byte written
+alone, so no later append is offered that header. It stays in the list,
 marked claimed, until B reaches it and retires it without a result, and its
 bucket reservation is given back then.
 
-The cycles of the claim scan before the commit cycle are given in the
-following table, for a list of n headers whose oldest header lies in lane h
-of its row. The 16-entry list that it replaces read one header a cycle, which
-took n + 1 cycles for a receive that was posted (17 for a full list) and
-j + 1 for a claim by its j-th header.
+A header search goes ahead of an append. It stops a claim scan that has not
+found its claim, and the scan resumes at its first entry not yet compared
+when P is idle again. Meanwhile the list changes only by pushes at its tail,
+which the resumed scan reads, because B waits for the append and pops
+nothing (a simulation check stops on a pop during a scan). A header searched
+before the append meets the same receives as in operation order: the
+appended receive is the newest posted one, so a header that it satisfies
+and that hits nothing older misses, enters the list behind every older
+waiting header and is offered the receive by the resumed scan. A stop costs
+the scan the entries that were in its read stages.
 
-==========================================  ===============================  ===============
-Outcome                                     Scan cycles                      n = 128, h = 7
-==========================================  ===============================  ===============
-List empty                                  1                                -
-Receive posted                              ceil((h + n) / 8) + 1            18
-Claimed by a header of the k-th row read    k + 1                            2 to 18
-==========================================  ===============================  ===============
+The cycles of the claim scan before the commit cycle are given in the
+following table, for a list of n headers, without the searches that stop
+it. The list of commit b4c975a compared eight headers a cycle from eight
+banks of distributed RAM, which took ceil((h + n) / 8) + 1 cycles for a
+receive that was posted, with the oldest header in lane h of its row.
+
+==========================================  ===================  ===============
+Outcome                                     Scan cycles          n = 128
+==========================================  ===================  ===============
+List empty                                  1                    -
+Receive posted                              n + 4                132
+Claimed by the j-th header                  j + 4                5 to 132
+==========================================  ===================  ===============
 
 This keeps MPI order. Every header before the receive in operation order has
 been retired by B and is in the bucket store, where the receive's own match
@@ -2191,6 +2233,19 @@ and that has not matched is in the waiting list, and the oldest satisfying
 one gets the receive. Every header searched after the append finds the
 receive in the committed store. Since every append claims first, no posted
 receive is ever left beside a waiting header that satisfies it.
+
+Both words of an entry carry check bits, because the list is held in block
+RAM like the other stores. A header word is corrected by the lane's check
+stage before its compare, and its live code corrects one flipped copy and
+reports two. The figures are stored twice, each copy with a parity bit. A
+copy with bad parity is replaced by the other, and two copies that disagree
+with good parity, or two bad copies, are uncorrectable. The claimed flag is
+held as four copies, as the live flag. A corrected word counts in
+ENG_ECC_CORR each time it is read and is not written back, and an
+uncorrectable one fences the engine. An uncorrectable header is not offered
+the receive. The scrub does not sweep the list, whose entries live only
+until B retires their headers, and ENG_INJECT has no group for it. The unit
+testbench flips stored bits directly.
 
 Reservations and the stop rule
 ------------------------------
@@ -2237,13 +2292,16 @@ bucket side).
    * - E3
      - P runs header searches and appends one at a time. A header that misses
        enters the waiting list in the same step as its search, before any
-       append can run, because an append in between would miss it.
+       append can run, because an append in between would miss it. The design
+       lets a search stop an append's claim scan, which resumes after it and
+       reads the headers pushed meanwhile (Waiting list and claims). The
+       model does not have the stop.
    * - E4
      - An append compares the receive with the waiting list oldest first. The
        claimed header leaves the list and gives back its bucket reservation.
        Its HDR_MATCHED leaves directly behind the receive's RCV_POSTED, and
-       it later retires with no result of its own. The design compares eight
-       waiting headers a cycle and keeps the claimed header in the list,
+       it later retires with no result of its own. The design compares one
+       waiting header a cycle and keeps the claimed header in the list,
        offered to no later append, until it retires, and its reservation is
        given back then. The later release can only fail a reservation that
        the model grants, which takes the path of E1.
@@ -2353,6 +2411,8 @@ over 100 data bits in the bucket and posted words, 8 over 88 in the queue, 8
 over 109 in the replay buffer and 6 over 21 in the handle RAM. An all-zero
 word has all-zero check bits. The top 16 data bits of a posted word are
 written as zero and decoded as constant zero, so they lie outside the code.
+A waiting list header takes the posted code, and the list's flags and
+figures are held as copies instead (Waiting list and claims).
 A single-bit error is corrected on every read and counted (ENG_ECC_CORR,
 LINK_ECC_CORR for the replay buffer). A double-bit error fences the engine
 (ENG_ECC_UNCORR). An operation whose queue word is uncorrectable cannot be
@@ -2903,18 +2963,20 @@ until the walk had ended (design review DR-20).
 The figures are given in the following table, from the header's acceptance
 by the engine to its result, with one operation every six cycles. They are
 the engine cases of the short run of tb/run_engine_tests.sh on the RTL of
-commit fe3faab, and the same cases run on the RTL of commit 8a4768f for the
-16-entry list. Both cases check the engine's share of the small-message
-budget, 27 cycles.
+commit fe3faab, the same cases run on the RTL of commit 8a4768f for the
+16-entry list, and on commit 889b378 for the list in block RAM. Both cases
+check the engine's share of the small-message budget, 27 cycles. In the
+second case both walking receives are appended behind the list, and the
+hit's search stops the claim scan of the first (Waiting list and claims).
 
-==============================================================  ===================  ==================
-Case                                                            16-entry list        128-entry list
-==============================================================  ===================  ==================
-500-entry walk, 17 missed headers, posted hit                   457 (5,078 ns)       10 (111 ns)
+==============================================================  =================  =============  =============
+Case                                                            16-entry list      128, banks     128, EBR
+==============================================================  =================  =============  =============
+500-entry walk, 17 missed headers, posted hit                   457 (5,078 ns)     10 (111 ns)    11 (122 ns)
 (engine_wait_long_walk.txt)
-Two 500-entry walks, 125 missed headers, posted hit, 128        1,311 (14,568 ns)    10 (111 ns)
+Two 500-entry walks, 125 missed headers, posted hit, 128        1,311 (14,568 ns)  10 (111 ns)    12 (133 ns)
 operations queued (engine_wait_full_queue.txt)
-==============================================================  ===================  ==================
+==============================================================  =================  =============  =============
 
 The top-level test ``latency_walk_waiting`` runs the first sequence from the
 pins, once with the operations four flit times apart and once one flit
@@ -3296,7 +3358,10 @@ reused.
        and the smaller posted store of commit cf51e11 brings it to 76,437
        (91%). The RTL of commit 6aef925 packs into 77,597 (93%, 59,793
        LUT4 and 43,007 FF), and that of commit e219c46 into 78,789 (94%,
-       61,329 LUT4 and 44,587 FF). None of them has been placed.
+       61,329 LUT4 and 44,587 FF). With the waiting list in block RAM the
+       RTL of commit 889b378 packs into 71,207 (85%, 58,423 LUT4, 45,083 FF
+       and 188 blocks), 7,629 fewer than at commit b4c975a. None of them has
+       been placed.
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device,
@@ -3325,17 +3390,23 @@ reused.
        three take 26, about 26 and 47 cycles from acceptance to result with
        the operations two cycles apart (Headers that share a sweep).
    * - K4
-     - An append over a long waiting list takes up to 18 scan cycles against
-       six cycles per operation, and the DR-20 sequence of missed headers
+     - An append over a long waiting list takes up to 132 scan cycles
+       against six cycles per operation (n + 4 for n waiting headers, 18 at
+       most up to commit b4c975a), and the DR-20 sequence of missed headers
        behind a walk is checked only at the engine. Up to commit 8a4768f more
        than 16 missed headers stopped P, and a posted hit behind them waited
        for the walk (SR-5), 457 cycles in engine_wait_long_walk.txt.
      - The waiting list holds 128 headers from commit fe3faab on, and that
        hit takes 10 cycles with 17 and with 125 missed headers (Latency,
-       Header behind a long walk). The scan compares eight headers a cycle
-       (Waiting list and claims). The list costs 957 LUT4 and 176
-       TRELLIS_DPR16X4 per engine (``posted_unit`` synthesized alone without
-       flattening, commit 0f44e40 against fe3faab). The top-level test
+       Header behind a long walk), and 11 and 12 cycles at commit 889b378
+       (engine_wait_long_walk.txt, engine_wait_full_queue.txt). The
+       scan compares one header a cycle from block RAM, and a header search
+       stops it and goes first, so the hit does not wait for the scan
+       (Waiting list and claims). The random engine runs take up to 42%
+       more cycles per operation than with the eight-wide scan of commit
+       b4c975a (runs/posted_area_ebr.rst). The eight-wide list cost 957 LUT4
+       and 176 TRELLIS_DPR16X4 per engine (``posted_unit`` synthesized alone
+       without flattening, commit 0f44e40 against fe3faab). The top-level test
        latency_walk_waiting runs the sequence (commit e219c46). The
        hit leaves after 359.6 ns with the operations four flit times apart
        and after 1,048.0 ns with them one flit apart, and the test is
@@ -3404,7 +3475,9 @@ reused.
        FIFO read that commit 3feabe1 restructures. Units alone at 120 MHz:
        the posted store reaches 120.69 to 127.39 MHz (seeds 1 to 3, commit
        cf51e11, against 108.65 to 114.34 MHz with the waiting list and the
-       scrub at commit aa72fe5, runs/posted_area.rst), the link core
+       scrub at commit aa72fe5, runs/posted_area.rst) and, with the waiting
+       list in block RAM, 120.02, 124.81 and 116.28 MHz (commit 889b378,
+       runs/posted_area_ebr.rst), the link core
        162.42 MHz. Routing takes about two and a half hours a seed at 71%
        logic fill, and the lane words and the write word of the serial
        bucket store take about 15% of the placed wire
@@ -3653,7 +3726,8 @@ reused.
        searches the RAM rows one a cycle, and the engine cases of posted
        hits between appends take one cycle more per header for each row
        (4.52 cycles per operation within the window, 10.51 at position 32,
-       14.38 at 63). With hits spread over 64 positions a receive and a
+       14.38 at 63; 4.03 and 9.52 within the window and at 32 from commit
+       74115a9 on, where a search goes ahead of an append). With hits spread over 64 positions a receive and a
        header take about 22.6 cycles together against 12.
        The requirements hold the rate only for matches within the first
        eight entries, and deeper matches slow the link through credits, but
@@ -3687,3 +3761,14 @@ reused.
        12.71 ns of routing in 15.91 ns on seed 1). The command handshake
        between the store and its lanes is combinational in both directions.
        The lane alone reaches 101.70 to 111.84 MHz (K41).
+   * - K48
+     - An uncorrectable word of waiting list figures (both copies bad, or
+       two good copies that differ) fences the engine, but the head's
+       operation number is then not trustworthy, and B can retire that
+       header as a posted hit, without a result. The stop of a claim scan
+       by a header search is not in the engine model.
+     - The figures are checked only when a pop loads them, after which no
+       copy of them is left in the engine. The order argument for the stop
+       is given under Waiting list and claims, and the engine cases with
+       headers behind walks (engine_wait_full_queue.txt and others) and the
+       random runs check it against the linear-list model.

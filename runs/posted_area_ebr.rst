@@ -1,0 +1,192 @@
+==========================================================================
+Waiting list in block RAM
+==========================================================================
+
+At commit b4c975a the whole design packed into 78,836 logic cells (94%) and
+could not be expected to route, since 93% never finished routing
+(runs/full_pnr_fill93.rst). ``make unit-costs`` gave ``posted_unit`` 6,488
+LUT4, 350 CCU2C, 3,528 FF and 221 TRELLIS_DPR16X4 an engine against the
+requirements' 2,500 LUTs for the posted store and search.
+
+Cause
+=====
+
+``posted_unit`` was synthesized alone (flow/synth.tcl) and packed with
+``nextpnr-ecp5 --pack-only --out-of-context``, and parts were cut out of
+copies that were not committed. The following table gives the logic cells
+that each cut removed from the 8,616 of the unit.
+
+==========================================================  ============
+Part cut out                                                Logic cells
+==========================================================  ============
+Claim scan: eight header banks, eight compares, selection   1,897
+Shift of rows behind the window                             950
+Second header of a sweep                                    529
+Scrub write-back                                            489
+Append word into the lane write data                        413
+Meta banks of the waiting list (figures, claimed flag)      371
+Window entries in distributed RAM                           224
+==========================================================  ============
+
+The waiting list was the only large part that the rate and order rules do
+not need in its form. Its 128 headers sat in 16 banks of distributed RAM (176
+TRELLIS_DPR16X4, about six logic cells each when packed) so that eight could
+be compared a cycle, and its figures for the bucket side in 32 more.
+
+Fix
+===
+
+The headers moved into the upper half of posted lane 0, whose 512 x 36
+blocks held only 256 rows of receives (commit 74115a9). A header word has the
+posted layout and check bits, so the claim scan reads one entry a cycle
+through the lane's read and check stages and compares the corrected header
+with the receive in one compare. The live flag is four copies in byte 11 of
+the word, which a claim writes alone. One encoder, its input registered,
+serves the append and the push.
+
+A scan of n headers takes n + 4 cycles instead of ceil((h + n) / 8) + 1. On
+the first try the scan held P, and ``engine_wait_full_queue.txt`` failed its
+latency bound: its posted hit waited behind an append over about 85 waiting
+headers and took 60 cycles against the bound of 27. A header search now goes
+ahead of an append and stops a claim scan, which resumes at its first entry
+not yet compared (Waiting list and claims gives the order argument). The hit
+then takes 12 cycles.
+
+The figures and the claimed flag moved into one 128 x 36 block of their own
+(commit 724703f), stored twice with a parity bit each and the claimed flag as
+four copies. The head's figures stay in registers and are loaded at a pop
+from a register that holds the block's read of the entry behind the head.
+
+Placed alone, commit 724703f reached only 96.85, 99.65 and 104.78 MHz on
+seeds 1 to 3. The worst path ran from the meta block's output, whose
+clock-to-output delay is 4.10 ns, through the parity check into the
+uncorrectable flag::
+
+    Info:   clk-to-q  4.10  4.10 Source u_meta.mem.0.0.DOA9
+    Info:      setup  0.00 10.32 Source ecc_uncorrected_TRELLIS_FF_Q.DI
+    Info: 5.36 ns logic, 4.97 ns routing
+
+The block's output is now registered, which B's pops allow because they are
+at least two cycles apart. A push of the entry behind the head in the two
+cycles before a pop is held for it in registers, and a claim of that entry is
+held until the pop instead of being written, so a read never meets a claim
+write. Simulation checks stop on pops in consecutive cycles and on two held
+claims. The next runs showed the scan compare driving the enable of the
+claimed-header register, the encoder's check bits behind the lane 0 write
+data select and the search finish driving the enable of the finishing key's
+bank. The register now follows every scan cycle until the claim, the
+encoder's check bits are registered with its input, and each key keeps its
+own bank (commit 889b378, RTL as run).
+
+Results
+=======
+
+The cost of ``posted_unit`` alone at each commit is given in the following
+table, from flow/synth.tcl on the unit and its four common modules, followed
+by ``nextpnr-ecp5 --pack-only --out-of-context``.
+
+=============================================  =====  =====  =====  =======  ======  ===========
+RTL                                            LUT4   CCU2C  FF     DPR16X4  DP16KD  Logic cells
+=============================================  =====  =====  =====  =======  ======  ===========
+b4c975a                                        6,272  350    3,532  221      12      8,616
+74115a9, headers in lane 0                     5,670  348    3,617  53       12      6,998
+724703f, figures in a block                    5,533  352    3,603  21       13      6,681
+889b378, timing                                5,655  352    3,655  21       13      6,803
+=============================================  =====  =====  =====  =======  ======  ===========
+
+Placed and routed alone at 120 MHz (flow/ooc.sh with every engine source,
+``OOC_SEEDS="1 2 3"``), the unit gave the following figures. The RTL of
+b4c975a is that of commit cf51e11 for this unit, whose figures are given in
+runs/posted_area.rst.
+
+=========================================  ========================  ========================
+Figure                                     cf51e11 (b4c975a)         889b378
+=========================================  ========================  ========================
+Logic cells, nextpnr                       8,643                     6,749
+Routed Fmax, seed 1                        127.39 MHz                120.02 MHz (6 levels)
+Routed Fmax, seed 2                        120.69 MHz                124.81 MHz (6 levels)
+Routed Fmax, seed 3                        125.14 MHz                116.28 MHz (7 levels)
+=========================================  ========================  ========================
+
+Seed 3 misses by 0.28 ns. Its worst path runs from the window match copy
+through the choice of the first window match and the window RAM's read
+address to the hit register, seven LUT levels with 81% routing, a path that
+this change did not touch::
+
+    Info:   clk-to-q  0.40  0.40 Source window_seen_TRELLIS_FF_Q_2.Q
+    Info:      logic  0.18  7.68 Source u_window.mem.0.2$DPRAM_COMB1.F
+    Info:      setup  0.00  8.60 Source hit_hold_data_TRELLIS_FF_Q_9.DI
+    Info: 1.65 ns logic, 6.95 ns routing
+    ERROR: Max frequency for clock 'clk': 116.28 MHz (FAIL at 120.00 MHz)
+
+Seeds 1 and 2 end at the lane 0 block's read address and read enable, from
+the check stage's double flag and the window hit, six levels each.
+
+The whole design and the unit costs are given in the following table, the
+unit costs for one engine.
+
+=========================================  ======================  ======================
+Figure                                     b4c975a                 889b378
+=========================================  ======================  ======================
+LUT4, ``make synth pack``                  61,274                  58,423
+CCU2C                                      3,728                   3,737
+TRELLIS_FF                                 44,591                  45,083
+TRELLIS_DPR16X4                            1,280                   480
+DP16KD                                     184                     188
+Logic cells, nextpnr packing               78,836 (94%)            71,207 (85%)
+``posted_unit`` LUT4, ``make unit-costs``  6,488                   5,738
+``posted_unit`` CCU2C                      350                     352
+``posted_unit`` FF                         3,528                   3,655
+``posted_unit`` TRELLIS_DPR16X4            221                     21
+``posted_unit`` DP16KD                     12                      13
+=========================================  ======================  ======================
+
+The whole design lost 7,629 logic cells, 1,907 an engine, against the 2,000
+aimed at, and ``posted_unit`` alone 1,813 (1,894 in the nextpnr count of
+flow/ooc.sh). The timing changes of 889b378 gave back 122 of the unit's
+cells. Commit 724703f packed into 71,084 logic cells (84%, synthesis key
+1432c190ebc4d61e), and 889b378 has synthesis key 794c38082685e24a. The
+figures of b4c975a come from the existing build folders of its synthesis key
+72dfd27e7c5c576c and unit-cost key a40b03fb4ce59fbc, whose inputs are the
+same files, and were not made again here. flow/floorplan.py places the 188
+blocks of 889b378, each engine's one more in its inner row.
+
+Rates and latency
+=================
+
+``JOBS=3 tb/run_engine_tests.sh short`` passed 111 runs with only the listed
+misses at b4c975a (run here on a clean export), 74115a9, 724703f and
+889b378, and every run's results match the linear-list model. The figures
+that changed are given in the following table, in cycles per operation.
+724703f gave the same figures as 74115a9.
+
+=====================================  ==========  ==========  ==========
+Run                                    b4c975a     74115a9     889b378
+=====================================  ==========  ==========  ==========
+engine_rate_posted_window_hits         4.52        4.03        4.03
+engine_rate_posted_deep_hits (listed)  10.02       9.52        9.52
+engine_wait_claims                     28.35       29.43       29.43
+engine_wait_full_queue, marked hit     11 cycles   12 cycles   12 cycles
+gen_random                             26.21       35.74       35.98
+gen_random_fast                        25.33       34.38       34.90
+gen_anysource                          16.43       25.14       25.21
+gen_wrap                               28.69       40.61       40.61
+gen_drain                              44.61       53.40       53.86
+gen_drain_stall                        49.08       58.69       58.74
+=====================================  ==========  ==========  ==========
+
+The other rate cases (first, third and eighth entry, any-source, distinct
+keys, alternating, spread sources, header bursts and stored headers, posted
+receives) are unchanged. Their receives do not meet waiting headers. Posted
+hits between appends gain half a cycle because a search no longer waits for
+an append. The random runs hold many waiting headers behind stalled results,
+and every posted receive then scans them one a cycle. In the posted deep
+hits case the bucket scrub made no sweep read in the measured segment (183
+before), because B has fewer idle cycles.
+
+Not run
+=======
+
+The whole design was not placed and routed, so the effect of the lower fill
+on routing is not known. The lane store (``BUCKET_STORE=1``) suite, the
+rates runs and the other units of ``make ooc`` were not run.
