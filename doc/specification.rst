@@ -3721,7 +3721,8 @@ reused.
        8.20 million operations a second against 15 offered, the operation
        queues fill, and the hits leave 14.9 us after their first bit on
        average and 17.4 us at worst, against 600 ns (full top-level list on
-       commit e219c46; 7.98 million and 17.8 us on commit a913421).
+       commit e219c46; 7.98 million and 17.8 us on commit a913421; 8.51
+       million, 14.2 and 17.0 us on commit 889b378, latency tests alone).
      - P cannot keep up with deep hits. A header that hits behind the window
        searches the RAM rows one a cycle, and the engine cases of posted
        hits between appends take one cycle more per header for each row

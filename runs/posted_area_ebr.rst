@@ -151,6 +151,23 @@ figures of b4c975a come from the existing build folders of its synthesis key
 same files, and were not made again here. flow/floorplan.py places the 188
 blocks of 889b378, each engine's one more in its inner row.
 
+Checks
+======
+
+The unit testbench flips stored bits of the waiting list directly: one bit
+of a header's tag and one bit of one copy of the figures behind the head,
+which must be corrected and counted twice with every result unchanged, and
+then two bits of a header and two of one copy of the figures, which must be
+reported twice as uncorrectable. Copies with the scan comparing the
+uncorrected word, with the figures taken from the first copy alone, and
+without the check that two good copies agree each failed it (wrong claims,
+a time-out, one uncorrectable report instead of two). The simulation checks
+were seen to stop in Icarus on bad copies: an encoder input without the
+push's source (encoder input not settled), a scan that stays open after its
+claim (pop during a claim scan), and a testbench that holds the pop for two
+cycles (pops in two cycles in a row). The check on a push beside a shifted
+row write was not seen to fail.
+
 Rates and latency
 =================
 
@@ -184,9 +201,35 @@ and every posted receive then scans them one a cycle. In the posted deep
 hits case the bucket scrub made no sweep read in the measured segment (183
 before), because B has fewer idle cycles.
 
+The top-level latency tests were run on a clean export of 889b378
+(``tb/run_top_tests.sh latency latency_pair latency_triple
+latency_walk_waiting "latency_load +limit_us=20000" "latency_load_window
++limit_us=20000"``, 109 passed, 0 failed, plus the three listed misses). The
+figures are given in the following table beside those of the full top-level
+list on commit e219c46, in ns from the header's first bit.
+
+===================================================  ==================  ==================
+Test                                                 e219c46             889b378
+===================================================  ==================  ==================
+``latency``, hit at 63, head in lanes 0 to 3         546.5 to 560.4      546.5 to 560.4
+``latency_pair``, later of two hits                  542.0 to 574.9      542.0 to 574.9
+``latency_triple``, third header (listed, K3)        788.1 to 829.9      788.1 to 829.9
+``latency_walk_waiting``, four flit times apart      359.6               359.6
+``latency_walk_waiting``, one flit apart (K4)        1,048.0             1,048.1
+``latency_load_window``, carried and worst           14.98 M/s, 528.5    14.98 M/s, 528.5
+``latency_load``, carried and worst (K45)            8.20 M/s, 17,405.0  8.51 M/s, 16,977.8
+===================================================  ==================  ==================
+
+``latency_load`` carries more because a header search goes ahead of an
+append, and its mean falls from 14,882.8 to 14,193.0 ns. ``tb/run_top_tests.sh
+ci`` passed 89, failed 0 on the same export.
+
 Not run
 =======
 
 The whole design was not placed and routed, so the effect of the lower fill
 on routing is not known. The lane store (``BUCKET_STORE=1``) suite, the
-rates runs and the other units of ``make ooc`` were not run.
+rest of the full top-level list (reset, ECC and link tests), the rates runs
+and the other units of ``make ooc`` were not run. The top-level and unit
+runs were not repeated on b4c975a. No injection group reaches the waiting
+list, so the top-level ECC tests do not cover it.
