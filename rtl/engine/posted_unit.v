@@ -208,10 +208,10 @@ module posted_unit (
 
     // ---------------------------------------------------------------- waiting list
     // Entry i lies in lane 0 of the posted array at row 256 + i, behind the
-    // 256 rows of receives, and its figures for the bucket side in bank
-    // i[2:0] of the meta banks at row i[6:3]. The list holds only headers
-    // that P has visited and B has not retired, so it never holds more than
-    // the 128 operations of the queue.
+    // 256 rows of receives, and its figures for the bucket side at row i of
+    // the meta block. The list holds only headers that P has visited and B
+    // has not retired, so it never holds more than the 128 operations of the
+    // queue.
     reg  [6:0]   wait_head;
     reg  [7:0]   wait_count;
     reg          wait_some, wait_one;
@@ -1058,7 +1058,7 @@ module posted_unit (
                                 (op_code != OP_DRAIN) && (op_code != OP_REARM);
     wire         pass         = pass_receive || pass_barrier || pass_other || resolve_hit || miss_push;
 
-    // ---------------------------------------------------------------- waiting list banks
+    // ---------------------------------------------------------------- waiting list figures
     wire         commit_claim = (state == ST_COMMIT) && claim_found;
 
     // The head's figures and claimed flag are kept in registers, so the
