@@ -3477,7 +3477,8 @@ reused.
        cf51e11, against 108.65 to 114.34 MHz with the waiting list and the
        scrub at commit aa72fe5, runs/posted_area.rst) and, with the waiting
        list in block RAM, 120.02, 124.81 and 116.28 MHz (commit 889b378,
-       runs/posted_area_ebr.rst), the link core
+       110.67 and 116.27 MHz on seeds 4 and 5, runs/posted_area_ebr.rst),
+       the link core
        162.42 MHz. Routing takes about two and a half hours a seed at 71%
        logic fill, and the lane words and the write word of the serial
        bucket store take about 15% of the placed wire

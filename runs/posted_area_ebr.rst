@@ -122,6 +122,14 @@ this change did not touch::
 Seeds 1 and 2 end at the lane 0 block's read address and read enable, from
 the check stage's double flag and the window hit, six levels each.
 
+Seeds 4 and 5 of commit 99e32ca (the same logic with its comments changed)
+reached 110.67 and 116.27 MHz, both limited by the window compare into the
+window hit register (seven levels). Loading that register in every cycle
+outside a search, without the start decision, gave 118.95, 113.74 and
+118.85 MHz on seeds 1 to 3 and was not kept. The unit alone therefore meets
+120 MHz on two of five seeds, and the misses lie in the window compare and
+pick, which this change left as they were.
+
 The whole design and the unit costs are given in the following table, the
 unit costs for one engine.
 
