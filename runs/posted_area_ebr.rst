@@ -29,9 +29,9 @@ Window entries in distributed RAM                           224
 ==========================================================  ============
 
 The waiting list was the only large part that the rate and order rules do
-not need in its form. Its 128 headers sat in 16 banks of distributed RAM (176
-TRELLIS_DPR16X4, about six logic cells each when packed) so that eight could
-be compared a cycle, and its figures for the bucket side in 32 more.
+not need in its form. Its 128 headers sat in eight banks of distributed RAM
+(168 TRELLIS_DPR16X4, about six logic cells each when packed) so that eight
+could be compared a cycle, and its figures for the bucket side in 32 more.
 
 Fix
 ===
@@ -54,8 +54,8 @@ then takes 12 cycles.
 
 The figures and the claimed flag moved into one 128 x 36 block of their own
 (commit 724703f), stored twice with a parity bit each and the claimed flag as
-four copies. The head's figures stay in registers and are loaded at a pop
-from a register that holds the block's read of the entry behind the head.
+four copies. The head's figures stay in registers and were loaded at a pop
+from the block's read of the entry behind the head.
 
 Placed alone, commit 724703f reached only 96.85, 99.65 and 104.78 MHz on
 seeds 1 to 3. The worst path ran from the meta block's output, whose
