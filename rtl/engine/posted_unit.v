@@ -146,7 +146,7 @@ module posted_unit (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    integer b, d, f, h, i, j, l, m, n, q, r, s, u, w, x;
+    integer b, d, f, h, i, j, l, m, n, q, r, u, w;
     genvar g, e, v;
 
     wire matching = (mode == 2'd0);
@@ -207,9 +207,11 @@ module posted_unit (
     wire [7:0]   slot_free = ~slot_valid & (slot_valid + 8'd1);
 
     // ---------------------------------------------------------------- waiting list
-    // Entry i lies in bank i[2:0] at row i[6:3]. The list holds only
-    // headers that P has visited and B has not retired, so it never holds
-    // more than the 128 operations of the queue.
+    // Entry i lies in lane 0 of the posted array at row 256 + i, behind the
+    // 256 rows of receives, and its figures for the bucket side at row i of
+    // the meta block. The list holds only headers that P has visited and B
+    // has not retired, so it never holds more than the 128 operations of the
+    // queue.
     reg  [6:0]   wait_head;
     reg  [7:0]   wait_count;
     reg          wait_some, wait_one;
@@ -279,23 +281,26 @@ module posted_unit (
     reg          hit_hold;
     reg  [106:0] hit_hold_data;
 
-    // The bank of the key being finished is a register of its own, loaded
-    // when a search starts and when the second key takes over.
-    reg  [2:0]   key_2_bank;
-    reg  [2:0]   finish_bank;
+    // Each key's bank is a register of its own, loaded with the key.
+    reg  [2:0]   key_1_bank, key_2_bank;
+    wire [2:0]   finish_bank = finish_second ? key_2_bank : key_1_bank;
     wire [87:0]  finish_key  = finish_second ? key_2 : key_1;
 
-    // every bank compared, then one result picked
+    // every bank compared, then one result picked for each key
     reg  [7:0]   bank_room;
-    reg          room_sel;
+    reg          room_1, room_2;
     always @(*) begin
-        room_sel = 1'b0;
+        room_1 = 1'b0;
+        room_2 = 1'b0;
         for (b = 0; b < 8; b = b + 1) begin
             bank_room[b] = ({1'b0, bank_free[b*10 +: 10]} > {3'd0, resv_bank[b*8 +: 8]});
-            if (finish_bank == b[2:0])
-                room_sel = bank_room[b];
+            if (key_1_bank == b[2:0])
+                room_1 = bank_room[b];
+            if (key_2_bank == b[2:0])
+                room_2 = bank_room[b];
         end
     end
+    wire         room_sel = finish_second ? room_2 : room_1;
 
     // The reservation check is registered, so a miss is taken only from the
     // second cycle after its key became the one being finished.
@@ -363,8 +368,30 @@ module posted_unit (
     reg  [431:0] write_data;
     wire [431:0] read_data;
 
+    // Lane 0 also holds the waiting list in its upper half. A list word is
+    // a lane word of the header with its live code in byte 11, which a
+    // claim clears alone.
+    reg          write_list;
+    reg  [6:0]   write_entry;
+    reg          write_live_only;
+    wire         read_list;
+    wire [6:0]   read_entry;
+    wire [8:0]   list_write_row = write_list ? {2'b10, write_entry} : {1'b0, write_row};
+    wire [8:0]   list_read_row  = read_list ? {2'b10, read_entry} : {1'b0, read_row};
+
+    ram_sdp_bytes #(.BYTES(12), .DEPTH(512), .ABITS(9)) u_lane_0 (
+        .clk   (clk),
+        .we    (write_enable[0]),
+        .wbyte (write_live_only ? 12'h800 : 12'hFFF),
+        .waddr (list_write_row),
+        .wdata (write_data[107:0]),
+        .re    (ram_read),
+        .raddr (list_read_row),
+        .rdata (read_data[107:0])
+    );
+
     generate
-        for (g = 0; g < 4; g = g + 1) begin : g_lane
+        for (g = 1; g < 4; g = g + 1) begin : g_lane
             ram_sdp #(.WIDTH(108), .DEPTH(256), .ABITS(8), .NO_COLLISION(1)) u_lane (
                 .clk   (clk),
                 .we    (write_enable[g]),
@@ -806,59 +833,42 @@ module posted_unit (
     reg          refill_issued;
 
     // ---------------------------------------------------------------- claim scan
-    // The scan reads one row of the header banks a cycle, oldest row first,
-    // and compares its eight headers with the receive. The matches are
-    // registered, and the first row with a match gives the claim, its oldest
-    // header by lane. That row is read once more in the commit cycle for the
-    // claimed header's fields, which the engine takes a cycle later.
-    reg  [3:0]   scan_row;
-    reg  [4:0]   scan_left;
-    reg          scan_first;
-    reg  [7:0]   scan_first_mask;
-    reg  [7:0]   scan_last_mask;
-    reg  [7:0]   scan_hits;
-    reg          scan_hits_valid;
-    reg  [3:0]   scan_hits_row;
-    reg  [7:0]   scan_pick;
+    // The scan reads one list entry a cycle, oldest first, through the read
+    // and check stages of lane 0, and compares the corrected header with the
+    // receive. The first entry that matches and is live gives the claim. Its
+    // fields are kept in scan_word, which the engine takes after the commit.
+    reg          scan_open, scan_more;
+    reg  [7:0]   scan_issued, scan_compared;
+    reg          list_issue, list_a, list_b;
+    reg  [6:0]   list_issue_at, list_a_at, list_b_at;
+    reg  [3:0]   b_live;
+    reg          scan_hit;
     reg  [6:0]   scan_at;
     reg  [82:0]  scan_word;
-    wire [663:0] bank_header;
-    wire [7:0]   bank_live;
 
-    wire [7:0]   list_last  = {5'd0, wait_head[2:0]} + wait_count - 8'd1;
-    wire [7:0]   row_live   = (scan_first ? scan_first_mask : 8'hFF) &
-                              ((scan_left == 5'd1) ? scan_last_mask : 8'hFF) &
-                              bank_live & {8{scan_left != 5'd0}};
-    wire [7:0]   row_match;
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : g_scan
-            posted_key_match u_match (
-                .entry  (append_entry[83:20]),
-                .key    (bank_header[g*83+20 +: 63]),
-                .enable (row_live[g]),
-                .match  (row_match[g])
-            );
-        end
-    endgenerate
+    wire         in_claim   = (state == ST_CLAIM);
+    // The list neither grows nor shrinks in a scan cycle, so whether entries
+    // are left to read is registered.
+    assign       read_list  = in_claim && scan_more && !scan_hit;
+    assign       read_entry = wait_head + scan_issued[6:0];
 
-    wire         scan_hit  = scan_hits_valid && (|scan_hits);
-    wire [7:0]   hit_first = scan_hits & ~(scan_hits - 8'd1);
-    reg  [2:0]   hit_lane;
-    always @(*) begin
-        hit_lane = 3'd0;
-        for (s = 0; s < 8; s = s + 1)
-            if (hit_first[s])
-                hit_lane = hit_lane | s[2:0];
-    end
+    // The live code is four copies of the flag, outside the check bits: one
+    // flipped copy is corrected, two are uncorrectable.
+    wire [2:0]   live_ones   = {2'd0, b_live[0]} + {2'd0, b_live[1]} + {2'd0, b_live[2]} + {2'd0, b_live[3]};
+    wire         live_entry  = live_ones[2] || (live_ones == 3'd3);
+    wire         live_single = (live_ones == 3'd1) || (live_ones == 3'd3);
+    wire         live_double = (live_ones == 3'd2);
+    wire         scan_counts = list_b && in_claim && !scan_hit;
 
-    // The claimed header is chosen by a one-hot lane. Its comm equals the
-    // receive's, so only src, tag and payload handle are selected.
-    reg  [66:0]  picked_header;
-    always @(*) begin
-        picked_header = 67'd0;
-        for (s = 0; s < 8; s = s + 1)
-            picked_header = picked_header | (bank_header[s*83 +: 67] & {67{scan_pick[s]}});
-    end
+    wire         entry_match;
+    posted_key_match u_scan_match (
+        .entry  (append_entry[83:20]),
+        .key    (b_entry[83:21]),
+        .enable (live_entry && !b_double[0]),
+        .match  (entry_match)
+    );
+    wire         scan_match = scan_counts && entry_match;
+    wire         scan_over  = !read_list && !list_issue && !list_a && !list_b;
 
     reg          store_full;
     assign append_done   = (state == ST_COMMIT);
@@ -874,11 +884,25 @@ module posted_unit (
         to_window  <= (array_count == 11'd0) && (window_count != 4'd8);
         store_full <= (stored >= 11'd1024);
     end
-    wire [7:0]   append_check;
+    // One encoder serves the append and the list push, which P never makes
+    // in the same state. The word and its check bits are registered from the
+    // key being finished during a search and from the receive otherwise.
+    // Each is settled a cycle before its write: a key is loaded at least a
+    // cycle before its finish, and the receive before the scan. A pushed
+    // header has any_tag zero and the live code set, and carries no injected
+    // flip.
+    wire [83:0]  encode_next = in_search ? {finish_key[83:21], 1'b0, finish_key[19:0]} : append_entry;
+    wire [7:0]   encode_next_check;
+    reg  [83:0]  encode_entry;
+    reg  [7:0]   encode_check;
     ecc_secded_enc #(.DW(100), .CW(8)) u_enc (
-        .data  ({16'd0, append_entry}),
-        .check (append_check)
+        .data  ({16'd0, encode_next}),
+        .check (encode_next_check)
     );
+    always @(posedge clk) begin
+        encode_entry <= encode_next;
+        encode_check <= encode_next_check;
+    end
     // flip by group: check, handle, any_tag, tag, src, comm
     always @(*) begin
         case (inject_field)
@@ -892,8 +916,8 @@ module posted_unit (
         endcase
     end
 
-    wire [107:0] append_word = {16'd0, append_entry, append_check} ^
-                               (inject_armed ? inject_flip : 108'd0);
+    wire [107:0] append_word = {5'd0, {4{in_search}}, 7'd0, encode_entry, encode_check} ^
+                               ((inject_armed && !in_search) ? inject_flip : 108'd0);
 
     // A word moved by a shift takes the flip one bit higher, so that a flip
     // added to a word that already holds one does not cancel it.
@@ -955,7 +979,9 @@ module posted_unit (
     wire         idle_drain  = (state == ST_IDLE) && !init && drain_valid && !drain_done && pipe_quiet &&
                                !shift_read;
     wire         search_req  = op_ready && (op_code == OP_HEADER) && !hit_hold && removal_room_1;
-    wire         idle_search = (state == ST_IDLE) && !init && !drain_valid && !append_valid &&
+    // A header search goes ahead of an append and stops a claim scan, which
+    // resumes after it (Waiting list and claims).
+    wire         idle_search = (state == ST_IDLE) && !init && !drain_valid &&
                                search_req && pipe_quiet && !shift_read && !abandoned_q && !scrub_put;
     // The window key is the head operation, or the one behind it while a
     // sweep runs, taken from the fetch registers a cycle ahead of its copy.
@@ -967,7 +993,13 @@ module posted_unit (
         abandoned_q <= in_search && abandon_now;
     end
 
-    wire         idle_append = (state == ST_IDLE) && !init && !drain_valid && append_valid && pipe_quiet &&
+    // A search stops the scan unless a claim is already found. The entries
+    // in the read stages are dropped, the one in the check stage too, and
+    // the scan resumes at the first of them.
+    wire         scan_stop  = in_claim && search_req && !scan_hit;
+
+    wire         idle_append = (state == ST_IDLE) && !init && !drain_valid && append_valid && !search_req &&
+                               pipe_quiet &&
                                !shift_read;
 
     // Shift reads stop while a header is on its way from the queue, so that a
@@ -1026,85 +1058,75 @@ module posted_unit (
                                 (op_code != OP_DRAIN) && (op_code != OP_REARM);
     wire         pass         = pass_receive || pass_barrier || pass_other || resolve_hit || miss_push;
 
-    // ---------------------------------------------------------------- waiting list RAMs
-    // A bank word is the header (comm, src, tag, payload handle) and a live
-    // flag. The flag and the three handle bits beside it sit in a RAM of their
-    // own, which a claim rewrites from the row that the commit cycle reads.
+    // ---------------------------------------------------------------- waiting list figures
     wire         commit_claim = (state == ST_COMMIT) && claim_found;
-    wire [82:0]  push_header  = {finish_key[83:21], finish_key[19:0]};
 
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : g_wait_bank
-            wire [3:0] low_read;
-            wire       claim_here = commit_claim && scan_pick[g];
-
-            ram_lut #(.WIDTH(80), .DEPTH(16), .ABITS(4)) u_header (
-                .clk   (clk),
-                .we    (miss_push && wait_tail[2:0] == g),
-                .waddr (wait_tail[6:3]),
-                .wdata (push_header[82:3]),
-                .raddr (scan_row),
-                .rdata (bank_header[g*83+3 +: 80])
-            );
-
-            ram_lut #(.WIDTH(4), .DEPTH(16), .ABITS(4)) u_low (
-                .clk   (clk),
-                .we    ((miss_push && wait_tail[2:0] == g) || claim_here),
-                .waddr (claim_here ? scan_row : wait_tail[6:3]),
-                .wdata (claim_here ? {low_read[3:1], 1'b0} : {push_header[2:0], 1'b1}),
-                .raddr (scan_row),
-                .rdata (low_read)
-            );
-
-            assign bank_header[g*83 +: 3] = low_read[3:1];
-            assign bank_live[g]           = low_read[0];
-        end
-    endgenerate
-
-    // The head's figures and claimed flag are read a cycle ahead into
-    // registers, so the bucket side sees no RAM read or wide select in its
-    // decisions. They lie in eight banks like the headers. Every bank reads
-    // its first entry at or after the head, at a row registered from the
-    // head, so a pop only picks the head or the entry behind it.
+    // The head's figures and claimed flag are kept in registers, so the
+    // bucket side sees no RAM read in its decisions. The entry behind the
+    // head is read from block RAM in every cycle into a register, from which
+    // a pop loads it. Pops are at least two cycles apart, so the read of two
+    // cycles before a pop is of the entry behind the head. A push of that
+    // entry in either cycle is missing from the register, so its figures are
+    // held for the pop instead. A claim of that entry is not written into
+    // the block but held until the pop, so a read never meets a claim write.
+    // The figures are stored twice, each copy with a parity bit, and the
+    // claimed flag as four copies in a byte of its own, which a claim writes
+    // alone.
     wire [11:0]  push_meta = {visit, finish_bank, reserve_ok};
     wire         wait_take = wait_pop && wait_some;
     wire [6:0]   next_head = wait_head + {6'd0, wait_take};
     wire [7:0]   next_count = wait_count + {7'd0, miss_push} - {7'd0, wait_take};
     wire [6:0]   head_after = wait_head + 7'd1;
-    wire [103:0] bank_meta;
-    reg  [31:0]  meta_row;
-    reg  [12:0]  next_meta;
 
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : g_meta_bank
-            wire claim_here = commit_claim && scan_at[2:0] == g;
+    wire [6:0]   meta_read_at  = next_head + 7'd1;
+    wire         push_behind   = miss_push && (wait_tail == meta_read_at);
+    wire         claim_behind  = commit_claim && (scan_at == meta_read_at);
+    wire         meta_write    = miss_push || (commit_claim && !claim_behind);
+    wire [6:0]   meta_write_at = commit_claim ? scan_at : wait_tail;
+    wire [35:0]  meta_word;
 
-            ram_lut #(.WIDTH(12), .DEPTH(16), .ABITS(4)) u_meta (
-                .clk   (clk),
-                .we    (miss_push && wait_tail[2:0] == g),
-                .waddr (wait_tail[6:3]),
-                .wdata (push_meta),
-                .raddr (meta_row[g*4 +: 4]),
-                .rdata (bank_meta[g*13 +: 12])
-            );
+    ram_sdp_bytes #(.BYTES(4), .DEPTH(128), .ABITS(7)) u_meta (
+        .clk   (clk),
+        .we    (meta_write),
+        .wbyte (commit_claim ? 4'b1000 : 4'b1111),
+        .waddr (meta_write_at),
+        .wdata ({5'd0, {4{commit_claim}}, 1'b0, ^push_meta, push_meta, ^push_meta, push_meta}),
+        .re    (!push_behind),
+        .raddr (meta_read_at),
+        .rdata (meta_word)
+    );
 
-            ram_lut #(.WIDTH(1), .DEPTH(16), .ABITS(4)) u_claimed (
-                .clk   (clk),
-                .we    ((miss_push && wait_tail[2:0] == g) || claim_here),
-                .waddr (claim_here ? scan_at[6:3] : wait_tail[6:3]),
-                .wdata (claim_here),
-                .raddr (meta_row[g*4 +: 4]),
-                .rdata (bank_meta[g*13+12])
-            );
-        end
-    endgenerate
-
-    always @(*) begin
-        next_meta = 13'd0;
-        for (s = 0; s < 8; s = s + 1)
-            if (next_head[2:0] == s[2:0])
-                next_meta = bank_meta[s*13 +: 13];
+    reg  [35:0]  meta_read;
+    reg          fresh_1, fresh_2;
+    reg  [11:0]  fresh_1_meta, fresh_2_meta;
+    reg          held_claim;
+    always @(posedge clk) begin
+        meta_read    <= meta_word;
+        fresh_1      <= push_behind;
+        fresh_1_meta <= push_meta;
+        fresh_2      <= fresh_1;
+        fresh_2_meta <= fresh_1_meta;
     end
+    wire         unused_meta = &{1'b0, meta_read[35:31], meta_read[26]};
+
+    // one copy with bad parity is replaced by the other, and two copies that
+    // disagree with good parity, or two bad copies, are uncorrectable
+    wire         fresh       = fresh_1 || fresh_2;
+    wire [11:0]  meta_first  = meta_read[11:0];
+    wire [11:0]  meta_second = meta_read[24:13];
+    wire         first_ok    = !(^meta_read[12:0]);
+    wire         second_ok   = !(^meta_read[25:13]);
+    wire [11:0]  read_meta   = fresh_1 ? fresh_1_meta : fresh_2 ? fresh_2_meta :
+                               first_ok ? meta_first : meta_second;
+    wire [2:0]   claim_ones  = {2'd0, meta_read[27]} + {2'd0, meta_read[28]} +
+                               {2'd0, meta_read[29]} + {2'd0, meta_read[30]};
+    wire         read_claimed = !fresh && (claim_ones[2] || (claim_ones == 3'd3));
+    wire         meta_used   = wait_take && !wait_one && !fresh;
+    wire         meta_single = meta_used && ((first_ok != second_ok) ||
+                                             (claim_ones == 3'd1) || (claim_ones == 3'd3));
+    wire         meta_double = meta_used && ((!first_ok && !second_ok) ||
+                                             (first_ok && second_ok && meta_first != meta_second) ||
+                                             (claim_ones == 3'd2));
 
     // a push or a claim of this cycle at the new head
     wire         push_at_next  = miss_push && (wait_take ? wait_one : !wait_some);
@@ -1167,7 +1189,7 @@ module posted_unit (
     // is made beside scrub_go, and a write-back cycle reads nothing.
     assign ram_read = (in_idle && !scrub_put && (shift_read || scrub_read || (!a_valid && array_some_now))) ||
                       (in_search && (first_more || wrap_more)) ||
-                      (in_refill && !refill_issued);
+                      (in_refill && !refill_issued) || read_list;
 
     always @(*) begin
         read_enable  = 1'b0;
@@ -1178,9 +1200,12 @@ module posted_unit (
         read_kind    = in_refill ? RD_REFILL :
                        (in_search && !first_more) ? RD_WRAP :
                        (in_idle && (shift_start || shift_read)) ? RD_SHIFT : RD_FIRST;
-        write_enable = front_lanes;
-        write_row    = a_row;
-        write_data   = a_moved ^ moved_flip;
+        write_enable    = front_lanes;
+        write_row       = a_row;
+        write_data      = a_moved ^ moved_flip;
+        write_list      = 1'b0;
+        write_entry     = wait_tail;
+        write_live_only = 1'b0;
         case (state)
             ST_IDLE: begin
                 read_enable = (idle_search && array_some_now) || (shift_start && !start_at_head) ||
@@ -1191,8 +1216,16 @@ module posted_unit (
                     write_data   = scrub_put_data;
                 end
             end
-            ST_SEARCH:
+            ST_SEARCH: begin
                 read_enable = first_more || wrap_more;
+                // a missed header is pushed into the list in its finish cycle
+                if (!front_lanes[0])
+                    write_data[107:0] = append_word;
+                if (miss_push) begin
+                    write_enable[0] = 1'b1;
+                    write_list      = 1'b1;
+                end
+            end
             ST_REFILL:
                 read_enable = !refill_issued;
             ST_COMMIT: begin
@@ -1201,6 +1234,13 @@ module posted_unit (
                 write_enable = 4'd0;
                 if (commit_store && !to_window)
                     write_enable[tail[1:0]] = 1'b1;
+                // a claim clears the live code of its entry
+                if (commit_claim) begin
+                    write_enable[0] = 1'b1;
+                    write_list      = 1'b1;
+                    write_entry     = scan_at;
+                    write_live_only = 1'b1;
+                end
             end
             default: ;
         endcase
@@ -1210,6 +1250,42 @@ module posted_unit (
     always @(posedge clk)
         if (!rst && ((scrub_go && in_idle && read_enable) || (scrub_put && (!in_idle || ram_read)))) begin
             $display("ERROR: posted_unit %m idle read beside a scrub read or write-back");
+            $stop;
+        end
+
+    // A push shares the write port with the rewrite of a shifted row, which a
+    // search makes only during its first pass, before any miss is decided.
+    always @(posedge clk)
+        if (!rst && miss_push && (|front_lanes)) begin
+            $display("ERROR: posted_unit %m list push beside a shifted row write");
+            $stop;
+        end
+
+    // A scan that resumes relies on a list that only grows at its tail, and B
+    // waits for the append, so it pops nothing meanwhile.
+    always @(posedge clk)
+        if (!rst && scan_open && wait_take) begin
+            $display("ERROR: posted_unit %m waiting list popped during a claim scan");
+            $stop;
+        end
+
+    // The figures a pop loads were read two cycles before it, which holds
+    // only while pops are at least two cycles apart, and a held claim waits
+    // for the next pop.
+    reg wait_take_q;
+    always @(posedge clk) begin
+        wait_take_q <= wait_take && !rst;
+        if (!rst && ((wait_take && wait_take_q) || (claim_behind && held_claim && !wait_take))) begin
+            $display("ERROR: posted_unit %m waiting list pops in two cycles in a row, or two claims held");
+            $stop;
+        end
+    end
+
+    // the registered encoder input equals its source in every cycle that writes it
+    always @(posedge clk)
+        if (!rst && ((miss_push && encode_entry != {finish_key[83:21], 1'b0, finish_key[19:0]}) ||
+                     (state == ST_COMMIT && encode_entry != append_entry))) begin
+            $display("ERROR: posted_unit %m encoder input not settled at its write");
             $stop;
         end
 `endif
@@ -1264,6 +1340,32 @@ module posted_unit (
         c_handles  <= {b_entry[252 +: 20], b_entry[168 +: 20], b_entry[84 +: 20], b_entry[19:0]};
         c_single   <= |(b_single & lane_live);
         c_double   <= |(b_double & lane_live);
+    end
+
+    // list reads pass the same stages beside the valid flags above
+    always @(posedge clk) begin
+        if (rst) begin
+            list_issue <= 1'b0;
+            list_a     <= 1'b0;
+            list_b     <= 1'b0;
+            scan_hit   <= 1'b0;
+        end else begin
+            list_issue <= read_list;
+            list_a     <= list_issue && in_claim && !scan_hit;
+            list_b     <= list_a && in_claim && !scan_hit;
+            scan_hit   <= scan_match && !scan_stop;
+        end
+        list_issue_at <= read_entry;
+        list_a_at     <= list_issue_at;
+        list_b_at     <= list_a_at;
+        b_live        <= a_raw[102:99];
+        // The claimed header stays in the scan register for the engine. The
+        // register follows every scan cycle until the claim is found, so its
+        // enable needs no compare.
+        if (in_claim && !scan_hit) begin
+            scan_at   <= list_b_at;
+            scan_word <= {b_entry[83:21], b_entry[19:0]};
+        end
     end
 
     // ---------------------------------------------------------------- window registers
@@ -1360,6 +1462,7 @@ module posted_unit (
             window_hit      <= 1'b0;
             refill_issued   <= 1'b0;
             claim_found     <= 1'b0;
+            scan_open       <= 1'b0;
             inject_armed    <= 1'b0;
             inject_two      <= 1'b0;
             inject_field    <= 3'd0;
@@ -1407,18 +1510,21 @@ module posted_unit (
                     end else if (drain_valid) begin
                         state <= ST_IDLE;
                     end else if (idle_append) begin
-                        state           <= ST_CLAIM;
-                        claim_found     <= 1'b0;
-                        scan_row        <= wait_head[6:3];
-                        scan_left       <= (wait_count == 8'd0) ? 5'd0 : list_last[7:3] + 5'd1;
-                        scan_first      <= 1'b1;
-                        scan_first_mask <= 8'hFF << wait_head[2:0];
-                        scan_last_mask  <= 8'hFF >> (3'd7 - list_last[2:0]);
-                        scan_hits_valid <= 1'b0;
+                        state       <= ST_CLAIM;
+                        claim_found <= 1'b0;
+                        scan_open   <= 1'b1;
+                        if (scan_open) begin
+                            scan_issued <= scan_compared;
+                            scan_more   <= (scan_compared != wait_count);
+                        end else begin
+                            scan_issued   <= 8'd0;
+                            scan_compared <= 8'd0;
+                            scan_more     <= (wait_count != 8'd0);
+                        end
                     end else if (idle_search) begin
                         state           <= ST_SEARCH;
                         key_1           <= fetched_0;
-                        finish_bank     <= bucket_of(fetched_0[67:52]);
+                        key_1_bank      <= bucket_of(fetched_0[67:52]);
                         key_2_on        <= 1'b0;
                         finish_second   <= 1'b0;
                         reserve_settled <= 1'b0;
@@ -1444,22 +1550,25 @@ module posted_unit (
                 end
 
                 ST_CLAIM: begin
-                    scan_hits       <= row_match;
-                    scan_hits_valid <= (scan_left != 5'd0);
-                    scan_hits_row   <= scan_row;
-                    if (scan_left != 5'd0) begin
-                        scan_row   <= scan_row + 4'd1;
-                        scan_left  <= scan_left - 5'd1;
-                        scan_first <= 1'b0;
+                    if (read_list) begin
+                        scan_issued <= scan_issued + 8'd1;
+                        scan_more   <= (scan_issued + 8'd1 != wait_count);
                     end
+                    if (scan_counts && !scan_stop)
+                        scan_compared <= scan_compared + 8'd1;
+                    if (scan_counts && (b_single[0] || live_single))
+                        ecc_corrected <= 1'b1;
+                    if (scan_counts && (b_double[0] || live_double))
+                        ecc_uncorrected <= 1'b1;
                     if (scan_hit) begin
                         state       <= ST_COMMIT;
                         claim_found <= 1'b1;
-                        scan_row    <= scan_hits_row;
-                        scan_pick   <= hit_first;
-                        scan_at     <= {scan_hits_row, hit_lane};
-                    end else if (scan_left == 5'd0) begin
-                        state <= ST_COMMIT;
+                        scan_open   <= 1'b0;
+                    end else if (scan_over) begin
+                        state     <= ST_COMMIT;
+                        scan_open <= 1'b0;
+                    end else if (scan_stop) begin
+                        state <= ST_IDLE;
                     end
                 end
 
@@ -1527,7 +1636,6 @@ module posted_unit (
                     end
                     if (finish_next) begin
                         finish_second   <= 1'b1;
-                        finish_bank     <= key_2_bank;
                         reserve_settled <= 1'b0;
                     end
 
@@ -1563,9 +1671,6 @@ module posted_unit (
 
                 ST_COMMIT: begin
                     state <= ST_IDLE;
-                    // the claimed header stays in the scan register for the engine
-                    if (claim_found)
-                        scan_word <= {append_entry[83:68], picked_header};
                     if (commit_store) begin
                         if (to_window) begin
                             window_count <= window_count + 4'd1;
@@ -1580,8 +1685,10 @@ module posted_unit (
                 default: state <= ST_IDLE;
             endcase
 
-            if (scrub_write)
+            if (scrub_write || meta_single)
                 ecc_corrected <= 1'b1;
+            if (meta_double)
+                ecc_uncorrected <= 1'b1;
             if (scrub_double)
                 ecc_uncorrected <= 1'b1;
             if (inject_armed && (|front_lanes) && !inject_arm)
@@ -1596,9 +1703,9 @@ module posted_unit (
             wait_count      <= 8'd0;
             wait_some       <= 1'b0;
             wait_one        <= 1'b0;
-            meta_row        <= 32'd0;
             head_meta       <= 12'd0;
             head_claimed    <= 1'b0;
+            held_claim      <= 1'b0;
             resv_bank       <= 64'd0;
             resv_headers    <= 8'd0;
             release_1_valid <= 1'b0;
@@ -1622,15 +1729,25 @@ module posted_unit (
                                          - (release_2_valid ? 8'd1 : 8'd0);
 
             // head copy, with the push and the claim of this cycle
-            head_meta    <= push_at_next ? push_meta : next_meta[11:0];
-            head_claimed <= push_at_next ? 1'b0 : claim_at_next ? 1'b1 : next_meta[12];
+            if (push_at_next) begin
+                head_meta    <= push_meta;
+                head_claimed <= 1'b0;
+            end else if (wait_take) begin
+                head_meta    <= read_meta;
+                head_claimed <= claim_at_next || held_claim || read_claimed;
+            end else if (claim_at_next) begin
+                head_claimed <= 1'b1;
+            end
+
+            if (claim_behind)
+                held_claim <= 1'b1;
+            else if (wait_take)
+                held_claim <= 1'b0;
 
             wait_head  <= next_head;
             wait_count <= next_count;
             wait_some  <= (next_count != 8'd0);
             wait_one   <= (next_count == 8'd1);
-            for (x = 0; x < 8; x = x + 1)
-                meta_row[x*4 +: 4] <= next_head[6:3] + {3'd0, x[2:0] < next_head[2:0]};
         end
     end
 
