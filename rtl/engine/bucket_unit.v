@@ -143,9 +143,7 @@ module bucket_unit #(
     reg              win_load_fresh;
     reg              win_load_bad;
     reg  [2:0]       win_load_index;
-    reg  [1:0]       win_load_source;
     reg  [99:0]      win_load_entry;
-    wire             refill_hit;
     reg  [7:0]       win_remove;
     reg  [2:0]       win_remove_index;
     reg              win_clear;
@@ -242,7 +240,6 @@ module bucket_unit #(
                 .load_bad     (win_load_bad),
                 .load_index   (win_load_index),
                 .load_entry   (win_load_entry),
-                .load_hit     (refill_hit),
                 .remove       (win_remove[g]),
                 .remove_index (win_remove_index),
                 .lane_on      (key_mask[g]),
@@ -335,11 +332,6 @@ module bucket_unit #(
     wire [62:0] fixed_fields = fixed_q[99:37];
     wire [8:0]  fixed_next   = fixed_q[36:28];
     wire [27:0] fixed_stamp  = fixed_q[27:0];
-
-    // compare of a refill word against the key of the next command
-    assign refill_hit = key_all || (read_q[107:92] == key_comm &&
-                                    (key_any_src || read_q[91:76] == key_src) &&
-                                    (key_any_tag || read_q[75:45] == key_tag));
 
     // ---------------------------------------------------------------- handle RAM
     reg          handle_write;
@@ -707,7 +699,10 @@ module bucket_unit #(
     wire        ready_idle  = state == ST_IDLE;
     wire        ready_ins3  = state == ST_INS3 && answer_free;
     wire        ready_drem3 = state == ST_DREM3;
-    assign cmd_ready = !rst && (ready_idle || ready_ins3 || ready_drem3 || (deciding && d_final));
+    // A window removal's refill lands after its decision, so the next
+    // command is taken from ST_IDLE, a cycle later.
+    wire        d_ready     = d_empty || d_lost || d_bad || d_nowalk || d_miss;
+    assign cmd_ready = !rst && (ready_idle || ready_ins3 || ready_drem3 || (deciding && d_ready));
     wire        accept = cmd_valid && cmd_ready;
 
     // search depth of a miss
@@ -886,7 +881,7 @@ module bucket_unit #(
         handle_read_addr  = {best_lane, best_slot};
         tail_write        = 1'b0;
         tail_write_lane   = ins_lane;
-        tail_write_data   = {key_comm, key_src, key_tag, next_stamp};
+        tail_write_data   = entry_fields;
         tail_read_lane    = ins_lane;
         read_select       = read_lane;
         disturb           = 1'b0;
@@ -982,7 +977,6 @@ module bucket_unit #(
                     if (rem_tail) begin
                         tail_write      = 1'b1;
                         tail_write_lane = rem_lane;
-                        tail_write_data = {fixed_fields, fixed_stamp};
                     end
                 end
                 disturb = 1'b1;
@@ -1011,7 +1005,9 @@ module bucket_unit #(
             default: ;
         endcase
 
-        // refill check of the previous window removal
+        // refill of the previous window removal
+        if (fin2_valid && fin2_refill)
+            disturb = 1'b1;
         if (refill_fix) begin
             disturb = 1'b1;
             if (fixed_single) begin
@@ -1066,70 +1062,65 @@ module bucket_unit #(
     // ---------------------------------------------------------------- window load control
     // Every window load is known one cycle ahead, so lane, slot and source
     // leave registers and drive the slot enables through one decode. The
-    // refill of a window removal lands one cycle behind the decision, from
-    // the registered bank word, and its refill check one cycle later.
-    localparam [1:0] LOAD_REFILL = 2'd0;
-    localparam [1:0] LOAD_INSERT = 2'd1;
-    localparam [1:0] LOAD_SCAN   = 2'd2;
-    localparam [1:0] LOAD_FIX    = 2'd3;
-
-    wire        plan_refill = state == ST_SETTLE && d_window && refill;
+    // refill of a window removal lands two cycles behind the decision, from
+    // the corrected bank word, so a refill with an error needs no second load.
+    // Every load restarts the settle count in its own cycle.
+    wire        plan_refill = fin1_valid && fin1_refill;
     wire        plan_insert = state == ST_INSW && !slot_restore && !handle_double && chain_now == 10'd0 &&
                               !full_q[ins_lane];
     wire        plan_scan   = state == ST_SLOAD2;
-    wire        plan_fix    = fin1_valid && fin1_refill && (read_single || read_double);
+    reg         win_load_scan;
 
     always @(posedge clk) begin
         win_load <= 8'd0;
         if (!rst) begin
             if (plan_refill)
-                win_load[best_lane] <= 1'b1;
+                win_load[fin1_lane] <= 1'b1;
             if (plan_insert)
                 win_load[ins_lane] <= 1'b1;
             if (plan_scan)
                 win_load[scan_lane] <= 1'b1;
-            if (plan_fix)
-                win_load[fin1_lane] <= 1'b1;
         end
 
-        win_load_fresh <= !plan_fix;
-        if (plan_fix) begin
-            win_load_source <= LOAD_FIX;
-            win_load_index  <= fin1_index;
-        end else if (plan_scan) begin
-            win_load_source <= LOAD_SCAN;
-            win_load_index  <= free_q[3*scan_lane +: 3];
-        end else if (plan_insert) begin
-            win_load_source <= LOAD_INSERT;
-            win_load_index  <= free_q[3*ins_lane +: 3];
-        end else begin
-            win_load_source <= LOAD_REFILL;
-            win_load_index  <= best_index;
-        end
+        win_load_scan <= plan_scan;
+        if (plan_scan)
+            win_load_index <= free_q[3*scan_lane +: 3];
+        else if (plan_insert)
+            win_load_index <= free_q[3*ins_lane +: 3];
+        else
+            win_load_index <= fin1_index;
     end
 
+    // An insert loads its window and its tail image in ST_INS2, from the
+    // key. Every other window load and tail image takes the corrected word.
+    wire        entry_from_key = state == ST_INS2;
+    wire [90:0] entry_fields   = entry_from_key ? {key_comm, key_src, key_tag, next_stamp} :
+                                                  {fixed_fields, fixed_stamp};
+
     always @(*) begin
-        win_load_bad = 1'b0;
-        case (win_load_source)
-            LOAD_REFILL: win_load_entry = {read_q[107:45], read_q[35:8], fin1_refill_slot};
-            LOAD_INSERT: win_load_entry = {key_comm, key_src, key_tag, next_stamp, ins_slot};
-            LOAD_SCAN: begin
-                win_load_entry = {fixed_fields, fixed_stamp, scan_slot};
-                win_load_bad   = fixed_double || scan_pick_bad;
-            end
-            default: begin
-                win_load_entry = {fixed_fields, fixed_stamp, fin2_refill_slot};
-                win_load_bad   = fixed_double;
-            end
-        endcase
+        win_load_fresh = 1'b1;
+        win_load_entry = {entry_fields, win_load_scan ? scan_slot : entry_from_key ? ins_slot : fin2_refill_slot};
+        win_load_bad   = !entry_from_key && (fixed_double || (win_load_scan && scan_pick_bad));
     end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (!rst && {3'd0, plan_refill} + {3'd0, plan_insert} + {3'd0, plan_scan} + {3'd0, plan_fix} > 4'd1) begin
+        if (!rst && {3'd0, plan_refill} + {3'd0, plan_insert} + {3'd0, plan_scan} > 4'd1) begin
             $display("ERROR: bucket_unit two window loads in one cycle");
             $stop;
         end
+
+    // The insert's load is the only one in ST_INS2, which the shared entry
+    // select relies on.
+    reg load_of_insert;
+
+    always @(posedge clk) begin
+        load_of_insert <= plan_insert;
+        if (!rst && win_load != 8'd0 && entry_from_key != load_of_insert) begin
+            $display("ERROR: bucket_unit window load in ST_INS2 that is not the insert's");
+            $stop;
+        end
+    end
 `endif
 
     // ---------------------------------------------------------------- sequencing

@@ -18,7 +18,6 @@ module bucket_window #(
     input  wire        load_bad,
     input  wire [2:0]  load_index,
     input  wire [99:0] load_entry,
-    input  wire        load_hit,
     input  wire        remove,
     input  wire [2:0]  remove_index,
 
@@ -82,7 +81,8 @@ module bucket_window #(
             reg         slot_valid;
             reg         slot_bad;
             reg  [W-1:0] slot_older;
-            wire        slot_load = load && load_index == g;
+            // A one-entry window is always loaded at index 0.
+            wire        slot_load = load && (W == 1 || load_index == g);
 
             always @(posedge clk) begin
                 if (slot_load) begin
@@ -121,19 +121,23 @@ module bucket_window #(
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (load)
-            newest_stamp <= load_entry[36:9];
-    end
+    // A one-entry window's newest stamp is the stamp of its entry.
+    generate
+        if (W == 1) begin : g_newest_entry
+            always @(*)
+                newest_stamp = entry[36:9];
+        end else begin : g_newest_load
+            always @(posedge clk)
+                if (load)
+                    newest_stamp <= load_entry[36:9];
+        end
+    endgenerate
 
     // ---------------------------------------------------------------- compare stage
-    // A refill lands in the first compare cycle of the next command without
-    // restarting its settle count, so the slot it fills takes its compare
-    // result from the load bus instead of from the slot.
-    integer s;
+    // The store restarts its settle count in every load cycle, so a loaded
+    // slot is compared from the next cycle on.
     always @(posedge clk)
-        for (s = 0; s < W; s = s + 1)
-            match[s] <= (load && load_index == s[2:0]) ? load_hit : hit[s];
+        match <= hit;
 
     // ---------------------------------------------------------------- first match
     reg [W-1:0] first;
@@ -182,8 +186,8 @@ module bucket_window #(
         if (lane_on && match != {W{1'b0}}) begin
             cand_found  <= 1'b1;
             cand_window <= 1'b1;
-            cand_stamp  <= first_stamp;
-            cand_slot   <= first_slot;
+            cand_stamp  <= W == 1 ? entry[36:9] : first_stamp;
+            cand_slot   <= W == 1 ? entry[8:0] : first_slot;
             cand_pos    <= {5'd0, first_pos};
         end else if (lane_on && walk_found) begin
             cand_found  <= 1'b1;
