@@ -648,8 +648,8 @@ module bucket_unit #(
     wire [2:0]  count_lane   = slot_restore ? fin3_lane :
                                state == ST_SETTLE ? best_lane :
                                (state == ST_SCAN || state == ST_SLOAD3) ? scan_lane : ins_lane;
-    wire [9:0]  free_now     = free_count[count_lane];
-    wire [9:0]  chain_now    = chain_count[count_lane];
+    wire [9:0]  free_now;
+    wire [9:0]  chain_now;
     wire        free_change  = count_settle || count_insert || count_empty || slot_restore;
     wire        chain_change = (count_settle && (d_deep || refill)) || (count_insert && !ins_window) ||
                                count_empty || count_load || slot_restore;
@@ -660,6 +660,22 @@ module bucket_unit #(
     wire [9:0]  chain_down   = chain_now - 10'd1;
     wire [9:0]  free_value   = count_empty ? 10'd512 : count_settle ? free_up : free_down;
     wire [9:0]  chain_value  = count_empty ? 10'd0 : (count_insert || slot_restore) ? chain_up : chain_down;
+
+    // The registers give the counts to the lanes and the posted side. The
+    // bank being changed reads its counts from a distributed RAM copy, which
+    // replaces two eight-way selects. It is cleared in the first eight
+    // cycles of ST_INIT, when no count is read.
+    wire        pointer_clear = state == ST_INIT && init_count[11:3] == 9'd0;
+
+    ram_lut #(.WIDTH(20), .DEPTH(8), .ABITS(3)) u_counts (
+        .clk   (clk),
+        .we    (pointer_clear || free_change || chain_change),
+        .waddr (pointer_clear ? init_count[2:0] : count_lane),
+        .wdata (pointer_clear ? {10'd512, 10'd0} :
+                {free_change ? free_value : free_now, chain_change ? chain_value : chain_now}),
+        .raddr (count_lane),
+        .rdata ({free_now, chain_now})
+    );
 
     wire        head_refill  = fin1_valid && fin1_refill;
     wire        head_relink  = state == ST_SETTLE && d_deep && walk_pred_window[best_lane];
@@ -689,6 +705,15 @@ module bucket_unit #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && state != ST_INIT &&
+            (free_now != free_count[count_lane] || chain_now != chain_count[count_lane])) begin
+            $display("ERROR: bucket_unit count copy of bank %0d differs from its registers", count_lane);
+            $stop;
+        end
+`endif
 
     // insertion checks
     wire        ins_full    = free_now == 10'd0;
@@ -736,7 +761,6 @@ module bucket_unit #(
 
     // ---------------------------------------------------------------- bank pointers
     // Tail slot and free-chain head of each bank, read by one lane at a time.
-    wire        pointer_clear = state == ST_INIT && init_count[11:3] == 9'd0;
     wire        free_remove   = state == ST_SETTLE && (d_window || d_deep);
     wire        free_insert   = state == ST_INS2 && !ins_double;
     wire        tail_remove   = state == ST_DREM3 && !rem_pred_window && !fixed_double && rem_tail;

@@ -747,27 +747,34 @@ module engine #(
     // The fields of a bucket-side result follow from the state and the
     // operation alone. Only the code waits for the decision, so the decision
     // drives four of the result register's bits.
+    wire        body_rsp   = (b_state == B_MATCH_WAIT && rsp_status == 2'd0) ||
+                             (b_state == B_DRAIN_WAIT && rsp_status != 2'd1);
+    wire        body_claim = b_state == B_CLAIM;
+    wire        body_drain = b_state == B_DRAIN_POSTED;
+    wire        body_op    = !body_rsp && !body_claim && !body_drain;
+
+    // payload handle from the operation: headers, rejects and the drain's end
+    wire        handle_op  = (b_state == B_DRAIN_WAIT && rsp_status == 2'd1) ||
+                             (b_state == B_RUN && b_code != OP_RECEIVE) ||
+                             !(b_state == B_MATCH_WAIT || b_state == B_APPEND || b_state == B_CLAIM ||
+                               b_state == B_DRAIN_POSTED || b_state == B_DRAIN_WAIT || b_state == B_RUN);
+
+    // buffer handle from the operation: receives
+    wire        buffer_op  = b_state == B_MATCH_WAIT || b_state == B_APPEND || b_state == B_CLAIM ||
+                             (b_state == B_RUN && b_code == OP_RECEIVE);
+
+    // Each field is an AND-OR of its sources, which takes fewer cells than
+    // the same choice written per state.
     always @(*) begin
-        case (b_state)
-            B_MATCH_WAIT:
-                b_body = (rsp_status == 2'd0) ?
-                         {rsp_comm, rsp_src, rsp_tag, rsp_handle, b_op_0[19:0]} :
-                         {b_op_0[83:21], 20'd0, b_op_0[19:0]};
-            B_APPEND:
-                b_body = {b_op_0[83:21], 20'd0, b_op_0[19:0]};
-            B_CLAIM:
-                b_body = {append_header, b_op_0[19:0]};
-            B_DRAIN_POSTED:
-                b_body = {drain_entry[83:21], 20'd0, drain_entry[19:0]};
-            B_DRAIN_WAIT:
-                b_body = (rsp_status == 2'd1) ? {b_op_0[83:21], b_op_0[19:0], 20'd0} :
-                         {rsp_comm, rsp_src, rsp_tag, rsp_handle, 20'd0};
-            B_RUN:
-                b_body = (b_code == OP_RECEIVE) ? {b_op_0[83:21], 20'd0, b_op_0[19:0]} :
-                         {b_op_0[83:21], b_op_0[19:0], 20'd0};
-            default:
-                b_body = {b_op_0[83:21], b_op_0[19:0], 20'd0};
-        endcase
+        b_body[102:40] = ({63{body_rsp}}   & {rsp_comm, rsp_src, rsp_tag}) |
+                         ({63{body_claim}} & append_header[82:20]) |
+                         ({63{body_drain}} & drain_entry[83:21]) |
+                         ({63{body_op}}    & b_op_0[83:21]);
+        b_body[39:20]  = ({20{body_rsp}}   & rsp_handle) |
+                         ({20{body_claim}} & append_header[19:0]) |
+                         ({20{handle_op}}  & b_op_0[19:0]);
+        b_body[19:0]   = ({20{buffer_op}}  & b_op_0[19:0]) |
+                         ({20{body_drain}} & drain_entry[19:0]);
     end
 
     assign append_valid = (b_state == B_APPEND);
