@@ -410,6 +410,12 @@ module bucket_unit #(
     end
 
     // ---------------------------------------------------------------- tail images
+    // An insert loads its window and its tail image in ST_INS2, from the
+    // key. Every other window load and tail image takes the corrected word.
+    wire        entry_from_key = state == ST_INS2;
+    wire [90:0] entry_fields   = entry_from_key ? {key_comm, key_src, key_tag, next_stamp} :
+                                                  {fixed_fields, fixed_stamp};
+
     reg          tail_write;
     reg  [2:0]   tail_write_lane;
     reg  [90:0]  tail_write_data;
@@ -1114,12 +1120,6 @@ module bucket_unit #(
         else
             win_load_index <= fin1_index;
     end
-
-    // An insert loads its window and its tail image in ST_INS2, from the
-    // key. Every other window load and tail image takes the corrected word.
-    wire        entry_from_key = state == ST_INS2;
-    wire [90:0] entry_fields   = entry_from_key ? {key_comm, key_src, key_tag, next_stamp} :
-                                                  {fixed_fields, fixed_stamp};
 
     always @(*) begin
         win_load_fresh = 1'b1;
