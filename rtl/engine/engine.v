@@ -822,39 +822,34 @@ module engine #(
     end
 
     // ---------------------------------------------------------------- fetched operations
-    // Fetched operations sit at their queue index modulo the fetch depth. The
-    // head and the operation behind it are kept in registers that follow the
-    // slots at retire_ptr and next_ptr, so the decisions never wait on a RAM
-    // read. A retirement moves the second word to the head and reads the one
-    // after it, and a fill of a followed slot is taken as it is written.
+    // The head and the operation behind it are held in registers, so the
+    // decisions never wait on a RAM read. The fetch limit keeps at most two
+    // operations fetched, so no third word is held: a retirement moves the
+    // second word to the head and leaves the second slot empty, and a fill
+    // of a held slot is taken as it is written.
     wire [88:0] fill_word = {read_3_double, read_3_data};
     wire [1:0]  fill_slot = read_3_slot[FETCH_BITS-1:0];
     reg  [7:0]  next_ptr;
-    wire [1:0]  third_slot = retire_ptr[FETCH_BITS-1:0] + 2'd2;
-    wire [88:0] third_word;
     reg  [88:0] head_word;
     reg  [88:0] second_word;
 
-    ram_lut #(.WIDTH(89), .DEPTH(1 << FETCH_BITS), .ABITS(FETCH_BITS)) u_fetched (
-        .clk   (clk),
-        .we    (b_take),
-        .waddr (fill_slot),
-        .wdata (fill_word),
-        .raddr (third_slot),
-        .rdata (third_word)
-    );
-
     always @(posedge clk) begin
-        if (retire) begin
-            head_word   <= (b_take && fill_slot == next_ptr[1:0]) ? fill_word : second_word;
-            second_word <= (b_take && fill_slot == third_slot) ? fill_word : third_word;
-        end else begin
-            if (b_take && fill_slot == retire_ptr[1:0])
-                head_word <= fill_word;
-            if (b_take && fill_slot == next_ptr[1:0])
-                second_word <= fill_word;
-        end
+        if (retire)
+            head_word <= (b_take && fill_slot == next_ptr[1:0]) ? fill_word : second_word;
+        else if (b_take && fill_slot == retire_ptr[1:0])
+            head_word <= fill_word;
+        if (retire || (b_take && fill_slot == next_ptr[1:0]))
+            second_word <= fill_word;
     end
+
+`ifndef SYNTHESIS
+    // fetched words by queue index, for the check of the held words
+    reg [88:0] fetched [0:(1 << FETCH_BITS) - 1];
+
+    always @(posedge clk)
+        if (b_take)
+            fetched[fill_slot] <= fill_word;
+`endif
 
     assign b_bad_0 = head_word[88];
     assign b_op_0  = head_word[87:0];
@@ -1050,9 +1045,9 @@ module engine #(
                 $display("ERROR: engine result queue overfilled");
                 $stop;
             end
-            if ((b_filled_1 && head_word !== u_fetched.mem[retire_ptr[1:0]]) ||
-                (b_filled_2 && second_word !== u_fetched.mem[next_ptr[1:0]]) ||
-                next_ptr != retire_ptr + 8'd1) begin
+            if ((b_filled_1 && head_word !== fetched[retire_ptr[1:0]]) ||
+                (b_filled_2 && second_word !== fetched[next_ptr[1:0]]) ||
+                next_ptr != retire_ptr + 8'd1 || {1'b0, b_count} + {4'd0, b_outstanding} > FETCH_LIMIT) begin
                 $display("ERROR: engine held words disagree with the fetched copy");
                 $stop;
             end
