@@ -157,6 +157,7 @@ module bucket_unit #(
 
     reg  [7:0]       lane_force;
     reg  [8:0]       force_addr;
+    reg  [7:0]       lane_clear;
     reg  [7:0]       walk_start;
     reg              walk_abort;
 
@@ -207,6 +208,7 @@ module bucket_unit #(
                 .force_read        (lane_force[g]),
                 .force_addr        (force_addr),
                 .park_addr         (chain_next[g]),
+                .read_clear        (lane_clear[g]),
                 .read_word         (lane_word[108*g +: 108]),
                 .walk_start        (walk_start[g]),
                 .walk_abort        (walk_abort),
@@ -294,18 +296,16 @@ module bucket_unit #(
     // Every corrected bank read passes one register and one decoder. The
     // decoded word is registered again before it is written anywhere, which
     // keeps the decoder and the write encoder in separate cycles.
-    reg  [2:0]   read_lane;
-    reg  [2:0]   read_select;
     reg  [107:0] read_q;
     reg  [107:0] read_mux;
 
-    // The bank outputs arrive late, so they pass a flat AND-OR selection
-    // with a decoded select.
+    // Every bank word that the register takes is a forced read, and the
+    // outputs of the other banks are cleared in that cycle, so the register
+    // takes an OR of the eight outputs.
     always @(*) begin
         read_mux = 108'd0;
         for (l = 0; l < 8; l = l + 1)
-            if (read_select == l[2:0])
-                read_mux = read_mux | lane_word[108*l +: 108];
+            read_mux = read_mux | lane_word[108*l +: 108];
     end
     wire [99:0]  read_fixed;
     wire         read_single;
@@ -518,9 +518,7 @@ module bucket_unit #(
     reg  [8:0]  fin1_slot;
     reg  [8:0]  fin1_free;
     reg         fin2_valid;
-    reg         fin2_refill;
     reg  [2:0]  fin2_lane;
-    reg  [8:0]  fin2_refill_slot;
     reg  [1:0]  fin2_op;
     reg  [8:0]  fin2_pos;
     reg         fin2_deep;
@@ -533,8 +531,33 @@ module bucket_unit #(
     reg  [19:0] fin3_handle;
     reg         fin3_keep;
 
+    // The refill word is read in the cycle after the decision, once the
+    // bank has given the removed entry's word, and reaches the window two
+    // cycles after the answer.
+    reg         refill2_valid;
+    reg         refill3_valid;
+    reg         refill4_valid;
+    reg  [2:0]  refill2_lane, refill3_lane, refill4_lane;
+    reg  [2:0]  refill2_index, refill3_index;
+    reg  [8:0]  refill2_slot, refill3_slot, refill4_slot;
+
     wire        answer_free = !fin1_valid && !fin2_valid;
-    wire        refill_fix  = fin2_valid && fin2_refill && (fixed_single || fixed_double);
+    wire        refill_read = fin1_valid && fin1_refill;
+    wire        refill_fix  = refill4_valid && (fixed_single || fixed_double);
+
+    always @(posedge clk) begin
+        refill2_valid <= !rst && refill_read;
+        refill3_valid <= !rst && refill2_valid;
+        refill4_valid <= !rst && refill3_valid;
+        refill2_lane  <= fin1_lane;
+        refill3_lane  <= refill2_lane;
+        refill4_lane  <= refill3_lane;
+        refill2_index <= fin1_index;
+        refill3_index <= refill2_index;
+        refill2_slot  <= fin1_refill_slot;
+        refill3_slot  <= refill2_slot;
+        refill4_slot  <= refill3_slot;
+    end
 
     // A removal frees its slot in the cycle of the decision, two cycles
     // before the check of the words read for the answer. When a receive's
@@ -683,13 +706,13 @@ module bucket_unit #(
         .rdata ({free_now, chain_now})
     );
 
-    wire        head_refill  = fin1_valid && fin1_refill;
+    wire        head_refill  = refill3_valid;
     wire        head_relink  = state == ST_SETTLE && d_deep && walk_pred_window[best_lane];
     wire        head_insert  = count_insert && !ins_chain && ins_last;
     wire        head_change  = head_refill || head_relink || head_insert;
     wire [8:0]  head_value   = head_refill ? read_q[44:36] :
                                head_relink ? walk_next[9*best_lane +: 9] : ins_slot;
-    wire [2:0]  head_lane    = head_refill ? fin1_lane :
+    wire [2:0]  head_lane    = head_refill ? refill3_lane :
                                state == ST_SETTLE ? best_lane : ins_lane;
     wire        head_fix     = refill_fix && fixed_single;
 
@@ -704,7 +727,7 @@ module bucket_unit #(
                     free_count[u] <= free_value;
                 if (chain_change && count_lane == u[2:0])
                     chain_count[u] <= chain_value;
-                if (head_fix && fin2_lane == u[2:0])
+                if (head_fix && refill4_lane == u[2:0])
                     chain_next[u] <= fixed_next;
                 else if (head_change && head_lane == u[2:0])
                     chain_next[u] <= head_value;
@@ -727,7 +750,7 @@ module bucket_unit #(
     wire        ins_room    = live == 13'd0 || room != 28'd0;
     wire        ins_refuse  = ins_full || free_bad[ins_lane] || (!ins_room && room_exact);
 
-    wire        ready_idle  = state == ST_IDLE;
+    wire        ready_idle  = state == ST_IDLE && !refill_read && !refill2_valid && !refill3_valid;
     wire        ready_ins3  = state == ST_INS3 && answer_free;
     wire        ready_drem3 = state == ST_DREM3;
     // A window removal's refill lands after its decision, so the next
@@ -913,7 +936,6 @@ module bucket_unit #(
         tail_write_lane   = ins_lane;
         tail_write_data   = entry_fields;
         tail_read_lane    = ins_lane;
-        read_select       = read_lane;
         disturb           = 1'b0;
 
         case (state)
@@ -927,7 +949,6 @@ module bucket_unit #(
             end
 
             ST_SETTLE: begin
-                read_select = best_lane;
                 if (d_window)
                     win_remove[best_lane] = 1'b1;
                 if (d_window || d_deep) begin
@@ -1036,18 +1057,17 @@ module bucket_unit #(
         endcase
 
         // refill of the previous window removal
-        if (fin2_valid && fin2_refill)
-            disturb = 1'b1;
-        if (refill_fix) begin
-            disturb = 1'b1;
-            if (fixed_single) begin
-                bank_write[fin2_lane] = 1'b1;
-                bank_write_addr       = fin2_refill_slot;
-                bank_write_data       = fixed_q;
-            end
+        if (refill_read) begin
+            lane_force[fin1_lane] = 1'b1;
+            force_addr            = fin1_refill_slot;
         end
-        if (fin1_valid || fin2_valid)
-            read_select = read_lane;
+        if (refill4_valid)
+            disturb = 1'b1;
+        if (refill_fix && fixed_single) begin
+            bank_write[refill4_lane] = 1'b1;
+            bank_write_addr          = refill4_slot;
+            bank_write_data          = fixed_q;
+        end
 
         // sweep read
         if (scrub_issue) begin
@@ -1056,8 +1076,6 @@ module bucket_unit #(
             handle_read            = 1'b1;
             handle_read_addr       = scrub_index;
         end
-        if (scrub1_valid)
-            read_select = scrub1_index[11:9];
 
         // live again, and uncorrectable on purpose
         if (slot_restore) begin
@@ -1089,13 +1107,31 @@ module bucket_unit #(
             disturb = 1'b1;
     end
 
+    // Bank outputs that the read register does not take are cleared. A
+    // decision keeps only the best candidate's bank, unless a barrier won,
+    // because a walk starts from the parked reads of its banks.
+    always @(*) begin
+        if (state == ST_SETTLE)
+            lane_clear = (deciding && !(best_found && best_barrier)) ? ~(8'd1 << best_lane) : 8'd0;
+        else
+            lane_clear = lane_force != 8'd0 ? ~lane_force : 8'd0;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && (lane_force & (lane_force - 8'd1)) != 8'd0) begin
+            $display("ERROR: bucket_unit forced reads of two banks in one cycle");
+            $stop;
+        end
+`endif
+
     // ---------------------------------------------------------------- window load control
     // Every window load is known one cycle ahead, so lane, slot and source
     // leave registers and drive the slot enables through one decode. The
     // refill of a window removal lands two cycles behind the decision, from
     // the corrected bank word, so a refill with an error needs no second load.
     // Every load restarts the settle count in its own cycle.
-    wire        plan_refill = fin1_valid && fin1_refill;
+    wire        plan_refill = refill3_valid;
     wire        plan_insert = state == ST_INSW && !slot_restore && !handle_double && chain_now == 10'd0 &&
                               !full_q[ins_lane];
     wire        plan_scan   = state == ST_SLOAD2;
@@ -1105,7 +1141,7 @@ module bucket_unit #(
         win_load <= 8'd0;
         if (!rst) begin
             if (plan_refill)
-                win_load[fin1_lane] <= 1'b1;
+                win_load[refill3_lane] <= 1'b1;
             if (plan_insert)
                 win_load[ins_lane] <= 1'b1;
             if (plan_scan)
@@ -1118,12 +1154,12 @@ module bucket_unit #(
         else if (plan_insert)
             win_load_index <= free_q[3*ins_lane +: 3];
         else
-            win_load_index <= fin1_index;
+            win_load_index <= refill3_index;
     end
 
     always @(*) begin
         win_load_fresh = 1'b1;
-        win_load_entry = {entry_fields, win_load_scan ? scan_slot : entry_from_key ? ins_slot : fin2_refill_slot};
+        win_load_entry = {entry_fields, win_load_scan ? scan_slot : entry_from_key ? ins_slot : refill4_slot};
         win_load_bad   = !entry_from_key && (fixed_double || (win_load_scan && scan_pick_bad));
     end
 
@@ -1184,7 +1220,6 @@ module bucket_unit #(
                     if (d_window || d_deep) begin
                         live                 <= live - 13'd1;
                         room_exact           <= 1'b0;
-                        read_lane            <= best_lane;
                         fin1_valid           <= 1'b1;
                         fin1_refill          <= d_window && refill;
                         fin1_lane            <= best_lane;
@@ -1210,7 +1245,6 @@ module bucket_unit #(
                     end
                     if (d_scan) begin
                         scan_lane  <= broken_lane;
-                        read_lane  <= broken_lane;
                         scan_count <= 10'd0;
                         scan_found <= 1'b0;
                         scan_spare <= 1'b0;
@@ -1234,7 +1268,6 @@ module bucket_unit #(
                             fix_slot      <= fault_slot[9*fault_lane +: 9];
                             fix_prev_lane <= fix_lane;
                             fix_prev_slot <= fix_slot;
-                            read_lane <= fault_lane;
                             state     <= ST_WFIX0;
                         end else begin
                             state <= ST_SETTLE;
@@ -1368,9 +1401,7 @@ module bucket_unit #(
             // ---------------------------------------------------- finishing stages
             if (fin1_valid) begin
                 fin2_valid       <= 1'b1;
-                fin2_refill      <= fin1_refill;
                 fin2_lane        <= fin1_lane;
-                fin2_refill_slot <= fin1_refill_slot;
                 fin2_op          <= fin1_op;
                 fin2_pos         <= fin1_pos;
                 fin2_deep        <= fin1_deep;
@@ -1386,7 +1417,7 @@ module bucket_unit #(
                 fin3_keep   <= fin2_op == OP_MATCH && (read_double || handle_double);
             end
             if (refill_fix && fixed_double)
-                chain_bad[fin2_lane] <= 1'b1;
+                chain_bad[refill4_lane] <= 1'b1;
             if (slot_restore) begin
                 live                 <= live + 13'd1;
                 chain_bad[fin3_lane] <= 1'b1;
@@ -1534,9 +1565,9 @@ module bucket_unit #(
 
     always @(posedge clk) begin
         pulse_corrected   <= !rst && ((bank_checked && read_single) || (handle_checked && handle_single) ||
-                                      (fin2_valid && fin2_refill && fixed_single) || scrub_write);
+                                      (refill4_valid && fixed_single) || scrub_write);
         pulse_uncorrected <= !rst && ((bank_checked && read_double) || (handle_checked && handle_double) ||
-                                      (fin2_valid && fin2_refill && fixed_double) || scrub_fault);
+                                      (refill4_valid && fixed_double) || scrub_fault);
     end
 
 `ifndef SYNTHESIS
@@ -1560,7 +1591,7 @@ module bucket_unit #(
 
     // Each pulse carries one event, so a sweep count must find no other.
     always @(posedge clk)
-        if (!rst && scrub3_valid && (bank_checked || handle_checked || (fin2_valid && fin2_refill))) begin
+        if (!rst && scrub3_valid && (bank_checked || handle_checked || refill4_valid)) begin
             $display("ERROR: bucket_unit sweep check meets another check");
             $stop;
         end

@@ -19,6 +19,7 @@ module serial_lane (
     input  wire         force_read,
     input  wire [8:0]   force_addr,
     input  wire [8:0]   park_addr,
+    input  wire         read_clear,
     output wire [107:0] read_word,
 
     // walk control
@@ -72,12 +73,13 @@ module serial_lane (
     // The bank holds its read in every write cycle, so it never sees a read
     // and a write of one address together. The sequencer never needs a read
     // in such a cycle, which the check below confirms in simulation.
-    ram_sdp #(.WIDTH(108), .DEPTH(512), .ABITS(9), .NO_COLLISION(1)) u_bank (
+    serial_bank u_bank (
         .clk   (clk),
         .we    (write),
         .waddr (write_addr),
         .wdata (write_word),
         .re    (!write),
+        .clear (read_clear),
         .raddr (read_addr),
         .rdata (read_word)
     );
@@ -88,6 +90,17 @@ module serial_lane (
             $display("ERROR: bucket_lane %m read needed in a write cycle");
             $stop;
         end
+
+    // A cleared output is never followed or taken into the walk.
+    reg cleared;
+
+    always @(posedge clk) begin
+        cleared <= read_clear;
+        if (!rst && cleared && entry_valid && !walk_abort) begin
+            $display("ERROR: bucket_lane %m walk uses a cleared bank output");
+            $stop;
+        end
+    end
 `endif
 
     always @(posedge clk) begin
@@ -197,6 +210,60 @@ module serial_lane (
 
     assign step = decide;
     assign busy = walk_start || (!stopped && (running || q_valid || f_valid));
+
+endmodule
+
+`default_nettype wire
+
+// ============================================================================
+// serial_bank : bank block RAM with a clearable read output
+// ============================================================================
+`default_nettype none
+
+module serial_bank (
+    input  wire         clk,
+    input  wire         we,
+    input  wire [8:0]   waddr,
+    input  wire [107:0] wdata,
+    input  wire         re,
+    input  wire         clear,
+    input  wire [8:0]   raddr,
+    output reg  [107:0] rdata
+);
+
+    // The store never reads an address in the cycle it is written, which the
+    // check below confirms. The clear maps onto the block's synchronous
+    // output reset, which acts whatever the read enable.
+    generate
+        if (1) begin : g_free
+            (* no_rw_check *) reg [107:0] mem [0:511];
+
+`ifndef SYNTHESIS
+            integer i;
+            initial begin
+                for (i = 0; i < 512; i = i + 1)
+                    mem[i] = 108'd0;
+                rdata = 108'd0;
+            end
+
+            always @(posedge clk)
+                if (we && re && waddr == raddr) begin
+                    $display("ERROR: serial_bank %m read and write of address %0d in one cycle", raddr);
+                    $stop;
+                end
+`endif
+
+            always @(posedge clk)
+                if (we)
+                    mem[waddr] <= wdata;
+
+            always @(posedge clk)
+                if (clear)
+                    rdata <= 108'd0;
+                else if (re)
+                    rdata <= mem[raddr];
+        end
+    endgenerate
 
 endmodule
 

@@ -112,7 +112,7 @@ module tb_bucket_unit #(
             deep_tails <= deep_tails + 1;
         if (dut.state == 5'd21 && dut.rem_pred_window)
             deep_heads <= deep_heads + 1;
-        if (dut.fin2_valid && dut.fin2_refill && dut.fixed_single)
+        if (dut.refill4_valid && dut.fixed_single)
             refill_repairs <= refill_repairs + 1;
         if (dut.d_scan)
             scans <= scans + 1;
