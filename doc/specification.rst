@@ -1858,6 +1858,39 @@ posted store keeps its first eight positions in registers, compares them in
 one cycle and compacts them on removal from the registers. Windows, tail
 images and the waiting list are registers and carry no check bits.
 
+In the serial store every bank word that reaches the shared read register
+and its decoder is a forced read of one bank. In the cycle of that read the
+outputs of the other seven banks are cleared through their block RAM output
+reset, so the register takes an OR of the eight bank outputs instead of a
+selection. A decision keeps the output of the best candidate's bank only,
+unless a barrier won, because a walk starts from the idle reads of its
+banks. A simulation check stops when a walk takes a cleared output or when
+two banks are forced in one cycle.
+
+A removal from the window reads the removed entry's word in the decision
+cycle and the refill word behind it in the next cycle. The refill is loaded
+into the window from the corrected word, so a refill with a single-bit error
+needs no second load. The cycles of a window removal are given in the
+following table, counted from the decision (D).
+
+=====  ================================================================
+Cycle  Step
+=====  ================================================================
+D      decision, read of the removed entry's word
+D + 1  read of the refill word, removed entry's word in the register
+D + 2  removed entry's word checked, answer registered
+D + 3  answer seen by the bucket side, refill word in the register,
+       chain head advanced
+D + 4  refill word corrected and loaded into the window, settle count
+       restarted, next command taken
+=====  ================================================================
+
+The bucket side sends its next command in the answer cycle at the
+earliest, so it is taken in cycle D + 4 as before, and the rate cases of the
+engine testbench are unchanged in cycles. Every window load restarts the
+settle count in its own cycle, so a loaded entry is compared from the next
+cycle on.
+
 Choice of bucket store
 ----------------------
 
@@ -1937,7 +1970,8 @@ The second register keeps the corrector out of the fetch decisions of both
 sides, with which it made a path of 12 LUT4 cells (runs/engine_ooc.rst). The bucket
 side keeps its head operation and the one behind it in registers, and writes
 each of its results into the 16-entry result queue in the cycle after the
-decision that made it. A posted hit waiting in the hit register is written in
+decision that made it. It fetches at most two operations ahead, so no other
+copy of the fetched operations is kept (a simulation check stops on a third). A posted hit waiting in the hit register is written in
 any cycle without such a pending write.
 
 The posted side (P, ``posted_unit``) visits operations in order, ahead of the

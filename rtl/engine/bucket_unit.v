@@ -1107,20 +1107,42 @@ module bucket_unit #(
             disturb = 1'b1;
     end
 
-    // Bank outputs that the read register does not take are cleared. A
-    // decision keeps only the best candidate's bank, unless a barrier won,
-    // because a walk starts from the parked reads of its banks.
+    // Bank outputs that the read register does not take are cleared. The
+    // bank kept follows the state alone, from registers, because the clear
+    // drives the block RAM output resets: the bank that the state may force,
+    // the best candidate's bank at a decision, and no clear while a walk
+    // starts or runs, or where a barrier won, because a walk starts from the
+    // idle reads of its banks.
+    reg  [2:0]  keep_lane;
+    reg         clear_none;
+
     always @(*) begin
-        if (state == ST_SETTLE)
-            lane_clear = (deciding && !(best_found && best_barrier)) ? ~(8'd1 << best_lane) : 8'd0;
-        else
-            lane_clear = lane_force != 8'd0 ? ~lane_force : 8'd0;
+        clear_none = 1'b0;
+        case (state)
+            ST_SETTLE: begin
+                keep_lane  = best_lane;
+                clear_none = best_found && best_barrier;
+            end
+            ST_WSTART, ST_WALK: begin
+                keep_lane  = best_lane;
+                clear_none = 1'b1;
+            end
+            ST_WFIX0, ST_WFIX1, ST_WFIX2, ST_WFIX3:
+                keep_lane = fix_lane;
+            ST_DREM0, ST_DREM1, ST_DREM2, ST_DREM3:
+                keep_lane = rem_lane;
+            ST_SCAN, ST_SLOAD0, ST_SLOAD1, ST_SLOAD2, ST_SLOAD3:
+                keep_lane = scan_lane;
+            default:
+                keep_lane = fin1_valid ? fin1_lane : scrub_lane;
+        endcase
+        lane_clear = clear_none ? 8'd0 : ~(8'd1 << keep_lane);
     end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (!rst && (lane_force & (lane_force - 8'd1)) != 8'd0) begin
-            $display("ERROR: bucket_unit forced reads of two banks in one cycle");
+        if (!rst && ((lane_force & (lane_force - 8'd1)) != 8'd0 || (lane_force & lane_clear) != 8'd0)) begin
+            $display("ERROR: bucket_unit forced read of a cleared bank or of two banks in one cycle");
             $stop;
         end
 `endif
