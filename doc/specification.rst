@@ -70,7 +70,7 @@ Result queue, merge and counters               1      2,000       2,000      2  
 Register bus, QSPI, fallback, health           1      2,500       1,200      0         0
 Total                                                 60,900      36,100               186
 Device (LFE5U-85F)                                    83,640      83,640               208
-Synthesized (commit e219c46)                          61,329      44,587               184
+Synthesized (commit d985ae5)                          57,870      44,687               184
 =============================================  =====  ==========  =========  ========  =========
 
 EBR per engine
@@ -127,8 +127,13 @@ head window and waiting list in the table, of which the 24 key compares take
 1,224 LUT4. The whole design packs into 76,437 logic cells (91%) at commit
 cf51e11 (runs/posted_area.rst), into 77,597 (93%) at commit 6aef925 and
 into 78,789 (94%) at commit e219c46, whose registered engine paths add about
-1,600 flip-flops (``make synth pack`` in CI, clean clone, which also gives
-the synthesized row of the table).
+1,600 flip-flops (``make synth pack`` in CI, clean clone). The serial bucket
+store's shared read register, window refill and count reads and the
+engine's fetched operations and result body were made smaller at commits
+07e3f59 to d985ae5, and the design then packs into 74,982 logic cells (89%,
+57,870 LUT4 and 44,687 FF, ``make synth pack`` in the worktree, from 78,836
+at commit b4c975a, runs/bucket_area.rst), which gives the synthesized row
+of the table.
 
 The total of about 60,900 LUTs is 73% of the device and 26% above the
 requirements' 48,200. Two measures are held in reserve. A window can return
@@ -3330,7 +3335,10 @@ reused.
        and the smaller posted store of commit cf51e11 brings it to 76,437
        (91%). The RTL of commit 6aef925 packs into 77,597 (93%, 59,793
        LUT4 and 43,007 FF), and that of commit e219c46 into 78,789 (94%,
-       61,329 LUT4 and 44,587 FF). None of them has been placed.
+       61,329 LUT4 and 44,587 FF). The RTL of commit d985ae5 packs into
+       74,982 (89%, 57,870 LUT4 and 44,687 FF, runs/bucket_area.rst), about
+       960 logic cells an engine less than commit b4c975a (78,836). None of
+       them has been placed.
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device,
@@ -3698,18 +3706,22 @@ reused.
        e219c46).
    * - K46
      - The match engine placed and routed alone at 120 MHz, a third above
-       ``core_clk``, reaches 90.83 MHz on seed 1 and 95.08 MHz on seed 3 at
-       commit f0ab945 (82.04 and 88.76 MHz at e219c46, after the bucket
-       sweep was added), with the serial bucket store (runs/engine_ooc.rst).
-     - The worst paths run inside ``bucket_unit``: from the bank's read
-       register through the SEC-DED decoder into the answer status
-       (11.01 ns, 12 LUT4), and from its state register through the settle
-       decision, ``cmd_ready`` and ``accept`` to ``ins_slot``, the bank
-       counters and the state enables (10.0 to 11.0 ns, 10 to 12 LUT4).
-       The bucket unit's stamp room reaches the posted side's
-       ``reserve_ok`` in 12 LUT4 (10.23 ns on seed 1). The paths that start
-       or end in ``engine.v`` reach 9.6 ns at most on seed 1 of f0ab945
-       (``mode_q`` into the posted side, then the retire decision).
+       ``core_clk``, reaches 89.29, 91.65 and 94.31 MHz on seeds 1 to 3 at
+       commit d985ae5 (90.83, 88.94 and 95.08 MHz at f0ab945, 82.04 and
+       88.76 MHz on seeds 1 and 3 at e219c46), with the serial bucket store
+       (runs/engine_ooc.rst, runs/bucket_area.rst).
+     - The worst paths run inside ``bucket_unit``, from its state register
+       through the settle decision into the next state, ``ins_slot``, the
+       handle RAM write data, ``oldest_stamp`` and ``room_exact`` (10.5 to
+       11.2 ns, 11 to 13 LUT4 on d985ae5). On seed 1 the decision reads the
+       bank counts through their distributed RAM copy. The path from the
+       read register through the decoder into the answer status, the worst
+       of seed 1 at f0ab945 (11.01 ns), takes 9.16 ns, and the stamp room
+       into the posted side's ``reserve_ok`` (10.23 ns there) no longer
+       fails. The paths that start
+       or end in ``engine.v``
+       reach 9.35 ns at most on seed 1 of d985ae5 (``append_entry`` into
+       the posted lanes, then ``retire_ptr`` into the posted side).
    * - K47
      - The lane store placed and routed alone (``bucket_store`` with its
        eight lanes, ``make ooc`` entry run by hand on the RTL of commit
