@@ -1867,10 +1867,13 @@ In the serial store every bank word that reaches the shared read register
 and its decoder is a forced read of one bank. In the cycle of that read the
 outputs of the other seven banks are cleared through their block RAM output
 reset, so the register takes an OR of the eight bank outputs instead of a
-selection. A decision keeps the output of the best candidate's bank only,
-unless a barrier won, because a walk starts from the idle reads of its
-banks. A simulation check stops when a walk takes a cleared output or when
-two banks are forced in one cycle.
+selection. The bank that keeps its output follows the state and the lane
+registers alone, because the clears drive the output resets: the bank that
+the state may force, and while the store settles the best candidate's
+bank. No bank is cleared while a walk starts or runs or while a barrier is
+the best candidate, because a walk starts from the idle reads of its banks.
+A simulation check stops when a walk takes a cleared output, when a forced
+bank is cleared or when two banks are forced in one cycle.
 
 A removal from the window reads the removed entry's word in the decision
 cycle and the refill word behind it in the next cycle. The refill is loaded
