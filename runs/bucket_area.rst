@@ -166,10 +166,12 @@ d985ae5. On 07e3f59 its Icarus build failed (104 passed, 8 failed: the
 build and its seven Icarus runs), because a wire was used ahead of its
 declaration, which 82c6b58 fixes. Every
 rate segment of the 13 rate cases, sweep reads included, and the
-operations, results and cycles of every generated run are the same as in
-the serial-store run of the same suite on the RTL before this work. The
+operations, results and cycles of every Verilator run are the same on
+d985ae5 as in the same suite on b4c975a (111 passed, 0 failed). The
 top-level CI selection (``tb/run_top_tests.sh ci``) gives 89 passed, 0
-failed on a2d304c, and lint and the unit testbenches pass on d985ae5.
+failed on a2d304c and on d985ae5. Lint passes on d985ae5 with either store,
+and the unit testbenches pass there (6 passed, ``tb_bucket_lane`` a listed
+miss, K42).
 
 4. What remains
 ===============
