@@ -85,7 +85,9 @@ copy of the RTL, in ``tb_bucket_unit``: a chain count step added to the
 copy's write data, the insert's window load planned one state early, a
 sweep read allowed beside the refill read, the barrier exception of the
 clears removed, and the clear of the removal states kept on the wrong
-bank. Each stopped with its own message.
+bank. Each stopped with its own message. The engine's check of the held
+words stopped on a fetch limit raised by one (``gen_random`` under Icarus,
+300 operations).
 
 3. Results
 ==========
