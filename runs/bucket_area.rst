@@ -71,7 +71,7 @@ TRELLIS_DPR16X4.
   one cycle.
 * d985ae5. The clears follow the state and lane registers alone. On
   a2d304c they were formed from the forced-read decision, and that path
-  into the output resets was the worst of seed 1 (11.35 ns, 8 LUT4). A
+  into the output resets was the worst of seed 1 (11.35 ns, 11 LUT4). A
   check stops on a forced read of a cleared bank.
 
 82c6b58 moves one declaration ahead of its use for Icarus and changes no
@@ -139,7 +139,7 @@ table in MHz.
 Commit     Seed 1   Seed 2   Seed 3   Worst path (seed 1)
 =========  =======  =======  =======  ====================================================
 f0ab945    90.83    88.94    95.08    ``read_q`` to ``answer_status``, 11.01 ns, 12 LUT4
-a2d304c    88.07    89.05    86.07    ``lane_clear`` into the bank output reset, 11.35 ns
+a2d304c    88.07    89.05    86.07    ``state`` into the bank output resets, 11.35 ns, 11 LUT4
 d985ae5    89.29    91.65    94.31    ``state`` to ``state``, 11.20 ns, 11 LUT4
 =========  =======  =======  =======  ====================================================
 
