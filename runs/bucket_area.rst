@@ -190,7 +190,9 @@ behind it.
 5. Not run
 ==========
 
-The whole design was not placed or routed. The lane store suite
-(``BUCKET_STORE=1``) was not run, and only its lint was. The full top-level
-list, coverage, the netlist smoke test and the four-state run were not
-run.
+The short engine suite with the lane store (``BUCKET_STORE=1``), which
+takes the changed ``engine.v``, gives 112 passed, 0 failed with the listed
+misses of tests/known_misses_lanes.tsv on the RTL of d985ae5. The whole
+design was not placed or routed, so the routing congestion was not
+measured again. The full top-level list, coverage, the netlist smoke test
+and the four-state run were not run.
