@@ -70,7 +70,7 @@ Result queue, merge and counters               1      2,000       2,000      2  
 Register bus, QSPI, fallback, health           1      2,500       1,200      0         0
 Total                                                 60,900      36,100               190
 Device (LFE5U-85F)                                    83,640      83,640               208
-Synthesized (commit 889b378)                          58,423      45,083               188
+Synthesized (merge of 889b378 and d985ae5)            55,034      45,179               188
 =============================================  =====  ==========  =========  ========  =========
 
 EBR per engine
@@ -132,8 +132,12 @@ TRELLIS_DPR16X4 and seven of its eight compares when it moved into block
 RAM (runs/posted_area_ebr.rst). The whole design packs into 76,437 logic cells
 (91%) at commit cf51e11 (runs/posted_area.rst), into 78,789 (94%) at commit
 e219c46, into 78,836 (94%) at commit b4c975a and into 71,207 (85%) at
-commit 889b378 (``make synth pack``, which also gives the synthesized row of
-the table).
+commit 889b378 (``make synth pack``). The serial bucket store's shared read
+register, window refill and count reads and the engine's fetched operations
+and result body were made smaller at commits 07e3f59 to d985ae5, which alone
+gives 74,982 logic cells (89%, runs/bucket_area.rst). With both changes the
+design packs into 67,394 logic cells (80%, merge of 889b378 and d985ae5),
+which gives the synthesized row of the table.
 
 The total of about 60,900 LUTs is 73% of the device and 26% above the
 requirements' 48,200. Two measures are held in reserve. A window can return
@@ -1864,6 +1868,42 @@ one cycle and compacts them on removal from the registers. Windows and tail
 images are registers and carry no check bits. The waiting list is held in
 block RAM with check bits (Waiting list and claims).
 
+In the serial store every bank word that reaches the shared read register
+and its decoder is a forced read of one bank. In the cycle of that read the
+outputs of the other seven banks are cleared through their block RAM output
+reset, so the register takes an OR of the eight bank outputs instead of a
+selection. The bank that keeps its output follows the state and the lane
+registers alone, because the clears drive the output resets: the bank that
+the state may force, and while the store settles the best candidate's
+bank. No bank is cleared while a walk starts or runs or while a barrier is
+the best candidate, because a walk starts from the idle reads of its banks.
+A simulation check stops when a walk takes a cleared output, when a forced
+bank is cleared or when two banks are forced in one cycle.
+
+A removal from the window reads the removed entry's word in the decision
+cycle and the refill word behind it in the next cycle. The refill is loaded
+into the window from the corrected word, so a refill with a single-bit error
+needs no second load. The cycles of a window removal are given in the
+following table, counted from the decision (D).
+
+=====  ================================================================
+Cycle  Step
+=====  ================================================================
+D      decision, read of the removed entry's word
+D + 1  read of the refill word, removed entry's word in the register
+D + 2  removed entry's word checked, answer registered
+D + 3  answer seen by the bucket side, refill word in the register,
+       chain head advanced
+D + 4  refill word corrected and loaded into the window, settle count
+       restarted, next command taken
+=====  ================================================================
+
+The bucket side sends its next command in the answer cycle at the
+earliest, so it is taken in cycle D + 4 as before, and the rate cases of the
+engine testbench are unchanged in cycles. Every window load restarts the
+settle count in its own cycle, so a loaded entry is compared from the next
+cycle on.
+
 Choice of bucket store
 ----------------------
 
@@ -1943,7 +1983,8 @@ The second register keeps the corrector out of the fetch decisions of both
 sides, with which it made a path of 12 LUT4 cells (runs/engine_ooc.rst). The bucket
 side keeps its head operation and the one behind it in registers, and writes
 each of its results into the 16-entry result queue in the cycle after the
-decision that made it. A posted hit waiting in the hit register is written in
+decision that made it. It fetches at most two operations ahead, so no other
+copy of the fetched operations is kept (a simulation check stops on a third). A posted hit waiting in the hit register is written in
 any cycle without such a pending write.
 
 The posted side (P, ``posted_unit``) visits operations in order, ahead of the
@@ -3360,8 +3401,11 @@ reused.
        LUT4 and 43,007 FF), and that of commit e219c46 into 78,789 (94%,
        61,329 LUT4 and 44,587 FF). With the waiting list in block RAM the
        RTL of commit 889b378 packs into 71,207 (85%, 58,423 LUT4, 45,083 FF
-       and 188 blocks), 7,629 fewer than at commit b4c975a. None of them has
-       been placed.
+       and 188 blocks), 7,629 fewer than at commit b4c975a, and the smaller
+       serial store of commit d985ae5 alone into 74,982 (89%,
+       runs/bucket_area.rst). Both together pack into 67,394 (80%,
+       55,034 LUT4, 45,179 FF, 3,741 CCU2C, 408 TRELLIS_DPR16X4, merge of
+       889b378 and d985ae5).
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device,
@@ -3743,18 +3787,22 @@ reused.
        e219c46).
    * - K46
      - The match engine placed and routed alone at 120 MHz, a third above
-       ``core_clk``, reaches 90.83 MHz on seed 1 and 95.08 MHz on seed 3 at
-       commit f0ab945 (82.04 and 88.76 MHz at e219c46, after the bucket
-       sweep was added), with the serial bucket store (runs/engine_ooc.rst).
-     - The worst paths run inside ``bucket_unit``: from the bank's read
-       register through the SEC-DED decoder into the answer status
-       (11.01 ns, 12 LUT4), and from its state register through the settle
-       decision, ``cmd_ready`` and ``accept`` to ``ins_slot``, the bank
-       counters and the state enables (10.0 to 11.0 ns, 10 to 12 LUT4).
-       The bucket unit's stamp room reaches the posted side's
-       ``reserve_ok`` in 12 LUT4 (10.23 ns on seed 1). The paths that start
-       or end in ``engine.v`` reach 9.6 ns at most on seed 1 of f0ab945
-       (``mode_q`` into the posted side, then the retire decision).
+       ``core_clk``, reaches 89.29, 91.65 and 94.31 MHz on seeds 1 to 3 at
+       commit d985ae5 (90.83, 88.94 and 95.08 MHz at f0ab945, 82.04 and
+       88.76 MHz on seeds 1 and 3 at e219c46), with the serial bucket store
+       (runs/engine_ooc.rst, runs/bucket_area.rst).
+     - The worst paths run inside ``bucket_unit``, from its state register
+       through the settle decision into the next state, ``ins_slot``, the
+       handle RAM write data, ``oldest_stamp`` and ``room_exact`` (10.5 to
+       11.2 ns, 11 to 13 LUT4 on d985ae5). On seed 1 the decision reads the
+       bank counts through their distributed RAM copy. The path from the
+       read register through the decoder into the answer status, the worst
+       of seed 1 at f0ab945 (11.01 ns), takes 9.16 ns, and the stamp room
+       into the posted side's ``reserve_ok`` (10.23 ns there) no longer
+       fails. The paths that start
+       or end in ``engine.v``
+       reach 9.35 ns at most on seed 1 of d985ae5 (``append_entry`` into
+       the posted lanes, then ``retire_ptr`` into the posted side).
    * - K47
      - The lane store placed and routed alone (``bucket_store`` with its
        eight lanes, ``make ooc`` entry run by hand on the RTL of commit

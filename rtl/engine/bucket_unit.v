@@ -143,9 +143,7 @@ module bucket_unit #(
     reg              win_load_fresh;
     reg              win_load_bad;
     reg  [2:0]       win_load_index;
-    reg  [1:0]       win_load_source;
     reg  [99:0]      win_load_entry;
-    wire             refill_hit;
     reg  [7:0]       win_remove;
     reg  [2:0]       win_remove_index;
     reg              win_clear;
@@ -159,6 +157,7 @@ module bucket_unit #(
 
     reg  [7:0]       lane_force;
     reg  [8:0]       force_addr;
+    reg  [7:0]       lane_clear;
     reg  [7:0]       walk_start;
     reg              walk_abort;
 
@@ -209,6 +208,7 @@ module bucket_unit #(
                 .force_read        (lane_force[g]),
                 .force_addr        (force_addr),
                 .park_addr         (chain_next[g]),
+                .read_clear        (lane_clear[g]),
                 .read_word         (lane_word[108*g +: 108]),
                 .walk_start        (walk_start[g]),
                 .walk_abort        (walk_abort),
@@ -242,7 +242,6 @@ module bucket_unit #(
                 .load_bad     (win_load_bad),
                 .load_index   (win_load_index),
                 .load_entry   (win_load_entry),
-                .load_hit     (refill_hit),
                 .remove       (win_remove[g]),
                 .remove_index (win_remove_index),
                 .lane_on      (key_mask[g]),
@@ -297,18 +296,16 @@ module bucket_unit #(
     // Every corrected bank read passes one register and one decoder. The
     // decoded word is registered again before it is written anywhere, which
     // keeps the decoder and the write encoder in separate cycles.
-    reg  [2:0]   read_lane;
-    reg  [2:0]   read_select;
     reg  [107:0] read_q;
     reg  [107:0] read_mux;
 
-    // The bank outputs arrive late, so they pass a flat AND-OR selection
-    // with a decoded select.
+    // Every bank word that the register takes is a forced read, and the
+    // outputs of the other banks are cleared in that cycle, so the register
+    // takes an OR of the eight outputs.
     always @(*) begin
         read_mux = 108'd0;
         for (l = 0; l < 8; l = l + 1)
-            if (read_select == l[2:0])
-                read_mux = read_mux | lane_word[108*l +: 108];
+            read_mux = read_mux | lane_word[108*l +: 108];
     end
     wire [99:0]  read_fixed;
     wire         read_single;
@@ -335,11 +332,6 @@ module bucket_unit #(
     wire [62:0] fixed_fields = fixed_q[99:37];
     wire [8:0]  fixed_next   = fixed_q[36:28];
     wire [27:0] fixed_stamp  = fixed_q[27:0];
-
-    // compare of a refill word against the key of the next command
-    assign refill_hit = key_all || (read_q[107:92] == key_comm &&
-                                    (key_any_src || read_q[91:76] == key_src) &&
-                                    (key_any_tag || read_q[75:45] == key_tag));
 
     // ---------------------------------------------------------------- handle RAM
     reg          handle_write;
@@ -418,6 +410,12 @@ module bucket_unit #(
     end
 
     // ---------------------------------------------------------------- tail images
+    // An insert loads its window and its tail image in ST_INS2, from the
+    // key. Every other window load and tail image takes the corrected word.
+    wire        entry_from_key = state == ST_INS2;
+    wire [90:0] entry_fields   = entry_from_key ? {key_comm, key_src, key_tag, next_stamp} :
+                                                  {fixed_fields, fixed_stamp};
+
     reg          tail_write;
     reg  [2:0]   tail_write_lane;
     reg  [90:0]  tail_write_data;
@@ -520,9 +518,7 @@ module bucket_unit #(
     reg  [8:0]  fin1_slot;
     reg  [8:0]  fin1_free;
     reg         fin2_valid;
-    reg         fin2_refill;
     reg  [2:0]  fin2_lane;
-    reg  [8:0]  fin2_refill_slot;
     reg  [1:0]  fin2_op;
     reg  [8:0]  fin2_pos;
     reg         fin2_deep;
@@ -535,8 +531,33 @@ module bucket_unit #(
     reg  [19:0] fin3_handle;
     reg         fin3_keep;
 
+    // The refill word is read in the cycle after the decision, once the
+    // bank has given the removed entry's word, and reaches the window two
+    // cycles after the answer.
+    reg         refill2_valid;
+    reg         refill3_valid;
+    reg         refill4_valid;
+    reg  [2:0]  refill2_lane, refill3_lane, refill4_lane;
+    reg  [2:0]  refill2_index, refill3_index;
+    reg  [8:0]  refill2_slot, refill3_slot, refill4_slot;
+
     wire        answer_free = !fin1_valid && !fin2_valid;
-    wire        refill_fix  = fin2_valid && fin2_refill && (fixed_single || fixed_double);
+    wire        refill_read = fin1_valid && fin1_refill;
+    wire        refill_fix  = refill4_valid && (fixed_single || fixed_double);
+
+    always @(posedge clk) begin
+        refill2_valid <= !rst && refill_read;
+        refill3_valid <= !rst && refill2_valid;
+        refill4_valid <= !rst && refill3_valid;
+        refill2_lane  <= fin1_lane;
+        refill3_lane  <= refill2_lane;
+        refill4_lane  <= refill3_lane;
+        refill2_index <= fin1_index;
+        refill3_index <= refill2_index;
+        refill2_slot  <= fin1_refill_slot;
+        refill3_slot  <= refill2_slot;
+        refill4_slot  <= refill3_slot;
+    end
 
     // A removal frees its slot in the cycle of the decision, two cycles
     // before the check of the words read for the answer. When a receive's
@@ -656,8 +677,8 @@ module bucket_unit #(
     wire [2:0]  count_lane   = slot_restore ? fin3_lane :
                                state == ST_SETTLE ? best_lane :
                                (state == ST_SCAN || state == ST_SLOAD3) ? scan_lane : ins_lane;
-    wire [9:0]  free_now     = free_count[count_lane];
-    wire [9:0]  chain_now    = chain_count[count_lane];
+    wire [9:0]  free_now;
+    wire [9:0]  chain_now;
     wire        free_change  = count_settle || count_insert || count_empty || slot_restore;
     wire        chain_change = (count_settle && (d_deep || refill)) || (count_insert && !ins_window) ||
                                count_empty || count_load || slot_restore;
@@ -669,13 +690,29 @@ module bucket_unit #(
     wire [9:0]  free_value   = count_empty ? 10'd512 : count_settle ? free_up : free_down;
     wire [9:0]  chain_value  = count_empty ? 10'd0 : (count_insert || slot_restore) ? chain_up : chain_down;
 
-    wire        head_refill  = fin1_valid && fin1_refill;
+    // The registers give the counts to the lanes and the posted side. The
+    // bank being changed reads its counts from a distributed RAM copy, which
+    // replaces two eight-way selects. It is cleared in the first eight
+    // cycles of ST_INIT, when no count is read.
+    wire        pointer_clear = state == ST_INIT && init_count[11:3] == 9'd0;
+
+    ram_lut #(.WIDTH(20), .DEPTH(8), .ABITS(3)) u_counts (
+        .clk   (clk),
+        .we    (pointer_clear || free_change || chain_change),
+        .waddr (pointer_clear ? init_count[2:0] : count_lane),
+        .wdata (pointer_clear ? {10'd512, 10'd0} :
+                {free_change ? free_value : free_now, chain_change ? chain_value : chain_now}),
+        .raddr (count_lane),
+        .rdata ({free_now, chain_now})
+    );
+
+    wire        head_refill  = refill3_valid;
     wire        head_relink  = state == ST_SETTLE && d_deep && walk_pred_window[best_lane];
     wire        head_insert  = count_insert && !ins_chain && ins_last;
     wire        head_change  = head_refill || head_relink || head_insert;
     wire [8:0]  head_value   = head_refill ? read_q[44:36] :
                                head_relink ? walk_next[9*best_lane +: 9] : ins_slot;
-    wire [2:0]  head_lane    = head_refill ? fin1_lane :
+    wire [2:0]  head_lane    = head_refill ? refill3_lane :
                                state == ST_SETTLE ? best_lane : ins_lane;
     wire        head_fix     = refill_fix && fixed_single;
 
@@ -690,7 +727,7 @@ module bucket_unit #(
                     free_count[u] <= free_value;
                 if (chain_change && count_lane == u[2:0])
                     chain_count[u] <= chain_value;
-                if (head_fix && fin2_lane == u[2:0])
+                if (head_fix && refill4_lane == u[2:0])
                     chain_next[u] <= fixed_next;
                 else if (head_change && head_lane == u[2:0])
                     chain_next[u] <= head_value;
@@ -698,16 +735,28 @@ module bucket_unit #(
         end
     end
 
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && state != ST_INIT &&
+            (free_now != free_count[count_lane] || chain_now != chain_count[count_lane])) begin
+            $display("ERROR: bucket_unit count copy of bank %0d differs from its registers", count_lane);
+            $stop;
+        end
+`endif
+
     // insertion checks
     wire        ins_full    = free_now == 10'd0;
     wire [27:0] room        = {~oldest_stamp[27], oldest_stamp[26:0]} - next_stamp;
     wire        ins_room    = live == 13'd0 || room != 28'd0;
     wire        ins_refuse  = ins_full || free_bad[ins_lane] || (!ins_room && room_exact);
 
-    wire        ready_idle  = state == ST_IDLE;
+    wire        ready_idle  = state == ST_IDLE && !refill_read && !refill2_valid && !refill3_valid;
     wire        ready_ins3  = state == ST_INS3 && answer_free;
     wire        ready_drem3 = state == ST_DREM3;
-    assign cmd_ready = !rst && (ready_idle || ready_ins3 || ready_drem3 || (deciding && d_final));
+    // A window removal's refill lands after its decision, so the next
+    // command is taken from ST_IDLE, a cycle later.
+    wire        d_ready     = d_empty || d_lost || d_bad || d_nowalk || d_miss;
+    assign cmd_ready = !rst && (ready_idle || ready_ins3 || ready_drem3 || (deciding && d_ready));
     wire        accept = cmd_valid && cmd_ready;
 
     // search depth of a miss
@@ -741,7 +790,6 @@ module bucket_unit #(
 
     // ---------------------------------------------------------------- bank pointers
     // Tail slot and free-chain head of each bank, read by one lane at a time.
-    wire        pointer_clear = state == ST_INIT && init_count[11:3] == 9'd0;
     wire        free_remove   = state == ST_SETTLE && (d_window || d_deep);
     wire        free_insert   = state == ST_INS2 && !ins_double;
     wire        tail_remove   = state == ST_DREM3 && !rem_pred_window && !fixed_double && rem_tail;
@@ -886,9 +934,8 @@ module bucket_unit #(
         handle_read_addr  = {best_lane, best_slot};
         tail_write        = 1'b0;
         tail_write_lane   = ins_lane;
-        tail_write_data   = {key_comm, key_src, key_tag, next_stamp};
+        tail_write_data   = entry_fields;
         tail_read_lane    = ins_lane;
-        read_select       = read_lane;
         disturb           = 1'b0;
 
         case (state)
@@ -902,7 +949,6 @@ module bucket_unit #(
             end
 
             ST_SETTLE: begin
-                read_select = best_lane;
                 if (d_window)
                     win_remove[best_lane] = 1'b1;
                 if (d_window || d_deep) begin
@@ -982,7 +1028,6 @@ module bucket_unit #(
                     if (rem_tail) begin
                         tail_write      = 1'b1;
                         tail_write_lane = rem_lane;
-                        tail_write_data = {fixed_fields, fixed_stamp};
                     end
                 end
                 disturb = 1'b1;
@@ -1011,17 +1056,18 @@ module bucket_unit #(
             default: ;
         endcase
 
-        // refill check of the previous window removal
-        if (refill_fix) begin
-            disturb = 1'b1;
-            if (fixed_single) begin
-                bank_write[fin2_lane] = 1'b1;
-                bank_write_addr       = fin2_refill_slot;
-                bank_write_data       = fixed_q;
-            end
+        // refill of the previous window removal
+        if (refill_read) begin
+            lane_force[fin1_lane] = 1'b1;
+            force_addr            = fin1_refill_slot;
         end
-        if (fin1_valid || fin2_valid)
-            read_select = read_lane;
+        if (refill4_valid)
+            disturb = 1'b1;
+        if (refill_fix && fixed_single) begin
+            bank_write[refill4_lane] = 1'b1;
+            bank_write_addr          = refill4_slot;
+            bank_write_data          = fixed_q;
+        end
 
         // sweep read
         if (scrub_issue) begin
@@ -1030,8 +1076,6 @@ module bucket_unit #(
             handle_read            = 1'b1;
             handle_read_addr       = scrub_index;
         end
-        if (scrub1_valid)
-            read_select = scrub1_index[11:9];
 
         // live again, and uncorrectable on purpose
         if (slot_restore) begin
@@ -1063,73 +1107,102 @@ module bucket_unit #(
             disturb = 1'b1;
     end
 
+    // Bank outputs that the read register does not take are cleared. The
+    // bank kept follows the state alone, from registers, because the clear
+    // drives the block RAM output resets: the bank that the state may force,
+    // the best candidate's bank at a decision, and no clear while a walk
+    // starts or runs, or where a barrier won, because a walk starts from the
+    // idle reads of its banks.
+    reg  [2:0]  keep_lane;
+    reg         clear_none;
+
+    always @(*) begin
+        clear_none = 1'b0;
+        case (state)
+            ST_SETTLE: begin
+                keep_lane  = best_lane;
+                clear_none = best_found && best_barrier;
+            end
+            ST_WSTART, ST_WALK: begin
+                keep_lane  = best_lane;
+                clear_none = 1'b1;
+            end
+            ST_WFIX0, ST_WFIX1, ST_WFIX2, ST_WFIX3:
+                keep_lane = fix_lane;
+            ST_DREM0, ST_DREM1, ST_DREM2, ST_DREM3:
+                keep_lane = rem_lane;
+            ST_SCAN, ST_SLOAD0, ST_SLOAD1, ST_SLOAD2, ST_SLOAD3:
+                keep_lane = scan_lane;
+            default:
+                keep_lane = fin1_valid ? fin1_lane : scrub_lane;
+        endcase
+        lane_clear = clear_none ? 8'd0 : ~(8'd1 << keep_lane);
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && ((lane_force & (lane_force - 8'd1)) != 8'd0 || (lane_force & lane_clear) != 8'd0)) begin
+            $display("ERROR: bucket_unit forced read of a cleared bank or of two banks in one cycle");
+            $stop;
+        end
+`endif
+
     // ---------------------------------------------------------------- window load control
     // Every window load is known one cycle ahead, so lane, slot and source
     // leave registers and drive the slot enables through one decode. The
-    // refill of a window removal lands one cycle behind the decision, from
-    // the registered bank word, and its refill check one cycle later.
-    localparam [1:0] LOAD_REFILL = 2'd0;
-    localparam [1:0] LOAD_INSERT = 2'd1;
-    localparam [1:0] LOAD_SCAN   = 2'd2;
-    localparam [1:0] LOAD_FIX    = 2'd3;
-
-    wire        plan_refill = state == ST_SETTLE && d_window && refill;
+    // refill of a window removal lands two cycles behind the decision, from
+    // the corrected bank word, so a refill with an error needs no second load.
+    // Every load restarts the settle count in its own cycle.
+    wire        plan_refill = refill3_valid;
     wire        plan_insert = state == ST_INSW && !slot_restore && !handle_double && chain_now == 10'd0 &&
                               !full_q[ins_lane];
     wire        plan_scan   = state == ST_SLOAD2;
-    wire        plan_fix    = fin1_valid && fin1_refill && (read_single || read_double);
+    reg         win_load_scan;
 
     always @(posedge clk) begin
         win_load <= 8'd0;
         if (!rst) begin
             if (plan_refill)
-                win_load[best_lane] <= 1'b1;
+                win_load[refill3_lane] <= 1'b1;
             if (plan_insert)
                 win_load[ins_lane] <= 1'b1;
             if (plan_scan)
                 win_load[scan_lane] <= 1'b1;
-            if (plan_fix)
-                win_load[fin1_lane] <= 1'b1;
         end
 
-        win_load_fresh <= !plan_fix;
-        if (plan_fix) begin
-            win_load_source <= LOAD_FIX;
-            win_load_index  <= fin1_index;
-        end else if (plan_scan) begin
-            win_load_source <= LOAD_SCAN;
-            win_load_index  <= free_q[3*scan_lane +: 3];
-        end else if (plan_insert) begin
-            win_load_source <= LOAD_INSERT;
-            win_load_index  <= free_q[3*ins_lane +: 3];
-        end else begin
-            win_load_source <= LOAD_REFILL;
-            win_load_index  <= best_index;
-        end
+        win_load_scan <= plan_scan;
+        if (plan_scan)
+            win_load_index <= free_q[3*scan_lane +: 3];
+        else if (plan_insert)
+            win_load_index <= free_q[3*ins_lane +: 3];
+        else
+            win_load_index <= refill3_index;
     end
 
     always @(*) begin
-        win_load_bad = 1'b0;
-        case (win_load_source)
-            LOAD_REFILL: win_load_entry = {read_q[107:45], read_q[35:8], fin1_refill_slot};
-            LOAD_INSERT: win_load_entry = {key_comm, key_src, key_tag, next_stamp, ins_slot};
-            LOAD_SCAN: begin
-                win_load_entry = {fixed_fields, fixed_stamp, scan_slot};
-                win_load_bad   = fixed_double || scan_pick_bad;
-            end
-            default: begin
-                win_load_entry = {fixed_fields, fixed_stamp, fin2_refill_slot};
-                win_load_bad   = fixed_double;
-            end
-        endcase
+        win_load_fresh = 1'b1;
+        win_load_entry = {entry_fields, win_load_scan ? scan_slot : entry_from_key ? ins_slot : refill4_slot};
+        win_load_bad   = !entry_from_key && (fixed_double || (win_load_scan && scan_pick_bad));
     end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (!rst && {3'd0, plan_refill} + {3'd0, plan_insert} + {3'd0, plan_scan} + {3'd0, plan_fix} > 4'd1) begin
+        if (!rst && {3'd0, plan_refill} + {3'd0, plan_insert} + {3'd0, plan_scan} > 4'd1) begin
             $display("ERROR: bucket_unit two window loads in one cycle");
             $stop;
         end
+
+    // The insert's load is the only one in ST_INS2, which the shared entry
+    // select relies on.
+    reg load_of_insert;
+
+    always @(posedge clk) begin
+        load_of_insert <= plan_insert;
+        if (!rst && win_load != 8'd0 && entry_from_key != load_of_insert) begin
+            $display("ERROR: bucket_unit window load in ST_INS2 that is not the insert's");
+            $stop;
+        end
+    end
 `endif
 
     // ---------------------------------------------------------------- sequencing
@@ -1169,7 +1242,6 @@ module bucket_unit #(
                     if (d_window || d_deep) begin
                         live                 <= live - 13'd1;
                         room_exact           <= 1'b0;
-                        read_lane            <= best_lane;
                         fin1_valid           <= 1'b1;
                         fin1_refill          <= d_window && refill;
                         fin1_lane            <= best_lane;
@@ -1195,7 +1267,6 @@ module bucket_unit #(
                     end
                     if (d_scan) begin
                         scan_lane  <= broken_lane;
-                        read_lane  <= broken_lane;
                         scan_count <= 10'd0;
                         scan_found <= 1'b0;
                         scan_spare <= 1'b0;
@@ -1219,7 +1290,6 @@ module bucket_unit #(
                             fix_slot      <= fault_slot[9*fault_lane +: 9];
                             fix_prev_lane <= fix_lane;
                             fix_prev_slot <= fix_slot;
-                            read_lane <= fault_lane;
                             state     <= ST_WFIX0;
                         end else begin
                             state <= ST_SETTLE;
@@ -1353,9 +1423,7 @@ module bucket_unit #(
             // ---------------------------------------------------- finishing stages
             if (fin1_valid) begin
                 fin2_valid       <= 1'b1;
-                fin2_refill      <= fin1_refill;
                 fin2_lane        <= fin1_lane;
-                fin2_refill_slot <= fin1_refill_slot;
                 fin2_op          <= fin1_op;
                 fin2_pos         <= fin1_pos;
                 fin2_deep        <= fin1_deep;
@@ -1371,7 +1439,7 @@ module bucket_unit #(
                 fin3_keep   <= fin2_op == OP_MATCH && (read_double || handle_double);
             end
             if (refill_fix && fixed_double)
-                chain_bad[fin2_lane] <= 1'b1;
+                chain_bad[refill4_lane] <= 1'b1;
             if (slot_restore) begin
                 live                 <= live + 13'd1;
                 chain_bad[fin3_lane] <= 1'b1;
@@ -1519,9 +1587,9 @@ module bucket_unit #(
 
     always @(posedge clk) begin
         pulse_corrected   <= !rst && ((bank_checked && read_single) || (handle_checked && handle_single) ||
-                                      (fin2_valid && fin2_refill && fixed_single) || scrub_write);
+                                      (refill4_valid && fixed_single) || scrub_write);
         pulse_uncorrected <= !rst && ((bank_checked && read_double) || (handle_checked && handle_double) ||
-                                      (fin2_valid && fin2_refill && fixed_double) || scrub_fault);
+                                      (refill4_valid && fixed_double) || scrub_fault);
     end
 
 `ifndef SYNTHESIS
@@ -1545,7 +1613,7 @@ module bucket_unit #(
 
     // Each pulse carries one event, so a sweep count must find no other.
     always @(posedge clk)
-        if (!rst && scrub3_valid && (bank_checked || handle_checked || (fin2_valid && fin2_refill))) begin
+        if (!rst && scrub3_valid && (bank_checked || handle_checked || refill4_valid)) begin
             $display("ERROR: bucket_unit sweep check meets another check");
             $stop;
         end
