@@ -328,6 +328,46 @@ place and route records are kept in runs/.
      - engine_stamp_head_removal.txt (``STAMP_BITS`` 6); tb_bucket_lane
        groups ``removals at head, middle and tail`` and ``stamp error behind
        a removed head``
+   * - DR-24
+     - Bucket 2 holds 100 headers that nothing matches. R1 walks it and
+       misses while 120 headers of source 3, six cycles apart, miss the
+       posted store. Every search stops R1's claim scan before its first
+       compare, and every miss adds an entry, so R1 is answered after 859
+       cycles instead of about 240. With 200 missed headers the queue fills
+       and a header that hits posted position 0 waits about 4 us.
+     - medium
+     - A resumed scan compares at least two entries before a search may
+       stop it again, which outruns one new entry per miss. Not built at
+       commit 61b8eaa.
+     - engine_wait_scan_stream.txt (listed, K4)
+   * - DR-25
+     - Ha and Hb for (0, 3, 5) wait in the list, R1 for (0, 3, 5) is
+       appended, and Ha's list word has a double-bit error. The scan passes
+       over Ha as not live and gives R1 to Hb, and Ha is handed back.
+     - high, after a double-bit error
+     - The scan ends at an entry whose header word or live code cannot be
+       corrected, and the append is handed back with nothing claimed or
+       posted. Not built at commit 61b8eaa.
+     - none yet (the engine cases cannot flip a waiting list word, K48)
+   * - DR-26
+     - R1 claims Hc, two entries behind the list head. Two of Hc's four
+       claimed copies are then flipped. The pop loads the bad word and
+       raises the fence, but B inserts Hc in the same decision, so Hc is
+       matched and stored.
+     - high, after a double-bit error
+     - B waits a cycle after each pop so the fence lands first, and the
+       claimed flags are decided from both records. Not built at commit
+       61b8eaa.
+     - none yet (K48)
+   * - DR-27
+     - During an append the receive holds one of the 128 queue slots, so at
+       most 127 headers wait, and the longest scan is 131 cycles, not 132.
+       A stop also drops the entry in the compare stage, so each stop costs
+       at least four cycles.
+     - low
+     - Text of Waiting list and claims and K4 to be corrected. Not done at
+       commit 61b8eaa.
+     - none
 
 DR-14 to DR-18 were found when the plan was revised for the overlapped bucket
 side, and their fixes were rules of that side. It was built, measured and
@@ -335,6 +375,10 @@ removed because it does not fit the device (specification, Choice of bucket
 store). The engine as built makes every bucket-store access in operation
 order, one at a time, as for DR-1 to DR-3, so these cases cannot arise there.
 Their engine cases stay and check order and content.
+
+DR-24 to DR-27 were found when the waiting list moved into block RAM and
+its claim scan became one entry a cycle, stopped by header searches
+(specification, Waiting list and claims).
 
 The long runs are recorded in runs/rates.rst.
 

@@ -3457,6 +3457,12 @@ reused.
        listed for the second figure. The walk does not delay it. P takes
        five cycles for each header that misses, so 17 misses that arrive
        1.5 cycles apart leave about 60 cycles of work ahead of the hit.
+       A stream of missed headers six cycles apart keeps stopping the scan
+       before its first compare, so an append behind it is answered after
+       859 cycles instead of about 240, and with 200 missed headers a later
+       posted hit waits about 4 us (DR-24, engine_wait_scan_stream.txt,
+       listed, commit 61b8eaa). The longest scan is 131 cycles, because the
+       receive holds one of the 128 queue slots (DR-27).
    * - K5
      - The link model is run in two directions separately.
      - The combined model did not finish within five minutes at any size.
@@ -3824,4 +3830,9 @@ reused.
        copy of them is left in the engine. The order argument for the stop
        is given under Waiting list and claims, and the engine cases with
        headers behind walks (engine_wait_full_queue.txt and others) and the
-       random runs check it against the linear-list model.
+       random runs check it against the linear-list model. An uncorrectable
+       header word or live code makes the scan pass over that header and
+       give the receive to a younger one (DR-25), and a bad claimed-flag
+       word can store a header that was already matched, because B acts on
+       the pop before the fence lands (DR-26). Neither is fixed at commit
+       61b8eaa, and no engine case can flip a waiting list word.
