@@ -2,18 +2,90 @@
 Release 1.0 runs
 ================
 
-Release 1.0 has not been made. The runs of the release list that could be
-made were run on commit e219c46 in a clean clone of the repository, with an
-empty ``build/``, while other runs shared the machine. ``make seeds`` and
-``make bitstream`` were not run, because the design fills 94% of the logic
-cells, the last four-seed run at 93% placed but did not finish routing
-(runs/full_pnr_fill93.rst), and no routed result of the current RTL exists.
-Two runs failed on their first attempt because of faults in the project's
-own scripts. Both scripts were fixed in later commits and the runs were made
-again on the same RTL, as described in section 2.
+Release 1.0 has not been made. The release list was run a second time on
+commit 61b8eaa, in clean clones of the repository with an empty ``build/``,
+after the waiting list moved into block RAM and the serial store was made
+smaller, which brought the design from 94% to 80% of the logic cells. Other
+runs shared the machine throughout. Section 1 gives these runs. The runs on
+commit e219c46, the first made, are kept in sections 2 to 6.
 
-1 Runs
-======
+1 Runs on commit 61b8eaa
+========================
+
+The runs and their results are given in the following table. The time is
+the wall time of the whole target.
+
+======================  ==========================  ===========================================  ========
+Run                     Commit                      Result                                       Time
+======================  ==========================  ===========================================  ========
+``bash .ci/run``        61b8eaa                     8 passed, 0 failed                           732 s
+``make four-state``     61b8eaa                     24 passed, 0 failed                          53 s
+``make model``          61b8eaa                     24 runs pass as judged                       792 s
+``make netlist-smoke``  61b8eaa                     16 passed, 0 failed                          818 s
+``make coverage``       61b8eaa                     93.90% of 1,968 lines, limit 90%             1,437 s
+``make seeds``          61b8eaa                     routing not finished, see below              -
+``make bitstream``      not run                     -                                            -
+``make rates``          61b8eaa                     running, see below                           -         
+``make ooc``            not run on 61b8eaa          -                                            -
+======================  ==========================  ===========================================  ========
+
+CI ran with an empty home folder. Its engine stage gave 111 passed and its
+top-level stage 89 passed, synthesis and packing gave 67,394 of 83,640 logic
+cells (80%) and 188 of 208 DP16KD, and the planted faults M1, M2 and M4 were
+caught with M3 listed as equivalent. Coverage now runs the engine suite for
+both bucket stores, so every product module is in the figure. The lowest
+files are ``bucket_store.v`` (81.18%), ``link_core.v`` (91.10%) and
+``bucket_lane.v`` (91.67%).
+
+::
+
+   Info: 	        TRELLIS_COMB:   67394/  83640    80%
+   coverage total                              1848   1968   93.90
+   PASS line coverage 93.90% against a limit of 90%
+   fourstate: 24 passed, 0 failed (exit 0, 44 s wall)
+   ops 200, results 200, ASIC: 0 retrains, 0 rewinds, 9 CRC errors seen, 1 torn flits, 0 NAK flits
+   16 passed, 0 failed
+
+``make seeds`` (synthesis key b445a71b7b4b7400, static placer, block RAM
+floorplan, router1, no allow-fail) placed all four seeds. nextpnr's
+estimates of ``core_clk`` after placement were 52.31, 50.82, 51.30 and
+49.25 MHz against 90. Routing had not finished on any seed when this record
+was written. The arcs still queued are given in the following table
+(router1 progress lines, seconds of routing).
+
+=====================  =======  ======  ======  ======  ===============
+Netlist, seed          1,800    3,600   5,400   7,200   last (s)
+=====================  =======  ======  ======  ======  ===============
+61b8eaa, seed 1        69,714   50,908  -       -       41,298 (4,835)
+61b8eaa, seed 2        70,999   51,057  -       -       40,785 (4,850)
+61b8eaa, seed 3        70,830   54,213  -       -       44,535 (4,793)
+61b8eaa, seed 4        69,171   49,664  -       -       39,480 (4,826)
+trial merge, seed 1    72,127   52,839  41,947  -       39,087 (6,964)
+trial merge, seed 2    73,638   52,736  38,571  -       34,459 (6,981)
+trial merge, seed 3    74,475   48,575  35,323  -       29,148 (6,923)
+trial merge, seed 4    76,029   51,515  36,945  -       35,313 (6,267)
+run D of 9a2a087, 80%  108,169  75,349  51,214  40,708  18,934 (12,011)
+=====================  =======  ======  ======  ======  ===============
+
+The trial merge is the tree of 724703f merged with a2d304c, an earlier state
+of both changes that packs into 67,222 logic cells (80%, synthesis key
+c36acce78d5ca7a4). It was started about 35 minutes ahead of 61b8eaa, with
+``make seeds`` settings, to learn early whether 80% routes. Its seeds 1, 2
+and 4 were stopped after about 6,300 to 7,000 s, when the machine was
+loaded beyond its cores, to leave the cores to the seeds of 61b8eaa. Both
+netlists queue about a third fewer arcs than run D at every mark
+(runs/full_pnr_signoff.rst), whose RTL also packed into 80% and did not
+finish routing within about 15,000 s.
+
+``make rates`` was still running when this record was written.
+
+The units alone were not placed on the RTL of 61b8eaa. The engine alone at
+commit d985ae5 (serial store changes only) reached 89.29, 91.65 and 94.31 MHz
+at 120 (runs/bucket_area.rst), and the posted store alone at commit 889b378
+120.02, 124.81 and 116.28 MHz (runs/posted_area_ebr.rst).
+
+2 Runs on commit e219c46
+========================
 
 The runs and their results are given in the following table. The time is
 the wall time of the whole target.
@@ -26,8 +98,8 @@ Run                     Commit                      Result                      
 ``make coverage``       e219c46, script of aa3dece  96.04% of 1,540 lines, limit 90%             496 s
 ``make netlist-smoke``  e219c46, script of 9f60278  16 passed, 0 failed                          1,014 s
 ``make four-state``     e219c46                     24 passed, 0 failed                          111 s
-``make ooc``            e219c46                     misses at 120 MHz, see section 3             see 3
-``make rates``          e219c46                     passed besides listed misses, section 4      5,711 s
+``make ooc``            e219c46                     misses at 120 MHz, see section 4             see 4
+``make rates``          e219c46                     passed besides listed misses, section 5      5,711 s
 ``make model``          aa72fe5                     24 runs pass as judged                       757 s
 ``make seeds``          not run                     -                                            -
 ``make bitstream``      not run                     -                                            -
@@ -53,7 +125,7 @@ Coverage counts the lines of the default build. The lane store
 in the figure. The lowest files are ``link_core.v`` (91.10%),
 ``core_regs.v`` (92.54%) and ``link_rx_phy.v`` (92.98%).
 
-2 Script faults found by the runs
+3 Script faults found by the runs
 =================================
 
 ``make coverage`` first failed in its unit stage, although the line figure
@@ -76,7 +148,7 @@ an I/O cell written without parameters (commit 9f60278). The run then gave
    %Error-UNSUPPORTED: .../mpo_top_netlist.v:82832:6: Unsupported: tristate in top-level IO: 'T'
    FAIL: a TRELLIS_IO of the netlist was not renamed
 
-3 Units alone
+4 Units alone
 =============
 
 ``make ooc`` places and routes each unit alone at a third above its clock.
@@ -117,7 +189,7 @@ the same figures (runs/lane_store_lean.rst).
    ERROR: Max frequency for clock 'clk': 62.85 MHz (FAIL at 120.00 MHz)
    Info:      setup  0.29  15.91 Source fix_tries_TRELLIS_FF_Q.LSR
 
-4 Rates
+5 Rates
 =======
 
 ``make rates`` first runs the engine suite in its rates mode (serial store,
@@ -169,7 +241,7 @@ operations and 20,000 results through the link. The whole target took
    ops 20000, results 20000, ASIC: 0 retrains, 0 rewinds, 9 CRC errors seen, 1 torn flits, 0 NAK flits
    46 passed, 0 failed
 
-5 Not run or not checked
+6 Not run or not checked
 ========================
 
 ``make seeds``, ``make bitstream`` and the placement picture of a release

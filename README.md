@@ -63,34 +63,32 @@ flow/check_timing.py judge (specification, Hold and crossing analysis).
 
 ## Status
 
-Release 1.0 has not been made. The release runs that could be made were run on commit
-e219c46 from a clean clone (runs/release_1_0.rst), and `make seeds` and `make bitstream`
-were not run, because the design fills 94% of the logic cells and no routed result of its
-RTL exists. Figures name the commit and run that made them, and runs outside CI are
-recorded in runs/. After e219c46 the RTL changed in the lane store (`BUCKET_STORE` 1,
-commit c2ed988) and in the serial store's sweep compare and counters (commit f0ab945, checked
-by lint, the engine suite, the bucket unit testbench, the top-level CI selection, the engine
-placed alone and `bash .ci/run` in a clean clone of 49c051a); the other release runs were not
-repeated on it.
+Release 1.0 has not been made. The release runs were made a second time on commit 61b8eaa
+from clean clones (runs/release_1_0.rst, section 1), after the waiting list moved into block
+RAM and the serial store was made smaller (runs/posted_area_ebr.rst, runs/bucket_area.rst),
+which brought the design from 94% to 80% of the logic cells. `make seeds` was started on
+61b8eaa, and its routing had not finished when this status was written, so no clock, hold or
+crossing figure of the current RTL exists and `make bitstream` was not run. Figures name the
+commit and run that made them, and runs outside CI are recorded in runs/.
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met with the serial bucket store, but too full to route | 61,329 LUT4, 44,587 FF, 3,691 CCU2C, 1,280 TRELLIS_DPR16X4, 184 of 208 DP16KD, 78,789 logic cells (94%) in nextpnr's packing, `make synth pack` in CI, clean clone of commit e219c46 (77,878, 93%, on commit aa72fe5); with the lane store (`make synth pack BUCKET_STORE=1`) 102,923 logic cells (123%), commit c2ed988 (K41, runs/lane_store_lean.rst) |
+| Fits the device | met with the serial bucket store; routing of the whole design at this fill not yet finished | 55,034 LUT4, 45,179 FF, 3,741 CCU2C, 408 TRELLIS_DPR16X4, 188 of 208 DP16KD, 67,394 logic cells (80%) in nextpnr's packing, `make synth pack` in CI, clean clone of commit 61b8eaa (78,789, 94%, on commit e219c46); with the lane store (`make synth pack BUCKET_STORE=1`) 102,923 logic cells (123%), commit c2ed988 (K41, runs/lane_store_lean.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py and flow/pin_table.py check: 50 port bits, 0 errors (CI stages `constraints` and `pin-table`, commit e219c46) |
-| Matching order against the linear-list model | met in the runs made | engine suite 111 passed plus the listed misses (serial store, CI, clean clone of e219c46); lane store 112 passed plus its listed misses (commit d111298, after the merge of the shared oldest tree); full top-level list (`tb/run_top_tests.sh`, 25 tests) 1,319 passed, 0 failed plus the three listed latency misses, commit e219c46; top-level CI selection 89 passed, 0 failed, e219c46 |
-| 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met at the rated load with deep hits or behind missed headers one flit apart | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7, worst 528.5 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 8.20 million and hits wait up to 17.4 us (`latency_load`, K45); behind 17 missed headers one flit apart 1,048.0 ns (`latency_walk_waiting`, K4); full top-level list, commit e219c46 (runs/latency_release.rst) |
+| Matching order against the linear-list model | met in the runs made | engine suite 111 passed plus the listed misses (serial store, CI, clean clone of 61b8eaa); lane store 112 passed plus its listed misses (61b8eaa); top-level CI selection 89 passed, 0 failed (61b8eaa); full top-level list (`tb/run_top_tests.sh`, 25 tests) 1,319 passed, 0 failed plus the three listed latency misses on commit e219c46, not repeated on 61b8eaa; an append behind a stream of missed headers is answered after 859 cycles against 240 (`engine_wait_scan_stream`, listed, K4) |
+| 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met at the rated load with deep hits, behind missed headers one flit apart, or behind a long stream of missed headers | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7, worst 528.5 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 8.51 million and hits wait up to 17.0 us (`latency_load`, commit 889b378, K45); behind 17 missed headers one flit apart 1,048.0 ns (`latency_walk_waiting`, K4); full top-level list on commit e219c46 and its latency tests on 889b378 with the same figures except `latency_load` (runs/latency_release.rst, runs/posted_area_ebr.rst); behind 200 missed headers at the link rate a posted hit waits about 4 us in the engine testbench (DR-24) |
 | 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 542.0 to 574.9 ns after its first bit in all eight cases (`latency_pair`); a third header 788.1 to 829.9 ns (`latency_triple`, K3); commit e219c46 |
-| Six core cycles per operation, matches within eight entries | not met with the serial store; met for first-entry matches, stored headers and alternation with the lane store, which does not fit | serial store (engine suite, CI, e219c46): header bursts 4.14 cycles per operation, stored headers 9.04 (K24), receives at the first entry 10.03 (K22), third 21.03 (K2), eighth 26.03 (K19), any-source heads 21.76 (K16), SR-6 run 26.03, distinct keys 10.11 and 15.11, alternating 8.57, receives that post 4.02, posted hits within the window 4.52 and at position 32 10.02 (K45), eight sources at the eighth entry 26.03 (K19); lane store (RTL of 2259e2d): 4.14, 5.04, 5.03, 10.03, 15.03, 26.80, 15.03, 5.11 and 5.61, 5.56, 4.02, 4.52, 10.02 and 12.03 in the same order; 20,000-operation replays in runs/release_1_0.rst |
-| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); no later RTL has been routed whole. Units alone at 120 MHz (`make ooc`, clean clone of e219c46): match engine 82.04 and 88.76 MHz on seeds 1 and 3, 90.83 and 95.08 MHz at commit f0ab945 (K46, runs/engine_ooc.rst), posted store 123.30, 120.95 and 120.15 MHz (met), link core 130.31 MHz (met) |
+| Six core cycles per operation, matches within eight entries | not met with the serial store; met for first-entry matches, stored headers and alternation with the lane store, which does not fit | serial store (engine suite, CI, e219c46): header bursts 4.14 cycles per operation, stored headers 9.04 (K24), receives at the first entry 10.03 (K22), third 21.03 (K2), eighth 26.03 (K19), any-source heads 21.76 (K16), SR-6 run 26.03, distinct keys 10.11 and 15.11, alternating 8.57, receives that post 4.02, posted hits within the window 4.52 and at position 32 10.02 (K45), 4.03 and 9.52 with the waiting list in block RAM (commit 74115a9, whose random runs take up to 42% more cycles per operation, runs/posted_area_ebr.rst), eight sources at the eighth entry 26.03 (K19); lane store (RTL of 2259e2d): 4.14, 5.04, 5.03, 10.03, 15.03, 26.80, 15.03, 5.11 and 5.61, 5.56, 4.02, 4.52, 10.02 and 12.03 in the same order; 20,000-operation replays in runs/release_1_0.rst |
+| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); on 61b8eaa the placer estimates 49.25 to 52.31 MHz and routing had not finished when this was written (runs/release_1_0.rst, section 1). Units alone at 120 MHz: match engine 89.29, 91.65 and 94.31 MHz on seeds 1 to 3 at commit d985ae5 (K46, runs/bucket_area.rst), posted store 120.02, 124.81 and 116.28 MHz at commit 889b378 (seed 3 misses, runs/posted_area_ebr.rst), link core 130.31 MHz (met, e219c46) |
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52 to 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 185.63 MHz and tx_clk 252.08 MHz (`make ooc`, e219c46, K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 139.31 to 141.90 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the restructured FIFO read (commit 3feabe1) has been routed only in the PHYs alone |
-| Whole design, four seeds with sign-off settings, hold and crossings checked | not met | last routed on the netlist of commit 8d045d3 (8,442 to 8,662 s a seed, no seed meets core_clk and tx_clk, hold met, every crossing within its bound except X7, since fixed, and the QSPI pins X12, K33); the RTL at 80% did not finish routing, and at 93% four seeds placed at about 53 MHz estimated core_clk without finishing routing (runs/full_pnr_signoff.rst, runs/full_pnr_fill93.rst); not run on e219c46 |
-| Line coverage of the RTL at least 90% | met for the default build | 96.04% (1,479 of 1,540 lines), `make coverage` in the clean clone, RTL of e219c46 with the coverage script of aa3dece; the lane store's files are not in the figure, because the default build does not contain them |
-| Murphi models | met | `make model` on commit aa72fe5: 24 runs of the link, engine and lane models pass as judged, 12 min 37 s; the model files have not changed since c85f6de (runs/model/model_checks.rst, section 10) |
-| Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of e219c46 |
-| Netlist smoke test | met | `tb/run_netlist_smoke.sh` (Verilator) on the netlist of e219c46 with the script of 9f60278: 16 passed, 0 failed, 1,014 s; with the script of e219c46 the netlist did not build (the QSPI I/O cells) |
-| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI stage `mutants`, clean clone of e219c46 |
-| CI time | 7.9 minutes | `bash .ci/run` in a clean clone of commit 49c051a with an empty home folder: 8 passed, 0 failed, 472 s while other runs shared the machine (634 s for commit e219c46, 470 s for aa72fe5) |
+| Whole design, four seeds with sign-off settings, hold and crossings checked | not met | last routed on the netlist of commit 8d045d3 (8,442 to 8,662 s a seed, no seed meets core_clk and tx_clk, hold met, every crossing within its bound except X7, since fixed, and the QSPI pins X12, K33); `make seeds` on 61b8eaa (80%) placed all four seeds and was still routing after about 4,800 s with 39,480 to 44,535 arcs queued, a third fewer than the last 80% run at the same time (runs/release_1_0.rst, section 1) |
+| Line coverage of the RTL at least 90% | met | 93.90% (1,848 of 1,968 lines, both bucket stores in the figure), `make coverage` in the clean clone of 61b8eaa; 96.04% of the default build's 1,540 lines on e219c46 |
+| Murphi models | met for what they model | `make model` in the clean clone of 61b8eaa: 24 runs of the link, engine and lane models pass as judged, 792 s; the models do not cover the claim scan stopped by header searches (K48) |
+| Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of 61b8eaa |
+| Netlist smoke test | met | `make netlist-smoke` (Verilator) on the netlist of 61b8eaa: 16 passed, 0 failed, 818 s |
+| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI stage `mutants`, clean clone of 61b8eaa |
+| CI time | 12.2 minutes | `bash .ci/run` in a clean clone of commit 61b8eaa with an empty home folder: 8 passed, 0 failed, 732 s while eight nextpnr runs and release runs shared the machine (472 s for commit 49c051a) |
 
 ## Known issues
 
@@ -100,11 +98,12 @@ main open items are listed here.
 | Issue | Reason |
 |---|---|
 | Timing not met on the full device (K15, K46) | the match engine alone reaches 90.83 and 95.08 MHz at 120 MHz aimed (commit f0ab945), its worst paths inside the serial store's read decode and its state and settle logic; the whole design was last routed on commit 8d045d3 (71.76 to 76.11 MHz) |
-| Device fill (K1, K15, K41) | 94% of the logic cells with the serial store; at 93% placement took about 25 minutes a seed and routing did not finish; the lane store does not fit (123%) |
+| Device fill (K1, K15, K41) | 80% of the logic cells with the serial store (61b8eaa); the last 80% design did not finish routing, and the current one was still routing when this was written; the lane store does not fit (123%) |
 | Receive rate (K2, K16, K19, K22, K24) | the serial store makes every access one at a time; the lane store meets six cycles for first-entry matches but does not fit |
 | Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the next sweep, 788.1 to 829.9 ns |
 | Posted hit behind missed headers one flit apart (K4, SR-5) | P takes five cycles for each missed header, 1,048.0 ns (359.6 ns four flit times apart) |
 | Posted-side throughput at the rated load (K45) | hits behind the posted window are searched one RAM row a cycle; with hits at 0 to 63 the engines carry 8.20 million operations a second against 15 |
+| Waiting list in block RAM (K4, K48, DR-24 to DR-27) | a stream of missed headers keeps stopping the claim scan (append after 859 cycles against 240); after a double-bit error in a waiting list word the scan can give a receive to a younger header, and a bad claimed flag can store a matched header again |
 | Scrub (K29, K43) | the lane store has no sweep; the serial store's sweep gets almost no cycles during a steady stream of receives |
 | Lane store timing (K47) | the lane store alone routes at 56.06 to 62.85 MHz, because the command handshake between the store and its lanes is combinational both ways |
 | Lane store tests (K42, K44) | the lane unit testbench fails 8 of 22 groups after the repair moved into the store; a lane's write queue never fills in the engine runs |
