@@ -217,6 +217,10 @@ endtask
 //                                           or handle word of the live entry with that
 //                                           payload handle in place, as an upset would
 //   U  slot index bit                       the same for the handle word at {bank, slot}
+//   U  list|meta entry bit                  after a W-style wait, arm a flip of one bit of
+//                                           waiting list entry (hexadecimal): its header
+//                                           word in posted lane 0, or its meta word, made
+//                                           just before the next read of that word
 //   V  handle bit                           after a W-style wait, arm the relink race: at
 //                                           the serial store's next bank write to that
 //                                           entry's slot, flip the bit in the old word and
@@ -295,6 +299,8 @@ task read_case(input [8*256-1:0] path);
           if (name == "bank")        add_item(ITEM_UPSET, make_op(0, 0, 0, 0, 1'b0, handle), 0, value);
           else if (name == "handle") add_item(ITEM_UPSET, make_op(0, 0, 0, 0, 1'b0, handle), 1, value);
           else if (name == "slot")   add_item(ITEM_UPSET, make_op(0, 0, 0, 0, 1'b0, handle), 2, value);
+          else if (name == "list")   add_item(ITEM_UPSET, make_op(0, 0, 0, 0, 1'b0, handle), 3, value);
+          else if (name == "meta")   add_item(ITEM_UPSET, make_op(0, 0, 0, 0, 1'b0, handle), 4, value);
           else begin
             $display("tb_engine: %0s record %0d: bad U record", path, line);
             parse_errors = parse_errors + 1;
@@ -759,6 +765,59 @@ integer    races_met     = 0;
 integer    sweep_reads   = 0;
 integer    rate_sweep_start = 0;
 
+// ---------------------------------------------------------------- waiting list upsets
+// ENG_INJECT has no group for the waiting list, so a flip is made in place.
+// It is armed at rest and made on the falling edge before the next read of
+// its word, so it lands after the writes that made the word: a push for a
+// header word, a push and a claim for a meta word read at a pop.
+localparam LIST_FLIPS = 8;
+integer    list_flip_n = 0;
+integer    list_flip_kind  [0:LIST_FLIPS-1];
+reg [6:0]  list_flip_entry [0:LIST_FLIPS-1];
+integer    list_flip_bit   [0:LIST_FLIPS-1];
+reg        list_flip_armed [0:LIST_FLIPS-1];
+integer    list_flip_index;
+integer    list_flip_left;
+
+task arm_list_flip(input integer kind, input [6:0] entry, input integer bit_number);
+  begin
+    if (list_flip_n >= LIST_FLIPS || bit_number < 0 || bit_number > ((kind == 3) ? 107 : 35)) begin
+      $display("tb_engine: waiting list flip %0d of entry %0d not armed", bit_number, entry);
+      upset_misses = upset_misses + 1;
+    end else begin
+      list_flip_kind[list_flip_n]  = kind;
+      list_flip_entry[list_flip_n] = entry;
+      list_flip_bit[list_flip_n]   = bit_number;
+      list_flip_armed[list_flip_n] = 1'b1;
+      list_flip_n = list_flip_n + 1;
+    end
+  end
+endtask
+
+always @(negedge clk)
+  if (!rst)
+    for (list_flip_index = 0; list_flip_index < list_flip_n; list_flip_index = list_flip_index + 1)
+      if (list_flip_armed[list_flip_index]) begin
+        if (list_flip_kind[list_flip_index] == 3 && dut.u_posted.read_list === 1'b1 &&
+            dut.u_posted.read_entry == list_flip_entry[list_flip_index]) begin
+          dut.u_posted.u_lane_0.mem[{2'b10, list_flip_entry[list_flip_index]}] =
+            dut.u_posted.u_lane_0.mem[{2'b10, list_flip_entry[list_flip_index]}] ^
+            (108'd1 << list_flip_bit[list_flip_index]);
+          list_flip_armed[list_flip_index] = 1'b0;
+          $display("tb_engine: waiting list header word %0d bit %0d flipped at cycle %0d",
+                   list_flip_entry[list_flip_index], list_flip_bit[list_flip_index], sb.cycle);
+        end
+        if (list_flip_kind[list_flip_index] == 4 && dut.u_posted.push_behind === 1'b0 &&
+            dut.u_posted.meta_read_at == list_flip_entry[list_flip_index]) begin
+          dut.u_posted.u_meta.mem[list_flip_entry[list_flip_index]] =
+            dut.u_posted.u_meta.mem[list_flip_entry[list_flip_index]] ^
+            (36'd1 << list_flip_bit[list_flip_index]);
+          list_flip_armed[list_flip_index] = 1'b0;
+          $display("tb_engine: waiting list meta word %0d bit %0d flipped at cycle %0d",
+                   list_flip_entry[list_flip_index], list_flip_bit[list_flip_index], sb.cycle);
+        end
+      end
+
 // ---------------------------------------------------------------- operation driver
 integer issued  = 0;
 integer retired = 0;
@@ -897,7 +956,10 @@ always @(posedge clk) begin
         ITEM_WAIT, ITEM_CHECK, ITEM_INJECT, ITEM_UPSET, ITEM_RACE:
           if (quiescent(0)) begin
             quiet_compare;
-            if (cur_kind == ITEM_UPSET) begin
+            if (cur_kind == ITEM_UPSET && cur_a >= 3) begin
+              arm_list_flip(cur_a, cur_op[6:0], cur_b);
+              injected = 1'b1;
+            end else if (cur_kind == ITEM_UPSET) begin
               upset_kind    = cur_a;
               upset_key     = cur_op[19:0];
               upset_bit     = cur_b;
@@ -1286,6 +1348,12 @@ task finish_run;
     record_check("event pulses", event_ok);
     if (BUCKET_STORE == 0)
       $display("tb_engine: bucket sweep reads %0d", sweep_reads);
+    for (list_flip_left = 0; list_flip_left < list_flip_n; list_flip_left = list_flip_left + 1)
+      if (list_flip_armed[list_flip_left]) begin
+        $display("tb_engine: waiting list word %0d was not read after its flip was armed",
+                 list_flip_entry[list_flip_left]);
+        upset_misses = upset_misses + 1;
+      end
     record_check("every upset finds its word", upset_misses == 0);
     if (races_armed > 0)
       record_check("every relink race met", races_met == races_armed);
