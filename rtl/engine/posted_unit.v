@@ -146,7 +146,7 @@ module posted_unit (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    integer b, d, f, h, i, j, l, m, n, q, r, u, w;
+    integer b, d, f, h, i, j, k, l, m, n, q, r, u, w;
     genvar g, e, v;
 
     wire matching = (mode == 2'd0);
@@ -839,17 +839,27 @@ module posted_unit (
     // fields are kept in scan_word, which the engine takes after the commit.
     reg          scan_open, scan_more;
     reg  [7:0]   scan_issued, scan_compared;
+    reg  [1:0]   scan_owed;
+    reg          scan_ending;
     reg          list_issue, list_a, list_b;
     reg  [6:0]   list_issue_at, list_a_at, list_b_at;
     reg  [3:0]   b_live;
-    reg          scan_hit;
+    reg          scan_hit, scan_fault;
     reg  [6:0]   scan_at;
     reg  [82:0]  scan_word;
 
     wire         in_claim   = (state == ST_CLAIM);
-    // The list neither grows nor shrinks in a scan cycle, so whether entries
-    // are left to read is registered.
-    assign       read_list  = in_claim && scan_more && !scan_hit;
+
+    // With no receive in the RAM rows a header search reads nothing, so the
+    // scan goes on reading beside it in any state. Only a commit adds a row
+    // entry, and the scan has closed by then. Otherwise the scan reads only
+    // in ST_CLAIM. The list only grows during a scan, so whether entries are
+    // left to read is registered from the count of the cycle before.
+    reg          array_clear;
+    always @(posedge clk)
+        array_clear <= !rst && (array_count == 11'd0) && !shift_active && (state != ST_COMMIT);
+    wire         scan_live  = scan_open && (in_claim || array_clear);
+    assign       read_list  = scan_live && scan_more && !scan_hit;
     assign       read_entry = wait_head + scan_issued[6:0];
 
     // The live code is four copies of the flag, outside the check bits: one
@@ -858,7 +868,7 @@ module posted_unit (
     wire         live_entry  = live_ones[2] || (live_ones == 3'd3);
     wire         live_single = (live_ones == 3'd1) || (live_ones == 3'd3);
     wire         live_double = (live_ones == 3'd2);
-    wire         scan_counts = list_b && in_claim && !scan_hit;
+    wire         scan_counts = list_b && scan_live && !scan_hit;
 
     wire         entry_match;
     posted_key_match u_scan_match (
@@ -870,9 +880,16 @@ module posted_unit (
     wire         scan_match = scan_counts && entry_match;
     wire         scan_over  = !read_list && !list_issue && !list_a && !list_b;
 
+    // The scan ends at an entry whose header word or live code cannot be
+    // corrected, because a younger header must not take the receive past it.
+    // The receive is then handed back with nothing claimed or posted, and
+    // the engine fences on the error.
+    wire         scan_bad   = scan_counts && (b_double[0] || live_double);
+
     reg          store_full;
+    reg          claim_bad;
     assign append_done   = (state == ST_COMMIT);
-    assign append_status = claim_found ? 2'd1 : store_full ? 2'd2 : 2'd0;
+    assign append_status = claim_found ? 2'd1 : (store_full || claim_bad) ? 2'd2 : 2'd0;
     assign append_header = scan_word;
 
     // The commit figures are registered while the claim scan runs, during
@@ -940,7 +957,7 @@ module posted_unit (
     wire         refill_load = refill_finish && !(|head_taken);
 
     // ---------------------------------------------------------------- window loads
-    wire         commit_store = (state == ST_COMMIT) && !claim_found && !store_full;
+    wire         commit_store = (state == ST_COMMIT) && !claim_found && !store_full && !claim_bad;
     wire         load_now     = refill_load || (commit_store && to_window);
     wire [7:0]   slot_load    = load_now ? slot_free : 8'd0;
     wire [83:0]  load_entry   = (state == ST_REFILL) ? refill_entry : append_entry;
@@ -993,10 +1010,16 @@ module posted_unit (
         abandoned_q <= in_search && abandon_now;
     end
 
-    // A search stops the scan unless a claim is already found. The entries
-    // in the read stages are dropped, the one in the check stage too, and
-    // the scan resumes at the first of them.
-    wire         scan_stop  = in_claim && search_req && !scan_hit;
+    // A search goes first unless a claim is already found. With the rows
+    // empty the scan goes on beside it. Otherwise the search stops the scan:
+    // the entries in the read stages are dropped, the one in the check stage
+    // too, and the scan resumes at the first of them. A resumed scan cannot
+    // be stopped before it has compared two more entries, and a scan with at
+    // most one entry left to read is never left, so that a stream of missed
+    // headers, each adding an entry, does not hold it for good.
+    wire         scan_leave = in_claim && search_req && !scan_hit && !scan_ending &&
+                              (array_clear || scan_owed == 2'd0);
+    wire         scan_stop  = scan_leave && !array_clear;
 
     wire         idle_append = (state == ST_IDLE) && !init && !drain_valid && append_valid && !search_req &&
                                pipe_quiet &&
@@ -1090,7 +1113,7 @@ module posted_unit (
         .we    (meta_write),
         .wbyte (commit_claim ? 4'b1000 : 4'b1111),
         .waddr (meta_write_at),
-        .wdata ({5'd0, {4{commit_claim}}, 1'b0, ^push_meta, push_meta, ^push_meta, push_meta}),
+        .wdata ({{9{commit_claim}}, 1'b0, ^push_meta, push_meta, ^push_meta, push_meta}),
         .re    (!push_behind),
         .raddr (meta_read_at),
         .rdata (meta_word)
@@ -1107,7 +1130,7 @@ module posted_unit (
         fresh_2      <= fresh_1;
         fresh_2_meta <= fresh_1_meta;
     end
-    wire         unused_meta = &{1'b0, meta_read[35:31], meta_read[26]};
+    wire         unused_meta = &{1'b0, meta_read[26]};
 
     // one copy with bad parity is replaced by the other, and two copies that
     // disagree with good parity, or two bad copies, are uncorrectable
@@ -1118,15 +1141,22 @@ module posted_unit (
     wire         second_ok   = !(^meta_read[25:13]);
     wire [11:0]  read_meta   = fresh_1 ? fresh_1_meta : fresh_2 ? fresh_2_meta :
                                first_ok ? meta_first : meta_second;
-    wire [2:0]   claim_ones  = {2'd0, meta_read[27]} + {2'd0, meta_read[28]} +
-                               {2'd0, meta_read[29]} + {2'd0, meta_read[30]};
-    wire         read_claimed = !fresh && (claim_ones[2] || (claim_ones == 3'd3));
+    // The claimed flag is nine copies, taken by majority, so that a header
+    // already matched is never stored after up to four flips. One flip is
+    // corrected, and two to seven disagreeing copies still fence the engine.
+    reg  [3:0]   claim_ones;
+    always @(*) begin
+        claim_ones = 4'd0;
+        for (k = 27; k < 36; k = k + 1)
+            claim_ones = claim_ones + {3'd0, meta_read[k]};
+    end
+    wire         read_claimed = !fresh && (claim_ones >= 4'd5);
     wire         meta_used   = wait_take && !wait_one && !fresh;
     wire         meta_single = meta_used && ((first_ok != second_ok) ||
-                                             (claim_ones == 3'd1) || (claim_ones == 3'd3));
+                                             (claim_ones == 4'd1) || (claim_ones == 4'd8));
     wire         meta_double = meta_used && ((!first_ok && !second_ok) ||
                                              (first_ok && second_ok && meta_first != meta_second) ||
-                                             (claim_ones == 3'd2));
+                                             (claim_ones >= 4'd2 && claim_ones <= 4'd7));
 
     // a push or a claim of this cycle at the new head
     wire         push_at_next  = miss_push && (wait_take ? wait_one : !wait_some);
@@ -1261,6 +1291,13 @@ module posted_unit (
             $stop;
         end
 
+    // A scan beside a search relies on the search reading no row.
+    always @(posedge clk)
+        if (!rst && read_list && read_enable) begin
+            $display("ERROR: posted_unit %m list read beside a row read");
+            $stop;
+        end
+
     // A scan that resumes relies on a list that only grows at its tail, and B
     // waits for the append, so it pops nothing meanwhile.
     always @(posedge clk)
@@ -1349,11 +1386,45 @@ module posted_unit (
             list_a     <= 1'b0;
             list_b     <= 1'b0;
             scan_hit   <= 1'b0;
+            scan_fault <= 1'b0;
         end else begin
-            list_issue <= read_list;
-            list_a     <= list_issue && in_claim && !scan_hit;
-            list_b     <= list_a && in_claim && !scan_hit;
-            scan_hit   <= scan_match && !scan_stop;
+            list_issue <= read_list && !scan_stop;
+            list_a     <= list_issue && scan_live && !scan_hit && !scan_stop;
+            list_b     <= list_a && scan_live && !scan_hit && !scan_stop;
+            // a claim or a fault found beside a search waits for ST_CLAIM
+            scan_hit   <= (scan_hit || ((scan_match || scan_bad) && !scan_stop)) && !(in_claim && scan_hit);
+            scan_fault <= (scan_fault || (scan_bad && !scan_stop)) && !(in_claim && scan_hit);
+        end
+
+        // scan position
+        if (rst) begin
+            scan_issued   <= 8'd0;
+            scan_compared <= 8'd0;
+            scan_more     <= 1'b0;
+            scan_ending   <= 1'b0;
+            scan_owed     <= 2'd0;
+        end else if (idle_append && !scan_open) begin
+            scan_issued   <= 8'd0;
+            scan_compared <= 8'd0;
+            scan_more     <= (wait_count != 8'd0);
+            scan_ending   <= (wait_count <= 8'd1);
+            scan_owed     <= 2'd0;
+        end else if (scan_stop) begin
+            // The rows may empty while the scan is stopped, and it then goes
+            // on beside the searches, so it is set back at the stop itself.
+            scan_issued   <= scan_compared;
+            scan_more     <= (scan_compared != wait_count);
+            scan_ending   <= ((wait_count - scan_compared) <= 8'd1);
+            scan_owed     <= 2'd2;
+        end else begin
+            if (read_list)
+                scan_issued <= scan_issued + 8'd1;
+            scan_more   <= ((scan_issued + {7'd0, read_list}) != wait_count);
+            scan_ending <= ((wait_count - scan_issued - {7'd0, read_list}) <= 8'd1);
+            if (scan_counts && !scan_stop)
+                scan_compared <= scan_compared + 8'd1;
+            if (scan_counts && scan_owed != 2'd0)
+                scan_owed <= scan_owed - 2'd1;
         end
         list_issue_at <= read_entry;
         list_a_at     <= list_issue_at;
@@ -1362,7 +1433,7 @@ module posted_unit (
         // The claimed header stays in the scan register for the engine. The
         // register follows every scan cycle until the claim is found, so its
         // enable needs no compare.
-        if (in_claim && !scan_hit) begin
+        if (scan_live && !scan_hit) begin
             scan_at   <= list_b_at;
             scan_word <= {b_entry[83:21], b_entry[19:0]};
         end
@@ -1462,6 +1533,7 @@ module posted_unit (
             window_hit      <= 1'b0;
             refill_issued   <= 1'b0;
             claim_found     <= 1'b0;
+            claim_bad       <= 1'b0;
             scan_open       <= 1'b0;
             inject_armed    <= 1'b0;
             inject_two      <= 1'b0;
@@ -1512,15 +1584,8 @@ module posted_unit (
                     end else if (idle_append) begin
                         state       <= ST_CLAIM;
                         claim_found <= 1'b0;
+                        claim_bad   <= 1'b0;
                         scan_open   <= 1'b1;
-                        if (scan_open) begin
-                            scan_issued <= scan_compared;
-                            scan_more   <= (scan_compared != wait_count);
-                        end else begin
-                            scan_issued   <= 8'd0;
-                            scan_compared <= 8'd0;
-                            scan_more     <= (wait_count != 8'd0);
-                        end
                     end else if (idle_search) begin
                         state           <= ST_SEARCH;
                         key_1           <= fetched_0;
@@ -1550,24 +1615,15 @@ module posted_unit (
                 end
 
                 ST_CLAIM: begin
-                    if (read_list) begin
-                        scan_issued <= scan_issued + 8'd1;
-                        scan_more   <= (scan_issued + 8'd1 != wait_count);
-                    end
-                    if (scan_counts && !scan_stop)
-                        scan_compared <= scan_compared + 8'd1;
-                    if (scan_counts && (b_single[0] || live_single))
-                        ecc_corrected <= 1'b1;
-                    if (scan_counts && (b_double[0] || live_double))
-                        ecc_uncorrected <= 1'b1;
                     if (scan_hit) begin
                         state       <= ST_COMMIT;
-                        claim_found <= 1'b1;
+                        claim_found <= !scan_fault;
+                        claim_bad   <= scan_fault;
                         scan_open   <= 1'b0;
                     end else if (scan_over) begin
                         state     <= ST_COMMIT;
                         scan_open <= 1'b0;
-                    end else if (scan_stop) begin
+                    end else if (scan_leave) begin
                         state <= ST_IDLE;
                     end
                 end
@@ -1685,9 +1741,9 @@ module posted_unit (
                 default: state <= ST_IDLE;
             endcase
 
-            if (scrub_write || meta_single)
+            if (scrub_write || meta_single || (scan_counts && (b_single[0] || live_single)))
                 ecc_corrected <= 1'b1;
-            if (meta_double)
+            if (meta_double || scan_bad)
                 ecc_uncorrected <= 1'b1;
             if (scrub_double)
                 ecc_uncorrected <= 1'b1;

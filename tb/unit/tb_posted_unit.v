@@ -215,6 +215,8 @@ module tb_posted_unit;
 
     // ---------------------------------------------------------------- retirement side
     reg        hold_retire = 1'b0;
+    reg        return_allowed = 1'b0;
+    integer    returned = 0;
     reg [87:0] current;
     initial begin : retire_side
         @(negedge rst);
@@ -231,6 +233,8 @@ module tb_posted_unit;
                     if (append_status == 2'd1) begin
                         observed[append_header[11:0]] = current[19:0];
                         seen[append_header[11:0]]     = 1'b1;
+                    end else if (append_status == 2'd2 && return_allowed) begin
+                        returned = returned + 1;
                     end else if (append_status != 2'd0) begin
                         errors = errors + 1;
                         $display("ERROR append status %0d", append_status);
@@ -373,9 +377,11 @@ module tb_posted_unit;
         end
 
         // Two flips in a waiting header and two in one copy of the figures
-        // behind the head are each reported as uncorrectable. The results
-        // after them are not checked.
+        // behind the head are each reported as uncorrectable. The scan ends
+        // at the bad header, so the receive is handed back instead of being
+        // posted. The other results after them are not checked.
         hold_retire = 1'b1;
+        return_allowed = 1'b1;
         receive_op(520, 1, 0);
         header_op(521, 1);
         header_op(520, 1);
@@ -387,10 +393,10 @@ module tb_posted_unit;
         uncorrected_before = uncorrected;
         hold_retire = 1'b0;
         wait_retired;
-        if (uncorrected - uncorrected_before != 2) begin
+        if (uncorrected - uncorrected_before != 2 || returned != 1) begin
             errors = errors + 1;
-            $display("ERROR waiting list double flips: %0d uncorrectable, expected 2",
-                     uncorrected - uncorrected_before);
+            $display("ERROR waiting list double flips: %0d uncorrectable, %0d receives handed back, expected 2 and 1",
+                     uncorrected - uncorrected_before, returned);
         end
 
         $display("posted unit smoke: %0d hits, %0d misses, %0d drained, %0d errors",
