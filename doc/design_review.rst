@@ -336,38 +336,48 @@ place and route records are kept in runs/.
        cycles instead of about 240. With 200 missed headers the queue fills
        and a header that hits posted position 0 waits about 4 us.
      - medium
-     - A resumed scan compares at least two entries before a search may
-       stop it again, which outruns one new entry per miss. Not built at
-       commit 61b8eaa.
-     - engine_wait_scan_stream.txt (listed, K4)
+     - While the posted rows are empty a search reads no row, and the scan
+       goes on beside it. With receives in the rows a resumed scan compares
+       two more entries before a search may stop it again, and a scan with
+       at most one entry left to read is not left. A search waits at most
+       five cycles for a scan. Built at commit b5ff0e4.
+     - engine_wait_scan_stream.txt (158 cycles, bound 240, 859 at commit
+       c17655f); engine_wait_scan_rows.txt (272, bound 320, 1,326 at
+       c17655f and with the two compares removed);
+       engine_wait_long_walk.txt and engine_wait_full_queue.txt (11 and 11
+       cycles, bound 27)
    * - DR-25
      - Ha and Hb for (0, 3, 5) wait in the list, R1 for (0, 3, 5) is
        appended, and Ha's list word has a double-bit error. The scan passes
        over Ha as not live and gives R1 to Hb, and Ha is handed back.
      - high, after a double-bit error
      - The scan ends at an entry whose header word or live code cannot be
-       corrected, and the append is handed back with nothing claimed or
-       posted. Not built at commit 61b8eaa.
-     - none yet (the engine cases cannot flip a waiting list word, K48)
+       corrected, and the append is handed back (RCV_RETURNED) with nothing
+       claimed or posted, while the error fences the engine. Built at commit
+       b5ff0e4.
+     - engine_wait_list_double.txt (``U list`` records, failing at commit
+       c17655f); tb_posted_unit double flips of a waiting header
    * - DR-26
      - R1 claims Hc, two entries behind the list head. Two of Hc's four
        claimed copies are then flipped. The pop loads the bad word and
        raises the fence, but B inserts Hc in the same decision, so Hc is
        matched and stored.
      - high, after a double-bit error
-     - B waits a cycle after each pop so the fence lands first, and the
-       claimed flags are decided from both records. Not built at commit
-       61b8eaa.
-     - none yet (K48)
+     - The claimed flag is nine copies, decided by majority, so it stays
+       right up to four flips, and two to seven disagreeing copies still
+       fence the engine. The matched header is retired without a result.
+       B's start needs no extra cycle. Built at commit b5ff0e4.
+     - engine_wait_claimed_double.txt (``U meta`` records, failing at
+       commit c17655f)
    * - DR-27
      - During an append the receive holds one of the 128 queue slots, so at
        most 127 headers wait, and the longest scan is 131 cycles, not 132.
        A stop also drops the entry in the compare stage, so each stop costs
        at least four cycles.
      - low
-     - Text of Waiting list and claims and K4 to be corrected. Not done at
-       commit 61b8eaa.
-     - none
+     - Waiting list and claims and K4 give 127 headers and 131 cycles, and
+       a stop costs at least four cycles.
+     - specification text only
 
 DR-14 to DR-18 were found when the plan was revised for the overlapped bucket
 side, and their fixes were rules of that side. It was built, measured and

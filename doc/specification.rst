@@ -2104,8 +2104,8 @@ Window hit and oldest window match         when the search starts              t
                                                                                search
 Bank of the header being finished          when the search starts and when     the bank changes only with the key
                                            the second header takes over
-Commit row, window choice and full flag    during the claim scan               the store does not change in a scan cycle,
-                                                                               and the commit follows one
+Commit row, window choice and full flag    during the claim scan               the store does not change in a cycle of
+                                                                               ST_CLAIM, and the commit follows one
 Store level                                counted                             a commit adds one, a hit or a drained
                                                                                entry takes one, and a refill or a shift
                                                                                only moves an entry
@@ -2242,30 +2242,63 @@ alone, so no later append is offered that header. It stays in the list,
 marked claimed, until B reaches it and retires it without a result, and its
 bucket reservation is given back then.
 
-A header search goes ahead of an append. It stops a claim scan that has not
-found its claim, and the scan resumes at its first entry not yet compared
-when P is idle again. Meanwhile the list changes only by pushes at its tail,
-which the resumed scan reads, because B waits for the append and pops
-nothing (a simulation check stops on a pop during a scan). A header searched
-before the append meets the same receives as in operation order: the
-appended receive is the newest posted one, so a header that it satisfies
-and that hits nothing older misses, enters the list behind every older
-waiting header and is offered the receive by the resumed scan. A stop costs
-the scan the entries that were in its read stages.
+A header search goes ahead of an append, and the scan leaves ST_CLAIM for
+it unless the claim is already found. While the posted store has no receive
+in its RAM rows (all of them in the head window), a search reads no row, so
+the scan keeps reading and comparing beside it in every state, and a claim
+found meanwhile is committed when P returns to ST_CLAIM. Only a commit puts
+a receive into the rows, and the scan has closed by then. With receives in
+the rows the search stops the scan. The entries in the read stages and the
+one in the compare stage are dropped, so a stop costs the scan at least four
+cycles, and the scan resumes at its first entry not yet compared when P is
+idle again. Meanwhile the list changes only by pushes at its tail, which the
+scan reads, because B waits for the append and pops nothing (a simulation
+check stops on a pop during a scan). A header searched before the append
+meets the same receives as in operation order: the appended receive is the
+newest posted one, so a header that it satisfies and that hits nothing
+older misses, enters the list behind every older waiting header and is
+offered the receive by the scan.
+
+Two rules keep a stream of missed headers, each adding an entry, from
+holding the scan for good. A resumed scan is not stopped before it has
+compared two more entries, and a scan with at most one entry left to read
+is not left at all. Either rule holds a search for at most five cycles
+beyond the cycle in which it would otherwise have started: the last entry
+read, or the second after a resume, is compared three cycles after its
+read, and the scan leaves or commits in the cycle after that compare. A
+posted hit therefore waits at most five cycles for a claim scan, plus five
+for each header ahead of it in P that the scan holds in the same way. With
+the rows empty only the end of the scan can hold a search.
 
 The cycles of the claim scan before the commit cycle are given in the
 following table, for a list of n headers, without the searches that stop
-it. The list of commit b4c975a compared eight headers a cycle from eight
-banks of distributed RAM, which took ceil((h + n) / 8) + 1 cycles for a
-receive that was posted, with the oldest header in lane h of its row.
+it. The receive being appended holds one of the 128 queue slots, so at most
+127 headers wait. The list of commit b4c975a compared eight headers a cycle
+from eight banks of distributed RAM, which took ceil((h + n) / 8) + 1 cycles
+for a receive that was posted, with the oldest header in lane h of its row.
 
 ==========================================  ===================  ===============
-Outcome                                     Scan cycles          n = 128
+Outcome                                     Scan cycles          n = 127
 ==========================================  ===================  ===============
 List empty                                  1                    -
-Receive posted                              n + 4                132
-Claimed by the j-th header                  j + 4                5 to 132
+Receive posted                              n + 4                131
+Claimed by the j-th header                  j + 4                5 to 131
 ==========================================  ===================  ===============
+
+The cases with a stream of 120 missed headers six cycles apart behind a
+receive that walks 100 entries and is then appended are given in the
+following table, as the receive's cycles from acceptance to result. They
+are engine cases of tb/run_engine_tests.sh with the serial store, and on
+commit b5ff0e4 also with the lane store (``BUCKET_STORE=1``), whose walk is
+shorter.
+
+==============================================  ======  ===============  ===============  ===============
+Case                                            Bound   c17655f, serial  b5ff0e4, serial  b5ff0e4, lanes
+==============================================  ======  ===============  ===============  ===============
+Rows empty (engine_wait_scan_stream.txt)        240     859              158              140
+Four receives in the rows                       320     1,326            272              248
+(engine_wait_scan_rows.txt)
+==============================================  ======  ===============  ===============  ===============
 
 This keeps MPI order. Every header before the receive in operation order has
 been retired by B and is in the bucket store, where the receive's own match
@@ -2281,12 +2314,22 @@ stage before its compare, and its live code corrects one flipped copy and
 reports two. The figures are stored twice, each copy with a parity bit. A
 copy with bad parity is replaced by the other, and two copies that disagree
 with good parity, or two bad copies, are uncorrectable. The claimed flag is
-held as four copies, as the live flag. A corrected word counts in
-ENG_ECC_CORR each time it is read and is not written back, and an
-uncorrectable one fences the engine. An uncorrectable header is not offered
-the receive. The scrub does not sweep the list, whose entries live only
+held as nine copies in byte 3 of the meta word and decided by majority. One
+flipped copy is corrected, and two to seven disagreeing copies are
+uncorrectable and fence the engine, while the majority still gives the flag
+for up to four flips. B acts on a pop in the cycle in which the fence is
+raised, so a header already matched is retired without a result instead of
+being stored a second time. A corrected word counts in ENG_ECC_CORR each time
+it is read and is not written back, and an uncorrectable one fences the
+engine. The scan ends at a header whose word or live code is uncorrectable,
+because a younger header that the receive satisfies must not take it past
+an older one. The receive is then handed back (RCV_RETURNED) with nothing
+claimed or posted, and the waiting headers are handed back by the fenced
+engine in order. The scrub does not sweep the list, whose entries live only
 until B retires their headers, and ENG_INJECT has no group for it. The unit
-testbench flips stored bits directly.
+testbench flips stored bits directly, and the engine testbench flips them in
+place with its ``U list`` and ``U meta`` records (engine_wait_list_double.txt,
+engine_wait_claimed_double.txt).
 
 Reservations and the stop rule
 ------------------------------
@@ -2334,9 +2377,9 @@ bucket side).
      - P runs header searches and appends one at a time. A header that misses
        enters the waiting list in the same step as its search, before any
        append can run, because an append in between would miss it. The design
-       lets a search stop an append's claim scan, which resumes after it and
-       reads the headers pushed meanwhile (Waiting list and claims). The
-       model does not have the stop.
+       lets a search stop an append's claim scan, or with the posted rows
+       empty run beside it, and the scan reads the headers pushed meanwhile
+       (Waiting list and claims). The model has neither.
    * - E4
      - An append compares the receive with the waiting list oldest first. The
        claimed header leaves the list and gives back its bucket reservation.
@@ -3007,8 +3050,11 @@ the engine cases of the short run of tb/run_engine_tests.sh on the RTL of
 commit fe3faab, the same cases run on the RTL of commit 8a4768f for the
 16-entry list, and on commit 889b378 for the list in block RAM. Both cases
 check the engine's share of the small-message budget, 27 cycles. In the
-second case both walking receives are appended behind the list, and the
-hit's search stops the claim scan of the first (Waiting list and claims).
+second case both walking receives are appended behind the list. On commit
+889b378 the hit's search stopped the claim scan of the first. From commit
+b5ff0e4 on the scan reads beside the searches, because the posted store
+holds no receive in its rows (Waiting list and claims), and both cases take
+11 cycles.
 
 ==============================================================  =================  =============  =============
 Case                                                            16-entry list      128, banks     128, EBR
@@ -3434,8 +3480,9 @@ reused.
        three take 26, about 26 and 47 cycles from acceptance to result with
        the operations two cycles apart (Headers that share a sweep).
    * - K4
-     - An append over a long waiting list takes up to 132 scan cycles
-       against six cycles per operation (n + 4 for n waiting headers, 18 at
+     - An append over a long waiting list takes up to 131 scan cycles
+       against six cycles per operation (n + 4 for n waiting headers, at most
+       127 during an append, 18 at
        most up to commit b4c975a), and the DR-20 sequence of missed headers
        behind a walk is checked only at the engine. Up to commit 8a4768f more
        than 16 missed headers stopped P, and a posted hit behind them waited
@@ -3443,10 +3490,12 @@ reused.
      - The waiting list holds 128 headers from commit fe3faab on, and that
        hit takes 10 cycles with 17 and with 125 missed headers (Latency,
        Header behind a long walk), and 11 and 12 cycles at commit 889b378
-       (engine_wait_long_walk.txt, engine_wait_full_queue.txt). The
-       scan compares one header a cycle from block RAM, and a header search
-       stops it and goes first, so the hit does not wait for the scan
-       (Waiting list and claims). The random engine runs take up to 42%
+       (engine_wait_long_walk.txt, engine_wait_full_queue.txt), and 11 and
+       11 from commit b5ff0e4 on. The scan compares one header a cycle from
+       block RAM. A header search goes first, and the scan reads beside it
+       while the posted rows are empty or is stopped otherwise, so the hit
+       waits at most five cycles for the scan (Waiting list and claims).
+       The random engine runs take up to 42%
        more cycles per operation than with the eight-wide scan of commit
        b4c975a (runs/posted_area_ebr.rst). The eight-wide list cost 957 LUT4
        and 176 TRELLIS_DPR16X4 per engine (``posted_unit`` synthesized alone
@@ -3457,12 +3506,14 @@ reused.
        listed for the second figure. The walk does not delay it. P takes
        five cycles for each header that misses, so 17 misses that arrive
        1.5 cycles apart leave about 60 cycles of work ahead of the hit.
-       A stream of missed headers six cycles apart keeps stopping the scan
-       before its first compare, so an append behind it is answered after
-       859 cycles instead of about 240, and with 200 missed headers a later
-       posted hit waits about 4 us (DR-24, engine_wait_scan_stream.txt,
-       listed, commit 61b8eaa). The longest scan is 131 cycles, because the
-       receive holds one of the 128 queue slots (DR-27).
+       Up to commit c17655f a stream of missed headers six cycles apart
+       stopped the scan before its first compare every time, and an append
+       behind it was answered after 859 cycles against 240 (DR-24). From
+       commit b5ff0e4 on it is answered after 158 cycles with the posted
+       rows empty (engine_wait_scan_stream.txt) and after 272 against 320
+       with four receives in the rows (engine_wait_scan_rows.txt). There
+       each header search reads a row, so the stream keeps P busy and the
+       scan advances by at least one entry for each missed header.
    * - K5
      - The link model is run in two directions separately.
      - The combined model did not finish within five minutes at any size.
@@ -3825,14 +3876,16 @@ reused.
        two good copies that differ) fences the engine, but the head's
        operation number is then not trustworthy, and B can retire that
        header as a posted hit, without a result. The stop of a claim scan
-       by a header search is not in the engine model.
+       by a header search, and the scan beside a search, are not in the
+       engine model.
      - The figures are checked only when a pop loads them, after which no
        copy of them is left in the engine. The order argument for the stop
-       is given under Waiting list and claims, and the engine cases with
-       headers behind walks (engine_wait_full_queue.txt and others) and the
-       random runs check it against the linear-list model. An uncorrectable
-       header word or live code makes the scan pass over that header and
-       give the receive to a younger one (DR-25), and a bad claimed-flag
-       word can store a header that was already matched, because B acts on
-       the pop before the fence lands (DR-26). Neither is fixed at commit
-       61b8eaa, and no engine case can flip a waiting list word.
+       and the scan beside a search is given under Waiting list and claims,
+       and the engine cases with headers behind walks
+       (engine_wait_full_queue.txt, engine_wait_scan_stream.txt,
+       engine_wait_scan_rows.txt and others) and the random runs check it
+       against the linear-list model. The faults of DR-25 and DR-26 (a bad
+       header word passed over by the scan, a bad claimed flag storing a
+       matched header again) are fixed from commit b5ff0e4 on and covered
+       by engine_wait_list_double.txt and engine_wait_claimed_double.txt.
+       No case flips the figures of a waiting entry in the engine.
