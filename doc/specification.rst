@@ -3579,7 +3579,9 @@ reused.
        scrub at commit aa72fe5, runs/posted_area.rst) and, with the waiting
        list in block RAM, 120.02, 124.81 and 116.28 MHz (commit 889b378,
        110.67 and 116.27 MHz on seeds 4 and 5, runs/posted_area_ebr.rst),
-       the link core
+       and 117.95, 116.69 and 113.58 MHz with the scan fixes of commit
+       b5ff0e4, all three limited by the window compare and pick, the link
+       core
        162.42 MHz. Routing takes about two and a half hours a seed at 71%
        logic fill, and the lane words and the write word of the serial
        bucket store take about 15% of the placed wire

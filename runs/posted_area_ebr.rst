@@ -241,3 +241,83 @@ rest of the full top-level list (reset, ECC and link tests), the rates runs
 and the other units of ``make ooc`` were not run. The top-level and unit
 runs were not repeated on b4c975a. No injection group reaches the waiting
 list, so the top-level ECC tests do not cover it.
+
+Review of the list in block RAM
+===============================
+
+The review of the list in block RAM (design review DR-24 to DR-27) showed
+that a stream of missed headers six cycles apart stopped every claim scan
+before its first compare, so engine_wait_scan_stream.txt answered its
+receive after 859 cycles against 240 at commit c17655f. A header word with
+a double-bit error was passed over by the scan, which gave the receive to a
+younger header, and two flipped copies of four made a claimed header look
+unclaimed, so B stored a header that had already matched.
+
+A header search reads no RAM row while the posted store holds all its
+receives in the head window, so the scan now goes on reading beside the
+search in any state, and a claim found meanwhile is committed when P
+returns to ST_CLAIM. With receives in the rows a search still stops the
+scan, but a resumed scan compares two more entries first, and a scan with
+at most one entry left is never left. The first try with the two compares
+alone held engine_wait_full_queue.txt's hit for 213 cycles against 27,
+because the slower stream queued it, and letting headers sure to miss wait
+for the scan held it for 60. The scan ends at an uncorrectable header word
+or live code and hands the receive back. The claimed flag became nine
+copies decided by majority (commit b5ff0e4). The engine testbench gained
+``U list`` and ``U meta`` records that flip a waiting list word in place
+just before its next read (commit 82851f6).
+
+The figures are given in the following table, in cycles from acceptance to
+result for the marked operation, from the engine suite (serial store) and
+``posted_unit`` placed alone at 120 MHz (flow/ooc.sh with every engine
+source).
+
+==============================================  ===============  ===============
+Figure                                          c17655f          b5ff0e4
+==============================================  ===============  ===============
+engine_wait_scan_stream (bound 240)             859 (listed)     158
+engine_wait_scan_rows (bound 320)               1,326            272
+engine_wait_long_walk, hit (bound 27)           11               11
+engine_wait_full_queue, hit (bound 27)          12               11
+engine_wait_list_double                         fails            passes
+engine_wait_claimed_double                      fails            passes
+engine_wait_claims, cycles per operation        29.43            29.14
+gen_random, cycles per operation                35.98            34.33
+gen_drain_stall, cycles per operation           58.74            56.94
+``posted_unit`` LUT4, flow/synth.tcl            5,655            5,640
+``posted_unit`` CCU2C                           352              372
+``posted_unit`` FF                              3,655            3,666
+Logic cells, nextpnr (TRELLIS_COMB)             6,749            6,848
+Routed Fmax, seed 1                             120.02 MHz       117.95 MHz
+Routed Fmax, seed 2                             124.81 MHz       116.69 MHz
+Routed Fmax, seed 3                             116.28 MHz       113.58 MHz
+==============================================  ===============  ===============
+
+The c17655f column of ``posted_unit`` is that of 889b378, whose unit
+differs from c17655f only in comments. No seed meets 120 MHz now. Seeds 1
+and 3 end on the window compare into the window hit register, seven LUT
+levels with 80% and 81% routing, the path that also limited seeds 4 and 5
+of 99e32ca, and seed 2 on the choice of the first window match through the
+window RAM's read address into the hit register, the path of seed 3 at
+889b378. This change touches neither path, and the 99 added cells moved the
+placement::
+
+    Info:   clk-to-q  0.40  0.40 Source window_key_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  8.48 Source window_hit_TRELLIS_FF_Q.DI
+    Info: 1.65 ns logic, 6.82 ns routing
+    ERROR: Max frequency for clock 'clk': 117.95 MHz (FAIL at 120.00 MHz)
+
+``JOBS=3 tb/run_engine_tests.sh short`` passed 115 runs with 13 listed
+misses, and with ``BUCKET_STORE=1`` 116 runs with 12 listed misses. The lane
+store gives 140 and 248 cycles for the two stream cases. The rate cases are
+unchanged. engine_wait_list_double.txt and engine_wait_claimed_double.txt
+were seen to fail on the RTL of c17655f (RCV_POSTED and HDR_MATCHED for
+handle 601, and HDR_STORED for handle 602), engine_wait_scan_rows.txt
+failed there and with the two compares removed (1,326 cycles), and
+tb_posted_unit fails with the unit of c17655f (no receive handed back).
+``tb/run_unit_tests.sh`` passed 6 with tb_bucket_lane listed (K42), and
+``tb/run_top_tests.sh ci`` passed 89, failed 0. The simulation check that
+stops on a list read beside a row read was seen to stop
+engine_wait_scan_rows.txt in a copy whose scan read beside every search.
+The top-level latency tests, the rates runs and the other units of
+``make ooc`` were not run on b5ff0e4.
