@@ -3451,7 +3451,8 @@ reused.
        serial store of commit d985ae5 alone into 74,982 (89%,
        runs/bucket_area.rst). Both together pack into 67,394 (80%,
        55,034 LUT4, 45,179 FF, 3,741 CCU2C, 408 TRELLIS_DPR16X4, merge of
-       889b378 and d985ae5).
+       889b378 and d985ae5), and with the scan fixes of commit b5ff0e4 into
+       67,683 (80%, 55,083 LUT4, 45,223 FF, 3,819 CCU2C, 188 blocks).
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device,

@@ -315,6 +315,11 @@ were seen to fail on the RTL of c17655f (RCV_POSTED and HDR_MATCHED for
 handle 601, and HDR_STORED for handle 602), engine_wait_scan_rows.txt
 failed there and with the two compares removed (1,326 cycles), and
 tb_posted_unit fails with the unit of c17655f (no receive handed back).
+``make synth pack`` on b5ff0e4 (synthesis key 734c80ec66ecab7a) packs the
+whole design into 67,683 logic cells (80%) with 55,083 LUT4, 45,223 FF,
+3,819 CCU2C, 408 TRELLIS_DPR16X4 and 188 DP16KD, 289 cells more than the
+merge of 889b378 and d985ae5 (67,394), about 72 an engine.
+
 ``tb/run_unit_tests.sh`` passed 6 with tb_bucket_lane listed (K42), and
 ``tb/run_top_tests.sh ci`` passed 89, failed 0. The simulation check that
 stops on a list read beside a row read was seen to stop
