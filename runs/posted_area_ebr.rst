@@ -324,5 +324,10 @@ merge of 889b378 and d985ae5 (67,394), about 72 an engine.
 ``tb/run_top_tests.sh ci`` passed 89, failed 0. The simulation check that
 stops on a list read beside a row read was seen to stop
 engine_wait_scan_rows.txt in a copy whose scan read beside every search.
-The top-level latency tests, the rates runs and the other units of
-``make ooc`` were not run on b5ff0e4.
+``tb/run_top_tests.sh latency latency_pair latency_walk_waiting directed``
+passed 181 with latency_walk_waiting listed (K4): the hit at position 63
+leaves 546.5 to 560.4 ns after its first bit, the later of a pair at most
+574.9 ns, and the hit behind the walk 359.6 ns four flit times apart and
+1,048.1 ns one flit apart, as on 889b378. The rest of the full top-level
+list, the rates runs and the other units of ``make ooc`` were not run on
+b5ff0e4.
