@@ -3514,7 +3514,10 @@ reused.
        rows empty (engine_wait_scan_stream.txt) and after 272 against 320
        with four receives in the rows (engine_wait_scan_rows.txt). There
        each header search reads a row, so the stream keeps P busy and the
-       scan advances by at least one entry for each missed header.
+       scan advances by at least one entry for each missed header. Each of
+       those searches can then wait up to five cycles for the scan, so a
+       posted hit queued behind such a stream waits five cycles for each
+       header ahead of it. No case measures that hit.
    * - K5
      - The link model is run in two directions separately.
      - The combined model did not finish within five minutes at any size.
