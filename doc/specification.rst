@@ -70,7 +70,7 @@ Result queue, merge and counters               1      2,000       2,000      2  
 Register bus, QSPI, fallback, health           1      2,500       1,200      0         0
 Total                                                 60,900      36,100               190
 Device (LFE5U-85F)                                    83,640      83,640               208
-Synthesized (merge of 889b378 and d985ae5)            55,034      45,179               188
+Synthesized (commit b5ff0e4)                          55,083      45,223               188
 =============================================  =====  ==========  =========  ========  =========
 
 EBR per engine
@@ -136,8 +136,9 @@ commit 889b378 (``make synth pack``). The serial bucket store's shared read
 register, window refill and count reads and the engine's fetched operations
 and result body were made smaller at commits 07e3f59 to d985ae5, which alone
 gives 74,982 logic cells (89%, runs/bucket_area.rst). With both changes the
-design packs into 67,394 logic cells (80%, merge of 889b378 and d985ae5),
-which gives the synthesized row of the table.
+design packs into 67,394 logic cells (80%, merge commit 61b8eaa), and with
+the waiting list fixes of commit b5ff0e4 into 67,683 (80%), which gives the
+synthesized row of the table.
 
 The total of about 60,900 LUTs is 73% of the device and 26% above the
 requirements' 48,200. Two measures are held in reserve. A window can return
@@ -3572,8 +3573,11 @@ reused.
        (runs/full_pnr_signoff.rst). The RTL of commit 60baa13 (four seeds)
        and of commit 9a2a087 (two seeds, core reset copies), at 80% of the
        logic cells, did not finish routing: 11,346 to 18,082 arcs were
-       still queued after 14,654 to 15,137 s, and they were stopped. No
-       later RTL has been placed.
+       still queued after 14,654 to 15,137 s, and they were stopped. The
+       RTL of commit 61b8eaa (80%) placed on seeds 1 to 4 with core_clk
+       estimates of 49.25 to 52.31 MHz and queued about a third fewer arcs
+       than at 9a2a087 at every mark of its routing (runs/release_1_0.rst,
+       section 1). Later RTL has not been placed.
      - The core_clk paths start at the core reset register (2,819 sinks) or
        run through the serial bucket store and the engine's result logic, 12
        cells with about 80% routing, and the tx_clk path is the transmit
@@ -3584,9 +3588,8 @@ reused.
        list in block RAM, 120.02, 124.81 and 116.28 MHz (commit 889b378,
        110.67 and 116.27 MHz on seeds 4 and 5, runs/posted_area_ebr.rst),
        and 117.95, 116.69 and 113.58 MHz with the scan fixes of commit
-       b5ff0e4, all three limited by the window compare and pick, the link
-       core
-       162.42 MHz. Routing takes about two and a half hours a seed at 71%
+       b5ff0e4, all three limited by the window compare and pick, and the
+       link core 162.42 MHz. Routing takes about two and a half hours a seed at 71%
        logic fill, and the lane words and the write word of the serial
        bucket store take about 15% of the placed wire
        (flow/wire_by_unit.py). Router2 did not converge.

@@ -68,15 +68,19 @@ from clean clones (runs/release_1_0.rst, section 1), after the waiting list move
 RAM and the serial store was made smaller (runs/posted_area_ebr.rst, runs/bucket_area.rst),
 which brought the design from 94% to 80% of the logic cells. `make seeds` was started on
 61b8eaa, and its routing had not finished when this status was written, so no clock, hold or
-crossing figure of the current RTL exists and `make bitstream` was not run. Figures name the
-commit and run that made them, and runs outside CI are recorded in runs/.
+crossing figure of the current RTL exists and `make bitstream` was not run. After 61b8eaa the
+review of the waiting list change found four faults (DR-24 to DR-27), which commit b5ff0e4
+fixed in `posted_unit` (67,683 logic cells, 80%); its merge 6b30f83 passed lint, the unit
+testbenches, both engine suites and the top-level CI selection, and the other release runs
+were not repeated on it. Figures name the commit and run that made them, and runs outside CI
+are recorded in runs/.
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
 | Fits the device | met with the serial bucket store; routing of the whole design at this fill not yet finished | 55,034 LUT4, 45,179 FF, 3,741 CCU2C, 408 TRELLIS_DPR16X4, 188 of 208 DP16KD, 67,394 logic cells (80%) in nextpnr's packing, `make synth pack` in CI, clean clone of commit 61b8eaa (78,789, 94%, on commit e219c46); with the lane store (`make synth pack BUCKET_STORE=1`) 102,923 logic cells (123%), commit c2ed988 (K41, runs/lane_store_lean.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py and flow/pin_table.py check: 50 port bits, 0 errors (CI stages `constraints` and `pin-table`, commit e219c46) |
-| Matching order against the linear-list model | met in the runs made | engine suite 111 passed plus the listed misses (serial store, CI, clean clone of 61b8eaa); lane store 112 passed plus its listed misses (61b8eaa); top-level CI selection 89 passed, 0 failed (61b8eaa); full top-level list (`tb/run_top_tests.sh`, 25 tests) 1,319 passed, 0 failed plus the three listed latency misses on commit e219c46, not repeated on 61b8eaa; an append behind a stream of missed headers is answered after 859 cycles against 240 (`engine_wait_scan_stream`, listed, K4) |
-| 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met at the rated load with deep hits, behind missed headers one flit apart, or behind a long stream of missed headers | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7, worst 528.5 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 8.51 million and hits wait up to 17.0 us (`latency_load`, commit 889b378, K45); behind 17 missed headers one flit apart 1,048.0 ns (`latency_walk_waiting`, K4); full top-level list on commit e219c46 and its latency tests on 889b378 with the same figures except `latency_load` (runs/latency_release.rst, runs/posted_area_ebr.rst); behind 200 missed headers at the link rate a posted hit waits about 4 us in the engine testbench (DR-24) |
+| Matching order against the linear-list model | met in the runs made | engine suite 111 passed plus the listed misses (serial store, CI, clean clone of 61b8eaa); lane store 112 passed plus its listed misses (61b8eaa); top-level CI selection 89 passed, 0 failed (61b8eaa); full top-level list (`tb/run_top_tests.sh`, 25 tests) 1,319 passed, 0 failed plus the three listed latency misses on commit e219c46, not repeated on 61b8eaa; after the review of the waiting list (DR-24 to DR-27, fixed at b5ff0e4) the engine suite gives 115 passed and the lane store 116, and the top-level CI selection 89 (commit 6b30f83 and its branch) |
+| 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met at the rated load with deep hits, behind missed headers one flit apart, or behind a long stream of missed headers | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7, worst 528.5 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 8.51 million and hits wait up to 17.0 us (`latency_load`, commit 889b378, K45); behind 17 missed headers one flit apart 1,048.0 ns (`latency_walk_waiting`, K4); full top-level list on commit e219c46 and its latency tests on 889b378 with the same figures except `latency_load` (runs/latency_release.rst, runs/posted_area_ebr.rst); on 61b8eaa a stream of missed headers could hold an append for 859 cycles and a later posted hit for about 4 us (DR-24), fixed at b5ff0e4, where a header search waits at most five cycles for a claim scan |
 | 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 542.0 to 574.9 ns after its first bit in all eight cases (`latency_pair`); a third header 788.1 to 829.9 ns (`latency_triple`, K3); commit e219c46 |
 | Six core cycles per operation, matches within eight entries | not met with the serial store; met for first-entry matches, stored headers and alternation with the lane store, which does not fit | serial store (engine suite, CI, e219c46): header bursts 4.14 cycles per operation, stored headers 9.04 (K24), receives at the first entry 10.03 (K22), third 21.03 (K2), eighth 26.03 (K19), any-source heads 21.76 (K16), SR-6 run 26.03, distinct keys 10.11 and 15.11, alternating 8.57, receives that post 4.02, posted hits within the window 4.52 and at position 32 10.02 (K45), 4.03 and 9.52 with the waiting list in block RAM (commit 74115a9, whose random runs take up to 42% more cycles per operation, runs/posted_area_ebr.rst), eight sources at the eighth entry 26.03 (K19); lane store (RTL of 2259e2d): 4.14, 5.04, 5.03, 10.03, 15.03, 26.80, 15.03, 5.11 and 5.61, 5.56, 4.02, 4.52, 10.02 and 12.03 in the same order; 20,000-operation replays in runs/release_1_0.rst |
 | core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); on 61b8eaa the placer estimates 49.25 to 52.31 MHz and routing had not finished when this was written (runs/release_1_0.rst, section 1). Units alone at 120 MHz: match engine 89.29, 91.65 and 94.31 MHz on seeds 1 to 3 at commit d985ae5 (K46, runs/bucket_area.rst), posted store 120.02, 124.81 and 116.28 MHz at commit 889b378 (seed 3 misses, runs/posted_area_ebr.rst), link core 130.31 MHz (met, e219c46) |
@@ -103,7 +107,7 @@ main open items are listed here.
 | Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the next sweep, 788.1 to 829.9 ns |
 | Posted hit behind missed headers one flit apart (K4, SR-5) | P takes five cycles for each missed header, 1,048.0 ns (359.6 ns four flit times apart) |
 | Posted-side throughput at the rated load (K45) | hits behind the posted window are searched one RAM row a cycle; with hits at 0 to 63 the engines carry 8.20 million operations a second against 15 |
-| Waiting list in block RAM (K4, K48, DR-24 to DR-27) | a stream of missed headers keeps stopping the claim scan (append after 859 cycles against 240); after a double-bit error in a waiting list word the scan can give a receive to a younger header, and a bad claimed flag can store a matched header again |
+| Waiting list in block RAM (K4, K48) | with receives in the posted rows each missed header's search can wait up to five cycles for the claim scan, and no case measures a posted hit behind such a stream; an uncorrectable word of waiting list figures fences the engine but leaves its operation number untrusted; the claim scan beside a search is not in the engine model; DR-24 to DR-27 found by review and fixed at b5ff0e4, which is not yet placed whole |
 | Scrub (K29, K43) | the lane store has no sweep; the serial store's sweep gets almost no cycles during a steady stream of receives |
 | Lane store timing (K47) | the lane store alone routes at 56.06 to 62.85 MHz, because the command handshake between the store and its lanes is combinational both ways |
 | Lane store tests (K42, K44) | the lane unit testbench fails 8 of 22 groups after the repair moved into the store; a lane's write queue never fills in the engine runs |
