@@ -1017,21 +1017,24 @@ replay buffer (link)       Y70                 X114 to X120        Y70, Y82     
 An engine uses 24 and 21 of the 26 sites of its outer and inner half rows
 with the serial store, and 24 and 23 with the lane store. The design uses
 184 of the 208 sites (88%) with the serial store and 192 (92%) with the lane
-store. With the lane store only three sites are free in engine 1's inner
+store. The waiting list block of commit 724703f adds one block to each
+engine's inner row, so the serial store uses 188 sites (90%) and leaves none
+free beside engine 1 once the replay buffer is placed. With the lane store only three sites are free in engine 1's inner
 row, so the fourth block of the replay buffer lies 12 rows away at the outer
 end of Y82.
 
-No place and route has been run on either netlist of commit 6aef925, so the
-wire length and the placement of this plan are not known. The placement
-picture runs/placement_routed.png shows the routed design of run B, seed 1
+The placement picture runs/placement_61b8eaa.png shows seed 1 of ``make
+seeds`` on commit 61b8eaa with this plan (flow/placement_map.py from
+placed.json, runs/release_1_0.rst), in the colours below. Its routing had
+not finished when the picture was taken. The earlier picture
+runs/placement_routed.png shows the routed design of run B, seed 1
 (commit 8d045d3, runs/full_pnr_signoff.rst), which used the earlier plan
 ``rows`` of that commit (all eight banks and two handle RAM blocks in the
 outer row). Engine 0 is blue, engine 1 red, engine 2 green and engine 3
 purple, each dark for its bucket store and light for the rest, the link is
 orange and the block RAMs are the bordered squares. The link core lies in
-the band between rows Y46 and Y70 and along the right edge. No release run
-has been made, so no picture of the present plan or of the lane store
-exists.
+the band between rows Y46 and Y70 and along the right edge. No picture of
+the lane store exists.
 
 Link
 ====

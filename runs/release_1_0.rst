@@ -77,6 +77,9 @@ netlists queue about a third fewer arcs than run D at every mark
 (runs/full_pnr_signoff.rst), whose RTL also packed into 80% and did not
 finish routing within about 15,000 s.
 
+The placement of seed 1 is drawn in runs/placement_61b8eaa.png
+(flow/placement_map.py, 188 block RAMs at their floorplan sites).
+
 ``make rates`` was still running when this record was written.
 
 The units alone were not placed on the RTL of 61b8eaa. The engine alone at
