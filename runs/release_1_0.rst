@@ -19,6 +19,7 @@ the wall time of the whole target.
 Run                     Commit                      Result                                       Time
 ======================  ==========================  ===========================================  ========
 ``bash .ci/run``        61b8eaa                     8 passed, 0 failed                           732 s
+``bash .ci/run``        04bd31f                     8 passed, 0 failed                           586 s
 ``make four-state``     61b8eaa                     24 passed, 0 failed                          53 s
 ``make model``          61b8eaa                     24 runs pass as judged                       792 s
 ``make netlist-smoke``  61b8eaa                     16 passed, 0 failed                          818 s
@@ -29,10 +30,12 @@ Run                     Commit                      Result                      
 ``make ooc``            not run on 61b8eaa          -                                            -
 ======================  ==========================  ===========================================  ========
 
-CI ran with an empty home folder. Its engine stage gave 111 passed and its
-top-level stage 89 passed, synthesis and packing gave 67,394 of 83,640 logic
-cells (80%) and 188 of 208 DP16KD, and the planted faults M1, M2 and M4 were
-caught with M3 listed as equivalent. Coverage now runs the engine suite for
+CI ran with an empty home folder. On 61b8eaa its engine stage gave 111
+passed and its top-level stage 89 passed, synthesis and packing gave 67,394
+of 83,640 logic cells (80%) and 188 of 208 DP16KD, and the planted faults M1, M2 and M4 were
+caught with M3 listed as equivalent. Commit 04bd31f holds the waiting list
+fixes of b5ff0e4 (DR-24 to DR-27), and CI was run on it once more. The
+other runs of this section were not repeated on it. Coverage now runs the engine suite for
 both bucket stores, so every product module is in the figure. The lowest
 files are ``bucket_store.v`` (81.18%), ``link_core.v`` (91.10%) and
 ``bucket_lane.v`` (91.67%).

@@ -92,7 +92,7 @@ are recorded in runs/.
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of 61b8eaa |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator) on the netlist of 61b8eaa: 16 passed, 0 failed, 818 s |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI stage `mutants`, clean clone of 61b8eaa |
-| CI time | 12.2 minutes | `bash .ci/run` in a clean clone of commit 61b8eaa with an empty home folder: 8 passed, 0 failed, 732 s while eight nextpnr runs and release runs shared the machine (472 s for commit 49c051a) |
+| CI time | 9.8 minutes | `bash .ci/run` in a clean clone of commit 04bd31f with an empty home folder: 8 passed, 0 failed, 586 s while the four seeds of `make seeds` and `make rates` shared the machine (732 s for 61b8eaa) |
 
 ## Known issues
 
