@@ -26,7 +26,7 @@ Run                     Commit                      Result                      
 ``make coverage``       61b8eaa                     93.90% of 1,968 lines, limit 90%             1,437 s
 ``make seeds``          61b8eaa                     routing not finished, see below              -
 ``make bitstream``      not run                     -                                            -
-``make rates``          61b8eaa                     running, see below                           -         
+``make rates``          61b8eaa                     passed besides listed misses, see below      8,265 s
 ``make ooc``            not run on 61b8eaa          -                                            -
 ======================  ==========================  ===========================================  ========
 
@@ -83,7 +83,43 @@ finish routing within about 15,000 s.
 The placement of seed 1 is drawn in runs/placement_61b8eaa.png
 (flow/placement_map.py, 188 block RAMs at their floorplan sites).
 
-``make rates`` was still running when this record was written.
+``make rates`` (serial store) gave 115 passed and 0 failed in its engine
+part besides the listed misses, and the top-level ``latency`` (30 passed,
+worst hit 560.4 ns against 600 ns) and ``smoke`` (16 passed, 20,000
+operations and 20,000 results) with ``+ops=20000``. The replayed rate cases
+over at least 20,000 operations are given in the following table in core_clk
+cycles per operation. Only the posted hits differ from e219c46 (section 5).
+
+================================  =========  ==========  ===========
+Rate case, 20,000 operations      Overall    Worst       e219c46
+================================  =========  ==========  ===========
+header burst                      4.14       4.14        4.14
+receives that post                4.02       4.02        4.02
+posted hits within the window     4.03       4.03        4.52
+posted hits at position 32        9.52       9.52        10.02
+header stored                     9.04       9.04        9.04
+alternating                       8.57       8.57        8.57
+first entry                       10.04      10.04       10.04
+distinct keys                     12.61      15.11       12.61
+third entry                       21.04      21.04       21.04
+eighth entry                      26.04      26.04       26.04
+any-source heads                  21.76      21.76       21.76
+any-source eighth (SR-6)          26.03      26.03       26.03
+eight sources spread              26.03      26.03       26.03
+================================  =========  ==========  ===========
+
+The generators, run for 20,000 operations each, took 5.88 (any-source) to
+71.25 (deep single-bucket chains) cycles per operation, against 5.57 to
+67.51 at e219c46, because the claim scan now reads one waiting header a
+cycle. The lane store was not run in rates mode.
+
+::
+
+   engine_rate_posted_window_hits_20k: 4.03 cycles per operation, worst segment 4.03
+   115 passed, 0 failed
+   worst latency 560.4 ns against the specification's limit of 600 ns
+   ops 20000, results 20000, ASIC: 0 retrains, 0 rewinds, 9 CRC errors seen, 1 torn flits, 0 NAK flits
+   46 passed, 0 failed
 
 The units alone were not placed on the RTL of 61b8eaa. The engine alone at
 commit d985ae5 (serial store changes only) reached 89.29, 91.65 and 94.31 MHz
