@@ -3579,8 +3579,10 @@ reused.
        still queued after 14,654 to 15,137 s, and they were stopped. The
        RTL of commit 61b8eaa (80%) placed on seeds 1 to 4 with core_clk
        estimates of 49.25 to 52.31 MHz and queued about a third fewer arcs
-       than at 9a2a087 at every mark of its routing (runs/release_1_0.rst,
-       section 1). Later RTL has not been placed.
+       than at 9a2a087 at every mark of its routing, but 11,915 to 12,920
+       arcs were still queued after about 10,500 s, and the runs were
+       stopped (runs/release_1_0.rst, section 1). Later RTL has not been
+       placed.
      - The core_clk paths start at the core reset register (2,819 sinks) or
        run through the serial bucket store and the engine's result logic, 12
        cells with about 80% routing, and the tx_clk path is the transmit

@@ -52,23 +52,24 @@ files are ``bucket_store.v`` (81.18%), ``link_core.v`` (91.10%) and
 ``make seeds`` (synthesis key b445a71b7b4b7400, static placer, block RAM
 floorplan, router1, no allow-fail) placed all four seeds. nextpnr's
 estimates of ``core_clk`` after placement were 52.31, 50.82, 51.30 and
-49.25 MHz against 90. Routing had not finished on any seed when this record
-was written. The arcs still queued are given in the following table
-(router1 progress lines, seconds of routing).
+49.25 MHz against 90. Routing did not finish on any seed. The arcs still
+queued are given in the following table (router1 progress lines, seconds of
+routing, flow/route_progress.py), and the last column is the last line read
+before the runs were stopped with the end of the work.
 
-=====================  =======  ======  ======  ======  ===============
-Netlist, seed          1,800    3,600   5,400   7,200   last (s)
-=====================  =======  ======  ======  ======  ===============
-61b8eaa, seed 1        69,714   50,908  -       -       41,298 (4,835)
-61b8eaa, seed 2        70,999   51,057  -       -       40,785 (4,850)
-61b8eaa, seed 3        70,830   54,213  -       -       44,535 (4,793)
-61b8eaa, seed 4        69,171   49,664  -       -       39,480 (4,826)
-trial merge, seed 1    72,127   52,839  41,947  -       39,087 (6,964)
-trial merge, seed 2    73,638   52,736  38,571  -       34,459 (6,981)
-trial merge, seed 3    74,475   48,575  35,323  -       29,148 (6,923)
-trial merge, seed 4    76,029   51,515  36,945  -       35,313 (6,267)
-run D of 9a2a087, 80%  108,169  75,349  51,214  40,708  18,934 (12,011)
-=====================  =======  ======  ======  ======  ===============
+=====================  =======  ======  ======  ======  ======  ===============
+Netlist, seed          1,800    3,600   5,400   7,200   9,000   last (s)
+=====================  =======  ======  ======  ======  ======  ===============
+61b8eaa, seed 1        69,714   50,908  37,285  26,063  13,184  11,915 (10,569)
+61b8eaa, seed 2        70,999   51,057  37,708  26,151  18,649  12,736 (10,402)
+61b8eaa, seed 3        70,830   54,213  38,146  26,725  18,504  12,920 (10,535)
+61b8eaa, seed 4        69,171   49,664  35,628  26,144  16,326  12,236 (10,611)
+trial merge, seed 1    72,127   52,839  41,947  -       -       39,087 (6,963)
+trial merge, seed 2    73,638   52,736  38,571  -       -       34,459 (6,981)
+trial merge, seed 3    74,475   48,575  35,323  26,560  19,466  11,523 (12,668)
+trial merge, seed 4    76,029   51,515  36,945  -       -       35,313 (6,266)
+run D of 9a2a087, 80%  108,169  75,349  51,214  40,708  -       18,934 (12,011)
+=====================  =======  ======  ======  ======  ======  ===============
 
 The trial merge is the tree of 724703f merged with a2d304c, an earlier state
 of both changes that packs into 67,222 logic cells (80%, synthesis key
@@ -78,7 +79,10 @@ and 4 were stopped after about 6,300 to 7,000 s, when the machine was
 loaded beyond its cores, to leave the cores to the seeds of 61b8eaa. Both
 netlists queue about a third fewer arcs than run D at every mark
 (runs/full_pnr_signoff.rst), whose RTL also packed into 80% and did not
-finish routing within about 15,000 s.
+finish routing within about 15,000 s. Seed 1 of 61b8eaa cleared about 300
+arcs between 10,033 and 10,569 s, so at that pace the 11,915 arcs left
+would need several more hours. No clock, hold or crossing figure, bitstream
+or routed worst path of the current RTL exists.
 
 The placement of seed 1 is drawn in runs/placement_61b8eaa.png
 (flow/placement_map.py, 188 block RAMs at their floorplan sites).
@@ -120,6 +124,10 @@ cycle. The lane store was not run in rates mode.
    worst latency 560.4 ns against the specification's limit of 600 ns
    ops 20000, results 20000, ASIC: 0 retrains, 0 rewinds, 9 CRC errors seen, 1 torn flits, 0 NAK flits
    46 passed, 0 failed
+
+Not run on 61b8eaa: ``make ooc`` (the units alone), the full top-level
+list beyond CI and ``make rates`` (last run whole on e219c46), the lane
+store in rates mode, and ``make bitstream``. On 04bd31f only CI was run.
 
 The units alone were not placed on the RTL of 61b8eaa. The engine alone at
 commit d985ae5 (serial store changes only) reached 89.29, 91.65 and 94.31 MHz
