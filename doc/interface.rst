@@ -256,6 +256,9 @@ PLL reset released to domains out of reset      PLL lock time + 2.6 us +      de
                                                 ``tx_clk`` 1.28 us later,
                                                 ``rx_clk`` 67 ``core_clk``
                                                 cycles after ``core_clk``
+Core reset or REARM to bucket store ready       4,096 ``core_clk`` cycles,    design: handle words initialised one a
+                                                45.5 us, 512 with the lane    cycle, REARMED answered at the end
+                                                store                         (specification, Resets of one domain)
 ``asic_reset_n`` least low time, link           2 ``core_clk`` cycles, 22 ns  design: two flops, sure to be sampled
 ``asic_reset_n`` least low time, HEALTH[4]      2 ``reg_clk`` cycles, 40 ns   design
 ``asic_reset_n`` low to link state 0            4 ``core_clk`` cycles, 44 ns  design: two flops and the state

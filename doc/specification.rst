@@ -747,9 +747,13 @@ which ``board_reset_n`` also asserts.
        handshake, and the ``rx_clk`` domain through the receive reset request
      - nothing. The transmit pairs carry filler flits while the FIFO is
        held, then TS1. Core register accesses are answered busy. Each engine
-       takes operations into its queue from the first cycle after its reset
-       and starts on them once its stores are initialised, but none arrive
-       before the link has trained again.
+       takes operations into its queue and starts on them from the first
+       cycle after its reset, but none arrive before the link has trained
+       again. The serial bucket store writes its 4,096 handle words one a
+       cycle, so an insert or a drain waits until 4,096 cycles (45.5 us)
+       after the reset, 512 with the lane store. Posted hits are served
+       meanwhile, and so are receives posted without a walk until the
+       bucket side reaches the first operation that waits.
        INT_STATUS[10] is set when the reset ends while the register domain
        is out of reset.
    * - ``reg_clk``
@@ -2440,7 +2444,9 @@ then every unexpected header oldest first (DRAIN_HDR), then DRAIN_DONE. The
 stores are empty afterwards and the mode is unchanged. A REARM is accepted
 only when both stores are empty. It reinitialises the stores, free chains and
 stamp counter, returns the engine to matching mode and answers REARMED.
-Otherwise it is answered REJECTED.
+Otherwise it is answered REJECTED. The reinitialisation takes as long as
+after a core reset (Resets of one domain), and REARMED and the results of
+later operations wait for its end.
 
 Each bucket holds at most 512 entries. An engine reaches its 4,096
 unexpected headers only when the sources spread over the buckets. Fallback
