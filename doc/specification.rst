@@ -2543,8 +2543,8 @@ the following table.
      - Next word written
      - Groups (bits of the stored word)
    * - 1 bucket bank
-     - an insert's relink of its predecessor, or else the new entry, a
-       removal's relink, a refill write-back
+     - an insert's relink of a predecessor behind the head window, or else
+       the new entry, a removal's relink, a refill write-back
      - 0 check [7:0], 1 stamp [35:8], 2 next [44:36], 3 tag [75:45], 4 src
        [91:76], 5 comm [107:92]
    * - 2 posted lane
