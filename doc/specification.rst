@@ -1855,8 +1855,9 @@ A lane result is therefore seen 2 + n cycles after the lane's command when
 the lane was settled in the cycle of the command and in the two cycles
 before it, because no refill read or queued relink of the head can then have
 taken the idle read. Otherwise the head may be read in cycle 1, and every
-later step comes one cycle later. An any-source receive adds two cycles for
-the oldest tree. A header's INSERT is answered two cycles after it is taken.
+later step comes one cycle later. An any-source receive adds three cycles for
+the oldest tree, except the early answer at the oldest head (Check errors).
+A header's INSERT is answered two cycles after it is taken.
 The table was first written without the read-ahead, one cycle later from
 cycle 1 on. The read-ahead was kept, because without it every receive takes
 one cycle more and the engine rate case of matches at entry 1, which takes
