@@ -709,7 +709,7 @@ table.
      - error state
    * - TS1
      - aligned, to TS2
-     - discarded
+     - to TS2 once at least 32 TS1 have been sent, otherwise discarded
      - discarded
      - discarded
    * - TS2
@@ -718,9 +718,10 @@ table.
      - go active at its ack
      - discarded
 
-The FPGA applies L2 and L3 with the same counts. It also leaves TS1 on a good
-TS2, which keeps the two sides from waiting in TS1 in turn. The reasons for
-the counts are given in the specification (Link, Protocol rules).
+The FPGA applies L2, L3 and the TS2 entry of the TS1 row with the same counts.
+Leaving TS1 on a good TS2 keeps the two sides from waiting in TS1 in turn.
+The reasons for the counts are given in the specification (Link, Protocol
+rules).
 
 QSPI
 ====
