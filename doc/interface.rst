@@ -1053,7 +1053,12 @@ following table as offsets into the block. Offsets 0x2C to 0x3C read 0.
      - core
      - 0
      - [7:0] largest search depth (entries examined, saturating at 255)
-       since the last read. A read clears it
+       since the last read. A header's search of the posted store gives the
+       position of its hit, counted from 1, or on a miss the number of
+       posted receives stored. A receive's search of the bucket store gives
+       the position of its match in its bucket, counted from 1, or on a miss
+       the number of entries compared in the longest bucket searched. No
+       other operation gives a depth. A read clears it
    * - 0x20
      - ENG_ECC_CORR
      - RO
