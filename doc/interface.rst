@@ -1091,20 +1091,25 @@ Counters
 Every counter (LINK_CRC_ERRORS to LINK_ECC_CORR, ENG_OPS to ENG_RETURNED,
 ENG_ECC_CORR and ENG_ECC_UNCORR) is 32 bits wide, counts one per event, wraps
 from 0xFFFF_FFFF to 0, and is cleared only by a reset of the ``core_clk``
-domain. ENG_ECC_CORR counts a corrected word at every operation read
-that finds it until the word is written again. The posted scrub counts a
-row once and the bucket scrub a slot once, when they write it back, and a
-write-back that they drop is not counted. A slot whose bank word and handle
-word both held an error counts once, and the bank word of a free slot is not
-checked. The bucket scrub stops at the first uncorrectable word that the
-bucket store reports and starts again at the next REARM, so a fenced
-engine's ENG_ECC_UNCORR does not grow while it waits for its drain. Events of one counter come at most one per ``core_clk`` cycle, and
-a read returns the count before the event of the serving cycle. The
-register domain reset does not touch them. ENG_DEPTH_MAX is the only
-register with a read side effect. It holds the largest depth that the
+domain. ENG_ECC_CORR counts a corrected word at every operation read that
+finds it until the word is written again. An operation queue word is read by
+both sides but counts once, when the bucket side takes it. The posted scrub
+counts a row once and the bucket scrub a slot once, when they write it back,
+and a write-back that they drop is not counted. A slot whose bank word and
+handle word both held an error counts once, and the bank word of a free slot
+is not checked. The bucket scrub stops at the first uncorrectable word that
+the bucket store reports and starts again at the next REARM, so a fenced
+engine's ENG_ECC_UNCORR does not grow while it waits for its drain. The posted
+scrub counts every scrub read of an uncorrectable word issued before the fence
+stops its sweep, which at idle is every read in the six cycles from the first,
+so one word counts up to ceil(6 / R) times with R rows behind the posted
+window, six times with one row. Events of one counter come at most one per
+``core_clk`` cycle, and a read returns the count before the event of the
+serving cycle. The register domain reset does not touch them. ENG_DEPTH_MAX is
+the only register with a read side effect. It holds the largest depth that the
 engine reported since the last read, a read returns it and restarts from the
-depth reported in the same cycle, or 0. LINK_STATE[25:16] counts modulo
-1,024 with the link's sequence numbers.
+depth reported in the same cycle, or 0. LINK_STATE[25:16] counts modulo 1,024
+with the link's sequence numbers.
 
 Error injection
 ---------------

@@ -2509,15 +2509,16 @@ written as zero and decoded as constant zero, so they lie outside the code.
 A waiting list header takes the posted code, and the list's flags and
 figures are held as copies instead (Waiting list and claims).
 A single-bit error is corrected on every read and counted (ENG_ECC_CORR,
-LINK_ECC_CORR for the replay buffer). A double-bit error fences the engine
-(ENG_ECC_UNCORR). An operation whose queue word is uncorrectable cannot be
-trusted as to its opcode and is answered REJECTED or handed back with the
-fields as read. A double-bit error in a flit before its sequence check is a
-link error that replay covers. After the sequence check the ASIC has released
-the flit, and the owning engine is fenced. An uncorrectable word in the replay
-buffer is sent with an inverted CRC and is a fatal link error
-(LINK_STATE[3]). The link then accepts no operation, and every engine is
-fenced (``fence_all``) until a core reset.
+LINK_ECC_CORR for the replay buffer). An operation queue word is read by both
+sides but counted once, when the bucket side takes it. A double-bit error
+fences the engine (ENG_ECC_UNCORR). An operation whose queue word is
+uncorrectable cannot be trusted as to its opcode and is answered REJECTED or
+handed back with the fields as read. A double-bit error in a flit before its
+sequence check is a link error that replay covers. After the sequence check
+the ASIC has released the flit, and the owning engine is fenced. An
+uncorrectable word in the replay buffer is sent with an inverted CRC and is a
+fatal link error (LINK_STATE[3]). The link then accepts no operation, and
+every engine is fenced (``fence_all``) until a core reset.
 
 A read does not write back the word that it corrects, except for a bucket
 word that refills a head window or that a walk repairs, so the error is seen
