@@ -3093,14 +3093,17 @@ cycles, which is 10 cycles plus 17 for every cycle of spacing below five.
 Latency at the rated load
 -------------------------
 
-The top-level tests ``latency_load`` and ``latency_load_window`` queue one
-operation each flit time over the four engines, 15 million a second for each
-engine, receives and headers in turn, with 64 posted receives in front of
-every header. No header is stored. The results in the full top-level list
-on commit e219c46 are given in the following table, in ns from the header's
-first bit. On the RTL of commit a913421 the figures were 14.98 M/s, 458.5
-and 511.9 ns within the window and 7.98 M/s, 15,326.3 and 17,789.3 ns with
-hits at 0 to 63.
+The rated load is 15 million operations a second for each engine, and the
+order of engines is free at that rate, so the ASIC may send several operations
+of one engine back to back while its credits allow. The top-level tests
+``latency_load`` and ``latency_load_window`` offer this load with one
+operation each flit time and the engines strictly in turn (0, 1, 2, 3), each
+engine's receives and headers in turn, with 64 posted receives in front of
+every header. No header is stored. The results in the full top-level list on
+commit e219c46 are given in the following table, in ns from the header's first
+bit. No other order of engines has been run. On the RTL of commit a913421 the
+figures were 14.98 M/s, 458.5 and 511.9 ns within the window and 7.98 M/s,
+15,326.3 and 17,789.3 ns with hits at 0 to 63.
 
 =========================  ==============  ==========  =========  ===========  ==========
 Test                       Hit positions   Carried     Mean       Worst        Above 600
@@ -3109,17 +3112,17 @@ Test                       Hit positions   Carried     Mean       Worst        A
 ``latency_load``           0 to 63         8.20 M/s    14,882.8   17,405.0     7,989 of 8,000
 =========================  ==============  ==========  =========  ===========  ==========
 
-Within the head window the rate and the latency both hold, which is the case
-to which the requirements tie the rate. With hits spread over 64 positions P
-cannot keep up (K45). A hit behind the window searches one RAM row a cycle
-(Posted search pipeline), and the engine cases of posted hits between
-appends take 4.52 cycles per operation within the window, 6.02 at position
-8, 10.51 at 32 and 14.38 at 63. The operation queue of each engine then
-fills, and every header waits behind about 124 earlier operations. At half
-the load (``+load_gap=2``, 7.5 million a second for each engine) the engines
-carry the whole load, and 951 of 8,000 hits still leave after more than
-600 ns, the worst after 1,280.6 ns, because a header that arrives while two
-others are searching waits for their sweep (K3).
+Within the head window, with the engines in turn, the rate and the latency
+both hold, which is the case to which the requirements tie the rate. With hits
+spread over 64 positions P cannot keep up (K45). A hit behind the window
+searches one RAM row a cycle (Posted search pipeline), and the engine cases of
+posted hits between appends take 4.52 cycles per operation within the window,
+6.02 at position 8, 10.51 at 32 and 14.38 at 63. The operation queue of each
+engine then fills, and every header waits behind about 124 earlier operations.
+At half the load (``+load_gap=2``, 7.5 million a second for each engine) the
+engines carry the whole load, and 951 of 8,000 hits still leave after more
+than 600 ns, the worst after 1,280.6 ns, because a header that arrives while
+two others are searching waits for their sweep (K3).
 
 Conflicting figures
 ===================
