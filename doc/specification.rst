@@ -1521,7 +1521,8 @@ bucket side of ``engine`` sends the same four commands. The command fields
 are valid only in the cycle in which the store takes the command, and the
 store keeps its own copy for the rest of the command, because the engine
 forms its next command fields at once. Answers leave in command order, one
-per command, and one per drained entry. The command codes
+per command. A DRAIN drains one header, so the bucket side repeats it until
+the store answers status 1. The command codes
 and answer status values are given in the following table.
 
 ==========  =============================================  ==========================================
@@ -1529,17 +1530,63 @@ Command     Status 0                                       Status 1, 2, 3
 ==========  =============================================  ==========================================
 INSERT      stored (HDR_STORED)                            1 bank full, 2 stamp limit, 3 fault (fence)
 MATCH       matched, with the header's fields and handle   1 no match, 3 fault (fence)
-DRAIN       one header, oldest first, ``rsp_bad`` set      1 store empty, 3 fault entry (DRAIN_HDR_BAD)
-            when it is damaged
+DRAIN       one header, oldest first, ``rsp_bad`` set      1 store empty, 3 damaged entry, ``rsp_bad``
+            when its handle word is uncorrectable          set (DRAIN_HDR_BAD)
+            (DRAIN_HDR_BAD)
 INIT        store emptied, chains and stamp counter reset  none
 ==========  =============================================  ==========================================
 
-The store also gives the free slots of each bank (``bank_free``), the stamp
-room (``stamp_room``), the live count, corrected and uncorrectable error
-pulses, and ``settled``. ``settled`` is high when no command is in progress,
-every lane's write queue is empty and every released slot is back on its
-free chain. The posted side retries a failed reservation only while
-``settled`` is high (Reservations and the stop rule).
+A drained entry whose bank word is uncorrectable is found by the slot scan
+(Fenced drain recovery) and answers status 3, and so does every damaged
+entry of a scanned bucket. An entry of an intact bucket whose handle word is
+uncorrectable answers status 0. A word that still needs a repair after three
+rounds also answers status 3 (Check errors).
+
+The ports of ``bucket_store`` are given in the following table. A command
+is taken in a cycle in which ``cmd_valid`` and ``cmd_ready`` are both high.
+
+=====================  ===  =====  ===================================================================
+Port                   Dir  Bits   Meaning
+=====================  ===  =====  ===================================================================
+``clk``, ``rst``       in   1      ``core_clk`` and its reset copy, active high
+``cmd_valid``          in   1      command strobe
+``cmd_ready``          out  1      a command can be taken in this cycle. Low in reset, while a
+                                   command, INIT included, is in progress and until every lane is
+                                   ready
+``cmd_op``             in   2      0 INSERT, 1 MATCH, 2 DRAIN, 3 INIT
+``cmd_comm``           in   16     INSERT: comm of the header; MATCH: key
+``cmd_src``            in   16     INSERT: src; MATCH: key, 0xFFFF for any-source
+``cmd_tag``            in   31     INSERT: tag; MATCH: key
+``cmd_any_tag``        in   1      MATCH: any-tag
+``cmd_handle``         in   20     INSERT: payload handle
+``rsp_valid``          out  1      high for one cycle per answer
+``rsp_status``         out  2      answer status, as in the command table
+``rsp_bad``            out  1      DRAIN: the entry is damaged (DRAIN_HDR_BAD)
+``rsp_comm``           out  16     MATCH with status 0 and DRAIN: comm of the header
+``rsp_src``            out  16     the same for src
+``rsp_tag``            out  31     the same for tag
+``rsp_handle``         out  20     the same for the payload handle, corrected
+``rsp_depth``          out  8      MATCH: search depth (interface document, ENG_DEPTH_MAX), except
+                                   that an any-source miss gives the walk's cycles less three, one
+                                   or two more than the entries of the longest bucket
+``bank_free``          out  80     free slots of bank b in [10b+9:10b]
+``stamp_room``         out  28     inserts left before the stamp limit, 2^(``STAMP_BITS`` - 1) while
+                                   the store is empty, a lower bound while a head moves
+``live_count``         out  13     headers stored, 0 to 4,096
+``ecc_corrected``      out  1      one pulse for every cycle in which a lane reports a single-bit
+                                   error
+``ecc_uncorrected``    out  1      one pulse for every cycle in which a lane reports an uncorrectable
+                                   bank or handle word
+``settled``            out  1      no command in progress, every lane's write queue empty, every
+                                   released slot back on its free chain and the stamp room exact
+``inject_arm``         in   1      arm a flip of the next word written (ECC and scrub)
+``inject_double``      in   1      flip two bits instead of one
+``inject_group``       in   3      bit group of the flip
+``inject_sel``         in   2      store of the flip, 1 bank word, 2 handle word
+=====================  ===  =====  ===================================================================
+
+The posted side retries a failed reservation only while ``settled`` is high
+(Reservations and the stop rule).
 
 The stamp width is the ``STAMP_BITS`` parameter of ``engine`` and
 ``bucket_store``, 28 by default. The bank word keeps its 28-bit field, and a
