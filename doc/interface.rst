@@ -256,6 +256,9 @@ PLL reset released to domains out of reset      PLL lock time + 2.6 us +      de
                                                 ``tx_clk`` 1.28 us later,
                                                 ``rx_clk`` 67 ``core_clk``
                                                 cycles after ``core_clk``
+Core reset or REARM to bucket store ready       4,096 ``core_clk`` cycles,    design: handle words initialised one a
+                                                45.5 us, 512 with the lane    cycle, REARMED answered at the end
+                                                store                         (specification, Resets of one domain)
 ``asic_reset_n`` least low time, link           2 ``core_clk`` cycles, 22 ns  design: two flops, sure to be sampled
 ``asic_reset_n`` least low time, HEALTH[4]      2 ``reg_clk`` cycles, 40 ns   design
 ``asic_reset_n`` low to link state 0            4 ``core_clk`` cycles, 44 ns  design: two flops and the state
@@ -706,7 +709,7 @@ table.
      - error state
    * - TS1
      - aligned, to TS2
-     - discarded
+     - to TS2 once at least 32 TS1 have been sent, otherwise discarded
      - discarded
      - discarded
    * - TS2
@@ -715,9 +718,10 @@ table.
      - go active at its ack
      - discarded
 
-The FPGA applies L2 and L3 with the same counts. It also leaves TS1 on a good
-TS2, which keeps the two sides from waiting in TS1 in turn. The reasons for
-the counts are given in the specification (Link, Protocol rules).
+The FPGA applies L2, L3 and the TS2 entry of the TS1 row with the same counts.
+Leaving TS1 on a good TS2 keeps the two sides from waiting in TS1 in turn.
+The reasons for the counts are given in the specification (Link, Protocol
+rules).
 
 QSPI
 ====
@@ -1049,7 +1053,12 @@ following table as offsets into the block. Offsets 0x2C to 0x3C read 0.
      - core
      - 0
      - [7:0] largest search depth (entries examined, saturating at 255)
-       since the last read. A read clears it
+       since the last read. A header's search of the posted store gives the
+       position of its hit, counted from 1, or on a miss the number of
+       posted receives stored. A receive's search of the bucket store gives
+       the position of its match in its bucket, counted from 1, or on a miss
+       the number of entries compared in the longest bucket searched. No
+       other operation gives a depth. A read clears it
    * - 0x20
      - ENG_ECC_CORR
      - RO
@@ -1082,20 +1091,25 @@ Counters
 Every counter (LINK_CRC_ERRORS to LINK_ECC_CORR, ENG_OPS to ENG_RETURNED,
 ENG_ECC_CORR and ENG_ECC_UNCORR) is 32 bits wide, counts one per event, wraps
 from 0xFFFF_FFFF to 0, and is cleared only by a reset of the ``core_clk``
-domain. ENG_ECC_CORR counts a corrected word at every operation read
-that finds it until the word is written again. The posted scrub counts a
-row once and the bucket scrub a slot once, when they write it back, and a
-write-back that they drop is not counted. A slot whose bank word and handle
-word both held an error counts once, and the bank word of a free slot is not
-checked. The bucket scrub stops at the first uncorrectable word that the
-bucket store reports and starts again at the next REARM, so a fenced
-engine's ENG_ECC_UNCORR does not grow while it waits for its drain. Events of one counter come at most one per ``core_clk`` cycle, and
-a read returns the count before the event of the serving cycle. The
-register domain reset does not touch them. ENG_DEPTH_MAX is the only
-register with a read side effect. It holds the largest depth that the
+domain. ENG_ECC_CORR counts a corrected word at every operation read that
+finds it until the word is written again. An operation queue word is read by
+both sides but counts once, when the bucket side takes it. The posted scrub
+counts a row once and the bucket scrub a slot once, when they write it back,
+and a write-back that they drop is not counted. A slot whose bank word and
+handle word both held an error counts once, and the bank word of a free slot
+is not checked. The bucket scrub stops at the first uncorrectable word that
+the bucket store reports and starts again at the next REARM, so a fenced
+engine's ENG_ECC_UNCORR does not grow while it waits for its drain. The posted
+scrub counts every scrub read of an uncorrectable word issued before the fence
+stops its sweep, which at idle is every read in the six cycles from the first,
+so one word counts up to ceil(6 / R) times with R rows behind the posted
+window, six times with one row. Events of one counter come at most one per
+``core_clk`` cycle, and a read returns the count before the event of the
+serving cycle. The register domain reset does not touch them. ENG_DEPTH_MAX is
+the only register with a read side effect. It holds the largest depth that the
 engine reported since the last read, a read returns it and restarts from the
-depth reported in the same cycle, or 0. LINK_STATE[25:16] counts modulo
-1,024 with the link's sequence numbers.
+depth reported in the same cycle, or 0. LINK_STATE[25:16] counts modulo 1,024
+with the link's sequence numbers.
 
 Error injection
 ---------------

@@ -747,9 +747,13 @@ which ``board_reset_n`` also asserts.
        handshake, and the ``rx_clk`` domain through the receive reset request
      - nothing. The transmit pairs carry filler flits while the FIFO is
        held, then TS1. Core register accesses are answered busy. Each engine
-       takes operations into its queue from the first cycle after its reset
-       and starts on them once its stores are initialised, but none arrive
-       before the link has trained again.
+       takes operations into its queue and starts on them from the first
+       cycle after its reset, but none arrive before the link has trained
+       again. The serial bucket store writes its 4,096 handle words one a
+       cycle, so an insert or a drain waits until 4,096 cycles (45.5 us)
+       after the reset, 512 with the lane store. Posted hits are served
+       meanwhile, and so are receives posted without a walk until the
+       bucket side reaches the first operation that waits.
        INT_STATUS[10] is set when the reset ends while the register domain
        is out of reset.
    * - ``reg_clk``
@@ -1517,7 +1521,8 @@ bucket side of ``engine`` sends the same four commands. The command fields
 are valid only in the cycle in which the store takes the command, and the
 store keeps its own copy for the rest of the command, because the engine
 forms its next command fields at once. Answers leave in command order, one
-per command, and one per drained entry. The command codes
+per command. A DRAIN drains one header, so the bucket side repeats it until
+the store answers status 1. The command codes
 and answer status values are given in the following table.
 
 ==========  =============================================  ==========================================
@@ -1525,17 +1530,63 @@ Command     Status 0                                       Status 1, 2, 3
 ==========  =============================================  ==========================================
 INSERT      stored (HDR_STORED)                            1 bank full, 2 stamp limit, 3 fault (fence)
 MATCH       matched, with the header's fields and handle   1 no match, 3 fault (fence)
-DRAIN       one header, oldest first, ``rsp_bad`` set      1 store empty, 3 fault entry (DRAIN_HDR_BAD)
-            when it is damaged
+DRAIN       one header, oldest first, ``rsp_bad`` set      1 store empty, 3 damaged entry, ``rsp_bad``
+            when its handle word is uncorrectable          set (DRAIN_HDR_BAD)
+            (DRAIN_HDR_BAD)
 INIT        store emptied, chains and stamp counter reset  none
 ==========  =============================================  ==========================================
 
-The store also gives the free slots of each bank (``bank_free``), the stamp
-room (``stamp_room``), the live count, corrected and uncorrectable error
-pulses, and ``settled``. ``settled`` is high when no command is in progress,
-every lane's write queue is empty and every released slot is back on its
-free chain. The posted side retries a failed reservation only while
-``settled`` is high (Reservations and the stop rule).
+A drained entry whose bank word is uncorrectable is found by the slot scan
+(Fenced drain recovery) and answers status 3, and so does every damaged
+entry of a scanned bucket. An entry of an intact bucket whose handle word is
+uncorrectable answers status 0. A word that still needs a repair after three
+rounds also answers status 3 (Check errors).
+
+The ports of ``bucket_store`` are given in the following table. A command
+is taken in a cycle in which ``cmd_valid`` and ``cmd_ready`` are both high.
+
+=====================  ===  =====  ===================================================================
+Port                   Dir  Bits   Meaning
+=====================  ===  =====  ===================================================================
+``clk``, ``rst``       in   1      ``core_clk`` and its reset copy, active high
+``cmd_valid``          in   1      command strobe
+``cmd_ready``          out  1      a command can be taken in this cycle. Low in reset, while a
+                                   command, INIT included, is in progress and until every lane is
+                                   ready
+``cmd_op``             in   2      0 INSERT, 1 MATCH, 2 DRAIN, 3 INIT
+``cmd_comm``           in   16     INSERT: comm of the header; MATCH: key
+``cmd_src``            in   16     INSERT: src; MATCH: key, 0xFFFF for any-source
+``cmd_tag``            in   31     INSERT: tag; MATCH: key
+``cmd_any_tag``        in   1      MATCH: any-tag
+``cmd_handle``         in   20     INSERT: payload handle
+``rsp_valid``          out  1      high for one cycle per answer
+``rsp_status``         out  2      answer status, as in the command table
+``rsp_bad``            out  1      DRAIN: the entry is damaged (DRAIN_HDR_BAD)
+``rsp_comm``           out  16     MATCH with status 0 and DRAIN: comm of the header
+``rsp_src``            out  16     the same for src
+``rsp_tag``            out  31     the same for tag
+``rsp_handle``         out  20     the same for the payload handle, corrected
+``rsp_depth``          out  8      MATCH: search depth (interface document, ENG_DEPTH_MAX), except
+                                   that an any-source miss gives the walk's cycles less three, one
+                                   or two more than the entries of the longest bucket
+``bank_free``          out  80     free slots of bank b in [10b+9:10b]
+``stamp_room``         out  28     inserts left before the stamp limit, 2^(``STAMP_BITS`` - 1) while
+                                   the store is empty, a lower bound while a head moves
+``live_count``         out  13     headers stored, 0 to 4,096
+``ecc_corrected``      out  1      one pulse for every cycle in which a lane reports a single-bit
+                                   error
+``ecc_uncorrected``    out  1      one pulse for every cycle in which a lane reports an uncorrectable
+                                   bank or handle word
+``settled``            out  1      no command in progress, every lane's write queue empty, every
+                                   released slot back on its free chain and the stamp room exact
+``inject_arm``         in   1      arm a flip of the next word written (ECC and scrub)
+``inject_double``      in   1      flip two bits instead of one
+``inject_group``       in   3      bit group of the flip
+``inject_sel``         in   2      store of the flip, 1 bank word, 2 handle word
+=====================  ===  =====  ===================================================================
+
+The posted side retries a failed reservation only while ``settled`` is high
+(Reservations and the stop rule).
 
 The stamp width is the ``STAMP_BITS`` parameter of ``engine`` and
 ``bucket_store``, 28 by default. The bank word keeps its 28-bit field, and a
@@ -1851,8 +1902,9 @@ A lane result is therefore seen 2 + n cycles after the lane's command when
 the lane was settled in the cycle of the command and in the two cycles
 before it, because no refill read or queued relink of the head can then have
 taken the idle read. Otherwise the head may be read in cycle 1, and every
-later step comes one cycle later. An any-source receive adds two cycles for
-the oldest tree. A header's INSERT is answered two cycles after it is taken.
+later step comes one cycle later. An any-source receive adds three cycles for
+the oldest tree, except the early answer at the oldest head (Check errors).
+A header's INSERT is answered two cycles after it is taken.
 The table was first written without the read-ahead, one cycle later from
 cycle 1 on. The read-ahead was kept, because without it every receive takes
 one cycle more and the engine rate case of matches at entry 1, which takes
@@ -2440,7 +2492,9 @@ then every unexpected header oldest first (DRAIN_HDR), then DRAIN_DONE. The
 stores are empty afterwards and the mode is unchanged. A REARM is accepted
 only when both stores are empty. It reinitialises the stores, free chains and
 stamp counter, returns the engine to matching mode and answers REARMED.
-Otherwise it is answered REJECTED.
+Otherwise it is answered REJECTED. The reinitialisation takes as long as
+after a core reset (Resets of one domain), and REARMED and the results of
+later operations wait for its end.
 
 Each bucket holds at most 512 entries. An engine reaches its 4,096
 unexpected headers only when the sources spread over the buckets. Fallback
@@ -2502,15 +2556,16 @@ written as zero and decoded as constant zero, so they lie outside the code.
 A waiting list header takes the posted code, and the list's flags and
 figures are held as copies instead (Waiting list and claims).
 A single-bit error is corrected on every read and counted (ENG_ECC_CORR,
-LINK_ECC_CORR for the replay buffer). A double-bit error fences the engine
-(ENG_ECC_UNCORR). An operation whose queue word is uncorrectable cannot be
-trusted as to its opcode and is answered REJECTED or handed back with the
-fields as read. A double-bit error in a flit before its sequence check is a
-link error that replay covers. After the sequence check the ASIC has released
-the flit, and the owning engine is fenced. An uncorrectable word in the replay
-buffer is sent with an inverted CRC and is a fatal link error
-(LINK_STATE[3]). The link then accepts no operation, and every engine is
-fenced (``fence_all``) until a core reset.
+LINK_ECC_CORR for the replay buffer). An operation queue word is read by both
+sides but counted once, when the bucket side takes it. A double-bit error
+fences the engine (ENG_ECC_UNCORR). An operation whose queue word is
+uncorrectable cannot be trusted as to its opcode and is answered REJECTED or
+handed back with the fields as read. A double-bit error in a flit before its
+sequence check is a link error that replay covers. After the sequence check
+the ASIC has released the flit, and the owning engine is fenced. An
+uncorrectable word in the replay buffer is sent with an inverted CRC and is a
+fatal link error (LINK_STATE[3]). The link then accepts no operation, and
+every engine is fenced (``fence_all``) until a core reset.
 
 A read does not write back the word that it corrects, except for a bucket
 word that refills a head window or that a walk repairs, so the error is seen
@@ -2537,8 +2592,8 @@ the following table.
      - Next word written
      - Groups (bits of the stored word)
    * - 1 bucket bank
-     - an insert's relink of its predecessor, or else the new entry, a
-       removal's relink, a refill write-back
+     - an insert's relink of a predecessor behind the head window, or else
+       the new entry, a removal's relink, a refill write-back
      - 0 check [7:0], 1 stamp [35:8], 2 next [44:36], 3 tag [75:45], 4 src
        [91:76], 5 comm [107:92]
    * - 2 posted lane
@@ -3085,14 +3140,17 @@ cycles, which is 10 cycles plus 17 for every cycle of spacing below five.
 Latency at the rated load
 -------------------------
 
-The top-level tests ``latency_load`` and ``latency_load_window`` queue one
-operation each flit time over the four engines, 15 million a second for each
-engine, receives and headers in turn, with 64 posted receives in front of
-every header. No header is stored. The results in the full top-level list
-on commit e219c46 are given in the following table, in ns from the header's
-first bit. On the RTL of commit a913421 the figures were 14.98 M/s, 458.5
-and 511.9 ns within the window and 7.98 M/s, 15,326.3 and 17,789.3 ns with
-hits at 0 to 63.
+The rated load is 15 million operations a second for each engine, and the
+order of engines is free at that rate, so the ASIC may send several operations
+of one engine back to back while its credits allow. The top-level tests
+``latency_load`` and ``latency_load_window`` offer this load with one
+operation each flit time and the engines strictly in turn (0, 1, 2, 3), each
+engine's receives and headers in turn, with 64 posted receives in front of
+every header. No header is stored. The results in the full top-level list on
+commit e219c46 are given in the following table, in ns from the header's first
+bit. No other order of engines has been run. On the RTL of commit a913421 the
+figures were 14.98 M/s, 458.5 and 511.9 ns within the window and 7.98 M/s,
+15,326.3 and 17,789.3 ns with hits at 0 to 63.
 
 =========================  ==============  ==========  =========  ===========  ==========
 Test                       Hit positions   Carried     Mean       Worst        Above 600
@@ -3101,17 +3159,17 @@ Test                       Hit positions   Carried     Mean       Worst        A
 ``latency_load``           0 to 63         8.20 M/s    14,882.8   17,405.0     7,989 of 8,000
 =========================  ==============  ==========  =========  ===========  ==========
 
-Within the head window the rate and the latency both hold, which is the case
-to which the requirements tie the rate. With hits spread over 64 positions P
-cannot keep up (K45). A hit behind the window searches one RAM row a cycle
-(Posted search pipeline), and the engine cases of posted hits between
-appends take 4.52 cycles per operation within the window, 6.02 at position
-8, 10.51 at 32 and 14.38 at 63. The operation queue of each engine then
-fills, and every header waits behind about 124 earlier operations. At half
-the load (``+load_gap=2``, 7.5 million a second for each engine) the engines
-carry the whole load, and 951 of 8,000 hits still leave after more than
-600 ns, the worst after 1,280.6 ns, because a header that arrives while two
-others are searching waits for their sweep (K3).
+Within the head window, with the engines in turn, the rate and the latency
+both hold, which is the case to which the requirements tie the rate. With hits
+spread over 64 positions P cannot keep up (K45). A hit behind the window
+searches one RAM row a cycle (Posted search pipeline), and the engine cases of
+posted hits between appends take 4.52 cycles per operation within the window,
+6.02 at position 8, 10.51 at 32 and 14.38 at 63. The operation queue of each
+engine then fills, and every header waits behind about 124 earlier operations.
+At half the load (``+load_gap=2``, 7.5 million a second for each engine) the
+engines carry the whole load, and 951 of 8,000 hits still leave after more
+than 600 ns, the worst after 1,280.6 ns, because a header that arrives while
+two others are searching waits for their sweep (K3).
 
 Conflicting figures
 ===================
