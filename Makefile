@@ -78,7 +78,7 @@ synth: $(SYNTH_JSON)
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SYNTH_JSON) \
 	    --lpf $(LPF) --pack-only --log $(SYNTH_DIR)/pack.log > /dev/null
-	grep -q "Info: Packing" $(SYNTH_DIR)/pack.log
+	flow/check_pack.py $(SYNTH_DIR)/pack.log
 
 ci: test synth pack
 
