@@ -300,7 +300,7 @@ Every path that starts at a register of one clock, at an input pin or at a
 PLL lock output and ends at a register of another clock is a crossing path.
 flow/crossings.tsv assigns each path to a row by the name of the capturing
 register and gives the row's kind, bound and derivation. The check fails on a
-crossing path that no row lists, on a crossing that no routed path reaches, on
+crossing path that no row lists, on a row that no routed path reaches, on
 a figure above its bound, and on the first flop of a synchronizer (kinds gray
 and sync) that more than one launching register feeds through logic, because
 such a flop can sample a glitch.
@@ -661,8 +661,9 @@ through logic, and a ``core_clk`` path too long for 90 MHz. The damaged
 results are a report without its critical paths, delays without their hold
 section or missing, a log without the end of routing or with an unparsed
 clock line, a missing exit status, delays of an unrouted design, a command
-with ``--timing-allow-fail``, a crossing bound cut to 0.1 ns and a listed
-crossing that no path reaches.
+with ``--timing-allow-fail``, a crossing bound cut to 0.1 ns, a listed
+crossing that no path reaches, and a further row of a reached crossing that
+names a ``core_clk`` register loaded from ``core_clk`` alone.
 
 Resets
 ======

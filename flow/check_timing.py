@@ -83,11 +83,12 @@ def judge_crossings(records, outputs, rows):
                           f"({record['cell']}.{record['port']}, from {record['launch_max']})")
             continue
         matches[0]["paths"].append(record)
-    # A crossing must be reached, while a row of it may go unused, so that
-    # one table can name the registers of a netlist before and after a change.
-    reached = {row["id"] for row in rows if row["paths"]}
-    for ident in sorted({row["id"] for row in rows} - reached):
-        errors.append(f"{ident}: no path of this crossing in the routed design")
+    # Every row must be reached. A row that names no crossing would accept a
+    # later direct path into its registers against its bound.
+    for row in rows:
+        if not row["paths"]:
+            errors.append(f"{row['id']} {row['from']} -> {row['to']} {row['pattern']}: "
+                          f"no routed path reaches this row")
     for row in rows:
         paths = row["paths"]
         if not paths:

@@ -95,5 +95,11 @@ expect fail crossing_bound "$flow/check_timing.py" --crossings "$build/tight_cro
 { cat "$table"; printf 'T9\tcore_clk\trx_clk\tno_such_register\tsync\t6.67\tsync-level\n'; } > "$build/extra_crossings.tsv"
 expect fail crossing_missing "$flow/check_timing.py" --crossings "$build/extra_crossings.tsv" "$build/good/seed1"
 
+# ---------------------------------------------------------------- listed row without a path
+# core_sum is loaded from core_data in core_clk alone, so the row names no
+# crossing, while T1 itself is reached by its other rows.
+{ cat "$table"; printf 'T1\trx_clk\tcore_clk\tcore_sum[*]\theld\t11.11\tfifo-word\n'; } > "$build/unreached_crossings.tsv"
+expect fail crossing_row_unreached "$flow/check_timing.py" --crossings "$build/unreached_crossings.tsv" "$build/good/seed1"
+
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
