@@ -78,7 +78,7 @@ are recorded in runs/.
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met with the serial bucket store, but routing at this fill did not finish; not met with the lane store | 55,083 LUT4, 45,223 FF, 3,819 CCU2C, 408 TRELLIS_DPR16X4, 188 of 208 DP16KD and 67,683 of 83,640 logic cells (TRELLIS_COMB, 80.9%) after nextpnr's packing; with the lane store (`make synth pack BUCKET_STORE=1`) 80,828 LUT4, 196 DP16KD and 95,544 logic cells (114.2%), and `make pack` fails (K41, runs/lane_store_lean.rst); `make synth pack` on the RTL of commit 68cb18d. `make pack` runs flow/check_pack.py, which fails when the logic cells, the block RAMs or any other cell type in the utilisation that nextpnr prints after packing exceed the device totals given there, and when the logic cell or block RAM line is missing or unparsed; CI runs it on the serial store |
+| Fits the device | met with the serial bucket store, but routing at this fill did not finish; not met with the lane store | 55,083 LUT4, 45,223 FF, 3,819 CCU2C, 408 TRELLIS_DPR16X4, 188 of 208 DP16KD and 67,683 of 83,640 logic cells (TRELLIS_COMB, 80.9%) after nextpnr's packing; with the lane store (`make synth pack BUCKET_STORE=1`) 80,828 LUT4, 196 DP16KD and 95,544 logic cells (114.2%), and `make pack` fails (K41, runs/lane_store_lean.rst); `make synth pack` on the RTL of commit 68cb18d (runs/fit_crossing_checks.rst). `make pack` runs flow/check_pack.py, which fails when the logic cells, the block RAMs or any other cell type in the utilisation that nextpnr prints after packing exceed the device totals given there, and when the logic cell or block RAM line is missing or unparsed; CI runs it on the serial store |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py and flow/pin_table.py check: 50 port bits, 0 errors (CI stages `constraints` and `pin-table`, commit e219c46) |
 | Matching order against the linear-list model | met in the runs made | engine suite 111 passed plus the listed misses (serial store, CI, clean clone of 61b8eaa); lane store 112 passed plus its listed misses (61b8eaa); top-level CI selection 89 passed, 0 failed (61b8eaa); full top-level list (`tb/run_top_tests.sh`, 25 tests) 1,319 passed, 0 failed plus the three listed latency misses on commit e219c46, not repeated on 61b8eaa; after the review of the waiting list (DR-24 to DR-27, fixed at b5ff0e4) the engine suite gives 115 passed and the lane store 116, and the top-level CI selection 89 (commit 6b30f83 and its branch) |
 | 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met at the rated load with deep hits, behind missed headers one flit apart, or behind a long stream of missed headers | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7, worst 528.5 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 8.51 million and hits wait up to 17.0 us (`latency_load`, commit 889b378, K45); behind 17 missed headers one flit apart 1,048.0 ns (`latency_walk_waiting`, K4); full top-level list on commit e219c46 and its latency tests on 889b378 with the same figures except `latency_load` (runs/latency_release.rst, runs/posted_area_ebr.rst); on 61b8eaa a stream of missed headers could hold an append for 859 cycles and a later posted hit for about 4 us (DR-24), fixed at b5ff0e4, where a header search waits at most five cycles for a claim scan |
