@@ -100,10 +100,14 @@ module core_regs (
         end
     end
 
-    wire        link_space   = (request_addr[15:8] == 8'h00);
-    wire [1:0]  engine_index = request_addr[7:6];
-    wire [3:0]  engine_reg   = request_addr[5:2];
-    wire [5:0]  link_reg     = request_addr[7:2];
+    wire link_space = (request_addr[15:8] == 8'h00);
+
+    // These wires only rename bits of the copy. flow/synth.tcl drops their
+    // names, so nextpnr names the copy's flip-flops request_addr, as the
+    // crossing table lists them.
+    (* alias_only *) wire [1:0] engine_index = request_addr[7:6];
+    (* alias_only *) wire [3:0] engine_reg   = request_addr[5:2];
+    (* alias_only *) wire [5:0] link_reg     = request_addr[7:2];
 
     localparam [3:0] ENG_MODE       = 4'd0;
     localparam [3:0] ENG_POSTED     = 4'd1;
