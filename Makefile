@@ -74,6 +74,7 @@ $(SYNTH_JSON):
 synth: $(SYNTH_JSON)
 	flow/check_synth.py $(SYNTH_DIR)/stat.txt
 	flow/check_reset_copies.py $(SYNTH_JSON) $(TOP)
+	flow/check_crossings_netlist.py $(SYNTH_JSON) $(TOP)
 
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SYNTH_JSON) \
