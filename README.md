@@ -29,7 +29,8 @@ which runs, side by side, `make lint`, the pin and bank check, `make sim-units`,
 `make sim-engine` (the engine testbench against the linear-list reference model,
 directed and generated cases), `make sim-top` (the CI selection of the bit-level
 top-level testbench) and `make synth pack` (synthesis of the whole design and nextpnr
-packing, both judged against the device), and then applies the planted faults of
+packing, both judged against the device, and the netlist's clock crossings judged against
+flow/crossings.tsv), and then applies the planted faults of
 flow/mutations.tsv, failing unless every one is caught. Its last line is "N passed, M failed".
 
 Full-size runs are make targets outside CI:
