@@ -74,11 +74,12 @@ $(SYNTH_JSON):
 synth: $(SYNTH_JSON)
 	flow/check_synth.py $(SYNTH_DIR)/stat.txt
 	flow/check_reset_copies.py $(SYNTH_JSON) $(TOP)
+	flow/check_crossings_netlist.py $(SYNTH_JSON) $(TOP)
 
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SYNTH_JSON) \
 	    --lpf $(LPF) --pack-only --log $(SYNTH_DIR)/pack.log > /dev/null
-	grep -q "Info: Packing" $(SYNTH_DIR)/pack.log
+	flow/check_pack.py $(SYNTH_DIR)/pack.log
 
 ci: test synth pack
 
