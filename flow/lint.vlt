@@ -37,3 +37,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/link/result_merge.v" -match "*'doubled'*
 // core_rst sets the reset copies asynchronously and is a synchronous reset
 // of the link FIFO sides, which take it directly.
 lint_off -rule SYNCASYNCNET -file "*rtl/mpo_top.v" -match "*'mpo_top.core_rst'*"
+
+// ---------------------------------------------------------------- register pins
+// reg_rst resets the pin flops of the register domain asynchronously, because
+// its sources can stop reg_clk, and is a synchronous reset everywhere else.
+lint_off -rule SYNCASYNCNET -file "*rtl/mpo_top.v" -match "*'mpo_top.reg_rst'*"

@@ -50,11 +50,19 @@ module qspi_slave (
     always @(posedge clk) begin
         sck_meta  <= sck;
         cs_n_meta <= cs_n;
-        io_meta   <= io_in;
         sck_sync  <= sck_meta;
         cs_n_sync <= cs_n_meta;
         io_sync   <= io_meta;
         sck_last  <= sck_sync;
+    end
+
+    // The IO samples sit in the I/O cells of the pin registers below and
+    // share their reset.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            io_meta <= 4'd0;
+        else
+            io_meta <= io_in;
     end
 
     wire selected = !cs_n_sync;
@@ -155,11 +163,12 @@ module qspi_slave (
 
     // ---------------------------------------------------------------- pin registers
     // The output and release registers sit in the I/O cells and load every
-    // cycle, without enable or reset, because the three registers of one
-    // I/O cell share those controls. The nibble in the output register is
-    // picked by the next nibble count, which moves only at a detected edge.
-    // The release registers take 1 at configuration, so the pins stay
-    // released until reg_clk runs.
+    // cycle, without enable. The nibble in the output register is picked by
+    // the next nibble count, which moves only at a detected edge. The
+    // release registers take 1 at configuration and are set by rst without a
+    // clock edge, because a board reset or a lost PLL_CORE lock stops clk
+    // while rst is held. The three registers of one I/O cell share their
+    // reset, so the output registers and the IO samples take it too.
     wire [2:0] read_position = nibble_next[2:0] - LAST_DUMMY[2:0] - 3'd1;
 
     (* syn_useioff *) reg [3:0] out_register;
@@ -167,15 +176,23 @@ module qspi_slave (
 
     initial release_register = 4'hF;
 
-    always @(posedge clk)
-        out_register <= read_word[4 * (7 - read_position) +: 4];
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            out_register <= 4'd0;
+        else
+            out_register <= read_word[4 * (7 - read_position) +: 4];
+    end
 
     // one release flop per pin, kept apart so that each fits its own I/O cell
     genvar pin;
     generate
         for (pin = 0; pin < 4; pin = pin + 1) begin : g_release
-            (* keep *) always @(posedge clk)
-                release_register[pin] <= !driving_next;
+            (* keep *) always @(posedge clk or posedge rst) begin
+                if (rst)
+                    release_register[pin] <= 1'b1;
+                else
+                    release_register[pin] <= !driving_next;
+            end
         end
     endgenerate
 

@@ -228,7 +228,6 @@ module reg_block (
             event_seen    <= event_sync;
             core_rst_seen <= core_rst_reg;
             int_status    <= 12'd0;
-            irq_n         <= 1'b1;
         end else begin
             event_seen    <= event_sync;
             core_rst_seen <= core_rst_reg;
@@ -239,18 +238,21 @@ module reg_block (
             else
                 int_status <= int_status |
                               {event_edge[10], core_rst_seen && !core_rst_reg, event_edge[9:0]};
-
-            irq_n <= !(|(int_status & int_enable));
         end
     end
 
-    // ---------------------------------------------------------------- status pins
-    // [0] both PLLs locked [1] link active [2] core running [3] interrupt pending
-    always @(posedge clk) begin
-        if (rst)
+    // ---------------------------------------------------------------- pins
+    // irq_n and status take rst without a clock edge, because a board reset
+    // or a lost PLL_CORE lock stops clk while rst is held.
+    // status: [0] both PLLs locked [1] link active [2] core running [3] interrupt pending
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            irq_n  <= 1'b1;
             status <= 4'd0;
-        else
+        end else begin
+            irq_n  <= !(|(int_status & int_enable));
             status <= {!irq_n, !core_rst_reg, active_sync[1], pll_core_lock && pll_tx_lock};
+        end
     end
 
 endmodule

@@ -38,13 +38,16 @@ module qspi_pins (
     );
 
     // ---------------------------------------------------------------- reset
+    // reg_rst comes from a flop, because the slave's pin registers take it
+    // asynchronously and a decoded count can glitch.
     reg [3:0] reset_count = 4'd0;
+    reg       reg_rst = 1'b1;
 
-    always @(posedge reg_clk)
+    always @(posedge reg_clk) begin
         if (reset_count != 4'hF)
             reset_count <= reset_count + 4'd1;
-
-    wire reg_rst = (reset_count != 4'hF);
+        reg_rst <= (reset_count != 4'hF);
+    end
 
     // ---------------------------------------------------------------- slave
     wire        bus_valid;
