@@ -33,9 +33,11 @@ if [ ${#tests[@]} -eq 0 ]; then
     if [ $mode = ci ]; then
         # link_errors keeps its full traffic, because its injected CRC errors
         # must each land on a data flit.
-        tests=("smoke +ops=300" "link_errors" "reset_rx +ops=150" "registers" "link_ts1")
+        tests=("smoke +ops=300" "link_errors" "reset_rx +ops=150" "registers" "link_ts1" board_reset_irq
+               board_reset_qspi)
     else
-        tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg directed latency latency_pair
+        tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg board_reset_irq
+               board_reset_qspi directed latency latency_pair
                latency_triple latency_walk_waiting "latency_load +limit_us=20000"
                "latency_load_window +limit_us=20000"
                ecc_bucket ecc_posted ecc_handle ecc_queue ecc_replay

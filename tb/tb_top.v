@@ -669,12 +669,18 @@ module tb_top;
 `endif
     endfunction
 
-    task bring_up;
+    task power_on;
         begin
             board_reset_n = 1'b0;
             #(1000000.0);
             board_reset_n = 1'b1;
             #(2000000.0);
+        end
+    endtask
+
+    task bring_up;
+        begin
+            power_on();
             asic.start();
             wait_link(200, "after power-on");
         end
@@ -1030,6 +1036,147 @@ module tb_top;
         end
     endtask
 
+
+    // ---------------------------------------------------------------- board reset at the pins
+    // From one osc_clk cycle after board_reset_n falls until the register
+    // domain leaves reset, irq_n must be high, status 0 and qspi_io released.
+    // The reach is one oscillator period (40 ns) plus 1 ns for its tolerance.
+    localparam real BOARD_RESET_REACH_PS = 41000.0;
+
+    reg     pin_watch;
+    integer pin_watch_faults;
+    real    board_reset_fall;
+
+    initial begin
+        pin_watch = 1'b0;
+        pin_watch_faults = 0;
+        board_reset_fall = 0.0;
+    end
+
+    // An undriven net reads as 0 under Verilator, so there the buffer
+    // enables are read instead of the pins. A netlist keeps no such name, and
+    // a Verilator run of it fails these checks.
+    wire qspi_released;
+    wire qspi_driven;
+`ifdef VERILATOR
+`ifdef NETLIST
+    assign qspi_released = 1'b0;
+    assign qspi_driven   = 1'b0;
+`else
+    assign qspi_released = (dut.qspi_release == 4'hF);
+    assign qspi_driven   = (dut.qspi_release == 4'h0);
+`endif
+`else
+    assign qspi_released = (qspi_io === 4'bzzzz);
+    assign qspi_driven   = (qspi_io[0] !== 1'bz) && (qspi_io[1] !== 1'bz) &&
+                           (qspi_io[2] !== 1'bz) && (qspi_io[3] !== 1'bz);
+`endif
+
+    function pins_at_reset(input integer dummy);
+        pins_at_reset = (irq_n === 1'b1) && (status === 4'd0) && qspi_released;
+    endfunction
+
+    always @(irq_n or status or qspi_io or qspi_released or pin_watch) begin
+        if (pin_watch && !pins_at_reset(0)) begin
+            pin_watch_faults = pin_watch_faults + 1;
+            if (pin_watch_faults <= 4)
+                $display("       %0.1f ns into the board reset: irq_n %b, status %b, qspi_io %b",
+                         ($realtime - board_reset_fall) / 1000.0, irq_n, status, qspi_io);
+        end
+    end
+
+    // The fall is placed just after a rising edge of osc_clk, the latest
+    // phase for the reset to reach the domains.
+    task board_reset_fall_now;
+        begin
+            @(posedge osc_clk);
+            #(1000.0);
+            board_reset_fall = $realtime;
+            board_reset_n = 1'b0;
+        end
+    endtask
+
+    // Holds the board reset for hold_us, then waits for the register domain
+    // to leave reset, watching the pins throughout.
+    task board_reset_hold(input integer hold_us);
+        real deadline;
+        begin
+            #(BOARD_RESET_REACH_PS - ($realtime - board_reset_fall));
+            check(irq_n === 1'b1, "irq_n high one osc_clk cycle into the board reset");
+            check(status === 4'd0, "status 0 one osc_clk cycle into the board reset");
+            check(qspi_released, "qspi_io released one osc_clk cycle into the board reset");
+            pin_watch = 1'b1;
+            #(100000.0 - ($realtime - board_reset_fall));
+            check(irq_n === 1'b1 && status === 4'd0, "irq_n high and status 0 100 ns into the board reset");
+            #(2000000.0 - ($realtime - board_reset_fall));
+            check(irq_n === 1'b1 && status === 4'd0, "irq_n high and status 0 2 us into the board reset");
+            #(hold_us * 1.0e6 - ($realtime - board_reset_fall));
+            board_reset_n = 1'b1;
+            deadline = $realtime + 20.0e6;
+            while (dut_reg_rst(0) !== 1'b0 && $realtime < deadline) #(1000.0);
+            check(dut_reg_rst(0) === 1'b0, "the register domain leaves reset after the board reset");
+            pin_watch = 1'b0;
+            check(pin_watch_faults == 0, "irq_n, status and qspi_io held at reset until the register domain leaves it");
+            $display("       register domain out of reset %0.1f ns after board_reset_n rose, %0d pin faults",
+                     ($realtime - board_reset_fall - hold_us * 1.0e6) / 1000.0, pin_watch_faults);
+        end
+    endtask
+
+    // Start-up with the receive clock idle. The soft core reset sets
+    // INT_STATUS[10], so irq_n falls and status reads 0xD before the board
+    // reset.
+    task test_board_reset_irq;
+        real deadline;
+        begin
+            deadline = $realtime + 20.0e6;
+            while (status !== 4'h5 && $realtime < deadline) #(100000.0);
+            check(status === 4'h5, "status shows PLLs locked and the core running");
+            qspi.write32(REG_INT_STATUS, 32'h0000_0000);
+            qspi.write32(REG_INT_ENABLE, 32'h0000_0400);
+            qspi.write32(REG_CONTROL, 32'h0000_0001);
+            deadline = $realtime + 20.0e6;
+            while (!(irq_n === 1'b0 && status === 4'hD) && $realtime < deadline) #(100000.0);
+            check(irq_n === 1'b0, "irq_n low after the soft core reset ends");
+            check(status === 4'hD, "status 0xD after the soft core reset ends");
+
+            board_reset_fall_now();
+            board_reset_hold(5);
+
+            qspi.read_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+            qspi.read_check(REG_INT_ENABLE, 32'h0000_0000, 32'hFFFF_FFFF);
+            check(irq_n === 1'b1, "irq_n high after the board reset");
+        end
+    endtask
+
+    // A board reset in the data phase of a read, with the FPGA driving
+    // qspi_io. The master stops the clock and keeps CS_N low until the
+    // register domain is out of reset, so only the reset can release the pins.
+    task test_board_reset_qspi;
+        reg [3:0] nibble;
+        integer   k;
+        begin
+            qspi.frame_start();
+            qspi.send_header(8'h0B, REG_ID);
+            for (k = 0; k < 6; k = k + 1) qspi.clock_in(nibble);
+            qspi.sampling = 1'b1;
+            for (k = 7; k >= 5; k = k - 1) begin
+                qspi.clock_in(nibble);
+                check(nibble == ID_VALUE[4 * k +: 4], "read nibble before the board reset");
+            end
+            #(10000.0);
+            check(qspi_driven, "the FPGA drives qspi_io in the data phase");
+
+            asic.announce_restart();
+            board_reset_fall_now();
+            board_reset_hold(3);
+            qspi.frame_end();
+
+            wait_link(200, "after a board reset");
+            qspi.read_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+            random_ops(40);
+            wait_idle(200, "after a board reset");
+        end
+    endtask
 
     // ---------------------------------------------------------------- directed cases
     // The review cases DR-1 to DR-3 (and the waiting-header order case) are
@@ -2189,7 +2336,8 @@ module tb_top;
         board_reset_n = 1'b0;
         #(1.0);
         $display("test %0s, FPGA oscillator %0d ppm, ASIC %0d ppm, seed %0d", test_name, fpga_ppm, asic.ppm, seed);
-        bring_up();
+        if (test_name == "board_reset_irq") power_on();
+        else bring_up();
 
         if (test_name == "smoke")                     test_smoke();
         else if (test_name == "registers")            test_registers();
@@ -2199,6 +2347,8 @@ module tb_top;
         else if (test_name == "reset_tx")             test_reset_tx();
         else if (test_name == "reset_core")           test_reset_core();
         else if (test_name == "reset_reg")            test_reset_reg();
+        else if (test_name == "board_reset_irq")      test_board_reset_irq();
+        else if (test_name == "board_reset_qspi")     test_board_reset_qspi();
         else if (test_name == "directed")             test_directed();
         else if (test_name == "latency")              test_latency();
         else if (test_name == "latency_pair")         test_latency_pair();
