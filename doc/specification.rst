@@ -585,7 +585,8 @@ Every checked input is walked back through LUTs, carry cells and the write
 port cells of distributed RAM to the registers, RAM outputs, input pins and
 PLL lock outputs that launch it. The checked inputs are the flip-flop inputs
 (DI, M, CE, LSR), the write data, address and enable of distributed RAM, the
-block RAM inputs and the slow-clock inputs of the IOLOGIC gearboxes (TXDATA,
+block RAM inputs, the slow-clock inputs of the IOLOGIC gearboxes (TXDATA,
+LSR) and the inputs of the QSPI I/O-cell registers (PADDI, TXDATA0, TSDATA0,
 LSR). The routed delay of a wire is the sum of nextpnr's delays of the pips
 bound on the route from the driver to that sink, fastest for hold and slowest
 for crossings, because nextpnr keeps the ECP5 wire delay in its pips. Cell
