@@ -90,5 +90,14 @@ reset chain through the LSR inputs to the pads is not known. The route to
 the LSR inputs is bounded only by the ``reg_clk`` setup check, one
 ``reg_clk`` period, and the path from LSR to the pad is not timed, so the
 pins follow the domain reset later than the 40 ns of the interface
-document by these two delays. A lost PLL_CORE lock was not simulated, and
-the netlist smoke test was not run on the changed RTL.
+document by these two delays. The netlist smoke test was not run on the
+changed RTL.
+
+A lost PLL_CORE lock has no test in the list. It was run once under Icarus
+from a scratch copy of the testbench, not part of the repository, which
+calls the PLL model's ``disturb`` for 3 us in the data phase of a read. On
+b96acb9 the pins were at their reset values 200 ns after the loss and held
+until the register domain left reset. On 68cb18d they read ``status`` 0111
+with ``qspi_io`` driven until ``reg_clk`` ran again 3.16 us after the loss.
+On both, the transmit underrun check of the testbench also failed five
+times while ``core_clk`` was stopped, and that was not followed further.
