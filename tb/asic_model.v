@@ -202,6 +202,11 @@ module asic_model #(
     integer      ts1_run;
     integer      l2_returns;
     integer      l3_entries;
+    integer      ts2_entries;
+
+    // The TS1 row of the interface document before its correction, which
+    // discarded a good TS2 in TS1. Kept to show what link_ts2 catches.
+    reg          discard_ts2_in_ts1;
 
     // fault injection
     reg          corrupt_data;
@@ -213,6 +218,7 @@ module asic_model #(
     integer      corrupt_ts2;
     integer      lose_ts2;
     reg          lose_ts1;
+    reg          lose_every_ts1;
     integer      skew_after_drop;
     reg  [15:0]  drop_lead;
     reg  [15:0]  drop_lag;
@@ -256,8 +262,9 @@ module asic_model #(
         lose_result = 1'b0;
         transmit_hold = 1'b1;
         follow_rules = 1'b0; ts1_first = TS1_MINIMUM; ts1_quota = TS1_MINIMUM; ts1_sent = 0; ts1_run = 0;
-        l2_returns = 0; l3_entries = 0;
-        corrupt_ts2 = 0; lose_ts2 = 0; lose_ts1 = 1'b0; skew_after_drop = 0; drop_lead = 16'd0; drop_lag = 16'd0;
+        l2_returns = 0; l3_entries = 0; ts2_entries = 0;
+        discard_ts2_in_ts1 = $test$plusargs("discard_ts2_in_ts1");
+        corrupt_ts2 = 0; lose_ts2 = 0; lose_ts1 = 1'b0; lose_every_ts1 = 1'b0; skew_after_drop = 0; drop_lead = 16'd0; drop_lag = 16'd0;
         ts2_corrupted = 0; ts2_lost = 0; ts1_lost = 0;
         errors = 0; crc_errors_seen = 0; sequence_gaps = 0; naks_sent = 0; rewinds = 0;
         retrains = 0; torn_flits = 0; results_received = 0; ops_sent = 0; flits_sent = 0;
@@ -675,7 +682,7 @@ module asic_model #(
             // flits lost on the way in
             flit   = flit_in;
             is_ts1 = (flit[159:144] == 16'hFFFF && flit[143:0] == 144'd0);
-            if (is_ts1 && lose_ts1) begin
+            if (is_ts1 && (lose_ts1 || lose_every_ts1)) begin
                 flit[100] = ~flit[100];
                 ts1_lost  = ts1_lost + 1;
             end else if (!is_ts1 && lose_ts2 > 0 && flit[159:158] == KIND_TRAIN
@@ -722,6 +729,13 @@ module asic_model #(
                     ts2_seen  = 1'b1;
                     peer_ack  = flit[146:137];
                     peer_next = flit[156:147];
+                end else if (state == ST_TS1 && !discard_ts2_in_ts1 && ts1_sent >= ts1_quota) begin
+                    // As in link_core, the TS2 that ends TS1 does not count as seen.
+                    state       = ST_TS2;
+                    ts2_sent    = 0;
+                    ts2_seen    = 1'b0;
+                    ts1_run     = 0;
+                    ts2_entries = ts2_entries + 1;
                 end
                 take_credit(flit);
             end else if (flit[159:158] == KIND_CTRL) begin

@@ -2020,15 +2020,19 @@ module tb_top;
             check(asic.l2_returns >= 1, "ASIC in TS2 returned to TS1 on the FPGA's TS1");
             wait_idle(400, "after the ASIC's return to TS1");
 
-            // FPGA moves on while every TS1 toward the ASIC is lost
+            // FPGA moves on while every TS1 toward the ASIC is lost. The
+            // FPGA's first TS2 are lost too, or the ASIC would leave TS1 on
+            // the first of them by the TS1 row.
             random_ops(op_count);
             #(2000000.0);
             asic.lose_ts1 = 1'b1;
+            asic.lose_ts2 = 200;
             asic.retrain();
             #(4000000.0);
             wait_link(150, "FPGA returns to TS1 for the ASIC");
-            $display("       %0d TS1 of the FPGA lost, FPGA returns to TS1: %0d",
-                     asic.ts1_lost, ts2_returns - returns);
+            asic.lose_ts2 = 0;
+            $display("       %0d TS1 and %0d TS2 of the FPGA lost, FPGA returns to TS1: %0d",
+                     asic.ts1_lost, asic.ts2_lost, ts2_returns - returns);
             check(asic.ts1_lost > 0, "TS1 toward the ASIC were lost");
             check(ts2_returns > returns, "FPGA in TS2 returned to TS1 on the ASIC's TS1 (L2)");
             check(ts2_restarts == restarts, "no training restarted by its time-out");
