@@ -204,8 +204,8 @@ module asic_model #(
     integer      l3_entries;
     integer      ts2_entries;
 
-    // The TS1 row of the interface document before its correction, which
-    // discarded a good TS2 in TS1. Kept to show what link_ts2 catches.
+    // Set by +discard_ts2_in_ts1, which discards a good TS2 in TS1 against
+    // the TS1 row, so that link_ts2 can be seen to fail.
     reg          discard_ts2_in_ts1;
 
     // fault injection

@@ -39,7 +39,7 @@ if [ ${#tests[@]} -eq 0 ]; then
                latency_triple latency_walk_waiting "latency_load +limit_us=20000"
                "latency_load_window +limit_us=20000"
                ecc_bucket ecc_posted ecc_handle ecc_queue ecc_replay
-               link_limit link_early link_ts1 retrain_bits retrain_skew)
+               link_limit link_early link_ts1 link_ts2 retrain_bits retrain_skew)
     fi
 fi
 

@@ -2040,6 +2040,51 @@ module tb_top;
         end
     endtask
 
+    // ---------------------------------------------------------------- TS2 of the ASIC lost
+    // Every TS1 toward the ASIC and every TS2 of the ASIC are lost. The ASIC
+    // in TS1 then hears only the FPGA's TS2 and the FPGA in state 2 hears no
+    // TS2, so only the TS2 entry of the TS1 row moves the ASIC on. An ASIC
+    // that discards that TS2 (+discard_ts2_in_ts1) stays in TS1 while the
+    // losses last, and the FPGA returns to TS1 after every 64 TS1.
+    task test_link_ts2;
+        integer entries;
+        integer returns;
+        integer restarts;
+        integer moves;
+        integer corrupted;
+        integer round;
+        begin
+            asic.follow_rules = 1'b1;
+            entries  = early_entries;
+            returns  = ts2_returns;
+            restarts = ts2_restarts;
+
+            // with operations queued, then with none
+            for (round = 0; round < 2; round = round + 1) begin
+                moves     = asic.ts2_entries;
+                corrupted = asic.ts2_corrupted;
+                if (round == 0) random_ops(op_count);
+                #(2000000.0);
+                asic.lose_every_ts1 = 1'b1;
+                asic.corrupt_ts2 = 1000;
+                asic.retrain();
+                #(4000000.0);
+                wait_link(100, "ASIC leaves TS1 on the FPGA's TS2");
+                asic.lose_every_ts1 = 1'b0;
+                asic.corrupt_ts2 = 0;
+                $display("       %0d TS1 toward the ASIC and %0d TS2 of the ASIC lost, FPGA returns to TS1: %0d",
+                         asic.ts1_lost, asic.ts2_corrupted - corrupted, ts2_returns - returns);
+                check(asic.ts2_corrupted - corrupted >= 8, "every TS2 of the ASIC was lost");
+                check(asic.ts2_entries - moves == 1, "ASIC left TS1 on a good TS2 after its TS1 quota");
+                check(early_entries - entries == round + 1, "FPGA left state 2 on the ASIC's first idle or data flit (L3)");
+                wait_idle(400, "after the TS2 losses");
+            end
+            check(asic.ts1_lost > 0, "TS1 toward the ASIC were lost");
+            check(ts2_returns == returns, "FPGA never returned to TS1");
+            check(ts2_restarts == restarts, "no training restarted by its time-out");
+        end
+    endtask
+
     // ---------------------------------------------------------------- retraining with skew
     // Each engine holds headers and receives that nothing else matches. The
     // link then retrains in mid-traffic after a stopped forwarded clock and
@@ -2219,6 +2264,7 @@ module tb_top;
         else if (test_name == "link_limit")           test_link_limit();
         else if (test_name == "link_early")           test_link_early();
         else if (test_name == "link_ts1")             test_link_ts1();
+        else if (test_name == "link_ts2")             test_link_ts2();
         else if (test_name == "retrain_skew")         test_retrain_skew(SECOND_LEAD, SECOND_LAG);
         else if (test_name == "retrain_bits")         test_retrain_skew(SECOND_LEAD, WHOLE_LAG);
         else check(1'b0, "known test name");
