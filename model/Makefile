@@ -15,7 +15,7 @@ CFLAGS ?= -O2 -mcx16
 PLANT  ?=
 
 # ---------------------------------------------------------------- runs
-RUNS = link_operations link_results link_limit link_early link_ts1 \
+RUNS = link_operations link_results link_limit link_early link_ts1 link_run \
        engine engine_dr1 engine_dr2 engine_dr3 engine_walk \
        engine_claim engine_stop \
        lanes lanes_relink lanes_link lanes_leaving lanes_insert lanes_choice \
@@ -39,6 +39,11 @@ link_early:      EXPECT = progress possible
 
 link_ts1:        SET    = OPERATIONS=false TS1_RETURN=false
 link_ts1:        EXPECT = progress possible
+
+# A side that takes a TS2 in TRAIN1 must have sent fewer TS1 than the run
+# that returns its partner from TRAIN2, or the two sides swap states for ever.
+link_run:        SET    = OPERATIONS=false TS1_RUN=1
+link_run:        EXPECT = progress possible
 
 engine:          MODEL  = engine
 engine:          EXPECT = pass

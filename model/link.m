@@ -15,10 +15,13 @@ const
   MERGE_DEPTH  : 1;     -- results waiting for a sequence number
   WIRE_DEPTH   : 1;     -- flits in flight each way
   TS2_MIN      : 1;     -- TS2 flits sent before going active (8)
+  TS1_MIN      : 1;     -- TS1 flits sent before a TS2 ends TRAIN1 (32)
+  TS1_RUN      : 2;     -- unbroken TS1 run that returns TRAIN2 to TRAIN1 (64)
   OPERATIONS   : true;  -- operation traffic toward the FPGA
   RESULTS      : true;  -- result traffic toward the ASIC
   EARLY_ACTIVE : true;  -- idle or data flit ends TRAIN2
   TS1_RETURN   : true;  -- TS1 in TRAIN2 returns to TRAIN1
+  TS2_ENTRY    : true;  -- good TS2 in TRAIN1 moves to TRAIN2
   CRC_ERRORS   : 2;     -- flits corrupted in one run
   RETRAINS     : 1;     -- clock losses, resets and retrain requests in one run
   DRAIN_ROUNDS : 24;    -- rounds allowed for the progress check
@@ -73,6 +76,9 @@ type
     ts2_seen : boolean;
     ts2_sent : 0..TS2_MIN;
     ts2_ack  : seq_t;
+    ts1_sent : 0..TS1_MIN;
+    ts1_run  : 0..TS1_RUN;
+    aligned  : boolean;    -- FPGA receiver aligned on TS1 since its reset
   end;
 
   world_t : record
@@ -173,6 +179,18 @@ begin
   undefine me.ts2_seen;
   undefine me.ts2_sent;
   undefine me.ts2_ack;
+  undefine me.ts1_run;
+  me.ts1_sent := 0;
+  me.aligned := false;
+end;
+
+procedure enter_ts2(var me : side_t);
+begin
+  me.state := TRAIN2;
+  me.ts2_seen := false;
+  me.ts2_sent := 0;
+  me.ts1_run := 0;
+  undefine me.ts1_sent;
 end;
 
 procedure go_active(var me : side_t; a : seq_t);
@@ -183,6 +201,9 @@ begin
   undefine me.ts2_seen;
   undefine me.ts2_sent;
   undefine me.ts2_ack;
+  undefine me.ts1_sent;
+  undefine me.ts1_run;
+  undefine me.aligned;
 end;
 
 -- ---------------------------------------------------------------- receiver
@@ -208,23 +229,35 @@ end;
 -- A side that is still in TRAIN2 and sees idle or data flits knows that the
 -- far side went active on one of its TS2 flits, so it goes active at once.
 -- Waiting for a TS2 that will never come again would hang the link.
-procedure receive(var me : side_t; f : flit_t; var fields : boolean; var accepted : boolean);
+-- Every training of the FPGA starts with a receive reset, which loses its
+-- lane alignment, and only TS1 restores it. The FPGA therefore takes a TS2
+-- in TRAIN1 only after a return from TRAIN2, and the ASIC takes any.
+procedure receive(var me : side_t; f : flit_t; aligning : boolean;
+                  var fields : boolean; var accepted : boolean);
 begin
   fields := false;
   accepted := false;
   switch me.state
   case TRAIN1:
     if f.kind = TS1 then
-      me.state := TRAIN2;
-      me.ts2_seen := false;
-      me.ts2_sent := 0;
+      enter_ts2(me);
+      me.aligned := aligning;
+    elsif f.kind = TS2 & TS2_ENTRY & (me.aligned | !aligning) & me.ts1_sent = TS1_MIN then
+      enter_ts2(me);
     end;
 
   case TRAIN2:
+    if f.kind != TS1 then
+      me.ts1_run := 0;
+    end;
     switch f.kind
     case TS1:
       if TS1_RETURN then
-        enter_training(me);
+        me.ts1_run := me.ts1_run + 1;
+        if me.ts1_run = TS1_RUN then
+          enter_training(me);
+          me.aligned := aligning;
+        end;
       end;
     case TS2:
       fields := true;
@@ -266,6 +299,9 @@ begin
   switch me.state
   case TRAIN1:
     f.kind := TS1;
+    if me.ts1_sent < TS1_MIN then
+      me.ts1_sent := me.ts1_sent + 1;
+    end;
     return true;
   case TRAIN2:
     f.kind := TS2;
@@ -337,7 +373,7 @@ var accepted : boolean;
 begin
   f := v.to_fpga.flit[0];
   pop(v.to_fpga);
-  receive(v.fpga, f, fields, accepted);
+  receive(v.fpga, f, true, fields, accepted);
 
   if fields then
     assert dist(v.result_limit, f.limit) < SEQ_MOD / 2 "result limit moved back";
@@ -404,7 +440,7 @@ var accepted : boolean;
 begin
   f := v.to_asic.flit[0];
   pop(v.to_asic);
-  receive(v.asic, f, fields, accepted);
+  receive(v.asic, f, false, fields, accepted);
 
   if fields then
     assert credit_dist(f.count, v.sent[f.sel]) <= QUEUE_DEPTH "freed count ahead of operations sent";
@@ -449,7 +485,7 @@ begin
 
     if v.reset_monitor then
       v.reset_monitor := false;
-      if v.fpga.state != TRAIN1 then
+      if v.fpga.state != TRAIN1 | v.fpga.aligned then
         enter_training(v.fpga);
       end;
     end;
@@ -675,7 +711,7 @@ ruleset i : 0..WIRE_DEPTH-1 do
 end;
 
 rule "forwarded clock lost"
-  w.events_left > 0 & w.fpga.state != TRAIN1
+  w.events_left > 0 & (w.fpga.state != TRAIN1 | w.fpga.aligned)
 ==>
 begin
   w.events_left := w.events_left - 1;
@@ -685,7 +721,7 @@ begin
 end;
 
 rule "fpga transmit reset"
-  w.events_left > 0 & w.fpga.state != TRAIN1
+  w.events_left > 0 & (w.fpga.state != TRAIN1 | w.fpga.aligned)
 ==>
 begin
   w.events_left := w.events_left - 1;
@@ -722,7 +758,7 @@ rule "fpga sees asic reset"
 ==>
 begin
   w.reset_monitor := false;
-  if w.fpga.state != TRAIN1 then
+  if w.fpga.state != TRAIN1 | w.fpga.aligned then
     enter_training(w.fpga);
   end;
   normalize(w);
