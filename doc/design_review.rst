@@ -431,6 +431,14 @@ case is also an engine test.
        sending any TS1 itself, so the FPGA waits in TS1.
      - TS1 in TS2 returns a side to TS1 (rule L2).
      - link_ts1, top-level test ``link_ts1``
+   * - link_run
+     - With a TS2 ending TS1 on both sides and L2 applied on a single TS1,
+       the FPGA enters TS2 on the first TS1 after an ASIC reset. The FPGA
+       then returns on the ASIC's next TS1 while the ASIC takes the FPGA's
+       TS2, and the two sides swap states with every flit.
+     - A TS2 ends TS1 only after 32 TS1 have been sent, and L2 needs an
+       unbroken run of 64 (rule L2 and the TS1 row).
+     - link_run, top-level tests ``link_ts1`` and ``link_ts2``
    * - overlap_horizon
      - H0 (tag 0) and H1 (tag 1) of one source are stored, then H2, R3 and
        R4 (tag 1) arrive. Both walks are sent before H2 retires, so their

@@ -1152,9 +1152,9 @@ In states 1 and 2 a loss of the receive clock, the ASIC reset monitor or
 state 0. The receive clock monitor is held at zero in state 0, so it gives the
 forwarded clock 1 us to show itself after the receive domain leaves reset.
 With rules L2 and L3 applied, the time-out is only a last resort. A training
-in which every TS2 of one side or every TS1 toward one side is lost must end
-within 100 us (``link_early``) and 150 us (``link_ts1``) in the top-level
-tests (Protocol rules).
+in which every TS2 of one side, every TS1 toward one side, or both are lost
+must end within 100 us (``link_early``, ``link_ts2``) and 150 us
+(``link_ts1``) in the top-level tests (Protocol rules).
 
 Sequence numbers, the replay buffer, the engine queues and the stores are
 kept through training, including training after an ASIC reset. The plan
@@ -1199,7 +1199,7 @@ table. Anything else is a model error.
      - error state
    * - TS1
      - aligned, to TS2
-     - discarded
+     - to TS2 once at least 32 TS1 have been sent, otherwise discarded
      - discarded
      - discarded
    * - TS2
@@ -1279,14 +1279,21 @@ minimum of 32 TS1 after a return gives the partner's receiver enough TS1 to
 align, which takes 8 frames for lock and 8 equal offset measurements. Without
 the minimum, a partner that leaves TS1 after two TS1 and applies L2 is sent
 back and forth with each TS1, and the link never aligns. Leaving state 1 on a
-good TS2 keeps two sides from waiting in TS1 in turn, since a side that
-returned to TS1 and then hears only TS2 moves on. These counts are not in
-the model (Known issues), and the ASIC must apply the same ones (interface
-document, Link rules for the ASIC).
+good TS2 keeps two sides from waiting in TS1 in turn, since a side that hears
+only TS2 in TS1 moves on. An ASIC that discards that TS2 never leaves TS1
+while every TS1 toward it is lost, and the FPGA then returns to TS1 after
+every 64 TS1 (``link_ts2``). The run that L2 needs must be longer than the
+TS1 that a side sends before it takes a TS2, together with the TS1 still in
+flight. Otherwise each side returns on the TS1 that its partner sends just
+before moving on, and the two sides swap states for ever (model run
+link_run). The model carries these counts only as a run of two TS1 and a
+minimum of one (Known issues), and the ASIC must apply the full counts
+(interface document, Link rules for the ASIC).
 
-The top-level tests that replay the three link counterexamples through the
-ASIC model, with the ASIC model following the rules of the interface
-document, are given in the following table. Each one also runs traffic
+The top-level tests of the link rules are given in the following table. The
+first three replay the three link counterexamples. In each test the ASIC
+model follows the rules of the interface document, apart from the limit that
+``link_limit`` sets beyond L1 on purpose. Each test also runs traffic
 through the training and checks every result against the reference model.
 
 .. list-table::
@@ -1312,10 +1319,18 @@ through the training and checks every result against the reference model.
    * - ``link_ts1``
      - The forwarded clock stops, and the ASIC moves to TS2 on the FPGA's
        first two TS1 before sending any TS1. Then the ASIC retrains on its
-       own while every TS1 toward it is lost until the first TS2, so it waits
-       in TS1 with the FPGA in state 2.
+       own while every TS1 toward it is lost until the first good TS2 and
+       the FPGA's first 200 TS2 are lost too, so it waits in TS1 with the
+       FPGA in state 2.
      - the ASIC and then the FPGA return to TS1, training completes, no
        time-out (L2)
+   * - ``link_ts2``
+     - The ASIC retrains on its own twice, first with operations queued and
+       then with none, while every TS1 toward it and every TS2 that it sends
+       are lost. It hears only TS2 in TS1, and the FPGA hears no TS2.
+     - the ASIC leaves TS1 on a good TS2, the FPGA leaves state 2 on the
+       ASIC's first idle or data flit, no return to TS1, no time-out (TS1
+       row, L3)
 
 Lane alignment
 --------------
@@ -3384,6 +3399,9 @@ The runs of ``make model`` are given in the following table.
    * - link_ts1
      - TS1 in TS2 ignored
      - no progress (L2)
+   * - link_run
+     - L2 after a single TS1, no longer than the TS1 minimum
+     - no progress (L2 counts)
    * - engine
      - every mechanism in place
      - no error
@@ -3450,10 +3468,19 @@ checked. The combined model did not finish within five minutes at any size
 tried. The replay timer fires only once every outstanding flit has been sent,
 one flit fits on each wire, a run has at most two CRC errors and one retrain
 event, and a clock loss is a single step. The sixteen-count stuck trigger is
-one case of the retrain request. Lane alignment, double-bit errors and the
-credit-violation path are not modelled. The model applies L2 without the
-TS1 counts of the FPGA (Link, Protocol rules) and retrains on a transmit
-reset, whereas the FPGA relies on nak and replay after one.
+one case of the retrain request. Double-bit errors and the credit-violation
+path are not modelled, and lane alignment is only a flag that a TS1 sets on
+the FPGA after its receive reset. The model applies L2 after a run of
+two TS1 and lets a TS2 end TS1 after one TS1 sent, in place of the counts of
+64 and 32 (Link, Protocol rules), and a TS1 received in TS1 still moves a
+side on at once. The FPGA takes that TS2 only after a return from TS2,
+since every other training starts with a receive reset and only TS1
+restores lane alignment. The model retrains on a transmit reset, whereas the
+FPGA relies on nak and replay after one. Because lost flits are limited to
+two in a run and the progress check follows a fault-free schedule, the model
+finds no error with the TS2 entry removed (TS2_ENTRY=false), and the endless
+exchange that the entry prevents is shown by the top-level test
+``link_ts2`` only.
 
 The engine model has one communicator. The posted search is one step,
 because only P reads and writes the posted store, so its window and row reads
@@ -3614,11 +3641,11 @@ reused.
      - Nothing has been tried on a board.
      - No board is within the scope of the work.
    * - K12
-     - Rule L2 is applied with a run of 64 TS1 and a minimum of 32 TS1 that
-       the link model does not contain, and the ASIC must apply the same
-       counts. Convergence with these counts is shown only by the top-level
-       tests (link_ts1, link_early, retrain_bits), for the round trip of the
-       testbench.
+     - Rule L2 is applied with a run of 64 TS1 and a minimum of 32 TS1, which
+       the link model carries only as a run of two and a minimum of one, and
+       the ASIC must apply the same counts. Convergence with the full counts
+       is shown only by the top-level tests (link_ts1, link_ts2, link_early,
+       retrain_bits), for the round trip of the testbench.
      - The model carries one flit on each wire, so the TS1 still in flight
        after a side enters TS2 does not arise in it. A far side that goes on
        sending TS1 for 64 flit times after the FPGA enters state 2 sends the
