@@ -36,6 +36,12 @@ reg  [106:0] bad_seen [0:BAD_SIZE-1];
 reg  [106:0] bad_owed [0:BAD_SIZE-1];
 integer      bad_credit, bad_debt;
 
+// A DRAIN_HDR_BAD leaves after every readable result of its drain. A case
+// can also give the order of the bad headers by their handles.
+reg          drain_bad_seen;
+reg  [19:0]  order_handle [0:BAD_SIZE-1];
+integer      order_n, order_next;
+
 reg          table_valid [0:TABLE_SIZE-1];
 reg          table_late  [0:TABLE_SIZE-1];
 reg  [106:0] table_word  [0:TABLE_SIZE-1];
@@ -72,6 +78,9 @@ initial begin
   taken_count = 0;
   bad_credit = 0;
   bad_debt = 0;
+  drain_bad_seen = 1'b0;
+  order_n = 0;
+  order_next = 0;
   table_count = 0;
   for (i = 0; i < TABLE_SIZE; i = i + 1) begin
     table_valid[i] = 1'b0;
@@ -321,10 +330,50 @@ function bad_pays(input [106:0] bad, input [106:0] owed);
              (bad[102:40] == owed[102:40] || result_key(bad) == result_key(owed));
 endfunction
 
+task expect_bad_order(input [19:0] handle);
+  begin
+    if (order_n < BAD_SIZE) order_handle[order_n] = handle;
+    order_n = order_n + 1;
+  end
+endtask
+
+// bad headers after readable results, and in the order the case gives
+task order_check(input [106:0] word);
+  begin
+    if (word[`RESW_CODE] == `RES_DRAIN_HDR_BAD) begin
+      drain_bad_seen = 1'b1;
+      if (order_n > 0) begin
+        if (order_next >= order_n || order_next >= BAD_SIZE ||
+            word[`RESW_PHANDLE] != order_handle[order_next]) begin
+          fail("DRAIN_HDR_BAD out of slot order");
+          if (printed <= MAX_PRINT) begin
+            if (order_next < order_n && order_next < BAD_SIZE)
+              $display("    bad header %0d should carry handle %h", order_next, order_handle[order_next]);
+            show_result("actual", word);
+          end
+        end
+        order_next = order_next + 1;
+      end
+    end else if (drain_bad_seen && (word[`RESW_CODE] == `RES_DRAIN_HDR ||
+                                    word[`RESW_CODE] == `RES_DRAIN_RCV ||
+                                    word[`RESW_CODE] == `RES_DRAIN_RCV_BAD)) begin
+      fail("drain result after a DRAIN_HDR_BAD of the same drain");
+      if (printed <= MAX_PRINT) show_result("actual", word);
+    end
+  end
+endtask
+
 task bad_check;
   integer k, j, paid, unpaid_bad, unpaid_owed;
   reg [BAD_SIZE-1:0] used;
   begin
+    if (order_n > 0 && order_next != order_n) begin
+      fail("fewer DRAIN_HDR_BAD results than the case orders");
+      if (printed <= MAX_PRINT) $display("    %0d of %0d", order_next, order_n);
+    end
+    drain_bad_seen = 1'b0;
+    order_n = 0;
+    order_next = 0;
     if (bad_credit > BAD_SIZE || bad_debt > BAD_SIZE) begin
       fail("more bad results or suspects in one drain than the scoreboard holds");
       bad_credit = (bad_credit > BAD_SIZE) ? BAD_SIZE : bad_credit;
@@ -365,6 +414,7 @@ task check_result(input [106:0] word);
   integer slot, head_op, position;
   begin
     results_seen = results_seen + 1;
+    order_check(word);
     skip_taken;
     if (word[`RESW_CODE] != `RES_DRAIN_HDR_BAD && word[`RESW_CODE] != `RES_DRAIN_RCV_BAD &&
         word[`RESW_CODE] != `RES_HDR_MATCHED)
@@ -554,6 +604,9 @@ task flush;
     table_count = 0;
     bad_credit = 0;
     bad_debt = 0;
+    drain_bad_seen = 1'b0;
+    order_n = 0;
+    order_next = 0;
     blocked_op = -1;
     idle_cycles = 0;
   end

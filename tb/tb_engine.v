@@ -142,6 +142,7 @@ localparam ITEM_SUSPECT    = 10;
 localparam ITEM_NONE       = 11;
 localparam ITEM_UPSET      = 12;
 localparam ITEM_RACE       = 13;
+localparam ITEM_BAD_ORDER  = 14;
 
 localparam CHECK_MODE        = 0;
 localparam CHECK_UNEXPECTED  = 1;
@@ -197,13 +198,17 @@ endtask
 //   X  opcode comm src tag any_tag handle   raw operation (reserved opcodes)
 //   W                                       wait until every result is in and every
 //                                           slot is retired, then compare the counts
-//   I  store double                         arm an injection (store 1 bucket, 2 posted,
-//                                           3 handle, 4 queue) after a W-style wait
+//   I  store double [group]                 arm an injection (store 1 bucket, 2 posted,
+//                                           3 handle, 4 queue) after a W-style wait. Without
+//                                           a group, stores 1 and 3 take group 2 (next
+//                                           link, handle) and the others group 1
 //   F                                       the next operation reads a corrupted queue
 //                                           word, so the engine fences at it
 //   G                                       a corrupted store word fences the engine
 //                                           before the next operation commits
 //   B  hdr|rcv handle                       that stored entry may drain as DRAIN_*_BAD
+//   O  handle                               the next drain's DRAIN_HDR_BAD results carry
+//                                           the handles of the O records, in their order
 //   L  bound                                latency of the next operation's result,
 //                                           at most bound cycles (0: report only)
 //   T  begin | T end bound                  rate segment, at most bound cycles per op
@@ -251,7 +256,7 @@ endtask
 task read_case(input [8*256-1:0] path);
   integer    fd, status, ch, k, line;
   reg [8*16-1:0] word, name;
-  reg [63:0] count, opcode, comm, src, tag, any_tag, handle, value;
+  reg [63:0] count, opcode, comm, src, tag, any_tag, handle, value, group;
   begin
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -292,7 +297,16 @@ task read_case(input [8*256-1:0] path);
           add_item(ITEM_WAIT, 0, 0, 0);
         end else if (word == "I") begin
           status = $fscanf(fd, "%h %h", opcode, value); fields(status, 2, line);
-          add_item(ITEM_INJECT, 0, opcode, value);
+          // an optional group digit, then the rest of the line
+          group = (opcode == 1 || opcode == 3) ? 2 : 1;
+          ch = $fgetc(fd);
+          while (ch == " " || ch == 9) ch = $fgetc(fd);
+          if (ch >= "0" && ch <= "7") begin
+            group = ch - "0";
+            ch = $fgetc(fd);
+          end
+          while (ch != 10 && ch != -1) ch = $fgetc(fd);
+          add_item(ITEM_INJECT, {80'd0, group[7:0]}, opcode, value);
         end else if (word == "U") begin
           name = 0;
           status = $fscanf(fd, "%s %h %d", name, handle, value); fields(status, 3, line);
@@ -321,6 +335,9 @@ task read_case(input [8*256-1:0] path);
             $display("tb_engine: %0s record %0d: bad B record", path, line);
             parse_errors = parse_errors + 1;
           end
+        end else if (word == "O") begin
+          status = $fscanf(fd, "%h", handle); fields(status, 1, line);
+          add_item(ITEM_BAD_ORDER, 0, 0, handle);
         end else if (word == "L") begin
           status = $fscanf(fd, "%d", value); fields(status, 1, line);
           add_item(ITEM_LATENCY, 0, value, 0);
@@ -975,8 +992,7 @@ always @(posedge clk) begin
             end
             if (cur_kind == ITEM_INJECT) begin
               inject_sel    <= cur_a[3:0];
-              // the next link of a bank word, the low handle bits elsewhere
-              inject_group  <= (cur_a[3:0] == 4'd1 || cur_a[3:0] == 4'd3) ? 3'd2 : 3'd1;
+              inject_group  <= cur_op[2:0];
               inject_double <= cur_b[0];
               inject_arm    <= 1'b1;
               injected = 1'b1;
@@ -1012,6 +1028,10 @@ always @(posedge clk) begin
         end
         ITEM_SUSPECT: begin
           sb.model.mark_suspect(cur_a[0], cur_b[19:0]);
+          have_item = 0;
+        end
+        ITEM_BAD_ORDER: begin
+          sb.expect_bad_order(cur_b[19:0]);
           have_item = 0;
         end
         ITEM_LATENCY: begin

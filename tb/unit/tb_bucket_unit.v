@@ -170,6 +170,27 @@ module tb_bucket_unit #(
         end
     endtask
 
+    // A damaged entry drains after every readable one.
+    task model_to_end;
+        input integer index;
+        reg [15:0] comm, src;
+        reg [30:0] tag;
+        reg [19:0] handle;
+        begin
+            comm   = m_comm[index];
+            src    = m_src[index];
+            tag    = m_tag[index];
+            handle = m_handle[index];
+            model_remove(index);
+            m_comm[m_count]   = comm;
+            m_src[m_count]    = src;
+            m_tag[m_count]    = tag;
+            m_handle[m_count] = handle;
+            m_count = m_count + 1;
+            m_bank[fold(src)] = m_bank[fold(src)] + 1;
+        end
+    endtask
+
     task model_clear;
         integer i;
         begin
@@ -675,7 +696,10 @@ module tb_bucket_unit #(
                 errors = errors + 1;
             end
 
-            // drain returns everything in order, the damaged entry flagged
+            // drain returns the readable entries in order, then the damaged one flagged
+            for (k = m_count - 1; k >= 0; k = k - 1)
+                if (m_comm[k] == 16'd4 && m_src[k] == 16'd3 && m_tag[k] == bad_tag)
+                    model_to_end(k);
             bad_seen = 0;
             guard = 0;
             while (m_count > 0 && guard < 200) begin
@@ -690,7 +714,7 @@ module tb_bucket_unit #(
                 end
                 if (last_bad) begin
                     bad_seen = bad_seen + 1;
-                    if (m_tag[0] != bad_tag) begin
+                    if (m_tag[0] != bad_tag || m_count != 1) begin
                         $display("ERROR: entry tag %0d flagged bad", m_tag[0]);
                         errors = errors + 1;
                     end
