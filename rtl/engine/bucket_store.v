@@ -344,9 +344,11 @@ module bucket_store #(
     bucket_tree #(.PW(1), .STAMP_BITS(SB)) u_oldest (
         .clk          (clk),
         .found        (borrow ? walk_hit : head_live),
+        .last         (8'd0),
         .stamp        (borrow ? found_key : head_key),
         .payload      (8'd0),
         .best_found   (oldest_found),
+        .best_last    (),
         .best_stamp   (oldest_key),
         .best_payload (),
         .best_lane    (oldest_lane)

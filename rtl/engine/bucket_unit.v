@@ -130,6 +130,7 @@ module bucket_unit #(
     wire [7:0]       cand_found;
     wire [7:0]       cand_barrier;
     wire [7:0]       cand_window;
+    wire [7:0]       cand_last;
     wire [8*28-1:0]  cand_stamp;
     wire [8*9-1:0]   cand_slot;
     wire [8*3-1:0]   cand_index;
@@ -140,6 +141,7 @@ module bucket_unit #(
     wire [7:0]       has_bad;
 
     reg  [7:0]       win_load;
+    wire             refill_drop;
     reg              win_load_fresh;
     reg              win_load_bad;
     reg  [2:0]       win_load_index;
@@ -162,6 +164,7 @@ module bucket_unit #(
     reg              walk_abort;
 
     wire             best_found;
+    wire             best_spare;
     wire [27:0]      best_stamp;
     wire [22:0]      best_payload;
     wire [2:0]       best_lane;
@@ -237,7 +240,7 @@ module bucket_unit #(
             bucket_window #(.WINDOW_DEPTH(WINDOW_DEPTH)) u_window (
                 .clk          (clk),
                 .clear        (win_clear),
-                .load         (win_load[g]),
+                .load         (win_load[g] && !refill_drop),
                 .load_fresh   (win_load_fresh),
                 .load_bad     (win_load_bad),
                 .load_index   (win_load_index),
@@ -259,6 +262,7 @@ module bucket_unit #(
                 .cand_found   (cand_found[g]),
                 .cand_barrier (cand_barrier[g]),
                 .cand_window  (cand_window[g]),
+                .cand_last    (cand_last[g]),
                 .cand_stamp   (cand_stamp[28*g +: 28]),
                 .cand_slot    (cand_slot[9*g +: 9]),
                 .cand_index   (cand_index[3*g +: 3]),
@@ -284,9 +288,11 @@ module bucket_unit #(
     bucket_tree #(.PW(23)) u_tree (
         .clk          (clk),
         .found        (cand_found),
+        .last         (cand_last),
         .stamp        (cand_stamp),
         .payload      (tree_payload),
         .best_found   (best_found),
+        .best_last    (best_spare),
         .best_stamp   (best_stamp),
         .best_payload (best_payload),
         .best_lane    (best_lane)
@@ -517,6 +523,7 @@ module bucket_unit #(
     reg         fin1_deep;
     reg  [8:0]  fin1_slot;
     reg  [8:0]  fin1_free;
+    reg         fin1_spare;
     reg         fin2_valid;
     reg  [2:0]  fin2_lane;
     reg  [1:0]  fin2_op;
@@ -524,12 +531,14 @@ module bucket_unit #(
     reg         fin2_deep;
     reg  [8:0]  fin2_slot;
     reg  [8:0]  fin2_free;
+    reg         fin2_spare;
     reg         fin3_valid;
     reg  [2:0]  fin3_lane;
     reg  [8:0]  fin3_slot;
     reg  [8:0]  fin3_free;
     reg  [19:0] fin3_handle;
     reg         fin3_keep;
+    reg         fin3_drain;
 
     // The refill word is read in the cycle after the decision, once the
     // bank has given the removed entry's word, and reaches the window two
@@ -544,6 +553,11 @@ module bucket_unit #(
     wire        answer_free = !fin1_valid && !fin2_valid;
     wire        refill_read = fin1_valid && fin1_refill;
     wire        refill_fix  = refill4_valid && (fixed_single || fixed_double);
+
+    // An uncorrectable refill word is not loaded. The entry stays counted
+    // behind the window, so the lane is drained by the slot scan, which
+    // takes the entry only after every readable one.
+    assign refill_drop = refill4_valid && fixed_double;
 
     always @(posedge clk) begin
         refill2_valid <= !rst && refill_read;
@@ -560,13 +574,19 @@ module bucket_unit #(
     end
 
     // A removal frees its slot in the cycle of the decision, two cycles
-    // before the check of the words read for the answer. When a receive's
-    // entry fails that check, the slot is taken back one cycle after the
-    // check. Its handle word is written live with a double-bit error, so the
-    // drain's slot scan loads the entry as bad, and the counts, the free
-    // chain head and the lane's scan flag are restored. An insert that has
-    // taken a slot by then is handed back instead.
+    // before the check of the words read for the answer. When the entry of
+    // a receive or of a drain fails that check, the slot is taken back one
+    // cycle after the check. Its handle word is written live with a
+    // double-bit error, so the drain's slot scan loads the entry as bad, and
+    // the counts, the free chain head and the lane's scan flag are restored.
+    // An insert that has taken a slot by then is handed back instead. A
+    // drain gives no answer and decides again after the restore. A bad entry
+    // that the scan loaded is the drain's last and is not taken back.
+    wire        fin2_failed = read_double || handle_double;
+    wire        fin2_keep   = fin2_failed && !fin2_spare;
+
     assign slot_restore = fin3_valid && fin3_keep && state != ST_INIT;
+    wire        drain_again = slot_restore && fin3_drain;
 
     // ---------------------------------------------------------------- walk, scan, removal registers
     reg  [2:0]  fix_lane;
@@ -675,20 +695,22 @@ module bucket_unit #(
                                !scan3_valid && !scan_found && !scan_spare;
     wire        count_load   = state == ST_SLOAD3;
     wire [2:0]  count_lane   = slot_restore ? fin3_lane :
+                               refill_drop ? refill4_lane :
                                state == ST_SETTLE ? best_lane :
                                (state == ST_SCAN || state == ST_SLOAD3) ? scan_lane : ins_lane;
     wire [9:0]  free_now;
     wire [9:0]  chain_now;
     wire        free_change  = count_settle || count_insert || count_empty || slot_restore;
     wire        chain_change = (count_settle && (d_deep || refill)) || (count_insert && !ins_window) ||
-                               count_empty || count_load || slot_restore;
+                               count_empty || count_load || slot_restore || refill_drop;
     // Both steps are formed ahead of the decision, which only selects one.
     wire [9:0]  free_up      = free_now + 10'd1;
     wire [9:0]  free_down    = free_now - 10'd1;
     wire [9:0]  chain_up     = chain_now + 10'd1;
     wire [9:0]  chain_down   = chain_now - 10'd1;
     wire [9:0]  free_value   = count_empty ? 10'd512 : count_settle ? free_up : free_down;
-    wire [9:0]  chain_value  = count_empty ? 10'd0 : (count_insert || slot_restore) ? chain_up : chain_down;
+    wire [9:0]  chain_value  = count_empty ? 10'd0 :
+                               (count_insert || slot_restore || refill_drop) ? chain_up : chain_down;
 
     // The registers give the counts to the lanes and the posted side. The
     // bank being changed reads its counts from a distributed RAM copy, which
@@ -1061,7 +1083,7 @@ module bucket_unit #(
             lane_force[fin1_lane] = 1'b1;
             force_addr            = fin1_refill_slot;
         end
-        if (refill4_valid)
+        if (refill4_valid || drain_again)
             disturb = 1'b1;
         if (refill_fix && fixed_single) begin
             bank_write[refill4_lane] = 1'b1;
@@ -1182,7 +1204,7 @@ module bucket_unit #(
     always @(*) begin
         win_load_fresh = 1'b1;
         win_load_entry = {entry_fields, win_load_scan ? scan_slot : entry_from_key ? ins_slot : refill4_slot};
-        win_load_bad   = !entry_from_key && (fixed_double || (win_load_scan && scan_pick_bad));
+        win_load_bad   = win_load_scan && scan_pick_bad;
     end
 
 `ifndef SYNTHESIS
@@ -1252,6 +1274,7 @@ module bucket_unit #(
                         fin1_deep            <= d_deep;
                         fin1_slot            <= best_slot;
                         fin1_free            <= free_head;
+                        fin1_spare           <= best_spare;
                     end
                     if (d_deep) begin
                         rem_lane        <= best_lane;
@@ -1397,16 +1420,19 @@ module bucket_unit #(
                             state                <= ST_SETTLE;
                         end
                     end
-                    if (scan3_valid && scan3_live && (!scan_found || !scan_age[27])) begin
+                    if (scan3_valid && scan3_live && !fixed_double && (!scan_found || !scan_age[27])) begin
                         scan_found <= 1'b1;
                         scan_slot  <= scan3_slot;
                         scan_stamp <= fixed_stamp;
                     end
 
                     // A slot whose handle word is uncorrectable may hold a
-                    // live entry. It is loaded only after every readable
-                    // slot of the bank, lowest slot first.
-                    if (scan3_valid && scan3_damaged && !scan_spare) begin
+                    // live entry, and a live slot whose bank word is
+                    // uncorrectable has no stamp to trust. Either is loaded
+                    // only after every readable slot of the bank, lowest
+                    // slot first, and the tree takes it after every
+                    // readable head.
+                    if (scan3_valid && (scan3_damaged || (scan3_live && fixed_double)) && !scan_spare) begin
                         scan_spare      <= 1'b1;
                         scan_spare_slot <= scan3_slot;
                     end
@@ -1429,6 +1455,7 @@ module bucket_unit #(
                 fin2_deep        <= fin1_deep;
                 fin2_slot        <= fin1_slot;
                 fin2_free        <= fin1_free;
+                fin2_spare       <= fin1_spare;
             end
             if (fin2_valid) begin
                 fin3_valid  <= 1'b1;
@@ -1436,8 +1463,11 @@ module bucket_unit #(
                 fin3_slot   <= fin2_slot;
                 fin3_free   <= fin2_free;
                 fin3_handle <= handle_value;
-                fin3_keep   <= fin2_op == OP_MATCH && (read_double || handle_double);
+                fin3_keep   <= fin2_keep;
+                fin3_drain  <= fin2_op == OP_DRAIN;
             end
+            if (drain_again)
+                state <= ST_SETTLE;
             if (refill_fix && fixed_double)
                 chain_bad[refill4_lane] <= 1'b1;
             if (slot_restore) begin
@@ -1536,12 +1566,12 @@ module bucket_unit #(
         if (rst) begin
             answer_valid <= 1'b0;
         end else if (fin2_valid) begin
-            answer_valid  <= 1'b1;
+            answer_valid  <= fin2_op != OP_DRAIN || !fin2_keep;
             answer_fields <= read_fixed[99:37];
             answer_handle <= handle_value;
             answer_depth  <= saturate(fin2_pos + (fin2_deep ? {5'd0, WINDOW_FULL} : 9'd1));
-            answer_bad    <= read_double || handle_double;
-            answer_status <= (fin2_op == OP_MATCH && (read_double || handle_double)) ? 2'd3 : 2'd0;
+            answer_bad    <= fin2_failed || fin2_spare;
+            answer_status <= (fin2_op == OP_MATCH && fin2_failed) ? 2'd3 : 2'd0;
         end else begin
             answer_depth  <= saturate(miss_depth);
             case (state)

@@ -41,6 +41,7 @@ module bucket_window #(
     output reg         cand_found,
     output reg         cand_barrier,
     output reg         cand_window,
+    output reg         cand_last,
     output reg  [27:0] cand_stamp,
     output reg  [8:0]  cand_slot,
     output reg  [2:0]  cand_index,
@@ -178,14 +179,18 @@ module bucket_window #(
     // Without a window match, a bucket whose chain continues offers the stamp
     // of its newest window entry as a barrier. Everything behind the window
     // is newer, so only a winning barrier makes a walk of the chain necessary.
+    // A bad entry, which only a drain matches, has no stamp to trust and is
+    // marked to be taken last.
     always @(posedge clk) begin
         window_found <= lane_on && match != {W{1'b0}};
         cand_window  <= 1'b0;
         cand_barrier <= 1'b0;
+        cand_last    <= 1'b0;
         cand_index   <= first_index;
         if (lane_on && match != {W{1'b0}}) begin
             cand_found  <= 1'b1;
             cand_window <= 1'b1;
+            cand_last   <= (first & bad) != {W{1'b0}};
             cand_stamp  <= W == 1 ? entry[36:9] : first_stamp;
             cand_slot   <= W == 1 ? entry[8:0] : first_slot;
             cand_pos    <= {5'd0, first_pos};
