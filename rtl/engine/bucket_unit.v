@@ -1214,6 +1214,14 @@ module bucket_unit #(
             $stop;
         end
 
+    // A drain that takes its slot back is still waiting for its answer, so
+    // no command can be taken until it decides again.
+    always @(posedge clk)
+        if (!rst && drain_again && (state != ST_IDLE || accept)) begin
+            $display("ERROR: bucket_unit drain taken back outside ST_IDLE or beside a command");
+            $stop;
+        end
+
     // The insert's load is the only one in ST_INS2, which the shared entry
     // select relies on.
     reg load_of_insert;
