@@ -196,7 +196,9 @@ place and route records are kept in runs/.
        entries are emitted as DRAIN_HDR_BAD.
      - engine_ecc_fence_store.txt (damaged link at the tail of a 13-entry
        chain) and engine_ecc_fence_middle.txt (damaged link with seven
-       entries behind it, all drained in stamp order).
+       entries behind it, all drained in stamp order). The
+       engine_drain_bad_*.txt cases check that the bad entries leave after
+       every readable header, in slot order.
    * - SR-5
      - A specific-source receive walks 500 entries while seven missed headers
        fill the eight-entry operation table, so a later header that hits a

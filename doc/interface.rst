@@ -572,8 +572,10 @@ order, with two exceptions.
 The results of a drain (DRAIN_RCV and DRAIN_RCV_BAD in post order, then
 DRAIN_HDR in arrival order, then DRAIN_HDR_BAD, then DRAIN_DONE) leave
 together, in the DRAIN's place in operation order. With two uncorrectable
-handle words in one bank a DRAIN_HDR_BAD can leave among the DRAIN_HDR
-results, and a kept entry can be lost (specification, Known issues K30).
+handle words in one bank a kept entry can be lost, and with the lane store
+(``BUCKET_STORE`` 1) a DRAIN_HDR_BAD of an entry whose handle word is
+uncorrectable can leave among the DRAIN_HDR results (specification, Known
+issues K30).
 Engines are independent, and the interleaving of different engines' results
 on the link is free.
 

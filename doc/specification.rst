@@ -1887,7 +1887,8 @@ bank is cleared or when two banks are forced in one cycle.
 A removal from the window reads the removed entry's word in the decision
 cycle and the refill word behind it in the next cycle. The refill is loaded
 into the window from the corrected word, so a refill with a single-bit error
-needs no second load. The cycles of a window removal are given in the
+needs no second load. A refill word with a double-bit error is not loaded
+(Fenced drain recovery). The cycles of a window removal are given in the
 following table, counted from the decision (D).
 
 =====  ================================================================
@@ -2459,7 +2460,8 @@ with the other buckets' headers, oldest first. Each entry of a scanned bucket
 costs one sweep of its 512 slots, at most 2.9 ms for a full bank. An entry
 whose bank word or handle word is uncorrectable has no trustworthy stamp and
 is emitted as DRAIN_HDR_BAD after all readable headers of the engine, in slot
-order. A slot whose handle word is uncorrectable can therefore be reported as
+order (bank 0 to 7, and slot order within a bank), with its fields as read.
+A slot whose handle word is uncorrectable can therefore be reported as
 a bad header although it was free, but a bad entry is never reported as good
 and no entry is emitted twice. The posted store has no links. A drain reads
 its positions in order and emits an unreadable receive as DRAIN_RCV_BAD in
@@ -2472,10 +2474,24 @@ before the check, and the slot is taken back one cycle after the check. Its
 handle word is written live with two check bits inverted, so that it reads
 as uncorrectable, and the bank's free-chain head, free count and chain
 count, the live count and the bucket's scan flag are restored. An insert
-that has taken a slot by then is handed back with a fault answer. The slot
-scan loads a slot whose handle word is uncorrectable only after every
-readable slot of its bank, lowest slot first, so the entry is emitted as
-DRAIN_HDR_BAD.
+that has taken a slot by then is handed back with a fault answer. A drain
+that takes an entry from a head window and then finds its bank word or
+handle word uncorrectable gives no answer for it. The slot is taken back in
+the same way, and the drain chooses again.
+
+In the serial store the bad entries are held back as follows. A refill
+word that is uncorrectable is not loaded into the head window. The entry
+stays counted behind the window, and the bucket is drained by the slot scan.
+The slot scan takes the oldest slot whose handle word is live and whose
+handle word and bank word are both readable. A slot with an uncorrectable
+handle word, or a live slot with an uncorrectable bank word, is loaded only
+when no such slot is left in the bank, lowest slot first, and is marked bad
+in the head window. The oldest tree takes a marked head only when no
+unmarked head is left, and of several marked heads the one of the lowest
+bank. A marked head leaves as DRAIN_HDR_BAD and is not taken back. The
+engine testbench checks that no readable drain result follows a
+DRAIN_HDR_BAD of the same drain, and the engine_drain_bad_*.txt cases give
+the order of the bad headers.
 
 Arrival stamps
 --------------
@@ -3697,15 +3713,18 @@ reused.
        a failed receive (Fenced drain recovery) can be lost: a free slot with
        a damaged handle word and a lower slot number is loaded first by the
        slot scan as a bad header, the bank's count then runs out, and the
-       kept entry is not emitted. A bad entry found by the scan leaves by its
-       bank and stamp, not after every readable header of the engine in slot
-       order as Fenced drain recovery states.
-     - Found by reading, not run. The single-fault cases
-       (engine_ecc_own_word_bank, engine_ecc_own_word_handle and
-       engine_ecc_own_word_handle_head, commit 1047150) fail on the RTL
-       before that commit, where the removal freed the slot before the check
-       and the header was lost, and pass after it. The testbench does not
-       check where bad results fall in the drain.
+       kept entry is not emitted. The lane store (``BUCKET_STORE`` 1) drains
+       an entry whose handle word is uncorrectable by its stamp, so there its
+       DRAIN_HDR_BAD leaves among the readable headers.
+     - engine_ecc_two_fault holds the first case and is a listed miss of
+       tests/known_misses.tsv. The engine testbench fails a drain in which a
+       readable result follows a DRAIN_HDR_BAD, and the lane store fails
+       engine_drain_bad_handle_order, engine_ecc_own_word_handle,
+       engine_ecc_own_word_handle_head and engine_ecc_two_fault on that
+       check (listed misses of tests/known_misses_lanes.tsv). The serial
+       store holds every other bad entry back until the readable headers of
+       the engine have left, and emits the bad ones in slot order (commit
+       58c507b, engine_drain_bad_*.txt, runs/drain_bad_order.rst).
    * - K31
      - Rules E8 to E19 and their model left the product with the overlapped
        bucket side (Choice of bucket store), and the engine cases of OR-2 to
