@@ -4009,3 +4009,13 @@ reused.
        matched header again) are fixed from commit b5ff0e4 on and covered
        by engine_wait_list_double.txt and engine_wait_claimed_double.txt.
        No case flips the figures of a waiting entry in the engine.
+   * - K49
+     - With the lane store, ENG_ECC_CORR and ENG_ECC_UNCORR count one event
+       for each cycle in which any lane reports an error, so errors that
+       several lanes report in the same cycle (an any-source walk, which
+       reads the eight banks in lockstep) count once.
+     - ``bucket_store`` forms one pulse from the OR of its eight lanes'
+       reports, and a counter takes at most one event a cycle. No case
+       checks the count of errors in two lanes at once, and the serial
+       store, which also forms one pulse from several checks, has not been
+       examined for two events in one cycle.
