@@ -369,6 +369,26 @@ module asic_model #(
         expect_restart = 1'b1;
     endtask
 
+    // ---------------------------------------------------------------- engine order and link phase
+    // With random_order set, each new operation comes from an engine picked
+    // at random (order_seed) among those with an operation queued and credit
+    // left. A phase delay stretches the following bits by up to 100 ps each
+    // until it is used up, which moves the flits against the FPGA's clocks
+    // like a brief frequency offset, without a gap in the link clock.
+    reg     random_order;
+    integer order_seed;
+    real    stretch_left;
+
+    initial begin
+        random_order = 1'b0;
+        order_seed   = 1;
+        stretch_left = 0.0;
+    end
+
+    task phase_delay(input real delay_ps);
+        stretch_left = stretch_left + delay_ps;
+    endtask
+
     // ---------------------------------------------------------------- result credit
     // The host drains its result buffer at a random pace, with long pauses
     // when result stalls are enabled, so the limit it returns holds back the
@@ -398,6 +418,8 @@ module asic_model #(
     task next_flit(output [159:0] flit, output is_new, output [9:0] new_seq);
         integer   tries;
         integer   engine;
+        integer   ready;
+        integer   pick;
         reg       found;
         reg [9:0] limit;
         begin
@@ -428,6 +450,19 @@ module asic_model #(
                 op_send = op_send + 10'd1;
             end else begin
                 found = 1'b0;
+                if (random_order) begin
+                    ready = 0;
+                    for (tries = 0; tries < 4; tries = tries + 1)
+                        if (queue_count[tries] > 0 && freed_known[tries] && outstanding(tries) < 128) ready = ready + 1;
+                    if (ready > 0) begin
+                        pick = ($random(order_seed) & 32'h7fff_ffff) % ready;
+                        for (tries = 0; tries < 4; tries = tries + 1)
+                            if (queue_count[tries] > 0 && freed_known[tries] && outstanding(tries) < 128) begin
+                                if (pick == 0) next_engine = tries;
+                                pick = pick - 1;
+                            end
+                    end
+                end
                 if (ahead(op_next_new, op_acked) < 10'd512) begin
                     for (tries = 0; tries < 4; tries = tries + 1) begin
                         engine = (next_engine + tries) % 4;
@@ -526,6 +561,7 @@ module asic_model #(
         reg [9:0]   new_seq;
         integer     bit_time;
         real        t;
+        real        stretch;
         ideal_data  = 16'd0;
         ideal_frame = 1'b0;
         ideal_clock = 1'b0;
@@ -560,6 +596,11 @@ module asic_model #(
                 if (t > $realtime) #(t - $realtime);
                 ideal_data  = flit[16 * (9 - bit_time) +: 16];
                 ideal_frame = (bit_time == 0);
+                if (stretch_left > 0.0) begin
+                    stretch = (stretch_left > 100.0) ? 100.0 : stretch_left;
+                    stretch_left = stretch_left - stretch;
+                    t = t + stretch;
+                end
                 t = t + unit_interval / 2.0;
                 #(t - $realtime);
                 ideal_clock = ~ideal_clock;

@@ -8,7 +8,9 @@
 #   --coverage  Verilator line coverage, one coverage.dat per test
 #   test        a test name, or a name with its own plusargs ("smoke +ops=200")
 # BUILD_DIR sets the build folder, RTL_DIR the RTL tree, JOBS the runs at a time,
-# BUILD_JOBS the Verilator build threads (0: all cores).
+# BUILD_JOBS the Verilator build threads (0: all cores). BUCKET_STORE=1 builds
+# the lane bucket store, in a build folder of its own, and reads its listed
+# misses from tests/known_misses_lanes.tsv.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -37,15 +39,22 @@ if [ ${#tests[@]} -eq 0 ]; then
     else
         tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg directed latency latency_pair
                latency_triple latency_walk_waiting "latency_load +limit_us=20000"
-               "latency_load_window +limit_us=20000"
+               "latency_load_window +limit_us=20000" latency_load_random
                ecc_bucket ecc_posted ecc_handle ecc_queue ecc_replay
                link_limit link_early link_ts1 retrain_bits retrain_skew)
     fi
 fi
 
-build=${BUILD_DIR:-$root/build/tb_top}/$simulator
-[ $mode = ci ] && build=${BUILD_DIR:-$root/build/tb_top}/ci
-[ $coverage = 1 ] && build=${BUILD_DIR:-$root/build/tb_top}/coverage
+store=${BUCKET_STORE:-0}
+case $store in
+    0) misses_file=tests/known_misses.tsv; suffix= ;;
+    1) misses_file=tests/known_misses_lanes.tsv; suffix=_lanes ;;
+    *) echo "BUCKET_STORE must be 0 or 1"; echo "0 passed, 1 failed"; exit 1 ;;
+esac
+
+build=${BUILD_DIR:-$root/build/tb_top}/$simulator$suffix
+[ $mode = ci ] && build=${BUILD_DIR:-$root/build/tb_top}/ci$suffix
+[ $coverage = 1 ] && build=${BUILD_DIR:-$root/build/tb_top}/coverage$suffix
 mkdir -p "$build"
 rm -f "$build"/*.log "$build"/*.dat
 
@@ -73,7 +82,7 @@ log=$build/build.log
 start=$(date +%s)
 if [ "$simulator" = verilator ]; then
     options=(--binary --timing -j "${BUILD_JOBS:-0}" --top-module tb_top --timescale 1ps/1ps
-             -I"$rtl_dir" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
+             -I"$rtl_dir" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -GBUCKET_STORE=$store
              +define+PRIM_ERROR_COUNTER=tb_top.prim_errors)
     if [ $mode = ci ]; then
         options+=(--x-assign fast --x-initial fast -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O1 -MAKEFLAGS OPT_GLOBAL=-O1)
@@ -86,7 +95,7 @@ if [ "$simulator" = verilator ]; then
     status=$?
     run=("$build/obj/tb_top")
 else
-    iverilog -g2012 -I"$rtl_dir" -s tb_top -DPRIM_ERROR_COUNTER=tb_top.prim_errors -o "$build/tb_top.vvp" \
+    iverilog -g2012 -I"$rtl_dir" -s tb_top -Ptb_top.BUCKET_STORE=$store -DPRIM_ERROR_COUNTER=tb_top.prim_errors -o "$build/tb_top.vvp" \
         "${tb_files[@]}" "${rtl_files[@]}" > "$log" 2>&1
     status=$?
     run=(vvp -n "$build/tb_top.vvp")
@@ -97,7 +106,7 @@ if [ $status -ne 0 ]; then
     echo "0 passed, 1 failed"
     exit 1
 fi
-echo "build ($simulator, $mode): $(( $(date +%s) - start )) s"
+echo "build ($simulator, $mode, BUCKET_STORE=$store): $(( $(date +%s) - start )) s"
 
 # ---------------------------------------------------------------- run
 # Tests run side by side, at most JOBS at a time. RUN_TIMEOUT (seconds of
@@ -121,9 +130,11 @@ for entry in "${tests[@]}"; do
 done
 wait
 
-# A test listed in tests/known_misses.tsv (as tb_top-<test>) that fails is
-# reported but does not fail the run; a listed test that passes does.
-listed=$(grep -v '^#' tests/known_misses.tsv 2>/dev/null | cut -f1)
+# A test listed in the store's list of misses (as tb_top-<test>) that fails
+# only its checks against the 600 ns limit is reported but does not fail the
+# run. A listed test that passes fails it, and so does any other failed check
+# of a listed test, such as its held worst figure or a scoreboard error.
+listed=$(grep -v '^#' "$misses_file" 2>/dev/null | cut -f1)
 misses=()
 
 total_pass=0
@@ -144,11 +155,16 @@ for t in "${names[@]}"; do
     fi
     echo "$t: $line ($wall)"
     if grep -qx "tb_top-$t" <<< "$listed"; then
-        if [ "$f" != 0 ]; then
+        limit_fails=$(grep -c '^FAIL at .*within 600 ns' "$out")
+        if [ "$f" != 0 ] && [ "$f" -le "$limit_fails" ]; then
             misses+=("tb_top-$t")
             grep -E 'FAIL|ERROR' "$out" | head -4
+        elif [ "$f" != 0 ]; then
+            echo "$t: listed miss fails $f checks, of which $limit_fails against the limit"
+            grep -E 'FAIL|ERROR' "$out" | grep -v 'within 600 ns' | head -12
+            total_fail=$((total_fail + f - limit_fails))
         else
-            echo "$t: listed miss now passes, remove it from tests/known_misses.tsv"
+            echo "$t: listed miss now passes, remove it from $misses_file"
             total_fail=$((total_fail + 1))
         fi
         continue

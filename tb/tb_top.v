@@ -6,7 +6,9 @@
 `include "tb/check_handshake.v"
 `include "tb/check_underrun.v"
 
-module tb_top;
+module tb_top #(
+    parameter integer BUCKET_STORE = 0
+);
 
     // ---------------------------------------------------------------- register map
     localparam [15:0] REG_ID            = 16'h0000;
@@ -29,6 +31,17 @@ module tb_top;
     localparam [31:0] ID_VALUE      = 32'h4D50_4F31;
     localparam [31:0] VERSION_VALUE = 32'h0001_0000;
     localparam real   LATENCY_LIMIT_NS = 600.0;
+
+    // Worst figures of the cases listed as misses (Known issues K3, K4 and
+    // K49), one for each bucket store, measured by the default runs of their
+    // tests. A test fails on a figure above its held one, beside the limit.
+    // A figure is held as printed, to 0.1 ns.
+    localparam real   TRIPLE_HELD_SERIAL = 844.8;
+    localparam real   TRIPLE_HELD_LANES  = 844.8;
+    localparam real   WALK_HELD_SERIAL   = 1065.0;
+    localparam real   WALK_HELD_LANES    = 1072.7;
+    localparam real   RANDOM_HELD_SERIAL = 1056.1;
+    localparam real   RANDOM_HELD_LANES  = 1056.1;
 
     // ---------------------------------------------------------------- settings
     reg [8*24:1] test_name;
@@ -93,7 +106,13 @@ module tb_top;
     check_underrun underrun_check ();
 `endif
 
+`ifdef NETLIST
     mpo_top dut (
+`else
+    mpo_top #(
+        .BUCKET_STORE (BUCKET_STORE)
+    ) dut (
+`endif
         .rx_clk_p      (rx_clk_p),
         .rx_frame_p    (rx_frame_p),
         .rx_data_p     (rx_data_p),
@@ -475,6 +494,88 @@ module tb_top;
         end
     endtask
 
+    // ---------------------------------------------------------------- link phase
+    // The FPGA's clocks repeat every three core_clk cycles (five tx_clk
+    // cycles, two transmit flits), and the receive gearbox every two receive
+    // flits. The arrival phase of a flit is therefore its first bit's time
+    // within that three-cycle frame, counted from every third core_clk edge,
+    // together with the parity of its number on the link.
+    integer core_edges;
+    real    core_frame_time;
+    real    core_period;
+    real    core_last_edge;
+
+    initial begin
+        core_edges      = 0;
+        core_frame_time = 0.0;
+        core_period     = 0.0;
+        core_last_edge  = 0.0;
+    end
+
+`ifndef NETLIST
+    always @(posedge dut.core_clk) begin
+        if (core_edges > 0) core_period = $realtime - core_last_edge;
+        core_last_edge = $realtime;
+        if (core_edges % 3 == 0) core_frame_time = $realtime;
+        core_edges = core_edges + 1;
+    end
+`endif
+
+    function real frame_ns(input dummy);
+        frame_ns = 3.0 * core_period / 1000.0;
+    endfunction
+
+    function real link_phase(input real arrival_ps);
+        real offset;
+        begin
+            offset = (arrival_ps - core_frame_time) / 1000.0;
+            link_phase = offset - frame_ns(0) * $floor(offset / frame_ns(0));
+        end
+    endfunction
+
+    function real phase_distance(input real a, input real b);
+        real d;
+        begin
+            d = (a > b) ? a - b : b - a;
+            phase_distance = (d > frame_ns(0) / 2.0) ? frame_ns(0) - d : d;
+        end
+    endfunction
+
+    // Returns just after the ASIC model has chosen a flit, when the next flit
+    // has the parity asked for and its first bit reaches the pins at the
+    // phase asked for (within 0.1 ns). An operation queued at once is sent
+    // in that flit. The flits are moved by phase delays of the model.
+    real    aligned_phase;
+    integer aligned_parity;
+
+    task align_link(input integer parity, input real phase_ns);
+        real    error;
+        reg     done;
+        integer tries;
+        begin
+            done = 1'b0;
+            for (tries = 0; tries < 4 && !done; tries = tries + 1) begin
+                @(asic.flits_sent);
+                #(1.0);
+                if (asic.flits_sent % 2 != parity) begin
+                    @(asic.flits_sent);
+                    #(1.0);
+                end
+                aligned_phase  = link_phase(asic.flit_start_time + 10.0 * asic.unit_interval);
+                aligned_parity = asic.flits_sent % 2;
+                error = phase_ns - aligned_phase;
+                if (error < 0.0) error = error + frame_ns(0);
+                if (error < 0.1 || error > frame_ns(0) - 0.1) begin
+                    done = 1'b1;
+                end else begin
+                    asic.phase_delay(error * 1000.0);
+                    wait (asic.stretch_left == 0.0);
+                end
+            end
+            check(done, "link moved to the arrival phase asked for");
+        end
+    endtask
+
     // ---------------------------------------------------------------- timing table
     // Operations marked here are timed from the first bit of their flit at
     // the receive pins to the last bit of their result at the transmit pins.
@@ -485,7 +586,26 @@ module tb_top;
     reg     timed_mark  [0:TIMED_SIZE-1];
     real    timed_start [0:TIMED_SIZE-1];
     real    timed_ns    [0:TIMED_SIZE-1];
+    real    timed_phase [0:TIMED_SIZE-1];
     integer timed_ahead [0:TIMED_SIZE-1];
+    integer timed_burst [0:TIMED_SIZE-1];
+
+    // engines of the last 16 operations sent, newest in bits 1:0
+    reg [31:0] recent_engines;
+    integer    recent_count;
+    initial begin
+        recent_engines = 32'd0;
+        recent_count   = 0;
+    end
+
+    function integer same_engine(input [31:0] engines, input integer count, input [1:0] engine);
+        integer k;
+        begin
+            same_engine = 0;
+            for (k = 0; k < 16 && k < count; k = k + 1)
+                if (engines[2 * k +: 2] == engine) same_engine = same_engine + 1;
+        end
+    endfunction
     real    last_result_time;
 
     initial begin : timed_clear
@@ -494,7 +614,9 @@ module tb_top;
             timed_mark[k]  = 1'b0;
             timed_start[k] = -1.0;
             timed_ns[k]    = -1.0;
+            timed_phase[k] = -1.0;
             timed_ahead[k] = 0;
+            timed_burst[k] = 0;
         end
         last_result_time = 0.0;
     end
@@ -517,8 +639,12 @@ module tb_top;
         index = timed_index(op_payload[38:19]);
         if (timed_mark[index] && (op_payload[108:105] == `OP_HEADER || op_payload[108:105] == `OP_RECEIVE)) begin
             timed_start[index] = op_time_ps;
+            timed_phase[index] = (core_period > 0.0) ? link_phase(op_time_ps) : -1.0;
             timed_ahead[index] = asic.outstanding(op_payload[104:103]);
+            timed_burst[index] = same_engine(recent_engines, recent_count, op_payload[104:103]);
         end
+        recent_engines = {recent_engines[29:0], op_payload[104:103]};
+        recent_count   = recent_count + 1;
     end
 
     task note_timed(input [108:0] payload, input [63:0] end_time);
@@ -540,13 +666,25 @@ module tb_top;
     endtask
 
     // A run can tighten the limit of the new latency tests (+latency_limit_ns)
-    // to see their checks fail, but never ease it.
+    // and the held figures (+held_ns) to see their checks fail, but never
+    // ease them.
     real latency_limit;
+    real triple_held;
+    real walk_held;
+    real random_held;
     initial begin : limit_setting
         integer tighter;
-        latency_limit = LATENCY_LIMIT_NS;
+        latency_limit  = LATENCY_LIMIT_NS;
+        triple_held = BUCKET_STORE ? TRIPLE_HELD_LANES : TRIPLE_HELD_SERIAL;
+        walk_held   = BUCKET_STORE ? WALK_HELD_LANES : WALK_HELD_SERIAL;
+        random_held = BUCKET_STORE ? RANDOM_HELD_LANES : RANDOM_HELD_SERIAL;
         if ($value$plusargs("latency_limit_ns=%d", tighter))
             if (tighter < LATENCY_LIMIT_NS) latency_limit = tighter;
+        if ($value$plusargs("held_ns=%d", tighter)) begin
+            if (tighter < triple_held) triple_held = tighter;
+            if (tighter < walk_held)   walk_held   = tighter;
+            if (tighter < random_held) random_held = tighter;
+        end
     end
 
 `ifndef NETLIST
@@ -579,6 +717,42 @@ module tb_top;
             $display("trace build   handle %h seq %0d at %0.1f ns", dut.link.tx_flit_data[55:36],
                      dut.link.tx_flit_data[156:147], since_start(0));
     end
+
+    // posted side of each engine: fetch, search start, join, hit and sweep end
+    genvar trace_engine;
+    generate
+        for (trace_engine = 0; trace_engine < 4; trace_engine = trace_engine + 1) begin : posted_trace
+            reg [2:0] state_q;
+            reg       join_q;
+            reg       hit_q;
+            initial begin
+                state_q = 3'd0;
+                join_q  = 1'b0;
+                hit_q   = 1'b0;
+            end
+            always @(posedge dut.core_clk) begin
+                if (trace_latency && watch_armed) begin
+                    if (dut.match[trace_engine].engine.u_posted.fetch_valid)
+                        $display("trace fetch   engine %0d handle %h at %0.1f ns", trace_engine,
+                                 dut.match[trace_engine].engine.u_posted.fetch_data[19:0], since_start(0));
+                    if (dut.match[trace_engine].engine.u_posted.state == 3'd1 && state_q != 3'd1)
+                        $display("trace search  engine %0d handle %h at %0.1f ns", trace_engine,
+                                 dut.match[trace_engine].engine.u_posted.key_1[19:0], since_start(0));
+                    if (dut.match[trace_engine].engine.u_posted.key_2_on && !join_q)
+                        $display("trace join    engine %0d handle %h at %0.1f ns", trace_engine,
+                                 dut.match[trace_engine].engine.u_posted.key_2[19:0], since_start(0));
+                    if (dut.match[trace_engine].engine.u_posted.hit_hold && !hit_q)
+                        $display("trace hit     engine %0d handle %h at %0.1f ns", trace_engine,
+                                 dut.match[trace_engine].engine.u_posted.hit_hold_data[39:20], since_start(0));
+                    if (dut.match[trace_engine].engine.u_posted.sweep_end)
+                        $display("trace end     engine %0d at %0.1f ns", trace_engine, since_start(0));
+                end
+                state_q <= dut.match[trace_engine].engine.u_posted.state;
+                join_q  <= dut.match[trace_engine].engine.u_posted.key_2_on;
+                hit_q   <= dut.match[trace_engine].engine.u_posted.hit_hold;
+            end
+        end
+    endgenerate
 
     always @(posedge dut.tx_clk) if (trace_latency && watch_armed) begin
         if (dut.link_tx.advance && dut.link_tx.pop_valid && dut.link_tx.pop_data[159:158] == 2'd1)
@@ -1282,59 +1456,140 @@ module tb_top;
 
     // ---------------------------------------------------------------- three headers in a row
     // Three headers one flit apart hit positions 63, 62 and 61 of 64 posted
-    // receives, and each one is timed.
-    task latency_triple(input integer engine, input integer lane, input [30:0] base,
-                        output real first_ns, output real second_ns, output real third_ns);
+    // receives, and each one is timed. The first arrives at the link phase
+    // asked for.
+    real triple_first, triple_second;
+
+    task latency_triple(input integer lane, input [30:0] base, input integer parity, input real phase_ns,
+                        output real third_ns);
         reg [63:0] taken;
         reg [19:0] first;
         integer    k;
         real       figure;
         begin
-            post_deep(engine, lane, base);
+            post_deep(lane, lane, base);
             #(2000000.0);
 
-            first = next_handle[engine];
+            first = next_handle[lane];
             for (k = 0; k < 3; k = k + 1) mark_timed(first + k);
+            align_link(parity, phase_ns);
+            watch_handle  = first + 2;
+            watch_armed   = 1'b1;
+            watch_start   = 0.0;
             for (k = 0; k < 3; k = k + 1)
-                send_op(`OP_HEADER, engine, 16'd9, 16'd3, base + 63 - k, 1'b0);
+                send_op(`OP_HEADER, lane, 16'd9, 16'd3, base + 63 - k, 1'b0);
             wait_idle(200, "three headers");
+            watch_armed   = 1'b0;
 
+            $display("       head in lane %0d, first header at phase %0.2f ns, parity %0d: %0.1f, %0.1f, %0.1f ns (third arrived %0.1f ns after the first)",
+                     lane, timed_phase[timed_index(first)], parity,
+                     timed_ns[timed_index(first)], timed_ns[timed_index(first + 1)], timed_ns[timed_index(first + 2)],
+                     (timed_start[timed_index(first + 2)] - timed_start[timed_index(first)]) / 1000.0);
+            check(phase_distance(timed_phase[timed_index(first)], aligned_phase) < 0.2,
+                  "first header sent at the phase asked for");
             for (k = 0; k < 3; k = k + 1) begin
                 figure = timed_ns[timed_index(first + k)];
-                $display("       header %0d of three, hit at position %0d, head in lane %0d: %0.1f ns (arrived %0.1f ns after the first)",
-                         k + 1, 63 - k, lane, figure,
-                         (timed_start[timed_index(first + k)] - timed_start[timed_index(first)]) / 1000.0);
                 check(figure > 0.0 && figure <= latency_limit, "each of three back-to-back headers within 600 ns");
             end
-            first_ns  = timed_ns[timed_index(first)];
-            second_ns = timed_ns[timed_index(first + 1)];
-            third_ns  = timed_ns[timed_index(first + 2)];
+            triple_first  = timed_ns[timed_index(first)];
+            triple_second = timed_ns[timed_index(first + 1)];
+            third_ns      = timed_ns[timed_index(first + 2)];
 
             taken = 64'd0;
             taken[63] = 1'b1;
             taken[62] = 1'b1;
             taken[61] = 1'b1;
-            take_rest(engine, base, taken);
+            take_rest(lane, base, taken);
         end
     endtask
 
-    // Engine k serves head lane k.
+    // A figure falls by the arrival's delay until the result moves to an
+    // earlier slot, so the worst of a sweep lies just after such a step. The
+    // step below the worst point of the sweep is found by halving the phase
+    // interval below it, +refine times.
+    function real wrap_phase(input real phase_ns);
+        wrap_phase = phase_ns - frame_ns(0) * $floor(phase_ns / frame_ns(0));
+    endfunction
+
+    // Engine k serves head lane k. Each lane takes +phases arrival phases
+    // spread over the three-cycle frame, each at both link parities.
     task test_latency_triple;
         integer lane;
-        real    first_ns, second_ns, third_ns;
+        integer phases;
+        integer refine;
+        integer point;
+        integer step;
+        integer tag_base;
+        real    phase_ns;
+        real    third_ns;
         real    worst_first, worst_second, worst_third;
+        real    lane_worst, lane_most, lane_phase;
+        integer lane_parity;
+        real    low, high, middle;
+        real    best_third;
+        real    worst_phase;
+        integer worst_parity;
+        integer worst_lane;
+        integer arrivals;
         begin
+            phases = 8;
+            if ($value$plusargs("phases=%d", phases)) ;
+            refine = 5;
+            if ($value$plusargs("refine=%d", refine)) ;
+            check(phases >= 1 && phases <= 64 && refine >= 0 && refine <= 10, "phase settings in range");
             worst_first  = 0.0;
             worst_second = 0.0;
             worst_third  = 0.0;
+            best_third   = 1.0e9;
+            worst_phase  = 0.0;
+            worst_parity = 0;
+            worst_lane   = 0;
+            arrivals     = 0;
+            tag_base     = 5000;
             for (lane = 0; lane < 4; lane = lane + 1) begin
-                latency_triple(lane, lane, 31'd5000, first_ns, second_ns, third_ns);
-                if (first_ns > worst_first)   worst_first  = first_ns;
-                if (second_ns > worst_second) worst_second = second_ns;
-                if (third_ns > worst_third)   worst_third  = third_ns;
+                lane_worst  = 0.0;
+                lane_most   = 0.0;
+                lane_phase  = 0.0;
+                lane_parity = 0;
+                for (point = 0; point < 2 * phases + refine; point = point + 1) begin
+                    if (point < 2 * phases) begin
+                        phase_ns = (point / 2) * frame_ns(0) / phases;
+                        latency_triple(lane, tag_base, point % 2, phase_ns, third_ns);
+                    end else begin
+                        if (point == 2 * phases) begin
+                            low  = lane_phase - frame_ns(0) / phases;
+                            high = lane_phase;
+                        end
+                        middle = (low + high) / 2.0;
+                        latency_triple(lane, tag_base, lane_parity, wrap_phase(middle), third_ns);
+                        if (third_ns > lane_worst + (lane_phase - middle) - 1.0) high = middle;
+                        else low = middle;
+                    end
+                    tag_base = tag_base + 200;
+                    arrivals = arrivals + 1;
+                    if (triple_first > worst_first)   worst_first  = triple_first;
+                    if (triple_second > worst_second) worst_second = triple_second;
+                    if (third_ns < best_third)        best_third   = third_ns;
+                    if (third_ns > lane_worst && point < 2 * phases) begin
+                        lane_worst  = third_ns;
+                        lane_phase  = phase_ns;
+                        lane_parity = point % 2;
+                    end
+                    if (third_ns > lane_most) lane_most = third_ns;
+                    if (third_ns > worst_third) begin
+                        worst_third  = third_ns;
+                        worst_phase  = aligned_phase;
+                        worst_parity = aligned_parity;
+                        worst_lane   = lane;
+                    end
+                end
+                $display("       head in lane %0d, third header at worst %0.1f ns, %0.1f ns in the sweep at phase %0.2f ns, parity %0d, step between %0.2f and %0.2f ns",
+                         lane, lane_most, lane_worst, lane_phase, lane_parity, wrap_phase(low), wrap_phase(high));
             end
-            $display("       worst of three at 63, 62 and 61: first %0.1f ns, second %0.1f ns, third %0.1f ns, limit %0.0f ns",
-                     worst_first, worst_second, worst_third, latency_limit);
+            $display("       worst of three at 63, 62 and 61 over %0d arrivals: first %0.1f ns, second %0.1f ns, third %0.2f ns (lane %0d, phase %0.2f ns, parity %0d), limit %0.0f ns",
+                     arrivals, worst_first, worst_second, worst_third, worst_lane, worst_phase, worst_parity, latency_limit);
+            $display("       third header from %0.1f to %0.1f ns, held figure %0.1f ns", best_third, worst_third, triple_held);
+            check(worst_third < triple_held + 0.05, "third header at most the held figure of the listed miss");
         end
     endtask
 
@@ -1342,10 +1597,13 @@ module tb_top;
     // Case DR-20 on engine 0. Source 2's bucket holds 500 headers, and a
     // receive from source 2 walks them all without a match. 17 headers that
     // miss the posted store follow it (+walk_missed), then a header that hits
-    // posted position 0. The sequence runs twice, first with the operations
-    // four flit times apart (15 million a second, the rate of one engine) and
-    // then one flit apart.
-    task walk_case(input integer gap, input integer missed, input [30:0] tag, output real hit_ns);
+    // posted position 0. The sequence runs once with the operations four
+    // flit times apart (15 million a second, the rate of one engine), and
+    // then one flit apart at several arrival phases, with the walking receive
+    // and without it. Receives then take the missed headers, so that their
+    // bank does not fill.
+    task walk_case(input integer gap, input integer walking, input integer missed, input [30:0] tag,
+                   input integer parity, input real phase_ns, output real hit_ns);
         integer    k;
         reg [19:0] walker;
         reg [19:0] hitter;
@@ -1361,15 +1619,17 @@ module tb_top;
             // walk, missed headers and the hit
             flit_ps = 10.0 * asic.unit_interval;
             walker = next_handle[0];
+            hitter = walker + missed + walking;
             mark_timed(walker);
-            send_op(`OP_RECEIVE, 0, 16'd12, 16'd2, 31'd7000 + tag, 1'b0);
+            mark_timed(hitter);
+            if (gap == 1) align_link(parity, phase_ns);
+            if (walking)
+                send_op(`OP_RECEIVE, 0, 16'd12, 16'd2, 31'd7000 + tag, 1'b0);
             for (k = 0; k < missed; k = k + 1) begin
-                if (gap > 1) #(gap * flit_ps);
+                if (gap > 1 && (walking || k > 0)) #(gap * flit_ps);
                 send_op(`OP_HEADER, 0, 16'd12, 16'd3, tag * 100 + k, 1'b0);
             end
             if (gap > 1) #(gap * flit_ps);
-            hitter = next_handle[0];
-            mark_timed(hitter);
             watch_handle  = hitter;
             watch_armed   = 1'b1;
             watch_start   = 0.0;
@@ -1378,29 +1638,96 @@ module tb_top;
             watch_armed   = 1'b0;
 
             hit_ns = timed_ns[timed_index(hitter)];
-            $display("       %0d flit times apart: walking receive answered %0.1f ns after its first bit, hit arrived %0.1f ns after it",
-                     gap, timed_ns[timed_index(walker)],
-                     (timed_start[timed_index(hitter)] - timed_start[timed_index(walker)]) / 1000.0);
-            $display("       %0d flit times apart: posted hit at position 0 behind the walk and %0d missed headers: %0.1f ns, limit %0.0f ns",
-                     gap, missed, hit_ns, latency_limit);
-            check(timed_ns[timed_index(walker)] > 0.0, "walking receive answered");
-            check(hit_ns > 0.0 && hit_ns <= latency_limit, "posted hit behind a deep walk within 600 ns (DR-20)");
+            if (walking)
+                $display("       %0d flit times apart, walking receive answered %0.1f ns after its first bit",
+                         gap, timed_ns[timed_index(walker)]);
+            $display("       %0d flit times apart%0s, %0d missed headers, first at phase %0.2f ns, parity %0d: posted hit at position 0 arrived %0.1f ns after the first, %0.1f ns",
+                     gap, walking ? " behind the walk" : ", no walk", missed, timed_phase[timed_index(walker)], parity,
+                     (timed_start[timed_index(hitter)] - timed_start[timed_index(walker)]) / 1000.0, hit_ns);
+            check(timed_ns[timed_index(walker)] > 0.0, "first operation of the sequence answered");
+            if (gap == 1)
+                check(phase_distance(timed_phase[timed_index(walker)], aligned_phase) < 0.2,
+                      "first operation sent at the phase asked for");
+            check(hit_ns > 0.0 && hit_ns <= latency_limit, "posted hit behind missed headers within 600 ns (DR-20)");
 
-            // a header takes the walking receive, which has been posted
-            send_op(`OP_HEADER, 0, 16'd12, 16'd2, 31'd7000 + tag, 1'b0);
-            wait_idle(200, "walking receive taken");
+            // missed headers taken, and a header takes the walking receive
+            for (k = 0; k < missed; k = k + 1)
+                send_op(`OP_RECEIVE, 0, 16'd12, 16'd3, tag * 100 + k, 1'b0);
+            if (walking)
+                send_op(`OP_HEADER, 0, 16'd12, 16'd2, 31'd7000 + tag, 1'b0);
+            wait_idle(200, "missed headers and the walking receive taken");
+        end
+    endtask
+
+    // Sweep of the one-flit sequence over +phases arrival phases, each at
+    // both link parities, then +refine halvings below the worst point.
+    real sweep_worst;
+    real sweep_least;
+    real sweep_phase;
+    integer sweep_parity;
+
+    task walk_sweep(input integer walking, input integer missed, input integer phases, input integer refine,
+                    inout integer tag);
+        integer point;
+        real    figure;
+        real    coarse;
+        real    coarse_phase;
+        integer coarse_parity;
+        real    low, high, middle;
+        begin
+            sweep_worst = 0.0;
+            sweep_least = 1.0e9;
+            coarse = 0.0;
+            coarse_phase = 0.0;
+            coarse_parity = 0;
+            for (point = 0; point < 2 * phases + refine; point = point + 1) begin
+                if (point < 2 * phases) begin
+                    middle = (point / 2) * frame_ns(0) / phases;
+                    walk_case(1, walking, missed, tag, point % 2, middle, figure);
+                    if (figure > coarse) begin
+                        coarse = figure;
+                        coarse_phase = middle;
+                        coarse_parity = point % 2;
+                    end
+                end else begin
+                    if (point == 2 * phases) begin
+                        low  = coarse_phase - frame_ns(0) / phases;
+                        high = coarse_phase;
+                    end
+                    middle = (low + high) / 2.0;
+                    walk_case(1, walking, missed, tag, coarse_parity, wrap_phase(middle), figure);
+                    if (figure > coarse + (coarse_phase - middle) - 1.0) high = middle;
+                    else low = middle;
+                end
+                tag = tag + 1;
+                if (figure < sweep_least) sweep_least = figure;
+                if (figure > sweep_worst) begin
+                    sweep_worst  = figure;
+                    sweep_phase  = aligned_phase;
+                    sweep_parity = aligned_parity;
+                end
+            end
         end
     endtask
 
     task test_latency_walk_waiting;
         integer    missed;
+        integer    phases;
+        integer    refine;
+        integer    tag;
         integer    k;
         reg [31:0] unexpected;
         real       rated_ns;
-        real       link_ns;
+        real       walk_worst;
         begin
             missed = 17;
             if ($value$plusargs("walk_missed=%d", missed)) ;
+            phases = 8;
+            if ($value$plusargs("phases=%d", phases)) ;
+            refine = 5;
+            if ($value$plusargs("refine=%d", refine)) ;
+            check(phases >= 1 && phases <= 64 && refine >= 0 && refine <= 10 && missed >= 1 && missed <= 100,
+                  "walk settings in range");
 
             // 500 headers in bucket 2
             for (k = 0; k < 500; k = k + 1)
@@ -1409,9 +1736,19 @@ module tb_top;
             read_engine(0, 0, unexpected);
             check(unexpected[28:16] == 500, "500 headers stored");
 
-            walk_case(4, missed, 31'd1, rated_ns);
-            walk_case(1, missed, 31'd2, link_ns);
-            $display("       posted hit behind the walk: %0.1f ns four flit times apart, %0.1f ns one flit apart", rated_ns, link_ns);
+            walk_case(4, 1, missed, 31'd1, 0, 0.0, rated_ns);
+            tag = 2;
+            walk_sweep(1, missed, phases, refine, tag);
+            walk_worst = sweep_worst;
+            $display("       behind the walk, one flit apart: %0.1f to %0.1f ns over %0d arrivals (worst at phase %0.2f ns, parity %0d)",
+                     sweep_least, sweep_worst, 2 * phases + refine, sweep_phase, sweep_parity);
+            walk_sweep(0, missed, phases, refine, tag);
+            $display("       without the walk, one flit apart: %0.1f to %0.1f ns over %0d arrivals (worst at phase %0.2f ns, parity %0d)",
+                     sweep_least, sweep_worst, 2 * phases + refine, sweep_phase, sweep_parity);
+            if (walk_worst > sweep_worst) sweep_worst = walk_worst;
+            $display("       posted hit behind %0d missed headers: %0.1f ns four flit times apart, worst %0.2f ns one flit apart, held figure %0.1f ns",
+                     missed, rated_ns, sweep_worst, walk_held);
+            check(sweep_worst < walk_held + 0.05, "posted hit behind missed headers at most the held figure of the listed miss");
 
             send_op(`OP_DRAIN, 0, 16'd0, 16'd0, 31'd0, 1'b0);
             wait_idle(200, "drain after the walks");
@@ -1597,6 +1934,173 @@ module tb_top;
             show_load_bins();
             check(timed == headers, "every header at the rated load timed");
             check(worst > 0.0 && worst <= latency_limit, "every posted hit at the rated load within 600 ns");
+        end
+    endtask
+
+    // ---------------------------------------------------------------- rated load in any engine order
+    // 64 receives posted on every engine, then rounds of +load_pairs pairs
+    // per engine, a header that hits one of positions 0 to 7 and a receive
+    // that posts at the tail. Each round is queued at once, so the link
+    // carries one operation every flit time, 15 million a second for each
+    // engine on average. The first round sends the engines strictly in turn;
+    // in the +load_rounds rounds after it the ASIC model draws the engine of
+    // each flit slot at random among those with operations and credit
+    // (order drawn from +seed).
+    localparam integer AHEAD_MOST = 32;
+
+    real    ahead_worst [0:AHEAD_MOST];
+    integer ahead_hits  [0:AHEAD_MOST];
+    integer ahead_late  [0:AHEAD_MOST];
+    real    burst_worst [0:16];
+    integer burst_hits  [0:16];
+    integer burst_late  [0:16];
+
+    task load_round(input integer pairs, input integer round, output integer hits, output integer late,
+                    output real worst, output integer worst_ahead, output integer worst_burst);
+        integer    engine;
+        integer    pair;
+        integer    k;
+        integer    first;
+        integer    index;
+        integer    ahead;
+        real       figure;
+        begin
+            first = 0;
+            for (pair = 0; pair < pairs; pair = pair + 1)
+                for (engine = 0; engine < 4; engine = engine + 1) begin
+                    load_handle[pair * 4 + engine] = next_handle[engine];
+                    load_position[pair * 4 + engine] = ($random(seed) & 32'h7fff_ffff) % 8;
+                    mark_timed(next_handle[engine]);
+                    load_header(engine, load_position[pair * 4 + engine]);
+                    load_receive(engine);
+                end
+            wait_idle(400, "operations of a load round");
+
+            hits = 0;
+            late = 0;
+            worst = 0.0;
+            worst_ahead = 0;
+            worst_burst = 0;
+            for (k = 0; k < 4 * pairs; k = k + 1) begin
+                index = timed_index(load_handle[k]);
+                figure = timed_ns[index];
+                if (figure > 0.0) begin
+                    hits = hits + 1;
+                    ahead = (timed_ahead[index] > AHEAD_MOST) ? AHEAD_MOST : timed_ahead[index];
+                    ahead_hits[ahead] = ahead_hits[ahead] + 1;
+                    if (figure > ahead_worst[ahead]) ahead_worst[ahead] = figure;
+                    burst_hits[timed_burst[index]] = burst_hits[timed_burst[index]] + 1;
+                    if (figure > burst_worst[timed_burst[index]]) burst_worst[timed_burst[index]] = figure;
+                    if (figure > latency_limit) begin
+                        late = late + 1;
+                        ahead_late[ahead] = ahead_late[ahead] + 1;
+                        burst_late[timed_burst[index]] = burst_late[timed_burst[index]] + 1;
+                    end
+                    if (figure > worst) begin
+                        worst = figure;
+                        worst_ahead = timed_ahead[index];
+                        worst_burst = timed_burst[index];
+                    end
+                end
+            end
+        end
+    endtask
+
+    task clear_load_tables;
+        integer k;
+        begin
+            for (k = 0; k <= AHEAD_MOST; k = k + 1) begin
+                ahead_worst[k] = 0.0;
+                ahead_hits[k]  = 0;
+                ahead_late[k]  = 0;
+            end
+            for (k = 0; k <= 16; k = k + 1) begin
+                burst_worst[k] = 0.0;
+                burst_hits[k]  = 0;
+                burst_late[k]  = 0;
+            end
+        end
+    endtask
+
+    task test_latency_load_random;
+        integer pairs;
+        integer rounds;
+        integer round;
+        integer engine;
+        integer k;
+        integer hits;
+        integer late;
+        integer worst_ahead;
+        integer worst_burst;
+        integer all_hits;
+        integer all_late;
+        integer held_ahead;
+        integer held_burst;
+        real    worst;
+        real    turn_worst;
+        real    random_worst;
+        begin
+            pairs = 60;
+            if ($value$plusargs("load_pairs=%d", pairs)) ;
+            rounds = 20;
+            if ($value$plusargs("load_rounds=%d", rounds)) ;
+            check(pairs >= 1 && pairs <= 1000 && rounds >= 1 && rounds <= 100, "load settings in range");
+            asic.drain_every_flit = 1'b1;
+            asic.order_seed = seed;
+            clear_load_tables();
+
+            for (engine = 0; engine < 4; engine = engine + 1) begin
+                load_count[engine] = 0;
+                load_next_tag[engine] = 31'd200000;
+                for (k = 0; k < 64; k = k + 1) load_receive(engine);
+            end
+            wait_idle(200, "posted lists for the load");
+            #(2000000.0);
+
+            asic.random_order = 1'b0;
+            load_round(pairs, 0, hits, late, turn_worst, worst_ahead, worst_burst);
+            $display("       engines in turn: %0d hits, %0d above %0.0f ns, worst %0.2f ns (%0d operations of its engine outstanding, %0d of the 16 operations before it)",
+                     hits, late, latency_limit, turn_worst, worst_ahead, worst_burst);
+            check(hits == 4 * pairs, "every header of the round in turn timed");
+            check(turn_worst > 0.0 && turn_worst <= latency_limit, "engines in turn: every posted hit within 600 ns");
+            clear_load_tables();
+
+            asic.random_order = 1'b1;
+            all_hits = 0;
+            all_late = 0;
+            random_worst = 0.0;
+            for (round = 1; round <= rounds; round = round + 1) begin
+                load_round(pairs, round, hits, late, worst, worst_ahead, worst_burst);
+                $display("       random order, round %0d: %0d hits, %0d above %0.0f ns, worst %0.2f ns (%0d operations of its engine outstanding, %0d of the 16 operations before it)",
+                         round, hits, late, latency_limit, worst, worst_ahead, worst_burst);
+                check(hits == 4 * pairs, "every header of a random round timed");
+                all_hits = all_hits + hits;
+                all_late = all_late + late;
+                if (worst > random_worst) random_worst = worst;
+            end
+            asic.random_order = 1'b0;
+
+            // The largest count of outstanding operations up to which every
+            // hit met the limit.
+            held_ahead = -1;
+            for (k = 0; k <= AHEAD_MOST && held_ahead == k - 1; k = k + 1)
+                if (ahead_late[k] == 0) held_ahead = k;
+            for (k = 0; k <= AHEAD_MOST; k = k + 1)
+                if (ahead_hits[k] > 0)
+                    $display("       %0d%0s operations of its engine outstanding at the header: %0d hits, %0d above %0.0f ns, worst %0.1f ns",
+                             k, (k == AHEAD_MOST) ? " or more" : "", ahead_hits[k], ahead_late[k], latency_limit, ahead_worst[k]);
+            held_burst = -1;
+            for (k = 0; k <= 16 && held_burst == k - 1; k = k + 1)
+                if (burst_late[k] == 0) held_burst = k;
+            for (k = 0; k <= 16; k = k + 1)
+                if (burst_hits[k] > 0)
+                    $display("       %0d of the 16 operations before the header for its engine: %0d hits, %0d above %0.0f ns, worst %0.1f ns",
+                             k, burst_hits[k], burst_late[k], latency_limit, burst_worst[k]);
+            $display("       every hit within the limit up to %0d of the 16 operations before it for its engine", held_burst);
+            $display("       random order over %0d rounds: %0d of %0d hits above %0.0f ns, worst %0.2f ns, every hit within the limit up to %0d outstanding, held figure %0.1f ns",
+                     rounds, all_late, all_hits, latency_limit, random_worst, held_ahead, random_held);
+            check(random_worst > 0.0 && random_worst <= latency_limit, "random engine order: every posted hit within 600 ns");
+            check(random_worst < random_held + 0.05, "random engine order at most the held figure of the listed miss");
         end
     endtask
 
@@ -2206,6 +2710,7 @@ module tb_top;
         else if (test_name == "latency_load")         test_latency_load(63);
         else if (test_name == "latency_load_window")  test_latency_load(7);
         else if (test_name == "latency_walk_waiting") test_latency_walk_waiting();
+        else if (test_name == "latency_load_random")  test_latency_load_random();
         else if (test_name == "fourstate")            test_fourstate();
         else if (test_name == "ecc_bucket")           test_ecc(STORE_BUCKET, 6);
         else if (test_name == "ecc_posted")           test_ecc(STORE_POSTED, 6);
