@@ -285,8 +285,9 @@ place and route records are kept in runs/.
        an appended receive is offered to several waiting headers a cycle.
      - engine_wait_long_walk.txt (10 cycles) and top-level test
        ``latency_walk_waiting``: 359.6 ns with the operations four flit
-       times apart, 1,048.0 ns one flit apart (listed, K4), full top-level
-       list on commit e219c46
+       times apart, up to 1,061.3 ns one flit apart over 21 arrival phases
+       (listed, K4), serial store, top-level latency tests on commit
+       5f4d10c
    * - DR-21
      - Bucket 5 holds A, X and Y in slots 7, 8 and 9. R1 takes X, and a
        scrub read of slot 7 in the cycle in which its relink is written

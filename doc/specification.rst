@@ -2987,9 +2987,8 @@ The shift uses idle read cycles, and a search waits at most three cycles for
 the shift reads already issued (Posted side and bucket side).
 
 The measured latencies by head lane are given in the following table. The
-single hit is the top-level ``latency`` test, both pairs are the
-``latency_pair`` test, which times the later header of each pair, and the
-three headers one flit apart are the ``latency_triple`` test. All three ran
+single hit is the top-level ``latency`` test, and both pairs are the
+``latency_pair`` test, which times the later header of each pair. Both ran
 in the full top-level list on commit e219c46, which holds the corrected-word
 register of the operation queue (Posted side and bucket side) and the
 receives posted without a walk. The register costs one flit slot of 16.7 ns
@@ -3005,7 +3004,6 @@ Case                                              Lane 0     Lane 1     Lane 2  
 Single hit at 63                                  554.8      557.5      560.4      546.5
 Pair at 60 and 59, later header                   542.0      566.7      574.9      566.5
 Pair at 63 and 62, later header                   554.8      562.8      570.9      562.6
-Three at 63, 62 and 61, third header              788.1      809.0      829.9      817.5
 ================================================  =========  =========  =========  =========
 
 Every pair meets the limit, the worst by 25.1 ns. Before the result took the
@@ -3037,6 +3035,53 @@ were issued in between. At the engine, with the operations two cycles apart
 and the head in lane 0, the three headers take 26, about 26 and 47 cycles
 from acceptance to result, so the third waits about 21 cycles for the first
 sweep.
+
+The top-level test ``latency_triple`` sends the three headers one flit apart
+at several arrival phases, because a result leaves in a transmit flit slot
+and the figure moves by up to a slot with the phase. The phase is the time
+of the first header's first bit within the three core_clk cycles after
+which the FPGA's clocks repeat (33.3 ns, two transmit flits), together with
+the parity of its flit number, which sets the receive gearbox. The ASIC
+model reaches a phase by stretching its bits by up to 100 ps each. Each head
+lane takes eight phases 4.17 ns apart at both parities, and then five
+halvings of the phase interval below its worst point, since a figure falls
+with a later arrival until the result moves to an earlier slot. The third
+header's worst figures are given in the following table, in ns, from the
+full top-level latency tests on commit 5f4d10c (RTL of 68cb18d), which gave
+the same figures with both bucket stores. Over the 84 arrivals the third
+header left after 782.0 to 844.8 ns, the first after at most 583.7 ns and
+the second after at most 588.3 ns.
+
+==========================================  =========  =========  =========  =========
+Case                                        Lane 0     Lane 1     Lane 2     Lane 3
+==========================================  =========  =========  =========  =========
+Three at 63, 62 and 61, third header        817.1      837.7      844.8      833.6
+==========================================  =========  =========  =========  =========
+
+In every lane the worst arrival has parity 0 and lies just after the step
+that the halvings found. The stages of the worst arrival of a shorter sweep
+(four phases at both parities, lane 2 at phase 8.3 ns, 844.6 ns) are given
+in the following table, in ns from the first bit of the third header
+(``+trace_latency``).
+
+==========================================  =====  ================================
+Stage of the third header                   ns     Step
+==========================================  =====  ================================
+Operation at the engine                     125.0  link receive and dispatch
+Fetched by P                                425.1  after the first sweep, 27 cycles
+Search started                              491.7  6 cycles after the fetch
+Hit after 15 rows                           691.8  18 cycles
+Result leaves the engine                    714.0
+Result issued and flit built                736.2  merge, 2 cycles
+Flit loaded by the gearbox                  811.3  transmit FIFO and crossing
+Last bit at the pins                        844.6
+==========================================  =====  ================================
+
+P fetches at most two operations ahead, so the third header is not fetched
+before the first has finished, and it waits in the operation queue for the
+whole first sweep. Started at the end of that sweep instead of 89 ns later,
+it would still leave after about 756 ns, so only a sweep of three headers,
+or a shorter search, meets the limit (K3).
 
 Header behind a long walk
 -------------------------
@@ -3070,17 +3115,39 @@ operations queued (engine_wait_full_queue.txt)
 ==============================================================  =================  =============  =============
 
 The top-level test ``latency_walk_waiting`` runs the first sequence from the
-pins, once with the operations four flit times apart and once one flit
-apart. In the full top-level list on commit e219c46 the hit leaves 359.6 ns
-after its first bit in the first run and 1,048.0 ns in the second (K4), as
-on the RTL of commit a913421 (359.5 and 1,047.9 ns). The walk is not the
-cause. P takes five cycles for each header that misses, from one search
-start to the next, because a miss is decided from registered state (Posted
-search pipeline) and pushed into the waiting list in the third cycle of the
-search state. Missed headers that arrive 1.5 cycles apart therefore build up
-about 3.5 cycles of work each. Copies of engine_wait_long_walk.txt with the
-operations 1, 2, 3, 4 and 6 cycles apart gave the hit 79, 61, 44, 27 and 10
-cycles, which is 10 cycles plus 17 for every cycle of spacing below five.
+pins, once with the operations four flit times apart, and then one flit
+apart at the arrival phases of ``latency_triple`` (Headers that share a
+sweep), 21 arrivals behind the walk and 21 without the walking receive.
+Receives take the missed headers after each run, so that their bank does
+not fill. The figures of the full top-level latency tests on commit 5f4d10c
+(RTL of 68cb18d) are given in the following table, in ns from the first bit
+of the hit. On commit e219c46, at one phase and with the walk, the hit left
+after 359.6 and 1,048.0 ns.
+
+=========================================  ==================  ==================
+Sequence                                   Serial store        Lane store
+=========================================  ==================  ==================
+Walk, four flit times apart                359.6               368.1
+Walk, one flit apart                       1,015.5 to 1,061.3  1,015.5 to 1,054.0
+No walk, one flit apart                    1,011.3 to 1,065.0  1,036.3 to 1,072.7
+=========================================  ==================  ==================
+
+The walk is not the cause (K4). P takes five cycles for each header that
+misses, from one search start to the next. A trace of posted_unit in a copy
+of engine_wait_long_walk.txt with the operations one cycle apart shows the
+five cycles for every missed header: the start cycle in ST_IDLE, a cycle in
+which the reservation settles, a cycle in which the miss is registered
+(Posted search pipeline), the push into the waiting list with the end of
+the sweep, and a cycle in which the next header is not yet valid in the
+fetch registers. Missed headers that arrive 1.5 cycles apart therefore build
+up about 3.5 cycles of work each. In the top-level trace of an arrival
+without the walk that left after 1,061.3 ns, the hit reaches the engine
+119.6 ns after its first bit and is fetched by P at 841.9 ns, 65 cycles
+later, and its result leaves the engine at 919.7 ns. Copies of
+engine_wait_long_walk.txt with the operations 1, 2, 3, 4 and 6 cycles apart
+gave the hit 79, 61, 44, 27 and 10 cycles, which is 10 cycles plus 17 for
+every cycle of spacing below five. With the hit itself at about 360 ns,
+the limit needs P to take at most about 2.7 cycles for each missed header.
 
 Latency at the rated load
 -------------------------
@@ -3101,9 +3168,9 @@ Test                       Hit positions   Carried     Mean       Worst        A
 ``latency_load``           0 to 63         8.20 M/s    14,882.8   17,405.0     7,989 of 8,000
 =========================  ==============  ==========  =========  ===========  ==========
 
-Within the head window the rate and the latency both hold, which is the case
-to which the requirements tie the rate. With hits spread over 64 positions P
-cannot keep up (K45). A hit behind the window searches one RAM row a cycle
+Within the head window and with the engines in turn the rate and the
+latency both hold, which is the case to which the requirements tie the rate.
+With hits spread over 64 positions P cannot keep up (K45). A hit behind the window searches one RAM row a cycle
 (Posted search pipeline), and the engine cases of posted hits between
 appends take 4.52 cycles per operation within the window, 6.02 at position
 8, 10.51 at 32 and 14.38 at 63. The operation queue of each engine then
@@ -3112,6 +3179,38 @@ the load (``+load_gap=2``, 7.5 million a second for each engine) the engines
 carry the whole load, and 951 of 8,000 hits still leave after more than
 600 ns, the worst after 1,280.6 ns, because a header that arrives while two
 others are searching waits for their sweep (K3).
+
+Both tests send the engines strictly in turn, but the ASIC may send one
+engine's operations back to back while its credits allow. The top-level test
+``latency_load_random`` posts 64 receives on every engine and then queues
+rounds of 60 pairs for each engine, a header that hits one of positions 0 to
+7 and a receive that posts at the tail. A round is queued at once, so the
+link carries one operation every flit time, 15 million a second for each
+engine on average. The first round sends the engines in turn. In the 20
+rounds after it the ASIC model draws the engine of each flit slot at random
+among the engines with an operation and credit, from ``+seed``. The results
+on commit 5f4d10c (RTL of 68cb18d, seed 1) are given in the following table,
+in ns from the header's first bit. Both bucket stores gave the same figures,
+since every receive is posted without a walk (rule E20).
+
+===============================  ==========  =========  ==========
+Engine order                     Hits        Worst      Above 600
+===============================  ==========  =========  ==========
+In turn, one round               240         425.1      0
+At random, 20 rounds             4,800       1,056.1    525
+===============================  ==========  =========  ==========
+
+The latency at the rated load therefore holds with the engines in turn but
+not for any order of engines at that rate (K49). An engine takes
+a window hit and an append in about eight cycles (4.03 cycles per operation,
+engine_rate_posted_window_hits.txt), and operations that reach it in
+consecutive flit slots come 1.5 cycles apart, so each one that it takes in
+a row adds about 2.5 cycles of work for the operations behind it, and the
+backlog clears only at the rate of the spare cycles. In these runs every hit
+that the ASIC sent with at most four operations of its engine outstanding,
+this one included, left within 600 ns, and every hit sent with 15 or more
+outstanding left after more than 600 ns. The hits that missed had a median
+of 13 operations of their engine outstanding.
 
 Conflicting figures
 ===================
@@ -3472,18 +3571,23 @@ reused.
        window that avoids it does not fit (K1). engine_rate_eighth_entry.txt
        checks the rate.
    * - K3
-     - A third header one flit behind two headers that hit deep in the
-       posted store leaves 788.1 to 829.9 ns after its first bit (hits at
-       63, 62 and 61, head in lanes 0 to 3), against the limit of 600 ns
-       (top-level test ``latency_triple``, listed, full top-level list on
-       commit e219c46; 788.1 to 800.8 ns on commit a913421). The
+     - Not met. A third header one flit behind two headers that hit deep
+       in the posted store leaves up to 844.8 ns after its first bit (hits
+       at 63, 62 and 61, head in lanes 0 to 3, 782.0 to 844.8 ns over 84
+       arrival phases), against the limit of 600 ns, with both bucket
+       stores (top-level test ``latency_triple``, listed, which holds
+       844.8 ns, full top-level latency tests on commit 5f4d10c with the RTL
+       of 68cb18d; 788.1 to 829.9 ns at one phase on commit e219c46). The
        back-to-back pairs of DR-11 and DR-17 meet the limit (542.0 to
        574.9 ns, ``latency_pair``, commit e219c46).
-     - A sweep serves at most two headers. The third starts its own search
-       when the second has finished, so it waits for the whole first sweep,
-       about 21 core_clk cycles (233 ns) for 15 rows. At the engine the
+     - A sweep serves at most two headers, and P fetches at most two
+       operations ahead. The third is fetched when the first has finished
+       and starts its own search after the first sweep, so it waits in the
+       operation queue for about 27 core_clk cycles (300 ns) and then
+       searches 15 rows (Headers that share a sweep). At the engine the
        three take 26, about 26 and 47 cycles from acceptance to result with
-       the operations two cycles apart (Headers that share a sweep).
+       the operations two cycles apart. Only a sweep of three headers or a
+       shorter search meets the limit.
    * - K4
      - An append over a long waiting list takes up to 131 scan cycles
        against six cycles per operation (n + 4 for n waiting headers, at most
@@ -3505,12 +3609,18 @@ reused.
        b4c975a (runs/posted_area_ebr.rst). The eight-wide list cost 957 LUT4
        and 176 TRELLIS_DPR16X4 per engine (``posted_unit`` synthesized alone
        without flattening, commit 0f44e40 against fe3faab). The top-level test
-       latency_walk_waiting runs the sequence (commit e219c46). The
-       hit leaves after 359.6 ns with the operations four flit times apart
-       and after 1,048.0 ns with them one flit apart, and the test is
-       listed for the second figure. The walk does not delay it. P takes
-       five cycles for each header that misses, so 17 misses that arrive
-       1.5 cycles apart leave about 60 cycles of work ahead of the hit.
+       latency_walk_waiting runs the sequence. Not met: a posted hit behind
+       17 missed headers one flit apart leaves up to 1,065.0 ns after its
+       first bit with the serial store and up to 1,072.7 ns with the lane
+       store (1,061.3 and 1,054.0 ns behind the walk, 21 arrivals of each
+       kind), against 600 ns, and 359.6 ns (368.1 ns) with the operations
+       four flit times apart (full top-level latency tests on commit
+       5f4d10c, RTL of 68cb18d). The test is listed and holds 1,065.0 ns
+       (serial) and 1,072.7 ns (lanes). The walk does not delay the hit. P
+       takes five cycles for each header that misses, so 17 misses that
+       arrive 1.5 cycles apart leave about 60 cycles of work ahead of the
+       hit (Header behind a long walk), and the limit needs at most about
+       2.7 cycles for each.
        Up to commit c17655f a stream of missed headers six cycles apart
        stopped the scan before its first compare every time, and an append
        behind it was answered after 859 cycles against 240 (DR-24). From
@@ -3852,10 +3962,11 @@ reused.
        The requirements hold the rate only for matches within the first
        eight entries, and deeper matches slow the link through credits, but
        once the 128-entry operation queue is full every hit waits behind it.
-       With hits at positions 0 to 7 the engines carry 14.98 million
-       operations a second and the worst hit leaves after 528.5 ns
-       (``latency_load_window``, Latency at the rated load, commit
-       e219c46).
+       With hits at positions 0 to 7 and the engines in turn the engines
+       carry 14.98 million operations a second and the worst hit leaves
+       after 528.5 ns (``latency_load_window``, Latency at the rated load,
+       commit e219c46). With the engine of each flit slot drawn at random
+       the hits miss the limit (K49).
    * - K46
      - The match engine placed and routed alone at 120 MHz, a third above
        ``core_clk``, reaches 89.29, 91.65 and 94.31 MHz on seeds 1 to 3 at
@@ -3903,3 +4014,22 @@ reused.
        matched header again) are fixed from commit b5ff0e4 on and covered
        by engine_wait_list_double.txt and engine_wait_claimed_double.txt.
        No case flips the figures of a waiting entry in the engine.
+   * - K49
+     - Not met. At the rated load with hits within the head window, 15
+       million operations a second for each engine on average and the
+       engine of each flit slot drawn at random among the engines with an
+       operation and credit, 525 of 4,800 hits leave after more than
+       600 ns, the worst after 1,056.1 ns, with both bucket stores
+       (top-level test ``latency_load_random``, listed, 20 rounds of 60
+       pairs for each engine, seed 1, which holds 1,056.1 ns, full
+       top-level latency tests on commit 5f4d10c with the RTL of 68cb18d).
+       With the engines in turn the same load leaves every hit within
+       425.1 ns, so the target at the rated load is met in that order but
+       not in any order.
+     - An engine takes a window hit and an append in about eight cycles,
+       and operations that it receives in consecutive flit slots arrive
+       1.5 cycles apart, so a run of them builds a backlog that its spare
+       cycles clear slowly (Latency at the rated load). Every hit sent with
+       at most four operations of its engine outstanding met the limit in
+       these runs. The limit in any order needs a faster posted side or a
+       rule for the ASIC that spaces each engine's operations.

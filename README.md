@@ -81,8 +81,8 @@ are recorded in runs/.
 | Fits the device | met with the serial bucket store, but routing at this fill did not finish | 55,034 LUT4, 45,179 FF, 3,741 CCU2C, 408 TRELLIS_DPR16X4, 188 of 208 DP16KD, 67,394 logic cells (80%) in nextpnr's packing, `make synth pack` in CI, clean clone of commit 61b8eaa (78,789, 94%, on commit e219c46); with the lane store (`make synth pack BUCKET_STORE=1`) 102,923 logic cells (123%), commit c2ed988 (K41, runs/lane_store_lean.rst) |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py and flow/pin_table.py check: 50 port bits, 0 errors (CI stages `constraints` and `pin-table`, commit e219c46) |
 | Matching order against the linear-list model | met in the runs made | engine suite 111 passed plus the listed misses (serial store, CI, clean clone of 61b8eaa); lane store 112 passed plus its listed misses (61b8eaa); top-level CI selection 89 passed, 0 failed (61b8eaa); full top-level list (`tb/run_top_tests.sh`, 25 tests) 1,319 passed, 0 failed plus the three listed latency misses on commit e219c46, not repeated on 61b8eaa; after the review of the waiting list (DR-24 to DR-27, fixed at b5ff0e4) the engine suite gives 115 passed and the lane store 116, and the top-level CI selection 89 (commit 6b30f83 and its branch) |
-| 600 ns for a hit among 64 posted receives | met alone and at the rated load within the head window; not met at the rated load with deep hits, behind missed headers one flit apart, or behind a long stream of missed headers | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7, worst 528.5 ns (`latency_load_window`); with hits at 0 to 63 the engines carry 8.51 million and hits wait up to 17.0 us (`latency_load`, commit 889b378, K45); behind 17 missed headers one flit apart 1,048.0 ns (`latency_walk_waiting`, K4); full top-level list on commit e219c46 and its latency tests on 889b378 with the same figures except `latency_load` (runs/latency_release.rst, runs/posted_area_ebr.rst); on 61b8eaa a stream of missed headers could hold an append for 859 cycles and a later posted hit for about 4 us (DR-24), fixed at b5ff0e4, where a header search waits at most five cycles for a claim scan |
-| 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 542.0 to 574.9 ns after its first bit in all eight cases (`latency_pair`); a third header 788.1 to 829.9 ns (`latency_triple`, K3); commit e219c46 |
+| 600 ns for a hit among 64 posted receives | met alone, and at the rated load within the head window with the engines in turn; not met at the rated load with the engine of each flit slot drawn at random (K49) or with deep hits, behind missed headers one flit apart, or behind a long stream of missed headers | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7 and the engines in turn, worst 528.5 ns (`latency_load_window`); with the engine of each flit slot drawn at random, 525 of 4,800 hits above 600 ns, worst 1,056.1 ns (`latency_load_random`, K49, seed 1, both bucket stores, commit 5f4d10c, 425.1 ns in its round with the engines in turn); with hits at 0 to 63 the engines carry 8.51 million and hits wait up to 17.0 us (`latency_load`, commit 889b378, K45); behind 17 missed headers one flit apart up to 1,065.0 ns with the serial store and 1,072.7 ns with the lane store over 42 arrivals (`latency_walk_waiting`, K4, commit 5f4d10c); full top-level list on commit e219c46 and its latency tests on 889b378 with the same figures except `latency_load` (runs/latency_release.rst, runs/posted_area_ebr.rst); on 61b8eaa a stream of missed headers could hold an append for 859 cycles and a later posted hit for about 4 us (DR-24), fixed at b5ff0e4, where a header search waits at most five cycles for a claim scan |
+| 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 542.0 to 574.9 ns after its first bit in all eight cases (`latency_pair`, commit e219c46); a third header 782.0 to 844.8 ns over 84 arrival phases with both bucket stores (`latency_triple`, K3, commit 5f4d10c) |
 | Six core cycles per operation, matches within eight entries | not met with the serial store; met for first-entry matches, stored headers and alternation with the lane store, which does not fit | serial store (engine suite, CI, e219c46): header bursts 4.14 cycles per operation, stored headers 9.04 (K24), receives at the first entry 10.03 (K22), third 21.03 (K2), eighth 26.03 (K19), any-source heads 21.76 (K16), SR-6 run 26.03, distinct keys 10.11 and 15.11, alternating 8.57, receives that post 4.02, posted hits within the window 4.52 and at position 32 10.02 (K45), 4.03 and 9.52 with the waiting list in block RAM (commit 74115a9, whose random runs take up to 42% more cycles per operation, runs/posted_area_ebr.rst), eight sources at the eighth entry 26.03 (K19); lane store (RTL of 2259e2d): 4.14, 5.04, 5.03, 10.03, 15.03, 26.80, 15.03, 5.11 and 5.61, 5.56, 4.02, 4.52, 10.02 and 12.03 in the same order; 20,000-operation replays of `make rates` in the clean clone of 61b8eaa give the same figures as e219c46 except the posted hits (4.03 and 9.52), runs/release_1_0.rst, section 1 |
 | core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); on 61b8eaa the placer estimates 49.25 to 52.31 MHz and routing did not finish (runs/release_1_0.rst, section 1). Units alone at 120 MHz: match engine 89.29, 91.65 and 94.31 MHz on seeds 1 to 3 at commit d985ae5 (K46, runs/bucket_area.rst), posted store 120.02, 124.81 and 116.28 MHz at commit 889b378 (seed 3 misses, runs/posted_area_ebr.rst), link core 130.31 MHz (met, e219c46) |
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52 to 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 185.63 MHz and tx_clk 252.08 MHz (`make ooc`, e219c46, K28) |
@@ -105,8 +105,9 @@ main open items are listed here.
 | Timing not met on the full device (K15, K46) | the match engine alone reaches 90.83 and 95.08 MHz at 120 MHz aimed (commit f0ab945), its worst paths inside the serial store's read decode and its state and settle logic; the whole design was last routed on commit 8d045d3 (71.76 to 76.11 MHz) |
 | Device fill (K1, K15, K41) | 80% of the logic cells with the serial store (61b8eaa, 67,683 at b5ff0e4); four seeds of 61b8eaa placed but had not finished routing after about 10,500 s; the lane store does not fit (123%) |
 | Receive rate (K2, K16, K19, K22, K24) | the serial store makes every access one at a time; the lane store meets six cycles for first-entry matches but does not fit |
-| Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the next sweep, 788.1 to 829.9 ns |
-| Posted hit behind missed headers one flit apart (K4, SR-5) | P takes five cycles for each missed header, 1,048.0 ns (359.6 ns four flit times apart) |
+| Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the whole first sweep, up to 844.8 ns |
+| Posted hit behind missed headers one flit apart (K4, SR-5) | P takes five cycles for each missed header, up to 1,065.0 ns (serial store) and 1,072.7 ns (lane store), 359.6 ns four flit times apart |
+| Rated load in any engine order (K49) | an engine that takes several operations in a row falls behind at about four cycles an operation; with the engine of each flit slot drawn at random 525 of 4,800 hits within the head window miss 600 ns, the worst by 456.1 ns; met with the engines in turn |
 | Posted-side throughput at the rated load (K45) | hits behind the posted window are searched one RAM row a cycle; with hits at 0 to 63 the engines carry 8.20 million operations a second against 15 |
 | Waiting list in block RAM (K4, K48) | with receives in the posted rows each missed header's search can wait up to five cycles for the claim scan, and no case measures a posted hit behind such a stream; an uncorrectable word of waiting list figures fences the engine but leaves its operation number untrusted; the claim scan beside a search is not in the engine model; DR-24 to DR-27 found by review and fixed at b5ff0e4, which is not yet placed whole |
 | Scrub (K29, K43) | the lane store has no sweep; the serial store's sweep gets almost no cycles during a steady stream of receives |
