@@ -188,3 +188,120 @@ hits, and the pairs keep 25.1 ns of margin.
    worst second header, pair at 63 and 62: 570.9 ns, pair at 60 and 59: 574.9 ns, limit 600 ns
    worst of three at 63, 62 and 61: first 567.5 ns, second 584.2 ns, third 829.9 ns, limit 600 ns
    offered 15.00 million operations per second per engine, carried 8.20 (last result 487.8 us after the first operation)
+
+6. Arrival phases and engine order
+==================================
+
+The figures of section 5 came from one arrival phase each and from the
+engines sent strictly in turn. A result leaves in a transmit flit slot, so
+a figure moves by up to a slot with the time of the header's first bit
+within the three core_clk cycles after which the FPGA's clocks repeat, and
+with the parity of its flit number. The top-level testbench now moves the
+ASIC model's link to a phase by stretching its bits by up to 100 ps each.
+``latency_triple`` and the one-flit runs of ``latency_walk_waiting`` take
+eight phases at both parities and then five halvings of the phase interval
+below the worst point, and ``latency_walk_waiting`` runs the sequence also
+without the walking receive. The new test ``latency_load_random`` runs 20
+rounds of 60 header and receive pairs for each engine, with hits at
+positions 0 to 7 and the engine of each flit slot drawn at random, after one
+round with the engines in turn. ``tb/run_top_tests.sh`` builds the lane
+store with ``BUCKET_STORE=1``.
+
+The latency tests of the full top-level list were run with both stores on
+commit 5f4d10c (RTL of 68cb18d, Verilator, three runs at a time). The worst
+figures are given in the following table, in ns from the first bit of the
+header at the receive pins to the last bit of its result.
+
+==============================================  ============  ============  ==============
+Test and figure                                 Serial store  Lane store    Result
+==============================================  ============  ============  ==============
+``latency``, worst of four head lanes           560.4         560.4         pass
+``latency_pair``, worst later header            574.9         574.9         pass
+``latency_triple``, third header, 84 arrivals   844.8         844.8         listed, K3
+``latency_walk_waiting``, four flit times       359.6         368.1         within 600
+``latency_walk_waiting``, walk, one flit        1,061.3       1,054.0       listed, K4
+``latency_walk_waiting``, no walk, one flit     1,065.0       1,072.7       listed, K4
+``latency_load``, worst hit                     16,961.4      16,961.4      listed, K45
+``latency_load_window``, worst hit              528.5         528.5         pass
+``latency_load_random``, engines in turn        425.1         425.1         within 600
+``latency_load_random``, random order           1,056.1       1,056.1       listed, K49
+==============================================  ============  ============  ==============
+
+::
+
+   latency_triple: 767 passed, 84 failed (exit 0, 315 s wall)
+          worst of three at 63, 62 and 61 over 84 arrivals: first 583.7 ns, second 588.3 ns, third 844.84 ns (lane 2, phase 8.03 ns, parity 0), limit 600 ns
+   latency_walk_waiting: 314 passed, 42 failed (exit 0, 252 s wall)
+          posted hit behind 17 missed headers: 359.6 ns four flit times apart, worst 1065.00 ns one flit apart, held figure 1065.0 ns
+   latency_load_random: 55 passed, 1 failed (exit 0, 75 s wall)
+          random order over 20 rounds: 525 of 4800 hits above 600 ns, worst 1056.06 ns, every hit within the limit up to 4 outstanding, held figure 1056.1 ns
+   109 passed, 0 failed                     (serial store, listed misses latency_triple, latency_walk_waiting, latency_load, latency_load_random)
+   109 passed, 0 failed                     (lane store, the same four listed misses)
+
+The third header of ``latency_triple`` is not fetched by P before the first
+has finished, since P fetches at most two operations ahead. In the trace of
+its worst arrival it reaches the engine 125.0 ns after its first bit, is
+fetched at 425.1 ns after the first sweep, starts its search at 491.7 ns,
+hits after 15 rows at 691.8 ns and leaves the pins at 844.6 ns. A start at
+the end of the first sweep would still give about 756 ns, so the case needs
+a sweep of three headers or a shorter search, both changes to
+``posted_unit`` that were not made.
+
+Behind 17 missed headers one flit apart the hit waits 65 cycles in the
+operation queue (119.6 ns to 841.9 ns after its first bit), because P takes
+five cycles for each missed header. A trace of ``posted_unit`` in a copy of
+engine_wait_long_walk.txt with the operations one cycle apart gave the same
+five cycles for each header: the start cycle, a cycle in which the
+reservation settles, one in which the miss is registered, the push with the
+end of the sweep, and a cycle in which the next header is not yet valid in
+the fetch registers. The limit needs at most about 2.7 cycles for each
+missed header, which takes deciding a miss of a search without RAM rows in
+its start cycle and starting the next search in the cycle after, a change
+to the search pipeline of ``posted_unit`` that was not made.
+
+With the engines drawn at random, the worst hit (round 4) was sent with 23
+operations of its engine outstanding, and 12 of the 16 operations before it
+were for its engine. Sorted by the operations of its engine
+outstanding when the ASIC sent it (this one included), every hit with at
+most four met the limit and every hit with 15 or more missed it, as the
+following table gives (serial store; the lane store gave the same counts).
+
+=============================  ======  ==========  =========
+Operations outstanding         Hits    Above 600   Worst
+=============================  ======  ==========  =========
+1 to 4                         416     0           524.0
+5 to 8                         2,351   14          687.5
+9 to 12                        1,655   192         854.5
+13 to 16                       316     257         888.3
+17 to 26                       62      62          1,056.1
+=============================  ======  ==========  =========
+
+The count of the engine's operations among the 16 flit slots before the
+header does not separate the hits as well: a hit with one such operation
+left after 603.4 ns, because a backlog from an earlier run had not cleared.
+
+7. Checks and what was not run
+==============================
+
+The held figures were seen to fail: ``latency_load_random`` with
+``+held_ns=1000`` failed its held check at 1,056.06 ns, and
+``tb/run_top_tests.sh`` reported the listed test as failing two checks, one
+of them against the limit, and failed the run. The phase check failed in
+the first sweep of ``latency_walk_waiting``, when the phase of the walking
+receive was computed 20 us after its send from the last core_clk period,
+0.4 to 0.5 ns off in three of 16 cases. The phase is now recorded at the
+send. The CI selection (``make sim-top``) on commit 271fb17 gave 89 passed
+and 0 failed.
+
+::
+
+   latency_load_random: 54 passed, 2 failed (exit 0, 79 s wall)
+   latency_load_random: listed miss fails 2 checks, of which 1 against the limit
+   FAIL at 214500 ns: random engine order at most the held figure of the listed miss
+   0 passed, 1 failed
+   89 passed, 0 failed                     (make sim-top, commit 271fb17)
+
+The top-level tests ran with Verilator only and the load tests with seed 1
+only. The other tests of the full top-level list were not run with the lane
+store. The engine suites, synthesis and place and route were not run, as no
+RTL changed.
