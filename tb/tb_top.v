@@ -1518,7 +1518,6 @@ module tb_top #(
         integer phases;
         integer refine;
         integer point;
-        integer step;
         integer tag_base;
         real    phase_ns;
         real    third_ns;
@@ -1955,17 +1954,15 @@ module tb_top #(
     integer burst_hits  [0:16];
     integer burst_late  [0:16];
 
-    task load_round(input integer pairs, input integer round, output integer hits, output integer late,
+    task load_round(input integer pairs, output integer hits, output integer late,
                     output real worst, output integer worst_ahead, output integer worst_burst);
         integer    engine;
         integer    pair;
         integer    k;
-        integer    first;
         integer    index;
         integer    ahead;
         real       figure;
         begin
-            first = 0;
             for (pair = 0; pair < pairs; pair = pair + 1)
                 for (engine = 0; engine < 4; engine = engine + 1) begin
                     load_handle[pair * 4 + engine] = next_handle[engine];
@@ -2058,7 +2055,7 @@ module tb_top #(
             #(2000000.0);
 
             asic.random_order = 1'b0;
-            load_round(pairs, 0, hits, late, turn_worst, worst_ahead, worst_burst);
+            load_round(pairs, hits, late, turn_worst, worst_ahead, worst_burst);
             $display("       engines in turn: %0d hits, %0d above %0.0f ns, worst %0.2f ns (%0d operations of its engine outstanding, %0d of the 16 operations before it)",
                      hits, late, latency_limit, turn_worst, worst_ahead, worst_burst);
             check(hits == 4 * pairs, "every header of the round in turn timed");
@@ -2070,7 +2067,7 @@ module tb_top #(
             all_late = 0;
             random_worst = 0.0;
             for (round = 1; round <= rounds; round = round + 1) begin
-                load_round(pairs, round, hits, late, worst, worst_ahead, worst_burst);
+                load_round(pairs, hits, late, worst, worst_ahead, worst_burst);
                 $display("       random order, round %0d: %0d hits, %0d above %0.0f ns, worst %0.2f ns (%0d operations of its engine outstanding, %0d of the 16 operations before it)",
                          round, hits, late, latency_limit, worst, worst_ahead, worst_burst);
                 check(hits == 4 * pairs, "every header of a random round timed");
