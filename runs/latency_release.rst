@@ -291,7 +291,9 @@ the first sweep of ``latency_walk_waiting``, when the phase of the walking
 receive was computed 20 us after its send from the last core_clk period,
 0.4 to 0.5 ns off in three of 16 cases. The phase is now recorded at the
 send. The CI selection (``make sim-top``) on commit 271fb17 gave 89 passed
-and 0 failed.
+and 0 failed, and the full top-level list (26 tests, serial store) on the
+same commit 1,319 passed and 0 failed besides the four listed latency
+misses, with the latency figures of the table above.
 
 ::
 
@@ -300,6 +302,8 @@ and 0 failed.
    FAIL at 214500 ns: random engine order at most the held figure of the listed miss
    0 passed, 1 failed
    89 passed, 0 failed                     (make sim-top, commit 271fb17)
+   listed misses (known issues): tb_top-latency_triple tb_top-latency_walk_waiting tb_top-latency_load tb_top-latency_load_random
+   1319 passed, 0 failed                   (tb/run_top_tests.sh, serial store, commit 271fb17)
 
 The top-level tests ran with Verilator only and the load tests with seed 1
 only. The other tests of the full top-level list were not run with the lane
