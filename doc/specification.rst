@@ -3248,7 +3248,7 @@ operation each flit time and the engines strictly in turn (0, 1, 2, 3), each
 engine's receives and headers in turn, with 64 posted receives in front of
 every header. No header is stored. The results in the full top-level list on
 commit e219c46 are given in the following table, in ns from the header's first
-bit. No other order of engines has been run. On the RTL of commit a913421 the
+bit. On the RTL of commit a913421 the
 figures were 14.98 M/s, 458.5 and 511.9 ns within the window and 7.98 M/s,
 15,326.3 and 17,789.3 ns with hits at 0 to 63.
 
@@ -3271,9 +3271,7 @@ engines carry the whole load, and 951 of 8,000 hits still leave after more
 than 600 ns, the worst after 1,280.6 ns, because a header that arrives while
 two others are searching waits for their sweep (K3).
 
-Both tests send the engines strictly in turn, but the ASIC may send one
-engine's operations back to back while its credits allow. The top-level test
-``latency_load_random`` posts 64 receives on every engine and then queues
+The top-level test ``latency_load_random`` posts 64 receives on every engine and then queues
 rounds of 60 pairs for each engine, a header that hits one of positions 0 to
 7 and a receive that posts at the tail. A round is queued at once, so the
 link carries one operation every flit time, 15 million a second for each
