@@ -1029,10 +1029,10 @@ free beside engine 1 once the replay buffer is placed. With the lane store only 
 row, so the fourth block of the replay buffer lies 12 rows away at the outer
 end of Y82.
 
-The placement picture runs/placement_61b8eaa.png shows seed 1 of ``make
-seeds`` on commit 61b8eaa with this plan (flow/placement_map.py from
-placed.json, runs/release_1_0.rst), in the colours below. Its routing had
-not finished when the picture was taken. The earlier picture
+The placement picture runs/placement_47e2873.png shows seed 1 of ``make
+seeds`` on commit 47e2873 with this plan (flow/placement_map.py from
+placed.json, runs/full_pnr_47e2873.rst), in the colours below. Its routing
+had not finished when the picture was taken. The earlier picture
 runs/placement_routed.png shows the routed design of run B, seed 1
 (commit 8d045d3, runs/full_pnr_signoff.rst), which used the earlier plan
 ``rows`` of that commit (all eight banks and two handle RAM blocks in the

@@ -84,8 +84,9 @@ arcs between 10,033 and 10,569 s, so at that pace the 11,915 arcs left
 would need several more hours. No clock, hold or crossing figure, bitstream
 or routed worst path of the current RTL exists.
 
-The placement of seed 1 is drawn in runs/placement_61b8eaa.png
-(flow/placement_map.py, 188 block RAMs at their floorplan sites).
+The placement of seed 1 was drawn with flow/placement_map.py (188 block
+RAMs at their floorplan sites). runs/placement_47e2873.png, the same plan on
+commit 47e2873, has replaced that picture.
 
 ``make rates`` (serial store) gave 115 passed and 0 failed in its engine
 part besides the listed misses, and the top-level ``latency`` (30 passed,

@@ -1,0 +1,106 @@
+.. ============================================================================
+.. full_pnr_47e2873.rst : sign-off place and route of commit 47e2873
+.. ============================================================================
+
+=============================================
+Sign-off place and route of commit 47e2873
+=============================================
+
+Commit 47e2873 holds the register pins that take the register reset
+without a clock edge, the drain order of damaged entries in the serial
+store, the packed fit check, the crossing rows that must be reached and the
+request copies that keep their names. ``make seeds`` was run on it in a
+clean clone (synthesis key 83b6edcbd56f8696, static placer, block RAM
+floorplan ``rows``, router1, no allow-fail), the four seeds side by side,
+while the tests of the same RTL shared the machine.
+
+1. Fill and placement
+=====================
+
+``make synth pack`` in the CI run of the same commit gave the figures in
+the following table, beside those of commit 68cb18d.
+
+=============  ==============  ==============
+Resource       68cb18d         47e2873
+=============  ==============  ==============
+LUT4           55,083          55,375
+FF             45,223          45,295
+CCU2C          3,819           3,815
+DP16KD         188 of 208      188 of 208
+TRELLIS_COMB   67,683 (80.9%)  67,959 (81.3%)
+=============  ==============  ==============
+
+Placement took 547 to 611 s a seed. nextpnr's estimates after placement are
+given in the following table (MHz).
+
+==========  ======  ======  ======  ======  ======
+Clock       Target  Seed 1  Seed 2  Seed 3  Seed 4
+==========  ======  ======  ======  ======  ======
+core_clk    90      53.51   51.46   56.51   54.42
+rx_clk      150     107.54  119.49  108.99  108.26
+tx_clk      150     168.04  168.04  158.15  168.04
+reg_clk     50      150.17  139.76  146.22  147.43
+==========  ======  ======  ======  ======  ======
+
+The placement of seed 1 is drawn in runs/placement_47e2873.png
+(flow/placement_map.py).
+
+2. Routing
+==========
+
+ROUTING_TABLE
+
+3. Where routing is crowded
+===========================
+
+Router2 was run once on the placement of seed 1 as a trial (three threads,
+``timing_driven`` off for routing, so that no net's criticality lowers its
+congestion cost, and ``router2/heatmap``). Its overused wires fell from
+110,981 to 33,727 by the sixth iteration and rose to 49,360 by the
+thirteenth, when it was stopped, as the timing-driven runs of earlier
+netlists did (runs/full_pnr_floorplan.rst). The heat map of the sixth
+iteration places the overuse as the following table gives, summed over
+blocks of 8 tile columns (x) and 6 tile rows (y).
+
+::
+
+   y\x    0    8   16   24   32   40   48   56   64   72   80   88   96  104  112  120
+     0    4   42   28   22   18   16    0    2   32   24   24   44   30   70    2    0
+     6    4   38  156   70   83   26   14    8   14   22   76   98  189   75    4    4
+    12    4   16  245  300  381  301  139   20   30  252  401  278  264   90    2    6
+    18   12   32  143  482  959 1269  871  225  318 1066 1277 1014  372  137   22    8
+    24    4    8   98  415  642  994  603   68  275  779  950  537  408  106    4    4
+    30   14   64  176  188  346  403  198   10   34  190  359  452  189  161   94    0
+    36    0  134  133  170  385  335  126   40  161  135  260  392  150  152   74    8
+    42    4   68  422  423  521  436  260  119  300  189  347  535  540  343   34    4
+    48   46   10  119  217  176  160   60   40   52   64  148  253  210  116   52   18
+    54    8   22   95  153  152  234   36    2    6   76  136  112   83   12   86   55
+    60    6   54  256  384  394  346  182  112  152  195  357  252  157   48   56  110
+    66   34  250  533  649  534  490  693  504  593  732  599  539  352  208  138   54
+    72    6  106  210  714  644  839  610  558  737 1268  792  551  251   68   28   10
+    78   20  176  415  742 1216 1498 1124  516 1246 1857 1614  667  236   31   20    8
+    84   38  219  172  330  572  739  384  276  659 1241  905  634  369   36    4    0
+    90   22   72   70  106  156  130   14   62  244  223  218  224  234   66    6    4
+
+The block RAM rows of the device are tile rows 22, 46, 70 and 82. The
+overuse sits along the first row, which holds the outer banks of engines 2
+(left) and 0 (right), and above all in the 12 tile rows between the third
+and fourth, which hold the inner and outer banks of engines 3 (left) and 1
+(right) and the lanes of both.
+By net, 66.6% of the overuse is in the serial bucket stores and 24.4% in
+the posted stores. The serial lanes (``g_lane``) take 19.7%, the eight
+108-bit lane words that meet in the central read select (``lane_word``)
+16.9%, the write word broadcast to the banks 5.8% and the search key 5.3%.
+A layout that keeps the lane words and the write word beside their banks,
+or more room between the two lower block RAM rows, is where the next
+attempt has to act. No such change was made here.
+
+4. Not run or not checked
+=========================
+
+* Routing did not finish on any seed, so no routed clock figure, hold
+  figure, crossing delay, worst path or bitstream of this RTL exists, and
+  the new crossing row rule and request copy names have not been applied
+  to a routed run of the whole design.
+* The router2 trial is not a sign-off run and was stopped after 13
+  iterations.
