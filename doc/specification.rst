@@ -4147,3 +4147,13 @@ reused.
        checks the count of errors in two lanes at once, and the serial
        store, which also forms one pulse from several checks, has not been
        examined for two events in one cycle.
+   * - K51
+     - A lost PLL_CORE lock has no test in the top-level list. One run from
+       a scratch copy of the testbench (the PLL model's ``disturb`` for
+       3 us in the data phase of a QSPI read) showed the register pins at
+       their reset values 200 ns after the loss, and the testbench's
+       transmit underrun check failed five times while ``core_clk`` was
+       stopped, on the RTL before and after commit b96acb9.
+     - The underrun failures were not examined, so it is not known whether
+       the transmit side or the check is at fault for a stopped
+       ``core_clk`` (runs/board_reset_pins.rst).

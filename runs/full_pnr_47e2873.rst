@@ -2,9 +2,9 @@
 .. full_pnr_47e2873.rst : sign-off place and route of commit 47e2873
 .. ============================================================================
 
-=============================================
+==========================================
 Sign-off place and route of commit 47e2873
-=============================================
+==========================================
 
 Commit 47e2873 holds the register pins that take the register reset
 without a clock edge, the drain order of damaged entries in the serial
@@ -95,7 +95,38 @@ A layout that keeps the lane words and the write word beside their banks,
 or more room between the two lower block RAM rows, is where the next
 attempt has to act. No such change was made here.
 
-4. Not run or not checked
+4. Tests of the same RTL
+========================
+
+The runs in the following table were made on the RTL of commit 47e2873 from
+clean clones while the seeds were routing. Commits 6c51019 and 7315f6d add
+tests and documents only.
+
+===============================  ========  =====================================  =======
+Run                              Commit    Result                                 Time (s)
+===============================  ========  =====================================  =======
+``bash .ci/run``, empty home     47e2873   8 passed, 0 failed                     526
+``make four-state``              47e2873   24 passed, 0 failed                    48
+``make netlist-smoke``           47e2873   16 passed, 0 failed                    790
+full top-level list (29 tests)   6c51019   1,382 passed, 0 failed, 4 listed       1,066
+engine suite, lane store         6c51019   116 passed, 0 failed, 16 listed        612
+``make coverage``                7315f6d   94.25% of 1,999 lines                  1,183
+===============================  ========  =====================================  =======
+
+The CI run gave the engine suite 119 passed and the top-level CI selection
+130 checks passed. The four listed top-level misses are ``latency_triple``
+(K3), ``latency_walk_waiting`` (K4), ``latency_load`` (K45) and
+``latency_load_random`` (K49).
+
+::
+
+   TRELLIS_COMB       67959   83640   81.3%
+   coverage rtl/engine/bucket_unit.v            336    346   97.11
+   coverage total                              1884   1999   94.25
+   listed misses (known issues): tb_top-latency_triple tb_top-latency_walk_waiting tb_top-latency_load tb_top-latency_load_random
+   1382 passed, 0 failed
+
+5. Not run or not checked
 =========================
 
 * Routing did not finish on any seed, so no routed clock figure, hold

@@ -64,24 +64,22 @@ flow/check_timing.py judge (specification, Hold and crossing analysis).
 
 ## Status
 
-Release 1.0 has not been made. The release runs were made a second time on commit 61b8eaa
-from clean clones (runs/release_1_0.rst, section 1), after the waiting list moved into block
-RAM and the serial store was made smaller (runs/posted_area_ebr.rst, runs/bucket_area.rst),
-which brought the design from 94% to 80% of the logic cells. `make seeds` was started on
-61b8eaa, and its routing did not finish within the work (about 12,000 arcs left on every seed
-after about 10,500 s), so no clock, hold or crossing figure of the current RTL exists and
-`make bitstream` was not run. After 61b8eaa the
-review of the waiting list change found four faults (DR-24 to DR-27), which commit b5ff0e4
-fixed in `posted_unit` (67,683 logic cells, 80%); its merge 6b30f83 passed lint, the unit
-testbenches, both engine suites and the top-level CI selection, and the other release runs
-were not repeated on it. Figures name the commit and run that made them, and runs outside CI
-are recorded in runs/.
+Release 1.0 has not been made. The current RTL is that of commit 47e2873: the register pins
+(`irq_n`, `status`, `qspi_io`) take the register reset without a clock edge, the serial store
+drains damaged entries after every readable header, and the fit and crossing checks judge
+what they name (runs/board_reset_pins.rst, runs/drain_bad_order.rst,
+runs/fit_crossing_checks.rst). CI, the full top-level list, both engine suites, the
+four-state run, the netlist smoke test and line coverage were run on it or on later commits
+with the same RTL, each from a clean clone. `make seeds` was run on 47e2873 and its routing
+did not finish (runs/full_pnr_47e2873.rst), so no clock, hold or crossing figure of the
+current RTL exists and `make bitstream` was not run. Figures name the commit and run that
+made them, and runs outside CI are recorded in runs/.
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met with the serial bucket store, but routing at this fill did not finish; not met with the lane store | 55,083 LUT4, 45,223 FF, 3,819 CCU2C, 408 TRELLIS_DPR16X4, 188 of 208 DP16KD and 67,683 of 83,640 logic cells (TRELLIS_COMB, 80.9%) after nextpnr's packing; with the lane store (`make synth pack BUCKET_STORE=1`) 80,828 LUT4, 196 DP16KD and 95,544 logic cells (114.2%), and `make pack` fails (K41, runs/lane_store_lean.rst); `make synth pack` on the RTL of commit 68cb18d (runs/fit_crossing_checks.rst). `make pack` runs flow/check_pack.py, which fails when the logic cells, the block RAMs or any other cell type in the utilisation that nextpnr prints after packing exceed the device totals given there, and when the logic cell or block RAM line is missing or unparsed; CI runs it on the serial store |
+| Fits the device | met with the serial bucket store, but routing at this fill did not finish; not met with the lane store | 55,375 LUT4, 45,295 FF, 3,815 CCU2C, 408 TRELLIS_DPR16X4, 188 of 208 DP16KD and 67,959 of 83,640 logic cells (TRELLIS_COMB, 81.3%) after nextpnr's packing, `make synth pack` in the CI run of a clean clone of commit 47e2873; with the lane store (`make synth pack BUCKET_STORE=1`) 80,828 LUT4, 196 DP16KD and 95,544 logic cells (114.2%) on the RTL of commit 68cb18d, and `make pack` fails (K41, runs/fit_crossing_checks.rst). `make pack` runs flow/check_pack.py, which fails when the logic cells, the block RAMs or any other cell type in the utilisation that nextpnr prints after packing exceed the device totals given there, and when the logic cell or block RAM line is missing or unparsed; CI runs it on the serial store |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py and flow/pin_table.py check: 50 port bits, 0 errors (CI stages `constraints` and `pin-table`, commit e219c46) |
-| Matching order against the linear-list model | met in the runs made | engine suite 111 passed plus the listed misses (serial store, CI, clean clone of 61b8eaa); lane store 112 passed plus its listed misses (61b8eaa); top-level CI selection 89 passed, 0 failed (61b8eaa); full top-level list (`tb/run_top_tests.sh`, 25 tests) 1,319 passed, 0 failed plus the three listed latency misses on commit e219c46, not repeated on 61b8eaa; after the review of the waiting list (DR-24 to DR-27, fixed at b5ff0e4) the engine suite gives 115 passed and the lane store 116, and the top-level CI selection 89 (commit 6b30f83 and its branch); with the drain order checks and four drain cases the engine suite gives 119 passed, the lane store 116 with four cases listed under K30, and the top-level CI selection 89 (commit 58c507b, runs/drain_bad_order.rst) |
+| Matching order against the linear-list model | met in the runs made | engine suite 119 passed, 0 failed plus the listed misses (serial store, CI in a clean clone of 47e2873); lane store 116 passed, 0 failed plus its 16 listed misses (clean clone of 6c51019, same RTL, 612 s); top-level CI selection 130 checks passed, 0 failed (47e2873); full top-level list (`tb/run_top_tests.sh`, 29 tests) 1,382 checks passed, 0 failed plus the four listed latency misses (clean clone of 6c51019, 1,066 s) |
 | 600 ns for a hit among 64 posted receives | met alone, and at the rated load within the head window with the engines in turn; not met at the rated load with the engine of each flit slot drawn at random (K49) or with deep hits, behind missed headers one flit apart, or behind a long stream of missed headers | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7 and the engines in turn, worst 528.5 ns (`latency_load_window`); with the engine of each flit slot drawn at random, 525 of 4,800 hits above 600 ns, worst 1,056.1 ns (`latency_load_random`, K49, seed 1, both bucket stores, commit 5f4d10c, 425.1 ns in its round with the engines in turn); with hits at 0 to 63 the engines carry 8.51 million and hits wait up to 17.0 us (`latency_load`, commit 889b378, K45); behind 17 missed headers one flit apart up to 1,065.0 ns with the serial store and 1,072.7 ns with the lane store over 42 arrivals (`latency_walk_waiting`, K4, commit 5f4d10c); full top-level list on commit e219c46 and its latency tests on 889b378 with the same figures except `latency_load` (runs/latency_release.rst, runs/posted_area_ebr.rst); on 61b8eaa a stream of missed headers could hold an append for 859 cycles and a later posted hit for about 4 us (DR-24), fixed at b5ff0e4, where a header search waits at most five cycles for a claim scan |
 | 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 542.0 to 574.9 ns after its first bit in all eight cases (`latency_pair`, commit e219c46); a third header 782.0 to 844.8 ns over 84 arrival phases with both bucket stores (`latency_triple`, K3, commit 5f4d10c) |
 | Six core cycles per operation, matches within eight entries | not met with the serial store; met for first-entry matches, stored headers and alternation with the lane store, which does not fit | serial store (engine suite, CI, e219c46): header bursts 4.14 cycles per operation, stored headers 9.04 (K24), receives at the first entry 10.03 (K22), third 21.03 (K2), eighth 26.03 (K19), any-source heads 21.76 (K16), SR-6 run 26.03, distinct keys 10.11 and 15.11, alternating 8.57, receives that post 4.02, posted hits within the window 4.52 and at position 32 10.02 (K45), 4.03 and 9.52 with the waiting list in block RAM (commit 74115a9, whose random runs take up to 42% more cycles per operation, runs/posted_area_ebr.rst), eight sources at the eighth entry 26.03 (K19); lane store (RTL of 2259e2d): 4.14, 5.04, 5.03, 10.03, 15.03, 26.80, 15.03, 5.11 and 5.61, 5.56, 4.02, 4.52, 10.02 and 12.03 in the same order; 20,000-operation replays of `make rates` in the clean clone of 61b8eaa give the same figures as e219c46 except the posted hits (4.03 and 9.52), runs/release_1_0.rst, section 1 |
@@ -89,12 +87,12 @@ are recorded in runs/.
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52 to 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 185.63 MHz and tx_clk 252.08 MHz (`make ooc`, e219c46, K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 139.31 to 141.90 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the restructured FIFO read (commit 3feabe1) has been routed only in the PHYs alone |
 | Whole design, four seeds with sign-off settings, hold and crossings checked | not met | last routed on the netlist of commit 8d045d3 (8,442 to 8,662 s a seed, no seed meets core_clk and tx_clk, hold met, every crossing within its bound except X7, since fixed, and the QSPI pins X12, K33); `make seeds` on 61b8eaa (80%) placed all four seeds and had not finished routing after about 10,400 to 10,600 s, with 11,915 to 12,920 arcs queued and about 300 cleared in the last nine minutes of seed 1, when the runs were stopped with the end of the work (runs/release_1_0.rst, section 1) |
-| Line coverage of the RTL at least 90% | met | 93.90% (1,848 of 1,968 lines, both bucket stores in the figure), `make coverage` in the clean clone of 61b8eaa; 96.04% of the default build's 1,540 lines on e219c46 |
-| Murphi models | met for what they model | `make model` in the clean clone of 61b8eaa: 24 runs of the link, engine and lane models pass as judged, 792 s; the models do not cover the claim scan stopped by header searches (K48) |
-| Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of 61b8eaa |
-| Netlist smoke test | met | `make netlist-smoke` (Verilator) on the netlist of 61b8eaa: 16 passed, 0 failed, 818 s |
-| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI stage `mutants`, clean clone of 61b8eaa |
-| CI time | 9.8 minutes | `bash .ci/run` in a clean clone of commit 04bd31f with an empty home folder: 8 passed, 0 failed, 586 s while the four seeds of `make seeds` and `make rates` shared the machine (732 s for 61b8eaa) |
+| Line coverage of the RTL at least 90% | met | 94.25% (1,884 of 1,999 lines, both bucket stores in the figure), `make coverage` in a clean clone of 7315f6d (RTL of 47e2873), 1,183 s; 93.90% on 61b8eaa |
+| Murphi models | met for what they model | `make model` on commit c0c00e4 in its working tree: 25 runs of the link, engine and lane models pass as judged, 740 s, with the link model following the TS1 row of the interface document (runs/model/model_checks.rst, section 11); 24 runs in the clean clone of 61b8eaa (792 s); the models do not cover the claim scan stopped by header searches (K48) |
+| Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of 47e2873 |
+| Netlist smoke test | met | `make netlist-smoke` (Verilator) on the netlist of 47e2873: 16 passed, 0 failed, 790 s in a clean clone |
+| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI stage `mutants`, clean clone of 47e2873 |
+| CI time | 8.8 minutes | `bash .ci/run` in a clean clone of commit 47e2873 with an empty home folder: 8 passed, 0 failed, 526 s while the four seeds of `make seeds` were synthesizing and placing |
 
 ## Known issues
 
@@ -116,5 +114,6 @@ main open items are listed here.
 | Lane store tests (K42, K44) | the lane unit testbench fails 8 of 22 groups after the repair moved into the store; a lane's write queue never fills in the engine runs |
 | A kept header lost with a second bad handle word in its bank, and with the lane store a header with a bad handle word drained among the readable ones (K30) | engine cases listed |
 | Error counts of the lane store (K50) | errors that several lanes report in one cycle count once |
+| Lost PLL_CORE lock (K51) | no test in the list; a scratch run showed transmit underrun check failures while `core_clk` was stopped, not examined |
 | Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds of 8d045d3, the global spine skew not covered; the QSPI registers are in the I/O cells, but the whole design has not been routed with them |
 | Nothing tried on a board (K11) | out of scope |
