@@ -4076,8 +4076,17 @@ reused.
        ``core_clk``, reaches 89.29, 91.65 and 94.31 MHz on seeds 1 to 3 at
        commit d985ae5 (90.83, 88.94 and 95.08 MHz at f0ab945, 82.04 and
        88.76 MHz on seeds 1 and 3 at e219c46), with the serial bucket store
-       (runs/engine_ooc.rst, runs/bucket_area.rst).
-     - The worst paths run inside ``bucket_unit``, from its state register
+       (runs/engine_ooc.rst, runs/bucket_area.rst). At commit 47e2873, with
+       the drain order of damaged entries, it reaches 91.01, 92.91 and
+       86.48 MHz (runs/full_pnr_47e2873.rst).
+     - On 47e2873 the worst path of every seed (10.76 to 11.56 ns, 2.56 to
+       2.78 ns of it logic) passes the select of the bank whose counts
+       change (``count_lane``, which now also takes the lane of a refill
+       word that is not loaded), from the refill word's check (seeds 1 and
+       3) or the restore of a taken-back slot (seed 2), into the counts copy
+       and the answer status. Forming that select from registered terms has
+       not been tried. The worst paths of d985ae5 run inside
+       ``bucket_unit``, from its state register
        through the settle decision into the next state, ``ins_slot``, the
        handle RAM write data, ``oldest_stamp`` and ``room_exact`` (10.5 to
        11.2 ns, 11 to 13 LUT4 on d985ae5). On seed 1 the decision reads the

@@ -102,17 +102,21 @@ The runs in the following table were made on the RTL of commit 47e2873 from
 clean clones while the seeds were routing. Commits 6c51019 and 7315f6d add
 tests and documents only.
 
-===============================  ========  =====================================  =======
-Run                              Commit    Result                                 Time (s)
-===============================  ========  =====================================  =======
-``bash .ci/run``, empty home     47e2873   8 passed, 0 failed                     526
-``make four-state``              47e2873   24 passed, 0 failed                    48
-``make netlist-smoke``           47e2873   16 passed, 0 failed                    790
-full top-level list (29 tests)   6c51019   1,382 passed, 0 failed, 4 listed       1,066
-engine suite, lane store         6c51019   116 passed, 0 failed, 16 listed        612
-``make coverage``                7315f6d   94.25% of 1,999 lines                  1,183
-===============================  ========  =====================================  =======
+===============================  ========  ========================================  ========
+Run                              Commit    Result                                    Time (s)
+===============================  ========  ========================================  ========
+``bash .ci/run``, empty home     47e2873   8 passed, 0 failed                        526
+``make four-state``              47e2873   24 passed, 0 failed                       48
+``make netlist-smoke``           47e2873   16 passed, 0 failed                       790
+full top-level list (29 tests)   6c51019   1,382 passed, 0 failed, 4 listed          1,066
+engine suite, lane store         6c51019   116 passed, 0 failed, 16 listed           612
+``make coverage``                7315f6d   94.25% of 1,999 lines                     1,183
+engine alone at 120 MHz          47e2873   91.01, 92.91, 86.48 MHz (seeds 1 to 3)    380
+===============================  ========  ========================================  ========
 
+The engine alone (flow/ooc.sh engine, the target of ``make ooc``) misses
+120 MHz on every seed, as at d985ae5 (89.29 to 94.31 MHz), and the worst path
+of each seed now passes the select of the bank whose counts change (K46).
 The CI run gave the engine suite 119 passed and the top-level CI selection
 130 checks passed. The four listed top-level misses are ``latency_triple``
 (K3), ``latency_walk_waiting`` (K4), ``latency_load`` (K45) and
