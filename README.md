@@ -101,8 +101,8 @@ main open items are listed here.
 
 | Issue | Reason |
 |---|---|
-| Timing not met on the full device (K15, K46) | the match engine alone reaches 90.83 and 95.08 MHz at 120 MHz aimed (commit f0ab945), its worst paths inside the serial store's read decode and its state and settle logic; the whole design was last routed on commit 8d045d3 (71.76 to 76.11 MHz) |
-| Device fill (K1, K15, K41) | 80% of the logic cells with the serial store (61b8eaa, 67,683 at b5ff0e4); four seeds of 61b8eaa placed but had not finished routing after about 10,500 s; the lane store does not fit (123%) |
+| Timing not met on the full device (K15, K46) | the match engine alone reaches 86.48 to 92.91 MHz at 120 MHz aimed (commit 47e2873), its worst paths inside the serial store's count select and state logic; the whole design was last routed on commit 8d045d3 (core_clk 71.76 to 76.11 MHz) |
+| Device fill (K1, K15, K41) | 81.3% of the logic cells with the serial store (47e2873); four seeds of 47e2873 placed but did not finish routing (runs/full_pnr_47e2873.rst), and the overuse sits along the block RAM rows in the serial stores' lanes and lane words; the lane store does not fit (114%) |
 | Receive rate (K2, K16, K19, K22, K24) | the serial store makes every access one at a time; the lane store meets six cycles for first-entry matches but does not fit |
 | Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the whole first sweep, up to 844.8 ns |
 | Posted hit behind missed headers one flit apart (K4, SR-5) | P takes five cycles for each missed header, up to 1,065.0 ns (serial store) and 1,072.7 ns (lane store), 359.6 ns four flit times apart |
