@@ -1469,7 +1469,12 @@ wire 5.5 ns earlier than with that RTL at every phase where it did not run
 dry, and 20 ns earlier where it did, and 22 ns earlier on average than with
 that RTL at ``TX_FILL`` 11, the least fill at which it never ran dry. Every
 top-level test also fails on an empty gearbox slot after the first flit of a
-FIFO start (tb/check_underrun.v).
+FIFO start (tb/check_underrun.v). An empty slot is allowed only while
+``core_clk`` is stopped, from two of its periods after its last rising edge
+until the reach of the FIFO hold, which is one ``core_clk`` period, three
+``osc_clk`` periods and three ``tx_clk`` periods after that edge (152.1 ns
+with 1 ns of tolerance). An empty slot after the reach with the FIFO still
+not held fails as well.
 
 Match engine
 ============
