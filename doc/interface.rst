@@ -135,8 +135,11 @@ specification (Resets).
   received flits reach the link only once lanes are aligned.
 * While the transmit domain is in reset the serializers are held in reset,
   so the data, frame and forwarded clock pairs stop. After it, and while the
-  core is in reset, the transmit pairs carry filler flits (Flits). The link
-  then sends TS1 and trains (Link protocol at the pins).
+  core is in reset, the transmit pairs carry filler flits (Flits). A lost
+  PLL_CORE lock can stop ``core_clk`` before the core reset, which follows
+  the fall of LOCK by three ``osc_clk`` cycles, and the fillers then begin
+  once the flits already in the transmit FIFO have left. The link then
+  sends TS1 and trains (Link protocol at the pins).
 
 LVDS timing budget
 ------------------
@@ -336,7 +339,8 @@ payload and a good CRC. The FPGA sends the control fields of TS2 as in
 any other flit. The filler flit is an idle flit of all zeros with an
 inverted CRC, and the far side drops it as a CRC error. The FPGA's gearbox
 sends it whenever its FIFO has no flit ready, which happens after a reset of
-the transmit domain or of the core until the FIFO delivers again, because
+the transmit domain or of the core until the FIFO delivers again, and behind
+a ``core_clk`` stopped by a lost PLL_CORE lock until the core reset, because
 idle flits fill the link at all other times (specification, Link layer
 parameters).
 

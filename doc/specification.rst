@@ -231,6 +231,16 @@ chatter while the loop settles. A LOCK that falls is taken as lost three
 PLL_CORE that asserts the ``core_clk`` and ``reg_clk`` resets at once, and
 for PLL_TX the ``tx_clk`` reset one cycle later (Edge clocks).
 
+A PLL_CORE that loses lock may stop ``core_clk`` before its reset is
+asserted, and in the PLL model of the testbench it stops at the fall of
+LOCK. The transmit FIFO then sends the flits it holds and runs empty, so the
+gearbox sends filler flits from then on. The read half of the FIFO halts
+three ``tx_clk`` cycles after the core reset (two synchronizer flops and its
+state register) and holds the FIFO until the core leaves reset. The flits
+that were in the FIFO leave whole, and no flit is cut. The top-level tests
+pll_core_loss and pll_core_loss_qspi stop ``core_clk`` in this way for 3 us
+(runs/board_reset_pins.rst).
+
 Two PLLs
 --------
 
@@ -748,7 +758,9 @@ which ``board_reset_n`` also asserts.
        stores, counters, error injection, FIFOs X1 and X3, register
        handshake, and the ``rx_clk`` domain through the receive reset request
      - nothing. The transmit pairs carry filler flits while the FIFO is
-       held, then TS1. Core register accesses are answered busy. Each engine
+       held, then TS1. After a lost PLL_CORE lock the fillers can begin
+       before the reset, once the FIFO has run empty behind a stopped
+       ``core_clk`` (PLL settings). Core register accesses are answered busy. Each engine
        takes operations into its queue and starts on them from the first
        cycle after its reset, but none arrive before the link has trained
        again. The serial bucket store writes its 4,096 handle words one a

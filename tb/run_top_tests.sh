@@ -39,7 +39,7 @@ if [ ${#tests[@]} -eq 0 ]; then
                board_reset_qspi)
     else
         tests=(smoke registers link_errors asic_reset reset_rx reset_tx reset_core reset_reg board_reset_irq
-               board_reset_qspi directed latency latency_pair
+               board_reset_qspi pll_core_loss pll_core_loss_qspi directed latency latency_pair
                latency_triple latency_walk_waiting "latency_load +limit_us=20000"
                "latency_load_window +limit_us=20000" latency_load_random
                ecc_bucket ecc_posted ecc_handle ecc_queue ecc_replay

@@ -193,6 +193,7 @@ module tb_top #(
     integer      pending_count [0:3];
     integer      ops_to_engine [0:3];
     integer      results_from_engine [0:3];
+    integer      ops_before_restart [0:3];
     reg  [3:0]   accept_request;
     integer      e;
 
@@ -206,6 +207,7 @@ module tb_top #(
             pending_count[e] = 0;
             ops_to_engine[e] = 0;
             results_from_engine[e] = 0;
+            ops_before_restart[e] = 0;
         end
     end
 
@@ -283,7 +285,10 @@ module tb_top #(
             `FLUSH_SCOREBOARD(2)
             `FLUSH_SCOREBOARD(3)
             `undef FLUSH_SCOREBOARD
-            for (e = 0; e < 4; e = e + 1) pending_count[e] = 0;
+            for (e = 0; e < 4; e = e + 1) begin
+                pending_count[e] = 0;
+                ops_before_restart[e] = ops_to_engine[e];
+            end
         end
     endtask
 
@@ -1217,14 +1222,16 @@ module tb_top #(
     // The reach is one oscillator period (40 ns) plus 1 ns for its tolerance.
     localparam real BOARD_RESET_REACH_PS = 41000.0;
 
-    reg     pin_watch;
-    integer pin_watch_faults;
-    real    board_reset_fall;
+    reg          pin_watch;
+    integer      pin_watch_faults;
+    real         board_reset_fall;
+    reg [8*24:1] pin_watch_cause;
 
     initial begin
         pin_watch = 1'b0;
         pin_watch_faults = 0;
         board_reset_fall = 0.0;
+        pin_watch_cause = "board reset";
     end
 
     // An undriven net reads as 0 under Verilator, so there the buffer
@@ -1254,8 +1261,8 @@ module tb_top #(
         if (pin_watch && !pins_at_reset(0)) begin
             pin_watch_faults = pin_watch_faults + 1;
             if (pin_watch_faults <= 4)
-                $display("       %0.1f ns into the board reset: irq_n %b, status %b, qspi_io %b",
-                         ($realtime - board_reset_fall) / 1000.0, irq_n, status, qspi_io);
+                $display("       %0.1f ns into the %0s: irq_n %b, status %b, qspi_io %b",
+                         ($realtime - board_reset_fall) / 1000.0, pin_watch_cause, irq_n, status, qspi_io);
         end
     end
 
@@ -2843,6 +2850,271 @@ module tb_top #(
         end
     endtask
 
+    // ---------------------------------------------------------------- lost PLL_CORE lock
+    // The PLL model stops core_clk and reg_clk and drops LOCK at once. The
+    // lock monitor takes the lock as lost three osc_clk cycles later and
+    // resets both domains, so the register pins have three oscillator
+    // periods plus 1 ns for their tolerance.
+    localparam real LOCK_LOSS_REACH_PS = 121000.0;
+    localparam real LOCK_LOSS_PS       = 3000000.0;
+
+    // Once the core has been in reset for 100 ns (six flit times) the
+    // transmit FIFO is held, and the flits behind it have left the gearbox.
+    localparam real FILLER_SETTLE_PS   = 100000.0;
+
+    reg     flit_watch;
+    reg     held_seen;
+    reg     after_hold_seen;
+    reg     after_hold_ts1;
+    integer watch_fillers;
+    integer watch_training;
+    integer watch_good;
+    integer watch_malformed;
+    integer watch_held_other;
+    integer watch_torn_before;
+    integer tx_releases_before;
+    real    core_reset_rise;
+    real    core_reset_fall;
+    real    reg_reset_fall;
+
+    initial begin
+        flit_watch = 1'b0;
+        held_seen = 1'b0;
+        after_hold_seen = 1'b0;
+        after_hold_ts1 = 1'b0;
+        watch_fillers = 0;
+        watch_training = 0;
+        watch_good = 0;
+        watch_malformed = 0;
+        watch_held_other = 0;
+        watch_torn_before = 0;
+        tx_releases_before = 0;
+        core_reset_rise = 0.0;
+        core_reset_fall = 0.0;
+        reg_reset_fall = 0.0;
+    end
+
+`ifndef NETLIST
+    always @(posedge dut.core_rst) core_reset_rise = $realtime;
+    always @(negedge dut.core_rst) core_reset_fall = $realtime;
+    always @(negedge dut.reg_rst)  reg_reset_fall = $realtime;
+`endif
+
+    function [159:0] filler_flit(input integer dummy);
+        filler_flit = {144'd0, ~asic.crc16(144'd0)};
+    endfunction
+
+    // Flits at the transmit pins as the ASIC model frames them. Besides the
+    // fillers only TS1 and flits with a good CRC may arrive, and once the
+    // core has been held long enough only fillers until it leaves reset.
+    // The first other flit after that must be TS1.
+    always @(asic.flits_received) if (flit_watch) begin : sort_flit
+        reg [159:0] flit;
+        reg         held;
+        flit = asic.rx_flit;
+        held = (dut_core_rst(0) === 1'b1) && ($realtime - core_reset_rise >= FILLER_SETTLE_PS);
+        if (held) held_seen = 1'b1;
+        if (flit == filler_flit(0)) begin
+            watch_fillers = watch_fillers + 1;
+        end else begin
+            if (flit[159:144] == 16'hFFFF && flit[143:0] == 144'd0) begin
+                watch_training = watch_training + 1;
+            end else if (asic.crc16(flit[159:16]) == flit[15:0] && flit[159:158] != 2'd2) begin
+                watch_good = watch_good + 1;
+            end else begin
+                watch_malformed = watch_malformed + 1;
+                if (watch_malformed <= 4)
+                    $display("       %0.1f ns after LOCK fell: malformed flit %h at the transmit pins",
+                             ($realtime - board_reset_fall) / 1000.0, flit);
+            end
+            if (held) begin
+                watch_held_other = watch_held_other + 1;
+                if (watch_held_other <= 4)
+                    $display("       %0.1f ns after LOCK fell: flit %h while the core is held in reset",
+                             ($realtime - board_reset_fall) / 1000.0, flit);
+            end else if (held_seen && !after_hold_seen) begin
+                after_hold_seen = 1'b1;
+                after_hold_ts1  = (flit[159:144] == 16'hFFFF && flit[143:0] == 144'd0);
+            end
+        end
+    end
+
+    // Drops the lock 1 ns after a rising edge of osc_clk, the latest phase
+    // for the lock monitor, and watches the register pins until the
+    // register domain leaves reset. That domain leaves reset after the core
+    // domain, so the caller's next QSPI frame, whose CS_N falls within 1 ns
+    // of the release, is the first access after both resets.
+    task lose_core_lock;
+        real deadline;
+        begin
+            pin_watch_faults = 0;
+            watch_fillers = 0;
+            watch_training = 0;
+            watch_good = 0;
+            watch_malformed = 0;
+            watch_held_other = 0;
+            watch_torn_before = asic.torn_flits;
+            tx_releases_before = release_count[1];
+            held_seen = 1'b0;
+            after_hold_seen = 1'b0;
+            after_hold_ts1 = 1'b0;
+            flit_watch = 1'b1;
+            @(posedge osc_clk);
+            #(1000.0);
+            board_reset_fall = $realtime;
+            pin_watch_cause = "lost PLL_CORE lock";
+`ifndef NETLIST
+            fork
+                dut.clocks.pll_core.disturb(LOCK_LOSS_PS);
+            join_none
+`endif
+            #(LOCK_LOSS_REACH_PS - ($realtime - board_reset_fall));
+            check(dut_core_rst(0) === 1'b1 && dut_reg_rst(0) === 1'b1,
+                  "the lost lock resets the core and register domains");
+            check(irq_n === 1'b1, "irq_n high three osc_clk cycles after LOCK falls");
+            check(status === 4'd0, "status 0 three osc_clk cycles after LOCK falls");
+            check(qspi_released, "qspi_io released three osc_clk cycles after LOCK falls");
+            pin_watch = 1'b1;
+            #(2000000.0 - ($realtime - board_reset_fall));
+            check(pins_at_reset(0), "irq_n high, status 0 and qspi_io released 2 us after LOCK falls");
+            deadline = $realtime + 20.0e6;
+            while (dut_reg_rst(0) !== 1'b0 && $realtime < deadline) #(1000.0);
+            pin_watch = 1'b0;
+            check(dut_reg_rst(0) === 1'b0, "the register domain leaves reset after the lock returns");
+            check(dut_tx_rst(0) === 1'b0 && release_count[1] == tx_releases_before, "the transmit domain stays out of reset");
+            check(pin_watch_faults == 0, "irq_n, status and qspi_io held at reset until the register domain leaves it");
+            $display("       core domain out of reset %0.1f ns, register domain %0.1f ns after LOCK fell, %0d pin faults",
+                     (core_reset_fall - board_reset_fall) / 1000.0, (reg_reset_fall - board_reset_fall) / 1000.0,
+                     pin_watch_faults);
+        end
+    endtask
+
+    task check_loss_flits;
+        begin
+            flit_watch = 1'b0;
+            $display("       transmit pins through the lost lock: %0d fillers, %0d TS1, %0d others with a good CRC, %0d malformed, %0d torn",
+                     watch_fillers, watch_training, watch_good, watch_malformed, asic.torn_flits - watch_torn_before);
+            check(watch_malformed == 0, "no malformed flit at the transmit pins through the lost lock");
+            check(asic.torn_flits == watch_torn_before, "no torn flit at the transmit pins through the lost lock");
+            check(held_seen && watch_held_other == 0, "only fillers while the core is held in reset");
+            check(after_hold_ts1, "TS1 follows the fillers after the core reset");
+        end
+    endtask
+
+    // Engine counters count from the restart of the sequence spaces.
+    task check_counters_since_restart;
+        reg [31:0] data;
+        integer    engine;
+        begin
+            for (engine = 0; engine < 4; engine = engine + 1) begin
+                read_engine(engine, 2, data);
+                check(data == ops_to_engine[engine] - ops_before_restart[engine],
+                      "ENG_OPS counts the operations sent since the lost lock");
+                if (data != ops_to_engine[engine] - ops_before_restart[engine])
+                    $display("       engine %0d ENG_OPS %0d sent since the restart %0d", engine, data,
+                             ops_to_engine[engine] - ops_before_restart[engine]);
+            end
+        end
+    endtask
+
+    // Lost lock in mid-traffic, with entries in every list that the core
+    // reset must empty and INT_STATUS[8] of the start-up enabled, so that
+    // irq_n and status are away from their reset values when LOCK falls.
+    task test_pll_core_loss;
+        reg [31:0] data;
+        reg        busy;
+        real       frame_fall;
+        integer    engine;
+        integer    k;
+        begin
+            for (engine = 0; engine < 4; engine = engine + 1)
+                for (k = 0; k < KEPT; k = k + 1) begin
+                    send_op(`OP_HEADER,  engine, 16'd7, k % 12, 31'd500 + k, 1'b0);
+                    send_op(`OP_RECEIVE, engine, 16'd8, (k % 3 == 0) ? `ANY_SOURCE : k % 12, 31'd600 + k, 1'b0);
+                end
+            wait_idle(200, "lists filled");
+            check_lists("before the lost lock");
+            qspi.write32(REG_SCRATCH, 32'h1234_5678);
+            qspi.write32(REG_INT_ENABLE, 32'h0000_0100);
+            check(irq_n === 1'b0 && status === 4'hF, "irq_n low and status 0xF before the lost lock");
+
+            random_ops(op_count);
+            #(2000000.0);
+            asic.announce_restart();
+            lose_core_lock();
+
+            // first access after both resets
+            frame_fall = $realtime;
+            read_core_or_busy(REG_ENG_BASE + 16'h08, data, busy);
+            $display("       core read with CS_N low %0.1f ns after the register release, requested %0.1f ns after it: %0s",
+                     (frame_fall - reg_reset_fall) / 1000.0, (data_request - reg_reset_fall) / 1000.0,
+                     busy ? "busy" : "served");
+            check(frame_fall - reg_reset_fall <= 1000.0, "the first frame's CS_N falls within 1 ns of the register release");
+            check(!busy, "a core read begun in the first reg_clk cycle after the register reset is served");
+            check(data == 32'd0, "ENG_OPS reads zero after the lost lock");
+            qspi.read_check(REG_SCRATCH, 32'h0000_0000, 32'hFFFF_FFFF);
+            qspi.read_check(REG_INT_ENABLE, 32'h0000_0000, 32'hFFFF_FFFF);
+
+            wait_link(200, "after the lost PLL_CORE lock");
+            check_loss_flits();
+            qspi.read32(REG_INT_STATUS, data);
+            check(data[8] && !data[10], "INT_STATUS records the retrain and no core reset done");
+            check(irq_n === 1'b1 && status === 4'h7, "irq_n high and status 0x7 after the lost lock");
+            wait_idle(400, "traffic through the lost lock");
+            check_lists("after the lost lock");
+            check_counters_since_restart();
+
+            // The kept keys now find empty lists and are stored.
+            for (engine = 0; engine < 4; engine = engine + 1)
+                for (k = 0; k < KEPT; k = k + 1) begin
+                    send_op(`OP_RECEIVE, engine, 16'd7, k % 12, 31'd500 + k, 1'b0);
+                    send_op(`OP_HEADER,  engine, 16'd8, k % 12, 31'd600 + k, 1'b0);
+                end
+            wait_idle(200, "keys of the lost entries sent again");
+            check_lists("after the keys of the lost entries");
+        end
+    endtask
+
+    // Lost lock in the data phase of a read, with the FPGA driving qspi_io.
+    // The master stops the clock and keeps CS_N low through the reset, and
+    // the rest of the cut frame must find the pins released.
+    task test_pll_core_loss_qspi;
+        reg [3:0] nibble;
+        integer   k;
+        begin
+            random_ops(op_count);
+            #(2000000.0);
+            qspi.frame_start();
+            qspi.send_header(8'h0B, REG_ID);
+            for (k = 0; k < 6; k = k + 1) qspi.clock_in(nibble);
+            qspi.sampling = 1'b1;
+            for (k = 7; k >= 5; k = k - 1) begin
+                qspi.clock_in(nibble);
+                check(nibble == ID_VALUE[4 * k +: 4], "read nibble before the lost lock");
+            end
+            #(10000.0);
+            check(qspi_driven, "the FPGA drives qspi_io in the data phase");
+
+            asic.announce_restart();
+            lose_core_lock();
+
+            qspi.sampling = 1'b0;
+            for (k = 4; k >= 0; k = k - 1) begin
+                qspi.clock_in(nibble);
+                check(qspi_released, "qspi_io stays released for the rest of the cut frame");
+            end
+            #(40000.0);
+            check(qspi_released, "qspi_io stays released for the rest of the cut frame");
+            qspi.frame_end();
+            qspi.read_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+            wait_link(200, "after the lost PLL_CORE lock");
+            check_loss_flits();
+            wait_idle(400, "traffic through the lost lock");
+            check_counters_since_restart();
+        end
+    endtask
+
     // ---------------------------------------------------------------- four-state run
     // One reset of each domain with a little traffic around it, for Icarus.
     task test_fourstate;
@@ -2899,6 +3171,8 @@ module tb_top #(
         else if (test_name == "reset_reg")            test_reset_reg();
         else if (test_name == "board_reset_irq")      test_board_reset_irq();
         else if (test_name == "board_reset_qspi")     test_board_reset_qspi();
+        else if (test_name == "pll_core_loss")        test_pll_core_loss();
+        else if (test_name == "pll_core_loss_qspi")   test_pll_core_loss_qspi();
         else if (test_name == "directed")             test_directed();
         else if (test_name == "latency")              test_latency();
         else if (test_name == "latency_pair")         test_latency_pair();
