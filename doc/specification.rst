@@ -4165,12 +4165,16 @@ reused.
        store, which also forms one pulse from several checks, has not been
        examined for two events in one cycle.
    * - K51
-     - A lost PLL_CORE lock has no test in the top-level list. One run from
-       a scratch copy of the testbench (the PLL model's ``disturb`` for
-       3 us in the data phase of a QSPI read) showed the register pins at
-       their reset values 200 ns after the loss, and the testbench's
-       transmit underrun check failed five times while ``core_clk`` was
-       stopped, on the RTL before and after commit b96acb9.
-     - The underrun failures were not examined, so it is not known whether
-       the transmit side or the check is at fault for a stopped
-       ``core_clk`` (runs/board_reset_pins.rst).
+     - A lost PLL_CORE lock had no test in the top-level list, and in a run
+       from a scratch copy of the testbench the transmit underrun check
+       failed five times while ``core_clk`` was stopped.
+     - Closed. The check was at fault. The PLL model stops ``core_clk`` at
+       the fall of LOCK, and the transmit FIFO runs empty before the core
+       reset, three ``osc_clk`` cycles later, holds it, so the gearbox sends
+       the fillers that the interface document asks for (PLL settings). No
+       transmit-side flop waits for a ``core_clk`` edge. The check allows
+       these slots from commit 72cc46d on (Link layer parameters). The
+       top-level tests pll_core_loss and pll_core_loss_qspi pass under
+       Verilator and Icarus (47 and 37 passed, 0 failed, commit 72c0839,
+       runs/board_reset_pins.rst). A PLL that keeps an irregular
+       ``core_clk`` running after it loses lock is not modelled.

@@ -101,3 +101,81 @@ until the register domain left reset. On 68cb18d they read ``status`` 0111
 with ``qspi_io`` driven until ``reg_clk`` ran again 3.16 us after the loss.
 On both, the transmit underrun check of the testbench also failed five
 times while ``core_clk`` was stopped, and that was not followed further.
+
+Lost PLL_CORE lock
+==================
+
+The transmit underrun check failed in the scratch run because it did not
+allow for a stopped ``core_clk``. The PLL model stops ``core_clk`` and
+``reg_clk`` and drops LOCK at once. The lock monitor asserts both resets
+three ``osc_clk`` cycles later, from ``osc_clk`` and without a
+``core_clk`` edge, and the read half of the transmit FIFO halts three
+``tx_clk`` cycles after that. The flits already in the FIFO leave whole
+before the hold, and the link's issue pipeline stops with ``core_clk``, so
+the FIFO runs empty and the gearbox sends fillers, as the interface
+document gives for an empty FIFO (Flits). No transmit-side
+flop waits for a ``core_clk`` edge, so the RTL was not changed. The check
+now passes an empty slot while ``core_clk`` has been quiet for two of its
+periods, up to 152.1 ns after its last edge, and fails an empty slot after
+that while the FIFO is still not held.
+
+An instrumented scratch copy of the testbench gave the following events for
+``pll_core_loss_qspi`` under Icarus, in ns after the last ``core_clk``
+edge.
+
+.. code-block:: text
+
+   1.0    LOCK falls, write level 5, FIFO output valid
+   41.8   last flit taken, FIFO output empty
+   61.8   first of five empty slots, gearbox loads the filler
+   120.0  core_locked falls, core_rst and reg_rst rise
+   135.1  read half halted, FIFO held
+
+The tests pll_core_loss (mid-traffic, lists filled, ``irq_n`` low) and
+pll_core_loss_qspi (data phase of a read) gave these lines under Verilator
+on commit 72c0839.
+
+.. code-block:: text
+
+   core domain out of reset 7968.7 ns, register domain 8102.0 ns after LOCK fell, 0 pin faults
+   core read with CS_N low 1.0 ns after the register release, requested 520.1 ns after it: served
+   transmit pins through the lost lock: 483 fillers, 80 TS1, 347 others with a good CRC, 0 malformed, 0 torn
+   underrun check: 10919 flits, 0 underruns, 4 empty slots while core_clk was stopped
+
+The results before and after are given in the following table, passed and
+failed checks. The RTL is that of commit 47e2873 unless a row names
+another. The planted faults were made in scratch copies of the RTL and run
+under Icarus.
+
+=============================================  ==================  ==================
+Run                                            Old check           Testbench of
+                                               (c10d1d9)           72c0839
+=============================================  ==================  ==================
+``pll_core_loss``, Verilator and Icarus        46, 4 failed        47, 0 failed
+``pll_core_loss_qspi``, Verilator and Icarus   37, 5 failed        37, 0 failed
+RTL of 68cb18d, ``pll_core_loss_qspi``         not run             33, 4 failed
+``TX_FILL`` 6, ``smoke +ops=100``              not run             16, 1,302 failed
+FIFO read half deaf to the write reset         not run             36, 477 failed
+Filler with payload bit 0 set                  not run             34, 3 failed
+QSPI CS_N synchronizer reset to selected       not run             45, 2 failed
+=============================================  ==================  ==================
+
+In the first two rows the old column ran the new tests, one check of the
+first read short of their final form, with the underrun check of c10d1d9,
+and every failure was an underrun. On 68cb18d ``status`` and
+``qspi_io`` were not at reset 121 ns after LOCK fell. With the CS_N
+synchronizer reset to selected the read whose CS_N falls 1 ns after the
+register release is lost. reset_core, reset_tx, asic_reset,
+board_reset_irq, board_reset_qspi and smoke passed under Verilator and
+Icarus with the new check (205 passed, 0 failed each), and ``make
+sim-top`` gave 130 passed, 0 failed on the testbench of 72c0839. With the
+lane store (``BUCKET_STORE=1``) the two new tests passed under Icarus, 47
+and 37 passed, 0 failed, and they were not run so under Verilator.
+
+The core domain leaves reset 133 ns before the register domain, so no QSPI
+frame can reach the first ``core_clk`` cycle after a lost lock, and the
+first core access is the first frame after the register release. The PLL
+model stops its outputs cleanly. A PLL that keeps ``core_clk`` running at
+a wrong or irregular rate until LOCK falls is not modelled, and no test
+runs a loss shorter than the PLL model's relock. The full top-level list
+was not run.
