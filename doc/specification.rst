@@ -231,6 +231,16 @@ chatter while the loop settles. A LOCK that falls is taken as lost three
 PLL_CORE that asserts the ``core_clk`` and ``reg_clk`` resets at once, and
 for PLL_TX the ``tx_clk`` reset one cycle later (Edge clocks).
 
+A PLL_CORE that loses lock may stop ``core_clk`` before its reset is
+asserted, and in the PLL model of the testbench it stops at the fall of
+LOCK. The transmit FIFO then sends the flits it holds and runs empty, so the
+gearbox sends filler flits from then on. The read half of the FIFO halts
+three ``tx_clk`` cycles after the core reset (two synchronizer flops and its
+state register) and holds the FIFO until the core leaves reset. The flits
+that were in the FIFO leave whole, and no flit is cut. The top-level tests
+pll_core_loss and pll_core_loss_qspi stop ``core_clk`` in this way for 3 us
+(runs/board_reset_pins.rst).
+
 Two PLLs
 --------
 
@@ -748,7 +758,9 @@ which ``board_reset_n`` also asserts.
        stores, counters, error injection, FIFOs X1 and X3, register
        handshake, and the ``rx_clk`` domain through the receive reset request
      - nothing. The transmit pairs carry filler flits while the FIFO is
-       held, then TS1. Core register accesses are answered busy. Each engine
+       held, then TS1. After a lost PLL_CORE lock the fillers can begin
+       before the reset, once the FIFO has run empty behind a stopped
+       ``core_clk`` (PLL settings). Core register accesses are answered busy. Each engine
        takes operations into its queue and starts on them from the first
        cycle after its reset, but none arrive before the link has trained
        again. The serial bucket store writes its 4,096 handle words one a
@@ -1469,7 +1481,12 @@ wire 5.5 ns earlier than with that RTL at every phase where it did not run
 dry, and 20 ns earlier where it did, and 22 ns earlier on average than with
 that RTL at ``TX_FILL`` 11, the least fill at which it never ran dry. Every
 top-level test also fails on an empty gearbox slot after the first flit of a
-FIFO start (tb/check_underrun.v).
+FIFO start (tb/check_underrun.v). An empty slot is allowed only while
+``core_clk`` is stopped, from two of its periods after its last rising edge
+until the reach of the FIFO hold, which is one ``core_clk`` period, three
+``osc_clk`` periods and three ``tx_clk`` periods after that edge (152.1 ns
+with 1 ns of tolerance). An empty slot after the reach with the FIFO still
+not held fails as well.
 
 Match engine
 ============
@@ -4157,12 +4174,16 @@ reused.
        store, which also forms one pulse from several checks, has not been
        examined for two events in one cycle.
    * - K51
-     - A lost PLL_CORE lock has no test in the top-level list. One run from
-       a scratch copy of the testbench (the PLL model's ``disturb`` for
-       3 us in the data phase of a QSPI read) showed the register pins at
-       their reset values 200 ns after the loss, and the testbench's
-       transmit underrun check failed five times while ``core_clk`` was
-       stopped, on the RTL before and after commit b96acb9.
-     - The underrun failures were not examined, so it is not known whether
-       the transmit side or the check is at fault for a stopped
-       ``core_clk`` (runs/board_reset_pins.rst).
+     - A lost PLL_CORE lock had no test in the top-level list, and in a run
+       from a scratch copy of the testbench the transmit underrun check
+       failed five times while ``core_clk`` was stopped.
+     - Closed. The check was at fault. The PLL model stops ``core_clk`` at
+       the fall of LOCK, and the transmit FIFO runs empty before the core
+       reset, three ``osc_clk`` cycles later, holds it, so the gearbox sends
+       the fillers that the interface document asks for (PLL settings). No
+       transmit-side flop waits for a ``core_clk`` edge. The check allows
+       these slots from commit 72cc46d on (Link layer parameters). The
+       top-level tests pll_core_loss and pll_core_loss_qspi pass under
+       Verilator and Icarus (47 and 37 passed, 0 failed, commit 72c0839,
+       runs/board_reset_pins.rst). A PLL that keeps an irregular
+       ``core_clk`` running after it loses lock is not modelled.
