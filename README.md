@@ -114,6 +114,5 @@ main open items are listed here.
 | Lane store tests (K42, K44) | the lane unit testbench fails 8 of 22 groups after the repair moved into the store; a lane's write queue never fills in the engine runs |
 | A kept header lost with a second bad handle word in its bank, and with the lane store a header with a bad handle word drained among the readable ones (K30) | engine cases listed |
 | Error counts of the lane store (K50) | errors that several lanes report in one cycle count once |
-| Lost PLL_CORE lock (K51), closed | tests `pll_core_loss` and `pll_core_loss_qspi` pass under Verilator and Icarus (72c0839); the underrun failures were the check's, which did not allow for the fillers behind a stopped `core_clk`; an irregular `core_clk` after a lost lock is not modelled |
 | Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds of 8d045d3, the global spine skew not covered; the QSPI registers are in the I/O cells, but the whole design has not been routed with them |
 | Nothing tried on a board (K11) | out of scope |
