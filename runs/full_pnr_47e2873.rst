@@ -99,8 +99,8 @@ attempt has to act. No such change was made here.
 ========================
 
 The runs in the following table were made on the RTL of commit 47e2873 from
-clean clones while the seeds were routing. Commits 6c51019 and 7315f6d add
-tests and documents only.
+clean clones while the seeds were routing. Commits 6c51019, 7315f6d and
+bc0af36 add tests and documents only.
 
 ===============================  ========  ========================================  ========
 Run                              Commit    Result                                    Time (s)
@@ -109,6 +109,7 @@ Run                              Commit    Result                               
 ``make four-state``              47e2873   24 passed, 0 failed                       48
 ``make netlist-smoke``           47e2873   16 passed, 0 failed                       790
 full top-level list (29 tests)   6c51019   1,382 passed, 0 failed, 4 listed          1,066
+full top-level list (31 tests)   bc0af36   1,466 passed, 0 failed, 4 listed          1,403
 engine suite, lane store         6c51019   116 passed, 0 failed, 16 listed           612
 ``make coverage``                7315f6d   94.25% of 1,999 lines                     1,183
 engine alone at 120 MHz          47e2873   91.01, 92.91, 86.48 MHz (seeds 1 to 3)    380
