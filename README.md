@@ -92,7 +92,7 @@ made them, and runs outside CI are recorded in runs/.
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of 47e2873 |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator) on the netlist of 47e2873: 16 passed, 0 failed, 790 s in a clean clone |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI stage `mutants`, clean clone of 47e2873 |
-| CI time | 8.8 minutes | `bash .ci/run` in a clean clone of commit 47e2873 with an empty home folder: 8 passed, 0 failed, 526 s while the four seeds of `make seeds` were synthesizing and placing |
+| CI time | 8.8 minutes | `bash .ci/run` in a clean clone of commit 47e2873 with an empty home folder: 8 passed, 0 failed, 526 s while the four seeds of `make seeds` were placing; on bc0af36, 8 passed, 0 failed in 949 s while the four seeds were routing |
 
 ## Known issues
 
