@@ -3809,8 +3809,13 @@ reused.
        estimates of 49.25 to 52.31 MHz and queued about a third fewer arcs
        than at 9a2a087 at every mark of its routing, but 11,915 to 12,920
        arcs were still queued after about 10,500 s, and the runs were
-       stopped (runs/release_1_0.rst, section 1). Later RTL has not been
-       placed.
+       stopped (runs/release_1_0.rst, section 1). The RTL of commit
+       47e2873 (81.3%) placed on seeds 1 to 4 with core_clk estimates of
+       51.46 to 56.51 MHz, and 9,517 to 18,735 arcs were still queued after
+       11,871 to 12,233 s of routing, when the runs were stopped. Router2
+       turned upwards after its sixth iteration there, and its heat map puts
+       the overuse along the block RAM rows, mostly on the serial stores'
+       lanes and lane words (runs/full_pnr_47e2873.rst).
      - The core_clk paths start at the core reset register (2,819 sinks) or
        run through the serial bucket store and the engine's result logic, 12
        cells with about 80% routing, and the tx_clk path is the transmit

@@ -48,7 +48,28 @@ The placement of seed 1 is drawn in runs/placement_47e2873.png
 2. Routing
 ==========
 
-ROUTING_TABLE
+Routing ran for about 11,900 to 12,200 s a seed and did not finish on any
+seed. The arcs still queued are given in the following
+table (router1 progress lines, seconds of routing), with the last line
+read before the runs were stopped and the arcs cleared in its last
+1,000 s.
+
+=========  ======  ======  ======  ======  ======  ======  ===============  =======
+Seed       1,800   3,600   5,400   7,200   9,000   10,800  last (s)         cleared
+=========  ======  ======  ======  ======  ======  ======  ===============  =======
+1          67,721  44,603  30,836  26,236  21,191  14,172  12,592 (12,233)  783
+2          68,861  50,323  36,168  27,299  26,575  18,756  12,853 (12,087)  5,772
+3          72,056  52,734  36,239  26,626  19,184  12,745  9,517 (12,158)   2,888
+4          68,228  48,417  36,210  30,996  26,244  20,579  18,735 (11,871)  924
+61b8eaa 1  69,714  50,908  37,285  26,063  13,184  -       11,915 (10,569)  -
+=========  ======  ======  ======  ======  ======  ======  ===============  =======
+
+The queue falls at the pace of commit 61b8eaa (runs/release_1_0.rst,
+section 1) and slows in the same way. In the last 1,000 s seeds 1 and 4
+cleared fewer than 1,000 arcs, while router1 routed 23,000 to 62,000 arcs
+a seed in that time, so the same arcs are ripped up again and again. At
+81.3% of the logic cells router1 did not finish this design within about
+12,000 s, and the runs were stopped there.
 
 3. Where routing is crowded
 ===========================

@@ -83,10 +83,10 @@ made them, and runs outside CI are recorded in runs/.
 | 600 ns for a hit among 64 posted receives | met alone, and at the rated load within the head window with the engines in turn; not met at the rated load with the engine of each flit slot drawn at random (K49) or with deep hits, behind missed headers one flit apart, or behind a long stream of missed headers | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7 and the engines in turn, worst 528.5 ns (`latency_load_window`); with the engine of each flit slot drawn at random, 525 of 4,800 hits above 600 ns, worst 1,056.1 ns (`latency_load_random`, K49, seed 1, both bucket stores, commit 5f4d10c, 425.1 ns in its round with the engines in turn); with hits at 0 to 63 the engines carry 8.51 million and hits wait up to 17.0 us (`latency_load`, commit 889b378, K45); behind 17 missed headers one flit apart up to 1,065.0 ns with the serial store and 1,072.7 ns with the lane store over 42 arrivals (`latency_walk_waiting`, K4, commit 5f4d10c); full top-level list on commit e219c46 and its latency tests on 889b378 with the same figures except `latency_load` (runs/latency_release.rst, runs/posted_area_ebr.rst); on 61b8eaa a stream of missed headers could hold an append for 859 cycles and a later posted hit for about 4 us (DR-24), fixed at b5ff0e4, where a header search waits at most five cycles for a claim scan |
 | 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 542.0 to 574.9 ns after its first bit in all eight cases (`latency_pair`, commit e219c46); a third header 782.0 to 844.8 ns over 84 arrival phases with both bucket stores (`latency_triple`, K3, commit 5f4d10c) |
 | Six core cycles per operation, matches within eight entries | not met with the serial store; met for first-entry matches, stored headers and alternation with the lane store, which does not fit | serial store (engine suite, CI, e219c46): header bursts 4.14 cycles per operation, stored headers 9.04 (K24), receives at the first entry 10.03 (K22), third 21.03 (K2), eighth 26.03 (K19), any-source heads 21.76 (K16), SR-6 run 26.03, distinct keys 10.11 and 15.11, alternating 8.57, receives that post 4.02, posted hits within the window 4.52 and at position 32 10.02 (K45), 4.03 and 9.52 with the waiting list in block RAM (commit 74115a9, whose random runs take up to 42% more cycles per operation, runs/posted_area_ebr.rst), eight sources at the eighth entry 26.03 (K19); lane store (RTL of 2259e2d): 4.14, 5.04, 5.03, 10.03, 15.03, 26.80, 15.03, 5.11 and 5.61, 5.56, 4.02, 4.52, 10.02 and 12.03 in the same order; 20,000-operation replays of `make rates` in the clean clone of 61b8eaa give the same figures as e219c46 except the posted hits (4.03 and 9.52), runs/release_1_0.rst, section 1 |
-| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); on 61b8eaa the placer estimates 49.25 to 52.31 MHz and routing did not finish (runs/release_1_0.rst, section 1). Units alone at 120 MHz: match engine 91.01, 92.91 and 86.48 MHz on seeds 1 to 3 at commit 47e2873 (K46, runs/full_pnr_47e2873.rst; 89.29 to 94.31 MHz at d985ae5), posted store 120.02, 124.81 and 116.28 MHz at commit 889b378 (seed 3 misses, runs/posted_area_ebr.rst), link core 130.31 MHz (met, e219c46) |
+| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); on 47e2873 the placer estimates 51.46 to 56.51 MHz and routing did not finish (runs/full_pnr_47e2873.rst). Units alone at 120 MHz: match engine 91.01, 92.91 and 86.48 MHz on seeds 1 to 3 at commit 47e2873 (K46, runs/full_pnr_47e2873.rst; 89.29 to 94.31 MHz at d985ae5), posted store 120.02, 124.81 and 116.28 MHz at commit 889b378 (seed 3 misses, runs/posted_area_ebr.rst), link core 130.31 MHz (met, e219c46) |
 | rx_clk 150 MHz on the full device | met on run B | routed 168.52 to 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 185.63 MHz and tx_clk 252.08 MHz (`make ooc`, e219c46, K28) |
 | tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 139.31 to 141.90 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the restructured FIFO read (commit 3feabe1) has been routed only in the PHYs alone |
-| Whole design, four seeds with sign-off settings, hold and crossings checked | not met | last routed on the netlist of commit 8d045d3 (8,442 to 8,662 s a seed, no seed meets core_clk and tx_clk, hold met, every crossing within its bound except X7, since fixed, and the QSPI pins X12, K33); `make seeds` on 61b8eaa (80%) placed all four seeds and had not finished routing after about 10,400 to 10,600 s, with 11,915 to 12,920 arcs queued and about 300 cleared in the last nine minutes of seed 1, when the runs were stopped with the end of the work (runs/release_1_0.rst, section 1) |
+| Whole design, four seeds with sign-off settings, hold and crossings checked | not met | last routed on the netlist of commit 8d045d3 (8,442 to 8,662 s a seed, no seed meets core_clk and tx_clk, hold met, every crossing within its bound except X7, since fixed, and the QSPI pins X12, K33); `make seeds` on 47e2873 (81.3%) placed all four seeds in 547 to 611 s and had not finished routing after 11,871 to 12,233 s, with 9,517 to 18,735 arcs queued and fewer than 1,000 cleared in the last 1,000 s of seeds 1 and 4, when the runs were stopped; router2 (trial, timing off) turned upwards after 33,727 overused wires at its sixth iteration (runs/full_pnr_47e2873.rst; 61b8eaa stopped the same way, runs/release_1_0.rst, section 1) |
 | Line coverage of the RTL at least 90% | met | 94.25% (1,884 of 1,999 lines, both bucket stores in the figure), `make coverage` in a clean clone of 7315f6d (RTL of 47e2873), 1,183 s; 93.90% on 61b8eaa |
 | Murphi models | met for what they model | `make model` on commit c0c00e4 in its working tree: 25 runs of the link, engine and lane models pass as judged, 740 s, with the link model following the TS1 row of the interface document (runs/model/model_checks.rst, section 11); 24 runs in the clean clone of 61b8eaa (792 s); the models do not cover the claim scan stopped by header searches (K48) |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of 47e2873 |
