@@ -77,9 +77,12 @@ a seed in that time, so the same arcs are ripped up again and again. At
 Router2 was run once on the placement of seed 1 as a trial (three threads,
 ``timing_driven`` off for routing, so that no net's criticality lowers its
 congestion cost, and ``router2/heatmap``). Its overused wires fell from
-110,981 to 33,727 by the sixth iteration and rose to 49,360 by the
-thirteenth, when it was stopped, as the timing-driven runs of earlier
-netlists did (runs/full_pnr_floorplan.rst). The heat map of the sixth
+110,981 to 33,727 by the sixth iteration, rose to 49,360 by the
+thirteenth and to 104,727 by the 33rd, when it was stopped, as the
+timing-driven runs of earlier netlists did (runs/full_pnr_floorplan.rst).
+A first stop meant for the thirteenth iteration missed the nextpnr process,
+so the trial ran beside the four seeds for their whole routing, on three
+more cores. The heat map of the sixth
 iteration places the overuse as the following table gives, summed over
 blocks of 8 tile columns (x) and 6 tile rows (y).
 
@@ -159,5 +162,5 @@ The CI run gave the engine suite 119 passed and the top-level CI selection
   figure, crossing delay, worst path or bitstream of this RTL exists, and
   the new crossing row rule and request copy names have not been applied
   to a routed run of the whole design.
-* The router2 trial is not a sign-off run and was stopped after 13
+* The router2 trial is not a sign-off run and was stopped after 33
   iterations.
