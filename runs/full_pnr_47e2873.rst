@@ -42,8 +42,9 @@ tx_clk      150     168.04  168.04  158.15  168.04
 reg_clk     50      150.17  139.76  146.22  147.43
 ==========  ======  ======  ======  ======  ======
 
-The placement of seed 1 is drawn in runs/placement_47e2873.png
-(flow/placement_map.py).
+The placement of seed 1 was drawn in runs/placement_47e2873.png
+(flow/placement_map.py), which now shows seed 3 as routed
+(runs/full_pnr_47e2873_routed.rst).
 
 2. Routing
 ==========
@@ -158,9 +159,9 @@ The CI run gave the engine suite 119 passed and the top-level CI selection
 5. Not run or not checked
 =========================
 
-* Routing did not finish on any seed, so no routed clock figure, hold
-  figure, crossing delay, worst path or bitstream of this RTL exists, and
-  the new crossing row rule and request copy names have not been applied
-  to a routed run of the whole design.
+* Routing did not finish on any seed in this run, so it gave no routed
+  clock figure, hold figure, crossing delay, worst path or bitstream. The
+  same placements were routed again without a time limit, and seeds 2 and
+  3 finished; their figures are in runs/full_pnr_47e2873_routed.rst.
 * The router2 trial is not a sign-off run and was stopped after 33
   iterations.
