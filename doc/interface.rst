@@ -862,7 +862,8 @@ of commit 60baa13), the same design gave 1.72 to 2.01 ns from the pins to
 the first flops and 5.06 to 6.27 ns from the output enable register to the
 pins on the same seeds, and the full design of commit 8d045d3 gave 2.02 to
 2.23 ns and 5.71 to 6.25 ns (specification, Known issues K33). The full
-design has not been routed with the flops in the I/O cells.
+design of commit 47e2873, with the flops in the I/O cells, gives 1.34 ns and
+3.35 ns on its two routed seeds.
 
 Registers
 =========

@@ -393,8 +393,8 @@ Crossing list
 
 The crossings are listed in the following table. The endpoints of each
 crossing are the rows of flow/crossings.tsv that carry its number. The routed figure is the largest over the crossing's rows on
-the four routed seeds of the netlist of commit 8d045d3
-(runs/full_pnr_signoff.rst).
+the two routed seeds (2 and 3) of ``make seeds`` on commit 47e2873
+(runs/full_pnr_47e2873_routed.rst).
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +415,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - ``async_fifo``, Gray pointer, two flops, distributed RAM
      - 6.67, 11.11
      - gray-skew, fifo-word, sync-level
-     - 2.05
+     - 2.10
    * - X2
      - ``core_clk``
      - ``rx_clk``
@@ -423,7 +423,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - ``async_fifo``, Gray pointer, two flops
      - 6.67
      - gray-skew, sync-level
-     - 1.11
+     - 1.13
    * - X3
      - ``core_clk``
      - ``tx_clk``
@@ -431,7 +431,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - ``async_fifo``, Gray pointer, two flops, distributed RAM
      - 6.67
      - gray-skew, fifo-word, sync-level
-     - 5.49
+     - 4.16
    * - X4
      - ``tx_clk``
      - ``core_clk``
@@ -439,7 +439,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - ``async_fifo``, Gray pointer, two flops
      - 6.67, 11.11
      - gray-skew, sync-level
-     - 0.97
+     - 1.12
    * - X5
      - ``reg_clk``
      - ``core_clk``
@@ -447,7 +447,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - request level, two flops, fields held and copied once
      - 11.11, 22.22
      - sync-level, handshake-fields
-     - 1.54
+     - 1.45
    * - X6
      - ``core_clk``
      - ``reg_clk``
@@ -455,7 +455,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - acknowledge level, two flops, data held
      - 20.00, 40.00
      - sync-level, handshake-fields
-     - 2.67
+     - 3.32
    * - X7
      - ``core_clk``
      - ``reg_clk``
@@ -463,7 +463,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - two flops on levels, toggles for events
      - 20.00
      - sync-level
-     - 1.81
+     - 2.18
    * - X8
      - ``reg_clk``
      - ``rx_clk``
@@ -471,7 +471,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - two flops per bit, used only when the lane delays are loaded
      - 6.67
      - sync-level
-     - 1.20
+     - 1.61
    * - X9
      - ``rx_clk``
      - ``core_clk``
@@ -479,7 +479,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - ``sync_bit``, summary register read only while aligned is seen
      - 11.11, 22.22
      - sync-level, lane-offsets
-     - 2.08
+     - 1.57
    * - X10
      - ``core_clk``
      - ``rx_clk``
@@ -487,7 +487,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - reset synchronizer of ``rx_clk``
      - 6.67
      - reset-assert
-     - 3.21
+     - 3.31
    * - X11
      - ``reg_clk``
      - ``core_clk``
@@ -496,7 +496,7 @@ the four routed seeds of the netlist of commit 8d045d3
        (retrain)
      - 11.11
      - reset-assert, sync-level
-     - 3.06
+     - 2.45
    * - X12
      - pins
      - ``reg_clk``
@@ -504,7 +504,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - two flops each
      - 2.00, 5.00 (outputs)
      - qspi-input, qspi-output
-     - 6.25
+     - 3.35
    * - X13
      - pin
      - ``core_clk``, ``reg_clk``
@@ -512,7 +512,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - two flops
      - 11.11, 20.00
      - sync-level
-     - 6.58
+     - 8.40
    * - X14
      - pin, PLL lock, ``osc_clk``
      - every domain
@@ -520,7 +520,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - reset synchronizer per domain, asserted asynchronously
      - period of the domain
      - reset-assert, sync-level
-     - 8.36
+     - 8.22
    * - X15
      - ``rx_clk``
      - ``reg_clk``
@@ -528,7 +528,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - three flops
      - 20.00
      - sync-level
-     - 1.00
+     - 0.94
    * - X16
      - ``osc_clk``
      - ``reg_clk``
@@ -536,7 +536,7 @@ the four routed seeds of the netlist of commit 8d045d3
      - two flops
      - 20.00
      - sync-level
-     - 2.71
+     - 2.96
 
 Status levels (link active, link fatal, core in reset, PLL locks) cross
 through two flops. Interrupt events (fallback or fence entered, link
@@ -934,7 +934,8 @@ on the LVCMOS33 pins, so each keeps the device default, a weak pull-down
 as selected, so the board must drive these inputs or pull them up.
 
 Every pin of the table was placed and routed in the full design (commits
-0d41d17 and 8d045d3, runs/full_pnr_signoff.rst), and the receive and
+0d41d17 and 8d045d3, runs/full_pnr_signoff.rst, and 47e2873,
+runs/full_pnr_47e2873_routed.rst), and the receive and
 transmit groups were routed before that with placeholder units behind the
 I/O.
 
@@ -1041,10 +1042,10 @@ free beside engine 1 once the replay buffer is placed. With the lane store only 
 row, so the fourth block of the replay buffer lies 12 rows away at the outer
 end of Y82.
 
-The placement picture runs/placement_47e2873.png shows seed 1 of ``make
-seeds`` on commit 47e2873 with this plan (flow/placement_map.py from
-placed.json, runs/full_pnr_47e2873.rst), in the colours below. Its routing
-had not finished when the picture was taken. The earlier picture
+The placement picture runs/placement_47e2873.png shows seed 3 of ``make
+seeds`` on commit 47e2873 with this plan, as routed (flow/placement_map.py
+from placed.json, runs/full_pnr_47e2873_routed.rst), in the colours below.
+The earlier picture
 runs/placement_routed.png shows the routed design of run B, seed 1
 (commit 8d045d3, runs/full_pnr_signoff.rst), which used the earlier plan
 ``rows`` of that commit (all eight banks and two handle RAM blocks in the
@@ -2028,8 +2029,9 @@ Store                               Cells alone                     Design      
 ``bucket_store``, see Bucket store  1,291 a lane, 13,569 a store    102,923                  123%
 ==================================  ==============================  =======================  =========
 
-Only the serial store fitted, and the whole design did not finish routing
-with it at 80% of the logic cells (K15). The three ``bucket_store`` rows are
+Only the serial store fitted. The whole design with it did not finish
+routing at 80% of the logic cells within about 15,000 s, and at 81.3%
+(commit 47e2873) it routed on two of four seeds in about four hours (K15). The three ``bucket_store`` rows are
 packed logic cells of the whole design with ``BUCKET_STORE=1`` at commits
 4c4560b (first build), ac56586 and c2ed988, and the cells alone are packed
 out of context (runs/lane_store_lean.rst). The lean lanes write relinks as
@@ -3673,7 +3675,10 @@ reused.
        runs/bucket_area.rst). Both together pack into 67,394 (80%,
        55,034 LUT4, 45,179 FF, 3,741 CCU2C, 408 TRELLIS_DPR16X4, merge of
        889b378 and d985ae5), and with the scan fixes of commit b5ff0e4 into
-       67,683 (80%, 55,083 LUT4, 45,223 FF, 3,819 CCU2C, 188 blocks).
+       67,683 (80%, 55,083 LUT4, 45,223 FF, 3,819 CCU2C, 188 blocks). The
+       RTL of commit 47e2873 packs into 67,959 (81.3%) and routes on two of
+       four seeds with the sign-off settings, in about four hours a seed
+       (runs/full_pnr_47e2873_routed.rst).
      - The head windows, the posted window and the waiting list, which the
        rate and order rules need, are not in the requirements' estimates. The
        bucket window was cut from eight entries to four to fit the device,
@@ -3797,29 +3802,25 @@ reused.
    * - K15
      - Timing is not met on the full device. With the sign-off settings
        (timing-driven placement, PLL constraints at placement and routing,
-       no allow-fail), the netlist of commit 8d045d3 routed on seeds 1 to 4
-       in 8,442 to 8,662 s and reaches core_clk 71.76 to 76.11 MHz against
-       90 and tx_clk 139.31 to 141.90 MHz against 150, while rx_clk (168.52
-       to 176.27 MHz) and reg_clk meet their targets
-       (runs/full_pnr_signoff.rst). The RTL of commit 60baa13 (four seeds)
-       and of commit 9a2a087 (two seeds, core reset copies), at 80% of the
-       logic cells, did not finish routing: 11,346 to 18,082 arcs were
-       still queued after 14,654 to 15,137 s, and they were stopped. The
-       RTL of commit 61b8eaa (80%) placed on seeds 1 to 4 with core_clk
-       estimates of 49.25 to 52.31 MHz and queued about a third fewer arcs
-       than at 9a2a087 at every mark of its routing, but 11,915 to 12,920
-       arcs were still queued after about 10,500 s, and the runs were
-       stopped (runs/release_1_0.rst, section 1). The RTL of commit
-       47e2873 (81.3%) placed on seeds 1 to 4 with core_clk estimates of
-       51.46 to 56.51 MHz, and 9,517 to 18,735 arcs were still queued after
-       11,871 to 12,233 s of routing, when the runs were stopped. Router2
-       turned upwards after its sixth iteration there, and its heat map puts
-       the overuse along the block RAM rows, mostly on the serial stores'
-       lanes and lane words (runs/full_pnr_47e2873.rst).
-     - The core_clk paths start at the core reset register (2,819 sinks) or
-       run through the serial bucket store and the engine's result logic, 12
-       cells with about 80% routing, and the tx_clk path is the transmit
-       FIFO read that commit 3feabe1 restructures. Units alone at 120 MHz:
+       no allow-fail), ``make seeds`` on commit 47e2873 (81.3% of the logic
+       cells) routed seeds 2 and 3 in 15,211 and 14,457 s of router1 and
+       reaches core_clk 69.78 and 74.04 MHz against 90, while rx_clk
+       (175.59 and 160.72 MHz), tx_clk (240.56 and 229.67 MHz) and reg_clk
+       meet their targets. Seeds 1 and 4 held about 12,000 arcs from 12,600
+       s on and were stopped after 16,261 and 16,448 s, and seeds 5 and 6
+       reached the same level (runs/full_pnr_47e2873_routed.rst). The
+       netlist of commit 8d045d3 (71%) routed on seeds 1 to 4 in 8,442 to
+       8,662 s at core_clk 71.76 to 76.11 MHz (runs/full_pnr_signoff.rst).
+       Router2 turns upwards after its sixth iteration on 47e2873, and its
+       heat map puts the overuse along the block RAM rows, mostly on the
+       serial stores' lanes and lane words (runs/full_pnr_47e2873.rst).
+     - On both routed seeds of 47e2873 the worst core_clk path runs from
+       the link core's TS2 range compare and flit accept, at the right edge
+       of the device, to engine 3's operation queue in the lower left
+       quadrant, 13.5 to 14.3 ns with about 80% of it routing. On 8d045d3
+       the worst paths started at the core reset register (2,819 sinks) or
+       ran through the serial bucket store and the engine's result logic.
+       Units alone at 120 MHz:
        the posted store reaches 120.69 to 127.39 MHz (seeds 1 to 3, commit
        cf51e11, against 108.65 to 114.34 MHz with the waiting list and the
        scrub at commit aa72fe5, runs/posted_area.rst) and, with the waiting
@@ -3828,7 +3829,7 @@ reused.
        and 117.95, 116.69 and 113.58 MHz with the scan fixes of commit
        b5ff0e4, all three limited by the window compare and pick, and the
        link core 162.42 MHz. Routing takes about two and a half hours a seed at 71%
-       logic fill, and the lane words and the write word of the serial
+       logic fill and about four at 81%, and the lane words and the write word of the serial
        bucket store take about 15% of the placed wire
        (flow/wire_by_unit.py). Router2 did not converge.
    * - K16
@@ -3855,10 +3856,10 @@ reused.
      - The link-active status crossing (X7) was fed by link_core's state
        decode through logic in the routed netlist of commit 8d045d3, which
        flow/check_timing.py reports as a synchronizer fed through logic.
-     - link_active leaves a flop from commit 2a9b869 on, which has not been
-       routed. Every other crossing of that run lies within its own bound,
-       the lane summary (X9) at 1.26 ns and the handshake fields (X5) at
-       1.43 ns (runs/full_pnr_signoff.rst), apart from the QSPI pins (K33).
+     - Closed. link_active leaves a flop from commit 2a9b869 on. On the two
+       routed seeds of commit 47e2873 flow/check_timing.py reports no
+       synchronizer fed through logic, and X7 lies within its bound at 2.18
+       ns against 20 ns (runs/full_pnr_47e2873_routed.rst).
    * - K22
      - A run of receives that each match within the head window takes 11.03
        cycles per operation, specific source and any source alike, against
@@ -3874,8 +3875,9 @@ reused.
        16.08 in swapped pairs, whose second-entry matches walk the bank (K2).
    * - K23
      - Hold is checked by the project's own analysis of the routed design
-       (Hold and crossing analysis), not by nextpnr. On the four routed
-       seeds of commit 8d045d3 it found no violation (worst slack 0.347 ns
+       (Hold and crossing analysis), not by nextpnr. On the two routed
+       seeds of commit 47e2873 (runs/full_pnr_47e2873_routed.rst), as on the
+       four of commit 8d045d3, it found no violation (worst slack 0.347 ns
        on every clock). The skew of the global clock spine, the edge-clock
        IOLOGIC inputs and the PLL and divider controls are not covered.
      - nextpnr prints no hold analysis for the ECP5, and the Trellis data
@@ -3963,11 +3965,11 @@ reused.
        per pin are placed in the I/O cells, and the slave placed and routed
        alone on its pins (tests/cases/qspi_pins.v, seeds 1 to 4) gives 1.34
        ns and 2.93 to 3.36 ns, within the allocation.
-     - The whole design has not been placed and routed with the I/O-cell
-       registers, so the routed figure of the product is still that of
-       8d045d3. A read that the master ends early releases the pins up to
-       67 ns after CS_N rises (interface document, QSPI), and no test
-       covers that release.
+     - The pin paths are closed: the whole design of commit 47e2873, routed
+       on seeds 2 and 3, gives 1.34 ns and 3.35 ns, within the allocation
+       (runs/full_pnr_47e2873_routed.rst). Open: a read that the master
+       ends early releases the pins up to 67 ns after CS_N rises (interface
+       document, QSPI), and no test covers that release.
    * - K34
      - The unit testbench of ``match_lane`` was removed with the lane, which
        left the product (Choice of bucket store).

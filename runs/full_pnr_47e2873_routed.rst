@@ -63,10 +63,14 @@ reg_clk     50      135.91  121.61
 ==========  ======  ======  ======
 
 core_clk misses on both seeds (Known issues K15), so ``make seeds`` fails;
-every other clock meets its target. The worst core_clk path of seed 3
-starts at ``link.next_new`` and runs through the carry chain of the TS2
-range compare of the link core (rtl/link/link_core.v, ``ts2_in_range``),
-with one net of 2.63 ns from tile (120,40) to (69,35).
+every other clock meets its target. On both seeds the worst core_clk path
+starts at ``link.next_new`` in the link core, runs through the carry chain
+of its TS2 range compare (``ts2_in_range``) and the flit accept into engine
+3's operation take, and ends at the operation queue's armed flag (seed 2,
+2.93 ns logic and 11.40 ns routing) or its free-list block RAM address
+(seed 3, 3.06 ns and 10.45 ns). The link sits at the right edge (tile
+column 120) and engine 3 in the lower left quadrant; one net of seed 3
+takes 2.63 ns from tile (120,40) to (69,35).
 
 Hold, from the routed delays (flow/check_hold.py): no violation on either
 seed, worst slack 0.347 ns on every clock (87,179 core_clk, 2,193 rx_clk,
@@ -76,7 +80,9 @@ edge clocks, and the PLL, divider and edge-clock synchronizer controls.
 
 Every row of flow/crossings.tsv was reached by a routed path on both seeds
 and every crossing lies within its bound. The largest figures of seed 3
-against their bounds (ns, "figure" is the largest routed delay of the row):
+against their bounds (ns; "figure" is what the bound judges, the skew of a
+Gray-coded bus and otherwise the largest routed delay, and "worst" the largest
+routed delay of the row):
 
 ::
 

@@ -70,23 +70,28 @@ drains damaged entries after every readable header, and the fit and crossing che
 what they name (runs/board_reset_pins.rst, runs/drain_bad_order.rst,
 runs/fit_crossing_checks.rst). CI, the full top-level list, both engine suites, the
 four-state run, the netlist smoke test and line coverage were run on it or on later commits
-with the same RTL, each from a clean clone. `make seeds` was run on 47e2873 and its routing
-did not finish (runs/full_pnr_47e2873.rst), so no clock, hold or crossing figure of the
-current RTL exists and `make bitstream` was not run. Figures name the commit and run that
-made them, and runs outside CI are recorded in runs/.
+with the same RTL, each from a clean clone. `make seeds` on 47e2873, with the sign-off
+settings and no time limit, routed seeds 2 and 3 in 15,211 and 14,457 s of router1; seeds 1
+and 4 held about 12,000 arcs for over 3,600 s and were stopped, so `make seeds` fails on the
+committed seed as well as on core_clk (runs/full_pnr_47e2873_routed.rst). On the two routed
+seeds core_clk misses (69.78 and 74.04 MHz against 90), every other clock meets its target,
+hold is met and every crossing lies within its bound; ecppack, run by hand with the command
+of `make bitstream`, wrote a bitstream from seed 3. Not run on the RTL of 47e2873: `make rates`,
+`make ooc` apart from the match engine, and `make model` in a clean clone.
+Figures name the commit and run that made them, and runs outside CI are recorded in runs/.
 
 | Target | Status | Figure, run and commit |
 |---|---|---|
-| Fits the device | met with the serial bucket store, but routing at this fill did not finish; not met with the lane store | 55,375 LUT4, 45,295 FF, 3,815 CCU2C, 408 TRELLIS_DPR16X4, 188 of 208 DP16KD and 67,959 of 83,640 logic cells (TRELLIS_COMB, 81.3%) after nextpnr's packing, `make synth pack` in the CI run of a clean clone of commit 47e2873; with the lane store (`make synth pack BUCKET_STORE=1`) 80,828 LUT4, 196 DP16KD and 95,544 logic cells (114.2%) on the RTL of commit 68cb18d, and `make pack` fails (K41, runs/fit_crossing_checks.rst). `make pack` runs flow/check_pack.py, which fails when the logic cells, the block RAMs or any other cell type in the utilisation that nextpnr prints after packing exceed the device totals given there, and when the logic cell or block RAM line is missing or unparsed; CI runs it on the serial store |
+| Fits the device | met with the serial bucket store, which routes at this fill on two of four seeds (runs/full_pnr_47e2873_routed.rst); not met with the lane store | 55,375 LUT4, 45,295 FF, 3,815 CCU2C, 408 TRELLIS_DPR16X4, 188 of 208 DP16KD and 67,959 of 83,640 logic cells (TRELLIS_COMB, 81.3%) after nextpnr's packing, `make synth pack` in the CI run of a clean clone of commit 47e2873; with the lane store (`make synth pack BUCKET_STORE=1`) 80,828 LUT4, 196 DP16KD and 95,544 logic cells (114.2%) on the RTL of commit 68cb18d, and `make pack` fails (K41, runs/fit_crossing_checks.rst). `make pack` runs flow/check_pack.py, which fails when the logic cells, the block RAMs or any other cell type in the utilisation that nextpnr prints after packing exceed the device totals given there, and when the logic cell or block RAM line is missing or unparsed; CI runs it on the serial store |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py and flow/pin_table.py check: 50 port bits, 0 errors (CI stages `constraints` and `pin-table`, commit e219c46) |
 | Matching order against the linear-list model | met in the runs made | engine suite 119 passed, 0 failed plus the listed misses (serial store, CI in a clean clone of 47e2873); lane store 116 passed, 0 failed plus its 16 listed misses (clean clone of 6c51019, same RTL, 612 s); top-level CI selection 130 checks passed, 0 failed (47e2873); full top-level list (`tb/run_top_tests.sh`, 31 tests with `pll_core_loss` and `pll_core_loss_qspi`) 1,466 checks passed, 0 failed plus the four listed latency misses (clean clone of bc0af36, same RTL, 1,403 s; 1,382 on 6c51019 with 29 tests) |
 | 600 ns for a hit among 64 posted receives | met alone, and at the rated load within the head window with the engines in turn; not met at the rated load with the engine of each flit slot drawn at random (K49) or with deep hits, behind missed headers one flit apart, or behind a long stream of missed headers | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7 and the engines in turn, worst 528.5 ns (`latency_load_window`); with the engine of each flit slot drawn at random, 525 of 4,800 hits above 600 ns, worst 1,056.1 ns (`latency_load_random`, K49, seed 1, both bucket stores, commit 5f4d10c, 425.1 ns in its round with the engines in turn); with hits at 0 to 63 the engines carry 8.51 million and hits wait up to 17.0 us (`latency_load`, commit 889b378, K45); behind 17 missed headers one flit apart up to 1,065.0 ns with the serial store and 1,072.7 ns with the lane store over 42 arrivals (`latency_walk_waiting`, K4, commit 5f4d10c); full top-level list on commit e219c46 and its latency tests on 889b378 with the same figures except `latency_load` (runs/latency_release.rst, runs/posted_area_ebr.rst); on 61b8eaa a stream of missed headers could hold an append for 859 cycles and a later posted hit for about 4 us (DR-24), fixed at b5ff0e4, where a header search waits at most five cycles for a claim scan |
 | 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 542.0 to 574.9 ns after its first bit in all eight cases (`latency_pair`, commit e219c46); a third header 782.0 to 844.8 ns over 84 arrival phases with both bucket stores (`latency_triple`, K3, commit 5f4d10c) |
 | Six core cycles per operation, matches within eight entries | not met with the serial store; met for first-entry matches, stored headers and alternation with the lane store, which does not fit | serial store (engine suite, CI, e219c46): header bursts 4.14 cycles per operation, stored headers 9.04 (K24), receives at the first entry 10.03 (K22), third 21.03 (K2), eighth 26.03 (K19), any-source heads 21.76 (K16), SR-6 run 26.03, distinct keys 10.11 and 15.11, alternating 8.57, receives that post 4.02, posted hits within the window 4.52 and at position 32 10.02 (K45), 4.03 and 9.52 with the waiting list in block RAM (commit 74115a9, whose random runs take up to 42% more cycles per operation, runs/posted_area_ebr.rst), eight sources at the eighth entry 26.03 (K19); lane store (RTL of 2259e2d): 4.14, 5.04, 5.03, 10.03, 15.03, 26.80, 15.03, 5.11 and 5.61, 5.56, 4.02, 4.52, 10.02 and 12.03 in the same order; 20,000-operation replays of `make rates` in the clean clone of 61b8eaa give the same figures as e219c46 except the posted hits (4.03 and 9.52), runs/release_1_0.rst, section 1 |
-| core_clk 90 MHz on the full device | not met | routed 76.11, 74.31, 73.55 and 71.76 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); on 47e2873 the placer estimates 51.46 to 56.51 MHz and routing did not finish (runs/full_pnr_47e2873.rst). Units alone at 120 MHz: match engine 91.01, 92.91 and 86.48 MHz on seeds 1 to 3 at commit 47e2873 (K46, runs/full_pnr_47e2873.rst; 89.29 to 94.31 MHz at d985ae5), posted store 120.02, 124.81 and 116.28 MHz at commit 889b378 (seed 3 misses, runs/posted_area_ebr.rst), link core 130.31 MHz (met, e219c46) |
-| rx_clk 150 MHz on the full device | met on run B | routed 168.52 to 176.27 MHz (seeds 1 to 4), netlist of commit 8d045d3 (runs/full_pnr_signoff.rst); the PHYs alone at 200 MHz reach rx_clk 185.63 MHz and tx_clk 252.08 MHz (`make ooc`, e219c46, K28) |
-| tx_clk 150 MHz, reg_clk 50 MHz | tx_clk not met, reg_clk met | routed tx_clk 139.31 to 141.90 MHz, reg_clk 128.12 to 143.43 MHz (seeds 1 to 4), netlist of commit 8d045d3; the restructured FIFO read (commit 3feabe1) has been routed only in the PHYs alone |
-| Whole design, four seeds with sign-off settings, hold and crossings checked | not met | last routed on the netlist of commit 8d045d3 (8,442 to 8,662 s a seed, no seed meets core_clk and tx_clk, hold met, every crossing within its bound except X7, since fixed, and the QSPI pins X12, K33); `make seeds` on 47e2873 (81.3%) placed all four seeds in 547 to 611 s and had not finished routing after 11,871 to 12,233 s, with 9,517 to 18,735 arcs queued and fewer than 1,000 cleared in the last 1,000 s of seeds 1 and 4, when the runs were stopped; router2 (trial, timing off) turned upwards after 33,727 overused wires at its sixth iteration (runs/full_pnr_47e2873.rst; 61b8eaa stopped the same way, runs/release_1_0.rst, section 1) |
+| core_clk 90 MHz on the full device | not met | routed 69.78 and 74.04 MHz (seeds 2 and 3, `make seeds` on commit 47e2873; seeds 1 and 4 did not finish routing), the worst path from the link core's TS2 range compare and flit accept to engine 3's operation queue, about 80% routing (runs/full_pnr_47e2873_routed.rst); 71.76 to 76.11 MHz on the netlist of commit 8d045d3 (runs/full_pnr_signoff.rst). Units alone at 120 MHz: match engine 91.01, 92.91 and 86.48 MHz on seeds 1 to 3 at commit 47e2873 (K46, runs/full_pnr_47e2873.rst; 89.29 to 94.31 MHz at d985ae5), posted store 120.02, 124.81 and 116.28 MHz at commit 889b378 (seed 3 misses, runs/posted_area_ebr.rst), link core 130.31 MHz (met, e219c46) |
+| rx_clk 150 MHz on the full device | met | routed 175.59 and 160.72 MHz (seeds 2 and 3, commit 47e2873, runs/full_pnr_47e2873_routed.rst); the PHYs alone at 200 MHz reach rx_clk 185.63 MHz and tx_clk 252.08 MHz (`make ooc`, e219c46, K28) |
+| tx_clk 150 MHz, reg_clk 50 MHz | met | routed tx_clk 240.56 and 229.67 MHz, reg_clk 135.91 and 121.61 MHz (seeds 2 and 3, commit 47e2873, runs/full_pnr_47e2873_routed.rst); tx_clk 139.31 to 141.90 MHz on 8d045d3, before the FIFO read was restructured |
+| Whole design, four seeds with sign-off settings, hold and crossings checked | not met | `make seeds` on commit 47e2873 (81.3%, static timing-driven placement, floorplan `rows`, router1, no allow-fail, no time limit): seeds 2 and 3 routed in 15,211 and 14,457 s, seeds 1 and 4 held about 12,000 arcs from 12,600 s on and were stopped after 16,261 and 16,448 s, and two more seeds (5, 6) stopped at about 12,200 arcs; on seeds 2 and 3 only core_clk misses, hold is met (worst slack 0.347 ns on every clock) and every crossing row is reached and within its bound, the QSPI pins at 1.34 ns against 2 ns and 3.35 ns against 5 ns (runs/full_pnr_47e2873_routed.rst). Placement for wire length (`--no-tmdriv`, a trial setting) routed all four seeds in 10,763 to 13,344 s with core_clk 53.28 to 59.19 MHz and rx_clk missing on two seeds |
 | Line coverage of the RTL at least 90% | met | 94.25% (1,884 of 1,999 lines, both bucket stores in the figure), `make coverage` in a clean clone of 7315f6d (RTL of 47e2873), 1,183 s; 93.90% on 61b8eaa |
 | Murphi models | met for what they model | `make model` on commit c0c00e4 in its working tree: 25 runs of the link, engine and lane models pass as judged, 740 s, with the link model following the TS1 row of the interface document (runs/model/model_checks.rst, section 11); 24 runs in the clean clone of 61b8eaa (792 s); the models do not cover the claim scan stopped by header searches (K48) |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of 47e2873 |
@@ -101,18 +106,18 @@ main open items are listed here.
 
 | Issue | Reason |
 |---|---|
-| Timing not met on the full device (K15, K46) | the match engine alone reaches 86.48 to 92.91 MHz at 120 MHz aimed (commit 47e2873), its worst paths inside the serial store's count select and state logic; the whole design was last routed on commit 8d045d3 (core_clk 71.76 to 76.11 MHz) |
-| Device fill (K1, K15, K41) | 81.3% of the logic cells with the serial store (47e2873); four seeds of 47e2873 placed but did not finish routing (runs/full_pnr_47e2873.rst), and the overuse sits along the block RAM rows in the serial stores' lanes and lane words; the lane store does not fit (114%) |
+| Timing not met on the full device (K15, K46) | the match engine alone reaches 86.48 to 92.91 MHz at 120 MHz aimed (commit 47e2873), its worst paths inside the serial store's count select and state logic; the whole design routes at core_clk 69.78 and 74.04 MHz (seeds 2 and 3 of 47e2873) |
+| Device fill (K1, K15, K41) | 81.3% of the logic cells with the serial store (47e2873); with the sign-off settings router1 needs 14,457 to 15,211 s and finishes on two of four seeds, the others holding about 12,000 arcs (runs/full_pnr_47e2873_routed.rst), with the overuse along the block RAM rows in the serial stores' lanes and lane words (runs/full_pnr_47e2873.rst); the lane store does not fit (114%) |
 | Receive rate (K2, K16, K19, K22, K24) | the serial store makes every access one at a time; the lane store meets six cycles for first-entry matches but does not fit |
 | Three back-to-back deep posted hits (K3) | a pair shares one sweep and meets 600 ns; a third header waits for the whole first sweep, up to 844.8 ns |
 | Posted hit behind missed headers one flit apart (K4, SR-5) | P takes five cycles for each missed header, up to 1,065.0 ns (serial store) and 1,072.7 ns (lane store), 359.6 ns four flit times apart |
 | Rated load in any engine order (K49) | an engine that takes several operations in a row falls behind at about four cycles an operation; with the engine of each flit slot drawn at random 525 of 4,800 hits within the head window miss 600 ns, the worst by 456.1 ns; met with the engines in turn |
 | Posted-side throughput at the rated load (K45) | hits behind the posted window are searched one RAM row a cycle; with hits at 0 to 63 the engines carry 8.20 million operations a second against 15 |
-| Waiting list in block RAM (K4, K48) | with receives in the posted rows each missed header's search can wait up to five cycles for the claim scan, and no case measures a posted hit behind such a stream; an uncorrectable word of waiting list figures fences the engine but leaves its operation number untrusted; the claim scan beside a search is not in the engine model; DR-24 to DR-27 found by review and fixed at b5ff0e4, which is not yet placed whole |
+| Waiting list in block RAM (K4, K48) | with receives in the posted rows each missed header's search can wait up to five cycles for the claim scan, and no case measures a posted hit behind such a stream; an uncorrectable word of waiting list figures fences the engine but leaves its operation number untrusted; the claim scan beside a search is not in the engine model; DR-24 to DR-27 found by review and fixed at b5ff0e4, placed and routed whole on 47e2873 |
 | Scrub (K29, K43) | the lane store has no sweep; the serial store's sweep gets almost no cycles during a steady stream of receives |
 | Lane store timing (K47) | the lane store alone routes at 56.06 to 62.85 MHz, because the command handshake between the store and its lanes is combinational both ways |
 | Lane store tests (K42, K44) | the lane unit testbench fails 8 of 22 groups after the repair moved into the store; a lane's write queue never fills in the engine runs |
 | A kept header lost with a second bad handle word in its bank, and with the lane store a header with a bad handle word drained among the readable ones (K30) | engine cases listed |
 | Error counts of the lane store (K50) | errors that several lanes report in one cycle count once |
-| Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds of 8d045d3, the global spine skew not covered; the QSPI registers are in the I/O cells, but the whole design has not been routed with them |
+| Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds of 47e2873, the global spine skew and the edge-clock IOLOGIC inputs not covered; the QSPI pin paths lie within their allocation there (1.34 and 3.35 ns), and no test covers the release of a read that the master ends early |
 | Nothing tried on a board (K11) | out of scope |
