@@ -76,8 +76,8 @@ and 4 held about 12,000 arcs for over 3,600 s and were stopped, so `make seeds` 
 committed seed as well as on core_clk (runs/full_pnr_47e2873_routed.rst). On the two routed
 seeds core_clk misses (69.78 and 74.04 MHz against 90), every other clock meets its target,
 hold is met and every crossing lies within its bound; ecppack, run by hand with the command
-of `make bitstream`, wrote a bitstream from seed 3. Not run on the RTL of 47e2873: `make rates`,
-`make ooc` apart from the match engine, and `make model` in a clean clone.
+of `make bitstream`, wrote a bitstream from seed 3. Not run on the RTL of 47e2873: `make rates` and
+`make ooc` apart from the match engine.
 Figures name the commit and run that made them, and runs outside CI are recorded in runs/.
 
 | Target | Status | Figure, run and commit |
@@ -93,11 +93,11 @@ Figures name the commit and run that made them, and runs outside CI are recorded
 | tx_clk 150 MHz, reg_clk 50 MHz | met | routed tx_clk 240.56 and 229.67 MHz, reg_clk 135.91 and 121.61 MHz (seeds 2 and 3, commit 47e2873, runs/full_pnr_47e2873_routed.rst); tx_clk 139.31 to 141.90 MHz on 8d045d3, before the FIFO read was restructured |
 | Whole design, four seeds with sign-off settings, hold and crossings checked | not met | `make seeds` on commit 47e2873 (81.3%, static timing-driven placement, floorplan `rows`, router1, no allow-fail, no time limit): seeds 2 and 3 routed in 15,211 and 14,457 s, seeds 1 and 4 held about 12,000 arcs from 12,600 s on and were stopped after 16,261 and 16,448 s, and two more seeds (5, 6) stopped at about 12,200 arcs; on seeds 2 and 3 only core_clk misses, hold is met (worst slack 0.347 ns on every clock) and every crossing row is reached and within its bound, the QSPI pins at 1.34 ns against 2 ns and 3.35 ns against 5 ns (runs/full_pnr_47e2873_routed.rst). Placement for wire length (`--no-tmdriv`, a trial setting) routed all four seeds in 10,763 to 13,344 s with core_clk 53.28 to 59.19 MHz and rx_clk missing on two seeds |
 | Line coverage of the RTL at least 90% | met | 94.25% (1,884 of 1,999 lines, both bucket stores in the figure), `make coverage` in a clean clone of 7315f6d (RTL of 47e2873), 1,183 s; 93.90% on 61b8eaa |
-| Murphi models | met for what they model | `make model` on commit c0c00e4 in its working tree: 25 runs of the link, engine and lane models pass as judged, 740 s, with the link model following the TS1 row of the interface document (runs/model/model_checks.rst, section 11); 24 runs in the clean clone of 61b8eaa (792 s); the models do not cover the claim scan stopped by header searches (K48) |
+| Murphi models | met for what they model | `make model` in a clean clone of commit 01b6e5c (models as at c0c00e4) with an empty home folder: 25 runs pass as judged, 859 s; on commit c0c00e4 in its working tree: 25 runs of the link, engine and lane models pass as judged, 740 s, with the link model following the TS1 row of the interface document (runs/model/model_checks.rst, section 11); 24 runs in the clean clone of 61b8eaa (792 s); the models do not cover the claim scan stopped by header searches (K48) |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of 47e2873 |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator) on the netlist of 47e2873: 16 passed, 0 failed, 790 s in a clean clone |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI stage `mutants`, clean clone of 47e2873 |
-| CI time | 8.8 minutes | `bash .ci/run` in a clean clone of commit 47e2873 with an empty home folder: 8 passed, 0 failed, 526 s while the four seeds of `make seeds` were placing; on bc0af36, 8 passed, 0 failed in 949 s while the four seeds were routing |
+| CI time | 14.9 minutes | `bash .ci/run` in a clean clone of commit 01b6e5c (RTL of 47e2873) with an empty home folder: 8 passed, 0 failed, 892 s beside `make model`; in a clean clone of commit 47e2873 with an empty home folder: 8 passed, 0 failed, 526 s while the four seeds of `make seeds` were placing; on bc0af36, 8 passed, 0 failed in 949 s while the four seeds were routing |
 
 ## Known issues
 
