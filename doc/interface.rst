@@ -1064,8 +1064,9 @@ following table as offsets into the block. Offsets 0x2C to 0x3C read 0.
        position of its hit, counted from 1, or on a miss the number of
        posted receives stored. A receive's search of the bucket store gives
        the position of its match in its bucket, counted from 1, or on a miss
-       the number of entries compared in the longest bucket searched. No
-       other operation gives a depth. A read clears it
+       the number of entries compared in the longest bucket searched. With
+       the lane store an any-source miss gives one or two more. No other
+       operation gives a depth. A read clears it
    * - 0x20
      - ENG_ECC_CORR
      - RO

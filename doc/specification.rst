@@ -1601,9 +1601,9 @@ Port                   Dir  Bits   Meaning
 ``rsp_src``            out  16     the same for src
 ``rsp_tag``            out  31     the same for tag
 ``rsp_handle``         out  20     the same for the payload handle, corrected
-``rsp_depth``          out  8      MATCH: search depth (interface document, ENG_DEPTH_MAX), except
-                                   that an any-source miss gives the walk's cycles less three, one
-                                   or two more than the entries of the longest bucket
+``rsp_depth``          out  8      MATCH: search depth (interface document, ENG_DEPTH_MAX, which gives
+                                   the figure of an any-source miss), taken from the walk's cycles
+                                   less three on an any-source miss
 ``bank_free``          out  80     free slots of bank b in [10b+9:10b]
 ``stamp_room``         out  28     inserts left before the stamp limit, 2^(``STAMP_BITS`` - 1) while
                                    the store is empty, a lower bound while a head moves
