@@ -139,13 +139,13 @@ module bucket_store #(
     reg          bad_found;
     reg  [11:0]  bad_at;
     reg          walk_found;
-    reg          walk_bad;
     reg  [2:0]   walk_lane;
     reg  [SB-1:0] walk_stamp;
     reg          fetch_bad;
     reg  [2:0]   fetch_lane;
     reg  [8:0]   fetch_slot;
     reg          fetch_sent;
+    reg  [7:0]   held;
 
     // repair of walked words
     reg  [7:0]   fix_mask;
@@ -319,9 +319,7 @@ module bucket_store #(
             assign head_live[g]          = lane_count[10*g +: 10] != 10'd0 && !lane_broken[g];
             assign head_key[28*g +: 28]  = {{(28 - SB){1'b0}}, head_stamp[28*g +: SB]};
             assign found_key[28*g +: 28] = {{(28 - SB){1'b0}}, res_stamp[28*g +: SB]};
-            // a damaged handle still has a trustworthy stamp, so a drain takes it
-            assign walk_hit[g]           = walk_mask[g] && (res_end[2*g +: 2] == END_MATCH ||
-                                           (op_q == OP_DRAIN && res_end[2*g +: 2] == 2'd3));
+            assign walk_hit[g]           = walk_mask[g] && res_end[2*g +: 2] == END_MATCH;
         end
     endgenerate
 
@@ -405,7 +403,7 @@ module bucket_store #(
     reg  [9:0]   target_free;
     reg          target_broken;
     reg          target_ready;
-    reg  [7:0]   any_broken_mask;
+    reg  [7:0]   walk_held;
 
     always @(*) begin
         target_free   = 10'd0;
@@ -417,8 +415,15 @@ module bucket_store #(
                 target_broken = target_broken | lane_broken[l];
                 target_ready  = target_ready  | lane_ready[l];
             end
-        any_broken_mask = lane_broken;
+        for (l = 0; l < 8; l = l + 1)
+            walk_held[l] = op_q == OP_DRAIN && walk_mask[l] && got[l] && res_end[2*l +: 2] == 2'd3;
     end
+
+    // A drain that meets an uncorrectable handle word at a head holds that
+    // lane back for the slot scan, which emits the entry only after every
+    // readable header, as for a broken lane.
+    wire [7:0]  scan_set    = lane_broken | held;
+    wire [7:0]  scan_now    = scan_set | walk_held;
 
     wire        all_ready   = &lane_ready;
     wire        any_broken  = |lane_broken;
@@ -441,7 +446,7 @@ module bucket_store #(
         end
     end
 
-    wire        early       = (any_q || op_q == OP_DRAIN) && head_exact && oldest_found && !any_broken &&
+    wire        early       = (any_q || op_q == OP_DRAIN) && head_exact && oldest_found && scan_set == 8'd0 &&
                               early_hit != 8'd0;
     wire        target_hit  = (res_valid & target) != 8'd0;
     wire        target_fix  = (res_valid & res_fix & target) != 8'd0;
@@ -538,13 +543,13 @@ module bucket_store #(
                 scan_next = l[2:0];
     end
 
-    reg  [2:0]   first_broken;
+    reg  [2:0]   first_scan;
 
     always @(*) begin
-        first_broken = 3'd0;
+        first_scan = 3'd0;
         for (l = 7; l >= 0; l = l - 1)
-            if (any_broken_mask[l])
-                first_broken = l[2:0];
+            if (scan_now[l])
+                first_scan = l[2:0];
     end
 
     // ---------------------------------------------------------------- sequencing
@@ -564,7 +569,7 @@ module bucket_store #(
                 if (cmd_op == OP_MATCH)
                     lane_valid = key_any_src ? 8'hFF : 8'd1 << fold(cmd_src);
                 else if (cmd_op == OP_DRAIN && live != 13'd0)
-                    lane_valid = ~lane_broken;
+                    lane_valid = ~scan_set;
                 else if (cmd_op == 2'd3) begin
                     lane_valid = 8'hFF;
                     lane_op    = LANE_CLEAR;
@@ -596,7 +601,7 @@ module bucket_store #(
 
             ST_TREE: begin
                 lane_op = LANE_REMOVE;
-                if (tree_wait == 2'd0 && fix_mask == 8'd0 && best_found && !walk_faults && !any_broken)
+                if (tree_wait == 2'd0 && fix_mask == 8'd0 && best_found && !walk_faults && scan_set == 8'd0)
                     lane_valid = 8'd1 << best_lane;
                 lane_bank   = bank_arm && bank_relinkable && pick_position != 9'd1;
                 lane_handle = handle_arm && !lane_bank;
@@ -605,7 +610,7 @@ module bucket_store #(
             ST_REWALK: begin
                 lane_all = 1'b1;
                 if (all_ready)
-                    lane_valid = ~lane_broken;
+                    lane_valid = ~scan_set;
             end
 
             ST_SCAN: begin
@@ -644,7 +649,7 @@ module bucket_store #(
             ST_CLEAR: begin
                 lane_op = LANE_CLEAR;
                 if (all_ready)
-                    lane_valid = op_q == OP_DRAIN ? lane_broken : 8'hFF;
+                    lane_valid = op_q == OP_DRAIN ? scan_set : 8'hFF;
             end
 
             default: ;
@@ -685,6 +690,7 @@ module bucket_store #(
             floor_valid     <= 1'b0;
             bad_floor_valid <= 1'b0;
             scan_kept       <= 1'b0;
+            held            <= 8'd0;
             op_q            <= OP_INSERT;
             first_stamp     <= {SB{1'b0}};
         end else begin
@@ -731,12 +737,13 @@ module bucket_store #(
                             state     <= ST_WALK;
                         end
                         OP_DRAIN: begin
-                            walk_mask  <= ~lane_broken;
+                            walk_mask  <= ~scan_set;
                             walk_found <= 1'b0;
                             if (live == 13'd0) begin
                                 ans_valid  <= 1'b1;
                                 ans_status <= 2'd1;
                                 ans_depth  <= 8'd0;
+                                held       <= 8'd0;
                             end else begin
                                 state <= ST_WALK;
                             end
@@ -747,6 +754,7 @@ module bucket_store #(
                             floor_valid     <= 1'b0;
                             bad_floor_valid <= 1'b0;
                             scan_kept       <= 1'b0;
+                            held            <= 8'd0;
                             state           <= ST_CLEARING;
                         end
                     endcase
@@ -818,10 +826,8 @@ module bucket_store #(
                             live <= live - 13'd1;
                         state      <= ST_IDLE;
                     end else if (early) begin
-                        // drain of the oldest head, damaged handle flagged
                         ans_valid   <= 1'b1;
                         ans_status  <= 2'd0;
-                        ans_bad     <= pick_end != END_MATCH;
                         ans_comm    <= pick_comm;
                         ans_src     <= pick_src;
                         ans_tag     <= pick_tag;
@@ -870,13 +876,13 @@ module bucket_store #(
                         state <= ST_IDLE;
                     end else if ((walk_broke & got) != 8'd0) begin
                         // a bank word failed: that bucket joins the scan
+                        held  <= held | walk_held;
                         state <= ST_REWALK;
-                    end else if (!any_broken) begin
+                    end else if (scan_now == 8'd0) begin
                         ans_valid  <= 1'b1;
                         ans_depth  <= 8'd1;
                         if (best_found) begin
                             ans_status  <= 2'd0;
-                            ans_bad     <= pick_end != END_MATCH;
                             ans_comm    <= pick_comm;
                             ans_src     <= pick_src;
                             ans_tag     <= pick_tag;
@@ -894,15 +900,15 @@ module bucket_store #(
                         walk_found <= best_found;
                         walk_lane  <= best_lane;
                         walk_stamp <= best_key[SB-1:0];
-                        walk_bad   <= pick_end != END_MATCH;
-                        if (scan_kept && scan_mask == lane_broken) begin
+                        held       <= held | walk_held;
+                        if (scan_kept && scan_mask == scan_now) begin
                             state <= ST_PICK;
                         end else begin
                             scan_found <= 1'b0;
                             bad_found  <= 1'b0;
-                            scan_mask  <= lane_broken;
-                            scan_left  <= lane_broken;
-                            scan_lane  <= first_broken;
+                            scan_mask  <= scan_now;
+                            scan_left  <= scan_now;
+                            scan_lane  <= first_scan;
                             scan_issue <= 10'd0;
                             scan_back  <= 10'd0;
                             state      <= ST_SCAN;
@@ -942,7 +948,7 @@ module bucket_store #(
 
                 ST_REWALK: begin
                     if (all_ready) begin
-                        walk_mask   <= ~lane_broken;
+                        walk_mask   <= ~scan_set;
                         got         <= 8'd0;
                         walk_cycles <= 9'd0;
                         state       <= ST_WALK;
@@ -984,7 +990,6 @@ module bucket_store #(
                     if (walk_found && (!scan_found || older(walk_stamp, scan_stamp))) begin
                         ans_valid   <= 1'b1;
                         ans_status  <= 2'd0;
-                        ans_bad     <= walk_bad;
                         ans_comm    <= pick_comm;
                         ans_src     <= pick_src;
                         ans_tag     <= pick_tag;
@@ -1061,8 +1066,10 @@ module bucket_store #(
 
                 // ------------------------------------------------ INIT, and broken buckets after a drain
                 ST_CLEAR:
-                    if (all_ready)
+                    if (all_ready) begin
+                        held  <= 8'd0;
                         state <= ST_IDLE;
+                    end
 
                 ST_CLEARING:
                     if (all_ready && quiet >= 3'd2) begin
