@@ -42,7 +42,7 @@ if [ ${#tests[@]} -eq 0 ]; then
                board_reset_qspi pll_core_loss pll_core_loss_qspi directed latency latency_pair
                latency_triple latency_walk_waiting "latency_load +limit_us=20000"
                "latency_load_window +limit_us=20000" latency_load_random
-               ecc_bucket ecc_posted ecc_handle ecc_queue ecc_replay
+               ecc_bucket ecc_posted ecc_handle ecc_queue ecc_replay drain_handle_order
                link_limit link_early link_ts1 link_ts2 retrain_bits retrain_skew)
     fi
 fi

@@ -315,6 +315,7 @@ module tb_top #(
         pending_count[engine] = pending_count[engine] + 1;
         note_latency(result_payload, result_time_ps);
         note_timed(result_payload, result_time_ps);
+        note_drain(result_payload);
     end
 
     always @(restart_toggle) if ($realtime > 0.0) model_restart;
@@ -2522,6 +2523,146 @@ module tb_top #(
         end
     endtask
 
+    // ---------------------------------------------------------------- drain order behind a damaged handle
+    // Source 5 folds to bucket 5 and source 3 to bucket 3.
+    localparam [15:0] SOURCE_DAMAGED = 16'd5;
+    localparam [15:0] SOURCE_OTHER   = 16'd3;
+
+    integer    drain_cases;
+    integer    drain_watch;
+    integer    drain_count;
+    reg [3:0]  drain_codes   [0:15];
+    reg [19:0] drain_handles [0:15];
+    initial begin
+        drain_cases = 0;
+        drain_watch = -1;
+        drain_count = 0;
+    end
+
+    task model_bad_order(input integer engine, input [19:0] handle);
+        case (engine)
+            0: engine_check[0].sb.expect_bad_order(handle);
+            1: engine_check[1].sb.expect_bad_order(handle);
+            2: engine_check[2].sb.expect_bad_order(handle);
+            default: engine_check[3].sb.expect_bad_order(handle);
+        endcase
+    endtask
+
+    // drain results of the watched engine
+    task note_drain(input [108:0] payload);
+        reg [3:0] code;
+        begin
+            code = payload[`PL_CODE];
+            if (drain_watch >= 0 && payload[`PL_ENGINE] == drain_watch[1:0] && drain_count < 16 &&
+                (code == `RES_DRAIN_HDR || code == `RES_DRAIN_HDR_BAD || code == `RES_DRAIN_RCV ||
+                 code == `RES_DRAIN_RCV_BAD || code == `RES_DRAIN_DONE)) begin
+                drain_codes[drain_count]   = code;
+                drain_handles[drain_count] = payload[`PL_PHANDLE];
+                drain_count = drain_count + 1;
+            end
+        end
+    endtask
+
+    // Headers p0, d, p2 and p3 of one engine, a double flip in the handle
+    // word of d, then DRAIN and REARM.
+    task drain_order_case(input integer group, input [15:0] first_source);
+        integer    engine;
+        integer    k;
+        integer    bad_count;
+        integer    readable;
+        integer    readable_after;
+        reg [15:0] comm;
+        reg [19:0] damaged;
+        reg [19:0] as_read;
+        reg [31:0] corrected_before, uncorrected_before;
+        reg [31:0] corrected_after, uncorrected_after;
+        reg [31:0] data;
+        begin
+            engine = drain_cases % 4;
+            comm   = 16'h0200 + drain_cases;
+            drain_cases = drain_cases + 1;
+
+            wait_idle(200, "before a drain order case");
+            read_ecc_counts(STORE_HANDLE, engine, corrected_before, uncorrected_before);
+
+            send_op(`OP_HEADER, engine, comm, first_source, 31'd0, 1'b0);
+            wait_idle(200, "first header stored");
+
+            arm_injection(STORE_HANDLE, engine, group, 1'b1);
+            damaged = next_handle[engine];
+            send_op(`OP_HEADER, engine, comm, SOURCE_DAMAGED, 31'd1, 1'b0);
+            send_op(`OP_HEADER, engine, comm, SOURCE_DAMAGED, 31'd2, 1'b0);
+            send_op(`OP_HEADER, engine, comm, SOURCE_OTHER, 31'd3, 1'b0);
+            wait_idle(200, "headers behind the damaged handle");
+
+            // Group 1 flips the live flag and the lowest handle bit, group 2
+            // the two lowest handle bits, and d drains with its handle as read.
+            case (group)
+                1:       as_read = damaged ^ 20'h1;
+                2:       as_read = damaged ^ 20'h3;
+                default: as_read = damaged;
+            endcase
+            model_suspect(engine, 1'b0, damaged);
+            model_bad_order(engine, as_read);
+            op_flags[engine] = FLAG_FENCE_BEFORE;
+            drain_watch = engine;
+            drain_count = 0;
+            send_op(`OP_DRAIN, engine, 16'd0, 16'd0, 31'd0, 1'b0);
+            wait_idle(200, "drain with a damaged handle");
+            drain_watch = -1;
+
+            // mode, counters and order of the drain
+            read_ecc_counts(STORE_HANDLE, engine, corrected_after, uncorrected_after);
+            read_engine(engine, 0, data);
+            check(data[1:0] == 2'd2, "the damaged handle word fences the engine");
+            check(uncorrected_after - uncorrected_before >= 1, "ENG_ECC_UNCORR rises");
+            check(corrected_after == corrected_before, "the double flip is not counted as corrected");
+
+            bad_count = 0;
+            readable = 0;
+            readable_after = 0;
+            for (k = 0; k < drain_count; k = k + 1) begin
+                if (drain_codes[k] == `RES_DRAIN_HDR_BAD) bad_count = bad_count + 1;
+                if (drain_codes[k] == `RES_DRAIN_HDR) begin
+                    readable = readable + 1;
+                    if (bad_count > 0) readable_after = readable_after + 1;
+                end
+            end
+            check(bad_count == 1, "exactly one DRAIN_HDR_BAD in the drain");
+            check(bad_count == 1 && readable == 3 && readable_after == 0,
+                  "the DRAIN_HDR_BAD follows the three DRAIN_HDR results");
+            check(drain_count == 5 && drain_codes[4] == `RES_DRAIN_DONE, "DRAIN_DONE ends the drain");
+            $write("       group %0d, first source %0d, engine %0d: uncorrectable +%0d, mode %0d, drain",
+                   group, first_source, engine, uncorrected_after - uncorrected_before, data[1:0]);
+            for (k = 0; k < drain_count; k = k + 1) $write(" %0d:%h", drain_codes[k], drain_handles[k]);
+            $write("\n");
+
+            send_op(`OP_REARM, engine, 16'd0, 16'd0, 31'd0, 1'b0);
+            wait_idle(200, "re-arm after the drain");
+            read_engine(engine, 0, data);
+            check(data[1:0] == 2'd0 && data[28:16] == 13'd0, "the engine matches again with an empty store");
+
+            // both buckets match again
+            send_op(`OP_HEADER, engine, comm, SOURCE_DAMAGED, 31'd4, 1'b0);
+            send_op(`OP_RECEIVE, engine, comm, SOURCE_DAMAGED, 31'd4, 1'b0);
+            send_op(`OP_RECEIVE, engine, comm, `ANY_SOURCE, 31'd5, 1'b0);
+            send_op(`OP_HEADER, engine, comm, SOURCE_OTHER, 31'd5, 1'b0);
+            wait_idle(200, "traffic after the re-arm");
+        end
+    endtask
+
+    task test_drain_handle_order;
+        integer group;
+        begin
+            for (group = 0; group < 3; group = group + 1)
+                drain_order_case(group, SOURCE_DAMAGED);
+            for (group = 0; group < 3; group = group + 1)
+                drain_order_case(group, SOURCE_OTHER);
+            random_ops(40);
+            wait_idle(200, "traffic after the drains");
+        end
+    endtask
+
     // ---------------------------------------------------------------- training moves
     // Moves of link_core out of state 2, counted for the training tests. A
     // netlist keeps no internal names, so there they stay at zero.
@@ -3187,6 +3328,7 @@ module tb_top #(
         else if (test_name == "ecc_handle")           test_ecc(STORE_HANDLE, 3);
         else if (test_name == "ecc_queue")            test_ecc(STORE_QUEUE, 7);
         else if (test_name == "ecc_replay")           test_ecc(STORE_REPLAY, 8);
+        else if (test_name == "drain_handle_order")   test_drain_handle_order();
         else if (test_name == "link_limit")           test_link_limit();
         else if (test_name == "link_early")           test_link_early();
         else if (test_name == "link_ts1")             test_link_ts1();
