@@ -579,9 +579,7 @@ order, with two exceptions.
 The results of a drain (DRAIN_RCV and DRAIN_RCV_BAD in post order, then
 DRAIN_HDR in arrival order, then DRAIN_HDR_BAD, then DRAIN_DONE) leave
 together, in the DRAIN's place in operation order. With two uncorrectable
-handle words in one bank a kept entry can be lost, and with the lane store
-(``BUCKET_STORE`` 1) a DRAIN_HDR_BAD of an entry whose handle word is
-uncorrectable can leave among the DRAIN_HDR results (specification, Known
+handle words in one bank a kept entry can be lost (specification, Known
 issues K30).
 Engines are independent, and the interleaving of different engines' results
 on the link is free.
@@ -1100,7 +1098,9 @@ Every counter (LINK_CRC_ERRORS to LINK_ECC_CORR, ENG_OPS to ENG_RETURNED,
 ENG_ECC_CORR and ENG_ECC_UNCORR) is 32 bits wide, counts one per event, wraps
 from 0xFFFF_FFFF to 0, and is cleared only by a reset of the ``core_clk``
 domain. ENG_ECC_CORR counts a corrected word at every operation read that
-finds it until the word is written again. An operation queue word is read by
+finds it until the word is written again, and ENG_ECC_UNCORR counts an
+uncorrectable word at every operation read that finds it, the reads of a
+drain included, so one damaged word can count several times. An operation queue word is read by
 both sides but counts once, when the bucket side takes it. The posted scrub
 counts a row once and the bucket scrub a slot once, when they write it back,
 and a write-back that they drop is not counted. A slot whose bank word and

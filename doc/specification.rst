@@ -1565,17 +1565,15 @@ Command     Status 0                                       Status 1, 2, 3
 ==========  =============================================  ==========================================
 INSERT      stored (HDR_STORED)                            1 bank full, 2 stamp limit, 3 fault (fence)
 MATCH       matched, with the header's fields and handle   1 no match, 3 fault (fence)
-DRAIN       one header, oldest first, ``rsp_bad`` set      1 store empty, 3 damaged entry, ``rsp_bad``
-            when its handle word is uncorrectable          set (DRAIN_HDR_BAD)
-            (DRAIN_HDR_BAD)
+DRAIN       one readable header, oldest first              1 store empty, 3 damaged entry, ``rsp_bad``
+                                                           set (DRAIN_HDR_BAD)
 INIT        store emptied, chains and stamp counter reset  none
 ==========  =============================================  ==========================================
 
-A drained entry whose bank word is uncorrectable is found by the slot scan
-(Fenced drain recovery) and answers status 3, and so does every damaged
-entry of a scanned bucket. An entry of an intact bucket whose handle word is
-uncorrectable answers status 0. A word that still needs a repair after three
-rounds also answers status 3 (Check errors).
+A drained entry whose bank word or handle word is uncorrectable is found by
+the slot scan (Fenced drain recovery) and answers status 3, and so does every
+damaged entry of a scanned bucket. A word that still needs a repair after
+three rounds also answers status 3 (Check errors).
 
 The ports of ``bucket_store`` are given in the following table. A command
 is taken in a cycle in which ``cmd_valid`` and ``cmd_ready`` are both high.
@@ -2548,9 +2546,10 @@ drained by a slot scan instead. Every slot of its bank whose handle word is
 live is read, and the bucket's entries are emitted in stamp order together
 with the other buckets' headers, oldest first. Each entry of a scanned bucket
 costs one sweep of its 512 slots, at most 2.9 ms for a full bank. An entry
-whose bank word or handle word is uncorrectable has no trustworthy stamp and
-is emitted as DRAIN_HDR_BAD after all readable headers of the engine, in slot
-order (bank 0 to 7, and slot order within a bank), with its fields as read.
+whose bank word is uncorrectable has no trustworthy stamp, and one whose
+handle word is uncorrectable has no trustworthy handle or live flag. Both are
+emitted as DRAIN_HDR_BAD after all readable headers of the engine, in slot
+order (bank 0 to 7, and slot order within a bank), with their fields as read.
 A slot whose handle word is uncorrectable can therefore be reported as
 a bad header although it was free, but a bad entry is never reported as good
 and no entry is emitted twice. The posted store has no links. A drain reads
@@ -2582,6 +2581,15 @@ bank. A marked head leaves as DRAIN_HDR_BAD and is not taken back. The
 engine testbench checks that no readable drain result follows a
 DRAIN_HDR_BAD of the same drain, and the engine_drain_bad_*.txt cases give
 the order of the bad headers.
+
+In the lane store a bucket is drained by the slot scan when its lane is
+broken, and also when a drain walk ends at a head whose handle word is
+uncorrectable. That lane is then left out of the walks until the drain ends.
+The scan's oldest readable entry competes by stamp with the oldest head of
+the walked lanes. A damaged slot is fetched only when neither is left,
+lowest bank and slot first, and answers status 3. The top-level test
+drain_handle_order drains a header with an uncorrectable handle word
+between readable headers of its own bucket and of another.
 
 Arrival stamps
 --------------
@@ -3932,18 +3940,13 @@ reused.
        a failed receive (Fenced drain recovery) can be lost: a free slot with
        a damaged handle word and a lower slot number is loaded first by the
        slot scan as a bad header, the bank's count then runs out, and the
-       kept entry is not emitted. The lane store (``BUCKET_STORE`` 1) drains
-       an entry whose handle word is uncorrectable by its stamp, so there its
-       DRAIN_HDR_BAD leaves among the readable headers.
-     - engine_ecc_two_fault holds the first case and is a listed miss of
-       tests/known_misses.tsv. The engine testbench fails a drain in which a
-       readable result follows a DRAIN_HDR_BAD, and the lane store fails
-       engine_drain_bad_handle_order, engine_ecc_own_word_handle,
-       engine_ecc_own_word_handle_head and engine_ecc_two_fault on that
-       check (listed misses of tests/known_misses_lanes.tsv). The serial
-       store holds every other bad entry back until the readable headers of
-       the engine have left, and emits the bad ones in slot order (commit
-       58c507b, engine_drain_bad_*.txt, runs/drain_bad_order.rst).
+       kept entry is not emitted. This holds for both bucket stores.
+     - engine_ecc_two_fault holds the case and is a listed miss of
+       tests/known_misses.tsv and tests/known_misses_lanes.tsv. Both stores
+       hold every other bad entry back until the readable headers of the
+       engine have left, and emit the bad ones in slot order
+       (engine_drain_bad_*.txt, the top-level test drain_handle_order,
+       runs/drain_bad_order.rst).
    * - K31
      - Rules E8 to E19 and their model left the product with the overlapped
        bucket side (Choice of bucket store), and the engine cases of OR-2 to
@@ -4194,3 +4197,19 @@ reused.
        Verilator and Icarus (47 and 37 passed, 0 failed, commit 72c0839,
        runs/board_reset_pins.rst). A PLL that keeps an irregular
        ``core_clk`` running after it loses lock is not modelled.
+   * - K52
+     - Not met with the lane store. The top-level test ecc_bucket fails
+       seven checks in each of groups 1, 3, 4 and 5 with ``BUCKET_STORE``
+       1, on commit 4312d15 and on e624f11 alike (one group a run,
+       ``+ecc_group``). Its double flip is aimed at the relink of the word
+       behind the head window. The lane store's relink writes only groups
+       0 and 2, so it applies any other double flip to the new entry of the
+       same insert (ECC and scrub). No receive reads that entry before the
+       drain, so the engine is not fenced when the test expects it, and the
+       drain emits the new entry as DRAIN_HDR_BAD where the test's model
+       expects a readable header.
+     - The test's sequence and its suspect entry are those of the serial
+       store, and the test has no sequence for the lane store. The drain
+       emits the flipped entry as bad after every readable header, as ECC
+       and scrub and Fenced drain recovery give. The run is a listed miss of
+       tests/known_misses_lanes.tsv.

@@ -1,0 +1,79 @@
+.. ============================================================================
+.. drain_bad_order_lanes.rst : bad headers of a fenced drain, lane store
+.. ============================================================================
+
+==========================================
+Drain order of damaged entries, lane store
+==========================================
+
+Cause and fix
+=============
+
+The specification (Fenced drain recovery) and the interface document (Order
+of results) put every DRAIN_HDR_BAD after the readable headers of the
+engine, in slot order. The lane store (``BUCKET_STORE`` 1) took a head whose
+handle word was uncorrectable as a hit of the drain walk, because its stamp
+in the bank word was still trustworthy. The entry was then drained by its
+stamp with status 0 and ``rsp_bad``, and its DRAIN_HDR_BAD left among the
+readable headers. Three lane-store engine cases failed the drain-order check
+of the scoreboard and were listed under K30, with an exception for the lane
+store in the Order of results paragraph.
+
+A drain walk that ends at such a head now holds that lane back for the slot
+scan, in the same way as a lane with an uncorrectable bank word. The held
+lanes are left out of the later walks of the drain. The scan's oldest
+readable entry competes by stamp with the oldest head of the walked lanes,
+and a damaged slot is fetched only when neither is left, lowest bank and
+slot first, with status 3. The early answer of a drain is not taken while a
+lane is scanned. Only ``bucket_store`` changed, and the default build does
+not instantiate it.
+
+Runs
+====
+
+Commit 4312d15 holds the fix. The run before it is the lane engine suite on
+e624f11.
+
+.. code-block:: text
+
+   BUCKET_STORE=1 tb/run_engine_tests.sh short, e624f11
+   116 passed, 0 failed (16 listed misses, among them
+     engine_drain_bad_handle_order, engine_ecc_own_word_handle,
+     engine_ecc_own_word_handle_head, engine_ecc_two_fault)
+
+   BUCKET_STORE=1 tb/run_engine_tests.sh short, 4312d15, list of e624f11
+   failed runs: engine_drain_bad_handle_order-verilator (listed miss now passes)
+     engine_ecc_own_word_handle-verilator (listed miss now passes)
+     engine_ecc_own_word_handle_head-verilator (listed miss now passes)
+   119 passed, 3 failed
+
+   BUCKET_STORE=1 tb/run_engine_tests.sh short, 4312d15
+   119 passed, 0 failed (13 listed misses)
+
+engine_ecc_two_fault still fails with the lane store, now for the reason it
+fails with the serial store (K30). A free slot below the kept header whose
+handle word is uncorrectable is emitted first as a bad header.
+
+.. code-block:: text
+
+       bad only code 10 comm 0001 src 0005 tag 00000200 phandle 00001 bhandle 00000
+       suspect code 6 comm 0001 src 0005 tag 00000201 phandle 00e10 bhandle 00000
+   scoreboard 0: ERROR at cycle 1190: entries drained as bad differ from the suspect ones
+
+Default build
+=============
+
+``make synth`` on 4312d15 (synthesis key 7960c44caa04847c) gives the netlist
+of 47e2873 (key 83b6edcbd56f8696) with the same cell count and stat.txt.
+The JSON netlists are equal once the counters of generated names (``$``
+followed by digits) are replaced, and differ without it, because Yosys
+reads ``bucket_store`` before the modules that it keeps. ``make seeds`` on
+4312d15 placed every one of the 113,944 cells of each of the four seeds on
+the same site as the run of 47e2873, and the routing progress lines of
+router1 match those of 47e2873 line for line.
+
+What failed or was not run
+==========================
+
+The lane store's size and its timing alone (K41, K47) were not measured
+again. The rates runs (``make rates``) were not run.

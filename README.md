@@ -64,13 +64,20 @@ flow/check_timing.py judge (specification, Hold and crossing analysis).
 
 ## Status
 
-Release 1.0 has not been made. The current RTL is that of commit 47e2873: the register pins
-(`irq_n`, `status`, `qspi_io`) take the register reset without a clock edge, the serial store
-drains damaged entries after every readable header, and the fit and crossing checks judge
-what they name (runs/board_reset_pins.rst, runs/drain_bad_order.rst,
-runs/fit_crossing_checks.rst). CI, the full top-level list, both engine suites, the
-four-state run, the netlist smoke test and line coverage were run on it or on later commits
-with the same RTL, each from a clean clone. `make seeds` on 47e2873, with the sign-off
+Release 1.0 has not been made. The current RTL is that of commit 4312d15. It differs from
+commit 47e2873 only in the lane bucket store (`bucket_store`), which now drains a header with
+an uncorrectable handle word after every readable header, as the serial store does
+(runs/drain_bad_order_lanes.rst). In 47e2873 the register pins (`irq_n`, `status`,
+`qspi_io`) take the register reset without a clock edge, the serial store drains damaged
+entries after every readable header, and the fit and crossing checks judge what they name
+(runs/board_reset_pins.rst, runs/drain_bad_order.rst, runs/fit_crossing_checks.rst). The
+default build does not instantiate `bucket_store`. Its synthesized netlist on 4312d15 is that
+of 47e2873 apart from the counters of generated names, and `make seeds` on 4312d15 placed every
+cell of the four seeds on the site that the run of 47e2873 gave it. The place and route figures
+below are therefore those of 47e2873. CI, the full top-level list, both engine suites, the
+four-state run, the netlist smoke test and line coverage were run on 47e2873 or on later
+commits with the same RTL, each from a clean clone, and both engine suites and the full
+top-level list with either store again on 4312d15. `make seeds` on 47e2873, with the sign-off
 settings and no time limit, routed seeds 2 and 3 in 15,211 and 14,457 s of router1; seeds 1
 and 4 held about 12,000 arcs for over 3,600 s and were stopped, so `make seeds` fails on the
 committed seed as well as on core_clk (runs/full_pnr_47e2873_routed.rst). On the two routed
@@ -117,7 +124,8 @@ main open items are listed here.
 | Scrub (K29, K43) | the lane store has no sweep; the serial store's sweep gets almost no cycles during a steady stream of receives |
 | Lane store timing (K47) | the lane store alone routes at 56.06 to 62.85 MHz, because the command handshake between the store and its lanes is combinational both ways |
 | Lane store tests (K42, K44) | the lane unit testbench fails 8 of 22 groups after the repair moved into the store; a lane's write queue never fills in the engine runs |
-| A kept header lost with a second bad handle word in its bank, and with the lane store a header with a bad handle word drained among the readable ones (K30) | engine cases listed |
+| A kept header lost with a second bad handle word in its bank (K30) | engine case listed for both bucket stores |
+| Bucket ECC test with the lane store (K52) | the top-level test ecc_bucket aims its double flips at a relink, which the lane store applies only for groups 0 and 2, so four of its six groups fail with `BUCKET_STORE` 1 (listed) |
 | Error counts of the lane store (K50) | errors that several lanes report in one cycle count once |
 | Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds of 47e2873, the global spine skew and the edge-clock IOLOGIC inputs not covered; the QSPI pin paths lie within their allocation there (1.34 and 3.35 ns), and no test covers the release of a read that the master ends early |
 | Nothing tried on a board (K11) | out of scope |
