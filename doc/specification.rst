@@ -4207,9 +4207,12 @@ reused.
        same insert (ECC and scrub). No receive reads that entry before the
        drain, so the engine is not fenced when the test expects it, and the
        drain emits the new entry as DRAIN_HDR_BAD where the test's model
-       expects a readable header.
+       expects a readable header. Run over all six groups at once, the
+       result that the model still owes makes every later wait fail too
+       (78 passed, 32 failed, 4312d15).
      - The test's sequence and its suspect entry are those of the serial
        store, and the test has no sequence for the lane store. The drain
        emits the flipped entry as bad after every readable header, as ECC
        and scrub and Fenced drain recovery give. The run is a listed miss of
-       tests/known_misses_lanes.tsv.
+       tests/known_misses_lanes.tsv, and tb/run_top_tests.sh still fails it,
+       because only checks against the 600 ns limit pass there as listed.

@@ -60,6 +60,41 @@ handle word is uncorrectable is emitted first as a bad header.
        suspect code 6 comm 0001 src 0005 tag 00000201 phandle 00e10 bhandle 00000
    scoreboard 0: ERROR at cycle 1190: entries drained as bad differ from the suspect ones
 
+The top-level test drain_handle_order (commit 992467d) drains p0, d, p2
+and p3, where d has a double flip in its handle word (groups 0 to 2) and p0
+lies in d's bucket or in the other one. With the RTL of e624f11 the lane
+store gives 78 passed, 10 failed, with d leaving right after p0.
+
+.. code-block:: text
+
+   BUCKET_STORE=1, RTL of e624f11
+   scoreboard 0: ERROR at cycle 2638: drain result after a DRAIN_HDR_BAD of the same drain
+   FAIL at 32040 ns: the DRAIN_HDR_BAD follows the three DRAIN_HDR results
+   drain 6:00001 10:00002 6:00003 6:00004 8:00005
+   drain_handle_order: 78 passed, 10 failed
+
+   BUCKET_STORE=0 and 1, 4312d15
+   drain 6:00001 6:00003 6:00004 10:00002 8:00005
+   drain_handle_order: 88 passed, 0 failed (both stores)
+
+The full top-level list (tb/run_top_tests.sh, 32 tests) on 4312d15 gives
+the following results.
+
+=============  ===========================================================
+Store          Result
+=============  ===========================================================
+serial         1,554 passed, 0 failed, four listed latency misses
+lane           1,388 passed, 32 failed, all in ecc_bucket (K52), four
+               listed latency misses
+=============  ===========================================================
+
+ecc_bucket with the lane store fails the same seven checks in groups 1 and
+3, run alone, with the RTL of e624f11 and of 4312d15 (the logs are equal
+apart from the wall time). Its double flips of groups 1, 3, 4 and 5 land on
+the new entry of the insert, because the lane store's relink writes only
+groups 0 and 2, and the test expects them in the relinked word. CI in a
+clean clone of abddd33 passed (8 passed, 0 failed, 1,049 s).
+
 Default build
 =============
 
@@ -76,4 +111,6 @@ What failed or was not run
 ==========================
 
 The lane store's size and its timing alone (K41, K47) were not measured
-again. The rates runs (``make rates``) were not run.
+again. The rates runs (``make rates``) were not run. ecc_bucket with the
+lane store was not run before this change over all groups at once, and its
+run over all groups on 4312d15 took 3,533 s.

@@ -91,7 +91,7 @@ Figures name the commit and run that made them, and runs outside CI are recorded
 |---|---|---|
 | Fits the device | met with the serial bucket store, which routes at this fill on two of four seeds (runs/full_pnr_47e2873_routed.rst); not met with the lane store | 55,375 LUT4, 45,295 FF, 3,815 CCU2C, 408 TRELLIS_DPR16X4, 188 of 208 DP16KD and 67,959 of 83,640 logic cells (TRELLIS_COMB, 81.3%) after nextpnr's packing, `make synth pack` in the CI run of a clean clone of commit 47e2873; with the lane store (`make synth pack BUCKET_STORE=1`) 80,828 LUT4, 196 DP16KD and 95,544 logic cells (114.2%) on the RTL of commit 68cb18d, and `make pack` fails (K41, runs/fit_crossing_checks.rst). `make pack` runs flow/check_pack.py, which fails when the logic cells, the block RAMs or any other cell type in the utilisation that nextpnr prints after packing exceed the device totals given there, and when the logic cell or block RAM line is missing or unparsed; CI runs it on the serial store |
 | Every port on its pin and I/O standard | met | flow/check_lpf.py and flow/pin_table.py check: 50 port bits, 0 errors (CI stages `constraints` and `pin-table`, commit e219c46) |
-| Matching order against the linear-list model | met in the runs made | engine suite 119 passed, 0 failed plus the listed misses (serial store, CI in a clean clone of 47e2873); lane store 116 passed, 0 failed plus its 16 listed misses (clean clone of 6c51019, same RTL, 612 s); top-level CI selection 130 checks passed, 0 failed (47e2873); full top-level list (`tb/run_top_tests.sh`, 31 tests with `pll_core_loss` and `pll_core_loss_qspi`) 1,466 checks passed, 0 failed plus the four listed latency misses (clean clone of bc0af36, same RTL, 1,403 s; 1,382 on 6c51019 with 29 tests) |
+| Matching order against the linear-list model | met in the runs made | engine suite 119 passed, 0 failed plus the listed misses (serial store, CI in a clean clone of 47e2873); lane store 119 passed, 0 failed plus its 13 listed misses (4312d15); top-level CI selection 130 checks passed, 0 failed (47e2873); full top-level list (`tb/run_top_tests.sh`, 31 tests with `pll_core_loss` and `pll_core_loss_qspi`) 1,466 checks passed, 0 failed plus the four listed latency misses (clean clone of bc0af36, same RTL, 1,403 s; 1,382 on 6c51019 with 29 tests); on 4312d15 with `drain_handle_order` (32 tests) 1,554 passed, 0 failed plus the same four misses, and with the lane store 1,388 passed and 32 failed, all 32 in `ecc_bucket` (K52), plus the same four misses |
 | 600 ns for a hit among 64 posted receives | met alone, and at the rated load within the head window with the engines in turn; not met at the rated load with the engine of each flit slot drawn at random (K49) or with deep hits, behind missed headers one flit apart, or behind a long stream of missed headers | single hit at 63: 554.8, 557.5, 560.4 and 546.5 ns (head in lanes 0 to 3, `latency`); at 15 million operations a second per engine with hits at positions 0 to 7 and the engines in turn, worst 528.5 ns (`latency_load_window`); with the engine of each flit slot drawn at random, 525 of 4,800 hits above 600 ns, worst 1,056.1 ns (`latency_load_random`, K49, seed 1, both bucket stores, commit 5f4d10c, 425.1 ns in its round with the engines in turn); with hits at 0 to 63 the engines carry 8.51 million and hits wait up to 17.0 us (`latency_load`, commit 889b378, K45); behind 17 missed headers one flit apart up to 1,065.0 ns with the serial store and 1,072.7 ns with the lane store over 42 arrivals (`latency_walk_waiting`, K4, commit 5f4d10c); full top-level list on commit e219c46 and its latency tests on 889b378 with the same figures except `latency_load` (runs/latency_release.rst, runs/posted_area_ebr.rst); on 61b8eaa a stream of missed headers could hold an append for 859 cycles and a later posted hit for about 4 us (DR-24), fixed at b5ff0e4, where a header search waits at most five cycles for a claim scan |
 | 600 ns for back-to-back deep hits | met for pairs, not met for a third header | the later of two hits leaves 542.0 to 574.9 ns after its first bit in all eight cases (`latency_pair`, commit e219c46); a third header 782.0 to 844.8 ns over 84 arrival phases with both bucket stores (`latency_triple`, K3, commit 5f4d10c) |
 | Six core cycles per operation, matches within eight entries | not met with the serial store; met for first-entry matches, stored headers and alternation with the lane store, which does not fit | serial store (engine suite, CI, e219c46): header bursts 4.14 cycles per operation, stored headers 9.04 (K24), receives at the first entry 10.03 (K22), third 21.03 (K2), eighth 26.03 (K19), any-source heads 21.76 (K16), SR-6 run 26.03, distinct keys 10.11 and 15.11, alternating 8.57, receives that post 4.02, posted hits within the window 4.52 and at position 32 10.02 (K45), 4.03 and 9.52 with the waiting list in block RAM (commit 74115a9, whose random runs take up to 42% more cycles per operation, runs/posted_area_ebr.rst), eight sources at the eighth entry 26.03 (K19); lane store (RTL of 2259e2d): 4.14, 5.04, 5.03, 10.03, 15.03, 26.80, 15.03, 5.11 and 5.61, 5.56, 4.02, 4.52, 10.02 and 12.03 in the same order; 20,000-operation replays of `make rates` in the clean clone of 61b8eaa give the same figures as e219c46 except the posted hits (4.03 and 9.52), runs/release_1_0.rst, section 1 |
@@ -104,7 +104,7 @@ Figures name the commit and run that made them, and runs outside CI are recorded
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of 47e2873 |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator) on the netlist of 47e2873: 16 passed, 0 failed, 790 s in a clean clone |
 | Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI stage `mutants`, clean clone of 47e2873 |
-| CI time | 14.9 minutes | `bash .ci/run` in a clean clone of commit 01b6e5c (RTL of 47e2873) with an empty home folder: 8 passed, 0 failed, 892 s beside `make model`; in a clean clone of commit 47e2873 with an empty home folder: 8 passed, 0 failed, 526 s while the four seeds of `make seeds` were placing; on bc0af36, 8 passed, 0 failed in 949 s while the four seeds were routing |
+| CI time | 17.5 minutes | `bash .ci/run` in a clean clone of commit abddd33 (RTL of 4312d15) with an empty home folder: 8 passed, 0 failed, 1,049 s while two seeds of `make seeds` were routing; in a clean clone of commit 01b6e5c (RTL of 47e2873) with an empty home folder: 8 passed, 0 failed, 892 s beside `make model`; in a clean clone of commit 47e2873 with an empty home folder: 8 passed, 0 failed, 526 s while the four seeds of `make seeds` were placing; on bc0af36, 8 passed, 0 failed in 949 s while the four seeds were routing |
 
 ## Known issues
 
