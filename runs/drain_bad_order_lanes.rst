@@ -105,7 +105,23 @@ followed by digits) are replaced, and differ without it, because Yosys
 reads ``bucket_store`` before the modules that it keeps. ``make seeds`` on
 4312d15 placed every one of the 113,944 cells of each of the four seeds on
 the same site as the run of 47e2873, and the routing progress lines of
-router1 match those of 47e2873 line for line.
+router1 match those of 47e2873 line for line. Seed 3 finished routing in
+15,040 s. Its bitstream configuration (mpo_top.config) is byte for byte that
+of seed 3 of 47e2873, and flow/check_timing.py prints the same report apart
+from the run folder.
+
+.. code-block:: text
+
+   run build/pnr/7960c44caa04847c-ca322bf8332a7dd9/seed3: exit 1, placement 655 s, routing 15,040 s
+     core_clk         74.04     90.00  FAIL              90.00
+     reg_clk         121.61     50.00  PASS              50.00
+     rx_clk          160.72    150.00  PASS             150.01
+     tx_clk          229.67    150.00  PASS             150.01
+
+Seeds 1 and 4 were stopped after about 20 minutes of routing, with the
+same progress lines as 47e2873, whose seeds 1 and 4 did not finish. Seed 2
+was still routing when this record was written, with 1,101 progress lines
+equal to those of 47e2873.
 
 What failed or was not run
 ==========================

@@ -73,8 +73,10 @@ entries after every readable header, and the fit and crossing checks judge what 
 (runs/board_reset_pins.rst, runs/drain_bad_order.rst, runs/fit_crossing_checks.rst). The
 default build does not instantiate `bucket_store`. Its synthesized netlist on 4312d15 is that
 of 47e2873 apart from the counters of generated names, and `make seeds` on 4312d15 placed every
-cell of the four seeds on the site that the run of 47e2873 gave it. The place and route figures
-below are therefore those of 47e2873. CI, the full top-level list, both engine suites, the
+cell of the four seeds on the site that the run of 47e2873 gave it. Its seed 3 routed to the
+bitstream configuration of seed 3 of 47e2873, byte for byte, with the same timing report
+(runs/drain_bad_order_lanes.rst). The place and route figures below are therefore those of
+47e2873. CI, the full top-level list, both engine suites, the
 four-state run, the netlist smoke test and line coverage were run on 47e2873 or on later
 commits with the same RTL, each from a clean clone, and both engine suites and the full
 top-level list with either store again on 4312d15. `make seeds` on 47e2873, with the sign-off
