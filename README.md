@@ -86,7 +86,8 @@ committed seed as well as on core_clk (runs/full_pnr_47e2873_routed.rst). On the
 seeds core_clk misses (69.78 and 74.04 MHz against 90), every other clock meets its target,
 hold is met and every crossing lies within its bound; ecppack, run by hand with the command
 of `make bitstream`, wrote a bitstream from seed 3. Not run on the RTL of 47e2873: `make rates` and
-`make ooc` apart from the match engine.
+`make ooc` apart from the match engine. Not run on 4312d15 either: line coverage, the four-state
+run and the netlist smoke test.
 Figures name the commit and run that made them, and runs outside CI are recorded in runs/.
 
 | Target | Status | Figure, run and commit |
