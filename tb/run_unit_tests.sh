@@ -22,6 +22,7 @@ declare -A sources=(
     [tb_async_fifo]="rtl/common/async_fifo.v"
     [tb_tx_fill]="rtl/common/crc16_144.v rtl/common/async_fifo.v rtl/link/link_core.v rtl/link/result_merge.v rtl/link/link_tx_phy.v tb/prim/ODDRX2F.v"
     [tb_bucket_lane]="rtl/engine/bucket_lane.v"
+    [tb_bucket_store]="rtl/engine/bucket_store.v rtl/engine/bucket_lane.v rtl/engine/bucket_tree.v"
 )
 
 # ---------------------------------------------------------------- one test
@@ -47,7 +48,7 @@ run_one() {
     fi
 }
 
-tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit tb_async_fifo tb_tx_fill tb_bucket_lane"}
+tests=${*:-"tb_qspi tb_link_core tb_bucket_unit tb_posted_unit tb_async_fifo tb_tx_fill tb_bucket_lane tb_bucket_store"}
 rm -f "$build"/*.verdict
 jobs=${JOBS:-4}
 running=0
