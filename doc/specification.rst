@@ -1902,6 +1902,16 @@ queued, and the entry stays in its bucket, where a drain emits it as
 DRAIN_HDR_BAD. A READ of the slot scan returns the fields as read with
 ``res_fix``, and the store corrects a fetched entry before it answers.
 
+The unit testbench tb_bucket_store (``make sim-units``) checks these outcomes
+at the store's ports. It applies single and double flips to every group of
+the handle word, including the groups without a field, which must flip
+nothing, and single flips to every group of a bank word that later walks
+pass over. A repaired word must give no corrected pulse at its next walk and
+must still match by its own key with its original fields. Double flips of
+bank word groups 1, 2 and 4 are drained after the readable headers. The
+testbench also checks command order, the counts and the answer timing of a
+receive against a list model.
+
 Scrub
 ~~~~~
 
@@ -4216,3 +4226,23 @@ reused.
        and scrub and Fenced drain recovery give. The run is a listed miss of
        tests/known_misses_lanes.tsv, and tb/run_top_tests.sh still fails it,
        because only checks against the 600 ns limit pass there as listed.
+   * - K53
+     - CI ran no test of ``bucket_store`` before commit 3937182, because the
+       engine and top-level selections use the serial store. The unit
+       testbench tb_bucket_store now runs in ``make sim-units``. On the RTL
+       of 4312d15 it gives 31 passed, 0 failed, and it fails with the
+       planted faults M5 (12 of 31 groups) and M6 (5 of 31 groups) of
+       flow/mutations.tsv. It takes about 2.5 minutes alone, 97 s of it
+       the Verilator build.
+     - Open for what the testbench leaves out. It has no case of the stamp
+       limit (status 2) or of the stamp counter's wrap, because a second
+       store with a small ``STAMP_BITS`` doubled its build time, and it
+       applies double flips to bank word groups 1, 2 and 4 only. A single
+       flip of bank word group 1 cannot show M6, because the store decodes
+       the word with the stamp that the lane has already corrected
+       (``bucket_store.v``, the load of ``fix_raw``). The planted-fault
+       script still gives a fault drawn in ``bucket_lane.v`` or
+       ``bucket_tree.v`` to the engine suite, which runs the serial store
+       and cannot see a ``bucket_lane.v`` fault. The engine suite with
+       ``BUCKET_STORE`` 1, which also fails with M5 and M6, runs outside
+       CI.

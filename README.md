@@ -25,13 +25,15 @@ The test command is
 
     bash .ci/run
 
-which runs, side by side, `make lint`, the pin and bank check, `make sim-units`,
+which runs, side by side, `make lint`, the pin and bank check, `make sim-units` (the unit
+testbenches, tb_bucket_store among them, the only CI test of `bucket_store`),
 `make sim-engine` (the engine testbench against the linear-list reference model,
 directed and generated cases), `make sim-top` (the CI selection of the bit-level
 top-level testbench) and `make synth pack` (synthesis of the whole design and nextpnr
 packing, both judged against the device, and the netlist's clock crossings judged against
 flow/crossings.tsv), and then applies the planted faults of
-flow/mutations.tsv, failing unless every one is caught. Its last line is "N passed, M failed".
+flow/mutations.tsv, each in its own copy of the tree, after each check has passed on the
+unchanged tree, failing unless every one is caught. Its last line is "N passed, M failed".
 
 Full-size runs are make targets outside CI:
 
@@ -129,6 +131,7 @@ main open items are listed here.
 | Lane store tests (K42, K44) | the lane unit testbench fails 8 of 22 groups after the repair moved into the store; a lane's write queue never fills in the engine runs |
 | A kept header lost with a second bad handle word in its bank (K30) | engine case listed for both bucket stores |
 | Bucket ECC test with the lane store (K52) | the top-level test ecc_bucket aims its double flips at a relink, which the lane store applies only for groups 0 and 2, so four of its six groups fail with `BUCKET_STORE` 1 (listed) |
+| CI test of the lane bucket store (K53) | tb_bucket_store (`make sim-units`) is the only CI test of `bucket_store`; it has no case of the stamp limit or the stamp wrap and double-flips bank word groups 1, 2 and 4 only, and a fault drawn in bucket_lane.v or bucket_tree.v is given to the engine suite, which runs the serial store |
 | Error counts of the lane store (K50) | errors that several lanes report in one cycle count once |
 | Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds of 47e2873, the global spine skew and the edge-clock IOLOGIC inputs not covered; the QSPI pin paths lie within their allocation there (1.34 and 3.35 ns), and no test covers the release of a read that the master ends early |
 | Nothing tried on a board (K11) | out of scope |
