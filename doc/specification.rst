@@ -4246,3 +4246,13 @@ reused.
        and cannot see a ``bucket_lane.v`` fault. The engine suite with
        ``BUCKET_STORE`` 1, which also fails with M5 and M6, runs outside
        CI.
+   * - K54
+     - Not met on the build machine. ``bash .ci/run`` in a clean clone of
+       commit 126d327 with an empty home folder took 1,672 s against the
+       aim of twenty minutes (8 passed, 0 failed). The Verilator build of
+       the top-level CI selection took 1,602 s of it, most of that one
+       generated C++ file compiled on one core. The CI host took 1,088 s
+       for commit c1fc5d3, whose top-level build is the same.
+     - The top-level build was not changed. The planted faults, which
+       took 3 minutes after the other stages on commit 67835c1 (1,700 s in
+       all), run beside them from commit 126d327 on.

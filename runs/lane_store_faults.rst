@@ -99,3 +99,21 @@ The testbench has no case of the stamp limit or the stamp wrap, and applies
 double flips to bank word groups 1, 2 and 4 only. A fault drawn in
 ``bucket_lane.v`` or ``bucket_tree.v`` is still given to the serial-store
 engine suite (K53).
+
+CI
+==
+
+``bash .ci/run`` in clean clones with an empty home folder, on the build
+machine:
+
+=======  =============================  =============  ==========
+Commit   Planted faults                 Top-level      Total
+                                        build
+=======  =============================  =============  ==========
+67835c1  after the other stages, 3 min  1,445 s        1,700 s
+126d327  beside them, 4 min 20 s        1,602 s        1,672 s
+=======  =============================  =============  ==========
+
+Both gave 8 passed, 0 failed, with 7 passed, 0 failed in the unit stage
+(tb_bucket_lane a listed miss) and 5 passed, 0 failed in the fault stage.
+The total stays above twenty minutes because of the top-level build (K54).

@@ -108,8 +108,8 @@ Figures name the commit and run that made them, and runs outside CI are recorded
 | Murphi models | met for what they model | `make model` in a clean clone of commit 01b6e5c (models as at c0c00e4) with an empty home folder: 25 runs pass as judged, 859 s; on commit c0c00e4 in its working tree: 25 runs of the link, engine and lane models pass as judged, 740 s, with the link model following the TS1 row of the interface document (runs/model/model_checks.rst, section 11); 24 runs in the clean clone of 61b8eaa (792 s); the models do not cover the claim scan stopped by header searches (K48) |
 | Four-state run after each reset | met | `make four-state`: 24 passed, 0 failed, clean clone of 47e2873 |
 | Netlist smoke test | met | `make netlist-smoke` (Verilator) on the netlist of 47e2873: 16 passed, 0 failed, 790 s in a clean clone |
-| Planted faults | met | M1, M2 and M4 caught, M3 listed as equivalent (flow/mutations.tsv), CI stage `mutants`, clean clone of 47e2873 |
-| CI time | 17.5 minutes | `bash .ci/run` in a clean clone of commit abddd33 (RTL of 4312d15) with an empty home folder: 8 passed, 0 failed, 1,049 s while two seeds of `make seeds` were routing; in a clean clone of commit 01b6e5c (RTL of 47e2873) with an empty home folder: 8 passed, 0 failed, 892 s beside `make model`; in a clean clone of commit 47e2873 with an empty home folder: 8 passed, 0 failed, 526 s while the four seeds of `make seeds` were placing; on bc0af36, 8 passed, 0 failed in 949 s while the four seeds were routing |
+| Planted faults | met | M1, M2, M4, M5 and M6 caught, M3 listed as equivalent, M5 and M6 placed in the lane bucket store rather than drawn (flow/mutations.tsv, runs/lane_store_faults.rst), every check passing first on the unchanged tree, CI stage `mutants`, clean clone of 126d327 |
+| CI time | 27.9 minutes on the build machine, not met (K54); 18.1 minutes for c1fc5d3 on the CI host | `bash .ci/run` in a clean clone of commit 126d327 (RTL of 4312d15) with an empty home folder: 8 passed, 0 failed, 1,672 s, of which 1,602 s is the Verilator build of the top-level CI selection, mostly one C++ file compiled on one core; 1,700 s for 67835c1 with the planted faults after the other stages; in a clean clone of commit abddd33 (RTL of 4312d15) with an empty home folder: 8 passed, 0 failed, 1,049 s while two seeds of `make seeds` were routing; in a clean clone of commit 01b6e5c (RTL of 47e2873) with an empty home folder: 8 passed, 0 failed, 892 s beside `make model`; in a clean clone of commit 47e2873 with an empty home folder: 8 passed, 0 failed, 526 s while the four seeds of `make seeds` were placing; on bc0af36, 8 passed, 0 failed in 949 s while the four seeds were routing |
 
 ## Known issues
 
@@ -132,6 +132,7 @@ main open items are listed here.
 | A kept header lost with a second bad handle word in its bank (K30) | engine case listed for both bucket stores |
 | Bucket ECC test with the lane store (K52) | the top-level test ecc_bucket aims its double flips at a relink, which the lane store applies only for groups 0 and 2, so four of its six groups fail with `BUCKET_STORE` 1 (listed) |
 | CI test of the lane bucket store (K53) | tb_bucket_store (`make sim-units`) is the only CI test of `bucket_store`; it has no case of the stamp limit or the stamp wrap and double-flips bank word groups 1, 2 and 4 only, and a fault drawn in bucket_lane.v or bucket_tree.v is given to the engine suite, which runs the serial store |
+| CI time (K54) | 1,672 s on the build machine for 126d327, the Verilator build of the top-level CI selection taking 1,602 s of it; the CI host took 1,088 s for c1fc5d3 |
 | Error counts of the lane store (K50) | errors that several lanes report in one cycle count once |
 | Hold coverage and the QSPI pins (K23, K33) | hold met on the routed seeds of 47e2873, the global spine skew and the edge-clock IOLOGIC inputs not covered; the QSPI pin paths lie within their allocation there (1.34 and 3.35 ns), and no test covers the release of a read that the master ends early |
 | Nothing tried on a board (K11) | out of scope |
