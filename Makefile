@@ -10,6 +10,7 @@ SEED        := 1
 SEEDS       := 1 2 3 4
 ROUTER      := router1
 ALLOW_FAIL  :=
+LATENCY_WALK :=
 PNR_OPTIONS :=
 PNR_PLACER  := static
 PNR_THREADS :=
@@ -39,7 +40,7 @@ PNR_KEY     := $(shell (echo $(SYNTH_KEY) $(ROUTER) $(ALLOW_FAIL) $(PNR_PLACER) 
 PNR_ROOT    := $(BUILD)/pnr/$(SYNTH_KEY)-$(PNR_KEY)
 
 .PHONY: all test lint sim-engine sim-top sim-units synth pack ci pnr seeds seeds-run pnr-selftest picture bitstream \
-        ooc unit-costs model coverage rates netlist-smoke four-state mutate release clean full full-run pnr-root
+        ooc unit-costs model coverage rates latency-bounds netlist-smoke four-state mutate release clean full full-run pnr-root
 
 all: ci
 
@@ -165,6 +166,10 @@ rates:
 coverage:
 	tb/run_coverage.sh $(BUILD)/coverage
 
+# LATENCY_WALK=1 adds the cell walk of the posted hit behind missed headers
+latency-bounds:
+	tb/run_latency_bounds.sh $(if $(LATENCY_WALK),--walk) $(abspath $(BUILD))/latency_bounds
+
 netlist-smoke: $(SYNTH_JSON)
 	tb/run_netlist_smoke.sh $(SYNTH_DIR)/$(TOP)_netlist.v
 
@@ -174,7 +179,7 @@ four-state:
 mutate:
 	flow/mutate.py run --table flow/mutations.tsv --build $(BUILD)/mutate
 
-release: ci seeds picture bitstream ooc rates coverage netlist-smoke four-state model mutate
+release: ci seeds picture bitstream ooc rates coverage latency-bounds netlist-smoke four-state model mutate
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/ooc

@@ -6,7 +6,8 @@
 #   ci          short list for CI, C++ compiled at -O1 with --x-assign fast
 #   --icarus    four-state simulation (Icarus) instead of Verilator
 #   --coverage  Verilator line coverage, one coverage.dat per test
-#   test        a test name, or a name with its own plusargs ("smoke +ops=200")
+#   test        a test name, or a name with its own plusargs ("smoke +ops=200");
+#               test@label runs the test under a log name of its own
 # BUILD_DIR sets the build folder, RTL_DIR the RTL tree, JOBS the runs at a time,
 # BUILD_JOBS the Verilator build threads (0: all cores). BUCKET_STORE=1 builds
 # the lane bucket store, in a build folder of its own, and reads its listed
@@ -126,7 +127,7 @@ for entry in "${tests[@]}"; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
     (
         begin=$(date +%s)
-        timeout "$run_timeout" "${run[@]}" +test="$t" "${extra[@]}" "${plusargs[@]}" > "$build/$t.log" 2>&1
+        timeout "$run_timeout" "${run[@]}" +test="${t%%@*}" "${extra[@]}" "${plusargs[@]}" > "$build/$t.log" 2>&1
         echo "exit $?, $(( $(date +%s) - begin )) s wall" >> "$build/$t.log"
     ) &
 done
@@ -156,7 +157,7 @@ for t in "${names[@]}"; do
         f=1
     fi
     echo "$t: $line ($wall)"
-    if grep -qx "tb_top-$t" <<< "$listed"; then
+    if grep -qx "tb_top-${t%%@*}" <<< "$listed"; then
         limit_fails=$(grep -c '^FAIL at .*within 600 ns' "$out")
         if [ "$f" != 0 ] && [ "$f" -le "$limit_fails" ]; then
             misses+=("tb_top-$t")

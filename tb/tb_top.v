@@ -66,6 +66,20 @@ module tb_top #(
         prim_errors = 0;
     end
 
+    // +core_shift_ps delays every edge of PLL_CORE against PLL_TX, which sets
+    // the phase of core_clk against tx_clk that a start-up can take.
+    real core_shift_ps;
+
+`ifndef NETLIST
+    initial begin : core_shift
+        integer shift;
+        core_shift_ps = 0.0;
+        if ($value$plusargs("core_shift_ps=%d", shift)) core_shift_ps = shift;
+        #(1);
+        dut.clocks.pll_core.shift_ps = core_shift_ps;
+    end
+`endif
+
     // ---------------------------------------------------------------- board clock and reset
     reg osc_clk;
     reg board_reset_n;
@@ -518,11 +532,45 @@ module tb_top #(
         core_last_edge  = 0.0;
     end
 
+    // Edges fall on whole picoseconds, so the period is the mean since the
+    // clock last started, which a gap of more than 1 ns restarts.
+    real    core_run_start;
+    integer core_run_edges;
+
+    // The transmit fill loop settles into a pattern of issue cycles that
+    // repeats every six core_clk cycles, and start-up decides its place. The
+    // cell walks therefore use a six-cycle frame (66.7 ns), and
+    // fill_signature holds the issue pattern of the last frame.
+    real    core_frame6_time;
+    reg [5:0] issue_history;
+    reg [5:0] fill_signature;
+
+    initial begin
+        core_run_start   = 0.0;
+        core_run_edges   = 0;
+        core_frame6_time = 0.0;
+        issue_history    = 6'd0;
+        fill_signature   = 6'd0;
+    end
+
 `ifndef NETLIST
     always @(posedge dut.core_clk) begin
-        if (core_edges > 0) core_period = $realtime - core_last_edge;
+        if (core_run_edges > 1 && ($realtime - core_last_edge > core_period + 1000.0 ||
+                                   $realtime - core_last_edge < core_period - 1000.0))
+            core_run_edges = 0;
+        if (core_run_edges == 0) core_run_start = $realtime;
+        core_run_edges = core_run_edges + 1;
+        if (core_run_edges > 2)
+            core_period = ($realtime - core_run_start) / (core_run_edges - 1);
+        else if (core_edges > 0)
+            core_period = $realtime - core_last_edge;
         core_last_edge = $realtime;
         if (core_edges % 3 == 0) core_frame_time = $realtime;
+        if (core_edges % 6 == 0) begin
+            core_frame6_time = $realtime;
+            fill_signature   = issue_history;
+        end
+        issue_history = {issue_history[4:0], dut.link.issue};
         core_edges = core_edges + 1;
     end
 `endif
@@ -531,11 +579,42 @@ module tb_top #(
         frame_ns = 3.0 * core_period / 1000.0;
     endfunction
 
+    function real frame6_ns(input dummy);
+        frame6_ns = 6.0 * core_period / 1000.0;
+    endfunction
+
+    function real link_phase6(input real arrival_ps);
+        real offset;
+        begin
+            offset = (arrival_ps - core_frame6_time) / 1000.0;
+            link_phase6 = offset - frame6_ns(0) * $floor(offset / frame6_ns(0));
+        end
+    endfunction
+
+    function real wrap_phase6(input real phase_ns);
+        wrap_phase6 = phase_ns - frame6_ns(0) * $floor(phase_ns / frame6_ns(0));
+    endfunction
+
+    function real signed_phase6(input real phase_ns);
+        begin
+            signed_phase6 = wrap_phase6(phase_ns);
+            if (signed_phase6 > frame6_ns(0) / 2.0) signed_phase6 = signed_phase6 - frame6_ns(0);
+        end
+    endfunction
+
     function real link_phase(input real arrival_ps);
         real offset;
         begin
             offset = (arrival_ps - core_frame_time) / 1000.0;
             link_phase = offset - frame_ns(0) * $floor(offset / frame_ns(0));
+        end
+    endfunction
+
+    function real phase_distance6(input real a, input real b);
+        real d;
+        begin
+            d = (a > b) ? a - b : b - a;
+            phase_distance6 = (d > frame6_ns(0) / 2.0) ? frame6_ns(0) - d : d;
         end
     endfunction
 
@@ -582,6 +661,171 @@ module tb_top #(
         end
     endtask
 
+    // Aligns as align_link does, on the six-cycle frame and to within 1 ps.
+    // Flits of one parity come every three cycles, so they take the two
+    // halves of the frame in turn. The link is first stretched to 0.45 ns
+    // short of the phase within three cycles, which leaves room for the
+    // drift of up to 0.12 ns over a long stretch, and a flit in the wrong
+    // half is let pass. The rest is then a short delay that ends inside the
+    // flit just chosen, before the flit that is aligned.
+    task align_link_fine(input integer parity, input real phase_ns);
+        real    rest;
+        real    rest_half;
+        reg     done;
+        integer tries;
+        begin
+            done = 1'b0;
+            for (tries = 0; tries < 12 && !done; tries = tries + 1) begin
+                @(asic.flits_sent);
+                #(1.0);
+                if (asic.flits_sent % 2 != parity) begin
+                    @(asic.flits_sent);
+                    #(1.0);
+                end
+                aligned_phase  = link_phase6(asic.flit_start_time + 10.0 * asic.unit_interval);
+                aligned_parity = asic.flits_sent % 2;
+                rest      = wrap_phase6(phase_ns - aligned_phase);
+                rest_half = wrap_phase(rest);
+                if (rest < 0.9) begin
+                    if (rest > 0.0) asic.phase_delay(rest * 1000.0);
+                    aligned_phase = wrap_phase6(aligned_phase + rest);
+                    done = 1'b1;
+                end else if (rest_half >= 0.9) begin
+                    asic.phase_delay((rest_half - 0.45) * 1000.0);
+                    wait (asic.stretch_left == 0.0);
+                end
+            end
+            check(done, "link moved to the arrival phase asked for");
+        end
+    endtask
+
+    // ---------------------------------------------------------------- crossing probes
+    // A received flit reaches core_clk when the receive FIFO publishes its
+    // write pointer, and the core_clk edge at which the first synchronizer
+    // flop takes the new pointer fixes every later cycle. rx_wait holds, by
+    // link sequence number, the time from publication to that edge. The
+    // transmit FIFO is watched in both directions, and the least and most
+    // waits since the last clear are kept.
+    real    rx_wait [0:1023];
+    real    rx_published [0:31];
+    real    rx_captured [0:31];
+    reg [9:0] rx_published_seq [0:31];
+    reg     rx_published_data [0:31];
+    reg     rx_published_known [0:31];
+    real    tx_written [0:31];
+    real    tx_returned [0:31];
+    real    tx_period;
+    real    tx_last_edge;
+    real    up_wait_least, up_wait_most;
+    real    back_wait_least, back_wait_most;
+
+    task clear_transmit_waits;
+        begin
+            up_wait_least   = 1.0e9;
+            up_wait_most    = -1.0;
+            back_wait_least = 1.0e9;
+            back_wait_most  = -1.0;
+        end
+    endtask
+
+    initial begin : crossing_clear
+        integer k;
+        for (k = 0; k < 1024; k = k + 1) rx_wait[k] = -1.0;
+        for (k = 0; k < 32; k = k + 1) begin
+            rx_published[k]       = -1.0;
+            rx_captured[k]        = -1.0;
+            rx_published_seq[k]   = 10'd0;
+            rx_published_data[k]  = 1'b0;
+            rx_published_known[k] = 1'b0;
+            tx_written[k]        = -1.0;
+            tx_returned[k]       = -1.0;
+        end
+        tx_period    = 0.0;
+        tx_last_edge = -1.0;
+        clear_transmit_waits();
+    end
+
+    function [4:0] gray_to_count(input [4:0] gray);
+        integer i;
+        begin
+            gray_to_count[4] = gray[4];
+            for (i = 3; i >= 0; i = i - 1)
+                gray_to_count[i] = gray_to_count[i + 1] ^ gray[i];
+        end
+    endfunction
+
+`ifndef NETLIST
+    always @(posedge dut.tx_clk) begin
+        if (tx_last_edge >= 0.0) tx_period = $realtime - tx_last_edge;
+        tx_last_edge = $realtime;
+    end
+
+    // The RAM word is written at the same edge as the pointer, so it is read
+    // 1 ps later. A capture at the same time stamp as the publication, or
+    // before the word is read, is kept until the word is known.
+    always @(dut.link_rx.rx_fifo.wr_gray_sent) begin : rx_publish
+        reg [4:0]   gray;
+        reg [3:0]   address;
+        reg [159:0] word;
+        real        when;
+        gray    = dut.link_rx.rx_fifo.wr_gray_sent;
+        when    = $realtime;
+        address = gray_to_count(gray) - 5'd1;
+        rx_published[gray]       = when;
+        rx_published_known[gray] = 1'b0;
+        #(1);
+        word = dut.link_rx.rx_fifo.storage.mem[address];
+        rx_published_seq[gray]   = word[`FLIT_SEQ];
+        rx_published_data[gray]  = (word[`FLIT_KIND] == `KIND_DATA);
+        rx_published_known[gray] = 1'b1;
+        if (rx_captured[gray] >= when) begin
+            if (rx_published_data[gray]) rx_wait[rx_published_seq[gray]] = rx_captured[gray] - when;
+            rx_published[gray] = -1.0;
+        end
+    end
+
+    always @(dut.link_rx.rx_fifo.rd_wr_gray_meta) begin : rx_capture
+        reg [4:0] gray;
+        gray = dut.link_rx.rx_fifo.rd_wr_gray_meta;
+        if (rx_published[gray] >= 0.0 && rx_published_known[gray]) begin
+            if (rx_published_data[gray]) rx_wait[rx_published_seq[gray]] = $realtime - rx_published[gray];
+            rx_published[gray] = -1.0;
+        end else begin
+            rx_captured[gray] = $realtime;
+        end
+    end
+
+    always @(dut.link_tx.tx_fifo.wr_gray_sent)
+        tx_written[dut.link_tx.tx_fifo.wr_gray_sent] = $realtime;
+
+    always @(dut.link_tx.tx_fifo.rd_wr_gray_meta) begin : tx_capture
+        reg [4:0] gray;
+        real      waited;
+        gray = dut.link_tx.tx_fifo.rd_wr_gray_meta;
+        if (tx_written[gray] >= 0.0) begin
+            waited = $realtime - tx_written[gray];
+            if (waited < up_wait_least) up_wait_least = waited;
+            if (waited > up_wait_most)  up_wait_most  = waited;
+        end
+        tx_written[gray] = -1.0;
+    end
+
+    always @(dut.link_tx.tx_fifo.rd_gray)
+        tx_returned[dut.link_tx.tx_fifo.rd_gray] = $realtime;
+
+    always @(dut.link_tx.tx_fifo.wr_rd_gray_meta) begin : tx_return
+        reg [4:0] gray;
+        real      waited;
+        gray = dut.link_tx.tx_fifo.wr_rd_gray_meta;
+        if (tx_returned[gray] >= 0.0) begin
+            waited = $realtime - tx_returned[gray];
+            if (waited < back_wait_least) back_wait_least = waited;
+            if (waited > back_wait_most)  back_wait_most  = waited;
+        end
+        tx_returned[gray] = -1.0;
+    end
+`endif
+
     // ---------------------------------------------------------------- timing table
     // Operations marked here are timed from the first bit of their flit at
     // the receive pins to the last bit of their result at the transmit pins.
@@ -595,6 +839,7 @@ module tb_top #(
     real    timed_phase [0:TIMED_SIZE-1];
     integer timed_ahead [0:TIMED_SIZE-1];
     integer timed_burst [0:TIMED_SIZE-1];
+    reg [9:0] timed_seq [0:TIMED_SIZE-1];
 
     // engines of the last 16 operations sent, newest in bits 1:0
     reg [31:0] recent_engines;
@@ -643,6 +888,7 @@ module tb_top #(
     always @(op_toggle) if ($realtime > 0.0) begin : timed_op
         integer index;
         index = timed_index(op_payload[38:19]);
+        timed_seq[index] = op_seq;
         if (timed_mark[index] && (op_payload[108:105] == `OP_HEADER || op_payload[108:105] == `OP_RECEIVE)) begin
             timed_start[index] = op_time_ps;
             timed_phase[index] = (core_period > 0.0) ? link_phase(op_time_ps) : -1.0;
@@ -1609,6 +1855,259 @@ module tb_top #(
         end
     endtask
 
+    // ---------------------------------------------------------------- cells of one behaviour
+    // Moving every arrival by the same small amount changes nothing inside
+    // the FPGA until one of the timed flits reaches core_clk at another edge.
+    // One arrival therefore stands for a cell of arrivals, from cell_early
+    // before it to cell_late after it, and the latest result of the cell
+    // leaves its figure plus cell_early after its first bit. Moving core_clk
+    // against tx_clk acts the same way through the transmit FIFO crossings
+    // (cell_shift_early and cell_shift_late), and it is set by +core_shift_ps.
+    real    cell_figure;
+    real    cell_phase;
+    real    cell_early;
+    real    cell_late;
+    real    cell_shift_early;
+    real    cell_shift_late;
+    reg [5:0] trial_signature;
+    reg     walk_fine;
+    integer walk_missed;
+
+    initial begin
+        walk_missed = 17;
+        walk_fine   = 1'b0;
+    end
+
+    // Idle flits only move the acknowledge, credit and replay counters of
+    // link_core, which hold back no result while the result window stays
+    // open and nothing is replayed, so a trial checks both.
+    reg trial_window_shut;
+    reg trial_replayed;
+
+    initial begin
+        trial_window_shut = 1'b0;
+        trial_replayed    = 1'b0;
+    end
+
+`ifndef NETLIST
+    always @(posedge dut.core_clk) begin
+        if (dut.link.window_now !== 1'b1) trial_window_shut = 1'b1;
+        if (dut.link.replaying !== 1'b0)  trial_replayed    = 1'b1;
+    end
+`endif
+
+    task clear_crossings;
+        integer k;
+        begin
+            trial_window_shut = 1'b0;
+            trial_replayed    = 1'b0;
+            trial_signature = fill_signature;
+            for (k = 0; k < 1024; k = k + 1) rx_wait[k] = -1.0;
+            clear_transmit_waits();
+        end
+    endtask
+
+    // rooms of the flits of handles first to last of one engine
+    task cell_rooms(input [19:0] first, input [19:0] last);
+        reg [19:0] handle;
+        real       waited;
+        begin
+            cell_early = 1.0e9;
+            cell_late  = 1.0e9;
+            for (handle = first; handle <= last; handle = handle + 20'd1) begin
+                waited = rx_wait[timed_seq[timed_index(handle)]];
+                check(waited >= 0.0 && waited <= core_period + 1.0, "timed flit seen crossing into core_clk");
+                if (core_period - waited < cell_early) cell_early = core_period - waited;
+                if (waited < cell_late) cell_late = waited;
+            end
+            cell_early = cell_early / 1000.0;
+            cell_late  = cell_late / 1000.0;
+            check(up_wait_most > 0.0 && back_wait_most > 0.0, "transmit FIFO crossings seen");
+            check(!trial_window_shut && !trial_replayed, "result window open and no replay during the trial");
+            cell_shift_early = tx_period - up_wait_most;
+            if (back_wait_least < cell_shift_early) cell_shift_early = back_wait_least;
+            cell_shift_late = core_period - back_wait_most;
+            if (up_wait_least < cell_shift_late) cell_shift_late = up_wait_least;
+            cell_shift_early = cell_shift_early / 1000.0;
+            cell_shift_late  = cell_shift_late / 1000.0;
+        end
+    endtask
+
+    // The ASIC's clock runs offset_ppm from the FPGA oscillator. The
+    // interface allows +/-100 ppm for each, so +/-200 ppm apart at most.
+    task set_link_offset(input integer offset_ppm);
+        begin
+            asic.ppm = fpga_ppm + offset_ppm;
+            asic.unit_interval = 1.0e6 / (600.0 * (1.0 + asic.ppm * 1.0e-6));
+            #(5000000.0);
+            $display("       ASIC clock %0d ppm, %0d ppm from the FPGA oscillator (core_clk %0.3f ps, tx_clk %0.3f ps, core_clk shifted %0.0f ps)",
+                     asic.ppm, offset_ppm, core_period, tx_period, core_shift_ps);
+        end
+    endtask
+
+    // Worst cell of a walk kind: 0 three headers, 1 posted hit behind the
+    // walk, 2 posted hit without the walk.
+    real    kind_bound [0:2];
+    real    kind_least [0:2];
+    real    kind_most  [0:2];
+    integer kind_cells [0:2];
+    real    kind_phase [0:2];
+    integer kind_parity [0:2];
+    integer kind_lane  [0:2];
+    integer kind_offset [0:2];
+    real    kind_figure [0:2];
+    real    lane_bound [0:3];
+    real    shift_early_least;
+    real    shift_late_least;
+    integer link_offset;
+
+    initial begin : kind_clear
+        integer k;
+        for (k = 0; k < 3; k = k + 1) begin
+            kind_bound[k] = 0.0;
+            kind_least[k] = 1.0e9;
+            kind_most[k]  = 0.0;
+            kind_cells[k] = 0;
+            kind_phase[k] = 0.0;
+            kind_parity[k] = 0;
+            kind_lane[k]  = 0;
+            kind_offset[k] = 0;
+            kind_figure[k] = 0.0;
+        end
+        for (k = 0; k < 4; k = k + 1) lane_bound[k] = 0.0;
+        shift_early_least = 1.0e9;
+        shift_late_least  = 1.0e9;
+        link_offset = 0;
+    end
+
+    function real wrap_phase(input real phase_ns);
+        wrap_phase = phase_ns - frame_ns(0) * $floor(phase_ns / frame_ns(0));
+    endfunction
+
+    task cell_trial(input integer kind, input integer lane, input integer parity, input real phase_ns,
+                    inout integer tag);
+        begin
+            if (kind == 0) begin
+                latency_triple(lane, tag, parity, phase_ns, cell_figure);
+                tag = tag + 200;
+            end else begin
+                walk_case(1, kind == 1, walk_missed, tag, parity, phase_ns, cell_figure);
+                tag = tag + 1;
+            end
+        end
+    endtask
+
+    // Steps from cell to cell over one six-cycle frame at one parity, each
+    // step 2 ps past the end of the last cell. A step that leaves a gap is
+    // taken again 1 ps past that end, and a gap that remains fails the walk.
+    // Clock edges fall on whole picoseconds, so a cell's ends are known to
+    // about 1 ps, and a gap of up to 2.5 ps is taken as none; the narrowest
+    // cells, those of clock drift, are about 6 ps wide.
+    // The first arrival is run again at the end and must leave its result at
+    // the same time, which checks that the engine starts every trial alike.
+    reg [5:0] run_signature;
+    reg       run_signature_set;
+
+    initial run_signature_set = 1'b0;
+
+    task note_cell(input integer kind, input integer lane, input integer parity, input real actual,
+                   input [5:0] signature);
+        real latest;
+        begin
+            latest = cell_figure + cell_early + cell_shift_early;
+            $display("       cell at phase %0.4f ns (%0.4f to %0.4f), parity %0d: %0.2f ns, latest in the cell %0.2f ns, core_clk against tx_clk -%0.3f/+%0.3f ns, fill %b",
+                     wrap_phase6(actual), wrap_phase6(actual - cell_early), wrap_phase6(actual + cell_late), parity,
+                     cell_figure, latest, cell_shift_early, cell_shift_late, signature);
+            if (!run_signature_set) begin
+                run_signature     = signature;
+                run_signature_set = 1'b1;
+            end
+            check(signature == run_signature, "transmit fill loop in the same six-cycle pattern");
+            if (latest > kind_bound[kind]) begin
+                kind_bound[kind]  = latest;
+                kind_phase[kind]  = wrap_phase6(actual);
+                kind_parity[kind] = parity;
+                kind_lane[kind]   = lane;
+                kind_offset[kind] = link_offset;
+                kind_figure[kind] = cell_figure;
+            end
+            if (latest > lane_bound[lane]) lane_bound[lane] = latest;
+            if (cell_figure < kind_least[kind]) kind_least[kind] = cell_figure;
+            if (cell_figure > kind_most[kind])  kind_most[kind]  = cell_figure;
+            kind_cells[kind] = kind_cells[kind] + 1;
+            if (cell_shift_early < shift_early_least) shift_early_least = cell_shift_early;
+            if (cell_shift_late < shift_late_least)   shift_late_least  = cell_shift_late;
+        end
+    endtask
+
+    task cell_walk(input integer kind, input integer lane, input integer parity, inout integer tag);
+        real    target;
+        real    actual;
+        real    first_low;
+        real    first_leave;
+        real    low;
+        real    high;
+        integer trials;
+        integer stalls;
+        reg     retried;
+        reg     more;
+        begin
+            target    = 0.0;
+            first_low = 0.0;
+            high      = 0.0;
+            trials    = 0;
+            stalls    = 0;
+            retried   = 1'b0;
+            more      = 1'b1;
+            while (more) begin
+                cell_trial(kind, lane, parity, wrap_phase6(target), tag);
+                trials = trials + 1;
+                actual = target + signed_phase6(cell_phase - target);
+                low    = actual - cell_early;
+                note_cell(kind, lane, parity, actual, trial_signature);
+                if (trials == 1) first_leave = actual + cell_figure;
+
+                if (trials > 1 && low > high + 0.0025 && !retried) begin
+                    retried = 1'b1;
+                    target  = high + 0.001;
+                end else begin
+                    check(trials == 1 || low <= high + 0.0025, "cells of the walk meet");
+                    retried = 1'b0;
+                    if (trials == 1) first_low = low;
+                    if (trials == 1 || actual + cell_late > high + 0.0005) begin
+                        high   = actual + cell_late;
+                        stalls = 0;
+                    end else begin
+                        stalls = stalls + 1;
+                    end
+                    target = high + 0.002;
+                    more   = (high < first_low + frame6_ns(0)) && trials < 600 && stalls < 4;
+                end
+            end
+            check(high >= first_low + frame6_ns(0), "walk covers the frame");
+
+            cell_trial(kind, lane, parity, 0.0, tag);
+            actual = signed_phase6(cell_phase);
+            check(actual + cell_figure > first_leave - 0.003 && actual + cell_figure < first_leave + 0.003,
+                  "first arrival of the walk leaves at the same time when run again");
+        end
+    endtask
+
+    task report_kind(input integer kind, input [8*40:1] name);
+        begin
+            $display("       %0s: %0d cells, figures %0.2f to %0.2f ns, latest %0.2f ns (figure %0.2f ns at phase %0.4f ns, parity %0d, head lane %0d, link %0d ppm)",
+                     name, kind_cells[kind], kind_least[kind], kind_most[kind], kind_bound[kind], kind_figure[kind],
+                     kind_phase[kind], kind_parity[kind], kind_lane[kind], kind_offset[kind]);
+        end
+    endtask
+
+    task report_shift;
+        begin
+            $display("       core_clk shifted %0.0f ps against tx_clk, cell from -%0.3f to +%0.3f ns, fill pattern %b",
+                     core_shift_ps, shift_early_least, shift_late_least, run_signature);
+        end
+    endtask
+
     // ---------------------------------------------------------------- three headers in a row
     // Three headers one flit apart hit positions 63, 62 and 61 of 64 posted
     // receives, and each one is timed. The first arrives at the link phase
@@ -1627,7 +2126,8 @@ module tb_top #(
 
             first = next_handle[lane];
             for (k = 0; k < 3; k = k + 1) mark_timed(first + k);
-            align_link(parity, phase_ns);
+            align_link_fine(parity, phase_ns);
+            clear_crossings();
             watch_handle  = first + 2;
             watch_armed   = 1'b1;
             watch_start   = 0.0;
@@ -1635,20 +2135,21 @@ module tb_top #(
                 send_op(`OP_HEADER, lane, 16'd9, 16'd3, base + 63 - k, 1'b0);
             wait_idle(200, "three headers");
             watch_armed   = 1'b0;
+            cell_rooms(first, first + 2);
+            cell_phase = link_phase6(timed_start[timed_index(first)]);
 
-            $display("       head in lane %0d, first header at phase %0.2f ns, parity %0d: %0.1f, %0.1f, %0.1f ns (third arrived %0.1f ns after the first)",
+            $display("       head in lane %0d, first header at phase %0.4f ns, parity %0d: %0.1f, %0.1f, %0.1f ns (third arrived %0.1f ns after the first)",
                      lane, timed_phase[timed_index(first)], parity,
                      timed_ns[timed_index(first)], timed_ns[timed_index(first + 1)], timed_ns[timed_index(first + 2)],
                      (timed_start[timed_index(first + 2)] - timed_start[timed_index(first)]) / 1000.0);
-            check(phase_distance(timed_phase[timed_index(first)], aligned_phase) < 0.2,
-                  "first header sent at the phase asked for");
+            check(phase_distance6(cell_phase, phase_ns) < 0.003, "first header sent at the phase asked for");
             for (k = 0; k < 3; k = k + 1) begin
                 figure = timed_ns[timed_index(first + k)];
                 check(figure > 0.0 && figure <= latency_limit, "each of three back-to-back headers within 600 ns");
             end
-            triple_first  = timed_ns[timed_index(first)];
-            triple_second = timed_ns[timed_index(first + 1)];
-            third_ns      = timed_ns[timed_index(first + 2)];
+            if (timed_ns[timed_index(first)] > triple_first)      triple_first  = timed_ns[timed_index(first)];
+            if (timed_ns[timed_index(first + 1)] > triple_second) triple_second = timed_ns[timed_index(first + 1)];
+            third_ns = timed_ns[timed_index(first + 2)];
 
             taken = 64'd0;
             taken[63] = 1'b1;
@@ -1658,92 +2159,32 @@ module tb_top #(
         end
     endtask
 
-    // A figure falls by the arrival's delay until the result moves to an
-    // earlier slot, so the worst of a sweep lies just after such a step. The
-    // step below the worst point of the sweep is found by halving the phase
-    // interval below it, +refine times.
-    function real wrap_phase(input real phase_ns);
-        wrap_phase = phase_ns - frame_ns(0) * $floor(phase_ns / frame_ns(0));
-    endfunction
-
-    // Engine k serves head lane k. Each lane takes +phases arrival phases
-    // spread over the three-cycle frame, each at both link parities.
+    // Engine k serves head lane k. Every lane walks the cells at both link
+    // parities, with the ASIC's clock 200 ppm above the FPGA oscillator and
+    // then 200 ppm below it.
     task test_latency_triple;
         integer lane;
-        integer phases;
-        integer refine;
-        integer point;
+        integer parity;
+        integer pass;
         integer tag_base;
-        real    phase_ns;
-        real    third_ns;
-        real    worst_first, worst_second, worst_third;
-        real    lane_worst, lane_most, lane_phase;
-        integer lane_parity;
-        real    low, high, middle;
-        real    best_third;
-        real    worst_phase;
-        integer worst_parity;
-        integer worst_lane;
-        integer arrivals;
         begin
-            phases = 8;
-            if ($value$plusargs("phases=%d", phases)) ;
-            refine = 5;
-            if ($value$plusargs("refine=%d", refine)) ;
-            check(phases >= 1 && phases <= 64 && refine >= 0 && refine <= 10, "phase settings in range");
-            worst_first  = 0.0;
-            worst_second = 0.0;
-            worst_third  = 0.0;
-            best_third   = 1.0e9;
-            worst_phase  = 0.0;
-            worst_parity = 0;
-            worst_lane   = 0;
-            arrivals     = 0;
-            tag_base     = 5000;
-            for (lane = 0; lane < 4; lane = lane + 1) begin
-                lane_worst  = 0.0;
-                lane_most   = 0.0;
-                lane_phase  = 0.0;
-                lane_parity = 0;
-                for (point = 0; point < 2 * phases + refine; point = point + 1) begin
-                    if (point < 2 * phases) begin
-                        phase_ns = (point / 2) * frame_ns(0) / phases;
-                        latency_triple(lane, tag_base, point % 2, phase_ns, third_ns);
-                    end else begin
-                        if (point == 2 * phases) begin
-                            low  = lane_phase - frame_ns(0) / phases;
-                            high = lane_phase;
-                        end
-                        middle = (low + high) / 2.0;
-                        latency_triple(lane, tag_base, lane_parity, wrap_phase(middle), third_ns);
-                        if (third_ns > lane_worst + (lane_phase - middle) - 1.0) high = middle;
-                        else low = middle;
-                    end
-                    tag_base = tag_base + 200;
-                    arrivals = arrivals + 1;
-                    if (triple_first > worst_first)   worst_first  = triple_first;
-                    if (triple_second > worst_second) worst_second = triple_second;
-                    if (third_ns < best_third)        best_third   = third_ns;
-                    if (third_ns > lane_worst && point < 2 * phases) begin
-                        lane_worst  = third_ns;
-                        lane_phase  = phase_ns;
-                        lane_parity = point % 2;
-                    end
-                    if (third_ns > lane_most) lane_most = third_ns;
-                    if (third_ns > worst_third) begin
-                        worst_third  = third_ns;
-                        worst_phase  = aligned_phase;
-                        worst_parity = aligned_parity;
-                        worst_lane   = lane;
-                    end
-                end
-                $display("       head in lane %0d, third header at worst %0.1f ns, %0.1f ns in the sweep at phase %0.2f ns, parity %0d, step between %0.2f and %0.2f ns",
-                         lane, lane_most, lane_worst, lane_phase, lane_parity, wrap_phase(low), wrap_phase(high));
+            triple_first  = 0.0;
+            triple_second = 0.0;
+            tag_base      = 5000;
+            for (pass = 0; pass < 2; pass = pass + 1) begin
+                link_offset = pass ? -200 : 200;
+                set_link_offset(link_offset);
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    for (parity = 0; parity < 2; parity = parity + 1)
+                        cell_walk(0, lane, parity, tag_base);
             end
-            $display("       worst of three at 63, 62 and 61 over %0d arrivals: first %0.1f ns, second %0.1f ns, third %0.2f ns (lane %0d, phase %0.2f ns, parity %0d), limit %0.0f ns",
-                     arrivals, worst_first, worst_second, worst_third, worst_lane, worst_phase, worst_parity, latency_limit);
-            $display("       third header from %0.1f to %0.1f ns, held figure %0.1f ns", best_third, worst_third, triple_held);
-            check(worst_third < triple_held + 0.05, "third header at most the held figure of the listed miss");
+            report_kind(0, "third header");
+            $display("       third header, latest by head lane: %0.2f, %0.2f, %0.2f, %0.2f ns",
+                     lane_bound[0], lane_bound[1], lane_bound[2], lane_bound[3]);
+            report_shift();
+            $display("       worst first header %0.1f ns, second %0.1f ns, limit %0.0f ns, held figure %0.1f ns",
+                     triple_first, triple_second, latency_limit, triple_held);
+            check(kind_bound[0] < triple_held + 0.05, "third header at most the held figure of the listed miss");
         end
     endtask
 
@@ -1776,7 +2217,9 @@ module tb_top #(
             hitter = walker + missed + walking;
             mark_timed(walker);
             mark_timed(hitter);
-            if (gap == 1) align_link(parity, phase_ns);
+            if (gap == 1 && walk_fine) align_link_fine(parity, phase_ns);
+            else if (gap == 1) align_link(parity, phase_ns);
+            clear_crossings();
             if (walking)
                 send_op(`OP_RECEIVE, 0, 16'd12, 16'd2, 31'd7000 + tag, 1'b0);
             for (k = 0; k < missed; k = k + 1) begin
@@ -1792,6 +2235,10 @@ module tb_top #(
             watch_armed   = 1'b0;
 
             hit_ns = timed_ns[timed_index(hitter)];
+            if (gap == 1 && walk_fine) begin
+                cell_rooms(walker, hitter);
+                cell_phase = link_phase6(timed_start[timed_index(walker)]);
+            end
             if (walking)
                 $display("       %0d flit times apart, walking receive answered %0.1f ns after its first bit",
                          gap, timed_ns[timed_index(walker)]);
@@ -1800,7 +2247,8 @@ module tb_top #(
                      (timed_start[timed_index(hitter)] - timed_start[timed_index(walker)]) / 1000.0, hit_ns);
             check(timed_ns[timed_index(walker)] > 0.0, "first operation of the sequence answered");
             if (gap == 1)
-                check(phase_distance(timed_phase[timed_index(walker)], aligned_phase) < 0.2,
+                check(walk_fine ? phase_distance6(link_phase6(timed_start[timed_index(walker)]), phase_ns) < 0.003 :
+                                  phase_distance(timed_phase[timed_index(walker)], aligned_phase) < 0.2,
                       "first operation sent at the phase asked for");
             check(hit_ns > 0.0 && hit_ns <= latency_limit, "posted hit behind missed headers within 600 ns (DR-20)");
 
@@ -1903,6 +2351,66 @@ module tb_top #(
             $display("       posted hit behind %0d missed headers: %0.1f ns four flit times apart, worst %0.2f ns one flit apart, held figure %0.1f ns",
                      missed, rated_ns, sweep_worst, walk_held);
             check(sweep_worst < walk_held + 0.05, "posted hit behind missed headers at most the held figure of the listed miss");
+
+            send_op(`OP_DRAIN, 0, 16'd0, 16'd0, 31'd0, 1'b0);
+            wait_idle(200, "drain after the walks");
+        end
+    endtask
+
+    // The same sequence over every cell of arrivals (Cells of one behaviour),
+    // with the cells taken from every operation of the sequence. +walk_pass,
+    // +walk_parity and +walk_kind (1 behind the walk, 2 without it) run one
+    // part of the walk.
+    task test_latency_walk_cells;
+        integer    k;
+        integer    tag;
+        integer    pass;
+        integer    parity;
+        reg [31:0] unexpected;
+        real       rated_ns;
+        real       worst;
+        integer    only_pass;
+        integer    only_parity;
+        integer    only_kind;
+        begin
+            walk_fine   = 1'b1;
+            only_pass   = -1;
+            only_parity = -1;
+            only_kind   = -1;
+            if ($value$plusargs("walk_pass=%d", only_pass)) ;
+            if ($value$plusargs("walk_parity=%d", only_parity)) ;
+            if ($value$plusargs("walk_kind=%d", only_kind)) ;
+            walk_missed = 17;
+            if ($value$plusargs("walk_missed=%d", walk_missed)) ;
+            check(walk_missed >= 1 && walk_missed <= 100, "walk settings in range");
+
+            // 500 headers in bucket 2
+            for (k = 0; k < 500; k = k + 1)
+                send_op(`OP_HEADER, 0, 16'd12, 16'd2, 31'd1000 + k, 1'b0);
+            wait_idle(200, "bucket of 500 headers");
+            read_engine(0, 0, unexpected);
+            check(unexpected[28:16] == 500, "500 headers stored");
+
+            walk_case(4, 1, walk_missed, 31'd1, 0, 0.0, rated_ns);
+            tag = 2;
+            for (pass = 0; pass < 2; pass = pass + 1)
+                if (only_pass < 0 || only_pass == pass) begin
+                    link_offset = pass ? -200 : 200;
+                    set_link_offset(link_offset);
+                    for (parity = 0; parity < 2; parity = parity + 1) begin
+                        if ((only_parity < 0 || only_parity == parity) && (only_kind < 0 || only_kind == 1))
+                            cell_walk(1, 0, parity, tag);
+                        if ((only_parity < 0 || only_parity == parity) && (only_kind < 0 || only_kind == 2))
+                            cell_walk(2, 0, parity, tag);
+                    end
+                end
+            report_kind(1, "behind the walk, one flit apart");
+            report_kind(2, "without the walk, one flit apart");
+            report_shift();
+            worst = (kind_bound[1] > kind_bound[2]) ? kind_bound[1] : kind_bound[2];
+            $display("       posted hit behind %0d missed headers: %0.1f ns four flit times apart, latest %0.2f ns one flit apart, held figure %0.1f ns",
+                     walk_missed, rated_ns, worst, walk_held);
+            $display("       parts run: pass %0d, parity %0d, kind %0d (-1 all)", only_pass, only_parity, only_kind);
 
             send_op(`OP_DRAIN, 0, 16'd0, 16'd0, 31'd0, 1'b0);
             wait_idle(200, "drain after the walks");
@@ -3318,6 +3826,7 @@ module tb_top #(
         else if (test_name == "latency")              test_latency();
         else if (test_name == "latency_pair")         test_latency_pair();
         else if (test_name == "latency_triple")       test_latency_triple();
+        else if (test_name == "latency_walk_cells")   test_latency_walk_cells();
         else if (test_name == "latency_load")         test_latency_load(63);
         else if (test_name == "latency_load_window")  test_latency_load(7);
         else if (test_name == "latency_walk_waiting") test_latency_walk_waiting();

@@ -85,6 +85,7 @@ module EHXPLLL #(
     real    t_vco;
     integer epoch;
     reg     disturbed;
+    real    shift_ps = 0.0;
 
     initial begin
         CLKOP = 1'b0; CLKOS = 1'b0; CLKOS2 = 1'b0; CLKOS3 = 1'b0;
@@ -155,9 +156,11 @@ module EHXPLLL #(
         end
     end
 
-    // ---------------------------------------------------------------- test hook
-    // Testbench hook: the reference is treated as lost for length_ps, so the
-    // outputs stop and LOCK drops, then the loop locks again.
+    // ---------------------------------------------------------------- test hooks
+    // The reference is treated as lost for length_ps, so the outputs stop and
+    // LOCK drops, then the loop locks again. shift_ps delays every output
+    // edge, which sets this loop's phase against another one on the same
+    // reference; it is set before the first lock.
     task disturb(input real length_ps);
         begin
             disturbed = 1'b1;
@@ -210,7 +213,7 @@ module EHXPLLL #(
             while (phase < 0.0) phase = phase + period;
             n = 0;
             while (running && epoch == my_epoch) begin
-                t = t_base + phase + n * period;
+                t = t_base + phase + shift_ps + n * period;
                 if (t > $realtime) #(t - $realtime);
                 if (running && epoch == my_epoch && enabled(which) && STDBY !== 1'b1)
                     set_output(which, 1'b1);
