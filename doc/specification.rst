@@ -3162,32 +3162,23 @@ from acceptance to result, so the third waits about 21 cycles for the first
 sweep.
 
 The top-level test ``latency_triple`` sends the three headers one flit apart
-at several arrival phases, because a result leaves in a transmit flit slot
-and the figure moves by up to a slot with the phase. The phase is the time
-of the first header's first bit within the three core_clk cycles after
-which the FPGA's clocks repeat (33.3 ns, two transmit flits), together with
-the parity of its flit number, which sets the receive gearbox. The ASIC
-model reaches a phase by stretching its bits by up to 100 ps each. Each head
-lane takes eight phases 4.17 ns apart at both parities, and then five
-halvings of the phase interval below its worst point, since a figure falls
-with a later arrival until the result moves to an earlier slot. The third
-header's worst figures are given in the following table, in ns, from the
-full top-level latency tests on commit 5f4d10c (RTL of 68cb18d), which gave
-the same figures with both bucket stores. Over the 84 arrivals the third
-header left after 782.0 to 844.8 ns, the first after at most 583.7 ns and
-the second after at most 588.3 ns.
+over every cell of arrivals at both link parities (Bounds over every
+arrival). The latest result of any cell is given in the following table by
+head lane, in ns from the first bit of the third header, over both bucket
+stores and the five phases of ``core_clk`` against ``tx_clk`` (make
+latency-bounds on commit 8766aee). The first and second headers left after
+at most 585.3 and 590.9 ns, and the latest of their results in any cell,
+worked out from figures printed to 0.1 ns, is about 586.4 and 592.0 ns.
 
 ==========================================  =========  =========  =========  =========
 Case                                        Lane 0     Lane 1     Lane 2     Lane 3
 ==========================================  =========  =========  =========  =========
-Three at 63, 62 and 61, third header        817.1      837.7      844.8      833.6
+Three at 63, 62 and 61, third header        830.92     842.03     853.14     842.03
 ==========================================  =========  =========  =========  =========
 
-In every lane the worst arrival has parity 0 and lies just after the step
-that the halvings found. The stages of the worst arrival of a shorter sweep
-(four phases at both parities, lane 2 at phase 8.3 ns, 844.6 ns) are given
-in the following table, in ns from the first bit of the third header
-(``+trace_latency``).
+The stages of one arrival (lane 2 at phase 8.3 ns of the three-cycle frame,
+parity 0, 844.6 ns, commit 5f4d10c) are given in the following table, in ns
+from the first bit of the third header (``+trace_latency``).
 
 ==========================================  =====  ================================
 Stage of the third header                   ns     Step
@@ -3241,10 +3232,13 @@ operations queued (engine_wait_full_queue.txt)
 
 The top-level test ``latency_walk_waiting`` runs the first sequence from the
 pins, once with the operations four flit times apart, and then one flit
-apart at the arrival phases of ``latency_triple`` (Headers that share a
-sweep), 21 arrivals behind the walk and 21 without the walking receive.
-Receives take the missed headers after each run, so that their bank does
-not fill. The figures of the full top-level latency tests on commit 5f4d10c
+apart at 21 sampled arrival phases behind the walk and 21 without the
+walking receive (eight phases 4.17 ns apart at both parities and five
+halvings below the worst). Receives take the missed headers after each run,
+so that their bank does not fill. These figures are the largest of a sample
+and not bounds (K4). The test ``latency_walk_cells`` runs the one-flit
+sequences over every cell of arrivals instead (Bounds over every arrival),
+with the cells taken from every operation of the sequence. The figures of the full top-level latency tests on commit 5f4d10c
 (RTL of 68cb18d) are given in the following table, in ns from the first bit
 of the hit. On commit e219c46, at one phase and with the walk, the hit left
 after 359.6 and 1,048.0 ns.
@@ -3273,6 +3267,106 @@ engine_wait_long_walk.txt with the operations 1, 2, 3, 4 and 6 cycles apart
 gave the hit 79, 61, 44, 27 and 10 cycles, which is 10 cycles plus 17 for
 every cycle of spacing below five. With the hit itself at about 360 ns,
 the limit needs P to take at most about 2.7 cycles for each missed header.
+
+Bounds over every arrival
+-------------------------
+
+A result leaves in a transmit flit slot, so the latency of a case is a step
+function of the arrival time, and the largest figure of a sample of
+arrivals is not its worst. The figure of K3 is instead a bound over every
+arrival, clock offset and start-up phase.
+
+A received flit first meets ``core_clk`` at the receive FIFO, where the
+first flop of the pointer synchronizer takes the published write pointer at
+a ``core_clk`` edge. Every later step runs on ``core_clk`` and ``tx_clk``,
+which come from one oscillator. A flit published at time x and taken at the
+edge E is taken at the same edge for every x from E - T to E, where T is the
+``core_clk`` period. Moving every arrival of a case by the same small amount
+therefore changes nothing in the FPGA until one of its flits is taken at
+another edge, and the result leaves in the same slot. One arrival thus
+stands for a cell of arrivals, which reaches back by the least T - (E - x)
+over the flits of the case (the early room) and forward by the least E - x.
+The latest result of the cell, timed from the first bit of its own header,
+is the figure of the arrival plus the early room. Idle flits between the
+operations only move the acknowledge, credit and replay counters of
+``link_core``, which hold back no result while the result window stays open
+and nothing is replayed, and every trial checks both.
+
+The phase of ``tx_clk`` against ``core_clk`` is fixed at each start-up but
+can take any value (Link, Link layer parameters). The transmit FIFO
+crossings, the write pointer into ``tx_clk`` and the read pointer back,
+divide that phase into cells of 2.222 ns in the same way, five to a
+``core_clk`` period, and the early room in that phase adds to the latest
+result of a cell. The top-level testbench delays PLL_CORE by
+``+core_shift_ps``, and the runs at 0, 2,878, 5,100, 7,322 and 9,544 ps lie
+one in each cell. The transmit fill loop settles into a pattern of issue
+cycles that repeats every six ``core_clk`` cycles, and start-up decides its
+place in the 66.7 ns that it spans. The walks below therefore cover six
+cycles, which holds every place of the pattern against the arrival, and
+every trial checks that the pattern has not moved.
+
+The test ``latency_triple`` walks the cells. Each trial sets the arrival of
+the first header within 1 ps by stretching the ASIC model's bits, times the
+three headers at the pins, and takes the waits E - x from the synchronizer
+flops of the two FIFOs. The next trial lies 2 ps after the end of the cell
+found, until the cells cover the six-cycle frame at each link parity. A
+trial that leaves a gap is placed again 1 ps after the end of the last cell,
+and a gap of more than 2.5 ps that remains fails the test. Clock edges fall
+on whole picoseconds in the simulation, so the ends of a cell are known to
+about 1 ps, and the narrowest cells, those of clock drift, are about 6 ps
+wide. The first arrival of each walk is run again at its end and must leave
+at the same time, which checks that every trial starts from the same engine
+state. ``tb/run_latency_bounds.sh`` (make
+latency-bounds) runs the test at the five phases of ``core_clk`` with both
+bucket stores, and ``flow/latency_bounds.py`` checks that the five cells
+cover a ``core_clk`` period and gives the bound. With ``LATENCY_WALK=1`` it
+also runs ``latency_walk_cells`` in eight parts at each phase (two clock
+offsets, two parities, two sequences).
+
+The ASIC's clock and the FPGA oscillator may each be 100 ppm off, so the
+flits drift against ``core_clk`` by up to 200 ppm, 6.7 ps over two flits.
+Flits two apart can then reach ``core_clk`` one cycle further apart, or
+closer, than without drift, in cells a few ps wide. Only the difference of
+the two clocks decides which cells exist, and its sign decides which of the
+two kinds of narrow cells. The publications of even and odd flits lie about
+2.2 ns apart within a ``core_clk`` period, far more than the drift over a
+case, so a smaller difference gives the same cells, narrower. The tests run
+the FPGA oscillator at -100 ppm, the slowest, which gives the longest
+``core_clk`` and ``tx_clk`` times, and the ASIC's clock 200 ppm above it
+(+100 ppm) and then 200 ppm below it (-300 ppm). The second run is the pair
+of -100 and +100 ppm slowed by 200 ppm, which only lengthens the FPGA's
+part. Scaled to an FPGA oscillator at -100 ppm, any allowed pair has an
+ASIC clock at most 200 ppm from one of the two runs. Inside a cell that
+clock scales the time from the timed header's first bit to the publication
+of each flit of the case, at most 430 ns, so the latest result moves by at
+most 0.09 ns. The bound adds 0.2 ns for this and for event times on whole
+picoseconds, and is rounded up to 0.1 ns.
+
+``rx_clk`` takes either phase against the forwarded clock at start-up
+(Clocks, Edge clocks). The other phase moves the flit boundaries by two bit
+times within the four-bit columns of the receive gearbox, which exchanges
+the two parities, so the walks at both parities cover it. This was read from
+the RTL of ``link_rx_phy`` and not run.
+
+The results of make latency-bounds on commit 8766aee are given in the
+following table, in ns from the first bit of the third header at the
+receive pins to the last bit of its result at the transmit pins.
+
+==============================================  ============  ============
+Figure                                          Serial store  Lane store
+==============================================  ============  ============
+Cells walked                                    1,441         1,441
+Figures measured                                775.36 to     775.36 to
+                                                852.03        852.03
+Latest result of any cell                       853.14        853.14
+Bound (0.2 ns added, rounded up)                853.4         853.4
+==============================================  ============  ============
+
+The latest result lies at the start of a cell 8.9 ns wide with the head in
+lane 2, parity 0, ``core_clk`` shifted by 9,544 ps and the ASIC's clock
+200 ppm below the FPGA oscillator. With the ASIC's clock 200 ppm above it, a
+cell of drift 7 ps wide reaches the same time. Both stores gave the same
+figure in every cell.
 
 Latency at the rated load
 -------------------------
@@ -3713,14 +3807,19 @@ reused.
        checks the rate.
    * - K3
      - Not met. A third header one flit behind two headers that hit deep
-       in the posted store leaves up to 844.8 ns after its first bit (hits
-       at 63, 62 and 61, head in lanes 0 to 3, 782.0 to 844.8 ns over 84
-       arrival phases), against the limit of 600 ns, with both bucket
-       stores (top-level test ``latency_triple``, listed, which holds
-       844.8 ns, full top-level latency tests on commit 5f4d10c with the RTL
-       of 68cb18d; 788.1 to 829.9 ns at one phase on commit e219c46). The
-       back-to-back pairs of DR-11 and DR-17 meet the limit (542.0 to
-       574.9 ns, ``latency_pair``, commit e219c46).
+       in the posted store leaves up to 853.4 ns after its first bit (hits
+       at 63, 62 and 61, head in lanes 0 to 3), against the limit of
+       600 ns. The figure bounds every arrival phase and link parity, every
+       offset of the two clocks within 100 ppm each and every start-up
+       phase of ``core_clk`` against ``tx_clk``, and both bucket stores
+       give it (Latency, Bounds over every arrival, make latency-bounds on
+       commit 8766aee). The top-level test ``latency_triple`` walks the
+       cells and is listed, holding 853.4 ns. The first two headers of the
+       case leave within the limit in every cell, at most about 592.0 ns
+       after their first bits. The back-to-back pairs of DR-11 and DR-17
+       meet the limit (542.0 to 574.9 ns, ``latency_pair``, commit
+       e219c46), but those figures and the single hits of ``latency`` come
+       from one arrival each and are not bounds in this sense.
      - A sweep serves at most two headers, and P fetches at most two
        operations ahead. The third is fetched when the first has finished
        and starts its own search after the first sweep, so it waits in the
@@ -3757,8 +3856,18 @@ reused.
        kind), against 600 ns, and 359.6 ns (368.1 ns) with the operations
        four flit times apart (full top-level latency tests on commit
        5f4d10c, RTL of 68cb18d). The test is listed and holds 1,065.0 ns
-       (serial) and 1,072.7 ns (lanes). The walk does not delay the hit. P
-       takes five cycles for each header that misses, so 17 misses that
+       (serial) and 1,072.7 ns (lanes). These figures are the largest of a
+       sample of arrivals, not bounds. The test ``latency_walk_cells``
+       walks every cell of both sequences (Latency, Bounds over every
+       arrival) and is listed without a figure, because its full run (make
+       latency-bounds LATENCY_WALK=1, 80 parts for each store) has not been
+       made. Four of the 80 parts ran on commit 8766aee (serial store,
+       ``core_clk`` unshifted, both clock offsets). Without the walk, at
+       parity 0, the latest cell reached 1,067.65 ns over 216 cells (figures
+       1,011.55 to 1,067.19 ns), above the sampled 1,065.0 ns, and behind
+       the walk, at parity 1, 1,058.77 ns over 228 cells. Each part took 17
+       to 29 minutes. The walk does not delay the hit. P takes five
+       cycles for each header that misses, so 17 misses that
        arrive 1.5 cycles apart leave about 60 cycles of work ahead of the
        hit (Header behind a long walk), and the limit needs at most about
        2.7 cycles for each.

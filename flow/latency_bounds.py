@@ -24,7 +24,7 @@ WALK_PARTS = [f"{p}{q}{k}" for p in "01" for q in "01" for k in "12"]
 # An allowed pair of clocks against the run's, and event times on whole
 # picoseconds (specification, Bounds over every arrival).
 MARGIN_NS = 0.2
-MEET_NS = 0.002
+MEET_NS = 0.0025
 
 SHIFT = re.compile(r"core_clk shifted (-?\d+) ps against tx_clk, cell from -([\d.]+) to \+([\d.]+) ns, "
                    r"fill pattern ([01]{6})")

@@ -33,11 +33,12 @@ module tb_top #(
     localparam real   LATENCY_LIMIT_NS = 600.0;
 
     // Worst figures of the cases listed as misses (Known issues K3, K4 and
-    // K49), one for each bucket store, measured by the default runs of their
-    // tests. A test fails on a figure above its held one, beside the limit.
-    // A figure is held as printed, to 0.1 ns.
-    localparam real   TRIPLE_HELD_SERIAL = 844.8;
-    localparam real   TRIPLE_HELD_LANES  = 844.8;
+    // K49), one for each bucket store. K3 holds the bound of make
+    // latency-bounds, the others the worst figures of the default runs of
+    // their tests. A test fails on a figure above its held one, beside the
+    // limit. A figure is held as printed, to 0.1 ns.
+    localparam real   TRIPLE_HELD_SERIAL = 853.4;
+    localparam real   TRIPLE_HELD_LANES  = 853.4;
     localparam real   WALK_HELD_SERIAL   = 1065.0;
     localparam real   WALK_HELD_LANES    = 1072.7;
     localparam real   RANDOM_HELD_SERIAL = 1056.1;
