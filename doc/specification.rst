@@ -3273,8 +3273,9 @@ Bounds over every arrival
 
 A result leaves in a transmit flit slot, so the latency of a case is a step
 function of the arrival time, and the largest figure of a sample of
-arrivals is not its worst. The figure of K3 is instead a bound over every
-arrival, clock offset and start-up phase.
+arrivals is not its worst. The figure of K3, and that of K4 with the serial
+store, are instead bounds over every arrival, clock offset and start-up
+phase.
 
 A received flit first meets ``core_clk`` at the receive FIFO, where the
 first flop of the pointer synchronizer takes the published write pointer at
@@ -3367,6 +3368,24 @@ lane 2, parity 0, ``core_clk`` shifted by 9,544 ps and the ASIC's clock
 200 ppm below the FPGA oscillator. With the ASIC's clock 200 ppm above it, a
 cell of drift 7 ps wide reaches the same time. Both stores gave the same
 figure in every cell.
+
+The 40 parts of ``latency_walk_cells`` with the serial store ran from the
+build of commit 8766aee, with the settings of make latency-bounds
+LATENCY_WALK=1. Their results are given in the following table, in ns from
+the first bit of the hit. The lane store's parts were not run.
+
+==============================================  ===============  ===============
+Figure                                          Behind the walk  No walk
+==============================================  ===============  ===============
+Cells walked                                    2,280            2,165
+Figures measured                                1,008.67 to      1,003.11 to
+                                                1,063.21         1,068.77
+Latest result of any cell                       1,064.32         1,069.88
+Bound (0.2 ns added, rounded up)                1,064.6          1,070.1
+==============================================  ===============  ===============
+
+Both latest results lie at ``core_clk`` shifted by 9,544 ps with the ASIC's
+clock 200 ppm above the FPGA oscillator.
 
 Latency at the rated load
 -------------------------
@@ -3856,17 +3875,15 @@ reused.
        kind), against 600 ns, and 359.6 ns (368.1 ns) with the operations
        four flit times apart (full top-level latency tests on commit
        5f4d10c, RTL of 68cb18d). The test is listed and holds 1,065.0 ns
-       (serial) and 1,072.7 ns (lanes). These figures are the largest of a
-       sample of arrivals, not bounds. The test ``latency_walk_cells``
-       walks every cell of both sequences (Latency, Bounds over every
-       arrival) and is listed without a figure, because its full run (make
-       latency-bounds LATENCY_WALK=1, 80 parts for each store) has not been
-       made. Four of the 80 parts ran on commit 8766aee (serial store,
-       ``core_clk`` unshifted, both clock offsets). Without the walk, at
-       parity 0, the latest cell reached 1,067.65 ns over 216 cells (figures
-       1,011.55 to 1,067.19 ns), above the sampled 1,065.0 ns, and behind
-       the walk, at parity 1, 1,058.77 ns over 228 cells. Each part took 17
-       to 29 minutes. The walk does not delay the hit. P takes five
+       (serial) and 1,072.7 ns (lanes), which are the largest of a sample
+       of arrivals. The test ``latency_walk_cells`` walks every cell of both
+       sequences (Latency, Bounds over every arrival) and is listed without
+       a held figure. With the serial store its 40 parts ran from the build
+       of commit 8766aee, and the hit leaves up to 1,070.1 ns after its
+       first bit, a bound in the sense of K3 (1,070.1 ns without the walk,
+       1,064.6 ns behind it), above the sampled 1,065.0 ns. The 40 parts of
+       the lane store were not run, so its 1,072.7 ns is still a sample.
+       The walk does not delay the hit. P takes five
        cycles for each header that misses, so 17 misses that
        arrive 1.5 cycles apart leave about 60 cycles of work ahead of the
        hit (Header behind a long walk), and the limit needs at most about

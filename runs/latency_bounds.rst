@@ -54,7 +54,7 @@ Findings on the way
   as it arrives, up to its fetch limit, and takes the queue port from P in
   that cycle, so the arrival of a middle header can move P. The walk
   ``latency_walk_cells`` takes its cells from every operation, which makes
-  about 110 cells for each part, and its full run was not made.
+  about 110 cells for each part.
 
 Results
 =======
@@ -139,7 +139,25 @@ Part (clock offset, parity, sequence)  Wall time     Cells    Figures           
 
 "pass" means that no check failed besides those against 600 ns. The
 latest cell without the walk lies above the sampled 1,065.0 ns that K4
-holds.
+held.
+
+The other 36 serial-store parts then ran from the same binary, 13 at a
+time, each under the name and settings that tb/run_latency_bounds.sh
+--walk gives it, and flow/latency_bounds.py --walk read the 40 logs with
+the five of ``latency_triple``. Every part ended with exit 0 and failed no
+check besides those against 600 ns, in 1,008 to 1,766 s of wall time::
+
+   k4serial latency_walk_cells: 5 phases of core_clk against tx_clk, cells -0.455 to 1.766, 1.768 to 3.989,
+      3.990 to 6.211, 6.213 to 8.434, 8.435 to 10.656 ns, period 11.112 ns, fill patterns 001111 011110 100111
+     behind the walk, one flit apart: 2280 cells, figures 1008.67 to 1063.21 ns, latest 1064.32 ns
+      (core_clk shifted 9544 ps, phase 63.5307 ns, parity 0, head lane 0, link 200 ppm), bound 1064.6 ns
+     without the walk, one flit apart: 2165 cells, figures 1003.11 to 1068.77 ns, latest 1069.88 ns
+      (core_clk shifted 9544 ps, phase 7.9677 ns, parity 0, head lane 0, link 200 ppm), bound 1070.1 ns
+   latency bounds: failed (5 problems above)
+
+The five problems are the held checks of the ``latency_triple`` logs of
+8766aee against 844.8 ns. With the serial store K4 is therefore 1,070.1 ns,
+a bound, against the sampled 1,065.0 ns.
 
 CI in a clean clone of 8766aee with an empty home folder gave 8 passed and
 0 failed in 3,468 s, while the ten runs above and the four walk parts ran
@@ -149,9 +167,11 @@ on the same machine.
 Not run
 =======
 
-* The full walk of ``latency_walk_cells`` (80 parts for each store, about
-  15 to 30 minutes of one core each), so K4 still holds the sampled
-  1,065.0 and 1,072.7 ns and has no bound.
+* The 40 parts of ``latency_walk_cells`` with the lane store (about 15 to
+  30 minutes of one core each), so K4 with the lane store still gives the
+  sampled 1,072.7 ns. The serial parts ran straight from the binary, not
+  through make latency-bounds LATENCY_WALK=1, which would have built it
+  again.
 * ``latency_triple`` on the commit that sets the held figure to 853.4 ns.
   That commit changes only the held figure, the known-miss text and the
   documents, and with the figures above every run's latest (at most
