@@ -172,10 +172,12 @@ Not run
   sampled 1,072.7 ns. The serial parts ran straight from the binary, not
   through make latency-bounds LATENCY_WALK=1, which would have built it
   again.
-* ``latency_triple`` on the commit that sets the held figure to 853.4 ns.
-  That commit changes only the held figure, the known-miss text and the
-  documents, and with the figures above every run's latest (at most
-  853.14 ns) lies below the held 853.4 ns.
+* ``latency_triple`` at the four shifted phases and with the lane store on
+  commit 95f339a, which sets the held figure to 853.4 ns. The serial run at
+  the unshifted phase did run there (``tb/run_top_tests.sh
+  latency_triple``): 4,874 passed and 304 failed, every failure against
+  600 ns, the held 853.4 ns met, 1,783 s of wall time, and the same 288
+  cell lines as on 8766aee.
 * The other phase of ``rx_clk`` against the forwarded clock, which was
   read from the RTL of ``link_rx_phy`` (it exchanges the two parities) and
   not simulated.
